@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+"""Writes the unit-test vectors of fft_fwd and fft_inv into tests/cases/fft/.
+
+One file per transform and IQ_W (fwd_w10.hex, fwd_w12.hex, inv_w10.hex, inv_w12.hex), one
+line per clock cycle from the end of reset. A line holds the stimulus and the expected output
+of that cycle, each as 14 hex digits:
+
+    V F K B _ II _ RRRR _ IIII      valid, first, kind, blk, position, re, im (16-bit two's complement)
+
+The expected output is the model's result for each block, placed LATENCY cycles after the
+block's first input (model/fft.py); where the expected valid is 0 the bench checks only valid.
+A last line of all F digits ends the file.
+
+The schedule runs blocks back to back on the 256-cycle grid (data, error and kind-0 slots, all
+four block numbers), an empty slot with random samples and valid low (blocks must not mix), a
+gap of 637 cycles that puts the next blocks off the grid, and a drain. The blocks are random
+full scale, a tone, an impulse, a small error-slot block, and two built to reach the clamps of
+the twiddle products and of the butterfly difference; the script stops if those clamps are not
+reached.
+
+Usage: python3 model/gen_fft_vectors.py [OUTPUT_DIR]   (default tests/cases/fft)
+"""
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import fft  # noqa: E402
+
+END_MARK = "F" * 28
+SEED = {("fwd", 10): 101, ("fwd", 12): 102, ("inv", 10): 201, ("inv", 12): 202}
+
+
+def limits(iq_w):
+    return -(1 << (iq_w - 1)), (1 << (iq_w - 1)) - 1
+
+
+def random_block(rng, iq_w, scale=1.0):
+    lo, hi = limits(iq_w)
+    top = int(hi * scale)
+    bottom = lo if scale == 1.0 else -top
+    return rng.integers(bottom, top + 1, 256), rng.integers(bottom, top + 1, 256)
+
+
+def tone_block(iq_w, freq):
+    _, hi = limits(iq_w)
+    n = np.arange(256)
+    amp = hi - 2
+    re = np.floor(amp * np.cos(2 * np.pi * freq * n / 256) + 0.5).astype(np.int64)
+    im = np.floor(amp * np.sin(2 * np.pi * freq * n / 256) + 0.5).astype(np.int64)
+    return re, im
+
+
+def impulse_block(iq_w, where):
+    lo, hi = limits(iq_w)
+    re = np.zeros(256, dtype=np.int64)
+    im = np.zeros(256, dtype=np.int64)
+    re[where] = hi
+    im[where] = lo
+    return re, im
+
+
+def error_block(rng, iq_w):
+    # an error slot's input: the first 64 positions are zero, the rest small
+    re, im = random_block(rng, iq_w, scale=0.125)
+    re[:64] = 0
+    im[:64] = 0
+    return re, im
+
+
+def extreme_block(rng, iq_w):
+    # corners of the range: the twiddle products overflow, and a = max, b = min pairs reach
+    # the clamp of the butterfly difference
+    lo, hi = limits(iq_w)
+    re = rng.choice([lo, hi], 256)
+    im = rng.choice([lo, hi], 256)
+    re[0], re[128] = hi, lo
+    im[5], im[133] = hi, lo
+    return re.astype(np.int64), im.astype(np.int64)
+
+
+def clamp_block(iq_w, inverse):
+    # every pair of the first stage is (max, min), so its differences all clamp
+    lo, hi = limits(iq_w)
+    re = np.full(256, hi, dtype=np.int64)
+    im = np.full(256, lo, dtype=np.int64)
+    d = 1 if inverse else 128
+    for p in range(256):
+        if p & d:
+            re[p] = lo
+            im[p] = hi
+    return re, im
+
+
+def schedule(rng, iq_w, inverse):
+    """Entries ('block', kind, blk, re, im) or ('gap', cycles, random_data)."""
+    transform = fft.fft_inv if inverse else fft.fft_fwd
+    if inverse:
+        tone = tone_block(iq_w, 3)
+    else:
+        tone = tone_block(iq_w, 37)
+    extreme = extreme_block(rng, iq_w)
+    clamp = clamp_block(iq_w, inverse)
+    for name, block in (("extreme", extreme), ("clamp", clamp)):
+        stats = fft.Stats()
+        transform(block[0], block[1], iq_w, stats)
+        if name == "extreme" and stats.tw_clamp == 0:
+            raise SystemExit(f"the extreme block reaches no twiddle clamp (iq_w {iq_w})")
+        if stats.bf_clamp == 0:
+            raise SystemExit(f"the {name} block reaches no butterfly clamp (iq_w {iq_w})")
+    return [
+        ("block", 1, 0, *random_block(rng, iq_w)),
+        ("block", 2, 0, *error_block(rng, iq_w)),
+        ("block", 1, 1, *tone),
+        ("gap", 256, True),
+        ("block", 1, 2, *extreme),
+        ("block", 2, 1, *random_block(rng, iq_w, scale=0.5)),
+        ("block", 0, 0, np.zeros(256, dtype=np.int64), np.zeros(256, dtype=np.int64)),
+        ("block", 1, 3, *impulse_block(iq_w, 5)),
+        ("block", 1, 0, *clamp),
+        ("gap", 637, False),
+        ("block", 1, 1, *random_block(rng, iq_w)),
+        ("block", 2, 2, *random_block(rng, iq_w, scale=0.25)),
+        ("gap", 300, False),
+    ]
+
+
+def word(valid, first, kind, blk, idx, re, im):
+    return f"{valid:x}{first:x}{kind:x}{blk:x}_{idx:02x}_{re & 0xFFFF:04x}_{im & 0xFFFF:04x}"
+
+
+def build(kind, iq_w):
+    inverse = kind == "inv"
+    transform = fft.fft_inv if inverse else fft.fft_fwd
+    latency = fft.INV_LATENCY if inverse else fft.FWD_LATENCY
+    rng = np.random.default_rng(SEED[(kind, iq_w)])
+    lo, hi = limits(iq_w)
+
+    stim = []
+    expect = {}
+    for entry in schedule(rng, iq_w, inverse):
+        if entry[0] == "gap":
+            _, cycles, noisy = entry
+            for _ in range(cycles):
+                re = int(rng.integers(lo, hi + 1)) if noisy else 0
+                im = int(rng.integers(lo, hi + 1)) if noisy else 0
+                stim.append(word(0, 0, 0, 0, 0, re, im))
+            continue
+        _, block_kind, blk, re, im = entry
+        out_re, out_im = transform(re, im, iq_w)
+        start = len(stim)
+        for p in range(256):
+            stim.append(word(1, int(p == 0), block_kind, blk, p, int(re[p]), int(im[p])))
+            expect[start + latency + p] = word(1, int(p == 0), block_kind, blk, p,
+                                               int(out_re[p]), int(out_im[p]))
+    if max(expect) >= len(stim):
+        raise SystemExit("the schedule ends before the last output")
+    idle = word(0, 0, 0, 0, 0, 0, 0)
+    lines = [f"{s}_{expect.get(c, idle)}" for c, s in enumerate(stim)]
+    return lines, len(expect)
+
+
+def main():
+    out_dir = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "tests" / "cases" / "fft"
+    out_dir.mkdir(parents=True, exist_ok=True)
+    for kind in ("fwd", "inv"):
+        for iq_w in (10, 12):
+            lines, outputs = build(kind, iq_w)
+            path = out_dir / f"{kind}_w{iq_w}.hex"
+            with path.open("w") as f:
+                f.write(f"// generated by model/gen_fft_vectors.py: fft_{kind}, IQ_W = {iq_w}, "
+                        f"{len(lines)} cycles, {outputs} outputs\n")
+                f.write("\n".join(lines))
+                f.write(f"\n{END_MARK}\n")
+            print(f"wrote {path}: {len(lines)} cycles, {outputs} outputs")
+
+
+if __name__ == "__main__":
+    main()

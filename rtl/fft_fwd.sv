@@ -1,0 +1,322 @@
+`default_nettype none
+//! Forward 256-point transform of the lane: radix-2^2 single-path delay feedback, decimation
+//! in frequency, natural order in and bit-reversed order out (output position p carries bin
+//! bitrev8(p)), one complex IQ_W-bit sample per cycle, output = DFT / 256.
+//!
+//! It sits between the intake and the per-bin stage, and takes both the data slots (the
+//! block's samples) and the error slots (the rotated decision errors) in one continuous
+//! stream. Eight butterflies with delays 128, 64, 32, 16, 8, 4, 2, 1 each scale by 1/2; the
+//! second of each pair folds in the trivial -j, and a twiddle multiplier follows the first
+//! three pairs. The lines of 128 and 64 words are the SRAM macros u_ffw_dl128 (row B) and
+//! u_ffw_dl64 (row C) behind this module's ffw128_* and ffw64_* ports, the shorter ones flops.
+//!
+//! Latency, from an element at the input to the same position at the output: 255 cycles of
+//! delay lines plus 14 of registers, 269 in all (a block's last sample in at cycle 255, its
+//! position 0 out at cycle 269). Each butterfly has one output register (8 cycles) and each
+//! twiddle multiplier two (6 cycles): an add of W + 1 bits and a multiply are each about one
+//! 12.5 ns cycle at the slow corner and cannot share one. The input goes straight into the first
+//! butterfly, so fin_* must come from registers; a register there would make 15 cycles, one over
+//! the 14 that the specification's critical-loop budget gives this unit.
+//!
+//! Clocks: clk_b drives the 128-word stage and its macro, clk_c the rest (the 64-word stage and
+//! its macro, the flop stages, the multipliers and the tags). The two are gated clones of one
+//! root, enabled together, so the 2 x IQ_W bits from the first stage's output register to the
+//! second stage are the only signals between them. Each stage keeps its own position counter,
+//! reloaded by the block start, so no control crosses.
+//!
+//! Stream contract: a block is 256 consecutive cycles, first and valid high at position 0,
+//! kind and blk constant over the block. Blocks follow each other on a 256-cycle grid, with
+//! zeros (valid low, or kind 0) in empty slots. A block that starts off the grid is taken whole
+//! if the unit has been idle for 269 cycles; otherwise it corrupts up to two blocks in flight.
+//! The clock must run from a block's first input to its last output, 525 cycles.
+module fft_fwd #(
+    parameter int IQ_W = 10
+) (
+    //! clocks and reset: clk_b and clk_c are clones of the lane clock; rst_n asynchronous
+    input  wire                   clk_b,
+    input  wire                   clk_c,
+    input  wire                   rst_n,
+    //! input stream (clk_c, registered upstream): position fin_idx of block fin_blk
+    input  wire                   fin_valid,
+    input  wire                   fin_first,
+    input  wire [1:0]             fin_kind,
+    input  wire [1:0]             fin_blk,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [7:0]             fin_idx,   //! implied by the block start; kept for the convention
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire signed [IQ_W-1:0] fin_re,
+    input  wire signed [IQ_W-1:0] fin_im,
+    //! output stream (clk_c): output position fo_idx carries bin bitrev8(fo_idx), 269 cycles later
+    output logic                  fo_valid,
+    output logic                  fo_first,
+    output logic [1:0]            fo_kind,
+    output logic [1:0]            fo_blk,
+    output logic [7:0]            fo_idx,
+    output logic signed [IQ_W-1:0] fo_re,
+    output logic signed [IQ_W-1:0] fo_im,
+    //! u_ffw_dl128 (clk_b): port 0 writes, port 1 reads, read data 2 cycles after the address
+    output logic                  ffw128_csb0,
+    output logic                  ffw128_web0,
+    output logic [7:0]            ffw128_addr0,
+    output logic [31:0]           ffw128_din0,
+    output logic                  ffw128_csb1,
+    output logic [7:0]            ffw128_addr1,
+    input  wire  [31:0]           ffw128_dout1,
+    //! u_ffw_dl64 (clk_c): as above
+    output logic                  ffw64_csb0,
+    output logic                  ffw64_web0,
+    output logic [7:0]            ffw64_addr0,
+    output logic [31:0]           ffw64_din0,
+    output logic                  ffw64_csb1,
+    output logic [7:0]            ffw64_addr1,
+    input  wire  [31:0]           ffw64_dout1
+);
+
+  // cycles from the unit's input to each stage's input
+  localparam int OFF_S128 = 0;
+  localparam int OFF_S64 = OFF_S128 + 128 + 1;
+  localparam int OFF_T0 = OFF_S64 + 64 + 1;
+  localparam int OFF_S32 = OFF_T0 + 2;
+  localparam int OFF_S16 = OFF_S32 + 32 + 1;
+  localparam int OFF_T1 = OFF_S16 + 16 + 1;
+  localparam int OFF_S8 = OFF_T1 + 2;
+  localparam int OFF_S4 = OFF_S8 + 8 + 1;
+  localparam int OFF_T2 = OFF_S4 + 4 + 1;
+  localparam int OFF_S2 = OFF_T2 + 2;
+  localparam int OFF_S1 = OFF_S2 + 2 + 1;
+  localparam int LATENCY = OFF_S1 + 1 + 1;
+
+  logic                   sync;
+  logic signed [IQ_W-1:0] s128_re;
+  logic signed [IQ_W-1:0] s128_im;
+  logic signed [IQ_W-1:0] s64_re;
+  logic signed [IQ_W-1:0] s64_im;
+  logic signed [IQ_W-1:0] t0_re;
+  logic signed [IQ_W-1:0] t0_im;
+  logic signed [IQ_W-1:0] s32_re;
+  logic signed [IQ_W-1:0] s32_im;
+  logic signed [IQ_W-1:0] s16_re;
+  logic signed [IQ_W-1:0] s16_im;
+  logic signed [IQ_W-1:0] t1_re;
+  logic signed [IQ_W-1:0] t1_im;
+  logic signed [IQ_W-1:0] s8_re;
+  logic signed [IQ_W-1:0] s8_im;
+  logic signed [IQ_W-1:0] s4_re;
+  logic signed [IQ_W-1:0] s4_im;
+  logic signed [IQ_W-1:0] t2_re;
+  logic signed [IQ_W-1:0] t2_im;
+  logic signed [IQ_W-1:0] s2_re;
+  logic signed [IQ_W-1:0] s2_im;
+
+  assign sync = fin_valid & fin_first;
+
+  // ------------------------------------------------------------------ pair 1: 128 (row B), 64 (row C)
+  fft_sdf_sram #(
+      .IQ_W  (IQ_W),
+      .LOG2D (7),
+      .SECOND(1'b0),
+      .INV   (1'b0),
+      .OFFSET(OFF_S128)
+  ) u_s128 (
+      .clk  (clk_b),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (fin_re),
+      .x_im (fin_im),
+      .y_re (s128_re),
+      .y_im (s128_im),
+      .csb0 (ffw128_csb0),
+      .web0 (ffw128_web0),
+      .addr0(ffw128_addr0),
+      .din0 (ffw128_din0),
+      .csb1 (ffw128_csb1),
+      .addr1(ffw128_addr1),
+      .dout1(ffw128_dout1)
+  );
+
+  fft_sdf_sram #(
+      .IQ_W  (IQ_W),
+      .LOG2D (6),
+      .SECOND(1'b1),
+      .INV   (1'b0),
+      .OFFSET(OFF_S64)
+  ) u_s64 (
+      .clk  (clk_c),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (s128_re),
+      .x_im (s128_im),
+      .y_re (s64_re),
+      .y_im (s64_im),
+      .csb0 (ffw64_csb0),
+      .web0 (ffw64_web0),
+      .addr0(ffw64_addr0),
+      .din0 (ffw64_din0),
+      .csb1 (ffw64_csb1),
+      .addr1(ffw64_addr1),
+      .dout1(ffw64_dout1)
+  );
+
+  fft_twiddle #(
+      .IQ_W  (IQ_W),
+      .PASS  (0),
+      .INV   (1'b0),
+      .OFFSET(OFF_T0)
+  ) u_t0 (
+      .clk  (clk_c),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (s64_re),
+      .x_im (s64_im),
+      .y_re (t0_re),
+      .y_im (t0_im)
+  );
+
+  // ------------------------------------------------------------------ pair 2: 32, 16
+  fft_sdf_flop #(
+      .IQ_W  (IQ_W),
+      .LOG2D (5),
+      .SECOND(1'b0),
+      .INV   (1'b0),
+      .OFFSET(OFF_S32)
+  ) u_s32 (
+      .clk  (clk_c),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (t0_re),
+      .x_im (t0_im),
+      .y_re (s32_re),
+      .y_im (s32_im)
+  );
+
+  fft_sdf_flop #(
+      .IQ_W  (IQ_W),
+      .LOG2D (4),
+      .SECOND(1'b1),
+      .INV   (1'b0),
+      .OFFSET(OFF_S16)
+  ) u_s16 (
+      .clk  (clk_c),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (s32_re),
+      .x_im (s32_im),
+      .y_re (s16_re),
+      .y_im (s16_im)
+  );
+
+  fft_twiddle #(
+      .IQ_W  (IQ_W),
+      .PASS  (1),
+      .INV   (1'b0),
+      .OFFSET(OFF_T1)
+  ) u_t1 (
+      .clk  (clk_c),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (s16_re),
+      .x_im (s16_im),
+      .y_re (t1_re),
+      .y_im (t1_im)
+  );
+
+  // ------------------------------------------------------------------ pair 3: 8, 4
+  fft_sdf_flop #(
+      .IQ_W  (IQ_W),
+      .LOG2D (3),
+      .SECOND(1'b0),
+      .INV   (1'b0),
+      .OFFSET(OFF_S8)
+  ) u_s8 (
+      .clk  (clk_c),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (t1_re),
+      .x_im (t1_im),
+      .y_re (s8_re),
+      .y_im (s8_im)
+  );
+
+  fft_sdf_flop #(
+      .IQ_W  (IQ_W),
+      .LOG2D (2),
+      .SECOND(1'b1),
+      .INV   (1'b0),
+      .OFFSET(OFF_S4)
+  ) u_s4 (
+      .clk  (clk_c),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (s8_re),
+      .x_im (s8_im),
+      .y_re (s4_re),
+      .y_im (s4_im)
+  );
+
+  fft_twiddle #(
+      .IQ_W  (IQ_W),
+      .PASS  (2),
+      .INV   (1'b0),
+      .OFFSET(OFF_T2)
+  ) u_t2 (
+      .clk  (clk_c),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (s4_re),
+      .x_im (s4_im),
+      .y_re (t2_re),
+      .y_im (t2_im)
+  );
+
+  // ------------------------------------------------------------------ pair 4: 2, 1
+  fft_sdf_flop #(
+      .IQ_W  (IQ_W),
+      .LOG2D (1),
+      .SECOND(1'b0),
+      .INV   (1'b0),
+      .OFFSET(OFF_S2)
+  ) u_s2 (
+      .clk  (clk_c),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (t2_re),
+      .x_im (t2_im),
+      .y_re (s2_re),
+      .y_im (s2_im)
+  );
+
+  fft_sdf_flop #(
+      .IQ_W  (IQ_W),
+      .LOG2D (0),
+      .SECOND(1'b1),
+      .INV   (1'b0),
+      .OFFSET(OFF_S1)
+  ) u_s1 (
+      .clk  (clk_c),
+      .rst_n(rst_n),
+      .sync (sync),
+      .x_re (s2_re),
+      .x_im (s2_im),
+      .y_re (fo_re),
+      .y_im (fo_im)
+  );
+
+  // ------------------------------------------------------------------ tags
+  fft_tags #(
+      .EXTRA(LATENCY - 256)
+  ) u_tags (
+      .clk      (clk_c),
+      .rst_n    (rst_n),
+      .in_valid (fin_valid),
+      .in_first (fin_first),
+      .in_kind  (fin_kind),
+      .in_blk   (fin_blk),
+      .out_valid(fo_valid),
+      .out_first(fo_first),
+      .out_kind (fo_kind),
+      .out_blk  (fo_blk),
+      .out_idx  (fo_idx)
+  );
+
+endmodule
+`default_nettype wire

@@ -1,0 +1,102 @@
+`default_nettype none
+//! Stream tags of a transform: the block's valid, kind and number carried from the input to
+//! the output, LATENCY = 256 + EXTRA cycles later, with first and the output position.
+//!
+//! Delaying the tags element by element would take LATENCY x 14 flops (3,766 at 269 cycles).
+//! A block's tags are constant over its 256 positions, so they move as one word per block
+//! instead: captured at the input's position 0, handed on 256 cycles later when the block has
+//! gone in, and put on the output EXTRA cycles after that, when its position 0 comes out. The
+//! 256-cycle grid comes from a position counter that the block start (valid with first)
+//! reloads; a slot without a start ends the block before it and outputs valid low. A block
+//! start off the grid restarts the counting, so a block after an idle gap of at least
+//! LATENCY cycles may start in any cycle.
+module fft_tags #(
+    parameter int EXTRA = 13    //! output latency beyond 256 cycles, 3..255
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        in_valid,
+    input  wire        in_first,
+    input  wire [1:0]  in_kind,
+    input  wire [1:0]  in_blk,
+    output logic       out_valid,
+    output logic       out_first,
+    output logic [1:0] out_kind,
+    output logic [1:0] out_blk,
+    output logic [7:0] out_idx
+);
+
+  logic             sync;           // block start
+  logic [7:0]       count;          // input position, once a block has started
+  logic             boundary;       // input position 0, with or without a block
+  logic             open_valid;     // block going in
+  logic [1:0]       open_kind;
+  logic [1:0]       open_blk;
+  logic             done_valid;     // block gone in, not yet at the output
+  logic [1:0]       done_kind;
+  logic [1:0]       done_blk;
+  logic [EXTRA-2:0] strobe;         // boundary, delayed 1..EXTRA-1 cycles
+
+  // ------------------------------------------------------------------ input grid
+  assign sync = in_valid & in_first;
+  assign boundary = sync | (count == 8'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (sync) begin
+      count <= 8'd1;
+    end else begin
+      count <= count + 8'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------ block tags in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+      open_kind <= '0;
+      open_blk <= '0;
+      done_valid <= 1'b0;
+      done_kind <= '0;
+      done_blk <= '0;
+    end else if (boundary) begin
+      open_valid <= sync;
+      open_kind <= sync ? in_kind : 2'd0;
+      open_blk <= sync ? in_blk : 2'd0;
+      done_valid <= open_valid;
+      done_kind <= open_kind;
+      done_blk <= open_blk;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe <= '0;
+    end else begin
+      strobe <= {strobe[EXTRA-3:0], boundary};
+    end
+  end
+
+  // ------------------------------------------------------------------ output tags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_kind <= '0;
+      out_blk <= '0;
+      out_idx <= '0;
+    end else if (strobe[EXTRA-2]) begin
+      out_valid <= done_valid;
+      out_first <= done_valid;
+      out_kind <= done_kind;
+      out_blk <= done_blk;
+      out_idx <= '0;
+    end else begin
+      out_first <= 1'b0;
+      out_idx <= out_idx + 8'd1;
+    end
+  end
+
+endmodule
+`default_nettype wire
