@@ -1,0 +1,144 @@
+"""Derotation, slicing, LLRs, decision errors and the error slot's input, bit-exact with
+rtl/derot_slice.sv.
+
+Each valid sample is turned by -phi with the Q14 sine/cosine table. OQPSK symbol i takes I from
+sample 2i and Q from sample 2i+1; 8PSK symbol i is sample 2i. Three 5-bit LLRs per symbol are
+packed two symbols to a soft beat. The decision error e = d - r is kept unrotated (one word per
+symbol) and turned by +phi, with the error gain, on its way into the forward transform.
+"""
+import numpy as np
+
+from model import tables
+
+MODE_OQPSK = 0
+MODE_8PSK = 1
+
+SYMBOLS = 96
+BEATS = 48
+POSITIONS = 256
+OVERLAP = 64
+LLR_MAX = 15
+SECTOR_SCALE = 181             # 256 / sqrt(2), rounded: b0 of 8PSK is (|r_re| - |r_im|) / sqrt(2)
+HALF_SQRT2_Q16 = 46341         # 65536 / sqrt(2), rounded
+COS_PI8_Q16 = 60547            # 65536 cos(pi/8), rounded
+SIN_PI8_Q16 = 25080            # 65536 sin(pi/8), rounded
+
+
+def amplitude(iq_w):
+    """Decision radius A: 2^(W-7), 8 at W = 10, the value of the convergence and loss studies
+    (model/study.py). The lane's output settles near A, since the LMS update drives it there."""
+    return 1 << (iq_w - 7)
+
+
+def err_shift(iq_w):
+    """Error gain G in bits, applied by the rotation back into the error slot: 8 at every W, from
+    the same studies."""
+    return 8
+
+
+def points(iq_w):
+    """(A_q, A_c, A_s) = A/sqrt(2), A cos(pi/8), A sin(pi/8), rounded through 16-bit fractions.
+
+    Integer arithmetic, so that the RTL's elaboration gives the same values for any A.
+    """
+    a = amplitude(iq_w)
+    return tuple((a * k + (1 << 15)) >> 16 for k in (HALF_SQRT2_Q16, COS_PI8_Q16, SIN_PI8_Q16))
+
+
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return max(low, min(high, value))
+
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift if shift > 0 else value
+
+
+def sincos(phi16):
+    a = tables.angle_index(phi16)
+    return tables.SINCOS_COS[a], tables.SINCOS_SIN[a]
+
+
+def derotate(yr, yi, c, s, iq_w):
+    """y * exp(-j phi): the product with the conjugate of (c + j s)."""
+    return sat(rnd(yr * c + yi * s, 14), iq_w), sat(rnd(yi * c - yr * s, 14), iq_w)
+
+
+def rotate(er, ei, c, s, iq_w):
+    """e * exp(+j phi) with the error gain."""
+    shift = 14 - err_shift(iq_w)
+    return sat(rnd(er * c - ei * s, shift), iq_w), sat(rnd(er * s + ei * c, shift), iq_w)
+
+
+def llr(u, scale):
+    return max(-LLR_MAX, min(LLR_MAX, rnd(u * scale, 4)))
+
+
+def sector_metric(rr, ri):
+    return ((abs(rr) - abs(ri)) * SECTOR_SCALE) >> 8
+
+
+def slice_oqpsk(r_i, r_q, iq_w):
+    a_q = points(iq_w)[0]
+    d_i = a_q if r_i >= 0 else -a_q
+    d_q = a_q if r_q >= 0 else -a_q
+    return sat(d_i - r_i, iq_w), sat(d_q - r_q, iq_w)
+
+
+def slice_8psk(rr, ri, iq_w):
+    _, a_c, a_s = points(iq_w)
+    if abs(rr) >= abs(ri):
+        dr, di = a_c, a_s
+    else:
+        dr, di = a_s, a_c
+    dr = dr if rr >= 0 else -dr
+    di = di if ri >= 0 else -di
+    return sat(dr - rr, iq_w), sat(di - ri, iq_w)
+
+
+def pack_llrs(b0, b1, b2):
+    return (b0 & 0x1F) | ((b1 & 0x1F) << 5) | ((b2 & 0x1F) << 10)
+
+
+def derot_slice(y_re, y_im, phi16, mode, llr_scale, iq_w):
+    """Returns (beats: 48 uint32, err_re: 96, err_im: 96) for one block's 192 valid samples."""
+    c, s = sincos(phi16)
+    words = []
+    err_re = np.zeros(SYMBOLS, dtype=np.int64)
+    err_im = np.zeros(SYMBOLS, dtype=np.int64)
+    for i in range(SYMBOLS):
+        if mode == MODE_OQPSK:
+            r_i = derotate(int(y_re[2 * i]), int(y_im[2 * i]), c, s, iq_w)[0]
+            r_q = derotate(int(y_re[2 * i + 1]), int(y_im[2 * i + 1]), c, s, iq_w)[1]
+            words.append(pack_llrs(llr(r_i, llr_scale), llr(r_q, llr_scale), 0))
+            err_re[i], err_im[i] = slice_oqpsk(r_i, r_q, iq_w)
+        else:
+            rr, ri = derotate(int(y_re[2 * i]), int(y_im[2 * i]), c, s, iq_w)
+            b0 = llr(sector_metric(rr, ri), llr_scale)
+            words.append(pack_llrs(b0, llr(rr, llr_scale), llr(ri, llr_scale)))
+            err_re[i], err_im[i] = slice_8psk(rr, ri, iq_w)
+    beats = np.zeros(BEATS, dtype=np.uint32)
+    for k in range(BEATS):
+        word = words[2 * k] | (words[2 * k + 1] << 15)
+        if mode == MODE_8PSK:
+            word |= 1 << 30
+        if k == 0:
+            word |= 1 << 31
+        beats[k] = word
+    return beats, err_re, err_im
+
+
+def error_stream(err_re, err_im, phi16, mode, iq_w):
+    """The error slot's 256 input positions: zeros, then rotated errors from position 64."""
+    c, s = sincos(phi16)
+    re = np.zeros(POSITIONS, dtype=np.int64)
+    im = np.zeros(POSITIONS, dtype=np.int64)
+    for i in range(SYMBOLS):
+        n = OVERLAP + 2 * i
+        if mode == MODE_OQPSK:
+            re[n], im[n] = rotate(int(err_re[i]), 0, c, s, iq_w)
+            re[n + 1], im[n + 1] = rotate(0, int(err_im[i]), c, s, iq_w)
+        else:
+            re[n], im[n] = rotate(int(err_re[i]), int(err_im[i]), c, s, iq_w)
+    return re, im
