@@ -1,0 +1,79 @@
+# demod_lane on sky130hd: settings of the OpenROAD flow scripts, by stage.
+# The netlist comes from synthesis outside the flow; FLOW_BUILD is the build folder given by the
+# make include that runs the flow.
+
+export DESIGN_NAME     = demod_lane
+export DESIGN_NICKNAME = demod_lane
+export PLATFORM        = sky130hd
+PROJECT_DIR           := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR        = $(PROJECT_DIR)/flow
+export WORK_HOME       = $(FLOW_BUILD)/orfs
+
+export SDC_FILE            = $(PROJECT_DIR)/constraints/demod_lane.sdc
+export PROJECT_SDC         = $(SDC_FILE)
+export VERILOG_FILES       = $(PROJECT_DIR)/rtl/demod_lane.sv
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/demod_lane.v
+
+# corners and views
+# both corners are repaired; the macros have a typical view only, in a run-time copy without the
+# 0.04 ns input slew limit, and the SDC derates them by 10%
+KIT_DIR                 = $(FLOW_BUILD)/kit
+MACRO_LIBS              = $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                          $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_LIBS)
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+export ADDITIONAL_LEFS  = $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                          $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export ADDITIONAL_GDS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+                          $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+# latches and scan flops come only from the scan scripts
+export DONT_USE_CELLS  += sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp* \
+                          sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrtn* \
+                          sky130_fd_sc_hd__edfxbp* sky130_fd_sc_hd__sdfbb* sky130_fd_sc_hd__sedfxbp*
+
+# floorplan
+# 2:1 with the long edge west; core = (cell area + macro area) / 0.45 from the first synthesis of
+# the full RTL (IQ_W = 10: 2,230,737 um2 with the macros), 3,423 sites (0.46 um) by 1,158 rows
+# (2.72 um), 12 sites and 2 rows inside the die
+export DIE_AREA            = 0 0 1585.62 3160.64
+export CORE_AREA           = 5.52 5.44 1580.10 3155.20
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+# the channels hold logic: the macro placer keeps cells off the macros by no more than the rows' cut
+export MACRO_PLACE_HALO    = 1 1
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/write_floorplan_def.tcl
+export REMOVE_ABC_BUFFERS  = 0
+
+# placement
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/write_place_def.tcl
+
+# clock tree and repair
+# port budgets follow the built tree, so the SDC is read again before repair (post_cts.tcl)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.0
+
+# routing: signals on met1 to met4, the grid on met4 and met5
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/padding.tcl
+
+# run
+export SKIP_REPORT_METRICS = 1
+export PNR_SEED            = 1

@@ -1,0 +1,133 @@
+# macro placement: four rows of two from the south, the forward path up the west column and the
+# return path down the east one (the architecture, sections 4 and 6)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set site_width 0.46
+
+# rows from the south: west macro, east macro
+set rows {
+  A u_intake_buf u_sym
+  B u_ffw_dl128  u_ffi_dl128
+  C u_ffw_dl64   u_ffi_dl64
+  D u_spec       u_coef
+}
+
+# channels in um: below row A, between rows, between the two macros of a row, and east of the
+# east column; every macro has pins on all four edges
+set channel_south 60.0
+set channel_rows 80.0
+set channel_middle 60.0
+set channel_east 40.0
+
+# most cell density in percent that the placer may give the channels beside and between the macros
+set channel_density 10
+set row_channel_density 40
+set mouth_length 120.0
+
+# reach of the clk_lane tree from its pin, in um, and the width of the blockage steps beyond it
+set clock_reach 3300.0
+set reach_step 50.0
+
+# top edges 0.8 um above a multiple of 6.9 um, where the macros' met4 pins meet the tracks
+set top_grid 6.9
+set top_offset 0.8
+
+proc find_macro {block wrapper} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    if {[string match "${wrapper}.*" [$inst getName]] || [string match "${wrapper}/*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 910 "expected one macro inside $wrapper, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc size_um {inst dbu} {
+  set master [$inst getMaster]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc snap_down {value grid origin} {
+  expr {$origin + floor(($value - $origin) / $grid + 1e-9) * $grid}
+}
+
+set placed 0
+set row_gaps {}
+set below [expr {$core_y0 + $channel_south}]
+foreach {row west east} $rows {
+  set west_inst [find_macro $block $west]
+  set east_inst [find_macro $block $east]
+  lassign [size_um $west_inst $dbu] west_w west_h
+  lassign [size_um $east_inst $dbu] east_w east_h
+  set height [expr {max($west_h, $east_h)}]
+
+  # lowest top edge on the 6.9 um grid that keeps the channel below the row
+  set top [expr {ceil(($below + $height - $top_offset) / $top_grid - 1e-9) * $top_grid + $top_offset}]
+
+  set east_x [snap_down [expr {$core_x1 - $channel_east - $east_w}] $site_width $core_x0]
+  set west_x [snap_down [expr {$east_x - $channel_middle - $west_w}] $site_width $core_x0]
+
+  foreach inst [list $west_inst $east_inst] x [list $west_x $east_x] h [list $west_h $east_h] {
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$top - $h}]] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    incr placed
+  }
+  utl::info FLW 911 [format "row %s: %s at x %.2f, %s at x %.2f, top edge %.2f um" \
+    $row $west $west_x $east $east_x $top]
+  if {$row ne "A"} {
+    lappend row_gaps [expr {max($west_x, $previous_west_x)}] [expr {$below - $channel_rows}] [expr {$top - $height}]
+  }
+  set previous_west_x $west_x
+  set below [expr {$top + $channel_rows}]
+}
+
+# the channels are the only way between the rows and the columns; the placer may use them only
+# thinly, so that their wires keep the tracks (the middle and east channels from row A to row D,
+# and the channels between rows)
+set middle_x0 [expr {$west_x + $west_w}]
+set middle_x1 $east_x
+set rows_y0 [expr {$core_y0 + $channel_south}]
+set rows_y1 [expr {$below - $channel_rows}]
+create_blockage -region [list $middle_x0 $rows_y0 $middle_x1 $rows_y1] -max_density $channel_density
+create_blockage -region [list [expr {$east_x + $east_w}] $rows_y0 $core_x1 $rows_y1] -max_density $channel_density
+foreach {x0 y0 y1} $row_gaps {
+  set mouth_x0 [expr {$middle_x0 - $mouth_length}]
+  set mouth_x1 [expr {$middle_x1 + $mouth_length}]
+  set west_mouth [expr {$x0 + $mouth_length / 2}]
+  create_blockage -region [list $west_mouth $y0 $mouth_x0 $y1] -max_density $row_channel_density
+  create_blockage -region [list $mouth_x1 $y0 [expr {$east_x + $east_w}] $y1] -max_density $row_channel_density
+  # the mouths: the west end of each row channel, and where it meets the middle one
+  create_blockage -region [list $x0 $y0 $west_mouth $y1] -max_density $channel_density
+  create_blockage -region [list $mouth_x0 $y0 $middle_x0 $y1] -max_density $channel_density
+  create_blockage -region [list $middle_x1 $y0 $mouth_x1 $y1] -max_density $channel_density
+}
+
+# clk_lane reaches its sinks from the pin at the south-west corner; beyond about 3.4 mm (Manhattan)
+# its tree outgrows the 3.5 ns insertion limit, so the north-east stays free of cells, in steps
+set pin_box [[lindex [[$block findBTerm clk_lane] getBPins] 0] getBBox]
+set pin_x [expr {[$pin_box xMin] / double($dbu)}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+for {set x $core_x0} {$x < $core_x1} {set x [expr {$x + $reach_step}]} {
+  set y [expr {$pin_y + $clock_reach - ($x + $reach_step - $pin_x)}]
+  if {$y < $core_y1} {
+    create_blockage -region [list $x [expr {max($y, $below - $channel_rows)}] [expr {min($x + $reach_step, $core_x1)}] $core_y1] -soft
+  }
+}
+
+set macros [llength [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set inst
+}]]
+if {$placed != $macros} {
+  utl::error FLW 912 "placed $placed macros of $macros"
+}

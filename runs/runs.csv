@@ -1,0 +1,9 @@
+run,stage,iq_w,std_cells,cell_area_um2,utilization_pct,clk_lane_wns_ns,clk_lane_tns_ns,clk_fec_wns_ns,clk_fec_tns_ns,hold_wns_ns,overflow_tracks,channel_overflow_tracks,drc,record
+synth-01,synthesis,10,50298,513121,44.9,-,-,-,-,-,-,-,-,synth-01.rst
+place-01,placement+grt,10,-,-,46.8,0.553,0.000,0.180,0.000,-1.670,5886,-,-,place-01.rst
+place-02,placement+grt,10,-,-,-,-,-,-,-,-,147,-,-,place-01.rst
+place-03,placement+grt,10,-,-,-,-,-,-,-,-,66,2,-,place-01.rst
+place-04,placement+grt,10,-,-,46.7,0.818,0.000,0.814,0.000,-1.706,35,0,-,place-01.rst
+cts-01,cts,10,-,-,48.4,0.781,0.000,-,-,-,-,-,-,cts-01.rst
+place-05,placement+grt,10,55417,598065,46.6,0.447,0.000,1.140,0.000,-1.691,102,0,-,place-05.rst
+place-06,placement+grt,10,55766,597075,46.6,0.811,0.000,1.098,0.000,-1.606,52,0,-,place-06.rst

@@ -1,0 +1,216 @@
+# Flow targets for demod_lane, included by the top Makefile; tools/README.rst lists them.
+# Each stage keeps a SHA-256 stamp of what it reads, so it runs again when the content of an input
+# changes, never for a date alone, and a layout stage restarts from the first one that changed.
+
+FLOW_NUM_CORES ?= 6
+IQ_W           ?= 10
+SIGNOFF        ?= signoff
+FLOW_HOME      ?= /opt/orfs/flow
+PDK_ROOT       ?= /opt/pdk
+
+FB     := $(CURDIR)/build/flow
+KIT    := $(FB)/kit
+SYN    := $(FB)/synth
+STAMPS := $(FB)/stamps
+ORFS_WORK := $(FB)/orfs
+RESULTS := $(ORFS_WORK)/results/sky130hd/demod_lane/base
+
+SC_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SLOW_LIB     := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB     := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+MACRO_LIBS   := $(foreach m,$(SRAMS),$(KIT)/$(m)_TT_1p8V_25C.lib)
+MACRO_LEFS   := $(foreach m,$(SRAMS),$(KIT)/$(m).lef)
+MACRO_GDS    := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+TECH_LEF     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+SC_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+SDC_FILE     := $(CURDIR)/constraints/demod_lane.sdc
+SYNTH_RTL    ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+# modules that rtl/ lacks come from here, for trial runs only
+SYNTH_LIBRARY_FILES ?=
+
+export FLOW_HOME PDK_ROOT TECH_LEF SC_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_GDS SDC_FILE IQ_W
+export MACRO_SLOW_LIBS := $(MACRO_LIBS)
+export MACRO_FAST_LIBS := $(MACRO_LIBS)
+export FLOW_BUILD := $(FB)
+
+# content stamps
+# $(call stamp,FILES,WORDS): the stamp's content is the hash of the files and the words; the file is
+# rewritten only when that changes, so make's date comparison follows content.
+define stamp
+	@mkdir -p $(@D)
+	@{ for f in $(1); do sha256sum "$$f"; done; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp $(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# run-time copies of the macro views
+# The Liberty copy drops the 0.04 ns slew limit on address and mask pins (the SDC sets its own);
+# the LEF copy gives each input an antenna gate area, which the kit's abstract lacks.
+$(STAMPS)/kit.sha: FORCE
+	$(call stamp,$(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(m).lef),kit: no 0.04 ns slew limit; ANTENNAGATEAREA 0.06)
+
+$(KIT)/%_TT_1p8V_25C.lib: $(STAMPS)/kit.sha
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$*_TT_1p8V_25C.lib > $@
+
+$(KIT)/%.lef: $(STAMPS)/kit.sha
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(SRAM_DIR)/lef/$*.lef > $@
+
+.PHONY: kit
+kit: $(MACRO_LIBS) $(MACRO_LEFS)
+
+# synthesis
+$(STAMPS)/synth.sha: FORCE | $(MACRO_LIBS) $(MACRO_LEFS)
+	$(call stamp,$(SYNTH_RTL) $(SYNTH_LIBRARY_FILES) $(SDC_FILE) $(CURDIR)/tools/synth.tcl $(SLOW_LIB) $(MACRO_LIBS),IQ_W=$(IQ_W) $(notdir $(SYNTH_RTL)))
+
+$(SYN)/demod_lane.v: $(STAMPS)/synth.sha | $(MACRO_LIBS) $(MACRO_LEFS)
+	@mkdir -p $(SYN)
+	SYNTH_OUT=$(SYN) SYNTH_RTL="$(SYNTH_RTL)" SYNTH_LIBRARY_FILES="$(SYNTH_LIBRARY_FILES)" \
+	NUM_CORES=$(FLOW_NUM_CORES) gatesyn tools/synth.tcl > $(SYN)/synth.log 2>&1 || { tail -30 $(SYN)/synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(SYN)/synth.log | tail -1
+
+.PHONY: synth
+synth: $(SYN)/demod_lane.v
+
+# layout: the OpenROAD flow scripts with laypnr as OPENROAD_EXE, from the netlist above
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       FLOW_BUILD=$(FB) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_NUM_CORES) PDK_ROOT=$(PDK_ROOT)
+
+FLOORPLAN_INPUTS := $(addprefix $(CURDIR)/flow/,config.mk pins.tcl floorplan.tcl tapcell.tcl pdn.tcl \
+                    scan_replace.tcl write_floorplan_def.tcl fastroute.tcl)
+PLACE_INPUTS     := $(addprefix $(CURDIR)/flow/,post_global_place.tcl scan_stitch.tcl padding.tcl write_place_def.tcl)
+GRT_INPUTS       := $(CURDIR)/tools/grt.tcl $(CURDIR)/flow/fastroute.tcl
+
+$(STAMPS)/floorplan.sha: FORCE | $(SYN)/demod_lane.v
+	$(call stamp,$(SYN)/demod_lane.v $(SDC_FILE) $(MACRO_LIBS) $(MACRO_LEFS) $(FLOORPLAN_INPUTS),floorplan-1)
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	$(call stamp,$(STAMPS)/floorplan.sha $(PLACE_INPUTS),place-1)
+
+$(STAMPS)/grt.sha: $(STAMPS)/place.sha FORCE
+	$(call stamp,$(STAMPS)/place.sha $(GRT_INPUTS),grt-1)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(SYN)/demod_lane.v
+	@mkdir -p $(RESULTS)
+	cp $(SYN)/demod_lane.v $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/2_*.odb $(RESULTS)/3_*.odb
+	$(ORFS) do-1_synth do-floorplan > $(FB)/floorplan.log 2>&1 || { grep -E 'ERROR|Error' $(FB)/floorplan.log | tail -20; exit 1; }
+	@test -f $(RESULTS)/2_floorplan.def
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
+	rm -f $(RESULTS)/3_*.odb
+	$(ORFS) do-place > $(FB)/place.log 2>&1 || { grep -E 'ERROR|Error' $(FB)/place.log | tail -20; exit 1; }
+	@test -f $(RESULTS)/3_place.def
+
+$(FB)/grt/congestion.rpt: $(STAMPS)/grt.sha | $(RESULTS)/3_place.odb
+	@mkdir -p $(FB)/grt
+	RESULTS_DIR=$(RESULTS) GRT_OUT=$(FB)/grt PROJECT_DIR=$(CURDIR) NUM_CORES=$(FLOW_NUM_CORES) \
+	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
+	laypnr -exit tools/grt.tcl > $(FB)/grt/grt.log 2>&1 || { tail -20 $(FB)/grt/grt.log; exit 1; }
+
+.PHONY: floorplan place grt
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+grt: $(FB)/grt/congestion.rpt
+
+# timing of a saved stage, by clock, at both corners
+$(FB)/timing/%.timing.txt: $(RESULTS)/%.odb
+	@mkdir -p $(FB)/timing
+	STAGE=$* RESULTS_DIR=$(RESULTS) TIMING_OUT=$(FB)/timing laypnr -exit tools/timing.tcl > $(FB)/timing/$*.log 2>&1 || { tail -20 $(FB)/timing/$*.log; exit 1; }
+	@cat $@
+
+.PHONY: timing-place
+timing-place: $(FB)/timing/3_place.timing.txt
+
+# the placed design against the floorplan and scan targets
+CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+.PHONY: check-floorplan
+check-floorplan: $(RESULTS)/3_place.odb
+	CHECK_DEF=$(RESULTS)/3_place.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+	CHECK_ROUTE=$(CURDIR)/flow/fastroute.tcl \
+	CHECK_SYNTH_AREA=$$(awk '$$NF == "cells" {print $$2; exit}' $(SYN)/cell_usage.txt) \
+	openroad -exit $(CURDIR)/scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan|Error)' | tee $(FB)/check_floorplan.txt
+	@grep -q '^check_floorplan: all checks passed' $(FB)/check_floorplan.txt
+
+# pictures (openroad, which reads the DEF)
+IMAGE_ENV = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)"
+$(FB)/place.png: $(RESULTS)/3_place.odb
+	$(IMAGE_ENV) IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_PNG=$@ openroad -exit $(CURDIR)/flow/save_image.tcl > $(FB)/image.log 2>&1
+
+.PHONY: image
+image: $(FB)/place.png
+
+# eqcheck: the placed netlist (scan stitched) against the RTL
+# eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder, with
+# its inputs one below. scan_out leaves both designs (the scan path is not functional), scan_en is
+# held at 0, and the taps, which have no function, are dropped.
+EQ := $(shell mkdir -p $(FB) && cd $(FB) && pwd -P)/eqcheck
+comma := ,
+EQ_LIBS = $(subst ' ','$(comma) ',$(strip $(foreach l,$(SLOW_LIB) $(MACRO_LIBS),'in/$(notdir $(l))')))
+$(EQ)/in/net.v: $(RESULTS)/3_place.odb
+	@mkdir -p $(EQ)/in
+	sed -e 's/^    scan_in,$$/    scan_in);/' -e '/^    scan_out);$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' \
+	  $(RESULTS)/3_place.v > $@
+	@grep -q '^ wire \[15:0\] scan_out;' $@ && ! grep -q '^    scan_out);' $@
+
+$(EQ)/in/ref.v: $(SYN)/demod_lane.v
+	@mkdir -p $(EQ)/in
+	gatesyn ref --top demod_lane -G IQ_W=$(IQ_W) --lib $(SLOW_LIB) $(addprefix --lib ,$(MACRO_LIBS)) \
+	  --remove-port scan_out --findings $(EQ)/in/ref.findings -o $@ $(SYNTH_RTL) > $(EQ)/ref.log 2>&1 || { tail -20 $(EQ)/ref.log; exit 1; }
+
+.PHONY: eqcheck
+eqcheck: $(EQ)/in/net.v $(EQ)/in/ref.v
+	rm -rf $(EQ)/in/stages && cp -r $(SYN)/stages $(EQ)/in/stages
+	cp $(SLOW_LIB) $(MACRO_LIBS) $(EQ)/in/
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'demod_lane'"; \
+	  echo "verilog_design2_top: 'demod_lane'"; \
+	  echo "liberty_files: [$(EQ_LIBS)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_lane', 'clk_fec', 'pclk', 'scan_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['sky130_fd_sc_hd__tapvpwrvgnd_1']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(FLOW_NUM_CORES)"; \
+	  echo "budget_wall_s: 2400"; \
+	  echo "report_json: eqcheck.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQ)/job.yaml
+	cd $(EQ) && eqcheck --config job.yaml > run.out 2>&1; status=$$?; tail -5 run.out; exit $$status
+
+# early sign-off on the placed DEF, and the CI flow through placement
+SIGNOFF_CONFIG ?= signoff/demod_lane.toml
+.PHONY: early ci-place ci-flow
+early: $(RESULTS)/3_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+
+ci-place: $(RESULTS)/3_place.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) early
+
+ci-flow: ci-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck
+
+# clock tree (POST_CTS_TCL reads the SDC again and repairs at both corners)
+CTS_INPUTS := $(CURDIR)/flow/post_cts.tcl
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	$(call stamp,$(STAMPS)/place.sha $(CTS_INPUTS),cts-1)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/4_*.odb
+	$(ORFS) do-cts > $(FB)/cts.log 2>&1 || { grep -E 'ERROR|Error' $(FB)/cts.log | tail -20; exit 1; }
+
+.PHONY: cts
+cts: $(RESULTS)/4_cts.odb

@@ -1,0 +1,60 @@
+# gatesyn script: demod_lane at the slow corner (ss, 1.60 V, 100 C), flat, registers kept by name.
+# Run as: gatesyn tools/synth.tcl, with the variables that tools/flow.mk exports:
+#   SYNTH_OUT      folder for the netlist, the stages for eqcheck and the reports
+#   SYNTH_RTL      the RTL files; SYNTH_LIBRARY_FILES files that only fill in missing modules
+#   IQ_W           the lane's internal I/Q width
+#   SLOW_LIB, MACRO_SLOW_LIBS, TECH_LEF, SC_LEF, MACRO_LEFS, SDC_FILE, NUM_CORES
+
+set out $::env(SYNTH_OUT)
+file mkdir $out
+set_thread_count $::env(NUM_CORES)
+
+# the cell library first, since it gives the units; macros last
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(MACRO_SLOW_LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# the platform's own exclusions, every scan flop and latch (the scan swap and the stitcher add
+# them after the floorplan), flops with both outputs or odd controls, which have no plain scan twin,
+# and the delay cells, which only hold repair places
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl*
+  sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrbp* sky130_fd_sc_hd__dfsbp* sky130_fd_sc_hd__dfxbp*
+  sky130_fd_sc_hd__dfrtn* sky130_fd_sc_hd__edfxbp*
+  sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+}
+
+# the source
+set rtl_args [list -top demod_lane -parameter IQ_W=$::env(IQ_W)]
+if {[info exists ::env(SYNTH_LIBRARY_FILES)] && $::env(SYNTH_LIBRARY_FILES) ne ""} {
+  foreach file $::env(SYNTH_LIBRARY_FILES) {
+    lappend rtl_args -library_file $file
+  }
+}
+read_rtl {*}$rtl_args {*}$::env(SYNTH_RTL)
+
+# registers pair by name with the RTL for the sign-off proof, and hold their own polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# the root muxes and clock gates are the clock structure: never merged or resized away
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp* || ref_name =~ sky130_fd_sc_hd__mux2_4"]
+
+synthesize -stages $out/stages
+
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cell_usage.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 > $out/checks.txt
+write_register_record $out/registers.tsv
+write_netlist $out/demod_lane.v
