@@ -1,0 +1,254 @@
+# insertion delay and skew of each clock tree (lane, clk_fec, pclk) in one mode, at ss, tt and ff.
+# Run from the project root: LAYOUT=... MODE=func|shift [SPEF=...] openroad -no_init -exit scripts/clock_report.tcl
+#
+# A tree is everything below one root mux: buffers, inverters and clock gates pass the clock,
+# and its sinks are the clock pins of flops, latches and macros. In func the tree is timed from
+# its own clock pin, in shift from scan_clk through the root mux. Insertion is the late (derated)
+# arrival of the source's rising edge at a sink; skew is the largest minus the least of those
+# arrivals over the tree's sinks, at one corner. Arrival differences between trees are hops,
+# which the slack checks cover, not skew.
+
+set script_name clock_report
+set default_corners {ss tt ff}
+source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] read_timing.tcl]
+
+set limits {
+  lane {port clk_lane insertion 3.5 skew 0.6}
+  fec  {port clk_fec  insertion 3.0 skew 0.5}
+  apb  {port pclk     insertion 3.0 skew 0.5}
+}
+# a net of a built tree drives a leaf cluster, far below this; more means no tree was built
+set max_tree_fanout 100
+
+proc pin_loads {pin} {
+  set loads {}
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach other [get_pins -of_objects $net] {
+    if {[get_property $other direction] in {input inout}} {
+      lappend loads $other
+    }
+  }
+  return $loads
+}
+
+# antenna diodes drive nothing and take no clock
+proc drives_nothing {inst} {
+  expr {![llength [get_pins -of_objects $inst -filter "direction == output"]]}
+}
+
+proc is_buffer_or_inverter {inst} {
+  set cell [$inst liberty_cell]
+  expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}
+}
+
+# outputs that a combinational arc from this input reaches: a buffer, inverter, mux or clock gate
+proc passed_to {pin} {
+  set outputs {}
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "combinational"} {
+      lappend outputs [$edge to_pin]
+    }
+  }
+  $edges finish
+  return $outputs
+}
+
+# root muxes: from each clock port through buffers and inverters to the first other cell
+set roots {}
+foreach {tree limit} $limits {
+  set bterm [$block findBTerm [dict get $limit port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    measure_fail $script_name "no connected port [dict get $limit port]"
+  }
+  set front [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"]
+  set found {}
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    set next {}
+    foreach pin $front {
+      set inst [$pin instance]
+      if {[is_buffer_or_inverter $inst]} {
+        foreach out [passed_to $pin] {
+          lappend next {*}[pin_loads $out]
+        }
+      } elseif {![drives_nothing $inst]} {
+        lappend found $pin
+      }
+    }
+    set front $next
+  }
+  if {[llength $found] != 1} {
+    measure_fail $script_name "[dict get $limit port] reaches [llength $found] cells past its buffers, not one root mux"
+  }
+  set mux_input [lindex $found 0]
+  set mux_outputs [passed_to $mux_input]
+  if {[llength $mux_outputs] != 1} {
+    measure_fail $script_name "[get_full_name $mux_input] is no root mux input"
+  }
+  dict set roots $tree [lindex $mux_outputs 0]
+  puts [format "  %-5s tree: root mux %s (from %s)" $tree [get_full_name [[lindex $mux_outputs 0] instance]] [dict get $limit port]]
+}
+
+# sinks of each tree, by a walk down from the root mux
+set sinks {}
+set strays {}
+set unbuilt {}
+set macro_pins_total 0
+foreach inst [get_cells *] {
+  if {[get_property $inst ref_name] in $macro_masters} {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[regexp {^clk[0-9]*$} [get_property $pin lib_pin_name]]} {
+        incr macro_pins_total
+      }
+    }
+  }
+}
+dict for {tree root} $roots {
+  set tree_sinks {}
+  set macro_pins 0
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach driver $front {
+      set loads [pin_loads $driver]
+      if {[llength $loads] > $max_tree_fanout} {
+        lappend unbuilt "[get_full_name $driver] ([llength $loads] loads)"
+      }
+      foreach pin $loads {
+        set inst [$pin instance]
+        if {[get_property $inst ref_name] in $macro_masters} {
+          lappend tree_sinks $pin
+          incr macro_pins
+          continue
+        }
+        set outputs [passed_to $pin]
+        if {[llength $outputs]} {
+          lappend next {*}$outputs
+        } elseif {[get_property $pin is_register_clock]} {
+          lappend tree_sinks $pin
+        } elseif {![drives_nothing $inst]} {
+          lappend strays [get_full_name $pin]
+        }
+      }
+    }
+    set front $next
+  }
+  dict set sinks $tree $tree_sinks
+  dict set macro_count $tree $macro_pins
+}
+
+# every register must hang on one of the trees
+set on_trees {}
+dict for {tree tree_sinks} $sinks {
+  foreach pin $tree_sinks {
+    dict set on_trees [get_full_name $pin] $tree
+  }
+}
+set off_trees {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [passed_to $pin]]} continue
+  if {![dict exists $on_trees [get_full_name $pin]]} {
+    lappend off_trees [get_full_name $pin]
+  }
+}
+
+# arrivals: the late arrival of the source clock's rising edge, at each corner
+set problems {}
+if {[llength $unbuilt]} {
+  lappend problems "no clock tree built: [llength $unbuilt] tree nets drive over $max_tree_fanout pins, e.g. [lindex $unbuilt 0]"
+}
+if {[llength $off_trees]} {
+  lappend problems "[llength $off_trees] register clock pins hang on none of the three trees, e.g. [lindex $off_trees 0]"
+}
+if {[llength $strays]} {
+  puts "  note: [llength $strays] clock loads are neither sinks nor tree cells, e.g. [lindex $strays 0]"
+}
+if {[dict get $macro_count lane] != 16 || $macro_pins_total != 16} {
+  lappend problems "the lane tree reaches [dict get $macro_count lane] of the $macro_pins_total macro clock pins; the specification has 16, all on it"
+}
+
+proc sink_arrivals {pin clock} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner path_clock]} continue
+      if {$path_clock ne $clock} continue
+      set time [$path arrival]
+      if {![dict exists $found $corner] || $time > [dict get $found $corner]} {
+        dict set found $corner $time
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+sta::worst_slack_cmd max
+set misses 0
+puts [format "  %-5s %-6s %6s %10s %10s %8s %8s  %s" tree corner sinks "insert ns" "limit" "skew ns" "limit" "latest / earliest sink"]
+dict for {tree limit} $limits {
+  set clock [expr {$mode eq "shift" ? "scan_clk" : [dict get $limit port]}]
+  set tree_sinks [dict get $sinks $tree]
+  if {![llength $tree_sinks]} {
+    lappend problems "the $tree tree has no sinks"
+    continue
+  }
+  set late {}
+  set missing {}
+  foreach pin $tree_sinks {
+    set arrivals [sink_arrivals $pin $clock]
+    foreach corner $corners {
+      if {![dict exists $arrivals $corner]} {
+        lappend missing [get_full_name $pin]
+        continue
+      }
+      dict lappend late $corner [list [expr {[dict get $arrivals $corner] * 1e9}] $pin]
+    }
+  }
+  if {[llength $missing]} {
+    lappend problems "$clock has no arrival at [llength $missing] sink pins of the $tree tree, e.g. [lindex $missing 0]"
+    continue
+  }
+  foreach corner $corners {
+    set sorted [lsort -real -index 0 [dict get $late $corner]]
+    lassign [lindex $sorted end] latest latest_pin
+    lassign [lindex $sorted 0] earliest earliest_pin
+    set skew [expr {$latest - $earliest}]
+    set verdict ""
+    if {$latest > [dict get $limit insertion]} {
+      append verdict " INSERTION MISSED"
+      incr misses
+    }
+    if {$skew > [dict get $limit skew]} {
+      append verdict " SKEW MISSED"
+      incr misses
+    }
+    puts [format "  %-5s %-6s %6d %10.3f %10.3f %8.3f %8.3f  %s / %s%s" $tree $corner [llength $sorted] \
+      $latest [dict get $limit insertion] $skew [dict get $limit skew] \
+      [get_full_name $latest_pin] [get_full_name $earliest_pin] $verdict]
+  }
+  if {$tree eq "lane"} {
+    puts "        the lane tree holds [dict get $macro_count lane] macro clock pins"
+  }
+}
+
+foreach problem $problems {
+  puts "$script_name: $problem"
+}
+if {[llength $problems]} {
+  puts "$script_name: ERROR ($mode) the figures can't be computed"
+  exit 2
+}
+if {$misses} {
+  puts "$script_name: FAIL ($mode) $misses limits missed"
+  exit 1
+}
+puts "$script_name: PASS ($mode)"

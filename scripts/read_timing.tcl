@@ -1,0 +1,68 @@
+# sourced after read_layout.tcl: libraries at the corners named, the project's constraints in one
+# mode with the tree's clocks propagated, and parasitics.
+#   MODE     func or shift; CORNERS a subset of "ss tt ff" (the script sets a default)
+#   SPEF     extracted parasitics for every corner, or SPEF_SS, SPEF_TT, SPEF_FF one a corner;
+#            without them a placed layout is timed by placement estimates, and a routed one only
+#            with PARASITICS=estimate
+
+set corner_libs {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
+set mode [measure_env MODE func]
+set corners [measure_env CORNERS $default_corners]
+if {$mode ni {func shift}} {
+  measure_fail $script_name "MODE is '$mode', not func or shift"
+}
+foreach corner $corners {
+  if {![dict exists $corner_libs $corner]} {
+    measure_fail $script_name "corner '$corner' is none of ss, tt, ff"
+  }
+}
+
+# the kit's cells at each corner; the SRAMs have a typical view only, used at every corner with
+# the 10% derate that the constraints put on them
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner [file join $pdk_ref sky130_fd_sc_hd lib sky130_fd_sc_hd__[dict get $corner_libs $corner].lib]
+  foreach sram $srams {
+    read_liberty -corner $corner [file join $pdk_ref sky130_sram_macros lib ${sram}_TT_1p8V_25C.lib]
+  }
+}
+
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+set sdc [measure_env SDC [file join $project_dir constraints demod_lane.sdc]]
+set here [pwd]
+cd $project_dir
+read_sdc $sdc
+cd $here
+set_propagated_clock [all_clocks]
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set spef_read {}
+foreach corner $corners {
+  set spef [measure_env SPEF_[string toupper $corner] [measure_env SPEF]]
+  if {$spef eq ""} continue
+  if {![file exists $spef]} {
+    measure_fail $script_name "no SPEF file $spef"
+  }
+  read_spef -corner $corner $spef
+  lappend spef_read $corner
+}
+if {[llength $spef_read] == [llength $corners]} {
+  set parasitics "extracted (SPEF)"
+} elseif {[llength $spef_read]} {
+  measure_fail $script_name "SPEF given for $spef_read but not for every corner of $corners"
+} elseif {$routed && [measure_env PARASITICS] ne "estimate"} {
+  measure_fail $script_name "the layout is routed but no SPEF was given (or set PARASITICS=estimate)"
+} else {
+  source [file join $platform_dir setRC.tcl]
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+puts "$script_name: layout [file tail $layout], mode $mode, corners $corners, parasitics $parasitics"

@@ -1,0 +1,77 @@
+# starting utilisation and shape of the floorplan: (standard cells + macros) / core against the
+# specification's 45%, and a 2:1 rectangle with the long edge west.
+# Run from the project root: LAYOUT=.../2_floorplan.def openroad -no_init -exit scripts/utilization.tcl
+#
+# Standard cells are every placed or unplaced instance but macros, fill, decap and well taps; taps
+# are shown apart and left out, since the core was sized from the synthesised netlist before
+# they were added. UTIL_TOLERANCE (percentage points, default 1.0) is how far from 45% the
+# figure may lie, since the core is cut to whole sites and rows and the netlist moves a little
+# after the core is sized; ASPECT_TOLERANCE (default 0.01) is how far the ratios may lie from 2.
+
+set script_name utilization
+source [file join [file dirname [info script]] read_layout.tcl]
+
+set target_pct 45.0
+set util_tolerance [measure_env UTIL_TOLERANCE 1.0]
+set aspect_tolerance [measure_env ASPECT_TOLERANCE 0.01]
+set dbu [$block getDbUnitsPerMicron]
+
+set area {cell 0.0 macro 0.0 tap 0.0 fill 0.0 decap 0.0}
+set count {cell 0 macro 0 tap 0 fill 0 decap 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set kind [cell_kind $master]
+  dict set area $kind [expr {[dict get $area $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  dict incr count $kind
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_w [expr {double([$die dx]) / $dbu}]
+set die_h [expr {double([$die dy]) / $dbu}]
+set core_w [expr {double([$core dx]) / $dbu}]
+set core_h [expr {double([$core dy]) / $dbu}]
+set core_area [expr {$core_w * $core_h}]
+if {$core_area <= 0 || [dict get $count cell] == 0} {
+  measure_fail $script_name "no core area or no standard cells in $layout"
+}
+
+set used [expr {[dict get $area cell] + [dict get $area macro]}]
+set util [expr {100.0 * $used / $core_area}]
+set util_taps [expr {100.0 * ($used + [dict get $area tap]) / $core_area}]
+
+puts "$script_name: layout [file tail $layout]"
+puts [format "  die           %9.2f x %9.2f um" $die_w $die_h]
+puts [format "  core          %9.2f x %9.2f um  = %12.0f um2" $core_w $core_h $core_area]
+puts [format "  cells         %9d instances   %12.0f um2" [dict get $count cell] [dict get $area cell]]
+puts [format "  macros        %9d instances   %12.0f um2" [dict get $count macro] [dict get $area macro]]
+puts [format "  taps          %9d instances   %12.0f um2 (left out)" [dict get $count tap] [dict get $area tap]]
+if {[dict get $count fill] || [dict get $count decap]} {
+  puts [format "  fill, decap   %9d instances   %12.0f um2 (left out)" \
+    [expr {[dict get $count fill] + [dict get $count decap]}] [expr {[dict get $area fill] + [dict get $area decap]}]]
+}
+
+set misses 0
+set verdict ""
+if {abs($util - $target_pct) > $util_tolerance} {
+  set verdict " MISSED"
+  incr misses
+}
+puts [format "  utilisation   %9.2f %%  (cells + macros) / core, target %.1f %% +- %.1f%s" $util $target_pct $util_tolerance $verdict]
+puts [format "                %9.2f %%  with taps, for reference" $util_taps]
+
+foreach {name w h} [list core $core_w $core_h die $die_w $die_h] {
+  set ratio [expr {$h / $w}]
+  set verdict ""
+  if {abs($ratio - 2.0) > 2.0 * $aspect_tolerance} {
+    set verdict " MISSED"
+    incr misses
+  }
+  puts [format "  %-5s shape   %9.4f : 1 (height : width, long edge west), target 2 +- %.0f %%%s" $name $ratio [expr {100 * $aspect_tolerance}] $verdict]
+}
+
+if {$misses} {
+  puts "$script_name: FAIL $misses targets missed"
+  exit 1
+}
+puts "$script_name: PASS"
