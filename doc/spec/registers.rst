@@ -1,0 +1,248 @@
+Registers
+---------
+
+The lane is configured over an APB3 slave on ``pclk``. Every access crosses into
+``clk_lane`` one word at a time, and PREADY rises only when the lane half has carried it
+out. The pclk half is ``apb_if`` and the lane half, which holds the register file, is
+``lane_regs``. The crossing itself is described under Clock-domain crossings.
+
+Addresses are byte addresses on ``paddr[11:0]``. Every register is 32 bits wide, and
+``paddr[1:0]`` is ignored, so 0x005 reads CTRL. APB3 has no byte strobes, and every write
+writes the whole register. Bits that the map does not name read 0, and writes to them are
+ignored.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 14 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x534E_0100
+     - Fixed identity of the lane. [31:16] 0x534E ("SN"), [15:8] major version 1, [7:0]
+       minor version 0.
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0000
+     - Lane control, fields below.
+   * - 0x008
+     - LLR_SCALE
+     - RW
+     - 0x0000_0010
+     - [7:0] scale of the soft decisions, unsigned, 16 = 1.0.
+   * - 0x00C
+     - STATUS
+     - RO, WC
+     - 0x0000_0000
+     - [15:0] framing error count. It counts up once for each framing error reported by
+       the intake and stops at 0xFFFF. A write of any value clears it.
+   * - 0x010
+     - BLOCKS
+     - RO
+     - 0x0000_0000
+     - [31:0] blocks done. It counts up once for each block whose 48th soft beat has
+       entered the FIFO, and wraps from 0xFFFF_FFFF to 0.
+   * - 0x400 + 4k
+     - COEF[k]
+     - RW
+     - none
+     - Equaliser coefficient of bin k, k = 0 to 255. [15:0] real part, [31:16] imaginary
+       part, both signed Q11 (2048 = 1.0). The coefficients are held in ``u_coef`` and are
+       not changed by any reset. They must be seeded with the matched filter before the
+       lane is enabled.
+
+A write to ID or BLOCKS is refused, as described below. STATUS is cleared by a write
+(WC), and its write data is ignored.
+
+.. list-table:: CTRL fields
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - ``ctrl_enable``
+     - 1 lets ``lane_seq`` start blocks.
+   * - [1]
+     - ``ctrl_mode``
+     - 0 OQPSK, 1 8PSK. A block keeps the mode in force at its data-slot start.
+   * - [2]
+     - ``ctrl_adapt``
+     - 1 lets the coefficient update write back its result.
+   * - [7:3]
+     - ``ctrl_mu``
+     - Step size of the update as a right shift, 0 to 31.
+   * - [31:8]
+     -
+     - Read 0.
+
+The five fields leave ``lane_regs`` straight from their registers, with LLR_SCALE beside
+them, and all fields of one register change in the same ``clk_lane`` cycle. ``lane_seq``
+takes them at each block's data-slot start, so a write reaches the first block whose data
+slot starts after the write's PREADY.
+
+Refused accesses
+~~~~~~~~~~~~~~~~
+
+An access ends with PSLVERR = 1 and has no effect in the following cases:
+
+* its address lies outside the map, that is 0x014 to 0x3FF or 0x800 to 0xFFF
+* it is a write to ID or BLOCKS
+* the lane half is in reset as seen in ``pclk`` (see Resets).
+
+PRDATA is 0 in a refused access.
+
+APB transfer
+~~~~~~~~~~~~
+
+A transfer starts in the first cycle with PSEL high while the slave is idle. Normally this is
+the setup phase, but the slave also accepts a transfer whose setup phase it did not see
+because ``presetn`` was still being synchronised. The slave holds address, direction and
+write data from that cycle, and the master must keep them steady until PREADY, as APB
+requires. PREADY is high for exactly one cycle in the access phase. PSLVERR is valid only
+in that cycle, and PRDATA in that cycle of a successful read. Otherwise all three are 0.
+PREADY, PSLVERR and PRDATA come straight from flip-flops, and the inputs reach
+flip-flops through a few gates. This keeps the port within the specification's APB budget
+of 18 ns each way.
+
+Transfer lengths, in ``pclk`` cycles from the start of the setup phase to the end of the
+cycle with PREADY:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Transfer
+     - Cycles
+     - Where the time goes
+   * - Register, read or write
+     - 8
+     - 4-stage synchroniser each way, two ``clk_lane`` cycles in ``lane_regs``
+   * - Coefficient, ``coef_update`` answering within 6 ``clk_lane`` cycles
+     - 9 to 11
+     - as above, plus the wait for ``coef_ack``
+   * - Refused while the lane half is in reset
+     - 2
+     - PSLVERR in the first access cycle
+   * - Refused address, or a write to ID or BLOCKS
+     - 8
+     - the round trip, since ``lane_regs`` decodes the address
+   * - First transfer after ``rst_apb_n`` rises
+     - 2 more
+     - the slave first samples the lane half's state twice
+
+The register time does not depend on the phase between the clocks. The lane half needs at
+most 75 ns from the request's flip to its acknowledge, which is less than two ``pclk``
+periods. Seeding all 256 coefficients therefore takes about 256 x 10 x 40 ns = 102 us.
+
+Coefficient accesses
+~~~~~~~~~~~~~~~~~~~~
+
+``lane_regs`` passes a coefficient access to ``coef_update`` on a request level. ``coef_req``
+rises together with ``coef_we``, ``coef_addr[7:0]`` (k) and ``coef_wdata``. All four hold
+until the cycle after ``coef_ack``. ``coef_ack`` is a one-cycle pulse, and ``coef_rdata`` is
+taken in that cycle. ``coef_update`` must not take a new request in its acknowledge cycle,
+because ``coef_req`` is still high then. Outside a request the three other signals show the
+last access and must be ignored. ``coef_update`` alone decides when an access is carried out
+against the update, and the coefficient update section gives the order.
+
+Collisions
+~~~~~~~~~~
+
+APB allows one transfer at a time, and the crossing holds one word, so two APB accesses
+never meet. The outcomes where an access meets lane activity or an event on one register are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests in one ``clk_lane`` cycle
+     - Outcome
+   * - STATUS write and a framing error
+     - The count becomes 1, so the error is not lost.
+   * - STATUS read and a framing error
+     - The read returns the count before the error.
+   * - BLOCKS read and a completed block
+     - The read returns the count before the block.
+   * - Framing error with the count at 0xFFFF
+     - The count stays 0xFFFF.
+   * - BLOCKS write and a completed block
+     - The write is refused, and the block is counted.
+   * - CTRL or LLR_SCALE write and a data-slot start
+     - ``lane_seq`` takes the old value if the write lands in the cycle of the start. A
+       block never sees half of one write.
+   * - Coefficient access and the update of the same bin
+     - As the coefficient update section gives it. A write lands after that bin's update.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the lane half through its synchroniser into ``clk_lane``, and ``presetn``
+resets the pclk half through its synchroniser into ``pclk``. Each half is cleared
+asynchronously by its own reset only, and clears itself synchronously when it sees the
+other half's reset, as set out under Clock-domain crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - CTRL, LLR_SCALE, STATUS and BLOCKS return to their reset values, and the coefficients
+       keep theirs. A transfer in flight ends with PSLVERR, unless its acknowledge left the
+       lane half before the reset. In that case it ends normally, and a read carries the value
+       from before the reset. Its effect on the registers is undone by the reset. A
+       coefficient write may have landed. Until the pclk half sees the lane half up again,
+       within 160 ns (4 ``pclk`` cycles) of ``rst_n`` rising, every transfer ends with
+       PSLVERR and has no effect. Once the pclk half has seen the lane half in reset, this
+       happens in the transfer's first access cycle. No transfer is replayed.
+   * - ``presetn`` alone
+     - The pclk half drops any transfer in flight, and the master is reset with it. If the
+       lane half had already taken the word, the access completes in ``clk_lane`` (a write
+       lands) and its acknowledge is dropped. Otherwise the word is never taken. The
+       registers keep their values. A transfer that starts in the first cycle after
+       ``presetn`` rises is held until the pclk half is ready, and then completes normally.
+   * - Both
+     - Both halves start from their reset state. Transfers end with PSLVERR until the pclk
+       half sees the lane half up.
+
+All three clocks must run while either reset is low, because each half clears itself
+against the other half's reset on its own clock.
+
+Minimum lengths at the pins, with every crossing path held to the constraints' bound of
+11.1 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Pin
+     - Minimum
+     - Set by
+   * - ``rst_n``
+     - 200 ns
+     - The lane half must stay in reset until the pclk half has cleared its request
+       toggle, and until that clear has reached the lane half's synchroniser. The pclk half
+       sees the reset within 11.1 + 3 x 40 = 131 ns and clears the toggle at the next
+       ``pclk`` edge, by 171 ns. The clear arrives by 182 ns. By then the pclk half's
+       acknowledge synchroniser has also settled (11.1 + 5 x 40 = 211 ns after the reset,
+       against at least 182 + 40 ns before it sees the lane half up). The soft-decision FIFO
+       needs less (see Clock-domain crossings).
+   * - ``presetn``
+     - 80 ns
+     - The pclk half must stay in reset until the lane half has cleared its acknowledge
+       toggle, and until that clear has reached the pclk half. This takes 11.1 + 3 x 12.5 =
+       49 ns, then one ``clk_lane`` edge to 61 ns, then 11.1 ns to arrive, 72 ns in all.
+       ``presetn`` passes through two ``pclk`` edges of synchroniser, so ``rst_apb_n`` lasts
+       at least 120 ns.
