@@ -1,0 +1,242 @@
+Verification
+------------
+
+The top-level testbench (``tb/demod_lane_tb.sv``) checks ``demod_lane`` at its ports only. It
+is written from this specification and the interface specification, and it compares every
+soft beat that leaves the lane with the bit-exact model. Each run reads its stimulus and the
+model's expected output from ``tests/cases/bench/RUN/``, which ``model/vectors.py`` writes
+through the lane model's own interface (``model/lane.py``). The same runs are the sign-off
+bench: Verilator builds them, each must end with ``BENCH PASS``, and all twelve together take
+well under the 40 s of CPU time that sign-off allows.
+
+Checks
+~~~~~~
+
+The bench drives the sample input, the soft output's ``m_ready``, the APB port and both
+resets, with ``clk_lane`` at the ``+period_ns`` it is given (12.5 ns), ``clk_fec`` at
+11.111 ns and ``pclk`` at 40 ns, each with its own phase. No run toggles ``scan_clk``. Its
+components are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Component
+     - Function
+   * - Input driver
+     - Offers the run's beats in order, saturated (``s_valid`` held high), bursty (idle
+       cycles at random between beats) or paced (one block per N cycles). An offered beat
+       stands until it is taken. Records the cycle in which each beat was first offered and
+       the cycle in which it was taken.
+   * - Output monitor
+     - Drives ``m_ready`` (always high, low at random, or held low) and compares each beat
+       taken with the next expected beat of the open phase. A beat with no phase open, a beat
+       beyond the expected count and a beat that differs are errors.
+   * - APB master
+     - Accesses with a setup and an access phase, waiting for PREADY for at most 400
+       ``pclk`` cycles. An access may start in the very cycle in which a reset ends. A
+       master in reset drops its access, so the bench does the same when ``presetn`` falls.
+   * - Resets
+     - ``rst_n`` and ``presetn`` alone or together, at any time, for a given length.
+   * - Steady checks
+     - ``scan_out`` is 0 in ``func``. ``s_ready`` and ``m_valid`` are low while ``rst_n``
+       is low. An offered soft beat is neither withdrawn nor changed before it is taken,
+       unless a reset came in between. No input beat is taken while the lane is in reset or
+       disabled.
+   * - Watchdog
+     - A run ends with ``BENCH FAIL`` after 1.5 ms of simulated time, and every wait has a
+       limit of its own in cycles.
+
+A run stops at its first eight errors and prints ``BENCH FAIL`` with the reason as its last
+line.
+
+Phases and the coefficient lag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run is one or more phases. A phase is a stretch of traffic whose expected output starts from
+a known lane state, either the start of the run or the end of a reset, with its own register
+settings. The model produces each phase's soft beats and, for each of its blocks, the index of
+the input beat that completed it, from which the bench measures latency.
+
+With adaptation on, the soft beats depend on which updates each block sees. A block sees the
+update of every block whose error slot started before its own data slot (the coefficient lag).
+Runs with adaptation on keep their timing so that the lag is fixed: 2 with the input
+saturated, 1 for the first block after the lane has been idle, and 1 for blocks paced at one
+per 1024 cycles. Runs whose timing is random (stalls, bursty input) have adaptation off, so
+that every beat is exact whatever the timing.
+
+A reset of ``rst_n`` in mid-traffic discards the blocks in flight, including soft beats
+already in the FIFO. The beats that left before the reset must be a prefix of the phase's
+expected beats, and are checked beat by beat as they come. The rest are excluded, the run
+prints how many, and no beat of that phase may follow the reset. The coefficient memory keeps
+its contents through ``rst_n``, so a run with adaptation off continues with the same
+coefficients.
+
+Figures
+~~~~~~~
+
+Three figures come from the ports. Sign-off takes ``bench_block_interval_cycles`` from the
+``workload`` run, ``bench_max_llr_latency_cycles`` as the largest over the runs that print it,
+and ``bench_min_update_lead_cycles`` as the least.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Line
+     - Measure
+     - Runs
+   * - ``FIGURE block_interval_cycles``
+     - Mean ``clk_lane`` cycles between the first soft beats of consecutive blocks, over all
+       18 blocks (17 intervals), rounded to the nearest cycle. The FIFO crossing moves each
+       time by less than a cycle, which the mean over 17 intervals reduces below the rounding.
+     - ``workload``
+   * - ``FIGURE llr_latency_cycles``
+     - Worst over the run's blocks of the ``clk_lane`` cycles from the block's last taken
+       input beat to its first soft beat taken at the output port, rounded up. This is
+       conservative against the requirement, which ends when the beat enters the FIFO: it
+       includes the FIFO's crossing to ``clk_fec``.
+     - Every run whose output drains (``m_ready`` held high)
+   * - ``FIGURE update_lead_cycles``
+     - Least over blocks n of the cycles from block n's last coefficient write to block
+       n + 3's first coefficient read (formula below).
+     - Runs with the input saturated and adaptation on
+
+The ``workload`` run also prints ``FIGURE workload_from_ns`` and ``FIGURE workload_to_ns``,
+the times of the first soft beats of its second and last blocks. Between them every engine is
+busy at full rate, so they bound the window from which power is taken.
+
+The update lead is derived at the ports. With the input saturated, the intake holds block
+n + 1's last beat until data slot n has ended, so the cycle in which that beat is taken gives
+the data slot's start: D_n = t(last beat of block n + 1) - 256. The error slot of block n
+starts at the first odd slot at or after D_n + 768 with its FIFO credit granted, so
+E_n = D_n + 768 + 512 m, and since a block's first soft beat leaves less than 512 cycles after
+its error slot starts, m = floor((F_n - D_n - 768) / 512), with F_n the cycle of block n's
+first soft beat. A slot's position 0 leaves the intake 4 cycles after the slot starts and the
+forward transform 269 cycles later. ``u_coef`` port 1 reads the position's bin in that cycle,
+and the update writes a bin back 7 cycles after its read. So
+
+    lead_n = (D_{n+3} + 273) - (E_n + 273 + 255 + 7) = D_{n+3} - E_n - 262
+
+which is 506 cycles at full rate (D_{n+3} - E_n = 768). The bench also checks that
+consecutive data slots start a multiple of 512 cycles apart. The bit-exact comparison with the
+model at coefficient lag 2 shows the order itself: a block that saw a later or an earlier
+coefficient would differ.
+
+Runs
+~~~~
+
+Every run seeds the 256 coefficients over APB with the lane disabled and its engines idle,
+after both resets, before it enables the lane. IQ_W is 10 (the default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 26 14
+
+   * - Run
+     - Stimulus and checks
+     - Shows
+     - Finding
+   * - ``workload``
+     - OQPSK, 18 blocks, dispersive channel, adaptation on, input saturated, output
+       draining. Prints all three figures. The activity for power comes from this run.
+     - 512-cycle block interval, latency with saturated input, update lead
+     - DR-3, DR-4
+   * - ``8psk_tau``
+     - 8PSK, 60 blocks, header tau +3.5 samples, dispersive channel, adaptation on from the
+       matched-filter seed. The model's decision-error power falls by more than 1.5 dB over
+       the run.
+     - The gradient carries the ramp, the coefficients converge
+     - DR-2
+   * - ``oqpsk_phase``
+     - OQPSK, two segments of 6 blocks at carrier phases of 90 and 135 degrees, adaptation
+       on. At each segment start the fourth power cannot tell phi from phi + 90 degrees.
+     - Carrier estimate on full complex samples, the stagger statistic's choice
+     - DR-1, SR-1
+   * - ``tau_range``
+     - OQPSK, two segments at header tau -16384 and +16384, the ends of the allowed range,
+       adaptation on. The model decides correctly at both ends.
+     - The shifted response does not wrap round the block
+     - DR-2, SR-4
+   * - ``stalls``
+     - 8PSK, adaptation off, bursty input (25% idle), ``m_ready`` low at random (30%). The
+       output is held low for 6000 cycles, until the FIFO is full and ``s_ready`` has stayed
+       low for over 1000 cycles, and again for 4000 cycles after the first segment's last
+       block, while the input pauses.
+     - Backpressure at block boundaries, a credit for every block including a segment's
+       last, no soft beat lost
+     - SR-2
+   * - ``paced``
+     - OQPSK, 12 blocks, one block per 1024 cycles, adaptation on at coefficient lag 1.
+     - Each block sees its predecessor's update, latency at paced input
+     - DR-3
+   * - ``reset_lane``
+     - OQPSK, adaptation off. ``rst_n`` alone falls while soft beats leave and an APB write
+       of the LLR scale is in flight. An access in the first ``pclk`` cycle after the reset
+       ends, CTRL and the LLR scale read their reset values then and 200 ``pclk`` cycles
+       later. The
+       input resumes mid-segment and the lane discards it up to the next segment start.
+     - No replayed access, accesses complete with PSLVERR while the lane half is in reset,
+       framing after reset
+     - DR-5, DR-6, SR-5
+   * - ``reset_apb``
+     - 8PSK, adaptation off, traffic throughout. Six times ``presetn`` alone falls in
+       mid-access (reads of CTRL, writes of a coefficient and the LLR scale), at 0 to 15
+       cycles into the access phase. A read in the first ``pclk`` cycle after each reset
+       must return its own register. Afterwards, with ``rst_n`` held low, writes and a read
+       complete within two wait states with PSLVERR and leave nothing behind.
+     - No phantom access, no PREADY before the word is taken, traffic untouched by
+       ``presetn``
+     - DR-5, SR-5
+   * - ``framing``
+     - OQPSK, adaptation off. A header with bit 20 set, then two ordinary blocks holding
+       beats that read as headers, all discarded. The input stops after beat 60 of a block,
+       ``rst_n`` is pulsed, and the input resumes with beat 61, which reads as an ordinary
+       header. Checks the framing-error count and blocks done against the model.
+     - Resynchronisation only on a segment-start header
+     - DR-6, SR-3
+   * - ``coef_apb``
+     - OQPSK. Every coefficient read back after seeding, every register read after reset,
+       written and read back; writes to the read-only registers change nothing. Then 12
+       blocks with adaptation on at mu 31, where the update reads and writes every bin with
+       a step of zero: after each of 9 blocks, a write aimed at the update of its own bin,
+       spread over 13 cycles around the bin's read. The update's write-backs hold port 0, so
+       the write lands after them and before the next data slot reads the bin, and all 256
+       coefficients are then compared with the model. Then 12 blocks at the usual mu: per
+       block a write before a bin's update, a write after another's and a read of a third
+       after its update, each timed, from the block schedule, to land between the accesses
+       that fix its order. At the end all 256 coefficients must equal the model's.
+     - APB coefficient access with the engines idle, writes landing after their bin's
+       update, the order of writes, reads and updates
+     - DR-7, DR-8
+   * - ``mode_change``
+     - Adaptation on. OQPSK; the mode is written to 8PSK between two blocks, timed from the
+       data-slot grid seen at the ports; a new 8PSK segment start; the input stops and the
+       mode returns to OQPSK while the lane is idle; an OQPSK segment.
+     - Mode taken at a block's data slot, the unwrap reference dropped
+     -
+   * - ``resets_min``
+     - From a random start state (``+verilator+rand+reset+2``). Both resets, ``rst_n``
+       alone and ``presetn`` alone, each at the specification's minimum length, each with
+       an access in the first ``pclk`` cycle after it and a short segment that must come out
+       exactly. Then each reset and both swept over 32 consecutive ``clk_lane`` cycles of a
+       coefficient write: a write that completed without PSLVERR took effect, one that the
+       reset met in flight (PSLVERR, or dropped by the master) took effect or not, and no
+       other coefficient changed. Then eight times ``rst_n`` at its minimum length at a
+       different point, 0 to 110 ns after a soft beat was taken, while soft beats cross to
+       ``clk_fec``, each followed by an access in the first cycle; the segment after the last
+       must come out whole.
+     - Minimum reset lengths, resets in every cycle of a crossing, no phantom soft beat
+     - DR-5, SR-5
+
+The layout and clock findings (DR-9, DR-10, DR-11) are shown by the flow, not the bench.
+Scan shift is simulated by its own script.
+
+Running
+~~~~~~~
+
+``tb/run_bench.sh`` checks that ``tests/cases/bench`` is what ``model/vectors.py`` makes now,
+builds the bench with the RTL, the macros' simulation models and the kit's cell models, runs
+every run and prints each run's verdict, CPU time and figures. ``tb/run_bench.sh NAME``
+runs one. ``+error_limit=N`` lets a run go on past eight errors, and ``+verbose`` prints each
+block's timing.

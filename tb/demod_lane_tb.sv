@@ -1,0 +1,1447 @@
+`timescale 1ns/1ps
+`default_nettype none
+// Top-level testbench of demod_lane, written from the specification and the interface
+// document, using the ports only. Each run (+test=NAME) reads its stimulus and the model's
+// expected soft beats from tests/cases/bench/NAME/ (made by model/vectors.py), drives the
+// sample input, the APB port and the resets, and compares every soft beat that leaves the
+// lane. The last line is BENCH PASS, or BENCH FAIL with the first reason.
+module demod_lane_tb;
+
+  // formats and limits of the specification
+  localparam int BEATS = 129;                  // header and 128 sample beats a block
+  localparam int SOFT = 48;                    // soft beats a block
+  localparam int SLOT = 256;                   // lane cycles a slot
+  localparam real FEC_NS = 11.111;
+  localparam real PCLK_NS = 40.0;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_LLR = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_BLOCKS = 12'h010;
+  localparam logic [11:0] REG_COEF = 12'h400;
+
+  // values and offsets the bench takes from the specification
+  logic [31:0] id_value;                       // read at the first bring-up; constant after
+  localparam int RELEASE_OFFSET = 0;           // s_ready rises this many cycles after D_n + 256
+  // A slot's position 0 leaves the intake 4 cycles after the slot starts and the forward
+  // transform 269 cycles later; u_coef port 1 reads a bin in that cycle, and the update writes
+  // it back 7 cycles after its read.
+  localparam int COEF_READ_OFFSET = 4 + 269;                 // first coefficient read of a data slot
+  localparam int COEF_WRITE_OFFSET = 4 + 269 + 255 + 7;      // last coefficient write of an error slot
+  localparam real RST_N_MIN_NS = 200.0;
+  localparam real PRESETN_MIN_NS = 200.0;
+
+  // bench sizes
+  localparam int IN_MAX = 8192;
+  localparam int EXP_MAX = 4096;
+  localparam int BLK_MAX = 96;
+  localparam int CFG_MAX = 256;
+
+  // run description words written by the generator
+  localparam logic [31:0] CFG_MAGIC = 32'hBE4C_0001;
+  localparam int C_MAGIC = 0;
+  localparam int C_NIN = 1;
+  localparam int C_NPHASE = 2;
+  localparam int C_RUN = 8;                    // 8..31: words of the run's own
+  localparam int C_PHASE = 32;                 // per phase: beats, blocks, first and end input
+  localparam int C_PSTRIDE = 8;                // beat, mode, adapt, mu, LLR scale
+
+  // ------------------------------------------------------------------------------------------
+  // ports
+
+  logic        clk_lane;
+  logic        clk_fec;
+  logic        pclk;
+  logic        scan_clk;
+  logic        rst_n;
+  logic        presetn;
+  logic        s_valid;
+  wire         s_ready;
+  logic [31:0] s_data;
+  wire         m_valid;
+  logic        m_ready;
+  wire  [31:0] m_data;
+  logic [11:0] paddr;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [31:0] pwdata;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  wire  [15:0] scan_out;
+
+  demod_lane dut (
+      .clk_lane (clk_lane),
+      .rst_n    (rst_n),
+      .s_valid  (s_valid),
+      .s_ready  (s_ready),
+      .s_data   (s_data),
+      .m_valid  (m_valid),
+      .m_ready  (m_ready),
+      .m_data   (m_data),
+      .clk_fec  (clk_fec),
+      .paddr    (paddr),
+      .psel     (psel),
+      .penable  (penable),
+      .pwrite   (pwrite),
+      .pwdata   (pwdata),
+      .prdata   (prdata),
+      .pready   (pready),
+      .pslverr  (pslverr),
+      .presetn  (presetn),
+      .pclk     (pclk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .scan_clk (scan_clk),
+      .scan_in  (scan_in),
+      .scan_out (scan_out)
+  );
+
+  // ------------------------------------------------------------------------------------------
+  // run state
+
+  string       test_name;
+  string       case_dir;
+  real         lane_ns;
+  int          errors;
+  bit          finished;
+  bit          judging;                   // outputs are judged once a reset has acted
+  int          error_limit;               // +error_limit=N, 8 by default
+  bit          verbose;                   // +verbose: per-block timing
+  logic [31:0] cfg [CFG_MAX];
+  logic [31:0] coef_seed [256];
+  bit          sweep_err;                 // outcome of an access left running in a fork
+  bit          sweep_aborted;
+
+  // ------------------------------------------------------------------------------------------
+  // clocks: clk_lane from +period_ns, the others at their own periods, all unrelated
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", lane_ns)) lane_ns = 12.5;
+    clk_lane = 1'b0;
+    forever #(lane_ns / 2.0) clk_lane = ~clk_lane;
+  end
+
+  initial begin
+    clk_fec = 1'b0;
+    #1.7;
+    forever #(FEC_NS / 2.0) clk_fec = ~clk_fec;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #3.1;
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
+  end
+
+  // scan_clk is held: no run shifts
+  initial begin
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+  end
+
+  // ------------------------------------------------------------------------------------------
+  // verdict
+
+  task automatic finish_pass();
+    if (finished) return;
+    if (errors != 0) begin
+      finish_fail($sformatf("%0d error(s)", errors));
+      return;
+    end
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic finish_fail(input string why);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL: %s: %s", test_name, why);
+      $finish;
+    end
+  endtask
+
+  task automatic error(input string what);
+    if (finished) return;
+    errors++;
+    $display("ERROR %.1f ns: %s", $realtime, what);
+    if (errors >= error_limit) begin
+      finish_fail($sformatf("%0d errors, the last: %s", errors, what));
+    end
+  endtask
+
+  task automatic note(input string what);
+    $display("%.1f ns: %s", $realtime, what);
+  endtask
+
+  // cycles of clk_lane between two times
+  function automatic real cycles(input real from_t, input real to_t);
+    return (to_t - from_t) / lane_ns;
+  endfunction
+
+  // ------------------------------------------------------------------------------------------
+  // sample input driver
+
+  localparam int PACE_SATURATED = 0;
+  localparam int PACE_BURSTY = 1;         // in_param: percent of cycles left idle between beats
+  localparam int PACE_PACED = 2;          // in_param: lane cycles per block
+
+  logic [31:0] in_mem [IN_MAX];
+  real         in_acc_t [IN_MAX];         // edge at which each beat was taken
+  real         in_off_t [IN_MAX];         // first edge at which it was offered
+  int          in_n;
+  int          in_idx;                    // next beat to offer
+  int          in_stop;                   // offer only beats below this index
+  bit          in_run;
+  int          in_kind;
+  int          in_param;
+  real         in_t0;                     // paced: time of the first block's header
+  int          in_t0_block;
+  bit          in_blocked;                // the lane must take no beat now
+  bit          in_offered;
+  logic [31:0] in_rng;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] x);
+    logic [31:0] y;
+    y = x ^ (x << 13);
+    y = y ^ (y >> 17);
+    y = y ^ (y << 5);
+    return y;
+  endfunction
+
+  function automatic bit in_may_offer(input int index);
+    case (in_kind)
+      PACE_BURSTY: return (in_rng % 100) >= in_param;
+      PACE_PACED: return $realtime >= in_t0 + real'(index / BEATS - in_t0_block) * real'(in_param) * lane_ns - 0.001
+                         || (index % BEATS) != 0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  always @(posedge clk_lane) begin
+    in_rng = xorshift(in_rng);
+    if (s_valid && s_ready && judging) begin
+      if (in_blocked || !rst_n) begin
+        error($sformatf("input beat %0d taken while the lane is in reset or disabled", in_idx));
+      end
+      in_acc_t[in_idx] = $realtime;
+      in_idx = in_idx + 1;
+      in_offered = 1'b0;
+    end
+    if (!in_run) begin
+      s_valid <= 1'b0;
+      s_data <= in_rng;
+      in_offered = 1'b0;
+    end else if (!in_offered) begin
+      if (in_idx < in_stop && in_idx < in_n && in_may_offer(in_idx)) begin
+        s_valid <= 1'b1;
+        s_data <= in_mem[in_idx];
+        in_off_t[in_idx] = $realtime + lane_ns;
+        in_offered = 1'b1;
+      end else begin
+        s_valid <= 1'b0;
+        s_data <= in_rng;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------------------------
+  // soft output monitor
+
+  localparam int READY_DRAIN = 0;
+  localparam int READY_RANDOM = 1;        // out_param: percent of cycles with m_ready low
+
+  logic [31:0] exp_mem [EXP_MAX];
+  int          blk_last [BLK_MAX];        // input index of the last beat of each expected block
+  int          exp_n;
+  int          out_idx;
+  bit          out_open;
+  int          out_kind;
+  int          out_param;
+  bit          out_hold;
+  bit          out_after_reset;
+  real         out_first_t [BLK_MAX];
+  logic [31:0] out_rng;
+  logic        m_valid_q;
+  logic        fec_rst_q;                 // rst_n at the previous edge of each clock
+  logic        lane_rst_q;
+  logic        m_ready_q;
+  logic [31:0] m_data_q;
+  int          mismatches;
+  int          blk_mismatches [BLK_MAX];
+
+  function automatic string llr_text(input logic [14:0] sym);
+    return $sformatf("(%0d %0d %0d)", $signed(sym[4:0]), $signed(sym[9:5]), $signed(sym[14:10]));
+  endfunction
+
+  task automatic check_soft(input logic [31:0] got);
+    logic [31:0] want;
+    if (!out_open) begin
+      error($sformatf("soft beat %h with no stream expected", got));
+    end else if (out_idx >= exp_n) begin
+      error($sformatf("soft beat %h beyond the %0d expected", got, exp_n));
+    end else begin
+      want = exp_mem[out_idx];
+      if (got !== want) begin
+        mismatches++;
+        blk_mismatches[out_idx / SOFT]++;
+        if (mismatches <= 8) error($sformatf("block %0d beat %0d: got %h %s %s first=%0d 8psk=%0d, want %h %s %s first=%0d 8psk=%0d",
+                        out_idx / SOFT, out_idx % SOFT, got, llr_text(got[14:0]), llr_text(got[29:15]), got[31], got[30],
+                        want, llr_text(want[14:0]), llr_text(want[29:15]), want[31], want[30]));
+      end
+      if (out_idx % SOFT == 0) begin
+        out_first_t[out_idx / SOFT] = $realtime;
+      end
+      out_idx++;
+    end
+  endtask
+
+  always @(posedge clk_fec) begin
+    out_rng = xorshift(out_rng);
+    if (m_valid && m_ready && judging) begin
+      check_soft(m_data);
+    end
+    if (!rst_n && !fec_rst_q && m_valid && judging) begin
+      error("m_valid high while rst_n is low");
+    end
+    fec_rst_q = rst_n;
+    // an offered beat stands until taken, unless a reset came in between
+    if (judging && m_valid_q && !m_ready_q && !out_after_reset && rst_n && (!m_valid || m_data !== m_data_q)) begin
+      error($sformatf("soft beat %h withdrawn or changed to %h before it was taken", m_data_q, m_data));
+    end
+    out_after_reset = !rst_n;
+    m_valid_q <= m_valid;
+    m_ready_q <= m_ready;
+    m_data_q <= m_data;
+    if (out_hold) begin
+      m_ready <= 1'b0;
+    end else if (out_kind == READY_RANDOM) begin
+      m_ready <= (out_rng % 100) >= out_param;
+    end else begin
+      m_ready <= 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------------------------------
+  // steady checks: scan_out is constant in func, and no port takes a transfer in reset
+
+  always @(posedge clk_lane) begin
+    if (judging && scan_out !== 16'h0) begin
+      error($sformatf("scan_out %h in func mode", scan_out));
+    end
+    if (!rst_n && !lane_rst_q && s_ready && judging) begin
+      error("s_ready high while rst_n is low");
+    end
+    lane_rst_q = rst_n;
+  end
+
+  // ------------------------------------------------------------------------------------------
+  // APB master
+
+  localparam int APB_WAIT_MAX = 400;      // pclk cycles before an access counts as hung
+
+  bit apb_busy;
+  int apb_waits;                          // wait states of the last access
+  real apb_setup_t;                       // edge at which the last access's setup phase was seen
+  real apb_done_t;                        // edge at which it completed
+
+  // One access. aborted: presetn fell before PREADY, and the master dropped the access as a
+  // bridge in reset does.
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err, output bit aborted);
+    if (apb_busy) begin
+      finish_fail("bench: two APB accesses at once");
+    end
+    apb_busy = 1'b1;
+    aborted = 1'b0;
+    rdata = 32'h0;
+    err = 1'b0;
+    @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= addr;
+    pwdata <= write ? wdata : 32'h0;
+    apb_setup_t = $realtime + PCLK_NS;
+    @(posedge pclk);
+    penable <= 1'b1;
+    apb_waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (pready) begin
+        break;
+      end
+      apb_waits++;
+      if (apb_waits > APB_WAIT_MAX) begin
+        finish_fail($sformatf("APB %s of %h: no PREADY after %0d pclk cycles", write ? "write" : "read", addr, apb_waits));
+      end
+    end
+    rdata = prdata;
+    err = pslverr;
+    apb_done_t = $realtime;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  // access right away, with the setup phase in the current pclk cycle (the edge just passed)
+  task automatic apb_access_now(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit err, output bit aborted);
+    apb_busy = 1'b1;
+    aborted = 1'b0;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = write ? wdata : 32'h0;
+    @(posedge pclk);
+    apb_setup_t = $realtime;
+    penable <= 1'b1;
+    apb_waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (pready) begin
+        break;
+      end
+      apb_waits++;
+      if (apb_waits > APB_WAIT_MAX) begin
+        finish_fail($sformatf("APB access of %h: no PREADY after %0d pclk cycles", addr, apb_waits));
+      end
+    end
+    rdata = prdata;
+    err = pslverr;
+    apb_done_t = $realtime;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    bit aborted;
+    apb_access(1'b1, addr, data, rdata, err, aborted);
+    if (err || aborted) begin
+      error($sformatf("APB write %h <- %h: %s", addr, data, aborted ? "aborted" : "PSLVERR"));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit err;
+    bit aborted;
+    apb_access(1'b0, addr, 32'h0, data, err, aborted);
+    if (err || aborted) begin
+      error($sformatf("APB read %h: %s", addr, aborted ? "aborted" : "PSLVERR"));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (want & mask)) begin
+      error($sformatf("%s: register %h reads %h, want %h (mask %h)", what, addr, data, want, mask));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // registers
+
+  // CTRL packs its fields in the order the architecture lists them: enable, mode, adapt, mu
+  function automatic logic [31:0] ctrl_word(input bit enable, input bit mode, input bit adapt, input logic [4:0] mu);
+    logic [31:0] word;
+    word = 32'h0;
+    word[0] = enable;
+    word[1] = mode;
+    word[2] = adapt;
+    word[7:3] = mu;
+    return word;
+  endfunction
+
+  localparam logic [31:0] CTRL_RESET = 32'h0;
+  localparam logic [31:0] CTRL_MASK = 32'h0000_00FF;
+  localparam logic [31:0] LLR_RESET = 32'd16;            // the reset value at IQ_W 10 (algorithm, constants)
+  localparam logic [31:0] LLR_MASK = 32'h0000_00FF;
+  localparam logic [31:0] FRAMING_MASK = 32'h0000_FFFF;
+
+  function automatic logic [11:0] coef_addr(input int k);
+    return REG_COEF + 12'(k * 4);
+  endfunction
+
+  // coefficients written with the lane disabled and its engines idle
+  task automatic seed_coefficients(input bit read_back);
+    logic [31:0] data;
+    for (int k = 0; k < 256; k++) begin
+      apb_write(coef_addr(k), coef_seed[k]);
+    end
+    if (read_back) begin
+      for (int k = 0; k < 256; k++) begin
+        apb_read(coef_addr(k), data);
+        if (data !== coef_seed[k]) begin
+          error($sformatf("coefficient %0d reads %h, written %h", k, data, coef_seed[k]));
+        end
+      end
+    end
+  endtask
+
+  task automatic configure(input bit mode, input bit adapt, input int mu, input int llr);
+    apb_write(REG_LLR, 32'(llr));
+    apb_write(REG_CTRL, ctrl_word(1'b1, mode, adapt, 5'(mu)));
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // resets
+
+  task automatic reset_both(input real length_ns);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    judging = 1'b1;
+    #(length_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // run files
+
+  task automatic load_run();
+    string file;
+    case_dir = {"tests/cases/bench/", test_name};
+    for (int i = 0; i < CFG_MAX; i++) cfg[i] = 32'h0;
+    $readmemh({case_dir, "/cfg.hex"}, cfg);
+    if (cfg[C_MAGIC] !== CFG_MAGIC) begin
+      finish_fail($sformatf("%s/cfg.hex is missing or of another format (first word %h)", case_dir, cfg[C_MAGIC]));
+    end
+    in_n = int'(cfg[C_NIN]);
+    if (in_n > IN_MAX) finish_fail("bench: input longer than IN_MAX");
+    for (int i = 0; i < IN_MAX; i++) in_mem[i] = 32'h0;
+    if (in_n > 0) $readmemh({case_dir, "/in.hex"}, in_mem, 0, in_n - 1);
+    for (int i = 0; i < 256; i++) coef_seed[i] = 32'h0;
+    $readmemh({case_dir, "/coef.hex"}, coef_seed);
+  endtask
+
+  function automatic int phase_word(input int phase, input int word);
+    return int'(cfg[C_PHASE + C_PSTRIDE * phase + word]);
+  endfunction
+
+  // expect the soft beats of one phase from now on
+  task automatic open_phase(input int phase);
+    int n_blocks;
+    exp_n = phase_word(phase, 0);
+    n_blocks = phase_word(phase, 1);
+    if (exp_n > EXP_MAX || n_blocks > BLK_MAX || exp_n != n_blocks * SOFT) begin
+      finish_fail($sformatf("bench: phase %0d of %0d beats in %0d blocks does not fit", phase, exp_n, n_blocks));
+    end
+    for (int i = 0; i < EXP_MAX; i++) exp_mem[i] = 32'h0;
+    for (int i = 0; i < BLK_MAX; i++) begin
+      blk_last[i] = 0;
+      out_first_t[i] = 0.0;
+      blk_mismatches[i] = 0;
+    end
+    if (exp_n > 0) begin
+      $readmemh($sformatf("%s/exp%0d.hex", case_dir, phase), exp_mem, 0, exp_n - 1);
+      $readmemh($sformatf("%s/blk%0d.hex", case_dir, phase), blk_last, 0, n_blocks - 1);
+    end
+    out_idx = 0;
+    mismatches = 0;
+    out_open = 1'b1;
+    note($sformatf("phase %0d: expecting %0d soft beats in %0d blocks", phase, exp_n, n_blocks));
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // waits with their own time limits
+
+  task automatic wait_lane(input int n);
+    repeat (n) @(posedge clk_lane);
+  endtask
+
+  task automatic wait_soft(input int n, input int limit_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (out_idx < n) begin
+      @(posedge clk_lane);
+      waited++;
+      if (waited > limit_cycles) begin
+        finish_fail($sformatf("%s: %0d of %0d soft beats after %0d cycles", what, out_idx, n, waited));
+      end
+    end
+  endtask
+
+  task automatic wait_taken(input int n, input int limit_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (in_idx < n) begin
+      @(posedge clk_lane);
+      waited++;
+      if (waited > limit_cycles) begin
+        finish_fail($sformatf("%s: %0d of %0d input beats taken after %0d cycles", what, in_idx, n, waited));
+      end
+    end
+  endtask
+
+  task automatic report_mismatches(input string what);
+    string list;
+    if (mismatches == 0) return;
+    list = "";
+    for (int b = 0; b < exp_n / SOFT; b++) begin
+      if (blk_mismatches[b] != 0) list = {list, $sformatf(" %0d:%0d", b, blk_mismatches[b])};
+    end
+    error($sformatf("%s: %0d soft beats differ from the model (block:beats%s)", what, mismatches, list));
+    mismatches = 0;
+  endtask
+
+  // A reset discards the blocks in flight: the beats out so far were checked as a prefix.
+  task automatic close_phase(input string what);
+    out_open = 1'b0;
+    report_mismatches(what);
+    note($sformatf("%s: %0d of %0d soft beats out; the rest were in flight and are discarded by the reset",
+                   what, out_idx, exp_n));
+  endtask
+
+  // all expected beats in, then nothing more for a while
+  task automatic finish_phase(input int limit_cycles, input string what);
+    bit exact;
+    wait_soft(exp_n, limit_cycles, what);
+    wait_lane(2 * SLOT * 4);
+    exact = mismatches == 0;
+    report_mismatches(what);
+    if (out_idx != exp_n) begin
+      error($sformatf("%s: %0d soft beats, %0d expected", what, out_idx, exp_n));
+    end
+    if (exact && out_idx == exp_n) note($sformatf("%s: %0d soft beats, all as the model gives", what, exp_n));
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // figures
+
+  // mean cycles between the first soft beats of blocks first..last
+  function automatic real block_interval(input int first, input int last);
+    return cycles(out_first_t[first], out_first_t[last]) / real'(last - first);
+  endfunction
+
+  // worst cycles from a block's last taken input beat to its first soft beat at the port
+  function automatic int worst_latency(input int first, input int last, output int worst_block);
+    int worst;
+    int lat;
+    worst = 0;
+    worst_block = first;
+    for (int b = first; b <= last; b++) begin
+      lat = int'($ceil(cycles(in_acc_t[blk_last[b]], out_first_t[b]) - 0.001));
+      if (lat > worst) begin
+        worst = lat;
+        worst_block = b;
+      end
+    end
+    return worst;
+  endfunction
+
+  // The data slot start D_n, seen at the ports: with the input saturated, block n+1's last beat
+  // is held until data slot n has ended (rule 3). Zero where that beat was not held.
+  function automatic real slot_start(input int n);
+    int beat;
+    beat = blk_last[n + 1];
+    if (in_acc_t[beat] - in_off_t[beat] < 0.5 * lane_ns) return 0.0;
+    return in_acc_t[beat] - real'(SLOT + RELEASE_OFFSET) * lane_ns;
+  endfunction
+
+  // Cycles from block n's last coefficient write to block n+3's first coefficient read. The
+  // error slot E_n is the first odd slot at or after D_n + 768 with the credit granted: it is
+  // D_n + 768 + 512 m, and m follows from the block's first soft beat, which leaves less than
+  // 512 cycles after E_n.
+  function automatic int update_lead(input int n, output bit known);
+    real d_n;
+    real d_n3;
+    real e_n;
+    int m;
+    known = 1'b0;
+    d_n = slot_start(n);
+    d_n3 = slot_start(n + 3);
+    if (d_n == 0.0 || d_n3 == 0.0) return 0;
+    m = int'($floor(cycles(d_n + 3.0 * SLOT * lane_ns, out_first_t[n]) / (2.0 * SLOT)));
+    if (m < 0) return 0;
+    e_n = d_n + real'(3 * SLOT + 2 * SLOT * m) * lane_ns;
+    known = 1'b1;
+    return int'(cycles(e_n, d_n3)) + COEF_READ_OFFSET - COEF_WRITE_OFFSET;
+  endfunction
+
+  // Data slots fall on even slots of one grid: consecutive known starts differ by multiples of 512.
+  task automatic check_slot_grid(input int first, input int last);
+    real d_prev;
+    real d;
+    int prev;
+    int off;
+    d_prev = 0.0;
+    prev = 0;
+    for (int n = first; n <= last; n++) begin
+      d = slot_start(n);
+      if (d == 0.0) continue;
+      if (d_prev != 0.0) begin
+        off = int'(cycles(d_prev, d));
+        if (off % (2 * SLOT) != 0) begin
+          error($sformatf("data slot %0d starts %0d cycles after data slot %0d, not a multiple of 512", n, off, prev));
+        end
+      end
+      d_prev = d;
+      prev = n;
+    end
+  endtask
+
+  task automatic print_figures(input int n_blocks, input bit interval, input bit latency, input bit lead);
+    int worst_block;
+    int lat;
+    int least;
+    int value;
+    bit known;
+    int counted;
+    real mean;
+    if (interval) begin
+      if (n_blocks < 13) finish_fail("bench: the interval needs at least 13 blocks");
+      mean = block_interval(0, n_blocks - 1);
+      note($sformatf("block interval %.3f cycles, mean over %0d intervals", mean, n_blocks - 1));
+      $display("FIGURE block_interval_cycles %0d", int'(mean));
+    end
+    if (verbose) begin
+      for (int b = 0; b < n_blocks; b++) begin
+        note($sformatf("block %0d: last beat taken at %.1f ns%s, first soft beat at %.1f ns, latency %.1f cycles, D %.1f ns",
+                       b, in_acc_t[blk_last[b]], (in_acc_t[blk_last[b]] - in_off_t[blk_last[b]] > 0.5 * lane_ns) ? " (held)" : "",
+                       out_first_t[b], cycles(in_acc_t[blk_last[b]], out_first_t[b]), b + 1 < n_blocks ? slot_start(b) : 0.0));
+      end
+    end
+    if (latency) begin
+      lat = worst_latency(0, n_blocks - 1, worst_block);
+      note($sformatf("worst latency %0d cycles, block %0d", lat, worst_block));
+      $display("FIGURE llr_latency_cycles %0d", lat);
+    end
+    if (lead) begin
+      least = 1 << 30;
+      counted = 0;
+      for (int n = 0; n + 4 < n_blocks; n++) begin
+        value = update_lead(n, known);
+        if (known) begin
+          counted++;
+          if (value < least) least = value;
+        end
+      end
+      if (counted == 0) begin
+        error("no block's update lead could be derived at the ports");
+      end else begin
+        note($sformatf("least update lead %0d cycles over %0d blocks", least, counted));
+        $display("FIGURE update_lead_cycles %0d", least);
+      end
+      check_slot_grid(0, n_blocks - 2);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // bring-up shared by the runs: both resets, identity, seeding with the lane disabled
+
+  task automatic bring_up(input bit read_back = 1'b0);
+    #1.0;
+    reset_both(RST_N_MIN_NS * 2.0);
+    wait_lane(8);
+    apb_read(REG_ID, id_value);
+    note($sformatf("identity %h", id_value));
+    apb_expect(REG_CTRL, CTRL_RESET, CTRL_MASK, "CTRL after reset");
+    seed_coefficients(read_back);
+  endtask
+
+  task automatic start_input(input int kind, input int param);
+    in_kind = kind;
+    in_param = param;
+    in_t0 = $realtime + lane_ns;
+    in_t0_block = in_idx / BEATS;
+    in_stop = in_n;
+    in_run = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // runs
+
+  // the run's own words in cfg.hex, as model/vectors.py names them
+  localparam int W_PAUSE_AT = C_RUN + 0;            // stalls
+  localparam int W_PAUSE_CYCLES = C_RUN + 1;
+  localparam int W_HOLD_AFTER_SOFT = C_RUN + 2;
+  localparam int W_HOLD_CYCLES = C_RUN + 3;
+  localparam int W_LAST_HOLD_CYCLES = C_RUN + 4;
+  localparam int W_RESET_AFTER_SOFT = C_RUN + 0;    // reset_lane
+  localparam int W_RESUME_LIMIT = C_RUN + 1;
+  localparam int W_COEF_BIN = C_RUN + 0;            // reset_apb
+  localparam int W_FRAMING_ERRORS = C_RUN + 0;      // framing
+  localparam int W_BLOCKS_DONE = C_RUN + 1;
+  localparam int W_FRAMING_ERRORS_END = C_RUN + 2;
+  localparam int W_ACCESSES_1 = C_RUN + 0;          // coef_apb
+  localparam int W_ACCESSES_2 = C_RUN + 1;
+  localparam int W_CHANGE_AFTER = C_RUN + 0;        // mode_change
+  localparam int W_NEW_MODE = C_RUN + 1;
+  localparam int W_IDLE_MODE = C_RUN + 2;
+  localparam int W_IDLE_AT = C_RUN + 3;
+  localparam int W_SEGMENTS = C_RUN + 0;            // resets_min
+
+  // phase words
+  function automatic int p_first(input int p); return phase_word(p, 2); endfunction
+  function automatic int p_end(input int p); return phase_word(p, 3); endfunction
+
+  task automatic configure_phase(input int p);
+    configure(phase_word(p, 4) != 0, phase_word(p, 5) != 0, phase_word(p, 6), phase_word(p, 7));
+  endtask
+
+  // input of phase p from its first beat, stopping at its end
+  task automatic start_phase_input(input int p, input int kind, input int param);
+    in_idx = p_first(p);
+    in_offered = 1'b0;
+    start_input(kind, param);
+    in_stop = p_end(p);
+  endtask
+
+  // the lane drains and the last update lands
+  task automatic drain(input int p, input string what);
+    finish_phase(phase_word(p, 1) * 4 * SLOT + 16 * SLOT, what);
+    wait_taken(p_end(p), 4 * SLOT, what);
+  endtask
+
+  // Every run that streams one configuration from a saturated input and drains the output.
+  task automatic run_stream(input bit figures_interval, input bit figures_lead);
+    int n_blocks;
+    bring_up();
+    configure_phase(0);
+    open_phase(0);
+    n_blocks = phase_word(0, 1);
+    out_kind = READY_DRAIN;
+    start_phase_input(0, PACE_SATURATED, 0);
+    drain(0, "stream");
+    apb_expect(REG_BLOCKS, 32'(n_blocks), 32'hFFFF_FFFF, "blocks done");
+    print_figures(n_blocks, figures_interval, 1'b1, figures_lead);
+    if (figures_interval) begin
+      // the steady stretch, every engine busy: the window for power
+      $display("FIGURE workload_from_ns %0d", int'(out_first_t[1]));
+      $display("FIGURE workload_to_ns %0d", int'(out_first_t[n_blocks - 1]));
+    end
+  endtask
+
+  // Bursty input and a stalled output, adaptation off: every beat exact whatever the timing.
+  task automatic run_stalls();
+    int last_idx;
+    int stuck;
+    bring_up();
+    configure_phase(0);
+    open_phase(0);
+    out_kind = READY_RANDOM;
+    out_param = 30;
+    start_phase_input(0, PACE_BURSTY, 25);
+    in_stop = int'(cfg[W_PAUSE_AT]);
+
+    // hold the output until the FIFO is full and the input has stopped
+    wait_soft(int'(cfg[W_HOLD_AFTER_SOFT]), 8 * 4 * SLOT, "stalls: first blocks");
+    out_hold = 1'b1;
+    stuck = 0;
+    last_idx = in_idx;
+    for (int c = 0; c < int'(cfg[W_HOLD_CYCLES]); c++) begin
+      @(posedge clk_lane);
+      stuck = (in_idx == last_idx && s_valid && !s_ready) ? stuck + 1 : 0;
+      last_idx = in_idx;
+    end
+    if (stuck < 1000 && in_idx < in_stop) begin
+      error($sformatf("stalls: with m_ready held low for %0d cycles the input never stopped", int'(cfg[W_HOLD_CYCLES])));
+    end
+    note($sformatf("stalls: output held %0d cycles, input stopped for the last %0d", int'(cfg[W_HOLD_CYCLES]), stuck));
+    out_hold = 1'b0;
+
+    // the first segment's last block: no successor, the output held while the input pauses
+    wait_taken(in_stop, 12 * 4 * SLOT, "stalls: end of the first segment");
+    out_hold = 1'b1;
+    wait_lane(int'(cfg[W_LAST_HOLD_CYCLES]));
+    out_hold = 1'b0;
+    wait_lane(int'(cfg[W_PAUSE_CYCLES]));
+    in_stop = p_end(0);
+    drain(0, "stalls");
+  endtask
+
+  // One block per 1024 cycles, adaptation on at coefficient lag 1.
+  task automatic run_paced();
+    bring_up();
+    configure_phase(0);
+    open_phase(0);
+    out_kind = READY_DRAIN;
+    start_phase_input(0, PACE_PACED, 1024);
+    drain(0, "paced");
+    print_figures(phase_word(0, 1), 1'b0, 1'b1, 1'b0);
+  endtask
+
+  // rst_n alone in mid-traffic with an APB write in flight, then an access in the first cycle.
+  task automatic run_reset_lane();
+    logic [31:0] data;
+    bit err;
+    bit aborted;
+    int kept;
+    bring_up();
+    configure_phase(0);
+    open_phase(0);
+    out_kind = READY_DRAIN;
+    start_phase_input(0, PACE_SATURATED, 0);
+    wait_soft(int'(cfg[W_RESET_AFTER_SOFT]), 8 * 4 * SLOT, "reset_lane: traffic before the reset");
+
+    // an LLR-scale write in flight; rst_n falls once the access phase has begun
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(1'b1, REG_LLR, 32'h5A, unused, sweep_err, sweep_aborted);
+      end
+    join_none
+    wait (psel && penable);
+    #(PCLK_NS + 7.0);
+    rst_n = 1'b0;
+    kept = out_idx;
+    in_blocked = 1'b1;
+    close_phase("reset_lane: rst_n in mid-traffic");
+    wait (!apb_busy);
+    note($sformatf("the write in flight completed after %0d wait states, PSLVERR %0d", apb_waits, sweep_err));
+    if (apb_waits > 8) error("the write in flight did not complete at once while the lane was in reset");
+    #(RST_N_MIN_NS * 4.0);
+    if (in_idx >= int'(cfg[W_RESUME_LIMIT])) finish_fail("bench: the input reached the second segment before the reset");
+
+    // release just after a pclk edge, and access in that very cycle
+    @(posedge pclk);
+    #1.0;
+    rst_n = 1'b1;
+    apb_access_now(1'b0, REG_CTRL, 32'h0, data, err, aborted);
+    note($sformatf("first access after rst_n: CTRL read, PSLVERR %0d, data %h", err, data));
+    if (!err && (data & CTRL_MASK) !== CTRL_RESET) error($sformatf("CTRL reads %h after rst_n: a write was replayed", data));
+    apb_expect(REG_CTRL, CTRL_RESET, CTRL_MASK, "CTRL after rst_n");
+    apb_expect(REG_LLR, LLR_RESET, LLR_MASK, "LLR scale after rst_n (the write in flight must not be replayed)");
+    repeat (200) @(posedge pclk);
+    apb_expect(REG_CTRL, CTRL_RESET, CTRL_MASK, "CTRL 200 pclk cycles after rst_n");
+    apb_expect(REG_LLR, LLR_RESET, LLR_MASK, "LLR scale 200 pclk cycles after rst_n");
+    if (out_idx != kept) error("soft beats came out after the reset");
+
+    // the coefficients are kept; the input resumes where it stopped
+    apb_write(REG_LLR, 32'(phase_word(1, 7)));
+    in_blocked = 1'b0;
+    apb_write(REG_CTRL, ctrl_word(1'b1, phase_word(1, 4) != 0, phase_word(1, 5) != 0, 5'(phase_word(1, 6))));
+    open_phase(1);
+    in_stop = p_end(1);
+    drain(1, "reset_lane: after the reset");
+    print_figures(phase_word(1, 1), 1'b0, 1'b1, 1'b0);
+  endtask
+
+  // presetn alone in mid-access, several times in traffic; then PSLVERR with the lane in reset.
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    logic [31:0] ctrl_value;
+    logic [31:0] llr_value;
+    logic [31:0] coef_value;
+    logic [11:0] target;
+    bit err;
+    bit aborted;
+    int bin;
+    bring_up();
+    configure_phase(0);
+    open_phase(0);
+    out_kind = READY_DRAIN;
+    start_phase_input(0, PACE_SATURATED, 0);
+    bin = int'(cfg[W_COEF_BIN]);
+    ctrl_value = ctrl_word(1'b1, phase_word(0, 4) != 0, phase_word(0, 5) != 0, 5'(phase_word(0, 6)));
+    llr_value = 32'(phase_word(0, 7));
+    coef_value = coef_seed[bin];
+
+    for (int trial = 0; trial < 6; trial++) begin
+      wait_soft((trial + 1) * SOFT + 7, 8 * 4 * SLOT, "reset_apb: traffic");
+      fork
+        begin
+          logic [31:0] unused;
+          bit err_w;
+          bit aborted_w;
+          case (trial % 3)
+            0: apb_access(1'b0, REG_CTRL, 32'h0, unused, err_w, aborted_w);
+            1: apb_access(1'b1, coef_addr(bin), coef_value, unused, err_w, aborted_w);
+            default: apb_access(1'b1, REG_LLR, llr_value, unused, err_w, aborted_w);
+          endcase
+        end
+      join_none
+      wait (psel && penable);
+      #(real'(trial) * 3.0 * lane_ns + 2.0);
+      presetn = 1'b0;
+      wait (!apb_busy);
+      #(PRESETN_MIN_NS * 2.0);
+      @(posedge pclk);
+      #1.0;
+      presetn = 1'b1;
+      // first cycle: a read whose data differs from the interrupted access's
+      apb_access_now(1'b0, REG_LLR, 32'h0, data, err, aborted);
+      if (err || aborted || (data & LLR_MASK) !== llr_value) begin
+        error($sformatf("trial %0d: the first access after presetn gave %h, PSLVERR %0d (LLR scale is %h)", trial, data, err, llr_value));
+      end
+      apb_write(REG_LLR, llr_value);
+      apb_expect(REG_LLR, llr_value, LLR_MASK, "LLR scale after presetn");
+      apb_expect(REG_CTRL, ctrl_value, CTRL_MASK, "CTRL after presetn");
+      apb_expect(coef_addr(bin), coef_value, 32'hFFFF_FFFF, "coefficient after presetn");
+      apb_expect(coef_addr(0), coef_seed[0], 32'hFFFF_FFFF, "coefficient 0 after presetn (no made-up access)");
+    end
+    drain(0, "reset_apb: traffic through the APB resets");
+
+    // the lane half in reset: every access completes at once with PSLVERR and no effect
+    rst_n = 1'b0;
+    in_blocked = 1'b1;
+    out_open = 1'b0;
+    repeat (6) @(posedge pclk);
+    for (int a = 0; a < 3; a++) begin
+      case (a)
+        0: apb_access(1'b1, REG_LLR, llr_value ^ 32'h11, data, err, aborted);
+        1: apb_access(1'b1, coef_addr(bin), coef_value ^ 32'h0001_0001, data, err, aborted);
+        default: apb_access(1'b0, REG_CTRL, 32'h0, data, err, aborted);
+      endcase
+      if (!err || aborted) error($sformatf("access %0d with the lane in reset: PSLVERR %0d", a, err));
+      if (apb_waits > 2) error($sformatf("access %0d with the lane in reset took %0d wait states", a, apb_waits));
+    end
+    #(RST_N_MIN_NS);
+    rst_n = 1'b1;
+    repeat (20) @(posedge pclk);
+    apb_expect(coef_addr(bin), coef_value, 32'hFFFF_FFFF, "coefficient written while the lane was in reset");
+    apb_expect(REG_LLR, LLR_RESET, LLR_MASK, "LLR scale written while the lane was in reset");
+    apb_expect(REG_CTRL, CTRL_RESET, CTRL_MASK, "CTRL after rst_n");
+  endtask
+
+  // A corrupted header, then a mid-block reset: resynchronisation only on a segment start.
+  task automatic run_framing();
+    logic [31:0] data;
+    bring_up();
+    configure_phase(0);
+    open_phase(0);
+    out_kind = READY_DRAIN;
+    start_phase_input(0, PACE_SATURATED, 0);
+    drain(0, "framing: up to the mid-block stop");
+    apb_read(REG_STATUS, data);
+    if ((data & FRAMING_MASK) !== (cfg[W_FRAMING_ERRORS] & FRAMING_MASK)) begin
+      error($sformatf("framing errors %0d, the model counts %0d", data & FRAMING_MASK, cfg[W_FRAMING_ERRORS]));
+    end
+    apb_expect(REG_BLOCKS, cfg[W_BLOCKS_DONE], 32'hFFFF_FFFF, "blocks done before the reset");
+    print_figures(phase_word(0, 1), 1'b0, 1'b1, 1'b0);
+
+    // rst_n with half a block in the intake
+    rst_n = 1'b0;
+    #(RST_N_MIN_NS * 2.0);
+    rst_n = 1'b1;
+    wait_lane(8);
+    configure_phase(1);
+    open_phase(1);
+    in_stop = p_end(1);
+    drain(1, "framing: after the reset");
+    apb_read(REG_STATUS, data);
+    if ((data & FRAMING_MASK) !== (cfg[W_FRAMING_ERRORS_END] & FRAMING_MASK)) begin
+      error($sformatf("framing errors %0d after the reset, the model counts %0d", data & FRAMING_MASK, cfg[W_FRAMING_ERRORS_END]));
+    end
+  endtask
+
+  // Mode changed over APB between two blocks, timed from the slot grid; then again while idle.
+  task automatic run_mode_change();
+    int n;
+    real d_n;
+    bring_up();
+    configure_phase(0);
+    open_phase(0);
+    out_kind = READY_DRAIN;
+    start_phase_input(0, PACE_SATURATED, 0);
+    in_stop = int'(cfg[W_IDLE_AT]);
+    n = int'(cfg[W_CHANGE_AFTER]);
+
+    // D_n is seen when block n+1's held last beat is taken; the write must land before D_n + 512
+    wait_taken(blk_last[n + 1] + 1, 12 * 4 * SLOT, "mode_change: block before the change");
+    d_n = slot_start(n);
+    if (d_n == 0.0) finish_fail("mode_change: the last beat of the block after the change was not held");
+    while ($realtime < d_n + 300.0 * lane_ns) @(posedge clk_lane);
+    apb_write(REG_CTRL, ctrl_word(1'b1, cfg[W_NEW_MODE][0], phase_word(0, 5) != 0, 5'(phase_word(0, 6))));
+    if (apb_done_t > d_n + 480.0 * lane_ns) finish_fail("mode_change: the mode write completed too late to be timed");
+    note($sformatf("mode written between cycles %0d and %0d after D_%0d", int'(cycles(d_n, apb_setup_t)), int'(cycles(d_n, apb_done_t)), n));
+
+    // idle, then the mode back
+    wait_taken(in_stop, 16 * 4 * SLOT, "mode_change: input before the idle change");
+    n = 0;
+    while (n < phase_word(0, 1) && blk_last[n] < in_stop) n++;
+    wait_soft(n * SOFT, 8 * 4 * SLOT, "mode_change: blocks before the idle change");
+    wait_lane(4 * SLOT);
+    apb_write(REG_CTRL, ctrl_word(1'b1, cfg[W_IDLE_MODE][0], phase_word(0, 5) != 0, 5'(phase_word(0, 6))));
+    in_stop = p_end(0);
+    drain(0, "mode_change");
+    print_figures(phase_word(0, 1), 1'b0, 1'b1, 1'b0);
+  endtask
+
+  // Coefficients over APB: with the lane idle, then against the update in traffic. Each timed
+  // access has, in cycles after D_m, the time it should land and the bounds inside which the
+  // model's order holds; it must be seen to land inside them (from its setup edge plus the
+  // crossing's least delay to its PREADY), or the run fails as a fault of the bench.
+  localparam int APB_BEFORE = 1;
+  localparam int APB_AFTER = 2;
+  localparam int APB_RACE = 3;
+  localparam int APB_READ = 4;
+  localparam int APB_LAND_CYCLES = 12;               // setup edge to the word reaching port 0, about
+  localparam int APB_LAND_MIN = 3;                   // and at least
+
+  logic [31:0] apb_list [7 * 64];
+
+  task automatic timed_accesses(input int p, input int count);
+    int kind;
+    int bin;
+    int m;
+    int target;
+    int lo;
+    int hi;
+    logic [31:0] value;
+    logic [31:0] data;
+    real d_m;
+    $readmemh($sformatf("%s/apb%0d.hex", case_dir, p), apb_list, 0, 7 * count - 1);
+    for (int a = 0; a < count; a++) begin
+      kind = int'(apb_list[7 * a]);
+      bin = int'(apb_list[7 * a + 1]);
+      value = apb_list[7 * a + 2];
+      m = int'(apb_list[7 * a + 3]);
+      target = int'(apb_list[7 * a + 4]);
+      lo = int'(apb_list[7 * a + 5]);
+      hi = int'(apb_list[7 * a + 6]);
+      // a race write is spread over the read-to-write-back window, whatever the crossing's delay
+      if (kind == APB_RACE) target = target + (a * 5) % 13 - 4;
+      wait_taken(blk_last[m + 1] + 1, 12 * 4 * SLOT, "coef_apb: block before an access");
+      d_m = slot_start(m);
+      if (d_m == 0.0) finish_fail($sformatf("coef_apb: block %0d's successor was not held, no slot grid", m));
+      while ($realtime < d_m + real'(target - APB_LAND_CYCLES) * lane_ns) @(posedge clk_lane);
+      if (kind == APB_READ) begin
+        apb_read(coef_addr(bin), data);
+        if (data !== value) error($sformatf("coefficient %0d reads %h after block %0d's update, the model has %h", bin, data, m, value));
+      end else begin
+        apb_write(coef_addr(bin), value);
+      end
+      if (apb_setup_t + real'(APB_LAND_MIN) * lane_ns < d_m + real'(lo) * lane_ns || apb_done_t > d_m + real'(hi) * lane_ns) begin
+        finish_fail($sformatf("bench: access %0d to coefficient %0d (block %0d) ran from cycle %0d to %0d after D_m, outside %0d to %0d",
+                              a, bin, m, int'(cycles(d_m, apb_setup_t)), int'(cycles(d_m, apb_done_t)), lo, hi));
+      end
+      if (verbose) note($sformatf("access %0d kind %0d to coefficient %0d: cycles %0d to %0d after D_%0d, bounds %0d to %0d",
+                                  a, kind, bin, int'(cycles(d_m, apb_setup_t)), int'(cycles(d_m, apb_done_t)), m, lo, hi));
+    end
+  endtask
+
+  task automatic compare_coefficients(input string file, input string what);
+    logic [31:0] want [256];
+    logic [31:0] data;
+    int wrong;
+    for (int k = 0; k < 256; k++) want[k] = 32'h0;
+    $readmemh({case_dir, "/", file}, want);
+    wrong = 0;
+    for (int k = 0; k < 256; k++) begin
+      apb_read(coef_addr(k), data);
+      if (data !== want[k]) begin
+        wrong++;
+        if (wrong <= 4) error($sformatf("coefficient %0d %s reads %h, the model has %h", k, what, data, want[k]));
+      end
+    end
+    if (wrong > 4) error($sformatf("%0d coefficients %s differ from the model", wrong, what));
+  endtask
+
+  task automatic run_coef_apb();
+    // phase 0: the lane idle; every coefficient read back, every register written and read
+    bring_up(1'b1);
+    register_sweep();
+
+    // phase 1: mu 31, writes on the update of their own bin
+    configure_phase(1);
+    open_phase(1);
+    out_kind = READY_DRAIN;
+    start_phase_input(1, PACE_SATURATED, 0);
+    timed_accesses(1, int'(cfg[W_ACCESSES_1]));
+    drain(1, "coef_apb: writes on the update");
+    // every step was zero: each coefficient is its seed or the word last written to it
+    compare_coefficients("coef_mid.hex", "after adaptation at mu 31");
+
+    // phase 2: the usual mu, writes and reads between the accesses to their bin
+    configure_phase(2);
+    open_phase(2);
+    start_phase_input(2, PACE_SATURATED, 0);
+    timed_accesses(2, int'(cfg[W_ACCESSES_2]));
+    drain(2, "coef_apb: timed writes and reads");
+
+    // the whole history: every coefficient as the model leaves it
+    compare_coefficients("coef_end.hex", "at the end");
+    apb_expect(REG_BLOCKS, 32'(phase_word(1, 1) + phase_word(2, 1)), 32'hFFFF_FFFF, "blocks done");
+  endtask
+
+  // Every register read after reset, written and read back, with the lane disabled.
+  task automatic register_sweep();
+    logic [31:0] data;
+    bit err;
+    bit aborted;
+    apb_expect(REG_ID, id_value, 32'hFFFF_FFFF, "identity");
+    apb_expect(REG_CTRL, CTRL_RESET, CTRL_MASK, "CTRL reset value");
+    apb_expect(REG_LLR, LLR_RESET, LLR_MASK, "LLR scale reset value");
+    apb_expect(REG_STATUS, 32'h0, FRAMING_MASK, "status reset value");
+    apb_expect(REG_BLOCKS, 32'h0, 32'hFFFF_FFFF, "blocks done reset value");
+    apb_write(REG_CTRL, ctrl_word(1'b0, 1'b1, 1'b1, 5'd21));
+    apb_expect(REG_CTRL, ctrl_word(1'b0, 1'b1, 1'b1, 5'd21), CTRL_MASK, "CTRL written");
+    apb_write(REG_CTRL, ctrl_word(1'b0, 1'b0, 1'b0, 5'd10));
+    apb_expect(REG_CTRL, ctrl_word(1'b0, 1'b0, 1'b0, 5'd10), CTRL_MASK, "CTRL written");
+    apb_write(REG_LLR, 32'hA5);
+    apb_expect(REG_LLR, 32'hA5, LLR_MASK, "LLR scale written");
+    apb_write(REG_LLR, 32'h5A);
+    apb_expect(REG_LLR, 32'h5A, LLR_MASK, "LLR scale written");
+    // read-only registers: a write may be refused with PSLVERR, and changes nothing
+    apb_access(1'b1, REG_ID, ~id_value, data, err, aborted);
+    note($sformatf("write to the identity: PSLVERR %0d", err));
+    apb_expect(REG_ID, id_value, 32'hFFFF_FFFF, "identity after a write");
+    apb_access(1'b1, REG_BLOCKS, 32'h1234, data, err, aborted);
+    note($sformatf("write to blocks done: PSLVERR %0d", err));
+    apb_expect(REG_BLOCKS, 32'h0, 32'hFFFF_FFFF, "blocks done after a write");
+    apb_access(1'b1, REG_STATUS, 32'hFFFF_FFFF, data, err, aborted);
+    note($sformatf("write to status: PSLVERR %0d", err));
+    apb_expect(REG_STATUS, 32'h0, FRAMING_MASK, "status after a write");
+  endtask
+
+  // Resets at the specification's minimum length: assert, hold, release.
+  task automatic min_reset(input bit lane, input bit apb);
+    real length;
+    length = (lane && apb) ? ((RST_N_MIN_NS > PRESETN_MIN_NS) ? RST_N_MIN_NS : PRESETN_MIN_NS)
+                           : (lane ? RST_N_MIN_NS : PRESETN_MIN_NS);
+    if (lane) rst_n = 1'b0;
+    if (apb) presetn = 1'b0;
+    if (lane) begin
+      out_open = 1'b0;
+      in_blocked = 1'b1;
+    end
+    #(length);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  // An access whose setup phase is the first pclk cycle after a reset ends. While PSLVERR says
+  // the lane half is still in reset it has no effect, and it is repeated.
+  task automatic first_access_read(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    bit err;
+    bit aborted;
+    apb_access(1'b0, addr, 32'h0, data, err, aborted);
+    if (aborted) error({what, ": the first access after the reset was aborted"});
+    if (!err && (data & mask) !== (want & mask)) error($sformatf("%s: the first access reads %h, want %h", what, data, want));
+    if (err) apb_expect(addr, want, mask, what);
+  endtask
+
+  task automatic traffic_phase(input int p, input string what);
+    apb_write(REG_LLR, 32'(phase_word(p, 7)));
+    in_blocked = 1'b0;
+    apb_write(REG_CTRL, ctrl_word(1'b1, phase_word(p, 4) != 0, phase_word(p, 5) != 0, 5'(phase_word(p, 6))));
+    open_phase(p);
+    start_phase_input(p, PACE_SATURATED, 0);
+    drain(p, what);
+  endtask
+
+  task automatic run_resets_min();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] prior;
+    logic [31:0] llr_now;
+    int bin;
+    string what;
+    // the run starts from a random state with both resets high
+    wait_lane(6);
+    judging = 1'b1;
+    min_reset(1'b1, 1'b1);
+    first_access_read(REG_ID, 32'h0, 32'h0, "both resets from a random start");
+    apb_read(REG_ID, id_value);
+    register_values_after_reset("both resets from a random start");
+    seed_coefficients(1'b0);
+    traffic_phase(0, "resets_min: after both resets");
+
+    // rst_n alone
+    min_reset(1'b1, 1'b0);
+    first_access_read(REG_CTRL, CTRL_RESET, CTRL_MASK, "rst_n alone");
+    register_values_after_reset("rst_n alone");
+    traffic_phase(1, "resets_min: after rst_n alone");
+
+    // presetn alone: the lane keeps its registers
+    min_reset(1'b0, 1'b1);
+    first_access_read(REG_CTRL, ctrl_word(1'b1, phase_word(1, 4) != 0, phase_word(1, 5) != 0, 5'(phase_word(1, 6))),
+                      CTRL_MASK, "presetn alone");
+    traffic_phase(2, "resets_min: after presetn alone");
+
+    // each reset, and both, swept over every lane cycle of a coefficient write
+    bin = 77;
+    prior = coef_seed[bin];
+    llr_now = 32'(phase_word(2, 7));
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 32; offset++) begin
+        value = {16'(offset * 3 + kind + 1), 16'(kind * 1000 + offset + 1)};
+        what = $sformatf("%s at cycle %0d of a write", kind == 0 ? "rst_n" : (kind == 1 ? "presetn" : "both resets"), offset);
+        fork
+          begin
+            logic [31:0] unused;
+            automatic logic [31:0] word = value;
+            apb_access(1'b1, coef_addr(bin), word, unused, sweep_err, sweep_aborted);
+          end
+        join_none
+        wait (psel);
+        @(posedge clk_lane);
+        #(real'(offset) * lane_ns + 1.0);
+        min_reset(kind != 1, kind != 0);
+        if (kind != 1) llr_now = LLR_RESET;
+        if (apb_busy) wait (!apb_busy);
+        first_access_read(REG_LLR, llr_now, LLR_MASK, what);
+        apb_read(coef_addr(bin), data);
+        // an access that the reset met in flight may have been taken; one completed without
+        // PSLVERR must have been
+        if ((sweep_aborted || sweep_err) ? (data !== prior && data !== value) : data !== value) begin
+          error($sformatf("%s: coefficient %0d reads %h, was %h, written %h (PSLVERR %0d, aborted %0d)",
+                          what, bin, data, prior, value, sweep_err, sweep_aborted));
+        end
+        prior = data;
+        apb_expect(coef_addr(bin + 1), coef_seed[bin + 1], 32'hFFFF_FFFF, {what, ": the next coefficient"});
+        apb_expect(coef_addr(0), coef_seed[0], 32'hFFFF_FFFF, {what, ": coefficient 0"});
+      end
+    end
+    apb_write(coef_addr(bin), coef_seed[bin]);
+    register_values_after_reset("after the sweep");
+    traffic_phase(3, "resets_min: after the sweep");
+
+    // rst_n at the minimum length at a different point of a soft beat's crossing each time;
+    // each such phase keeps only what left before its reset, and the last must come out whole
+    for (int p = 4; p < int'(cfg[W_SEGMENTS]) - 1; p++) begin
+      apb_write(REG_LLR, 32'(phase_word(p, 7)));
+      in_blocked = 1'b0;
+      apb_write(REG_CTRL, ctrl_word(1'b1, phase_word(p, 4) != 0, phase_word(p, 5) != 0, 5'(phase_word(p, 6))));
+      open_phase(p);
+      start_phase_input(p, PACE_SATURATED, 0);
+      wait_soft(SOFT + 3, 8 * 4 * SLOT, "resets_min: traffic before a reset in mid-output");
+      @(posedge clk_fec iff (m_valid && m_ready));
+      #(real'(p - 4) * (lane_ns + 1.37) + 0.3);
+      in_run = 1'b0;
+      close_phase($sformatf("resets_min: rst_n %.1f ns after a soft beat", real'(p - 4) * (lane_ns + 1.37) + 0.3));
+      min_reset(1'b1, 1'b0);
+      first_access_read(REG_CTRL, CTRL_RESET, CTRL_MASK, "rst_n in mid-output");
+      wait_lane(3 * SLOT);
+    end
+    traffic_phase(int'(cfg[W_SEGMENTS]) - 1, "resets_min: after the resets in mid-output");
+  endtask
+
+  task automatic register_values_after_reset(input string what);
+    apb_expect(REG_CTRL, CTRL_RESET, CTRL_MASK, {what, ": CTRL"});
+    apb_expect(REG_LLR, LLR_RESET, LLR_MASK, {what, ": LLR scale"});
+    apb_expect(REG_STATUS, 32'h0, FRAMING_MASK, {what, ": framing errors"});
+    apb_expect(REG_BLOCKS, 32'h0, 32'hFFFF_FFFF, {what, ": blocks done"});
+  endtask
+
+  task automatic run_smoke();
+    logic [31:0] data;
+    #1.0;
+    reset_both(RST_N_MIN_NS * 2.0);
+    wait_lane(8);
+    for (int i = 0; i < 5; i++) begin
+      apb_read(12'(4 * i), data);
+      note($sformatf("register %h reads %h", 12'(4 * i), data));
+    end
+    apb_write(coef_addr(5), 32'h1234_5678);
+    apb_read(coef_addr(5), data);
+    note($sformatf("coefficient 5 reads %h", data));
+    wait_lane(100);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // main
+
+  real watchdog_ns;
+
+  initial begin
+    errors = 0;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 8;
+    verbose = $test$plusargs("verbose");
+    finished = 1'b0;
+    // both resets start high and fall in the first reset, so that their edges reach every
+    // asynchronous reset whatever state the run starts in; nothing is judged before that
+    judging = 1'b0;
+    mismatches = 0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    s_valid = 1'b0;
+    s_data = 32'h0;
+    m_ready = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'h0;
+    pwdata = 32'h0;
+    apb_busy = 1'b0;
+    in_n = 0;
+    in_idx = 0;
+    in_stop = 0;
+    in_run = 1'b0;
+    in_kind = PACE_SATURATED;
+    in_param = 0;
+    in_blocked = 1'b0;
+    in_offered = 1'b0;
+    in_t0 = 0.0;
+    in_t0_block = 0;
+    in_rng = 32'h1234_5679;
+    out_rng = 32'h8765_4323;
+    exp_n = 0;
+    out_idx = 0;
+    out_open = 1'b0;
+    out_kind = READY_DRAIN;
+    out_param = 0;
+    out_hold = 1'b0;
+    out_after_reset = 1'b1;
+    m_valid_q = 1'b0;
+    fec_rst_q = 1'b0;
+    lane_rst_q = 1'b0;
+    m_ready_q = 1'b0;
+    m_data_q = 32'h0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        in_rng = 32'(seed) * 32'h9E37_79B9 | 32'h1;
+        out_rng = 32'(seed) * 32'h85EB_CA6B | 32'h1;
+      end
+    end
+    note($sformatf("run %s, clk_lane %.3f ns", test_name, lane_ns));
+    case (test_name)
+      "smoke": run_smoke();
+      default: begin
+        load_run();
+        case (test_name)
+          "workload": run_stream(1'b1, 1'b1);
+          "8psk_tau", "oqpsk_phase", "tau_range": run_stream(1'b0, 1'b1);
+          "stalls": run_stalls();
+          "paced": run_paced();
+          "reset_lane": run_reset_lane();
+          "reset_apb": run_reset_apb();
+          "framing": run_framing();
+          "coef_apb": run_coef_apb();
+          "mode_change": run_mode_change();
+          "resets_min": run_resets_min();
+          default: finish_fail($sformatf("no run named %s", test_name));
+        endcase
+      end
+    endcase
+    finish_pass();
+  end
+
+  // watchdog: no run may take longer than this in simulated time
+  initial begin
+    if (!$value$plusargs("watchdog_us=%f", watchdog_ns)) watchdog_ns = 1500.0;
+    watchdog_ns = watchdog_ns * 1000.0;
+    #(watchdog_ns);
+    finish_fail($sformatf("watchdog: still running after %.0f us", watchdog_ns / 1000.0));
+  end
+
+endmodule
+`default_nettype wire

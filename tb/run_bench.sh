@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+# Builds the top-level testbench of demod_lane with Verilator (--binary --timing, the flags the
+# sign-off bench check uses) and runs each run from the project root, side by side. Logs and the
+# program go to build/bench/. A run passes when its last line before the simulator's report is
+# BENCH PASS; the script fails if any run fails, if the vectors are stale, or if the runs
+# together take 40 s of CPU or more.
+#
+#   tb/run_bench.sh                 build, check the vectors, run every run
+#   tb/run_bench.sh workload framing    only these runs (names as in RUNS below)
+#   JOBS=3 tb/run_bench.sh          runs side by side (default 3)
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+out=build/bench
+jobs=${JOBS:-3}
+kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+# the runs, as design.json's bench plusargs lists them
+RUNS=(
+  "+test=workload"
+  "+test=8psk_tau"
+  "+test=oqpsk_phase"
+  "+test=tau_range"
+  "+test=stalls +seed=1"
+  "+test=paced"
+  "+test=reset_lane"
+  "+test=reset_apb"
+  "+test=framing"
+  "+test=coef_apb"
+  "+test=mode_change"
+  "+test=resets_min +verilator+rand+reset+2 +verilator+seed+7"
+)
+
+mkdir -p "$out"
+
+# vectors must be what the generator makes now
+if ! python3 model/vectors.py --check > "$out/vectors_check.log" 2>&1; then
+  echo "vectors: tests/cases/bench is stale or the generator failed; see $out/vectors_check.log"
+  exit 1
+fi
+
+rtl=$(ls rtl/*.sv)
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+    --x-initial unique --x-assign unique -O1 -j "$jobs" \
+    --top-module demod_lane_tb --Mdir "$out/obj" -o bench \
+    "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" tb/models/*.v $rtl tb/demod_lane_tb.sv \
+    > "$out/build.log" 2>&1; then
+  grep -m5 '^%Error' "$out/build.log"
+  echo "build failed; see $out/build.log"
+  exit 1
+fi
+
+one() {
+  local args=$1
+  local name
+  name=$(echo "$args" | sed -e 's/^+//' -e 's/ +/,/g' | tr -d ' ')
+  local log="$out/run.$name.log"
+  # shellcheck disable=SC2086
+  "$out/obj/bench" +verilator+seed+1 $args +period_ns=12.5 > "$log" 2>&1
+  local code=$?
+  local last
+  last=$(sed -e '/^- .*: Verilog \$finish/,$d' -e '/^- S i m u l a t i o n/,$d' "$log" \
+         | grep -v -e '^FIGURE ' -e '^SIGNOFF ' -e '^\s*$' | tail -n 1)
+  local cpu
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -n 1)
+  local verdict=PASS
+  if [ "$code" -ne 0 ] || grep -q -e 'BENCH FAIL' -e '^%Error' "$log" || [ "$last" != "BENCH PASS" ]; then
+    verdict=FAIL
+  fi
+  local figures
+  figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+  printf '%-6s %-40s cpu %6s s  %s\n' "$verdict" "$name" "${cpu:-?}" "$figures"
+  if [ "$verdict" = FAIL ]; then
+    grep -m3 -e 'BENCH FAIL' -e '^ERROR' -e '^%Error' "$log" | sed 's/^/         /'
+  fi
+}
+export -f one
+export out
+
+selected=()
+if [ $# -gt 0 ]; then
+  for want in "$@"; do
+    for entry in "${RUNS[@]}"; do
+      case "$entry" in "+test=$want"|"+test=$want "*) selected+=("$entry") ;; esac
+    done
+  done
+else
+  selected=("${RUNS[@]}")
+fi
+
+printf '%s\n' "${selected[@]}" | xargs -P "$jobs" -I{} bash -c 'one "{}"' | tee "$out/summary.txt"
+
+failed=$(grep -c '^FAIL' "$out/summary.txt")
+total=$(awk '{for (i = 1; i < NF; i++) if ($i == "cpu") s += $(i + 1)} END {printf "%.1f", s}' "$out/summary.txt")
+echo "runs: ${#selected[@]}, failed: $failed, cpu together: $total s (limit 40)"
+if [ "$failed" -ne 0 ]; then
+  exit 1
+fi
+if [ $# -eq 0 ] && awk -v t="$total" 'BEGIN {exit !(t >= 40)}'; then
+  echo "the runs together take 40 s or more"
+  exit 1
+fi
