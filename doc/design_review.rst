@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reading the requirements and the plan
+and working concrete cases through it. Nothing was run in the review itself. Findings DR-1 to
+DR-11 came from the first round on the architecture. Findings SR-1 to SR-5 came from a second
+round on the same plan, after the first round's fixes. Each row gives the failing case, its
+severity, the fix as built and the bench run or flow result that shows it closed. The runs are
+those of the top-level testbench (see the test plan in the specification) unless a flow stage
+is named.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - DR-1
+     - OQPSK at a carrier phase of 90 degrees. Forming the fourth power from I at sample 2i
+       and Q at 2i+1 before derotation keeps the transition values, so the estimate carries
+       no 4 phi term.
+     - Serious
+     - The fourth power is taken over all 192 full complex samples. Both samples are
+       derotated, then I is taken from 2i and Q from 2i+1. The error is stored unrotated and
+       rotated back on its way into the error slot.
+     - Run ``oqpsk_phase`` (90 and 135 degrees, bit-exact with the model).
+   * - DR-2
+     - tau of one sample or more. The gradient conj(X) E lacks the ramp R(k) and diverges
+       where cos(2 pi k' tau / 256) < 0.
+     - Serious
+     - ``u_spec`` stores Z = X R, and the update uses conj(Z) E.
+     - Runs ``8psk_tau`` and ``tau_range`` (tau of several samples, both signs).
+   * - DR-3
+     - Saturated input. Three complete blocks queue in the intake buffer, and the fourth
+       block's first soft decision comes about 2,490 cycles after its last sample.
+     - Serious
+     - ``intake`` holds ``s_ready`` low on a block's last beat until the previous data slot
+       has ended.
+     - Run ``workload``: ``FIGURE llr_latency_cycles``.
+   * - DR-4
+     - The critical loop's budget had no step for sine and cosine of phi, and the fallback
+       gained nothing.
+     - Serious
+     - A stage budget that sums to 66 cycles with a 6-cycle reserve. The loop as built is
+       counted in the specification.
+     - Run ``workload``: ``FIGURE block_interval_cycles`` at 512 or under.
+   * - DR-5
+     - ``rst_n`` alone after a CTRL write replays the write. ``presetn`` during a write
+       gives a phantom access and an early PREADY.
+     - Serious
+     - Each half of the handshake is reset by both resets (see SR-5 for the form as built).
+       While the lane half is in reset, accesses complete at once with PSLVERR.
+     - Runs ``reset_lane`` and ``reset_apb``.
+   * - DR-6
+     - ``rst_n`` at beat 60 of a block. Beat 61 is then taken as a header and every later
+       block is 60 beats off.
+     - Serious
+     - A framing error drops the block and clears the unwrap reference. After reset or a
+       framing error the intake discards beats until a segment-start header.
+     - Run ``framing``.
+   * - DR-7
+     - An APB write to a coefficient between the update's read and write-back of that bin
+       is lost, though PREADY reports success.
+     - Serious
+     - The write waits while its address is read on port 1 or is inside the update
+       pipeline, so it lands after that bin's update.
+     - Run ``coef_apb`` and the ``coef_update`` unit test.
+   * - DR-8
+     - Seeding the coefficients with the lane disabled hangs, because the update engine's
+       clock is gated off outside slots.
+     - Serious
+     - That clock is on whenever an APB coefficient access is pending.
+     - Run ``coef_apb`` (seeding with the engines idle).
+   * - DR-9
+     - Macro pins on all four edges, under met1-met4 obstruction, with a macro flush with
+       the core edge or another macro.
+     - Serious
+     - Channels of at least 40 um on every side of every macro.
+     - Placed floorplan and global route without overflow.
+   * - DR-10
+     - A ``clk_lane`` sink 4.5 mm from the pin gives 3.63 ns of insertion against 3.5 ns.
+     - Serious
+     - Macro rows packed from the south, lane logic below about 2 mm, clock gates cloned
+       per macro row.
+     - The clock report script on the lane tree after clock tree synthesis.
+   * - DR-11
+     - Insertion and skew of ``scan_clk`` were undefined over three trees.
+     - Serious
+     - Limits per tree in both modes, from the pin that drives the tree.
+     - The clock report script in ``shift``.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - SR-1
+     - OQPSK, first block of a segment, carrier phase 90 degrees. The fourth power cannot
+       tell phi from phi + 90 degrees, and with no unwrap reference every symbol is sampled
+       half a symbol off for the whole segment.
+     - Serious
+     - At a block without an unwrap reference, OQPSK chooses between phi and phi + 90
+       degrees with the stagger statistic T, the sum of (-1)^j y_j^2, whose angle is twice
+       the carrier phase modulo 180 degrees. Only a 180-degree ambiguity remains.
+     - Run ``oqpsk_phase``, model tests.
+   * - SR-2
+     - FIFO empty, ``m_ready`` low, input saturated. Block 1 is started without its own
+       FIFO credit and loses 32 soft beats at derotation. A segment's last block has no
+       successor to take its credit.
+     - Serious
+     - From D_n + 512, block n takes its own 48-word credit whether or not block n+1
+       exists. Data slot n+1 and error slot n wait for it.
+     - Run ``stalls`` and the ``lane_seq`` unit test.
+   * - SR-3
+     - After a reset in mid-segment, a sample beat whose second sample is I = 1, Q = 0 reads
+       as a segment-start header, about one beat in 6,400.
+     - Serious
+     - A segment-start header carries -128 (0x80) in [31:24]. Samples are limited to -127,
+       so no sample beat can match. While discarding, the intake accepts only that marker.
+     - Run ``framing`` and the ``intake`` unit test.
+   * - SR-4
+     - The matched-filter seed centred on tap 0, with tau = -8 samples, wraps the last four
+       symbols round the block.
+     - Serious
+     - The seed carries a delay of 32 samples, and the specification limits tau so that the
+       shifted response stays inside taps 0 to 64.
+     - Run ``tau_range`` at both ends of the range.
+   * - SR-5
+     - ``rst_n`` alone falls 1 ns before a ``pclk`` edge. Clearing the ``pclk`` half
+       asynchronously moves PREADY and PSLVERR inside the bridge's setup window.
+     - Serious
+     - Each half is cleared asynchronously only by its own reset. The other reset arrives as
+       a synchronised level that clears synchronously, and the toggle synchronisers are two
+       stages longer than the reset-level ones, so the reset always arrives first.
+     - Runs ``reset_lane``, ``reset_apb`` and ``resets_min``, and the APB unit test.

@@ -1,0 +1,178 @@
+Snezka-DEMOD lane specification
+===============================
+
+``demod_lane`` is one lane of a 24-lane OQPSK/8PSK ground demodulator. A distributor in front
+of the lanes splits the 640 MS/s ADC stream into segments of consecutive 256-sample blocks that
+overlap by 64 samples, and gives each lane one segment at a time. The lane equalises each block
+in the frequency domain, removes the timing offset given in the block's header, estimates and
+removes the carrier phase, and emits three 5-bit log-likelihood ratios per symbol towards the
+decoders. It adapts its 256 frequency-domain coefficients by least mean squares on its own
+decision errors.
+
+The lane is built for sky130hd at 80 MHz (``clk_lane``, the ADC clock divided by eight), with
+eight SRAM macros from the kit. Its ports, formats and registers are given in the interface
+specification (``interface.rst``). This document gives the algorithm, the block schedule, the
+numerics of every unit, the clocks and modes, and the floorplan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+A block is one header beat and 128 sample beats, 256 complex samples of which the first 64
+repeat the end of the previous block. Overlap-save filtering keeps 192 output samples per
+block, and at two samples per symbol that is 96 symbols. The lane must sustain one block per
+512 ``clk_lane`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Function
+     - Memory
+   * - ``intake``
+     - Takes beats, checks framing, writes four 128-word block slots
+     - ``u_intake_buf`` 512x32
+   * - ``lane_seq``
+     - Starts data and error slots, keeps each block's header and mode, takes FIFO credits,
+       drives the clock-gate enables
+     -
+   * - ``fft_fwd``
+     - 256-point radix-2^2 single-path delay feedback transform, decimation in frequency,
+       natural order in, bit-reversed out
+     - ``u_ffw_dl128``, ``u_ffw_dl64``
+   * - ``perbin``
+     - Timing ramp R(k), Z = X R stored, Y = Z W
+     - ``u_coef`` port 1, ``u_spec`` port 0
+   * - ``coef_update``
+     - W += 2^-mu conj(Z) E on the error slot's spectrum, APB coefficient access
+     - ``u_coef`` port 0, ``u_spec`` port 1
+   * - ``fft_inv``
+     - 256-point radix-2^2 transform, decimation in time, bit-reversed in, natural order out
+     - ``u_ffi_dl64``, ``u_ffi_dl128``
+   * - ``carrier``
+     - Viterbi-Viterbi phase per block, unwrapped against the previous block
+     - ``u_sym`` port 0 (samples)
+   * - ``derot_slice``
+     - Derotation, LLRs, decision errors, the error slot's input
+     - ``u_sym``
+   * - ``soft_fifo``
+     - Two symbols per beat, asynchronous FIFO of 64 words to ``clk_fec``
+     - flops
+   * - ``apb_if``, ``lane_regs``
+     - APB3 slave on ``pclk``, toggle handshake to the registers in ``clk_lane``
+     -
+   * - ``clk_rst``
+     - Root clock multiplexers, reset synchronisers, engine clock gates
+     -
+
+Every stream between engines carries one complex IQ_W-bit sample per cycle with a tag: valid,
+first (position 0), kind (idle, data or error), the block number modulo four, and the position
+within the block. Engines look up a block's header and mode by its number in ``lane_seq``.
+
+.. include:: spec/control.rst
+.. include:: spec/fft.rst
+.. include:: spec/perbin.rst
+.. include:: spec/carrier.rst
+.. include:: spec/crossings.rst
+.. include:: spec/model.rst
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+     - Insertion limit
+     - Skew limit
+   * - ``clk_lane``
+     - 12.5 ns
+     - every datapath register, all sixteen macro clock pins
+     - 3.5 ns
+     - 0.6 ns
+   * - ``clk_fec``
+     - 11.111 ns
+     - FIFO read side and output register
+     - 3.0 ns
+     - 0.5 ns
+   * - ``pclk``
+     - 40 ns
+     - APB slave and its half of the handshake
+     - 3.0 ns
+     - 0.5 ns
+   * - ``scan_clk``
+     - 50 ns
+     - all three trees in ``shift``, through the root multiplexers
+     - per tree, as above
+     - per tree, as above
+
+The three functional clocks are asynchronous to each other. In ``shift`` (``test_mode`` = 1,
+``scan_en`` = 1) each root multiplexer selects ``scan_clk``, the clock gates are forced on, the
+reset synchronisers are bypassed and the SRAM chip selects are held off. In ``func`` both test
+pins are 0 and ``scan_out`` is constant 0.
+
+The limits on insertion and skew apply to each tree in both modes, from the pin that drives
+the tree. In ``shift`` that pin is ``scan_clk`` at the north end of the west edge, so its route
+to the lane tree's root counts against the lane tree's 3.5 ns. Arrival differences between
+trees are hops between scan chains, covered by lockup latches and the hold check, not skew.
+
+The lane's clock gates are the kit's ``sky130_fd_sc_hd__sdlclkp``, one per engine and macro
+row, enabled by ``lane_seq`` and forced on by ``test_mode | scan_en``. Each macro is clocked
+from the gate of the engine that uses its port, on the same branch as the flop that captures
+its read data.
+
+Scan
+----
+
+Every flop is on one of sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by
+location after placement. A chain that passes from one root tree to another does so through a
+lockup latch (``sky130_fd_sc_hd__dlxtn``), the later tree first. No chain ends on a
+synchroniser's first stage. ``scan_out`` is gated by ``test_mode``.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edge on the west, against the spine. Its core is
+sized from the first synthesis for 45% utilisation: (cell area + macro area) / 0.45. All pins
+are on the west edge in the spine's tap order from the south: ``clk_lane`` and ``rst_n``, the
+sample input, the soft output, ``clk_fec``, APB, ``pclk``, test.
+
+The macros stand in four rows of two, packed from the south so that every ``clk_lane`` sink
+lies within about 3.4 mm of the ``clk_lane`` pin. The data flow makes a U: up the west column
+through the forward transform, across the north row through the per-bin stage and the update,
+and down the east column through the inverse transform to the carrier and the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West macro (forward path)
+     - East macro (return path)
+   * - A (south)
+     - ``u_intake_buf`` (512x32)
+     - ``u_sym``
+   * - B
+     - ``u_ffw_dl128``
+     - ``u_ffi_dl128``
+   * - C
+     - ``u_ffw_dl64``
+     - ``u_ffi_dl64``
+   * - D (north)
+     - ``u_spec`` (512x32)
+     - ``u_coef``
+
+The macros' pins are on all four edges and the macros obstruct met1 to met4, which is all that
+signals may use, so every macro has a channel on every side: at least 60 um along both long
+edges of each row, and at least 40 um between the two macros of a row and from the east edge.
+Macro top edges lie 0.8 um above a multiple of 6.9 um. North of row D lie the APB slave, the
+``pclk`` logic and the test logic, by their pins. The I/O flops hold a strip along the west
+edge.
+
+The power grid has met1 rails and met4 and met5 straps. Met5 crosses the macros to reach their
+met4 supply pins. Signals are routed on met1 to met4 only.
