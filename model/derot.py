@@ -25,15 +25,15 @@ SIN_PI8_Q16 = 25080            # 65536 sin(pi/8), rounded
 
 
 def amplitude(iq_w):
-    """Decision radius A: 2^(W-7), 8 at W = 10, the value of the convergence and loss studies
+    """Decision radius A: 48 * 2^(W-9), the value of the precision and loss studies
     (model/study.py). The lane's output settles near A, since the LMS update drives it there."""
-    return 1 << (iq_w - 7)
+    return 48 << (iq_w - 9)
 
 
 def err_shift(iq_w):
-    """Error gain G in bits, applied by the rotation back into the error slot: 8 at every W, from
+    """Error gain G in bits, applied by the rotation back into the error slot: 2 at every W, from
     the same studies."""
-    return 8
+    return 2
 
 
 def points(iq_w):

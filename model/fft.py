@@ -6,14 +6,27 @@ same positions, so the streaming hardware computes exactly the in-place algorith
 stage by stage, with the same integers. The specification's section on the transforms gives
 the structure, the scaling and the latencies.
 
-Arithmetic of one butterfly (a at position m, b at m + D, W = iq_w):
-  sum  = (a + b + 1) >>> 1
-  diff = sat_W((a - b + 1) >>> 1)
-computed exactly (the RTL uses W + 1 bits). An addition cannot leave W bits. A subtraction
-can, in one case only (a = 2^(W-1) - 1 and b = -2^(W-1) give 2^(W-1)), and is clamped there.
-The trivial factor of the second butterfly of each radix-2^2 pair is folded into the add and
-subtract: the forward transform takes -j b in place of b, the inverse multiplies the
-difference by +j before the shift. Neither ever negates a W-bit value on its own.
+Scaling schedule. Each transform has a halving mask: bit k set means that the butterfly with
+delay 2^k halves its results, clear that it keeps them at full size, saturated to W bits.
+A transform with h halvings gives its sum times 2^-h (the DFT times 2^-h forward, the sum of
+the inverse DFT times 2^-h backward). The schedule of each IQ_W is in SCHEDULES.
+
+Arithmetic of one butterfly (a at position m, b at m + D, W = iq_w, t = a + b or a - b, exact):
+  halving:    sat_W((t + 1) >>> 1)     (round half up)
+  full size:  sat_W(t)
+A halved sum cannot leave W bits; a halved difference can in one case only (a = 2^(W-1) - 1,
+b = -2^(W-1)). The study compares two unbiased rules, which the RTL does not build:
+  "odd":   (t >>> 1) | (t & 1)                      (the dropped bit ORed into the LSB)
+  "even":  sat_W((t + ((t >>> 1) & 1)) >>> 1)       (round half to even)
+Each errs by 1/8 LSB^2 on average. Half up errs by 0 or +1/2, so half of that is a fixed mean
+of +1/4; the unbiased rules err by 0 or +-1/2, all of it noise. Through the later stages the
+mean collects in a few places: the forward transform's in the bins next to DC, the inverse's
+in the first output positions, which lie in the overlap that the lane discards. With this
+schedule half up therefore leaves less error on the valid samples than either unbiased
+rule (the study gives the figures). The trivial factor of the second
+butterfly of each radix-2^2 pair is folded into the add and subtract: the forward transform
+takes -j b in place of b, the inverse multiplies the difference by +j before the shift or
+clamp. Neither ever negates a W-bit value on its own.
 
 Twiddle stages (Q14 from model/tables.py):
   forward, W^e = C - jS: re = sat_W(rnd(xr C + xi S, 14)), im = sat_W(rnd(xi C - xr S, 14))
@@ -23,20 +36,76 @@ All arrays are numpy int64 of shape (256,). fft_fwd takes natural order and retu
 output positions (position p holds bin bitrev8(p)); fft_inv takes positions in that same
 bit-reversed order and returns natural order.
 """
+from typing import NamedTuple
+
 import numpy as np
 
 from model import tables
 
 N = 256
+STAGES = 8
 TWIDDLE_SHIFT = tables.TWIDDLE_BITS
 
 # Cycles from an element at a unit's input to the same position at its output: 255 of delay
 # lines, one output register for each of the eight butterflies and two for each of the three
-# twiddle multipliers. The same for both transforms.
+# twiddle multipliers. The same for both transforms, whatever the schedule.
 FILL = 255
 EXTRA_LATENCY = 8 * 1 + 3 * 2
 FWD_LATENCY = FILL + EXTRA_LATENCY
 INV_LATENCY = FILL + EXTRA_LATENCY
+
+ROUNDINGS = ("up", "odd", "even")
+
+
+class Schedule(NamedTuple):
+    """Halving masks (bit k: the butterfly with delay 2^k halves) and the rounding rule."""
+    fwd_halve: int
+    inv_halve: int
+    rounding: str = "up"
+
+
+def mask(*delays):
+    """Halving mask with the butterflies of the given delays set."""
+    value = 0
+    for d in delays:
+        value |= d
+    return value
+
+
+# The schedule, the same at every IQ_W (the specification's section on the algorithm gives the
+# study behind it). Forward: the first radix-2^2 pair halves in both butterflies, every later
+# pair in its second only, so the DFT is divided by 32 and no stage runs above the input's
+# level. Inverse: the first pair keeps both, every later pair halves in its first butterfly
+# only, so the sum is divided by 8 and the output stage keeps its full size.
+FWD_HALVE = mask(128, 64, 16, 4, 1)
+INV_HALVE = mask(64, 16, 4)
+SCHEDULES = {w: Schedule(FWD_HALVE, INV_HALVE, "up") for w in (9, 10, 11, 12)}
+# The arithmetic before the schedule was chosen: every butterfly halves (DFT / 256 and the
+# plain inverse DFT), rounding half up. The study keeps it for comparison.
+ALL_HALVE = Schedule(0xFF, 0xFF, "up")
+
+
+def schedule_of(iq_w, schedule=None):
+    if schedule is not None:
+        return schedule
+    if iq_w not in SCHEDULES:
+        raise ValueError(f"iq_w {iq_w} outside 9..12")
+    return SCHEDULES[iq_w]
+
+
+def halvings(halve_mask):
+    return bin(halve_mask & 0xFF).count("1")
+
+
+def fwd_shift(iq_w, schedule=None):
+    """h of fft_fwd: its output is the DFT times 2^-h."""
+    return halvings(schedule_of(iq_w, schedule).fwd_halve)
+
+
+def inv_shift(iq_w, schedule=None):
+    """h of fft_inv: its output is the sum of the inverse DFT times 2^-h."""
+    return halvings(schedule_of(iq_w, schedule).inv_halve)
+
 
 # Stage list: ('bf', D, second-of-pair) or ('tw', pass). A pass p (0, 1, 2) covers spans of
 # 256 >> 2p positions; its twiddle exponent at position q of a span is
@@ -88,23 +157,43 @@ def _rnd(x, shift):
 
 
 class Stats:
-    """Counts of clamped results, so that tests can prove a case reached the clamps."""
+    """Counts of clamped or saturated results, in all and per stage (keyed 'bf D' or 'tw p').
+
+    bf_clamp counts butterfly results that left W bits (a difference of a halving butterfly
+    that rounds up or to even, or any result of a full-size one), tw_clamp twiddle products.
+    peak keeps the largest magnitude of a part before the clamp, per stage, in LSB."""
 
     def __init__(self):
         self.bf_clamp = 0
         self.tw_clamp = 0
+        self.stage = {}
+        self.peak = {}
+
+    def add(self, name, count, peak=0):
+        self.stage[name] = self.stage.get(name, 0) + count
+        self.peak[name] = max(self.peak.get(name, 0), peak)
 
 
-def _halve(t, iq_w, stats):
-    """(t + 1) >>> 1, clamped to the top of W bits (reached only by a difference)."""
-    h = (t + 1) >> 1
+def _halve(t, iq_w, rounding):
+    """Halved t and the number of results clamped."""
     hi = (1 << (iq_w - 1)) - 1
-    if stats is not None:
-        stats.bf_clamp += int(np.count_nonzero(h > hi))
-    return np.minimum(h, hi)
+    if rounding == "odd":
+        return (t >> 1) | (t & 1), 0
+    if rounding == "up":
+        h = (t + 1) >> 1
+    elif rounding == "even":
+        h = (t + ((t >> 1) & 1)) >> 1
+    else:
+        raise ValueError(f"rounding {rounding!r}")
+    return np.minimum(h, hi), int(np.count_nonzero(h > hi))
 
 
-def _butterfly(re, im, d, second, inverse, iq_w, stats):
+def _keep(t, iq_w):
+    s = _sat(t, iq_w)
+    return s, int(np.count_nonzero(s != t))
+
+
+def _butterfly(re, im, d, second, inverse, iq_w, halve, rounding, stats):
     p = np.arange(N)
     top = p[(p & d) == 0]
     bot = top + d
@@ -131,10 +220,17 @@ def _butterfly(re, im, d, second, inverse, iq_w, stats):
 
     out_re = re.copy()
     out_im = im.copy()
-    out_re[top] = _halve(sum_re, iq_w, stats)
-    out_im[top] = _halve(sum_im, iq_w, stats)
-    out_re[bot] = _halve(dif_re, iq_w, stats)
-    out_im[bot] = _halve(dif_im, iq_w, stats)
+    clamped = 0
+    peak = 0
+    for dest, index, t in ((out_re, top, sum_re), (out_im, top, sum_im),
+                           (out_re, bot, dif_re), (out_im, bot, dif_im)):
+        value, count = _halve(t, iq_w, rounding) if halve else _keep(t, iq_w)
+        dest[index] = value
+        clamped += count
+        peak = max(peak, int(np.abs(t).max()) >> (1 if halve else 0))
+    if stats is not None:
+        stats.bf_clamp += clamped
+        stats.add(f"bf {d}", clamped, peak)
     return out_re, out_im
 
 
@@ -151,7 +247,9 @@ def _twiddle(re, im, tw_pass, inverse, iq_w, stats):
     out_re = _sat(pr, iq_w)
     out_im = _sat(pi, iq_w)
     if stats is not None:
-        stats.tw_clamp += int(np.count_nonzero(out_re != pr) + np.count_nonzero(out_im != pi))
+        clamped = int(np.count_nonzero(out_re != pr) + np.count_nonzero(out_im != pi))
+        stats.tw_clamp += clamped
+        stats.add(f"tw {tw_pass}", clamped, int(max(np.abs(pr).max(), np.abs(pi).max())))
     return out_re, out_im
 
 
@@ -169,25 +267,51 @@ def _check_input(re, im, iq_w):
     return re.copy(), im.copy()
 
 
-def _run(stages, inverse, re, im, iq_w, stats):
+def _run(stages, inverse, re, im, iq_w, stats, schedule):
     re, im = _check_input(re, im, iq_w)
+    sched = schedule_of(iq_w, schedule)
+    if sched.rounding not in ROUNDINGS:
+        raise ValueError(f"rounding {sched.rounding!r}")
+    halve_mask = sched.inv_halve if inverse else sched.fwd_halve
     for stage in stages:
         if stage[0] == "bf":
-            re, im = _butterfly(re, im, stage[1], stage[2], inverse, iq_w, stats)
+            halve = bool(halve_mask & stage[1])
+            re, im = _butterfly(re, im, stage[1], stage[2], inverse, iq_w, halve, sched.rounding,
+                                stats)
         else:
             re, im = _twiddle(re, im, stage[1], inverse, iq_w, stats)
     return re, im
 
 
-def fft_fwd(re, im, iq_w, stats=None):
+def fft_fwd(re, im, iq_w, stats=None, schedule=None):
     """Forward transform: natural order in, output positions out (bin bitrev8(p) at p).
 
-    Equals the DFT divided by 256, up to rounding and the clamps."""
-    return _run(FWD_STAGES, False, re, im, iq_w, stats)
+    Equals the DFT times 2^-fwd_shift(iq_w), up to rounding and saturation."""
+    return _run(FWD_STAGES, False, re, im, iq_w, stats, schedule)
 
 
-def fft_inv(re, im, iq_w, stats=None):
+def fft_inv(re, im, iq_w, stats=None, schedule=None):
     """Inverse transform: positions in (bin bitrev8(p) at p), natural order out.
 
-    Equals numpy's ifft (the sum divided by 256), up to rounding and the clamps."""
-    return _run(INV_STAGES, True, re, im, iq_w, stats)
+    Equals the sum of the inverse DFT times 2^-inv_shift(iq_w), up to rounding and saturation."""
+    return _run(INV_STAGES, True, re, im, iq_w, stats, schedule)
+
+
+class Transforms:
+    """fft_fwd and fft_inv bound to one schedule, with the counts of every call in .stats
+    (the interface that model/lane.py's FixedUnits takes as its fft)."""
+
+    def __init__(self, schedule=None):
+        self.schedule = schedule
+        self.fwd_stats = Stats()
+        self.inv_stats = Stats()
+        self.fwd_calls = 0
+        self.inv_calls = 0
+
+    def fft_fwd(self, re, im, iq_w):
+        self.fwd_calls += 1
+        return fft_fwd(re, im, iq_w, self.fwd_stats, self.schedule)
+
+    def fft_inv(self, re, im, iq_w):
+        self.inv_calls += 1
+        return fft_inv(re, im, iq_w, self.inv_stats, self.schedule)

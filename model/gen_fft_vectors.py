@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Writes the unit-test vectors of fft_fwd and fft_inv into tests/cases/fft/.
 
-One file per transform and IQ_W (fwd_w10.hex, fwd_w12.hex, inv_w10.hex, inv_w12.hex), one
-line per clock cycle from the end of reset. A line holds the stimulus and the expected output
-of that cycle, each as 14 hex digits:
+One file per transform and IQ_W (fwd_w9.hex, fwd_w10.hex, fwd_w12.hex and the same for inv),
+for the specification's halving schedule, one line per clock cycle from the end of reset. A
+line holds the stimulus and the expected output of that cycle, each as 14 hex digits:
 
     V F K B _ II _ RRRR _ IIII      valid, first, kind, blk, position, re, im (16-bit two's complement)
 
@@ -14,11 +14,12 @@ A last line of all F digits ends the file.
 The schedule runs blocks back to back on the 256-cycle grid (data, error and kind-0 slots, all
 four block numbers), an empty slot with random samples and valid low (blocks must not mix), a
 gap of 637 cycles that puts the next blocks off the grid, and a drain. The blocks are random
-full scale, a tone, an impulse, a small error-slot block, and two built to reach the clamps of
-the twiddle products and of the butterfly difference; the script stops if those clamps are not
-reached.
+at full scale and at a quarter of it, a tone, an impulse, a small error-slot block, and two
+built to reach the clamps: of the twiddle products, of a halving butterfly's difference (max
+minus min) and of a full-size butterfly's sum and difference. The script stops if any of the
+three is not reached.
 
-Usage: python3 model/gen_fft_vectors.py [OUTPUT_DIR]   (default tests/cases/fft)
+Usage: python3 -m model.gen_fft_vectors [OUTPUT_DIR]   (default tests/cases/fft)
 """
 import sys
 from pathlib import Path
@@ -31,7 +32,9 @@ sys.path.insert(0, str(ROOT))
 from model import fft  # noqa: E402
 
 END_MARK = "F" * 28
-SEED = {("fwd", 10): 101, ("fwd", 12): 102, ("inv", 10): 201, ("inv", 12): 202}
+WIDTHS = (9, 10, 12)
+SEED = {("fwd", 9): 103, ("fwd", 10): 101, ("fwd", 12): 102,
+        ("inv", 9): 203, ("inv", 10): 201, ("inv", 12): 202}
 
 
 def limits(iq_w):
@@ -46,9 +49,10 @@ def random_block(rng, iq_w, scale=1.0):
 
 
 def tone_block(iq_w, freq):
+    # 1/8 of full scale: the forward transform gives the tone's bin 8 times its amplitude
     _, hi = limits(iq_w)
     n = np.arange(256)
-    amp = hi - 2
+    amp = hi // 8 - 2
     re = np.floor(amp * np.cos(2 * np.pi * freq * n / 256) + 0.5).astype(np.int64)
     im = np.floor(amp * np.sin(2 * np.pi * freq * n / 256) + 0.5).astype(np.int64)
     return re, im
@@ -83,7 +87,8 @@ def extreme_block(rng, iq_w):
 
 
 def clamp_block(iq_w, inverse):
-    # every pair of the first stage is (max, min), so its differences all clamp
+    # every pair of the first stage is (max, min), so its differences all clamp (the forward's
+    # first stage halves, the inverse's keeps full size and saturates)
     lo, hi = limits(iq_w)
     re = np.full(256, hi, dtype=np.int64)
     im = np.full(256, lo, dtype=np.int64)
@@ -104,20 +109,27 @@ def schedule(rng, iq_w, inverse):
         tone = tone_block(iq_w, 37)
     extreme = extreme_block(rng, iq_w)
     clamp = clamp_block(iq_w, inverse)
-    for name, block in (("extreme", extreme), ("clamp", clamp)):
+    sched = fft.SCHEDULES[iq_w]
+    halve_mask = sched.inv_halve if inverse else sched.fwd_halve
+    reached = {"twiddle": 0, "halving": 0, "full size": 0}
+    for block in (extreme, clamp):
         stats = fft.Stats()
         transform(block[0], block[1], iq_w, stats)
-        if name == "extreme" and stats.tw_clamp == 0:
-            raise SystemExit(f"the extreme block reaches no twiddle clamp (iq_w {iq_w})")
-        if stats.bf_clamp == 0:
-            raise SystemExit(f"the {name} block reaches no butterfly clamp (iq_w {iq_w})")
+        reached["twiddle"] += stats.tw_clamp
+        for name, count in stats.stage.items():
+            if name.startswith("bf"):
+                reached["halving" if halve_mask & int(name[3:]) else "full size"] += count
+    for kind, count in reached.items():
+        if count == 0:
+            raise SystemExit(f"no {kind} clamp reached (fft_{'inv' if inverse else 'fwd'},"
+                             f" iq_w {iq_w})")
     return [
         ("block", 1, 0, *random_block(rng, iq_w)),
         ("block", 2, 0, *error_block(rng, iq_w)),
         ("block", 1, 1, *tone),
         ("gap", 256, True),
         ("block", 1, 2, *extreme),
-        ("block", 2, 1, *random_block(rng, iq_w, scale=0.5)),
+        ("block", 2, 1, *random_block(rng, iq_w, scale=0.25)),
         ("block", 0, 0, np.zeros(256, dtype=np.int64), np.zeros(256, dtype=np.int64)),
         ("block", 1, 3, *impulse_block(iq_w, 5)),
         ("block", 1, 0, *clamp),
@@ -167,11 +179,12 @@ def main():
     out_dir = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "tests" / "cases" / "fft"
     out_dir.mkdir(parents=True, exist_ok=True)
     for kind in ("fwd", "inv"):
-        for iq_w in (10, 12):
+        for iq_w in WIDTHS:
             lines, outputs = build(kind, iq_w)
             path = out_dir / f"{kind}_w{iq_w}.hex"
             with path.open("w") as f:
-                f.write(f"// generated by model/gen_fft_vectors.py: fft_{kind}, IQ_W = {iq_w}, "
+                f.write(f"// generated by python3 -m model.gen_fft_vectors: fft_{kind},"
+                        f" IQ_W = {iq_w}, "
                         f"{len(lines)} cycles, {outputs} outputs\n")
                 f.write("\n".join(lines))
                 f.write(f"\n{END_MARK}\n")

@@ -43,9 +43,12 @@ MODE_8PSK = signal.MODE_8PSK
 RESET_ENABLE = False
 RESET_MODE = MODE_OQPSK
 RESET_ADAPT = False
-DEFAULT_MU = {9: 0, 10: 0, 11: 1, 12: 3}
-DEFAULT_LLR_SCALE = {9: 24, 10: 16, 11: 16, 12: 12}
-ERR_SHIFT = {9: 8, 10: 8, 11: 8, 12: 8}
+# The specification's constants per IQ_W (its section on the algorithm; model/study.py): the
+# error gain into the error slot, the step's shift (2 IQ_W - 13 keeps the adaptation rate of every
+# width equal) and the LLR scale (16 = 1.0, inversely to A = seed.AMPLITUDE).
+DEFAULT_MU = {9: 5, 10: 7, 11: 9, 12: 11}
+DEFAULT_LLR_SCALE = {9: 8, 10: 4, 11: 2, 12: 1}
+ERR_SHIFT = {9: 2, 10: 2, 11: 2, 12: 2}
 
 
 def s8(value):
@@ -109,7 +112,8 @@ class FixedUnits:
     """The bit-exact unit models behind one interface.
 
     amplitude and err_shift are the slicer's A and ERR_SHIFT; None gives the specification's
-    (seed.AMPLITUDE, ERR_SHIFT below). The studies sweep them.
+    (seed.AMPLITUDE, ERR_SHIFT below). fft is the transform model, a module or an object with
+    fft_fwd and fft_inv (model.fft.Transforms binds another schedule). The studies sweep them.
     """
 
     exact = True

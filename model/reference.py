@@ -2,7 +2,8 @@
 
 The same control flow as the bit-exact model (model/lane.py runs it with these units), with
 each unit replaced by its exact counterpart at the same scale: the forward transform is the DFT
-divided by 256, the inverse the IDFT, the ramp and the rotations use exact sines and cosines, the
+times 2^-hf and the inverse the sum of the inverse DFT times 2^-hi, with the halvings hf and hi
+of the transforms' schedule (model/fft.py), the ramp and the rotations use exact sines and cosines, the
 carrier estimate is angle(-sum y^M) / M with the same unwrap and stagger rule, the slicer decides
 against the exact points (A cos(pi/8), A sin(pi/8); A / sqrt 2 for OQPSK) and its LLRs are
 u * scale / 16 with neither rounding nor clamp. The error gain 2^ERR_SHIFT and the step 2^-mu are
@@ -15,6 +16,7 @@ import math
 
 import numpy as np
 
+from model import fft
 from model import lane as lane_model
 from model import seed as seed_model
 from model import signal
@@ -52,14 +54,14 @@ class FloatUnits:
         return np.asarray(re8, float) * scale, np.asarray(im8, float) * scale
 
     def fwd(self, re, im):
-        spectrum = np.fft.fft(np.asarray(re) + 1j * np.asarray(im)) / N
+        spectrum = np.fft.fft(np.asarray(re) + 1j * np.asarray(im)) * 2.0 ** -fft.fwd_shift(self.iq_w)
         out = spectrum[_BITREV]
         return out.real, out.imag
 
     def inv(self, re, im):
         spectrum = np.zeros(N, dtype=complex)
         spectrum[_BITREV] = np.asarray(re) + 1j * np.asarray(im)
-        out = np.fft.ifft(spectrum)
+        out = np.fft.ifft(spectrum) * (N * 2.0 ** -fft.inv_shift(self.iq_w))
         return out.real, out.imag
 
     def perbin(self, x_re, x_im, tau, coef_re, coef_im):

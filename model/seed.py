@@ -5,12 +5,14 @@ The seed is the spectrum of the root-raised-cosine matched filter, truncated to 
 the 65 taps that the 64-sample overlap allows, and scaled so that the inverse transform's
 valid output carries symbols at the slicer's amplitude A for a signal at the nominal input level.
 
-Scale. With the transforms' fixed scaling the lane computes y = (x * h) / (2048 * 256), where
-h = IDFT(W) of the Q11 coefficients and x = s8 * 2^(W-8). For a signal of complex RMS L in 8-bit
-steps the symbol peak at the matched filter's output is then
-A = s * 2^(W-8) * kappa * sum(g p) / 2^19, with s the signal's scale and g = p the pulse, which
-gives kappa. One seed serves both modes: at one input level an OQPSK component comes out at
-A / sqrt(2), the slicer's A_q, on the same circle as the 8PSK points.
+Scale. The forward transform gives the DFT times 2^-hf and the inverse the sum of the inverse
+DFT times 2^-hi (hf and hi are the halvings of their schedules, model/fft.py: 5 and 3). The
+lane therefore computes y = (x * h) * 2^(8 - hf - hi) / 2048, where h = IDFT(W) of the Q11
+coefficients and x = s8 * 2^(W-8). For a signal of complex RMS L in 8-bit steps the symbol peak
+at the matched filter's output is then A = s * 2^(W-8) * kappa * sum(g p) / 2^(3 + hf + hi),
+with s the signal's scale and g = p the pulse, which gives kappa. One seed serves both modes:
+at one input level an OQPSK component comes out at A / sqrt(2), the slicer's A_q, on the same
+circle as the 8PSK points.
 
 Timing range. The header's tau shifts the whole response by tau samples (the ramp R(k) is a
 circular delay). The seed spans taps 22..42; the equaliser's converged response also takes up
@@ -22,7 +24,7 @@ import math
 
 import numpy as np
 
-from model import signal
+from model import fft, signal
 
 SEED_HALF_SPAN = 10
 SEED_DELAY = signal.SEED_DELAY
@@ -32,8 +34,10 @@ COEF_FRAC = 11
 COEF_MAX = 32767
 
 # Slicer amplitude A (8PSK radius; OQPSK components at A_q = floor(A / sqrt 2 + 0.5)) per IQ_W,
-# at the nominal input level. See the specification's section on the algorithm for the choice.
-AMPLITUDE = {9: 4, 10: 8, 11: 16, 12: 32}
+# at the nominal input level: 48 * 2^(IQ_W - 9), the largest that keeps 5 dB of headroom in the
+# inverse transform on the study's worst case. See the specification's section on the
+# algorithm for the choice.
+AMPLITUDE = {9: 48, 10: 96, 11: 192, 12: 384}
 
 
 def tau_limit(half_span=SEED_HALF_SPAN, allowance=CHANNEL_ALLOWANCE, delay=SEED_DELAY):
@@ -54,24 +58,32 @@ def matched_taps(half_span=SEED_HALF_SPAN):
     return m, signal.rrc(m)
 
 
+def transform_shift(iq_w, schedule=None):
+    """hf + hi - 8: the lane's output is (x * h) / 2048 / 2^transform_shift."""
+    return fft.fwd_shift(iq_w, schedule) + fft.inv_shift(iq_w, schedule) - 8
+
+
 def seed_spectrum(iq_w, amplitude=None, level=signal.DEFAULT_LEVEL, delay=SEED_DELAY,
-                  half_span=SEED_HALF_SPAN):
-    """Complex seed W(k), k = 0..255, in Q11 units (float, before rounding)."""
+                  half_span=SEED_HALF_SPAN, schedule=None):
+    """Complex seed W(k), k = 0..255, in Q11 units (float, before rounding).
+
+    schedule: the transforms' scaling (model/fft.py), None for the specification's."""
     if amplitude is None:
         amplitude = AMPLITUDE[iq_w]
     m, g = matched_taps(half_span)
     energy = signal.pulse_energy()
     scale_8psk = level / math.sqrt(energy / signal.SAMPLES_PER_SYMBOL)
-    kappa = amplitude * 2.0 ** 19 / (scale_8psk * 2.0 ** (iq_w - 8) * float(np.sum(g * g)))
+    shift = COEF_FRAC + transform_shift(iq_w, schedule)
+    kappa = amplitude * 2.0 ** shift / (scale_8psk * 2.0 ** (iq_w - 8) * float(np.sum(g * g)))
     h = np.zeros(signal.BLOCK)
     h[(m + delay) % signal.BLOCK] = g
     return kappa * np.fft.fft(h)
 
 
 def seed(iq_w, amplitude=None, level=signal.DEFAULT_LEVEL, delay=SEED_DELAY,
-         half_span=SEED_HALF_SPAN):
+         half_span=SEED_HALF_SPAN, schedule=None):
     """Seed coefficients (coef_re, coef_im), int64 arrays indexed by bin k, Q11."""
-    w = seed_spectrum(iq_w, amplitude, level, delay, half_span)
+    w = seed_spectrum(iq_w, amplitude, level, delay, half_span, schedule)
     re = np.floor(w.real + 0.5).astype(np.int64)
     im = np.floor(w.imag + 0.5).astype(np.int64)
     if max(np.abs(re).max(), np.abs(im).max()) > COEF_MAX:

@@ -63,11 +63,11 @@ module derot_slice #(
 );
 
   // decision radius and error gain: the specification's constants for each IQ_W
-  localparam int A = 1 << (IQ_W - 7);
+  localparam int A = 48 << (IQ_W - 9);
   localparam int A_Q = (A * 46341 + 32768) >> 16;   // A / sqrt(2)
   localparam int A_C = (A * 60547 + 32768) >> 16;   // A cos(pi/8)
   localparam int A_S = (A * 25080 + 32768) >> 16;   // A sin(pi/8)
-  localparam int ERR_SHIFT = 8;
+  localparam int ERR_SHIFT = 2;
 
   // schedule, in cycles after S
   localparam int RD_LOAD = T_DS - 1;      // port 1 address registered for sample 0

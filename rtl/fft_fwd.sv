@@ -1,14 +1,21 @@
 `default_nettype none
 //! Forward 256-point transform of the lane: radix-2^2 single-path delay feedback, decimation
 //! in frequency, natural order in and bit-reversed order out (output position p carries bin
-//! bitrev8(p)), one complex IQ_W-bit sample per cycle, output = DFT / 256.
+//! bitrev8(p)), one complex IQ_W-bit sample per cycle, output = DFT / 32.
 //!
 //! It sits between the intake and the per-bin stage, and takes both the data slots (the
 //! block's samples) and the error slots (the rotated decision errors) in one continuous
-//! stream. Eight butterflies with delays 128, 64, 32, 16, 8, 4, 2, 1 each scale by 1/2; the
-//! second of each pair folds in the trivial -j, and a twiddle multiplier follows the first
-//! three pairs. The lines of 128 and 64 words are the SRAM macros u_ffw_dl128 (row B) and
-//! u_ffw_dl64 (row C) behind this module's ffw128_* and ffw64_* ports, the shorter ones flops.
+//! stream. Eight butterflies with delays 128, 64, 32, 16, 8, 4, 2, 1; the second of each pair
+//! folds in the trivial -j, and a twiddle multiplier follows the first three pairs. The lines
+//! of 128 and 64 words are the SRAM macros u_ffw_dl128 (row B) and u_ffw_dl64 (row C) behind
+//! this module's ffw128_* and ffw64_* ports, the shorter ones flops.
+//!
+//! Scaling: the butterflies with delays 128, 64, 16, 4 and 1 halve, those with 32, 8 and 2 keep
+//! full size and saturate (HALVE = 8'b1101_0101). The input arrives near full scale (the nominal
+//! level is 10 dB under it, and the 8-bit samples clip at 127), so the first pair halves twice
+//! and each later pair once; a noise-like block then never runs above its input's level, and a
+//! block 6 dB louder than nominal saturates only in rare samples. Halving in all eight, as first
+//! built, left the spectrum 4 bits under full scale and cost 10 dB of the lane's precision.
 //!
 //! Latency, from an element at the input to the same position at the output: 255 cycles of
 //! delay lines plus 14 of registers, 269 in all (a block's last sample in at cycle 255, its
@@ -30,7 +37,8 @@
 //! if the unit has been idle for 269 cycles; otherwise it corrupts up to two blocks in flight.
 //! The clock must run from a block's first input to its last output, 525 cycles.
 module fft_fwd #(
-    parameter int IQ_W = 10
+    parameter int IQ_W = 10,
+    parameter logic [7:0] HALVE = 8'b1101_0101  //! bit k: the stage with delay 2^k halves
 ) (
     //! clocks and reset: clk_b and clk_c are clones of the lane clock; rst_n asynchronous
     input  wire                   clk_b,
@@ -114,6 +122,7 @@ module fft_fwd #(
   fft_sdf_sram #(
       .IQ_W  (IQ_W),
       .LOG2D (7),
+      .HALVE (HALVE[7]),
       .SECOND(1'b0),
       .INV   (1'b0),
       .OFFSET(OFF_S128)
@@ -137,6 +146,7 @@ module fft_fwd #(
   fft_sdf_sram #(
       .IQ_W  (IQ_W),
       .LOG2D (6),
+      .HALVE (HALVE[6]),
       .SECOND(1'b1),
       .INV   (1'b0),
       .OFFSET(OFF_S64)
@@ -176,6 +186,7 @@ module fft_fwd #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (5),
+      .HALVE (HALVE[5]),
       .SECOND(1'b0),
       .INV   (1'b0),
       .OFFSET(OFF_S32)
@@ -192,6 +203,7 @@ module fft_fwd #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (4),
+      .HALVE (HALVE[4]),
       .SECOND(1'b1),
       .INV   (1'b0),
       .OFFSET(OFF_S16)
@@ -224,6 +236,7 @@ module fft_fwd #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (3),
+      .HALVE (HALVE[3]),
       .SECOND(1'b0),
       .INV   (1'b0),
       .OFFSET(OFF_S8)
@@ -240,6 +253,7 @@ module fft_fwd #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (2),
+      .HALVE (HALVE[2]),
       .SECOND(1'b1),
       .INV   (1'b0),
       .OFFSET(OFF_S4)
@@ -272,6 +286,7 @@ module fft_fwd #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (1),
+      .HALVE (HALVE[1]),
       .SECOND(1'b0),
       .INV   (1'b0),
       .OFFSET(OFF_S2)
@@ -288,6 +303,7 @@ module fft_fwd #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (0),
+      .HALVE (HALVE[0]),
       .SECOND(1'b1),
       .INV   (1'b0),
       .OFFSET(OFF_S1)

@@ -1,7 +1,7 @@
 `default_nettype none
 //! Inverse 256-point transform of the lane: radix-2^2 single-path delay feedback, decimation
 //! in time, bit-reversed order in (input position p carries bin bitrev8(p)) and natural order
-//! out, one complex IQ_W-bit sample per cycle, output = IDFT (the sum divided by 256).
+//! out, one complex IQ_W-bit sample per cycle, output = the sum of the inverse DFT divided by 8.
 //!
 //! It takes the per-bin stage's products Y in fft_fwd's output order and gives the carrier
 //! stage the block in time order; positions 64 to 255 are the block's 192 valid samples, 0 to
@@ -10,6 +10,15 @@
 //! difference by the trivial +j, and conjugate twiddles before the last three pairs. The lines
 //! of 64 and 128 words are the SRAM macros u_ffi_dl64 (row C) and u_ffi_dl128 (row B) behind
 //! the ffi64_* and ffi128_* ports, the shorter ones flops.
+//!
+//! Scaling: the butterflies with delays 4, 16 and 64 halve, the other five keep full size and
+//! saturate (HALVE = 8'b0101_0100). The per-bin products arrive with a peaked spectrum whose
+//! peaks lie about 8 dB under full scale, so the first pair keeps both stages and each later pair
+//! halves once: the level rises to the output's in the first pair and then holds, and the last
+//! stage, whose output is the symbols, rounds nothing. The symbols come out at
+//! A = 48 * 2^(IQ_W - 9), about 14 dB under full scale, with about 5 dB of headroom at every stage
+//! in the worst case of the specification's study. Halving in all eight, as first built, put the
+//! symbols at 2^(IQ_W - 7), 4 LSB at IQ_W = 9, where rounding alone limited the lane to 12 dB MER.
 //!
 //! Latency, from an element at the input to the same position at the output: 255 cycles of
 //! delay lines plus 14 of registers, 269 in all, as in fft_fwd: one output register per
@@ -28,7 +37,8 @@
 //! the grid is taken whole after 269 idle cycles. The clock must run from a block's first input
 //! to its last output, 525 cycles.
 module fft_inv #(
-    parameter int IQ_W = 10
+    parameter int IQ_W = 10,
+    parameter logic [7:0] HALVE = 8'b0101_0100  //! bit k: the stage with delay 2^k halves
 ) (
     //! clocks and reset: clk_b and clk_c are clones of the lane clock; rst_n asynchronous
     input  wire                   clk_b,
@@ -112,6 +122,7 @@ module fft_inv #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (0),
+      .HALVE (HALVE[0]),
       .SECOND(1'b1),
       .INV   (1'b1),
       .OFFSET(OFF_S1)
@@ -128,6 +139,7 @@ module fft_inv #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (1),
+      .HALVE (HALVE[1]),
       .SECOND(1'b0),
       .INV   (1'b1),
       .OFFSET(OFF_S2)
@@ -160,6 +172,7 @@ module fft_inv #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (2),
+      .HALVE (HALVE[2]),
       .SECOND(1'b1),
       .INV   (1'b1),
       .OFFSET(OFF_S4)
@@ -176,6 +189,7 @@ module fft_inv #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (3),
+      .HALVE (HALVE[3]),
       .SECOND(1'b0),
       .INV   (1'b1),
       .OFFSET(OFF_S8)
@@ -208,6 +222,7 @@ module fft_inv #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (4),
+      .HALVE (HALVE[4]),
       .SECOND(1'b1),
       .INV   (1'b1),
       .OFFSET(OFF_S16)
@@ -224,6 +239,7 @@ module fft_inv #(
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (5),
+      .HALVE (HALVE[5]),
       .SECOND(1'b0),
       .INV   (1'b1),
       .OFFSET(OFF_S32)
@@ -256,6 +272,7 @@ module fft_inv #(
   fft_sdf_sram #(
       .IQ_W  (IQ_W),
       .LOG2D (6),
+      .HALVE (HALVE[6]),
       .SECOND(1'b1),
       .INV   (1'b1),
       .OFFSET(OFF_S64)
@@ -279,6 +296,7 @@ module fft_inv #(
   fft_sdf_sram #(
       .IQ_W  (IQ_W),
       .LOG2D (7),
+      .HALVE (HALVE[7]),
       .SECOND(1'b0),
       .INV   (1'b1),
       .OFFSET(OFF_S128)

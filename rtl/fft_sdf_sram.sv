@@ -24,6 +24,7 @@ module fft_sdf_sram #(
     parameter int LOG2D = 7,       //! delay D = 2^LOG2D, 6 or 7
     parameter bit SECOND = 1'b0,   //! second stage of a radix-2^2 pair (trivial factor)
     parameter bit INV = 1'b0,      //! inverse transform arithmetic
+    parameter bit HALVE = 1'b1,    //! the butterfly halves its results (else full size, saturated)
     parameter int OFFSET = 0       //! cycles from the unit's input to this stage's input
 ) (
     input  wire                   clk,
@@ -83,8 +84,9 @@ module fft_sdf_sram #(
 
   // ------------------------------------------------------------------ butterfly
   fft_bf #(
-      .IQ_W(IQ_W),
-      .INV (INV)
+      .IQ_W (IQ_W),
+      .INV  (INV),
+      .HALVE(HALVE)
   ) u_bf (
       .clk  (clk),
       .phase(current[LOG2D]),

@@ -151,7 +151,7 @@ The 8PSK point m at angle (2m + 1) pi / 8 carries the Gray label m ^ (m >> 1) as
 so b2 is the sign of the imaginary part, b1 that of the real part, and b0 tells the points
 nearer the real axis (label bit 0) from those nearer the imaginary axis.
 
-The decision d is the nearest point of radius A = 2^(W-7), and the error gain is G = 8 bits,
+The decision d is the nearest point of radius A = 48 2^(W-9), and the error gain is G = 2 bits,
 the values of the convergence and loss studies (``model/study.py``); the LMS update drives the
 lane's output towards radius A. The point parts are rounded from 16-bit fractions,
 A_x = (A K + 2^15) >> 16 with K = 46341 (A / sqrt 2), 60547 (A cos pi/8) and 25080
@@ -167,29 +167,29 @@ A_x = (A K + 2^15) >> 16 with K = 46341 (A / sqrt 2), 60547 (A cos pi/8) and 250
      - A_s
      - G = ERR_SHIFT
    * - 9
-     - 4
-     - 3
-     - 4
+     - 48
+     - 34
+     - 44
+     - 18
      - 2
-     - 8
    * - 10
-     - 8
-     - 6
-     - 7
-     - 3
-     - 8
+     - 96
+     - 68
+     - 89
+     - 37
+     - 2
    * - 11
-     - 16
-     - 11
-     - 15
-     - 6
-     - 8
+     - 192
+     - 136
+     - 177
+     - 73
+     - 2
    * - 12
-     - 32
-     - 23
-     - 30
-     - 12
-     - 8
+     - 384
+     - 272
+     - 355
+     - 147
+     - 2
 
 * OQPSK: dI = A_q if rI >= 0, else -A_q (dQ likewise), eI = sat_W(dI - rI), eQ = sat_W(dQ - rQ).
 * 8PSK: if ``|rr| >= |ri|`` the point is (A_c, A_s), otherwise (A_s, A_c), with the signs of rr and

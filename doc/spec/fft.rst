@@ -28,54 +28,124 @@ in-place algorithm, and the model (``model/fft.py``) computes exactly that algor
 
    * - ``fft_fwd`` stage
      - Line
+     - Scaling
      - ``fft_inv`` stage
      - Line
+     - Scaling
    * - butterfly D = 128
      - ``u_ffw_dl128``
+     - halves
      - butterfly D = 1, +j
      - flops
+     - full size
    * - butterfly D = 64, -j
      - ``u_ffw_dl64``
+     - halves
      - butterfly D = 2
      - flops
+     - full size
    * - twiddle pass 0
+     -
      -
      - twiddle pass 2, conjugate
      -
-   * - butterflies D = 32, 16 (-j)
+     -
+   * - butterfly D = 32
      - flops
-     - butterflies D = 4 (+j), 8
+     - full size
+     - butterfly D = 4, +j
      - flops
+     - halves
+   * - butterfly D = 16, -j
+     - flops
+     - halves
+     - butterfly D = 8
+     - flops
+     - full size
    * - twiddle pass 1
+     -
      -
      - twiddle pass 1, conjugate
      -
-   * - butterflies D = 8, 4 (-j)
+     -
+   * - butterfly D = 8
      - flops
-     - butterflies D = 16 (+j), 32
+     - full size
+     - butterfly D = 16, +j
      - flops
+     - halves
+   * - butterfly D = 4, -j
+     - flops
+     - halves
+     - butterfly D = 32
+     - flops
+     - full size
    * - twiddle pass 2
+     -
      -
      - twiddle pass 0, conjugate
      -
-   * - butterflies D = 2, 1 (-j)
-     - flops
-     - butterfly D = 64 (+j)
-     - ``u_ffi_dl64``
-   * -
      -
+   * - butterfly D = 2
+     - flops
+     - full size
+     - butterfly D = 64, +j
+     - ``u_ffi_dl64``
+     - halves
+   * - butterfly D = 1, -j
+     - flops
+     - halves
      - butterfly D = 128
      - ``u_ffi_dl128``
+     - full size
 
 The second butterfly of each forward radix-2^2 pair multiplies the pairs whose second element
 lies in the last quarter of a group of 4D positions by -j. In the inverse transform the first
 butterfly of each pair multiplies the difference of those pairs by +j.
 
+Scaling
+~~~~~~~
+
+Each butterfly either halves its results or keeps them at full size and saturates them to W
+bits. The choice is the parameter ``HALVE`` of each unit, an 8-bit mask in which bit k belongs
+to the butterfly with delay 2^k, and it is the same at every ``IQ_W``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``HALVE``
+     - Halving butterflies
+     - Output
+   * - ``fft_fwd``
+     - 8'b1101_0101
+     - D = 128, 64, 16, 4, 1
+     - DFT / 32
+   * - ``fft_inv``
+     - 8'b0101_0100
+     - D = 64, 16, 4
+     - sum of the inverse DFT / 8
+
+The forward transform takes the lane's samples at their nominal level, 10 dB under full scale,
+and the 8-bit samples already clip at 127. Its first pair therefore halves in both
+butterflies and every later pair in its second, so a noise-like block never runs above its
+input's level, while its spectrum leaves the unit at half the input's rms instead of 1/16 of
+it. The inverse transform takes the per-bin products about 8 dB under full scale with a
+peaked spectrum. Its first pair keeps both butterflies and every later pair halves in its
+first, so the level rises to the output's within the first pair and then holds, and the last
+stage rounds nothing. The two gains together are 256 / (32 x 8) = 1, so a block through both
+transforms comes back at its own scale.
+
+The schedule was chosen with the lane's bit-exact model, and the section on the algorithm
+gives the study. Every stage halving, as first specified, kept a noise-like spectrum 4 bits
+under full scale and put the symbols 6 bits under it, and limited the lane to 12 dB of
+noise-free MER at ``IQ_W`` = 9. With the schedule the same lane reaches 27.5 dB (OQPSK) and
+28.0 dB (8PSK).
+
 Arithmetic
 ~~~~~~~~~~
 
-W stands for ``IQ_W``. Every butterfly halves its results, so the transforms never overflow
-between stages:
+W stands for ``IQ_W`` and t for the exact sum or difference of a pair (W + 1 bits):
 
 .. list-table::
    :header-rows: 1
@@ -84,21 +154,30 @@ between stages:
      - Result at position m
      - Result at position m + D
    * - plain
-     - (a + b + 1) >>> 1
-     - sat_W((a - b + 1) >>> 1)
+     - a + b
+     - a - b
    * - forward, -j
-     - (a_re + b_im + 1) >>> 1, sat_W((a_im - b_re + 1) >>> 1)
-     - sat_W((a_re - b_im + 1) >>> 1), (a_im + b_re + 1) >>> 1
+     - (a_re + b_im, a_im - b_re)
+     - (a_re - b_im, a_im + b_re)
    * - inverse, +j
-     - (a + b + 1) >>> 1
-     - sat_W((b_im - a_im + 1) >>> 1), sat_W((a_re - b_re + 1) >>> 1)
+     - a + b
+     - (b_im - a_im, a_re - b_re)
 
-Here a is the element at position m and b the one at m + D. The trivial factor is folded into
-the choice of operands, and no W-bit value is negated on its own, because -(-2^(W-1)) does
-not fit in W bits. An addition cannot leave W bits. A subtraction leaves them in one case
-only, u = 2^(W-1) - 1 and v = -2^(W-1), where (u - v + 1) >>> 1 = 2^(W-1). That result is
-clamped to 2^(W-1) - 1. The hardware decodes the operand pattern beside the adder, so the
-clamp adds no delay after the carry chain.
+A halving butterfly gives sat_W((t + 1) >>> 1) of each part and a full-size one sat_W(t). Here
+a is the element at position m and b the one at m + D. The trivial factor is folded into the
+choice of operands, and no W-bit value is negated on its own, because -(-2^(W-1)) does not fit
+in W bits. A halved sum cannot leave W bits. A halved difference leaves them in one case only,
+u = 2^(W-1) - 1 and v = -2^(W-1), where (u - v + 1) >>> 1 = 2^(W-1). The hardware decodes that
+operand pattern beside the adder, so the clamp adds no delay after the carry chain. At full
+size the overflow shows as bits W and W - 1 of t differing, and a multiplexer after the carry
+chain replaces t by the limit of its sign.
+
+The rounding stays half up. Half up errs by 0 or +1/2, so half of its mean square error of
+1/8 LSB^2 is a fixed mean of +1/4. Round half to even, or ORing the dropped bit into the LSB,
+has the same mean square error and no mean. Through the later stages the mean of half up
+collects in a few places: the forward transform's in the bins next to DC, the inverse's in the
+first output positions, which lie in the overlap that the lane discards. With this schedule
+half up therefore leaves less error on the valid samples than either unbiased rule.
 
 The twiddle products use ``cmul`` with the Q14 table TW16 (``model/tables.py``):
 
@@ -110,21 +189,20 @@ e = n (k1 + 2 k2) 4^p, where n = q mod (span / 4), k1 is bit (span / 2) of q and
 (span / 4). The exponents reach 189, 180 and 144 in passes 0, 1 and 2. A twiddle of 1
 (e = 0) multiplies by 16384 and is exact, so it takes no special case.
 
-Each transform scales by 1/256 in all: ``fft_fwd`` gives the DFT divided by 256, and
-``fft_inv`` gives the inverse DFT (the sum divided by 256), as numpy's ``ifft`` does. A block
-through both comes back divided by 256.
-
 Precision
 ~~~~~~~~~
 
-The rounding error of either transform is at most 11 x 0.5 x sqrt(2) = 7.9 LSB in magnitude,
-because no butterfly enlarges an error that it receives and each of the eleven stages adds at
-most 0.5 LSB to each component. The measured error is 1.0 LSB rms and at most 3.4 LSB. Of that
-error, 0.5 + 0.5j LSB is a bias of the round-half-up rule, present at every output position
-and largest at position 0 (2.8 LSB).
+For a block that reaches no clamp, a halving butterfly adds at most 0.5 LSB to each component
+and never enlarges an error that it receives, a full-size one adds nothing but can double an
+error, and a twiddle product turns an error without growing it and adds at most 0.5 LSB to each
+component. With the schedule this bounds the error at 26.4 LSB in magnitude (forward) and
+20.0 LSB (inverse) at ``IQ_W`` = 9. The measured error of noise-like blocks is 1.5 LSB rms in
+both and at most 9.5 LSB.
 
-.. list-table:: Signal-to-quantisation-noise ratio of one transform, Gaussian block at 12 dB
-   below full scale (model against floating point)
+.. list-table:: Signal-to-quantisation-noise ratio of one transform on Gaussian blocks, the
+   forward transform's 10 dB under full scale (the lane's nominal input), the inverse
+   transform's 20 dB under (its output then lies 14 dB under full scale, where the symbols
+   are)
    :header-rows: 1
 
    * - IQ_W
@@ -133,19 +211,25 @@ and largest at position 0 (2.8 LSB).
      - 11
      - 12
    * - ``fft_fwd``
-     - 15.0 dB
-     - 21.1 dB
-     - 27.1 dB
-     - 33.1 dB
+     - 28.7 dB
+     - 34.8 dB
+     - 40.8 dB
+     - 46.8 dB
    * - ``fft_inv``
-     - 15.2 dB
-     - 21.3 dB
-     - 27.2 dB
-     - 33.2 dB
-
-A noise-like block keeps only 1/16 of its rms through the 1/256 scaling (the DFT's gain is 16
-on such a block), so its spectrum lies 4 bits below full scale. This is what limits these
-figures.
+     - 30.4 dB
+     - 36.4 dB
+     - 42.5 dB
+     - 48.5 dB
+   * - ``fft_fwd``, every stage halving
+     - 14.1 dB
+     - 20.1 dB
+     - 26.1 dB
+     - 32.2 dB
+   * - ``fft_inv``, every stage halving
+     - 4.3 dB
+     - 10.3 dB
+     - 16.3 dB
+     - 22.3 dB
 
 Twiddle table
 ~~~~~~~~~~~~~
@@ -257,11 +341,13 @@ register there would exceed the 14 cycles that the critical loop allows each tra
 Ports
 ~~~~~
 
-Both units have the parameter ``IQ_W`` (default 10, range 9 to 12). ``clk_b`` clocks the
-stage with the 128-word line and its macro. ``clk_c`` clocks everything else, including the
-64-word stage and its macro. The two are gated clones of ``clk_lane``, enabled together. Only
-the 2 x ``IQ_W`` data bits between the 128-word stage and its neighbour pass from one to the
-other. Each stage keeps its own position counter, so no control signal passes between them.
+Both units have the parameter ``IQ_W`` (default 10, range 9 to 12) and the halving mask
+``HALVE`` (section Scaling), whose default is the specification's at every ``IQ_W``. ``clk_b``
+clocks the stage with the 128-word line and its macro. ``clk_c`` clocks everything else,
+including the 64-word stage and its macro. The two are gated clones of ``clk_lane``, enabled
+together. Only the 2 x ``IQ_W`` data bits between the 128-word stage and its neighbour pass from
+one to the other. Each stage keeps its own position counter, so no control signal passes
+between them.
 
 .. list-table:: ``fft_fwd``
    :header-rows: 1
@@ -297,7 +383,7 @@ other. Each stage keeps its own position counter, so no control signal passes be
    * - ``fo_re``, ``fo_im`` [IQ_W-1:0]
      - out
      - ``clk_c``
-     - registered, bin bitrev8(``fo_idx``) of the DFT / 256
+     - registered, bin bitrev8(``fo_idx``) of the DFT / 32
    * - ``ffw128_csb0``, ``ffw128_web0``, ``ffw128_addr0[7:0]``, ``ffw128_din0[31:0]``
      - out
      - ``clk_b``
@@ -348,13 +434,17 @@ so it is exact, and the outputs before it are marked invalid.
 Verification
 ~~~~~~~~~~~~
 
-``model/tests/test_fft.py`` checks the model against numpy within the bound above. It also
-covers an impulse, a constant, tones and single bins, the inverse of the forward, full-scale
-blocks that reach both clamps, and a second implementation that streams blocks through the
-stages as the RTL does and agrees bit for bit. ``tests/unit/run_fft.sh`` runs the unit
-testbenches ``fft_fwd_tb`` and ``fft_inv_tb`` for ``IQ_W`` = 10 and 12 with the macros'
-simulation models. The vectors (``tests/cases/fft/``, written by ``model/gen_fft_vectors.py``)
-hold 12 blocks of 256 samples in 3,753 cycles. The blocks run back to back over data, error
-and kind-0 slots, with an empty slot of random samples and a gap that moves the grid. The
-benches compare valid in every cycle and every field of every valid output, 2,560 outputs per
-run, and so check the 269-cycle latency too.
+``model/tests/test_fft.py`` checks the model against numpy, scaled by the schedule's gains,
+within the bound above, for the schedule and for every stage halving. It also covers an
+impulse, a constant, tones and single bins, the inverse of the forward, the round trip at unit
+gain, full-scale blocks that reach the clamps of the twiddles, of the halving differences and
+of the full-size stages, and a second implementation that streams blocks through the stages as
+the RTL does and agrees bit for bit, with the schedule and with other masks. It reads the
+``HALVE`` defaults out of the RTL and compares them with the model's schedule.
+``tests/unit/run_fft.sh`` runs the unit testbenches ``fft_fwd_tb`` and ``fft_inv_tb`` for
+``IQ_W`` = 9, 10 and 12 with the macros' simulation models. The vectors (``tests/cases/fft/``,
+written by ``python3 -m model.gen_fft_vectors``) hold 12 blocks of 256 samples in 3,753
+cycles. The blocks run back to back over data, error and kind-0 slots, with an empty slot of
+random samples and a gap that moves the grid, and the generator stops unless they reach all
+three kinds of clamp. The benches compare valid in every cycle and every field of every valid
+output, 2,560 outputs per run, and so check the 269-cycle latency too.

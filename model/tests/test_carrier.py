@@ -25,7 +25,7 @@ def folded(err, period):
 @pytest.mark.parametrize("iq_w", [10, 12])
 @pytest.mark.parametrize("mode", [OQPSK, PSK8])
 @pytest.mark.parametrize("es_n0,scale,limit_deg", [(None, 1.5, 0.15), (None, 0.3, 0.15),
-                                                   (None, 8.0, 0.15), (12.0, 1.5, 1.0)])
+                                                   (None, 2.5, 0.15), (12.0, 1.5, 1.0)])
 def test_phase_hat_follows_floating_point(iq_w, mode, es_n0, scale, limit_deg):
     rng = np.random.default_rng(100 * iq_w + 10 * mode + int(scale * 3))
     period = 2 * math.pi / car.order(mode)

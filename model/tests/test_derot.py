@@ -100,7 +100,7 @@ def test_8psk_decisions_and_saturated_errors(iq_w):
     assert e_re == -a_c - low and e_im == a_s
     e_re, _ = derot.slice_oqpsk(high, 0, iq_w)
     assert e_re == derot.points(iq_w)[0] - high
-    assert a == 1 << (iq_w - 7)
+    assert a == 48 << (iq_w - 9)
 
 
 @pytest.mark.parametrize("iq_w", [9, 10, 11, 12])
@@ -152,5 +152,5 @@ def test_error_stream_layout_and_rotation(mode, iq_w):
 def test_derotation_undoes_the_phase():
     c, s = derot.sincos(0x4000)      # a quarter turn
     assert derot.derotate(0, 100, c, s, 10) == (100, 0)
-    assert derot.rotate(100, 0, c, s, 10) == (0, 511)   # x 256 gain, saturated at W = 10
-    assert derot.rotate(1, 0, c, s, 10) == (0, 256)
+    assert derot.rotate(100, 0, c, s, 10) == (0, 400)   # x 4 gain
+    assert derot.rotate(1, 0, c, s, 10) == (0, 4)

@@ -9,7 +9,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
-from model import lane, reference, seed, signal  # noqa: E402
+from model import fft, lane, seed, signal, study  # noqa: E402
 
 OQPSK = signal.MODE_OQPSK
 PSK8 = signal.MODE_8PSK
@@ -230,6 +230,14 @@ def test_soft_beat_decoding():
 
 # ---------------------------------------------------------------- the algorithm, floating point
 
+def float_run(beats, iq_w, mode, coefs, adapt=True, err_shift=None, mu=None, **kw):
+    """The floating-point reference with the transforms' gains of the specification's schedule
+    (model/study.py); its A, ERR_SHIFT and mu default to the specification's."""
+    g = lane.ERR_SHIFT[iq_w] if err_shift is None else err_shift
+    units = study.ScaledFloatUnits(iq_w, None, seed.AMPLITUDE[iq_w], g)
+    return lane.run(beats, iq_w=iq_w, mode=mode, coefs=coefs, adapt=adapt, mu=mu, units=units, **kw)
+
+
 def symbol_errors(run, st, first_block=0):
     """Symbol errors of the LLR signs against the sent symbols, best over the carrier's rotations."""
     llrs = np.concatenate([np.asarray(run.units.llrs(b["soft"]), float) for b in run.blocks[first_block:]])
@@ -261,7 +269,7 @@ def block_mer(run, a):
 @pytest.mark.parametrize("tau", [-16.0, -7.3, 8.6, 16.0])
 def test_reference_recovers_every_symbol_across_the_tau_range(mode, phase, tau):
     st = signal.make_stream(mode, 3, es_n0_db=None, tau=tau, phase=phase)
-    run = reference.run(st.beats, iq_w=10, mode=mode, coefs=seed.seed(10), adapt=False)
+    run = float_run(st.beats, 10, mode, seed.seed(10), adapt=False)
     assert len(run.blocks) == 3
     assert symbol_errors(run, st) == 0
 
@@ -269,8 +277,8 @@ def test_reference_recovers_every_symbol_across_the_tau_range(mode, phase, tau):
 def test_a_seed_without_delay_wraps_the_last_symbols_at_tau_minus_8():
     """The case the 32-sample delay exists for: centred on tap 0, tau = -8 samples loses symbols."""
     st = signal.make_stream(PSK8, 3, es_n0_db=None, tau=-8.0, phase=0.3)
-    good = reference.run(st.beats, iq_w=10, mode=PSK8, coefs=seed.seed(10), adapt=False)
-    bad = reference.run(st.beats, iq_w=10, mode=PSK8, coefs=seed.seed(10, delay=0), adapt=False)
+    good = float_run(st.beats, 10, PSK8, seed.seed(10), adapt=False)
+    bad = float_run(st.beats, 10, PSK8, seed.seed(10, delay=0), adapt=False)
     assert symbol_errors(good, st) == 0
     shifted = signal.Stream(st.mode, st.samples, st.beats, st.block_tau, st.bits, st.symbols,
                             st.first + 16, st.params)
@@ -281,21 +289,37 @@ def test_a_seed_without_delay_wraps_the_last_symbols_at_tau_minus_8():
 def test_reference_converges_on_the_dispersive_channel(mode, tau):
     st = signal.make_stream(mode, 80, es_n0_db=25.0, tau=tau, tau_error=0.3,
                             channel=signal.DISPERSIVE, phase=0.3, freq=2e-5)
-    run = reference.run(st.beats, iq_w=12, mode=mode, coefs=seed.seed(12), adapt=True)
+    run = float_run(st.beats, 12, mode, seed.seed(12))
     mer = block_mer(run, seed.AMPLITUDE[12])
     assert np.mean(mer[:3]) < 11.0
     assert np.mean(mer[-10:]) > 20.0
     assert symbol_errors(run, st, 60) == 0
 
 
-def test_the_provisional_error_gain_does_not_converge_at_iq_w_10():
-    st = signal.make_stream(PSK8, 80, es_n0_db=25.0, tau=-12.5, tau_error=0.3,
+def test_the_seed_puts_the_symbols_at_a_for_the_schedule():
+    # the seed's scale follows the transforms' gains: the schedule's 2^-(5 + 3) against the
+    # all-halving 2^-16, 256 times the coefficient for the same A
+    for w in (9, 12):
+        chosen = np.abs(seed.seed_spectrum(w)).max()
+        halving = np.abs(seed.seed_spectrum(w, schedule=fft.ALL_HALVE)).max()
+        assert halving / chosen == pytest.approx(256.0)
+    st = signal.make_stream(PSK8, 3, es_n0_db=None, tau=2.0, phase=0.0)
+    run = float_run(st.beats, 9, PSK8, seed.seed(9), adapt=False, keep_samples=True)
+    y = np.concatenate([b["y_re"] + 1j * b["y_im"] for b in run.blocks])
+    assert np.mean(np.abs(y[0::2])) == pytest.approx(seed.AMPLITUDE[9], rel=0.02)
+
+
+def test_the_adaptation_rate_is_the_same_at_every_width():
+    # mu = 2 IQ_W - 13 with ERR_SHIFT 2: the reference converges alike at IQ_W 9 and 12, and a
+    # step 8 times smaller has not converged in the same 40 blocks
+    st = signal.make_stream(PSK8, 40, es_n0_db=25.0, tau=-12.5, tau_error=0.3,
                             channel=signal.DISPERSIVE, phase=0.3)
-    slow = reference.run(st.beats, iq_w=10, mode=PSK8, coefs=seed.seed(10), err_shift=4, mu=0)
-    fast = reference.run(st.beats, iq_w=10, mode=PSK8, coefs=seed.seed(10))
-    a = seed.AMPLITUDE[10]
-    assert np.mean(block_mer(slow, a)[-10:]) < 12.0
-    assert np.mean(block_mer(fast, a)[-10:]) > 18.0
+    curves = {w: block_mer(float_run(st.beats, w, PSK8, seed.seed(w)), seed.AMPLITUDE[w])
+              for w in (9, 12)}
+    assert np.max(np.abs(np.array(curves[9]) - np.array(curves[12]))) < 0.5
+    slow = float_run(st.beats, 9, PSK8, seed.seed(9), mu=lane.DEFAULT_MU[9] + 3)
+    assert np.mean(curves[9][-10:]) > 20.0
+    assert np.mean(block_mer(slow, seed.AMPLITUDE[9])[-10:]) < np.mean(curves[9][-10:]) - 3.0
 
 
 # ---------------------------------------------------------------- bit-exact
@@ -316,7 +340,7 @@ def test_the_slicer_model_carries_the_specified_constants():
     assert units.derot is derot
 
 
-@pytest.mark.parametrize("iq_w", [10, 12])
+@pytest.mark.parametrize("iq_w", [9, 10, 12])
 @pytest.mark.parametrize("mode, phase, tau", [(OQPSK, math.pi / 2, -16.0), (OQPSK, 3 * math.pi / 4, 16.0),
                                               (PSK8, 0.3, 16.0), (PSK8, -1.0, -16.0)])
 def test_bit_exact_lane_recovers_every_symbol(iq_w, mode, phase, tau):
@@ -329,14 +353,23 @@ def test_bit_exact_lane_recovers_every_symbol(iq_w, mode, phase, tau):
     assert symbol_errors(run, st) == 0
 
 
+@pytest.mark.parametrize("mode", [OQPSK, PSK8])
+def test_bit_exact_precision_at_iq_w_9(mode):
+    # noise-free MER of the specification's section on the algorithm: 27.5 / 28.0 dB with the
+    # schedule, 11.9 / 11.7 dB with every butterfly halving
+    fixed_units_or_skip(9)
+    assert study.noise_free_mer(study.CHOSEN, 9, mode) > 26.5
+    assert study.noise_free_mer(study.ALL_HALVING, 9, mode) < 13.0
+
+
 def test_bit_exact_lane_is_repeatable_and_adapts():
-    units = fixed_units_or_skip(12)
+    units = fixed_units_or_skip(9)
     st = signal.make_stream(PSK8, 60, es_n0_db=25.0, tau=-12.5, tau_error=0.3,
                             channel=signal.DISPERSIVE, phase=0.3, freq=2e-5)
-    first = lane.run(st.beats, iq_w=12, mode=PSK8, coefs=seed.seed(12), units=units)
-    second = lane.run(st.beats, iq_w=12, mode=PSK8, coefs=seed.seed(12), units=lane.FixedUnits(12))
+    first = lane.run(st.beats, iq_w=9, mode=PSK8, coefs=seed.seed(9), units=units)
+    second = lane.run(st.beats, iq_w=9, mode=PSK8, coefs=seed.seed(9), units=lane.FixedUnits(9))
     assert first.soft == second.soft
     assert np.array_equal(first.coef_re, second.coef_re)
-    mer = block_mer(first, seed.AMPLITUDE[12])
+    mer = block_mer(first, seed.AMPLITUDE[9])
     assert np.mean(mer[-10:]) > np.mean(mer[:3]) + 8.0
     assert first.coef_re.dtype == np.int64

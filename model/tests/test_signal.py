@@ -111,7 +111,7 @@ def test_seed_response_sits_at_tap_32_inside_the_65_taps():
 
 def test_seed_is_refused_when_it_leaves_the_coefficient_range():
     with pytest.raises(ValueError):
-        seed.seed(10, amplitude=16)
+        seed.seed(10, amplitude=4096)
 
 
 def test_coefficient_words_round_trip():

@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Builds and runs the unit benches of fft_fwd and fft_inv for IQ_W = 10 and 12 with the
+# Builds and runs the unit benches of fft_fwd and fft_inv for IQ_W = 9, 10 and 12 with the
 # simulator (--binary --timing), each against its vector file in tests/cases/fft/. Build
 # output goes to build/fft/<bench>_w<IQ_W>/. Exits non-zero if any build or run fails or
 # does not print its PASS line.
 #
 # Usage: tests/unit/run_fft.sh [fwd|inv ...]   (default: both), from any folder.
 # Environment: FFT_VECTORS_DIR overrides tests/cases/fft (for a check against other vectors),
-# FFT_WIDTHS overrides "10 12", JOBS the build's parallel jobs (default 2).
+# FFT_WIDTHS overrides "9 10 12", JOBS the build's parallel jobs (default 2).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -17,7 +17,7 @@ if [ ${#units[@]} -eq 0 ]; then
     units=(fwd inv)
 fi
 vectors_dir=${FFT_VECTORS_DIR:-tests/cases/fft}
-widths=${FFT_WIDTHS:-"10 12"}
+widths=${FFT_WIDTHS:-"9 10 12"}
 jobs=${JOBS:-2}
 
 rtl=(rtl/cmul.sv rtl/fft_twiddle_rom.sv rtl/fft_bf.sv rtl/fft_sdf_flop.sv rtl/fft_sdf_sram.sv
