@@ -41,7 +41,7 @@ from model import lane as lane_model      # noqa: E402
 from model import seed as seed_model      # noqa: E402
 from model import signal                  # noqa: E402
 
-IQ_W = 10
+IQ_W = 9
 COMMAND = "python3 model/vectors.py"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = os.path.join(ROOT, "tests", "cases", "bench")

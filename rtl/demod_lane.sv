@@ -21,7 +21,7 @@
 //! scan_out is zero here and scan_in unused: the chains and the test_mode gating of scan_out are
 //! added after synthesis, stitched by location (the architecture, section 5).
 module demod_lane #(
-    parameter int IQ_W = 10
+    parameter int IQ_W = 9
 ) (
     //! clk_lane group: 80 MHz; rst_n asynchronous, active low, resets the lane and FEC domains
     input  wire        clk_lane,
@@ -697,7 +697,9 @@ module demod_lane #(
       .rst_lane_n(rst_lane_n)
   );
 
-  lane_regs u_lane_regs (
+  lane_regs #(
+      .IQ_W(IQ_W)
+  ) u_lane_regs (
       .clk_lane_root(clk_lane_root),
       .rst_lane_n   (rst_lane_n),
       .req_toggle   (req_toggle),

@@ -20,7 +20,9 @@
 //!
 //! ack_rdata and ack_error have no reset, on purpose: apb_if may be capturing them in the
 //! cycle that rst_lane_n falls, and cleared under it they could be taken half cleared.
-module lane_regs (
+module lane_regs #(
+    parameter int IQ_W = 9   //! sets the reset values of mu and the LLR scale
+) (
     input  wire         clk_lane_root,
     input  wire         rst_lane_n,
 
@@ -60,7 +62,10 @@ module lane_regs (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h534E_0100;
-  localparam logic [7:0] LLR_SCALE_RESET = 8'd16;
+  // reset values: the step size and LLR scale that the algorithm's study found best at each
+  // width (mu = 2 IQ_W - 13, LLR scale 8 >> (IQ_W - 9)); CTRL keeps enable, mode and adapt at 0
+  localparam logic [7:0] LLR_SCALE_RESET = 8'(8 >> (IQ_W - 9));
+  localparam logic [7:0] CTRL_RESET = {5'(2 * IQ_W - 13), 3'b000};
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] DECODE = 2'd1;
@@ -205,7 +210,7 @@ module lane_regs (
 
   always_ff @(posedge clk_lane_root or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
-      ctrl <= '0;
+      ctrl <= CTRL_RESET;
       llr_scale <= LLR_SCALE_RESET;
       framing_count <= '0;
       blocks_count <= '0;

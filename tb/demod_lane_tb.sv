@@ -31,7 +31,7 @@ module demod_lane_tb;
   localparam int COEF_READ_OFFSET = 4 + 269;                 // first coefficient read of a data slot
   localparam int COEF_WRITE_OFFSET = 4 + 269 + 255 + 7;      // last coefficient write of an error slot
   localparam real RST_N_MIN_NS = 200.0;
-  localparam real PRESETN_MIN_NS = 200.0;
+  localparam real PRESETN_MIN_NS = 80.0;
 
   // bench sizes
   localparam int IN_MAX = 8192;
@@ -476,9 +476,9 @@ module demod_lane_tb;
     return word;
   endfunction
 
-  localparam logic [31:0] CTRL_RESET = 32'h0;
+  localparam logic [31:0] CTRL_RESET = 32'h28;          // mu 5, all else 0 (register interface, reset values at IQ_W 9)
   localparam logic [31:0] CTRL_MASK = 32'h0000_00FF;
-  localparam logic [31:0] LLR_RESET = 32'd16;            // the reset value at IQ_W 10 (algorithm, constants)
+  localparam logic [31:0] LLR_RESET = 32'd8;             // the reset value at IQ_W 9 (algorithm, constants)
   localparam logic [31:0] LLR_MASK = 32'h0000_00FF;
   localparam logic [31:0] FRAMING_MASK = 32'h0000_FFFF;
 
