@@ -11,8 +11,7 @@ decision errors.
 
 The lane is built for sky130hd at 80 MHz (``clk_lane``, the ADC clock divided by eight), with
 eight SRAM macros from the kit. Its ports, formats and registers are given in the interface
-specification (``interface.rst``). This document gives the algorithm, the block schedule, the
-numerics of every unit, the clocks and modes, and the floorplan.
+specification, and its hand-off to the chip in the integration notes.
 
 .. contents::
    :local:
@@ -73,12 +72,12 @@ Every stream between engines carries one complex IQ_W-bit sample per cycle with 
 first (position 0), kind (idle, data or error), the block number modulo four, and the position
 within the block. Engines look up a block's header and mode by its number in ``lane_seq``.
 
+.. include:: spec/model.rst
 .. include:: spec/control.rst
 .. include:: spec/fft.rst
 .. include:: spec/perbin.rst
 .. include:: spec/carrier.rst
 .. include:: spec/crossings.rst
-.. include:: spec/model.rst
 
 Clocks, resets and modes
 ------------------------
@@ -176,3 +175,5 @@ edge.
 
 The power grid has met1 rails and met4 and met5 straps. Met5 crosses the macros to reach their
 met4 supply pins. Signals are routed on met1 to met4 only.
+
+.. include:: spec/verification.rst

@@ -1,0 +1,369 @@
+Snezka-DEMOD lane integration notes
+===================================
+
+``demod_lane`` is delivered to the chip as one flat hardened block for sky130hd. Its standard
+cells and eight SRAM macros from the kit fill a 2:1 outline whose long west edge lies against
+the spine, and every pin stands on that edge. The chip places 24 copies of the block, one per
+lane. The block's ports, protocols and registers are given in the interface specification,
+and its design in the specification.
+
+Hand-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - View
+     - Content
+     - Built by
+     - Status
+   * - GDS
+     - The routed layout with the kit's SRAM layouts merged in
+     - ``make views``
+     - not built yet
+   * - LEF
+     - Outline, pins, obstructions and the supply pins on met5
+     - ``make views``
+     - not built yet
+   * - Liberty
+     - A timing model for each mode (``func``, ``shift``) at each corner (ss 1.60 V 100 C,
+       tt 1.80 V 25 C, ff 1.95 V -40 C)
+     - ``make views``
+     - not built yet
+   * - Netlist
+     - Verilog of the routed block with the scan chains stitched
+     - ``make views``
+     - not built yet
+   * - SPEF
+     - Parasitics of the routed block, one file per corner
+     - ``make views``
+     - not built yet
+   * - SDC
+     - ``constraints/demod_lane.sdc``, one file for both modes, chosen by the variable
+       ``SIGNOFF_MODE`` (``func`` or ``shift``)
+     - in the repository
+     - present
+   * - Pin file
+     - ``demod_lane.pins.csv`` with each pin's order, port, group, edge, layer and
+       position in um
+     - ``make floorplan``
+     - written at each floorplan
+
+The pin file is written by the pin script into the layout flow's results folder
+(``build/flow/orfs/results/sky130hd/demod_lane/base``). ``make views`` is the Makefile's target
+for the other views, and the open items below list what it still lacks.
+
+Outline and pins
+----------------
+
+The die is 1,585.62 um wide and 3,160.64 um high. The core lies 5.52 um inside its east and
+west edges and 5.44 um inside its north and south edges, 1,574.58 um by 3,149.76 um. The macro
+rows and channels inside it are given in the specification under Floorplan. Signals inside
+the block use met1 to met4, and its power grid uses met4 and met5. The chip reaches the block
+at its pins and joins its grid on met5.
+
+The 190 pins lie on met3 on the west edge, 4.08 um apart, in the spine's tap order from the
+south. Within a group they follow the order of the table, buses from bit 0 up.
+
+.. list-table:: Pin groups from the south
+   :header-rows: 1
+   :widths: 12 54 20 14
+
+   * - Group
+     - Ports
+     - First pin, um from the south edge
+     - Pins
+   * - lane
+     - ``clk_lane``, ``rst_n``
+     - 40.00
+     - 2
+   * - sample
+     - ``s_valid``, ``s_ready``, ``s_data[0:31]``
+     - 60.00
+     - 34
+   * - soft
+     - ``m_valid``, ``m_ready``, ``m_data[0:31]``
+     - 260.00
+     - 34
+   * - fec
+     - ``clk_fec``
+     - 410.00
+     - 1
+   * - apb
+     - ``paddr[0:11]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[0:31]``,
+       ``prdata[0:31]``, ``pready``, ``pslverr``, ``presetn``
+     - 2,060.00
+     - 83
+   * - pclk
+     - ``pclk``
+     - 2,420.00
+     - 1
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - 2,980.64
+     - 34
+   * - scan
+     - ``scan_clk``
+     - 3,130.64
+     - 1
+
+The sample and soft groups face the south macro row, which holds the intake buffer and, beside
+the symbol memory, the soft-decision FIFO. The APB group lies north of the macros next to its
+``pclk`` logic, and the test pins and ``scan_clk`` end at the north corner. The pin file gives
+each pin's final position.
+
+Clocks
+------
+
+``clk_lane`` is the ADC clock divided by eight, and the spine delivers it at that rate. The
+lane has no divider and no port on the ADC clock. ``clk_fec`` comes from the decoders and
+``pclk`` from the APB bridge, both asynchronous to ``clk_lane`` and to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 14 12 30
+
+   * - Clock
+     - Period
+     - Pin
+     - Insertion, at most
+     - Skew, at most
+     - Measured insertion and skew
+   * - ``clk_lane``
+     - 12.5 ns
+     - south end
+     - 3.5 ns
+     - 0.6 ns
+     - not measured
+   * - ``clk_fec``
+     - 11.111 ns
+     - 410 um
+     - 3.0 ns
+     - 0.5 ns
+     - not measured
+   * - ``pclk``
+     - 40 ns
+     - 2,420 um
+     - 3.0 ns
+     - 0.5 ns
+     - not measured
+   * - ``scan_clk``
+     - 50 ns
+     - north end
+     - each tree's own
+     - each tree's own
+     - not measured
+
+Insertion counts from the clock pin to the registers and macro clock pins of the tree. The
+port budgets count from the mean clock arrival at the lane's registers, so the spine matches
+its clocks at that point. The lane tree is held to the distributor's insertion of 3.5 ns for
+that reason. The Liberty views carry each tree's measured insertion, and the spine balances
+its own trees against them.
+
+The macros hang on the register tree of ``clk_lane``, not on a separate macro tree. Eight
+clock gates (``sky130_fd_sc_hd__sdlclkp``) below the lane's root stop the engines between
+slots, one for each engine and one more for each transform's second macro row.
+
+Scan clocking
+~~~~~~~~~~~~~
+
+Each functional clock passes a root multiplexer, a kit ``mux2`` cell, where ``scan_clk``
+replaces it while ``test_mode`` is 1. Every tree hangs below its multiplexer, so that its
+insertion and skew are measured from one fixed cell in both modes. The limits apply to each
+tree in both modes, from the pin that drives the tree. In ``shift`` that pin is ``scan_clk``,
+which enters 3.1 mm north of ``clk_lane``, so its route down to the lane tree's multiplexer
+counts against the lane tree's 3.5 ns. The project's clock tree script therefore places each
+multiplexer in the west strip where the longer of its two routes, from either pin to the
+tree's farthest sink, is shortest.
+
+Arrival differences between trees are hops between chains, not skew. A chain that passes from
+one tree to another does so through a lockup latch (``sky130_fd_sc_hd__dlxtn``), with the lane
+tree's flip-flops first, then those of ``clk_fec``, then those of ``pclk``. At placement the
+16 chains held 503 to 620 flip-flops each, with two lockup latches (run record place-06). The
+final lengths come from the routed netlist.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - Pin
+     - Domain reset
+     - Clock
+     - Synchroniser
+   * - ``rst_n``
+     - ``rst_lane_n``
+     - ``clk_lane``
+     - two flip-flops
+   * - ``rst_n``
+     - ``rst_fec_n``
+     - ``clk_fec``
+     - two flip-flops
+   * - ``presetn``
+     - ``rst_apb_n``
+     - ``pclk``
+     - two flip-flops
+
+Each domain reset is asserted as soon as its pin falls and released on the second rising edge
+of its own root clock. Each domain also sees the other domains' resets, through two-stage
+level synchronisers at the soft-decision FIFO and the APB crossing. In ``test_mode`` the
+synchronisers are bypassed and the pins drive the domain resets directly.
+
+The reset pins may come from any clock domain of the chip. Inside the block each reaches its
+synchronisers within 11.1 ns, a bound that the constraints set with no hold check. The
+minimum lengths, what each reset clears and the clocks that must run are given in the
+interface specification under Registers, Resets and under Resets of the lane.
+
+Power
+-----
+
+The block has one supply pair. Its nets are ``VDD`` and ``VSS``. The standard cells' ``VPWR``
+and ``VPB`` pins and the macros' ``vccd1`` pins join ``VDD``, and ``VGND``, ``VNB`` and the
+macros' ``vssd1`` join ``VSS``.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 10 14 10 12 12 42
+
+   * - Layer
+     - Direction
+     - Width, um
+     - Pitch, um
+     - Offset, um
+     - Use
+   * - met1
+     - horizontal
+     - 0.48
+     - 2.72
+     -
+     - Rails along the standard-cell rows
+   * - met4
+     - vertical
+     - 1.6
+     - 27.14
+     - 13.57
+     - Straps over the core, stopping 2 um short of each macro
+   * - met5
+     - horizontal
+     - 1.6
+     - 27.2
+     - 13.6
+     - Straps over the whole core, macros included, with vias to the macros' met4 supply
+       rings. These straps are the block's supply pins.
+
+The static drop limit of the block is 3% of the supply on each rail, 54 mV at the typical
+1.80 V, with the power of the bench's workload and 6 mW taken for each macro. This limit is
+the block's share of the chip's drop budget. The drop of the chip's own grid, from its supply
+pads to the block's met5 pins, adds to it, so the chip's grid is held to what the chip's
+budget leaves after the block's share. The block's drop is measured with its supply fed at
+its met5 pins. Neither the drop nor the power has been measured yet.
+
+SRAM models
+-----------
+
+The block holds six ``sky130_sram_1kbyte_1rw1r_32x256_8`` and two
+``sky130_sram_2kbyte_1rw1r_32x512_8`` from the kit. Their Liberty is given at the typical
+corner only (1.80 V, 25 C). The constraints use that view at every corner with a derate of
+10% each way, and keep 0.1 ns of hold margin at every macro input beyond the 50 ps of clock
+uncertainty, at tt and ff. The view limits the slew at the address and mask pins to 0.04 ns,
+which no cell of the kit meets, so the flow reads a run-time copy without that limit and the
+constraints hold those pins to the design's 1.0 ns. A run-time copy of the LEF gives each
+macro input an antenna gate area, which the kit's LEF lacks.
+
+These figures rest on the typical view and are estimates:
+
+* the setup and hold slack of every path that starts or ends at a macro, above all the read
+  data that leaves each macro after the falling edge and is registered at the next rising
+  edge
+* the hold margin at the SRAM inputs at tt and ff
+* the macros' share of the power, taken as 6 mW each, and the static drop that follows from it
+
+Known limitations
+-----------------
+
+* The latency requirement holds only for blocks whose last beat is held by the intake's
+  flow-control rule, which is the case with a saturated input. The first block of a segment
+  after an idle lane, and blocks paced at intervals, can take up to 1,340 cycles from their
+  last sample to their first soft decision, against 1,100. The interface specification gives
+  the conditions under Throughput and latency.
+* The block holds 47,880 to 57,417 standard cells at synthesis, for ``IQ_W`` from 9 to 12,
+  and 55,766 after placement at ``IQ_W`` = 10, against the planned 40,000 (run records
+  synth-01 and place-06).
+* The carrier phase unwrap slips at low Es/N0, below 5 dB for OQPSK and below 11 dB for 8PSK.
+  An OQPSK slip loses the rest of its segment.
+* The timing offset is specified for ``abs(tau)`` of 16 samples at most.
+* Only ``func`` and ``shift`` are timed. A capture cycle on ``scan_clk`` is not constrained.
+
+Open items
+----------
+
+This section is to be completed from the sign-off result. A figure that has not been measured
+is marked so. Figures from placement come from the run records named.
+
+.. list-table:: Targets and results
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Target
+     - Limit
+     - Result
+   * - Sign-off in ``func`` and ``shift``
+     - SIGNOFF PASS
+     - not run
+   * - Setup at ss after routing
+     - no negative slack
+     - not measured. At placement with ideal clocks: ``clk_lane`` +0.811 ns, ``clk_fec``
+       +1.098 ns (place-06)
+   * - Hold at ss, tt and ff
+     - no negative slack
+     - not measured
+   * - Hold margin at the SRAM inputs at tt and ff (estimate)
+     - 0.1 ns at least
+     - not measured
+   * - Hold buffers
+     - under 8% of standard-cell area
+     - not measured
+   * - ``clk_lane`` tree insertion and skew, both modes
+     - 3.5 ns and 0.6 ns
+     - not measured with the project's clock tree script. The flow's own tree missed both
+       (cts-01)
+   * - ``clk_fec`` and ``pclk`` trees, both modes
+     - 3.0 ns and 0.5 ns
+     - not measured
+   * - Outline
+     - 2:1 rectangle
+     - core 1,574.58 um by 3,149.76 um (place-06)
+   * - Starting utilization
+     - 45%
+     - 44.9% (place-06)
+   * - Static IR drop per rail (estimate)
+     - 3%
+     - not measured
+   * - DRC, LVS and antennas
+     - clean
+     - not run
+   * - Block interval (bench)
+     - 512 cycles at most
+     - not measured in a passing bench run
+   * - Last sample to first soft decision (bench)
+     - 1,100 cycles at most
+     - not measured in a passing bench run
+   * - Update lead (bench)
+     - 1 cycle at least
+     - not measured in a passing bench run
+   * - Scan shift through all 16 chains
+     - every bit out as shifted in
+     - not run on the routed netlist
+
+Work that the hand-off still needs:
+
+* ``make views`` has no recipe yet, so no view of the table under Hand-off has been built.
+* The layout flow ends at the clock tree step. Routing, the GDS, the parasitics and the
+  target ``make signoff`` are still to come.
+* The project's clock tree script, which places the root multiplexers and builds the trunks,
+  is not yet part of the flow.
+* The SDC takes its port budgets through the sign-off command's helper, so the SDC handed off
+  needs that helper or a form with the clock references written out.
