@@ -260,10 +260,9 @@ are bypassed. After a lane reset:
   during reset and stop in the first cycle after it.
 - The soft FIFO is emptied. The coefficient memory keeps its contents.
 
-The minimum low time of ``rst_n`` is 120 ns. The lane and FEC domains need no more than a cell's
-reset pulse width, since they clear asynchronously. The APB half, however, sees the lane's reset
-through a two-flop synchroniser on ``pclk`` (40 ns). Three ``pclk`` periods guarantee that at
-least two of its edges see the reset low.
+The minimum low time of ``rst_n`` is 200 ns, set by the APB handshake and derived with the
+register interface. The lane and FEC domains alone would need no more than a cell's reset pulse
+width, since they clear asynchronously.
 
 ``presetn`` reaches the lane domain only through ``lane_regs``, which samples the APB domain's
 reset with a two-flop synchroniser on the lane clock. That reset is released two ``pclk`` edges

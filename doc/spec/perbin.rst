@@ -58,7 +58,7 @@ read back from ``u_spec``:
 * W(k) <- sat_16(W(k) + rnd(P, mu)), part by part, with rnd(x, 0) = x
 
 mu (0 to 31) and the adaptation flag are block n's, as ``lane_seq`` captured them at the start
-of its error slot. With adaptation off nothing is written. The hardware forms rnd(P, mu) as
+of its data slot. With adaptation off nothing is written. The hardware forms rnd(P, mu) as
 (P >>> mu) + P[mu - 1], which is the same value: the half added before the shift carries into
 bit mu exactly when bit mu - 1 is set.
 

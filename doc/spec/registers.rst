@@ -32,13 +32,15 @@ Register map
    * - 0x004
      - CTRL
      - RW
-     - 0x0000_0000
-     - Lane control, fields below.
+     - 0x0000_0028
+     - Lane control, fields below. The reset value holds mu = 2 IQ_W - 13 (5 at the shipped
+       IQ_W of 9) and every other field 0.
    * - 0x008
      - LLR_SCALE
      - RW
-     - 0x0000_0010
-     - [7:0] scale of the soft decisions, unsigned, 16 = 1.0.
+     - 0x0000_0008
+     - [7:0] scale of the soft decisions, unsigned, 16 = 1.0. The reset value is
+       8 >> (IQ_W - 9), 8 at the shipped IQ_W of 9.
    * - 0x00C
      - STATUS
      - RO, WC
