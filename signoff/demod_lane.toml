@@ -44,3 +44,52 @@ reason = "the kit's SRAM Liberty limits these inputs to 0.04 ns of slew, which n
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are word-aligned, so the byte address bits carry nothing; a transfer starts on psel and PREADY never rises before the access phase, so penable adds nothing (register interface, APB transfer)"
+
+# ---- crossings (the specification's crossing section) -----------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_if.req_toggle", "u_lane_regs.ack_toggle", "u_soft_fifo.rd_bin[6]", "u_soft_fifo.rd_gray_low", "u_soft_fifo.wr_bin[6]", "u_soft_fifo.wr_gray_low"]
+reason = "APB request and acknowledge toggles, and the FIFO's Gray-coded pointers, each through a four-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_rst.u_rsync_fec.stage", "u_clk_rst.u_rsync_lane.stage"]
+modes = ["func"]
+reason = "the lane's reset pin, asserted asynchronously and released through a synchroniser in clk_lane and in clk_fec"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_clk_rst.u_rsync_apb.stage"]
+modes = ["func"]
+reason = "the APB reset pin, asserted asynchronously and released through a synchroniser in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_rst.u_rsync_apb.stage[1]", "u_clk_rst.u_rsync_fec.stage[1]", "u_clk_rst.u_rsync_lane.stage[1]"]
+modes = ["func"]
+reason = "each domain's reset is brought into the other side of its crossing as a synchronised level that clears that side synchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_soft_fifo.words"]
+to = ["u_soft_fifo.m_data"]
+reason = "FIFO words, read only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_if.req_write", "u_apb_if.req_wdata", "u_apb_if.req_addr"]
+to = ["u_lane_regs.cap_write", "u_lane_regs.cap_wdata", "u_lane_regs.cap_addr"]
+reason = "the held APB access, taken in clk_lane only after the synchronised request toggle has flipped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_regs.ack_error", "u_lane_regs.ack_rdata"]
+to = ["u_apb_if.pslverr", "u_apb_if.prdata"]
+reason = "the held response, taken in pclk only after the synchronised acknowledge toggle has flipped"
