@@ -146,3 +146,33 @@ Second round
        a synchronised level that clears synchronously, and the toggle synchronisers are two
        stages longer than the reset-level ones, so the reset always arrives first.
      - Runs ``reset_lane``, ``reset_apb`` and ``resets_min``, and the APB unit test.
+
+Third round
+-----------
+
+This finding came from the first simulations of the whole lane, against the schedule of the
+first and second rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - LR-1
+     - The first block after an idle lane, and blocks under paced input, wait up to 513 cycles
+       for an even slot of the free-running grid. Run ``mode_change`` measured 1,193 cycles from
+       a block's last beat to its first soft beat, and 513 + 827 = 1,340 was possible, against
+       1,100.
+     - Serious
+     - Once 525 cycles have passed since the last slot start, which the transforms allow, a
+       data slot starts in any cycle and the grid runs from it. Data and error slots take any
+       slot of the grid, the data slot first. A complete block waits at most 257 cycles for its
+       data slot. Not closed: a block whose error slot is moved by its successor's data slot
+       reaches up to 1,340 cycles. That happens between segments and under paced input at most
+       intervals from 536 to 1,000 cycles (see the specification, control, latency).
+     - The ``lane_seq`` unit test (a block at an idle lane, the sweep of completion times, paced
+       intervals). Runs ``mode_change`` (1,089) and ``paced`` (835).

@@ -2,30 +2,54 @@
 //! Lane sequencer: the slot schedule, each block's metadata, the soft-FIFO credit and the engine
 //! clock enables.
 //!
-//! Time is cut into 256-cycle slots on a free-running grid, data slots on even slots and error
-//! slots on odd ones, because the forward transform takes one sample a cycle and a block needs one
-//! pass of each kind: 512 cycles a block at full rate. Counted from block n's data slot D_n:
+//! The forward transform takes one sample a cycle and a block needs one pass of each kind, so time
+//! is cut into 256-cycle slots: 512 cycles a block at full rate. Slots follow one another on a
+//! grid, because the transforms' delay-feedback stages need each block to start a multiple of 256
+//! cycles after the one before while that one is still inside them. Counted from block n's data
+//! slot D_n:
 //!   - block n's FIFO credit (48 words, its 48 soft beats) is requested from D_n + 512, whether or
 //!     not block n+1 exists, and granted when fifo_free - outstanding >= 48 (seen a cycle
 //!     earlier);
-//!   - data slot n+1 is the first even slot at or after D_n + 512 with block n+1 complete in the
-//!     intake buffer, block n's credit granted and CTRL.enable set;
-//!   - error slot n is the first odd slot at or after D_n + 768 with block n's credit granted.
+//!   - data slot n+1 starts at the first grid slot at or after D_n + 512 with block n+1 complete in
+//!     the intake buffer, block n's credit granted and CTRL.enable set; or in any cycle once no
+//!     slot has started for RESTART cycles (525), when the transforms hold nothing that an off-grid
+//!     start could spoil, and the grid then restarts from that slot;
+//!   - error slot n starts at the first grid slot at or after D_n + 768 with block n's credit
+//!     granted that data slot n+1 does not take. A data slot goes first when both could start,
+//!     because the block behind it would otherwise wait up to 512 cycles; the error slot then
+//!     takes the next slot. Block n then gets its soft decisions up to 256 cycles later, which
+//!     keeps within the 1,100-cycle latency only if block n started within 17 cycles of its
+//!     last beat; the specification's control section lists the inputs that lead there.
 //! At full rate that gives D_n+1 = D_n + 512 and E_n = D_n + 768. Block n's error slot always
-//! comes before data slot n+2 (which needs block n+1's credit, requested at D_n+1 + 512), so at
-//! most two blocks wait for an error slot: the one whose data slot came last (record a) and, for
-//! one odd slot, the one before it (record p). A block moved to p already holds its credit, and
-//! its error slot is the next odd slot: every earlier odd slot at or after D + 768 passed without
-//! a credit, and the data slot that moved it needed that credit.
-//! History: the architecture took block n's credit together with data slot n+1, so the last block
-//! of a segment had no credit of its own, and its derotation could meet a full FIFO in mid-slot.
-//! The credit is now requested from D_n + 512 on its own, and the error slot waits for it.
+//! comes before data slot n+2 (which needs block n+1's credit, requested at D_n+1 + 512), and when
+//! data slot n+1 comes first, E_n = D_n+1 + 256 exactly. So at most two blocks wait for an error
+//! slot: the one whose data slot came last (record a) and, for one slot, the one before it
+//! (record p). A block moved to p already holds its credit (the data slot that moved it needed
+//! it), and its error slot is the next slot, which data can't take (it is D_n+1 + 256).
+//! History: the credit was first taken together with data slot n+1, so the last block of a
+//! segment had no credit of its own and its derotation could meet a full FIFO in mid-slot. The
+//! credit is now requested from D_n + 512 on its own, and the error slot waits for it.
+//! History: the grid first ran freely from reset, data slots on even slots and error slots on odd
+//! ones. A block completed while the lane was idle, or under paced input, then waited up to 513
+//! cycles for an even slot: the top-level bench's mode_change run measured 1,193 cycles from a
+//! block's last beat to its first soft beat, against the 1,100 of the requirements, and 1,340 was
+//! possible. The restart and the free choice of slot bound that wait by 257 cycles.
 //!
-//! Decisions are made in the last cycle of a slot and registered, so rd_start, err_start and the
-//! slot's kind come out of flops in the slot's first cycle S. The forward transform's input tags
-//! fin_* carry position n in cycle S + 4 + n, where intake's samples and derot_slice's errors
-//! arrive; fin_idx runs on the grid in every cycle, idle slots included, so the engines keep their
-//! phase while the pipelines flush with zeros.
+//! RESTART. A block start off the grid reloads every stage's position counter in both transforms,
+//! and is harmless once the block before has left them: 255 cycles of input and 255 + FWD_LAT of
+//! latency after its start, plus the cycle of the reload, 525 at FWD_LAT = INV_LAT = 14. The
+//! inverse transform sees the same starts 277 cycles later. A simulation of each transform with
+//! two blocks at every spacing from 500 to 535 cycles found the forward one exact from 522 on and
+//! the inverse one from 513, so 525 leaves 3 cycles. perbin and the engines after it take their
+//! phase from the stream tags or from err_start, not from the grid.
+//!
+//! Decisions on the grid are made in the last cycle of a slot and registered, so rd_start,
+//! err_start and the slot's kind come out of flops in the slot's first cycle S; a restart decides
+//! in whatever cycle the block is complete and clears the slot counter, so that its cycle S is
+//! the first of a new grid. The forward transform's input tags fin_* carry position n in cycle
+//! S + 4 + n, where intake's samples and derot_slice's errors arrive; fin_idx runs on the grid in
+//! every cycle, idle slots included, so the engines keep their phase while the pipelines flush
+//! with zeros.
 //!
 //! Credit. soft_fifo reports fifo_free, its free words as the write side sees them; outstanding
 //! counts the granted words not yet written (up 48 at a grant, down 1 at each fifo_wr). A block's
@@ -114,9 +138,14 @@ module lane_seq #(
   localparam int SPAN_UPDATE = SPAN_PERBIN + UPD_LAT;
   localparam int SPAN_FFI    = 4 + 765 + FWD_LAT + PERBIN_LAT + INV_LAT + 3;
   localparam int SPAN_CAR    = SPAN_FFI + CAR_LAT;
+  // an off-grid start needs RESTART cycles since the last start: in the decision cycle, two slot
+  // boundaries passed and at least IDLE_CYC cycles into the third slot
+  localparam int RESTART     = 256 + 255 + ((FWD_LAT > INV_LAT) ? FWD_LAT : INV_LAT);
+  localparam int IDLE_CYC    = RESTART - 1 - 512;
 
   // ------------------------------------------------------------------ state
-  logic [8:0]    cyc;             // slot grid: [8] odd slot, [7:0] cycle in slot
+  logic [7:0]    cyc;             // cycle in slot, 0 at every slot start
+  logic [1:0]    since;           // slot boundaries since the last slot start, saturating at 3
   logic [1:0]    blk_ctr;         // blk of the next data slot
   logic [1:0]    rd_ptr;          // intake slot of the next data slot
 
@@ -124,7 +153,7 @@ module lane_seq #(
   logic [1:0]    a_blk;
   logic [1:0]    a_slots;         // slot boundaries since its data slot, saturating at 3
   logic          a_credit;
-  logic          p_valid;         // previous block, credit held, error slot at the next odd slot
+  logic          p_valid;         // previous block, credit held, error slot at the next slot
   logic [1:0]    p_blk;
 
   logic [6:0]    outstanding;     // granted FIFO words not yet written, at most 96
@@ -145,17 +174,15 @@ module lane_seq #(
 
   // ------------------------------------------------------------------ credit
   logic       dec;
-  logic       dec_even;
-  logic       dec_odd;
+  logic       idle;
   logic       req;
   logic [7:0] avail;
   logic       grant;
   logic       credit_ok;
   logic       room_next;
 
-  assign dec      = (cyc[7:0] == 8'd255);
-  assign dec_even = dec & cyc[8];
-  assign dec_odd  = dec & ~cyc[8];
+  assign dec  = (cyc == 8'd255);
+  assign idle = (since == 2'd3) | ((since == 2'd2) & (cyc >= 8'(IDLE_CYC)));
 
   // The room test is registered to keep the subtractor off the slot decision. A one-cycle-old
   // answer is safe: between grants fifo_free - outstanding only grows (reads raise fifo_free,
@@ -173,15 +200,18 @@ module lane_seq #(
   logic       start_err;
   logic [1:0] err_blk_next;
 
-  assign start_data  = dec_even & enable & slot_ready[rd_ptr] & (~a_valid | credit_ok);
-  assign start_err_p = dec_odd & p_valid;
-  assign start_err_a = dec_odd & ~p_valid & a_valid & (a_slots >= 2'd2) & credit_ok;
-  assign start_err   = start_err_p | start_err_a;
+  // A data slot needs block a's credit, which is requested from D_a + 511, so D_a + 512 comes
+  // without a term of its own, and the slot at D_a + 256 stays free for p's error slot.
+  assign start_data   = (dec | idle) & enable & slot_ready[rd_ptr] & (~a_valid | credit_ok);
+  assign start_err_p  = dec & p_valid;
+  assign start_err_a  = dec & ~p_valid & a_valid & (a_slots >= 2'd2) & credit_ok & ~start_data;
+  assign start_err    = start_err_p | start_err_a;
   assign err_blk_next = p_valid ? p_blk : a_blk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cyc         <= 9'd0;
+      cyc         <= 8'd0;
+      since       <= 2'd3;
       blk_ctr     <= 2'd0;
       rd_ptr      <= 2'd0;
       a_valid     <= 1'b0;
@@ -199,7 +229,7 @@ module lane_seq #(
       slot_kind   <= 2'd0;
       slot_blk    <= 2'd0;
     end else begin
-      cyc         <= cyc + 9'd1;
+      cyc         <= start_data ? 8'd0 : cyc + 8'd1;
       outstanding <= outstanding + (grant ? 7'd48 : 7'd0) - {6'd0, fifo_wr};
       room        <= room_next;
       rd_start    <= start_data;
@@ -207,7 +237,13 @@ module lane_seq #(
       err_start   <= start_err;
       err_blk     <= err_blk_next;
 
-      if (dec) begin
+      if (start_data | start_err) begin
+        since <= 2'd0;
+      end else if (dec && since != 2'd3) begin
+        since <= since + 2'd1;
+      end
+
+      if (dec | start_data) begin
         slot_kind <= start_data ? 2'd1 : (start_err ? 2'd2 : 2'd0);
         slot_blk  <= start_data ? blk_ctr : err_blk_next;
       end
@@ -241,7 +277,7 @@ module lane_seq #(
   // ------------------------------------------------------------------ forward transform input tags
   logic slot_first;
 
-  assign slot_first = (cyc[7:0] == 8'd0) & (slot_kind != 2'd0);
+  assign slot_first = (cyc == 8'd0) & (slot_kind != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,7 +285,7 @@ module lane_seq #(
       fin_idx  <= 8'd0;
     end else begin
       tag_pipe <= {tag_pipe[2:0], {slot_kind != 2'd0, slot_first, slot_kind, slot_blk}};
-      fin_idx  <= cyc[7:0] - 8'd3;
+      fin_idx  <= cyc - 8'd3;
     end
   end
 

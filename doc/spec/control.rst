@@ -88,10 +88,17 @@ derotator's error stream by OR.
 Slot schedule
 ~~~~~~~~~~~~~
 
-Time is divided into 256-cycle slots on a grid that runs freely from the end of reset. Its
-first cycle is grid cycle 0. Data slots start on even slots and error slots on odd slots.
-Every decision is made in the last cycle of a slot and registered, so ``rd_start``,
-``err_start`` and the slot's tags come from flops in the slot's first cycle.
+Time is divided into 256-cycle slots. While a block is inside the transforms, the next slot must
+start a multiple of 256 cycles after the last one, so the slots of a busy lane lie on one grid.
+Once 525 cycles have passed since the last slot start, the transforms hold nothing that a start
+off the grid could corrupt, and a data slot may start in any cycle. The grid then runs from that
+slot. After reset the lane counts as idle in this sense, so the first block starts at once.
+Slots of both kinds may take any slot of the grid.
+
+Decisions on the grid are made in the last cycle of a slot. A data slot off the grid is decided
+in the first cycle in which its block is complete and the other conditions hold. Either way the
+decision is registered, so ``rd_start``, ``err_start`` and the slot's tags come from flops in
+the slot's first cycle S.
 
 Counted from block n's data slot D_n, the schedule is built as follows.
 
@@ -101,24 +108,129 @@ Counted from block n's data slot D_n, the schedule is built as follows.
    * - Rule
      - As built
    * - 1 (data slot n+1)
-     - The first even slot at or after D_n + 512 in whose decision cycle block n+1 is complete,
-       block n's credit is granted and ``CTRL.enable`` is 1.
+     - The first slot at or after D_n + 512 in whose decision cycle block n+1 is complete,
+       block n's credit is granted and ``CTRL.enable`` is 1. The slot lies on the grid, or in
+       any cycle once 525 cycles have passed since the last slot start.
    * - 2 (error slot n)
-     - The first odd slot at or after D_n + 768 in whose decision cycle block n's credit is
-       granted.
+     - The first slot of the grid at or after D_n + 768 in whose decision cycle block n's
+       credit is granted, and which data slot n+1 does not take.
    * - 3 (intake)
      - ``s_ready`` is low on block n+1's last beat until cycle D_n + 256 (see flow control).
    * - 4 (no stall)
      - No engine stalls within a slot. Backpressure reaches ``s_ready`` at block boundaries
        only: a short FIFO delays the credit, then the slots, then the intake fills.
 
-At full rate this gives D_n+1 = D_n + 512 and E_n = D_n + 768. Error slot n always comes before
-data slot n+2, because that slot waits for block n+1's credit, requested from D_n+1 + 512. At
-most two blocks therefore wait for an error slot. A block that waits behind a later block's
-data slot already holds its credit, and its error slot is the next odd slot.
+When a data slot and an error slot could start in the same slot, the data slot starts and the
+error slot takes the next slot. The other order would leave the block behind the data slot
+waiting up to 512 cycles. Rule 1 needs no timer of its own, because block n's credit is requested
+only from D_n + 512 (see credits).
+
+At full rate this gives D_n+1 = D_n + 512 and E_n = D_n + 768. In every schedule the rules give
+the following order.
+
+- E_n is at least D_n + 768.
+- Error slot n comes before data slot n+2, which waits for block n+1's credit, requested from
+  D_n+1 + 512.
+- When data slot n+1 starts first, E_n = D_n+1 + 256 exactly. Block n then holds its credit,
+  which data slot n+1 needed, and that slot cannot go to data slot n+2.
+- At most two blocks wait for an error slot at once.
+
+A block that is complete from a cycle between D_n + 512 and D_n + 767 misses D_n + 512. If
+error slot n-1 was at D_n + 256, the block starts at D_n + 768 and moves error slot n to
+D_n + 1024. If no slot started between D_n and the block's completion, the block starts one
+cycle after it is complete, but not before D_n + 525, and error slot n follows 256 cycles after
+it.
 
 ``CTRL.enable`` = 0 stops new data slots only. Error slots of blocks already started still
 take place, so that every started block delivers its 48 soft beats.
+
+Restart condition
+~~~~~~~~~~~~~~~~~
+
+Every stage of both transforms reloads its position counter at a block start (see the transform
+section). A block inside a transform is unharmed by a start a multiple of 256 cycles after its
+own, and by a start after it has left. A slot's last element enters the forward transform in
+S + 259 and leaves it 269 cycles later. The transform section asks for 269 cycles without input
+before a start off the grid, so the next slot may start from S + 525. Every slot passes
+``perbin`` into the inverse transform 4 cycles after the forward transform's output, zero
+samples in error and idle slots, so the inverse transform sees the same starts 277 cycles later
+with the same latency, and the same bound holds. ``lane_seq`` takes the figure as
+256 + 255 + the larger of the two transforms' latencies beyond their fill, given as parameters.
+
+A simulation of each transform with two blocks of random samples, the second started 500 to
+535 cycles after the first, found the forward transform exact from 522 cycles and the inverse
+transform from 513. Closer starts, other than at 512, corrupted up to 22 outputs. The bound of
+525 therefore leaves 3 cycles. ``perbin``, ``coef_update``, ``carrier`` and ``derot_slice`` take
+their phase from the stream tags or from ``err_start``, never from the grid.
+
+Memories and the schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three memories are shared between a block's data slot and its error slot, and between
+neighbouring blocks. The table gives each access in cycles from the slot start that drives it,
+from the units' own latencies.
+
+.. list-table:: Accesses by slot (p = position, j = sample, i = symbol)
+   :header-rows: 1
+
+   * - Memory and port
+     - Access
+     - Cycle
+   * - ``u_sym`` port 0
+     - ``carrier`` writes sample j of block n
+     - D_n + 611 + j, up to D_n + 802
+   * - ``u_sym`` port 1
+     - ``derot_slice`` reads sample j of block n
+     - E_n + 47 + j
+   * - ``u_sym`` port 0
+     - ``derot_slice`` writes error i (odd cycles) and reads it back (even cycles)
+     - E_n + 53 + 2i and E_n + 64 + 2i, up to E_n + 254
+   * - ``u_spec`` port 0
+     - ``perbin`` writes Z of position p at {n mod 2, p}
+     - D_n + 275 + p
+   * - ``u_spec`` port 1
+     - ``coef_update`` reads Z of position p at {n mod 2, p}
+     - E_n + 274 + p
+   * - ``u_coef`` port 1
+     - ``perbin`` reads the bin of position p, in every data and error slot S
+     - S + 273 + p
+   * - ``u_coef`` port 0
+     - ``coef_update`` writes the bin of position p back
+     - E_n + 280 + p
+
+Any two slot starts are at least 256 cycles apart. With the order above, each memory is safe.
+
+- ``u_sym``. Derotation of block n starts at E_n + 47, at least D_n + 815, after the carrier's
+  last write of the block and no earlier than ``phi`` appears. Block n+1's first write at
+  D_n+1 + 611 comes after block n's last access, E_n + 254, which is at most D_n+1 + 510 because
+  E_n is at most D_n+1 + 256. Port 0's two users therefore never meet. Block n+1's ``phi``
+  appears at D_n+1 + 815, after block n's derotation has taken its own.
+- ``u_spec``. Block n's Z is read at least 768 - 1 cycles after it is written. Block n+1 writes
+  the other half. Block n+2 rewrites the same half from D_n+2 + 275, and E_n is at most
+  D_n+2 - 256, so every word is read at least 257 cycles before it is rewritten. A write and a
+  read of one word in one cycle would need two slot starts 1 cycle apart.
+- ``u_coef``. A read and a write-back of one bin in one cycle would need a slot starting at
+  E_n + 7. In the overlap of E_n's write-backs with the next slot's reads, from that slot's
+  S + 273 (at least E_n + 529) to E_n + 535, the writes are of positions 249 to 255 and the reads
+  of positions 0 to 6. Every read of block m comes before every write of update n if D_m < E_n
+  (its reads end by D_m + 528, at most E_n + 272), and after it if D_m > E_n (the read of position
+  p at D_m + 273 + p is at least E_n + 529 + p). A block therefore sees an update whole or not at
+  all. Block n+2 always sees update n. Block n+1 sees it only if its data slot starts after E_n.
+
+Update n's last write-back is at E_n + 535 and block n+3's first read at D_n+3 + 273. Since E_n
+is at most D_n+2 - 256 and D_n+3 is at least D_n+2 + 512, the update lands at least
+768 - 262 = 506 cycles before block n+3's first bin, as at full rate.
+
+Coefficient lag
+~~~~~~~~~~~~~~~
+
+Block m uses the update of every block j whose error slot started before its data slot, E_j <
+D_m. With the input saturated, E_m-2 = D_m - 256 and E_m-1 = D_m + 256, so the lag is 2. With
+blocks paced at one per 1,024 cycles, D_m is at least D_m-1 + 1,024 and E_m-1 = D_m-1 + 768, so
+the lag is 1. A block complete only from D_m-1 + 768 on, when error slot m-1 has started or
+takes that slot, also has lag 1. That includes the first block after the lane has been idle. A
+block complete from a cycle between D_m-1 + 512 and D_m-1 + 767 starts before error slot m-1 and
+has lag 2.
 
 Credits
 ~~~~~~~
@@ -175,8 +287,9 @@ Input tags
 
 The forward transform's input carries ``fin_valid``, ``fin_first``, ``fin_kind`` (0 idle,
 1 data, 2 error), ``fin_blk`` and ``fin_idx`` from flops, with position n in cycle S + 4 + n.
-``fin_idx`` follows the grid in every cycle, idle slots included. The sample value is the OR of
-the intake's and the derotator's streams, which are zero outside their slots.
+``fin_idx`` follows the grid in every cycle, idle slots included. At a start off the grid it
+jumps, from the slot's first cycle, to the new grid. The sample value is the OR of the intake's
+and the derotator's streams, which are zero outside their slots.
 
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
@@ -255,9 +368,10 @@ are bypassed. After a lane reset:
   register file is reset too. A beat offered in the first cycle after reset is not taken.
 - The intake buffer is empty, framing is lost and the intake discards beats until a
   segment-start header.
-- The slot grid restarts at cycle 0 in the first cycle after release. Blocks in flight are
-  abandoned and deliver no soft beats. Credits and metadata are cleared. The engine clocks run
-  during reset and stop in the first cycle after it.
+- The lane counts as idle from the first cycle after release, so the first complete block
+  starts at once and the grid runs from it. Blocks in flight are abandoned and deliver no soft
+  beats. Credits and metadata are cleared. The engine clocks run during reset and stop in the
+  first cycle after it.
 - The soft FIFO is emptied. The coefficient memory keeps its contents.
 
 The minimum low time of ``rst_n`` is 200 ns, set by the APB handshake and derived with the
@@ -321,18 +435,50 @@ is read before it is written.
 Latency
 ~~~~~~~
 
-The first soft beat of block n enters the FIFO at D_n + 827 for OQPSK and at D_n + 826 for
-8PSK, as measured in a simulation of the whole lane. With the input saturated, rule 3 takes a
-block's last beat 256 cycles before its data slot, so the first soft decision follows the last
-sample by at most 256 + 827 = 1,083 cycles, within the 1,100 of the requirements.
+The first soft beat of block n enters the FIFO at E_n + 59 for OQPSK and E_n + 58 for 8PSK, that
+is D_n + 827 and D_n + 826 at E_n = D_n + 768, as measured in a simulation of the whole lane.
+The block's last beat is taken in cycle L_n, and the block is complete from L_n + 1. A decision
+cycle follows within 256 cycles, either a slot of the grid or, with the lane idle, that very
+cycle. Rule 3 holds the last beat until D_n-1 + 256, so D_n-1 + 512 is never further away than
+that. With the FIFO's credit granted, D_n is therefore at most L_n + 257.
 
-The bound holds only while a complete block waits at most one slot. The grid runs freely, so
-a block whose last beat is taken in the decision cycle of an even slot waits 513 cycles for the
-next one, whether the lane is busy or idle. Its latency is then 513 + 827 = 1,340 cycles. This
-can happen to the first block of every segment, and to every block when blocks arrive paced
-rather than saturated. The requirement is met only for blocks whose last beat is taken at least
-240 cycles after an even slot's decision cycle (a wait of at most 273 cycles). The schedule as
-built does not meet the latency requirement for the others.
+.. list-table:: Last beat to first soft beat in the FIFO (OQPSK, cycles)
+   :header-rows: 1
+
+   * - Case
+     - D_n - L_n
+     - Latency
+   * - input saturated (last beat held to D_n-1 + 256)
+     - 256
+     - 256 + 827 = 1,083
+   * - block completed at an idle lane
+     - 2
+     - 2 + 827 = 829
+   * - any block whose error slot stays at D_n + 768
+     - at most 257
+     - at most 257 + 827 = 1,084
+   * - block whose error slot is moved by data slot n+1
+     - at most 257
+     - D_n - L_n + (E_n - D_n) + 59, at most 257 + 1,024 + 59 = 1,340
+
+The requirement's 1,100 cycles are met in the first three cases. A moved error slot, at
+D_n+1 + 256, lies between D_n + 781 and D_n + 1,024, so the block's latency stays within 1,100
+only while D_n - L_n + E_n - D_n is at most 1,041. At E_n = D_n + 1,024 that needs
+D_n - L_n of 17 cycles or less, as for the first block at an idle lane (1,085). The case arises
+when block n+1 is complete from a cycle between D_n + 512 and D_n + 767, which a saturated input
+never gives. It does arise in two ways.
+
+- A segment whose first block is complete 512 to 767 cycles after the previous segment's last
+  data slot. That last block waited 256 cycles under rule 3 and reaches 1,339.
+- Blocks paced at intervals from about 530 to 1,000 cycles. The wait for a data slot then grows
+  from block to block until a data slot moves an error slot. ``lane_seq_tb`` offers blocks at
+  intervals from 512 to 1,104 cycles in steps of 8. The latency exceeds 1,100 at 536, from 552 to
+  760 except at 576 and 640, and from 784 to 1,000, where it reaches 1,317.
+
+No choice of slots removes these cases, because the gap between an error slot and the next
+block's data slot can only be 256 or 512 cycles, or at least 525, and an error slot comes at
+least 768 cycles after its own data slot. The schedule as built does not meet the latency
+requirement for them.
 
 Verification
 ~~~~~~~~~~~~
@@ -348,11 +494,28 @@ saturated input (the held beat taken exactly at D_n + 256), ``CTRL.enable``, a r
 mid-block, and every sample of every data slot with zeros outside.
 
 ``lane_seq_tb`` plays the intake, the derotator's FIFO writes and the FIFO itself. A per-block
-model of the rules above is compared in every cycle with ``rd_start``, ``err_start``, the tags,
-the metadata, the six enables and ``block_done``. Explicit checks cover full rate
-(D_n+1 - D_n = 512 and E_n - D_n = 768 over ten blocks), the last block of a segment taking its
-credit at D_n + 511 without a successor, slots waiting while the FIFO does not drain, 47 free
-words being too few and 48 enough, a read-side reset between D_n + 470 and D_n + 700 that
-delays data slot n+1 to D_n + 1024, ``CTRL.enable`` = 0 with the last block still getting its
-error slot, unwrap reference flags on segment starts and mode changes, and no write into a full
-FIFO.
+model of the rules above, in absolute cycles, is compared in every cycle with ``rd_start``,
+``err_start``, the tags, the metadata, the six enables and ``block_done``. At every slot start
+it also checks the order given under slot schedule: 256 cycles or more since the last start, a
+multiple of 256 unless 525 have passed, D_n+1 at least D_n + 512, E_n at least D_n + 768, and
+E_n = D_n+1 + 256 when data slot n+1 came first. Explicit checks cover the following.
+
+- Full rate, D_n+1 - D_n = 512 and E_n - D_n = 768 over ten blocks, and the last block of a
+  segment taking its credit at D_n + 511 without a successor.
+- Slots waiting while the FIFO does not drain, and 47 free words being too few and 48 enough.
+- A read-side reset between D_n + 470 and D_n + 700, after which data slot n+1 starts in the
+  cycle after the credit and error slot n 256 cycles later.
+- A block at an idle lane, whose data slot starts 2 cycles after its last beat.
+- Completion times of a third block swept from D_n + 257 to D_n + 1,401 after a pair of blocks
+  in the saturated rhythm and after a lone block. The data slot follows completion within 256
+  cycles. After the pair, a block complete from D_n + 512 to D_n + 767 starts at D_n + 768 and
+  error slot n moves to D_n + 1024. After a lone block it starts in the cycle after completion,
+  from D_n + 525 on, and error slot n follows 256 cycles later.
+- ``CTRL.enable`` = 0 with the last block still getting its error slot, unwrap reference flags
+  on segment starts and mode changes, and no write into a full FIFO.
+
+The testbench prints, for the sweep, the longest wait (256 cycles) and the longest time from a
+last beat to the first soft beat in the FIFO. That is 1,084 for a block whose error slot stays at
+D_n + 768, and 1,339 after the pair and 1,085 after a lone block for a block whose error slot is
+moved. It also offers blocks at intervals from 512 to 1,104 cycles and prints the intervals at
+which that time exceeds 1,100 (see latency).

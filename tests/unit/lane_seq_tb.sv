@@ -2,15 +2,21 @@
 `default_nettype none
 // Unit test of lane_seq against a per-block model of the slot rules.
 //
-// The bench plays intake (complete blocks by slot, with headers), derot_slice (48 FIFO writes
-// after each error slot start) and soft_fifo (64 words, drained at one word per two cycles while
-// the drain is on; fifo_free registered). Its model keeps, for each block n, the cycles of its data
-// slot D[n], credit grant G[n] and error slot E[n], applies the rules of the specification in
-// every cycle and compares rd_start, err_start, the input tags, the metadata and the six clock
-// enables with the design. Explicit checks on top: full rate (D[n+1] = D[n] + 512,
-// E[n] = D[n] + 768), slots waiting while the credit is withheld, the last block of a segment
-// taking its credit without a successor, CTRL.enable, the unwrap reference flags, and no write
-// into a full FIFO. +break=1 expects error slots one cycle early, to show the check failing.
+// The bench plays intake (complete blocks by slot, with headers, either as fast as the slots free
+// up or at given cycles), derot_slice (48 FIFO writes after each error slot start) and soft_fifo
+// (64 words, drained at one word per two cycles while the drain is on; fifo_free registered). Its
+// model keeps, for each block n, the cycle R[n] in which it was made complete, its data slot D[n],
+// credit grant G[n] and error slot E[n]. It applies the rules of the specification in every cycle,
+// in absolute cycles and without the design's counters: a slot may start where a multiple of 256
+// cycles has passed since the last start, or anywhere once 525 have; data first, then the oldest
+// waiting error slot. It compares rd_start, err_start, the input tags, the metadata and the six
+// clock enables with the design, and checks the schedule's invariants at every start.
+// Explicit checks on top: full rate (D[n+1] = D[n] + 512, E[n] = D[n] + 768), a block at an idle
+// lane starting at once, a block completing between D + 512 and D + 768 taking D + 768 and moving
+// the error slot to D + 1024, a sweep of completion times that bounds the wait for a data slot by
+// 256 cycles, slots waiting while the credit is withheld, the last block of a segment taking its
+// credit without a successor, CTRL.enable, the unwrap reference flags, and no write into a full
+// FIFO. +break=1 expects error slots one cycle early, to show the check failing.
 module lane_seq_tb;
 
   localparam int FWD_LAT = 14;
@@ -24,7 +30,8 @@ module lane_seq_tb;
   localparam int SPAN_UPDATE = SPAN_PERBIN + UPD_LAT;
   localparam int SPAN_FFI = 4 + 765 + FWD_LAT + PERBIN_LAT + INV_LAT + 3;
   localparam int SPAN_CAR = SPAN_FFI + CAR_LAT;
-  localparam int MAXB = 64;
+  localparam int RESTART = 256 + 255 + FWD_LAT;
+  localparam int MAXB = 4096;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -86,9 +93,10 @@ module lane_seq_tb;
   int errors = 0;
   int brk = 0;
 
-  // per block: header, data slot, credit grant, error slot (-1: not yet)
+  // per block: header, cycle made complete, data slot, credit grant, error slot (-1: not yet)
   logic [15:0] b_tau[MAXB];
   logic        b_seg[MAXB];
+  int R[MAXB];
   int D[MAXB];
   int G[MAXB];
   int E[MAXB];
@@ -103,6 +111,7 @@ module lane_seq_tb;
   int drain_floor = 0;  // the read side stops at this many words
   bit fec_reset = 1'b0; // FIFO read side in reset: emptied, fifo_free 0
   bit seg_next = 1'b1;  // segment flag of the next block
+  int ready_at[$];      // when not empty: cycles at which the next blocks are made complete
 
   task automatic fail(input string msg);
     errors++;
@@ -119,15 +128,23 @@ module lane_seq_tb;
   always @(posedge clk) begin
     int occ_next;
     if (rst_n) begin
-      // a block becomes complete when its slot is free again
-      if (supply && arrived < MAXB && !slot_ready[arrived % 4] && cyc >= slot_free_at[arrived % 4]) begin
-        b_tau[arrived] = 16'($urandom);
-        b_seg[arrived] = seg_next;
-        seg_next = 1'b0;
-        slot_ready[arrived % 4] <= 1'b1;
-        slot_tau[arrived % 4] <= b_tau[arrived];
-        slot_seg[arrived % 4] <= b_seg[arrived];
-        arrived++;
+      // a block becomes complete when its slot is free again, or at the cycle given for it
+      if (arrived < MAXB && (supply || (ready_at.size() > 0 && cyc >= ready_at[0]))) begin
+        if (ready_at.size() > 0 && cyc == ready_at[0] &&
+            (slot_ready[arrived % 4] || cyc < slot_free_at[arrived % 4])) begin
+          fail($sformatf("bench: block %0d due at %0d but its intake slot is busy", arrived, cyc));
+        end
+        if (!slot_ready[arrived % 4] && cyc >= slot_free_at[arrived % 4]) begin
+          if (!supply) void'(ready_at.pop_front());
+          b_tau[arrived] = 16'($urandom);
+          b_seg[arrived] = seg_next;
+          seg_next = 1'b0;
+          R[arrived] = cyc;
+          slot_ready[arrived % 4] <= 1'b1;
+          slot_tau[arrived % 4] <= b_tau[arrived];
+          slot_seg[arrived % 4] <= b_seg[arrived];
+          arrived++;
+        end
       end
       if (rd_start) begin
         slot_free_at[rd_slot] = cyc + 256;
@@ -163,7 +180,10 @@ module lane_seq_tb;
   int out_ref = 0;
   bit room_next_ref;
   bit room_ref = 1'b0;
-  int grid;
+  int slot_at;          // the cycle in which a slot decided now would start
+  int last_start = -1;  // the last slot start (-1: none since reset)
+  bit boundary;
+  bit idle;
   bit prev_mode = 1'b0;
   bit exp_rd;
   bit exp_err;
@@ -178,37 +198,33 @@ module lane_seq_tb;
   bit exp_rd_d = 1'b0;
   bit exp_err_d = 1'b0;
 
+  // the schedule's invariants, at each slot start s
+  task automatic check_start(input int s, input int kind, input int n);
+    if (last_start >= 0) begin
+      if (s - last_start < 256) fail($sformatf("slot at %0d only %0d cycles after the last", s, s - last_start));
+      if ((s - last_start) % 256 != 0 && s - last_start < RESTART)
+        fail($sformatf("slot at %0d off the grid %0d cycles after the last, before the transforms are empty", s, s - last_start));
+    end
+    if (kind == 1 && n > 0) begin
+      if (s < D[n-1] + 512) fail($sformatf("data slot %0d at D[%0d] + %0d", n, n - 1, s - D[n-1]));
+      if (n > 1 && E[n-2] < 0) fail($sformatf("data slot %0d before error slot %0d", n, n - 2));
+    end
+    if (kind == 2) begin
+      if (s < D[n] + 768) fail($sformatf("error slot %0d at D + %0d", n, s - D[n]));
+      if (D[n+1] >= 0 && s != D[n+1] + 256)
+        fail($sformatf("error slot %0d at D[%0d] + %0d, not one slot after it", n, n + 1, s - D[n+1]));
+    end
+  endtask
+
   always @(posedge clk) begin
     if (rst_n && t0 < 0) t0 = cyc;
     if (t0 >= 0) begin
-      grid = (cyc - t0) % 512;
-
-      // credit: the block whose data slot came last, from D + 511, when the FIFO had room in
-      // the cycle before
-      room_next_ref = (int'(fifo_free) - out_ref >= 48);
-      if (started > 0 && G[started-1] < 0 && cyc >= D[started-1] + 511 && room_ref) begin
-        G[started-1] = cyc;
-        out_ref += 48;
-      end
-      if (fifo_wr) out_ref--;
-      room_ref = room_next_ref;
-
-      // slot decisions in the last cycle of a slot
-      exp_rd = 1'b0;
-      exp_err = 1'b0;
-      if (grid == 511 && enable && slot_ready[started % 4] &&
-          (started == 0 || E[started-1] >= 0 || G[started-1] >= 0)) begin
-        exp_rd = 1'b1;
-      end
-      if (grid == 255 && errored < started && G[errored] >= 0 && cyc + 1 >= D[errored] + 768) begin
-        exp_err = 1'b1;
-        exp_err_n = errored;
-      end
-
       // compare the slot starts of the previous decision
       if (rd_start) begin
         if (!exp_rd_d) fail("unexpected rd_start");
         if (rd_slot != 2'(started % 4)) fail($sformatf("rd_slot %0d for block %0d", rd_slot, started));
+        check_start(cyc, 1, started);
+        last_start = cyc;
         D[started] = cyc;
         sched_kind.push_back(1);
         sched_n.push_back(started);
@@ -224,6 +240,8 @@ module lane_seq_tb;
           fail("unexpected err_start");
         end else begin
           if (err_blk != 2'(errored % 4)) fail($sformatf("err_blk %0d for block %0d", err_blk, errored));
+          check_start(cyc, 2, errored);
+          last_start = cyc;
           E[errored] = cyc;
           sched_kind.push_back(2);
           sched_n.push_back(errored);
@@ -234,6 +252,34 @@ module lane_seq_tb;
         end
       end else if (exp_err_d) begin
         fail($sformatf("missing err_start for block %0d", errored));
+      end
+
+      // the grid runs from the last slot start, or from reset before the first
+      slot_at = cyc + 1;
+      boundary = ((slot_at - (last_start >= 0 ? last_start : t0)) % 256) == 0;
+      idle = last_start < 0 || slot_at - last_start >= RESTART;
+
+      // credit: the block whose data slot came last, from D + 511, when the FIFO had room in
+      // the cycle before
+      room_next_ref = (int'(fifo_free) - out_ref >= 48);
+      if (started > 0 && G[started-1] < 0 && cyc >= D[started-1] + 511 && room_ref) begin
+        G[started-1] = cyc;
+        out_ref += 48;
+      end
+      if (fifo_wr) out_ref--;
+      room_ref = room_next_ref;
+
+      // slot decisions: data first, then the oldest block waiting for its error slot
+      exp_rd = 1'b0;
+      exp_err = 1'b0;
+      if ((boundary || idle) && enable && slot_ready[started % 4] &&
+          (started == 0 || slot_at >= D[started-1] + 512) &&
+          (started == 0 || E[started-1] >= 0 || G[started-1] >= 0)) begin
+        exp_rd = 1'b1;
+      end
+      if (!exp_rd && boundary && errored < started && G[errored] >= 0 && slot_at >= D[errored] + 768) begin
+        exp_err = 1'b1;
+        exp_err_n = errored;
       end
       exp_rd_d = exp_rd;
       exp_err_d = exp_err;
@@ -292,8 +338,14 @@ module lane_seq_tb;
     int s_kind;
     int s_n;
     bit first;
+    int ref_cycle;
     if (t0 >= 0) begin
-      if (fin_idx !== 8'((cyc - t0 - 4) % 256 + 256)) fail($sformatf("fin_idx %0d", fin_idx));
+      // fin_idx follows the grid of the latest slot start, from the cycle after it
+      ref_cycle = t0;
+      for (k = sched_s.size() - 1; k >= 0 && k >= sched_s.size() - 3; k--) begin
+        if (sched_s[k] <= cyc - 1 && sched_s[k] > ref_cycle) ref_cycle = sched_s[k];
+      end
+      if (fin_idx !== 8'((cyc - ref_cycle - 4) % 256 + 256)) fail($sformatf("fin_idx %0d", fin_idx));
       in_slot = 1'b0;
       first = 1'b0;
       s_kind = 0;
@@ -361,9 +413,121 @@ module lane_seq_tb;
   int n1;
   int waited;
 
+  // sweep figures: the longest wait from completion (R + 1) to the data slot, and the longest time
+  // from the last beat (taken in cycle R, by intake's timing) to the first soft beat (E + 59) of a
+  // block whose error slot stayed at D + 768, and of one whose error slot a later data slot moved
+  int worst_wait = 0;
+  int worst_kept = 0;
+  int worst_moved = 0;
+  int moved = 0;
+
+  task automatic wait_started(input int count);
+    waited = 0;
+    while (started < count && waited < 5000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (started < count) begin
+      $display("lane_seq_tb FAIL: data slot %0d never started", count - 1);
+      $fatal(1);
+    end
+  endtask
+
+  task automatic wait_idle();
+    waited = 0;
+    while ((errored < arrived || ready_at.size() > 0) && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (errored < arrived) fail("bench: blocks still waiting for their error slots");
+    wait_cycles(RESTART + 100);
+  endtask
+
+  task automatic block_figures(input int n);
+    int wait_d;
+    int lat;
+    wait_d = D[n] - (R[n] + 1);
+    lat = E[n] + 59 - R[n];
+    if (wait_d > 256) fail($sformatf("block %0d waited %0d cycles from completion to its data slot", n, wait_d));
+    if (wait_d > worst_wait) worst_wait = wait_d;
+    if (E[n] == D[n] + 768) begin
+      if (lat > worst_kept) worst_kept = lat;
+    end else begin
+      moved++;
+      if (lat > worst_moved) worst_moved = lat;
+    end
+  endtask
+
+  // Block C completes at D_B + off. steady: B follows A as rule 3 releases a saturated input
+  // (complete at D_A + 256), so error slot A sits at D_B + 256; otherwise B starts at an idle lane.
+  task automatic trial(input bit steady, input int off);
+    int na;
+    int nb;
+    int nc;
+    na = arrived;
+    ready_at.push_back(cyc + 5);
+    wait_started(na + 1);
+    nb = na;
+    if (steady) begin
+      nb = na + 1;
+      ready_at.push_back(D[na] + 256);
+      wait_started(nb + 1);
+    end
+    nc = nb + 1;
+    ready_at.push_back(D[nb] + off);
+    wait_idle();
+    for (int n = na; n <= nc; n++) block_figures(n);
+    if (steady && off >= 511 && off <= 766 && (D[nc] != D[nb] + 768 || E[nb] != D[nb] + 1024))
+      fail($sformatf("completed at D + %0d: data slot at D + %0d, error slot before it at D + %0d, want 768 and 1024",
+                     off, D[nc] - D[nb], E[nb] - D[nb]));
+    if (!steady && off >= 523 && off <= 766 && (D[nc] != R[nc] + 2 || E[nb] != D[nc] + 256))
+      fail($sformatf("completed at D + %0d of a lone block: data slot at D + %0d, error slot at D + %0d",
+                     off, D[nc] - D[nb], E[nb] - D[nb]));
+  endtask
+
+  // Blocks offered at a fixed interval, each last beat held by rule 3 until the data slot before
+  // has ended. Returns the longest time from a last beat to its block's first soft beat.
+  bit pacing = 1'b0;
+
+  task automatic paced_run(input int period, input int count, output int worst);
+    int first;
+    int base;
+    first = arrived;
+    base = cyc + 10;
+    pacing = 1'b1;
+    fork
+      begin
+        int due;
+        for (int k = 0; k < count; k++) begin
+          due = base + k * period;
+          if (k > 0) begin
+            while (D[first + k - 1] < 0) wait_cycles(1);
+            if (D[first + k - 1] + 256 > due) due = D[first + k - 1] + 256;
+          end
+          if (due <= cyc) due = cyc + 1;
+          ready_at.push_back(due);
+          while (arrived <= first + k) wait_cycles(1);
+        end
+        pacing = 1'b0;
+      end
+    join_none
+    waited = 0;
+    while (pacing && waited < count * (period + 1024)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (pacing) fail($sformatf("bench: blocks paced at %0d cycles did not all arrive", period));
+    wait_idle();
+    worst = 0;
+    for (int n = first; n < first + count; n++) begin
+      if (E[n] + 59 - R[n] > worst) worst = E[n] + 59 - R[n];
+    end
+  endtask
+
   initial begin
     if ($test$plusargs("break")) brk = 1;
     for (int i = 0; i < MAXB; i++) begin
+      R[i] = -1;
       D[i] = -1;
       G[i] = -1;
       E[i] = -1;
@@ -429,9 +593,10 @@ module lane_seq_tb;
     ctrl_mode <= 1'b0;
     while (started < n0 + 8) wait_cycles(1);
     supply = 1'b0;
-    wait_cycles(2000);
+    wait_idle();
 
-    // the credit is requested from D + 512: room that vanishes before then does not count
+    // the credit is requested from D + 512: room that vanishes before then does not count. The
+    // lane is idle once room returns, so data slot n+1 starts at once and error slot n follows it.
     supply = 1'b1;
     n0 = started;
     while (started == n0) wait_cycles(1);
@@ -441,16 +606,56 @@ module lane_seq_tb;
     fec_reset = 1'b0;
     while (errored <= n0) wait_cycles(1);
     supply = 1'b0;
-    if (D[n0+1] >= 0 && D[n0+1] - D[n0] != 1024)
-      fail($sformatf("read side reset: next data slot at D + %0d, want 1024", D[n0+1] - D[n0]));
-    if (E[n0] - D[n0] != 768)
-      fail($sformatf("read side reset: error slot at D + %0d, want 768", E[n0] - D[n0]));
-    waited = 0;
-    while (errored < arrived && waited < 8000) begin
-      wait_cycles(1);
-      waited++;
+    if (D[n0+1] < D[n0] + 700 || D[n0+1] > G[n0] + 1)
+      fail($sformatf("read side reset: next data slot at D + %0d, credit at D + %0d", D[n0+1] - D[n0], G[n0] - D[n0]));
+    if (E[n0] != D[n0+1] + 256)
+      fail($sformatf("read side reset: error slot at D + %0d, data slot n+1 at D + %0d", E[n0] - D[n0], D[n0+1] - D[n0]));
+    wait_idle();
+
+    // a block at an idle lane starts at once: complete in cycle R + 1, decided then, slot at R + 2
+    n0 = arrived;
+    ready_at.push_back(cyc + 37);
+    wait_idle();
+    if (D[n0] != R[n0] + 2) fail($sformatf("idle lane: data slot %0d cycles after the block was made complete", D[n0] - R[n0]));
+
+    // completion times swept over the grid, after a saturated pair and after a lone block
+    for (int off = 256; off <= 1400; off += 3) trial(1'b1, off);
+    for (int off = 509; off <= 530; off++) trial(1'b1, off);
+    for (int off = 764; off <= 770; off++) trial(1'b1, off);
+    $display("sweep after a saturated pair: wait %0d, last beat to first soft beat %0d (error slot kept), %0d (moved, %0d blocks)",
+             worst_wait, worst_kept, worst_moved, moved);
+    worst_wait = 0;
+    worst_kept = 0;
+    worst_moved = 0;
+    moved = 0;
+    for (int off = 256; off <= 1400; off += 3) trial(1'b0, off);
+    for (int off = 509; off <= 530; off++) trial(1'b0, off);
+    for (int off = 764; off <= 770; off++) trial(1'b0, off);
+    $display("sweep after a lone block: wait %0d, last beat to first soft beat %0d (error slot kept), %0d (moved, %0d blocks)",
+             worst_wait, worst_kept, worst_moved, moved);
+
+    // paced input: the figures show which intervals the schedule serves within 1,100 cycles
+    begin
+      string over;
+      int worst;
+      int most;
+      int from;
+      over = "";
+      most = 0;
+      from = -1;
+      for (int period = 512; period <= 1104; period += 8) begin
+        paced_run(period, 16, worst);
+        if (worst > most) most = worst;
+        if (worst > 1100 && from < 0) from = period;
+        if (worst <= 1100 && from >= 0) begin
+          over = {over, $sformatf(" %0d..%0d", from, period - 8)};
+          from = -1;
+        end
+      end
+      if (from >= 0) over = {over, $sformatf(" %0d..1104", from)};
+      $display("paced input, intervals 512 to 1104 in steps of 8: last beat to first soft beat at most %0d; over 1,100 at%s",
+               most, over);
     end
-    wait_cycles(600);
 
     // an APB coefficient access keeps the update clock on with the lane idle
     coef_busy <= 1'b1;
@@ -477,7 +682,7 @@ module lane_seq_tb;
   end
 
   initial begin
-    #3ms;
+    #100ms;
     $display("lane_seq_tb FAIL: watchdog");
     $fatal(1);
   end
