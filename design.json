@@ -51,7 +51,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -82,15 +82,15 @@
       "+test=workload",
       "+test=8psk_tau",
       "+test=oqpsk_phase",
-      "+test=tau_range",
       "+test=stalls +seed=1",
-      "+test=paced",
+      "+test=full_scale",
       "+test=reset_lane",
       "+test=reset_apb",
       "+test=framing",
       "+test=coef_apb",
       "+test=mode_change",
-      "+test=resets_min +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,7 +2,8 @@
 
     python3 model/vectors.py               write every run
     python3 model/vectors.py --run NAME    write one run
-    python3 model/vectors.py --check       make every run in memory and fail if a file differs
+    python3 model/vectors.py --check       make every run in memory and fail if a file differs,
+                                           or if a folder holds a run that is made no more
 
 Each run folder holds what the bench reads with $readmemh (files of hex words, one a line, each
 opening with a comment line that names this command) and a README:
@@ -16,6 +17,7 @@ opening with a comment line that names this command) and a README:
               bin, value, block m, then the cycles after D_m (block m's data slot start) at
               which it should land and between which it must land
     coef_mid.hex, coef_end.hex  the coefficients after phases 1 and 2 (coef_apb only)
+    coef2.hex the coefficients written with the lane drained in mid-run (full_scale only)
 
 cfg.hex: word 0 the format mark, 1 the number of input beats, 2 the number of phases, 8..31
 the run's own words (named in RUN_WORDS), and from word 32 eight words per phase: soft beats,
@@ -55,6 +57,7 @@ SOFT = lane_model.SOFT_BEATS
 OQPSK = signal.MODE_OQPSK
 PSK8 = signal.MODE_8PSK
 MU_STEADY = 31          # rnd(P, 31) is 0 for every product: adaptation runs but never moves
+START_LEVELS = (16, 32, 64, 100)
 
 # the run's own words in cfg.hex, from word 8 (the bench names them the same way)
 RUN_WORDS = {
@@ -65,6 +68,8 @@ RUN_WORDS = {
     "coef_apb": ["accesses_1", "accesses_2"],
     "mode_change": ["change_after_block", "new_mode", "idle_mode", "idle_at"],
     "resets_min": ["segments"],
+    "full_scale": ["pause_at", "blocks_before"],
+    "test_mode": ["idle_at", "blocks_before"],
 }
 
 # coefficient access kinds in apbP.hex
@@ -311,36 +316,32 @@ def make_8psk_tau():
 
 
 def make_oqpsk_phase():
-    first = segment(OQPSK, 6, seed=301, phase=np.pi / 2, channel=signal.DISPERSIVE)
-    second = segment(OQPSK, 6, seed=302, phase=3 * np.pi / 4, channel=signal.DISPERSIVE)
+    limit = seed_model.TAU_LIMIT
+    named = [
+        ("90 degrees", segment(OQPSK, 6, seed=301, phase=np.pi / 2, channel=signal.DISPERSIVE)),
+        ("135 degrees", segment(OQPSK, 6, seed=302, phase=3 * np.pi / 4, channel=signal.DISPERSIVE)),
+        ("tau low", segment(OQPSK, 6, seed=401, tau=-limit, channel=signal.DISPERSIVE, phase=0.3)),
+        ("tau high", segment(OQPSK, 6, seed=402, tau=limit, channel=signal.DISPERSIVE, phase=0.3)),
+    ]
+    # short segments at eight carrier phases in steps of 22.5 degrees and four levels, each
+    # start resolved by the stagger statistic
+    starts = [segment(OQPSK, 2, seed=1401 + i, phase=np.pi * (i / 8.0 + 0.04), level=START_LEVELS[i % 4],
+                      tau=0.25 * i - 1.0, channel=signal.DISPERSIVE) for i in range(8)]
     case = run_stream("oqpsk_phase",
-                      "OQPSK, two segments at carrier phases of 90 and 135 degrees, adaptation on. At each\n"
-                      "segment start the fourth power cannot tell phi from phi + 90 degrees; the stagger\n"
-                      "statistic must choose.",
-                      [first, second])
-    for label, stream, blocks in (("90 degrees", first, range(0, 6)), ("135 degrees", second, range(6, 12))):
+                      "OQPSK, adaptation on. Segments at carrier phases of 90 and 135 degrees, where the\n"
+                      "fourth power cannot tell phi from phi + 90 degrees and the stagger statistic must\n"
+                      f"choose; segments at header tau -{limit * 1024} and +{limit * 1024} (the ends of the\n"
+                      "allowed range, +-16 samples); then eight two-block segments at phases 22.5 degrees\n"
+                      "apart and signal levels of 16 to 100, each start resolved without a reference.",
+                      [stream for _, stream in named] + starts)
+    for index, (label, stream) in enumerate(named):
+        blocks = range(6 * index, 6 * index + 6)
         wrong, total, offset = llr_sign_errors(case, stream, blocks)
         case.notes.append(f"Segment at {label}: {wrong} of {total} hard decisions wrong "
-                          f"(after the 180-degree ambiguity; symbols {offset} into the stream's bits).")
+                          f"(after the rotations the estimate cannot tell apart; symbols {offset} "
+                          "into the stream's bits).")
         if wrong > total // 50:
             raise RuntimeError(f"oqpsk_phase: the model decides badly at {label}")
-    return case
-
-
-def make_tau_range():
-    limit = seed_model.TAU_LIMIT
-    low = segment(OQPSK, 6, seed=401, tau=-limit, channel=signal.DISPERSIVE, phase=0.3)
-    high = segment(OQPSK, 6, seed=402, tau=limit, channel=signal.DISPERSIVE, phase=0.3)
-    case = run_stream("tau_range",
-                      f"OQPSK at header tau -{limit * 1024} and +{limit * 1024} (the ends of the allowed range,\n"
-                      "+-16 samples), adaptation on: the response stays inside the block at both ends.",
-                      [low, high])
-    for label, stream, blocks in (("tau low", low, range(0, 6)), ("tau high", high, range(6, 12))):
-        wrong, total, offset = llr_sign_errors(case, stream, blocks)
-        case.notes.append(f"Segment at {label}: {wrong} of {total} hard decisions wrong "
-                          f"(symbols {offset} into the stream's bits).")
-        if wrong > total // 50:
-            raise RuntimeError(f"tau_range: the model decides badly at {label}")
     return case
 
 
@@ -357,18 +358,25 @@ def make_stalls():
     return case
 
 
-def make_paced():
-    stream = segment(OQPSK, 12, seed=601, tau=-1.5, channel=signal.DISPERSIVE, phase=1.1)
-    case = Case("paced",
-                "OQPSK, one block per 1024 cycles, adaptation on: each block sees its predecessor's\n"
-                "update (coefficient lag 1).")
-    case.beats = list(stream.beats)
-    for m in range(len(case.lag)):
+def make_test_mode():
+    paced = segment(OQPSK, 6, seed=601, tau=-1.5, channel=signal.DISPERSIVE, phase=1.1)
+    saturated = segment(OQPSK, 8, seed=602, tau=0.5, channel=signal.DISPERSIVE, phase=-0.6)
+    case = Case("test_mode",
+                "Test mode with scan enable low: scan_clk (50 ns) replaces all three clocks at their\n"
+                "roots and every engine clock gate is open. OQPSK, adaptation on. One segment paced at\n"
+                "one block per 1024 cycles (each block sees its predecessor's update, coefficient lag\n"
+                "1), the lane drains, then a segment with the input saturated (lag 2 after its first\n"
+                "block).")
+    case.beats = paced.beats + saturated.beats
+    for m in range(6):
         case.lag[m] = 1
     case.start_lane(seed_coefs(), OQPSK, True)
     phase = case.open_phase(0)
+    case.feed_to(phase, len(paced.beats))
+    case.after_idle()
     case.feed_to(phase, len(case.beats))
-    convergence_note(case, range(12), "Blocks 0 to 11")
+    convergence_note(case, range(14), "Blocks 0 to 13")
+    case.words.update(idle_at=len(paced.beats), blocks_before=6)
     return case
 
 
@@ -626,19 +634,153 @@ def make_resets_min():
     return case
 
 
+# -------------------------------------------------------------------- full-scale and degenerate blocks
+
+STEP = signal.STEP
+IDENTITY = (np.full(256, 2048, dtype=np.int64), np.zeros(256, dtype=np.int64))
+PULSE_SUM_LIMIT = 16     # |S| at the CORDIC's input, LSB, for a pulse block
+
+
+def stream_beats(samples, n_blocks, tau=0):
+    """Complex 8-bit samples of a segment to beats: blocks of 256 overlapping by 64."""
+    beats = []
+    for b in range(n_blocks):
+        beats.append(signal.header_word(tau, b == 0))
+        beats.extend(signal.pack_beats(samples[STEP * b:STEP * b + signal.BLOCK]))
+    return beats
+
+
+def segment_length(n_blocks):
+    return STEP * (n_blocks - 1) + signal.BLOCK
+
+
+def pulse_samples(n_blocks, rng):
+    """Silence with one to four pairs of pulses in each block's valid part. A pair is a pulse of
+    amplitude a on an axis and one of a / sqrt(2) on each part on a diagonal, so that their
+    fourth powers, +a^4 and -a^4, cancel."""
+    samples = np.zeros(segment_length(n_blocks), dtype=complex)
+    for b in range(n_blocks):
+        pairs = int(rng.integers(1, 5))
+        where = rng.choice(np.arange(STEP * b + 70, STEP * b + 250), 2 * pairs, replace=False)
+        for k in range(pairs):
+            a = int(rng.integers(60, 126))
+            c = int(np.floor(a / np.sqrt(2.0) + 0.5))
+            samples[where[2 * k]] = a * 1j ** int(rng.integers(4))
+            samples[where[2 * k + 1]] = complex(c, c) * 1j ** int(rng.integers(4))
+    return samples
+
+
+def noise_samples(n_blocks, rng, level=signal.SAMPLE_LIMIT):
+    n = segment_length(n_blocks)
+    return rng.integers(-level, level + 1, n) + 1j * rng.integers(-level, level + 1, n)
+
+
+def tone_samples(n_blocks, cycles_per_block, phase):
+    n = np.arange(segment_length(n_blocks))
+    wave = signal.SAMPLE_LIMIT * np.exp(1j * (2 * np.pi * cycles_per_block * n / signal.BLOCK + phase))
+    return np.clip(np.floor(wave.real + 0.5), -127, 127) + 1j * np.clip(np.floor(wave.imag + 0.5), -127, 127)
+
+
+def block_input(samples, b):
+    """The forward transform's input of block b of a segment."""
+    part = samples[STEP * b:STEP * b + signal.BLOCK]
+    shift = IQ_W - 8
+    return (np.real(part).astype(np.int64) << shift), (np.imag(part).astype(np.int64) << shift)
+
+
+def make_full_scale():
+    """Blocks outside the signal model, with adaptation off and the LLR scale at 1 so that the
+    soft decisions stay linear over the whole sample range. Coefficients 1.0 in every bin:
+    pulse blocks, whose power sum is a few LSB, and blocks of noise and tones at the input's full
+    scale, which saturate the forward transform. Then coefficients of gain 1.2 to 3.5 at random
+    phases and more full-scale noise, which drives the per-bin product into both clamps."""
+    from model import carrier, fft, perbin
+    rng = np.random.default_rng(1501)
+    n_pulse, n_noise, n_gain = 24, 6, 12
+    pulses = pulse_samples(n_pulse, rng)
+    loud = noise_samples(n_noise, rng)
+    loud[STEP * 4:] = tone_samples(n_noise, 37.3, 0.4)[STEP * 4:]
+    gained = noise_samples(n_gain, rng)
+    gain = rng.uniform(1.2, 3.5, 256)
+    turn = rng.uniform(0.0, 2.0 * np.pi, 256)
+    gain_re = np.floor(2048.0 * gain * np.cos(turn) + 0.5).astype(np.int64)
+    gain_im = np.floor(2048.0 * gain * np.sin(turn) + 0.5).astype(np.int64)
+
+    case = Case("full_scale",
+                "OQPSK, adaptation off, LLR scale 1, header tau 0, coefficients 1.0 in every bin.\n"
+                f"{n_pulse} blocks of pulses whose fourth powers cancel in pairs, so that the power sum\n"
+                "is a few LSB and the phase rests on the CORDIC's last rotations; then full-scale\n"
+                "noise and a full-scale tone, which saturate the forward transform. The input pauses,\n"
+                "the lane drains, every coefficient is rewritten with a gain of 1.2 to 3.5 at a random\n"
+                f"phase (coef2.hex), and {n_gain} blocks of full-scale noise drive the per-bin product\n"
+                "into both clamps.")
+    case.beats = stream_beats(pulses, n_pulse) + stream_beats(loud, n_noise) + stream_beats(gained, n_gain)
+    pause_at = BEATS * (n_pulse + n_noise)
+    case.start_lane(IDENTITY, OQPSK, False, llr=1)
+    case.lane.keep_samples = True
+    phase = case.open_phase(0)
+    case.feed_to(phase, pause_at)
+    case.after_idle()
+    words = seed_model.coef_words(gain_re, gain_im)
+    for k in range(256):
+        case.lane.write_coef(k, words[k])
+    case.extra["coef2.hex"] = words
+    case.feed_to(phase, len(case.beats))
+    if len(phase.blk_last) != n_pulse + n_noise + n_gain:
+        raise RuntimeError("full_scale: a block was lost in the model")
+
+    # the pulse blocks' power sums, as the CORDIC sees them
+    largest = 0
+    for record in case.lane.blocks[:n_pulse]:
+        s_acc, _ = carrier.power_sums(record["y_re"], record["y_im"], OQPSK, IQ_W)
+        size = max(abs(s_acc.re >> carrier.CORDIC_DROP), abs(s_acc.im >> carrier.CORDIC_DROP))
+        largest = max(largest, size)
+    if largest > PULSE_SUM_LIMIT:
+        raise RuntimeError(f"full_scale: a pulse block's power sum reaches {largest} LSB")
+    # saturation in the forward transform
+    clamps = {}
+    for b in range(n_noise):
+        stats = fft.Stats()
+        fft.fft_fwd(*block_input(loud, b), IQ_W, stats=stats)
+        for name, count in stats.stage.items():
+            clamps[name] = clamps.get(name, 0) + count
+    if clamps.get("bf 2", 0) == 0:
+        raise RuntimeError("full_scale: the forward transform's delay-2 stage never saturates")
+    # the per-bin product at its clamps and next to them
+    low = edge = high = 0
+    for b in range(n_gain):
+        x_re, x_im = fft.fft_fwd(*block_input(gained, b), IQ_W)
+        y_re, y_im, _, _ = perbin.perbin(x_re, x_im, 0, gain_re, gain_im, IQ_W)
+        parts = np.concatenate([y_re, y_im])
+        low += int(np.sum(parts == -256))
+        high += int(np.sum(parts == 255))
+        edge += int(np.sum((parts >= -255) & (parts <= -253)))
+    if low == 0 or high == 0 or edge < 8:
+        raise RuntimeError("full_scale: the per-bin product does not reach its clamps")
+    case.notes += [
+        f"Pulse blocks: the largest power sum at the CORDIC's input is {largest} LSB.",
+        "Forward transform, saturated results in the full-scale blocks, by butterfly delay: "
+        + ", ".join(f"{name} {count}" for name, count in clamps.items() if count) + ".",
+        f"Per-bin product in the gain blocks: {low} parts at -256, {edge} at -255 to -253 and {high} "
+        "at 255.",
+    ]
+    case.words.update(pause_at=pause_at, blocks_before=n_pulse + n_noise)
+    return case
+
+
 RUNS = {
     "workload": make_workload,
     "8psk_tau": make_8psk_tau,
     "oqpsk_phase": make_oqpsk_phase,
-    "tau_range": make_tau_range,
     "stalls": make_stalls,
-    "paced": make_paced,
+    "full_scale": make_full_scale,
     "reset_lane": make_reset_lane,
     "reset_apb": make_reset_apb,
     "framing": make_framing,
     "coef_apb": make_coef_apb,
     "mode_change": make_mode_change,
     "resets_min": make_resets_min,
+    "test_mode": make_test_mode,
 }
 
 
@@ -654,6 +796,20 @@ def main():
     args = parser.parse_args()
     names = args.run or list(RUNS)
     stale = []
+    if not args.run and os.path.isdir(args.out):
+        # folders of runs that are made no more
+        for folder in sorted(os.listdir(args.out)):
+            path = os.path.join(args.out, folder)
+            if folder in RUNS or not os.path.isdir(path):
+                continue
+            if args.check:
+                stale.append(path)
+                print(f"not a run any more: {path}")
+            else:
+                for fname in os.listdir(path):
+                    os.remove(os.path.join(path, fname))
+                os.rmdir(path)
+                print(f"{folder}: removed")
     for name in names:
         files = build(name)
         folder = os.path.join(args.out, name)
@@ -679,7 +835,7 @@ def main():
                 handle.write(text)
         print(f"{name}: {len(files)} files in {folder}")
     if stale:
-        print(f"{len(stale)} file(s) differ from what {COMMAND} makes now")
+        print(f"{len(stale)} file(s) or folder(s) differ from what {COMMAND} makes now")
         return 1
     return 0
 

@@ -13,6 +13,7 @@ module demod_lane_tb;
   localparam int SLOT = 256;                   // lane cycles a slot
   localparam real FEC_NS = 11.111;
   localparam real PCLK_NS = 40.0;
+  localparam real SCAN_NS = 50.0;              // scan_clk, 20 MHz
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -32,6 +33,15 @@ module demod_lane_tb;
   localparam int COEF_WRITE_OFFSET = 4 + 269 + 255 + 7;      // last coefficient write of an error slot
   localparam real RST_N_MIN_NS = 200.0;
   localparam real PRESETN_MIN_NS = 80.0;
+  // APB transfer lengths in pclk cycles, from the start of the setup phase to the end of the
+  // cycle with PREADY (register interface, APB transfer)
+  localparam int REG_CYCLES = 8;               // register access, refused address or write
+  localparam int COEF_IDLE_MIN = 9;            // coefficient access with no block in flight
+  localparam int COEF_IDLE_MAX = 11;
+  localparam int REFUSED_CYCLES = 2;           // lane half in reset
+  localparam int PRESETN_READY_EDGES = 11;     // PREADY of a waiting transfer, in edges after
+                                               // the first edge that sees presetn high
+  localparam int WATCHDOG_CYCLES = 120000;     // lane cycles, 1.5 ms at 12.5 ns
 
   // bench sizes
   localparam int IN_MAX = 8192;
@@ -51,9 +61,9 @@ module demod_lane_tb;
   // ------------------------------------------------------------------------------------------
   // ports
 
-  logic        clk_lane;
-  logic        clk_fec;
-  logic        pclk;
+  logic        pin_clk_lane;
+  logic        pin_clk_fec;
+  logic        pin_pclk;
   logic        scan_clk;
   logic        rst_n;
   logic        presetn;
@@ -77,7 +87,7 @@ module demod_lane_tb;
   wire  [15:0] scan_out;
 
   demod_lane dut (
-      .clk_lane (clk_lane),
+      .clk_lane (pin_clk_lane),
       .rst_n    (rst_n),
       .s_valid  (s_valid),
       .s_ready  (s_ready),
@@ -85,7 +95,7 @@ module demod_lane_tb;
       .m_valid  (m_valid),
       .m_ready  (m_ready),
       .m_data   (m_data),
-      .clk_fec  (clk_fec),
+      .clk_fec  (pin_clk_fec),
       .paddr    (paddr),
       .psel     (psel),
       .penable  (penable),
@@ -95,7 +105,7 @@ module demod_lane_tb;
       .pready   (pready),
       .pslverr  (pslverr),
       .presetn  (presetn),
-      .pclk     (pclk),
+      .pclk     (pin_pclk),
       .test_mode(test_mode),
       .scan_en  (scan_en),
       .scan_clk (scan_clk),
@@ -120,32 +130,58 @@ module demod_lane_tb;
   bit          sweep_aborted;
 
   // ------------------------------------------------------------------------------------------
-  // clocks: clk_lane from +period_ns, the others at their own periods, all unrelated
+  // clocks: clk_lane from +period_ns, the others at their own periods, all unrelated. The run
+  // test_mode sets test_mode from time 0, before any clock edge, and runs scan_clk: every domain
+  // then runs on scan_clk, and so does the bench. The functional clocks keep running unused.
+
+  function automatic bit scan_test();
+    return $test$plusargs("test=test_mode");
+  endfunction
+
+  bit          scan_run = scan_test();     // the run in test mode, known before time 0
+  real         pin_lane_ns;
+  real         pclk_ns;                    // the period of the clock the APB half runs on
+
+  function automatic real lane_period();
+    real period;
+    if (scan_test()) return SCAN_NS;
+    if (!$value$plusargs("period_ns=%f", period)) period = 12.5;
+    return period;
+  endfunction
+
+  wire clk_lane = scan_run ? scan_clk : pin_clk_lane;
+  wire clk_fec = scan_run ? scan_clk : pin_clk_fec;
+  wire pclk = scan_run ? scan_clk : pin_pclk;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", lane_ns)) lane_ns = 12.5;
-    clk_lane = 1'b0;
-    forever #(lane_ns / 2.0) clk_lane = ~clk_lane;
-  end
-
-  initial begin
-    clk_fec = 1'b0;
-    #1.7;
-    forever #(FEC_NS / 2.0) clk_fec = ~clk_fec;
-  end
-
-  initial begin
-    pclk = 1'b0;
-    #3.1;
-    forever #(PCLK_NS / 2.0) pclk = ~pclk;
-  end
-
-  // scan_clk is held: no run shifts
-  initial begin
-    scan_clk = 1'b0;
-    test_mode = 1'b0;
+    lane_ns = lane_period();
+    pclk_ns = scan_run ? SCAN_NS : PCLK_NS;
+    test_mode = scan_run;
     scan_en = 1'b0;
     scan_in = 16'h0;
+    scan_clk = 1'b0;
+    if (scan_run) begin
+      #0.9;
+      forever #(SCAN_NS / 2.0) scan_clk = ~scan_clk;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", pin_lane_ns)) pin_lane_ns = 12.5;
+    pin_clk_lane = 1'b0;
+    forever #(pin_lane_ns / 2.0) pin_clk_lane = ~pin_clk_lane;
+  end
+
+  initial begin
+    pin_clk_fec = 1'b0;
+    #1.7;
+    forever #(FEC_NS / 2.0) pin_clk_fec = ~pin_clk_fec;
+  end
+
+  initial begin
+    pin_pclk = 1'b0;
+    #3.1;
+    forever #(PCLK_NS / 2.0) pin_pclk = ~pin_pclk;
   end
 
   // ------------------------------------------------------------------------------------------
@@ -208,6 +244,8 @@ module demod_lane_tb;
   int          in_t0_block;
   bit          in_blocked;                // the lane must take no beat now
   bit          in_offered;
+  bit          in_withdraw;               // withdraw a beat that was not taken
+  int          in_last_offer;
   logic [31:0] in_rng;
 
   function automatic logic [31:0] xorshift(input logic [31:0] x);
@@ -245,12 +283,18 @@ module demod_lane_tb;
       if (in_idx < in_stop && in_idx < in_n && in_may_offer(in_idx)) begin
         s_valid <= 1'b1;
         s_data <= in_mem[in_idx];
-        in_off_t[in_idx] = $realtime + lane_ns;
+        if (in_idx != in_last_offer) in_off_t[in_idx] = $realtime + lane_ns;
+        in_last_offer = in_idx;
         in_offered = 1'b1;
       end else begin
         s_valid <= 1'b0;
         s_data <= in_rng;
       end
+    end else if (in_withdraw) begin
+      // not taken: withdrawn for a cycle with other data in its place, then offered again
+      s_valid <= 1'b0;
+      s_data <= in_rng;
+      in_offered = 1'b0;
     end
   end
 
@@ -268,6 +312,7 @@ module demod_lane_tb;
   int          out_kind;
   int          out_param;
   bit          out_hold;
+  int          out_release;               // take this many beats even while holding
   bit          out_after_reset;
   real         out_first_t [BLK_MAX];
   logic [31:0] out_rng;
@@ -309,6 +354,7 @@ module demod_lane_tb;
     out_rng = xorshift(out_rng);
     if (m_valid && m_ready && judging) begin
       check_soft(m_data);
+      if (out_release > 0) out_release--;
     end
     if (!rst_n && !fec_rst_q && m_valid && judging) begin
       error("m_valid high while rst_n is low");
@@ -322,7 +368,9 @@ module demod_lane_tb;
     m_valid_q <= m_valid;
     m_ready_q <= m_ready;
     m_data_q <= m_data;
-    if (out_hold) begin
+    if (out_release > 0) begin
+      m_ready <= 1'b1;
+    end else if (out_hold) begin
       m_ready <= 1'b0;
     end else if (out_kind == READY_RANDOM) begin
       m_ready <= (out_rng % 100) >= out_param;
@@ -335,7 +383,7 @@ module demod_lane_tb;
   // steady checks: scan_out is constant in func, and no port takes a transfer in reset
 
   always @(posedge clk_lane) begin
-    if (judging && scan_out !== 16'h0) begin
+    if (judging && !scan_run && scan_out !== 16'h0) begin
       error($sformatf("scan_out %h in func mode", scan_out));
     end
     if (!rst_n && !lane_rst_q && s_ready && judging) begin
@@ -351,8 +399,60 @@ module demod_lane_tb;
 
   bit apb_busy;
   int apb_waits;                          // wait states of the last access
+  int apb_cycles;                         // its length: setup, access and wait cycles
   real apb_setup_t;                       // edge at which the last access's setup phase was seen
   real apb_done_t;                        // edge at which it completed
+  real apb_start_t;                       // start of its setup phase
+  real reset_edge_t;                      // last edge of rst_n or presetn
+  real presetn_high_t;                    // first pclk edge that saw presetn high after it rose
+  bit  presetn_high_seen;
+  bit  apb_exact;                         // hold every steady register access to REG_CYCLES
+
+  always @(negedge rst_n or posedge rst_n or negedge presetn or posedge presetn) begin
+    reset_edge_t = $realtime;
+    if (!presetn) presetn_high_seen = 1'b0;
+  end
+
+  always @(posedge pclk) begin
+    if (presetn && !presetn_high_seen) begin
+      presetn_high_seen = 1'b1;
+      presetn_high_t = $realtime;
+    end
+  end
+
+  // Register accesses take REG_CYCLES once the resets have been high for 12 pclk cycles, which
+  // covers the crossing's settling after either reset; the first accesses after a reset and
+  // the accesses refused in reset are held to their own lengths where a run makes them.
+  task automatic check_apb_length(input bit write, input logic [11:0] addr, input bit aborted);
+    string kind;
+    if (!apb_exact || scan_run || aborted) return;
+    if (apb_start_t < reset_edge_t + 12.0 * pclk_ns || !rst_n || !presetn) return;
+    if (addr >= REG_COEF && addr < 12'h800) return;
+    kind = write ? "write" : "read";
+    if (apb_cycles != REG_CYCLES) begin
+      error($sformatf("APB %s of register %h took %0d pclk cycles, not %0d", kind, addr, apb_cycles, REG_CYCLES));
+    end
+  endtask
+
+  // The first transfer after presetn: a transfer that waits from the first cycles after the
+  // reset ends with PREADY at a fixed edge counted from the first edge that sees presetn high.
+  task automatic check_after_presetn(input string what);
+    real edges;
+    edges = (apb_done_t - presetn_high_t) / pclk_ns;
+    if (!presetn_high_seen || edges < real'(PRESETN_READY_EDGES) - 0.01 || edges > real'(PRESETN_READY_EDGES) + 0.01) begin
+      error($sformatf("%s: PREADY came %.2f pclk edges after the first edge with presetn high, not %0d",
+                      what, edges, PRESETN_READY_EDGES));
+    end
+  endtask
+
+  // A transfer whose setup phase is seen at one of the first two pclk edges after rst_n rises
+  // is refused at once: PSLVERR in its first access cycle.
+  task automatic check_refused(input bit err, input string what);
+    if (!err || apb_cycles != REFUSED_CYCLES) begin
+      error($sformatf("%s: PSLVERR %0d after %0d pclk cycles, want PSLVERR after %0d", what, err,
+                      apb_cycles, REFUSED_CYCLES));
+    end
+  endtask
 
   // One access. aborted: presetn fell before PREADY, and the master dropped the access as a
   // bridge in reset does.
@@ -371,7 +471,8 @@ module demod_lane_tb;
     pwrite <= write;
     paddr <= addr;
     pwdata <= write ? wdata : 32'h0;
-    apb_setup_t = $realtime + PCLK_NS;
+    apb_start_t = $realtime;
+    apb_setup_t = $realtime + pclk_ns;
     @(posedge pclk);
     penable <= 1'b1;
     apb_waits = 0;
@@ -392,10 +493,12 @@ module demod_lane_tb;
     rdata = prdata;
     err = pslverr;
     apb_done_t = $realtime;
+    apb_cycles = apb_waits + 2;
     psel <= 1'b0;
     penable <= 1'b0;
     pwrite <= 1'b0;
     apb_busy = 1'b0;
+    check_apb_length(write, addr, aborted);
   endtask
 
   // access right away, with the setup phase in the current pclk cycle (the edge just passed)
@@ -408,6 +511,7 @@ module demod_lane_tb;
     pwrite = write;
     paddr = addr;
     pwdata = write ? wdata : 32'h0;
+    apb_start_t = $realtime;
     @(posedge pclk);
     apb_setup_t = $realtime;
     penable <= 1'b1;
@@ -429,10 +533,12 @@ module demod_lane_tb;
     rdata = prdata;
     err = pslverr;
     apb_done_t = $realtime;
+    apb_cycles = apb_waits + 2;
     psel <= 1'b0;
     penable <= 1'b0;
     pwrite <= 1'b0;
     apb_busy = 1'b0;
+    check_apb_length(write, addr, aborted);
   endtask
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
@@ -486,15 +592,29 @@ module demod_lane_tb;
     return REG_COEF + 12'(k * 4);
   endfunction
 
-  // coefficients written with the lane disabled and its engines idle
+  // With no block in flight a coefficient access is carried out at once.
+  task automatic check_coef_idle_length(input int k);
+    if (!scan_run && (apb_cycles < COEF_IDLE_MIN || apb_cycles > COEF_IDLE_MAX)) begin
+      error($sformatf("coefficient %0d with no block in flight: %0d pclk cycles, not %0d to %0d", k,
+                      apb_cycles, COEF_IDLE_MIN, COEF_IDLE_MAX));
+    end
+  endtask
+
+  // coefficients written with no block in flight (the lane disabled, or drained)
+  task automatic write_coefficients(input logic [31:0] words [256]);
+    for (int k = 0; k < 256; k++) begin
+      apb_write(coef_addr(k), words[k]);
+      check_coef_idle_length(k);
+    end
+  endtask
+
   task automatic seed_coefficients(input bit read_back);
     logic [31:0] data;
-    for (int k = 0; k < 256; k++) begin
-      apb_write(coef_addr(k), coef_seed[k]);
-    end
+    write_coefficients(coef_seed);
     if (read_back) begin
       for (int k = 0; k < 256; k++) begin
         apb_read(coef_addr(k), data);
+        check_coef_idle_length(k);
         if (data !== coef_seed[k]) begin
           error($sformatf("coefficient %0d reads %h, written %h", k, data, coef_seed[k]));
         end
@@ -755,9 +875,10 @@ module demod_lane_tb;
 
   task automatic bring_up(input bit read_back = 1'b0);
     #1.0;
-    reset_both(RST_N_MIN_NS * 2.0);
+    reset_both(scan_run ? 20.0 * lane_ns : RST_N_MIN_NS * 2.0);
     wait_lane(8);
     apb_read(REG_ID, id_value);
+    if (!scan_run) check_after_presetn("first access after both resets");
     note($sformatf("identity %h", id_value));
     apb_expect(REG_CTRL, CTRL_RESET, CTRL_MASK, "CTRL after reset");
     seed_coefficients(read_back);
@@ -794,6 +915,10 @@ module demod_lane_tb;
   localparam int W_IDLE_MODE = C_RUN + 2;
   localparam int W_IDLE_AT = C_RUN + 3;
   localparam int W_SEGMENTS = C_RUN + 0;            // resets_min
+  localparam int W_FS_PAUSE_AT = C_RUN + 0;         // full_scale
+  localparam int W_FS_BLOCKS = C_RUN + 1;
+  localparam int W_TM_IDLE_AT = C_RUN + 0;          // test_mode
+  localparam int W_TM_BLOCKS = C_RUN + 1;
 
   // phase words
   function automatic int p_first(input int p); return phase_word(p, 2); endfunction
@@ -845,6 +970,7 @@ module demod_lane_tb;
     open_phase(0);
     out_kind = READY_RANDOM;
     out_param = 30;
+    in_withdraw = 1'b1;
     start_phase_input(0, PACE_BURSTY, 25);
     in_stop = int'(cfg[W_PAUSE_AT]);
 
@@ -855,13 +981,14 @@ module demod_lane_tb;
     last_idx = in_idx;
     for (int c = 0; c < int'(cfg[W_HOLD_CYCLES]); c++) begin
       @(posedge clk_lane);
-      stuck = (in_idx == last_idx && s_valid && !s_ready) ? stuck + 1 : 0;
+      stuck = (in_idx == last_idx && !s_ready) ? stuck + 1 : 0;
       last_idx = in_idx;
     end
     if (stuck < 1000 && in_idx < in_stop) begin
       error($sformatf("stalls: with m_ready held low for %0d cycles the input never stopped", int'(cfg[W_HOLD_CYCLES])));
     end
     note($sformatf("stalls: output held %0d cycles, input stopped for the last %0d", int'(cfg[W_HOLD_CYCLES]), stuck));
+    credit_edge();
     out_hold = 1'b0;
 
     // the first segment's last block: no successor, the output held while the input pauses
@@ -874,14 +1001,77 @@ module demod_lane_tb;
     drain(0, "stalls");
   endtask
 
-  // One block per 1024 cycles, adaptation on at coefficient lag 1.
-  task automatic run_paced();
+  // The FIFO full and the lane stalled on a block's credit, with the output held. The FIFO holds
+  // 64 words and the output register one more, and a block's error slot needs 48 free words in
+  // the FIFO. Every block writes 48 words, so the words held are the multiple of 48 written less
+  // those taken, 18 to 65 while the lane waits. Drained to 47 free words the lane must stay
+  // stalled; at 48 it must go on.
+  task automatic release_beats(input int count);
+    int waited;
+    out_release = count;
+    waited = 0;
+    while (out_release > 0) begin
+      @(posedge clk_lane);
+      waited++;
+      if (waited > 100 * count + 100) finish_fail("stalls: the output gave no beat while released");
+    end
+  endtask
+
+  task automatic credit_edge();
+    int written;
+    int held;
+    int taken_before;
+    if (!m_valid) finish_fail("stalls: no soft beat on offer with the lane stalled");
+    written = ((out_idx + 18 + SOFT - 1) / SOFT) * SOFT;
+    held = written - out_idx;
+    release_beats(held - 18);
+    taken_before = in_idx;
+    note($sformatf("stalls: %0d soft beats written, %0d taken; 47 words free", written, out_idx));
+    wait_lane(3 * SLOT * 2);
+    if (in_idx != taken_before) begin
+      error($sformatf("stalls: with 47 free words in the FIFO the lane took %0d more input beats", in_idx - taken_before));
+    end
+    release_beats(1);
+    wait_taken(taken_before + 1, 4 * SLOT + 64, "stalls: 48 free words in the FIFO");
+  endtask
+
+  // Test mode: one segment paced at one block per 1024 cycles (lag 1), the lane drains, then a
+  // segment with the input saturated.
+  task automatic run_test_mode();
     bring_up();
     configure_phase(0);
     open_phase(0);
     out_kind = READY_DRAIN;
+    in_withdraw = 1'b1;
     start_phase_input(0, PACE_PACED, 1024);
-    drain(0, "paced");
+    in_stop = int'(cfg[W_TM_IDLE_AT]);
+    wait_taken(in_stop, 12 * 4 * SLOT, "test_mode: the paced segment");
+    wait_soft(int'(cfg[W_TM_BLOCKS]) * SOFT, 8 * 4 * SLOT, "test_mode: the paced segment's soft beats");
+    wait_lane(4 * SLOT);
+    in_kind = PACE_SATURATED;
+    in_stop = p_end(0);
+    drain(0, "test_mode");
+    apb_expect(REG_BLOCKS, 32'(phase_word(0, 1)), 32'hFFFF_FFFF, "blocks done");
+  endtask
+
+  // Full-scale and degenerate blocks; the coefficients are rewritten with the lane drained.
+  task automatic run_full_scale();
+    logic [31:0] gains [256];
+    for (int k = 0; k < 256; k++) gains[k] = 32'h0;
+    $readmemh({case_dir, "/coef2.hex"}, gains);
+    bring_up();
+    configure_phase(0);
+    open_phase(0);
+    out_kind = READY_DRAIN;
+    start_phase_input(0, PACE_SATURATED, 0);
+    in_stop = int'(cfg[W_FS_PAUSE_AT]);
+    wait_taken(in_stop, 40 * 4 * SLOT, "full_scale: the blocks at coefficient 1.0");
+    wait_soft(int'(cfg[W_FS_BLOCKS]) * SOFT, 8 * 4 * SLOT, "full_scale: their soft beats");
+    wait_lane(4 * SLOT);
+    write_coefficients(gains);
+    in_stop = p_end(0);
+    drain(0, "full_scale");
+    apb_expect(REG_BLOCKS, 32'(phase_word(0, 1)), 32'hFFFF_FFFF, "blocks done");
     print_figures(phase_word(0, 1), 1'b0, 1'b1, 1'b0);
   endtask
 
@@ -923,6 +1113,7 @@ module demod_lane_tb;
     rst_n = 1'b1;
     apb_access_now(1'b0, REG_CTRL, 32'h0, data, err, aborted);
     note($sformatf("first access after rst_n: CTRL read, PSLVERR %0d, data %h", err, data));
+    check_refused(err, "first access after rst_n");
     if (!err && (data & CTRL_MASK) !== CTRL_RESET) error($sformatf("CTRL reads %h after rst_n: a write was replayed", data));
     apb_expect(REG_CTRL, CTRL_RESET, CTRL_MASK, "CTRL after rst_n");
     apb_expect(REG_LLR, LLR_RESET, LLR_MASK, "LLR scale after rst_n (the write in flight must not be replayed)");
@@ -985,6 +1176,7 @@ module demod_lane_tb;
       presetn = 1'b1;
       // first cycle: a read whose data differs from the interrupted access's
       apb_access_now(1'b0, REG_LLR, 32'h0, data, err, aborted);
+      check_after_presetn($sformatf("trial %0d: the first access after presetn", trial));
       if (err || aborted || (data & LLR_MASK) !== llr_value) begin
         error($sformatf("trial %0d: the first access after presetn gave %h, PSLVERR %0d (LLR scale is %h)", trial, data, err, llr_value));
       end
@@ -1007,8 +1199,8 @@ module demod_lane_tb;
         1: apb_access(1'b1, coef_addr(bin), coef_value ^ 32'h0001_0001, data, err, aborted);
         default: apb_access(1'b0, REG_CTRL, 32'h0, data, err, aborted);
       endcase
-      if (!err || aborted) error($sformatf("access %0d with the lane in reset: PSLVERR %0d", a, err));
-      if (apb_waits > 2) error($sformatf("access %0d with the lane in reset took %0d wait states", a, apb_waits));
+      if (aborted) error($sformatf("access %0d with the lane in reset was aborted", a));
+      check_refused(err, $sformatf("access %0d with the lane in reset", a));
     end
     #(RST_N_MIN_NS);
     rst_n = 1'b1;
@@ -1207,6 +1399,14 @@ module demod_lane_tb;
     apb_access(1'b1, REG_STATUS, 32'hFFFF_FFFF, data, err, aborted);
     note($sformatf("write to status: PSLVERR %0d", err));
     apb_expect(REG_STATUS, 32'h0, FRAMING_MASK, "status after a write");
+    // addresses outside the map: refused after the round trip, PRDATA 0
+    apb_access(1'b0, 12'h014, 32'h0, data, err, aborted);
+    if (!err || data !== 32'h0) error($sformatf("read of 014: PSLVERR %0d, PRDATA %h", err, data));
+    apb_access(1'b1, 12'h800, 32'h1234_5678, data, err, aborted);
+    if (!err) error("write to 800 was not refused");
+    apb_access(1'b0, 12'hFFC, 32'h0, data, err, aborted);
+    if (!err || data !== 32'h0) error($sformatf("read of FFC: PSLVERR %0d, PRDATA %h", err, data));
+    apb_expect(coef_addr(0), coef_seed[0], 32'hFFFF_FFFF, "coefficient 0 after the refused accesses");
   endtask
 
   // Resets at the specification's minimum length: assert, hold, release.
@@ -1227,12 +1427,19 @@ module demod_lane_tb;
 
   // An access whose setup phase is the first pclk cycle after a reset ends. While PSLVERR says
   // the lane half is still in reset it has no effect, and it is repeated.
-  task automatic first_access_read(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask, input string what);
+  localparam int AFTER_ANY = 0;
+  localparam int AFTER_PRESETN = 1;       // exact length after presetn
+  localparam int AFTER_RST_N = 2;         // refused at once after rst_n alone
+
+  task automatic first_access_read(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask, input string what,
+                                   input int exact = AFTER_ANY);
     logic [31:0] data;
     bit err;
     bit aborted;
     apb_access(1'b0, addr, 32'h0, data, err, aborted);
     if (aborted) error({what, ": the first access after the reset was aborted"});
+    if (exact == AFTER_PRESETN) check_after_presetn({what, ": the first access"});
+    if (exact == AFTER_RST_N) check_refused(err, {what, ": the first access"});
     if (!err && (data & mask) !== (want & mask)) error($sformatf("%s: the first access reads %h, want %h", what, data, want));
     if (err) apb_expect(addr, want, mask, what);
   endtask
@@ -1257,7 +1464,7 @@ module demod_lane_tb;
     wait_lane(6);
     judging = 1'b1;
     min_reset(1'b1, 1'b1);
-    first_access_read(REG_ID, 32'h0, 32'h0, "both resets from a random start");
+    first_access_read(REG_ID, 32'h0, 32'h0, "both resets from a random start", AFTER_PRESETN);
     apb_read(REG_ID, id_value);
     register_values_after_reset("both resets from a random start");
     seed_coefficients(1'b0);
@@ -1265,14 +1472,14 @@ module demod_lane_tb;
 
     // rst_n alone
     min_reset(1'b1, 1'b0);
-    first_access_read(REG_CTRL, CTRL_RESET, CTRL_MASK, "rst_n alone");
+    first_access_read(REG_CTRL, CTRL_RESET, CTRL_MASK, "rst_n alone", AFTER_RST_N);
     register_values_after_reset("rst_n alone");
     traffic_phase(1, "resets_min: after rst_n alone");
 
     // presetn alone: the lane keeps its registers
     min_reset(1'b0, 1'b1);
     first_access_read(REG_CTRL, ctrl_word(1'b1, phase_word(1, 4) != 0, phase_word(1, 5) != 0, 5'(phase_word(1, 6))),
-                      CTRL_MASK, "presetn alone");
+                      CTRL_MASK, "presetn alone", AFTER_PRESETN);
     traffic_phase(2, "resets_min: after presetn alone");
 
     // each reset, and both, swept over every lane cycle of a coefficient write
@@ -1327,7 +1534,7 @@ module demod_lane_tb;
       in_run = 1'b0;
       close_phase($sformatf("resets_min: rst_n %.1f ns after a soft beat", real'(p - 4) * (lane_ns + 1.37) + 0.3));
       min_reset(1'b1, 1'b0);
-      first_access_read(REG_CTRL, CTRL_RESET, CTRL_MASK, "rst_n in mid-output");
+      first_access_read(REG_CTRL, CTRL_RESET, CTRL_MASK, "rst_n in mid-output", AFTER_RST_N);
       wait_lane(3 * SLOT);
     end
     traffic_phase(int'(cfg[W_SEGMENTS]) - 1, "resets_min: after the resets in mid-output");
@@ -1388,6 +1595,8 @@ module demod_lane_tb;
     in_param = 0;
     in_blocked = 1'b0;
     in_offered = 1'b0;
+    in_withdraw = 1'b0;
+    in_last_offer = -1;
     in_t0 = 0.0;
     in_t0_block = 0;
     in_rng = 32'h1234_5679;
@@ -1398,7 +1607,12 @@ module demod_lane_tb;
     out_kind = READY_DRAIN;
     out_param = 0;
     out_hold = 1'b0;
+    out_release = 0;
     out_after_reset = 1'b1;
+    apb_exact = 1'b1;
+    presetn_high_seen = 1'b0;
+    presetn_high_t = 0.0;
+    reset_edge_t = 0.0;
     m_valid_q = 1'b0;
     fec_rst_q = 1'b0;
     lane_rst_q = 1'b0;
@@ -1419,9 +1633,10 @@ module demod_lane_tb;
         load_run();
         case (test_name)
           "workload": run_stream(1'b1, 1'b1);
-          "8psk_tau", "oqpsk_phase", "tau_range": run_stream(1'b0, 1'b1);
+          "8psk_tau", "oqpsk_phase": run_stream(1'b0, 1'b1);
           "stalls": run_stalls();
-          "paced": run_paced();
+          "full_scale": run_full_scale();
+          "test_mode": run_test_mode();
           "reset_lane": run_reset_lane();
           "reset_apb": run_reset_apb();
           "framing": run_framing();
@@ -1437,8 +1652,11 @@ module demod_lane_tb;
 
   // watchdog: no run may take longer than this in simulated time
   initial begin
-    if (!$value$plusargs("watchdog_us=%f", watchdog_ns)) watchdog_ns = 1500.0;
-    watchdog_ns = watchdog_ns * 1000.0;
+    if ($value$plusargs("watchdog_us=%f", watchdog_ns)) begin
+      watchdog_ns = watchdog_ns * 1000.0;
+    end else begin
+      watchdog_ns = real'(WATCHDOG_CYCLES) * lane_period();
+    end
     #(watchdog_ns);
     finish_fail($sformatf("watchdog: still running after %.0f us", watchdog_ns / 1000.0));
   end

@@ -8,11 +8,12 @@
 #   tb/run_bench.sh                 build, check the vectors, run every run
 #   tb/run_bench.sh workload framing    only these runs (names as in RUNS below)
 #   JOBS=3 tb/run_bench.sh          runs side by side (default 3)
+#   OUT=build/mine tb/run_bench.sh  another folder for the program and the logs
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+out=${OUT:-build/bench}
 jobs=${JOBS:-3}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
@@ -21,15 +22,15 @@ RUNS=(
   "+test=workload"
   "+test=8psk_tau"
   "+test=oqpsk_phase"
-  "+test=tau_range"
   "+test=stalls +seed=1"
-  "+test=paced"
+  "+test=full_scale"
   "+test=reset_lane"
   "+test=reset_apb"
   "+test=framing"
   "+test=coef_apb"
   "+test=mode_change"
   "+test=resets_min +verilator+rand+reset+2 +verilator+seed+7"
+  "+test=test_mode"
 )
 
 mkdir -p "$out"

@@ -139,9 +139,22 @@ cycle with PREADY:
    * - Refused address, or a write to ID or BLOCKS
      - 8
      - the round trip, since ``lane_regs`` decodes the address
-   * - First transfer after ``rst_apb_n`` rises
-     - 2 more
-     - the slave first samples the lane half's state twice
+   * - Register transfer waiting when ``presetn`` rises
+     - PREADY at edge 11
+     - edges counted as below: ``rst_apb_n`` rises at edge 1, the slave samples the lane
+       half's state at edges 2 and 3 and takes the transfer at edge 4
+   * - Any transfer seen at one of the first two edges after ``rst_n`` rises
+     - 2
+     - refused with PSLVERR, since the lane half is not yet seen up
+
+After ``presetn`` the edges are counted from edge 0, the first rising edge of ``pclk`` at which
+``presetn`` is high, or the edge after it where ``presetn`` rises so close to that edge that
+the synchroniser's first stage misses it. A register transfer whose setup phase the slave sees
+at or before edge 4 is taken at edge 4, and PREADY is high in the cycle that ends at edge 11,
+whenever the master started it. Later transfers take the lengths above. After ``rst_n`` alone,
+``rst_lane_n`` rises at the second ``clk_lane`` edge and the pclk half sees it at the second
+``pclk`` edge after that, so a transfer seen at one of the first two ``pclk`` edges after
+``rst_n`` rises is always refused, and one seen from the fourth edge on is carried out.
 
 The register time does not depend on the phase between the clocks. The lane half needs at
 most 75 ns from the request's flip to its acknowledge, which is less than two ``pclk``

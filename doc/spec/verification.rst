@@ -14,8 +14,10 @@ Checks
 
 The bench drives the sample input, the soft output's ``m_ready``, the APB port and both
 resets, with ``clk_lane`` at the ``+period_ns`` it is given (12.5 ns), ``clk_fec`` at
-11.111 ns and ``pclk`` at 40 ns, each with its own phase. No run toggles ``scan_clk``. Its
-components are these.
+11.111 ns and ``pclk`` at 40 ns, each with its own phase. One run, ``test_mode``, sets
+``test_mode`` to 1 from time 0, before any clock edge, keeps ``scan_en`` at 0 and runs
+``scan_clk`` at 50 ns. All three domains then run on ``scan_clk``, and so does the bench,
+while the functional clocks keep running unused. Its components are these.
 
 .. list-table::
    :header-rows: 1
@@ -26,26 +28,34 @@ components are these.
    * - Input driver
      - Offers the run's beats in order, saturated (``s_valid`` held high), bursty (idle
        cycles at random between beats) or paced (one block per N cycles). An offered beat
-       stands until it is taken. Records the cycle in which each beat was first offered and
-       the cycle in which it was taken.
+       stands until it is taken, except in ``stalls`` and ``test_mode``, where a beat that is
+       not taken is withdrawn for a cycle with random data in its place and then offered
+       again, as the interface allows. Records the cycle in which each beat was first offered
+       and the cycle in which it was taken.
    * - Output monitor
-     - Drives ``m_ready`` (always high, low at random, or held low) and compares each beat
-       taken with the next expected beat of the open phase. A beat with no phase open, a beat
-       beyond the expected count and a beat that differs are errors.
+     - Drives ``m_ready`` (always high, low at random, held low, or high for an exact number
+       of beats) and compares each beat taken with the next expected beat of the open phase.
+       A beat with no phase open, a beat beyond the expected count and a beat that differs
+       are errors.
    * - APB master
      - Accesses with a setup and an access phase, waiting for PREADY for at most 400
        ``pclk`` cycles. An access may start in the very cycle in which a reset ends. A
        master in reset drops its access, so the bench does the same when ``presetn`` falls.
+       Measures each transfer's length against the register interface (APB transfer): 8
+       cycles for every register access, refused address and refused write once both
+       resets have been high for 12 ``pclk`` cycles, 9 to 11 for every coefficient access
+       made with no block in flight, and the lengths after each reset where a run makes the
+       first access. Lengths are not checked in ``test_mode``.
    * - Resets
      - ``rst_n`` and ``presetn`` alone or together, at any time, for a given length.
    * - Steady checks
-     - ``scan_out`` is 0 in ``func``. ``s_ready`` and ``m_valid`` are low while ``rst_n``
-       is low. An offered soft beat is neither withdrawn nor changed before it is taken,
-       unless a reset came in between. No input beat is taken while the lane is in reset or
-       disabled.
+     - ``scan_out`` is 0 in ``func``, that is in every run but ``test_mode``. ``s_ready``
+       and ``m_valid`` are low while ``rst_n`` is low. An offered soft beat is neither
+       withdrawn nor changed before it is taken, unless a reset came in between. No input
+       beat is taken while the lane is in reset or disabled.
    * - Watchdog
-     - A run ends with ``BENCH FAIL`` after 1.5 ms of simulated time, and every wait has a
-       limit of its own in cycles.
+     - A run ends with ``BENCH FAIL`` after 120,000 lane cycles of simulated time (1.5 ms at
+       12.5 ns, 6 ms in ``test_mode``), and every wait has a limit of its own in cycles.
 
 A run stops at its first eight errors and prints ``BENCH FAIL`` with the reason as its last
 line.
@@ -96,7 +106,7 @@ and ``bench_min_update_lead_cycles`` as the least.
        input beat to its first soft beat taken at the output port, rounded up. This is
        conservative against the requirement, which ends when the beat enters the FIFO: it
        includes the FIFO's crossing to ``clk_fec``.
-     - Every run whose output drains (``m_ready`` held high)
+     - Every run in ``func`` whose output drains (``m_ready`` held high)
    * - ``FIGURE update_lead_cycles``
      - Least over blocks n of the cycles from block n's last coefficient write to block
        n + 3's first coefficient read (formula below).
@@ -127,7 +137,8 @@ Runs
 ~~~~
 
 Every run seeds the 256 coefficients over APB with the lane disabled and its engines idle,
-after both resets, before it enables the lane. IQ_W is 10 (the default).
+after both resets, before it enables the lane, and its first access after those resets ends
+at edge 11 as the register interface gives it. IQ_W is 9, the top's default.
 
 .. list-table::
    :header-rows: 1
@@ -149,32 +160,47 @@ after both resets, before it enables the lane. IQ_W is 10 (the default).
      - The gradient carries the ramp, the coefficients converge
      - DR-2
    * - ``oqpsk_phase``
-     - OQPSK, two segments of 6 blocks at carrier phases of 90 and 135 degrees, adaptation
-       on. At each segment start the fourth power cannot tell phi from phi + 90 degrees.
-     - Carrier estimate on full complex samples, the stagger statistic's choice
-     - DR-1, SR-1
-   * - ``tau_range``
-     - OQPSK, two segments at header tau -16384 and +16384, the ends of the allowed range,
-       adaptation on. The model decides correctly at both ends.
-     - The shifted response does not wrap round the block
-     - DR-2, SR-4
+     - OQPSK, adaptation on. Two segments of 6 blocks at carrier phases of 90 and 135
+       degrees, where at each segment start the fourth power cannot tell phi from
+       phi + 90 degrees. Two segments at header tau -16384 and +16384, the ends of the
+       allowed range, where the model decides correctly. Then eight segments of two blocks
+       at phases 22.5 degrees apart and signal levels of 16, 32, 64 and 100 (RMS, 8-bit
+       steps), each start resolved without a reference.
+     - Carrier estimate on full complex samples, the stagger statistic's choice at many
+       phases and levels, the shifted response does not wrap round the block
+     - DR-1, DR-2, SR-1, SR-4
    * - ``stalls``
-     - 8PSK, adaptation off, bursty input (25% idle), ``m_ready`` low at random (30%). The
-       output is held low for 6000 cycles, until the FIFO is full and ``s_ready`` has stayed
-       low for over 1000 cycles, and again for 4000 cycles after the first segment's last
-       block, while the input pauses.
-     - Backpressure at block boundaries, a credit for every block including a segment's
-       last, no soft beat lost
+     - 8PSK, adaptation off, bursty input (25% idle) that withdraws a beat not taken,
+       ``m_ready`` low at random (30%). The output is held low for 6000 cycles, until the
+       FIFO is full and ``s_ready`` has stayed low for over 1000 cycles. Every block writes
+       48 words, so the words held are then the multiple of 48 written less those taken (18
+       to 65, output register included). Exactly enough beats are taken to leave 47 free
+       words in the FIFO, and no input beat may be taken for 1536 cycles. One more beat
+       leaves 48, and the lane must take input again within 1088 cycles. The output is
+       held low again for 4000 cycles after the first segment's last block, while the input
+       pauses.
+     - Backpressure at block boundaries, the 48-word credit at its edge, a credit for every
+       block including a segment's last, no soft beat lost, ``s_data`` read only when a
+       beat is taken
      - SR-2
-   * - ``paced``
-     - OQPSK, 12 blocks, one block per 1024 cycles, adaptation on at coefficient lag 1.
-     - Each block sees its predecessor's update, latency at paced input
-     - DR-3
+   * - ``full_scale``
+     - OQPSK, adaptation off, LLR scale 1 (soft decisions linear over the whole sample
+       range), header tau 0, coefficients 1.0 in every bin. 24 blocks of silence with one to
+       four pairs of pulses each, a pulse of amplitude a on an axis and one of a / sqrt(2)
+       on each part on a diagonal, whose fourth powers cancel: the power sum at the CORDIC's
+       input is at most 13 LSB, so the phase rests on its last rotations. Then full-scale
+       noise and a full-scale tone, which saturate the forward transform in seven of its
+       eleven stages. The lane drains, every coefficient is rewritten with a gain of 1.2 to
+       3.5 at a random phase, and 12 blocks of full-scale noise drive the per-bin product
+       to -256 and 255 and to the values next to them.
+     - Bit-exact arithmetic at the edges: saturation in the transforms and the per-bin
+       product, a phase estimate from a near-zero power sum
+     -
    * - ``reset_lane``
      - OQPSK, adaptation off. ``rst_n`` alone falls while soft beats leave and an APB write
        of the LLR scale is in flight. An access in the first ``pclk`` cycle after the reset
-       ends, CTRL and the LLR scale read their reset values then and 200 ``pclk`` cycles
-       later. The
+       ends must be refused with PSLVERR in 2 cycles, and CTRL and the LLR scale read their
+       reset values right after it and 200 ``pclk`` cycles later. The
        input resumes mid-segment and the lane discards it up to the next segment start.
      - No replayed access, accesses complete with PSLVERR while the lane half is in reset,
        framing after reset
@@ -183,8 +209,8 @@ after both resets, before it enables the lane. IQ_W is 10 (the default).
      - 8PSK, adaptation off, traffic throughout. Six times ``presetn`` alone falls in
        mid-access (reads of CTRL, writes of a coefficient and the LLR scale), at 0 to 15
        cycles into the access phase. A read in the first ``pclk`` cycle after each reset
-       must return its own register. Afterwards, with ``rst_n`` held low, writes and a read
-       complete within two wait states with PSLVERR and leave nothing behind.
+       must return its own register, with PREADY at edge 11. Afterwards, with ``rst_n`` held
+       low, writes and a read complete in 2 cycles with PSLVERR and leave nothing behind.
      - No phantom access, no PREADY before the word is taken, traffic untouched by
        ``presetn``
      - DR-5, SR-5
@@ -197,7 +223,8 @@ after both resets, before it enables the lane. IQ_W is 10 (the default).
      - DR-6, SR-3
    * - ``coef_apb``
      - OQPSK. Every coefficient read back after seeding, every register read after reset,
-       written and read back; writes to the read-only registers change nothing. Then 12
+       written and read back; writes to the read-only registers change nothing; reads and a
+       write outside the map are refused with PRDATA 0. Then 12
        blocks with adaptation on at mu 31, where the update reads and writes every bin with
        a step of zero: after each of 9 blocks, a write aimed at the update of its own bin,
        spread over 13 cycles around the bin's read. The update's write-backs hold port 0, so
@@ -218,7 +245,8 @@ after both resets, before it enables the lane. IQ_W is 10 (the default).
    * - ``resets_min``
      - From a random start state (``+verilator+rand+reset+2``). Both resets, ``rst_n``
        alone and ``presetn`` alone, each at the specification's minimum length, each with
-       an access in the first ``pclk`` cycle after it and a short segment that must come out
+       an access in the first ``pclk`` cycle after it (PREADY at edge 11 after ``presetn``,
+       refused in 2 cycles after ``rst_n`` alone) and a short segment that must come out
        exactly. Then each reset and both swept over 32 consecutive ``clk_lane`` cycles of a
        coefficient write: a write that completed without PSLVERR took effect, one that the
        reset met in flight (PSLVERR, or dropped by the master) took effect or not, and no
@@ -228,9 +256,17 @@ after both resets, before it enables the lane. IQ_W is 10 (the default).
        must come out whole.
      - Minimum reset lengths, resets in every cycle of a crossing, no phantom soft beat
      - DR-5, SR-5
+   * - ``test_mode``
+     - ``test_mode`` 1 and ``scan_en`` 0: ``scan_clk`` (50 ns) replaces all three clocks at
+       their roots and every engine clock gate is open, with the scan ports unconnected in
+       RTL. OQPSK, adaptation on. 6 blocks paced at one per 1024 cycles (coefficient lag
+       1), then, after the lane has drained, 8 blocks with the input saturated and beats
+       withdrawn when not taken. No figure is printed.
+     - The lane demodulates bit-exactly in test mode, every domain on ``scan_clk``
+     -
 
-The layout and clock findings (DR-9, DR-10, DR-11) are shown by the flow, not the bench.
-Scan shift is simulated by its own script.
+The layout and clock findings (DR-9, DR-10, DR-11) are shown by the flow; ``test_mode`` only
+shows that the lane works on ``scan_clk``. Scan shift is simulated by its own script.
 
 Running
 ~~~~~~~
@@ -240,3 +276,46 @@ builds the bench with the RTL, the macros' simulation models and the kit's cell 
 every run and prints each run's verdict, CPU time and figures. ``tb/run_bench.sh NAME``
 runs one. ``+error_limit=N`` lets a run go on past eight errors, and ``+verbose`` prints each
 block's timing.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check, run on these twelve runs, caught 26 of the 30 mutants drawn over all
+modules (2 more were proved equivalent) and 18 of the 20 drawn in control logic. The
+survivors change nothing that the ports can show, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no port shows it
+   * - ``lane_seq``: ``start_err`` inverted in the reload of the derotator's clock-enable
+       counter
+     - The counter is then reloaded in every cycle without an error-slot start, so
+       ``gclk_derot`` never stops. Only the power changes: ``test_mode``, with every gate
+       open, is exact as well.
+   * - ``carrier``: ``t_angle[2]`` inverted in ``stagger``
+     - The subtrahend ``2 phi_hat`` is even, so the bit moves ``stagger`` within a pair
+       2k, 2k + 1 and never changes its two top bits, the only ones used. Equivalent.
+   * - ``clk_rst``: ``scan_en`` stuck at 0 in the clock gates' test enable
+     - Differs only with ``scan_en`` = 1 and ``test_mode`` = 0, which is no mode of the
+       interface (the SRAM chip selects are held off there too).
+   * - ``soft_fifo``: read pointer Gray bit 1 inverted as the write side sees it
+     - The write side then sees the read pointer XOR 3, which moves ``fifo_free`` by +3,
+       +1, -1 or -3 as the true read pointer is 0 to 3 modulo 4. Every block writes 48
+       words and its successor's credit is requested only after the last of them, so the
+       write pointer is a multiple of 4 at each credit decision and at each block's first
+       write. The free count then crosses 48 at the same read as without the fault, and
+       ``full`` never rises with a word free.
+   * - ``lane_seq`` (control): the credit request raised from the data slot's start
+     - The grant comes earlier, but no slot decision reads it before D_n + 511, and the room
+       only grows until then.
+   * - ``intake`` (control): ``ib1_csb`` without reset
+     - A read in flight when the reset came gives up to two samples on the forward
+       transform's input in the idle slot after the reset. They leave the transform as that
+       slot's results, which no engine uses.
+
+The ``stalls`` run takes the FIFO to the credit's edge, 47 and 48 free words, and
+``test_mode`` runs the lane with every clock gate open. Neither shows these faults, as the
+reasons above predict.
