@@ -166,13 +166,20 @@ first and second rounds.
      - The first block after an idle lane, and blocks under paced input, wait up to 513 cycles
        for an even slot of the free-running grid. Run ``mode_change`` measured 1,193 cycles from
        a block's last beat to its first soft beat, and 513 + 827 = 1,340 was possible, against
-       1,100.
+       1,100. With the grid restarted at an idle lane, a block complete between D_n + 512 and
+       D_n + 767 still took the slot due to error slot n and moved it by 256 cycles, and block n
+       reached 1,339 cycles between segments and under paced input at most intervals from 536
+       to 1,000 cycles.
      - Serious
      - Once 525 cycles have passed since the last slot start, which the transforms allow, a
        data slot starts in any cycle and the grid runs from it. Data and error slots take any
-       slot of the grid, the data slot first. A complete block waits at most 257 cycles for its
-       data slot. Not closed: a block whose error slot is moved by its successor's data slot
-       reaches up to 1,340 cycles. That happens between segments and under paced input at most
-       intervals from 536 to 1,000 cycles (see the specification, control, latency).
-     - The ``lane_seq`` unit test (a block at an idle lane, the sweep of completion times, paced
-       intervals). Runs ``mode_change`` (1,089) and ``paced`` (835).
+       slot of the grid. The intake's rule 3 is widened: besides waiting for the previous data
+       slot to end, a block's last beat is not taken from D_n + 511 until error slot n has
+       started, on a registered ``hold_last`` from ``lane_seq``. While the FIFO drains and
+       CTRL.enable stays 1, no error slot moves, a block starts within 257 cycles of its last
+       beat, and every block is within 257 + 827 = 1,084 cycles. The saturated input is
+       unchanged (512-cycle interval, 1,083 cycles).
+     - The ``lane_seq`` unit test (``hold_last`` against its model in every cycle, the sweep of
+       last-beat times with the hold obeyed and ignored, blocks paced at every even interval
+       from 130 to 1,500 cycles, at most 1,084) and the ``intake`` unit test. Runs ``workload``
+       (512, 1,089 at the port) and ``mode_change`` (1,089).

@@ -284,11 +284,13 @@ These figures rest on the typical view and are estimates:
 Known limitations
 -----------------
 
-* The latency requirement holds only for blocks whose last beat is held by the intake's
-  flow-control rule, which is the case with a saturated input. The first block of a segment
-  after an idle lane, and blocks paced at intervals, can take up to 1,340 cycles from their
-  last sample to their first soft decision, against 1,100. The interface specification gives
-  the conditions under Throughput and latency.
+* The latency requirement holds while the decoders keep the soft FIFO draining and CTRL.enable
+  stays 1. Every block's first soft decision then enters the FIFO within 1,084 cycles of its
+  last sample, at any pace of input. A block whose slots wait for FIFO room or for CTRL.enable
+  takes longer by the wait, and by up to 256 cycles more. To keep the bound, the intake may hold
+  a block's last beat for up to 258 cycles when the block arrives 511 to 768 cycles after the
+  previous block's data slot. The interface specification gives the conditions under Throughput
+  and latency.
 * The block holds 47,880 to 57,417 standard cells at synthesis, for ``IQ_W`` from 9 to 12,
   and 55,766 after placement at ``IQ_W`` = 10, against the planned 40,000 (run records
   synth-01 and place-06).

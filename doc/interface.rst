@@ -261,10 +261,13 @@ Flow control
 * while ``rst_n`` is low, and after it until CTRL.enable is written to 1
 * from the ``clk_lane`` cycle after CTRL.enable falls to 0
 * on a block's last beat while the block before it has not finished its data slot
+* on a block's last beat from D + 511 until the block before it has started its error slot
 
-The last rule keeps the latency of a saturated input within the requirement. The held beat is
-taken in cycle D + 256, where D is the start of the previous block's data slot, and its block
-then waits one slot for its own data slot at D + 512.
+D is the start of the previous block's data slot. The last two rules keep every block's latency
+within the requirement. With a saturated input the third rule holds the last beat until D + 256,
+and the block then waits one slot for its own data slot at D + 512. The fourth rule holds a beat
+that arrives later, until D + 769 when the soft output drains, so that its block cannot take the
+slot of the previous block's error slot. A saturated input never meets it.
 
 A block that is arriving when CTRL.enable falls keeps its place and continues when the lane
 is enabled again.
@@ -320,9 +323,11 @@ inverted in every symbol.
 Throughput and latency
 ----------------------
 
-The lane runs each block through two 256-cycle slots on a grid that runs freely from the end
-of reset. The data slot of block n starts in cycle D_n on an even slot, and its error slot
-follows at D_n + 768 at full rate.
+The lane runs each block through two 256-cycle slots, a data slot and an error slot. A slot
+starts a multiple of 256 cycles after the slot before, and a data slot may also start in any
+cycle once 525 cycles have passed since the last slot. The data slot of block n starts in cycle
+D_n, and its error slot follows at D_n + 768 while the soft output drains and CTRL.enable stays
+1.
 
 .. list-table:: Throughput and latency, in ``clk_lane`` cycles
    :header-rows: 1
@@ -333,30 +338,36 @@ follows at D_n + 768 at full rate.
      - Condition
    * - Block interval
      - 512
-     - The distributor offers the beats of each block without a gap, the decoders take the
-       soft beats about as fast as they are written, so that 48 words of the FIFO are free
-       when each block asks for its credit, and CTRL.enable stays 1.
+     - The distributor offers a block at least every 512 cycles, the decoders take the soft
+       beats about as fast as they are written, so that 48 words of the FIFO are free when each
+       block asks for its credit, and CTRL.enable stays 1.
    * - Block n's first soft beat into the FIFO
      - D_n + 827
      - Every OQPSK block. An 8PSK block's comes one cycle earlier. Both were measured in a
        simulation of the whole lane.
    * - Last sample to first soft decision
      - 1,083
-     - The block's last beat was held by the flow-control rule, as it is whenever the input
-       is saturated.
+     - The input is saturated, and the block's last beat was held until D + 256.
    * - Last sample to first soft decision
-     - up to 1,340
-     - Any other block, such as the first of a segment after an idle lane, or blocks paced
-       at intervals. The block waits up to 513 cycles for the next even slot, and the figure
-       exceeds the requirement's 1,100 when it waits more than 273.
+     - 829
+     - The block's last beat arrives at an idle lane.
+   * - Last sample to first soft decision
+     - at most 1,084
+     - Any block, at any pace or pattern of input, while the decoders take the soft beats about
+       as fast as they are written and CTRL.enable stays 1.
+
+A block waits longer when its data slot or error slot waits for FIFO room or for CTRL.enable.
+Its latency then grows by the wait, and by up to 256 cycles more when the next block's data
+slot goes first.
 
 The latency counts to the cycle in which the soft beat enters the FIFO, as the requirement
 does. At the port the beat appears 4 to 5 ``clk_fec`` periods later when the FIFO was empty.
 
 The coefficients that a block uses depend on the schedule. Block n's data slot uses the
 coefficients as updated by every block whose error slot started before that data slot. At
-full rate that is every block up to n - 2. A block that follows an idle lane, and blocks that
-arrive at least 1,024 cycles apart, see every block up to n - 1.
+full rate that is every block up to n - 2. While the soft output drains and CTRL.enable stays
+1, a block whose data slot starts later than D_n-1 + 512, such as a block that follows an idle
+lane or whose last beat was held by the fourth flow-control rule, sees every block up to n - 1.
 
 .. include:: spec/registers.rst
 

@@ -91,6 +91,7 @@ module demod_lane #(
   logic [3:0]       slot_seg;
   logic             rd_start;
   logic [1:0]       rd_slot;
+  logic             hold_last;
   logic             err_start;
   logic [1:0]       err_blk;
 
@@ -302,6 +303,7 @@ module demod_lane #(
       .framing_err(framing_err),
       .rd_start   (rd_start),
       .rd_slot    (rd_slot),
+      .hold_last  (hold_last),
       .smp_re     (smp_re),
       .smp_im     (smp_im)
   );
@@ -334,6 +336,7 @@ module demod_lane #(
       .slot_seg      (slot_seg),
       .rd_start      (rd_start),
       .rd_slot       (rd_slot),
+      .hold_last     (hold_last),
       .err_start     (err_start),
       .err_blk       (err_blk),
       .fin_valid     (fin_valid),

@@ -21,9 +21,16 @@
 //!
 //! s_ready is a flop, computed from the state after this cycle's beat, since the spine needs it
 //! 5.0 ns before the edge. It is low while the lane is disabled or in reset, and on a block's last
-//! beat while the block before it waits for or is in its data slot. That last rule (the architecture's rule 3) keeps a saturated input from queuing
-//! three complete blocks: a complete block waits at most one slot for its data slot, which keeps
-//! the latency from last sample to first soft decision near 1,077 cycles instead of about 2,490.
+//! beat in two cases. The first is while the block before it waits for or is in its data slot
+//! (the architecture's rule 3). It keeps a saturated input from queuing three complete blocks: a
+//! complete block waits at most one slot for its data slot, which keeps the latency from last
+//! sample to first soft decision at 1,083 cycles instead of about 2,490. The second is while
+//! lane_seq raises hold_last, from 511 cycles after the previous block's data slot until its error
+//! slot has started. A block completed in that window would take the error slot's place, and the
+//! previous block's latency would reach 1,339 cycles.
+//! History: rule 3 alone was first believed to bound the latency. It does so for a saturated
+//! input only: lane_seq_tb found blocks paced at most intervals from 536 to 1,000 cycles over
+//! 1,100. With hold_last every block is within 1,084 cycles, and a saturated input never meets it.
 //!
 //! Read side. rd_start from lane_seq opens a 256-cycle data slot on rd_slot. Port 1 reads one beat
 //! every second cycle; the beat's two samples leave on smp_re/smp_im in consecutive cycles, the
@@ -61,6 +68,8 @@ module intake #(
     //! from lane_seq: data slot start, one cycle, and the slot to read
     input  wire       rd_start,
     input  wire [1:0] rd_slot,
+    //! from lane_seq, registered: take no last beat in the next cycle
+    input  wire       hold_last,
     //! sample stream to the forward transform, zero outside a data slot
     output logic signed [IQ_W-1:0] smp_re,
     output logic signed [IQ_W-1:0] smp_im
@@ -169,9 +178,11 @@ module intake #(
   // Rule 3: the last beat waits until the previous slot's data slot has ended. It also keeps the
   // slot being written free without a check of its own: that slot's previous block is four back,
   // and its data slot ended before the data slot of the block two back, which this block's
-  // predecessor waited for.
+  // predecessor waited for. hold_last applies to any last beat: the one that it matters for is
+  // the block after the last data-slotted one, and any later block is held by rule 3 anyway.
   assign last_beat_next = framed_next & in_block_next & (beat_next == 7'd127);
-  assign ready_next = enable & ~(last_beat_next & slot_full_next[wr_slot_next - 2'd1]);
+  assign ready_next = enable &
+                      ~(last_beat_next & (slot_full_next[wr_slot_next - 2'd1] | hold_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -17,15 +17,18 @@
 //!   - error slot n starts at the first grid slot at or after D_n + 768 with block n's credit
 //!     granted that data slot n+1 does not take. A data slot goes first when both could start,
 //!     because the block behind it would otherwise wait up to 512 cycles; the error slot then
-//!     takes the next slot. Block n then gets its soft decisions up to 256 cycles later, which
-//!     keeps within the 1,100-cycle latency only if block n started within 17 cycles of its
-//!     last beat; the specification's control section lists the inputs that lead there.
+//!     takes the next slot;
+//!   - hold_last tells intake not to take a block's last beat from D_n + 511 until error slot n
+//!     has started (beats from E_n + 1 are taken). A block complete in that window would be
+//!     decided before error slot n and take its slot, moving it 256 cycles later.
 //! At full rate that gives D_n+1 = D_n + 512 and E_n = D_n + 768. Block n's error slot always
 //! comes before data slot n+2 (which needs block n+1's credit, requested at D_n+1 + 512), and when
 //! data slot n+1 comes first, E_n = D_n+1 + 256 exactly. So at most two blocks wait for an error
 //! slot: the one whose data slot came last (record a) and, for one slot, the one before it
 //! (record p). A block moved to p already holds its credit (the data slot that moved it needed
-//! it), and its error slot is the next slot, which data can't take (it is D_n+1 + 256).
+//! it), and its error slot is the next slot, which data can't take (it is D_n+1 + 256). With
+//! hold_last, data slot n+1 comes first only when its block was complete by D_n + 510 and the
+//! slot waited past D_n + 512 for the credit or for CTRL.enable; record p is kept for that case.
 //! History: the credit was first taken together with data slot n+1, so the last block of a
 //! segment had no credit of its own and its derotation could meet a full FIFO in mid-slot. The
 //! credit is now requested from D_n + 512 on its own, and the error slot waits for it.
@@ -34,6 +37,15 @@
 //! cycles for an even slot: the top-level bench's mode_change run measured 1,193 cycles from a
 //! block's last beat to its first soft beat, against the 1,100 of the requirements, and 1,340 was
 //! possible. The restart and the free choice of slot bound that wait by 257 cycles.
+//! History: with the restart alone, a block whose last beat came between D_n + 511 and D_n + 766
+//! still took the slot due to error slot n and moved it to D_n + 1,024, and block n's latency
+//! reached 1,339 cycles (lane_seq_tb, blocks paced at most intervals from 536 to 1,000 cycles). No
+//! slot rule avoids it: with error slot n-1 at D_n + 256 and block n+1's last beat at D_n + 511,
+//! either error slot n or data slot n+1 waits until D_n + 1,024 or later, and that block gets at
+//! least 1,339 or 1,340 cycles. hold_last moves the wait into the intake instead: the late
+//! block's last beat waits for error slot n, its data slot follows within 255 cycles of that beat,
+//! and no error slot moves while the FIFO drains and CTRL.enable stays set. Every block then gets
+//! its first soft beat within 257 + 827 = 1,084 cycles of its last beat.
 //!
 //! RESTART. A block start off the grid reloads every stage's position counter in both transforms,
 //! and is harmless once the block before has left them: 255 cycles of input and 255 + FWD_LAT of
@@ -99,6 +111,8 @@ module lane_seq #(
     //! data slot start to intake, one cycle
     output logic       rd_start,
     output logic [1:0] rd_slot,
+    //! to intake, registered: a block's last beat must not be taken in the next cycle
+    output logic       hold_last,
     //! error slot start to derot_slice, one cycle
     output logic       err_start,
     output logic [1:0] err_blk,
@@ -208,6 +222,18 @@ module lane_seq #(
   assign start_err    = start_err_p | start_err_a;
   assign err_blk_next = p_valid ? p_blk : a_blk;
 
+  // ------------------------------------------------------------------ last-beat hold
+  // High in cycles D_a + 510 to E_a - 1, so intake takes no last beat from D_a + 511 to E_a. A beat
+  // taken at D_a + 510 is seen in D_a + 511, the decision of D_a + 512; one taken later would be
+  // seen first at a later decision and would take error slot a's slot (data goes first). Beats at
+  // E_a - 1 and E_a would be harmless, but start_err_a is known only in E_a - 1; the block's data
+  // slot is E_a + 256 either way. Block p needs no hold: rule 3 keeps the next last beat until
+  // D_a + 256, which is p's error slot.
+  logic hold_next;
+
+  assign hold_next = a_valid & ~start_data & ~start_err_a &
+                     ((a_slots >= 2'd2) | ((a_slots == 2'd1) & (cyc >= 8'd253)));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cyc         <= 8'd0;
@@ -224,6 +250,7 @@ module lane_seq #(
       room        <= 1'b0;
       rd_start    <= 1'b0;
       rd_slot     <= 2'd0;
+      hold_last   <= 1'b0;
       err_start   <= 1'b0;
       err_blk     <= 2'd0;
       slot_kind   <= 2'd0;
@@ -234,6 +261,7 @@ module lane_seq #(
       room        <= room_next;
       rd_start    <= start_data;
       rd_slot     <= rd_ptr;
+      hold_last   <= hold_next;
       err_start   <= start_err;
       err_blk     <= err_blk_next;
 

@@ -61,11 +61,16 @@ Flow control
 ~~~~~~~~~~~~
 
 ``s_ready`` comes straight from a flop. It is low during reset, while ``CTRL.enable`` is 0, and
-on a block's last beat while the block before it in the buffer has not finished its data slot.
-The last rule is the architecture's rule 3. With the input saturated, a block's last beat is
-taken in cycle D_n + 256 at the earliest, where D_n is the data slot start of the block before.
-That is the cycle in which the slot of that block becomes free. The block then waits one slot
-for its own data slot at D_n + 512.
+on a block's last beat in two cases. D_n is the data slot start of the block before, and E_n
+its error slot start.
+
+- The block before has not finished its data slot, so the beat waits until D_n + 256.
+- ``hold_last`` from ``lane_seq`` is high, so the beat is not taken from D_n + 511 to E_n.
+
+Both are the architecture's rule 3, the second added to it as given under last-beat hold. With
+the input saturated, a block's last beat is taken in cycle D_n + 256, the cycle in which the slot
+of the block before becomes free. The block then waits one slot for its own data slot at
+D_n + 512, and the second case never arises.
 
 Rule 3 also keeps the slot being written free without a check of its own. That slot last held
 the block four back, whose data slot ended before that of the block two back, for which the
@@ -115,7 +120,8 @@ Counted from block n's data slot D_n, the schedule is built as follows.
      - The first slot of the grid at or after D_n + 768 in whose decision cycle block n's
        credit is granted, and which data slot n+1 does not take.
    * - 3 (intake)
-     - ``s_ready`` is low on block n+1's last beat until cycle D_n + 256 (see flow control).
+     - ``s_ready`` is low on block n+1's last beat until cycle D_n + 256, and from D_n + 511 until
+       error slot n has started (see flow control and the last-beat hold below).
    * - 4 (no stall)
      - No engine stalls within a slot. Backpressure reaches ``s_ready`` at block boundaries
        only: a short FIFO delays the credit, then the slots, then the intake fills.
@@ -125,8 +131,8 @@ error slot takes the next slot. The other order would leave the block behind the
 waiting up to 512 cycles. Rule 1 needs no timer of its own, because block n's credit is requested
 only from D_n + 512 (see credits).
 
-At full rate this gives D_n+1 = D_n + 512 and E_n = D_n + 768. In every schedule the rules give
-the following order.
+At full rate this gives D_n+1 = D_n + 512 and E_n = D_n + 768. For any completion times the
+rules give the following order.
 
 - E_n is at least D_n + 768.
 - Error slot n comes before data slot n+2, which waits for block n+1's credit, requested from
@@ -135,14 +141,46 @@ the following order.
   which data slot n+1 needed, and that slot cannot go to data slot n+2.
 - At most two blocks wait for an error slot at once.
 
-A block that is complete from a cycle between D_n + 512 and D_n + 767 misses D_n + 512. If
-error slot n-1 was at D_n + 256, the block starts at D_n + 768 and moves error slot n to
-D_n + 1024. If no slot started between D_n and the block's completion, the block starts one
-cycle after it is complete, but not before D_n + 525, and error slot n follows 256 cycles after
-it.
-
 ``CTRL.enable`` = 0 stops new data slots only. Error slots of blocks already started still
 take place, so that every started block delivers its 48 soft beats.
+
+Last-beat hold
+~~~~~~~~~~~~~~
+
+A block n+1 that became complete from D_n + 512 on, before error slot n, would be decided first
+and take error slot n's place. If error slot n-1 was at D_n + 256, the block would start at
+D_n + 768 and move error slot n to D_n + 1,024. If no slot had started since D_n, the block would
+start off the grid from D_n + 525 and error slot n would follow 256 cycles later. Block n would
+then get its soft beats up to 256 cycles late. No slot rule avoids this. With error slot n-1 at
+D_n + 256 and block n+1's last beat at D_n + 511, the next slot is at D_n + 768 at the earliest
+and the one after it at D_n + 1,024 at the earliest. Either error slot n or data slot n+1 waits
+until then, and the block that waits gets at least 1,339 or 1,340 cycles from its last beat to
+its first soft beat. The intake therefore keeps such a block from becoming complete. It does not
+take block n+1's last beat from D_n + 511 until error slot n has started.
+
+``lane_seq`` drives ``hold_last`` from a flop. It is high in cycles D_n + 510 to E_n - 1, where n
+is the last block whose data slot has started, while error slot n has not started. ``intake``
+uses it in the input of its ``s_ready`` flop, so the beat is held from D_n + 511 to E_n and taken
+from E_n + 1. A beat taken at D_n + 510 is seen in the decision cycle of D_n + 512. Beats at
+E_n - 1 and E_n could do no harm, but the error slot's decision is known only in E_n - 1, and the
+block's data slot is E_n + 256 either way. ``hold_last`` applies to any last beat. Only block n+1
+can be held by it, because every later block's last beat waits for data slot n+1 to end. Error slot
+n-1 needs no hold when it is at D_n + 256, since the first case of flow control keeps block n+1's
+last beat until then.
+
+While the soft FIFO drains and ``CTRL.enable`` stays 1, block n's credit is granted in the
+decision cycle of D_n + 512. Block n+1 then starts at D_n + 512 if its last beat was taken by
+D_n + 510, and otherwise only after error slot n. No slot starts between D_n + 512 and D_n + 768,
+so D_n + 768 lies on the grid and E_n = D_n + 768 for every block. The hold changes only the
+cycles in which blocks become complete, so every property above, and every argument in the
+section on memories, holds with it as before.
+
+An error slot can still move when block n+1 was complete by D_n + 510 but its data slot waited
+past D_n + 512 for block n's credit (the FIFO short of room) or for ``CTRL.enable``. The data slot
+then goes first and error slot n follows at D_n+1 + 256. The data-first order, the case
+E_n = D_n+1 + 256 and the second block waiting for an error slot are reached only in these cases.
+They are kept, because the cases remain, and because the other order would delay every later
+block by one more slot after the stall.
 
 Restart condition
 ~~~~~~~~~~~~~~~~~
@@ -227,10 +265,12 @@ Coefficient lag
 Block m uses the update of every block j whose error slot started before its data slot, E_j <
 D_m. With the input saturated, E_m-2 = D_m - 256 and E_m-1 = D_m + 256, so the lag is 2. With
 blocks paced at one per 1,024 cycles, D_m is at least D_m-1 + 1,024 and E_m-1 = D_m-1 + 768, so
-the lag is 1. A block complete only from D_m-1 + 768 on, when error slot m-1 has started or
-takes that slot, also has lag 1. That includes the first block after the lane has been idle. A
-block complete from a cycle between D_m-1 + 512 and D_m-1 + 767 starts before error slot m-1 and
-has lag 2.
+the lag is 1. While the FIFO drains and ``CTRL.enable`` stays 1, a block has lag 2 exactly when
+its data slot starts at D_m-1 + 512, that is when its last beat was taken by D_m-1 + 510. Every
+other block starts after error slot m-1 and has lag 1. That includes the first block after the
+lane has been idle, and a block whose last beat was held by ``hold_last``. A block that waited
+past D_m-1 + 512 for a credit or for ``CTRL.enable`` while complete starts before error slot m-1
+and has lag 2.
 
 Credits
 ~~~~~~~
@@ -437,10 +477,14 @@ Latency
 
 The first soft beat of block n enters the FIFO at E_n + 59 for OQPSK and E_n + 58 for 8PSK, that
 is D_n + 827 and D_n + 826 at E_n = D_n + 768, as measured in a simulation of the whole lane.
-The block's last beat is taken in cycle L_n, and the block is complete from L_n + 1. A decision
-cycle follows within 256 cycles, either a slot of the grid or, with the lane idle, that very
-cycle. Rule 3 holds the last beat until D_n-1 + 256, so D_n-1 + 512 is never further away than
-that. With the FIFO's credit granted, D_n is therefore at most L_n + 257.
+The block's last beat is taken in cycle L_n, and the block is complete from L_n + 1. The bounds
+below hold for every pattern of input while the soft FIFO drains, so that each credit is granted
+when it is requested, and ``CTRL.enable`` stays 1. Error slot n is then at D_n + 768 (see the
+last-beat hold), and D_n is at most L_n + 257. Rule 3 puts L_n at D_n-1 + 256 or later. A last
+beat taken by D_n-1 + 510 makes the data slot at D_n-1 + 512. ``hold_last`` keeps the beat out of
+the cycles D_n-1 + 511 to E_n-1. A beat taken after E_n-1 finds no block waiting for an error
+slot, and a decision cycle follows completion within 256 cycles, either a slot of the grid or,
+with the lane idle, that very cycle.
 
 .. list-table:: Last beat to first soft beat in the FIFO (OQPSK, cycles)
    :header-rows: 1
@@ -451,34 +495,29 @@ that. With the FIFO's credit granted, D_n is therefore at most L_n + 257.
    * - input saturated (last beat held to D_n-1 + 256)
      - 256
      - 256 + 827 = 1,083
+   * - last beat held by ``hold_last`` (taken at E_n-1 + 1 = D_n - 255)
+     - 255
+     - 255 + 827 = 1,082
    * - block completed at an idle lane
      - 2
      - 2 + 827 = 829
-   * - any block whose error slot stays at D_n + 768
+   * - any block
      - at most 257
      - at most 257 + 827 = 1,084
-   * - block whose error slot is moved by data slot n+1
-     - at most 257
-     - D_n - L_n + (E_n - D_n) + 59, at most 257 + 1,024 + 59 = 1,340
 
-The requirement's 1,100 cycles are met in the first three cases. A moved error slot, at
-D_n+1 + 256, lies between D_n + 781 and D_n + 1,024, so the block's latency stays within 1,100
-only while D_n - L_n + E_n - D_n is at most 1,041. At E_n = D_n + 1,024 that needs
-D_n - L_n of 17 cycles or less, as for the first block at an idle lane (1,085). The case arises
-when block n+1 is complete from a cycle between D_n + 512 and D_n + 767, which a saturated input
-never gives. It does arise in two ways.
+The requirement's 1,100 cycles are therefore met with 16 cycles to spare, 17 for 8PSK. The
+top-level testbench measures to the soft output port, a few ``clk_fec`` periods later, and
+prints 1,089 cycles for the saturated workload.
 
-- A segment whose first block is complete 512 to 767 cycles after the previous segment's last
-  data slot. That last block waited 256 cycles under rule 3 and reaches 1,339.
-- Blocks paced at intervals from about 530 to 1,000 cycles. The wait for a data slot then grows
-  from block to block until a data slot moves an error slot. ``lane_seq_tb`` offers blocks at
-  intervals from 512 to 1,104 cycles in steps of 8. The latency exceeds 1,100 at 536, from 552 to
-  760 except at 576 and 640, and from 784 to 1,000, where it reaches 1,317.
+A short FIFO or ``CTRL.enable`` = 0 delays the slots, and a block's latency grows by the wait.
+An error slot moved by a data slot that waited while complete (see the last-beat hold) adds up
+to 256 cycles more.
 
-No choice of slots removes these cases, because the gap between an error slot and the next
-block's data slot can only be 256 or 512 cycles, or at least 525, and an error slot comes at
-least 768 cycles after its own data slot. The schedule as built does not meet the latency
-requirement for them.
+Before the hold, a block n+1 complete from D_n + 512 to D_n + 767 moved error slot n, and block
+n's latency reached 257 + 1,024 + 59 = 1,340 cycles. That arose between segments, and for blocks
+paced at most intervals from 536 to 1,000 cycles, where the wait for a data slot grew from block
+to block until a data slot moved an error slot. The unit testbench of ``lane_seq`` measured up to
+1,339 cycles.
 
 Verification
 ~~~~~~~~~~~~
@@ -490,32 +529,44 @@ once more with ``+break=1``, which moves one expectation by a cycle and must fai
 forms and their fields, discarding after reset (an ordinary header and a beat in the
 architecture's old marker form do not open a block), a segment-start header while framed, a
 framing error (one pulse, the block dropped, resynchronisation on the marker only), rule 3 on a
-saturated input (the held beat taken exactly at D_n + 256), ``CTRL.enable``, a reset in
-mid-block, and every sample of every data slot with zeros outside.
+saturated input (the held beat taken exactly at D_n + 256), ``hold_last`` (with the buffer empty,
+the 128 beats before the last one taken without a gap, the last one held, and taken in the cycle
+after the first cycle with ``hold_last`` low), ``CTRL.enable``, a reset in mid-block, and every
+sample of every data slot with zeros outside.
 
-``lane_seq_tb`` plays the intake, the derotator's FIFO writes and the FIFO itself. A per-block
-model of the rules above, in absolute cycles, is compared in every cycle with ``rd_start``,
-``err_start``, the tags, the metadata, the six enables and ``block_done``. At every slot start
-it also checks the order given under slot schedule: 256 cycles or more since the last start, a
-multiple of 256 unless 525 have passed, D_n+1 at least D_n + 512, E_n at least D_n + 768, and
-E_n = D_n+1 + 256 when data slot n+1 came first. Explicit checks cover the following.
+``lane_seq_tb`` plays the intake, the derotator's FIFO writes and the FIFO itself. Its intake
+takes no last beat in a cycle after one with ``hold_last`` high, unless a test tells it to
+ignore the hold. A per-block model of the rules above, in absolute cycles, is compared in every
+cycle with ``rd_start``, ``err_start``, ``hold_last``, the tags, the metadata, the six enables
+and ``block_done``. At every slot start it also checks the order given under slot schedule: 256
+cycles or more since the last start, a multiple of 256 unless 525 have passed, D_n+1 at least
+D_n + 512, E_n at least D_n + 768, and E_n = D_n+1 + 256 when data slot n+1 came first. Explicit
+checks cover the following.
 
 - Full rate, D_n+1 - D_n = 512 and E_n - D_n = 768 over ten blocks, and the last block of a
   segment taking its credit at D_n + 511 without a successor.
 - Slots waiting while the FIFO does not drain, and 47 free words being too few and 48 enough.
 - A read-side reset between D_n + 470 and D_n + 700, after which data slot n+1 starts in the
-  cycle after the credit and error slot n 256 cycles later.
+  cycle after the credit and error slot n 256 cycles later. This is the case in which an error
+  slot still moves.
+- A credit withheld while the next block's last beat is due at D_n + 600. The beat waits until
+  the error slot that the credit lets start, is taken at E_n + 1, and its data slot is E_n + 256.
 - A block at an idle lane, whose data slot starts 2 cycles after its last beat.
-- Completion times of a third block swept from D_n + 257 to D_n + 1,401 after a pair of blocks
-  in the saturated rhythm and after a lone block. The data slot follows completion within 256
-  cycles. After the pair, a block complete from D_n + 512 to D_n + 767 starts at D_n + 768 and
-  error slot n moves to D_n + 1024. After a lone block it starts in the cycle after completion,
-  from D_n + 525 on, and error slot n follows 256 cycles later.
+- A third block's last beat due from D_n + 256 to D_n + 1,400, after a pair of blocks in the
+  saturated rhythm and after a lone block. Due by D_n + 510, it starts at D_n + 512. Due from
+  D_n + 511 to D_n + 768, it is taken at D_n + 769, starts at D_n + 1,024, and error slot n stays
+  at D_n + 768. Due later, it is taken when due. No error slot moves, the data slot follows
+  completion within 256 cycles, and every block is within 1,084 cycles. The same sweep with the
+  hold ignored shows the case that it removes: after the pair, a block complete from
+  D_n + 512 to D_n + 767 starts at D_n + 768 and moves error slot n to D_n + 1,024.
+- Blocks paced at every even interval from 130 to 1,500 cycles, after no prefix, a lone block or
+  a saturated pair, at a phase that varies with the interval. No error slot moves, every block is
+  within 1,084 cycles, and at intervals up to 512 the data slots of the paced blocks follow one
+  another by 512 cycles from the third block on.
 - ``CTRL.enable`` = 0 with the last block still getting its error slot, unwrap reference flags
   on segment starts and mode changes, and no write into a full FIFO.
 
-The testbench prints, for the sweep, the longest wait (256 cycles) and the longest time from a
-last beat to the first soft beat in the FIFO. That is 1,084 for a block whose error slot stays at
-D_n + 768, and 1,339 after the pair and 1,085 after a lone block for a block whose error slot is
-moved. It also offers blocks at intervals from 512 to 1,104 cycles and prints the intervals at
-which that time exceeds 1,100 (see latency).
+The testbench prints, for each sweep, the longest wait from completion to data slot and the
+longest time from a last beat to the first soft beat in the FIFO: 1,083 with the hold obeyed,
+1,339 after the pair and 1,085 after a lone block with the hold ignored. For the paced blocks it
+prints 1,084.

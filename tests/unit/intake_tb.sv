@@ -5,8 +5,10 @@
 // Covers the two header forms and their tau and segment flag, framing by count, a framing error
 // (reported once, block dropped, beats discarded until the segment-start header), resynchronisation
 // on the 0x80 marker only (a beat in the architecture's old marker form is discarded), the start
-// after reset and after a reset in mid-block, CTRL.enable, rule 3 on a saturated input, and the
-// sample stream of each data slot (position n in cycle S + 4 + n, s8 * 2^(IQ_W-8), zero outside).
+// after reset and after a reset in mid-block, CTRL.enable, rule 3 on a saturated input, the hold
+// that lane_seq asks for with hold_last (only the last beat waits, and it is taken in the cycle
+// after the first cycle with hold_last low), and the sample stream of each data slot (position n
+// in cycle S + 4 + n, s8 * 2^(IQ_W-8), zero outside).
 // +break=1 expects the wrong cycle for the first sample, to show the check failing.
 module intake_tb;
 
@@ -31,6 +33,7 @@ module intake_tb;
   logic framing_err;
   logic rd_start = 1'b0;
   logic [1:0] rd_slot = '0;
+  logic hold_last = 1'b0;
   logic signed [IQ_W-1:0] smp_re;
   logic signed [IQ_W-1:0] smp_im;
 
@@ -42,7 +45,8 @@ module intake_tb;
       .ib0_csb(ib0_csb), .ib0_addr(ib0_addr), .ib0_din(ib0_din),
       .ib1_csb(ib1_csb), .ib1_addr(ib1_addr), .ib1_dout(ib1_dout),
       .slot_ready(slot_ready), .slot_tau(slot_tau), .slot_seg(slot_seg), .framing_err(framing_err),
-      .rd_start(rd_start), .rd_slot(rd_slot), .smp_re(smp_re), .smp_im(smp_im));
+      .rd_start(rd_start), .rd_slot(rd_slot), .hold_last(hold_last),
+      .smp_re(smp_re), .smp_im(smp_im));
 
   sram_512x32 u_buf (
       .clk0(clk), .csb0(ib0_csb), .web0(1'b0), .addr0(ib0_addr), .din0(ib0_din), .dout0(),
@@ -195,6 +199,7 @@ module intake_tb;
   int n_before;
   int last_accept;
   int slot_start;
+  int hold_low;
 
   initial begin
     if ($test$plusargs("break")) brk = 1;
@@ -280,6 +285,29 @@ module intake_tb;
     enable <= 1'b1;
     wait_sent(1000);
     data_slot(2'd3);
+    wait_slot_end();
+
+    // hold_last: with the buffer empty, only the last beat waits, and it is taken in the cycle
+    // after the first cycle with hold_last low
+    @(posedge clk);
+    #0.1;
+    hold_last = 1'b1;
+    n_before = accept_cycle.size();
+    queue_block(hdr_plain(16'h0250, 1'b0), 1'b1, 1'b0);
+    wait_cycles(300);
+    if (tx_q.size() != 1) fail($sformatf("hold_last: %0d beats left, want the last one held", tx_q.size()));
+    if (accept_cycle.size() - n_before != 128) fail("hold_last: beats before the last one not all taken");
+    else if (accept_cycle[n_before + 127] - accept_cycle[n_before] != 127)
+      fail("hold_last: a beat before the last one waited");
+    @(posedge clk);
+    #0.1;
+    hold_low = cyc;
+    hold_last = 1'b0;
+    wait_sent(20);
+    if (accept_cycle[n_before + 128] != hold_low + 1)
+      fail($sformatf("hold_last: last beat taken %0d cycles after hold_last fell, want 1",
+                     accept_cycle[n_before + 128] - hold_low));
+    data_slot(2'd0);
     wait_slot_end();
 
     // reset in mid-block: the rest of the block and the next ordinary block are discarded

@@ -3,20 +3,26 @@
 // Unit test of lane_seq against a per-block model of the slot rules.
 //
 // The bench plays intake (complete blocks by slot, with headers, either as fast as the slots free
-// up or at given cycles), derot_slice (48 FIFO writes after each error slot start) and soft_fifo
-// (64 words, drained at one word per two cycles while the drain is on; fifo_free registered). Its
-// model keeps, for each block n, the cycle R[n] in which it was made complete, its data slot D[n],
-// credit grant G[n] and error slot E[n]. It applies the rules of the specification in every cycle,
-// in absolute cycles and without the design's counters: a slot may start where a multiple of 256
-// cycles has passed since the last start, or anywhere once 525 have; data first, then the oldest
-// waiting error slot. It compares rd_start, err_start, the input tags, the metadata and the six
+// up or at given cycles, and never in a cycle after one with hold_last high unless told to ignore
+// it), derot_slice (48 FIFO writes after each error slot start) and soft_fifo (64 words, drained
+// at one word per two cycles while the drain is on; fifo_free registered). Its model keeps, for
+// each block n, the cycle R[n] in which its last beat was taken, its data slot D[n], credit grant
+// G[n] and error slot E[n]. It applies the rules of the specification in every cycle, in absolute
+// cycles and without the design's counters: a slot may start where a multiple of 256 cycles has
+// passed since the last start, or anywhere once 525 have; data first, then the oldest waiting
+// error slot; hold_last high from D + 510 of the last data-slotted block until its error slot
+// starts. It compares rd_start, err_start, hold_last, the input tags, the metadata and the six
 // clock enables with the design, and checks the schedule's invariants at every start.
 // Explicit checks on top: full rate (D[n+1] = D[n] + 512, E[n] = D[n] + 768), a block at an idle
-// lane starting at once, a block completing between D + 512 and D + 768 taking D + 768 and moving
-// the error slot to D + 1024, a sweep of completion times that bounds the wait for a data slot by
-// 256 cycles, slots waiting while the credit is withheld, the last block of a segment taking its
-// credit without a successor, CTRL.enable, the unwrap reference flags, and no write into a full
-// FIFO. +break=1 expects error slots one cycle early, to show the check failing.
+// lane starting at once, a sweep of completion times in which a block due between D + 511 and
+// D + 768 is held until E + 1 and the error slot stays at D + 768, the same sweep with the hold
+// ignored (the block then takes D + 768 and moves the error slot to D + 1024), blocks paced at
+// intervals from 130 to 1,500 cycles with every block within 1,084 cycles from its last beat to its
+// first soft beat and one data slot per 512 cycles at intervals up to 512, slots waiting while the
+// credit is withheld, the hold lasting until the error slot that the credit let start, the last
+// block of a segment taking its credit without a successor, CTRL.enable, the unwrap reference
+// flags, and no write into a full FIFO. +break=1 expects error slots one cycle early, to show the
+// check failing.
 module lane_seq_tb;
 
   localparam int FWD_LAT = 14;
@@ -31,7 +37,9 @@ module lane_seq_tb;
   localparam int SPAN_FFI = 4 + 765 + FWD_LAT + PERBIN_LAT + INV_LAT + 3;
   localparam int SPAN_CAR = SPAN_FFI + CAR_LAT;
   localparam int RESTART = 256 + 255 + FWD_LAT;
-  localparam int MAXB = 4096;
+  localparam int MAXB = 32768;
+  localparam int SOFT = 59;         // first soft beat in the FIFO, cycles after the error slot start
+  localparam int LAT_MAX = 257 + 768 + SOFT;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -45,6 +53,7 @@ module lane_seq_tb;
   logic [3:0] slot_seg = '0;
   logic rd_start;
   logic [1:0] rd_slot;
+  logic hold_last;
   logic err_start;
   logic [1:0] err_blk;
   logic fin_valid;
@@ -78,7 +87,8 @@ module lane_seq_tb;
       .clk(clk), .rst_n(rst_n), .enable(enable), .ctrl_mode(ctrl_mode), .ctrl_adapt(ctrl_adapt),
       .ctrl_mu(ctrl_mu), .ctrl_llr_scale(ctrl_llr_scale),
       .slot_ready(slot_ready), .slot_tau(slot_tau), .slot_seg(slot_seg),
-      .rd_start(rd_start), .rd_slot(rd_slot), .err_start(err_start), .err_blk(err_blk),
+      .rd_start(rd_start), .rd_slot(rd_slot), .hold_last(hold_last),
+      .err_start(err_start), .err_blk(err_blk),
       .fin_valid(fin_valid), .fin_first(fin_first), .fin_kind(fin_kind), .fin_blk(fin_blk),
       .fin_idx(fin_idx),
       .meta_tau(meta_tau), .meta_mode(meta_mode), .meta_noref(meta_noref),
@@ -111,6 +121,7 @@ module lane_seq_tb;
   int drain_floor = 0;  // the read side stops at this many words
   bit fec_reset = 1'b0; // FIFO read side in reset: emptied, fifo_free 0
   bit seg_next = 1'b1;  // segment flag of the next block
+  bit obey_hold = 1'b1; // the intake model takes no last beat in a cycle after hold_last
   int ready_at[$];      // when not empty: cycles at which the next blocks are made complete
 
   task automatic fail(input string msg);
@@ -124,17 +135,21 @@ module lane_seq_tb;
   int wr_next = 0;
   int wr_total = 0;
   int slot_free_at[4] = '{0, 0, 0, 0};
+  bit hold_d = 1'b0;    // hold_last in the cycle before
+  int held = 0;         // cycles in which a due last beat waited for hold_last alone
 
   always @(posedge clk) begin
     int occ_next;
     if (rst_n) begin
-      // a block becomes complete when its slot is free again, or at the cycle given for it
+      // a block's last beat is taken when its slot is free again, or from the cycle given for it
       if (arrived < MAXB && (supply || (ready_at.size() > 0 && cyc >= ready_at[0]))) begin
         if (ready_at.size() > 0 && cyc == ready_at[0] &&
             (slot_ready[arrived % 4] || cyc < slot_free_at[arrived % 4])) begin
           fail($sformatf("bench: block %0d due at %0d but its intake slot is busy", arrived, cyc));
         end
-        if (!slot_ready[arrived % 4] && cyc >= slot_free_at[arrived % 4]) begin
+        if (obey_hold && hold_d && !slot_ready[arrived % 4] && cyc >= slot_free_at[arrived % 4]) begin
+          held++;
+        end else if (!slot_ready[arrived % 4] && cyc >= slot_free_at[arrived % 4]) begin
           if (!supply) void'(ready_at.pop_front());
           b_tau[arrived] = 16'($urandom);
           b_seg[arrived] = seg_next;
@@ -166,6 +181,7 @@ module lane_seq_tb;
       if (fec_reset) occ_next = 0;
       occ = occ_next;
       fifo_free <= fec_reset ? 7'd0 : 7'(64 - occ);
+      hold_d = hold_last;
       if (wr_left > 0 && cyc + 1 == wr_next) begin
         fifo_wr <= 1'b1;
         wr_left--;
@@ -184,6 +200,7 @@ module lane_seq_tb;
   int last_start = -1;  // the last slot start (-1: none since reset)
   bit boundary;
   bit idle;
+  bit hold_exp;
   bit prev_mode = 1'b0;
   bit exp_rd;
   bit exp_err;
@@ -253,6 +270,10 @@ module lane_seq_tb;
       end else if (exp_err_d) begin
         fail($sformatf("missing err_start for block %0d", errored));
       end
+
+      // hold_last: from D + 510 of the last data-slotted block until its error slot starts
+      hold_exp = started > 0 && cyc >= D[started-1] + 510 && E[started-1] < 0;
+      if (hold_last !== hold_exp) fail($sformatf("hold_last %b, want %b", hold_last, hold_exp));
 
       // the grid runs from the last slot start, or from reset before the first
       slot_at = cyc + 1;
@@ -443,11 +464,13 @@ module lane_seq_tb;
     wait_cycles(RESTART + 100);
   endtask
 
+  // With the hold obeyed, the FIFO draining and CTRL.enable set, no error slot moves and every
+  // block is within LAT_MAX.
   task automatic block_figures(input int n);
     int wait_d;
     int lat;
     wait_d = D[n] - (R[n] + 1);
-    lat = E[n] + 59 - R[n];
+    lat = E[n] + SOFT - R[n];
     if (wait_d > 256) fail($sformatf("block %0d waited %0d cycles from completion to its data slot", n, wait_d));
     if (wait_d > worst_wait) worst_wait = wait_d;
     if (E[n] == D[n] + 768) begin
@@ -455,10 +478,23 @@ module lane_seq_tb;
     end else begin
       moved++;
       if (lat > worst_moved) worst_moved = lat;
+      if (obey_hold) fail($sformatf("block %0d: error slot moved to D + %0d", n, E[n] - D[n]));
     end
+    if (obey_hold && lat > LAT_MAX) fail($sformatf("block %0d: %0d cycles from last beat to first soft beat", n, lat));
   endtask
 
-  // Block C completes at D_B + off. steady: B follows A as rule 3 releases a saturated input
+  task automatic print_sweep(input string what);
+    string how;
+    how = obey_hold ? "obeyed" : "ignored";
+    $display("sweep after %s, hold %s: wait %0d, last beat to first soft beat %0d (error slot kept), %0d (moved, %0d blocks)",
+             what, how, worst_wait, worst_kept, worst_moved, moved);
+    worst_wait = 0;
+    worst_kept = 0;
+    worst_moved = 0;
+    moved = 0;
+  endtask
+
+  // Block C is due at D_B + off. steady: B follows A as rule 3 releases a saturated input
   // (complete at D_A + 256), so error slot A sits at D_B + 256; otherwise B starts at an idle lane.
   task automatic trial(input bit steady, input int off);
     int na;
@@ -477,33 +513,49 @@ module lane_seq_tb;
     ready_at.push_back(D[nb] + off);
     wait_idle();
     for (int n = na; n <= nc; n++) block_figures(n);
-    if (steady && off >= 511 && off <= 766 && (D[nc] != D[nb] + 768 || E[nb] != D[nb] + 1024))
-      fail($sformatf("completed at D + %0d: data slot at D + %0d, error slot before it at D + %0d, want 768 and 1024",
+    if (off <= 510 && (D[nc] != D[nb] + 512 || E[nb] != D[nb] + 768))
+      fail($sformatf("due at D + %0d: data slot at D + %0d, error slot before it at D + %0d, want 512 and 768",
                      off, D[nc] - D[nb], E[nb] - D[nb]));
-    if (!steady && off >= 523 && off <= 766 && (D[nc] != R[nc] + 2 || E[nb] != D[nc] + 256))
-      fail($sformatf("completed at D + %0d of a lone block: data slot at D + %0d, error slot at D + %0d",
+    if (obey_hold && off >= 511 && off <= 768 &&
+        (R[nc] != D[nb] + 769 || D[nc] != D[nb] + 1024 || E[nb] != D[nb] + 768))
+      fail($sformatf("due at D + %0d: last beat at D + %0d, data slot at D + %0d, error slot before it at D + %0d, want 769, 1024, 768",
+                     off, R[nc] - D[nb], D[nc] - D[nb], E[nb] - D[nb]));
+    if (obey_hold && off > 768 && R[nc] != D[nb] + off)
+      fail($sformatf("due at D + %0d: last beat held to D + %0d", off, R[nc] - D[nb]));
+    if (!obey_hold && steady && off >= 511 && off <= 766 && (D[nc] != D[nb] + 768 || E[nb] != D[nb] + 1024))
+      fail($sformatf("hold ignored, complete at D + %0d: data slot at D + %0d, error slot before it at D + %0d, want 768 and 1024",
+                     off, D[nc] - D[nb], E[nb] - D[nb]));
+    if (!obey_hold && !steady && off >= 523 && off <= 766 && (D[nc] != R[nc] + 2 || E[nb] != D[nc] + 256))
+      fail($sformatf("hold ignored, complete at D + %0d of a lone block: data slot at D + %0d, error slot at D + %0d",
                      off, D[nc] - D[nb], E[nb] - D[nb]));
   endtask
 
-  // Blocks offered at a fixed interval, each last beat held by rule 3 until the data slot before
-  // has ended. Returns the longest time from a last beat to its block's first soft beat.
+  // Blocks offered at a fixed interval after a prefix of blocks in the saturated rhythm, the first
+  // of them offered phase cycles after the prefix's last beat could follow. Each last beat comes
+  // at least 129 cycles after the one before, and no earlier than D + 256 of the block before
+  // (rule 3); intake's model adds the hold. Returns the longest time from a last beat to its
+  // block's first soft beat, and counts the intervals between data slots other than 512 from the
+  // second block after the prefix on.
   bit pacing = 1'b0;
 
-  task automatic paced_run(input int period, input int count, output int worst);
+  task automatic paced_run(input int period, input int count, input int prefix, input int phase,
+                           output int worst, output int off_rate);
     int first;
-    int base;
     first = arrived;
-    base = cyc + 10;
     pacing = 1'b1;
     fork
       begin
         int due;
-        for (int k = 0; k < count; k++) begin
-          due = base + k * period;
+        int base;
+        base = cyc + 10;
+        for (int k = 0; k < prefix + count; k++) begin
           if (k > 0) begin
             while (D[first + k - 1] < 0) wait_cycles(1);
-            if (D[first + k - 1] + 256 > due) due = D[first + k - 1] + 256;
           end
+          if (k == prefix && prefix > 0) base = R[first + k - 1] + 129 + phase;
+          due = (k < prefix) ? cyc + 1 : base + (k - prefix) * period;
+          if (k > 0 && R[first + k - 1] + 129 > due) due = R[first + k - 1] + 129;
+          if (k > 0 && D[first + k - 1] + 256 > due) due = D[first + k - 1] + 256;
           if (due <= cyc) due = cyc + 1;
           ready_at.push_back(due);
           while (arrived <= first + k) wait_cycles(1);
@@ -512,15 +564,18 @@ module lane_seq_tb;
       end
     join_none
     waited = 0;
-    while (pacing && waited < count * (period + 1024)) begin
+    while (pacing && waited < (prefix + count) * (period + 1024)) begin
       wait_cycles(1);
       waited++;
     end
     if (pacing) fail($sformatf("bench: blocks paced at %0d cycles did not all arrive", period));
     wait_idle();
     worst = 0;
-    for (int n = first; n < first + count; n++) begin
-      if (E[n] + 59 - R[n] > worst) worst = E[n] + 59 - R[n];
+    off_rate = 0;
+    for (int n = first; n < first + prefix + count; n++) begin
+      block_figures(n);
+      if (E[n] + SOFT - R[n] > worst) worst = E[n] + SOFT - R[n];
+      if (n >= first + prefix + 2 && D[n] - D[n-1] != 512) off_rate++;
     end
   endtask
 
@@ -618,43 +673,59 @@ module lane_seq_tb;
     wait_idle();
     if (D[n0] != R[n0] + 2) fail($sformatf("idle lane: data slot %0d cycles after the block was made complete", D[n0] - R[n0]));
 
-    // completion times swept over the grid, after a saturated pair and after a lone block
-    for (int off = 256; off <= 1400; off += 3) trial(1'b1, off);
-    for (int off = 509; off <= 530; off++) trial(1'b1, off);
-    for (int off = 764; off <= 770; off++) trial(1'b1, off);
-    $display("sweep after a saturated pair: wait %0d, last beat to first soft beat %0d (error slot kept), %0d (moved, %0d blocks)",
-             worst_wait, worst_kept, worst_moved, moved);
-    worst_wait = 0;
-    worst_kept = 0;
-    worst_moved = 0;
-    moved = 0;
-    for (int off = 256; off <= 1400; off += 3) trial(1'b0, off);
-    for (int off = 509; off <= 530; off++) trial(1'b0, off);
-    for (int off = 764; off <= 770; off++) trial(1'b0, off);
-    $display("sweep after a lone block: wait %0d, last beat to first soft beat %0d (error slot kept), %0d (moved, %0d blocks)",
-             worst_wait, worst_kept, worst_moved, moved);
+    // completion times swept over the grid, after a saturated pair and after a lone block, with
+    // the hold obeyed as intake does and then ignored, which shows the slot that it protects
+    for (int pass = 0; pass < 2; pass++) begin
+      obey_hold = (pass == 0);
+      for (int off = 256; off <= 1400; off += 3) trial(1'b1, off);
+      for (int off = 505; off <= 530; off++) trial(1'b1, off);
+      for (int off = 762; off <= 772; off++) trial(1'b1, off);
+      print_sweep("a saturated pair");
+      for (int off = 256; off <= 1400; off += 3) trial(1'b0, off);
+      for (int off = 505; off <= 530; off++) trial(1'b0, off);
+      for (int off = 762; off <= 772; off++) trial(1'b0, off);
+      print_sweep("a lone block");
+    end
+    obey_hold = 1'b1;
+    if (held == 0) fail("the hold never delayed a block");
 
-    // paced input: the figures show which intervals the schedule serves within 1,100 cycles
+    // credit withheld with a block due in the hold's window: the block waits for the error slot
+    // that the credit lets start, and its data slot follows one slot later
+    n0 = arrived;
+    drain = 1'b0;
+    ready_at.push_back(cyc + 5);
+    wait_started(n0 + 1);
+    ready_at.push_back(D[n0] + 300);
+    wait_started(n0 + 2);
+    ready_at.push_back(D[n0+1] + 600);
+    wait_cycles(2500);
+    if (arrived != n0 + 2 || E[n0+1] >= 0)
+      fail($sformatf("credit withheld: %0d blocks taken, error slot at %0d", arrived - n0, E[n0+1]));
+    drain = 1'b1;
+    wait_idle();
+    if (E[n0+1] < D[n0+1] + 2500 || R[n0+2] != E[n0+1] + 1 || D[n0+2] != E[n0+1] + 256)
+      fail($sformatf("credit withheld: error slot at D + %0d, the next last beat at E + %0d, its data slot at E + %0d",
+                     E[n0+1] - D[n0+1], R[n0+2] - E[n0+1], D[n0+2] - E[n0+1]));
+
+    // paced input: every interval from 130 to 1,500 cycles in steps of 2, after no prefix, a lone
+    // block or a saturated pair, at a phase that varies with the interval
     begin
-      string over;
       int worst;
       int most;
-      int from;
-      over = "";
+      int off_rate;
+      int slow;
       most = 0;
-      from = -1;
-      for (int period = 512; period <= 1104; period += 8) begin
-        paced_run(period, 16, worst);
+      slow = 0;
+      for (int period = 130; period <= 1500; period += 2) begin
+        paced_run(period, 10, (period / 2) % 3, (period * 101) % 1024, worst, off_rate);
         if (worst > most) most = worst;
-        if (worst > 1100 && from < 0) from = period;
-        if (worst <= 1100 && from >= 0) begin
-          over = {over, $sformatf(" %0d..%0d", from, period - 8)};
-          from = -1;
+        if (period <= 512 && off_rate > 0) begin
+          slow++;
+          fail($sformatf("paced at %0d cycles: %0d data slot intervals other than 512", period, off_rate));
         end
       end
-      if (from >= 0) over = {over, $sformatf(" %0d..1104", from)};
-      $display("paced input, intervals 512 to 1104 in steps of 8: last beat to first soft beat at most %0d; over 1,100 at%s",
-               most, over);
+      $display("paced input, intervals 130 to 1500 in steps of 2: last beat to first soft beat at most %0d, %0d intervals up to 512 with data slots not 512 apart",
+               most, slow);
     end
 
     // an APB coefficient access keeps the update clock on with the lane idle
@@ -682,7 +753,7 @@ module lane_seq_tb;
   end
 
   initial begin
-    #100ms;
+    #1s;
     $display("lane_seq_tb FAIL: watchdog");
     $fatal(1);
   end

@@ -1,10 +1,11 @@
 #!/bin/sh
-# Builds and runs the unit tests of intake and lane_seq in the simulator, under build/ctla/.
-# Each test runs once as written and once with +break=1, which must fail: a check that cannot
-# fail proves nothing. Exits non-zero if a test fails or a broken run passes.
+# Builds and runs the unit tests of intake and lane_seq in the simulator, under build/ctla/unit
+# (or the folder given in OUT). Each test runs once as written and once with +break=1, which must
+# fail: a check that cannot fail proves nothing. Exits non-zero if a test fails or a broken run
+# passes.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/ctla/unit
+out=${OUT:-$root/build/ctla/unit}
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$out"
 status=0
