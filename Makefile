@@ -26,3 +26,5 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
 
 include tools/flow.mk
+include tools/route.mk
+include tools/views.mk

@@ -60,7 +60,11 @@ if {$mode eq "shift"} {
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
-set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_lane clk_fec pclk scan_clk}]
+# the timing views for the chip are written without the clock pins' driver, which the view would
+# otherwise count into every arc of the lane (VIEW_NO_CLOCK_DRIVER is set only by the view step)
+if {![info exists ::env(VIEW_NO_CLOCK_DRIVER)]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_lane clk_fec pclk scan_clk}]
+}
 set_load 0.020 [all_outputs]
 
 # the macros' Liberty limits address and mask slew to 0.04 ns, which no cell drives; the flow

@@ -93,3 +93,7 @@ scheme = "qualified"
 from = ["u_lane_regs.ack_error", "u_lane_regs.ack_rdata"]
 to = ["u_apb_if.pslverr", "u_apb_if.prdata"]
 reason = "the held response, taken in pclk only after the synchronised acknowledge toggle has flipped"
+
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

@@ -3,7 +3,7 @@
 # changes, never for a date alone, and a layout stage restarts from the first one that changed.
 
 FLOW_NUM_CORES ?= 6
-IQ_W           ?= 10
+IQ_W           ?= 9
 SIGNOFF        ?= signoff
 FLOW_HOME      ?= /opt/orfs/flow
 PDK_ROOT       ?= /opt/pdk
