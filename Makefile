@@ -7,12 +7,13 @@
 #                  project's own measurement scripts
 #   make views     the hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
 
+SHELL   := /bin/bash
 PYTHON  ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/demod_lane.toml
 JOBS    ?= 8
 
-.PHONY: test model-test unit-test function signoff views clean
+.PHONY: test model-test unit-test function signoff measure clean
 
 test: model-test unit-test function ci-flow
 
@@ -28,3 +29,18 @@ function:
 include tools/flow.mk
 include tools/route.mk
 include tools/views.mk
+
+# the whole sign-off of the routed lane, then the project's own measurements on the same layout;
+# both run to the end, and the target fails if either fails
+SIGNOFF_OUT := build/signoff/demod_lane
+signoff: final views
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) | tee build/signoff.log; \
+	status=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	exit $$status
+
+measure:
+	RESULTS=$(RESULTS) SPEF=$(RESULTS)/6_final.spef OUT=build/measure JOBS=3 bash scripts/measure.sh
+
+clean:
+	rm -rf build/flow build/demod_lane build/views build/signoff build/measure build/unit

@@ -105,8 +105,15 @@ if {$mode ne "shift"} {
 }
 
 if {$mode eq "func"} {
-  set_input_delay {*}$lane -max 10.0 $test_in
-  set_input_delay {*}$lane -min 1.0 $test_in
+  # in func, scan_en = 0 keeps every flop on its data input, so scan_in is read by nothing and has
+  # no timing relation to clk_lane; it is bounded like an asynchronous input instead of taking the
+  # test ports' 10 ns budget, which would leave under 2 ns from the pin to a chain's first flop
+  set scan_data_in [get_ports {scan_in[*]}]
+  set_max_delay 11.1 -ignore_clock_latency -from $scan_data_in
+  # scan_in in func: no hold relation to any clock
+  set_false_path -hold -from $scan_data_in
+  set_input_delay {*}$lane -max 10.0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$lane -min 1.0 [get_ports {test_mode scan_en}]
   set_output_delay {*}$lane -max 10.0 $test_out
   set_output_delay {*}$lane -min -1.0 $test_out
 } else {
@@ -115,13 +122,16 @@ if {$mode eq "func"} {
     set scan_in_ports [concat $lane_in $fec_in $apb_in $test_in $resets]
     set scan_out_ports [concat $lane_out $fec_out $apb_out $test_out]
   } else {
-    set scan_in_ports $test_in
-    set scan_out_ports $test_out
+    # the flow's view: every port against scan_clk as well, so that repair sees shift's port
+    # budgets (output hold at the fast corner above all) beside the functional ones
+    set scan_in_ports [concat $lane_in $fec_in $apb_in $test_in]
+    set scan_out_ports [concat $lane_out $fec_out $apb_out $test_out]
   }
-  set_input_delay {*}$scan -max 10.0 $scan_in_ports
-  set_input_delay {*}$scan -min 1.0 $scan_in_ports
-  set_output_delay {*}$scan -max 10.0 $scan_out_ports
-  set_output_delay {*}$scan -min -1.0 $scan_out_ports
+  set add [expr {$mode eq "flow" ? "-add_delay" : ""}]
+  set_input_delay {*}$scan -max 10.0 {*}$add $scan_in_ports
+  set_input_delay {*}$scan -min 1.0 {*}$add $scan_in_ports
+  set_output_delay {*}$scan -max 10.0 {*}$add $scan_out_ports
+  set_output_delay {*}$scan -min -1.0 {*}$add $scan_out_ports
 }
 
 # crossings: every path between the functional clocks is a synchronised crossing (the output FIFO's
@@ -132,12 +142,11 @@ if {$mode ne "shift"} {
     set_max_delay 11.1 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
-  if {$mode eq "flow"} {
-    # with scan_en free, a chain's lockup hop from the clk_fec tree to the pclk tree is a path
-    # between these two clocks too; only scan_clk times it for real
-    set_max_delay 11.1 -ignore_clock_latency -from [get_clocks clk_fec] -to [get_clocks pclk]
-    set_false_path -hold -from [get_clocks clk_fec] -to [get_clocks pclk]
-  }
+  # a chain's lockup hop from the clk_fec tree to the pclk tree is a path between these two
+  # clocks too, through a scan input that scan_en = 0 leaves unread in func; only scan_clk times it
+  # for real, so here it is bounded like a crossing
+  set_max_delay 11.1 -ignore_clock_latency -from [get_clocks clk_fec] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks clk_fec] -to [get_clocks pclk]
   # the resets are asynchronous pins: each meets its synchronisers within one clk_fec period
   set_max_delay 11.1 -ignore_clock_latency -from $resets
   # asynchronous reset pins: no hold relation to any clock
