@@ -238,9 +238,13 @@ module apb_tb;
   int count_aborted = 0;
   int count_coef = 0;
 
+  // reset values at the lane's IQ_W of 9 (register interface): mu 5, LLR scale 8
+  localparam logic [7:0] CTRL_RESET = 8'h28;
+  localparam logic [7:0] SCALE_RESET = 8'd8;
+
   task automatic reset_models();
-    ctrl_model = 8'd0;
-    scale_model = 8'd16;
+    ctrl_model = CTRL_RESET;
+    scale_model = SCALE_RESET;
     framing_model = 0;
     blocks_model = 0;
   endtask
@@ -362,7 +366,7 @@ module apb_tb;
   // ---------------------------------------------------------------------------------------
 
   logic [7:0] ctrl_prev = 8'd0;
-  logic [7:0] scale_prev = 8'd16;
+  logic [7:0] scale_prev = 8'd8;
   int lane_edges = 0;
 
   task automatic consume_reg(input logic [2:0] index, input logic [7:0] data);
@@ -386,9 +390,9 @@ module apb_tb;
     // the simulator applies a reset that is low from the start at the first edge
     if (lane_edges > 0) begin
       if (!rst_lane_n) begin
-        if (ctrl_now !== 8'd0 || llr_scale !== 8'd16) fail("control outputs not at reset values");
-        ctrl_prev = 8'd0;
-        scale_prev = 8'd16;
+        if (ctrl_now !== CTRL_RESET || llr_scale !== SCALE_RESET) fail("control outputs not at reset values");
+        ctrl_prev = CTRL_RESET;
+        scale_prev = SCALE_RESET;
       end else begin
         if (ctrl_now !== ctrl_prev) consume_reg(3'd1, ctrl_now);
         if (llr_scale !== scale_prev) consume_reg(3'd2, llr_scale);
