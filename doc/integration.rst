@@ -135,25 +135,26 @@ lane has no divider and no port on the ADC clock. ``clk_fec`` comes from the dec
      - south end
      - 3.5 ns
      - 0.6 ns
-     - not measured
+     - 4.60 ns and 1.95 ns at ss in ``func``, 5.59 ns from ``scan_clk`` in
+       ``shift`` (release run of f4ac451, project clock script not yet in the flow)
    * - ``clk_fec``
      - 11.111 ns
      - 410 um
      - 3.0 ns
      - 0.5 ns
-     - not measured
+     - 1.15 ns and 0.09 ns at ss in ``func``, 5.45 ns in ``shift``
    * - ``pclk``
      - 40 ns
      - 2,420 um
      - 3.0 ns
      - 0.5 ns
-     - not measured
+     - 0.89 ns and 0.01 ns at ss in ``func``, 5.58 ns in ``shift``
    * - ``scan_clk``
      - 50 ns
      - north end
      - each tree's own
      - each tree's own
-     - not measured
+     - see the three trees
 
 Insertion counts from the clock pin to the registers and macro clock pins of the tree. The
 port budgets count from the mean clock arrival at the lane's registers, so the spine matches
@@ -302,8 +303,11 @@ Known limitations
 Open items
 ----------
 
-This section is to be completed from the sign-off result. A figure that has not been measured
-is marked so. Figures from placement come from the run records named.
+The figures below come from the release run of commit f4ac451: ``make signoff`` on a clean
+checkout, which rebuilt the lane from the RTL to GDS and ran the sign-off command and the
+project's measurement scripts. The sign-off verdict was SIGNOFF FAIL, with 28 checks passed and
+``slack`` and ``record`` failed. Figures that rest on the SRAMs' typical-only models are
+estimates.
 
 .. list-table:: Targets and results
    :header-rows: 1
@@ -314,58 +318,57 @@ is marked so. Figures from placement come from the run records named.
      - Result
    * - Sign-off in ``func`` and ``shift``
      - SIGNOFF PASS
-     - not run
-   * - Setup at ss after routing
+     - SIGNOFF FAIL: ``slack`` (below) and ``record``
+   * - Setup at ss, tt and ff after routing
      - no negative slack
-     - not measured. At placement with ideal clocks: ``clk_lane`` +0.811 ns, ``clk_fec``
-       +1.098 ns (place-06)
+     - every functional path met; four ``scan_in`` paths in ``func`` at ss miss by up to
+       2.90 ns (below)
    * - Hold at ss, tt and ff
      - no negative slack
-     - not measured
+     - least +0.011 ns (``shift``, ss); +0.187 ns at tt by the project's script
    * - Hold margin at the SRAM inputs at tt and ff (estimate)
      - 0.1 ns at least
-     - not measured
+     - least 0.705 ns
    * - Hold buffers
      - under 8% of standard-cell area
-     - not measured
+     - 1.20% (892 cells)
    * - ``clk_lane`` tree insertion and skew, both modes
      - 3.5 ns and 0.6 ns
-     - not measured with the project's clock tree script. The flow's own tree missed both
-       (cts-01)
+     - missed: 4.60 ns and 1.95 ns at ss (5.59 ns in ``shift``)
    * - ``clk_fec`` and ``pclk`` trees, both modes
      - 3.0 ns and 0.5 ns
-     - not measured
+     - met in ``func``; missed in ``shift`` (5.45 ns and 5.58 ns from ``scan_clk``)
    * - Outline
      - 2:1 rectangle
-     - core 1,574.58 um by 3,149.76 um (place-06)
+     - die 1,585.62 um by 3,160.64 um
    * - Starting utilization
      - 45%
-     - 44.9% (place-06)
+     - 44.4% from synthesis, 45.6% after the scan swap
    * - Static IR drop per rail (estimate)
      - 3%
-     - not measured
+     - 0.05% (0.93 mV), the grid fed over the block's supply pins
    * - DRC, LVS and antennas
      - clean
-     - not run
+     - clean
    * - Block interval (bench)
      - 512 cycles at most
-     - not measured in a passing bench run
+     - 512
    * - Last sample to first soft decision (bench)
      - 1,100 cycles at most
-     - not measured in a passing bench run
+     - 1,089 at the soft output port
    * - Update lead (bench)
      - 1 cycle at least
-     - not measured in a passing bench run
+     - 506
    * - Scan shift through all 16 chains
      - every bit out as shifted in
-     - not run on the routed netlist
+     - passes on the routed netlist
 
 Work that the hand-off still needs:
 
-* ``make views`` has no recipe yet, so no view of the table under Hand-off has been built.
-* The layout flow ends at the clock tree step. Routing, the GDS, the parasitics and the
-  target ``make signoff`` are still to come.
-* The project's clock tree script, which places the root multiplexers and builds the trunks,
-  is not yet part of the flow.
-* The SDC takes its port budgets through the sign-off command's helper, so the SDC handed off
-  needs that helper or a form with the clock references written out.
+* The lane tree misses its insertion and skew limits with the flow's tree builder, and in
+  ``shift`` the ``scan_clk`` route to root multiplexers that stand by their functional pins
+  costs about 4.4 ns. The project's clock-tree script is not yet part of the flow.
+* Four ``scan_in`` paths fail setup in ``func`` at ss. Hold repair for ``shift`` at the fast
+  corner put about 11 ns of delay cells on them, over the 11.1 ns bound that ``func`` sets.
+* The SDC takes its port budgets through the sign-off command's helper. The hand-off views carry
+  a resolved SDC per mode and corner, written by ``make views``.

@@ -1,12 +1,23 @@
-# a picture of a placed or routed DEF: IMAGE_DEF in, IMAGE_PNG out (QT_QPA_PLATFORM=offscreen)
+# a picture of a placed or routed DEF: IMAGE_DEF in, IMAGE_PNG out (QT_QPA_PLATFORM=offscreen);
+# IMAGE_WIRES=1 shows the routing and grid layers as well, for a routed layout
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -width 1000 \
-  -display_option {Layers/* false} \
-  -display_option {Nets/* false} \
-  -display_option {Instances/Physical/* false} \
-  $::env(IMAGE_PNG)
+set width 1000
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+  save_image -width $width \
+    -display_option {Instances/Physical/* false} \
+    $::env(IMAGE_PNG)
+} else {
+  save_image -width $width \
+    -display_option {Layers/* false} \
+    -display_option {Nets/* false} \
+    -display_option {Instances/Physical/* false} \
+    $::env(IMAGE_PNG)
+}
