@@ -60,9 +60,11 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/write_place_def.tcl
 
 # clock tree and repair
-# port budgets follow the built tree, so the SDC is read again before repair (post_cts.tcl)
+# the project's trees are built in the hook before the flow's tree step, which keeps them; the
+# hook after it reads the SDC again (port budgets follow the built tree) and repairs both corners
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS               = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
@@ -73,6 +75,17 @@ export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/padding.tcl
+# antennas are repaired in the hook, with a margin on the ratios
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/write_route_def.tcl
+
+# fill: filler cells in the rows, then metal fill to the density rules (the GDS step streams the
+# fill with a run-time copy of the platform's KLayout technology file, tools/route.mk)
+export PRE_FILLCELL_TCL      = $(FLOW_DIR)/fill_cells.tcl
+export POST_FILLCELL_TCL     = $(FLOW_DIR)/write_fill_def.tcl
+export USE_FILL              = 1
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/write_metal_fill_def.tcl
 
 # run
 export SKIP_REPORT_METRICS = 1

@@ -1,8 +1,10 @@
-# port budgets count from the built tree's mean arrival: read the constraints again with the tree
-# in place, then repair setup and hold at both corners and legalise
+# the constraints again, since port budgets count from the built tree's mean arrival, then repair
+# of setup and hold at both corners
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+write_def $::env(RESULTS_DIR)/4_cts.def

@@ -7,3 +7,7 @@ place-04,placement+grt,10,-,-,46.7,0.818,0.000,0.814,0.000,-1.706,35,0,-,place-0
 cts-01,cts,10,-,-,48.4,0.781,0.000,-,-,-,-,-,-,cts-01.rst
 place-05,placement+grt,10,55417,598065,46.6,0.447,0.000,1.140,0.000,-1.691,102,0,-,place-05.rst
 place-06,placement+grt,10,55766,597075,46.6,0.811,0.000,1.098,0.000,-1.606,52,0,-,place-06.rst
+cts-02,cts,9,-,-,-,-,-,-,-,-,-,-,-,cts-02.rst
+cts-03,cts+route,9,-,-,-,-,-,-,-,-,-,-,0,cts-03.rst
+route-01,gds,9,55192,601229,46.7,-,-,-,-,-0.782,294,-,0,route-01.rst
+route-02,gds,9,55691,604619,46.7,0.925,0.000,0.073,0.000,-0.113,237,-,0,route-02.rst

@@ -1,0 +1,43 @@
+# ECO on the routed database, by extracted wires (the kit's rules: max for the slow corner, min for
+# the fast one): the clock trees balanced again, hold and, where it fails, setup repaired at both
+# corners, the changed nets routed again and the router's rules checked
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set reports $::env(REPORTS_DIR)
+
+proc eco_extract {rules reports} {
+  foreach {corner rc} {slow max fast min} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules.$rc.calibre
+    write_spef $reports/eco_$rc.spef
+  }
+  foreach {corner rc} {slow max fast min} {
+    read_spef -corner $corner $reports/eco_$rc.spef
+  }
+  foreach side {max min} {
+    report_worst_slack -$side -digits 3
+  }
+}
+
+eco_extract $rules $reports
+global_route -start_incremental
+
+source $::env(FLOW_DIR)/clock_balance.tcl
+clock_balance slow 0.1
+for {set round 0} {$round < 2} {incr round} {
+  if {![clock_balance slow 0.1 0]} break
+}
+clock_balance_trees slow 3.0 0.05 0.1
+detailed_placement
+clock_balance_report slow
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0.0 -verbose
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+global_connect
+
+eco_extract $rules $reports
+clock_balance_report slow
