@@ -2,7 +2,8 @@
 # Each stage keeps a SHA-256 stamp of what it reads, so it runs again when the content of an input
 # changes, never for a date alone, and a layout stage restarts from the first one that changed.
 
-FLOW_NUM_CORES ?= 6
+FLOW_NUM_CORES ?= 8
+HOLD_MARGIN    ?= 0.1
 IQ_W           ?= 9
 SIGNOFF        ?= signoff
 FLOW_HOME      ?= /opt/orfs/flow
@@ -85,7 +86,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 FLOORPLAN_INPUTS := $(addprefix $(CURDIR)/flow/,config.mk pins.tcl floorplan.tcl tapcell.tcl pdn.tcl \
                     scan_replace.tcl write_floorplan_def.tcl fastroute.tcl)
 PLACE_INPUTS     := $(addprefix $(CURDIR)/flow/,post_global_place.tcl scan_stitch.tcl padding.tcl write_place_def.tcl)
-GRT_INPUTS       := $(CURDIR)/tools/grt.tcl $(CURDIR)/flow/fastroute.tcl
+PROBE_INPUTS     := $(CURDIR)/tools/grt.tcl $(CURDIR)/flow/fastroute.tcl
 
 $(STAMPS)/floorplan.sha: FORCE | $(SYN)/demod_lane.v
 	$(call stamp,$(SYN)/demod_lane.v $(SDC_FILE) $(MACRO_LIBS) $(MACRO_LEFS) $(FLOORPLAN_INPUTS),floorplan-1)
@@ -93,8 +94,8 @@ $(STAMPS)/floorplan.sha: FORCE | $(SYN)/demod_lane.v
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,$(STAMPS)/floorplan.sha $(PLACE_INPUTS),place-1)
 
-$(STAMPS)/grt.sha: $(STAMPS)/place.sha FORCE
-	$(call stamp,$(STAMPS)/place.sha $(GRT_INPUTS),grt-1)
+$(STAMPS)/grt-probe.sha: $(STAMPS)/place.sha FORCE
+	$(call stamp,$(STAMPS)/place.sha $(PROBE_INPUTS),grt-probe-1)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(SYN)/demod_lane.v
 	@mkdir -p $(RESULTS)
@@ -109,16 +110,16 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place > $(FB)/place.log 2>&1 || { grep -E 'ERROR|Error' $(FB)/place.log | tail -20; exit 1; }
 	@test -f $(RESULTS)/3_place.def
 
-$(FB)/grt/congestion.rpt: $(STAMPS)/grt.sha | $(RESULTS)/3_place.odb
+$(FB)/grt/congestion.rpt: $(STAMPS)/grt-probe.sha | $(RESULTS)/3_place.odb
 	@mkdir -p $(FB)/grt
 	RESULTS_DIR=$(RESULTS) GRT_OUT=$(FB)/grt PROJECT_DIR=$(CURDIR) NUM_CORES=$(FLOW_NUM_CORES) \
 	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
 	laypnr -exit tools/grt.tcl > $(FB)/grt/grt.log 2>&1 || { tail -20 $(FB)/grt/grt.log; exit 1; }
 
-.PHONY: floorplan place grt
+.PHONY: floorplan place grt-probe
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
-grt: $(FB)/grt/congestion.rpt
+grt-probe: $(FB)/grt/congestion.rpt
 
 # timing of a saved stage, by clock, at both corners
 $(FB)/timing/%.timing.txt: $(RESULTS)/%.odb
@@ -201,16 +202,3 @@ ci-place: $(RESULTS)/3_place.odb
 
 ci-flow: ci-place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck
-
-# clock tree (POST_CTS_TCL reads the SDC again and repairs at both corners)
-CTS_INPUTS := $(CURDIR)/flow/post_cts.tcl
-
-$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	$(call stamp,$(STAMPS)/place.sha $(CTS_INPUTS),cts-1)
-
-$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
-	rm -f $(RESULTS)/4_*.odb
-	$(ORFS) do-cts > $(FB)/cts.log 2>&1 || { grep -E 'ERROR|Error' $(FB)/cts.log | tail -20; exit 1; }
-
-.PHONY: cts
-cts: $(RESULTS)/4_cts.odb

@@ -1,0 +1,21 @@
+# laypnr session of the ECO stage: the router's database (5_2_drt) with the stage's constraints
+# and libraries at both corners, the project's ECO (flow/eco.tcl), then the database and DEF that
+# fill starts from (5_2_route).
+set results $::env(RESULTS_DIR)
+define_corners slow fast
+foreach lib [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [list $::env(FAST_LIB) {*}$::env(MACRO_FAST_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $results/5_2_drt.odb
+read_sdc $results/5_1_grt.sdc
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+
+source $::env(PROJECT_DIR)/flow/eco.tcl
+
+write_db $results/5_2_route.odb
+write_def $results/5_2_route.def
