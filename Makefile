@@ -1,7 +1,7 @@
 # Snezka-DEMOD lane: build, test and sign-off entry points.
 #
 #   make test      what CI runs: model tests, unit benches, the function sign-off
-#                  (lock, design, bench, mutants), the flow through global placement with its
+#                  (lock, design, bench, mutants, coverage), the flow through global placement with its
 #                  early sign-off and floorplan check, and equivalence of that netlist to the RTL
 #   make signoff   the whole flow from a clean checkout to GDS, the full sign-off and the
 #                  project's own measurement scripts
@@ -24,7 +24,7 @@ unit-test:
 	bash tests/unit/run_all.sh
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(JOBS)
 
 include tools/flow.mk
 include tools/route.mk

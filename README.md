@@ -58,6 +58,12 @@ Open items:
 - The style of comments follows the architecture's convention (`//!` file headers, ruled
   sections), not the terser convention in the customer's style notes.
 
+## RTL freeze
+
+The RTL is frozen at commit `9e23db1`, after the first full sign-off and the release run had
+run on it. From there an RTL change needs a reason from a sign-off report, a review finding or
+a failing test, and CI also runs the coverage check.
+
 ## Documents
 
 | Document | Contents |
@@ -75,8 +81,8 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs the model's tests (pytest), the unit benches, the sign-off command's lock, design, bench
-and mutant checks, the flow through global placement with its early sign-off and floorplan
+It runs the model's tests (pytest), the unit benches, the sign-off command's lock, design, bench,
+mutant and coverage checks, the flow through global placement with its early sign-off and floorplan
 check, and the equivalence of the placed netlist to the RTL. `make signoff` rebuilds everything
 from a clean checkout to GDS and runs the whole sign-off and the project's measurement scripts.
 
