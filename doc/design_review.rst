@@ -83,20 +83,20 @@ First round
      - Serious
      - Channels of at least 40 um on every side of every macro.
      - Placed floorplan and global route without overflow in the channels (place-06), and a
-       routed layout with no router violation (release run of f4ac451).
+       routed layout with no router violation (release runs of f4ac451 and e2daf7a).
    * - DR-10
      - A ``clk_lane`` sink 4.5 mm from the pin gives 3.63 ns of insertion against 3.5 ns.
      - Serious
      - Macro rows packed from the south, lane logic below about 2 mm, clock gates cloned
        per macro row.
-     - The clock report script on the lane tree after clock tree synthesis. Open: 4.60 ns at
-       ss on the release layout of f4ac451, with the flow's own tree builder.
+     - The clock report script on the lane tree after clock tree synthesis. Open: 3.58 ns and
+       0.68 ns at ss on the release layout of e2daf7a, with the project's clock script.
    * - DR-11
      - Insertion and skew of ``scan_clk`` were undefined over three trees.
      - Serious
      - Limits per tree in both modes, from the pin that drives the tree.
-     - The clock report script in ``shift``. Open: the three trees take 5.45 to 5.59 ns from
-       ``scan_clk`` at ss on the release layout of f4ac451.
+     - The clock report script in ``shift``. The ``clk_fec`` and ``pclk`` trees meet
+       (2.61 and 2.53 ns); the lane tree takes 3.94 ns, open (release layout of e2daf7a).
 
 Second round
 ------------

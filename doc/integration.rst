@@ -135,20 +135,20 @@ lane has no divider and no port on the ADC clock. ``clk_fec`` comes from the dec
      - south end
      - 3.5 ns
      - 0.6 ns
-     - 4.60 ns and 1.95 ns at ss in ``func``, 5.59 ns from ``scan_clk`` in
-       ``shift`` (release run of f4ac451, project clock script not yet in the flow)
+     - 3.58 ns and 0.68 ns at ss in ``func``, 3.94 ns from ``scan_clk`` in
+       ``shift`` (release run of e2daf7a)
    * - ``clk_fec``
      - 11.111 ns
      - 410 um
      - 3.0 ns
      - 0.5 ns
-     - 1.15 ns and 0.09 ns at ss in ``func``, 5.45 ns in ``shift``
+     - 1.85 ns and 0.09 ns at ss in ``func``, 2.61 ns in ``shift``
    * - ``pclk``
      - 40 ns
      - 2,420 um
      - 3.0 ns
      - 0.5 ns
-     - 0.89 ns and 0.01 ns at ss in ``func``, 5.58 ns in ``shift``
+     - 2.30 ns and 0.07 ns at ss in ``func``, 2.53 ns in ``shift``
    * - ``scan_clk``
      - 50 ns
      - north end
@@ -303,10 +303,12 @@ Known limitations
 Open items
 ----------
 
-The figures below come from the release run of commit f4ac451: ``make signoff`` on a clean
+The figures below come from the release run of commit e2daf7a: ``make signoff`` on a clean
 checkout, which rebuilt the lane from the RTL to GDS and ran the sign-off command and the
 project's measurement scripts. The sign-off verdict was SIGNOFF FAIL, with 28 checks passed and
-``slack`` and ``record`` failed. Figures that rest on the SRAMs' typical-only models are
+``slack`` and ``record`` failed. An earlier release run of commit f4ac451, with the flow's own
+tree builder, failed setup only on four ``scan_in`` paths in ``func`` and had a lane tree of
+4.60 ns and 1.95 ns. Figures that rest on the SRAMs' typical-only models are
 estimates.
 
 .. list-table:: Targets and results
@@ -321,23 +323,23 @@ estimates.
      - SIGNOFF FAIL: ``slack`` (below) and ``record``
    * - Setup at ss, tt and ff after routing
      - no negative slack
-     - every functional path met; four ``scan_in`` paths in ``func`` at ss miss by up to
-       2.90 ns (below)
+     - met: worst +0.050 ns at ss, +2.13 ns at tt, +3.01 ns at ff
    * - Hold at ss, tt and ff
      - no negative slack
-     - least +0.011 ns (``shift``, ss); +0.187 ns at tt by the project's script
+     - ``func`` least +0.121 ns (ff); ``shift`` -0.141 ns at ff on the soft outputs (below);
+       +0.245 ns at tt by the project's script
    * - Hold margin at the SRAM inputs at tt and ff (estimate)
      - 0.1 ns at least
-     - least 0.705 ns
+     - least 0.225 ns
    * - Hold buffers
      - under 8% of standard-cell area
-     - 1.20% (892 cells)
+     - 1.68%
    * - ``clk_lane`` tree insertion and skew, both modes
      - 3.5 ns and 0.6 ns
-     - missed: 4.60 ns and 1.95 ns at ss (5.59 ns in ``shift``)
+     - missed: 3.58 ns and 0.68 ns at ss (3.94 ns in ``shift``)
    * - ``clk_fec`` and ``pclk`` trees, both modes
      - 3.0 ns and 0.5 ns
-     - met in ``func``; missed in ``shift`` (5.45 ns and 5.58 ns from ``scan_clk``)
+     - met: 1.85 ns and 2.30 ns, skew 0.09 ns and 0.07 ns (2.61 ns and 2.53 ns in ``shift``)
    * - Outline
      - 2:1 rectangle
      - die 1,585.62 um by 3,160.64 um
@@ -365,10 +367,10 @@ estimates.
 
 Work that the hand-off still needs:
 
-* The lane tree misses its insertion and skew limits with the flow's tree builder, and in
-  ``shift`` the ``scan_clk`` route to root multiplexers that stand by their functional pins
-  costs about 4.4 ns. The project's clock-tree script is not yet part of the flow.
-* Four ``scan_in`` paths fail setup in ``func`` at ss. Hold repair for ``shift`` at the fast
-  corner put about 11 ns of delay cells on them, over the 11.1 ns bound that ``func`` sets.
+* The lane tree misses its insertion and skew limits by about 0.08 ns each at ss, and its
+  insertion from ``scan_clk`` in ``shift`` is 3.94 ns. Its sinks lie about 2 mm from the root with
+  four fan-out stages beyond.
+* The soft outputs miss their ``shift`` hold budget at ff by 0.141 ns. The budget counts from
+  ``scan_clk``'s mean arrival, which the lane tree sets after the ``clk_fec`` tree.
 * The SDC takes its port budgets through the sign-off command's helper. The hand-off views carry
   a resolved SDC per mode and corner, written by ``make views``.
