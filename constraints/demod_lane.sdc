@@ -117,21 +117,30 @@ if {$mode eq "func"} {
   set_output_delay {*}$lane -max 10.0 $test_out
   set_output_delay {*}$lane -min -1.0 $test_out
 } else {
+  # shift: each interface keeps its own figures, counted from scan_clk, which drives every tree;
+  # the flow's view adds them to the functional ones so that repair sees both
   set scan [at_mean_arrival scan_clk]
-  if {$mode eq "shift"} {
-    set scan_in_ports [concat $lane_in $fec_in $apb_in $test_in $resets]
-    set scan_out_ports [concat $lane_out $fec_out $apb_out $test_out]
-  } else {
-    # the flow's view: every port against scan_clk as well, so that repair sees shift's port
-    # budgets (output hold at the fast corner above all) beside the functional ones
-    set scan_in_ports [concat $lane_in $fec_in $apb_in $test_in]
-    set scan_out_ports [concat $lane_out $fec_out $apb_out $test_out]
-  }
   set add [expr {$mode eq "flow" ? "-add_delay" : ""}]
-  set_input_delay {*}$scan -max 10.0 {*}$add $scan_in_ports
-  set_input_delay {*}$scan -min 1.0 {*}$add $scan_in_ports
-  set_output_delay {*}$scan -max 10.0 {*}$add $scan_out_ports
-  set_output_delay {*}$scan -min -1.0 {*}$add $scan_out_ports
+  set_input_delay {*}$scan -max 5.0 {*}$add $lane_in
+  set_input_delay {*}$scan -min 0.8 {*}$add $lane_in
+  set_output_delay {*}$scan -max 5.0 {*}$add $lane_out
+  set_output_delay {*}$scan -min -0.8 {*}$add $lane_out
+  set_input_delay {*}$scan -max 6.1 {*}$add $fec_in
+  set_input_delay {*}$scan -min 0.5 {*}$add $fec_in
+  set_output_delay {*}$scan -max 6.1 {*}$add $fec_out
+  set_output_delay {*}$scan -min -0.5 {*}$add $fec_out
+  set_input_delay {*}$scan -max 18.0 {*}$add $apb_in
+  set_input_delay {*}$scan -min 2.0 {*}$add $apb_in
+  set_output_delay {*}$scan -max 18.0 {*}$add $apb_out
+  set_output_delay {*}$scan -min -2.0 {*}$add $apb_out
+  set test_ports $test_in
+  if {$mode eq "shift"} {
+    set test_ports [concat $test_in $resets]
+  }
+  set_input_delay {*}$scan -max 10.0 {*}$add $test_ports
+  set_input_delay {*}$scan -min 1.0 {*}$add $test_ports
+  set_output_delay {*}$scan -max 10.0 {*}$add $test_out
+  set_output_delay {*}$scan -min -1.0 {*}$add $test_out
 }
 
 # crossings: every path between the functional clocks is a synchronised crossing (the output FIFO's
