@@ -1,10 +1,4 @@
-# Holds a placed demod_lane, and the flow settings, to the floorplan and scan targets of the
-# architecture (sections 4 to 6). Run in openroad with
-#   CHECK_DEF     the placed DEF                   CHECK_LEFS  technology, cell and macro LEFs
-#   CHECK_CONFIG  flow/config.mk                   CHECK_ROUTE flow/fastroute.tcl
-#   CHECK_SYNTH_AREA  area of the synthesised netlist with its macros, um2 (starting utilization)
-# Prints one line per check and exits 1 if any fails; a check that cannot run fails too.
-
+# one line a check
 set failures 0
 proc verdict {name ok text} {
   global failures
@@ -17,6 +11,7 @@ proc near {a b tol} {
   expr {abs($a - $b) <= $tol}
 }
 
+# placed layout
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
@@ -28,7 +23,7 @@ proc um {value} {
   expr {$value / $dbu}
 }
 
-# outline: a 2:1 rectangle, long edge west
+# outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_w [um [$die dx]]
@@ -41,7 +36,7 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 verdict outline [expr {[near [expr {$die_h / $die_w}] 2.0 0.02]}] \
   [format "die %.2f x %.2f um, height/width %.3f (2:1, long edge west)" $die_w $die_h [expr {$die_h / $die_w}]]
 
-# utilization: at the start, from synthesis; now, from the placed cells
+# utilization at the start and after placement
 set macro_area 0.0
 set cell_area 0.0
 set taps 0
@@ -70,7 +65,7 @@ verdict placed_utilization [expr {$now <= 0.68}] \
   [format "%.1f%% of the core with macros (at most 68%% routes on met1 to met4)" [expr {100 * $now}]]
 verdict taps [expr {$taps > 0}] "$taps tap cells"
 
-# macros: rows of two from the south, unflipped, fixed, on the grids, with their channels
+# macro orientation, grid and edges
 set rows {A u_intake_buf u_sym B u_ffw_dl128 u_ffi_dl128 C u_ffw_dl64 u_ffi_dl64 D u_spec u_coef}
 proc box_of {inst} {
   set box [$inst getBBox]
@@ -107,6 +102,7 @@ foreach inst $macros {
 }
 verdict macro_legal $ok [expr {$ok ? "[llength $macros] macros R0, fixed, tops on the 6.9 um grid, 14 um clear of the core edges" : [join $text "; "]}]
 
+# macro spacing
 set names [dict keys $boxes]
 set ok 1
 set text {}
@@ -124,6 +120,7 @@ for {set i 0} {$i < [llength $names]} {incr i} {
 }
 verdict macro_spacing $ok [expr {$ok ? "no two macros closer than 14 um" : [join $text "; "]}]
 
+# macro rows and channels
 proc macro_box {boxes wrapper} {
   dict for {name box} $boxes {
     if {[string match "${wrapper}.*" $name] || [string match "${wrapper}/*" $name]} {
@@ -173,7 +170,7 @@ if {$ok && $core_y1 - $below < 60} {
 verdict macro_rows $ok [expr {$ok ? [format "rows A to D from the south, channels 60 um along rows and 40 um beside macros; row D tops out at %.1f um" $below] : [join $text "; "]}]
 verdict row_d_top [expr {$below >= 1850 && $below <= 2050}] [format "row D top edge at %.1f um (near 2 mm, so lane logic stays within reach of clk_lane)" $below]
 
-# pins: all on the west edge, on met3, in the spine's tap order from the south
+# pin side, layer and order
 proc bits {name width} {
   set names {}
   for {set i 0} {$i < $width} {incr i} {
@@ -218,7 +215,7 @@ if {$placed_order ne $order} {
 }
 verdict pins $ok [expr {$ok ? "[llength $found] pins on the west edge, met3, in tap order from clk_lane to scan_clk" : [join [lrange $text 0 4] "; "]}]
 
-# supplies: every supply pin of every instance on VDD or VSS
+# supply connections
 set open {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -232,13 +229,13 @@ foreach inst [$block getInsts] {
 }
 verdict supplies [expr {[llength $open] == 0}] [expr {[llength $open] ? "[llength $open] supply pins open, such as [lrange $open 0 2]" : "every supply pin on its supply net"}]
 
-# grid and routing layers: rails on met1, straps on met4 and met5, signals on met1 to met4
+# grid layers
 set grid_layers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      # rails and straps, not the short landing pads of via stacks
+      # rails and straps, not via pads
       if {![$wire isVia] && max([$wire getDX], [$wire getDY]) > 10 * $dbu} {
         dict set grid_layers [[$wire getTechLayer] getName] 1
       }
@@ -248,6 +245,7 @@ foreach net [$block getNets] {
 set grid_layers [lsort [dict keys $grid_layers]]
 verdict grid_layers [expr {$grid_layers eq {met1 met4 met5}}] "grid wires on $grid_layers (met1 met4 met5 wanted)"
 
+# signal routing layers
 set config [read [open $::env(CHECK_CONFIG)]]
 set route [read [open $::env(CHECK_ROUTE)]]
 set ok [expr {[regexp -line {^export MAX_ROUTING_LAYER\s*=\s*met4\s*$} $config] &&
@@ -267,7 +265,7 @@ foreach net [$block getNets] {
 }
 verdict routing_layers [expr {$ok && [llength $high] == 0}] [expr {[llength $high] ? "signal wires above met4 on [lrange $high 0 2]" : ($ok ? "the flow routes signals on met1 to met4" : "flow settings do not hold signals to met1-met4")}]
 
-# scan: 16 chains from scan_in to scan_out through every flop, lockup latches between trees
+# scan chains
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -306,8 +304,7 @@ proc tree_of {net} {
   }
   return none
 }
-# the next cell along a scan path: through buffer trees (inverters in pairs) to a flop's SCD, a
-# latch's D or an output gate
+# next cell on a scan path
 proc repeater {inst} {
   set master [[$inst getMaster] getName]
   if {[regexp {__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $master]} {
@@ -356,7 +353,7 @@ proc scan_next {net} {
   return [expr {[llength $found] ? "MANY" : "NULL"}]
 }
 
-# a port on the net, or behind (or before) a chain of buffers
+# port through buffers
 proc port_behind {net port} {
   for {set hops 0} {$hops < 16} {incr hops} {
     if {$port in [lmap b [$net getBTerms] {$b getName}]} {
@@ -454,7 +451,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
         lappend text "chain $chain: [$cell getName] is not gated by test_mode"
       }
       set ended 1
-      # last flop: not a synchroniser's first stage (its output reaches one flop's D besides the gate)
+      # a chain must not end on a synchroniser's first stage, which shows as a Q that feeds one D
+      # besides the output gate.
       if {$previous ne "NULL" && [dict exists $flops [$previous getName]]} {
         set loads {}
         foreach iterm [[[$previous findITerm Q] getNet] getITerms] {
@@ -505,7 +503,7 @@ if {$missing} {
 }
 verdict scan_chains $ok [expr {$ok ? "16 chains of [join $lengths /] flops, $latches lockup latches, every flop once" : [join [lrange $text 0 4] "; "]}]
 
-# scan_en: a tree of buffers (or inverter pairs) to every scan enable, no net over 64 loads
+# scan enable tree
 set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
 set reached 0
 set inverted 0

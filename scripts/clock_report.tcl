@@ -1,26 +1,18 @@
-# insertion delay and skew of each clock tree (lane, clk_fec, pclk) in one mode, at ss, tt and ff.
-# Run from the project root: LAYOUT=... MODE=func|shift [SPEF=...] openroad -no_init -exit scripts/clock_report.tcl
-#
-# A tree is everything below one root mux: buffers, inverters and clock gates pass the clock,
-# and its sinks are the clock pins of flops, latches and macros. In func the tree is timed from
-# its own clock pin, in shift from scan_clk through the root mux. Insertion is the late (derated)
-# arrival of the source's rising edge at a sink; skew is the largest minus the least of those
-# arrivals over the tree's sinks, at one corner. Arrival differences between trees are hops,
-# which the slack checks cover, not skew.
-
 set script_name clock_report
 set default_corners {ss tt ff}
 source [file join [file dirname [info script]] read_layout.tcl]
 source [file join [file dirname [info script]] read_timing.tcl]
 
+# limits per tree
 set limits {
   lane {port clk_lane insertion 3.5 skew 0.6}
   fec  {port clk_fec  insertion 3.0 skew 0.5}
   apb  {port pclk     insertion 3.0 skew 0.5}
 }
-# a net of a built tree drives a leaf cluster, far below this; more means no tree was built
+# a built tree drives leaf clusters far smaller than this, so a larger net means no tree was built.
 set max_tree_fanout 100
 
+# tree walk
 proc pin_loads {pin} {
   set loads {}
   set net [$pin net]
@@ -35,7 +27,7 @@ proc pin_loads {pin} {
   return $loads
 }
 
-# antenna diodes drive nothing and take no clock
+# antenna diodes
 proc drives_nothing {inst} {
   expr {![llength [get_pins -of_objects $inst -filter "direction == output"]]}
 }
@@ -45,7 +37,7 @@ proc is_buffer_or_inverter {inst} {
   expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}
 }
 
-# outputs that a combinational arc from this input reaches: a buffer, inverter, mux or clock gate
+# outputs through buffers, inverters, muxes and gates
 proc passed_to {pin} {
   set outputs {}
   set edges [[lindex [$pin vertices] 0] out_edge_iterator]
@@ -59,7 +51,7 @@ proc passed_to {pin} {
   return $outputs
 }
 
-# root muxes: from each clock port through buffers and inverters to the first other cell
+# root mux of each tree
 set roots {}
 foreach {tree limit} $limits {
   set bterm [$block findBTerm [dict get $limit port]]
@@ -94,7 +86,7 @@ foreach {tree limit} $limits {
   puts [format "  %-5s tree: root mux %s (from %s)" $tree [get_full_name [[lindex $mux_outputs 0] instance]] [dict get $limit port]]
 }
 
-# sinks of each tree, by a walk down from the root mux
+# sinks below each root
 set sinks {}
 set strays {}
 set unbuilt {}
@@ -142,7 +134,7 @@ dict for {tree root} $roots {
   dict set macro_count $tree $macro_pins
 }
 
-# every register must hang on one of the trees
+# registers on no tree
 set on_trees {}
 dict for {tree tree_sinks} $sinks {
   foreach pin $tree_sinks {
@@ -157,7 +149,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-# arrivals: the late arrival of the source clock's rising edge, at each corner
+# structural problems
 set problems {}
 if {[llength $unbuilt]} {
   lappend problems "no clock tree built: [llength $unbuilt] tree nets drive over $max_tree_fanout pins, e.g. [lindex $unbuilt 0]"
@@ -172,6 +164,7 @@ if {[dict get $macro_count lane] != 16 || $macro_pins_total != 16} {
   lappend problems "the lane tree reaches [dict get $macro_count lane] of the $macro_pins_total macro clock pins; the specification has 16, all on it"
 }
 
+# late arrival of the rising source edge per corner
 proc sink_arrivals {pin clock} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
@@ -191,10 +184,12 @@ proc sink_arrivals {pin clock} {
   return $found
 }
 
+# insertion and skew
 sta::worst_slack_cmd max
 set misses 0
 puts [format "  %-5s %-6s %6s %10s %10s %8s %8s  %s" tree corner sinks "insert ns" "limit" "skew ns" "limit" "latest / earliest sink"]
 dict for {tree limit} $limits {
+  # in shift every tree is timed from scan_clk
   set clock [expr {$mode eq "shift" ? "scan_clk" : [dict get $limit port]}]
   set tree_sinks [dict get $sinks $tree]
   if {![llength $tree_sinks]} {
@@ -240,6 +235,7 @@ dict for {tree limit} $limits {
   }
 }
 
+# verdict
 foreach problem $problems {
   puts "$script_name: $problem"
 }

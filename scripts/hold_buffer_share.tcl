@@ -1,17 +1,11 @@
-# area of the hold buffers that timing repair inserted, as a share of standard-cell area, against
-# the specification's 8%.
-# Run from the project root: LAYOUT=.../6_final.def openroad -no_init -exit scripts/hold_buffer_share.tcl
-#
-# Hold buffers are found by the repair's naming: an instance called hold<N>. Standard cells are all
-# instances but macros, fill, decap and well taps. Delay cells under other names are listed apart,
-# so that buffers inserted some other way (an ECO by hand) show up rather than pass unseen.
-
 set script_name hold_buffer_share
 source [file join [file dirname [info script]] read_layout.tcl]
 
 set limit_pct 8.0
 set dbu [$block getDbUnitsPerMicron]
 
+# hold buffers go by the repair's name hold<N>. Delay cells under other names are listed apart, so
+# that buffers inserted another way are seen.
 set cell_area 0.0
 set cells 0
 set hold_area 0.0
@@ -34,6 +28,7 @@ if {$cells == 0} {
   measure_fail $script_name "no standard cells in $layout"
 }
 
+# share
 set holds [tcl::mathop::+ 0 {*}[dict values $hold_masters]]
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts "$script_name: layout [file tail $layout]"

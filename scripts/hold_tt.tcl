@@ -1,7 +1,3 @@
-# hold slack at the typical corner (tt 25 C 1.80 V, the SRAMs' typical view), which the sign-off
-# command does not time: every hold, removal and clock-gating hold check of one mode must be >= 0.
-# Run from the project root: LAYOUT=... MODE=func|shift [SPEF=...] openroad -no_init -exit scripts/hold_tt.tcl
-
 set script_name hold_tt
 set default_corners {tt}
 source [file join [file dirname [info script]] read_layout.tcl]
@@ -10,13 +6,14 @@ if {$corners ne "tt"} {
   measure_fail $script_name "this script times the typical corner alone (CORNERS is '$corners')"
 }
 
+# every hold, removal and gating check
 set ends [find_timing_paths -path_delay min -corner tt -group_path_count 1000000 \
   -endpoint_path_count 1 -slack_max 1e30]
 if {![llength $ends]} {
   measure_fail $script_name "no hold checks found"
 }
 
-# worst per clock group, and every failing endpoint counted
+# worst per clock, failures counted
 set worst {}
 set failing 0
 set total 0.0
@@ -33,6 +30,7 @@ foreach end $ends {
   }
 }
 
+# report
 puts [format "  %-10s %10s  %-12s  %s" clock "slack ns" check "endpoint (startpoint)"]
 set least ""
 dict for {clock entry} $worst {

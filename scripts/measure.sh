@@ -1,16 +1,5 @@
 #!/usr/bin/env bash
-# Runs the project's own measurements on a layout and prints one line a check; exits 1 if any
-# check misses its limit or can't run. With --bad it builds a failing input for each check from
-# the same layout instead (under OUT/bad, never in the repository) and exits 1 unless every check
-# fails on it.
-#
-#   scripts/measure.sh [--bad]
-#   FLOORPLAN  floorplan DEF                  RESULTS/2_floorplan.def
-#   LAYOUT     final DEF                      RESULTS/6_final.def
-#   SPEF       its parasitics (SPEF_SS, SPEF_TT, SPEF_FF one a corner)   RESULTS/6_final.spef
-#   NETLIST    final netlist                  RESULTS/6_final.v
-#   OUT        logs                           build/measure
-#   JOBS       checks side by side            3
+# usage: scripts/measure.sh [--bad]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,7 +19,7 @@ if [ "${1:-}" = "--bad" ]; then
 fi
 mkdir -p "$out"
 
-# name, command; each check's output goes to OUT/NAME.log and its exit status to OUT/NAME.rc
+# checks as name and command
 checks=()
 add() {
   checks+=("$1"$'\t'"$2")
@@ -59,31 +48,33 @@ else
     fi
   done
 
-  # a core of half the height: the rows north of the middle removed
+  # core cut to half height
   awk '/^ROW /{ y = $5 + 0; if (!max || y > max) max = y; rows[NR] = $0; next } { lines[NR] = $0 }
        END { for (i = 1; i <= NR; i++) if (i in rows) { split(rows[i], f, " "); if (f[5] + 0 <= max / 2) print rows[i] } else print lines[i] }' \
     "$floorplan" > "$faults/floorplan_half_core.def"
   add utilization "LAYOUT=$faults/floorplan_half_core.def $(tcl utilization)"
 
-  # every synthesised gate renamed as if timing repair had inserted it for hold
+  # gates renamed as hold buffers
   sed -E 's/(^|[ (])_([0-9]+)_( |$)/\1hold9\2\3/g' "$layout" > "$faults/layout_holds.def"
   add hold_buffer_share "LAYOUT=$faults/layout_holds.def $(tcl hold_buffer_share)"
 
-  # one macro clock pin cut from its net
+  # one macro clock pin cut
   pin=$(grep -m1 -oE '\( [^ ]+ clk1 \)' "$layout")
   sed "s/ $(printf '%s' "$pin" | sed 's/[][\.*^$/]/\\&/g')//" "$layout" > "$faults/layout_macro_clock_cut.def"
   add clock_report_func "LAYOUT=$faults/layout_macro_clock_cut.def SPEF=$spef MODE=func $(tcl clock_report)"
 
-  # constraints in which every early path is four times as fast
+  # early paths four times faster
   cp constraints/demod_lane.sdc "$faults/early_quarter.sdc"
   echo "set_timing_derate -early 0.25" >> "$faults/early_quarter.sdc"
   add hold_tt_func "LAYOUT=$layout SPEF=$spef MODE=func SDC=$faults/early_quarter.sdc $(tcl hold_tt)"
   add sram_hold_margin_func "LAYOUT=$layout SPEF=$spef MODE=func SDC=$faults/early_quarter.sdc $(tcl sram_hold_margin)"
 
+  # one flop's scan input or enable tied low
   add scan_flush_cut "$python scripts/scan_flush.py $netlist --fault cut --work $faults/scan_flush_cut"
   add scan_flush_enable "$python scripts/scan_flush.py $netlist --fault enable --work $faults/scan_flush_enable"
 fi
 
+# checks side by side, JOBS at a time
 run() {
   local name=$1 command=$2
   bash -c "$command" > "$out/$name.log" 2>&1
@@ -101,6 +92,7 @@ for entry in "${checks[@]}"; do
 done
 wait
 
+# verdicts
 failed=0
 for entry in "${checks[@]}"; do
   name=${entry%%$'\t'*}

@@ -1,6 +1,3 @@
-# sourced by the measurement scripts: the layout named by LAYOUT, a DEF read with the kit's LEFs
-# (or a database written by the tool that runs the script)
-
 proc measure_fail {script message} {
   puts "$script: ERROR $message"
   exit 2
@@ -18,6 +15,7 @@ set pdk_ref [file join [measure_env PDK_ROOT /opt/pdk] sky130A libs.ref]
 set platform_dir [file join [measure_env FLOW_HOME /opt/orfs/flow] platforms sky130hd]
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
+# layout as DEF, or a database
 set layout [measure_env LAYOUT]
 if {$layout eq "" || ![file exists $layout]} {
   measure_fail $script_name "no layout: set LAYOUT to a DEF (given '$layout')"
@@ -37,7 +35,7 @@ if {$block eq "NULL"} {
   measure_fail $script_name "$layout holds no design"
 }
 
-# macros are the block masters (the SRAMs); fill, decap and tap cells are no logic
+# macro masters, less fill and decap
 set macro_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

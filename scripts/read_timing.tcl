@@ -1,10 +1,3 @@
-# sourced after read_layout.tcl: libraries at the corners named, the project's constraints in one
-# mode with the tree's clocks propagated, and parasitics.
-#   MODE     func or shift; CORNERS a subset of "ss tt ff" (the script sets a default)
-#   SPEF     extracted parasitics for every corner, or SPEF_SS, SPEF_TT, SPEF_FF one a corner;
-#            without them a placed layout is timed by placement estimates, and a routed one only
-#            with PARASITICS=estimate
-
 set corner_libs {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
 set mode [measure_env MODE func]
 set corners [measure_env CORNERS $default_corners]
@@ -17,8 +10,8 @@ foreach corner $corners {
   }
 }
 
-# the kit's cells at each corner; the SRAMs have a typical view only, used at every corner with
-# the 10% derate that the constraints put on them
+# the SRAMs have a typical view only, so it is read at every corner and the constraints derate it
+# by 10%.
 define_corners {*}$corners
 foreach corner $corners {
   read_liberty -corner $corner [file join $pdk_ref sky130_fd_sc_hd lib sky130_fd_sc_hd__[dict get $corner_libs $corner].lib]
@@ -27,6 +20,7 @@ foreach corner $corners {
   }
 }
 
+# constraints in the mode, clocks propagated
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 set sdc [measure_env SDC [file join $project_dir constraints demod_lane.sdc]]
@@ -36,6 +30,7 @@ read_sdc $sdc
 cd $here
 set_propagated_clock [all_clocks]
 
+# parasitics
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {

@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chain flush test on a gate-level netlist of demod_lane.
-
-Each of the 16 chains is traced in the netlist from scan_in[i] to scan_out[i], through buffers,
-inverters and lockup latches, which gives its length and polarity. The netlist is then simulated
-in Icarus Verilog with the kit's cell models and the project's SRAM models, with test_mode and
-scan_en at 1 and scan_clk running: a random pattern 2 L + 16 bits long goes into every chain at
-once, and each scan_out must return it L cycles later. The registers' models get one unit of
-clock-to-q delay (UNIT_DELAY=#1), because a zero-delay clock tree would otherwise race the data
-it clocks. Every flop of the netlist must sit on a chain.
-
-    scripts/scan_flush.py NETLIST [--work DIR] [--fault cut|enable] [--fault-chain N]
-
---fault makes a copy of the netlist with one flop in the middle of a chain broken (cut: its scan
-input tied low, which the trace must find; enable: its scan enable tied low, which only the
-simulation can find) and runs the test on the copy, which must then fail.
-Exit status: 0 pass, 1 a chain fails, 2 the test can't run.
-"""
+# usage: scripts/scan_flush.py NETLIST [--work DIR] [--fault cut|enable] [--fault-chain N]
 
 import argparse
 import os
@@ -38,15 +22,17 @@ SRAM_LIBS = [os.path.join(PDK_REF, "sky130_sram_macros", "lib", f"{name}_TT_1p8V
 SRAM_MODELS = os.path.join(ROOT, "tb", "models")
 
 
+# the test can't run
 class TestError(Exception):
-    """The test can't run: missing tool or file, or a netlist it can't read."""
+    pass
 
 
+# a chain broken or malformed in the netlist
 class ChainError(Exception):
-    """A chain is broken or malformed in the netlist."""
+    pass
 
 
-# liberty: pin directions, output functions and the kind of each cell
+# liberty views
 
 class Cell:
     def __init__(self, name):
@@ -70,7 +56,6 @@ class Cell:
         return self.sequential == "latch" and "D" in self.direction
 
     def passes(self):
-        """'buffer' or 'inverter' for a one-input, one-output cell that is either, else None."""
         if self.sequential or len(self.inputs) != 1 or len(self.outputs) != 1:
             return None
         function = re.sub(r"[\s()]", "", self.function.get(self.outputs[0], ""))
@@ -122,7 +107,6 @@ def read_liberty(path, cells):
 
 
 def evaluate(function, values):
-    """A Liberty function of 0/1 inputs."""
     expression = function
     for name in sorted(values, key=len, reverse=True):
         expression = re.sub(rf"\b{re.escape(name)}\b", str(values[name]), expression)
@@ -131,7 +115,7 @@ def evaluate(function, values):
     return int(bool(eval(expression, {"__builtins__": {}})))
 
 
-# netlist: ports, instances and their connections, by net
+# netlist
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 
@@ -171,8 +155,8 @@ class Netlist:
             position += 1
             self._statement(statement)
 
+    # nets of a connection, most significant first
     def _net_expression(self, tokens):
-        """The nets of a connection, most significant first."""
         nets = []
         position = 0
         while position < len(tokens):
@@ -244,9 +228,8 @@ class Netlist:
         return net
 
 
+# drivers and loads by net
 class Design:
-    """Drivers and loads of every net, with the cells' Liberty views."""
-
     def __init__(self, netlist, cells):
         self.netlist = netlist
         self.cells = cells
@@ -281,7 +264,6 @@ class Design:
         return self.netlist.resolve(nets[0])
 
     def back_through_buffers(self, net):
-        """The driver behind buffers and inverters, and the parity on the way."""
         parity = 0
         for _ in range(64):
             if net not in self.driver:
@@ -296,9 +278,8 @@ class Design:
                 return None, None, parity
         raise ChainError(f"over 64 buffers in a row behind {net}")
 
+    # scan inputs reached through buffers and inverters
     def forward_targets(self, net, stop):
-        """Scan inputs (SCD of a scan flop, D of a latch, or the stop pin) that the net reaches
-        through buffers and inverters, each with its parity."""
         found = []
         front = [(net, 0)]
         seen = set()
@@ -331,8 +312,8 @@ def port_bit(netlist, name, bit):
     raise TestError(f"the netlist has no port {name}")
 
 
+# chain end at the test_mode gate
 def chain_end(design, chain):
-    """The pin where chain ends: the input of the gate with test_mode that drives scan_out."""
     netlist = design.netlist
     out_net = netlist.resolve(port_bit(netlist, "scan_out", chain))
     test_net = netlist.resolve(port_bit(netlist, "test_mode", 0))
@@ -359,7 +340,6 @@ def chain_end(design, chain):
 
 
 def trace_chain(design, chain):
-    """The chain's flops and latches in order, and its polarity."""
     netlist = design.netlist
     (end_instance, end_pin, end_kind), end_parity = chain_end(design, chain)
     if end_kind == "source":
@@ -396,10 +376,9 @@ def trace_chain(design, chain):
             raise ChainError(f"chain {chain} ends at {instance}, whose output is open")
 
 
-# faults for the demonstration that the test fails
+# faults for the bad input
 
 def inject_fault(netlist_path, instance, pin, out_path):
-    """A copy of the netlist with one pin of one instance tied low."""
     with open(netlist_path) as handle:
         text = handle.read()
     escaped = re.escape(instance)
@@ -460,6 +439,8 @@ def simulate(netlist_path, work, cycles):
     for source in sources:
         if not os.path.exists(os.path.join(work, source)):
             raise TestError(f"no simulation source {source}")
+    # registers get one unit of clock-to-output delay, because in a zero-delay model the clock
+    # tree's buffers race the data.
     compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-Wno-timescale",
                        "-s", "scan_flush_tb", "-o", "scan_flush.vvp"] + sources
     started = time.time()
@@ -480,7 +461,6 @@ def simulate(netlist_path, work, cycles):
 
 
 def latency_seen(outputs, inputs):
-    """The shift count at which the chain's output matches its input, or None."""
     for delay in range(len(inputs)):
         window = range(delay, len(outputs))
         if len(window) < 16:
@@ -494,7 +474,7 @@ def latency_seen(outputs, inputs):
 # main
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Scan chain flush test on a gate-level netlist of demod_lane.")
     parser.add_argument("netlist")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scripts", "scan_flush"))
     parser.add_argument("--fault", choices=("cut", "enable"))
@@ -511,6 +491,8 @@ def main():
         netlist_path = arguments.netlist
         design = Design(Netlist(netlist_path), cells)
 
+        # cut ties a flop's scan input low, which the trace must find. enable ties its scan enable
+        # low, which only the simulation can find.
         if arguments.fault:
             members, _ = trace_chain(design, arguments.fault_chain)
             # a flop whose data input is not its scan input, so that a lost enable shows

@@ -1,19 +1,14 @@
-# hold margin at every SRAM input pin at tt and ff: the slack with the specification's 50 ps hold
-# uncertainty must be at least 0.1 ns, because the macros' Liberty is typical only. The figures
-# rest on that typical view (derated 10%) and are estimates.
-# Run from the project root: LAYOUT=... MODE=func|shift [SPEF=...] openroad -no_init -exit scripts/sram_hold_margin.tcl
-#
-# The constraints already put 0.15 ns of hold uncertainty on the macro clock pins; here it is set
-# back to 50 ps, so that the margin is read directly and does not depend on the SDC's figure.
-
 set script_name sram_hold_margin
 set default_corners {tt ff}
 source [file join [file dirname [info script]] read_layout.tcl]
 source [file join [file dirname [info script]] read_timing.tcl]
 
+# the constraints put 0.15 ns of hold uncertainty on the macro clock pins. It is set back to 50 ps
+# here, so that the margin is read directly.
 set uncertainty 0.05
 set required 0.10
 
+# macros
 set macros {}
 foreach inst [$block getInsts] {
   if {[cell_kind [$inst getMaster]] eq "macro"} {
@@ -24,7 +19,7 @@ if {![llength $macros]} {
   measure_fail $script_name "no macros in $layout"
 }
 
-# inputs by macro and pin group (addr0, din0, csb1, ...); the clock pins are the checks' references
+# inputs by macro and pin group
 set groups {}
 foreach name [lsort $macros] {
   set clocks {}
@@ -43,11 +38,12 @@ foreach name [lsort $macros] {
   set_clock_uncertainty -hold $uncertainty $clocks
 }
 
-# a pin held by a tie cell or by the mode's case analysis has no hold check to meet
+# tied or case-analysis inputs
 proc is_constant {pin} {
   expr {[sta::pin_sim_logic_value $pin] in {0 1}}
 }
 
+# least slack per group and corner
 set all_pins [concat {*}[dict values $groups]]
 set least {}
 set unchecked {}
@@ -81,6 +77,7 @@ foreach corner $corners {
   }
 }
 
+# report
 puts "  margin = hold slack with $uncertainty ns uncertainty, required >= $required ns (estimates: typical-only SRAM model)"
 puts [format "  %-28s %-7s %-6s %10s  %s" macro group corner "margin ns" "worst pin"]
 set misses 0

@@ -1,21 +1,14 @@
-# starting utilisation and shape of the floorplan: (standard cells + macros) / core against the
-# specification's 45%, and a 2:1 rectangle with the long edge west.
-# Run from the project root: LAYOUT=.../2_floorplan.def openroad -no_init -exit scripts/utilization.tcl
-#
-# Standard cells are every placed or unplaced instance but macros, fill, decap and well taps; taps
-# are shown apart and left out, since the core was sized from the synthesised netlist before
-# they were added. UTIL_TOLERANCE (percentage points, default 1.0) is how far from 45% the
-# figure may lie, since the core is cut to whole sites and rows and the netlist moves a little
-# after the core is sized; ASPECT_TOLERANCE (default 0.01) is how far the ratios may lie from 2.
-
 set script_name utilization
 source [file join [file dirname [info script]] read_layout.tcl]
 
+# the core is cut to whole rows and sites, and the netlist moves a little after the core is sized,
+# so the figure may lie up to a point from 45%.
 set target_pct 45.0
 set util_tolerance [measure_env UTIL_TOLERANCE 1.0]
 set aspect_tolerance [measure_env ASPECT_TOLERANCE 0.01]
 set dbu [$block getDbUnitsPerMicron]
 
+# taps are left out, because the core was sized from the synthesised netlist before they were added.
 set area {cell 0.0 macro 0.0 tap 0.0 fill 0.0 decap 0.0}
 set count {cell 0 macro 0 tap 0 fill 0 decap 0}
 foreach inst [$block getInsts] {
@@ -25,6 +18,7 @@ foreach inst [$block getInsts] {
   dict incr count $kind
 }
 
+# outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_w [expr {double([$die dx]) / $dbu}]
@@ -51,6 +45,7 @@ if {[dict get $count fill] || [dict get $count decap]} {
     [expr {[dict get $count fill] + [dict get $count decap]}] [expr {[dict get $area fill] + [dict get $area decap]}]]
 }
 
+# against the targets
 set misses 0
 set verdict ""
 if {abs($util - $target_pct) > $util_tolerance} {
