@@ -13,10 +13,6 @@ The lane is built for sky130hd at 80 MHz (``clk_lane``, the ADC clock divided by
 eight SRAM macros from the kit. Its ports, formats and registers are given in the interface
 specification, and its hand-off to the chip in the integration notes.
 
-.. contents::
-   :local:
-   :depth: 1
-
 Data flow
 ---------
 
@@ -138,14 +134,14 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with its long edge on the west, against the spine. Its core is
-sized from the first synthesis for 45% utilisation: (cell area + macro area) / 0.45. All pins
+sized from the first synthesis for 45% utilisation, as (cell area + macro area) / 0.45. All pins
 are on the west edge in the spine's tap order from the south: ``clk_lane`` and ``rst_n``, the
 sample input, the soft output, ``clk_fec``, APB, ``pclk``, test.
 
 The macros stand in four rows of two, packed from the south so that every ``clk_lane`` sink
-lies within about 3.4 mm of the ``clk_lane`` pin. The data flow makes a U: up the west column
-through the forward transform, across the north row through the per-bin stage and the update,
-and down the east column through the inverse transform to the carrier and the output.
+lies within about 3.4 mm of the ``clk_lane`` pin. The data flow makes a U. It runs up the west
+column through the forward transform, across the north row through the per-bin stage and the
+update, and down the east column through the inverse transform to the carrier and the output.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +163,9 @@ and down the east column through the inverse transform to the carrier and the ou
      - ``u_coef``
 
 The macros' pins are on all four edges and the macros obstruct met1 to met4, which is all that
-signals may use, so every macro has a channel on every side: at least 60 um along both long
-edges of each row, and at least 40 um between the two macros of a row and from the east edge.
+signals may use. Every macro therefore has a channel on every side. The channels along both long
+edges of each row are at least 60 um wide, and those between the two macros of a row and from
+the east edge at least 40 um.
 Macro top edges lie 0.8 um above a multiple of 6.9 um. North of row D lie the APB slave, the
 ``pclk`` logic and the test logic, by their pins. The I/O flops hold a strip along the west
 edge.
