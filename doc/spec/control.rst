@@ -46,8 +46,8 @@ Framing and resynchronisation
 
 Framing is by count. After a header the next 128 beats are the block's samples, and the beat
 after them must be a header again. Both header forms are accepted there, and bit 16 of either
-marks a segment start. A beat of any other form at a header position is a framing error:
-``framing_err`` pulses for one cycle (``lane_regs`` counts it), the block is dropped, and the
+marks a segment start. A beat of any other form at a header position is a framing error.
+``framing_err`` then pulses for one cycle (``lane_regs`` counts it), the block is dropped, and the
 intake discards beats until a segment-start header. After reset the intake starts in the same
 discarding state. While discarding, only the segment-start form opens a block. A beat in the
 ordinary form is discarded there, because a sample beat whose second sample is Q = 0 and
@@ -67,14 +67,14 @@ its error slot start.
 - The block before has not finished its data slot, so the beat waits until D_n + 256.
 - ``hold_last`` from ``lane_seq`` is high, so the beat is not taken from D_n + 511 to E_n.
 
-Both are the architecture's rule 3, the second added to it as given under last-beat hold. With
-the input saturated, a block's last beat is taken in cycle D_n + 256, the cycle in which the slot
+Both cases make up rule 3 of the slot schedule, and the second is explained under last-beat
+hold. With the input saturated, a block's last beat is taken in cycle D_n + 256, the cycle in which the slot
 of the block before becomes free. The block then waits one slot for its own data slot at
 D_n + 512, and the second case never arises.
 
 Rule 3 also keeps the slot being written free without a check of its own. That slot last held
 the block four back, whose data slot ended before that of the block two back, for which the
-block just before waited. At most three slots are therefore in use at once: one being read,
+block just before waited. At most three slots are therefore in use at once, one being read,
 one complete and one filling.
 
 A beat offered while ``CTRL.enable`` is 0 waits. A block in progress keeps its position and
@@ -124,7 +124,7 @@ Counted from block n's data slot D_n, the schedule is built as follows.
        error slot n has started (see flow control and the last-beat hold below).
    * - 4 (no stall)
      - No engine stalls within a slot. Backpressure reaches ``s_ready`` at block boundaries
-       only: a short FIFO delays the credit, then the slots, then the intake fills.
+       only. A short FIFO delays the credit, then the slots, then the intake fills.
 
 When a data slot and an error slot could start in the same slot, the data slot starts and the
 error slot takes the next slot. The other order would leave the block behind the data slot
@@ -282,12 +282,8 @@ any other. ``soft_fifo`` reports ``fifo_free``, its free words as seen on the wr
 number of words that have been granted but not yet written is kept in ``outstanding``, which
 increases by 48 at a grant and decreases by one at each ``fifo_wr``. A credit is granted when
 ``fifo_free - outstanding`` was 48 or more in the cycle before. The comparison is registered to
-keep it off the decision path. This is safe because the difference only grows between grants:
-a read raises ``fifo_free``, and a write lowers both terms. A grant can be used in its own cycle.
-
-The first version of this rule, in the architecture, took block n's credit together with data
-slot n+1. The last block of a segment then had no credit, and its derotation could meet a full
-FIFO. The credit is now requested on its own.
+keep it off the decision path. This is safe because the difference only grows between grants.
+A read raises ``fifo_free``, and a write lowers both terms. A grant can be used in its own cycle.
 
 Block metadata
 ~~~~~~~~~~~~~~
@@ -468,9 +464,9 @@ of the whole lane.
      - 4
 
 Beyond the 765 cycles of the transforms' fills and the block itself, the loop takes
-14 + 4 + 14 + 14 + 6 + 4 = 56 cycles of the 66 that the architecture allows. The 10 cycles
-left are ``derot_slice``'s margin: its start offset could grow from 47 to 57 before an error
-is read before it is written.
+14 + 4 + 14 + 14 + 6 + 4 = 56 cycles of the 66 that the loop's budget allows. The 10 cycles
+left are ``derot_slice``'s margin, because its start offset could grow from 47 to 57 before an
+error is read before it is written.
 
 Latency
 ~~~~~~~
@@ -513,11 +509,11 @@ A short FIFO or ``CTRL.enable`` = 0 delays the slots, and a block's latency grow
 An error slot moved by a data slot that waited while complete (see the last-beat hold) adds up
 to 256 cycles more.
 
-Before the hold, a block n+1 complete from D_n + 512 to D_n + 767 moved error slot n, and block
-n's latency reached 257 + 1,024 + 59 = 1,340 cycles. That arose between segments, and for blocks
-paced at most intervals from 536 to 1,000 cycles, where the wait for a data slot grew from block
-to block until a data slot moved an error slot. The unit testbench of ``lane_seq`` measured up to
-1,339 cycles.
+Without the hold, a block n+1 complete from D_n + 512 to D_n + 767 would move error slot n, and
+block n's latency would reach 257 + 1,024 + 59 = 1,340 cycles. That arises between segments, and
+for blocks paced at most intervals from 536 to 1,000 cycles, where the wait for a data slot grows
+from block to block until a data slot moves an error slot. The unit testbench of ``lane_seq``
+shows up to 1,339 cycles with the hold ignored.
 
 Verification
 ~~~~~~~~~~~~
@@ -526,8 +522,8 @@ Verification
 once more with ``+break=1``, which moves one expectation by a cycle and must fail.
 
 ``intake_tb`` runs ``intake`` with the buffer's wrapper and macro model. It checks both header
-forms and their fields, discarding after reset (an ordinary header and a beat in the
-architecture's old marker form do not open a block), a segment-start header while framed, a
+forms and their fields, discarding after reset (two ordinary headers with bit 16 set do not
+open a block), a segment-start header while framed, a
 framing error (one pulse, the block dropped, resynchronisation on the marker only), rule 3 on a
 saturated input (the held beat taken exactly at D_n + 256), ``hold_last`` (with the buffer empty,
 the 128 beats before the last one taken without a gap, the last one held, and taken in the cycle
@@ -557,7 +553,7 @@ checks cover the following.
   D_n + 511 to D_n + 768, it is taken at D_n + 769, starts at D_n + 1,024, and error slot n stays
   at D_n + 768. Due later, it is taken when due. No error slot moves, the data slot follows
   completion within 256 cycles, and every block is within 1,084 cycles. The same sweep with the
-  hold ignored shows the case that it removes: after the pair, a block complete from
+  hold ignored shows the case that it removes. After the pair, a block complete from
   D_n + 512 to D_n + 767 starts at D_n + 768 and moves error slot n to D_n + 1,024.
 - Blocks paced at every even interval from 130 to 1,500 cycles, after no prefix, a lone block or
   a saturated pair, at a phase that varies with the interval. No error slot moves, every block is
