@@ -26,13 +26,13 @@ block is at j = 2i.
      - Bits
    * - OQPSK
      - I of symbol i at sample 2i, Q at sample 2i + 1 (half a symbol late)
-     - b0 on I, b1 on Q, bit 0 sent as +1; b2 is always 0
+     - b0 on I, b1 on Q, bit 0 sent as +1, b2 always 0
    * - 8PSK
      - Point m at angle (2m + 1) pi / 8, at sample 2i
      - Gray label m ^ (m >> 1) as (b2 b1 b0)
 
 LLRs are positive when the bit is more likely 0. A header is ordinary when ``[31:17]`` is
-zero, and then ``[16]`` marks a segment start; a segment-start header may also carry 0x80 in
+zero, and then ``[16]`` marks a segment start. A segment-start header may also carry 0x80 in
 ``[31:24]``, and after reset or a framing error only that marked form is accepted.
 
 The seed and the slicer amplitude assume a nominal input level of 40 (the complex RMS of the
@@ -44,7 +44,7 @@ Matched-filter seed
 ~~~~~~~~~~~~~~~~~~~
 
 The coefficients start from the spectrum of the root-raised-cosine matched filter, truncated
-to 21 taps (+-5 symbols; the truncation leaves intersymbol interference 55 dB down), and
+to 21 taps (+-5 symbols, which leaves intersymbol interference 55 dB down), and
 delayed by 32 samples so that its response is centred in the 65 taps that a 64-sample overlap
 allows. Coefficient k (bin k, word ``0x400 + 4k``) is W(k) = kappa G(k) exp(-j 2 pi k 32 / 256),
 rounded to Q11 with real part in ``[15:0]`` and imaginary part in ``[31:16]``.
@@ -96,8 +96,8 @@ Transform scaling
 Each transform has 8 butterflies, and each butterfly either halves its results or keeps them
 at full size, saturated (section on the transforms). The schedule decides where the signal
 sits against full scale, and so the lane's precision, because every halving and every twiddle
-product adds its rounding error at the level of the signal there. It was chosen to keep the
-signal as high as its peaks allow at every stage, with the same masks at every ``IQ_W``:
+product adds its rounding error at the level of the signal there. The schedule keeps the signal
+as high as its peaks allow at every stage, with the same masks at every ``IQ_W``.
 
 * ``fft_fwd`` halves at D = 128, 64, 16, 4 and 1, and gives the DFT divided by 32. Its input
   arrives at the nominal level, 10 dB under full scale, near the most that its peaks allow, so
@@ -110,18 +110,19 @@ signal as high as its peaks allow at every stage, with the same masks at every `
   once, so the level then holds and the output stage rounds nothing.
 * The symbols leave at A = 48 2^(IQ_W-9), 14.5 dB under full scale. A is the largest amplitude
   that keeps about 5 dB of headroom at every stage of the inverse transform in the worst case
-  below. The 126 inverse masks with 3 or 4 halvings were tried at amplitudes 32 to 64 (with the
-  forward mask above): none with 5 dB of headroom gave more noise-free MER, and the best with
-  3 dB of headroom gave 0.7 / 1.1 dB more.
+  below. Of the 126 inverse masks with 3 or 4 halvings, at amplitudes 32 to 64 and with the
+  forward mask above, none with 5 dB of headroom gives more noise-free MER, and the best with
+  3 dB of headroom gives 0.7 / 1.1 dB more.
 * The butterflies round half up. Half up, round half to even and ORing the dropped bit into
   the LSB all err by 1/8 LSB^2 on average. Half of half up's error is a fixed mean of 1/4 LSB,
   which collects in the bins next to DC (forward) and in the first output positions, which lie
   in the discarded overlap (inverse), while the unbiased rules' error is all noise. With this
   schedule half up gives up to 0.9 dB more noise-free MER than either (0.1 dB less in one
-  case), so the rounding did not change.
+  case).
 
-With every stage halving, as first specified, a noise-like spectrum left ``fft_fwd`` 4 bits
-under full scale and the symbols left ``fft_inv`` at A = 2^(IQ_W-7), 6 bits under it.
+With every stage halving, the comparison case in the tables below, a noise-like spectrum leaves
+``fft_fwd`` 4 bits under full scale and the symbols leave ``fft_inv`` at A = 2^(IQ_W-7), 6 bits
+under it.
 
 .. list-table:: Noise-free MER of the bit-exact lane (OQPSK / 8PSK, dB; seed, flat channel,
    three streams of 10 blocks)
@@ -153,9 +154,9 @@ under full scale and the symbols left ``fft_inv`` at A = 2^(IQ_W-7), 6 bits unde
      - 34.3 / 38.2
      - 35.2 / 40.9
 
-The floating-point lane reaches 34.1 / 42.4 dB; the truncated seed and the 8-bit input limit
-it. At ``IQ_W`` = 9 the two transforms and the other roundings of the lane (the per-bin
-products, the derotation) contribute about equally: with both transforms exact the lane reaches
+The floating-point lane reaches 34.1 / 42.4 dB, limited by the truncated seed and the 8-bit
+input. At ``IQ_W`` = 9 the two transforms and the other roundings of the lane (the per-bin
+products, the derotation) contribute about equally. With both transforms exact the lane reaches
 31 / 32 dB.
 
 The schedule leaves the input level free within a wide range. The table gives the noise-free
@@ -276,16 +277,17 @@ Constants
 A follows from the schedule (section above). ERR_SHIFT sets the error's gain into the error
 slot. At 2 the rotated errors stay unclamped up to 1.3 A, so the error slot keeps its
 headroom at OQPSK 4 dB, and with the step shift mu moved by the same amount ERR_SHIFT hardly
-matters: from 0 to 4 the converged MER stays within 0.2 dB. Per bin, the update of an 8PSK
+matters. From 0 to 4 the converged MER stays within 0.2 dB. Per bin, the update of an 8PSK
 block contracts the coefficient error by about ``96 abs(Z(k))^2 2^(ERR_SHIFT - mu - 19)``, with
 ``abs(Z(k))`` in LSB of the forward transform's output (the 96 symbol errors of the block, and
 the two transforms' 2^-(5 + 3)). ``abs(Z)^2`` grows as 4^IQ_W, so mu = 2 IQ_W - 13 keeps one
-adaptation rate at every width, the rate that IQ_W 11 and 12 had before the schedule. IQ_W 9
-had then an eighth of it, at mu = 0, the fastest the register allowed.
+adaptation rate at every width, the rate that IQ_W 11 and 12 have with every stage halving.
+IQ_W 9 with every stage halving gets an eighth of it, at mu = 0, the fastest that the register
+allows.
 
 .. list-table:: ERR_SHIFT and mu against convergence (8PSK, Es/N0 16 dB, tau -12.5 samples,
-   dispersive channel, 200 blocks from the seed; final MER, block from which the 5-block mean
-   stays within 1 dB of it)
+   dispersive channel, 200 blocks from the seed, final MER and block from which the 5-block
+   mean stays within 1 dB of it)
    :header-rows: 1
 
    * - ERR_SHIFT, mu at IQ_W 9
@@ -367,7 +369,7 @@ samples. The coefficient lag is 2, as at full rate.
 
 The seed is made for the nominal level. With the input 6 dB under full scale the lane starts
 4 dB above A (MER 1.2 dB for OQPSK, 2.6 dB for 8PSK at tau -12.5) and is within 1 dB of its
-final MER from block 10 (OQPSK) and 19 (8PSK); the final MER, 9.2 and 14.9 dB, lies 0.7 and
+final MER from block 10 (OQPSK) and 19 (8PSK). The final MER, 9.2 and 14.9 dB, lies 0.7 and
 0.6 dB under the nominal case's, the cost of the 8-bit samples that clip. With the input 14 dB
 under full scale it converges to the nominal case's MER (10.1 and 15.7 dB) more slowly, from
 block 34 and 71, because the step scales with the input's power.
@@ -387,7 +389,7 @@ Implementation loss
 
 The loss is the difference in Es/N0 at equal symbol error rate, read off the floating-point
 reference's curve. Both lanes start from coefficients trained at high Es/N0 on the same
-channel and keep adapting; 300 blocks (28,800 symbols) are counted after 120. The decisions
+channel and keep adapting, and 300 blocks (28,800 symbols) are counted after 120. The decisions
 are the signs of the LLRs at the reset LLR scale. Each design is measured against its own
 reference, which has its A, ERR_SHIFT and mu. At 16 dB the reference makes about 30 symbol
 errors, so the loss there is known to about 0.2 dB. At OQPSK 4 dB and 8PSK 10 dB carrier slips
@@ -434,8 +436,8 @@ fewer symbol errors than the reference.
      - 2.69
 
 The MER of the bit-exact lane at IQ_W 9 is at most 0.2 dB under the reference's (8PSK 16 dB:
-15.6 against 15.8 dB). IQ_W 9 now keeps every loss at 0.4 dB or less, where every stage halving
-lost 1.1 to 5.6 dB, and the wider widths gain at most 0.2 dB more.
+15.6 against 15.8 dB). IQ_W 9 keeps every loss at 0.4 dB or less, where every stage halving
+loses 1.1 to 5.6 dB, and the wider widths gain at most 0.2 dB more.
 
 .. figure:: ../build/model/implementation_loss.png
 
