@@ -5,7 +5,7 @@ Per-bin stage and coefficient update
 timing ramp and the adaptive coefficient of the element's bin, and it stores the ramped
 spectrum for the block's update. ``coef_update`` adapts the coefficients from the error slot's
 spectrum by least mean squares, and it serves the coefficient registers of the APB map on the
-same macro port. Both take the forward transform's output in position order: position p
+same macro port. Both take the forward transform's output in position order. Position p
 carries bin k = bitrev8(p), and k' = k - 256 for k >= 128 is the signed bin index. W stands for
 ``IQ_W``. The model is ``model/perbin.py``.
 
@@ -59,8 +59,8 @@ read back from ``u_spec``:
 
 mu (0 to 31) and the adaptation flag are block n's, as ``lane_seq`` captured them at the start
 of its data slot. With adaptation off nothing is written. The hardware forms rnd(P, mu) as
-(P >>> mu) + P[mu - 1], which is the same value: the half added before the shift carries into
-bit mu exactly when bit mu - 1 is set.
+(P >>> mu) + P[mu - 1], which is the same value, because the half added before the shift
+carries into bit mu exactly when bit mu - 1 is set.
 
 W(k) is the word that ``perbin`` read on port 1 for the error element, so the update needs one
 access on port 0 for each element, the write. A bin is read again only in the next slot, 256
@@ -84,13 +84,13 @@ Pipeline and latency
      - ramp looked up while position p - 1 is on ``fo``
      -
    * - c
-     - ``u_coef`` port 1 reads W(k); X R starts
+     - ``u_coef`` port 1 reads W(k), X R starts
      -
    * - c + 1
      - ``ue_*`` (error element)
      - ``u_spec`` port 1 reads Z
    * - c + 2
-     - Z written to ``u_spec`` port 0 (data); W(k) on ``coef1_dout`` and ``ue_w``; Z W starts
+     - Z written to ``u_spec`` port 0 (data), W(k) on ``coef1_dout`` and ``ue_w``, Z W starts
      -
    * - c + 3
      -
@@ -111,7 +111,7 @@ Pipeline and latency
 ``perbin`` adds 4 cycles from ``fo`` to ``y``, the figure of the critical loop's budget. Each
 product takes two cycles (a W x 16 multiply, then the sum with rounding and clamp), and W(k)
 must reach the second product together with Z, two cycles after ``fo``. That is exactly the
-macro's read latency, so port 1 is addressed in the cycle the element is on ``fo``: the
+macro's read latency, so port 1 is addressed in the cycle the element is on ``fo``. The
 address is ``fo_idx`` bit-reversed, wired from the forward transform's output register, and
 the chip select is one gate from ``fo_valid`` and ``fo_kind``. A registered address would add a
 fifth cycle.
@@ -178,10 +178,10 @@ allow. The outcomes follow from the rules.
    * - an error slot's read of its bin up to six cycles before, or in the cycle of the
        attempt, adaptation on
      - after the bin's write-back, and after the slot's last write-back (see below)
-     - a write replaces the updated value, which is lost; a read returns the updated value
+     - a write replaces the updated value, which is lost, and a read returns the updated value
    * - the same, adaptation off
      - seven cycles after the read at the latest
-     - a write stays; a read returns the unchanged value
+     - a write stays, and a read returns the unchanged value
    * - an adapting error slot's write-backs, from its cycle c0 + 7 to c0 + 262 (c0 the cycle
        of its position 0 on ``fo``)
      - in c0 + 263 at the earliest, the eighth cycle after the slot
@@ -190,11 +190,11 @@ allow. The outcomes follow from the rules.
        position 7 (bin 224) if the write would meet it, come before the write
    * - an error slot's read of its bin after the attempt
      - at the first attempt
-     - the update starts from the written value; a read returns the value before the update
+     - the update starts from the written value, and a read returns the value before the update
 
 An access is therefore presented at most 264 cycles (3.3 us) after ``coef_req`` rises, and
-never between a bin's read and its write-back. In every case a write that lands
-after a bin's update replaces it (the design review's finding DR-7). During reset of the lane
+never between a bin's read and its write-back. In every case a write that lands after a bin's
+update replaces it (the design review's finding DR-7). During reset of the lane
 domain ``coef_update`` takes no request and gives no acknowledge.
 
 Clocks and reset
@@ -204,16 +204,17 @@ Clocks and reset
 ``coef_update`` runs on ``gclk_update``, which clocks ``u_coef`` port 0 and ``u_spec`` port 1.
 ``gclk_perbin`` must run in every cycle in which ``fo`` carries a data or error element, in the
 cycle before a data block's position 0 (the position-1 angle is taken from ``meta_tau`` then),
-and for four cycles after the last element. ``gclk_update`` must run from one cycle after the first error
-element of a slot until the edge after its last write-back (eight cycles after the element
-leaves ``fo``), and while ``coef_busy`` is high. ``fo`` must carry no data or error element in
+and for four cycles after the last element. ``gclk_update`` must run from one cycle after the
+first error element of a slot until the edge after its last write-back (eight cycles after the
+element leaves ``fo``), and while ``coef_busy`` is high. ``fo`` must carry no data or error element in
 a cycle in which ``gclk_perbin`` is stopped, because ``coef_update`` takes port 1's address
 from ``fo`` to keep its accesses clear.
 
 ``rst_n`` (the lane reset) clears the tags of ``perbin``, its write strobe and ``ue_valid``, and
-the valid bits, the access state, ``coef0_csb`` and ``coef0_web`` of ``coef_update``. The products, the ramp
-registers and the memories are not reset: no result leaves before it has been formed from
-elements that came after the reset, since the outputs are qualified by the cleared tags.
+the valid bits, the access state, ``coef0_csb`` and ``coef0_web`` of ``coef_update``. The
+products, the ramp registers and the memories are not reset. No result leaves before it has been
+formed from elements that came after the reset, since the outputs are qualified by the cleared
+tags.
 
 Ports
 ~~~~~
@@ -231,28 +232,28 @@ each have one user, so their addresses are not zeroed between accesses.
      - Contract
    * - ``clk``, ``rst_n``
      - in
-     - ``gclk_perbin``; lane reset, asynchronous, active low
+     - ``gclk_perbin`` and the lane reset (asynchronous, active low)
    * - ``fo_valid``, ``fo_first``, ``fo_kind[1:0]``, ``fo_blk[1:0]``, ``fo_idx[7:0]``,
        ``fo_re``, ``fo_im`` [W-1:0]
      - in
-     - forward transform output from registers; a block's 256 positions back to back
+     - forward transform output from registers, a block's 256 positions back to back
    * - ``meta_tau`` [3:0][15:0]
      - in
      - tau by block number, steady from a cycle before the block's position 0 to its end
    * - ``y_valid``, ``y_first``, ``y_kind``, ``y_blk``, ``y_idx``, ``y_re``, ``y_im``
      - out
-     - registered, the element of ``fo`` four cycles earlier; Y for data, 0 for valid error
-       and idle elements
+     - registered, the element of ``fo`` four cycles earlier, with Y for data and 0 for valid
+       error and idle elements
    * - ``coef1_csb``, ``coef1_addr[7:0]``
      - out
-     - ``u_coef`` port 1 read in the cycle of a data or error element on ``fo``;
+     - ``u_coef`` port 1 read in the cycle of a data or error element on ``fo``, with
        ``coef1_addr`` = bitrev8(``fo_idx``) in every cycle
    * - ``coef1_dout[31:0]``
      - in
      - the wrapper's registered read data, two cycles after the address
    * - ``spec0_csb``, ``spec0_web``, ``spec0_addr[8:0]``, ``spec0_din[31:0]``
      - out
-     - ``u_spec`` port 0 write of Z, registered, two cycles after the element; ``spec0_web`` = 0
+     - ``u_spec`` port 0 write of Z, registered, two cycles after the element, ``spec0_web`` = 0
    * - ``ue_valid``, ``ue_idx[7:0]``, ``ue_blk[1:0]``, ``ue_re``, ``ue_im``
      - out
      - registered, an error element one cycle after ``fo``
@@ -269,7 +270,7 @@ each have one user, so their addresses are not zeroed between accesses.
      - Contract
    * - ``clk``, ``rst_n``
      - in
-     - ``gclk_update``; lane reset, asynchronous, active low
+     - ``gclk_update`` and the lane reset (asynchronous, active low)
    * - ``ue_*``
      - in
      - from ``perbin``, as above
@@ -287,21 +288,21 @@ each have one user, so their addresses are not zeroed between accesses.
      - the wrapper's registered read data, two cycles after the address
    * - ``coef0_csb``, ``coef0_web``, ``coef0_addr[7:0]``, ``coef0_din[31:0]``
      - out
-     - ``u_coef`` port 0: write-backs and APB accesses, registered; ``coef0_csb`` is forced
+     - ``u_coef`` port 0 for write-backs and APB accesses, registered. ``coef0_csb`` is forced
        high in the cycle of a same-address read on port 1 (rule 3)
    * - ``coef0_dout[31:0]``
      - in
      - the wrapper's registered read data, two cycles after the address
    * - ``coef_req``, ``coef_we``, ``coef_addr[7:0]``, ``coef_wdata[31:0]``
      - in
-     - from ``lane_regs``, held from the rise of ``coef_req`` to the cycle after ``coef_ack``;
-       ``coef_req`` low for at least one cycle between accesses
+     - from ``lane_regs``, held from the rise of ``coef_req`` to the cycle after ``coef_ack``,
+       with ``coef_req`` low for at least one cycle between accesses
    * - ``coef_ack``, ``coef_rdata[31:0]``
      - out
-     - one-cycle acknowledge; read data valid in that cycle only
+     - one-cycle acknowledge, with read data valid in that cycle only
    * - ``coef_busy``
      - out
-     - ``coef_req`` or an access in progress, not registered; keeps ``gclk_update`` on
+     - ``coef_req`` or an access in progress, not registered, keeps ``gclk_update`` on
 
 Verification
 ~~~~~~~~~~~~
