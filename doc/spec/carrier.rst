@@ -12,12 +12,12 @@ unsigned turns (65536 = 2 pi) unless stated otherwise. Shifts written >> are flo
 Power chain
 ~~~~~~~~~~~
 
-The estimate is Viterbi-Viterbi: M = 4 for OQPSK on all 192 samples, and M = 8 for 8PSK on
+The estimate is Viterbi-Viterbi, with M = 4 for OQPSK on all 192 samples and M = 8 for 8PSK on
 the 96 samples with j even. Both constellations give ``y^M = -|y|^M`` at zero phase, so
 phi_hat = angle(-S) / M with S the sum of the powers. The OQPSK samples are taken whole, one of
 the two parts being in transition, because a rotation mixes I and Q.
 
-The powers are formed in floating point, each term with its own exponent:
+The powers are formed in floating point, each term with its own exponent.
 
 * The sample y (W bits per part) is shifted left by n0, the smaller count of redundant sign
   bits of its two parts (0..W-1). This is exact.
@@ -29,8 +29,8 @@ The powers are formed in floating point, each term with its own exponent:
   y^M is the 12-bit mantissa times 2^-e, up to a factor common to all terms, with
   e4 = n2 + 2 n1 + 4 n0 for OQPSK and e8 = n3 + 2 e4 for 8PSK (at most 116, 7 bits).
 
-A term keeps the weight ``|y|^M``, on which the OQPSK estimate depends: with equal weights its
-transition samples (fourth-power angle near 0) would cancel its symbol samples (near pi). A
+A term keeps the weight ``|y|^M``, on which the OQPSK estimate depends, because with equal weights
+its transition samples (fourth-power angle near 0) would cancel its symbol samples (near pi). A
 fixed-point chain would need about M bits of width for every bit of signal range, and the
 equaliser's output level is not settled before the coefficients converge. The floating chain
 keeps every multiplier at 13 x 13 bits at any level.
@@ -38,8 +38,8 @@ keeps every multiplier at 13 x 13 bits at any level.
 Accumulation
 ~~~~~~~~~~~~
 
-S is a block floating-point sum: a 20-bit complex mantissa and the smallest term exponent
-seen, emin. The first term of a block loads both. Every later term t with exponent e gives
+S is a block floating-point sum, held as a 20-bit complex mantissa and the smallest term
+exponent seen, emin. The first term of a block loads both. Every later term t with exponent e gives
 
 * emin' = min(emin, e)
 * S' = (S >> (emin - emin')) + (t >> (e - emin'))
@@ -48,7 +48,7 @@ on each part. 192 terms of at most 2^11 stay within 20 bits, the floor of the sh
 included.
 
 The stagger statistic T = sum (-1)^j y_j^2 is taken from the first squaring without the
-exponents: the top 10 bits of each y^2 mantissa (mantissa >> 2), negated for odd j (11 bits),
+exponents. It adds the top 10 bits of each y^2 mantissa (mantissa >> 2), negated for odd j (11 bits),
 in a plain 18-bit sum. Leaving the exponents out weighs each term by about 1 / ``|y|^2`` (between
 1 and 2.8 times that, by the term's angle and mantissa), which keeps the large squares of the
 transition samples from swamping the statistic (see below). 8PSK forms T from its even samples
@@ -58,11 +58,11 @@ Angle
 ~~~~~
 
 A vectoring CORDIC gives the angle in 2^-18 turn. The vector is first brought into the right
-half plane: it is kept if its real part is not negative, and otherwise inverted bit by bit,
+half plane. It is kept if its real part is not negative, and otherwise inverted bit by bit,
 which is -v - (1 + j), half a turn with an offset of one step. Micro-rotation i then turns
-(x, y) towards the real axis: if y >= 0, x' = x + (y >> i), y' = y - (x >> i) and the angle
-grows by alpha_i; otherwise the signs reverse. The registers are two bits wider than the
-input. alpha_i = floor(atan(2^-i) 2^18 / (2 pi) + 0.5):
+(x, y) towards the real axis. If y >= 0, x' = x + (y >> i), y' = y - (x >> i) and the angle
+grows by alpha_i, and otherwise the signs reverse. The registers are two bits wider than the
+input. alpha_i = floor(atan(2^-i) 2^18 / (2 pi) + 0.5).
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +98,11 @@ division, is a fraction of the table step below.
 Divide, unwrap and the OQPSK resolution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With m = log2 M, phi_hat is the CORDIC angle a18 of -S read as signed and shifted:
+With m = log2 M, phi_hat is the CORDIC angle a18 of -S read as signed and shifted, as
 phi_hat = (a18 >> (2 + m)) mod 2^16, which lies in [-2^(15-m), 2^(15-m)).
 
 A block with a reference (its ``meta_noref`` clear, and a block done since reset) is unwrapped
-against the previous block's phi: phi = prev + wrap(phi_hat - prev), where wrap keeps the low
+against the previous block's phi as phi = prev + wrap(phi_hat - prev), where wrap keeps the low
 16 - m bits as a signed number, so that phi lands within pi / M of prev. The reference is
 cleared by a segment start and by a mode change (``lane_seq``), and by reset.
 
@@ -118,7 +118,7 @@ Only a 180-degree ambiguity remains, which inverts both LLRs of every symbol. Wi
 weights ``|y|^2`` the statistic is dominated by the transition samples, whose squares are the
 largest and carry no phase information. Over 1000 OQPSK segment starts at random phases and
 1.5 A, the plain sum chose the wrong quarter in 0.7% of them at Es/N0 = 10 dB, 3.5% at 7 dB and
-7.6% at 5 dB; the normalised sum chose it in none, and its angle wandered 4 degrees rms at
+7.6% at 5 dB. The normalised sum chose it in none, and its angle wandered 4 degrees rms at
 10 dB against 13.
 
 Against floating point (angle(-sum y^M) / M on the same samples), phi_hat stays within 0.15
@@ -129,7 +129,7 @@ Sine and cosine
 ~~~~~~~~~~~~~~~
 
 ``derot_slice`` takes phi once per block, at S + T_DS, and looks it up in the 1024-step table
-SC10 (``model/tables.py``, Q14): a10 = ((phi + 32) >> 6) mod 1024, c = COS[a10],
+SC10 (``model/tables.py``, Q14) with a10 = ((phi + 32) >> 6) mod 1024, c = COS[a10] and
 s = SIN[a10]. The table's step is 0.35 degree.
 
 Derotation, LLRs and decisions
@@ -152,10 +152,10 @@ so b2 is the sign of the imaginary part, b1 that of the real part, and b0 tells 
 nearer the real axis (label bit 0) from those nearer the imaginary axis.
 
 The decision d is the nearest point of radius A = 48 2^(W-9), and the error gain is G = 2 bits,
-the values of the convergence and loss studies (``model/study.py``); the LMS update drives the
+the values of the convergence and loss studies (``model/study.py``). The LMS update drives the
 lane's output towards radius A. The point parts are rounded from 16-bit fractions,
 A_x = (A K + 2^15) >> 16 with K = 46341 (A / sqrt 2), 60547 (A cos pi/8) and 25080
-(A sin pi/8):
+(A sin pi/8).
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ A_x = (A K + 2^15) >> 16 with K = 46341 (A / sqrt 2), 60547 (A cos pi/8) and 250
 
 * OQPSK: dI = A_q if rI >= 0, else -A_q (dQ likewise), eI = sat_W(dI - rI), eQ = sat_W(dQ - rQ).
 * 8PSK: if ``|rr| >= |ri|`` the point is (A_c, A_s), otherwise (A_s, A_c), with the signs of rr and
-  ri (zero counts as positive); e = sat_W(d - r) per part.
+  ri (zero counts as positive), and e = sat_W(d - r) per part.
 
 Soft beat k (k = 0..47) carries symbol 2k in [14:0] and symbol 2k + 1 in [29:15], each as
 b0, b1, b2 from the low bits up, with [30] set for 8PSK and [31] set on beat 0.
@@ -230,15 +230,15 @@ the top merges the two users of port 0 with csb AND and the rest OR.
    * - ``carrier`` samples
      - 0, write
      - L_j + 1, L_j the cycle of sample j on ``iv_*``
-     - j; OQPSK every j, 8PSK even j
+     - j (OQPSK every j, 8PSK even j)
    * - ``derot_slice`` samples
      - 1, read
      - S + T_DS + j
-     - j; OQPSK every j, 8PSK even j
+     - j (OQPSK every j, 8PSK even j)
    * - ``derot_slice`` errors
      - 0, write
      - S + T_DS + 6 + 2i
-     - 2i; {eQ, eI} or {e_im, e_re}
+     - 2i, word {eQ, eI} or {e_im, e_re}
    * - ``derot_slice`` errors
      - 0, read
      - S + 64 + 2i
@@ -255,8 +255,8 @@ block n+1 at D_n+1 + 611.
 Schedule and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-Cycle counts from the cycle L in which the last valid sample is on ``iv_*`` (sample 191 for
-OQPSK; 8PSK's last term is sample 190, in L - 1):
+Cycles are counted from the cycle L in which the last valid sample is on ``iv_*`` (sample 191
+for OQPSK, while 8PSK's last term is sample 190, in L - 1).
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ OQPSK; 8PSK's last term is sample 190, in L - 1):
      - phi in L + 13
      - phi in L + 14
 
-T is complete in L + 4, and its CORDIC finishes before S's. ``derot_slice`` counts from S:
+T is complete in L + 4, and its CORDIC finishes before S's. ``derot_slice`` counts from S.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,7 @@ T is complete in L + 4, and its CORDIC finishes before S's. ``derot_slice`` coun
      - S + T_DS
    * - sample j read on port 1
      - S + T_DS + j
-   * - c, s from the table; sample j from u_sym
+   * - c, s from the table, sample j from u_sym
      - S + T_DS + 2 + j
    * - r on the slicer (two cycles of product)
      - S + T_DS + 4 + j
@@ -315,14 +315,14 @@ T is complete in L + 4, and its CORDIC finishes before S's. ``derot_slice`` coun
 T_DS is 47. With the forward transform, ``perbin`` and the inverse transform at 14, 4 and 14
 cycles beyond the two 255-cycle fills (p = 32), the inverse transform's last valid sample of
 data slot D_n comes in L = D_n + 801, and phi in D_n + 815 at the latest. The error slot starts
-at S >= D_n + 768, so S + T_DS >= D_n + 815: phi is always there when it is taken, with no
-cycle to spare at full rate. Block n+1's phi comes at D_n+1 + 815 or later, after
+at S >= D_n + 768, so S + T_DS >= D_n + 815. phi is therefore always there when it is taken,
+with no cycle to spare at full rate. Block n+1's phi comes at D_n+1 + 815 or later, after
 S + T_DS <= D_n+1 + 303, so the phi taken is block n's. In general T_DS = p + 15, made odd.
 
 The critical loop runs from L to the first error needed, position 64 in S + 68 >= D_n + 836,
 which is 35 cycles after L. It takes 14 cycles to phi, 2 to c, s and sample 0, 2 to derotate,
 2 to slice samples 0 and 1 and present the error word, 1 to the read, 2 of read latency and 2
-to rotate: 25 cycles, so p may grow by 10 cycles, to 42. That is also where T_DS reaches its
+to rotate, 25 cycles in all, so p may grow by 10 cycles, to 42. That is also where T_DS reaches its
 limit of 57. The first soft beat enters the FIFO in S + 59 = D_n + 827 at full rate.
 
 ``carrier`` needs its clock from position 0 of the data slot (where it takes the block's mode
