@@ -117,8 +117,8 @@ PREADY, PSLVERR and PRDATA come straight from flip-flops, and the inputs reach
 flip-flops through a few gates. This keeps the port within the specification's APB budget
 of 18 ns each way.
 
-Transfer lengths, in ``pclk`` cycles from the start of the setup phase to the end of the
-cycle with PREADY:
+The table gives the transfer lengths in ``pclk`` cycles, from the start of the setup phase to
+the end of the cycle with PREADY.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ cycle with PREADY:
      - the round trip, since ``lane_regs`` decodes the address
    * - Register transfer waiting when ``presetn`` rises
      - PREADY at edge 11
-     - edges counted as below: ``rst_apb_n`` rises at edge 1, the slave samples the lane
+     - With edges counted as below, ``rst_apb_n`` rises at edge 1, the slave samples the lane
        half's state at edges 2 and 3 and takes the transfer at edge 4
    * - Any transfer seen at one of the first two edges after ``rst_n`` rises
      - 2
@@ -175,7 +175,8 @@ Collisions
 ~~~~~~~~~~
 
 APB allows one transfer at a time, and the crossing holds one word, so two APB accesses
-never meet. The outcomes where an access meets lane activity or an event on one register are:
+never meet. The table gives the outcomes where an access meets lane activity or an event on
+one register.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +236,8 @@ other half's reset, as set out under Clock-domain crossings.
 All three clocks must run while either reset is low, because each half clears itself
 against the other half's reset on its own clock.
 
-Minimum lengths at the pins, with every crossing path held to the constraints' bound of
-11.1 ns:
+The table gives the minimum lengths at the pins, with every crossing path held to the
+constraints' bound of 11.1 ns.
 
 .. list-table::
    :header-rows: 1
