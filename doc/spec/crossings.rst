@@ -17,17 +17,17 @@ synchroniser.
      - To
      - Scheme
      - Stages
-   * - ``soft_fifo``: ``wr_bin[6]``, ``wr_gray_low`` (write pointer, Gray)
+   * - ``wr_bin[6]``, ``wr_gray_low`` in ``soft_fifo`` (write pointer, Gray)
      - ``clk_lane``
      - ``clk_fec``
      - synchroniser
      - 4
-   * - ``soft_fifo``: ``rd_bin[6]``, ``rd_gray_low`` (read pointer, Gray)
+   * - ``rd_bin[6]``, ``rd_gray_low`` in ``soft_fifo`` (read pointer, Gray)
      - ``clk_fec``
      - ``clk_lane``
      - synchroniser
      - 4
-   * - ``soft_fifo``: ``words`` into ``m_data``
+   * - ``words`` into ``m_data`` in ``soft_fifo``
      - ``clk_lane``
      - ``clk_fec``
      - qualified by the write pointer
@@ -42,22 +42,22 @@ synchroniser.
      - ``clk_fec``, ``pclk``
      - synchroniser (level)
      - 2
-   * - ``apb_if``: ``req_toggle``
+   * - ``req_toggle`` in ``apb_if``
      - ``pclk``
      - ``clk_lane``
      - synchroniser
      - 4
-   * - ``apb_if``: ``req_addr``, ``req_write``, ``req_wdata`` into ``lane_regs``: ``cap_*``
+   * - ``req_addr``, ``req_write``, ``req_wdata`` in ``apb_if`` into ``cap_*`` in ``lane_regs``
      - ``pclk``
      - ``clk_lane``
      - qualified by ``req_toggle``
      -
-   * - ``lane_regs``: ``ack_toggle``
+   * - ``ack_toggle`` in ``lane_regs``
      - ``clk_lane``
      - ``pclk``
      - synchroniser
      - 4
-   * - ``lane_regs``: ``ack_rdata``, ``ack_error`` into ``apb_if``: ``prdata``, ``pslverr``
+   * - ``ack_rdata``, ``ack_error`` in ``lane_regs`` into ``prdata``, ``pslverr`` in ``apb_if``
      - ``clk_lane``
      - ``pclk``
      - qualified by ``ack_toggle``
