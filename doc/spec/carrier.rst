@@ -48,11 +48,11 @@ on each part. 192 terms of at most 2^11 stay within 20 bits, the floor of the sh
 included.
 
 The stagger statistic T = sum (-1)^j y_j^2 is taken from the first squaring without the
-exponents. It adds the top 10 bits of each y^2 mantissa (mantissa >> 2), negated for odd j (11 bits),
-in a plain 18-bit sum. Leaving the exponents out weighs each term by about 1 / ``|y|^2`` (between
-1 and 2.8 times that, by the term's angle and mantissa), which keeps the large squares of the
-transition samples from swamping the statistic (see below). 8PSK forms T from its even samples
-as well and does not use it.
+exponents. It adds the top 10 bits of each y^2 mantissa (mantissa >> 2), negated for odd j (11
+bits), in a plain 18-bit sum. Leaving the exponents out weighs each term by about 1 / ``|y|^2``
+(between 1 and 2.8 times that, by the term's angle and mantissa), which keeps the large squares
+of the transition samples from swamping the statistic (see below). 8PSK forms T from its even
+samples as well and does not use it.
 
 Angle
 ~~~~~

@@ -68,9 +68,9 @@ its error slot start.
 - ``hold_last`` from ``lane_seq`` is high, so the beat is not taken from D_n + 511 to E_n.
 
 Both cases make up rule 3 of the slot schedule, and the second is explained under last-beat
-hold. With the input saturated, a block's last beat is taken in cycle D_n + 256, the cycle in which the slot
-of the block before becomes free. The block then waits one slot for its own data slot at
-D_n + 512, and the second case never arises.
+hold. With the input saturated, a block's last beat is taken in cycle D_n + 256, the cycle in
+which the slot of the block before becomes free. The block then waits one slot for its own data
+slot at D_n + 512, and the second case never arises.
 
 Rule 3 also keeps the slot being written free without a check of its own. That slot last held
 the block four back, whose data slot ended before that of the block two back, for which the

@@ -175,8 +175,9 @@ The butterflies round half up. Half up errs by 0 or +1/2, so half of its mean sq
 1/8 LSB^2 is a fixed mean of +1/4. Round half to even, or ORing the dropped bit into the LSB,
 has the same mean square error and no mean. Through the later stages the mean of half up
 collects in a few places. The forward transform's collects in the bins next to DC, and the
-inverse's in the first output positions, which lie in the overlap that the lane discards. With this schedule
-half up therefore leaves less error on the valid samples than either unbiased rule.
+inverse's in the first output positions, which lie in the overlap that the lane discards. With
+this schedule half up therefore leaves less error on the valid samples than either unbiased
+rule.
 
 The twiddle products use ``cmul`` with the Q14 table TW16 (``model/tables.py``):
 

@@ -206,9 +206,9 @@ Clocks and reset
 cycle before a data block's position 0 (the position-1 angle is taken from ``meta_tau`` then),
 and for four cycles after the last element. ``gclk_update`` must run from one cycle after the
 first error element of a slot until the edge after its last write-back (eight cycles after the
-element leaves ``fo``), and while ``coef_busy`` is high. ``fo`` must carry no data or error element in
-a cycle in which ``gclk_perbin`` is stopped, because ``coef_update`` takes port 1's address
-from ``fo`` to keep its accesses clear.
+element leaves ``fo``), and while ``coef_busy`` is high. ``fo`` must carry no data or error
+element in a cycle in which ``gclk_perbin`` is stopped, because ``coef_update`` takes port 1's
+address from ``fo`` to keep its accesses clear.
 
 ``rst_n`` (the lane reset) clears the tags of ``perbin``, its write strobe and ``ue_valid``, and
 the valid bits, the access state, ``coef0_csb`` and ``coef0_web`` of ``coef_update``. The
