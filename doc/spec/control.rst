@@ -501,8 +501,8 @@ with the lane idle, that very cycle.
      - at most 257
      - at most 257 + 827 = 1,084
 
-The requirement's 1,100 cycles are therefore met with 16 cycles to spare, 17 for 8PSK. The
-top-level testbench measures to the soft output port, a few ``clk_fec`` periods later, and
+The specification's limit of 1,100 cycles is therefore met with 16 cycles to spare, 17 for 8PSK.
+The top-level testbench measures to the soft output port, a few ``clk_fec`` periods later, and
 prints 1,089 cycles for the saturated workload.
 
 A short FIFO or ``CTRL.enable`` = 0 delays the slots, and a block's latency grows by the wait.
