@@ -8,7 +8,7 @@
 # of them at the fast corner would otherwise need hold buffers that the functional output budget
 # at the slow corner has no room for.
 
-global clock_pads clock_hub_sizes clock_roots
+global clock_pads clock_hub_sizes clock_roots hub_pad_least
 
 # delay cells for branches, longest first, with their delay in ns at the slow corner driving a
 # top driver beside them (about 0.04 pF); the stronger variants keep the top driver's input edge
@@ -18,7 +18,11 @@ set clock_pads {
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.80
   sky130_fd_sc_hd__clkdlybuf4s15_2 0.60
   sky130_fd_sc_hd__clkbuf_4        0.40
+  sky130_fd_sc_hd__clkbuf_2        0.25
 }
+# hubs take only the delay cells down to this delay (ns): a weaker cell before a hub inverter
+# slows the hub's own edge by more than the table says
+set hub_pad_least 0.3
 # hub inverters from fast to slow: one step adds 0.13 to 0.21 ns at the slow corner (0.25 pF)
 set clock_hub_sizes {
   sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_6
@@ -112,7 +116,7 @@ proc balance_new_pad {cell top} {
 # again from the time the branch would end without them; a later one only adds to them, since the
 # table's delays are those of one load and the cells' own nets have no extracted wires yet.
 proc clock_balance {corner least {fresh 1}} {
-  global clock_roots clock_pads clock_hub_sizes balance_end balance_children
+  global clock_roots clock_pads clock_hub_sizes balance_end balance_children hub_pad_least
   set block [ord::get_db_block]
   set changed 0
   foreach {tree name clock} $clock_roots {
@@ -194,6 +198,7 @@ proc clock_balance {corner least {fresh 1}} {
             set need [expr {$branch_end - $balance_end($inst)}]
             # a hub far ahead of its branch gets delay cells first, the rest by its size
             foreach {cell delay} $clock_pads {
+              if {$delay < $hub_pad_least} continue
               while {$need - $delay > -$least / 2} {
                 balance_new_pad $cell $inst
                 set need [expr {$need - $delay}]

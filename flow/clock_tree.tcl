@@ -6,7 +6,7 @@
 source $::env(FLOW_DIR)/padding.tcl
 
 # the flow sources this inside a procedure; what the procedures below read is global
-global block db dbu core_x0 core_y0 core_x1 core_y1 strip_x clock_cells clock_loads_pf clock_fanout \
+global block db dbu branch_sinks branch_span direct_reach core_x0 core_y0 core_x1 core_y1 strip_x clock_cells clock_loads_pf clock_fanout \
   wire_pf_per_um trunk_step pin_pf clock_count
 
 set block [ord::get_db_block]
@@ -40,8 +40,14 @@ set clock_fanout {
 # express levels split by three until at most three hubs are left to an inverter
 set express_group 3
 set express_split 3
+# sinks that one branch below the root mux takes before its gate (or stand-in) is copied
+set branch_sinks 1100
+# and the half-perimeter (um) of the box around those sinks
+set branch_span 1000.0
 set wire_pf_per_um 0.0002
 set trunk_step 1100.0
+# a root mux this close to a clock pin (um) takes the pin's wire without a trunk
+set direct_reach 400.0
 
 # input capacitance in pF of the cells that clock nets meet
 set pin_pf {
@@ -391,18 +397,55 @@ foreach {tree name port} $roots {
     }
   }
   if {[llength $branches]} {
-    set stand [odb::dbInst_create $block [clock_master stand] ctree_${tree}_stand]
-    set net [clock_new_net ctree_${tree}_stand]
-    foreach load [clock_loads $root_net] {
-      set iterm [lindex $load 2]
-      if {[clock_is_gate [$iterm getInst]]} continue
-      $iterm disconnect
-      $iterm connect $net
+    set free [lmap load [clock_loads $root_net] {
+      if {[clock_is_gate [[lindex $load 2] getInst]]} continue
+      set load
+    }]
+    set index 0
+    foreach part [clock_parts $free [expr {int(ceil([llength $free] / double($branch_sinks)))}]] {
+      set name ctree_${tree}_stand[expr {$index ? $index : ""}]
+      set stand [odb::dbInst_create $block [clock_master stand] $name]
+      set net [clock_new_net $name]
+      foreach load $part {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [clock_output $stand] connect $net
+      [clock_input $stand] connect $root_net
+      lappend branches [list $stand ctree_${tree}[expr {$index ? $index : ""}]]
+      incr index
     }
-    [clock_output $stand] connect $net
-    [clock_input $stand] connect $root_net
-    lappend branches [list $stand ctree_${tree}]
   }
+
+  # a gate with more sinks, or sinks spread wider, than a branch takes well is copied, each copy
+  # taking a part of them by place, so that no top driver carries a long wire and a wide fan-out
+  # together
+  set copies {}
+  foreach branch $branches {
+    lassign $branch gate prefix
+    if {![clock_is_gate $gate]} continue
+    set net [[clock_output $gate] getNet]
+    set loads [clock_loads $net]
+    set count [expr {max(ceil([llength $loads] / double($branch_sinks)), ceil([clock_span $loads] / $branch_span))}]
+    set parts [clock_parts $loads [expr {int($count)}]]
+    for {set index 1} {$index < [llength $parts]} {incr index} {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      set out [clock_new_net [$copy getName]]
+      [clock_output $copy] connect $out
+      foreach load [lindex $parts $index] {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      lappend copies [list $copy ${prefix}$index]
+    }
+  }
+  lappend branches {*}$copies
 
   set index 0
   foreach branch $branches {
@@ -467,6 +510,10 @@ proc clock_trunk {port taps} {
   set inverters 0
   foreach tap $taps {
     lassign $tap tap_y iterm
+    if {abs($tap_y - $pin_y) <= $::direct_reach} {
+      $iterm connect $port_net
+      continue
+    }
     set joined 0
     foreach way $ways {
       lassign $way from to net
@@ -498,7 +545,7 @@ foreach {tree name port} $roots {
   set mux [$block findInst $name]
   lappend scan_taps [list [dict get $root_y $tree] [$mux findITerm A1]]
   lassign [clock_pin_location $port] pin_x pin_y
-  if {abs($pin_y - [dict get $root_y $tree]) > 60.0} {
+  if {abs($pin_y - [dict get $root_y $tree]) > $direct_reach} {
     clock_trunk $port [list [list [dict get $root_y $tree] [$mux findITerm A0]]]
   }
 }

@@ -21,7 +21,7 @@ set rows {
 # east column; every macro has pins on all four edges
 set channel_south 60.0
 set channel_rows 80.0
-set channel_middle 60.0
+set channel_middle 200.0
 set channel_east 40.0
 
 # most cell density in percent that the placer may give the channels beside and between the macros
@@ -29,9 +29,8 @@ set channel_density 10
 set row_channel_density 40
 set mouth_length 120.0
 
-# reach of the clk_lane tree from its pin, in um, and the width of the blockage steps beyond it
-set clock_reach 3300.0
-set reach_step 50.0
+# logic may stand this far north of row D's channel, and the rest of the outline stays empty
+set logic_reach 120.0
 
 # top edges 0.8 um above a multiple of 6.9 um, where the macros' met4 pins meet the tracks
 set top_grid 6.9
@@ -90,39 +89,27 @@ foreach {row west east} $rows {
   set below [expr {$top + $channel_rows}]
 }
 
-# the channels are the only way between the rows and the columns; the placer may use them only
-# thinly, so that their wires keep the tracks (the middle and east channels from row A to row D,
-# and the channels between rows)
+# the band between the columns holds the return path's logic beside its macros; the channel east
+# of the east column and those between the rows are for wires, and the placer may use them only
+# thinly (the row channels' mouths least)
 set middle_x0 [expr {$west_x + $west_w}]
 set middle_x1 $east_x
 set rows_y0 [expr {$core_y0 + $channel_south}]
 set rows_y1 [expr {$below - $channel_rows}]
-create_blockage -region [list $middle_x0 $rows_y0 $middle_x1 $rows_y1] -max_density $channel_density
 create_blockage -region [list [expr {$east_x + $east_w}] $rows_y0 $core_x1 $rows_y1] -max_density $channel_density
 foreach {x0 y0 y1} $row_gaps {
-  set mouth_x0 [expr {$middle_x0 - $mouth_length}]
-  set mouth_x1 [expr {$middle_x1 + $mouth_length}]
   set west_mouth [expr {$x0 + $mouth_length / 2}]
-  create_blockage -region [list $west_mouth $y0 $mouth_x0 $y1] -max_density $row_channel_density
-  create_blockage -region [list $mouth_x1 $y0 [expr {$east_x + $east_w}] $y1] -max_density $row_channel_density
-  # the mouths: the west end of each row channel, and where it meets the middle one
+  create_blockage -region [list $west_mouth $y0 $middle_x0 $y1] -max_density $row_channel_density
+  create_blockage -region [list $middle_x1 $y0 [expr {$east_x + $east_w}] $y1] -max_density $row_channel_density
   create_blockage -region [list $x0 $y0 $west_mouth $y1] -max_density $channel_density
-  create_blockage -region [list $mouth_x0 $y0 $middle_x0 $y1] -max_density $channel_density
-  create_blockage -region [list $middle_x1 $y0 $mouth_x1 $y1] -max_density $channel_density
 }
 
-# clk_lane reaches its sinks from the pin at the south-west corner; beyond about 3.4 mm (Manhattan)
-# its tree outgrows the 3.5 ns insertion limit, so the north-east stays free of cells, in steps
-set pin_box [[lindex [[$block findBTerm clk_lane] getBPins] 0] getBBox]
-set pin_x [expr {[$pin_box xMin] / double($dbu)}]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+# every clk_lane sink within reach of its root, so the placer leaves the outline north of row D's
+# channel and a short strip beyond it empty (a cap, since the rows and taps go on there)
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-for {set x $core_x0} {$x < $core_x1} {set x [expr {$x + $reach_step}]} {
-  set y [expr {$pin_y + $clock_reach - ($x + $reach_step - $pin_x)}]
-  if {$y < $core_y1} {
-    create_blockage -region [list $x [expr {max($y, $below - $channel_rows)}] [expr {min($x + $reach_step, $core_x1)}] $core_y1] -soft
-  }
-}
+set logic_top [expr {$below + $logic_reach}]
+create_blockage -region [list $core_x0 $logic_top $core_x1 $core_y1] -max_density 1
+utl::info FLW 913 [format "logic kept south of %.1f um" $logic_top]
 
 set macros [llength [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue

@@ -1,11 +1,9 @@
 # every pin on the west edge, in the spine's tap order from the south, and the pin file for the spine
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set die_top [expr {[$die yMax] / double($dbu)}]
 set pin_layer met3
-set pitch 4.08
+set pitch 2.72
 
 proc bits {name width} {
   set names {}
@@ -15,28 +13,26 @@ proc bits {name width} {
   return $names
 }
 
-# groups from the south: the first pin's height and the ports in order; the sample and soft output
-# pins face row A (u_intake_buf, and the FIFO beside u_sym), the APB group lies north of row D
-# with its pclk logic, and the test pins end at the north corner with scan_clk
+# groups from the south, packed with a gap between groups from clk_lane, which stands level with
+# the middle of the lane's logic rather than at the corner, so that its tree reaches north and
+# south alike; scan_clk, third in the test group, and clk_lane both enter within about 0.3 mm of
+# the lane's root mux
+set first_pin 760.0
+set group_gap 12.0
 set groups [list \
-  lane   40.0   [list clk_lane rst_n] \
-  sample 60.0   [concat s_valid s_ready [bits s_data 32]] \
-  soft   260.0  [concat m_valid m_ready [bits m_data 32]] \
-  fec    410.0  [list clk_fec] \
-  apb    2060.0 [concat [bits paddr 12] psel penable pwrite [bits pwdata 32] [bits prdata 32] pready pslverr presetn] \
-  pclk   2420.0 [list pclk] \
-  test   [expr {$die_top - 180.0}] [concat test_mode scan_en [bits scan_in 16] [bits scan_out 16]] \
-  scan   [expr {$die_top - 30.0}] [list scan_clk] \
+  lane   [list clk_lane rst_n] \
+  sample [concat s_valid s_ready [bits s_data 32]] \
+  soft   [concat m_valid m_ready [bits m_data 32]] \
+  fec    [list clk_fec] \
+  apb    [concat [bits paddr 12] psel penable pwrite [bits pwdata 32] [bits prdata 32] pready pslverr presetn] \
+  pclk   [list pclk] \
+  test   [concat test_mode scan_en scan_clk [bits scan_in 16] [bits scan_out 16]] \
 ]
 
 set rows {}
 set placed 0
-set last_y 0.0
-foreach {group start ports} $groups {
-  if {$start < $last_y + $pitch} {
-    utl::error FLW 901 "pin group $group at $start um overlaps the group below it"
-  }
-  set y $start
+set y $first_pin
+foreach {group ports} $groups {
   foreach port $ports {
     if {[$block findBTerm $port] eq "NULL"} {
       utl::error FLW 902 "the design has no port $port"
@@ -47,9 +43,9 @@ foreach {group start ports} $groups {
     lappend rows [list [incr placed] $port $group west $pin_layer \
       [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] \
       [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
-    set last_y $y
     set y [expr {$y + $pitch}]
   }
+  set y [expr {$y + $group_gap}]
 }
 
 set unplaced {}

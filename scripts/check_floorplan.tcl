@@ -180,7 +180,7 @@ proc bits {name width} {
 }
 set order [concat clk_lane rst_n s_valid s_ready [bits s_data 32] m_valid m_ready [bits m_data 32] clk_fec \
   [bits paddr 12] psel penable pwrite [bits pwdata 32] [bits prdata 32] pready pslverr presetn pclk \
-  test_mode scan_en [bits scan_in 16] [bits scan_out 16] scan_clk]
+  test_mode scan_en scan_clk [bits scan_in 16] [bits scan_out 16]]
 set found {}
 set ok 1
 set text {}
