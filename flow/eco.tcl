@@ -1,6 +1,6 @@
 # ECO on the routed database, by extracted wires (the kit's rules: max for the slow corner, min for
-# the fast one): the clock trees balanced again, hold and, where it fails, setup repaired at both
-# corners, the changed nets routed again and the router's rules checked
+# the fast one): the clock trees balanced again, slew, hold and, where it fails, setup repaired at
+# both corners, the changed nets routed again and the router's rules checked
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set reports $::env(REPORTS_DIR)
 
@@ -30,6 +30,9 @@ clock_balance_trees slow 3.0 0.05 0.1
 detailed_placement
 clock_balance_report slow
 
+# slew by extracted wires: a few long nets pass the 1 ns limit at the slow corner only once
+# extracted
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0.0 -verbose
