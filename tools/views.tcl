@@ -1,35 +1,152 @@
-# Hand-off views of the routed lane, one corner and one mode per laypnr session, because with
-# several corners loaded the fast view takes the slow clock-to-output and hides hold misses at
-# the chip level. Reads VIEW_ODB, VIEW_MODE (func or shift), VIEW_CORNER (ss, tt or ff),
-# VIEW_OUT; writes the LEF abstract, the Liberty timing model, the netlist and the SPEF.
+# One laypnr session of the hand-off views, chosen by VIEW_STEP:
+#   spef      the parasitics of one corner (VIEW_CORNER), from the kit's rules for that corner
+#   lib       the timing model of one mode (VIEW_MODE) at one corner
+#   sdc       the sign-off constraints of one mode at one corner, resolved on the layout
+#   abstract  the LEF abstract and the netlist
+# Each timing view has a session of its own, because with several corners loaded the fast view
+# takes the slow clock-to-output and hides hold misses at the chip level.
 
-set mode $::env(VIEW_MODE)
-set corner $::env(VIEW_CORNER)
+set step $::env(VIEW_STEP)
 set out $::env(VIEW_OUT)
-set libs [dict create \
-  ss [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib] \
-  tt [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib] \
-  ff [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]]
-foreach lib [dict get $libs $corner] {
-  read_liberty $lib
+set header $::env(VIEW_HEADER)
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set_thread_count $::env(VIEW_THREADS)
+
+# the tool's first line names it; the views carry the project's own
+proc replace_header {file comment} {
+  set handle [open $file r]
+  set text [read $handle]
+  close $handle
+  set first [string first "\n" $text]
+  if {![string match "*generated-by:*" [string range $text 0 $first]]} {
+    error "$file: no generator line to replace"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle "$comment[string range $text $first end]"
+  close $handle
 }
+
+# The abstract blocks every layer in use over the whole die, met5 too, which would bury the supply
+# pins. met5 holds only the horizontal supply straps and fill, so it is blocked between the straps.
+proc open_met5 {raw lef} {
+  set handle [open $raw r]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set straps {}
+  set supplies {}
+  set section ""
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^  SIZE ([0-9.]+) BY ([0-9.]+)} $line -> width height]} continue
+    if {[string match "  OBS*" $line]} break
+    if {[regexp {^  PIN (\S+)} $line -> section]} {
+      set layer ""
+      continue
+    }
+    if {[regexp {^    USE (POWER|GROUND)} $line]} {
+      lappend supplies $section
+    }
+    if {[regexp {^ +LAYER (\S+) ;} $line -> layer]} continue
+    if {$layer eq "met5" && [regexp {^ +RECT +(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      lappend straps [list $y0 $y1 $x0 $x1 $section]
+    }
+  }
+  set open {}
+  set below 0
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap y0 y1 x0 x1 net
+    if {$net ni $supplies || $y0 < $below} {
+      error "$raw: met5 shape of $net at y $y0 is no horizontal supply strap"
+    }
+    if {$y0 > $below} {
+      lappend open [list 0 $below $width $y0]
+    }
+    if {$x0 > 0} {
+      lappend open [list 0 $y0 $x0 $y1]
+    }
+    if {$x1 < $width} {
+      lappend open [list $x1 $y0 $width $y1]
+    }
+    set below $y1
+  }
+  if {$below < $height} {
+    lappend open [list 0 $below $width $height]
+  }
+
+  set handle [open $lef w]
+  set in_obs 0
+  set skip 0
+  foreach line [lrange $lines 0 end-1] {
+    if {[string match "  OBS*" $line]} {
+      set in_obs 1
+    }
+    if {$in_obs && [regexp {^ +LAYER (\S+) ;} $line -> layer]} {
+      set skip [expr {$layer eq "met5"}]
+      if {$skip} {
+        puts $handle $line
+        foreach box $open {
+          puts $handle "     RECT  [join $box] ;"
+        }
+        continue
+      }
+    }
+    if {$in_obs && [string match "  END*" $line]} {
+      set in_obs 0
+      set skip 0
+    }
+    if {!$skip} {
+      puts $handle $line
+    }
+  }
+  close $handle
+}
+
+# libraries of the corner
+set cell_libs {ss sky130_fd_sc_hd__ss_100C_1v60 tt sky130_fd_sc_hd__tt_025C_1v80 ff sky130_fd_sc_hd__ff_n40C_1v95}
+set rc_rules {ss max tt nom ff min}
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $cell_libs $corner].lib
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
+set rc [dict get $rc_rules $corner]
 
-set ::env(SIGNOFF_MODE) $mode
-set ::env(VIEW_NO_CLOCK_DRIVER) 1
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_timing_model -library_name demod_lane_${mode}_${corner} $out/demod_lane.${mode}.${corner}.lib
-
-if {$mode eq "func" && $corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/demod_lane.lef
-  write_verilog $out/demod_lane.v
-  write_spef $out/demod_lane.spef
+if {$step eq "spef"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+  write_spef $out/demod_lane.$rc.spef
+  exit
 }
-write_sdc $out/demod_lane.${mode}.${corner}.sdc
+
+if {$step eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $out/demod_lane.lef.raw
+  write_verilog $out/demod_lane.v
+  open_met5 $out/demod_lane.lef.raw $out/demod_lane.lef
+  file delete $out/demod_lane.lef.raw
+  replace_header $out/demod_lane.lef "# $header"
+  exit
+}
+
+# timing steps: the corner's parasitics and the sign-off constraints of the mode
+read_spef $out/demod_lane.$rc.spef
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+
+if {$step eq "lib"} {
+  # without the clock pins' driver, which the model would count into every arc
+  set ::env(VIEW_NO_CLOCK_DRIVER) 1
+  read_sdc $::env(SDC_FILE)
+  write_timing_model -library_name demod_lane_${mode}_${corner} $out/demod_lane.$mode.$corner.lib
+  replace_header $out/demod_lane.$mode.$corner.lib "/* $header */"
+  exit
+}
+
+if {$step eq "sdc"} {
+  read_sdc $::env(SDC_FILE)
+  write_sdc $out/demod_lane.$mode.$corner.sdc
+  replace_header $out/demod_lane.$mode.$corner.sdc "# $header"
+  exit
+}
+
+error "VIEW_STEP '$step' is none of spef, lib, sdc, abstract"
