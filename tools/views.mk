@@ -56,3 +56,12 @@ VIEW_FILES := $(addprefix $(VIEWS)/demod_lane.,lef v gds pins.csv $(foreach c,$(
 
 .PHONY: views
 views: $(VIEW_FILES)
+
+# the small views kept in the repository, compared with each rebuild by the sign-off
+.PHONY: views-commit check-views
+views-commit: views
+	mkdir -p $(CURDIR)/views
+	cp $(addprefix $(VIEWS)/demod_lane.,pins.csv lef $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(m).$(c).lib))) $(CURDIR)/views/
+
+check-views: views
+	python3 $(CURDIR)/scripts/check_views.py $(VIEWS) $(FINAL_DEF)
