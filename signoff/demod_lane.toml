@@ -97,3 +97,16 @@ reason = "the held response, taken in pclk only after the synchronised acknowled
 [power]
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# hand-off views kept in the repository (make views-commit)
+[[rebuilt]]
+committed = "views/demod_lane.lef"
+built = "build/views/demod_lane.lef"
+
+[[rebuilt]]
+committed = "views/demod_lane.*.lib"
+built = "build/views/demod_lane.*.lib"
+
+[[rebuilt]]
+committed = "views/demod_lane.pins.csv"
+built = "build/views/demod_lane.pins.csv"
