@@ -36,14 +36,15 @@ Hand-off
      - ``make views``
      - not built yet
    * - SPEF
-     - Parasitics of the routed block, one file per corner
+     - Parasitics of the routed block, one file per extraction corner from the kit's rules
+       (``max`` for ss, ``nom`` for tt, ``min`` for ff)
      - ``make views``
-     - not built yet
+     - built, not in the repository
    * - SDC
-     - ``constraints/demod_lane.sdc``, one file for both modes, chosen by the variable
-       ``SIGNOFF_MODE`` (``func`` or ``shift``)
-     - in the repository
-     - present
+     - ``constraints/demod_lane.sdc`` resolved on the layout for each mode at each corner,
+       because the port budgets count from a register chosen at that corner's mean clock arrival
+     - ``make views``
+     - built, not in the repository
    * - Pin file
      - ``demod_lane.pins.csv`` with each pin's order, port, group, edge, layer and
        position in um
@@ -51,8 +52,13 @@ Hand-off
      - written at each floorplan
 
 The pin file is written by the pin script into the layout flow's results folder
-(``build/flow/orfs/results/sky130hd/demod_lane/base``). ``make views`` is the Makefile's target
-for the other views, and the open items below list what it still lacks.
+(``build/flow/orfs/results/sky130hd/demod_lane/base``). ``make views`` writes every view into
+``build/views``, each in a session of its own with one corner loaded. The timing models are
+written without the clock pins' driving cell, which the chip's own tree replaces. The pin file,
+the LEF and the six timing models are also kept in ``views/`` and are compared with every
+rebuild by the sign-off. ``make views-commit`` renews them and ``make check-views`` checks the
+views against the layout. The committed views come from the routed layout of the release run
+of e2daf7a (RELEASE-RUN: commit and command of the final layout to be filled in).
 
 Outline and pins
 ----------------
