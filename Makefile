@@ -1,12 +1,3 @@
-# Snezka-DEMOD lane: build, test and sign-off entry points.
-#
-#   make test      what CI runs: model tests, unit benches, the function sign-off
-#                  (lock, design, bench, mutants, coverage), the flow through global placement with its
-#                  early sign-off and floorplan check, and equivalence of that netlist to the RTL
-#   make signoff   the whole flow from a clean checkout to GDS, the full sign-off and the
-#                  project's own measurement scripts
-#   make views     the hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
-
 SHELL   := /bin/bash
 PYTHON  ?= /usr/bin/python3
 SIGNOFF ?= signoff
@@ -15,6 +6,7 @@ JOBS    ?= 8
 
 .PHONY: test model-test unit-test function signoff measure clean
 
+# continuous integration
 test: model-test unit-test function ci-flow
 
 model-test:
@@ -30,11 +22,11 @@ include tools/flow.mk
 include tools/route.mk
 include tools/views.mk
 
-# the whole sign-off of the routed lane, then the project's own measurements on the same layout;
-# both run to the end, and the target fails if either fails
+# release: layout, views, sign-off with its record, and the project's measurements; both checks
+# run to the end, and the target fails if either fails
 SIGNOFF_OUT := build/signoff/demod_lane
 signoff: final views
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) | tee build/signoff.log; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out $(SIGNOFF_OUT) | tee build/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
