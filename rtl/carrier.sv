@@ -1,34 +1,11 @@
 `default_nettype none
-//! Carrier phase estimate: Viterbi-Viterbi per block, unwrapped against the previous block.
-//!
-//! Sits at the end of the return path, beside u_sym. It takes the inverse transform's natural-
-//! order stream (positions 64..255 are the 192 valid samples j = 0..191), writes each sample it
-//! keeps to u_sym port 0 at address j for derot_slice, and raises the samples to the M-th power:
-//! all 192 to the 4th for OQPSK, the 96 with j even to the 8th for 8PSK. After the block's last
-//! term it closes: phi_hat = angle(-S) / M by CORDIC, then the unwrap against the previous phi,
-//! or without a reference, for OQPSK, the choice between phi_hat and phi_hat + 90 degrees that
-//! agrees with half the angle of the stagger statistic T = sum (-1)^j y_j^2, whose terms are
-//! taken without their exponents (weights near 1 / |y|^2: at Es/N0 = 10 dB none of 1000 starts
-//! resolved wrong, against 0.7% with the plain squares).
-//!
-//! The powers are floating point: each sample is normalised without loss, each squaring keeps
-//! 12 bits after a shift of 0..4, and the shifts make the term's exponent. A fixed-point chain
-//! would need some 8 bits of width per bit of signal range for the eighth power (the equaliser's
-//! output level is not known before it converges); this one keeps every multiplier at 13 x 13
-//! and the weight |y|^M of each term, which the OQPSK estimate relies on.
-//!
-//! Latency, from the cycle in which the last valid sample is on iv_* (L): the sum is complete
-//! in L+7 (OQPSK) or L+8 (8PSK, whose last term is sample 190, one cycle earlier, but which
-//! has one more squaring); the CORDIC takes 5 cycles; the unwrap one; phi and phi_valid appear
-//! in L+13 (OQPSK) or L+14 (8PSK). The stagger statistic is complete in L+4 and its 6-rotation
-//! CORDIC runs beside the main one.
 module carrier #(
     parameter int IQ_W = 10
 ) (
-    //! gclk_carrier: on from the data slot's position 0 through phi_valid
+    // clock gated off between blocks
     input  wire clk,
     input  wire rst_n,
-    //! inverse transform output, natural order; data kind only is used
+    // inverse transform output
     input  wire                   iv_valid,
     input  wire                   iv_first,
     input  wire [1:0]             iv_kind,
@@ -36,26 +13,26 @@ module carrier #(
     input  wire [7:0]             iv_idx,
     input  wire signed [IQ_W-1:0] iv_re,
     input  wire signed [IQ_W-1:0] iv_im,
-    //! block metadata from lane_seq, taken at position 0
-    input  wire [3:0] meta_mode,    //! 0 OQPSK, 1 8PSK
-    input  wire [3:0] meta_noref,   //! no unwrap reference for this block
-    //! u_sym port 0, write only; csb = 1 and zeros when idle (merged with derot_slice's use)
+    // block metadata, taken at position 0
+    input  wire [3:0] meta_mode, // 0 oqpsk, 1 8psk
+    input  wire [3:0] meta_noref,
+    // u_sym port 0, write only
     output logic        sym0_csb_car,
     output logic        sym0_web_car,
     output logic [7:0]  sym0_addr_car,
     output logic [31:0] sym0_din_car,
-    //! the block's phase in 16-bit turns, held until the next block's
+    // block phase in 16-bit turns
     output logic        phi_valid,
     output logic [1:0]  phi_blk,
     output logic [15:0] phi
 );
 
-  localparam int MANT_W    = 12;   // power chain mantissas
-  localparam int EXP_W     = 7;    // term exponent of the eighth power: up to 8 (W - 1) + 28
+  localparam int MANT_W    = 12;
+  localparam int EXP_W     = 7;    // up to 8 (W - 1) + 28
   localparam int ACC_W     = 20;   // 192 terms of up to 2^11
-  localparam int T_MANT_W  = 10;   // stagger statistic's term mantissa
+  localparam int T_MANT_W  = 10;
   localparam int T_ACC_W   = 18;
-  localparam int CORDIC_DROP = 4;  // sum bits below the CORDIC's input
+  localparam int CORDIC_DROP = 4;  // sum bits below the cordic input
   localparam int CORDIC_ITER = 10;
   localparam int T_CORDIC_ITER = 6;
   localparam logic [15:0] QUARTER_TURN = 16'h4000;
@@ -76,7 +53,7 @@ module carrier #(
   logic [3:0]             norm_shift;
   logic [3:0]             norm_tag;
 
-  // square 1 (y^2), 2 (y^4), 3 (y^8); tags {valid, first, last}, with odd j below for T
+  // squares y^2, y^4, y^8 with tags {valid, first, last}
   logic signed [MANT_W-1:0] sq1_re;
   logic signed [MANT_W-1:0] sq1_im;
   logic [2:0]               sq1_shift;
@@ -122,9 +99,7 @@ module carrier #(
   logic        keep_hat;
   logic [15:0] phi_ref;
   logic [15:0] phi_new;
-  // the CORDIC takes the sum's top bits, the angles' low bits fall below the division by M,
-  // only the top two bits of the stagger test and the low bits of the unwrap step count, and
-  // nothing waits for T's angle, which is ready five cycles before S's
+  // only some bits of these are read
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [ACC_W-1:0] s_acc_re;
   logic signed [ACC_W-1:0] s_acc_im;
@@ -135,7 +110,7 @@ module carrier #(
   logic [15:0]             step;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // ------------------------------------------------------------------ block metadata
+  // block metadata
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_q   <= '0;
@@ -148,9 +123,8 @@ module carrier #(
     end
   end
 
-  // ------------------------------------------------------------------ take, normalise, store
-  // 8PSK keeps only the symbol instants, j even: those are all that derot_slice reads.
-  // in_differ[k] marks bit IQ_W-2-k differing from the bit above it in either part.
+  // take, normalise, store
+  // 8psk keeps only the symbol instants (j even), the only samples that derot_slice reads
   always_comb begin
     in_j = iv_idx - 8'd64;
     in_take = iv_valid && iv_kind == 2'd1 && iv_idx[7:6] != 2'b00 && (!mode_q || !in_j[0]);
@@ -187,7 +161,7 @@ module carrier #(
 
   assign sym0_web_car = 1'b0;
 
-  // ------------------------------------------------------------------ powers
+  // powers
   carrier_square #(
       .IN_W (IQ_W),
       .OUT_W(MANT_W)
@@ -224,7 +198,7 @@ module carrier #(
       .out_shift(sq3_shift)
   );
 
-  // exponents (n1 + 2 n0, then n2 + 2 e, then n3 + 2 e) and tags follow the squarings
+  // exponents and tags follow the squarings
   assign sq1_exp = 5'(sq1_shift) + {sq1_shift_dd, 1'b0};
   assign sq2_exp = 6'(sq2_shift) + {sq2_exp_dd, 1'b0};
   assign sq3_exp = 7'(sq3_shift) + {sq3_exp_dd, 1'b0};
@@ -256,16 +230,14 @@ module carrier #(
     end
   end
 
-  // ------------------------------------------------------------------ stagger statistic T
-  // top T_MANT_W bits of the y^2 mantissa, negated at odd j; 11 bits hold the negation of the
-  // most negative
+  // stagger statistic
   assign t_term_re = sq1_tag[0] ? -((T_MANT_W+1)'(sq1_re >>> (MANT_W - T_MANT_W)))
                                 :   (T_MANT_W+1)'(sq1_re >>> (MANT_W - T_MANT_W));
   assign t_term_im = sq1_tag[0] ? -((T_MANT_W+1)'(sq1_im >>> (MANT_W - T_MANT_W)))
                                 :   (T_MANT_W+1)'(sq1_im >>> (MANT_W - T_MANT_W));
 
-  // a plain sum: with the exponents left out each term weighs about 1 / |y|^2, which keeps
-  // the transition samples' large squares from swamping the statistic
+  // the terms are summed without their exponents, so each weighs about 1 / |y|^2 and the
+  // large squares of transition samples cannot swamp the statistic
   always_ff @(posedge clk) begin
     if (sq1_tag[3]) begin
       if (sq1_tag[2]) begin
@@ -286,7 +258,7 @@ module carrier #(
     end
   end
 
-  // ------------------------------------------------------------------ power sum S
+  // power sum
   always_comb begin
     if (mode_q) begin
       s_valid    = sq3_tag[2];
@@ -323,8 +295,7 @@ module carrier #(
       .acc_done(s_done)
   );
 
-  // ------------------------------------------------------------------ angles
-  // T is complete three cycles before S and its CORDIC is the shorter
+  // angles
   cordic_atan2 #(
       .IN_W  (ACC_W - CORDIC_DROP),
       .NITER (CORDIC_ITER),
@@ -353,9 +324,9 @@ module carrier #(
       .done (t_angle_done)
   );
 
-  // ------------------------------------------------------------------ divide, unwrap, resolve
-  // The unwrap keeps phi_hat's low 16 - log2 M bits and moves by whole 2 pi / M steps to land
-  // within pi / M of the previous phase.
+  // divide, unwrap, resolve
+  // without a reference, oqpsk picks between phi_hat and phi_hat plus a quarter turn by
+  // the stagger statistic, because the fourth power cannot tell them apart
   always_comb begin
     if (mode_q) begin
       phi_hat = {{3{s_angle[17]}}, s_angle[17:5]};

@@ -1,30 +1,20 @@
 `default_nettype none
-//! Block floating-point accumulator for the carrier's power sums (two register stages).
-//!
-//! A term is t 2^-e; the sum is acc 2^-emin, emin the smallest exponent so far in the block.
-//! Each new term first sets emin' = min(emin, e), then acc' = (acc >>> (emin - emin')) +
-//! (t >>> (e - emin')), floor shifts. The first term of a block loads acc = t and emin = e.
-//!
-//! The exponent compare and the term's shift depend only on the exponents and the term, so they
-//! sit in the align stage ahead of the loop; the loop itself is one shift of the sum (five select
-//! levels) and one ACC_W-bit add, about 6 ns at the slow corner. Shift counts are clamped where
-//! a larger one would leave the same sign fill, so they stay 4 and 5 bits wide.
 module carrier_facc #(
-    parameter int TERM_W = 12,   //! term mantissa width (signed)
-    parameter int ACC_W  = 20,   //! sum width (signed)
-    parameter int EXP_W  = 7     //! exponent width (unsigned)
+    parameter int TERM_W = 12,
+    parameter int ACC_W  = 20,
+    parameter int EXP_W  = 7
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
     input  wire                     in_valid,
-    input  wire                     in_first,   //! first term of a block
-    input  wire                     in_last,    //! last term of a block
+    input  wire                     in_first,
+    input  wire                     in_last,
     input  wire signed [TERM_W-1:0] in_re,
     input  wire signed [TERM_W-1:0] in_im,
     input  wire [EXP_W-1:0]         in_exp,
-    output logic signed [ACC_W-1:0] acc_re,     //! two cycles after the term
+    output logic signed [ACC_W-1:0] acc_re,
     output logic signed [ACC_W-1:0] acc_im,
-    output logic                    acc_done    //! one cycle, with the sum of the last term
+    output logic                    acc_done
 );
 
   logic [EXP_W-1:0] emin;
@@ -40,7 +30,9 @@ module carrier_facc #(
   logic             align_first;
   logic             align_last;
 
-  // ------------------------------------------------------------------ align
+  // align
+  // shift counts are clamped where a larger one gives the same sign fill, so they stay 4
+  // and 5 bits wide
   always_comb begin
     if (in_first || in_exp < emin) begin
       emin_next = in_exp;
@@ -83,7 +75,7 @@ module carrier_facc #(
     acc_shift <= acc_shift_next;
   end
 
-  // ------------------------------------------------------------------ accumulate
+  // accumulate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_done <= 1'b0;

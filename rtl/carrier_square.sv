@@ -1,25 +1,14 @@
 `default_nettype none
-//! Complex square with renormalisation, for the carrier's power chain (two register stages).
-//!
-//! z = m^2 = (a^2 - b^2) + j 2ab of a normalised mantissa m = a + jb, kept as its top OUT_W bits
-//! after a left shift of 0 to 4 places; the shift goes out with the result and becomes part of
-//! the term's exponent. Because m has one part with no redundant sign bit, |m|^2 >= 2^(2 IN_W - 4)
-//! and the larger part of z has at most 4 redundant sign bits, so a five-way select replaces a
-//! barrel shifter. A zero input gives a zero result with the shift clamped at 4.
-//!
-//! Stage 1 registers the two real products, stage 2 the shift and the select: a 13 x 13 product
-//! after its 13-bit pre-add is most of a 12.5 ns cycle at the slow corner, and the count and the
-//! select, which drives 24 result bits, take about 3 ns more.
 module carrier_square #(
-    parameter int IN_W  = 12,   //! mantissa width in (signed)
-    parameter int OUT_W = 12    //! mantissa width out (signed)
+    parameter int IN_W  = 12,
+    parameter int OUT_W = 12
 ) (
     input  wire                    clk,
     input  wire signed [IN_W-1:0]  in_re,
     input  wire signed [IN_W-1:0]  in_im,
-    output logic signed [OUT_W-1:0] out_re,   //! two cycles after the input
+    output logic signed [OUT_W-1:0] out_re,
     output logic signed [OUT_W-1:0] out_im,
-    output logic [2:0]              out_shift //! 0..4
+    output logic [2:0]              out_shift // 0 to 4
 );
 
   localparam int SW = 2 * IN_W + 1;
@@ -35,9 +24,9 @@ module carrier_square #(
   logic signed [OUT_W-1:0] sel_re;
   logic signed [OUT_W-1:0] sel_im;
 
-  // ------------------------------------------------------------------ stage 1: products
-  // a^2 - b^2 as (a + b)(a - b): two multipliers instead of three, and no wide subtraction
-  // in stage 2, where the count and the select already take their share of the cycle
+  // products
+  // a^2 - b^2 as (a + b)(a - b), to save a multiplier and keep the wide subtraction out
+  // of the second stage
   assign sum  = (IN_W+1)'(in_re) + (IN_W+1)'(in_im);
   assign diff = (IN_W+1)'(in_re) - (IN_W+1)'(in_im);
 
@@ -46,10 +35,9 @@ module carrier_square #(
     prod_ri <= SW'(in_re * in_im);
   end
 
-  // ------------------------------------------------------------------ stage 2: count, select
-  // |a^2 - b^2| <= 2^(2 IN_W - 2) and |2ab| <= 2^(2 IN_W - 1), so both fit SW bits.
-  // differ[k] marks bit SW-2-k differing from the bit above it in either part; the first such
-  // bit from the top is the shift.
+  // shift count and select
+  // a normalised input leaves at most four redundant sign bits, so a five-way select
+  // replaces a barrel shifter
   always_comb begin
     sq_re = prod_re;
     sq_im = prod_ri <<< 1;

@@ -1,43 +1,26 @@
 `default_nettype none
-//! Clock roots, engine clock gates and reset synchronisers of the lane.
-//!
-//! Each of the three functional clocks passes a root mux, where scan_clk replaces it while
-//! test_mode is high; the trees are built from the mux outputs, so that a tree's insertion and
-//! skew are measured from one fixed cell in both modes (the architecture, section 5).
-//!
-//! Behind the lane root sit eight clock gates: one for each of the six engines, and a second clone
-//! for each transform, so that every macro row of a transform has a gate of its own next to it (rows B and
-//! C). A single gate per transform would drive a net across two macro rows and need a buffer stage
-//! of its own, about 0.3 ns of insertion that the 3.5 ns lane budget does not have (the design
-//! review's insertion case, finding DR-10). The enables come from flops in lane_seq, so the
-//! latch in each gate sees a full low phase of settled enable. Test enable is test_mode | scan_en:
-//! every gate is open in shift, and in capture while test_mode is set.
-//!
-//! Resets assert at once and release on the second edge of their own root clock. rst_n reaches
-//! the lane and the FEC domain through one synchroniser each, presetn the APB domain; the
-//! handshake halves combine the two resets themselves.
 module clk_rst (
-    //! clock and reset pins
+    // pins
     input  wire clk_lane,
     input  wire clk_fec,
     input  wire pclk,
     input  wire scan_clk,
-    input  wire test_mode,     //! static while clocks run
+    input  wire test_mode,
     input  wire scan_en,
-    input  wire rst_n,         //! asynchronous, active low
-    input  wire presetn,       //! asynchronous, active low
-    //! gate enables, registered on clk_lane_root in lane_seq
+    input  wire rst_n,
+    input  wire presetn,
+    // gate enables from lane_seq
     input  wire en_ffw,
     input  wire en_ffi,
     input  wire en_perbin,
     input  wire en_update,
     input  wire en_carrier,
     input  wire en_derot,
-    //! root clocks
+    // root clocks
     output wire clk_lane_root,
     output wire clk_fec_root,
     output wire pclk_root,
-    //! gated lane clocks; _b and _c feed macro rows B and C
+    // gated lane clocks, _b and _c for macro rows b and c
     output wire gclk_ffw_b,
     output wire gclk_ffw_c,
     output wire gclk_ffi_b,
@@ -46,7 +29,7 @@ module clk_rst (
     output wire gclk_update,
     output wire gclk_carrier,
     output wire gclk_derot,
-    //! domain resets, active low, released synchronously to each root
+    // domain resets
     output wire rst_lane_n,
     output wire rst_fec_n,
     output wire rst_apb_n
@@ -56,7 +39,7 @@ module clk_rst (
 
   assign test_enable = test_mode | scan_en;
 
-  // ------------------------------------------------------------------ root muxes
+  // root muxes
   clock_mux u_mux_lane (
       .clk_func (clk_lane),
       .clk_test (scan_clk),
@@ -78,7 +61,9 @@ module clk_rst (
       .clk_out  (pclk_root)
   );
 
-  // ------------------------------------------------------------------ engine gates
+  // engine gates
+  // each transform gets one gate per macro row, because a single gate driving both rows
+  // needs a buffer stage that the lane insertion limit cannot afford
   clock_gate u_gate_ffw_b (
       .clk        (clk_lane_root),
       .enable     (en_ffw),
@@ -135,7 +120,7 @@ module clk_rst (
       .gclk       (gclk_derot)
   );
 
-  // ------------------------------------------------------------------ reset synchronisers
+  // reset synchronisers
   reset_sync u_rsync_lane (
       .clk      (clk_lane_root),
       .rst_in_n (rst_n),

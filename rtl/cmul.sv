@@ -1,21 +1,9 @@
 `default_nettype none
-//! Complex multiplier with rounding and saturation, two register stages.
-//!
-//! p = sat_OW(rnd(a * b, SHIFT)), with either operand optionally conjugated. Shared by the twiddle
-//! stages of both transforms, the per-bin products, the coefficient update and the carrier
-//! rotations, so that every product in the lane rounds the same way as the model
-//! (round half up, then clamp).
-//!
-//! Stage 1 registers the four real products, stage 2 the rounded, clamped sums. One multiply per
-//! stage: a 10 x 16 product alone takes about 6 ns at the slow corner, and the 27-bit sum with its
-//! rounding and clamp about 4 ns, so the two cannot share a 12.5 ns cycle once clock-to-q, setup,
-//! uncertainty and derates are paid. A conjugate is applied to the sums, never by negating an
-//! operand, because the most negative operand has no positive twin.
 module cmul #(
-    parameter int AW = 10,      //! width of a (signed)
-    parameter int BW = 16,      //! width of b (signed)
-    parameter int OW = 10,      //! width of the product (signed)
-    parameter int SHIFT = 14,   //! right shift with rounding, at least 1
+    parameter int AW = 10,
+    parameter int BW = 16,
+    parameter int OW = 10,
+    parameter int SHIFT = 14, // rounding shift, at least 1
     parameter bit CONJ_A = 1'b0,
     parameter bit CONJ_B = 1'b0
 ) (
@@ -24,7 +12,7 @@ module cmul #(
     input  wire signed [AW-1:0] a_im,
     input  wire signed [BW-1:0] b_re,
     input  wire signed [BW-1:0] b_im,
-    output logic signed [OW-1:0] p_re,   //! two cycles after the operands
+    output logic signed [OW-1:0] p_re,
     output logic signed [OW-1:0] p_im
 );
 
@@ -43,7 +31,9 @@ module cmul #(
   logic signed [SW-SHIFT-1:0] rnd_re;
   logic signed [SW-SHIFT-1:0] rnd_im;
 
-  // ------------------------------------------------------------------ stage 1: real products
+  // real products
+  // one multiply per stage, because a 10 x 16 product and the rounded 27-bit sum do not fit
+  // one cycle together at the slow corner
   always_ff @(posedge clk) begin
     prod_rr <= a_re * b_re;
     prod_ii <= a_im * b_im;
@@ -51,7 +41,9 @@ module cmul #(
     prod_ir <= a_im * b_re;
   end
 
-  // ------------------------------------------------------------------ stage 2: sums, rounding, clamp
+  // sums, rounding, clamp
+  // a conjugate is applied to the sums, never by negating an operand, because the most
+  // negative operand has no positive twin
   always_comb begin
     if (!CONJ_A && !CONJ_B) begin
       sum_re = SW'(prod_rr) - SW'(prod_ii);

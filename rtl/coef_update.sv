@@ -1,40 +1,12 @@
 `default_nettype none
-//! Coefficient update and APB coefficient access, beside u_coef and u_spec in the north row.
-//!
-//! For each error element (position p, bin k = bitrev8(p)) from perbin, the block's Z is read
-//! back from u_spec at {blk[0], p}, and with the block's adaptation on
-//! W(k) <- sat16(W(k) + rnd(conj(Z) E, mu)) is written to u_coef port 0. W(k) itself comes with
-//! the element from perbin's port-1 read, so port 0 needs one access per element, not two, and an
-//! error slot writes once a cycle.
-//!
-//! Timing, counted from the cycle c in which perbin reads W(k) on port 1: ue_* in c+1 (u_spec
-//! read address straight from it), W(k) in c+2, Z in c+3, products registered in c+4, their sums
-//! (2 IQ_W + 1 bits) in c+5, the shift by mu with its rounding bit in c+6, and the saturated sum
-//! presented on port 0 in c+7. One operation a stage, as in cmul: the products, their sum, the
-//! five-level shift, the add with clamp. Built for speed, the longest stage takes 5.3 ns at the
-//! slow corner (trial synthesis, IQ_W = 12), which leaves the area-trading build its margin. The
-//! cost is four stages of W(k) in flops (128). A bin is read again only a slot (256 cycles)
-//! later, so the write lands long before.
-//!
-//! Port 0 also serves coefficient reads and writes from lane_regs. An update write always has
-//! the port. An APB access to bin A waits while A is being read on port 1 or lies in the update
-//! pipeline (read in the last six cycles, not yet written back), so a write lands after that
-//! bin's update, never under it, and a read returns the updated value. The pipeline part is
-//! decided a cycle ahead from registers and from port 1's current address. Port 1's address in
-//! the very cycle of the access is only known in that cycle (perbin drives it from fo), so a
-//! same-address collision is caught by forcing csb0 high then, and the access tries again; the
-//! read in that cycle also blocks the next cycle, so nothing is lost by the retry.
-//!
-//! coef_busy follows coef_req without a register: it has to turn this unit's gated clock on
-//! from lane_seq while the clock is still off.
 module coef_update #(
     parameter int IQ_W = 10
 ) (
-    //! gclk_update, and the lane reset (asynchronous, active low)
+    // gated update clock and lane reset
     input  wire                   clk,
     input  wire                   rst_n,
 
-    //! Error elements from perbin, one cycle after they were on fo; ue_w one cycle later
+    // error elements from perbin
     input  wire                   ue_valid,
     input  wire       [7:0]       ue_idx,
     input  wire       [1:0]       ue_blk,
@@ -42,31 +14,29 @@ module coef_update #(
     input  wire signed [IQ_W-1:0] ue_im,
     input  wire       [31:0]      ue_w,
 
-    //! Step size and adaptation by block number (lane_seq), steady through the error slot
+    // step size and adaptation per block
     input  wire [3:0][4:0]        meta_mu,
     input  wire [3:0]             meta_adapt,
 
-    //! u_coef port 1 as perbin drives it in this cycle
+    // u_coef port 1 as perbin drives it
     input  wire                   coef1_csb,
     input  wire       [7:0]       coef1_addr,
 
-    //! u_spec port 1: Z of the error element's block, dout two cycles after the address
+    // u_spec port 1
     output logic                  spec1_csb,
     output logic      [8:0]       spec1_addr,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire       [31:0]      spec1_dout,   // the sign extension above each half is not read
+    input  wire       [31:0]      spec1_dout,   // sign extension above each half unused
     /* verilator lint_on UNUSEDSIGNAL */
 
-    //! u_coef port 0: update write-back, APB reads and writes
+    // u_coef port 0
     output logic                  coef0_csb,
     output logic                  coef0_web,
     output logic      [7:0]       coef0_addr,
     output logic      [31:0]      coef0_din,
     input  wire       [31:0]      coef0_dout,
 
-    //! APB coefficient access from lane_regs: coef_req rises with coef_we, coef_addr and
-    //! coef_wdata, all held until the cycle after coef_ack; coef_ack is one cycle, and
-    //! coef_rdata is valid in that cycle only
+    // apb coefficient access
     input  wire                   coef_req,
     input  wire                   coef_we,
     input  wire       [7:0]       coef_addr,
@@ -76,9 +46,9 @@ module coef_update #(
     output logic                  coef_busy
 );
 
-  localparam int PW = 2 * IQ_W;       // one real product
-  localparam int SW = 2 * IQ_W + 1;   // sum of two
-  localparam int AW = 2 * IQ_W + 3;   // coefficient + step + rounding bit
+  localparam int PW = 2 * IQ_W;
+  localparam int SW = 2 * IQ_W + 1;
+  localparam int AW = 2 * IQ_W + 3;   // coefficient, step and rounding bit
 
   typedef enum logic [2:0] {
     IDLE,
@@ -139,7 +109,7 @@ module coef_update #(
   logic signed [15:0]     new_im;
   logic                   write_back;
 
-  // APB access
+  // apb access
   apb_state_t             state;
   logic                   apb_on_port;
   logic                   take;
@@ -163,12 +133,11 @@ module coef_update #(
     return value[15:0];
   endfunction
 
-  // ------------------------------------------------------------------ Z read
-  // ue_idx and ue_blk come from perbin's flops; single user of port 1
+  // z read
   assign spec1_csb = ~ue_valid;
   assign spec1_addr = {ue_blk[0], ue_idx};
 
-  // ------------------------------------------------------------------ pipeline valid bits
+  // pipeline valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_2 <= 1'b0;
@@ -185,7 +154,7 @@ module coef_update #(
     end
   end
 
-  // ------------------------------------------------------------------ products and step
+  // products and step
   assign z_re = spec1_dout[IQ_W-1:0];
   assign z_im = spec1_dout[16+IQ_W-1:16];
   assign mu_5 = meta_mu[blk_5];
@@ -204,7 +173,7 @@ module coef_update #(
     e_im_3 <= e_im_2;
     w_3    <= ue_w;
 
-    // conj(Z) E, one multiply a stage
+    // conj(z) e, one multiply a stage
     idx_4   <= idx_3;
     blk_4   <= blk_3;
     w_4     <= w_3;
@@ -219,7 +188,7 @@ module coef_update #(
     grad_re <= SW'(prod_rr) + SW'(prod_ii);
     grad_im <= SW'(prod_ri) - SW'(prod_ir);
 
-    // rnd(g, mu) = (g >>> mu) + g[mu - 1], the bit that the half would carry into
+    // shift by mu, rounded
     idx_6    <= idx_5;
     blk_6    <= blk_5;
     w_6      <= w_5;
@@ -235,9 +204,9 @@ module coef_update #(
   assign new_im = sat16(sum_im);
   assign write_back = valid_6 & meta_adapt[blk_6];
 
-  // ------------------------------------------------------------------ APB access arbitration
-  // blocked for the next cycle by a read of A now on port 1 (any kind, which costs a data-slot
-  // access one cycle at most) or by an error element of bin A read in the last five cycles
+  // apb access arbitration
+  // an apb access waits while its bin is read on port 1 or is inside the update pipeline, so
+  // that a write lands after the bin's update and never under it
   assign pos_a = bitrev8(coef_addr);
   assign hazard = (~coef1_csb & (coef1_addr == coef_addr))
                 | (ue_valid & (ue_idx == pos_a))
@@ -293,9 +262,10 @@ module coef_update #(
   end
 
   assign coef_rdata = coef0_dout;
+  // coef_busy has no register, because it must turn this unit's clock on while it is off
   assign coef_busy = coef_req | (state != IDLE);
 
-  // ------------------------------------------------------------------ port 0
+  // port 0
   logic coef0_csb_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,6 +292,8 @@ module coef_update #(
     end
   end
 
+  // port 1 drives a same-address read only in this cycle, so the collision is caught by
+  // forcing csb0 high and the access retries
   assign coef0_csb = coef0_csb_q | kill;
 
 endmodule

@@ -1,34 +1,19 @@
 `default_nettype none
-//! Vectoring CORDIC: the angle of (x, y), or of -(x, y), in 2^-18 turn, two micro-rotations a
-//! cycle.
-//!
-//! The vector is first brought into the right half plane: kept when x >= 0, otherwise inverted
-//! bit by bit, which is -v - (1 + j) and a half turn (the one-LSB offset is part of the
-//! specification's arithmetic and costs no adder). Micro-rotation i then turns it by -/+ atan(2^-i)
-//! towards the x axis with floor shifts, and adds the same angle to the sum. The start cycle
-//! does the half-plane step and rotations 0 and 1 from the inputs; each later cycle does the next
-//! pair from the registers. NITER rotations take NITER/2 cycles; done and angle come one cycle
-//! after the last pair, and angle holds until the next start.
-//!
-//! Two rotations a cycle is what the carrier's close can afford: one 18-bit add and subtract
-//! pair is about 3.5 ns at the slow corner with a prefix adder, so two chained fit the 9 ns
-//! that a 12.5 ns cycle leaves, three do not. One rotation a cycle would add five cycles to the
-//! critical loop, an unrolled pipeline five times the adders for an operation done once a block.
 module cordic_atan2 #(
-    parameter int IN_W   = 16,   //! input width (signed)
-    parameter int NITER  = 10,   //! micro-rotations, even, at most 16
-    parameter bit NEGATE = 1'b0  //! angle of -(x, y) instead of (x, y)
+    parameter int IN_W   = 16,
+    parameter int NITER  = 10, // even, at most 16
+    parameter bit NEGATE = 1'b0 // angle of -(x, y)
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
-    input  wire                   start,   //! one cycle; x_in and y_in are read in that cycle
+    input  wire                   start,
     input  wire signed [IN_W-1:0] x_in,
     input  wire signed [IN_W-1:0] y_in,
-    output logic [17:0]           angle,   //! unsigned turns, 2^18 = 2 pi
-    output logic                  done     //! one cycle, NITER/2 cycles after start
+    output logic [17:0]           angle, // 2^18 per turn
+    output logic                  done
 );
 
-  localparam int CW = IN_W + 2;          // gain 1.65 on a vector of length up to sqrt(2) 2^(IN_W-1)
+  localparam int CW = IN_W + 2; // gain 1.65 on a vector up to sqrt(2) 2^(IN_W-1)
   localparam int NPAIR = NITER / 2;
   localparam int PAIR_W = $clog2(NPAIR + 1);
   localparam logic [17:0] HALF_TURN = 18'h20000;
@@ -59,7 +44,9 @@ module cordic_atan2 #(
   logic signed [CW-1:0] y2;
   logic [17:0]          a2;
 
-  // ------------------------------------------------------------------ half plane, or the registers
+  // half plane or registers
+  // x < 0 is inverted bit by bit, which gives -v - (1 + j) and matches the specification's
+  // arithmetic without an adder
   always_comb begin
     if (start) begin
       if (x_in[IN_W-1]) begin
@@ -80,8 +67,8 @@ module cordic_atan2 #(
     end
   end
 
-  // ------------------------------------------------------------------ two micro-rotations
-  // the shifts are constant per pair, so each is a select among NPAIR wirings
+  // two micro-rotations
+  // two a cycle, because three chained adds do not fit a cycle at the slow corner
   always_comb begin
     x0_shift = x0;
     y0_shift = y0;
@@ -123,7 +110,7 @@ module cordic_atan2 #(
     end
   end
 
-  // ------------------------------------------------------------------ state
+  // state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair <= '0;

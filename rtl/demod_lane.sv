@@ -1,42 +1,21 @@
 `default_nettype none
-//! One lane of the OQPSK/8PSK block demodulator: intake, forward transform, per-bin equaliser with
-//! its LMS update, inverse transform, carrier estimate, derotation and slicing, soft-decision FIFO
-//! and the APB register file.
-//!
-//! The top holds no logic of its own beyond wiring. The eight SRAM wrappers sit here rather than
-//! inside the engines, so that the floorplan finds every macro by one flat instance name
-//! (u_intake_buf, u_ffw_dl128, ... u_sym) and places it in its row of the U-shaped data flow.
-//! Two macro ports have two users, and are merged here: u_sym port 0 (carrier writes the samples,
-//! then derot_slice writes and reads its errors) and the forward transform's input (intake's
-//! samples in data slots, derot_slice's errors in error slots). Every user drives csb = 1 and
-//! zero address, data and write enable when idle, so the merge is csb AND, everything else OR:
-//! one gate a bit, against a multiplexer and its select that would need the schedule.
-//!
-//! Each macro clock pin hangs on the gated clock of the engine that owns that port, so an idle
-//! engine stops its macros' clock pins too (about 6 mW a macro when clocked, the figure the power
-//! grid is sized for). u_sym has two owners on port 0 and is clocked by derot_slice's gate on both
-//! ports; lane_seq keeps that gate on through the carrier's write window. u_intake_buf is on the
-//! lane root, because samples arrive whenever the distributor sends them.
-//!
-//! scan_out is zero here and scan_in unused: the chains and the test_mode gating of scan_out are
-//! added after synthesis, stitched by location (the architecture, section 5).
 module demod_lane #(
     parameter int IQ_W = 9
 ) (
-    //! clk_lane group: 80 MHz; rst_n asynchronous, active low, resets the lane and FEC domains
+    // clk_lane group
     input  wire        clk_lane,
     input  wire        rst_n,
-    //! sample input on clk_lane: one beat a cycle at most, a header then 128 beats per block
+    // sample input
     input  wire        s_valid,
     output wire        s_ready,
     input  wire [31:0] s_data,
-    //! soft output on clk_fec: two symbols a beat, 48 beats a block
+    // soft output
     output wire        m_valid,
     input  wire        m_ready,
     output wire [31:0] m_data,
-    //! clk_fec group: 90 MHz, asynchronous to clk_lane
+    // clk_fec group
     input  wire        clk_fec,
-    //! APB3 slave on pclk; PREADY stays low until the lane has taken the access
+    // apb
     input  wire [11:0] paddr,
     input  wire        psel,
     input  wire        penable,
@@ -46,9 +25,9 @@ module demod_lane #(
     output wire        pready,
     output wire        pslverr,
     input  wire        presetn,
-    //! pclk group: 25 MHz, asynchronous to both others
+    // pclk group
     input  wire        pclk,
-    //! test: scan_clk replaces all three clocks at their roots while test_mode is high
+    // test
     input  wire        test_mode,
     input  wire        scan_en,
     input  wire        scan_clk,
@@ -56,7 +35,7 @@ module demod_lane #(
     output wire [15:0] scan_out
 );
 
-  // ------------------------------------------------------------------ clocks and resets
+  // clocks and resets
   logic clk_lane_root;
   logic clk_fec_root;
   logic pclk_root;
@@ -72,7 +51,7 @@ module demod_lane #(
   logic rst_fec_n;
   logic rst_apb_n;
 
-  // ------------------------------------------------------------------ control between units
+  // control between units
   logic en_ffw;
   logic en_ffi;
   logic en_perbin;
@@ -121,7 +100,7 @@ module demod_lane #(
   logic [1:0]       phi_blk;
   logic [15:0]      phi;
 
-  // ------------------------------------------------------------------ streams
+  // streams
   logic signed [IQ_W-1:0] smp_re;
   logic signed [IQ_W-1:0] smp_im;
   logic signed [IQ_W-1:0] es_re;
@@ -166,7 +145,7 @@ module demod_lane #(
   logic signed [IQ_W-1:0] ue_im;
   logic [31:0]            ue_w;
 
-  // ------------------------------------------------------------------ macro ports
+  // macro ports
   logic        ib0_csb;
   logic [8:0]  ib0_addr;
   logic [31:0] ib0_din;
@@ -238,7 +217,8 @@ module demod_lane #(
   logic [7:0]  sym1_addr;
   logic [31:0] sym1_dout;
 
-  // ------------------------------------------------------------------ shared ports: idle users drive zeros
+  // shared ports
+  // every idle user drives csb high and all else low, so the merge needs no select
   assign fin_re = smp_re | es_re;
   assign fin_im = smp_im | es_im;
 
@@ -247,9 +227,10 @@ module demod_lane #(
   assign sym0_addr = sym0_addr_car | sym0_addr_der;
   assign sym0_din  = sym0_din_car | sym0_din_der;
 
+  // the scan chains are stitched after synthesis and replace this tie-off
   assign scan_out = 16'h0000;
 
-  // ------------------------------------------------------------------ clocks, gates, reset synchronisers
+  // clocks, gates, reset synchronisers
   clk_rst u_clk_rst (
       .clk_lane     (clk_lane),
       .clk_fec      (clk_fec),
@@ -281,7 +262,7 @@ module demod_lane #(
       .rst_apb_n    (rst_apb_n)
   );
 
-  // ------------------------------------------------------------------ intake and its buffer (row A, west)
+  // intake and its buffer
   intake #(
       .IQ_W(IQ_W)
   ) u_intake (
@@ -308,6 +289,7 @@ module demod_lane #(
       .smp_im     (smp_im)
   );
 
+  // the intake buffer stays on the lane root, because samples arrive at any time
   sram_512x32 u_intake_buf (
       .clk0   (clk_lane_root),
       .csb0   (ib0_csb),
@@ -322,7 +304,7 @@ module demod_lane #(
       .scan_en(scan_en)
   );
 
-  // ------------------------------------------------------------------ slot schedule, metadata, credits, gates
+  // slot schedule and clock gates
   lane_seq u_lane_seq (
       .clk           (clk_lane_root),
       .rst_n         (rst_lane_n),
@@ -362,7 +344,7 @@ module demod_lane #(
       .block_done    (block_done)
   );
 
-  // ------------------------------------------------------------------ forward transform (west column, rows B and C)
+  // forward transform
   fft_fwd #(
       .IQ_W(IQ_W)
   ) u_fft_fwd (
@@ -427,7 +409,7 @@ module demod_lane #(
       .scan_en(scan_en)
   );
 
-  // ------------------------------------------------------------------ per-bin ramp and coefficient (row D)
+  // per-bin ramp and coefficient
   perbin #(
       .IQ_W(IQ_W)
   ) u_perbin (
@@ -463,7 +445,7 @@ module demod_lane #(
       .ue_w      (ue_w)
   );
 
-  // ------------------------------------------------------------------ coefficient update and APB coefficient access
+  // coefficient update
   coef_update #(
       .IQ_W(IQ_W)
   ) u_coef_update (
@@ -496,7 +478,7 @@ module demod_lane #(
       .coef_busy (coef_busy)
   );
 
-  // port 1 reads for perbin, port 0 is the update's and APB's
+  // port 1 reads for perbin, port 0 serves the update and apb
   sram_256x32 u_coef (
       .clk0   (gclk_update),
       .csb0   (coef0_csb),
@@ -526,7 +508,7 @@ module demod_lane #(
       .scan_en(scan_en)
   );
 
-  // ------------------------------------------------------------------ inverse transform (east column, rows C and B)
+  // inverse transform
   fft_inv #(
       .IQ_W(IQ_W)
   ) u_fft_inv (
@@ -591,7 +573,7 @@ module demod_lane #(
       .scan_en(scan_en)
   );
 
-  // ------------------------------------------------------------------ carrier estimate (row A, east)
+  // carrier estimate
   carrier #(
       .IQ_W(IQ_W)
   ) u_carrier (
@@ -615,7 +597,7 @@ module demod_lane #(
       .phi          (phi)
   );
 
-  // ------------------------------------------------------------------ derotation, slicer, error stream
+  // derotation and slicer
   derot_slice #(
       .IQ_W(IQ_W)
   ) u_derot_slice (
@@ -642,6 +624,7 @@ module demod_lane #(
       .fifo_wdata    (fifo_wdata)
   );
 
+  // both ports run on the derotation clock, which lane_seq keeps on through the carrier's writes
   sram_256x32 u_sym (
       .clk0   (gclk_derot),
       .csb0   (sym0_csb),
@@ -656,7 +639,7 @@ module demod_lane #(
       .scan_en(scan_en)
   );
 
-  // ------------------------------------------------------------------ soft-decision FIFO into clk_fec
+  // soft-decision fifo
   soft_fifo u_soft_fifo (
       .clk_lane_root(clk_lane_root),
       .rst_lane_n   (rst_lane_n),
@@ -670,7 +653,7 @@ module demod_lane #(
       .m_data       (m_data)
   );
 
-  // ------------------------------------------------------------------ APB slave and lane registers
+  // apb slave and lane registers
   logic        req_toggle;
   logic [9:0]  req_addr;
   logic        req_write;

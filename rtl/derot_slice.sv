@@ -1,78 +1,50 @@
 `default_nettype none
-//! Derotation, slicer and error path: soft decisions into the FIFO, and the error slot's input.
-//!
-//! Sits beside u_sym at the end of the return path. Started by err_start in the first cycle S of
-//! a block's error slot, it runs a fixed schedule counted from S:
-//!   - from S + T_DS, one sample a cycle (8PSK: the even ones), u_sym port 1 reads sample j,
-//!     which is turned by -phi (sin and cos of phi from the table, captured at S + T_DS);
-//!   - the slicer makes three LLRs per symbol and the decision error e = d - r; two symbols make
-//!     a soft beat for the FIFO, 48 a block;
-//!   - e is written unrotated to u_sym port 0 at the address of the symbol's first sample (2i),
-//!     one word {e_im, e_re} per symbol (OQPSK {e_Q, e_I});
-//!   - from S + 64, port 0 reads the errors back in stream order and the rotation by +phi with
-//!     the error gain puts position n = 64 + 2i (and 65 + 2i) on es_* in cycle S + 4 + n.
-//! The errors go through u_sym because the derotation must run as early as phi allows, for the
-//! soft-decision latency, while the stream's timing is fixed by the forward transform: at
-//! T_DS = 47 symbol i's error is written at S + 53 + 2i, eleven cycles ahead of its read.
-//!
-//! Port use. Port 1 reads at S + T_DS + j. Port 0 writes in odd cycles S + T_DS + 6 + 2i and
-//! reads in even cycles S + 64 + 2i, so it alternates; this needs T_DS odd. A write to 2i meets
-//! a port 1 read of 2i + 6, and a read of 2i meets port 1 at 2i + 64 - T_DS, so the two ports
-//! never touch one address in one cycle. Each error is written before it is read as long as
-//! T_DS <= 57.
-//!
-//! T_DS. The carrier's phi appears 14 cycles after the inverse transform's last valid sample
-//! (8PSK; 13 for OQPSK), which comes at D_n + 769 + p for data slot D_n, p the extra latency of
-//! the forward transform, perbin and the inverse transform (14 + 4 + 14 = 32). The error slot
-//! starts at S >= D_n + 768, and phi is taken at S + T_DS, so T_DS >= p + 15 = 47 holds in every
-//! schedule. The next block's phi comes at D_n+1 + 783 + p, well after S + T_DS, so the phi
-//! taken is always this block's. A larger p needs T_DS = p + 15, made odd.
 module derot_slice #(
     parameter int IQ_W = 10,
-    parameter int T_DS = 47   //! cycles from err_start to the first port 1 read; odd, p + 15 .. 57
+    parameter int T_DS = 47   // odd, from p + 15 to 57
 ) (
-    //! gclk_derot: on from S through S + 259
+    // gated derotation clock
     input  wire clk,
     input  wire rst_n,
-    //! error slot start (cycle S) and its block
+    // error slot start
     input  wire       err_start,
     input  wire [1:0] err_blk,
-    //! carrier's phase, held from its phi_valid to the next; read at S + T_DS
+    // carrier phase
     input  wire        phi_valid,
     input  wire [1:0]  phi_blk,
     input  wire [15:0] phi,
-    //! block metadata from lane_seq
-    input  wire [3:0]      meta_mode,        //! 0 OQPSK, 1 8PSK
-    input  wire [3:0][7:0] meta_llr_scale,   //! 16 = 1.0
-    //! u_sym port 1, read; data 2 cycles after the address
+    // block metadata
+    input  wire [3:0]      meta_mode,        // 0 oqpsk, 1 8psk
+    input  wire [3:0][7:0] meta_llr_scale,   // 16 is 1.0
+    // u_sym port 1
     output logic        sym1_csb,
     output logic [7:0]  sym1_addr,
     input  wire  [31:0] sym1_dout,
-    //! u_sym port 0, error writes and reads; csb = 1 and zeros when idle (merged with carrier's)
+    // u_sym port 0
     output logic        sym0_csb_der,
     output logic        sym0_web_der,
     output logic [7:0]  sym0_addr_der,
     output logic [31:0] sym0_din_der,
     input  wire  [31:0] sym0_dout,
-    //! error slot input: position n in cycle S + 4 + n, zero outside 64..255 and when idle
+    // error slot input
     output logic signed [IQ_W-1:0] es_re,
     output logic signed [IQ_W-1:0] es_im,
-    //! soft beats, 48 a block
+    // soft beats
     output logic        fifo_wr,
     output logic [31:0] fifo_wdata
 );
 
-  // decision radius and error gain: the specification's constants for each IQ_W
+  // decision radius and error gain
   localparam int A = 48 << (IQ_W - 9);
   localparam int A_Q = (A * 46341 + 32768) >> 16;   // A / sqrt(2)
   localparam int A_C = (A * 60547 + 32768) >> 16;   // A cos(pi/8)
   localparam int A_S = (A * 25080 + 32768) >> 16;   // A sin(pi/8)
   localparam int ERR_SHIFT = 2;
 
-  // schedule, in cycles after S
+  // schedule, cycles after err_start
   localparam int RD_LOAD = T_DS - 1;      // port 1 address registered for sample 0
   localparam int SLICE = T_DS + 4;        // sample 0's derotated value on the slicer
-  localparam int ASSEMBLE = T_DS + 8;     // sample 0's LLRs complete
+  localparam int ASSEMBLE = T_DS + 8;     // sample 0's llrs complete
   localparam int ERR_RD_LOAD = 63;        // port 0 address registered for symbol 0's error
   localparam int ROT_IN = 66;             // symbol 0's error on the rotation's input
   localparam int LAST = 260;              // es back to zero
@@ -118,7 +90,7 @@ module derot_slice #(
   logic signed [IQ_W-1:0]  e_hold_re;
   logic signed [IQ_W-1:0]  e_hold_im;
 
-  // LLRs
+  // llrs
   logic signed [IQ_W-1:0]  l1_re;
   logic signed [IQ_W-1:0]  l1_im;
   logic signed [IQ_W:0]    l1_diff;
@@ -146,8 +118,8 @@ module derot_slice #(
   logic signed [IQ_W-1:0]  rot_im;
   logic                    es_on;
 
-  // the phase is taken at S + T_DS, which the schedule proves late enough; phi_valid and
-  // phi_blk are not needed, and the error words' upper halves are sign bits
+  // phi is sampled at a fixed cycle instead of on phi_valid, because the schedule always
+  // puts this block's phase there and the next block's later
   /* verilator lint_off UNUSEDSIGNAL */
   logic                    unused_phi_valid;
   logic [1:0]              unused_phi_blk;
@@ -160,7 +132,7 @@ module derot_slice #(
   assign sym0_word = sym0_dout;
   assign sym1_word = sym1_dout;
 
-  // ------------------------------------------------------------------ schedule
+  // schedule
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active  <= 1'b0;
@@ -184,7 +156,7 @@ module derot_slice #(
     end
   end
 
-  // index of the sample or symbol that each step handles in this cycle
+  // sample or symbol index per step
   always_comb begin
     rd_j      = cnt - 9'(RD_LOAD);
     sl_j      = cnt - 9'(SLICE);
@@ -198,7 +170,7 @@ module derot_slice #(
     rot_on    = active && cnt >= 9'(ROT_IN - 1) && rot_p <= 9'd191;
   end
 
-  // ------------------------------------------------------------------ sample reads, port 1
+  // sample reads, port 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym1_csb  <= 1'b1;
@@ -209,7 +181,7 @@ module derot_slice #(
     end
   end
 
-  // ------------------------------------------------------------------ sin and cos of phi
+  // sin and cos of phi
   always_ff @(posedge clk) begin
     if (active && cnt == 9'(T_DS)) begin
       a10 <= 10'((phi + 16'd32) >> 6);
@@ -223,7 +195,7 @@ module derot_slice #(
       .sin_q(sin_phi)
   );
 
-  // ------------------------------------------------------------------ derotation: r = y exp(-j phi)
+  // derotation
   cmul #(
       .AW    (IQ_W),
       .BW    (16),
@@ -241,9 +213,9 @@ module derot_slice #(
       .p_im(r_im)
   );
 
-  // ------------------------------------------------------------------ slicer and error
-  // |r_re| - |r_im| and the errors against both candidate points are formed side by side from
-  // the signs, so the sector choice is a select at the end rather than a chain of adders.
+  // slicer and error
+  // both candidate errors are formed side by side, so the sector choice is a select at the
+  // end rather than a chain of adders
   always_comb begin
     case ({r_re[IQ_W-1], r_im[IQ_W-1]})
       2'b00: abs_diff = (IQ_W+1)'(r_re) - (IQ_W+1)'(r_im);
@@ -270,7 +242,7 @@ module derot_slice #(
     end
   end
 
-  // OQPSK keeps e_I from the even sample and e_Q from the odd one; 8PSK both from the even one
+  // oqpsk takes e_i from the even sample and e_q from the odd one
   always_ff @(posedge clk) begin
     if (sl_on && !sl_j[0]) begin
       e_hold_re <= e_re;
@@ -278,7 +250,8 @@ module derot_slice #(
     end
   end
 
-  // ------------------------------------------------------------------ error writes and reads, port 0
+  // error writes and reads, port 0
+  // errors are written in odd cycles and read back in even ones, which needs T_DS odd
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym0_csb_der  <= 1'b1;
@@ -303,8 +276,7 @@ module derot_slice #(
     end
   end
 
-  // ------------------------------------------------------------------ LLRs
-  // llr(u) = clamp(rnd(u Ls, 4), +-15); 8PSK b0 from (|r_re| - |r_im|) 181 / 256
+  // llrs
   assign sector_product = l1_diff * $signed(10'd181);
 
   always_ff @(posedge clk) begin
@@ -322,7 +294,7 @@ module derot_slice #(
     l4_sector <= llr5(32'(l3_sector));
   end
 
-  // ------------------------------------------------------------------ soft beats
+  // soft beats
   always_comb begin
     if (mode_q) begin
       symbol = {l4_im, l4_re, l4_sector};
@@ -351,9 +323,7 @@ module derot_slice #(
     end
   end
 
-  // ------------------------------------------------------------------ error stream: rot(e) = e exp(+j phi) 2^G
-  // OQPSK puts e_I at position 64 + 2i and j e_Q at 65 + 2i; 8PSK e at 64 + 2i and zero between.
-  // e_Q is kept from the even cycle, because port 0 writes in the odd one.
+  // error stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rot_even <= 1'b0;
@@ -400,11 +370,11 @@ module derot_slice #(
       .p_im(rot_im)
   );
 
-  // es must be zero from reset on: it is ORed with intake's samples at the forward transform
+  // es must be zero from reset on, because it is ored with the intake samples
   assign es_re = es_on ? rot_re : '0;
   assign es_im = es_on ? rot_im : '0;
 
-  // ------------------------------------------------------------------ helpers
+  // helpers
   function automatic logic signed [IQ_W-1:0] sat_w(input logic signed [IQ_W:0] value);
     if (value > (IQ_W+1)'((1 << (IQ_W - 1)) - 1)) begin
       return IQ_W'((1 << (IQ_W - 1)) - 1);

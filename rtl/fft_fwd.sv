@@ -1,60 +1,24 @@
 `default_nettype none
-//! Forward 256-point transform of the lane: radix-2^2 single-path delay feedback, decimation
-//! in frequency, natural order in and bit-reversed order out (output position p carries bin
-//! bitrev8(p)), one complex IQ_W-bit sample per cycle, output = DFT / 32.
-//!
-//! It sits between the intake and the per-bin stage, and takes both the data slots (the
-//! block's samples) and the error slots (the rotated decision errors) in one continuous
-//! stream. Eight butterflies with delays 128, 64, 32, 16, 8, 4, 2, 1; the second of each pair
-//! folds in the trivial -j, and a twiddle multiplier follows the first three pairs. The lines
-//! of 128 and 64 words are the SRAM macros u_ffw_dl128 (row B) and u_ffw_dl64 (row C) behind
-//! this module's ffw128_* and ffw64_* ports, the shorter ones flops.
-//!
-//! Scaling: the butterflies with delays 128, 64, 16, 4 and 1 halve, those with 32, 8 and 2 keep
-//! full size and saturate (HALVE = 8'b1101_0101). The input arrives near full scale (the nominal
-//! level is 10 dB under it, and the 8-bit samples clip at 127), so the first pair halves twice
-//! and each later pair once; a noise-like block then never runs above its input's level, and a
-//! block 6 dB louder than nominal saturates only in rare samples. Halving in all eight, as first
-//! built, left the spectrum 4 bits under full scale and cost 10 dB of the lane's precision.
-//!
-//! Latency, from an element at the input to the same position at the output: 255 cycles of
-//! delay lines plus 14 of registers, 269 in all (a block's last sample in at cycle 255, its
-//! position 0 out at cycle 269). Each butterfly has one output register (8 cycles) and each
-//! twiddle multiplier two (6 cycles): an add of W + 1 bits and a multiply are each about one
-//! 12.5 ns cycle at the slow corner and cannot share one. The input goes straight into the first
-//! butterfly, so fin_* must come from registers; a register there would make 15 cycles, one over
-//! the 14 that the specification's critical-loop budget gives this unit.
-//!
-//! Clocks: clk_b drives the 128-word stage and its macro, clk_c the rest (the 64-word stage and
-//! its macro, the flop stages, the multipliers and the tags). The two are gated clones of one
-//! root, enabled together, so the 2 x IQ_W bits from the first stage's output register to the
-//! second stage are the only signals between them. Each stage keeps its own position counter,
-//! reloaded by the block start, so no control crosses.
-//!
-//! Stream contract: a block is 256 consecutive cycles, first and valid high at position 0,
-//! kind and blk constant over the block. Blocks follow each other on a 256-cycle grid, with
-//! zeros (valid low, or kind 0) in empty slots. A block that starts off the grid is taken whole
-//! if the unit has been idle for 269 cycles; otherwise it corrupts up to two blocks in flight.
-//! The clock must run from a block's first input to its last output, 525 cycles.
 module fft_fwd #(
     parameter int IQ_W = 10,
-    parameter logic [7:0] HALVE = 8'b1101_0101  //! bit k: the stage with delay 2^k halves
+    // the mask keeps a noise-like block near full scale instead of losing a bit per stage
+    parameter logic [7:0] HALVE = 8'b1101_0101  // bit k halves the stage of delay 2^k
 ) (
-    //! clocks and reset: clk_b and clk_c are clones of the lane clock; rst_n asynchronous
+    // clocks and reset
     input  wire                   clk_b,
     input  wire                   clk_c,
     input  wire                   rst_n,
-    //! input stream (clk_c, registered upstream): position fin_idx of block fin_blk
+    // input stream, which must come from registers because it feeds the first butterfly
     input  wire                   fin_valid,
     input  wire                   fin_first,
     input  wire [1:0]             fin_kind,
     input  wire [1:0]             fin_blk,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [7:0]             fin_idx,   //! implied by the block start; kept for the convention
+    input  wire [7:0]             fin_idx,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire signed [IQ_W-1:0] fin_re,
     input  wire signed [IQ_W-1:0] fin_im,
-    //! output stream (clk_c): output position fo_idx carries bin bitrev8(fo_idx), 269 cycles later
+    // output stream in bit-reversed order
     output logic                  fo_valid,
     output logic                  fo_first,
     output logic [1:0]            fo_kind,
@@ -62,7 +26,7 @@ module fft_fwd #(
     output logic [7:0]            fo_idx,
     output logic signed [IQ_W-1:0] fo_re,
     output logic signed [IQ_W-1:0] fo_im,
-    //! u_ffw_dl128 (clk_b): port 0 writes, port 1 reads, read data 2 cycles after the address
+    // u_ffw_dl128 on clk_b
     output logic                  ffw128_csb0,
     output logic                  ffw128_web0,
     output logic [7:0]            ffw128_addr0,
@@ -70,7 +34,7 @@ module fft_fwd #(
     output logic                  ffw128_csb1,
     output logic [7:0]            ffw128_addr1,
     input  wire  [31:0]           ffw128_dout1,
-    //! u_ffw_dl64 (clk_c): as above
+    // u_ffw_dl64 on clk_c
     output logic                  ffw64_csb0,
     output logic                  ffw64_web0,
     output logic [7:0]            ffw64_addr0,
@@ -80,7 +44,7 @@ module fft_fwd #(
     input  wire  [31:0]           ffw64_dout1
 );
 
-  // cycles from the unit's input to each stage's input
+  // stage offsets
   localparam int OFF_S128 = 0;
   localparam int OFF_S64 = OFF_S128 + 128 + 1;
   localparam int OFF_T0 = OFF_S64 + 64 + 1;
@@ -116,9 +80,11 @@ module fft_fwd #(
   logic signed [IQ_W-1:0] s2_re;
   logic signed [IQ_W-1:0] s2_im;
 
+  // a block off the 256-cycle grid is taken whole only after 269 idle cycles, and the clock
+  // must run from a block's first input to its last output
   assign sync = fin_valid & fin_first;
 
-  // ------------------------------------------------------------------ pair 1: 128 (row B), 64 (row C)
+  // pair 1, delays 128 and 64
   fft_sdf_sram #(
       .IQ_W  (IQ_W),
       .LOG2D (7),
@@ -182,7 +148,7 @@ module fft_fwd #(
       .y_im (t0_im)
   );
 
-  // ------------------------------------------------------------------ pair 2: 32, 16
+  // pair 2, delays 32 and 16
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (5),
@@ -232,7 +198,7 @@ module fft_fwd #(
       .y_im (t1_im)
   );
 
-  // ------------------------------------------------------------------ pair 3: 8, 4
+  // pair 3, delays 8 and 4
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (3),
@@ -282,7 +248,7 @@ module fft_fwd #(
       .y_im (t2_im)
   );
 
-  // ------------------------------------------------------------------ pair 4: 2, 1
+  // pair 4, delays 2 and 1
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (1),
@@ -317,7 +283,7 @@ module fft_fwd #(
       .y_im (fo_im)
   );
 
-  // ------------------------------------------------------------------ tags
+  // tags
   fft_tags #(
       .EXTRA(LATENCY - 256)
   ) u_tags (

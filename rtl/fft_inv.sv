@@ -1,60 +1,24 @@
 `default_nettype none
-//! Inverse 256-point transform of the lane: radix-2^2 single-path delay feedback, decimation
-//! in time, bit-reversed order in (input position p carries bin bitrev8(p)) and natural order
-//! out, one complex IQ_W-bit sample per cycle, output = the sum of the inverse DFT divided by 8.
-//!
-//! It takes the per-bin stage's products Y in fft_fwd's output order and gives the carrier
-//! stage the block in time order; positions 64 to 255 are the block's 192 valid samples, 0 to
-//! 63 the discarded overlap, which the carrier skips by position. The structure is fft_fwd's
-//! transposed: delays 1, 2, 4, 8, 16, 32, 64, 128, the first of each pair multiplying its
-//! difference by the trivial +j, and conjugate twiddles before the last three pairs. The lines
-//! of 64 and 128 words are the SRAM macros u_ffi_dl64 (row C) and u_ffi_dl128 (row B) behind
-//! the ffi64_* and ffi128_* ports, the shorter ones flops.
-//!
-//! Scaling: the butterflies with delays 4, 16 and 64 halve, the other five keep full size and
-//! saturate (HALVE = 8'b0101_0100). The per-bin products arrive with a peaked spectrum whose
-//! peaks lie about 8 dB under full scale, so the first pair keeps both stages and each later pair
-//! halves once: the level rises to the output's in the first pair and then holds, and the last
-//! stage, whose output is the symbols, rounds nothing. The symbols come out at
-//! A = 48 * 2^(IQ_W - 9), about 14 dB under full scale, with about 5 dB of headroom at every stage
-//! in the worst case of the specification's study. Halving in all eight, as first built, put the
-//! symbols at 2^(IQ_W - 7), 4 LSB at IQ_W = 9, where rounding alone limited the lane to 12 dB MER.
-//!
-//! Latency, from an element at the input to the same position at the output: 255 cycles of
-//! delay lines plus 14 of registers, 269 in all, as in fft_fwd: one output register per
-//! butterfly and two per multiplier. The input goes straight into the first butterfly (delay 1,
-//! flops), so iv_* leaves the unit 14 cycles after the 255-cycle fill, the specification's
-//! budget for this unit.
-//!
-//! Clocks: clk_c drives the stages up to and including the 64-word line and its macro, clk_b
-//! the 128-word stage, its macro and the output tags, so that the whole output stream leaves
-//! from one clock branch (row B, next to the carrier in row A). The two are gated clones of one
-//! root, enabled together; the 2 x IQ_W bits from the 64-word stage's output register are the
-//! only signals between them.
-//!
-//! Stream contract: as fft_fwd's. A block is 256 consecutive cycles, first and valid high at
-//! position 0, kind and blk constant over the block, blocks on a 256-cycle grid; a block off
-//! the grid is taken whole after 269 idle cycles. The clock must run from a block's first input
-//! to its last output, 525 cycles.
 module fft_inv #(
     parameter int IQ_W = 10,
-    parameter logic [7:0] HALVE = 8'b0101_0100  //! bit k: the stage with delay 2^k halves
+    // the mask brings the level to full scale in the first pair and then holds it
+    parameter logic [7:0] HALVE = 8'b0101_0100  // bit k halves the stage of delay 2^k
 ) (
-    //! clocks and reset: clk_b and clk_c are clones of the lane clock; rst_n asynchronous
+    // clocks and reset
     input  wire                   clk_b,
     input  wire                   clk_c,
     input  wire                   rst_n,
-    //! input stream (clk_c, registered upstream): position y_idx of block y_blk
+    // input stream, which must come from registers because it feeds the first butterfly
     input  wire                   y_valid,
     input  wire                   y_first,
     input  wire [1:0]             y_kind,
     input  wire [1:0]             y_blk,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [7:0]             y_idx,   //! implied by the block start; kept for the convention
+    input  wire [7:0]             y_idx,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire signed [IQ_W-1:0] y_re,
     input  wire signed [IQ_W-1:0] y_im,
-    //! output stream (clk_b): sample iv_idx of the block in time order, 269 cycles later
+    // output stream in time order
     output logic                  iv_valid,
     output logic                  iv_first,
     output logic [1:0]            iv_kind,
@@ -62,7 +26,7 @@ module fft_inv #(
     output logic [7:0]            iv_idx,
     output logic signed [IQ_W-1:0] iv_re,
     output logic signed [IQ_W-1:0] iv_im,
-    //! u_ffi_dl64 (clk_c): port 0 writes, port 1 reads, read data 2 cycles after the address
+    // u_ffi_dl64 on clk_c
     output logic                  ffi64_csb0,
     output logic                  ffi64_web0,
     output logic [7:0]            ffi64_addr0,
@@ -70,7 +34,7 @@ module fft_inv #(
     output logic                  ffi64_csb1,
     output logic [7:0]            ffi64_addr1,
     input  wire  [31:0]           ffi64_dout1,
-    //! u_ffi_dl128 (clk_b): as above
+    // u_ffi_dl128 on clk_b
     output logic                  ffi128_csb0,
     output logic                  ffi128_web0,
     output logic [7:0]            ffi128_addr0,
@@ -80,7 +44,7 @@ module fft_inv #(
     input  wire  [31:0]           ffi128_dout1
 );
 
-  // cycles from the unit's input to each stage's input
+  // stage offsets
   localparam int OFF_S1 = 0;
   localparam int OFF_S2 = OFF_S1 + 1 + 1;
   localparam int OFF_T2 = OFF_S2 + 2 + 1;
@@ -116,9 +80,11 @@ module fft_inv #(
   logic signed [IQ_W-1:0] s64_re;
   logic signed [IQ_W-1:0] s64_im;
 
+  // a block off the 256-cycle grid is taken whole only after 269 idle cycles, and the clock
+  // must run from a block's first input to its last output
   assign sync = y_valid & y_first;
 
-  // ------------------------------------------------------------------ pair 1: 1, 2
+  // pair 1, delays 1 and 2
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (0),
@@ -168,7 +134,7 @@ module fft_inv #(
       .y_im (t2_im)
   );
 
-  // ------------------------------------------------------------------ pair 2: 4, 8
+  // pair 2, delays 4 and 8
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (2),
@@ -218,7 +184,7 @@ module fft_inv #(
       .y_im (t1_im)
   );
 
-  // ------------------------------------------------------------------ pair 3: 16, 32
+  // pair 3, delays 16 and 32
   fft_sdf_flop #(
       .IQ_W  (IQ_W),
       .LOG2D (4),
@@ -268,7 +234,7 @@ module fft_inv #(
       .y_im (t0_im)
   );
 
-  // ------------------------------------------------------------------ pair 4: 64 (row C), 128 (row B)
+  // pair 4, delays 64 and 128
   fft_sdf_sram #(
       .IQ_W  (IQ_W),
       .LOG2D (6),
@@ -317,7 +283,7 @@ module fft_inv #(
       .dout1(ffi128_dout1)
   );
 
-  // ------------------------------------------------------------------ tags
+  // tags
   fft_tags #(
       .EXTRA(LATENCY - 256)
   ) u_tags (

@@ -1,31 +1,18 @@
 `default_nettype none
-//! One single-path delay feedback stage of a transform with its delay line in flops
-//! (D = 1 to 32), for fft_fwd and fft_inv.
-//!
-//! The stage keeps its own position counter, the position of the element at its input. The
-//! counter needs only the bits that select the phase (bit log2 D) and the pair of the trivial
-//! factor (bit log2 D + 1), so a stage with D = 1 counts with 2 flops and one with D = 32 with
-//! 7. It is loaded on the unit's block start (sync, the cycle of position 0 at the unit's input)
-//! with the position that the stage will see one cycle later, 1 - OFFSET; a start off the
-//! 256-cycle grid therefore realigns every stage for the new block without a long strobe line.
-//!
-//! The delay line is a plain shift register of D words: the butterfly's feedback enters it in
-//! the cycle it is formed and leaves D cycles later as the pair's a operand, which closes the
-//! loop with exactly D cycles of storage and no other register in it.
 module fft_sdf_flop #(
     parameter int IQ_W = 10,
-    parameter int LOG2D = 0,       //! delay D = 2^LOG2D, 0..5
-    parameter bit SECOND = 1'b0,   //! second stage of a radix-2^2 pair (trivial factor)
-    parameter bit INV = 1'b0,      //! inverse transform arithmetic
-    parameter bit HALVE = 1'b1,    //! the butterfly halves its results (else full size, saturated)
-    parameter int OFFSET = 1       //! cycles from the unit's input to this stage's input
+    parameter int LOG2D = 0,       // delay 2^LOG2D, 0 to 5
+    parameter bit SECOND = 1'b0,   // second stage of a radix-2^2 pair
+    parameter bit INV = 1'b0,
+    parameter bit HALVE = 1'b1,
+    parameter int OFFSET = 1       // cycles from the unit's input
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
-    input  wire                   sync,   //! the unit's input carries position 0 of a block
+    input  wire                   sync,   // position 0 at the unit's input
     input  wire signed [IQ_W-1:0] x_re,
     input  wire signed [IQ_W-1:0] x_im,
-    output logic signed [IQ_W-1:0] y_re,  //! OFFSET + D + 1 cycles after the unit's input
+    output logic signed [IQ_W-1:0] y_re,
     output logic signed [IQ_W-1:0] y_im
 );
 
@@ -41,7 +28,7 @@ module fft_sdf_flop #(
   logic signed [IQ_W-1:0] fb_im;
   logic                   jsel;
 
-  // ------------------------------------------------------------------ position of the input
+  // position of the input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
@@ -52,8 +39,8 @@ module fft_sdf_flop #(
     end
   end
 
-  // The first stage of fft_inv sees position 0 in the cycle of sync itself, so a block that
-  // starts off the grid is taken whole.
+  // the first stage of fft_inv sees position 0 in the cycle of sync itself, so a block off
+  // the grid is taken whole
   if (OFFSET == 0) begin : g_first
     assign current = sync ? '0 : position;
   end else begin : g_later
@@ -62,7 +49,7 @@ module fft_sdf_flop #(
 
   assign jsel = SECOND & current[LOG2D+1];
 
-  // ------------------------------------------------------------------ butterfly
+  // butterfly
   fft_bf #(
       .IQ_W (IQ_W),
       .INV  (INV),
@@ -81,7 +68,7 @@ module fft_sdf_flop #(
       .y_im (y_im)
   );
 
-  // ------------------------------------------------------------------ delay line
+  // delay line
   always_ff @(posedge clk) begin
     line_re[0] <= fb_re;
     line_im[0] <= fb_im;

@@ -1,40 +1,20 @@
 `default_nettype none
-//! One single-path delay feedback stage of a transform with its delay line in a 256x32 SRAM
-//! (D = 64 or 128), for fft_fwd and fft_inv. The macro and its wrapper stand outside; this
-//! module drives the wrapper's ports.
-//!
-//! The line is a 256-word circular buffer. Port 0 writes the registered feedback word every
-//! cycle at the write pointer; port 1 reads every cycle at the write pointer minus (D - 3).
-//! The feedback formed in cycle t is in the din register in cycle t + 1, and the word read at
-//! address wptr(t + 1) is presented in cycle t + D - 2 and comes back from the wrapper's read
-//! register in cycle t + D, as a for the pair's second element: a loop of exactly D cycles.
-//! The two addresses differ by D - 3 (61 or 125) in every cycle, so the ports never touch one
-//! word in one cycle, where the macro's read data would be undefined. A word lives D - 3
-//! cycles in the array, so any buffer of D - 2 words would do; the full 256 words let both
-//! 8-bit pointers wrap by themselves.
-//!
-//! Both chip selects stay low: the line shifts every cycle that the clock runs, and the engine's
-//! clock gate, not the chip select, stops it. The wrapper forces them high in scan shift.
-//! The pointers are control state with a reset; the data registers have none, since the first
-//! block after reset never reads a word that it has not written.
-//!
-//! Data word: re in [IQ_W-1:0], im in [16+IQ_W-1:16], the other bits zero.
 module fft_sdf_sram #(
     parameter int IQ_W = 10,
-    parameter int LOG2D = 7,       //! delay D = 2^LOG2D, 6 or 7
-    parameter bit SECOND = 1'b0,   //! second stage of a radix-2^2 pair (trivial factor)
-    parameter bit INV = 1'b0,      //! inverse transform arithmetic
-    parameter bit HALVE = 1'b1,    //! the butterfly halves its results (else full size, saturated)
-    parameter int OFFSET = 0       //! cycles from the unit's input to this stage's input
+    parameter int LOG2D = 7,       // delay 2^LOG2D, 6 or 7
+    parameter bit SECOND = 1'b0,   // second stage of a radix-2^2 pair
+    parameter bit INV = 1'b0,
+    parameter bit HALVE = 1'b1,
+    parameter int OFFSET = 0       // cycles from the unit's input
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
-    input  wire                   sync,   //! the unit's input carries position 0 of a block
+    input  wire                   sync,   // position 0 at the unit's input
     input  wire signed [IQ_W-1:0] x_re,
     input  wire signed [IQ_W-1:0] x_im,
-    output logic signed [IQ_W-1:0] y_re,  //! OFFSET + D + 1 cycles after the unit's input
+    output logic signed [IQ_W-1:0] y_re,
     output logic signed [IQ_W-1:0] y_im,
-    //! SRAM wrapper, port 0 (write) and port 1 (read, data 2 cycles after the address)
+    // sram wrapper ports
     output logic                  csb0,
     output logic                  web0,
     output logic [7:0]            addr0,
@@ -42,7 +22,7 @@ module fft_sdf_sram #(
     output logic                  csb1,
     output logic [7:0]            addr1,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire  [31:0]           dout1   //! bits above each IQ_W-bit half are zero
+    input  wire  [31:0]           dout1
     /* verilator lint_on UNUSEDSIGNAL */
 );
 
@@ -61,7 +41,7 @@ module fft_sdf_sram #(
   logic signed [IQ_W-1:0] fb_im;
   logic                   jsel;
 
-  // ------------------------------------------------------------------ position of the input
+  // position of the input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
@@ -72,8 +52,8 @@ module fft_sdf_sram #(
     end
   end
 
-  // The first stage of fft_fwd sees position 0 in the cycle of sync itself, so a block that
-  // starts off the grid is taken whole.
+  // the first stage of fft_fwd sees position 0 in the cycle of sync itself, so a block off
+  // the grid is taken whole
   if (OFFSET == 0) begin : g_first
     assign current = sync ? '0 : position;
   end else begin : g_later
@@ -82,7 +62,7 @@ module fft_sdf_sram #(
 
   assign jsel = SECOND & current[LOG2D+1];
 
-  // ------------------------------------------------------------------ butterfly
+  // butterfly
   fft_bf #(
       .IQ_W (IQ_W),
       .INV  (INV),
@@ -101,7 +81,11 @@ module fft_sdf_sram #(
       .y_im (y_im)
   );
 
-  // ------------------------------------------------------------------ circular buffer
+  // circular buffer
+  // the read address trails the write address by D - 3, so the ports never meet on one word,
+  // where the macro's read data would be undefined. both chip selects stay low because the
+  // clock gate stops the line, and the data registers need no reset because no block reads a
+  // word it has not written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wptr <= '0;

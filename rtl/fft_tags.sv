@@ -1,17 +1,6 @@
 `default_nettype none
-//! Stream tags of a transform: the block's valid, kind and number carried from the input to
-//! the output, LATENCY = 256 + EXTRA cycles later, with first and the output position.
-//!
-//! Delaying the tags element by element would take LATENCY x 14 flops (3,766 at 269 cycles).
-//! A block's tags are constant over its 256 positions, so they move as one word per block
-//! instead: captured at the input's position 0, handed on 256 cycles later when the block has
-//! gone in, and put on the output EXTRA cycles after that, when its position 0 comes out. The
-//! 256-cycle grid comes from a position counter that the block start (valid with first)
-//! reloads; a slot without a start ends the block before it and outputs valid low. A block
-//! start off the grid restarts the counting, so a block after an idle gap of at least
-//! LATENCY cycles may start in any cycle.
 module fft_tags #(
-    parameter int EXTRA = 13    //! output latency beyond 256 cycles, 3..255
+    parameter int EXTRA = 13    // latency beyond 256 cycles, 3 to 255
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -26,18 +15,18 @@ module fft_tags #(
     output logic [7:0] out_idx
 );
 
-  logic             sync;           // block start
-  logic [7:0]       count;          // input position, once a block has started
-  logic             boundary;       // input position 0, with or without a block
-  logic             open_valid;     // block going in
+  logic             sync;
+  logic [7:0]       count;          // input position
+  logic             boundary;       // position 0, with or without a block
+  logic             open_valid;
   logic [1:0]       open_kind;
   logic [1:0]       open_blk;
-  logic             done_valid;     // block gone in, not yet at the output
+  logic             done_valid;     // block in, output not yet started
   logic [1:0]       done_kind;
   logic [1:0]       done_blk;
-  logic [EXTRA-2:0] strobe;         // boundary, delayed 1..EXTRA-1 cycles
+  logic [EXTRA-2:0] strobe;         // boundary delayed 1 to EXTRA-1 cycles
 
-  // ------------------------------------------------------------------ input grid
+  // input grid
   assign sync = in_valid & in_first;
   assign boundary = sync | (count == 8'd0);
 
@@ -51,7 +40,9 @@ module fft_tags #(
     end
   end
 
-  // ------------------------------------------------------------------ block tags in flight
+  // block tags in flight
+  // a block's tags are constant, so they move as one word per block instead of a delay line
+  // of LATENCY words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_valid <= 1'b0;
@@ -78,7 +69,7 @@ module fft_tags #(
     end
   end
 
-  // ------------------------------------------------------------------ output tags
+  // output tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;

@@ -1,14 +1,9 @@
 `default_nettype none
-//! Reset synchroniser: asserts at once, releases on the second rising edge of the domain clock.
-//!
-//! In test mode the synchroniser is bypassed and the pin drives the domain's reset directly, so
-//! that a scan tester controls it and the two flops become ordinary chain members
-//! (the architecture, section 5).
 module reset_sync (
     input  wire clk,
-    input  wire rst_in_n,   //! asynchronous pin, active low
-    input  wire test_mode,  //! static
-    output wire rst_out_n   //! domain reset, active low
+    input  wire rst_in_n,
+    input  wire test_mode,
+    output wire rst_out_n
 );
 
   logic [1:0] stage;
@@ -21,6 +16,7 @@ module reset_sync (
     end
   end
 
+  // bypassed in test mode, so that the tester drives the domain reset
   assign rst_out_n = test_mode ? rst_in_n : stage[1];
 
 endmodule
