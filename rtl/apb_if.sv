@@ -18,7 +18,7 @@ module apb_if (
     output logic        req_write,
     output logic [31:0] req_wdata,
 
-    // acknowledge and lane reset level from lane_regs
+    // acknowledge from lane_regs
     input  wire         ack_toggle,
     input  wire  [31:0] ack_rdata,
     input  wire         ack_error,

@@ -13,7 +13,7 @@ module carrier #(
     input  wire [7:0]             iv_idx,
     input  wire signed [IQ_W-1:0] iv_re,
     input  wire signed [IQ_W-1:0] iv_im,
-    // block metadata, taken at position 0
+    // block metadata
     input  wire [3:0] meta_mode, // 0 oqpsk, 1 8psk
     input  wire [3:0] meta_noref,
     // u_sym port 0, write only
@@ -53,7 +53,7 @@ module carrier #(
   logic [3:0]             norm_shift;
   logic [3:0]             norm_tag;
 
-  // squares y^2, y^4, y^8 with tags {valid, first, last}
+  // squares and their tags
   logic signed [MANT_W-1:0] sq1_re;
   logic signed [MANT_W-1:0] sq1_im;
   logic [2:0]               sq1_shift;
@@ -99,7 +99,7 @@ module carrier #(
   logic        keep_hat;
   logic [15:0] phi_ref;
   logic [15:0] phi_new;
-  // only some bits of these are read
+  // partly unused
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [ACC_W-1:0] s_acc_re;
   logic signed [ACC_W-1:0] s_acc_im;
@@ -198,7 +198,7 @@ module carrier #(
       .out_shift(sq3_shift)
   );
 
-  // exponents and tags follow the squarings
+  // exponents and tags
   assign sq1_exp = 5'(sq1_shift) + {sq1_shift_dd, 1'b0};
   assign sq2_exp = 6'(sq2_shift) + {sq2_exp_dd, 1'b0};
   assign sq3_exp = 7'(sq3_shift) + {sq3_exp_dd, 1'b0};

@@ -20,7 +20,7 @@ module clk_rst (
     output wire clk_lane_root,
     output wire clk_fec_root,
     output wire pclk_root,
-    // gated lane clocks, _b and _c for macro rows b and c
+    // gated lane clocks
     output wire gclk_ffw_b,
     output wire gclk_ffw_c,
     output wire gclk_ffi_b,

@@ -2,7 +2,7 @@
 module coef_update #(
     parameter int IQ_W = 10
 ) (
-    // gated update clock and lane reset
+    // clock and reset
     input  wire                   clk,
     input  wire                   rst_n,
 
@@ -14,11 +14,11 @@ module coef_update #(
     input  wire signed [IQ_W-1:0] ue_im,
     input  wire       [31:0]      ue_w,
 
-    // step size and adaptation per block
+    // step size and adaptation
     input  wire [3:0][4:0]        meta_mu,
     input  wire [3:0]             meta_adapt,
 
-    // u_coef port 1 as perbin drives it
+    // u_coef port 1 address
     input  wire                   coef1_csb,
     input  wire       [7:0]       coef1_addr,
 
@@ -26,7 +26,7 @@ module coef_update #(
     output logic                  spec1_csb,
     output logic      [8:0]       spec1_addr,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire       [31:0]      spec1_dout,   // sign extension above each half unused
+    input  wire       [31:0]      spec1_dout,
     /* verilator lint_on UNUSEDSIGNAL */
 
     // u_coef port 0
@@ -58,7 +58,7 @@ module coef_update #(
     DONE
   } apb_state_t;
 
-  // update pipeline, named by the cycle after the port-1 read
+  // update pipeline
   logic                   valid_2;
   logic [7:0]             idx_2;
   logic [1:0]             blk_2;
@@ -173,7 +173,7 @@ module coef_update #(
     e_im_3 <= e_im_2;
     w_3    <= ue_w;
 
-    // conj(z) e, one multiply a stage
+    // conj(z) e
     idx_4   <= idx_3;
     blk_4   <= blk_3;
     w_4     <= w_3;

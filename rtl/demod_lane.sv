@@ -478,7 +478,7 @@ module demod_lane #(
       .coef_busy (coef_busy)
   );
 
-  // port 1 reads for perbin, port 0 serves the update and apb
+  // coefficient memory
   sram_256x32 u_coef (
       .clk0   (gclk_update),
       .csb0   (coef0_csb),
@@ -493,7 +493,7 @@ module demod_lane #(
       .scan_en(scan_en)
   );
 
-  // port 0 written by perbin, port 1 read by the update
+  // spectrum memory
   sram_512x32 u_spec (
       .clk0   (gclk_perbin),
       .csb0   (spec0_csb),

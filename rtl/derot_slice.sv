@@ -156,7 +156,7 @@ module derot_slice #(
     end
   end
 
-  // sample or symbol index per step
+  // step indices
   always_comb begin
     rd_j      = cnt - 9'(RD_LOAD);
     sl_j      = cnt - 9'(SLICE);
@@ -242,7 +242,7 @@ module derot_slice #(
     end
   end
 
-  // oqpsk takes e_i from the even sample and e_q from the odd one
+  // error hold
   always_ff @(posedge clk) begin
     if (sl_on && !sl_j[0]) begin
       e_hold_re <= e_re;

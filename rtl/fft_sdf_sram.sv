@@ -2,14 +2,14 @@
 module fft_sdf_sram #(
     parameter int IQ_W = 10,
     parameter int LOG2D = 7,       // delay 2^LOG2D, 6 or 7
-    parameter bit SECOND = 1'b0,   // second stage of a radix-2^2 pair
+    parameter bit SECOND = 1'b0,
     parameter bit INV = 1'b0,
     parameter bit HALVE = 1'b1,
     parameter int OFFSET = 0       // cycles from the unit's input
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
-    input  wire                   sync,   // position 0 at the unit's input
+    input  wire                   sync,
     input  wire signed [IQ_W-1:0] x_re,
     input  wire signed [IQ_W-1:0] x_im,
     output logic signed [IQ_W-1:0] y_re,

@@ -17,14 +17,14 @@ module fft_tags #(
 
   logic             sync;
   logic [7:0]       count;          // input position
-  logic             boundary;       // position 0, with or without a block
+  logic             boundary;
   logic             open_valid;
   logic [1:0]       open_kind;
   logic [1:0]       open_blk;
-  logic             done_valid;     // block in, output not yet started
+  logic             done_valid;
   logic [1:0]       done_kind;
   logic [1:0]       done_blk;
-  logic [EXTRA-2:0] strobe;         // boundary delayed 1 to EXTRA-1 cycles
+  logic [EXTRA-2:0] strobe;
 
   // input grid
   assign sync = in_valid & in_first;

@@ -7,7 +7,7 @@ module fft_twiddle #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
-    input  wire                   sync,   // position 0 at the unit's input
+    input  wire                   sync,
     input  wire signed [IQ_W-1:0] x_re,
     input  wire signed [IQ_W-1:0] x_im,
     output logic signed [IQ_W-1:0] y_re,
@@ -18,7 +18,7 @@ module fft_twiddle #(
   localparam int NW = CW - 2;
   localparam logic [CW-1:0] START = CW'(4 - OFFSET);
 
-  logic [CW-1:0]       ahead;                // position at the multiplier three cycles later
+  logic [CW-1:0]       ahead;
   logic [CW-1:0]       product;              // n (k1 + 2 k2)
   logic [7:0]          angle;
   logic signed [15:0]  tw_cos;

@@ -1,98 +1,60 @@
 `default_nettype none
-//! Sample intake: takes the valid/ready beat stream, frames it into blocks, keeps four blocks in
-//! u_intake_buf (512x32, four slots of 128 words) and streams one block to the forward transform
-//! in each data slot.
-//!
-//! Write side. Framing is by count: a header beat, then 128 sample beats. The header is kept in
-//! flops per slot (tau and the segment-start flag, which lane_seq takes at the data slot start);
-//! the sample beats go to slot memory through port 0, whose address, data and select are the
-//! port flops themselves, so s_data meets nothing but a flop in its 7.5 ns. Two header forms are
-//! valid:
-//!   ordinary        [31:17] = 0, [16] start of segment, [15:0] tau
-//!   segment start   [31:24] = 0x80, [23:17] = 0, [16] = 1, [15:0] tau
-//! Anything else at a header position is a framing error: it is reported, the block is dropped and
-//! the intake discards beats until a segment-start header, the state it also starts in after
-//! reset. The resynchronising block then carries [16] = 1, which clears the unwrap reference, so a
-//! dropped block needs no flag of its own.
-//! History: the architecture's format took any header with [31:17] = 0 and [16] = 1 as the
-//! marker. A sample beat whose second sample is Q = 0 and I = 0 or 1 reads the same, so a
-//! discarding intake could lock onto the middle of a block. The marker now carries 0x80 (-128) in
-//! [31:24]; the distributor limits samples to -127..127, so no sample beat can imitate it.
-//!
-//! s_ready is a flop, computed from the state after this cycle's beat, since the spine needs it
-//! 5.0 ns before the edge. It is low while the lane is disabled or in reset, and on a block's last
-//! beat in two cases. The first is while the block before it waits for or is in its data slot
-//! (the architecture's rule 3). It keeps a saturated input from queuing three complete blocks: a
-//! complete block waits at most one slot for its data slot, which keeps the latency from last
-//! sample to first soft decision at 1,083 cycles instead of about 2,490. The second is while
-//! lane_seq raises hold_last, from 511 cycles after the previous block's data slot until its error
-//! slot has started. A block completed in that window would take the error slot's place, and the
-//! previous block's latency would reach 1,339 cycles.
-//! History: rule 3 alone was first believed to bound the latency. It does so for a saturated
-//! input only: lane_seq_tb found blocks paced at most intervals from 536 to 1,000 cycles over
-//! 1,100. With hold_last every block is within 1,084 cycles, and a saturated input never meets it.
-//!
-//! Read side. rd_start from lane_seq opens a 256-cycle data slot on rd_slot. Port 1 reads one beat
-//! every second cycle; the beat's two samples leave on smp_re/smp_im in consecutive cycles, the
-//! upper sample from a 16-bit holding flop rather than a second macro read. Position n of the block
-//! leaves in cycle S + 4 + n (S the cycle of rd_start): address flop in S + 1 + 2j, read data in the
-//! wrapper's flop in S + 3 + 2j, output flop in S + 4 + 2j. Each 8-bit component becomes the
-//! IQ_W-bit value s8 * 2^(IQ_W-8). smp_re/smp_im are zero outside the slot, because the top ORs
-//! them with the derotator's error stream. The slot is free for writing from S + 256.
 module intake #(
     parameter int IQ_W = 10
 ) (
-    //! clk_lane root and the lane reset
+    // clock and reset
     input  wire clk,
     input  wire rst_n,
-    //! sample input: a beat is taken when s_valid and s_ready are both high
+    // sample input
     input  wire        s_valid,
     output logic       s_ready,
     input  wire [31:0] s_data,
-    //! CTRL.enable: low stops taking beats (the block in progress waits)
+    // ctrl enable
     input  wire        enable,
-    //! u_intake_buf port 0, write only
+    // u_intake_buf port 0
     output logic       ib0_csb,
     output logic [8:0] ib0_addr,
     output logic [31:0] ib0_din,
-    //! u_intake_buf port 1, read only; dout is the wrapper's flop, two cycles after the address
+    // u_intake_buf port 1
     output logic       ib1_csb,
     output logic [8:0] ib1_addr,
     input  wire [31:0] ib1_dout,
-    //! to lane_seq: slots holding a complete block (cleared when its data slot ends) and headers
+    // complete slots and headers
     output logic [3:0]       slot_ready,
     output logic [3:0][15:0] slot_tau,
     output logic [3:0]       slot_seg,
-    //! one cycle per framing error, counted in lane_regs
+    // framing error pulse
     output logic             framing_err,
-    //! from lane_seq: data slot start, one cycle, and the slot to read
+    // data slot start from lane_seq
     input  wire       rd_start,
     input  wire [1:0] rd_slot,
-    //! from lane_seq, registered: take no last beat in the next cycle
+    // last-beat hold from lane_seq
     input  wire       hold_last,
-    //! sample stream to the forward transform, zero outside a data slot
+    // sample stream
     output logic signed [IQ_W-1:0] smp_re,
     output logic signed [IQ_W-1:0] smp_im
 );
 
   localparam int PAD = IQ_W - 8;
 
-  // ------------------------------------------------------------------ state
-  logic       framed;         // 0: discarding until a segment-start header
-  logic       in_block;       // header taken, sample beats follow
-  logic [6:0] beat;           // next sample beat of the block
+  // state
+  logic       framed;         // low while discarding up to a segment-start header
+  logic       in_block;
+  logic [6:0] beat;
   logic [1:0] wr_slot;
   logic [3:0] slot_full;
 
   logic       rd_active;
-  logic [7:0] rd_k;           // cycle within the data slot
+  logic [7:0] rd_k;
   logic [1:0] rd_slot_q;
-  logic       rd_v1;          // a read's address cycle + 1
-  logic       rd_v2;          // + 2: its data in the wrapper's flop
+  logic       rd_v1;          // address cycle + 1
+  logic       rd_v2;          // address cycle + 2
   logic       hi_v;
   logic [15:0] hi_hold;
 
-  // ------------------------------------------------------------------ header decode
+  // header decode
+  // the segment-start marker carries 0x80 in [31:24], which no sample beat can, because
+  // samples are limited to -127..127
   logic take;
   logic hdr_marker;
   logic hdr_plain;
@@ -101,7 +63,7 @@ module intake #(
   assign hdr_marker = (s_data[31:24] == 8'h80) & (s_data[23:17] == 7'd0) & s_data[16];
   assign hdr_plain  = (s_data[31:17] == 15'd0);
 
-  // ------------------------------------------------------------------ framing
+  // framing
   logic       framed_next;
   logic       in_block_next;
   logic [6:0] beat_next;
@@ -147,7 +109,7 @@ module intake #(
     end
   end
 
-  // ------------------------------------------------------------------ read slot timing
+  // read slot timing
   logic       rd_busy;
   logic [7:0] rd_k_now;
   logic [1:0] rd_slot_now;
@@ -160,7 +122,7 @@ module intake #(
   assign rd_issue    = rd_busy & ~rd_k_now[0];
   assign rd_end      = rd_busy & (rd_k_now == 8'd255);
 
-  // ------------------------------------------------------------------ slot occupancy and s_ready
+  // slot occupancy and s_ready
   logic [3:0] slot_full_next;
   logic       last_beat_next;
   logic       ready_next;
@@ -175,11 +137,10 @@ module intake #(
     end
   end
 
-  // Rule 3: the last beat waits until the previous slot's data slot has ended. It also keeps the
-  // slot being written free without a check of its own: that slot's previous block is four back,
-  // and its data slot ended before the data slot of the block two back, which this block's
-  // predecessor waited for. hold_last applies to any last beat: the one that it matters for is
-  // the block after the last data-slotted one, and any later block is held by rule 3 anyway.
+  // the last beat of a block waits until the previous block's data slot has ended, and also
+  // while hold_last is high, because a block completed then would take the error slot's place.
+  // s_ready is registered from the next state, because the spine needs it 5.0 ns before the
+  // edge.
   assign last_beat_next = framed_next & in_block_next & (beat_next == 7'd127);
   assign ready_next = enable &
                       ~(last_beat_next & (slot_full_next[wr_slot_next - 2'd1] | hold_last));
@@ -206,7 +167,7 @@ module intake #(
 
   assign slot_ready = slot_full;
 
-  // ------------------------------------------------------------------ headers
+  // headers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_tau <= '0;
@@ -217,7 +178,7 @@ module intake #(
     end
   end
 
-  // ------------------------------------------------------------------ port 0: sample beats into the slot
+  // port 0 writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ib0_csb <= 1'b1;
@@ -233,7 +194,7 @@ module intake #(
     end
   end
 
-  // ------------------------------------------------------------------ port 1: the data slot's reads
+  // port 1 reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_active <= 1'b0;
@@ -263,7 +224,8 @@ module intake #(
     end
   end
 
-  // ------------------------------------------------------------------ sample stream
+  // sample stream
+  // the stream is zero outside the slot, because the top ors it with the error stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_re <= '0;

@@ -1,47 +1,23 @@
 `default_nettype none
-//! Lane registers: clk_lane half of the APB crossing, and the register map.
-//!
-//! apb_if holds one word and flips req_toggle; this half sees the flip through 4 stages,
-//! copies the held word into its own registers, decodes it in the next cycle, and either
-//! completes at once (registers) or raises coef_req towards coef_update and waits for
-//! coef_ack. Completion loads ack_rdata and ack_error and flips ack_toggle back. The copy
-//! costs 43 flops and buys two things: the held word crosses into flops whose enable comes
-//! from the synchroniser and nowhere else, and coef_update sees an address and data that
-//! cannot change under it, even if presetn lets the master start a new access while a
-//! coefficient access is still waiting here.
-//!
-//! Resets. This half is cleared asynchronously by rst_lane_n alone. The pclk half's reset
-//! arrives as a level through a 2-stage synchroniser (apb_up); while it is low ack_toggle
-//! is held at 0, which is where the reset leaves the pclk half's req_toggle, and no new word
-//! is taken. req_toggle comes through 4 stages, so a flip that presetn causes is never seen
-//! before presetn itself. An access already taken still completes, so coef_req is never
-//! withdrawn; if apb_up fell meanwhile it is an orphan and its acknowledge is dropped, or it
-//! would complete a later access with the wrong data.
-//!
-//! ack_rdata and ack_error have no reset, on purpose: apb_if may be capturing them in the
-//! cycle that rst_lane_n falls, and cleared under it they could be taken half cleared.
 module lane_regs #(
-    parameter int IQ_W = 9   //! sets the reset values of mu and the LLR scale
+    parameter int IQ_W = 9
 ) (
     input  wire         clk_lane_root,
     input  wire         rst_lane_n,
 
-    //! From apb_if (pclk): the held word, still from a flip of req_toggle to the next flip
-    //! of ack_toggle; and the pclk half's reset as a level.
+    // held word from apb_if
     input  wire         req_toggle,
     input  wire  [ 9:0] req_addr,
     input  wire         req_write,
     input  wire  [31:0] req_wdata,
     input  wire         rst_apb_n,
 
-    //! To apb_if: the acknowledge, with read data (0 after a write or an error) and the
-    //! error bit, still from a flip to the next request.
+    // acknowledge to apb_if
     output logic        ack_toggle,
     output logic [31:0] ack_rdata,
     output logic        ack_error,
 
-    //! To coef_update: coef_req rises with address, direction and data, and all four hold
-    //! until the cycle after coef_ack. coef_rdata is taken in the cycle of coef_ack.
+    // coefficient access to coef_update
     output logic        coef_req,
     output logic        coef_we,
     output logic [ 7:0] coef_addr,
@@ -49,21 +25,20 @@ module lane_regs #(
     input  wire         coef_ack,
     input  wire  [31:0] coef_rdata,
 
-    //! To lane_seq: the control fields, straight from their registers.
+    // control fields to lane_seq
     output logic        ctrl_enable,
     output logic        ctrl_mode,
     output logic        ctrl_adapt,
     output logic [ 4:0] ctrl_mu,
     output logic [ 7:0] llr_scale,
 
-    //! From intake and lane_seq: one-cycle event pulses.
+    // event pulses
     input  wire         framing_err,
     input  wire         block_done
 );
 
   localparam logic [31:0] ID_VALUE = 32'h534E_0100;
-  // reset values: the step size and LLR scale that the algorithm's study found best at each
-  // width (mu = 2 IQ_W - 13, LLR scale 8 >> (IQ_W - 9)); CTRL keeps enable, mode and adapt at 0
+  // reset values per width
   localparam logic [7:0] LLR_SCALE_RESET = 8'(8 >> (IQ_W - 9));
   localparam logic [7:0] CTRL_RESET = {5'(2 * IQ_W - 13), 3'b000};
 
@@ -99,10 +74,7 @@ module lane_regs #(
   logic clear_framing;
   logic [31:0] reg_value;
 
-  // ---------------------------------------------------------------------------------------
   // crossing synchronisers
-  // ---------------------------------------------------------------------------------------
-
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) u_apb_up (
       .clk  (clk_lane_root),
       .rst_n(rst_lane_n),
@@ -110,6 +82,8 @@ module lane_regs #(
       .q    (apb_up)
   );
 
+  // four stages, so that a request flip caused by presetn is never seen before the apb
+  // reset level
   sync_bit #(.STAGES(4), .RESET_VALUE(1'b0)) u_req (
       .clk  (clk_lane_root),
       .rst_n(rst_lane_n),
@@ -117,10 +91,7 @@ module lane_regs #(
       .q    (req_seen)
   );
 
-  // ---------------------------------------------------------------------------------------
   // take, decode, complete
-  // ---------------------------------------------------------------------------------------
-
   assign take = apb_up & (req_seen != ack_toggle) & (state == IDLE);
   assign decode = state == DECODE;
 
@@ -161,6 +132,8 @@ module lane_regs #(
         end
       endcase
 
+      // an access taken before the apb reset completes without an acknowledge, which would
+      // otherwise complete a later access with the wrong data
       if (state == IDLE) begin
         orphan <= 1'b0;
       end else if (!apb_up) begin
@@ -190,10 +163,7 @@ module lane_regs #(
   assign coef_addr = cap_addr[7:0];
   assign coef_wdata = cap_wdata;
 
-  // ---------------------------------------------------------------------------------------
   // registers
-  // ---------------------------------------------------------------------------------------
-
   assign write_ctrl = decode & is_reg & cap_write & (cap_addr[2:0] == REG_CTRL);
   assign write_scale = decode & is_reg & cap_write & (cap_addr[2:0] == REG_SCALE);
   assign clear_framing = decode & is_reg & cap_write & (cap_addr[2:0] == REG_STATUS);
@@ -241,10 +211,8 @@ module lane_regs #(
   assign ctrl_adapt = ctrl[2];
   assign ctrl_mu = ctrl[7:3];
 
-  // ---------------------------------------------------------------------------------------
   // acknowledge data
-  // ---------------------------------------------------------------------------------------
-
+  // no reset, because apb_if may be capturing these in the cycle that rst_lane_n falls
   always_ff @(posedge clk_lane_root) begin
     if (complete) begin
       ack_error <= decode & bad;

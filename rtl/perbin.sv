@@ -1,54 +1,24 @@
 `default_nettype none
-//! Per-bin stage: the timing offset's phase ramp and the adaptive coefficient, between the two
-//! transforms.
-//!
-//! For every data element on the forward transform's output (position p, bin k = bitrev8(p)),
-//! Z = X R(k) with R(k) = exp(-j 2 pi k' tau / 256) from the shared sine/cosine table, Z is written
-//! to u_spec at {blk[0], p} for the block's later update, and Y = Z W(k) goes to the inverse
-//! transform with the element's tags. Error elements read W(k) as well and leave on ue_* towards
-//! coef_update. Both products go through cmul (rounded, clamped, two stages each).
-//!
-//! Latency. y carries the element that was on fo four cycles earlier: two for X R, two for Z W,
-//! the figure that the critical loop's budget allows (the architecture, section 2). That needs
-//! W(k) in the cycle Z leaves its multiplier, two cycles after fo, which is exactly the macro's
-//! read latency. So u_coef port 1 is addressed in the cycle the element is on fo: the address is
-//! fo_idx bit-reversed (wiring from the forward transform's output flops) and the chip select one
-//! gate, the only logic between a register and a macro pin in this unit. Registering them here
-//! would cost the fifth cycle. coef_update watches the same two nets
-//! to keep APB accesses off the address being read.
-//!
-//! The ramp must be ready with X. The table alone takes about 4.6 ns at the slow corner and the
-//! angle needs a 9 x 16 product before it, so the two do not share a cycle: the angle of
-//! position p is computed from position p - 2 and looked up while p - 1 is on fo. That holds inside a slot, where the forward transform emits 256
-//! positions back to back. Position 0 has k = 0 and R = 1 exactly, so it is forced at the
-//! multiplier. Position 1 has k' = -128, whose angle, (tau + 1) >> 1, is kept for each of the
-//! four block numbers in a register, so its lookup starts from a flop while position 0 is on fo.
-//!
-//! Non-data elements enter the ramp multiplier as zero: Y and Z are then zero, and the multipliers
-//! stay still through the error and idle slots.
 module perbin #(
     parameter int IQ_W = 10
 ) (
-    //! gclk_perbin, and the lane reset (asynchronous, active low)
+    // gated clock and lane reset
     input  wire                    clk,
     input  wire                    rst_n,
 
-    //! Forward transform output, one element a cycle. Positions of a slot come back to back;
-    //! fo_valid is low or fo_kind idle in any cycle that carries no new element.
+    // forward transform output
     input  wire                    fo_valid,
     input  wire                    fo_first,
-    input  wire        [1:0]       fo_kind,    //! 0 idle, 1 data, 2 error
+    input  wire        [1:0]       fo_kind,    // 0 idle, 1 data, 2 error
     input  wire        [1:0]       fo_blk,
     input  wire        [7:0]       fo_idx,
     input  wire signed [IQ_W-1:0]  fo_re,
     input  wire signed [IQ_W-1:0]  fo_im,
 
-    //! Timing offset by block number (lane_seq), signed, 1/1024 sample; steady while the block's
-    //! data slot passes
+    // timing offset, 1/1024 sample
     input  wire [3:0][15:0]        meta_tau,
 
-    //! To the inverse transform: the element that was on fo four cycles earlier, Y for data and
-    //! zero for valid error and idle elements
+    // to the inverse transform
     output logic                   y_valid,
     output logic                   y_first,
     output logic       [1:0]       y_kind,
@@ -57,19 +27,18 @@ module perbin #(
     output logic signed [IQ_W-1:0] y_re,
     output logic signed [IQ_W-1:0] y_im,
 
-    //! u_coef port 1: read of W(k) in the cycle the data or error element is on fo; dout two
-    //! cycles later
+    // u_coef port 1
     output logic                   coef1_csb,
     output logic       [7:0]       coef1_addr,
     input  wire        [31:0]      coef1_dout,
 
-    //! u_spec port 0: write of Z two cycles after fo, {Zi, Zr} each sign-extended to 16 bits
+    // u_spec port 0
     output logic                   spec0_csb,
     output logic                   spec0_web,
     output logic       [8:0]       spec0_addr,
     output logic       [31:0]      spec0_din,
 
-    //! To coef_update: an error element one cycle after fo, and its W(k) one cycle after that
+    // error elements to coef_update
     output logic                   ue_valid,
     output logic       [7:0]       ue_idx,
     output logic       [1:0]       ue_blk,
@@ -83,7 +52,7 @@ module perbin #(
   localparam int STAGES = 4;
   localparam logic signed [15:0] RAMP_ONE = 16'sd16384;
 
-  // element tags, stage s holding the element that was on fo s cycles ago
+  // element tags
   logic              tag_valid [1:STAGES];
   logic              tag_first [1:STAGES];
   logic [1:0]        tag_kind  [1:STAGES];
@@ -95,7 +64,7 @@ module perbin #(
   logic [7:0]        bin_ahead;
   logic [15:0]       tau_ahead;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0]       phase_ahead;       // bits 7:0 only carry the rounding half into bit 8
+  logic [17:0]       phase_ahead;       // bits 7:0 only round into bit 8
   /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0]        angle_ahead;
   logic [9:0]        angle_q;
@@ -120,7 +89,7 @@ module perbin #(
     end
   endfunction
 
-  // ------------------------------------------------------------------ tag pipeline
+  // tag pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 1; s <= STAGES; s++) begin
@@ -146,13 +115,15 @@ module perbin #(
     end
   end
 
-  // ------------------------------------------------------------------ coefficient read
-  // single user of port 1, so the address is not zeroed between reads
+  // coefficient read
+  // the port is addressed straight from fo, because a register would cost
+  // a fifth cycle that the loop budget does not have
   assign coef1_addr = bitrev8(fo_idx);
   assign coef1_csb = ~(fo_valid & ((fo_kind == KIND_DATA) | (fo_kind == KIND_ERROR)));
 
-  // ------------------------------------------------------------------ ramp angle, two positions ahead
-  // ph18 = (-k' tau) mod 2^18, angle = ((ph18 + 128) >> 8) mod 1024, k' the signed bin
+  // ramp angle, two positions ahead
+  // the lookup and the angle product do not fit one cycle, so the angle is formed two
+  // positions ahead. ph18 = (-k' tau) mod 2^18 and angle = ((ph18 + 128) >> 8) mod 1024.
   assign idx_ahead = fo_idx + 8'd2;
   assign bin_ahead = bitrev8(idx_ahead);
   assign tau_ahead = meta_tau[fo_blk];
@@ -163,7 +134,8 @@ module perbin #(
     angle_q <= angle_ahead;
   end
 
-  // position 1, bin 128: ph18 = 128 tau, so the angle is bits 10:1 of tau + 1
+  // position 1 (bin 128) has its angle ready in a register per block, and position 0 is
+  // forced to R = 1 at the multiplier
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       second_angle[b] <= 10'((meta_tau[b] + 16'd1) >> 1);
@@ -182,7 +154,7 @@ module perbin #(
   assign ramp_re = fo_first ? RAMP_ONE : rom_cos;
   assign ramp_im = fo_first ? 16'sd0 : rom_sin;
 
-  // ------------------------------------------------------------------ Z = X R
+  // z = x r
   assign fo_data = fo_valid & (fo_kind == KIND_DATA);
   assign x_re = fo_data ? fo_re : '0;
   assign x_im = fo_data ? fo_im : '0;
@@ -204,7 +176,7 @@ module perbin #(
       .p_im(z_im)
   );
 
-  // ------------------------------------------------------------------ spectrum store
+  // spectrum store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spec_write <= 1'b0;
@@ -219,7 +191,7 @@ module perbin #(
   assign spec0_addr = {tag_blk[2][0], tag_idx[2]};
   assign spec0_din = {{(16 - IQ_W){z_im[IQ_W-1]}}, z_im, {(16 - IQ_W){z_re[IQ_W-1]}}, z_re};
 
-  // ------------------------------------------------------------------ Y = Z W
+  // y = z w
   cmul #(
       .AW    (IQ_W),
       .BW    (16),
@@ -243,7 +215,7 @@ module perbin #(
   assign y_blk = tag_blk[STAGES];
   assign y_idx = tag_idx[STAGES];
 
-  // ------------------------------------------------------------------ error elements to the update
+  // error elements to the update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ue_valid <= 1'b0;

@@ -77,7 +77,6 @@ module soft_fifo (
   end
 
   // write side
-
   always_comb begin
     rd_bin_seen[PTR_W-1] = rd_gray_seen[PTR_W-1];
     for (int i = PTR_W - 2; i >= 0; i--) begin
@@ -114,7 +113,6 @@ module soft_fifo (
   end
 
   // read side
-
   // while the write side is in reset the word in m_data stays offered, because it was whole
   // when loaded and withdrawing it would break the stream rule
   assign empty = rd_gray == wr_gray_seen;
