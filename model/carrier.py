@@ -1,22 +1,3 @@
-"""Carrier phase estimate per block, bit-exact with rtl/carrier.sv and rtl/cordic_atan2.sv.
-
-Viterbi-Viterbi on the 192 valid samples of the inverse transform: the fourth power of every
-sample for OQPSK, the eighth power of the 96 symbol-instant samples (j even) for 8PSK, summed,
-with phi_hat = angle(-S) / M, unwrapped against the previous block's phase. Without a reference
-an OQPSK block resolves the 90-degree ambiguity of the fourth power from the stagger statistic
-T = sum (-1)^j y_j^2, with each term normalised (see power_sums), so that only a 180-degree
-ambiguity is left.
-
-Numbers. The powers are formed in floating point with a shared exponent per term: the input is
-normalised without loss, and every complex squaring keeps the top MANT_BITS bits of its product
-after a shift of 0 to 4 places. The terms are added in a block floating-point accumulator that keeps
-the scale of the largest term so far. This keeps the weight |y|^M of each term, which
-the OQPSK estimate needs (its transition samples would cancel the symbol samples under unit
-weights), while the multipliers stay 12 bits wide at any signal level; a fixed-point chain
-would need about 8 bits of range per bit of amplitude for the eighth power.
-
-Angles are 16-bit unsigned turns (65536 = 2 pi); the CORDIC works in 18-bit turns.
-"""
 import math
 
 import numpy as np
@@ -38,7 +19,7 @@ VALID_SAMPLES = 192
 
 
 def cordic_constants(count=16, bits=ANGLE_BITS):
-    """atan(2^-i) in 2^-bits turns, rounded half up."""
+    """atan(2^-i) in 2^-bits turns, rounded half up"""
     return [int(math.floor(math.atan(2.0 ** -i) / (2.0 * math.pi) * (1 << bits) + 0.5))
             for i in range(count)]
 
@@ -55,13 +36,13 @@ def log2_order(mode):
 
 
 def wrap(value, bits):
-    """Two's complement value of the low `bits` bits."""
+    """two's complement value of the low `bits` bits"""
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
 def redundant_sign_bits(value, bits):
-    """Leading bits after the sign bit that equal it, in a `bits`-wide word (0 .. bits-1)."""
+    """leading bits after the sign bit that equal it, in a `bits`-wide word (0 to bits-1)"""
     count = 0
     sign = (value >> (bits - 1)) & 1
     for position in range(bits - 2, -1, -1):
@@ -72,17 +53,13 @@ def redundant_sign_bits(value, bits):
 
 
 def normalise_input(re, im, iq_w):
-    """Shift a W-bit sample left until one part has no redundant sign bit (lossless)."""
+    """shift a W-bit sample left until one part has no redundant sign bit (lossless)"""
     shift = min(redundant_sign_bits(re, iq_w), redundant_sign_bits(im, iq_w))
     return re << shift, im << shift, shift
 
 
 def square(re, im, bits):
-    """Complex square of a normalised `bits`-wide mantissa, renormalised to MANT_BITS.
-
-    The product needs 2*bits+1 bits. It is shifted left by up to NORM_MAX places and its top
-    MANT_BITS bits are kept (floor). Returns (re, im, shift).
-    """
+    """complex square of a normalised `bits`-wide mantissa, renormalised to MANT_BITS"""
     width = 2 * bits + 1
     pre = re * re - im * im
     pim = 2 * re * im
@@ -97,10 +74,7 @@ def fits(value, bits):
 
 
 class FloatAccumulator:
-    """Block floating-point sum: value = acc * 2^-exp, exp the smallest term exponent so far.
-
-    bits is the RTL's sum width; a sum outside it raises, since the hardware would wrap.
-    """
+    """block floating-point sum: value = acc * 2^-exp, exp the smallest term exponent so far"""
 
     def __init__(self, bits):
         self.bits = bits
@@ -123,14 +97,7 @@ class FloatAccumulator:
 
 
 def cordic_vector(x, y, iterations, negate, bits):
-    """Angle of (x, y), or of -(x, y) with negate, in 2^-18 turns (0 .. 2^18-1).
-
-    The vector is first brought into the right half plane: kept if x >= 0, else inverted bit by
-    bit (one's complement, -v - 1 - j), which turns it by half a turn. Micro-rotation i then turns
-    it by -/+ atan(2^-i) towards the x axis, with floor shifts. bits is the input width; the
-    RTL's registers are two bits wider, which the CORDIC gain of 1.65 on a vector of length up to
-    sqrt(2) 2^(bits-1) needs.
-    """
+    """angle of (x, y), or of -(x, y) with negate, in 2^-18 turns"""
     half = 1 << (ANGLE_BITS - 1)
     if x >= 0:
         angle = half if negate else 0
@@ -150,7 +117,7 @@ def cordic_vector(x, y, iterations, negate, bits):
 
 
 class CarrierState:
-    """The unwrap reference: the last block's phase, valid after the first block."""
+    """the unwrap reference: the last block's phase, valid after the first block"""
 
     def __init__(self):
         self.prev = 0
@@ -158,7 +125,7 @@ class CarrierState:
 
 
 class FixedSum:
-    """Plain sum in a `bits`-wide register; raises where the hardware would wrap."""
+    """plain sum in a `bits`-wide register; raises where the hardware would wrap"""
 
     def __init__(self, bits):
         self.bits = bits
@@ -173,14 +140,7 @@ class FixedSum:
 
 
 def power_sums(y_re, y_im, mode, iq_w):
-    """The power sum S (a FloatAccumulator) and the stagger statistic T (a FixedSum).
-
-    T adds the mantissas of y^2 without their exponents, which weighs each term by about
-    1/|y|^2 (between 1 and 2.8 times that, by the term's angle and mantissa). With the weights
-    |y|^2 of the plain sum, the transition samples' large squares make T a noisy statistic: at
-    Es/N0 = 10 dB its angle wanders 13 degrees rms and about 0.7% of segment starts resolve the
-    wrong quarter; with these weights 4 degrees and none in 1000.
-    """
+    """the power sum S (a FloatAccumulator) and the stagger statistic T (a FixedSum)"""
     s_acc = FloatAccumulator(ACC_BITS)
     t_acc = FixedSum(T_ACC_BITS)
     for j in range(VALID_SAMPLES):
@@ -203,7 +163,7 @@ def power_sums(y_re, y_im, mode, iq_w):
 
 
 def close(s_acc, t_acc, mode, no_ref, state):
-    """atan2, divide by M, unwrap or resolve; updates state. Returns a dict of the steps."""
+    """atan2, divide by M, unwrap or resolve; updates state"""
     m = log2_order(mode)
     angle_s = cordic_vector(s_acc.re >> CORDIC_DROP, s_acc.im >> CORDIC_DROP, CORDIC_ITER, True,
                             ACC_BITS - CORDIC_DROP)
@@ -232,7 +192,7 @@ def estimate_detail(y_re, y_im, mode, no_ref, state, iq_w):
 
 
 def estimate(y_re, y_im, mode, no_ref, state, iq_w):
-    """Carrier phase of one block in 16-bit turns; y are the 192 valid samples (W-bit ints)."""
+    """carrier phase of one block in 16-bit turns; y are the 192 valid samples (W-bit ints)"""
     return estimate_detail(y_re, y_im, mode, no_ref, state, iq_w)["phi"]
 
 
@@ -245,7 +205,7 @@ def turns16_to_radians(phi16):
 
 
 def float_estimate(y, mode):
-    """Floating-point reference: angle(-sum y^M) / M in radians (principal value)."""
+    """floating-point reference: angle(-sum y^M) / M in radians (principal value)"""
     y = np.asarray(y, dtype=complex)
     if mode == MODE_8PSK:
         y = y[0::2]

@@ -1,11 +1,3 @@
-"""Derotation, slicing, LLRs, decision errors and the error slot's input, bit-exact with
-rtl/derot_slice.sv.
-
-Each valid sample is turned by -phi with the Q14 sine/cosine table. OQPSK symbol i takes I from
-sample 2i and Q from sample 2i+1; 8PSK symbol i is sample 2i. Three 5-bit LLRs per symbol are
-packed two symbols to a soft beat. The decision error e = d - r is kept unrotated (one word per
-symbol) and turned by +phi, with the error gain, on its way into the forward transform.
-"""
 import numpy as np
 
 from model import tables
@@ -25,22 +17,17 @@ SIN_PI8_Q16 = 25080            # 65536 sin(pi/8), rounded
 
 
 def amplitude(iq_w):
-    """Decision radius A: 48 * 2^(W-9), the value of the precision and loss studies
-    (model/study.py). The lane's output settles near A, since the LMS update drives it there."""
+    """decision radius A: 48 * 2^(W-9)"""
     return 48 << (iq_w - 9)
 
 
 def err_shift(iq_w):
-    """Error gain G in bits, applied by the rotation back into the error slot: 2 at every W, from
-    the same studies."""
+    """error gain G in bits, applied by the rotation back into the error slot"""
     return 2
 
 
 def points(iq_w):
-    """(A_q, A_c, A_s) = A/sqrt(2), A cos(pi/8), A sin(pi/8), rounded through 16-bit fractions.
-
-    Integer arithmetic, so that the RTL's elaboration gives the same values for any A.
-    """
+    """(A_q, A_c, A_s) = A/sqrt(2), A cos(pi/8), A sin(pi/8), rounded through 16-bit fractions"""
     a = amplitude(iq_w)
     return tuple((a * k + (1 << 15)) >> 16 for k in (HALF_SQRT2_Q16, COS_PI8_Q16, SIN_PI8_Q16))
 
@@ -61,12 +48,12 @@ def sincos(phi16):
 
 
 def derotate(yr, yi, c, s, iq_w):
-    """y * exp(-j phi): the product with the conjugate of (c + j s)."""
+    """y * exp(-j phi): the product with the conjugate of (c + j s)"""
     return sat(rnd(yr * c + yi * s, 14), iq_w), sat(rnd(yi * c - yr * s, 14), iq_w)
 
 
 def rotate(er, ei, c, s, iq_w):
-    """e * exp(+j phi) with the error gain."""
+    """e * exp(+j phi) with the error gain"""
     shift = 14 - err_shift(iq_w)
     return sat(rnd(er * c - ei * s, shift), iq_w), sat(rnd(er * s + ei * c, shift), iq_w)
 
@@ -102,7 +89,7 @@ def pack_llrs(b0, b1, b2):
 
 
 def derot_slice(y_re, y_im, phi16, mode, llr_scale, iq_w):
-    """Returns (beats: 48 uint32, err_re: 96, err_im: 96) for one block's 192 valid samples."""
+    """returns (beats: 48 uint32, err_re: 96, err_im: 96) for one block's 192 valid samples"""
     c, s = sincos(phi16)
     words = []
     err_re = np.zeros(SYMBOLS, dtype=np.int64)
@@ -130,7 +117,7 @@ def derot_slice(y_re, y_im, phi16, mode, llr_scale, iq_w):
 
 
 def error_stream(err_re, err_im, phi16, mode, iq_w):
-    """The error slot's 256 input positions: zeros, then rotated errors from position 64."""
+    """the error slot's 256 input positions: zeros, then rotated errors from position 64"""
     c, s = sincos(phi16)
     re = np.zeros(POSITIONS, dtype=np.int64)
     im = np.zeros(POSITIONS, dtype=np.int64)

@@ -1,41 +1,3 @@
-"""Bit-exact model of the lane's two 256-point transforms, fft_fwd and fft_inv.
-
-Both are radix-2^2 single-path delay feedback pipelines. An SDF stage with delay D pairs
-positions m and m + D inside every group of 2D positions and writes its results back to the
-same positions, so the streaming hardware computes exactly the in-place algorithm below,
-stage by stage, with the same integers. The specification's section on the transforms gives
-the structure, the scaling and the latencies.
-
-Scaling schedule. Each transform has a halving mask: bit k set means that the butterfly with
-delay 2^k halves its results, clear that it keeps them at full size, saturated to W bits.
-A transform with h halvings gives its sum times 2^-h (the DFT times 2^-h forward, the sum of
-the inverse DFT times 2^-h backward). The schedule of each IQ_W is in SCHEDULES.
-
-Arithmetic of one butterfly (a at position m, b at m + D, W = iq_w, t = a + b or a - b, exact):
-  halving:    sat_W((t + 1) >>> 1)     (round half up)
-  full size:  sat_W(t)
-A halved sum cannot leave W bits; a halved difference can in one case only (a = 2^(W-1) - 1,
-b = -2^(W-1)). The study compares two unbiased rules, which the RTL does not build:
-  "odd":   (t >>> 1) | (t & 1)                      (the dropped bit ORed into the LSB)
-  "even":  sat_W((t + ((t >>> 1) & 1)) >>> 1)       (round half to even)
-Each errs by 1/8 LSB^2 on average. Half up errs by 0 or +1/2, so half of that is a fixed mean
-of +1/4; the unbiased rules err by 0 or +-1/2, all of it noise. Through the later stages the
-mean collects in a few places: the forward transform's in the bins next to DC, the inverse's
-in the first output positions, which lie in the overlap that the lane discards. With this
-schedule half up therefore leaves less error on the valid samples than either unbiased
-rule (the study gives the figures). The trivial factor of the second
-butterfly of each radix-2^2 pair is folded into the add and subtract: the forward transform
-takes -j b in place of b, the inverse multiplies the difference by +j before the shift or
-clamp. Neither ever negates a W-bit value on its own.
-
-Twiddle stages (Q14 from model/tables.py):
-  forward, W^e = C - jS: re = sat_W(rnd(xr C + xi S, 14)), im = sat_W(rnd(xi C - xr S, 14))
-  inverse, conj:         re = sat_W(rnd(xr C - xi S, 14)), im = sat_W(rnd(xi C + xr S, 14))
-
-All arrays are numpy int64 of shape (256,). fft_fwd takes natural order and returns the
-output positions (position p holds bin bitrev8(p)); fft_inv takes positions in that same
-bit-reversed order and returns natural order.
-"""
 from typing import NamedTuple
 
 import numpy as np
@@ -46,9 +8,7 @@ N = 256
 STAGES = 8
 TWIDDLE_SHIFT = tables.TWIDDLE_BITS
 
-# Cycles from an element at a unit's input to the same position at its output: 255 of delay
-# lines, one output register for each of the eight butterflies and two for each of the three
-# twiddle multipliers. The same for both transforms, whatever the schedule.
+# latency, one register per butterfly and two per twiddle multiplier
 FILL = 255
 EXTRA_LATENCY = 8 * 1 + 3 * 2
 FWD_LATENCY = FILL + EXTRA_LATENCY
@@ -58,30 +18,25 @@ ROUNDINGS = ("up", "odd", "even")
 
 
 class Schedule(NamedTuple):
-    """Halving masks (bit k: the butterfly with delay 2^k halves) and the rounding rule."""
+    """halving masks (bit k: the butterfly with delay 2^k halves) and the rounding rule"""
     fwd_halve: int
     inv_halve: int
     rounding: str = "up"
 
 
 def mask(*delays):
-    """Halving mask with the butterflies of the given delays set."""
+    """halving mask with the butterflies of the given delays set"""
     value = 0
     for d in delays:
         value |= d
     return value
 
 
-# The schedule, the same at every IQ_W (the specification's section on the algorithm gives the
-# study behind it). Forward: the first radix-2^2 pair halves in both butterflies, every later
-# pair in its second only, so the DFT is divided by 32 and no stage runs above the input's
-# level. Inverse: the first pair keeps both, every later pair halves in its first butterfly
-# only, so the sum is divided by 8 and the output stage keeps its full size.
+# halving schedule, the same at every width
 FWD_HALVE = mask(128, 64, 16, 4, 1)
 INV_HALVE = mask(64, 16, 4)
 SCHEDULES = {w: Schedule(FWD_HALVE, INV_HALVE, "up") for w in (9, 10, 11, 12)}
-# The arithmetic before the schedule was chosen: every butterfly halves (DFT / 256 and the
-# plain inverse DFT), rounding half up. The study keeps it for comparison.
+# every butterfly halving, kept for comparison
 ALL_HALVE = Schedule(0xFF, 0xFF, "up")
 
 
@@ -98,18 +53,16 @@ def halvings(halve_mask):
 
 
 def fwd_shift(iq_w, schedule=None):
-    """h of fft_fwd: its output is the DFT times 2^-h."""
+    """h of fft_fwd: its output is the DFT times 2^-h"""
     return halvings(schedule_of(iq_w, schedule).fwd_halve)
 
 
 def inv_shift(iq_w, schedule=None):
-    """h of fft_inv: its output is the sum of the inverse DFT times 2^-h."""
+    """h of fft_inv: its output is the sum of the inverse DFT times 2^-h"""
     return halvings(schedule_of(iq_w, schedule).inv_halve)
 
 
-# Stage list: ('bf', D, second-of-pair) or ('tw', pass). A pass p (0, 1, 2) covers spans of
-# 256 >> 2p positions; its twiddle exponent at position q of a span is
-# n * (k1 + 2 k2) * 4^p with n = q mod (span / 4), k1 = bit (span / 2), k2 = bit (span / 4).
+# stage lists, ('bf', D, second of pair) or ('tw', pass)
 FWD_STAGES = (
     ("bf", 128, False), ("bf", 64, True), ("tw", 0),
     ("bf", 32, False), ("bf", 16, True), ("tw", 1),
@@ -128,7 +81,7 @@ _TW_SIN = np.array(tables.TWIDDLE_SIN, dtype=np.int64)
 
 
 def bitrev8(i):
-    """Bit reversal of an 8-bit index (works on numpy arrays too)."""
+    """bit reversal of an 8-bit index (works on numpy arrays too)"""
     r = 0
     for b in range(8):
         r = r | (((i >> b) & 1) << (7 - b))
@@ -136,7 +89,7 @@ def bitrev8(i):
 
 
 def twiddle_exponent(p, tw_pass):
-    """Exponent e of W_256^e at position p (0..255) for twiddle pass 0, 1 or 2."""
+    """exponent e of W_256^e at position p (0..255) for twiddle pass 0, 1 or 2"""
     span = N >> (2 * tw_pass)
     q = p % span
     quarter = span // 4
@@ -157,11 +110,7 @@ def _rnd(x, shift):
 
 
 class Stats:
-    """Counts of clamped or saturated results, in all and per stage (keyed 'bf D' or 'tw p').
-
-    bf_clamp counts butterfly results that left W bits (a difference of a halving butterfly
-    that rounds up or to even, or any result of a full-size one), tw_clamp twiddle products.
-    peak keeps the largest magnitude of a part before the clamp, per stage, in LSB."""
+    """counts of clamped or saturated results, in all and per stage (keyed 'bf D' or 'tw p')"""
 
     def __init__(self):
         self.bf_clamp = 0
@@ -175,7 +124,7 @@ class Stats:
 
 
 def _halve(t, iq_w, rounding):
-    """Halved t and the number of results clamped."""
+    """halved t and the number of results clamped"""
     hi = (1 << (iq_w - 1)) - 1
     if rounding == "odd":
         return (t >> 1) | (t & 1), 0
@@ -284,22 +233,17 @@ def _run(stages, inverse, re, im, iq_w, stats, schedule):
 
 
 def fft_fwd(re, im, iq_w, stats=None, schedule=None):
-    """Forward transform: natural order in, output positions out (bin bitrev8(p) at p).
-
-    Equals the DFT times 2^-fwd_shift(iq_w), up to rounding and saturation."""
+    """forward transform: natural order in, output positions out (bin bitrev8(p) at p)"""
     return _run(FWD_STAGES, False, re, im, iq_w, stats, schedule)
 
 
 def fft_inv(re, im, iq_w, stats=None, schedule=None):
-    """Inverse transform: positions in (bin bitrev8(p) at p), natural order out.
-
-    Equals the sum of the inverse DFT times 2^-inv_shift(iq_w), up to rounding and saturation."""
+    """inverse transform: positions in (bin bitrev8(p) at p), natural order out"""
     return _run(INV_STAGES, True, re, im, iq_w, stats, schedule)
 
 
 class Transforms:
-    """fft_fwd and fft_inv bound to one schedule, with the counts of every call in .stats
-    (the interface that model/lane.py's FixedUnits takes as its fft)."""
+    """fft_fwd and fft_inv bound to one schedule, with the counts of every call in .stats"""
 
     def __init__(self, schedule=None):
         self.schedule = schedule

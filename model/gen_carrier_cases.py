@@ -1,23 +1,4 @@
-"""Test vectors for the carrier and derot_slice unit testbenches, from model/carrier.py and
-model/derot.py.
-
-Writes tests/cases/carrier/carrier_w{10,12}.hex and derot_w{10,12}.hex for $readmemh. Each
-case is a segment of blocks of equalised samples as the inverse transform delivers them: OQPSK
-or 8PSK at two samples per symbol with a raised-cosine pulse, a carrier phase that drifts from
-block to block, noise, quantised to IQ_W bits. The mode changes and segment starts inside a
-case exercise the reference rules; two blocks sit near full scale and one is all zeros.
-
-  python3 model/gen_carrier_cases.py          # writes the files
-  python3 model/gen_carrier_cases.py --check  # exits 1 if the files differ from a fresh run
-
-carrier_w*.hex, one 32-bit word a line, per block:
-  {mode, no_ref} in [1:0]; the expected phi; then 256 words {im[15:0], re[15:0]} for inverse
-  transform positions 0..255 (0..63 are the discarded overlap, filled with noise).
-  The file starts with the block count.
-derot_w*.hex, per block:
-  {llr_scale[7:0], mode} as mode | scale << 8; phi; 192 sample words; 256 error-stream words;
-  48 soft beats. The file starts with the block count.
-"""
+"""Test vectors for the carrier and derot_slice unit testbenches."""
 import argparse
 import math
 import sys
@@ -44,11 +25,7 @@ def raised_cosine(t, roll_off=0.35, period=2.0):
 
 
 def synthetic_samples(mode, phase, es_n0_db, amplitude, iq_w, rng, count=256, freq=0.0):
-    """Equalised samples: symbols at even samples (OQPSK Q one sample late), raised cosine.
-
-    amplitude is the symbol radius in W-bit steps; es_n0_db None for no noise. Returns
-    (re, im, symbols) with re, im W-bit integers of length count.
-    """
+    """equalised samples: symbols at even samples (OQPSK Q one sample late), raised cosine"""
     n_sym = count // 2 + 16
     if mode == carrier.MODE_OQPSK:
         sym = (rng.choice([-1.0, 1.0], n_sym) + 1j * rng.choice([-1.0, 1.0], n_sym)) / math.sqrt(2)
@@ -77,7 +54,7 @@ def word(re, im):
 
 
 def blocks_for(iq_w, seed):
-    """The block list: (mode, no_ref, re[256], im[256], llr_scale)."""
+    """the block list: (mode, no_ref, re[256], im[256], llr_scale)"""
     rng = np.random.default_rng(seed)
     a = derot.amplitude(iq_w)
     plan = []

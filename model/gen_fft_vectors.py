@@ -1,26 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the unit-test vectors of fft_fwd and fft_inv into tests/cases/fft/.
-
-One file per transform and IQ_W (fwd_w9.hex, fwd_w10.hex, fwd_w12.hex and the same for inv),
-for the specification's halving schedule, one line per clock cycle from the end of reset. A
-line holds the stimulus and the expected output of that cycle, each as 14 hex digits:
-
-    V F K B _ II _ RRRR _ IIII      valid, first, kind, blk, position, re, im (16-bit two's complement)
-
-The expected output is the model's result for each block, placed LATENCY cycles after the
-block's first input (model/fft.py); where the expected valid is 0 the bench checks only valid.
-A last line of all F digits ends the file.
-
-The schedule runs blocks back to back on the 256-cycle grid (data, error and kind-0 slots, all
-four block numbers), an empty slot with random samples and valid low (blocks must not mix), a
-gap of 637 cycles that puts the next blocks off the grid, and a drain. The blocks are random
-at full scale and at a quarter of it, a tone, an impulse, a small error-slot block, and two
-built to reach the clamps: of the twiddle products, of a halving butterfly's difference (max
-minus min) and of a full-size butterfly's sum and difference. The script stops if any of the
-three is not reached.
-
-Usage: python3 -m model.gen_fft_vectors [OUTPUT_DIR]   (default tests/cases/fft)
-"""
 import sys
 from pathlib import Path
 
@@ -101,7 +79,7 @@ def clamp_block(iq_w, inverse):
 
 
 def schedule(rng, iq_w, inverse):
-    """Entries ('block', kind, blk, re, im) or ('gap', cycles, random_data)."""
+    """entries ('block', kind, blk, re, im) or ('gap', cycles, random_data)"""
     transform = fft.fft_inv if inverse else fft.fft_fwd
     if inverse:
         tone = tone_block(iq_w, 3)

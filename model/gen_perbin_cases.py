@@ -1,32 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the vectors of the perbin and coef_update unit testbenches into tests/cases/perbin/.
-
-Two sets for each of IQ_W = 10 and 12, from fixed seeds, with every expected value from
-model/perbin.py:
-
-  perbin_wN_*   a stream of slots into perbin alone, with static coefficients: data blocks with
-                tau positive and negative (several samples, the extremes and zero) and errors,
-                back to back, after gaps and after an idle slot
-  update_wN_*   perbin and coef_update together on a lane-like schedule (data n+1 before error n),
-                with the coefficients seeded over APB while the lane is idle, adaptation with
-                several step sizes and off, and APB accesses placed against the update as the
-                specification's cases require
-
-File layout (hex words of 32 bits for $readmemh; the first line names this script):
-  *_slots.hex    count, then per slot: gap (idle cycles before it), kind, blk, tau, adapt,
-                 mu, then 256 words {X_im, X_re} in position order
-  *_expect.hex   per slot 3 x 256 words in position order: {Yi, Yr} (zero for non-data),
-                 {Zi, Zr} (data), the coefficient word read for the position's bin
-  *_coef.hex     256 coefficient words by bin: the static set, or the seed
-  *_final.hex    256 coefficient words after the run (update set)
-  *_apb.hex      count, then per access: request cycle, {we, addr}, wdata, expected rdata,
-                 flags (bit 0: check rdata, bit 1: a same-cycle port collision must occur)
-  sincos.hex     1024 words {SIN[a], COS[a]}, the full table that rtl/sincos_rom.sv must give
-Complex parts are sign-extended to 16 bits. Cycle 0 is the first cycle of the first slot's
-gap; slot s starts at the sum of the earlier slots' gaps and 256 each.
-
-Usage: python3 model/gen_perbin_cases.py [OUTPUT_DIR]   (default tests/cases/perbin)
-"""
 import sys
 from pathlib import Path
 
@@ -80,10 +52,7 @@ class Slot:
 
 
 def run(slots, coef_re, coef_im, iq_w, events=()):
-    """Processes the slots in order, as the hardware does: each data slot reads the coefficients
-    left by every earlier slot, each error slot updates them bin by bin, and an APB access lands
-    before or after its bin's turn in the slot given (len(slots): after the last). Returns the expectation words, the final
-    coefficients and the read results by event index."""
+    """process the slots in hardware order, each access landing around its bin's turn in its slot"""
     w_re, w_im = np.array(coef_re, dtype=np.int64), np.array(coef_im, dtype=np.int64)
     spec = {}
     expect = []
@@ -170,7 +139,7 @@ def slot_words(slots):
     return words
 
 
-# ---------------------------------------------------------------- perbin set
+# perbin set
 
 def perbin_set(iq_w, rng):
     coef = random_coefficients(rng)
@@ -194,11 +163,10 @@ def perbin_set(iq_w, rng):
     return slots, coef, expect
 
 
-# ---------------------------------------------------------------- update set
+# update set
 
 def port_timeline(slots):
-    """Cycles of the port-1 reads of every bin, and the cycles in which an adapting error slot's
-    write-backs hold port 0 (the read's cycle + 7)."""
+    """port-1 read cycles of every bin and the port-0 write-back cycles"""
     reads = {k: [] for k in range(N)}
     error_reads = {k: [] for k in range(N)}
     busy = set()
@@ -223,14 +191,7 @@ CLOCK_AFTER_ERROR = 16  # the bench keeps the update's clock on this long after 
 
 
 def present(t, addr, timeline):
-    """The specification's rule for an APB access requested (coef_req rising) in cycle t: the
-    cycle in which it is presented on port 0, and whether a same-cycle read held it off first.
-
-    The first attempt is in t + 1 if the update's clock was already running, else t + 2 (the
-    enable is registered from coef_busy, as lane_seq registers it). An attempt in cycle u is
-    blocked by an update write-back in u, by a port-1 read of addr in u - 1, or by a port-1 read
-    of addr for an error element in u - 6 .. u - 1; a port-1 read of addr in u itself forces
-    csb0 off in u, and the next attempt is u + 1."""
+    """cycle in which an access requested in cycle t is presented on port 0, and whether a same-cycle read held it off"""
     reads, error_reads, busy, error_cycles = timeline
     running = any(t - 1 - d in error_cycles for d in range(CLOCK_AFTER_ERROR + 1))
     u = t + 1 if running else t + 2
@@ -247,8 +208,7 @@ def present(t, addr, timeline):
 
 
 def landing_slot(u, addr, slots, timeline):
-    """Index of the slot whose turn of addr is the first to see an access presented in u (a
-    read presented in u + 1 or later sees it); len(slots) if none does."""
+    """index of the first slot to see an access presented in cycle u, len(slots) if none does"""
     reads = timeline[0][addr]
     later = [r for r in reads if r >= u + 1]
     if not later:
@@ -287,7 +247,7 @@ def update_set(iq_w, rng):
     def value():
         return int(rng.integers(0, 1 << 32))
 
-    # (request cycle, we, bin); the comment gives the case and the outcome that the rule gives
+    # (request cycle, we, bin) with the expected outcome
     plan = [
         # a write ahead of E0's read of bin 0: E0 updates the written value
         (at(2, 0, -30), 1, 0),

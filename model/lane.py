@@ -1,29 +1,3 @@
-"""The lane at block level, bit-exact with the RTL: beats with headers in, soft beats out.
-
-The RTL streams every block through its engines in slots, but no engine keeps state from one
-block to the next except three: the intake's framing, the carrier's unwrap reference and the
-coefficients. So the model runs each block through the unit models one after the other, and
-keeps only those three, plus the register fields that APB sees.
-
-Intake framing follows the header forms of the specification: an ordinary header has [31:17] = 0
-and carries the segment-start flag in [16]; a segment-start header may also carry 0x80 in
-[31:24]. Any other beat at a header position is a framing error: it is counted (16 bits,
-wrapping), the block is dropped, and beats are discarded until a marked segment-start header,
-which is also how the intake starts after reset. The block it opens starts a segment, so the
-unwrap reference is dropped there anyway; a mode change drops it too.
-
-Coefficient lag. A block's coefficient update lands in the error slot, after the data slots of
-the blocks already started. The update of block j is seen by block m if block j's error slot
-started before block m's data slot: at full rate that is every block up to m - 2 (lag 2); with
-blocks at most one every 1024 cycles, every block up to m - 1 (lag 1). A run may also give the
-lag of each block as a list. Updates that have not landed yet wait in a queue, and each lands as a
-read-modify-write of the coefficient memory as it stands then, so an APB write made between
-blocks is kept and the update adds to it.
-
-The arithmetic comes from the unit models (model/fft.py, model/perbin.py, model/carrier.py,
-model/derot.py) through a small adapter, FixedUnits; model/reference.py provides the same
-adapter in floating point, so that the reference runs this very control flow.
-"""
 import importlib.util
 import os
 
@@ -43,9 +17,7 @@ MODE_8PSK = signal.MODE_8PSK
 RESET_ENABLE = False
 RESET_MODE = MODE_OQPSK
 RESET_ADAPT = False
-# The specification's constants per IQ_W (its section on the algorithm; model/study.py): the
-# error gain into the error slot, the step's shift (2 IQ_W - 13 keeps the adaptation rate of every
-# width equal) and the LLR scale (16 = 1.0, inversely to A = seed.AMPLITUDE).
+# constants per width, mu = 2 IQ_W - 13 keeps the adaptation rate equal
 DEFAULT_MU = {9: 5, 10: 7, 11: 9, 12: 11}
 DEFAULT_LLR_SCALE = {9: 8, 10: 4, 11: 2, 12: 1}
 ERR_SHIFT = {9: 2, 10: 2, 11: 2, 12: 2}
@@ -62,7 +34,7 @@ def s16(value):
 
 
 def classify_header(word):
-    """'marked' (segment start with 0x80), 'plain' ([31:17] = 0) or 'bad'."""
+    """'marked' (segment start with 0x80), 'plain' ([31:17] = 0) or 'bad'"""
     if (word >> 24) & 0xFF == signal.SEGMENT_MARK and (word >> 17) & 0x7F == 0 and (word >> 16) & 1:
         return "marked"
     if (word >> 17) == 0:
@@ -71,7 +43,7 @@ def classify_header(word):
 
 
 def decode_soft_beat(word):
-    """A soft beat to ((b0, b1, b2) of symbol 2j, (b0, b1, b2) of symbol 2j+1, mode, first)."""
+    """soft beat to ((b0, b1, b2) of symbol 2j, (b0, b1, b2) of symbol 2j+1, mode, first)"""
     def llr(v):
         v &= 0x1F
         return v - 32 if v >= 16 else v
@@ -81,7 +53,7 @@ def decode_soft_beat(word):
 
 
 def soft_to_llrs(beats):
-    """48 soft beats to a (96, 3) array of LLRs (b0, b1, b2)."""
+    """48 soft beats to a (96, 3) array of LLRs (b0, b1, b2)"""
     out = np.zeros((2 * len(beats), 3), dtype=np.int64)
     for j, word in enumerate(beats):
         first, second, _, _ = decode_soft_beat(word)
@@ -91,11 +63,7 @@ def soft_to_llrs(beats):
 
 
 def _derot_module(iq_w, amplitude, err_shift):
-    """model/derot.py, or a private copy of it whose A and ERR_SHIFT are the given ones.
-
-    The copy is a second module object loaded from the same file, so the shared one is never
-    changed; the slicer reads both constants through its functions amplitude() and err_shift().
-    """
+    """the derotation model, or a private copy with the given A and ERR_SHIFT"""
     from model import derot
     if derot.amplitude(iq_w) == amplitude and derot.err_shift(iq_w) == err_shift:
         return derot
@@ -109,12 +77,7 @@ def _derot_module(iq_w, amplitude, err_shift):
 
 
 class FixedUnits:
-    """The bit-exact unit models behind one interface.
-
-    amplitude and err_shift are the slicer's A and ERR_SHIFT; None gives the specification's
-    (seed.AMPLITUDE, ERR_SHIFT below). fft is the transform model, a module or an object with
-    fft_fwd and fft_inv (model.fft.Transforms binds another schedule). The studies sweep them.
-    """
+    """the bit-exact unit models behind one interface, None taking the lane's A and ERR_SHIFT"""
 
     exact = True
 
@@ -165,12 +128,7 @@ class FixedUnits:
 
 
 class Lane:
-    """One lane. Feed beats with feed(); read soft beats from .soft, per-block detail from .blocks.
-
-    Register fields (APB): enable, mode, adapt, mu, llr_scale, coef_re/coef_im (the coefficient
-    memory), framing_errors, blocks_done. lag: 2, 1 or a list with one entry per processed block.
-    keep_samples keeps each block's inverse-transform output in .blocks (for figures).
-    """
+    """block-level lane, whose lag is 2, 1 or a list with one entry per processed block"""
 
     def __init__(self, iq_w=10, units=None, lag=2, keep_samples=False, keep_coefs=False):
         if not 9 <= iq_w <= 12:
@@ -188,12 +146,10 @@ class Lane:
         self.processed = 0
         self.reset()
 
-    # ------------------------------------------------------------ reset and registers
+    # reset and registers
 
     def reset(self):
-        """rst_n: registers to reset values, framing lost, updates in flight lost.
-
-        The coefficient memory keeps its contents; the soft beats already out are kept too."""
+        """rst_n: registers to reset values, framing lost, updates in flight lost, coefficients kept"""
         self.enable = RESET_ENABLE
         self.mode = RESET_MODE
         self.adapt = RESET_ADAPT
@@ -212,7 +168,7 @@ class Lane:
         self._seen = None
 
     def write_coef(self, k, word):
-        """APB write of coefficient k (0x400 + 4k): [15:0] real, [31:16] imaginary, Q11."""
+        """APB write of coefficient k (0x400 + 4k): [15:0] real, [31:16] imaginary, Q11"""
         self.coef_re[k] = s16(word)
         self.coef_im[k] = s16(word >> 16)
 
@@ -224,14 +180,14 @@ class Lane:
         self.coef_im[:] = coef_im
 
     def idle(self):
-        """Time passes with no block: every update in flight lands."""
+        """time passes with no block: every update in flight lands"""
         while self._pending:
             self._land(self._pending.pop(0))
 
-    # ------------------------------------------------------------ intake
+    # intake
 
     def feed(self, beats):
-        """Take beats in order. Returns the number taken (none while the lane is disabled)."""
+        """take beats in order"""
         taken = 0
         for word in beats:
             if not self.enable:
@@ -266,7 +222,7 @@ class Lane:
         self._tau = s16(word)
         self._seg = bool((word >> 16) & 1)
 
-    # ------------------------------------------------------------ one block
+    # one block
 
     def _lag_of(self, m):
         lag = self.lag[m] if isinstance(self.lag, (list, tuple)) else self.lag
@@ -324,7 +280,7 @@ class Lane:
 
 def run(beats, iq_w=10, mode=MODE_OQPSK, coefs=None, lag=2, adapt=True, mu=None, llr_scale=None,
         units=None, keep_samples=False, keep_coefs=False):
-    """Convenience: a lane enabled with the given fields, fed with beats. Returns the lane."""
+    """a lane enabled with the given fields, fed with beats"""
     lane = Lane(iq_w, units=units, lag=lag, keep_samples=keep_samples, keep_coefs=keep_coefs)
     lane.enable = True
     lane.mode = mode

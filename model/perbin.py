@@ -1,23 +1,3 @@
-"""Bit-exact model of the per-bin stage (perbin) and of the coefficient update (coef_update).
-
-Both take the forward transform's output in position order: position p carries bin
-k = bitrev8(p), and k' = k - 256 for k >= 128 is the signed bin index. Coefficients are
-indexed by bin, in Q11 (2048 = 1.0), 16 bits each part.
-
-perbin, for one data block with timing offset tau (1/1024 sample):
-  ph18  = (-k' tau) mod 2^18
-  a     = ((ph18 + 128) >> 8) & 1023               ramp angle, 1024 steps a turn
-  R     = (COS[a], SIN[a])                         Q14, model/tables.py
-  Z     = sat_W(rnd(X R, 14))                      stored in u_spec, the input that W sees
-  Y     = sat_W(rnd(Z W(k), 11))                   to the inverse transform
-
-coef_update, for one error block E against the stored Z of the same block:
-  P     = conj(Z) E                                exact, 2W + 1 bits
-  W(k) <- sat_16(W(k) + rnd(P, mu))                only with adaptation on
-
-rnd(x, s) = (x + 2^(s-1)) >>> s for s >= 1 and rnd(x, 0) = x; sat_B clamps to B bits signed.
-All arrays are numpy int64; complex values are pairs of arrays.
-"""
 import numpy as np
 
 from model import tables
@@ -33,7 +13,7 @@ _SIN = np.array(tables.SINCOS_SIN, dtype=np.int64)
 
 
 def bitrev8(p):
-    """Bin carried by output position p of the forward transform (works on arrays too)."""
+    """bin carried by output position p of the forward transform (works on arrays too)"""
     k = 0
     for b in range(8):
         k = k | (((p >> b) & 1) << (7 - b))
@@ -46,7 +26,7 @@ SIGNED_BINS = np.where(BINS >= N // 2, BINS - N, BINS)
 
 
 def rnd(x, shift):
-    """Round half up by an arithmetic right shift."""
+    """round half up by an arithmetic right shift"""
     x = np.asarray(x, dtype=np.int64)
     if shift == 0:
         return x
@@ -60,19 +40,19 @@ def sat(x, bits):
 
 
 def ramp_angle(signed_bin, tau):
-    """Table index of R(k) for signed bin k' and timing offset tau."""
+    """table index of R(k) for signed bin k' and timing offset tau"""
     ph18 = (-np.asarray(signed_bin, dtype=np.int64) * int(tau)) & ((1 << RAMP_BITS) - 1)
     return ((ph18 + 128) >> 8) & (tables.SINCOS_STEPS - 1)
 
 
 def ramp(tau):
-    """(Rc, Rs) in position order for timing offset tau."""
+    """(Rc, Rs) in position order for timing offset tau"""
     a = ramp_angle(SIGNED_BINS, tau)
     return _COS[a], _SIN[a]
 
 
 def cmul(a_re, a_im, b_re, b_im, shift, bits):
-    """sat_bits(rnd(a b, shift)), the same products and sums as rtl/cmul.sv."""
+    """sat_bits(rnd(a b, shift)), with the same products and sums as the rtl"""
     a_re = np.asarray(a_re, dtype=np.int64)
     a_im = np.asarray(a_im, dtype=np.int64)
     b_re = np.asarray(b_re, dtype=np.int64)
@@ -83,7 +63,7 @@ def cmul(a_re, a_im, b_re, b_im, shift, bits):
 
 
 def perbin(x_re, x_im, tau, coef_re, coef_im, iq_w):
-    """One data block: returns (y_re, y_im, z_re, z_im), all in position order."""
+    """one data block: returns (y_re, y_im, z_re, z_im), all in position order"""
     r_re, r_im = ramp(tau)
     z_re, z_im = cmul(x_re, x_im, r_re, r_im, RAMP_SHIFT, iq_w)
     w_re = np.asarray(coef_re, dtype=np.int64)[BINS]
@@ -93,7 +73,7 @@ def perbin(x_re, x_im, tau, coef_re, coef_im, iq_w):
 
 
 def update_step(z_re, z_im, e_re, e_im, mu):
-    """rnd(conj(Z) E, mu) for each position."""
+    """rnd(conj(Z) E, mu) for each position"""
     z_re = np.asarray(z_re, dtype=np.int64)
     z_im = np.asarray(z_im, dtype=np.int64)
     e_re = np.asarray(e_re, dtype=np.int64)
@@ -104,11 +84,7 @@ def update_step(z_re, z_im, e_re, e_im, mu):
 
 
 def coef_update(coef_re, coef_im, z_re, z_im, e_re, e_im, mu, adapt, iq_w):
-    """One error block: returns the new (coef_re, coef_im), indexed by bin.
-
-    iq_w is not needed by the arithmetic (Z and E arrive at their own width) and is kept for the
-    common signature of the unit models.
-    """
+    """one error block: returns the new (coef_re, coef_im), indexed by bin"""
     new_re = np.array(coef_re, dtype=np.int64)
     new_im = np.array(coef_im, dtype=np.int64)
     if not adapt:
@@ -122,17 +98,17 @@ def coef_update(coef_re, coef_im, z_re, z_im, e_re, e_im, mu, adapt, iq_w):
 
 
 def spec_word(z_re, z_im):
-    """u_spec word: Zr in [15:0], Zi in [31:16], each sign-extended to 16 bits."""
+    """u_spec word: Zr in [15:0], Zi in [31:16], each sign-extended to 16 bits"""
     return ((np.asarray(z_im, dtype=np.int64) & 0xFFFF) << 16) | (np.asarray(z_re, dtype=np.int64) & 0xFFFF)
 
 
 def coef_word(w_re, w_im):
-    """u_coef word and APB value: real part in [15:0], imaginary in [31:16]."""
+    """u_coef word and APB value: real part in [15:0], imaginary in [31:16]"""
     return ((np.asarray(w_im, dtype=np.int64) & 0xFFFF) << 16) | (np.asarray(w_re, dtype=np.int64) & 0xFFFF)
 
 
 def coef_parts(word):
-    """Inverse of coef_word: signed (real, imaginary) of a 32-bit word."""
+    """inverse of coef_word: signed (real, imaginary) of a 32-bit word"""
     word = np.asarray(word, dtype=np.int64)
     w_re = ((word & 0xFFFF) ^ 0x8000) - 0x8000
     w_im = (((word >> 16) & 0xFFFF) ^ 0x8000) - 0x8000

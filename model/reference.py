@@ -1,17 +1,3 @@
-"""The lane's algorithm in floating point: no rounding, no saturation, exact constants.
-
-The same control flow as the bit-exact model (model/lane.py runs it with these units), with
-each unit replaced by its exact counterpart at the same scale: the forward transform is the DFT
-times 2^-hf and the inverse the sum of the inverse DFT times 2^-hi, with the halvings hf and hi
-of the transforms' schedule (model/fft.py), the ramp and the rotations use exact sines and cosines, the
-carrier estimate is angle(-sum y^M) / M with the same unwrap and stagger rule, the slicer decides
-against the exact points (A cos(pi/8), A sin(pi/8); A / sqrt 2 for OQPSK) and its LLRs are
-u * scale / 16 with neither rounding nor clamp. The error gain 2^ERR_SHIFT and the step 2^-mu are
-kept, so that the reference adapts at the bit-exact model's rate; the difference between the two
-is the implementation loss.
-
-Soft output is a (96, 3) float array of LLRs per block, in .blocks[i]['soft'].
-"""
 import math
 
 import numpy as np
@@ -33,12 +19,12 @@ class CarrierState:
 
 
 def wrap_angle(value, period):
-    """value into [-period/2, period/2)."""
+    """value into [-period/2, period/2)"""
     return (value + period / 2.0) % period - period / 2.0
 
 
 class FloatUnits:
-    """Exact counterparts of the unit models, on complex floats, in the bit-exact model's scale."""
+    """exact counterparts of the unit models, on complex floats, in the bit-exact model's scale"""
 
     exact = False
 
@@ -147,7 +133,7 @@ class FloatUnits:
 
 def run(beats, iq_w=10, mode=signal.MODE_OQPSK, coefs=None, lag=2, adapt=True, mu=None,
         llr_scale=None, amplitude=None, err_shift=None, keep_samples=False, keep_coefs=False):
-    """The floating-point lane over a beat stream; same arguments as model.lane.run."""
+    """the floating-point lane over a beat stream; same arguments as model.lane.run"""
     units = FloatUnits(iq_w, amplitude=amplitude, err_shift=err_shift)
     return lane_model.run(beats, iq_w=iq_w, mode=mode, coefs=coefs, lag=lag, adapt=adapt, mu=mu,
                           llr_scale=llr_scale, units=units, keep_samples=keep_samples,

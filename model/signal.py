@@ -1,23 +1,3 @@
-"""Test signals for the lane: OQPSK and 8PSK at two samples per symbol, through a channel, to beats.
-
-The generator draws random bits, maps them to symbols, shapes them with a root-raised-cosine
-pulse, passes them through a short multipath channel, applies a timing offset, a carrier phase
-and frequency offset and white Gaussian noise, and quantizes to the 8-bit samples that the
-distributor sends (limited to -127..127, so that no sample beat can carry the segment-start
-marker). The sample stream is then cut into blocks of 256 samples that overlap by 64, each
-preceded by a header beat.
-
-Timing. Block b holds stream samples 192 b .. 192 b + 255. The lane's seed filter peaks 32
-samples into its 65 taps and the header's tau delays it by tau samples, so the lane's valid output
-j = 2i of block b (inverse transform position 64 + j) looks at stream time 192 b + 32 + 2i - tau.
-The generator places the main path of symbol k = 96 b + i exactly there for the signal's own
-timing offset ``tau``; a header that carries ``tau + tau_error`` then leaves a residual timing
-error of ``tau_error`` samples for the equaliser to take up.
-
-OQPSK carries bit b0 on I and b1 on Q (bit 0 gives +1), with Q half a symbol (one sample) late.
-8PSK point m sits at angle (2m + 1) pi / 8 and carries the Gray label m ^ (m >> 1) as (b2 b1 b0).
-Es/N0 is the symbol energy over the noise density, both at the channel output.
-"""
 import math
 from dataclasses import dataclass, field
 
@@ -42,7 +22,7 @@ SEGMENT_MARK = 0x80
 
 
 def rrc(t, roll_off=ROLL_OFF, period=SAMPLES_PER_SYMBOL):
-    """Root-raised-cosine pulse at times t (samples); p(0) = 1 - b + 4 b / pi."""
+    """root-raised-cosine pulse at times t (samples); p(0) = 1 - b + 4 b / pi"""
     x = np.atleast_1d(np.asarray(t, dtype=float)) / period
     b = roll_off
     out = np.empty_like(x)
@@ -59,12 +39,12 @@ def rrc(t, roll_off=ROLL_OFF, period=SAMPLES_PER_SYMBOL):
 
 
 def pulse_energy():
-    """Sum of p(n)^2 over the transmit pulse's sample grid (any fractional offset)."""
+    """sum of p(n)^2 over the transmit pulse's sample grid (any fractional offset)"""
     n = np.arange(-TX_HALF_SPAN, TX_HALF_SPAN + 1)
     return float(np.sum(rrc(n) ** 2))
 
 
-# ---------------------------------------------------------------- symbols and labels
+# symbols and labels
 
 def gray8(m):
     return m ^ (m >> 1)
@@ -75,7 +55,7 @@ def psk8_point(m):
 
 
 def bits_to_symbols(bits, mode):
-    """bits: (n, 3) array of (b0, b1, b2). Returns complex symbols (OQPSK: I + jQ)."""
+    """bits: (n, 3) array of (b0, b1, b2)"""
     bits = np.asarray(bits, dtype=np.int64)
     if mode == MODE_OQPSK:
         return (1 - 2 * bits[:, 0]) + 1j * (1 - 2 * bits[:, 1])
@@ -93,11 +73,11 @@ def random_bits(count, mode, rng):
     return bits
 
 
-# ---------------------------------------------------------------- channel
+# channel
 
 @dataclass
 class Channel:
-    """Multipath channel: (delay in samples, complex gain) per path, main path at delay 0."""
+    """multipath channel: (delay in samples, complex gain) per path, main path at delay 0"""
     paths: list = field(default_factory=lambda: [(0.0, 1.0)])
 
     def normalised(self):
@@ -111,15 +91,15 @@ class Channel:
 
 
 FLAT = Channel()
-# Two echoes, 1.5 and 3 samples late, -12 dB and -20 dB: the study's dispersive channel.
+# two echoes, 1.5 and 3 samples late, at -12 and -20 dB
 DISPERSIVE = Channel([(0.0, 1.0), (1.5, 0.25 * np.exp(1j * 0.9)), (3.0, 0.1 * np.exp(-1j * 2.1))])
 
 
-# ---------------------------------------------------------------- the stream
+# stream
 
 @dataclass
 class Stream:
-    """A generated segment: beats with headers, and what the lane should recover."""
+    """generated segment: beats with headers, and what the lane should recover"""
     mode: int
     samples: np.ndarray           # complex, integer-valued 8-bit samples
     beats: list                   # uint32 beats: per block a header and 128 sample beats
@@ -130,13 +110,13 @@ class Stream:
     params: dict
 
     def block_bits(self, block):
-        """Bits of the 96 symbols that a block returns, in output order."""
+        """bits of the 96 symbols that a block returns, in output order"""
         lo = self.first + SYMBOLS_PER_BLOCK * block
         return self.bits[lo:lo + SYMBOLS_PER_BLOCK]
 
 
 def header_word(tau, segment_start):
-    """Header beat: tau in [15:0]; a segment start also carries bit 16 and 0x80 in [31:24]."""
+    """header beat: tau in [15:0]; a segment start also carries bit 16 and 0x80 in [31:24]"""
     word = int(tau) & 0xFFFF
     if segment_start:
         word |= (SEGMENT_MARK << 24) | (1 << 16)
@@ -144,7 +124,7 @@ def header_word(tau, segment_start):
 
 
 def pack_beats(samples):
-    """Complex 8-bit samples (even count) to 32-bit sample beats."""
+    """complex 8-bit samples (even count) to 32-bit sample beats"""
     re = np.asarray(np.real(samples), dtype=np.int64) & 0xFF
     im = np.asarray(np.imag(samples), dtype=np.int64) & 0xFF
     words = re[0::2] | (im[0::2] << 8) | (re[1::2] << 16) | (im[1::2] << 24)
@@ -152,7 +132,7 @@ def pack_beats(samples):
 
 
 def unpack_beat(word):
-    """A sample beat to two complex samples (signed 8-bit parts)."""
+    """sample beat to two complex samples (signed 8-bit parts)"""
     def s8(v):
         v &= 0xFF
         return v - 256 if v >= 128 else v
@@ -165,13 +145,7 @@ def tau_to_header(tau_samples):
 
 def make_stream(mode, n_blocks, es_n0_db=None, tau=0.0, tau_error=0.0, channel=FLAT,
                 phase=0.0, freq=0.0, level=DEFAULT_LEVEL, seed=1, first_segment=True):
-    """Generate one segment of n_blocks blocks.
-
-    mode: MODE_OQPSK or MODE_8PSK. es_n0_db: None for no noise. tau: the signal's timing offset
-    in samples (the header tau that aligns it). tau_error: header tau minus the true one, in
-    samples. phase: carrier phase in radians; freq: carrier frequency offset in cycles per
-    sample. level: the signal's complex RMS in 8-bit steps, before noise.
-    """
+    """generate one segment of n_blocks blocks, tau_error being the header tau minus the true one"""
     rng = np.random.default_rng(seed)
     n_samples = STEP * (n_blocks - 1) + BLOCK
     t0 = SEED_DELAY - tau
@@ -233,7 +207,7 @@ def make_stream(mode, n_blocks, es_n0_db=None, tau=0.0, tau_error=0.0, channel=F
 
 
 def symbol_phase(stream, block):
-    """Carrier phase at the centre of a block's valid samples, radians (for checks)."""
+    """carrier phase at the centre of a block's valid samples, radians (for checks)"""
     p = stream.params
     centre = STEP * block + OVERLAP + STEP / 2.0 - SEED_DELAY
     return p["phase"] + 2.0 * math.pi * p["freq"] * centre

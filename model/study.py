@@ -1,30 +1,4 @@
-"""Precision, convergence and implementation-loss studies that fix the lane's numeric constants.
-
-Run from the repository root:  python3 -m model.study  (about three minutes on one core;
---quick for a shorter run). Figures go to build/model/*.png, and a summary is printed and
-written to build/model/study_summary.txt, which the specification's section on the algorithm
-quotes.
-
-Two designs are compared throughout. "chosen" is the specification's: the transforms' halving
-schedule of model/fft.py and the constants A (model/seed.py), ERR_SHIFT, mu and the LLR scale
-(model/lane.py). "all halving" is the arithmetic before the schedule was chosen: every butterfly
-halves, A = 2^(IQ_W-7), ERR_SHIFT 8, mu 0, 0, 1, 3 and LLR scale 24, 16, 16, 12.
-
-Studies:
-  noise-free   the bit-exact lane's MER without noise (its own precision) per IQ_W, for both
-               designs and for the chosen masks with the two unbiased butterfly roundings.
-  level        noise-free MER and saturation counts at 6, 10 and 14 dB under full scale.
-  headroom     the largest value at every stage against full scale, in the study's worst cases.
-  error gain   convergence against ERR_SHIFT and mu.
-  convergence  MER per block from the matched-filter seed on the dispersive channel with carrier
-               phase and frequency offsets and a residual timing error, at tau of both signs.
-  llr scale    mutual information of the 5-bit LLRs against the LLR scale register.
-  loss         symbol error rate and MER of the bit-exact lane against its floating-point
-               reference at three Es/N0 per mode; the loss is read off the reference's SER curve.
-  slips, tau   carrier slips of the reference, and the timing-offset range.
-The floating-point reference runs the same control flow with exact units at the same scale
-(the schedule's gains, A, ERR_SHIFT and mu), so that it adapts at the bit-exact lane's rate.
-"""
+"""Precision, convergence and implementation-loss studies that fix the lane's numeric constants."""
 import argparse
 import math
 import os
@@ -75,11 +49,10 @@ def with_rounding(design, rounding):
                            schedule=fft.Schedule(masks.fwd_halve, masks.inv_halve, rounding))
 
 
-# ---------------------------------------------------------------- units and runs
+# units and runs
 
 class ScaledFloatUnits(reference.FloatUnits):
-    """The floating-point units with the transforms' gains of a schedule: the forward transform
-    gives the DFT times 2^-hf, the inverse the sum of the inverse DFT times 2^-hi."""
+    """the floating-point units with the transforms' gains of a schedule"""
 
     def __init__(self, iq_w, schedule, amplitude, err_shift):
         super().__init__(iq_w, amplitude=amplitude, err_shift=err_shift)
@@ -99,9 +72,7 @@ class ScaledFloatUnits(reference.FloatUnits):
 
 
 class ProbeUnits(lane.FixedUnits):
-    """The bit-exact units, recording the largest part (before any clamp) and the clamps at every
-    stage: 'X' the forward transform on data slots, 'E' on error slots, 'I' the inverse, 'Y' the
-    per-bin product, 'y' the valid output, 'e' the error stream."""
+    """the bit-exact units, recording the largest part and the clamps at every stage"""
 
     def __init__(self, iq_w, schedule, amplitude, err_shift):
         super().__init__(iq_w, amplitude=amplitude, err_shift=err_shift)
@@ -151,7 +122,7 @@ class ProbeUnits(lane.FixedUnits):
         return re, im
 
     def headroom(self):
-        """dB from the largest part to full scale, and the clamps, per stage."""
+        """dB from the largest part to full scale, and the clamps, per stage"""
         full = 1 << (self.iq_w - 1)
         return {name: (20.0 * math.log10(full / max(peak, 1)), self.clamps.get(name, 0))
                 for name, peak in self.peak.items()}
@@ -197,10 +168,10 @@ def run_float(st, iq_w, design=CHOSEN, a=None, g=None, mu=None, coefs=None, adap
                     llr_scale=design.llr_scale[iq_w], units=units, **kw)
 
 
-# ---------------------------------------------------------------- measures
+# measures
 
 def point_power(mode, a, exact):
-    """Power of the slicer's decision points."""
+    """power of the slicer's decision points"""
     if exact:
         return float(a) ** 2
     if mode == signal.MODE_OQPSK:
@@ -244,7 +215,7 @@ def llr_array(run_lane, first):
 
 
 def rotations(mode):
-    """Symbol rotations the carrier estimate cannot tell apart: 0/180 (OQPSK), 45 degrees (8PSK)."""
+    """symbol rotations the carrier estimate cannot tell apart: 0/180 (OQPSK), 45 degrees (8PSK)"""
     return (0, 1) if mode == signal.MODE_OQPSK else tuple(range(8))
 
 
@@ -263,11 +234,7 @@ def hard_decisions(run_lane, mode, first):
 
 
 def ser_detail(run_lane, st, first, offsets=range(-20, 21)):
-    """(SER, blocks with a phase slip, symbol offset) of the hard decisions from the LLRs.
-
-    The symbol offset (a seed without its delay moves the output by whole symbols) and the
-    carrier's rotation are found over the whole run; a block that matches better under another
-    rotation has slipped, and is counted under its own rotation, the slip reported apart."""
+    """(SER, blocks with a phase slip, symbol offset) of the hard decisions from the LLRs"""
     hard = hard_decisions(run_lane, st.mode, first)
     truth_all = truth_index(st)
     base = st.first + first * signal.SYMBOLS_PER_BLOCK
@@ -303,7 +270,7 @@ def ser(run_lane, st, first):
 
 
 def mutual_information(llrs, bits):
-    """Empirical I(bit; LLR value) in bits, from the joint histogram of integer LLRs."""
+    """empirical I(bit; LLR value) in bits, from the joint histogram of integer LLRs"""
     values = np.asarray(llrs, dtype=np.int64) + 15
     joint = np.zeros((2, 31))
     np.add.at(joint, (np.asarray(bits, dtype=np.int64), values), 1.0)
@@ -328,14 +295,13 @@ def fmt_loss(value):
     return f"{value:.2f}"
 
 
-# ---------------------------------------------------------------- precision
+# precision
 
 NOISE_FREE_CASES = ((1, 5.0), (2, -9.3), (3, 12.7))   # (rng seed, tau) of three streams
 
 
 def noise_free_mer(design, iq_w, mode, level_db=-10.0, blocks=10, stats=False):
-    """MER over three noise-free streams on the flat channel, seed for the input level, no
-    adaptation. With stats, also the clamps of the forward and inverse transforms."""
+    """MER over three noise-free streams on the flat channel, seed for the input level, no adaptation"""
     level = 127.0 * 10.0 ** (level_db / 20.0)
     a = design.amplitude[iq_w]
     power = []
@@ -376,7 +342,7 @@ def noise_free(log):
 
 
 def level_robustness(log):
-    """Noise-free MER and clamps against the input level, seed made for the level."""
+    """noise-free MER and clamps against the input level, seed made for the level"""
     rows = {}
     for design in (CHOSEN, ALL_HALVING):
         for w in (9, 10):
@@ -408,8 +374,7 @@ HEADROOM_CASES = (
 
 
 def headroom(n_blocks, log, iq_w=9):
-    """Worst headroom per part of the lane on the dispersive channel, 40 blocks from the seed or
-    from trained coefficients: dB from the largest value to full scale (negative: clamped)."""
+    """worst headroom in dB per part of the lane on the dispersive channel, negative where clamped"""
     groups = (("fwd data", "X "), ("fwd error", "E "), ("error stream", "e"), ("per-bin Y", "Y"),
               ("inverse", "I "), ("output", "y"))
     rows = {}
@@ -430,10 +395,10 @@ def headroom(n_blocks, log, iq_w=9):
     return rows
 
 
-# ---------------------------------------------------------------- adaptation
+# adaptation
 
 def trained(design, mode, iq_w, n_blocks):
-    """Coefficients of the reference after n_blocks at Es/N0 30 dB, rounded to Q11."""
+    """coefficients of the reference after n_blocks at Es/N0 30 dB, rounded to Q11"""
     st = stream(mode, n_blocks, 30.0, LOSS_TAU, rng_seed=3)
     ref = run_float(st, iq_w, design)
     return (np.floor(np.asarray(ref.coef_re) + 0.5).astype(np.int64),
@@ -441,7 +406,7 @@ def trained(design, mode, iq_w, n_blocks):
 
 
 def error_gain(n_blocks, log):
-    """Convergence against ERR_SHIFT and mu: 8PSK, Es/N0 16 dB, tau -12.5, from the seed."""
+    """convergence against ERR_SHIFT and mu: 8PSK, Es/N0 16 dB, tau -12.5, from the seed"""
     rows = {}
     mode = signal.MODE_8PSK
     st = stream(mode, n_blocks, CONVERGENCE_ES_N0[mode], -12.5, rng_seed=11)
@@ -460,7 +425,7 @@ def error_gain(n_blocks, log):
 
 
 def convergence(n_blocks, log):
-    """MER per block from the seed, per mode and tau; returns the curves for the figure."""
+    """MER per block from the seed, per mode and tau; returns the curves for the figure"""
     runs = (("float", 9, CHOSEN, True), ("IQ_W 9", 9, CHOSEN, False),
             ("IQ_W 10", 10, CHOSEN, False), ("IQ_W 12", 12, CHOSEN, False),
             ("IQ_W 9, all halving", 9, ALL_HALVING, False))
@@ -498,10 +463,7 @@ def convergence(n_blocks, log):
 
 
 def coef_error(coef, target, band):
-    """In-band distance of coef from target, relative, after the best common phase.
-
-    The carrier estimate takes up any common rotation of the coefficients, so the LMS can
-    converge to the target turned by a multiple of the carrier's ambiguity."""
+    """in-band distance of coef from target, relative, after the best common phase"""
     c = np.asarray(coef)[band]
     t = np.asarray(target)[band]
     turn = np.vdot(c, t)
@@ -510,13 +472,13 @@ def coef_error(coef, target, band):
 
 
 def settling(run_lane, band):
-    """Coefficient error of each block against the run's own mean of its last 20 blocks."""
+    """coefficient error of each block against the run's own mean of its last 20 blocks"""
     final = np.mean([b["coef"] for b in run_lane.blocks[-20:]], axis=0)
     return np.array([coef_error(b["coef"], final, band) for b in run_lane.blocks])
 
 
 def llr_scale(warm, measure, log):
-    """Mutual information of the LLRs against the scale, at one operating point per mode."""
+    """mutual information of the LLRs against the scale, at one operating point per mode"""
     scales = np.array([1, 2, 3, 4, 5, 6, 8, 10, 12, 16, 20, 24, 32])
     result = {}
     chosen = {}
@@ -550,7 +512,7 @@ def llr_scale(warm, measure, log):
 
 
 def bitwise_mi(llrs, truth, mode):
-    """Mean mutual information per coded bit, best over the carrier's rotations."""
+    """mean mutual information per coded bit, best over the carrier's rotations"""
     best = 0.0
     for r in rotations(mode):
         idx = rotate_truth(truth, mode, r)
@@ -564,10 +526,10 @@ def bitwise_mi(llrs, truth, mode):
     return best
 
 
-# ---------------------------------------------------------------- loss
+# loss
 
 def ser_loss(grid, ref_ser, es, fixed_ser):
-    """Es/N0 minus the Es/N0 at which the reference's SER equals fixed_ser (log interpolation)."""
+    """Es/N0 minus the Es/N0 at which the reference's SER equals fixed_ser (log interpolation)"""
     if fixed_ser <= 0.0:
         return None
     logs = np.log10(np.maximum(ref_ser, 1e-6))
@@ -587,11 +549,7 @@ LOSS_RUNS = tuple((CHOSEN, w) for w in WIDTHS) + ((ALL_HALVING, 9), (ALL_HALVING
 
 
 def loss(warm, measure, log):
-    """SER and MER, bit-exact against the reference, both from trained coefficients.
-
-    Both lanes start from the reference's coefficients after a training run at high Es/N0 on the
-    same channel, and keep adapting; the first `warm` blocks are not counted. This measures the
-    loss of the converged lane, not its convergence, which the convergence study covers."""
+    """SER and MER, bit-exact against the reference, both from trained coefficients"""
     n_blocks = warm + measure
     table = {}
     curves = {}
@@ -630,14 +588,10 @@ def loss(warm, measure, log):
     return table, curves
 
 
-# ---------------------------------------------------------------- algorithm
+# algorithm
 
 def slips(n_blocks, log):
-    """Carrier slips of the reference: flat channel, seed, no adaptation, 8 segments a point.
-
-    A block counts as slipped when its symbols match worse under the rotation of the segment's
-    first blocks than under another one, or are lost (SER over 0.3, an OQPSK slip of 90 degrees
-    moves I and Q half a symbol)."""
+    """carrier slips of the reference: flat channel, seed, no adaptation, 8 segments a point"""
     rows = {}
     grids = {signal.MODE_OQPSK: (2.0, 3.0, 4.0, 5.0, 6.0, 8.0),
              signal.MODE_8PSK: (8.0, 9.0, 10.0, 11.0, 12.0, 14.0)}
@@ -674,11 +628,7 @@ def slipped_blocks(run_lane, st):
 
 
 def tau_range(n_blocks, log):
-    """Symbol error rate after convergence against tau: seed delayed by 32 samples, and not.
-
-    The decision-directed MER cannot see a wrapped response: the wrapped output is the matched
-    filter's output at another symbol instant of the same block, a clean point of the wrong
-    symbol. The symbol error rate against the transmitted symbols does."""
+    """symbol error rate after convergence against tau, with and without the 32-sample seed delay"""
     taus = np.arange(-32.0, 28.1, 4.0)
     rows = {}
     mode = signal.MODE_8PSK
@@ -698,7 +648,7 @@ def tau_range(n_blocks, log):
 
 
 def compress(values):
-    """[-16, -12, ..., 16] as '-16..+16' runs (step 4)."""
+    """[-16, -12, ..., 16] as '-16..+16' runs (step 4)"""
     if not values:
         return "none"
     runs = []
@@ -712,7 +662,7 @@ def compress(values):
     return ", ".join(f"{a:+.0f}..{b:+.0f}" for a, b in runs)
 
 
-# ---------------------------------------------------------------- figures
+# figures
 
 def figures(conv, loss_table, loss_curves, taus, tau_rows, scales, mi):
     import matplotlib

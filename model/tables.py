@@ -1,8 +1,3 @@
-"""Shared constant tables of the lane: FFT twiddles and the sine/cosine table.
-
-The RTL read-only memories are generated from these functions by model/gen_tables.py,
-so the model and the netlist use the same integers.
-"""
 import math
 
 TWIDDLE_BITS = 14
@@ -15,14 +10,14 @@ def round_half_up(value):
 
 
 def twiddle(m):
-    """cos and sin of 2*pi*m/256 in Q14."""
+    """cos and sin of 2*pi*m/256 in Q14"""
     angle = 2.0 * math.pi * (m % 256) / 256.0
     scale = 1 << TWIDDLE_BITS
     return round_half_up(scale * math.cos(angle)), round_half_up(scale * math.sin(angle))
 
 
 def sincos(a):
-    """cos and sin of 2*pi*a/1024 in Q14."""
+    """cos and sin of 2*pi*a/1024 in Q14"""
     angle = 2.0 * math.pi * (a % SINCOS_STEPS) / SINCOS_STEPS
     scale = 1 << SINCOS_BITS
     return round_half_up(scale * math.cos(angle)), round_half_up(scale * math.sin(angle))
@@ -35,5 +30,5 @@ SINCOS_SIN = [sincos(a)[1] for a in range(SINCOS_STEPS)]
 
 
 def angle_index(phi16):
-    """Table index of a 16-bit angle (65536 = one turn)."""
+    """table index of a 16-bit angle (65536 = one turn)"""
     return ((phi16 + 32) >> 6) & (SINCOS_STEPS - 1)

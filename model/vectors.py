@@ -25,9 +25,8 @@ blocks, first input beat, end of input (exclusive), mode, adapt, mu shift, LLR s
 
 A phase is a stretch of traffic whose expected soft beats start from a known lane state: the
 start of the run, or the end of a reset. The expected beats come from model/lane.py, given the
-coefficient lag that the run's timing makes (section "Coefficient lag" there): 2 with the
-input saturated, 1 for the first block after the lane was idle and for blocks paced at one per
-1024 cycles.
+coefficient lag that the run's timing makes: 2 with the input saturated, 1 for the first
+block after the lane was idle and for blocks paced at one per 1024 cycles.
 """
 import argparse
 import difflib
@@ -97,7 +96,7 @@ class Phase:
 
 
 class Case:
-    """A run's stimulus, its expected output and what the README says about it."""
+    """a run's stimulus and expected output"""
 
     def __init__(self, name, summary):
         self.name = name
@@ -111,7 +110,7 @@ class Case:
         self.lane = None
         self.extra = {}
 
-    # ---------------------------------------------------------------- the model
+    # model
 
     def start_lane(self, coefs, mode, adapt, mu=None, llr=None):
         self.lane = lane_model.Lane(IQ_W, lag=self.lag)
@@ -128,16 +127,16 @@ class Case:
         model.llr_scale = lane_model.DEFAULT_LLR_SCALE[IQ_W] if llr is None else llr
 
     def reset(self):
-        """rst_n: the lane's registers, framing and updates in flight go; the coefficients stay."""
+        """rst_n: the lane's registers, framing and updates in flight go; the coefficients stay"""
         self.lane.reset()
 
     def after_idle(self):
-        """The lane ran dry: every update lands, and the next block sees its predecessor's."""
+        """the lane ran dry: every update lands, and the next block sees its predecessor's"""
         self.lane.idle()
         self.lag[self.lane.processed] = 1
 
     def land_through(self, block):
-        """Every update of blocks up to this one lands now (time has passed its error slot)."""
+        """every update of blocks up to this one lands now (time has passed its error slot)"""
         model = self.lane
         if hasattr(model, "land_updates"):
             model.land_updates(block)
@@ -152,8 +151,7 @@ class Case:
         return phase
 
     def feed(self, phase, end, stop_after_block=None):
-        """Feed beats from the phase's end up to input index end (exclusive). Stops early once
-        the block numbered stop_after_block (in the model's count) has been processed."""
+        """feed beats up to input index end (exclusive), or until block stop_after_block is processed"""
         model = self.lane
         for index in range(phase.end, end):
             before = model.processed
@@ -170,7 +168,7 @@ class Case:
     def feed_to(self, phase, end):
         self.feed(phase, end)
 
-    # ---------------------------------------------------------------- files
+    # files
 
     def cfg_words(self):
         words = [0] * CFG_WORDS
@@ -220,7 +218,7 @@ class Case:
         return out
 
 
-# -------------------------------------------------------------------- streams
+# streams
 
 def seed_coefs():
     return seed_model.seed(IQ_W)
@@ -237,7 +235,7 @@ def error_power(record):
 
 
 def convergence_note(case, blocks, label):
-    """Mean decision-error power of the first and last four blocks of a stretch."""
+    """mean decision-error power of the first and last four blocks of a stretch"""
     power = [error_power(case.lane.blocks[b]) for b in blocks]
     head = float(np.mean(power[:4]))
     tail = float(np.mean(power[-4:]))
@@ -247,10 +245,7 @@ def convergence_note(case, blocks, label):
 
 
 def llr_sign_errors(case, stream, blocks):
-    """Hard-decision errors of blocks against the stream's bits, at the symbol alignment and
-    over the rotations that the carrier estimate cannot tell apart (180 degrees for OQPSK, which
-    also swaps I and Q at 90; 45-degree steps for 8PSK), whichever fits best. Returns (errors,
-    decisions, symbol offset)."""
+    """hard-decision errors against the stream's bits, best over the rotations the carrier estimate cannot tell apart"""
     llrs = np.concatenate([lane_model.soft_to_llrs(case.lane.blocks[b]["soft"]) for b in blocks])
     hard = (llrs < 0).astype(np.int64)
     if stream.mode == OQPSK:
@@ -280,7 +275,7 @@ def llr_sign_errors(case, stream, blocks):
     return best
 
 
-# -------------------------------------------------------------------- the runs
+# runs
 
 def run_stream(name, summary, segments, adapt=True, mode=None, llr=None):
     case = Case(name, summary)
@@ -457,11 +452,7 @@ def make_framing():
     return case
 
 
-# The block schedule at full rate, in cycles after block m's data slot start D_m (the
-# specification, control and per-bin sections): slots are 256 cycles; a slot's position p is
-# on the forward transform's output, where u_coef port 1 reads its bin, at slot start + 273 + p;
-# an adapting error slot writes bin p back 7 cycles after its read and holds port 0 from its
-# c0 + 7 to c0 + 262, so an APB access lands in c0 + 263 at the earliest.
+# block schedule at full rate, cycles after block m's data slot start
 FO_OFFSET = 4 + 269
 WRITE_BACK = 7
 PORT0_FREE = 263
@@ -473,8 +464,7 @@ APB_DONE = 20            # and to PREADY, unblocked
 
 
 def access_window(kind, k):
-    """(target, lo, hi): when an access of this kind to bin k should land, and the bounds
-    inside which the model's order holds, in cycles after D_m."""
+    """(target, lo, hi) landing cycles after D_m of an access of this kind to bin k"""
     p = bitrev8(k)
     if kind == APB_WRITE_BEFORE_UPDATE:
         lo = max(DATA_NEXT + FO_OFFSET + p + 1, DATA_NEXT + FO_OFFSET + WRITE_BACK)
@@ -490,8 +480,7 @@ def access_window(kind, k):
 
 
 def check_schedule(accesses):
-    """The accesses can be made one after another, each landing inside its bounds, with the
-    port-0 holds of the adapting error slots (checked again by the bench as it runs)."""
+    """check that the accesses can land one after another inside their bounds"""
     free_at = -10 ** 9
     for kind, k, _, m, target, lo, hi in accesses:
         start = max(512 * m + target - APB_LAND, free_at)
@@ -508,10 +497,7 @@ def check_schedule(accesses):
 
 
 def make_coef_apb():
-    """Phase 0: seeding and every register with the lane idle (bench only). Phase 1: adaptation on
-    at mu 31, where the update reads and writes every bin but never moves it, with writes aimed at
-    the update of their own bin. Phase 2: adaptation on at the usual mu, with writes and reads
-    timed between the accesses to their bin, so that the model knows their order."""
+    """seeding with the lane idle, then accesses timed around each bin's update"""
     one = segment(OQPSK, 12, seed=1001, tau=1.0, channel=signal.DISPERSIVE)
     two = segment(OQPSK, 12, seed=1002, tau=-1.0, channel=signal.DISPERSIVE)
     case = Case("coef_apb",
@@ -634,7 +620,7 @@ def make_resets_min():
     return case
 
 
-# -------------------------------------------------------------------- full-scale and degenerate blocks
+# full-scale and degenerate blocks
 
 STEP = signal.STEP
 IDENTITY = (np.full(256, 2048, dtype=np.int64), np.zeros(256, dtype=np.int64))
@@ -642,7 +628,7 @@ PULSE_SUM_LIMIT = 16     # |S| at the CORDIC's input, LSB, for a pulse block
 
 
 def stream_beats(samples, n_blocks, tau=0):
-    """Complex 8-bit samples of a segment to beats: blocks of 256 overlapping by 64."""
+    """complex 8-bit samples of a segment to beats: blocks of 256 overlapping by 64"""
     beats = []
     for b in range(n_blocks):
         beats.append(signal.header_word(tau, b == 0))
@@ -655,9 +641,7 @@ def segment_length(n_blocks):
 
 
 def pulse_samples(n_blocks, rng):
-    """Silence with one to four pairs of pulses in each block's valid part. A pair is a pulse of
-    amplitude a on an axis and one of a / sqrt(2) on each part on a diagonal, so that their
-    fourth powers, +a^4 and -a^4, cancel."""
+    """silence with one to four pairs of pulses in each block's valid part"""
     samples = np.zeros(segment_length(n_blocks), dtype=complex)
     for b in range(n_blocks):
         pairs = int(rng.integers(1, 5))
@@ -682,18 +666,14 @@ def tone_samples(n_blocks, cycles_per_block, phase):
 
 
 def block_input(samples, b):
-    """The forward transform's input of block b of a segment."""
+    """the forward transform's input of block b of a segment"""
     part = samples[STEP * b:STEP * b + signal.BLOCK]
     shift = IQ_W - 8
     return (np.real(part).astype(np.int64) << shift), (np.imag(part).astype(np.int64) << shift)
 
 
 def make_full_scale():
-    """Blocks outside the signal model, with adaptation off and the LLR scale at 1 so that the
-    soft decisions stay linear over the whole sample range. Coefficients 1.0 in every bin:
-    pulse blocks, whose power sum is a few LSB, and blocks of noise and tones at the input's full
-    scale, which saturate the forward transform. Then coefficients of gain 1.2 to 3.5 at random
-    phases and more full-scale noise, which drives the per-bin product into both clamps."""
+    """blocks outside the signal model, with adaptation off and the llr scale at 1"""
     from model import carrier, fft, perbin
     rng = np.random.default_rng(1501)
     n_pulse, n_noise, n_gain = 24, 6, 12

@@ -1,5 +1,3 @@
-"""Tests of the carrier model: the fixed-point estimate against floating point, the OQPSK
-90-degree resolution, the unwrap across blocks, and the widths that rtl/carrier.sv keeps."""
 import math
 
 import numpy as np
@@ -43,7 +41,7 @@ def test_phase_hat_follows_floating_point(iq_w, mode, es_n0, scale, limit_deg):
 @pytest.mark.parametrize("iq_w", [10, 12])
 @pytest.mark.parametrize("degrees", [0, 30, 45, 90, 135, 180, -45, -90, -135, 170])
 def test_oqpsk_start_leaves_only_a_half_turn(iq_w, degrees):
-    """Without a reference the OQPSK phase is right or half a turn off, never a quarter."""
+    """without a reference the OQPSK phase is right or half a turn off, never a quarter"""
     rng = np.random.default_rng(iq_w * 1000 + degrees)
     for _ in range(4):
         re, im, sym = block(OQPSK, math.radians(degrees), 14.0, 1.5, iq_w, rng)
@@ -74,7 +72,7 @@ def test_stagger_statistic_points_at_twice_the_phase():
 
 @pytest.mark.parametrize("mode,step_deg", [(OQPSK, 20.0), (OQPSK, -37.0), (PSK8, 9.0), (PSK8, -17.0)])
 def test_unwrap_tracks_a_drifting_phase(mode, step_deg):
-    """Within pi/M a block, the unwrapped phase follows the drift through several turns."""
+    """within pi/M a block, the unwrapped phase follows the drift through several turns"""
     iq_w = 10
     rng = np.random.default_rng(int(abs(step_deg) * 10) + mode)
     state = car.CarrierState()
@@ -110,7 +108,7 @@ def test_unwrap_rules():
 @pytest.mark.parametrize("iq_w", [9, 10, 11, 12])
 @pytest.mark.parametrize("mode", [OQPSK, PSK8])
 def test_extremes_stay_within_the_rtl_widths(iq_w, mode):
-    """Full scale, saturated, tiny and all-zero blocks raise no overflow in any width."""
+    """full scale, saturated, tiny and all-zero blocks raise no overflow in any width"""
     low = -(1 << (iq_w - 1))
     high = (1 << (iq_w - 1)) - 1
     cases = [
@@ -128,7 +126,7 @@ def test_extremes_stay_within_the_rtl_widths(iq_w, mode):
 
 
 def test_power_chain_keeps_the_weight():
-    """A sample twice as large weighs 2^M times as much: the exponent carries the magnitude."""
+    """a sample twice as large weighs 2^M times as much: the exponent carries the magnitude"""
     big = car.power_sums(np.r_[[64], np.zeros(191, dtype=np.int64)], np.zeros(192, dtype=np.int64),
                          OQPSK, 10)[0]
     small = car.power_sums(np.r_[[32], np.zeros(191, dtype=np.int64)], np.zeros(192, dtype=np.int64),

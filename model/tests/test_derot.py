@@ -1,5 +1,3 @@
-"""Tests of the derotation and slicer model: LLR signs for every Gray label, the decision error,
-the soft beat layout and the error slot's input stream."""
 import math
 
 import numpy as np
@@ -12,7 +10,7 @@ PSK8 = derot.MODE_8PSK
 
 
 def unpack(beats):
-    """(96, 3) LLRs (b0, b1, b2) as signed integers."""
+    """(96, 3) LLRs (b0, b1, b2) as signed integers"""
     out = np.zeros((96, 3), dtype=np.int64)
     for k, word in enumerate(beats):
         for half in range(2):
@@ -23,7 +21,7 @@ def unpack(beats):
 
 
 def samples_from_points(points, phase, iq_w, mode):
-    """Noise-free samples: 8PSK points at even samples, OQPSK I even and Q odd, turned by phase."""
+    """noise-free samples: 8PSK points at even samples, OQPSK I even and Q odd, turned by phase"""
     y = np.zeros(192, dtype=complex)
     if mode == PSK8:
         y[0::2] = points

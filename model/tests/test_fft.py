@@ -1,13 +1,3 @@
-"""Tests of the transform model (model/fft.py).
-
-The model is held to four things: numpy's transforms scaled by the schedule's gains (the DFT
-times 2^-hf, the inverse DFT's sum times 2^-hi) within the rounding-noise bound, the defining
-cases (impulse, constant, tone, inverse of the forward), a second, independent implementation
-that streams the block through single-path delay feedback stages the way the RTL does (delay
-lines, position counters, the folded trivial factors, W + 1 bit sums with the clamp decoded from
-the operands or the saturation from the top two bits, the exponent counter and the quarter-wave
-table), which must agree bit for bit, clamps included, and the RTL's default halving masks.
-"""
 import re
 import sys
 from collections import deque
@@ -23,16 +13,11 @@ from model import fft, tables  # noqa: E402
 WIDTHS = (9, 10, 11, 12)
 BITREV = np.array([fft.bitrev8(i) for i in range(256)])
 ROOT = Path(__file__).resolve().parents[2]
-SCHEDULES = (None, fft.ALL_HALVE)     # the specification's, and every stage halving
+SCHEDULES = (None, fft.ALL_HALVE)     # the lane's, and every stage halving
 
 
 def error_bound(inverse, schedule=None, w=12):
-    """Worst rounding error, complex magnitude in output LSB, of a block that reaches no clamp.
-
-    A halving butterfly never enlarges an error it receives ((e_a +- e_b) / 2) and adds at most
-    0.5 to each component; a full-size one adds nothing but can double an error (e_a + e_b); a
-    twiddle product turns the error without growing it and adds at most 0.5 per component plus
-    the table's own error (2^-15 of a part, at most 2^(W-1) sqrt 2 in magnitude)."""
+    """worst rounding error, complex magnitude in output LSB, of a block that reaches no clamp"""
     sched = fft.schedule_of(w, schedule)
     halve_mask = sched.inv_halve if inverse else sched.fwd_halve
     bound = 0.0
@@ -46,8 +31,7 @@ def error_bound(inverse, schedule=None, w=12):
     return bound
 
 
-# Measured rms of the error of noise-like blocks with the specification's schedule: 1.5 LSB in
-# both transforms (1.0 with every stage halving); 1.8 leaves room for the sample.
+# measured rms error is 1.5 lsb (1.0 with every stage halving), so 1.8 leaves room for the sample
 RMS_BOUND = {None: 1.8, fft.ALL_HALVE: 1.2}
 
 
@@ -62,21 +46,20 @@ def random_block(rng, w, scale=1.0):
 
 
 def natural_spectrum(re, im):
-    """Output positions of fft_fwd (or input positions of fft_inv) in bin order."""
+    """output positions of fft_fwd (or input positions of fft_inv) in bin order"""
     out = np.zeros(256, dtype=complex)
     out[BITREV] = re + 1j * im
     return out
 
 
-# ---------------------------------------------------------------- independent streaming reference
+# independent streaming reference
 def _wrap(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
 def _combine(u, v, sub, halve, w):
-    """As the RTL: a W + 1 bit sum; halving adds 1 and shifts, with an XOR clamp on (max, min)
-    for a subtraction; full size takes the limit of the sign where bits W and W-1 differ."""
+    """as the RTL: a W + 1 bit sum; halving adds 1 and shifts, with an XOR clamp on (max, min) for a subtraction; full size takes the limit of the sign where bits W and W-1 differ"""
     lo, hi = limits(w)
     if halve:
         t = _wrap(u - v + 1 if sub else u + v + 1, w + 1)
@@ -153,7 +136,7 @@ def _stream_twiddle(stream, tw_pass, inverse, w):
 
 
 def stream_reference(re, im, w, inverse, halve_mask=None):
-    """halve_mask: bit k for the stage with delay 2^k; None for the specification's."""
+    """halve_mask: bit k for the stage with delay 2^k; None for the specification's"""
     if halve_mask is None:
         sched = fft.SCHEDULES[w]
         halve_mask = sched.inv_halve if inverse else sched.fwd_halve
@@ -193,7 +176,7 @@ def inv_gain(w, schedule=None):
     return 256 * 2.0 ** -fft.inv_shift(w, schedule)
 
 
-# ---------------------------------------------------------------- the schedule
+# schedule
 def test_schedule_is_the_same_at_every_width_and_matches_the_rtl_defaults():
     sched = fft.SCHEDULES[9]
     assert all(fft.SCHEDULES[w] == sched for w in WIDTHS)
@@ -205,9 +188,8 @@ def test_schedule_is_the_same_at_every_width_and_matches_the_rtl_defaults():
         assert int(found[0].replace("_", ""), 2) == want, f"{name}: HALVE differs from the model"
 
 
-# ---------------------------------------------------------------- against numpy
-# Noise-like blocks at these levels reach no clamp (checked): the forward transform never runs
-# above its input's level, the inverse ends 6 dB above its input.
+# against numpy
+# noise-like blocks at these levels reach no clamp
 @pytest.mark.parametrize("w", WIDTHS)
 @pytest.mark.parametrize("schedule", SCHEDULES)
 def test_forward_matches_numpy(w, schedule):
@@ -254,7 +236,7 @@ def test_error_bound_is_not_vacuous():
     assert error_bound(False, None, 9) / 3 <= worst <= error_bound(False, None, 9)
 
 
-# ---------------------------------------------------------------- defining cases
+# defining cases
 @pytest.mark.parametrize("w", WIDTHS)
 def test_forward_impulse_gives_flat_spectrum(w):
     lo, hi = limits(w)
@@ -352,9 +334,9 @@ def test_round_trip(w):
         assert np.sqrt(np.mean(error ** 2)) <= 2 * RMS_BOUND[None] + RMS_BOUND[None]
 
 
-# ---------------------------------------------------------------- clamps and bit-exactness
+# clamps and bit-exactness
 def halving_clamps(stats, inverse, w):
-    """Clamps in halving stages (a difference of (max, min)) and in full-size stages."""
+    """clamps in halving stages (a difference of (max, min)) and in full-size stages"""
     sched = fft.SCHEDULES[w]
     halve_mask = sched.inv_halve if inverse else sched.fwd_halve
     counts = [(int(k[3:]), v) for k, v in stats.stage.items() if k.startswith("bf")]
@@ -408,7 +390,7 @@ def test_difference_clamp_of_a_halving_stage(w, inverse):
 @pytest.mark.parametrize("inverse", (False, True))
 def test_full_size_stage_saturates_both_ways(w, inverse):
     # max + max and min + min in a full-size first stage saturate: the inverse's first stage
-    # keeps full size in the specification's schedule, the forward's is checked with none halving
+    # keeps full size in the schedule, the forward's is checked with none halving
     lo, hi = limits(w)
     d = 1 if inverse else 128
     mask = fft.SCHEDULES[w].inv_halve if inverse else 0
@@ -500,9 +482,8 @@ def test_rejects_bad_input():
         fwd(np.zeros(256, dtype=np.int64), np.zeros(256, dtype=np.int64), 13)
 
 
-# Figures of the specification's precision table: Gaussian blocks, the forward transform's at
-# 10 dB under full scale (the lane's nominal input), the inverse's at 20 dB under (its output then
-# sits 14 dB under, where the symbols are). SQNR in dB, (forward, inverse) per IQ_W and schedule.
+# sqnr in db of gaussian blocks, (forward, inverse) per width and schedule, forward input 10 db
+# and inverse input 20 db under full scale
 SQNR_DB = {
     None: {9: (28.7, 30.4), 10: (34.8, 36.4), 11: (40.8, 42.5), 12: (46.8, 48.5)},
     fft.ALL_HALVE: {9: (14.1, 4.3), 10: (20.1, 10.3), 11: (26.1, 16.3), 12: (32.2, 22.3)},

@@ -1,5 +1,3 @@
-"""Tests of the block-level lane model: framing, reference flags, coefficient lag, APB state,
-and the algorithm end to end, in floating point and bit-exact."""
 import math
 import sys
 from pathlib import Path
@@ -16,10 +14,7 @@ PSK8 = signal.MODE_8PSK
 
 
 class ProbeUnits:
-    """Stand-in units for the control flow: pass data through and record what they are given.
-
-    Each landed update adds 1 to every coefficient (with adaptation on), so the coefficients a
-    block sees count the updates that had landed by its data slot."""
+    """stand-in units for the control flow: pass data through and record what they are given"""
 
     exact = True
 
@@ -72,7 +67,7 @@ class ProbeUnits:
 
 
 def block(tau=0, start=False, fill=0):
-    """A header and 128 sample beats whose first sample is (fill, 0)."""
+    """a header and 128 sample beats whose first sample is (fill, 0)"""
     beats = [signal.header_word(tau, start)]
     beats += [fill & 0xFF] + [0] * (lane.BEATS_PER_BLOCK - 1)
     return beats
@@ -86,7 +81,7 @@ def probe_lane(lag=2):
     return run, units
 
 
-# ---------------------------------------------------------------- headers and framing
+# headers and framing
 
 @pytest.mark.parametrize("word, kind", [
     (0x8001_0000, "marked"),
@@ -163,7 +158,7 @@ def test_soft_beats_are_collected_in_order():
     assert run.soft[0] >> 31 == 1 and run.soft[48] >> 31 == 1 and run.soft[1] >> 31 == 0
 
 
-# ---------------------------------------------------------------- coefficient lag and APB
+# coefficient lag and apb
 
 @pytest.mark.parametrize("lag, seen", [
     (2, [0, 0, 1, 2, 3, 4]),
@@ -228,18 +223,17 @@ def test_soft_beat_decoding():
     assert first == (2, 7, -1) and second == (15, 3, -15) and mode == 1 and head == 1
 
 
-# ---------------------------------------------------------------- the algorithm, floating point
+# algorithm in floating point
 
 def float_run(beats, iq_w, mode, coefs, adapt=True, err_shift=None, mu=None, **kw):
-    """The floating-point reference with the transforms' gains of the specification's schedule
-    (model/study.py); its A, ERR_SHIFT and mu default to the specification's."""
+    """the floating-point reference with the transforms' gains of the specification's schedule"""
     g = lane.ERR_SHIFT[iq_w] if err_shift is None else err_shift
     units = study.ScaledFloatUnits(iq_w, None, seed.AMPLITUDE[iq_w], g)
     return lane.run(beats, iq_w=iq_w, mode=mode, coefs=coefs, adapt=adapt, mu=mu, units=units, **kw)
 
 
 def symbol_errors(run, st, first_block=0):
-    """Symbol errors of the LLR signs against the sent symbols, best over the carrier's rotations."""
+    """symbol errors of the LLR signs against the sent symbols, best over the carrier's rotations"""
     llrs = np.concatenate([np.asarray(run.units.llrs(b["soft"]), float) for b in run.blocks[first_block:]])
     bits = (llrs < 0).astype(np.int64)
     lo = st.first + 96 * first_block
@@ -275,7 +269,7 @@ def test_reference_recovers_every_symbol_across_the_tau_range(mode, phase, tau):
 
 
 def test_a_seed_without_delay_wraps_the_last_symbols_at_tau_minus_8():
-    """The case the 32-sample delay exists for: centred on tap 0, tau = -8 samples loses symbols."""
+    """the case the 32-sample delay exists for: centred on tap 0, tau = -8 samples loses symbols"""
     st = signal.make_stream(PSK8, 3, es_n0_db=None, tau=-8.0, phase=0.3)
     good = float_run(st.beats, 10, PSK8, seed.seed(10), adapt=False)
     bad = float_run(st.beats, 10, PSK8, seed.seed(10, delay=0), adapt=False)
@@ -322,7 +316,7 @@ def test_the_adaptation_rate_is_the_same_at_every_width():
     assert np.mean(block_mer(slow, seed.AMPLITUDE[9])[-10:]) < np.mean(curves[9][-10:]) - 3.0
 
 
-# ---------------------------------------------------------------- bit-exact
+# bit-exact
 
 def fixed_units_or_skip(iq_w):
     try:
@@ -355,8 +349,8 @@ def test_bit_exact_lane_recovers_every_symbol(iq_w, mode, phase, tau):
 
 @pytest.mark.parametrize("mode", [OQPSK, PSK8])
 def test_bit_exact_precision_at_iq_w_9(mode):
-    # noise-free MER of the specification's section on the algorithm: 27.5 / 28.0 dB with the
-    # schedule, 11.9 / 11.7 dB with every butterfly halving
+    # noise-free mer is 27.5 / 28.0 db with the schedule and 11.9 / 11.7 db with every
+    # butterfly halving
     fixed_units_or_skip(9)
     assert study.noise_free_mer(study.CHOSEN, 9, mode) > 26.5
     assert study.noise_free_mer(study.ALL_HALVING, 9, mode) < 13.0

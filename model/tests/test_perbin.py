@@ -1,5 +1,3 @@
-"""Tests of the per-bin and update models, and of the identities that rtl/perbin.sv,
-rtl/coef_update.sv and rtl/sincos_rom.sv rely on to reproduce them."""
 import math
 from pathlib import Path
 

@@ -1,4 +1,3 @@
-"""Tests of the signal generator and the matched-filter seed."""
 import math
 import sys
 from pathlib import Path
@@ -89,7 +88,7 @@ def test_signal_level_and_noise():
     rms = math.sqrt(np.mean(np.abs(clean.samples) ** 2))
     assert rms == pytest.approx(signal.DEFAULT_LEVEL, rel=0.05)
     noise = np.mean(np.abs(noisy.samples - clean.samples) ** 2)
-    # Es/N0 10 dB at two samples a symbol: noise power per sample is 2 / 10 of the signal's
+    # es/n0 10 db at two samples a symbol: noise power per sample is 2 / 10 of the signal's
     assert noise / rms ** 2 == pytest.approx(0.2, rel=0.1)
 
 
@@ -129,7 +128,7 @@ def test_tau_range_is_16_samples():
 
 @pytest.mark.parametrize("mode", [signal.MODE_OQPSK, signal.MODE_8PSK])
 def test_seed_output_amplitude_is_a(mode):
-    """The floating-point lane with the seed puts the symbols at A (8PSK) or A / sqrt 2."""
+    """the floating-point lane with the seed puts the symbols at A (8PSK) or A / sqrt 2"""
     st = signal.make_stream(mode, 4, es_n0_db=None, tau=2.0, phase=0.0)
     run = reference.run(st.beats, iq_w=10, mode=mode, coefs=seed.seed(10), adapt=False,
                         keep_samples=True)
