@@ -1,27 +1,19 @@
 #!/usr/bin/env bash
-# Runs every unit bench script in this folder and prints one line per script, then a total.
-# Exits non-zero if any script fails or is missing.
-set -u
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
+source "$(dirname "$0")/common.sh"
 
-passed=0
-failed=0
+mkdir -p build/unit
 for script in run_fft.sh run_perbin.sh run_carrier.sh run_ctla.sh run_ctlb.sh; do
-    if [ ! -x "tests/unit/$script" ] && [ ! -f "tests/unit/$script" ]; then
-        echo "unit $script: missing"
-        failed=$((failed + 1))
-        continue
-    fi
-    mkdir -p build/unit
-    if bash "tests/unit/$script" > "build/unit/${script%.sh}.log" 2>&1; then
-        echo "unit $script: pass"
-        passed=$((passed + 1))
-    else
-        echo "unit $script: FAIL (build/unit/${script%.sh}.log)"
-        tail -5 "build/unit/${script%.sh}.log"
-        failed=$((failed + 1))
-    fi
+  log=build/unit/${script%.sh}.log
+  if [ ! -f "tests/unit/$script" ]; then
+    record 1 "unit $script: missing"
+    continue
+  fi
+  bash "tests/unit/$script" > "$log" 2>&1
+  status=$?
+  record "$status" "unit $script (see $log)"
+  if [ "$status" -ne 0 ]; then
+    tail -5 "$log"
+  fi
 done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+
+summary

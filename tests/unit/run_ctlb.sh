@@ -1,94 +1,56 @@
 #!/usr/bin/env bash
-# Unit tests of the soft-decision FIFO and of the APB crossing with the register file.
-# Builds tests/unit/soft_fifo_tb.sv and tests/unit/apb_tb.sv with the simulator into
-# build/ctlb/, then runs each over several seeds, each from a random start state.
-#
-#   tests/unit/run_ctlb.sh            every run must print its PASS line and exit 0
-#   tests/unit/run_ctlb.sh broken     one run of each with +break=1, an expectation made
-#                                     wrong on purpose; every such run must fail
-#
-# Exit status 0 only when all runs went the way the mode asks. A run that cannot be built
-# or started counts as a failure in both modes.
-set -u
+source "$(dirname "$0")/common.sh"
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/ctlb
 mode=${1:-normal}
-seeds=(1 2 3 4 5)
-status=0
-
 mkdir -p "$out"
 
-# build NAME TOP FILES...
-build() {
-  local name=$1
-  local top=$2
-  shift 2
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-      --top-module "$top" -o "$top" --Mdir "$out/$name" "$@" > "$out/$name.build.log" 2>&1; then
-    echo "BUILD FAILED: $name (see $out/$name.build.log)"
-    return 1
-  fi
-}
+rtl=$root/rtl
+build "$out/fifo" soft_fifo_tb "$out/fifo.build.log" -j 2 -Wno-lint -Wno-style "$rtl/sync_bit.sv" \
+    "$rtl/reset_sync.sv" "$rtl/soft_fifo.sv" tests/unit/soft_fifo_tb.sv
+record $? "build soft_fifo_tb"
+build "$out/apb" apb_tb "$out/apb.build.log" -j 2 -Wno-lint -Wno-style "$rtl/sync_bit.sv" \
+    "$rtl/reset_sync.sv" "$rtl/apb_if.sv" "$rtl/lane_regs.sv" tests/unit/apb_tb.sv
+record $? "build apb_tb"
+if [ "$failed" -ne 0 ]; then
+  summary
+  exit 1
+fi
 
-# run NAME TOP WORD SEED [PLUSARGS...]: 0 when the run printed 'WORD PASS' and exited 0
+# run NAME TOP WORD SEED PLUSARGS...
+# every run starts from a random state
 run() {
   local name=$1
   local top=$2
   local word=$3
   local seed=$4
   shift 4
-  local log=$out/$name.seed$seed${1:+.broken}.log
-  local rc=0
-  timeout 120 "$out/$name/$top" +seed="$seed" +verilator+rand+reset+2 +verilator+seed+"$seed" "$@" \
-      > "$log" 2>&1 || rc=$?
-  if [ "$rc" -eq 0 ] && grep -q "^$word PASS" "$log"; then
-    echo "pass  $name seed $seed"
-    return 0
-  fi
-  echo "FAIL  $name seed $seed (exit $rc): $(grep -m1 -E 'FAIL' "$log" || tail -n1 "$log")"
-  return 1
+  run_bench "$out/$name.seed$seed${1:+.broken}.log" "^$word PASS" "$out/$name/$top" +seed="$seed" \
+      +verilator+rand+reset+2 +verilator+seed+"$seed" "$@"
 }
 
-rtl=$root/rtl
-build fifo soft_fifo_tb "$rtl/sync_bit.sv" "$rtl/reset_sync.sv" "$rtl/soft_fifo.sv" \
-    "$root/tests/unit/soft_fifo_tb.sv" || status=1
-build apb apb_tb "$rtl/sync_bit.sv" "$rtl/reset_sync.sv" "$rtl/apb_if.sv" "$rtl/lane_regs.sv" \
-    "$root/tests/unit/apb_tb.sv" || status=1
-if [ "$status" -ne 0 ]; then
-  echo "RUN_CTLB FAIL (build)"
-  exit 1
-fi
-
+# with the argument broken, one run of each bench gets an expectation made wrong on purpose
+# (+break=1), and each such run must fail
 if [ "$mode" = broken ]; then
-  for pair in "fifo soft_fifo_tb SOFT_FIFO_TB" "apb apb_tb APB_TB"; do
-    set -- $pair
+  for bench in "fifo soft_fifo_tb SOFT_FIFO_TB" "apb apb_tb APB_TB"; do
+    set -- $bench
     if run "$1" "$2" "$3" 1 +break=1; then
-      echo "the broken expectation of $1 was not caught"
-      status=1
+      record 1 "$1 with +break=1 passed"
     elif grep -q "^$3 FAIL" "$out/$1.seed1.broken.log"; then
-      echo "expected: the broken expectation of $1 made the run fail"
+      record 0 "$1 with +break=1 fails as it must"
     else
-      echo "the run of $1 ended without its FAIL line"
-      status=1
+      record 1 "$1 with +break=1 ended without its FAIL line"
     fi
   done
-  if [ "$status" -eq 0 ]; then
-    echo "RUN_CTLB BROKEN-EXPECTATIONS CAUGHT"
-  else
-    echo "RUN_CTLB FAIL"
-  fi
-  exit "$status"
+  summary
+  exit
 fi
 
-for seed in "${seeds[@]}"; do
-  run fifo soft_fifo_tb SOFT_FIFO_TB "$seed" || status=1
-  run apb apb_tb APB_TB "$seed" || status=1
+for seed in 1 2 3 4 5; do
+  run fifo soft_fifo_tb SOFT_FIFO_TB "$seed"
+  record $? "soft_fifo_tb seed $seed (see $out/fifo.seed$seed.log)"
+  run apb apb_tb APB_TB "$seed"
+  record $? "apb_tb seed $seed (see $out/apb.seed$seed.log)"
 done
 
-if [ "$status" -eq 0 ]; then
-  echo "RUN_CTLB PASS"
-else
-  echo "RUN_CTLB FAIL"
-fi
-exit "$status"
+summary
