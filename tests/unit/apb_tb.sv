@@ -1,21 +1,5 @@
 `timescale 1ns / 1ps
 `default_nettype none
-// Unit test of the register crossing, apb_if and lane_regs together, at pclk 40 ns and
-// clk_lane 12.5 ns with a random phase between them. rst_n and presetn pass through reset
-// synchronisers as clk_rst has them. A stand-in for coef_update keeps 256 words and answers
-// each request after a random wait (sometimes hundreds of cycles, as when the address is in
-// the update). The APB master is reset by presetn, as a bus master would be.
-//
-// What is checked, besides every read value:
-//   - every coefficient access that reaches the stand-in, and every change of the control
-//     outputs, matches an access that the master issued, at most once and in order: no
-//     phantom and no replay;
-//   - a transfer that ends with PREADY and no error has already taken effect;
-//   - PSLVERR comes only for an unmapped address, a write to a read-only register, or a
-//     transfer near a clk_lane reset; then it has no effect, and while the lane half is
-//     in reset it comes in the first access cycle;
-//   - pready and pslverr only in the access phase, prdata 0 outside a read's last cycle.
-// Plusargs: +seed=N, +verbose=1, +break=1 (expects a wrong ID, to see the test fail).
 module apb_tb;
 
   localparam real PCLK_HALF = 20.0;
@@ -28,27 +12,10 @@ module apb_tb;
   localparam int ST_ERR = 1;
   localparam int ST_ABORTED = 2;
 
-  int unsigned rng;
-  int unsigned seed;
-  int break_expect;
-  int verbose;
-  int errors;
+  localparam string BENCH = "apb_tb";
+  localparam string WORD = "APB_TB";
 
-  function automatic int unsigned rnd();
-    rng ^= rng << 13;
-    rng ^= rng >> 17;
-    rng ^= rng << 5;
-    return rng;
-  endfunction
-
-  task automatic fail(input string what);
-    errors++;
-    $display("FAIL at %t: %s", $realtime, what);
-    if (errors >= 10) begin
-      $display("APB_TB FAIL (%0d errors, seed %0d)", errors, seed);
-      $fatal(1, "apb_tb: too many errors");
-    end
-  endtask
+  `include "common.svh"
 
   // clocks and resets
 
@@ -60,20 +27,15 @@ module apb_tb;
   wire rst_apb_n;
   real lane_phase;
 
-  // Each half sees the other's reset through a wire whose delay may reach the crossings'
-  // bound of 11.1 ns while the toggles arrive at once: the case that the 4-stage toggle
-  // synchronisers exist for.
+  // each half sees the other's reset through a wire delayed up to the crossing bound of 11.1 ns
+  // while the toggles arrive at once, which is the case the four-stage synchronisers exist for
   real lane_skew;
   real apb_skew;
   logic rst_lane_level = 1'b0;
   logic rst_apb_level = 1'b0;
 
   initial begin
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("break=%d", break_expect)) break_expect = 0;
-    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
-    $timeformat(-9, 1, " ns", 0);
-    rng = seed * 32'h9E37_79B9 + 32'h7654_3211;
+    read_plusargs(32'h7654_3211);
     lane_phase = real'(rnd() % 12500) / 1000.0;
     lane_skew = real'(rnd() % 11000) / 1000.0;
     apb_skew = real'(rnd() % 11000) / 1000.0;
@@ -186,7 +148,7 @@ module apb_tb;
       .block_done   (block_done)
   );
 
-  // Collisions need the lane half's decode cycle, which no port shows.
+  // collisions need the lane half's decode cycle, which no port shows
   bit collide_clear = 1'b0;
   bit collide_read = 1'b0;
   bit collide_status = 1'b0;
@@ -195,9 +157,7 @@ module apb_tb;
   assign block_done = block_drive
                     | (collide_read & u_regs.decode & (u_regs.cap_addr == 10'd4));
 
-  // ---------------------------------------------------------------------------------------
   // scoreboard state
-  // ---------------------------------------------------------------------------------------
 
   typedef struct packed {
     int id;
@@ -238,7 +198,7 @@ module apb_tb;
   int count_aborted = 0;
   int count_coef = 0;
 
-  // reset values at the lane's IQ_W of 9 (register interface): mu 5, LLR scale 8
+  // reset values at IQ_W 9, mu 5 and llr scale 8
   localparam logic [7:0] CTRL_RESET = 8'h28;
   localparam logic [7:0] SCALE_RESET = 8'd8;
 
@@ -280,9 +240,7 @@ module apb_tb;
     apb_high_edges = rst_apb_n ? apb_high_edges + 1 : 0;
   end
 
-  // ---------------------------------------------------------------------------------------
   // coef_update stand-in
-  // ---------------------------------------------------------------------------------------
 
   logic [31:0] stand_mem[256];
   int stand_state = 0;
@@ -361,9 +319,7 @@ module apb_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------
-  // control outputs: every change is an issued write, or the reset
-  // ---------------------------------------------------------------------------------------
+  // control outputs, each change an issued write or the reset
 
   logic [7:0] ctrl_prev = 8'd0;
   logic [7:0] scale_prev = 8'd8;
@@ -403,9 +359,7 @@ module apb_tb;
     lane_edges++;
   end
 
-  // ---------------------------------------------------------------------------------------
   // event pulses and their counts
-  // ---------------------------------------------------------------------------------------
 
   int framing_pct = 0;
   int block_pct = 0;
@@ -426,9 +380,7 @@ module apb_tb;
     if (b) blocks_model++;
   end
 
-  // ---------------------------------------------------------------------------------------
   // APB protocol monitor
-  // ---------------------------------------------------------------------------------------
 
   int pclk_edges = 0;
 
@@ -441,11 +393,9 @@ module apb_tb;
     pclk_edges++;
   end
 
-  // ---------------------------------------------------------------------------------------
   // APB master
-  // ---------------------------------------------------------------------------------------
 
-  // the tb's own reading of the map: 0 coefficient, 1 register, 2 error expected
+  // the bench's reading of the map, 0 coefficient, 1 register, 2 error expected
   function automatic int kind_of(input bit write, input logic [11:0] addr);
     if (addr[11:10] == 2'b01) return 0;
     if (addr[11:5] == '0 && addr[4:2] <= 3'd4) begin
@@ -465,7 +415,7 @@ module apb_tb;
     endcase
   endfunction
 
-  // The master is one process, so that its code exists once however often it is called.
+  // the master is one process, so that its code exists once however often it is called
   bit bfm_busy = 1'b0;
   bit bfm_write;
   logic [11:0] bfm_addr;
@@ -506,8 +456,8 @@ module apb_tb;
     addr = bfm_addr;
     data = bfm_data;
 
-    // back to back when called in the time step that the last transfer ended; the master
-    // drives 1 ns after the edge
+    // a call in the time step that the last transfer ended follows it back to back, and the
+    // master drives 1 ns after the edge
     if ($realtime != last_end) begin
       @(posedge pclk);
       #1;
@@ -617,9 +567,7 @@ module apb_tb;
     bfm_busy = 1'b0;
   end
 
-  // ---------------------------------------------------------------------------------------
   // sequences
-  // ---------------------------------------------------------------------------------------
 
   int status;
   logic [31:0] rdata;
@@ -647,8 +595,8 @@ module apb_tb;
     repeat (n) @(posedge pclk);
   endtask
 
-  // a random access of the kinds that a reset may cut; status writes are left out, since
-  // a status clear cut by presetn leaves the count unknown
+  // a random access of the kinds that a reset may cut, without status writes, because a status
+  // clear cut by presetn leaves the count unknown
   task automatic random_access(input bit allow_idle = 1'b1);
     int pick;
     logic [7:0] k;
@@ -664,7 +612,7 @@ module apb_tb;
     endcase
   endtask
 
-  // One process per reset pin, so that a pulse runs beside an access without a fork.
+  // one process per reset pin, so that a pulse runs beside an access without a fork
   event lane_go;
   event apb_go;
   real lane_pulse_delay;
@@ -909,20 +857,10 @@ module apb_tb;
 
     $display("transfers: %0d ok, %0d with pslverr, %0d cut by presetn; %0d coefficient accesses",
              count_ok, count_err, count_aborted, count_coef);
-    if (errors == 0) begin
-      $display("APB_TB PASS (seed %0d)", seed);
-      $finish;
-    end else begin
-      $display("APB_TB FAIL (%0d errors, seed %0d)", errors, seed);
-      $fatal(1, "apb_tb failed");
-    end
+    report();
   end
 
-  initial begin : watchdog
-    #(30_000_000);
-    $display("APB_TB FAIL (watchdog, seed %0d)", seed);
-    $fatal(1, "apb_tb watchdog");
-  end
+  initial watchdog(30_000_000);
 
 endmodule
 `default_nettype wire

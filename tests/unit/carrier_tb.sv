@@ -1,25 +1,12 @@
 `timescale 1ns/1ps
 `default_nettype none
-//! Unit testbench of carrier: the model's phase for every block, the u_sym writes, and the
-//! close latency.
-//!
-//! Vectors: tests/cases/carrier/carrier_w<IQ_W>.hex from model/gen_carrier_cases.py (or the
-//! file named by +cases=PATH). Each block is sent as one data slot, positions 0..255 a cycle
-//! apart, with its mode and reference flag in the metadata of blk = block mod 4. Between blocks
-//! the stream idles for 256 cycles, half of them as idle-kind elements with junk data and half
-//! with iv_valid low, as an idle slot and a gated gap would look.
-//!
-//! Checks: phi and phi_blk against the model at each phi_valid, one phi_valid per block; every
-//! u_sym write carries sample j at address j (OQPSK all 192, 8PSK the even ones), and the port
-//! is csb = 1 with zero address, data and write enable in every other cycle. Prints
-//! FIGURE carrier_close_cycles (last valid sample on iv_* to phi_valid) per mode, then
-//! "N passed, M failed" and exits non-zero on any failure.
 module carrier_tb;
 
   parameter int IQ_W = 10;
 
   localparam int MAX_BLOCKS = 64;
   localparam int WORDS_PER_BLOCK = 2 + 256;
+  localparam string BENCH = "carrier_tb";
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -41,11 +28,7 @@ module carrier_tb;
   logic [1:0]             phi_blk;
   logic [15:0]            phi;
 
-  logic [31:0] vec [0:1 + MAX_BLOCKS * WORDS_PER_BLOCK];
-  int blocks;
-  int passed = 0;
-  int failed = 0;
-  int cycle = 0;
+  `include "block_vectors.svh"
 
   // expectations, filled by the driver
   int          phi_expected_count = 0;
@@ -84,26 +67,7 @@ module carrier_tb;
       .phi          (phi)
   );
 
-  function automatic logic [31:0] sext_word(logic [31:0] w);
-    logic signed [IQ_W-1:0] re;
-    logic signed [IQ_W-1:0] im;
-    re = w[IQ_W-1:0];
-    im = w[16+IQ_W-1:16];
-    return {16'(im), 16'(re)};
-  endfunction
-
-  task automatic check(input bit ok, input string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      if (failed <= 20) begin
-        $display("FAIL cycle %0d: %s", cycle, what);
-      end
-    end
-  endtask
-
-  // ------------------------------------------------------------------ monitor
+  // monitor
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
@@ -140,22 +104,13 @@ module carrier_tb;
     end
   end
 
-  // ------------------------------------------------------------------ driver
+  // driver
   initial begin
     string path;
     int base;
     int mode;
     int noref;
-    if (!$value$plusargs("cases=%s", path)) begin
-      path = $sformatf("tests/cases/carrier/carrier_w%0d.hex", IQ_W);
-    end
-    vec[0] = 'x;
-    $readmemh(path, vec);
-    blocks = int'(vec[0]);
-    if ($isunknown(vec[0]) || blocks < 1 || blocks > MAX_BLOCKS) begin
-      $display("FAIL: cannot read %s", path);
-      $fatal(1);
-    end
+    read_blocks($sformatf("tests/cases/carrier/carrier_w%0d.hex", IQ_W), path);
     $display("carrier_tb: IQ_W %0d, %0d blocks from %s", IQ_W, blocks, path);
     close_cycles[0] = -1;
     close_cycles[1] = -1;
@@ -206,19 +161,7 @@ module carrier_tb;
     check(waddr_expect.size() == 0, $sformatf("%0d u_sym writes missing", waddr_expect.size()));
     if (close_cycles[0] >= 0) $display("FIGURE carrier_close_cycles_oqpsk %0d", close_cycles[0]);
     if (close_cycles[1] >= 0) $display("FIGURE carrier_close_cycles_8psk %0d", close_cycles[1]);
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $display("carrier_tb FAIL");
-      $fatal(1);
-    end
-    $display("carrier_tb PASS");
-    $finish;
-  end
-
-  initial begin
-    #20ms;
-    $display("FAIL: watchdog");
-    $fatal(1);
+    report();
   end
 
 endmodule

@@ -1,42 +1,17 @@
 `timescale 1ns/1ps
 `default_nettype none
-//! Unit testbench of coef_update together with perbin, their two macros and the two engine
-//! clock gates, against vectors from model/perbin.py (tests/cases/perbin/update_wN_*).
-//!
-//! Three phases. First the lane is idle, perbin's clock stopped, and the update's clock is on
-//! only through coef_busy: all 256 coefficients are written over the coefficient port and four
-//! read back. Then a lane-like schedule of data and error slots runs on fo (block n+1's data
-//! before block n's error, adaptation with several step sizes and off), while accesses are
-//! placed against the update as the vectors list: a write to a bin just read by the update, a
-//! write to a bin in the update pipeline, a read during an update, accesses with adaptation off,
-//! a write colliding with a data-slot read, a write well ahead of a read. Every cycle the y
-//! stream, the u_spec writes, ue_* and the coefficient read on port 1 are compared with the
-//! model, and no port pair of either macro may touch one address in one cycle. Last, with the
-//! lane idle again, all 256 coefficients are read back and compared with the model's final set,
-//! and the update's clock must stop. Prints PASS or FAIL; a mismatch ends with a non-zero exit.
-//!
-//! The coefficient port is driven as lane_regs drives it: coef_req rises with we, addr and wdata
-//! and all hold until the cycle after coef_ack; rdata is taken in the cycle of coef_ack. The
-//! clock enables are registered as lane_seq registers them, the update's with coef_busy.
 module coef_update_tb;
 
   parameter int IQ_W = 10;
   parameter string CASES = "tests/cases/perbin";
 
-  localparam int N = 256;
-  localparam int MAX_SLOTS = 16;
-  localparam int SLOT_WORDS = 6 + N;
-  localparam int MAX_CYCLES = MAX_SLOTS * (N + 32) + 64;
+  localparam string BENCH = "coef_update_tb";
   localparam int MAX_ACCESS = 32;
   localparam int ACCESS_TIMEOUT = 600;
-  localparam realtime PERIOD = 12.5ns;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  `include "slot_stream.svh"
 
-  always #(PERIOD / 2) clk = ~clk;
-
-  // ------------------------------------------------------------------ clocks as lane_seq gates them
+  // clocks as lane_seq gates them
   logic perbin_on = 1'b0;
   logic update_on = 1'b0;
   logic en_perbin;
@@ -69,39 +44,10 @@ module coef_update_tb;
       .gclk       (gclk_update)
   );
 
-  // ------------------------------------------------------------------ device and macros
-  logic                   fo_valid = 1'b0;
-  logic                   fo_first = 1'b0;
-  logic [1:0]             fo_kind = 2'd0;
-  logic [1:0]             fo_blk = 2'd0;
-  logic [7:0]             fo_idx = 8'd0;
-  logic signed [IQ_W-1:0] fo_re = '0;
-  logic signed [IQ_W-1:0] fo_im = '0;
-  logic [3:0][15:0]       meta_tau = '0;
+  // device and macros
   logic [3:0][4:0]        meta_mu = '0;
   logic [3:0]             meta_adapt = '0;
 
-  logic                   y_valid;
-  logic                   y_first;
-  logic [1:0]             y_kind;
-  logic [1:0]             y_blk;
-  logic [7:0]             y_idx;
-  logic signed [IQ_W-1:0] y_re;
-  logic signed [IQ_W-1:0] y_im;
-  logic                   coef1_csb;
-  logic [7:0]             coef1_addr;
-  logic [31:0]            coef1_dout;
-  logic                   spec0_csb;
-  logic                   spec0_web;
-  logic [8:0]             spec0_addr;
-  logic [31:0]            spec0_din;
-  logic [31:0]            spec0_dout;
-  logic                   ue_valid;
-  logic [7:0]             ue_idx;
-  logic [1:0]             ue_blk;
-  logic signed [IQ_W-1:0] ue_re;
-  logic signed [IQ_W-1:0] ue_im;
-  logic [31:0]            ue_w;
   logic                   spec1_csb;
   logic [8:0]             spec1_addr;
   logic [31:0]            spec1_dout;
@@ -213,55 +159,14 @@ module coef_update_tb;
       .scan_en(1'b0)
   );
 
-  // ------------------------------------------------------------------ vectors
-  logic [31:0] slot_words [0:1+MAX_SLOTS*SLOT_WORDS-1];
-  logic [31:0] expect_words [0:MAX_SLOTS*3*N-1];
+  // vectors
   logic [31:0] seed_words [0:N-1];
   logic [31:0] final_words [0:N-1];
   logic [31:0] apb_words [0:1+MAX_ACCESS*5-1];
-
-  logic        drv_valid [0:MAX_CYCLES-1];
-  logic [1:0]  drv_kind  [0:MAX_CYCLES-1];
-  logic [1:0]  drv_blk   [0:MAX_CYCLES-1];
-  logic [7:0]  drv_idx   [0:MAX_CYCLES-1];
-  logic [31:0] drv_x     [0:MAX_CYCLES-1];
-  logic [31:0] exp_y     [0:MAX_CYCLES-1];
-  logic [31:0] exp_z     [0:MAX_CYCLES-1];
-  logic [31:0] exp_w     [0:MAX_CYCLES-1];
   logic        drv_update_on [0:MAX_CYCLES-1];
-  int          meta_slot [0:MAX_CYCLES-1];
-  int          cycles;
-  int          slots;
+  int          kills_seen = 0;
 
-  int errors = 0;
-  int checks = 0;
-  int kills_seen = 0;
-
-  function automatic logic [7:0] bitrev8(input logic [7:0] value);
-    for (int b = 0; b < 8; b++) begin
-      bitrev8[b] = value[7 - b];
-    end
-  endfunction
-
-  function automatic logic [IQ_W-1:0] part(input logic [31:0] word, input int upper);
-    return upper != 0 ? word[16+IQ_W-1:16] : word[IQ_W-1:0];
-  endfunction
-
-  task automatic fail(input string what, input int cycle, input logic [31:0] got, input logic [31:0] want);
-    errors++;
-    if (errors <= 12) begin
-      $display("MISMATCH %s at cycle %0d: got %08h, expected %08h", what, cycle, got, want);
-    end
-  endtask
-
-  task automatic expect_eq(input string what, input int cycle, input logic [31:0] got, input logic [31:0] want);
-    checks++;
-    if (got !== want) begin
-      fail(what, cycle, got, want);
-    end
-  endtask
-
-  // ------------------------------------------------------------------ coefficient port, as lane_regs
+  // coefficient port as lane_regs drives it
   typedef struct {
     int          cycle;      // request cycle, or -1 for as soon as the port is free
     logic        we;
@@ -336,7 +241,7 @@ module coef_update_tb;
     end
   endtask
 
-  // one idle cycle: no stream, accesses only
+  // idle cycle with accesses only
   task automatic idle_cycle(inout int n);
     @(posedge clk);
     #1;
@@ -353,56 +258,17 @@ module coef_update_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------ stream
+  // stream
   task automatic build_stream();
-    int n;
-    int base;
     int count;
-    $readmemh({CASES, "/update_w", $sformatf("%0d", IQ_W), "_slots.hex"}, slot_words);
-    $readmemh({CASES, "/update_w", $sformatf("%0d", IQ_W), "_expect.hex"}, expect_words);
+    load_stream("update", 16);
     $readmemh({CASES, "/update_w", $sformatf("%0d", IQ_W), "_coef.hex"}, seed_words);
     $readmemh({CASES, "/update_w", $sformatf("%0d", IQ_W), "_final.hex"}, final_words);
     $readmemh({CASES, "/update_w", $sformatf("%0d", IQ_W), "_apb.hex"}, apb_words);
-    slots = int'(slot_words[0]);
     count = int'(apb_words[0]);
-    if (slots < 1 || slots > MAX_SLOTS || count < 1 || count > MAX_ACCESS) begin
+    if (count < 1 || count > MAX_ACCESS) begin
       $fatal(1, "coef_update_tb: unreadable vectors (%0d slots, %0d accesses)", slots, count);
     end
-    n = 0;
-    for (int s = 0; s < slots; s++) begin
-      base = 1 + s * SLOT_WORDS;
-      for (int g = 0; g < int'(slot_words[base]); g++) begin
-        drv_valid[n] = 1'b0;
-        drv_kind[n]  = 2'd0;
-        drv_blk[n]   = 2'd0;
-        drv_idx[n]   = 8'd0;
-        drv_x[n]     = 32'd0;
-        meta_slot[n] = (g == 0 && s + 1 < slots) ? s + 1 : -1;
-        n++;
-      end
-      for (int p = 0; p < N; p++) begin
-        drv_valid[n] = 1'b1;
-        drv_kind[n]  = slot_words[base+1][1:0];
-        drv_blk[n]   = slot_words[base+2][1:0];
-        drv_idx[n]   = 8'(p);
-        drv_x[n]     = slot_words[base+6+p];
-        exp_y[n]     = expect_words[s*3*N + p];
-        exp_z[n]     = expect_words[s*3*N + N + p];
-        exp_w[n]     = expect_words[s*3*N + 2*N + p];
-        meta_slot[n] = (p == 0 && slot_words[base] == 0 && s + 1 < slots) ? s + 1 : -1;
-        n++;
-      end
-    end
-    for (int t = 0; t < 16; t++) begin
-      drv_valid[n] = 1'b0;
-      drv_kind[n]  = 2'd0;
-      drv_blk[n]   = 2'd0;
-      drv_idx[n]   = 8'd0;
-      drv_x[n]     = 32'd0;
-      meta_slot[n] = -1;
-      n++;
-    end
-    cycles = n;
     // the update's clock runs through each error slot and 16 cycles after it
     for (int c = 0; c < cycles; c++) begin
       drv_update_on[c] = 1'b0;
@@ -465,7 +331,7 @@ module coef_update_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------ run
+  // run
   int n;
   int edges;
   access_t a;
@@ -474,6 +340,15 @@ module coef_update_tb;
     edges++;
   end
 
+  // with the lane idle and the accesses done, the update clock must stop
+  task automatic settle(inout int n);
+    drain_accesses(n);
+    repeat (4) idle_cycle(n);
+    edges = 0;
+    repeat (8) idle_cycle(n);
+    expect_eq("update clock edges while idle", n, 32'(edges), 32'd0);
+  endtask
+
   initial begin
     build_stream();
     repeat (3) @(posedge clk);
@@ -481,7 +356,7 @@ module coef_update_tb;
     rst_n = 1'b1;
     n = 0;
 
-    // idle lane: seed every coefficient, read four back
+    // seeding with the lane idle, four read back
     for (int k = 0; k < N; k++) begin
       a = '{cycle: -1, we: 1'b1, addr: 8'(k), wdata: seed_words[k], rdata: 32'd0, check: 1'b0, kill: 1'b0};
       queue.push_back(a);
@@ -491,11 +366,7 @@ module coef_update_tb;
             kill: 1'b0};
       queue.push_back(a);
     end
-    drain_accesses(n);
-    repeat (4) idle_cycle(n);
-    edges = 0;
-    repeat (8) idle_cycle(n);
-    expect_eq("update clock edges while idle", n, 32'(edges), 32'd0);
+    settle(n);
     $display("seeded %0d coefficients with the lane idle in %0d cycles", N, n);
 
     // the schedule, with accesses placed against it
@@ -515,13 +386,7 @@ module coef_update_tb;
     for (int c = 0; c < cycles; c++) begin
       @(posedge clk);
       #1;
-      fo_valid  = drv_valid[c];
-      fo_first  = drv_valid[c] & (drv_idx[c] == 8'd0);
-      fo_kind   = drv_kind[c];
-      fo_blk    = drv_blk[c];
-      fo_idx    = drv_idx[c];
-      fo_re     = part(drv_x[c], 0);
-      fo_im     = part(drv_x[c], 1);
+      drive_element(c);
       update_on = drv_update_on[c];
       if (meta_slot[c] >= 0) begin
         set_meta(meta_slot[c]);
@@ -540,16 +405,12 @@ module coef_update_tb;
       fail("accesses completed", n, 32'(accesses_done), 32'(N + 4 + int'(apb_words[0])));
     end
 
-    // idle lane: every coefficient against the model
+    // every coefficient against the model, lane idle
     for (int k = 0; k < N; k++) begin
       a = '{cycle: -1, we: 1'b0, addr: 8'(k), wdata: 32'd0, rdata: final_words[k], check: 1'b1, kill: 1'b0};
       queue.push_back(a);
     end
-    drain_accesses(n);
-    repeat (4) idle_cycle(n);
-    edges = 0;
-    repeat (8) idle_cycle(n);
-    expect_eq("update clock edges while idle", n, 32'(edges), 32'd0);
+    settle(n);
 
     if (errors == 0) begin
       $display("coef_update_tb IQ_W=%0d: %0d slots, %0d accesses (%0d held off by a same-cycle read), %0d checks: PASS",

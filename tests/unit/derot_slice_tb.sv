@@ -1,22 +1,5 @@
 `timescale 1ns/1ps
 `default_nettype none
-//! Unit testbench of derot_slice with u_sym (the SRAM wrapper and the macro's simulation model)
-//! and the sine/cosine table: soft beats and the error stream against the model, the port rules
-//! and the schedule.
-//!
-//! Vectors: tests/cases/carrier/derot_w<IQ_W>.hex from model/gen_carrier_cases.py (or the file
-//! named by +cases=PATH): per block the mode, LLR scale, phi, the 192 valid samples, the 256
-//! error-stream positions and the 48 soft beats. Blocks are 512 cycles apart. The bench plays
-//! the carrier: it writes the block's samples into u_sym port 0 before the error slot (OQPSK all,
-//! 8PSK the even ones), and it shows phi only from cycle S + T_DS to S + T_DS + 1, with junk
-//! before and after, so a derotation that takes phi at any other time fails.
-//!
-//! Checks: es_* at S + 4 + n equals the model's position n and is zero in every other cycle;
-//! the soft beats equal the model's, 48 a block, with fifo_wr nowhere else; port 1 and port 0
-//! never address one word in one cycle; port 0 never reads and writes in one cycle; idle ports
-//! drive csb = 1 and zeros. Prints FIGURE derot_first_beat_cycles (S to the first fifo_wr) and
-//! FIGURE derot_first_error_cycles (S to position 64 on es_*) per mode, then "N passed,
-//! M failed", and exits non-zero on any failure.
 module derot_slice_tb;
 
   parameter int IQ_W = 10;
@@ -25,6 +8,7 @@ module derot_slice_tb;
   localparam int MAX_BLOCKS = 64;
   localparam int WORDS_PER_BLOCK = 2 + 192 + 256 + 48;
   localparam int PERIOD = 512;
+  localparam string BENCH = "derot_slice_tb";
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -54,11 +38,7 @@ module derot_slice_tb;
   logic [7:0]       car_addr = '0;
   logic [31:0]      car_din = '0;
 
-  logic [31:0] vec [0:1 + MAX_BLOCKS * WORDS_PER_BLOCK];
-  int blocks;
-  int passed = 0;
-  int failed = 0;
-  int cycle = 0;
+  `include "block_vectors.svh"
 
   // monitor state
   int start_cycle [0:MAX_BLOCKS-1];
@@ -114,26 +94,7 @@ module derot_slice_tb;
     return 1 + b * WORDS_PER_BLOCK;
   endfunction
 
-  function automatic logic [31:0] sext_word(logic [31:0] w);
-    logic signed [IQ_W-1:0] re;
-    logic signed [IQ_W-1:0] im;
-    re = w[IQ_W-1:0];
-    im = w[16+IQ_W-1:16];
-    return {16'(im), 16'(re)};
-  endfunction
-
-  task automatic check(input bit ok, input string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      if (failed <= 20) begin
-        $display("FAIL cycle %0d: %s", cycle, what);
-      end
-    end
-  endtask
-
-  // ------------------------------------------------------------------ monitor
+  // monitor
   always @(posedge clk) begin
     int b;
     int n;
@@ -197,22 +158,13 @@ module derot_slice_tb;
     end
   end
 
-  // ------------------------------------------------------------------ driver
+  // driver
   initial begin
     string path;
     int base;
     int mode;
     int s_cycle;
-    if (!$value$plusargs("cases=%s", path)) begin
-      path = $sformatf("tests/cases/carrier/derot_w%0d.hex", IQ_W);
-    end
-    vec[0] = 'x;
-    $readmemh(path, vec);
-    blocks = int'(vec[0]);
-    if ($isunknown(vec[0]) || blocks < 1 || blocks > MAX_BLOCKS) begin
-      $display("FAIL: cannot read %s", path);
-      $fatal(1);
-    end
+    read_blocks($sformatf("tests/cases/carrier/derot_w%0d.hex", IQ_W), path);
     $display("derot_slice_tb: IQ_W %0d, T_DS %0d, %0d blocks from %s", IQ_W, T_DS, blocks, path);
     first_beat[0] = -1;
     first_beat[1] = -1;
@@ -268,19 +220,7 @@ module derot_slice_tb;
     if (first_error[1] >= 0) $display("FIGURE derot_first_error_cycles_8psk %0d", first_error[1]);
     if (first_beat[0] >= 0) $display("FIGURE derot_first_beat_cycles_oqpsk %0d", first_beat[0]);
     if (first_beat[1] >= 0) $display("FIGURE derot_first_beat_cycles_8psk %0d", first_beat[1]);
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $display("derot_slice_tb FAIL");
-      $fatal(1);
-    end
-    $display("derot_slice_tb PASS");
-    $finish;
-  end
-
-  initial begin
-    #20ms;
-    $display("FAIL: watchdog");
-    $fatal(1);
+    report();
   end
 
 endmodule

@@ -1,213 +1,50 @@
 `timescale 1ns/1ps
 `default_nettype none
-// Unit bench of fft_fwd with its two delay-line macros (the SRAM wrappers and the kit macro's
-// simulation model), against the model's vectors in tests/cases/fft/fwd_w<IQ_W>.hex.
-//
-// Every cycle drives one stimulus line and compares the outputs with the same line's expected
-// word: valid always, and first, kind, blk, position and data where valid is expected. The
-// vectors put each block's output exactly 269 cycles after its first input, so the latency is
-// checked too. Prints one PASS or FAIL line and ends with a non-zero status on any mismatch.
-//
-// Run: tests/unit/run_fft.sh (plusarg +vectors=FILE, parameter IQ_W).
 module fft_fwd_tb;
 
   parameter int IQ_W = 10;
 
-  localparam real PERIOD_NS = 12.5;
-  localparam int MAX_LINES = 16384;
-  localparam int MAX_SHOWN = 10;
+  localparam string BENCH = "fft_fwd_tb";
+  localparam string UNIT = "fwd";
 
-  logic clk;
-  logic rst_n;
+  `include "fft_bench.svh"
 
-  logic [111:0] vectors [MAX_LINES];
-  string        path;
-  int           lines;
-  int           errors;
-  int           checked;
-  int           first_in;
-  int           first_out;
-
-  logic                   fin_valid;
-  logic                   fin_first;
-  logic [1:0]             fin_kind;
-  logic [1:0]             fin_blk;
-  logic [7:0]             fin_idx;
-  logic signed [IQ_W-1:0] fin_re;
-  logic signed [IQ_W-1:0] fin_im;
-  logic                   fo_valid;
-  logic                   fo_first;
-  logic [1:0]             fo_kind;
-  logic [1:0]             fo_blk;
-  logic [7:0]             fo_idx;
-  logic signed [IQ_W-1:0] fo_re;
-  logic signed [IQ_W-1:0] fo_im;
-
-  logic        ffw128_csb0;
-  logic        ffw128_web0;
-  logic [7:0]  ffw128_addr0;
-  logic [31:0] ffw128_din0;
-  logic        ffw128_csb1;
-  logic [7:0]  ffw128_addr1;
-  logic [31:0] ffw128_dout1;
-  logic [31:0] ffw128_dout0;
-  logic        ffw64_csb0;
-  logic        ffw64_web0;
-  logic [7:0]  ffw64_addr0;
-  logic [31:0] ffw64_din0;
-  logic        ffw64_csb1;
-  logic [7:0]  ffw64_addr1;
-  logic [31:0] ffw64_dout1;
-  logic [31:0] ffw64_dout0;
-
-  // both clock inputs on one clock: the top feeds them from one root
+  // both clock inputs on one clock, as the top feeds them from one root
   fft_fwd #(
       .IQ_W(IQ_W)
   ) dut (
       .clk_b       (clk),
       .clk_c       (clk),
       .rst_n       (rst_n),
-      .fin_valid   (fin_valid),
-      .fin_first   (fin_first),
-      .fin_kind    (fin_kind),
-      .fin_blk     (fin_blk),
-      .fin_idx     (fin_idx),
-      .fin_re      (fin_re),
-      .fin_im      (fin_im),
-      .fo_valid    (fo_valid),
-      .fo_first    (fo_first),
-      .fo_kind     (fo_kind),
-      .fo_blk      (fo_blk),
-      .fo_idx      (fo_idx),
-      .fo_re       (fo_re),
-      .fo_im       (fo_im),
-      .ffw128_csb0 (ffw128_csb0),
-      .ffw128_web0 (ffw128_web0),
-      .ffw128_addr0(ffw128_addr0),
-      .ffw128_din0 (ffw128_din0),
-      .ffw128_csb1 (ffw128_csb1),
-      .ffw128_addr1(ffw128_addr1),
-      .ffw128_dout1(ffw128_dout1),
-      .ffw64_csb0  (ffw64_csb0),
-      .ffw64_web0  (ffw64_web0),
-      .ffw64_addr0 (ffw64_addr0),
-      .ffw64_din0  (ffw64_din0),
-      .ffw64_csb1  (ffw64_csb1),
-      .ffw64_addr1 (ffw64_addr1),
-      .ffw64_dout1 (ffw64_dout1)
+      .fin_valid   (in_valid),
+      .fin_first   (in_first),
+      .fin_kind    (in_kind),
+      .fin_blk     (in_blk),
+      .fin_idx     (in_idx),
+      .fin_re      (in_re),
+      .fin_im      (in_im),
+      .fo_valid    (out_valid),
+      .fo_first    (out_first),
+      .fo_kind     (out_kind),
+      .fo_blk      (out_blk),
+      .fo_idx      (out_idx),
+      .fo_re       (out_re),
+      .fo_im       (out_im),
+      .ffw128_csb0 (dl128_csb0),
+      .ffw128_web0 (dl128_web0),
+      .ffw128_addr0(dl128_addr0),
+      .ffw128_din0 (dl128_din0),
+      .ffw128_csb1 (dl128_csb1),
+      .ffw128_addr1(dl128_addr1),
+      .ffw128_dout1(dl128_dout1),
+      .ffw64_csb0  (dl64_csb0),
+      .ffw64_web0  (dl64_web0),
+      .ffw64_addr0 (dl64_addr0),
+      .ffw64_din0  (dl64_din0),
+      .ffw64_csb1  (dl64_csb1),
+      .ffw64_addr1 (dl64_addr1),
+      .ffw64_dout1 (dl64_dout1)
   );
-
-  sram_256x32 u_ffw_dl128 (
-      .clk0   (clk),
-      .csb0   (ffw128_csb0),
-      .web0   (ffw128_web0),
-      .addr0  (ffw128_addr0),
-      .din0   (ffw128_din0),
-      .dout0  (ffw128_dout0),
-      .clk1   (clk),
-      .csb1   (ffw128_csb1),
-      .addr1  (ffw128_addr1),
-      .dout1  (ffw128_dout1),
-      .scan_en(1'b0)
-  );
-
-  sram_256x32 u_ffw_dl64 (
-      .clk0   (clk),
-      .csb0   (ffw64_csb0),
-      .web0   (ffw64_web0),
-      .addr0  (ffw64_addr0),
-      .din0   (ffw64_din0),
-      .dout0  (ffw64_dout0),
-      .clk1   (clk),
-      .csb1   (ffw64_csb1),
-      .addr1  (ffw64_addr1),
-      .dout1  (ffw64_dout1),
-      .scan_en(1'b0)
-  );
-
-  initial begin
-    clk = 1'b0;
-    forever #(PERIOD_NS / 2.0) clk = ~clk;
-  end
-
-  // fields of a 56-bit half: valid, first, kind, blk (a nibble each), position, re, im
-  function automatic logic field_valid(input logic [55:0] w);
-    return w[52];
-  endfunction
-
-  task automatic check(input int cycle, input logic [55:0] want);
-    logic [55:0] got;
-    got = {4'(fo_valid), 4'(fo_first), 4'(fo_kind), 4'(fo_blk), fo_idx, 16'(fo_re), 16'(fo_im)};
-    if (fo_valid !== field_valid(want)) begin
-      errors++;
-      if (errors <= MAX_SHOWN) begin
-        $display("cycle %0d: valid %0b, expected %0b", cycle, fo_valid, field_valid(want));
-      end
-    end else if (field_valid(want)) begin
-      checked++;
-      if (got !== want) begin
-        errors++;
-        if (errors <= MAX_SHOWN) begin
-          $display("cycle %0d: got %014h, expected %014h", cycle, got, want);
-        end
-      end
-    end
-  endtask
-
-  initial begin
-    if (!$value$plusargs("vectors=%s", path)) begin
-      path = $sformatf("tests/cases/fft/fwd_w%0d.hex", IQ_W);
-    end
-    for (int i = 0; i < MAX_LINES; i++) begin
-      vectors[i] = '1;
-    end
-    $readmemh(path, vectors);
-    lines = 0;
-    while (lines < MAX_LINES && vectors[lines] !== '1) begin
-      lines++;
-    end
-    if (lines == 0 || lines == MAX_LINES) begin
-      $display("fft_fwd_tb IQ_W=%0d: FAIL, no vectors read from %s", IQ_W, path);
-      $fatal(1);
-    end
-
-    errors = 0;
-    checked = 0;
-    first_in = -1;
-    first_out = -1;
-    rst_n = 1'b0;
-    {fin_valid, fin_first, fin_kind, fin_blk, fin_idx, fin_re, fin_im} = '0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-
-    for (int c = 0; c < lines; c++) begin
-      @(negedge clk);
-      check(c, vectors[c][55:0]);
-      if (fo_valid && fo_first && first_out < 0) begin
-        first_out = c;
-      end
-      fin_valid = vectors[c][108];
-      fin_first = vectors[c][104];
-      fin_kind = vectors[c][101:100];
-      fin_blk = vectors[c][97:96];
-      fin_idx = vectors[c][95:88];
-      fin_re = IQ_W'(vectors[c][87:72]);
-      fin_im = IQ_W'(vectors[c][71:56]);
-      if (fin_valid && fin_first && first_in < 0) begin
-        first_in = c;
-      end
-    end
-
-    $display("fft_fwd_tb IQ_W=%0d: latency %0d cycles (fill 255 + %0d)", IQ_W, first_out - first_in,
-             first_out - first_in - 255);
-    if (errors == 0 && checked > 0) begin
-      $display("fft_fwd_tb IQ_W=%0d: PASS, %0d cycles, %0d outputs compared", IQ_W, lines, checked);
-      $finish;
-    end else begin
-      $display("fft_fwd_tb IQ_W=%0d: FAIL, %0d mismatches, %0d outputs compared", IQ_W, errors, checked);
-      $fatal(1);
-    end
-  end
 
 endmodule
 `default_nettype wire

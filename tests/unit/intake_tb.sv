@@ -1,15 +1,5 @@
 `timescale 1ns/1ps
 `default_nettype none
-// Unit test of intake with u_intake_buf's wrapper and macro model.
-//
-// Covers the two header forms and their tau and segment flag, framing by count, a framing error
-// (reported once, block dropped, beats discarded until the segment-start header), resynchronisation
-// on the 0x80 marker only (a beat in the architecture's old marker form is discarded), the start
-// after reset and after a reset in mid-block, CTRL.enable, rule 3 on a saturated input, the hold
-// that lane_seq asks for with hold_last (only the last beat waits, and it is taken in the cycle
-// after the first cycle with hold_last low), and the sample stream of each data slot (position n
-// in cycle S + 4 + n, s8 * 2^(IQ_W-8), zero outside).
-// +break=1 expects the wrong cycle for the first sample, to show the check failing.
 module intake_tb;
 
   localparam int IQ_W = 10;
@@ -52,7 +42,7 @@ module intake_tb;
       .clk0(clk), .csb0(ib0_csb), .web0(1'b0), .addr0(ib0_addr), .din0(ib0_din), .dout0(),
       .clk1(clk), .csb1(ib1_csb), .addr1(ib1_addr), .dout1(ib1_dout), .scan_en(1'b0));
 
-  // ------------------------------------------------------------------ bookkeeping
+  // bookkeeping
   int cyc = 0;
   int errors = 0;
   int framing_pulses = 0;
@@ -105,7 +95,7 @@ module intake_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------ driver and monitors
+  // driver and monitors
   always @(posedge clk) begin
     if (s_valid && s_ready) begin
       void'(tx_q.pop_front());
@@ -195,7 +185,7 @@ module intake_tb;
     while (cyc <= rd_busy_until + 1) @(posedge clk);
   endtask
 
-  // ------------------------------------------------------------------ scenario
+  // scenario
   int n_before;
   int last_accept;
   int slot_start;
@@ -254,7 +244,7 @@ module intake_tb;
     if (framing_pulses != 1) fail($sformatf("%0d framing errors reported, want 1", framing_pulses));
     if (slot_ready !== 4'b0001) fail($sformatf("after resync slot_ready %b, want 0001", slot_ready));
 
-    // rule 3 on a saturated input: the next block's last beat waits for slot 0's data slot
+    // saturated input, where the next block's last beat waits for slot 0's data slot
     queue_block(hdr_plain(16'h0100, 1'b0), 1'b1, 1'b0);
     queue_block(hdr_plain(16'h0101, 1'b0), 1'b1, 1'b0);
     wait_cycles(400);
@@ -274,7 +264,7 @@ module intake_tb;
     data_slot(2'd2);
     wait_slot_end();
 
-    // CTRL.enable low: no beat is taken; the block resumes where it stopped
+    // with ctrl enable low no beat is taken, and the block resumes where it stopped
     queue_block(hdr_plain(16'h0200, 1'b0), 1'b1, 1'b0);
     wait_cycles(40);
     enable <= 1'b0;

@@ -1,28 +1,5 @@
 `timescale 1ns/1ps
 `default_nettype none
-// Unit test of lane_seq against a per-block model of the slot rules.
-//
-// The bench plays intake (complete blocks by slot, with headers, either as fast as the slots free
-// up or at given cycles, and never in a cycle after one with hold_last high unless told to ignore
-// it), derot_slice (48 FIFO writes after each error slot start) and soft_fifo (64 words, drained
-// at one word per two cycles while the drain is on; fifo_free registered). Its model keeps, for
-// each block n, the cycle R[n] in which its last beat was taken, its data slot D[n], credit grant
-// G[n] and error slot E[n]. It applies the rules of the specification in every cycle, in absolute
-// cycles and without the design's counters: a slot may start where a multiple of 256 cycles has
-// passed since the last start, or anywhere once 525 have; data first, then the oldest waiting
-// error slot; hold_last high from D + 510 of the last data-slotted block until its error slot
-// starts. It compares rd_start, err_start, hold_last, the input tags, the metadata and the six
-// clock enables with the design, and checks the schedule's invariants at every start.
-// Explicit checks on top: full rate (D[n+1] = D[n] + 512, E[n] = D[n] + 768), a block at an idle
-// lane starting at once, a sweep of completion times in which a block due between D + 511 and
-// D + 768 is held until E + 1 and the error slot stays at D + 768, the same sweep with the hold
-// ignored (the block then takes D + 768 and moves the error slot to D + 1024), blocks paced at
-// intervals from 130 to 1,500 cycles with every block within 1,084 cycles from its last beat to its
-// first soft beat and one data slot per 512 cycles at intervals up to 512, slots waiting while the
-// credit is withheld, the hold lasting until the error slot that the credit let start, the last
-// block of a segment taking its credit without a successor, CTRL.enable, the unwrap reference
-// flags, and no write into a full FIFO. +break=1 expects error slots one cycle early, to show the
-// check failing.
 module lane_seq_tb;
 
   localparam int FWD_LAT = 14;
@@ -97,7 +74,7 @@ module lane_seq_tb;
       .en_ffw(en_ffw), .en_ffi(en_ffi), .en_perbin(en_perbin), .en_update(en_update),
       .en_carrier(en_carrier), .en_derot(en_derot), .block_done(block_done));
 
-  // ------------------------------------------------------------------ bookkeeping
+  // bookkeeping
   int cyc = 0;
   int t0 = -1;
   int errors = 0;
@@ -129,7 +106,7 @@ module lane_seq_tb;
     if (errors < 20) $display("FAIL cycle %0d: %s", cyc, msg);
   endtask
 
-  // ------------------------------------------------------------------ intake, derotator and FIFO models
+  // intake, derotator and FIFO models
   int occ = 0;
   int wr_left = 0;
   int wr_next = 0;
@@ -192,7 +169,7 @@ module lane_seq_tb;
     end
   end
 
-  // ------------------------------------------------------------------ reference model
+  // reference model
   int out_ref = 0;
   bit room_next_ref;
   bit room_ref = 1'b0;
@@ -425,7 +402,7 @@ module lane_seq_tb;
     end
   end
 
-  // ------------------------------------------------------------------ scenario
+  // scenario
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
   endtask
@@ -434,9 +411,7 @@ module lane_seq_tb;
   int n1;
   int waited;
 
-  // sweep figures: the longest wait from completion (R + 1) to the data slot, and the longest time
-  // from the last beat (taken in cycle R, by intake's timing) to the first soft beat (E + 59) of a
-  // block whose error slot stayed at D + 768, and of one whose error slot a later data slot moved
+  // sweep figures
   int worst_wait = 0;
   int worst_kept = 0;
   int worst_moved = 0;
@@ -464,8 +439,8 @@ module lane_seq_tb;
     wait_cycles(RESTART + 100);
   endtask
 
-  // With the hold obeyed, the FIFO draining and CTRL.enable set, no error slot moves and every
-  // block is within LAT_MAX.
+  // with the hold obeyed, the fifo draining and ctrl enable set, no error slot moves and every
+  // block is within LAT_MAX
   task automatic block_figures(input int n);
     int wait_d;
     int lat;
@@ -494,8 +469,8 @@ module lane_seq_tb;
     moved = 0;
   endtask
 
-  // Block C is due at D_B + off. steady: B follows A as rule 3 releases a saturated input
-  // (complete at D_A + 256), so error slot A sits at D_B + 256; otherwise B starts at an idle lane.
+  // block c is due at D_B + off, after b follows a in the saturated rhythm (steady) or starts at
+  // an idle lane
   task automatic trial(input bit steady, input int off);
     int na;
     int nb;
@@ -530,12 +505,8 @@ module lane_seq_tb;
                      off, D[nc] - D[nb], E[nb] - D[nb]));
   endtask
 
-  // Blocks offered at a fixed interval after a prefix of blocks in the saturated rhythm, the first
-  // of them offered phase cycles after the prefix's last beat could follow. Each last beat comes
-  // at least 129 cycles after the one before, and no earlier than D + 256 of the block before
-  // (rule 3); intake's model adds the hold. Returns the longest time from a last beat to its
-  // block's first soft beat, and counts the intervals between data slots other than 512 from the
-  // second block after the prefix on.
+  // paced blocks after a prefix in the saturated rhythm, returning the longest time from a last
+  // beat to its block's first soft beat
   bit pacing = 1'b0;
 
   task automatic paced_run(input int period, input int count, input int prefix, input int phase,
@@ -632,7 +603,7 @@ module lane_seq_tb;
     if (waited <= 768) fail($sformatf("credit withheld: error slot at D + %0d", waited));
     if (D[n1] - D[n1-1] <= 512) fail("credit withheld: next data slot did not wait");
 
-    // CTRL.enable low stops data slots; the last block still gets its error slot
+    // ctrl enable low stops data slots, but the last block still gets its error slot
     wait_cycles(100);
     enable <= 1'b0;
     n0 = started;
@@ -650,8 +621,8 @@ module lane_seq_tb;
     supply = 1'b0;
     wait_idle();
 
-    // the credit is requested from D + 512: room that vanishes before then does not count. The
-    // lane is idle once room returns, so data slot n+1 starts at once and error slot n follows it.
+    // room that vanishes before the credit request at D + 512 does not count, and once room
+    // returns data slot n+1 starts at once with error slot n after it
     supply = 1'b1;
     n0 = started;
     while (started == n0) wait_cycles(1);

@@ -1,21 +1,5 @@
 `timescale 1ns / 1ps
 `default_nettype none
-// Unit test of soft_fifo at clk_lane 12.5 ns and clk_fec 11.111 ns, with a random phase
-// between them. Each side's reset is driven through its own reset synchroniser, as clk_rst
-// does, from a pin of its own, so that either side can be reset alone.
-//
-// The writer keeps the port's rule (write in a cycle only while fifo_free, less its own
-// write of the cycle before, is above zero); the reader stalls at random. Every word is
-// unique, and the scoreboard takes each word off a queue of written ones:
-//   - a word not on the queue is a phantom or a replay;
-//   - a word skipped on the queue is lost, which is allowed only for words written before a
-//     clk_lane reset;
-//   - a clk_fec reset empties the queue, and words written after it, until fifo_free rises
-//     again with both sides out of reset, are never expected;
-//   - m_valid is low in clk_fec reset, m_valid and m_data hold until m_ready otherwise;
-//   - fifo_free is 0 in clk_lane reset and from 5 clk_lane edges into a clk_fec reset.
-// Plusargs: +seed=N, +verbose=1, +break=1 (expects one word too many in the full test, to
-// see it fail).
 module soft_fifo_tb;
 
   localparam real LANE_HALF = 6.25;
@@ -23,27 +7,10 @@ module soft_fifo_tb;
   localparam real RESET_MIN_NS = 100.0;
   localparam int CAPACITY = 65;  // 64 words and the output register
 
-  int unsigned rng;
-  int unsigned seed;
-  int break_expect;
-  int verbose;
-  int errors;
+  localparam string BENCH = "soft_fifo_tb";
+  localparam string WORD = "SOFT_FIFO_TB";
 
-  function automatic int unsigned rnd();
-    rng ^= rng << 13;
-    rng ^= rng >> 17;
-    rng ^= rng << 5;
-    return rng;
-  endfunction
-
-  task automatic fail(input string what);
-    errors++;
-    $display("FAIL at %t: %s", $realtime, what);
-    if (errors >= 10) begin
-      $display("SOFT_FIFO_TB FAIL (%0d errors, seed %0d)", errors, seed);
-      $fatal(1, "soft_fifo_tb: too many errors");
-    end
-  endtask
+  `include "common.svh"
 
   // clocks and resets
 
@@ -56,11 +23,7 @@ module soft_fifo_tb;
   real fec_phase;
 
   initial begin
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("break=%d", break_expect)) break_expect = 0;
-    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
-    $timeformat(-9, 1, " ns", 0);
-    rng = seed * 32'h9E37_79B9 + 32'h1234_5677;
+    read_plusargs(32'h1234_5677);
     fec_phase = real'(rnd() % 11000) / 1000.0;
     fork
       forever #(LANE_HALF) clk_lane = ~clk_lane;
@@ -373,20 +336,10 @@ module soft_fifo_tb;
 
     full_test();
 
-    if (errors == 0) begin
-      $display("SOFT_FIFO_TB PASS (seed %0d)", seed);
-      $finish;
-    end else begin
-      $display("SOFT_FIFO_TB FAIL (%0d errors, seed %0d)", errors, seed);
-      $fatal(1, "soft_fifo_tb failed");
-    end
+    report();
   end
 
-  initial begin : watchdog
-    #(20_000_000);
-    $display("SOFT_FIFO_TB FAIL (watchdog, seed %0d)", seed);
-    $fatal(1, "soft_fifo_tb watchdog");
-  end
+  initial watchdog(20_000_000);
 
 endmodule
 `default_nettype wire
