@@ -21,7 +21,8 @@ opening with a comment line that names this command) and a README:
 
 cfg.hex: word 0 the format mark, 1 the number of input beats, 2 the number of phases, 8..31
 the run's own words (named in RUN_WORDS), and from word 32 eight words per phase: soft beats,
-blocks, first input beat, end of input (exclusive), mode, adapt, mu shift, LLR scale.
+blocks, first input beat, end of input (exclusive), mode, adapt, mu shift, LLR scale. The file
+has 256 words, or as many as its phases need.
 
 A phase is a stretch of traffic whose expected soft beats start from a known lane state: the
 start of the run, or the end of a reset. The expected beats come from model/lane.py, given the
@@ -50,6 +51,7 @@ OUT = os.path.join(ROOT, "tests", "cases", "bench")
 
 CFG_MAGIC = 0xBE4C0001
 CFG_WORDS = 256
+CFG_LIMIT = 1024        # the bench's cfg array
 PHASE_BASE = 32
 PHASE_STRIDE = 8
 BEATS = lane_model.BEATS_PER_BLOCK + 1
@@ -67,7 +69,7 @@ RUN_WORDS = {
     "framing": ["framing_errors", "blocks_done", "framing_errors_end"],
     "coef_apb": ["accesses_1", "accesses_2"],
     "mode_change": ["change_after_block", "new_mode", "idle_mode", "idle_at"],
-    "resets_min": ["segments"],
+    "resets_min": ["segments", "fifo_points", "presetn_blocks"],
     "full_scale": ["pause_at", "blocks_before"],
     "test_mode": ["idle_at", "blocks_before"],
 }
@@ -173,7 +175,7 @@ class Case:
     # ---------------------------------------------------------------- files
 
     def cfg_words(self):
-        words = [0] * CFG_WORDS
+        words = [0] * max(CFG_WORDS, PHASE_BASE + PHASE_STRIDE * len(self.phases))
         words[0] = CFG_MAGIC
         words[1] = len(self.beats)
         words[2] = len(self.phases)
@@ -183,7 +185,7 @@ class Case:
             base = PHASE_BASE + PHASE_STRIDE * p
             words[base:base + PHASE_STRIDE] = [len(phase.soft), len(phase.blk_last), phase.first, phase.end,
                                                phase.mode, int(phase.adapt), phase.mu, phase.llr]
-        if len(self.phases) > (CFG_WORDS - PHASE_BASE) // PHASE_STRIDE:
+        if len(words) > CFG_LIMIT:
             raise ValueError("too many phases")
         return words
 
@@ -345,14 +347,22 @@ def make_oqpsk_phase():
     return case
 
 
+HOLD_BLOCKS = 24         # stalls, phase 1: blocks paced into the last-beat hold
+
+
 def make_stalls():
     first = segment(PSK8, 8, seed=501, tau=1.0, channel=signal.DISPERSIVE)
     second = segment(PSK8, 6, seed=502, tau=-2.0, channel=signal.DISPERSIVE)
+    paced = segment(PSK8, HOLD_BLOCKS, seed=503, tau=0.5, channel=signal.DISPERSIVE)
     case = run_stream("stalls",
                       "8PSK, adaptation off, bursty input and a randomly stalled output. The output is held\n"
                       "low long enough that the FIFO fills and the input stops, and again after the first\n"
-                      "segment's last block while the input pauses, so that block waits for its own credit.",
+                      "segment's last block while the input pauses, so that block waits for its own credit.\n"
+                      "Phase 1 is a segment paced at one block per 600 to 700 cycles with the output\n"
+                      "draining, whose last beats fall into the last-beat hold.",
                       [first, second], adapt=False)
+    case.beats.extend(paced.beats)
+    case.feed_to(case.open_phase(case.phases[0].end), len(case.beats))
     case.words.update(pause_at=len(first.beats), pause_cycles=3000, hold_after_soft=2 * SOFT + 5,
                       hold_cycles=6000, last_hold_cycles=4000)
     return case
@@ -613,6 +623,9 @@ def make_mode_change():
     return case
 
 
+FIFO_SWEEP_POINTS = 12   # the bench's points over a soft word's crossing, half a lane cycle apart
+
+
 def make_resets_min():
     streams = [segment(OQPSK if i % 2 == 0 else PSK8, 2, seed=1201 + i) for i in range(13)]
     case = Case("resets_min",
@@ -621,7 +634,14 @@ def make_resets_min():
                 "cycles of an APB write), with an access in the first cycle after each, and stream one\n"
                 "short segment (adaptation off) that must come out exactly. Phases 4 to 11 are each cut\n"
                 "by rst_n at its minimum length at a different cycle of a soft beat's crossing to\n"
-                "clk_fec; phase 12 must then come out whole.")
+                "clk_fec; phase 12 must then come out whole. The phases after it serve the sweeps of the\n"
+                "resets over a soft word's crossing.")
+    # the sweeps over a soft word's crossing: one-block OQPSK segments, each cut by rst_n or by both
+    # resets at a different point, then one saturated segment crossed by presetn alone
+    fifo_points = 2 * FIFO_SWEEP_POINTS + 2
+    streams += [segment(OQPSK, 1, seed=1301 + i) for i in range(fifo_points)]
+    presetn_blocks = 12
+    streams.append(segment(OQPSK, presetn_blocks, seed=1399, tau=-0.75))
     case.start_lane(seed_coefs(), OQPSK, False)
     for stream in streams:
         start = len(case.beats)
@@ -630,7 +650,10 @@ def make_resets_min():
         case.configure(stream.mode, False)
         phase = case.open_phase(start)
         case.feed_to(phase, len(case.beats))
-    case.words["segments"] = len(streams)
+    case.words.update(segments=13, fifo_points=fifo_points, presetn_blocks=presetn_blocks)
+    case.notes.append(f"Phases 13 to {12 + fifo_points}: one block each, cut by rst_n alone ({FIFO_SWEEP_POINTS}"
+                      f" points), by both resets ({FIFO_SWEEP_POINTS} points) and by each with the FIFO full. "
+                      f"Phase {13 + fifo_points}: {presetn_blocks} blocks crossed by presetn alone.")
     return case
 
 

@@ -44,10 +44,10 @@ module demod_lane_tb;
   localparam int WATCHDOG_CYCLES = 120000;     // lane cycles, 1.5 ms at 12.5 ns
 
   // bench sizes
-  localparam int IN_MAX = 8192;
+  localparam int IN_MAX = 16384;
   localparam int EXP_MAX = 4096;
   localparam int BLK_MAX = 96;
-  localparam int CFG_MAX = 256;
+  localparam int CFG_MAX = 1024;
 
   // run description words written by the generator
   localparam logic [31:0] CFG_MAGIC = 32'hBE4C_0001;
@@ -466,17 +466,22 @@ module demod_lane_tb;
     rdata = 32'h0;
     err = 1'b0;
     @(posedge pclk);
-    psel <= 1'b1;
+    // a master in reset starts nothing, and drops its access at any edge that sees presetn low
+    aborted = !presetn;
+    psel <= !aborted;
     penable <= 1'b0;
     pwrite <= write;
     paddr <= addr;
     pwdata <= write ? wdata : 32'h0;
     apb_start_t = $realtime;
     apb_setup_t = $realtime + pclk_ns;
-    @(posedge pclk);
-    penable <= 1'b1;
+    if (!aborted) begin
+      @(posedge pclk);
+      aborted = !presetn;
+    end
+    penable <= !aborted;
     apb_waits = 0;
-    forever begin
+    while (!aborted) begin
       @(posedge pclk);
       if (!presetn) begin
         aborted = 1'b1;
@@ -514,9 +519,10 @@ module demod_lane_tb;
     apb_start_t = $realtime;
     @(posedge pclk);
     apb_setup_t = $realtime;
-    penable <= 1'b1;
+    aborted = !presetn;
+    penable <= !aborted;
     apb_waits = 0;
-    forever begin
+    while (!aborted) begin
       @(posedge pclk);
       if (!presetn) begin
         aborted = 1'b1;
@@ -915,6 +921,8 @@ module demod_lane_tb;
   localparam int W_IDLE_MODE = C_RUN + 2;
   localparam int W_IDLE_AT = C_RUN + 3;
   localparam int W_SEGMENTS = C_RUN + 0;            // resets_min
+  localparam int W_FIFO_POINTS = C_RUN + 1;
+  localparam int W_PRESETN_BLOCKS = C_RUN + 2;
   localparam int W_FS_PAUSE_AT = C_RUN + 0;         // full_scale
   localparam int W_FS_BLOCKS = C_RUN + 1;
   localparam int W_TM_IDLE_AT = C_RUN + 0;          // test_mode
@@ -999,6 +1007,65 @@ module demod_lane_tb;
     wait_lane(int'(cfg[W_PAUSE_CYCLES]));
     in_stop = p_end(0);
     drain(0, "stalls");
+
+    hold_window(1);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // the last-beat hold (stalls, phase 1)
+
+  // Blocks paced at 680 cycles: a block's last beat often comes 511 to 768 cycles after the data
+  // slot of the block before has started, and the intake must hold it until that block's error
+  // slot has started (the slot schedule's rule 3, last-beat hold). 8 of the 23 are held.
+  localparam int HOLD_PACE = 680;
+  localparam int HOLD_FROM = 511;                // D + 511 to E = D + 768: no last beat taken
+  localparam int HOLD_TO = 768;
+  localparam int FIRST_SOFT_8PSK = 826;          // D to the first soft word's write, 8PSK
+  localparam int LATENCY_BOUND = 1084;           // last beat to the first soft word's write, any block
+
+  task automatic hold_window(input int p);
+    int n_blocks;
+    int held;
+    int beat;
+    int off;
+    int take;
+    real d_prev;
+    real lat;
+    n_blocks = phase_word(p, 1);
+    open_phase(p);
+    out_kind = READY_DRAIN;
+    in_withdraw = 1'b0;
+    start_phase_input(p, PACE_PACED, HOLD_PACE);
+    drain(p, "stalls: paced blocks");
+
+    // D of the block before from its first soft beat, which is written at D + 826 and taken
+    // 5 to 6 clk_fec periods later; the window is narrower than a lane cycle
+    held = 0;
+    for (int b = 1; b < n_blocks; b++) begin
+      beat = blk_last[b];
+      d_prev = out_first_t[b - 1] - real'(FIRST_SOFT_8PSK) * lane_ns - (TAKEN_MIN_NS + TAKEN_MAX_NS) / 2.0;
+      d_prev = in_acc_t[beat] - real'($rtoi($floor((in_acc_t[beat] - d_prev) / lane_ns + 0.5))) * lane_ns;
+      off = int'(cycles(d_prev, in_off_t[beat]));
+      take = int'(cycles(d_prev, in_acc_t[beat]));
+      if (take < SLOT || (take >= HOLD_FROM && take <= HOLD_TO)) begin
+        error($sformatf("stalls: block %0d's last beat taken %0d cycles after the data slot before it started", b, take));
+      end
+      if (off >= HOLD_FROM && off <= HOLD_TO) begin
+        held++;
+        if (take != HOLD_TO + 1) error($sformatf("stalls: block %0d's last beat, held from cycle %0d, taken at %0d, not %0d",
+                                                b, off, take, HOLD_TO + 1));
+      end
+      if (verbose) note($sformatf("block %0d: last beat offered at D + %0d, taken at D + %0d", b, off, take));
+    end
+    for (int b = 0; b < n_blocks; b++) begin
+      lat = cycles(in_acc_t[blk_last[b]], out_first_t[b]);
+      if (lat > real'(LATENCY_BOUND) + TAKEN_MAX_NS / lane_ns + 0.01) begin
+        error($sformatf("stalls: block %0d took %.1f cycles from its last beat to its first soft beat", b, lat));
+      end
+    end
+    note($sformatf("stalls: %0d of %0d last beats held in the last-beat hold", held, n_blocks - 1));
+    if (held == 0) error("stalls: the paced input never met the last-beat hold");
+    print_figures(n_blocks, 1'b0, 1'b1, 1'b0);
   endtask
 
   // The FIFO full and the lane stalled on a block's credit, with the output held. The FIFO holds
@@ -1538,6 +1605,323 @@ module demod_lane_tb;
       wait_lane(3 * SLOT);
     end
     traffic_phase(int'(cfg[W_SEGMENTS]) - 1, "resets_min: after the resets in mid-output");
+
+    sweep_handshake();
+    sweep_crossing(int'(cfg[W_SEGMENTS]));
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // reset sweeps over the two crossings (resets_min)
+
+  localparam int SWEEP_RST_N = 0;
+  localparam int SWEEP_PRESETN = 1;
+  localparam int SWEEP_BOTH = 2;                 // fall together, presetn rises first
+  localparam int SWEEP_BOTH_LATE = 3;            // presetn falls later and rises last
+  localparam real BOTH_LATE_NS = 150.0;          // rst_n to presetn in SWEEP_BOTH_LATE
+  // The pclk half sees rst_n within 131 ns and ends a transfer in flight at the next edge
+  // (register interface, Resets): the master has PREADY within five pclk edges.
+  localparam real IN_FLIGHT_END_NS = 5.0 * PCLK_NS;
+  // A block completed at an idle lane starts its data slot 2 cycles later, and its first soft
+  // word enters the FIFO at D + 827 (OQPSK). The word is at m_valid 4 to 5 clk_fec periods after
+  // its write, and taken one period later with m_ready high.
+  localparam int IDLE_TO_DATA_SLOT = 2;
+  localparam int DATA_SLOT_TO_FIRST_SOFT = 827;
+  localparam real TAKEN_MIN_NS = 5.0 * FEC_NS;
+  localparam real TAKEN_MAX_NS = 6.0 * FEC_NS;
+
+  real sweep_fall_t;
+
+  function automatic string sweep_name(input int kind);
+    case (kind)
+      SWEEP_RST_N: return "rst_n";
+      SWEEP_PRESETN: return "presetn";
+      SWEEP_BOTH: return "both resets";
+      default: return "both resets, presetn last";
+    endcase
+  endfunction
+
+  function automatic string target_name(input bit coef);
+    if (coef) return "coefficient";
+    return "register";
+  endfunction
+
+  // each pin low for exactly its minimum; returns as the last pin rises
+  task automatic sweep_reset(input int kind);
+    sweep_fall_t = $realtime;
+    if (kind != SWEEP_PRESETN) begin
+      out_open = 1'b0;
+      in_blocked = 1'b1;
+    end
+    case (kind)
+      SWEEP_RST_N: begin
+        rst_n = 1'b0;
+        #(RST_N_MIN_NS);
+        rst_n = 1'b1;
+      end
+      SWEEP_PRESETN: begin
+        presetn = 1'b0;
+        #(PRESETN_MIN_NS);
+        presetn = 1'b1;
+      end
+      SWEEP_BOTH: begin
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        #(PRESETN_MIN_NS);
+        presetn = 1'b1;
+        #(RST_N_MIN_NS - PRESETN_MIN_NS);
+        rst_n = 1'b1;
+      end
+      default: begin
+        rst_n = 1'b0;
+        #(BOTH_LATE_NS);
+        presetn = 1'b0;
+        #(RST_N_MIN_NS - BOTH_LATE_NS);
+        rst_n = 1'b1;
+        #(BOTH_LATE_NS + PRESETN_MIN_NS - RST_N_MIN_NS);
+        presetn = 1'b1;
+      end
+    endcase
+  endtask
+
+  // One point of the handshake sweep: a write of value to addr, the reset falling offset_ns after
+  // psel rises, then a write of next in the first pclk cycle after the reset ends.
+  task automatic handshake_point(input logic [11:0] addr, input int kind, input real offset_ns,
+                                 input logic [31:0] value, input logic [31:0] next,
+                                 inout logic [31:0] prior, inout logic [31:0] ctrl_now);
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [31:0] again;
+    logic [31:0] want;
+    logic [31:0] reset_value;
+    bit coef;
+    bit lane_reset;
+    bit err;
+    bit aborted;
+    bit swept_err;
+    bit swept_aborted;
+    bit in_flight;
+    bit may_old;
+    real swept_done_t;
+    string what;
+    coef = addr >= REG_COEF;
+    lane_reset = kind != SWEEP_PRESETN;
+    mask = coef ? 32'hFFFF_FFFF : LLR_MASK;
+    reset_value = LLR_RESET;
+    what = $sformatf("%s %.1f ns after psel rose for a %s write", sweep_name(kind), offset_ns, target_name(coef));
+
+    @(posedge pclk);
+    fork
+      begin
+        logic [31:0] unused;
+        automatic logic [11:0] target = addr;
+        automatic logic [31:0] word = value;
+        apb_access(1'b1, target, word, unused, sweep_err, sweep_aborted);
+      end
+    join_none
+    #(pclk_ns + offset_ns);
+    sweep_reset(kind);
+    if (apb_busy) error({what, ": the write was still waiting when the reset ended"});
+    wait (!apb_busy);
+    swept_done_t = apb_done_t;
+    swept_err = sweep_err;
+    swept_aborted = sweep_aborted;
+    in_flight = swept_done_t > sweep_fall_t;
+
+    // the write met by the reset: dropped, refused soon, or completed normally before it
+    if (in_flight && !swept_aborted && swept_done_t > sweep_fall_t + IN_FLIGHT_END_NS) begin
+      error($sformatf("%s: the write ended %.1f ns after the reset fell", what, swept_done_t - sweep_fall_t));
+    end
+    if (swept_err && (!in_flight || !lane_reset)) error({what, ": PSLVERR without the lane half in reset"});
+
+    // a write in the first cycle after the reset ends
+    apb_access_now(1'b1, addr, next, data, err, aborted);
+    if (aborted) error({what, ": the first access after the reset was aborted"});
+    if (kind == SWEEP_RST_N) check_refused(err, {what, ": the first access after the reset"});
+    if (kind == SWEEP_PRESETN && err) error({what, ": the first access after presetn got PSLVERR"});
+    if (kind == SWEEP_PRESETN && !coef) check_after_presetn({what, ": the first access"});
+
+    // what the register holds: the first access if it was carried out, else the reset value or
+    // either side of the swept write, which counts as done once completed without PSLVERR
+    may_old = 1'b0;
+    if (!err) begin
+      want = next;
+    end else if (lane_reset && !coef) begin
+      want = reset_value;
+    end else begin
+      want = value;
+      may_old = swept_aborted || swept_err;
+    end
+    apb_read(addr, data);
+    if ((data & mask) !== (want & mask) && !(may_old && (data & mask) === (prior & mask))) begin
+      error($sformatf("%s: reads %h, want %h%s (before %h; the write %s, the first access %s)", what, data & mask, want & mask,
+                      may_old ? " or the value before" : "", prior & mask,
+                      swept_aborted ? "dropped" : (swept_err ? "refused" : "completed"), err ? "refused" : "completed"));
+    end
+
+    // nothing else changed, and nothing is carried out late
+    if (lane_reset) ctrl_now = CTRL_RESET;
+    apb_expect(REG_CTRL, ctrl_now, CTRL_MASK, {what, ": CTRL"});
+    apb_expect(coef ? addr + 12'd4 : REG_COEF, coef ? coef_seed[(addr - REG_COEF) / 4 + 1] : coef_seed[0], 32'hFFFF_FFFF,
+               {what, ": a coefficient not written"});
+    apb_read(addr, again);
+    if ((again & mask) !== (data & mask)) error($sformatf("%s: reads %h, then %h", what, data & mask, again & mask));
+    prior = data;
+  endtask
+
+  // Each reset, and both in either order, at every lane cycle of a register write and of a
+  // coefficient write, from two cycles before psel rises to two after PREADY.
+  task automatic sweep_handshake();
+    logic [31:0] prior;
+    logic [31:0] ctrl_now;
+    logic [31:0] value;
+    logic [11:0] addr;
+    int bin;
+    int span;
+    int points;
+    bin = 140;
+    points = 0;
+    apb_read(REG_CTRL, ctrl_now);
+    for (int target = 0; target < 2; target++) begin
+      addr = target == 0 ? REG_LLR : coef_addr(bin);
+      apb_read(addr, prior);
+      value = target == 0 ? 32'h33 : coef_seed[bin] ^ 32'h0101_0101;
+      apb_write(addr, value);
+      span = int'($ceil((apb_done_t - apb_start_t) / lane_ns));
+      prior = value;
+      for (int kind = SWEEP_RST_N; kind <= SWEEP_BOTH_LATE; kind++) begin
+        for (int k = -2; k <= span + 2; k++) begin
+          if (target == 0) begin
+            handshake_point(addr, kind, real'(k) * lane_ns + 0.7 + 2.9 * real'(kind),
+                            32'(8'h40 + k + 2), 32'(8'h90 + k + 2), prior, ctrl_now);
+          end else begin
+            handshake_point(addr, kind, real'(k) * lane_ns + 0.7 + 2.9 * real'(kind),
+                            {16'(16'h1000 + kind * 256 + k + 2), 16'(16'h2000 + k)},
+                            {16'(16'h3000 + kind * 256 + k + 2), 16'(16'h4000 + k)}, prior, ctrl_now);
+          end
+          points++;
+        end
+      end
+      note($sformatf("handshake sweep of the %s write: %0d lane cycles from psel to PREADY", target_name(target == 1), span));
+    end
+    apb_write(coef_addr(bin), coef_seed[bin]);
+    note($sformatf("handshake sweep: %0d resets", points));
+  endtask
+
+  // One point of the crossing sweep: a one-block segment from an idle lane, and the reset
+  // offset_ns after its first soft word is written into the FIFO. Input is offered again from
+  // the first cycle after the reset ends, with an access in that cycle.
+  task automatic crossing_point(input int p, input int kind, input real offset_ns, input bit full);
+    logic [31:0] data;
+    bit err;
+    bit aborted;
+    real t_write;
+    real taken;
+    string what;
+    what = $sformatf("%s %.1f ns after the first soft word's write", sweep_name(kind), offset_ns);
+    if (full) what = {what, ", the FIFO full"};
+    // the beats offered since the last reset stop before the lane is enabled, and start again
+    in_run = 1'b0;
+    apb_write(REG_LLR, 32'(phase_word(p, 7)));
+    in_blocked = 1'b0;
+    apb_write(REG_CTRL, ctrl_word(1'b1, phase_word(p, 4) != 0, phase_word(p, 5) != 0, 5'(phase_word(p, 6))));
+    open_phase(p);
+    out_hold = full;
+    start_phase_input(p, PACE_SATURATED, 0);
+    wait_taken(p_end(p), 4 * SLOT, what);
+    t_write = in_acc_t[blk_last[0]] + real'(IDLE_TO_DATA_SLOT + DATA_SLOT_TO_FIRST_SOFT) * lane_ns;
+    if (t_write + offset_ns <= $realtime) finish_fail({"bench: ", what, " is already past"});
+    #(t_write + offset_ns - $realtime);
+    sweep_reset(kind);
+    close_phase(what);
+
+    // input offered and an access made in the first cycle after the reset ends
+    if (p + 1 < int'(cfg[C_NPHASE])) begin
+      in_idx = p_first(p + 1);
+      in_offered = 1'b0;
+      in_stop = p_end(p + 1);
+      in_run = 1'b1;
+    end
+    apb_access_now(1'b0, REG_CTRL, 32'h0, data, err, aborted);
+    if (kind == SWEEP_RST_N) check_refused(err, {what, ": the first access after the reset"});
+    if (!err && (data & CTRL_MASK) !== CTRL_RESET) error({what, ": CTRL is not at its reset value"});
+    out_hold = 1'b0;
+
+    // the word left 5 to 6 clk_fec periods after its write, if it left before the reset
+    if (out_idx > 0) begin
+      taken = out_first_t[0] - t_write;
+      if (full || taken < TAKEN_MIN_NS - 0.01 || taken > TAKEN_MAX_NS + 0.01 || taken > offset_ns) begin
+        error($sformatf("%s: the first soft beat was taken %.1f ns after its write", what, taken));
+      end
+    end else if (!full && offset_ns > TAKEN_MAX_NS + 0.01) begin
+      error({what, ": the first soft beat had not left"});
+    end
+    wait_lane(64);
+  endtask
+
+  // presetn alone at the same points of the first word's crossing of each block in traffic
+  task automatic crossing_presetn(input int p, input int points, input real first_ns, input real step_ns);
+    logic [31:0] data;
+    bit err;
+    bit aborted;
+    real d_n;
+    real t_write;
+    real offset_ns;
+    real taken;
+    real write_t [BLK_MAX];
+    string what;
+    in_run = 1'b0;
+    apb_write(REG_LLR, 32'(phase_word(p, 7)));
+    in_blocked = 1'b0;
+    apb_write(REG_CTRL, ctrl_word(1'b1, phase_word(p, 4) != 0, phase_word(p, 5) != 0, 5'(phase_word(p, 6))));
+    open_phase(p);
+    start_phase_input(p, PACE_SATURATED, 0);
+    for (int n = 0; n < points; n++) begin
+      offset_ns = first_ns + real'(n) * step_ns;
+      what = $sformatf("presetn %.1f ns after block %0d's first soft word's write", offset_ns, n);
+      wait_taken(blk_last[n + 1] + 1, 8 * SLOT, what);
+      // block 0 starts at an idle lane; each later block's successor is held until its data slot ends
+      d_n = n == 0 ? in_acc_t[blk_last[0]] + real'(IDLE_TO_DATA_SLOT) * lane_ns : slot_start(n);
+      if (d_n == 0.0) finish_fail({"bench: ", what, ": the next block's last beat was not held"});
+      t_write = d_n + real'(DATA_SLOT_TO_FIRST_SOFT) * lane_ns;
+      write_t[n] = t_write;
+      if (t_write + offset_ns <= $realtime) finish_fail({"bench: ", what, " is already past"});
+      #(t_write + offset_ns - $realtime);
+      sweep_reset(SWEEP_PRESETN);
+      apb_access_now(1'b0, REG_LLR, 32'h0, data, err, aborted);
+      check_after_presetn({what, ": the first access"});
+      if (err || aborted || (data & LLR_MASK) !== 32'(phase_word(p, 7))) begin
+        error($sformatf("%s: the first access gave %h, PSLVERR %0d", what, data, err));
+      end
+    end
+    drain(p, "resets_min: presetn over the crossing");
+    for (int n = 0; n < points; n++) begin
+      taken = out_first_t[n] - write_t[n];
+      if (taken < TAKEN_MIN_NS - 0.01 || taken > TAKEN_MAX_NS + 0.01) begin
+        error($sformatf("block %0d's first soft beat was taken %.1f ns after its write", n, taken));
+      end
+    end
+  endtask
+
+  // The soft FIFO's crossing: rst_n alone and both resets at points 7.9 ns apart, from a lane
+  // cycle before the word's write to the clk_fec edge at which it is taken, so that every lane
+  // and every clk_fec cycle of the crossing has one; then each with the FIFO full; then presetn
+  // alone over the same points, in traffic.
+  task automatic sweep_crossing(input int first);
+    int p;
+    int points;
+    real step_ns;
+    p = first;
+    points = (int'(cfg[W_FIFO_POINTS]) - 2) / 2;
+    step_ns = (TAKEN_MAX_NS + lane_ns) / real'(points - 1);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int j = 0; j < points; j++) begin
+        crossing_point(p, kind == 0 ? SWEEP_RST_N : SWEEP_BOTH, -lane_ns + 0.3 + real'(j) * step_ns, 1'b0);
+        p++;
+      end
+    end
+    crossing_point(p, SWEEP_RST_N, 300.0 * lane_ns + 0.3, 1'b1);
+    crossing_point(p + 1, SWEEP_BOTH, 300.0 * lane_ns + 0.3, 1'b1);
+    crossing_presetn(p + 2, int'(cfg[W_PRESETN_BLOCKS]) - 1, -lane_ns + 0.3, step_ns * real'(points - 1) / real'(int'(cfg[W_PRESETN_BLOCKS]) - 2));
   endtask
 
   task automatic register_values_after_reset(input string what);
@@ -1656,6 +2040,8 @@ module demod_lane_tb;
       watchdog_ns = watchdog_ns * 1000.0;
     end else begin
       watchdog_ns = real'(WATCHDOG_CYCLES) * lane_period();
+      // the reset sweeps make this run about three times as long as the others
+      if ($test$plusargs("test=resets_min")) watchdog_ns = 3.0 * watchdog_ns;
     end
     #(watchdog_ns);
     finish_fail($sformatf("watchdog: still running after %.0f us", watchdog_ns / 1000.0));
