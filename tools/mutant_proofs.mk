@@ -24,7 +24,7 @@ $(MP)/%/ref.v: $(MP_SRC)/%.patch $(SYNTH_RTL) | $(MACRO_LIBS) $(MACRO_LEFS)
 	SYNTH_OUT=$(MP)/$*/synth SYNTH_RTL="$$(ls $(MP)/$*/rtl/*.sv)" SYNTH_LIBRARY_FILES= \
 	NUM_CORES=$(MP_THREADS) gatesyn tools/synth.tcl > $(MP)/$*/synth.log 2>&1 || { tail -30 $(MP)/$*/synth.log; exit 1; }
 
-# $(call mp_job,NAME,JOB,GOLDEN): one job folder with its inputs and job file, run at once; the exit
+# $(call mp_job,NAME,JOB,GOLDEN[,shift]): one job folder with its inputs and job file, run at once; the exit
 # status goes to JOB.status. MP_RESET_NAME = N names both resets, held low for N ticks of every clock at
 # power-up, so that the claim holds from the end of a reset rather than from any state. MP_UNSET_NAME
 # sets unset_registers for the registers that no reset sets.
@@ -48,7 +48,7 @@ define mp_job
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk_lane', 'clk_fec', 'pclk', 'scan_clk']"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {$(if $(4),scan_en: 1$(comma) test_mode: 1,scan_en: 0)}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(MP_THREADS)"; \
 	  echo "budget_wall_s: $(MP_WALL)"; \
@@ -64,6 +64,10 @@ $(MP)/%/netlist.status: $(MP)/%/ref.v
 $(MP)/%/verdict.status: $(MP)/%/ref.v $(MP)/rtl/ref.v
 	$(call mp_job,$*,verdict,$(MP)/rtl/ref.v)
 
+# the verdict again in shift (scan_en and test_mode held at 1), for a mutant in MUTANT_SHIFT
+$(MP)/%/shift.status: $(MP)/%/ref.v $(MP)/rtl/ref.v
+	$(call mp_job,$*,shift,$(MP)/rtl/ref.v,shift)
+
 .PRECIOUS: $(MP)/rtl/ref.v $(MP)/%/ref.v
 
 # a proved mutant: the netlist is the mutant (exit 0) and equals the RTL (exit 0); a control: the
@@ -71,8 +75,9 @@ $(MP)/%/verdict.status: $(MP)/%/ref.v $(MP)/rtl/ref.v
 .PHONY: $(MUTANT_PROVED) $(MUTANT_CONTROLS) mutant-proofs
 $(MUTANT_PROVED): %: $(MP)/%/netlist.status $(MP)/%/verdict.status
 	@n=$$(cat $(MP)/$*/netlist.status); v=$$(cat $(MP)/$*/verdict.status); \
-	if [ "$$n" = 0 ] && [ "$$v" = 0 ]; then echo "PROVED   $*"; \
-	else echo "FAILED   $*: netlist against its own RTL exit $$n, against the RTL exit $$v (want 0 and 0)"; exit 1; fi
+	s=$$(cat $(MP)/$*/shift.status 2>/dev/null || echo 0); \
+	if [ "$$n" = 0 ] && [ "$$v" = 0 ] && [ "$$s" = 0 ]; then echo "PROVED   $*"; \
+	else echo "FAILED   $*: netlist against its own RTL exit $$n, against the RTL exit $$v, in shift $$s (want 0)"; exit 1; fi
 
 $(MUTANT_CONTROLS): %: $(MP)/%/netlist.status $(MP)/%/verdict.status
 	@n=$$(cat $(MP)/$*/netlist.status); v=$$(cat $(MP)/$*/verdict.status); \
