@@ -392,6 +392,16 @@ module demod_lane_tb;
     lane_rst_q = rst_n;
   end
 
+  // the APB outputs: all 0 while presetn is low, and PSLVERR and PRDATA 0 outside PREADY's cycle
+  always @(posedge pclk) begin
+    if (judging && !presetn && (pready || pslverr || prdata != 32'h0)) begin
+      error($sformatf("PREADY %0d, PSLVERR %0d, PRDATA %h while presetn is low", pready, pslverr, prdata));
+    end
+    if (judging && presetn && !pready && (pslverr || prdata != 32'h0)) begin
+      error($sformatf("PSLVERR %0d, PRDATA %h without PREADY", pslverr, prdata));
+    end
+  end
+
   // ------------------------------------------------------------------------------------------
   // APB master
 
@@ -1535,6 +1545,11 @@ module demod_lane_tb;
     apb_read(REG_ID, id_value);
     register_values_after_reset("both resets from a random start");
     seed_coefficients(1'b0);
+    if ($test$plusargs("sweeps_only")) begin
+      sweep_handshake();
+      sweep_crossing(int'(cfg[W_SEGMENTS]));
+      return;
+    end
     traffic_phase(0, "resets_min: after both resets");
 
     // rst_n alone
@@ -1753,9 +1768,8 @@ module demod_lane_tb;
     end
     apb_read(addr, data);
     if ((data & mask) !== (want & mask) && !(may_old && (data & mask) === (prior & mask))) begin
-      error($sformatf("%s: reads %h, want %h%s (before %h; the write %s, the first access %s)", what, data & mask, want & mask,
-                      may_old ? " or the value before" : "", prior & mask,
-                      swept_aborted ? "dropped" : (swept_err ? "refused" : "completed"), err ? "refused" : "completed"));
+      error($sformatf("%s: reads %h, want %h, or %h if the write was dropped or refused (write dropped %0d, refused %0d, first access refused %0d)",
+                      what, data & mask, want & mask, prior & mask, swept_aborted, swept_err, err));
     end
 
     // nothing else changed, and nothing is carried out late

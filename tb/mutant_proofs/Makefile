@@ -1,0 +1,39 @@
+# Equivalence proofs of the mutants that no bench run catches, and the controls that show the proof can
+# fail. Run from the project's root:
+#
+#   make -f tb/mutant_proofs/Makefile              every proof and control
+#   make -f tb/mutant_proofs/Makefile NAME         one of them
+#   make -f tb/mutant_proofs/Makefile open         the mutants left without a proof, tried again
+#
+# NAME.patch mutates a copy of rtl/ under build/mutant_proofs/NAME. A mutant in MUTANT_PROVED passes
+# when its netlist is proved equal to the RTL at every port and macro pin with scan_en held at 0, and,
+# if it is in MUTANT_SHIFT, also in shift. A control is a mutant that the bench catches, and it passes
+# only when the proof finds it different.
+
+MUTANT_PROVED   := carrier_stagger_bit clk_rst_carrier_test_enable
+MUTANT_CONTROLS := caught_apb_pready
+MUTANT_SHIFT    := clk_rst_carrier_test_enable
+MUTANT_OPEN     := lane_seq_derot_enable soft_fifo_rd_sync_stage lane_seq_credit_request intake_read_select_reset
+MP_THREADS      ?= 4
+
+# proved or refuted only from the end of a reset held for this many ticks of every clock
+MP_RESET_intake_read_select_reset  := 4
+MP_RESET_lane_seq_derot_enable     := 4
+MP_RESET_soft_fifo_rd_sync_stage   := 4
+MP_RESET_lane_seq_credit_request   := 4
+
+# registers that no reset sets may take, after the reset, whatever values serve
+MP_UNSET_soft_fifo_rd_sync_stage   := chosen_after_reset
+MP_UNSET_lane_seq_credit_request   := chosen_after_reset
+
+.DEFAULT_GOAL := mutant-proofs
+
+include tools/flow.mk
+include tools/mutant_proofs.mk
+
+$(foreach m,$(MUTANT_SHIFT),$(eval $(m): $(MP)/$(m)/shift.status))
+
+# an open mutant is tried like a proved one, and its outcome is printed without failing the target
+.PHONY: open
+open: $(foreach m,$(MUTANT_OPEN),$(MP)/$(m)/netlist.status $(MP)/$(m)/verdict.status)
+	@for m in $(MUTANT_OPEN); do echo "$$m: netlist against its own RTL exit $$(cat $(MP)/$$m/netlist.status), against the RTL exit $$(cat $(MP)/$$m/verdict.status)"; done
