@@ -75,7 +75,7 @@ $(MP)/%/shift.status: $(MP)/%/ref.v $(MP)/rtl/ref.v
 .PHONY: $(MUTANT_PROVED) $(MUTANT_CONTROLS) mutant-proofs
 $(MUTANT_PROVED): %: $(MP)/%/netlist.status $(MP)/%/verdict.status
 	@n=$$(cat $(MP)/$*/netlist.status); v=$$(cat $(MP)/$*/verdict.status); \
-	s=$$(cat $(MP)/$*/shift.status 2>/dev/null || echo 0); \
+	s=$(if $(filter $*,$(MUTANT_SHIFT)),$$(cat $(MP)/$*/shift.status 2>/dev/null || echo missing),0); \
 	if [ "$$n" = 0 ] && [ "$$v" = 0 ] && [ "$$s" = 0 ]; then echo "PROVED   $*"; \
 	else echo "FAILED   $*: netlist against its own RTL exit $$n, against the RTL exit $$v, in shift $$s (want 0)"; exit 1; fi
 
