@@ -50,9 +50,10 @@ while the functional clocks keep running unused. Its components are these.
      - ``rst_n`` and ``presetn`` alone or together, at any time, for a given length.
    * - Steady checks
      - ``scan_out`` is 0 in ``func``, that is in every run but ``test_mode``. ``s_ready``
-       and ``m_valid`` are low while ``rst_n`` is low. An offered soft beat is neither
-       withdrawn nor changed before it is taken, unless a reset came in between. No input
-       beat is taken while the lane is in reset or disabled.
+       and ``m_valid`` are low while ``rst_n`` is low, and PREADY, PSLVERR and PRDATA while
+       ``presetn`` is low. PSLVERR and PRDATA are 0 outside PREADY's cycle. An offered soft
+       beat is neither withdrawn nor changed before it is taken, unless a reset came in
+       between. No input beat is taken while the lane is in reset or disabled.
    * - Watchdog
      - A run ends with ``BENCH FAIL`` after 120,000 lane cycles of simulated time (1.5 ms at
        12.5 ns, 6 ms in ``test_mode``), and every wait has a limit of its own in cycles.
@@ -106,7 +107,8 @@ and ``bench_min_update_lead_cycles`` as the least.
        input beat to its first soft beat taken at the output port, rounded up. This is
        conservative against the requirement, which ends when the beat enters the FIFO: it
        includes the FIFO's crossing to ``clk_fec``.
-     - Every run in ``func`` whose output drains (``m_ready`` held high)
+     - Every run in ``func`` whose output drains (``m_ready`` held high), in ``stalls`` over
+       its paced phase
    * - ``FIGURE update_lead_cycles``
      - Least over blocks n of the cycles from block n's last coefficient write to block
        n + 3's first coefficient read (formula below).
@@ -178,11 +180,12 @@ at edge 11 as the register interface gives it. IQ_W is 9, the top's default.
        words in the FIFO, and no input beat may be taken for 1536 cycles. One more beat
        leaves 48, and the lane must take input again within 1088 cycles. The output is
        held low again for 4000 cycles after the first segment's last block, while the input
-       pauses.
+       pauses. Then a third segment of 24 blocks paced at one per 680 cycles, output
+       draining, whose last beats fall into the last-beat hold (see below).
      - Backpressure at block boundaries, the 48-word credit at its edge, a credit for every
        block including a segment's last, no soft beat lost, ``s_data`` read only when a
-       beat is taken
-     - SR-2
+       beat is taken, the last-beat hold
+     - SR-2, LR-1
    * - ``full_scale``
      - OQPSK, adaptation off, LLR scale 1 (soft decisions linear over the whole sample
        range), header tau 0, coefficients 1.0 in every bin. 24 blocks of silence with one to
@@ -253,8 +256,9 @@ at edge 11 as the register interface gives it. IQ_W is 9, the top's default.
        other coefficient changed. Then eight times ``rst_n`` at its minimum length at a
        different point, 0 to 110 ns after a soft beat was taken, while soft beats cross to
        ``clk_fec``, each followed by an access in the first cycle; the segment after the last
-       must come out whole.
-     - Minimum reset lengths, resets in every cycle of a crossing, no phantom soft beat
+       must come out whole. Then the two sweeps over the crossings described under Resets.
+     - Minimum reset lengths, resets in every cycle of a crossing, no replayed, lost or
+       phantom access, no phantom or repeated soft beat
      - DR-5, SR-5
    * - ``test_mode``
      - ``test_mode`` 1 and ``scan_en`` 0: ``scan_clk`` (50 ns) replaces all three clocks at
@@ -267,6 +271,104 @@ at edge 11 as the register interface gives it. IQ_W is 9, the top's default.
 
 The layout and clock findings (DR-9, DR-10, DR-11) are shown by the flow; ``test_mode`` only
 shows that the lane works on ``scan_clk``. Scan shift is simulated by its own script.
+
+Resets
+~~~~~~
+
+The interface specification (Resets of the lane) and the register interface (Resets) give the
+outcome of each reset and its minimum length, 200 ns for ``rst_n`` and 80 ns for ``presetn``.
+The runs cover the requirements as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requirement
+     - Runs
+   * - ``rst_n`` alone in mid-traffic
+     - ``reset_lane`` (soft beats leaving, an APB write in flight), ``framing`` (half a block
+       in the intake), ``resets_min`` (eight times while soft beats cross)
+   * - ``presetn`` alone in mid-traffic
+     - ``reset_apb`` (six times in mid-access), ``resets_min`` (over the crossing of eleven
+       blocks' first soft words)
+   * - An access in the first cycle after each reset ends
+     - ``reset_lane``, ``reset_apb``, and every reset of ``resets_min``
+   * - Each reset at its minimum length, alone and together
+     - ``resets_min``: both from a random start, each alone, and in the sweeps both falling
+       together (``presetn`` rising first) and ``rst_n`` falling first with ``presetn``
+       150 ns later (``presetn`` rising last)
+   * - From a random start state
+     - ``resets_min`` (``+verilator+rand+reset+2``)
+   * - In each cycle of an APB write's handshake
+     - ``resets_min``, handshake sweep
+   * - In each cycle of a soft word's FIFO crossing
+     - ``resets_min``, crossing sweep
+   * - No port takes a transfer while the logic behind it is in reset
+     - Steady checks in every run (``s_ready``, ``m_valid``, and the APB outputs at 0 while
+       ``presetn`` is low), PSLVERR in 2 cycles after ``rst_n`` in ``reset_lane``,
+       ``reset_apb`` and ``resets_min``, input offered from the first cycle after every reset
+       of the crossing sweep
+
+The handshake sweep takes a write of LLR_SCALE and then a write of a coefficient, each with
+the lane idle. Its length without a reset, measured first, gives the span: 26 lane cycles from
+the rise of PSEL to PREADY for the register and 32 for the coefficient. Each of the four
+resets above then falls at every lane cycle from two before PSEL rises to two after PREADY,
+272 resets in all, at a phase within the cycle that differs between the resets. Each pin is
+held for exactly its minimum, and a write of another value starts in the first ``pclk``
+cycle after the last pin rises. For every point the run checks the following.
+
+- A write that the reset met in flight ends within five ``pclk`` edges of ``rst_n`` falling,
+  or is dropped by the master in reset. PSLVERR comes only with ``rst_n`` low while the write
+  was in flight.
+- The first write after ``rst_n`` alone is refused with PSLVERR in 2 cycles. After ``presetn``
+  alone it is carried out, and a register write ends with PREADY at edge 11.
+- The written register then reads the first write's value if it was carried out. Otherwise
+  LLR_SCALE reads its reset value after any reset with ``rst_n``, and a coefficient, or
+  LLR_SCALE after ``presetn`` alone, reads the swept write's value, or the value before it
+  when that write was dropped or refused.
+- CTRL reads its reset value after ``rst_n`` and is unchanged after ``presetn`` alone. A
+  coefficient that no write addressed keeps its seed, so no access was made up.
+- The register reads the same again about 30 ``pclk`` cycles later, so no write was
+  replayed late.
+
+The crossing sweep streams one block at a time from an idle lane. Its last beat is taken at
+L, its data slot starts at L + 2 and its first soft word is written into the FIFO at L + 829,
+as the control section gives it. ``rst_n`` alone and both resets together each fall at 12
+points 7.2 ns apart, from 12.2 ns before that write to 67 ns after it, when the word has been
+taken at the port (5 to 6 ``clk_fec`` periods after its write), so that every ``clk_lane``
+and every ``clk_fec`` cycle of the crossing has a point. Input is offered again, and CTRL read,
+in the first cycle after the reset ends. The beats that left before the reset must be the
+block's first, the first of them taken 5 to 6 ``clk_fec`` periods after its write, and none may
+leave after it. The next block must then come out exactly, so the FIFO held no old word. The
+same is done with the output held until the block's 48 words fill the FIFO. Last, ``presetn``
+alone falls at 11 points over the same span, one in the first word's crossing of each of
+eleven blocks in a saturated segment, with a read in the first cycle after each, and the
+segment must come out whole.
+
+Last-beat hold
+~~~~~~~~~~~~~~
+
+With the soft output draining, block n's last beat is not taken from D_n-1 + 511 until error
+slot n-1 has started at D_n-1 + 768, and it is taken at D_n-1 + 769 (the control section,
+Last-beat hold). ``stalls`` paces its third segment at one block per 680 cycles, so that a
+last beat often arrives inside that window. At the ports the bench finds D_n-1 from block
+n-1's first soft beat, which is written into the FIFO at D_n-1 + 826 (8PSK) and taken 5 to 6
+``clk_fec`` periods later. The window of 11.1 ns is narrower than a lane cycle, so D_n-1 is
+exact. For every block of the segment it checks that the last beat was taken no earlier than
+D_n-1 + 256 and not from D_n-1 + 511 to D_n-1 + 768, that a last beat first offered in that
+window was taken at D_n-1 + 769, and that no block took more than 1,084 cycles plus the
+6 ``clk_fec`` periods of the port from its last beat to its first soft beat. It counts the
+last beats held in the window: 8 of 23, and the run fails if there are none. The worst
+latency, 1,087 cycles, is printed as the run's figure.
+
+The checks of both sections were seen to fail on copies of the RTL with a known fault. The
+sweeps were run alone, with ``+sweeps_only``. Without the clear of ``req_toggle`` in ``apb_if``
+(a replayed write), the handshake sweep failed at its first point, where LLR_SCALE read 0
+instead of its reset value and CTRL read 0x41. With ``m_valid`` left out of the FIFO read
+side's reset, the crossing sweep failed with soft beats after the reset. With ``hold_last``
+left out of the intake's ``s_ready``, ``stalls`` failed with 14 blocks over the latency bound,
+up to 1,201 cycles. With PRDATA kept after a read, ``reset_apb`` failed on PRDATA outside
+PREADY's cycle.
 
 Running
 ~~~~~~~
@@ -281,41 +383,68 @@ Mutants
 ~~~~~~~
 
 Sign-off's mutant check, run on these twelve runs, caught 26 of the 30 mutants drawn over all
-modules (2 more were proved equivalent) and 18 of the 20 drawn in control logic. The
-survivors change nothing that the ports can show, for the reasons below.
+modules (2 more were proved equivalent) and 18 of the 20 drawn in control logic. No run catches
+the six survivors. Each is written as a patch to the RTL in ``tb/mutant_proofs/``, and
+``make -f tb/mutant_proofs/Makefile`` synthesizes each patched copy and runs the equivalence
+checker twice on its netlist: against the copy's own RTL, which shows that the netlist is the
+mutant, and against the unchanged RTL. The second job compares every port and every macro pin,
+with registers free to differ inside, ``scan_en`` held at 0 as in the project's own proof, and
+no reset assumed, so that it holds from any start state. A proof that needs more is marked in
+the table. A control, the bench-caught mutant with PREADY stuck at 0 in ``apb_if``
+(``caught_apb_pready``), must be found different, or the make file fails, and it is.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 14 56
 
-   * - Mutant
-     - Why no port shows it
+   * - Mutant (patch)
+     - Outcome
+     - Reason
    * - ``lane_seq``: ``start_err`` inverted in the reload of the derotator's clock-enable
-       counter
-     - The counter is then reloaded in every cycle without an error-slot start, so
-       ``gclk_derot`` never stops. Only the power changes: ``test_mode``, with every gate
-       open, is exact as well.
-   * - ``carrier``: ``t_angle[2]`` inverted in ``stagger``
-     - The subtrahend ``2 phi_hat`` is even, so the bit moves ``stagger`` within a pair
-       2k, 2k + 1 and never changes its two top bits, the only ones used. Equivalent.
-   * - ``clk_rst``: ``scan_en`` stuck at 0 in the clock gates' test enable
-     - Differs only with ``scan_en`` = 1 and ``test_mode`` = 0, which is no mode of the
-       interface (the SRAM chip selects are held off there too).
-   * - ``soft_fifo``: read pointer Gray bit 1 inverted as the write side sees it
-     - The write side then sees the read pointer XOR 3, which moves ``fifo_free`` by +3,
-       +1, -1 or -3 as the true read pointer is 0 to 3 modulo 4. Every block writes 48
-       words and its successor's credit is requested only after the last of them, so the
-       write pointer is a multiple of 4 at each credit decision and at each block's first
-       write. The free count then crosses 48 at the same read as without the fault, and
-       ``full`` never rises with a word free.
+       counter (``lane_seq_derot_enable``)
+     - Miss
+     - The counter is reloaded in every cycle without an error-slot start, so ``gclk_derot``
+       never stops. ``test_mode``, with every gate open, is exact as well. The equivalence
+       checker finds the mutant different at ``u_sym``'s ``clk0``, which now runs while the
+       macro is idle, so it is not equal at the macro pins either.
+   * - ``carrier``: ``t_angle[2]`` inverted in ``stagger`` (``carrier_stagger_bit``)
+     - Proved
+     - Equal at every port and macro pin from any start state. The subtrahend ``2 phi_hat`` is
+       even, so the bit moves ``stagger`` within a pair 2k, 2k + 1 and never changes its two
+       top bits, the only ones used.
+   * - ``clk_rst``: ``scan_en`` stuck at 0 in the carrier gate's test enable
+       (``clk_rst_carrier_test_enable``)
+     - Proved
+     - Equal with ``scan_en`` held at 0 (``func`` and capture), and in a second job with
+       ``scan_en`` and ``test_mode`` held at 1 (``shift``). The mutant differs only with
+       ``scan_en`` = 1 and ``test_mode`` = 0, which is no mode of the interface.
+   * - ``soft_fifo``: read pointer Gray bit 1 inverted in the third stage of its synchroniser
+       to the write side (``soft_fifo_rd_sync_stage``)
+     - Miss
+     - The write side sees the read pointer XOR 3 from the first ``clk_lane`` edge after reset,
+       which moves ``fifo_free`` by +3, +1, -1 or -3 as the true read pointer is 0 to 3 modulo
+       4 (67 with the FIFO empty). Every block writes 48 words, and a block's credit is
+       requested only after the last word of the block before it, so the write pointer counts
+       a multiple of 4 at every credit decision. The free count then crosses 48 at the same
+       read as without the fault, and ``full`` never rises with a word free. The equivalence
+       checker, with both resets named and the registers that no reset sets chosen after the
+       reset, found no answer in 600 s.
    * - ``lane_seq`` (control): the credit request raised from the data slot's start
-     - The grant comes earlier, but no slot decision reads it before D_n + 511, and the room
-       only grows until then.
-   * - ``intake`` (control): ``ib1_csb`` without reset
-     - A read in flight when the reset came gives up to two samples on the forward
-       transform's input in the idle slot after the reset. They leave the transform as that
-       slot's results, which no engine uses.
+       (``lane_seq_credit_request``)
+     - Miss
+     - The grant comes earlier, but no slot decision reads it before D_n + 511, and
+       ``fifo_free`` less the words outstanding only grows between grants, so the credit is held
+       at D_n + 511 exactly when the RTL grants it there. The equivalence checker, set as for
+       the FIFO mutant, found no answer in 600 s.
+   * - ``intake`` (control): ``ib1_csb`` without reset (``intake_read_select_reset``)
+     - Miss
+     - Without its reset ``ib1_csb`` becomes 1 at the first ``clk_lane`` edge in reset, since
+       no read is issued then, and from there on the mutant equals the RTL. Before that edge
+       ``u_intake_buf``'s ``csb1`` may still be low, and the equivalence checker, with both
+       resets named, finds the difference at that pin. No port shows it, because the read's
+       data is dropped by ``rd_v1`` and ``rd_v2``, which are reset.
 
-The ``stalls`` run takes the FIFO to the credit's edge, 47 and 48 free words, and
-``test_mode`` runs the lane with every clock gate open. Neither shows these faults, as the
-reasons above predict.
+``make -f tb/mutant_proofs/Makefile open`` tries the four misses again. The ``stalls`` run takes
+the FIFO to the credit's edge, 47 and 48 free words, the reset sweeps of ``resets_min`` cut the
+FIFO crossing in every cycle, and ``test_mode`` runs the lane with every clock gate open. None of
+them shows these faults.
