@@ -33,6 +33,13 @@ module demod_lane_tb;
   localparam int COEF_WRITE_OFFSET = 4 + 269 + 255 + 7;      // last coefficient write of an error slot
   localparam real RST_N_MIN_NS = 200.0;
   localparam real PRESETN_MIN_NS = 80.0;
+  // A block completed at an idle lane starts its data slot 2 cycles later, and its first soft
+  // word enters the FIFO at D + 827 (OQPSK). The word is at m_valid 4 to 5 clk_fec periods after
+  // its write, and taken one period later with m_ready high.
+  localparam int IDLE_TO_DATA_SLOT = 2;
+  localparam int DATA_SLOT_TO_FIRST_SOFT = 827;
+  localparam real TAKEN_MIN_NS = 5.0 * FEC_NS;
+  localparam real TAKEN_MAX_NS = 6.0 * FEC_NS;
   // APB transfer lengths in pclk cycles, from the start of the setup phase to the end of the
   // cycle with PREADY (register interface, APB transfer)
   localparam int REG_CYCLES = 8;               // register access, refused address or write
@@ -1636,13 +1643,6 @@ module demod_lane_tb;
   // The pclk half sees rst_n within 131 ns and ends a transfer in flight at the next edge
   // (register interface, Resets): the master has PREADY within five pclk edges.
   localparam real IN_FLIGHT_END_NS = 5.0 * PCLK_NS;
-  // A block completed at an idle lane starts its data slot 2 cycles later, and its first soft
-  // word enters the FIFO at D + 827 (OQPSK). The word is at m_valid 4 to 5 clk_fec periods after
-  // its write, and taken one period later with m_ready high.
-  localparam int IDLE_TO_DATA_SLOT = 2;
-  localparam int DATA_SLOT_TO_FIRST_SOFT = 827;
-  localparam real TAKEN_MIN_NS = 5.0 * FEC_NS;
-  localparam real TAKEN_MAX_NS = 6.0 * FEC_NS;
 
   real sweep_fall_t;
 
