@@ -72,7 +72,9 @@
     "files": [
       "tb/demod_lane_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/bench"
     ],

@@ -42,6 +42,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from model import lane as lane_model      # noqa: E402
 from model import seed as seed_model      # noqa: E402
 from model import signal                  # noqa: E402
+from model import collision_vectors       # noqa: E402
 
 IQ_W = 9
 COMMAND = "python3 model/vectors.py"
@@ -782,6 +783,8 @@ RUNS = {
     "resets_min": make_resets_min,
     "test_mode": make_test_mode,
 }
+
+collision_vectors.register(sys.modules[__name__])
 
 
 def build(name):

@@ -1562,6 +1562,8 @@ module demod_lane_tb;
     wait_lane(100);
   endtask
 
+`include "collision_runs.svh"
+
   // ------------------------------------------------------------------------------------------
   // main
 
@@ -1643,6 +1645,7 @@ module demod_lane_tb;
           "coef_apb": run_coef_apb();
           "mode_change": run_mode_change();
           "resets_min": run_resets_min();
+          "collide_coef", "collide_regs", "collide_count", "collide_apb": run_collision(test_name);
           default: finish_fail($sformatf("no run named %s", test_name));
         endcase
       end

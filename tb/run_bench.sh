@@ -32,6 +32,13 @@ RUNS=(
   "+test=resets_min +verilator+rand+reset+2 +verilator+seed+7"
   "+test=test_mode"
 )
+# the collision runs of tb/collision_runs.svh
+RUNS+=(
+  "+test=collide_coef"
+  "+test=collide_regs"
+  "+test=collide_count"
+  "+test=collide_apb"
+)
 
 mkdir -p "$out"
 
@@ -45,7 +52,7 @@ rtl=$(ls rtl/*.sv)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
     --x-initial unique --x-assign unique -O1 -j "$jobs" \
-    --top-module demod_lane_tb --Mdir "$out/obj" -o bench \
+    -Itb --top-module demod_lane_tb --Mdir "$out/obj" -o bench \
     "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" tb/models/*.v $rtl tb/demod_lane_tb.sv \
     > "$out/build.log" 2>&1; then
   grep -m5 '^%Error' "$out/build.log"
