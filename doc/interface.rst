@@ -259,7 +259,7 @@ Flow control
 ``s_ready`` is low in these cases:
 
 * while ``rst_n`` is low, and after it until CTRL.enable is written to 1
-* from the ``clk_lane`` cycle after CTRL.enable falls to 0
+* from the ``clk_lane`` cycle after CTRL.enable falls to 0 until the cycle after it rises again
 * on a block's last beat while the block before it has not finished its data slot
 * on a block's last beat from D + 511 until the block before it has started its error slot
 
@@ -270,7 +270,8 @@ that arrives later, until D + 769 when the soft output drains, so that its block
 slot of the previous block's error slot. A saturated input never meets it.
 
 A block that is arriving when CTRL.enable falls keeps its place and continues when the lane
-is enabled again.
+is enabled again. The register changes at a known ``clk_lane`` edge of the write (Registers,
+Timing in clk_lane), and a beat can still be taken at the edge after it.
 
 Soft output
 -----------
@@ -283,6 +284,17 @@ low. The lane gives up to one beat per ``clk_fec`` cycle.
 
 The decoders may hold ``m_ready`` low for any time. The lane then keeps its blocks, lowers
 ``s_ready`` at a block boundary and loses no soft beat.
+
+The soft output holds 64 words in its FIFO and one more in the output register that drives
+``m_data``. Before its error slot, each block takes a credit of 48 free FIFO words, so that its
+derotation never meets a full FIFO. The word on offer at ``m_data`` is no longer in the FIFO and
+does not count against the credit. With ``m_ready`` held low, a block whose credit is due
+therefore waits while 17 or more earlier soft beats are held besides the one on offer (47 free
+words or fewer), and goes on once no more than 16 are (48 free words). The free count reaches
+the lane within 8 ``clk_lane`` cycles of the ``clk_fec`` edge that takes the beat, and the
+block's error slot then starts at the next 256-cycle slot boundary, so its 48th soft beat enters
+the FIFO within 520 cycles. Block n asks for its credit in cycle D_n + 511. Until it has the
+credit, data slot n+1 and error slot n wait, and so, at the next block boundary, does the input.
 
 .. list-table:: Soft beat k of a block, k = 0 to 47
    :header-rows: 1
@@ -326,8 +338,44 @@ Throughput and latency
 The lane runs each block through two 256-cycle slots, a data slot and an error slot. A slot
 starts a multiple of 256 cycles after the slot before, and a data slot may also start in any
 cycle once 525 cycles have passed since the last slot. The data slot of block n starts in cycle
-D_n, and its error slot follows at D_n + 768 while the soft output drains and CTRL.enable stays
-1.
+D_n, and its error slot follows at D_n + 768 while the soft output drains. CTRL.enable does not
+hold an error slot back.
+
+D_n can be seen at the ports. With the lane idle, a block's data slot starts two cycles after
+the cycle in which its last beat is taken (``s_valid`` and ``s_ready`` high), that is at the
+``clk_lane`` edge after the one that takes the beat. With the input saturated, the last
+beat of block n + 1 is taken in cycle D_n + 256. The times of a block's events are these, while
+the soft output drains. They follow from the units' latencies and were measured in a simulation
+of the whole lane.
+
+.. list-table:: Events of block n, in ``clk_lane`` cycles from D_n
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Event
+     - OQPSK
+     - 8PSK
+   * - the data slot reads the coefficient of the bin at position p (bin k = bitrev8(p))
+     - 273 + p
+     - 273 + p
+   * - error slot starts (E_n)
+     - 768
+     - 768
+   * - the update reads the coefficient at position p (c0 + p, with c0 = E_n + 273)
+     - 1,041 + p
+     - 1,041 + p
+   * - the update writes back the coefficient at position p (adaptation on)
+     - 1,048 + p
+     - 1,048 + p
+   * - first soft beat enters the FIFO
+     - 827
+     - 826
+   * - 48th soft beat enters the FIFO
+     - 1,015
+     - 1,014
+   * - BLOCKS counts the block (new value from this cycle)
+     - 1,017
+     - 1,016
 
 .. list-table:: Throughput and latency, in ``clk_lane`` cycles
    :header-rows: 1
@@ -341,10 +389,6 @@ D_n, and its error slot follows at D_n + 768 while the soft output drains and CT
      - The distributor offers a block at least every 512 cycles, the decoders take the soft
        beats about as fast as they are written, so that 48 words of the FIFO are free when each
        block asks for its credit, and CTRL.enable stays 1.
-   * - Block n's first soft beat into the FIFO
-     - D_n + 827
-     - Every OQPSK block. An 8PSK block's comes one cycle earlier. Both were measured in a
-       simulation of the whole lane.
    * - Last sample to first soft decision
      - 1,083
      - The input is saturated, and the block's last beat was held until D + 256.
@@ -356,9 +400,9 @@ D_n, and its error slot follows at D_n + 768 while the soft output drains and CT
      - Any block, at any pace or pattern of input, while the decoders take the soft beats about
        as fast as they are written and CTRL.enable stays 1.
 
-A block waits longer when its data slot or error slot waits for FIFO room or for CTRL.enable.
-Its latency then grows by the wait, and by up to 256 cycles more when the next block's data
-slot goes first.
+A block waits longer when its data slot waits for FIFO room or for CTRL.enable, or its error
+slot for FIFO room. Its latency then grows by the wait, and by up to 256 cycles more when the
+next block's data slot goes first.
 
 The latency counts to the cycle in which the soft beat enters the FIFO, as the requirement
 does. At the port the beat appears 4 to 5 ``clk_fec`` periods later when the FIFO was empty.
@@ -376,22 +420,30 @@ Block parameters and register changes
 
 Each block takes its parameters once, at the start of its data slot. Its tau and segment flag
 come from its header, and the mode, mu, the adaptation flag and the LLR scale from CTRL and
-LLR_SCALE. The block keeps them until its last soft beat and the end of its coefficient update,
-whatever is written meanwhile. Registers, Collisions gives the outcome of a write in the very
-cycle of a data-slot start.
+LLR_SCALE as they stand in cycle D_n - 1, the cycle before the data slot's first. The block
+keeps them until its last soft beat and the end of its coefficient update, whatever is written
+meanwhile. A write that takes effect at the edge that starts cycle D_n - 1 or earlier is seen
+by block n. One that takes effect at the edge that starts cycle D_n is not, and applies from
+the next block. Registers, Timing in clk_lane gives the edge at which a write takes effect.
 
 A change of CTRL.mode drops the unwrap reference. The first block that starts in the new mode
 is estimated without reference, as at a segment start. The mode is compared with that of the
-block started before it, and OQPSK counts as the previous mode after ``rst_n``. A block that
-started with adaptation on updates the coefficients in its error slot even if CTRL.adapt is
-cleared before that slot, and one that started with it off writes none.
+block started before it, and OQPSK counts as the previous mode after ``rst_n``. A mode written
+and written back between two data slots is therefore no change, and the reference is kept. A
+block that started with adaptation on updates the coefficients in its error slot even if
+CTRL.adapt is cleared before that slot, and one that started with it off writes none. mu is
+kept the same way.
 
 CTRL.enable = 0 stops new data slots and nothing else:
 
 * a block that is arriving keeps its place, since ``s_ready`` falls
 * complete blocks wait in the intake buffer and start when the lane is enabled again
-* blocks whose data slot has started finish, give all their 48 soft beats and are counted in
-  BLOCKS
+* blocks whose data slot has started get their error slot as usual, give all their 48 soft
+  beats, update the coefficients if they started with adaptation on, and are counted in BLOCKS
+
+A complete block whose data slot waited for CTRL.enable starts in the cycle after the one in
+which CTRL.enable is 1 again, if no slot has started in the 525 cycles before, and otherwise at
+the next slot boundary.
 
 The reset values of CTRL.mu and LLR_SCALE depend on ``IQ_W``. They are the step size and scale
 that the specification's constants table gives for the width (Algorithm and numeric
@@ -400,39 +452,56 @@ constants, Constants).
 Coefficient accesses against the lane
 -------------------------------------
 
-The lane reads each bin's coefficient once in every data slot and every error slot. In an
-error slot with adaptation on it writes the updated coefficient back seven cycles later. An APB coefficient access is fitted between these accesses, which
-never wait for it. It never lands between a bin's read and its write-back, so a completed
-write is never overwritten by an update computed from the older value. The outcome at the
-ports depends on what the access meets.
+The lane reads each bin's coefficient once in every data slot and every error slot, on the
+second port of ``u_coef``. In an error slot with adaptation on it writes the updated
+coefficient back seven cycles after the read, on the first port. An APB coefficient access
+uses the first port too, between these accesses, which never wait for it. It never lands
+between a bin's read and its write-back, so a completed write is never overwritten by an update
+computed from the older value.
+
+The access is first presented to ``u_coef`` at edge L7 of its transfer, or L8 when the lane is
+idle (Registers, Timing in clk_lane), and is presented later only as the table gives. A write
+presented in a cycle is seen by every read of the bin from the next cycle on, and a read
+returns the word as left by the writes presented before it. With c0 the cycle of an error
+slot's first coefficient read (E_n + 273) and p the position of the accessed bin k
+(p = bitrev8(k)), the outcome is as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 26 40
 
-   * - The access meets
+   * - The access would be presented
+     - It is presented
      - Outcome
-   * - no block in flight
-     - It is carried out at once, in the transfer time given under Registers, APB
-       transfer.
-   * - a data slot that reads the bin
-     - The block uses either the old or the new value. A write whose PREADY came before the
-       block's data slot started is always used. Otherwise the order is free.
-   * - an error slot that updates with adaptation on
-     - The access waits for the slot's last write-back, up to 264 ``clk_lane`` cycles
-       (3.3 us). A write then replaces the bin's updated value, and a read returns the
-       updated value.
-   * - an error slot with adaptation off
-     - The access waits at most seven cycles. A write stays, and a read returns the
-       unchanged value.
-   * - an error slot that reads the bin after the access
-     - The update starts from the written value. A read returns the value before the
-       update.
+   * - in a cycle that meets no access to bin k and no write-back
+     - at once
+     - A write is used by every later read of the bin. A data slot that reads the bin in a
+       later cycle uses the written value.
+   * - in the cycle in which a data slot reads bin k, or the cycle after
+     - two or one cycles later
+     - The data slot uses the old value, and every later slot the written one.
+   * - from c0 + 7 to c0 + 262, while an error slot with adaptation on writes back
+     - in c0 + 263, after the slot's last write-back, or up to two cycles later if the next
+       slot reads bin k at position 6 or 7
+     - A write replaces the bin's updated value. A read returns the updated value. A next
+       slot reads positions 0 to 5 before the access, and positions 6 and 7 too when it
+       waited for them.
+   * - from c0 + p to c0 + p + 6 of an error slot with adaptation on, p below 7
+     - in c0 + 263
+     - As above.
+   * - from c0 + p to c0 + p + 6 of an error slot with adaptation off
+     - at c0 + p + 7 at the latest
+     - A write stays. A read returns the unchanged value.
+   * - before c0 + p and before c0 + 7 of an error slot with adaptation on
+     - at once
+     - The update starts from the written value. A read returns the value before the update.
 
-The specification gives the rules cycle by cycle under Per-bin stage and coefficient update,
-Coefficient access from APB. A coefficient transfer can therefore take up to 3.3 us longer
-than an unhindered one. Blocks processed while the coefficients are being written can use a
-mix of old and new values, so the matched-filter seed is written while the lane is disabled.
+An access is therefore presented at most 264 cycles (3.3 us) after it reaches the lane half,
+and its transfer is longer than an unhindered one by the wait. PREADY of an access held by
+write-backs comes after cycle c0 + 263. The specification gives the rules cycle by cycle under
+Per-bin stage and coefficient update, Coefficient access from APB. Blocks processed while the
+coefficients are being written can use a mix of old and new values, so the matched-filter seed
+is written while the lane is disabled.
 
 Resets of the lane
 ------------------

@@ -7,7 +7,7 @@ out. The pclk half is ``apb_if`` and the lane half, which holds the register fil
 ``lane_regs``. The crossing itself is described under Clock-domain crossings.
 
 Addresses are byte addresses on ``paddr[11:0]``. Every register is 32 bits wide, and
-``paddr[1:0]`` is ignored, so 0x005 reads CTRL. APB3 has no byte strobes, and every write
+``paddr[1:0]`` is ignored, so 0x005 reads CTRL, 0x013 reads BLOCKS and 0x40D reads COEF[3]. APB3 has no byte strobes, and every write
 writes the whole register. Bits that the map does not name read 0, and writes to them are
 ignored.
 
@@ -98,7 +98,8 @@ Refused accesses
 
 An access ends with PSLVERR = 1 and has no effect in the following cases:
 
-* its address lies outside the map, that is 0x014 to 0x3FF or 0x800 to 0xFFF
+* its address lies outside the map, that is 0x014 to 0x3FF or 0x800 to 0xFFF (a write there
+  changes no register and no coefficient)
 * it is a write to ID or BLOCKS
 * the lane half is in reset as seen in ``pclk`` (see Resets).
 
@@ -116,6 +117,10 @@ in that cycle, and PRDATA in that cycle of a successful read. Otherwise all thre
 PREADY, PSLVERR and PRDATA come straight from flip-flops, and the inputs reach
 flip-flops through a few gates. This keeps the port within the specification's APB budget
 of 18 ns each way.
+
+The slave is idle again in the cycle after PREADY. A master may therefore hold PSEL high and
+start the next setup phase in that cycle, and that transfer takes the lengths below like any
+other.
 
 Transfer lengths, in ``pclk`` cycles from the start of the setup phase to the end of the
 cycle with PREADY:
@@ -142,7 +147,8 @@ cycle with PREADY:
    * - Register transfer waiting when ``presetn`` rises
      - PREADY at edge 11
      - edges counted as below: ``rst_apb_n`` rises at edge 1, the slave samples the lane
-       half's state at edges 2 and 3 and takes the transfer at edge 4
+       half's state at edges 2 and 3 and takes the transfer at edge 4. Later when a
+       coefficient access was still waiting in the lane half (see Resets)
    * - Any transfer seen at one of the first two edges after ``rst_n`` rises
      - 2
      - refused with PSLVERR, since the lane half is not yet seen up
@@ -151,7 +157,8 @@ After ``presetn`` the edges are counted from edge 0, the first rising edge of ``
 ``presetn`` is high, or the edge after it where ``presetn`` rises so close to that edge that
 the synchroniser's first stage misses it. A register transfer whose setup phase the slave sees
 at or before edge 4 is taken at edge 4, and PREADY is high in the cycle that ends at edge 11,
-whenever the master started it. Later transfers take the lengths above. After ``rst_n`` alone,
+whenever the master started it, unless the lane half is still carrying out a coefficient access
+that ``presetn`` cut off. Later transfers take the lengths above. After ``rst_n`` alone,
 ``rst_lane_n`` rises at the second ``clk_lane`` edge and the pclk half sees it at the second
 ``pclk`` edge after that, so a transfer seen at one of the first two ``pclk`` edges after
 ``rst_n`` rises is always refused, and one seen from the fourth edge on is carried out.
@@ -159,6 +166,42 @@ whenever the master started it. Later transfers take the lengths above. After ``
 The register time does not depend on the phase between the clocks. The lane half needs at
 most 75 ns from the request's flip to its acknowledge, which is less than two ``pclk``
 periods. Seeding all 256 coefficients therefore takes about 256 x 10 x 40 ns = 102 us.
+
+Timing in clk_lane
+~~~~~~~~~~~~~~~~~~
+
+An access reaches the lane half at a fixed ``clk_lane`` edge after its setup phase, so the
+outcome of an access against lane activity can be placed to the cycle. Let P1 be the ``pclk``
+edge at which the slave takes the transfer (the end of its setup phase), and L1 the first
+``clk_lane`` edge after P1 at which the request has settled in the first synchroniser stage.
+L1 is the first ``clk_lane`` edge after P1 whenever the two edges are apart by more than the
+flip-flop's resolving time, and always so in a simulation without delays. Otherwise it is the
+edge after, and every edge below moves with it. Ln is the (n - 1)th edge after L1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - In ``clk_lane``
+   * - Register write
+     - The register holds the new value from edge L6 on.
+   * - Register read
+     - Returns the value that the register holds in the cycle that ends at L6. A change at L6
+       or later is not seen.
+   * - Write of STATUS
+     - Clears the count at L6. An error counted at L6 leaves the count at 1 (see Collisions).
+   * - Coefficient access
+     - Passed to ``coef_update`` from L6. First presented to ``u_coef`` in the cycle that starts
+       at L7, or at L8 when the update's gated clock was stopped (no slot in progress), and
+       later only as the interface specification's coefficient section gives.
+   * - Acknowledge
+     - The lane half completes a register access at L6, and a coefficient access at the edge
+       after ``coef_ack``. PREADY is high in the cycle that starts at the fifth ``pclk`` edge
+       after that, which gives the lengths above.
+
+A framing error is counted at the ``clk_lane`` edge after the one that takes the faulty header
+beat, once for each faulty header (beats discarded after it are not counted), and a block in BLOCKS as the interface specification's event table gives.
 
 Coefficient accesses
 ~~~~~~~~~~~~~~~~~~~~
@@ -169,13 +212,14 @@ until the cycle after ``coef_ack``. ``coef_ack`` is a one-cycle pulse, and ``coe
 taken in that cycle. ``coef_update`` must not take a new request in its acknowledge cycle,
 because ``coef_req`` is still high then. Outside a request the three other signals show the
 last access and must be ignored. ``coef_update`` alone decides when an access is carried out
-against the update, and the coefficient update section gives the order.
+against the update, and the interface specification's section on coefficient accesses gives the order.
 
 Collisions
 ~~~~~~~~~~
 
 APB allows one transfer at a time, and the crossing holds one word, so two APB accesses
-never meet. The outcomes where an access meets lane activity or an event on one register are:
+never meet, back to back included. A read that follows a write in the next transfer returns
+the written value. The outcomes where an access meets lane activity or an event on one register are:
 
 .. list-table::
    :header-rows: 1
@@ -183,21 +227,22 @@ never meet. The outcomes where an access meets lane activity or an event on one 
 
    * - Requests in one ``clk_lane`` cycle
      - Outcome
-   * - STATUS write and a framing error
+   * - STATUS write and a framing error (count changes at L6)
      - The count becomes 1, so the error is not lost.
-   * - STATUS read and a framing error
-     - The read returns the count before the error.
-   * - BLOCKS read and a completed block
-     - The read returns the count before the block.
+   * - STATUS read and a framing error (count changes at L6)
+     - The read returns the count before the error. An error counted at L5 is in the read.
+   * - BLOCKS read and a completed block (count changes at L6)
+     - The read returns the count before the block. A block counted at L5 is in the read.
    * - Framing error with the count at 0xFFFF
      - The count stays 0xFFFF.
    * - BLOCKS write and a completed block
      - The write is refused, and the block is counted.
-   * - CTRL or LLR_SCALE write and a data-slot start
-     - ``lane_seq`` takes the old value if the write lands in the cycle of the start. A
-       block never sees half of one write.
+   * - CTRL or LLR_SCALE write taking effect in the first cycle of a data slot
+     - That block keeps the old value, and the next block takes the new one. A write that takes
+       effect one cycle earlier is seen. A block never sees half of one write.
    * - Coefficient access and the update of the same bin
-     - As the coefficient update section gives it. A write lands after that bin's update.
+     - As the interface specification's coefficient section gives it. A write lands after
+       that bin's update.
 
 Resets
 ~~~~~~
@@ -215,8 +260,10 @@ other half's reset, as set out under Clock-domain crossings.
      - Outcome
    * - ``rst_n`` alone
      - CTRL, LLR_SCALE, STATUS and BLOCKS return to their reset values, and the coefficients
-       keep theirs. A transfer in flight ends with PSLVERR, unless its acknowledge left the
-       lane half before the reset. In that case it ends normally, and a read carries the value
+       keep theirs. A transfer in flight ends with PSLVERR, with PREADY high at the latest in
+       the cycle that starts at the third ``pclk`` edge after ``rst_n`` falls (a fourth when
+       the fall meets the first edge within the flip-flop's resolving time), unless its
+       acknowledge left the lane half before the reset. In that case it ends normally, and a read carries the value
        from before the reset. Its effect on the registers is undone by the reset. A
        coefficient write may have landed. Until the pclk half sees the lane half up again,
        within 160 ns (4 ``pclk`` cycles) of ``rst_n`` rising, every transfer ends with
@@ -228,6 +275,9 @@ other half's reset, as set out under Clock-domain crossings.
        lands) and its acknowledge is dropped. Otherwise the word is never taken. The
        registers keep their values. A transfer that starts in the first cycle after
        ``presetn`` rises is held until the pclk half is ready, and then completes normally.
+       The lane half takes it only once the cut-off access has completed, so behind a
+       coefficient access that waits for an update its PREADY comes after that access is
+       presented, up to 264 ``clk_lane`` cycles later than edge 11.
    * - Both
      - Both halves start from their reset state. Transfers end with PSLVERR until the pclk
        half sees the lane half up.

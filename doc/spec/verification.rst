@@ -268,6 +268,66 @@ at edge 11 as the register interface gives it. IQ_W is 9, the top's default.
 The layout and clock findings (DR-9, DR-10, DR-11) are shown by the flow; ``test_mode`` only
 shows that the lane works on ``scan_clk``. Scan shift is simulated by its own script.
 
+Collision runs
+~~~~~~~~~~~~~~
+
+Four more runs (``tb/collision_runs.svh``) check the outcomes that the interface specification
+gives where requests meet on one register, coefficient or resource. Each places the event to the
+``clk_lane`` cycle from the ports alone. A block sent to an idle lane has its last beat held and
+then offered so that it is taken at a chosen edge, which fixes the data slot's start (the edge
+after). An APB access is started so that its setup phase ends at the ``pclk`` edge whose sixth,
+seventh or eighth ``clk_lane`` edge (Registers, Timing in clk_lane) is the cycle aimed at. Each
+exact check was seen to fail with its aim moved by one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - Stimulus and checks
+     - Result
+   * - ``collide_coef``
+     - OQPSK, four single-block segments, adaptation on in the first three. A coefficient
+       write presented in the cycle in which the data slot reads its bin (the block uses the
+       old value, the update starts from the new one), one presented ten cycles before the
+       update's first read (the update starts from it), and one in the cycle in which the
+       update reads its bin (PREADY after the slot's last write-back, and the written value
+       stays). A read on the update's read of its bin returns the updated value. A write
+       waiting on the update is cut off by ``presetn``: it still lands, and the read made in
+       the first cycle after the reset completes after the update. With adaptation off, a write
+       and a read on their bins' reads take at most 3 extra ``pclk`` cycles. Every soft beat
+       and all 256 coefficients against the model.
+     - passes
+   * - ``collide_regs``
+     - OQPSK. The LLR scale taking effect in the first cycle of a data slot (not seen) and in
+       the cycle before (seen). CTRL written in a data slot to clear adapt and change mu (the
+       block keeps its own). The mode written to 8PSK and back between two data slots (no
+       change, reference kept). CTRL.enable cleared after a data slot: ``s_ready`` low at
+       PREADY, no beat taken until 2,600 cycles after the data slot's start, the block's error slot, soft beats, count and
+       update still come, and the two waiting blocks follow when the lane is enabled again.
+       Every soft beat and all coefficients against the model.
+     - passes
+   * - ``collide_count``
+     - OQPSK, adaptation off. A corrupted header counted in the cycle of a STATUS read (read
+       before), in the cycle before one (read after) and in the cycle of a STATUS write (count
+       1). BLOCKS read in the cycle in which a block is counted (before) and in the cycle after
+       (after), and written in that cycle (refused, block counted). With ``m_ready`` held low,
+       a block waiting for its credit stays with 47 free words for 1,536 cycles and is counted
+       within 800 cycles of the 48th.
+     - passes
+   * - ``collide_apb``
+     - No traffic. Transfers back to back (8 cycles each, the read returns the write),
+       addresses with ``paddr[1:0]`` set, bits outside the fields, both edges of each gap in
+       the map and the read-only registers (PSLVERR, 8 cycles, PRDATA 0, no effect), a STATUS
+       write (no PSLVERR), a write met by ``rst_n`` in its access phase (PSLVERR within four
+       ``pclk`` edges of the fall, no effect) and accesses with the lane half in reset (2
+       cycles).
+     - passes
+
+The four runs take about 0.55 s of CPU time together. The sign-off bench check takes at most
+twelve runs, which the runs above fill, so these four run in ``tb/run_bench.sh`` and not in the
+sign-off.
+
 Running
 ~~~~~~~
 
