@@ -505,15 +505,16 @@
     apb_expect(coef_addr(0), coef_seed[0], 32'hFFFF_FFFF, "coefficient 0 after a write to 800");
     apb_expect(coef_addr(255), coef_seed[255], 32'hFFFF_FFFF, "coefficient 255 after a write to 3FC");
 
-    // rst_n falls in a transfer's access phase: PSLVERR by the third pclk edge after the fall
+    // rst_n falls in a coefficient write's access phase, before L1: PSLVERR by the third pclk
+    // edge after the fall, and the write never lands
     fork
       begin
         logic [31:0] unused;
-        apb_access(1'b1, REG_LLR, 32'h77, unused, sweep_err, sweep_aborted);
+        apb_access(1'b1, coef_addr(6), ~coef_seed[6], unused, sweep_err, sweep_aborted);
       end
     join_none
     wait (psel && penable);
-    #1.0;
+    #(1.0);
     rst_n = 1'b0;
     in_blocked = 1'b1;
     fall = $realtime;
@@ -526,7 +527,7 @@
     #(RST_N_MIN_NS);
     rst_n = 1'b1;
     repeat (12) @(posedge pclk);
-    apb_expect(REG_LLR, LLR_RESET, 32'hFFFF_FFFF, "LLR scale after the write met by rst_n");
+    apb_expect(coef_addr(6), coef_seed[6], 32'hFFFF_FFFF, "coefficient 6 after a write met by rst_n before L1");
     apb_expect(coef_addr(5), coef_seed[5], 32'hFFFF_FFFF, "coefficient 5 written in reset");
   endtask
 

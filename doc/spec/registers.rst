@@ -263,9 +263,11 @@ other half's reset, as set out under Clock-domain crossings.
        keep theirs. A transfer in flight ends with PSLVERR, with PREADY high at the latest in
        the cycle that starts at the third ``pclk`` edge after ``rst_n`` falls (a fourth when
        the fall meets the first edge within the flip-flop's resolving time), unless its
-       acknowledge left the lane half before the reset. In that case it ends normally, and a read carries the value
-       from before the reset. Its effect on the registers is undone by the reset. A
-       coefficient write may have landed. Until the pclk half sees the lane half up again,
+       acknowledge left the lane half before the reset. In that case it ends normally, and a
+       read carries the value from before the reset. Its effect on the registers is undone by
+       the reset. A coefficient write lands only if ``rst_n`` is still high at the end of the
+       cycle in which the write is presented to ``u_coef`` (L7 or later, see Timing in
+       clk_lane), so one met by the reset before L7 never lands. Until the pclk half sees the lane half up again,
        within 160 ns (4 ``pclk`` cycles) of ``rst_n`` rising, every transfer ends with
        PSLVERR and has no effect. Once the pclk half has seen the lane half in reset, this
        happens in the transfer's first access cycle. No transfer is replayed.
