@@ -459,8 +459,8 @@ uses the first port too, between these accesses, which never wait for it. It nev
 between a bin's read and its write-back, so a completed write is never overwritten by an update
 computed from the older value.
 
-The access is first presented to ``u_coef`` at edge L7 of its transfer, or L8 when the lane is
-idle (Registers, Timing in clk_lane), and is presented later only as the table gives. A write
+The access is first presented to ``u_coef`` at edge L7 or L8 of its transfer (Registers, Timing
+in clk_lane), and is presented later only as the table gives. A write
 presented in a cycle is seen by every read of the bin from the next cycle on, and a read
 returns the word as left by the writes presented before it. With c0 the cycle of an error
 slot's first coefficient read (E_n + 273) and p the position of the accessed bin k

@@ -193,15 +193,17 @@ edge after, and every edge below moves with it. Ln is the (n - 1)th edge after L
      - Clears the count at L6. An error counted at L6 leaves the count at 1 (see Collisions).
    * - Coefficient access
      - Passed to ``coef_update`` from L6. First presented to ``u_coef`` in the cycle that starts
-       at L7, or at L8 when the update's gated clock was stopped (no slot in progress), and
-       later only as the interface specification's coefficient section gives.
+       at L7 while the update's gated clock runs (from an error slot's start to 543 cycles
+       after it), otherwise at L8, and later only as the interface specification's
+       coefficient section gives.
    * - Acknowledge
      - The lane half completes a register access at L6, and a coefficient access at the edge
        after ``coef_ack``. PREADY is high in the cycle that starts at the fifth ``pclk`` edge
        after that, which gives the lengths above.
 
 A framing error is counted at the ``clk_lane`` edge after the one that takes the faulty header
-beat, once for each faulty header (beats discarded after it are not counted), and a block in BLOCKS as the interface specification's event table gives.
+beat, once for each faulty header (beats discarded after it are not counted). A block is
+counted in BLOCKS as the interface specification's event table gives.
 
 Coefficient accesses
 ~~~~~~~~~~~~~~~~~~~~
