@@ -1,8 +1,7 @@
-  // Collision runs: an APB access or an input beat placed in one clk_lane cycle of a block's
-  // schedule, with the outcome that the interface specification gives for it (Collisions).
-  // Cycles are counted from the edges of the interface specification: P1 is the pclk edge that
-  // ends an access's setup phase, L1 the first clk_lane edge after it, and a block at an idle
-  // lane starts its data slot at the edge after the one that takes its last beat.
+  // collision runs
+  // Edges are named as in the register interface's timing in clk_lane: P1 ends an access's setup
+  // phase and L1 is the first clk_lane edge after it. In simulation L1 is never missed, so each
+  // aim below is exact to the cycle.
 
   localparam int COLL_DATA_START = 1;          // last beat's edge to the data slot's first edge
   localparam int COLL_REG_EDGE = 6;            // a register changes at L6, and a read takes the value before it
@@ -12,7 +11,6 @@
   localparam int COLL_ERROR_SLOT = 768;        // error slot after data slot, idle lane
   localparam int COLL_LAST_WRITE = 262;        // the update's last write-back after its position 0
   localparam int COLL_BLOCK_COUNTED = 1017;    // BLOCKS changes at this edge after the data slot's start
-  localparam int COLL_ADAPT_OFF_WAIT = 7;      // most that an access waits on a non-adapting error slot
 
   real         coll_pclk_ref;                  // one rising edge of pclk
   real         coll_lane_ref;                  // and one of clk_lane
@@ -22,7 +20,7 @@
     return x - m * $floor(x / m);
   endfunction
 
-  // The setup edge P1 whose edge-th clk_lane edge is the edge at time target, or 0.0 if none.
+  // setup edge P1 whose nth clk_lane edge is at time target, 0.0 if none
   function automatic real coll_setup_for(input real target, input int nth);
     real l1;
     real gap;
@@ -50,8 +48,8 @@
     coll_lane_ref = $realtime;
   endtask
 
-  // The edge X that takes a block's last beat, far enough ahead for the rest of its beats, so that the lane edge
-  // `offset` cycles after the data slot's start is the edge-th after a setup edge P1.
+  // edge x for a block's last beat, and setup edge p1, so that the data slot's start plus offset
+  // cycles is the nth edge of p1
   task automatic coll_choose(input int offset, input int nth, input bit exact, output real x, output real p1);
     real base;
     base = coll_lane_ref_after($realtime) + 160.0 * lane_ns;
@@ -65,7 +63,7 @@
     finish_fail("bench: no setup edge reaches the cycle aimed at");
   endtask
 
-  // A setup edge whose edge-th lane edge is at time target, or a few cycles before it
+  // setup edge whose nth clk_lane edge is at time target, or a few cycles before it
   task automatic coll_setup_near(input real target, input int nth, input bit exact, output real p1);
     for (int slack = 0; slack < (exact ? 1 : 4); slack++) begin
       p1 = coll_setup_for(target - real'(slack) * lane_ns, nth);
@@ -128,7 +126,6 @@
     end
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // coefficient accesses against the data slot and the update
 
   task automatic run_collide_coef();
@@ -248,7 +245,6 @@
     return int'(r);
   endfunction
 
-  // ------------------------------------------------------------------------------------------
   // register writes against data-slot starts, and CTRL in mid-segment
 
   task automatic run_collide_regs();
@@ -323,7 +319,6 @@
     apb_expect(REG_BLOCKS, 32'd9, 32'hFFFF_FFFF, "blocks done");
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // STATUS and BLOCKS against their events, and the credit at its edge
 
   task automatic run_collide_count();
@@ -335,7 +330,6 @@
     logic [31:0] data;
     bit err;
     bit aborted;
-    int out_before;
     bring_up();
     coll_refs();
     coll_read_table();
@@ -346,7 +340,7 @@
     for (int s = 0; s < 3; s++) begin
       first = s * (BEATS + 1);
       coll_offer(first, first + BEATS - 1);
-      // BLOCKS: read in the cycle the block is counted (segments 0 and 2 one cycle later), written in segment 1
+      // BLOCKS read in the cycle of the count (segment 0), written then (1), read a cycle later (2)
       coll_choose(COLL_BLOCK_COUNTED + (s == 2 ? 1 : 0), COLL_REG_EDGE, 1'b1, x, p1);
       coll_release(first + BEATS - 1, x, $sformatf("collide_count: segment %0d", s));
       coll_wait_setup(p1, "BLOCKS");
@@ -390,7 +384,6 @@
     wait_taken(first + 2 * BEATS, 4 * SLOT, "collide_count: segment 4");
     wait_lane(8 * SLOT);
     release_beats(30);
-    out_before = out_idx;
     wait_lane(6 * SLOT);
     apb_expect(REG_BLOCKS, 32'd4, 32'hFFFF_FFFF, "blocks done with 47 free words");
     release_beats(1);
@@ -404,7 +397,6 @@
     apb_expect(REG_STATUS, 32'd1, FRAMING_MASK, "STATUS at the end");
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // APB accesses against each other and against the lane half's reset
 
   // two transfers back to back: the second setup phase in the cycle after the first PREADY
