@@ -277,7 +277,9 @@ gives where requests meet on one register, coefficient or resource. Each places 
 then offered so that it is taken at a chosen edge, which fixes the data slot's start (the edge
 after). An APB access is started so that its setup phase ends at the ``pclk`` edge whose sixth,
 seventh or eighth ``clk_lane`` edge (Registers, Timing in clk_lane) is the cycle aimed at. Each
-exact check was seen to fail with its aim moved by one cycle.
+check that turns on one cycle (a data slot's read of the bin, a data slot's first cycle, a count
+in the cycle of a read or write) was seen to fail with its aim moved by one cycle, and the write
+met by ``rst_n`` with the fall moved after L7.
 
 .. list-table::
    :header-rows: 1
