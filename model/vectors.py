@@ -21,13 +21,13 @@ opening with a comment line that names this command) and a README:
 
 cfg.hex: word 0 the format mark, 1 the number of input beats, 2 the number of phases, 8..31
 the run's own words (named in RUN_WORDS), and from word 32 eight words per phase: soft beats,
-blocks, first input beat, end of input (exclusive), mode, adapt, mu shift, LLR scale.
+blocks, first input beat, end of input (exclusive), mode, adapt, mu shift, LLR scale. The file
+has 256 words, or as many as its phases need.
 
 A phase is a stretch of traffic whose expected soft beats start from a known lane state: the
 start of the run, or the end of a reset. The expected beats come from model/lane.py, given the
-coefficient lag that the run's timing makes (section "Coefficient lag" there): 2 with the
-input saturated, 1 for the first block after the lane was idle and for blocks paced at one per
-1024 cycles.
+coefficient lag that the run's timing makes: 2 with the input saturated, 1 for the first
+block after the lane was idle and for blocks paced at one per 1024 cycles.
 """
 import argparse
 import difflib
@@ -42,6 +42,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from model import lane as lane_model      # noqa: E402
 from model import seed as seed_model      # noqa: E402
 from model import signal                  # noqa: E402
+from model import collision_vectors       # noqa: E402
 
 IQ_W = 9
 COMMAND = "python3 model/vectors.py"
@@ -50,6 +51,7 @@ OUT = os.path.join(ROOT, "tests", "cases", "bench")
 
 CFG_MAGIC = 0xBE4C0001
 CFG_WORDS = 256
+CFG_LIMIT = 1024        # the bench's cfg array
 PHASE_BASE = 32
 PHASE_STRIDE = 8
 BEATS = lane_model.BEATS_PER_BLOCK + 1
@@ -67,7 +69,7 @@ RUN_WORDS = {
     "framing": ["framing_errors", "blocks_done", "framing_errors_end"],
     "coef_apb": ["accesses_1", "accesses_2"],
     "mode_change": ["change_after_block", "new_mode", "idle_mode", "idle_at"],
-    "resets_min": ["segments"],
+    "resets_min": ["segments", "fifo_points", "presetn_blocks"],
     "full_scale": ["pause_at", "blocks_before"],
     "test_mode": ["idle_at", "blocks_before"],
 }
@@ -97,7 +99,7 @@ class Phase:
 
 
 class Case:
-    """A run's stimulus, its expected output and what the README says about it."""
+    """a run's stimulus and expected output"""
 
     def __init__(self, name, summary):
         self.name = name
@@ -111,7 +113,7 @@ class Case:
         self.lane = None
         self.extra = {}
 
-    # ---------------------------------------------------------------- the model
+    # model
 
     def start_lane(self, coefs, mode, adapt, mu=None, llr=None):
         self.lane = lane_model.Lane(IQ_W, lag=self.lag)
@@ -128,16 +130,16 @@ class Case:
         model.llr_scale = lane_model.DEFAULT_LLR_SCALE[IQ_W] if llr is None else llr
 
     def reset(self):
-        """rst_n: the lane's registers, framing and updates in flight go; the coefficients stay."""
+        """rst_n: the lane's registers, framing and updates in flight go; the coefficients stay"""
         self.lane.reset()
 
     def after_idle(self):
-        """The lane ran dry: every update lands, and the next block sees its predecessor's."""
+        """the lane ran dry: every update lands, and the next block sees its predecessor's"""
         self.lane.idle()
         self.lag[self.lane.processed] = 1
 
     def land_through(self, block):
-        """Every update of blocks up to this one lands now (time has passed its error slot)."""
+        """every update of blocks up to this one lands now (time has passed its error slot)"""
         model = self.lane
         if hasattr(model, "land_updates"):
             model.land_updates(block)
@@ -152,8 +154,7 @@ class Case:
         return phase
 
     def feed(self, phase, end, stop_after_block=None):
-        """Feed beats from the phase's end up to input index end (exclusive). Stops early once
-        the block numbered stop_after_block (in the model's count) has been processed."""
+        """feed beats up to input index end (exclusive), or until block stop_after_block is processed"""
         model = self.lane
         for index in range(phase.end, end):
             before = model.processed
@@ -170,10 +171,10 @@ class Case:
     def feed_to(self, phase, end):
         self.feed(phase, end)
 
-    # ---------------------------------------------------------------- files
+    # files
 
     def cfg_words(self):
-        words = [0] * CFG_WORDS
+        words = [0] * max(CFG_WORDS, PHASE_BASE + PHASE_STRIDE * len(self.phases))
         words[0] = CFG_MAGIC
         words[1] = len(self.beats)
         words[2] = len(self.phases)
@@ -183,7 +184,7 @@ class Case:
             base = PHASE_BASE + PHASE_STRIDE * p
             words[base:base + PHASE_STRIDE] = [len(phase.soft), len(phase.blk_last), phase.first, phase.end,
                                                phase.mode, int(phase.adapt), phase.mu, phase.llr]
-        if len(self.phases) > (CFG_WORDS - PHASE_BASE) // PHASE_STRIDE:
+        if len(words) > CFG_LIMIT:
             raise ValueError("too many phases")
         return words
 
@@ -220,7 +221,7 @@ class Case:
         return out
 
 
-# -------------------------------------------------------------------- streams
+# streams
 
 def seed_coefs():
     return seed_model.seed(IQ_W)
@@ -237,7 +238,7 @@ def error_power(record):
 
 
 def convergence_note(case, blocks, label):
-    """Mean decision-error power of the first and last four blocks of a stretch."""
+    """mean decision-error power of the first and last four blocks of a stretch"""
     power = [error_power(case.lane.blocks[b]) for b in blocks]
     head = float(np.mean(power[:4]))
     tail = float(np.mean(power[-4:]))
@@ -247,10 +248,7 @@ def convergence_note(case, blocks, label):
 
 
 def llr_sign_errors(case, stream, blocks):
-    """Hard-decision errors of blocks against the stream's bits, at the symbol alignment and
-    over the rotations that the carrier estimate cannot tell apart (180 degrees for OQPSK, which
-    also swaps I and Q at 90; 45-degree steps for 8PSK), whichever fits best. Returns (errors,
-    decisions, symbol offset)."""
+    """hard-decision errors against the stream's bits, best over the rotations the carrier estimate cannot tell apart"""
     llrs = np.concatenate([lane_model.soft_to_llrs(case.lane.blocks[b]["soft"]) for b in blocks])
     hard = (llrs < 0).astype(np.int64)
     if stream.mode == OQPSK:
@@ -280,7 +278,7 @@ def llr_sign_errors(case, stream, blocks):
     return best
 
 
-# -------------------------------------------------------------------- the runs
+# runs
 
 def run_stream(name, summary, segments, adapt=True, mode=None, llr=None):
     case = Case(name, summary)
@@ -345,14 +343,22 @@ def make_oqpsk_phase():
     return case
 
 
+HOLD_BLOCKS = 24         # stalls, phase 1: blocks paced into the last-beat hold
+
+
 def make_stalls():
     first = segment(PSK8, 8, seed=501, tau=1.0, channel=signal.DISPERSIVE)
     second = segment(PSK8, 6, seed=502, tau=-2.0, channel=signal.DISPERSIVE)
+    paced = segment(PSK8, HOLD_BLOCKS, seed=503, tau=0.5, channel=signal.DISPERSIVE)
     case = run_stream("stalls",
                       "8PSK, adaptation off, bursty input and a randomly stalled output. The output is held\n"
                       "low long enough that the FIFO fills and the input stops, and again after the first\n"
-                      "segment's last block while the input pauses, so that block waits for its own credit.",
+                      "segment's last block while the input pauses, so that block waits for its own credit.\n"
+                      "Phase 1 is a segment paced at one block per 600 to 700 cycles with the output\n"
+                      "draining, whose last beats fall into the last-beat hold.",
                       [first, second], adapt=False)
+    case.beats.extend(paced.beats)
+    case.feed_to(case.open_phase(case.phases[0].end), len(case.beats))
     case.words.update(pause_at=len(first.beats), pause_cycles=3000, hold_after_soft=2 * SOFT + 5,
                       hold_cycles=6000, last_hold_cycles=4000)
     return case
@@ -457,11 +463,7 @@ def make_framing():
     return case
 
 
-# The block schedule at full rate, in cycles after block m's data slot start D_m (the
-# specification, control and per-bin sections): slots are 256 cycles; a slot's position p is
-# on the forward transform's output, where u_coef port 1 reads its bin, at slot start + 273 + p;
-# an adapting error slot writes bin p back 7 cycles after its read and holds port 0 from its
-# c0 + 7 to c0 + 262, so an APB access lands in c0 + 263 at the earliest.
+# block schedule at full rate, cycles after block m's data slot start
 FO_OFFSET = 4 + 269
 WRITE_BACK = 7
 PORT0_FREE = 263
@@ -473,8 +475,7 @@ APB_DONE = 20            # and to PREADY, unblocked
 
 
 def access_window(kind, k):
-    """(target, lo, hi): when an access of this kind to bin k should land, and the bounds
-    inside which the model's order holds, in cycles after D_m."""
+    """(target, lo, hi) landing cycles after D_m of an access of this kind to bin k"""
     p = bitrev8(k)
     if kind == APB_WRITE_BEFORE_UPDATE:
         lo = max(DATA_NEXT + FO_OFFSET + p + 1, DATA_NEXT + FO_OFFSET + WRITE_BACK)
@@ -490,8 +491,7 @@ def access_window(kind, k):
 
 
 def check_schedule(accesses):
-    """The accesses can be made one after another, each landing inside its bounds, with the
-    port-0 holds of the adapting error slots (checked again by the bench as it runs)."""
+    """check that the accesses can land one after another inside their bounds"""
     free_at = -10 ** 9
     for kind, k, _, m, target, lo, hi in accesses:
         start = max(512 * m + target - APB_LAND, free_at)
@@ -508,10 +508,7 @@ def check_schedule(accesses):
 
 
 def make_coef_apb():
-    """Phase 0: seeding and every register with the lane idle (bench only). Phase 1: adaptation on
-    at mu 31, where the update reads and writes every bin but never moves it, with writes aimed at
-    the update of their own bin. Phase 2: adaptation on at the usual mu, with writes and reads
-    timed between the accesses to their bin, so that the model knows their order."""
+    """seeding with the lane idle, then accesses timed around each bin's update"""
     one = segment(OQPSK, 12, seed=1001, tau=1.0, channel=signal.DISPERSIVE)
     two = segment(OQPSK, 12, seed=1002, tau=-1.0, channel=signal.DISPERSIVE)
     case = Case("coef_apb",
@@ -613,6 +610,9 @@ def make_mode_change():
     return case
 
 
+FIFO_SWEEP_POINTS = 12   # the bench's points over a soft word's crossing, half a lane cycle apart
+
+
 def make_resets_min():
     streams = [segment(OQPSK if i % 2 == 0 else PSK8, 2, seed=1201 + i) for i in range(13)]
     case = Case("resets_min",
@@ -621,7 +621,14 @@ def make_resets_min():
                 "cycles of an APB write), with an access in the first cycle after each, and stream one\n"
                 "short segment (adaptation off) that must come out exactly. Phases 4 to 11 are each cut\n"
                 "by rst_n at its minimum length at a different cycle of a soft beat's crossing to\n"
-                "clk_fec; phase 12 must then come out whole.")
+                "clk_fec; phase 12 must then come out whole. The phases after it serve the sweeps of the\n"
+                "resets over a soft word's crossing.")
+    # the sweeps over a soft word's crossing: one-block OQPSK segments, each cut by rst_n or by both
+    # resets at a different point, then one saturated segment crossed by presetn alone
+    fifo_points = 2 * FIFO_SWEEP_POINTS + 2
+    streams += [segment(OQPSK, 1, seed=1301 + i) for i in range(fifo_points)]
+    presetn_blocks = 12
+    streams.append(segment(OQPSK, presetn_blocks, seed=1399, tau=-0.75))
     case.start_lane(seed_coefs(), OQPSK, False)
     for stream in streams:
         start = len(case.beats)
@@ -630,11 +637,14 @@ def make_resets_min():
         case.configure(stream.mode, False)
         phase = case.open_phase(start)
         case.feed_to(phase, len(case.beats))
-    case.words["segments"] = len(streams)
+    case.words.update(segments=13, fifo_points=fifo_points, presetn_blocks=presetn_blocks)
+    case.notes.append(f"Phases 13 to {12 + fifo_points}: one block each, cut by rst_n alone ({FIFO_SWEEP_POINTS}"
+                      f" points), by both resets ({FIFO_SWEEP_POINTS} points) and by each with the FIFO full. "
+                      f"Phase {13 + fifo_points}: {presetn_blocks} blocks crossed by presetn alone.")
     return case
 
 
-# -------------------------------------------------------------------- full-scale and degenerate blocks
+# full-scale and degenerate blocks
 
 STEP = signal.STEP
 IDENTITY = (np.full(256, 2048, dtype=np.int64), np.zeros(256, dtype=np.int64))
@@ -642,7 +652,7 @@ PULSE_SUM_LIMIT = 16     # |S| at the CORDIC's input, LSB, for a pulse block
 
 
 def stream_beats(samples, n_blocks, tau=0):
-    """Complex 8-bit samples of a segment to beats: blocks of 256 overlapping by 64."""
+    """complex 8-bit samples of a segment to beats: blocks of 256 overlapping by 64"""
     beats = []
     for b in range(n_blocks):
         beats.append(signal.header_word(tau, b == 0))
@@ -655,9 +665,7 @@ def segment_length(n_blocks):
 
 
 def pulse_samples(n_blocks, rng):
-    """Silence with one to four pairs of pulses in each block's valid part. A pair is a pulse of
-    amplitude a on an axis and one of a / sqrt(2) on each part on a diagonal, so that their
-    fourth powers, +a^4 and -a^4, cancel."""
+    """silence with one to four pairs of pulses in each block's valid part"""
     samples = np.zeros(segment_length(n_blocks), dtype=complex)
     for b in range(n_blocks):
         pairs = int(rng.integers(1, 5))
@@ -682,18 +690,14 @@ def tone_samples(n_blocks, cycles_per_block, phase):
 
 
 def block_input(samples, b):
-    """The forward transform's input of block b of a segment."""
+    """the forward transform's input of block b of a segment"""
     part = samples[STEP * b:STEP * b + signal.BLOCK]
     shift = IQ_W - 8
     return (np.real(part).astype(np.int64) << shift), (np.imag(part).astype(np.int64) << shift)
 
 
 def make_full_scale():
-    """Blocks outside the signal model, with adaptation off and the LLR scale at 1 so that the
-    soft decisions stay linear over the whole sample range. Coefficients 1.0 in every bin:
-    pulse blocks, whose power sum is a few LSB, and blocks of noise and tones at the input's full
-    scale, which saturate the forward transform. Then coefficients of gain 1.2 to 3.5 at random
-    phases and more full-scale noise, which drives the per-bin product into both clamps."""
+    """blocks outside the signal model, with adaptation off and the llr scale at 1"""
     from model import carrier, fft, perbin
     rng = np.random.default_rng(1501)
     n_pulse, n_noise, n_gain = 24, 6, 12
@@ -782,6 +786,8 @@ RUNS = {
     "resets_min": make_resets_min,
     "test_mode": make_test_mode,
 }
+
+collision_vectors.register(sys.modules[__name__])
 
 
 def build(name):
