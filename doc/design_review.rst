@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before the RTL was written, by reading the requirements and the plan
 and working concrete cases through it. Nothing was run in the review itself. Findings DR-1 to
 DR-11 came from the first round on the architecture. Findings SR-1 to SR-5 came from a second
-round on the same plan, after the first round's fixes. Each row gives the failing case, its
+round on the same plan, after the first round's fixes. LR-1 came from the first simulations,
+and FR-1 to FR-5 from a review of the floorplan change that closed DR-10 and DR-11. Each row gives the failing case, its
 severity, the fix as built and the bench run or flow result that shows it closed. The runs are
 those of the top-level testbench (see the test plan in the specification) unless a flow stage
 is named.
@@ -87,16 +88,21 @@ First round
    * - DR-10
      - A ``clk_lane`` sink 4.5 mm from the pin gives 3.63 ns of insertion against 3.5 ns.
      - Serious
-     - Macro rows packed from the south, lane logic below about 2 mm, clock gates cloned
-       per macro row.
-     - The clock report script on the lane tree after clock tree synthesis. Open: 3.58 ns and
-       0.68 ns at ss on the release layout of e2daf7a, with the project's clock script.
+     - Macro rows packed from the south and lane logic kept south of 2.15 mm. The first
+       layouts with the pin at the south-west corner reached 3.58 ns and 0.68 ns, so the
+       floorplan was changed further (FR-1 to FR-5): the ``clk_lane`` pin stands level with
+       the middle of the lane's logic at 760 um, the root mux takes the pin's wire directly,
+       the return path has a logic band between the macro columns, and an engine gate with
+       many or widely spread sinks is copied.
+     - The clock report script on the release layout: 3.321 ns and 0.423 ns at ss, 1.894 and
+       0.279 at tt, 1.323 and 0.239 at ff.
    * - DR-11
      - Insertion and skew of ``scan_clk`` were undefined over three trees.
      - Serious
-     - Limits per tree in both modes, from the pin that drives the tree.
-     - The clock report script in ``shift``. The ``clk_fec`` and ``pclk`` trees meet
-       (2.61 and 2.53 ns); the lane tree takes 3.94 ns, open (release layout of e2daf7a).
+     - Limits per tree in both modes, from the pin that drives the tree. ``scan_clk`` enters
+       within 0.3 mm of the lane's root mux.
+     - The clock report script in ``shift`` on the release layout: lane tree 3.424 ns and
+       0.423 ns at ss, ``clk_fec`` 2.695 and 0.046, ``pclk`` 2.495 and 0.123.
 
 Second round
 ------------
@@ -186,3 +192,66 @@ first and second rounds.
        last-beat times with the hold obeyed and ignored, blocks paced at every even interval
        from 130 to 1,500 cycles, at most 1,084) and the ``intake`` unit test. Runs ``workload``
        (512, 1,089 at the port) and ``mode_change`` (1,089).
+
+Floorplan change
+----------------
+
+After the first full layout missed the lane tree's limits, the floorplan was changed: pins
+packed from 760 um with ``clk_lane`` level with the middle of the lane's logic, ``scan_clk`` in
+the test group beside it, a 200 um logic band between the macro columns, the outline north of
+2,147 um left empty, and engine gates copied by sink count and spread. The change was reviewed
+by reading the specification, the scripts and the placed and routed database, before it was
+adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - FR-1
+     - The trial reviewed still missed the lane tree's limits at clock tree synthesis (3.52 to
+       3.59 ns, skew 0.71 ns), and its branches ended 0.35 ns apart before any leaf skew.
+     - Serious
+     - Branch balancing with a finer delay step (``clkbuf_2``), gates copied by the spread of
+       their sinks as well as their count, and the slew repaired in the ECO.
+     - The clock report script on the release layout in both modes at ss, tt and ff (DR-10,
+       DR-11), and the sign-off's slack and electrical checks.
+   * - FR-2
+     - The ``clk_lane`` pin leaves the south-west corner (now at 760 um), ``scan_clk`` leaves the
+       north end (now at 1,257 um), and the APB and ``pclk`` logic lies beside row C, against
+       what the plan and the specification said.
+     - Serious
+     - The specification gives the new positions (Floorplan, Pins). The spine taps the pins in
+       the same order from the south, and their positions along the edge were always free. The
+       pin file and the committed LEF give each pin's position.
+     - The floorplan check in CI (pin order and edge), and the sign-off's rebuilt check of the
+       pin file and LEF.
+   * - FR-3
+     - ``scan_clk`` stood first in the test group, which breaks the order of the test group in
+       the pin table, and the floorplan check had been changed to that order.
+     - Minor
+     - The test group is ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``,
+       in the table's order. ``scan_clk`` still enters 206 um from the lane mux, without a
+       trunk.
+     - The floorplan check in CI, which fails on the earlier order.
+   * - FR-4
+     - The proposal counted 190 pins and a 610 um pin window. There are 189 pins, from 759.9 to
+       1,343.3 um.
+     - Minor
+     - Figures corrected in the specification.
+     - The pin file.
+   * - FR-5
+     - The sample and soft output registers are up to 481 um and 436 um from their pins.
+     - Minor
+     - None. The soft output keeps +0.47 ns of setup at ss in func and +0.37 ns of hold at ff in
+       shift in the reviewed trial, and the sign-off's slack check passes in both modes.
+     - The sign-off's slack check on the release layout.
+
+The review found no fault in the area (36% of the free area south of 2,147 um, at most 51% in
+the west strip beside row A), pin access and routing (no overflowed gcell edge, no router or
+antenna violation), hold (buffers 1.6% of cell area), the copied gates (sign-off's equivalence
+of the final netlist passes with them) or IR drop (0.07% per rail).

@@ -113,12 +113,15 @@ reset synchronisers are bypassed and the SRAM chip selects are held off. In ``fu
 pins are 0 and ``scan_out`` is constant 0.
 
 The limits on insertion and skew apply to each tree in both modes, from the pin that drives
-the tree. In ``shift`` that pin is ``scan_clk`` at the north end of the west edge, so its route
-to the lane tree's root counts against the lane tree's 3.5 ns. Arrival differences between
+the tree. In ``shift`` that pin is ``scan_clk``, so its route to the lane tree's root counts
+against the lane tree's 3.5 ns. Both ``clk_lane`` and ``scan_clk`` enter within about 0.3 mm of
+the lane's root multiplexer, which therefore takes the pin's wire without a trunk. Arrival differences between
 trees are hops between scan chains, covered by lockup latches and the hold check, not skew.
 
 The lane's clock gates are the kit's ``sky130_fd_sc_hd__sdlclkp``, one per engine and macro
-row, enabled by ``lane_seq`` and forced on by ``test_mode | scan_en``. Each macro is clocked
+row, enabled by ``lane_seq`` and forced on by ``test_mode | scan_en``. The layout copies a gate
+whose sinks number over 1,100 or spread over a box of more than 1,000 um half-perimeter. Each
+copy shares the gate's inputs and takes a part of its sinks by place. Each macro is clocked
 from the gate of the engine that uses its port, on the same branch as the flop that captures
 its read data.
 
@@ -136,10 +139,15 @@ Floorplan
 The outline is a 2:1 rectangle with its long edge on the west, against the spine. Its core is
 sized from the first synthesis for 45% utilisation, as (cell area + macro area) / 0.45. All pins
 are on the west edge in the spine's tap order from the south: ``clk_lane`` and ``rst_n``, the
-sample input, the soft output, ``clk_fec``, APB, ``pclk``, test.
+sample input, the soft output, ``clk_fec``, APB, ``pclk``, test (``test_mode``, ``scan_en``,
+``scan_clk``, ``scan_in``, ``scan_out``). The 189 pins are on met3 at a 2.72 um pitch with
+12 um between groups, from 759.9 um (``clk_lane``) to 1,343.3 um, so that the lane's clock pin
+stands level with the middle of its logic. ``scan_clk`` is at 1,256.3 um. The pin file gives
+every position.
 
-The macros stand in four rows of two, packed from the south so that every ``clk_lane`` sink
-lies within about 3.4 mm of the ``clk_lane`` pin. The data flow makes a U. It runs up the west
+The macros stand in four rows of two, packed from the south, with row D's top edge at
+1,946.6 um. The placer leaves the outline north of 2,146.6 um empty, so that every ``clk_lane``
+sink lies within about 2.8 mm of the lane's root. The data flow makes a U. It runs up the west
 column through the forward transform, across the north row through the per-bin stage and the
 update, and down the east column through the inverse transform to the carrier and the output.
 
@@ -164,11 +172,11 @@ update, and down the east column through the inverse transform to the carrier an
 
 The macros' pins are on all four edges and the macros obstruct met1 to met4, which is all that
 signals may use. Every macro therefore has a channel on every side. The channels along both long
-edges of each row are at least 60 um wide, and those between the two macros of a row and from
-the east edge at least 40 um.
-Macro top edges lie 0.8 um above a multiple of 6.9 um. North of row D lie the APB slave, the
-``pclk`` logic and the test logic, by their pins. The I/O flops hold a strip along the west
-edge.
+edges of each row are at least 60 um wide (80 um between rows), and the channel east of the east
+column is 40 um. Between the two macros of each row lies a 200 um band that holds the return
+path's logic beside its macros. The west strip is 172 um wide beside the 512x32 macros and 375 um
+beside the others. Macro top edges lie 0.8 um above a multiple of 6.9 um. The APB slave, the
+``pclk`` logic and the test logic lie by their pins on the west strip.
 
 The power grid has met1 rails and met4 and met5 straps. Met5 crosses the macros to reach their
 met4 supply pins. Signals are routed on met1 to met4 only.
