@@ -63,5 +63,29 @@ views-commit: views
 	mkdir -p $(CURDIR)/views
 	cp $(addprefix $(VIEWS)/demod_lane.,pins.csv lef $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(m).$(c).lib))) $(CURDIR)/views/
 
-check-views: views
+# The check's own sessions (tools/views_check.tcl): flat timing of the sampled ports, and the
+# constraint commands of the sign-off SDC and of each written view, for scripts/check_views.py.
+CHECK_DIR    := $(VIEWS)/check
+CHECK_SCRIPT := $(CURDIR)/tools/views_check.tcl
+CHECK_RUN = laypnr -exit $(CHECK_SCRIPT) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+define view_check
+$(CHECK_DIR)/flat.$(1).$(2).json: $(VIEWS)/demod_lane.$(VIEW_RC_$(2)).spef $(VIEWS)/demod_lane.pins.csv $(VIEWS)/demod_lane.lef $(SDC_FILE) $(CHECK_SCRIPT)
+	@mkdir -p $(CHECK_DIR)
+	$$(VIEW_SESSION) VIEW_MODE=$(1) VIEW_CORNER=$(2) CHECK_STEP=flat CHECK_OUT=$$@ \
+	  CHECK_PORTS="$$$$(python3 $(CURDIR)/scripts/check_views.py --sample $(1) $(VIEWS))" $$(CHECK_RUN)
+
+$(CHECK_DIR)/signoff.$(1).$(2).sdc.txt: $(VIEWS)/demod_lane.$(VIEW_RC_$(2)).spef $(SDC_FILE) $(CHECK_SCRIPT)
+	@mkdir -p $(CHECK_DIR)
+	$$(VIEW_SESSION) VIEW_MODE=$(1) VIEW_CORNER=$(2) CHECK_STEP=constraints CHECK_SDC=$(SDC_FILE) CHECK_OUT=$$@ $$(CHECK_RUN)
+
+$(CHECK_DIR)/view.$(1).$(2).sdc.txt: $(VIEWS)/demod_lane.$(1).$(2).sdc $(CHECK_SCRIPT)
+	@mkdir -p $(CHECK_DIR)
+	$$(VIEW_SESSION) VIEW_MODE=$(1) VIEW_CORNER=$(2) CHECK_STEP=constraints CHECK_SDC=$$< CHECK_OUT=$$@ $$(CHECK_RUN)
+endef
+$(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(eval $(call view_check,$(m),$(c)))))
+
+CHECK_FILES := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(addprefix $(CHECK_DIR)/,flat.$(m).$(c).json signoff.$(m).$(c).sdc.txt view.$(m).$(c).sdc.txt)))
+
+check-views: views $(CHECK_FILES)
 	python3 $(CURDIR)/scripts/check_views.py $(VIEWS) $(FINAL_DEF)
