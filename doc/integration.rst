@@ -60,6 +60,80 @@ rebuild by the sign-off. ``make views-commit`` renews them and ``make check-view
 views against the layout. The committed views come from the routed layout of the release run
 of e2daf7a (RELEASE-RUN: commit and command of the final layout to be filled in).
 
+``make check-views`` also holds each view against the layout it was written from. The LEF must
+match the die and the pin file. Each timing model is compared with flat timing of the routed
+layout in the same mode and corner, with that corner's SPEF, at the first, middle and last port
+of each interface and at one input and one output of each. Inputs are compared by their setup
+and hold constraints at the port's slew from the ``buf_4`` driver, and outputs by their
+clock-to-output delay at the 20 fF load, with the constraints' 5% derate applied to the model's
+delay arcs as the chip applies it. The tolerance is 20 ps, under half the 50 ps hold uncertainty
+of every port budget. Each resolved SDC is compared with the sign-off constraints read in its
+mode on the same layout, constraint by constraint (clocks, uncertainty, case analysis, port
+delays with their reference clock and pin, exceptions, derates, transition limit, loads and
+driving cells). On the current layout every SDC matches, and the largest differences between
+model and flat timing are these:
+
+.. list-table:: Largest difference between the timing model and flat timing, ps
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Mode, corner
+     - Sample
+     - Soft
+     - APB
+     - Test
+     - Resets
+     - Arcs
+     - SDC
+   * - ``func`` ss
+     - 8.1
+     - 5.4
+     - 12.1
+     - untimed
+     - untimed
+     - 44
+     - equal
+   * - ``func`` tt
+     - 4.1
+     - 5.8
+     - 6.6
+     - untimed
+     - untimed
+     - 44
+     - equal
+   * - ``func`` ff
+     - 1.4
+     - 1.3
+     - 8.7
+     - untimed
+     - untimed
+     - 44
+     - equal
+   * - ``shift`` ss
+     - 8.2
+     - 7.2
+     - 14.3
+     - 8.6
+     - 9.2
+     - 64
+     - equal
+   * - ``shift`` tt
+     - 3.2
+     - 3.7
+     - 7.0
+     - 7.5
+     - 4.2
+     - 64
+     - equal
+   * - ``shift`` ff
+     - 1.0
+     - 1.7
+     - 5.9
+     - 3.9
+     - 4.1
+     - 64
+     - equal
+
 Outline and pins
 ----------------
 
