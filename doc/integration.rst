@@ -58,7 +58,7 @@ written without the clock pins' driving cell, which the chip's own tree replaces
 the LEF and the six timing models are also kept in ``views/`` and are compared with every
 rebuild by the sign-off. ``make views-commit`` renews them and ``make check-views`` checks the
 views against the layout. The committed views come from the routed layout of the release run
-of e2daf7a (RELEASE-RUN: commit and command of the final layout to be filled in).
+of v1.0 (``make signoff`` on a clean checkout).
 
 ``make check-views`` also holds each view against the layout it was written from. The LEF must
 match the die and the pin file. Each timing model is compared with flat timing of the routed
@@ -143,8 +143,10 @@ rows and channels inside it are given in the specification under Floorplan. Sign
 the block use met1 to met4, and its power grid uses met4 and met5. The chip reaches the block
 at its pins and joins its grid on met5.
 
-The 190 pins lie on met3 on the west edge, 4.08 um apart, in the spine's tap order from the
-south. Within a group they follow the order of the table, buses from bit 0 up.
+The 189 pins lie on met3 on the west edge, 2.72 um apart with 12 um between groups, in the
+spine's tap order from the south. Within a group they follow the order of the table, buses from
+bit 0 up. The block starts at 759.90 um so that ``clk_lane`` stands level with the middle of the
+lane's logic, and ``scan_clk`` (1,256.30 um) enters near it too.
 
 .. list-table:: Pin groups from the south
    :header-rows: 1
@@ -156,42 +158,37 @@ south. Within a group they follow the order of the table, buses from bit 0 up.
      - Pins
    * - lane
      - ``clk_lane``, ``rst_n``
-     - 40.00
+     - 759.90
      - 2
    * - sample
      - ``s_valid``, ``s_ready``, ``s_data[0:31]``
-     - 60.00
+     - 777.58
      - 34
    * - soft
      - ``m_valid``, ``m_ready``, ``m_data[0:31]``
-     - 260.00
+     - 881.62
      - 34
    * - fec
      - ``clk_fec``
-     - 410.00
+     - 986.34
      - 1
    * - apb
      - ``paddr[0:11]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[0:31]``,
        ``prdata[0:31]``, ``pready``, ``pslverr``, ``presetn``
-     - 2,060.00
-     - 83
+     - 1,001.30
+     - 82
    * - pclk
      - ``pclk``
-     - 2,420.00
+     - 1,235.90
      - 1
    * - test
-     - ``test_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
-     - 2,980.64
-     - 34
-   * - scan
-     - ``scan_clk``
-     - 3,130.64
-     - 1
+     - ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in[0:15]``,
+       ``scan_out[0:15]``
+     - 1,250.86
+     - 35
 
-The sample and soft groups face the south macro row, which holds the intake buffer and, beside
-the symbol memory, the soft-decision FIFO. The APB group lies north of the macros next to its
-``pclk`` logic, and the test pins and ``scan_clk`` end at the north corner. The pin file gives
-each pin's final position.
+The last pin (``scan_out[15]``) is at 1,343.34 um. The I/O registers lie in the west strip
+behind their pins. The pin file gives each pin's final position.
 
 Clocks
 ------
@@ -212,26 +209,26 @@ lane has no divider and no port on the ADC clock. ``clk_fec`` comes from the dec
      - Measured insertion and skew
    * - ``clk_lane``
      - 12.5 ns
-     - south end
+     - 759.90 um
      - 3.5 ns
      - 0.6 ns
-     - 3.58 ns and 0.68 ns at ss in ``func``, 3.94 ns from ``scan_clk`` in
-       ``shift`` (release run of e2daf7a)
+     - 3.321 ns and 0.423 ns at ss in ``func``, 3.424 ns and 0.423 ns from
+       ``scan_clk`` in ``shift`` (release run of v1.0)
    * - ``clk_fec``
      - 11.111 ns
-     - 410 um
+     - 986.34 um
      - 3.0 ns
      - 0.5 ns
-     - 1.85 ns and 0.09 ns at ss in ``func``, 2.61 ns in ``shift``
+     - 2.328 ns and 0.046 ns at ss in ``func``, 2.695 ns in ``shift``
    * - ``pclk``
      - 40 ns
-     - 2,420 um
+     - 1,235.90 um
      - 3.0 ns
      - 0.5 ns
-     - 2.30 ns and 0.07 ns at ss in ``func``, 2.53 ns in ``shift``
+     - 2.270 ns and 0.123 ns at ss in ``func``, 2.495 ns in ``shift``
    * - ``scan_clk``
      - 50 ns
-     - north end
+     - 1,256.30 um
      - each tree's own
      - each tree's own
      - see the three trees
@@ -244,7 +241,8 @@ its own trees against them.
 
 The macros hang on the register tree of ``clk_lane``, not on a separate macro tree. Eight
 clock gates (``sky130_fd_sc_hd__sdlclkp``) below the lane's root stop the engines between
-slots, one for each engine and one more for each transform's second macro row.
+slots, one for each engine and one more for each transform's second macro row. The layout copies
+a gate whose sinks are many or widely spread, and each copy drives a part of them.
 
 Scan clocking
 ~~~~~~~~~~~~~
@@ -252,11 +250,11 @@ Scan clocking
 Each functional clock passes a root multiplexer, a kit ``mux2`` cell, where ``scan_clk``
 replaces it while ``test_mode`` is 1. Every tree hangs below its multiplexer, so that its
 insertion and skew are measured from one fixed cell in both modes. The limits apply to each
-tree in both modes, from the pin that drives the tree. In ``shift`` that pin is ``scan_clk``,
-which enters 3.1 mm north of ``clk_lane``, so its route down to the lane tree's multiplexer
-counts against the lane tree's 3.5 ns. The project's clock tree script therefore places each
-multiplexer in the west strip where the longer of its two routes, from either pin to the
-tree's farthest sink, is shortest.
+tree in both modes, from the pin that drives the tree. In ``shift`` that pin is ``scan_clk``, so
+its route to the lane tree's multiplexer counts against the lane tree's 3.5 ns. The project's
+clock tree script places each multiplexer in the west strip where the longer of its two routes,
+from either pin to the tree's farthest sink, is shortest. The lane's multiplexer stands at
+1,050 um, within 300 um of both pins, and takes their wires without a trunk.
 
 Arrival differences between trees are hops between chains, not skew. A chain that passes from
 one tree to another does so through a lockup latch (``sky130_fd_sc_hd__dlxtn``), with the lane
@@ -380,16 +378,14 @@ Known limitations
 * The timing offset is specified for ``abs(tau)`` of 16 samples at most.
 * Only ``func`` and ``shift`` are timed. A capture cycle on ``scan_clk`` is not constrained.
 
-Open items
-----------
+Sign-off
+--------
 
-The figures below come from the release run of commit e2daf7a: ``make signoff`` on a clean
-checkout, which rebuilt the lane from the RTL to GDS and ran the sign-off command and the
-project's measurement scripts. The sign-off verdict was SIGNOFF FAIL, with 28 checks passed and
-``slack`` and ``record`` failed. An earlier release run of commit f4ac451, with the flow's own
-tree builder, failed setup only on four ``scan_in`` paths in ``func`` and had a lane tree of
-4.60 ns and 1.95 ns. Figures that rest on the SRAMs' typical-only models are
-estimates.
+The figures below come from the release run of v1.0: ``make signoff`` on a clean checkout, which
+rebuilt the lane from the RTL to GDS, ran the sign-off command with ``--record`` and then the
+project's measurement scripts. The verdict was SIGNOFF PASS with 30 checks passed (frozen, levels,
+faults and record not applicable), and all nine measurement checks passed. Figures that rest on
+the SRAMs' typical-only models are estimates.
 
 .. list-table:: Targets and results
    :header-rows: 1
@@ -400,35 +396,38 @@ estimates.
      - Result
    * - Sign-off in ``func`` and ``shift``
      - SIGNOFF PASS
-     - SIGNOFF FAIL: ``slack`` (below) and ``record``
+     - SIGNOFF PASS
    * - Setup at ss, tt and ff after routing
      - no negative slack
-     - met: worst +0.050 ns at ss, +2.13 ns at tt, +3.01 ns at ff
-   * - Hold at ss, tt and ff
+     - worst +0.518 ns at ss (``m_data[20]`` output), +2.532 ns at tt, +3.259 ns at ff
+   * - Hold at ss, tt and ff, both modes
      - no negative slack
-     - ``func`` least +0.121 ns (ff); ``shift`` -0.141 ns at ff on the soft outputs (below);
-       +0.245 ns at tt by the project's script
+     - least +0.124 ns at ff (``u_ffi_dl64`` data input); output hold in ``shift`` at ff
+       +0.345 ns (``m_valid``); +0.255 ns at tt by the project's script
    * - Hold margin at the SRAM inputs at tt and ff (estimate)
      - 0.1 ns at least
-     - least 0.225 ns
+     - least 0.231 ns
    * - Hold buffers
      - under 8% of standard-cell area
-     - 1.68%
+     - 1.52%
    * - ``clk_lane`` tree insertion and skew, both modes
      - 3.5 ns and 0.6 ns
-     - missed: 3.58 ns and 0.68 ns at ss (3.94 ns in ``shift``)
+     - 3.321 ns and 0.423 ns at ss (3.424 ns and 0.423 ns in ``shift``)
    * - ``clk_fec`` and ``pclk`` trees, both modes
      - 3.0 ns and 0.5 ns
-     - met: 1.85 ns and 2.30 ns, skew 0.09 ns and 0.07 ns (2.61 ns and 2.53 ns in ``shift``)
+     - 2.328 ns and 2.270 ns, skew 0.046 ns and 0.123 ns (2.695 ns and 2.495 ns in ``shift``)
    * - Outline
      - 2:1 rectangle
-     - die 1,585.62 um by 3,160.64 um
+     - die 1,585.62 um by 3,160.64 um, core aspect 2.0004
    * - Starting utilization
      - 45%
-     - 44.4% from synthesis, 45.6% after the scan swap
+     - 45.51%
    * - Static IR drop per rail (estimate)
      - 3%
-     - 0.05% (0.93 mV), the grid fed over the block's supply pins
+     - 0.052% (0.93 mV), the grid fed over the block's supply pins
+   * - Power at tt on the workload run (estimate)
+     - none
+     - 154.4 mW
    * - DRC, LVS and antennas
      - clean
      - clean
@@ -443,14 +442,13 @@ estimates.
      - 506
    * - Scan shift through all 16 chains
      - every bit out as shifted in
-     - passes on the routed netlist
+     - passes on the routed netlist (9,036 flops)
 
-Work that the hand-off still needs:
+Limitations for the hand-off:
 
-* The lane tree misses its insertion and skew limits by about 0.08 ns each at ss, and its
-  insertion from ``scan_clk`` in ``shift`` is 3.94 ns. Its sinks lie about 2 mm from the root with
-  four fan-out stages beyond.
-* The soft outputs miss their ``shift`` hold budget at ff by 0.141 ns. The budget counts from
-  ``scan_clk``'s mean arrival, which the lane tree sets after the ``clk_fec`` tree.
+* The SRAMs have a typical view only. Their timing, the SRAM hold margin, IR drop and power are
+  estimates.
 * The SDC takes its port budgets through the sign-off command's helper. The hand-off views carry
   a resolved SDC per mode and corner, written by ``make views``.
+* The timing models' clock-to-output arcs carry no derate. The chip applies its own 5% to them as
+  to any cell.

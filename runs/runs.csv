@@ -13,3 +13,6 @@ route-01,gds,9,55192,601229,46.7,-,-,-,-,-0.782,294,-,0,route-01.rst
 route-02,gds,9,55691,604619,46.7,0.925,0.000,0.073,0.000,-0.113,237,-,0,route-02.rst
 release-01,signoff,9,54619,590206,45.6,-2.902,-10.5,met,0.000,+0.011,-,-,0,release-02.rst
 release-02,signoff,9,55691,604619,45.6,+0.050,0.000,met,0.000,-0.141,-,-,0,release-02.rst
+cts-04a,cts,9,-,-,-,-,-,-,-,-,-,-,-,cts-04.rst
+cts-04b,gds,9,-,-,45.5,+0.518,0.000,met,0.000,+0.124,-,-,0,cts-04.rst
+release-03,signoff,9,47835,607088,45.5,+0.518,0.000,met,0.000,+0.124,-,-,0,release-03.rst

@@ -8,61 +8,59 @@ log-likelihood ratios per symbol through an asynchronous FIFO. Eight SRAM macros
 the intake buffer, the transforms' two longest delay lines each, the coefficients, two blocks'
 spectra and the symbols awaiting derotation.
 
-![Routed layout, release run of e2daf7a](runs/release-02.png)
+![Routed layout of the release run of v1.0](runs/release-03.png)
 
-The lane is **not signed off**. The release run from a clean checkout of commit `e2daf7a`
-(`make signoff JOBS=8`, which rebuilt the lane from the RTL to GDS, ran the sign-off command and
-then the project's measurement scripts; figures below unless a row says otherwise) gave
-`SIGNOFF FAIL` with 28 checks passed and two failed: `slack` (the soft outputs' hold in shift
-at the fast corner) and `record` (no recorded figures yet). The open items are listed in
-`signoff/pending` and below.
+The lane is **signed off**. The release run of v1.0 (`make signoff JOBS=8` on a clean
+checkout, which rebuilt the lane from the RTL to GDS, ran the sign-off command with `--record`
+and then the project's measurement scripts) gave `SIGNOFF PASS` with 30 checks passed (frozen,
+levels, faults and record not applicable), and all nine measurement checks passed. The figures
+below come from that run. Those that rest on the SRAMs' typical-only models are estimates.
 
 | Target | Requirement | Result | Status |
 |---|---|---|---|
-| clk_lane, clk_fec, pclk setup, func, with OCV | 12.5, 11.111, 40 ns, 3% uncertainty | worst +0.050 ns at ss, +2.13 tt, +3.01 ff | met |
-| shift (scan_clk 20 MHz) setup | 50 ns | +18.97 ns at ss | met |
-| hold, func, ss / tt / ff | no negative slack | +0.543 / +0.244 / +0.121 ns | met |
-| hold, shift, ss / tt / ff | no negative slack | +0.563 / +0.244 / -0.141 ns (33 soft-output ports) | open |
-| hold at tt (project script) | >= 0 | +0.245 ns | met |
-| SRAM inputs' extra hold at tt and ff (estimate) | 0.1 ns beyond 50 ps | least 0.225 ns | met |
-| hold buffers | under 8% of cell area | 1.68% | met |
-| lane tree insertion / skew | 3.5 ns / 0.6 ns | 3.58 ns / 0.68 ns at ss (3.94 ns from scan_clk in shift) | open |
-| clk_fec, pclk trees insertion / skew | 3.0 ns / 0.5 ns | 1.85, 2.30 ns / 0.09, 0.07 ns (shift 2.61, 2.53 ns) | met |
-| outline and starting utilisation | 2:1, 45% | 1,585.6 x 3,160.6 um die; 44.4% from synthesis, 45.6% after scan | met |
+| clk_lane, clk_fec, pclk setup, func, with OCV | 12.5, 11.111, 40 ns, 3% uncertainty | worst +0.518 ns at ss, +2.532 tt, +3.259 ff | met |
+| shift (scan_clk 20 MHz) setup | 50 ns | +18.109 ns at ss | met |
+| hold, func, ss / tt / ff | no negative slack | +0.581 / +0.248 / +0.124 ns | met |
+| hold, shift, ss / tt / ff | no negative slack | +0.581 / +0.248 / +0.124 ns (outputs +0.345 ns at ff) | met |
+| hold at tt (project script) | >= 0 | +0.255 ns | met |
+| SRAM inputs' extra hold at tt and ff (estimate) | 0.1 ns beyond 50 ps | least 0.231 ns | met |
+| hold buffers | under 8% of cell area | 1.52% | met |
+| lane tree insertion / skew, func | 3.5 ns / 0.6 ns | 3.321 ns / 0.423 ns at ss | met |
+| lane tree insertion / skew, shift | 3.5 ns / 0.6 ns | 3.424 ns / 0.423 ns at ss | met |
+| clk_fec, pclk trees insertion / skew | 3.0 ns / 0.5 ns | 2.328, 2.270 ns / 0.046, 0.123 ns (shift 2.695, 2.495 ns) | met |
+| outline and starting utilisation | 2:1, 45% | 1,585.62 x 3,160.64 um die, core aspect 2.0004; 45.51% | met |
 | layers | signals met1-met4, grid met4-met5 | as required | met |
-| static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.05% (0.93 mV), fed over the block's supply pins | met |
-| DRC, LVS, antennas, routing | clean | clean, 0 router violations, metal fill in | met |
+| static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.052% (0.93 mV), fed over the block's supply pins | met |
+| DRC, LVS, antennas, routing | clean | clean, metal fill in | met |
 | block interval (bench) | 512 cycles | 512 | met |
 | last sample to first soft decision (bench) | 1,100 cycles | 1,089 at the port (worst over runs) | met |
 | update lead (bench) | at least 1 cycle | 506 | met |
-| cells | about 40,000 | 47,947 synthesised at IQ_W 9, the width nearest 40,000; 55,691 placed | noted |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.9% lines, 99.9% branches; 26 of 30, 18 of 20 | met |
+| cells | about 40,000 | 47,584 synthesised at IQ_W 9, the width nearest 40,000 | noted |
+| coverage, mutants | 90%; 85% and 70% | 99.9% lines, 99.9% branches; 26 of 30, 18 of 20 | met |
 | gate-level bench, equivalence, crossings | pass | gatesim, equiv, rtl and crossings pass | met |
 | scan | 16 chains, every flop | 16 chains of 9,036 flops flush on the routed netlist | met |
+| power at tt, workload run (estimate) | none | 154.4 mW | noted |
 
 Trial synthesis gave 47,880 standard cells at IQ_W 9, 50,298 at 10, 54,624 at 11 and 57,417
 at 12 (`make synth IQ_W=N`, see `runs/synth-01.rst`). IQ_W 9 comes nearest 40,000 cells and is
 still 20% over; the count is stated, and no function was cut or padded to move it.
 
-Open items:
+The lane tree met its limits after the floorplan change recorded in `runs/cts-04.rst`: the
+`clk_lane` pin stands level with the middle of the lane's logic, `scan_clk` enters beside it,
+the return path has a logic band between the macro columns, and widely spread engine gates are
+copied. The review of that change is in `doc/design_review.rst` (FR-1 to FR-5).
 
-- The lane tree misses its limits by 0.08 ns of insertion and 0.08 ns of skew at ss (3.94 ns in
-  shift). Three approaches were tried: the flow's tree builder (4.60 ns, 1.95 ns), the project's
-  level-by-level trees with placed root multiplexers (about 4.0 to 4.5 ns in trials), and the
-  same with rebalancing on extracted wires in the ECO (3.58 ns, 0.68 ns). The sinks lie about
-  2 mm from the root with four fan-out stages beyond; closing it needs the engine logic kept
-  nearer the lane root (`runs/route-02.rst`).
-- The soft outputs miss their shift-mode hold at ff by 0.141 ns, because their budget counts from
-  scan_clk's mean arrival, which the lane tree sets; see `signoff/pending`.
+Known weaknesses:
+
+- Four of the 30 mutants over all modules and two of the 20 in control logic survive. Two of
+  them are proved equivalent by `tools/mutant_proofs.mk`; the other four stay listed misses in
+  the test plan, with the reason each was not settled.
 - A block whose data slot is held by FIFO backpressure or by CTRL.enable can exceed the 1,100
   cycle latency; this is inherent in backpressure and stated in the interface specification.
-- No bench run crosses the last-beat hold window of the slot schedule; the unit benches cover it.
-- The style of comments follows the architecture's convention (`//!` file headers, ruled
-  sections), not the terser convention in the customer's style notes.
-
-An earlier release run of `f4ac451` (the flow's own clock tree builder) is recorded in the
-integration notes' history of this table: it failed only setup on four scan-input paths, which
-the project's clock and repair scripts removed.
+- Four directed collision runs (`tb/collision_runs.svh`) run in `tb/run_bench.sh` only, since
+  the sign-off's bench takes twelve runs.
+- The sample and soft output registers lie up to 481 um and 436 um from their pins (review
+  finding FR-5); their budgets are met with the margins above.
 
 ## RTL freeze
 
