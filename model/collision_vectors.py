@@ -1,9 +1,12 @@
-"""Vectors of the testbench's collision runs, written by model/vectors.py with the other runs.
+"""Vectors of the testbench's collision phases, written by model/vectors.py with the runs.
 
-Each collision run streams single-block segments (and a few short ones) at an idle lane, so
-that the bench can place each block's data slot to the cycle and aim an APB access at one
-event of it. The files are those of model/vectors.py; acc.hex holds the run's access words, in
-the order that the bench makes the accesses:
+Each collision phase starts after both resets and streams single-block segments (and a few
+short ones) at an idle lane, so that the bench can place each block's data slot to the cycle
+and aim an APB access at one event of it. Its files are those of model/vectors.py, in a folder
+of the phase's name inside the folder of the run that carries it (coef_apb carries
+collide_coef and collide_apb, mode_change carries collide_regs and framing carries
+collide_count). acc.hex holds the phase's access words, in the order that the bench makes the
+accesses:
 
     collide_coef   bin, value pairs: A1 A3 A2 (segment 0), B1 (segment 1, value read), C1
                    (segment 2), D1 D2 (segment 3, D2 read); coef_end.hex the coefficients at the end
@@ -25,7 +28,7 @@ def bitrev8(value):
 
 
 def register(vectors):
-    """Adds the collision runs to model/vectors.py's RUNS and RUN_WORDS."""
+    """Adds the collision phases to model/vectors.py's PHASES and RUN_WORDS."""
     OQPSK = vectors.OQPSK
     PSK8 = vectors.PSK8
     Case = vectors.Case
@@ -167,6 +170,7 @@ def register(vectors):
         case.open_phase(0)
         return case
 
-    vectors.RUNS.update(collide_coef=make_collide_coef, collide_regs=make_collide_regs,
-                        collide_count=make_collide_count, collide_apb=make_collide_apb)
+    vectors.PHASES.update(coef_apb=dict(collide_coef=make_collide_coef, collide_apb=make_collide_apb),
+                          mode_change=dict(collide_regs=make_collide_regs),
+                          framing=dict(collide_count=make_collide_count))
     vectors.RUN_WORDS.update(collide_coef=["mu"], collide_regs=["mu"])

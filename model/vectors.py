@@ -6,7 +6,8 @@
                                            or if a folder holds a run that is made no more
 
 Each run folder holds what the bench reads with $readmemh (files of hex words, one a line, each
-opening with a comment line that names this command) and a README:
+opening with a comment line that names this command) and a README. A run that carries
+collision phases (PHASES below) has one folder of the same files for each, inside its own:
 
     cfg.hex   the run's description (layout below)
     in.hex    the sample input: headers and sample beats, in order
@@ -103,6 +104,7 @@ class Case:
 
     def __init__(self, name, summary):
         self.name = name
+        self.host = None          # the run that carries this collision phase
         self.summary = summary
         self.beats = []
         self.coef = []
@@ -189,7 +191,8 @@ class Case:
         return words
 
     def files(self):
-        stamp = f"// made by {COMMAND} (run {self.name})"
+        title = f"Run {self.name}" if self.host is None else f"Run {self.host}, collision phase {self.name}"
+        stamp = f"// made by {COMMAND} ({title[0].lower()}{title[1:]})"
         out = {}
 
         def hexfile(name, words):
@@ -205,7 +208,7 @@ class Case:
             hexfile(f"blk{p}.hex", phase.blk_last)
             if phase.apb:
                 hexfile(f"apb{p}.hex", [w for entry in phase.apb for w in entry])
-        lines = [f"Run {self.name}", "=" * (4 + len(self.name)), "",
+        lines = [title, "=" * len(title), "",
                  f"Made by ``{COMMAND}``; do not edit. The format of the files is described at the",
                  "top of model/vectors.py.", "", self.summary, ""]
         lines.append(f"Input: {len(self.beats)} beats. IQ_W = {IQ_W}.")
@@ -787,11 +790,48 @@ RUNS = {
     "test_mode": make_test_mode,
 }
 
+# collision phases, each in a folder of its own inside its run's folder
+PHASES = {}
+
 collision_vectors.register(sys.modules[__name__])
 
 
-def build(name):
-    return RUNS[name]().files()
+def build(name, host=None):
+    if host is None:
+        return RUNS[name]().files()
+    case = PHASES[host][name]()
+    case.host = host
+    return case.files()
+
+
+def sync_folder(folder, files, subfolders, check, stale):
+    """write the files into folder, or with check compare them, and drop what is made no more"""
+    present = set(os.listdir(folder)) if os.path.isdir(folder) else set()
+    leftover = sorted(present - set(files) - set(subfolders))
+    if check:
+        for fname, text in files.items():
+            path = os.path.join(folder, fname)
+            old = open(path).read() if os.path.exists(path) else ""
+            if old != text:
+                stale.append(path)
+                diff = list(difflib.unified_diff(old.splitlines(), text.splitlines(), lineterm="", n=0))[:6]
+                print(f"stale: {path}\n  " + "\n  ".join(diff))
+        for extra in leftover:
+            stale.append(os.path.join(folder, extra))
+            print(f"not made any more: {os.path.join(folder, extra)}")
+        return
+    os.makedirs(folder, exist_ok=True)
+    for fname in leftover:
+        path = os.path.join(folder, fname)
+        if os.path.isdir(path):
+            for inner in os.listdir(path):
+                os.remove(os.path.join(path, inner))
+            os.rmdir(path)
+        else:
+            os.remove(path)
+    for fname, text in files.items():
+        with open(os.path.join(folder, fname), "w") as handle:
+            handle.write(text)
 
 
 def main():
@@ -817,29 +857,13 @@ def main():
                 os.rmdir(path)
                 print(f"{folder}: removed")
     for name in names:
-        files = build(name)
+        phases = PHASES.get(name, {})
         folder = os.path.join(args.out, name)
-        if args.check:
-            present = set(os.listdir(folder)) if os.path.isdir(folder) else set()
-            for fname, text in files.items():
-                path = os.path.join(folder, fname)
-                old = open(path).read() if os.path.exists(path) else ""
-                if old != text:
-                    stale.append(path)
-                    diff = list(difflib.unified_diff(old.splitlines(), text.splitlines(), lineterm="", n=0))[:6]
-                    print(f"stale: {path}\n  " + "\n  ".join(diff))
-            for extra in sorted(present - set(files)):
-                stale.append(os.path.join(folder, extra))
-                print(f"not made any more: {os.path.join(folder, extra)}")
-            continue
-        os.makedirs(folder, exist_ok=True)
-        for fname in os.listdir(folder):
-            if fname not in files:
-                os.remove(os.path.join(folder, fname))
-        for fname, text in files.items():
-            with open(os.path.join(folder, fname), "w") as handle:
-                handle.write(text)
-        print(f"{name}: {len(files)} files in {folder}")
+        sync_folder(folder, build(name), phases, args.check, stale)
+        for phase in phases:
+            sync_folder(os.path.join(folder, phase), build(phase, host=name), [], args.check, stale)
+        if not args.check:
+            print(f"{name}: {folder}" + (f", with {', '.join(phases)}" if phases else ""))
     if stale:
         print(f"{len(stale)} file(s) or folder(s) differ from what {COMMAND} makes now")
         return 1

@@ -665,9 +665,8 @@ module demod_lane_tb;
   // ------------------------------------------------------------------------------------------
   // run files
 
-  task automatic load_run();
-    string file;
-    case_dir = {"tests/cases/bench/", test_name};
+  task automatic load_folder(input string folder);
+    case_dir = folder;
     for (int i = 0; i < CFG_MAX; i++) cfg[i] = 32'h0;
     $readmemh({case_dir, "/cfg.hex"}, cfg);
     if (cfg[C_MAGIC] !== CFG_MAGIC) begin
@@ -1295,6 +1294,7 @@ module demod_lane_tb;
   endtask
 
   // A corrupted header, then a mid-block reset: resynchronisation only on a segment start.
+  // Then the STATUS and BLOCKS collisions.
   task automatic run_framing();
     logic [31:0] data;
     bring_up();
@@ -1323,9 +1323,12 @@ module demod_lane_tb;
     if ((data & FRAMING_MASK) !== (cfg[W_FRAMING_ERRORS_END] & FRAMING_MASK)) begin
       error($sformatf("framing errors %0d after the reset, the model counts %0d", data & FRAMING_MASK, cfg[W_FRAMING_ERRORS_END]));
     end
+
+    collision_phase("collide_count");
   endtask
 
   // Mode changed over APB between two blocks, timed from the slot grid; then again while idle.
+  // Then the register writes against data-slot starts.
   task automatic run_mode_change();
     int n;
     real d_n;
@@ -1356,6 +1359,8 @@ module demod_lane_tb;
     in_stop = p_end(0);
     drain(0, "mode_change");
     print_figures(phase_word(0, 1), 1'b0, 1'b1, 1'b0);
+
+    collision_phase("collide_regs");
   endtask
 
   // Coefficients over APB: with the lane idle, then against the update in traffic. Each timed
@@ -1453,6 +1458,9 @@ module demod_lane_tb;
     // the whole history: every coefficient as the model leaves it
     compare_coefficients("coef_end.hex", "at the end");
     apb_expect(REG_BLOCKS, 32'(phase_word(1, 1) + phase_word(2, 1)), 32'hFFFF_FFFF, "blocks done");
+
+    collision_phase("collide_coef");
+    collision_phase("collide_apb");
   endtask
 
   // Every register read after reset, written and read back, with the lane disabled.
@@ -1960,7 +1968,7 @@ module demod_lane_tb;
     wait_lane(100);
   endtask
 
-`include "collision_runs.svh"
+`include "collision_phases.svh"
 
   // ------------------------------------------------------------------------------------------
   // main
@@ -2030,7 +2038,7 @@ module demod_lane_tb;
     case (test_name)
       "smoke": run_smoke();
       default: begin
-        load_run();
+        load_folder({"tests/cases/bench/", test_name});
         case (test_name)
           "workload": run_stream(1'b1, 1'b1);
           "8psk_tau", "oqpsk_phase": run_stream(1'b0, 1'b1);
@@ -2043,7 +2051,6 @@ module demod_lane_tb;
           "coef_apb": run_coef_apb();
           "mode_change": run_mode_change();
           "resets_min": run_resets_min();
-          "collide_coef", "collide_regs", "collide_count", "collide_apb": run_collision(test_name);
           default: finish_fail($sformatf("no run named %s", test_name));
         endcase
       end

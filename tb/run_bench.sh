@@ -6,7 +6,7 @@
 # together take 40 s of CPU or more.
 #
 #   tb/run_bench.sh                 build, check the vectors, run every run
-#   tb/run_bench.sh workload framing    only these runs (names as in RUNS below)
+#   tb/run_bench.sh workload framing    only these runs (names as in design.json)
 #   JOBS=3 tb/run_bench.sh          runs side by side (default 3)
 #   OUT=build/mine tb/run_bench.sh  another folder for the program and the logs
 set -u -o pipefail
@@ -17,28 +17,12 @@ out=${OUT:-build/bench}
 jobs=${JOBS:-3}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-# the runs, as design.json's bench plusargs lists them
-RUNS=(
-  "+test=workload"
-  "+test=8psk_tau"
-  "+test=oqpsk_phase"
-  "+test=stalls +seed=1"
-  "+test=full_scale"
-  "+test=reset_lane"
-  "+test=reset_apb"
-  "+test=framing"
-  "+test=coef_apb"
-  "+test=mode_change"
-  "+test=resets_min +verilator+rand+reset+2 +verilator+seed+7"
-  "+test=test_mode"
-)
-# the collision runs of tb/collision_runs.svh
-RUNS+=(
-  "+test=collide_coef"
-  "+test=collide_regs"
-  "+test=collide_count"
-  "+test=collide_apb"
-)
+# the runs: design.json's bench plusargs, one run each
+mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ "${#RUNS[@]}" -eq 0 ]; then
+  echo "no bench runs in design.json"
+  exit 1
+fi
 
 mkdir -p "$out"
 
@@ -96,6 +80,10 @@ if [ $# -gt 0 ]; then
   done
 else
   selected=("${RUNS[@]}")
+fi
+if [ "${#selected[@]}" -eq 0 ]; then
+  echo "no run of design.json is named $*"
+  exit 1
 fi
 
 printf '%s\n' "${selected[@]}" | xargs -P "$jobs" -I{} bash -c 'one "{}"' | tee "$out/summary.txt"
