@@ -556,3 +556,16 @@
       default: finish_fail($sformatf("bench: no collision phase named %s", name));
     endcase
   endtask
+
+  // The phases are called from this one place, because the simulator copies a task's code into
+  // every place that calls it.
+  task automatic collision_phases();
+    string names [$];
+    case (test_name)
+      "coef_apb": names = '{"collide_coef", "collide_apb"};
+      "mode_change": names = '{"collide_regs"};
+      "framing": names = '{"collide_count"};
+      default: names = '{};
+    endcase
+    foreach (names[i]) collision_phase(names[i]);
+  endtask

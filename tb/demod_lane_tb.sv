@@ -1294,7 +1294,6 @@ module demod_lane_tb;
   endtask
 
   // A corrupted header, then a mid-block reset: resynchronisation only on a segment start.
-  // Then the STATUS and BLOCKS collisions.
   task automatic run_framing();
     logic [31:0] data;
     bring_up();
@@ -1323,12 +1322,9 @@ module demod_lane_tb;
     if ((data & FRAMING_MASK) !== (cfg[W_FRAMING_ERRORS_END] & FRAMING_MASK)) begin
       error($sformatf("framing errors %0d after the reset, the model counts %0d", data & FRAMING_MASK, cfg[W_FRAMING_ERRORS_END]));
     end
-
-    collision_phase("collide_count");
   endtask
 
   // Mode changed over APB between two blocks, timed from the slot grid; then again while idle.
-  // Then the register writes against data-slot starts.
   task automatic run_mode_change();
     int n;
     real d_n;
@@ -1359,8 +1355,6 @@ module demod_lane_tb;
     in_stop = p_end(0);
     drain(0, "mode_change");
     print_figures(phase_word(0, 1), 1'b0, 1'b1, 1'b0);
-
-    collision_phase("collide_regs");
   endtask
 
   // Coefficients over APB: with the lane idle, then against the update in traffic. Each timed
@@ -1458,9 +1452,6 @@ module demod_lane_tb;
     // the whole history: every coefficient as the model leaves it
     compare_coefficients("coef_end.hex", "at the end");
     apb_expect(REG_BLOCKS, 32'(phase_word(1, 1) + phase_word(2, 1)), 32'hFFFF_FFFF, "blocks done");
-
-    collision_phase("collide_coef");
-    collision_phase("collide_apb");
   endtask
 
   // Every register read after reset, written and read back, with the lane disabled.
@@ -2053,6 +2044,7 @@ module demod_lane_tb;
           "resets_min": run_resets_min();
           default: finish_fail($sformatf("no run named %s", test_name));
         endcase
+        collision_phases();
       end
     endcase
     finish_pass();
