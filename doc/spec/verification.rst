@@ -221,7 +221,8 @@ at edge 11 as the register interface gives it. IQ_W is 9, the top's default.
      - OQPSK, adaptation off. A header with bit 20 set, then two ordinary blocks holding
        beats that read as headers, all discarded. The input stops after beat 60 of a block,
        ``rst_n`` is pulsed, and the input resumes with beat 61, which reads as an ordinary
-       header. Checks the framing-error count and blocks done against the model.
+       header. Checks the framing-error count and blocks done against the model. Then the
+       collision phase ``collide_count``.
      - Resynchronisation only on a segment-start header
      - DR-6, SR-3
    * - ``coef_apb``
@@ -235,14 +236,16 @@ at edge 11 as the register interface gives it. IQ_W is 9, the top's default.
        coefficients are then compared with the model. Then 12 blocks at the usual mu: per
        block a write before a bin's update, a write after another's and a read of a third
        after its update, each timed, from the block schedule, to land between the accesses
-       that fix its order. At the end all 256 coefficients must equal the model's.
+       that fix its order. At the end all 256 coefficients must equal the model's. Then the
+       collision phases ``collide_coef`` and ``collide_apb``.
      - APB coefficient access with the engines idle, writes landing after their bin's
        update, the order of writes, reads and updates
      - DR-7, DR-8
    * - ``mode_change``
      - Adaptation on. OQPSK; the mode is written to 8PSK between two blocks, timed from the
        data-slot grid seen at the ports; a new 8PSK segment start; the input stops and the
-       mode returns to OQPSK while the lane is idle; an OQPSK segment.
+       mode returns to OQPSK while the lane is idle; an OQPSK segment. Then the collision
+       phase ``collide_regs``.
      - Mode taken at a block's data slot, the unwrap reference dropped
      -
    * - ``resets_min``
@@ -370,25 +373,30 @@ left out of the intake's ``s_ready``, ``stalls`` failed with 14 blocks over the 
 up to 1,201 cycles. With PRDATA kept after a read, ``reset_apb`` failed on PRDATA outside
 PREADY's cycle.
 
-Collision runs
-~~~~~~~~~~~~~~
+Collision phases
+~~~~~~~~~~~~~~~~
 
-Four more runs (``tb/collision_runs.svh``) check the outcomes that the interface specification
-gives where requests meet on one register, coefficient or resource. Each places the event to the
-``clk_lane`` cycle from the ports alone. A block sent to an idle lane has its last beat held and
-then offered so that it is taken at a chosen edge, which fixes the data slot's start (the edge
-after). An APB access is started so that its setup phase ends at the ``pclk`` edge whose sixth,
-seventh or eighth ``clk_lane`` edge (Registers, Timing in clk_lane) is the cycle aimed at. Each
-check that turns on one cycle (a data slot's read of the bin, a data slot's first cycle, a count
-in the cycle of a read or write) was seen to fail with its aim moved by one cycle, and the write
-met by ``rst_n`` with the fall moved after L7.
+Four collision phases (``tb/collision_phases.svh``) check the outcomes that the interface
+specification gives where requests meet on one register, coefficient or resource. Each is
+carried by one of the runs above and follows that run's own checks. It starts from both resets
+and seeds the coefficients as a run does, and its vectors are in a folder of its own inside the
+run's. Each places the event to the ``clk_lane`` cycle from the ports alone. A block sent to an
+idle lane has its last beat held and then offered so that it is taken at a chosen edge, which
+fixes the data slot's start (the edge after). An APB access is started so that its setup phase
+ends at the ``pclk`` edge whose sixth, seventh or eighth ``clk_lane`` edge (Registers, Timing in
+clk_lane) is the cycle aimed at. Only some ``clk_lane`` edges have a ``pclk`` edge in the cycle
+before, so where a block carries two exact aims its last beat is placed so that both can be
+reached. Each check that turns on one cycle (a data slot's read of the bin, a data slot's first
+cycle, a count in the cycle of a read or write) was seen to fail with its aim moved by one
+cycle, and the write met by ``rst_n`` with the fall moved after L7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 60 24
+   :widths: 16 56 14 14
 
-   * - Run
+   * - Phase
      - Stimulus and checks
+     - Run
      - Result
    * - ``collide_coef``
      - OQPSK, four single-block segments, adaptation on in the first three. A coefficient
@@ -401,6 +409,7 @@ met by ``rst_n`` with the fall moved after L7.
        the first cycle after the reset completes after the update. With adaptation off, a write
        and a read on their bins' reads take at most 3 extra ``pclk`` cycles. Every soft beat
        and all 256 coefficients against the model.
+     - ``coef_apb``, first
      - passes
    * - ``collide_regs``
      - OQPSK. The LLR scale taking effect in the first cycle of a data slot (not seen) and in
@@ -410,6 +419,7 @@ met by ``rst_n`` with the fall moved after L7.
        PREADY, no beat taken until 2,600 cycles after the data slot's start, the block's error slot, soft beats, count and
        update still come, and the two waiting blocks follow when the lane is enabled again.
        Every soft beat and all coefficients against the model.
+     - ``mode_change``
      - passes
    * - ``collide_count``
      - OQPSK, adaptation off. A corrupted header counted in the cycle of a STATUS read (read
@@ -418,6 +428,7 @@ met by ``rst_n`` with the fall moved after L7.
        (after), and written in that cycle (refused, block counted). With ``m_ready`` held low,
        a block waiting for its credit stays with 47 free words for 1,536 cycles and is counted
        within 800 cycles of the 48th.
+     - ``framing``
      - passes
    * - ``collide_apb``
      - No traffic. Transfers back to back (8 cycles each, the read returns the write),
@@ -426,11 +437,11 @@ met by ``rst_n`` with the fall moved after L7.
        write (no PSLVERR), a write met by ``rst_n`` in its access phase (PSLVERR within four
        ``pclk`` edges of the fall, no effect) and accesses with the lane half in reset (2
        cycles).
+     - ``coef_apb``, second
      - passes
 
-The four runs take about 0.55 s of CPU time together. The sign-off bench check takes at most
-twelve runs, which the runs above fill, so these four run in ``tb/run_bench.sh`` and not in the
-sign-off.
+The four phases add about 0.5 s of CPU time to their runs, and they are part of the sign-off
+bench with them.
 
 Running
 ~~~~~~~
