@@ -386,9 +386,11 @@ fixes the data slot's start (the edge after). An APB access is started so that i
 ends at the ``pclk`` edge whose sixth, seventh or eighth ``clk_lane`` edge (Registers, Timing in
 clk_lane) is the cycle aimed at. Only some ``clk_lane`` edges have a ``pclk`` edge in the cycle
 before, so where a block carries two exact aims its last beat is placed so that both can be
-reached. Each check that turns on one cycle (a data slot's read of the bin, a data slot's first
-cycle, a count in the cycle of a read or write) was seen to fail with its aim moved by one
-cycle, and the write met by ``rst_n`` with the fall moved after L7.
+reached. Each check that turns on one cycle was seen to fail, in the run that carries it, with
+its aim moved by one cycle. The write on a data slot's read of its bin fails a cycle earlier,
+because a cycle later gives the same outcome. The LLR scale's write against a data slot's first
+cycle, and the BLOCKS and STATUS accesses against their counts, fail a cycle either way. The
+write met by ``rst_n`` fails with the fall moved after L7.
 
 .. list-table::
    :header-rows: 1
