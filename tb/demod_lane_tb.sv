@@ -665,9 +665,8 @@ module demod_lane_tb;
   // ------------------------------------------------------------------------------------------
   // run files
 
-  task automatic load_run();
-    string file;
-    case_dir = {"tests/cases/bench/", test_name};
+  task automatic load_folder(input string folder);
+    case_dir = folder;
     for (int i = 0; i < CFG_MAX; i++) cfg[i] = 32'h0;
     $readmemh({case_dir, "/cfg.hex"}, cfg);
     if (cfg[C_MAGIC] !== CFG_MAGIC) begin
@@ -1960,7 +1959,7 @@ module demod_lane_tb;
     wait_lane(100);
   endtask
 
-`include "collision_runs.svh"
+`include "collision_phases.svh"
 
   // ------------------------------------------------------------------------------------------
   // main
@@ -2030,7 +2029,7 @@ module demod_lane_tb;
     case (test_name)
       "smoke": run_smoke();
       default: begin
-        load_run();
+        load_folder({"tests/cases/bench/", test_name});
         case (test_name)
           "workload": run_stream(1'b1, 1'b1);
           "8psk_tau", "oqpsk_phase": run_stream(1'b0, 1'b1);
@@ -2043,9 +2042,9 @@ module demod_lane_tb;
           "coef_apb": run_coef_apb();
           "mode_change": run_mode_change();
           "resets_min": run_resets_min();
-          "collide_coef", "collide_regs", "collide_count", "collide_apb": run_collision(test_name);
           default: finish_fail($sformatf("no run named %s", test_name));
         endcase
+        collision_phases();
       end
     endcase
     finish_pass();
