@@ -57,8 +57,9 @@ Known weaknesses:
   the test plan, with the reason each was not settled.
 - A block whose data slot is held by FIFO backpressure or by CTRL.enable can exceed the 1,100
   cycle latency; this is inherent in backpressure and stated in the interface specification.
-- Four directed collision runs (`tb/collision_runs.svh`) run in `tb/run_bench.sh` only, since
-  the sign-off's bench takes twelve runs.
+- The directed collision checks (`tb/collision_phases.svh`) run as phases of `coef_apb`,
+  `mode_change` and `framing`; they joined the bench after v1.0, whose release run did not
+  include them (sign-off bench, mutants and coverage pass with them: 26 of 30, 18 of 20, 100%).
 - The sample and soft output registers lie up to 481 um and 436 um from their pins (review
   finding FR-5); their budgets are met with the margins above.
 
