@@ -29,13 +29,12 @@ module clk_rst (
     output wire gclk_update,
     output wire gclk_carrier,
     output wire gclk_derot,
+    output wire test_enable,
     // domain resets
     output wire rst_lane_n,
     output wire rst_fec_n,
     output wire rst_apb_n
 );
-
-  logic test_enable;
 
   assign test_enable = test_mode | scan_en;
 

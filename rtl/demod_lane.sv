@@ -47,6 +47,7 @@ module demod_lane #(
   logic gclk_update;
   logic gclk_carrier;
   logic gclk_derot;
+  logic test_enable;
   logic rst_lane_n;
   logic rst_fec_n;
   logic rst_apb_n;
@@ -257,6 +258,7 @@ module demod_lane #(
       .gclk_update  (gclk_update),
       .gclk_carrier (gclk_carrier),
       .gclk_derot   (gclk_derot),
+      .test_enable  (test_enable),
       .rst_lane_n   (rst_lane_n),
       .rst_fec_n    (rst_fec_n),
       .rst_apb_n    (rst_apb_n)
@@ -290,7 +292,10 @@ module demod_lane #(
   );
 
   // the intake buffer stays on the lane root, because samples arrive at any time
-  sram_512x32 u_intake_buf (
+  sram_512x32 #(
+      .GATE_PORT0(1'b1),
+      .GATE_PORT1(1'b1)
+  ) u_intake_buf (
       .clk0   (clk_lane_root),
       .csb0   (ib0_csb),
       .web0   (1'b0),
@@ -301,7 +306,8 @@ module demod_lane #(
       .csb1   (ib1_csb),
       .addr1  (ib1_addr),
       .dout1  (ib1_dout),
-      .scan_en(scan_en)
+      .scan_en    (scan_en),
+      .test_enable(test_enable)
   );
 
   // slot schedule and clock gates
@@ -392,7 +398,8 @@ module demod_lane #(
       .csb1   (ffw128_csb1),
       .addr1  (ffw128_addr1),
       .dout1  (ffw128_dout1),
-      .scan_en(scan_en)
+      .scan_en    (scan_en),
+      .test_enable(test_enable)
   );
 
   sram_256x32 u_ffw_dl64 (
@@ -406,7 +413,8 @@ module demod_lane #(
       .csb1   (ffw64_csb1),
       .addr1  (ffw64_addr1),
       .dout1  (ffw64_dout1),
-      .scan_en(scan_en)
+      .scan_en    (scan_en),
+      .test_enable(test_enable)
   );
 
   // per-bin ramp and coefficient
@@ -479,7 +487,9 @@ module demod_lane #(
   );
 
   // coefficient memory
-  sram_256x32 u_coef (
+  sram_256x32 #(
+      .GATE_PORT0(1'b1)
+  ) u_coef (
       .clk0   (gclk_update),
       .csb0   (coef0_csb),
       .web0   (coef0_web),
@@ -490,11 +500,15 @@ module demod_lane #(
       .csb1   (coef1_csb),
       .addr1  (coef1_addr),
       .dout1  (coef1_dout),
-      .scan_en(scan_en)
+      .scan_en    (scan_en),
+      .test_enable(test_enable)
   );
 
   // spectrum memory
-  sram_512x32 u_spec (
+  sram_512x32 #(
+      .GATE_PORT0(1'b1),
+      .GATE_PORT1(1'b1)
+  ) u_spec (
       .clk0   (gclk_perbin),
       .csb0   (spec0_csb),
       .web0   (spec0_web),
@@ -505,7 +519,8 @@ module demod_lane #(
       .csb1   (spec1_csb),
       .addr1  (spec1_addr),
       .dout1  (spec1_dout),
-      .scan_en(scan_en)
+      .scan_en    (scan_en),
+      .test_enable(test_enable)
   );
 
   // inverse transform
@@ -556,7 +571,8 @@ module demod_lane #(
       .csb1   (ffi128_csb1),
       .addr1  (ffi128_addr1),
       .dout1  (ffi128_dout1),
-      .scan_en(scan_en)
+      .scan_en    (scan_en),
+      .test_enable(test_enable)
   );
 
   sram_256x32 u_ffi_dl64 (
@@ -570,7 +586,8 @@ module demod_lane #(
       .csb1   (ffi64_csb1),
       .addr1  (ffi64_addr1),
       .dout1  (ffi64_dout1),
-      .scan_en(scan_en)
+      .scan_en    (scan_en),
+      .test_enable(test_enable)
   );
 
   // carrier estimate
@@ -625,7 +642,10 @@ module demod_lane #(
   );
 
   // both ports run on the derotation clock, which lane_seq keeps on through the carrier's writes
-  sram_256x32 u_sym (
+  sram_256x32 #(
+      .GATE_PORT0(1'b1),
+      .GATE_PORT1(1'b1)
+  ) u_sym (
       .clk0   (gclk_derot),
       .csb0   (sym0_csb),
       .web0   (sym0_web),
@@ -636,7 +656,8 @@ module demod_lane #(
       .csb1   (sym1_csb),
       .addr1  (sym1_addr),
       .dout1  (sym1_dout),
-      .scan_en(scan_en)
+      .scan_en    (scan_en),
+      .test_enable(test_enable)
   );
 
   // soft-decision fifo
@@ -646,6 +667,7 @@ module demod_lane #(
       .fifo_wr      (fifo_wr),
       .fifo_wdata   (fifo_wdata),
       .fifo_free    (fifo_free),
+      .test_enable  (test_enable),
       .clk_fec_root (clk_fec_root),
       .rst_fec_n    (rst_fec_n),
       .m_valid      (m_valid),

@@ -6,6 +6,7 @@ module soft_fifo (
     input  wire         fifo_wr,
     input  wire  [31:0] fifo_wdata,
     output logic [ 6:0] fifo_free,
+    input  wire         test_enable,
 
     // clk_fec side
     input  wire         clk_fec_root,
@@ -104,11 +105,28 @@ module soft_fifo (
     end
   end
 
-  // words have no reset, because the read side never loads one that the pointer has not
-  // passed
-  always_ff @(posedge clk_lane_root) begin
-    if (write) begin
-      words[wr_bin[PTR_W-2:0]] <= fifo_wdata;
+  // word registers
+  // each word has its own clock gate, open only in the cycle that writes it, because a word is
+  // written about once in 680 cycles. The register keeps its enable, since the test enable holds
+  // every gate open in test_mode. Words have no reset, because the read side never loads one that
+  // the pointer has not passed.
+  for (genvar w = 0; w < DEPTH; w++) begin : g_word
+    logic word_write;
+    logic word_clk;
+
+    assign word_write = write && wr_bin[PTR_W-2:0] == (PTR_W-1)'(w);
+
+    clock_gate u_gate (
+        .clk        (clk_lane_root),
+        .enable     (word_write),
+        .test_enable(test_enable),
+        .gclk       (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (word_write) begin
+        words[w] <= fifo_wdata;
+      end
     end
   end
 

@@ -1,5 +1,8 @@
 `default_nettype none
-module sram_256x32 (
+module sram_256x32 #(
+    parameter bit GATE_PORT0 = 1'b0,
+    parameter bit GATE_PORT1 = 1'b0
+) (
     // port 0, read and write
     input  wire        clk0,
     input  wire        csb0,
@@ -13,23 +16,66 @@ module sram_256x32 (
     input  wire [7:0]  addr1,
     output logic [31:0] dout1,
     // test
-    input  wire        scan_en
+    input  wire        scan_en,
+    input  wire        test_enable
 );
 
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
+  logic        mem_clk0;
+  logic        mem_clk1;
+
+  // port clocks
+  // a gated port is clocked only in cycles that select it and in the cycle after, because the
+  // macro draws its clock power whether it is selected or not. The edge after an access
+  // registers the chip select off before the clock stops, since a port whose last registered
+  // state is a selected one keeps that access enabled. The capture registers stay on the
+  // ungated clock.
+  if (GATE_PORT0) begin : g_gate0
+    logic selected;
+
+    always_ff @(posedge clk0) begin
+      selected <= ~csb0;
+    end
+
+    clock_gate u_gate (
+        .clk        (clk0),
+        .enable     (~csb0 | selected),
+        .test_enable(test_enable),
+        .gclk       (mem_clk0)
+    );
+  end else begin : g_free0
+    assign mem_clk0 = clk0;
+  end
+
+  if (GATE_PORT1) begin : g_gate1
+    logic selected;
+
+    always_ff @(posedge clk1) begin
+      selected <= ~csb1;
+    end
+
+    clock_gate u_gate (
+        .clk        (clk1),
+        .enable     (~csb1 | selected),
+        .test_enable(test_enable),
+        .gclk       (mem_clk1)
+    );
+  end else begin : g_free1
+    assign mem_clk1 = clk1;
+  end
 
   // macro
   // chip selects are forced off in scan shift, so that shifting cannot write the array
   sky130_sram_1kbyte_1rw1r_32x256_8 u_mem (
-      .clk0  (clk0),
+      .clk0  (mem_clk0),
       .csb0  (csb0 | scan_en),
       .web0  (web0),
       .wmask0(4'hf),
       .addr0 (addr0),
       .din0  (din0),
       .dout0 (macro_dout0),
-      .clk1  (clk1),
+      .clk1  (mem_clk1),
       .csb1  (csb1 | scan_en),
       .addr1 (addr1),
       .dout1 (macro_dout1)

@@ -6,8 +6,10 @@ mode=${1:-normal}
 mkdir -p "$out"
 
 rtl=$root/rtl
-build "$out/fifo" soft_fifo_tb "$out/fifo.build.log" -j 2 -Wno-lint -Wno-style "$rtl/sync_bit.sv" \
-    "$rtl/reset_sync.sv" "$rtl/soft_fifo.sv" tests/unit/soft_fifo_tb.sv
+kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+build "$out/fifo" soft_fifo_tb "$out/fifo.build.log" -j 2 -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -DFUNCTIONAL -DUNIT_DELAY= "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" "$rtl/sync_bit.sv" \
+    "$rtl/reset_sync.sv" "$rtl/clock_gate.sv" "$rtl/soft_fifo.sv" tests/unit/soft_fifo_tb.sv
 record $? "build soft_fifo_tb"
 build "$out/apb" apb_tb "$out/apb.build.log" -j 2 -Wno-lint -Wno-style "$rtl/sync_bit.sv" \
     "$rtl/reset_sync.sv" "$rtl/apb_if.sv" "$rtl/lane_regs.sv" tests/unit/apb_tb.sv

@@ -63,6 +63,7 @@ module soft_fifo_tb;
       .fifo_wr      (fifo_wr),
       .fifo_wdata   (fifo_wdata),
       .fifo_free    (fifo_free),
+      .test_enable  (1'b0),
       .clk_fec_root (clk_fec),
       .rst_fec_n    (rst_fec_n),
       .m_valid      (m_valid),
