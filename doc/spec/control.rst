@@ -384,13 +384,64 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 ``clk_lane``, ``clk_fec`` and ``pclk`` each pass a root multiplexer, where ``scan_clk``
-replaces them while ``test_mode`` is 1. Eight clock gates hang on the lane root. There is one
+replaces them while ``test_mode`` is 1. Eight engine gates hang on the lane root. There is one
 each for ``perbin``, ``coef_update``, ``carrier`` and ``derot_slice``, and one per macro row
-for each transform (``gclk_ffw_b``, ``gclk_ffw_c``, ``gclk_ffi_b``, ``gclk_ffi_c``). The test
-enable of every gate is ``test_mode | scan_en``. Each macro's clock pins are on the gate of the
-engine that owns the port. ``u_coef`` port 1 and ``u_spec`` port 0 are on ``gclk_perbin``, and
-``u_coef`` port 0 and ``u_spec`` port 1 on ``gclk_update``. ``u_sym`` is on ``gclk_derot`` on
-both ports, and ``u_intake_buf`` is on the lane root.
+for each transform (``gclk_ffw_b``, ``gclk_ffw_c``, ``gclk_ffi_b``, ``gclk_ffi_c``). Below them
+and beside them stand the register and port gates, which stop clocks that run in every cycle of
+a block but load in few of them. Every gate is a ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``)
+with the test enable ``test_mode | scan_en``, so every gate is open in ``shift`` and whenever
+``test_mode`` is 1.
+
+.. list-table:: Clock gates of the lane tree
+   :header-rows: 1
+
+   * - Gate
+     - Clock in
+     - Sinks
+     - Open in cycle t when
+   * - ``u_clk_rst.u_gate_*`` (8)
+     - lane root
+     - the engine's registers, and the macro ports that the engine owns
+     - the engine's enable (Clock-gate enables)
+   * - ``u_soft_fifo.g_word[w].u_gate`` (64)
+     - lane root
+     - the 32 bits of FIFO word w
+     - a write to word w is taken in cycle t
+   * - ``u_intake_buf.g_gate0``, ``g_gate1``
+     - lane root
+     - the intake buffer's ``clk0`` and ``clk1``
+     - the port's chip select is asserted in cycle t or in cycle t - 1
+   * - ``u_spec.g_gate0``
+     - ``gclk_perbin``
+     - ``u_spec`` ``clk0``
+     - as above, while ``gclk_perbin`` runs
+   * - ``u_spec.g_gate1``, ``u_coef.g_gate0``
+     - ``gclk_update``
+     - ``u_spec`` ``clk1``, ``u_coef`` ``clk0``
+     - as above, while ``gclk_update`` runs
+   * - ``u_sym.g_gate0``, ``g_gate1``
+     - ``gclk_derot``
+     - ``u_sym`` ``clk0`` and ``clk1``
+     - as above, while ``gclk_derot`` runs
+
+Each macro's clock pins come from the engine that owns the port. ``u_coef`` port 1 and
+``u_spec`` port 0 are on ``gclk_perbin``, and ``u_coef`` port 0 and ``u_spec`` port 1 on
+``gclk_update``. ``u_sym`` is on ``gclk_derot`` on both ports, and ``u_intake_buf`` is on the
+lane root. The four transform delay lines and ``u_coef`` port 1 are selected in nearly every
+cycle that their engine runs, so they have no port gate.
+
+A port gate stays open for the cycle after each access. The macro registers its chip select
+at the rising edge and keeps the registered access enabled while its clock is stopped. Without
+that edge a port that last wrote an address would still be writing it when the other port
+reads it, which is a collision. The read data is captured by a register on the port's ungated
+clock in the cycle after the read, as before, so the half-cycle read path is unchanged.
+
+A FIFO word keeps its own write enable behind its gate, because the test enable holds the gate
+open in ``test_mode``. The gates are placed by the placer beside their sinks. The layout drives
+a word or port gate from the hub level of its engine's branch, where a hub inverter and a leaf
+inverter would otherwise stand. Up to four such gates on one branch hang on the hubs' net, and
+more are driven through ``clkbuf_8`` buffers of up to sixteen gates each. Each gate drives its
+sinks directly.
 
 Resets
 ~~~~~~
