@@ -162,6 +162,9 @@ proc clock_balance {corner least {fresh 1}} {
           }
         }
         set now [lmap pad $pads {[$pad getMaster] getName}]
+        if {$fresh && $end == $target} {
+          utl::info FLW 964 [format "%s: branch of %s ends latest, at %.3f ns" $tree [$head getName] $end]
+        }
         if {$now eq [lreverse $cells] || $now eq $cells || (!$fresh && ![llength $cells])} continue
         foreach pad $pads {
           set net [[balance_output $pad] getNet]
@@ -194,7 +197,9 @@ proc clock_balance {corner least {fresh 1}} {
       while {[llength $front]} {
         set next {}
         foreach inst $front {
-          if {[string match *_hub_* [$inst getName]] && ![string match *_pad* [$inst getName]]} {
+          # a word or port gate stands at the hub level and is balanced as a hub
+          set hub_like [expr {[string match *_hub_* [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]}]
+          if {$hub_like && ![string match *_pad* [$inst getName]]} {
             set need [expr {$branch_end - $balance_end($inst)}]
             # a hub far ahead of its branch gets delay cells first, the rest by its size
             foreach {cell delay} $clock_pads {
@@ -236,7 +241,7 @@ proc clock_balance_report {corner} {
     while {[llength $front]} {
       set next {}
       foreach inst $front {
-        if {[string match *_hub_* [$inst getName]]} {
+        if {[string match *_hub_* [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
           lappend hubs $balance_end($inst)
         } else {
           lappend next {*}$balance_children($inst)

@@ -6,7 +6,7 @@
 source $::env(FLOW_DIR)/padding.tcl
 
 # the flow sources this inside a procedure; what the procedures below read is global
-global block db dbu branch_sinks branch_span direct_reach core_x0 core_y0 core_x1 core_y1 strip_x clock_cells clock_loads_pf clock_fanout \
+global block db dbu leaf_gates_direct express_group branch_sinks branch_span direct_reach core_x0 core_y0 core_x1 core_y1 strip_x clock_cells clock_loads_pf clock_fanout \
   wire_pf_per_um trunk_step pin_pf clock_count
 
 set block [ord::get_db_block]
@@ -37,9 +37,11 @@ set clock_fanout {
   hub  10
   leaf 32
 }
-# express levels split by three until at most three hubs are left to an inverter
+# leaf gates on one branch up to this count are counted with its hubs; more join the nets that
+# drive the hubs once these are built, so that they add no express level
+set leaf_gates_direct 4
+# hubs that one express inverter drives
 set express_group 3
-set express_split 3
 # sinks that one branch below the root mux takes before its gate (or stand-in) is copied
 set branch_sinks 1100
 # and the half-perimeter (um) of the box around those sinks
@@ -55,6 +57,7 @@ set pin_pf {
   sky130_fd_sc_hd__clkinv_8 0.0204
   sky130_fd_sc_hd__clkbuf_16 0.0075
   sky130_fd_sc_hd__clkbuf_4 0.0021
+  sky130_fd_sc_hd__clkbuf_8 0.0039
   sky130_fd_sc_hd__sdlclkp_4 0.0040
   sky130_sram_1kbyte_1rw1r_32x256_8 0.0069
   sky130_sram_2kbyte_1rw1r_32x512_8 0.0069
@@ -97,6 +100,24 @@ proc clock_input {inst} {
 
 proc clock_is_gate {inst} {
   string match *sdlclkp* [[$inst getMaster] getName]
+}
+
+# a gate that drives no more sinks than one leaf, and no clock cell: a word register's or a macro
+# port's gate, which takes a leaf's place at the hub level of its branch
+proc clock_is_leaf_gate {inst} {
+  if {![clock_is_gate $inst]} {
+    return 0
+  }
+  set count 0
+  foreach iterm [[[clock_output $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[clock_is_gate $load] || [string match ctree_* [$load getName]]} {
+      return 0
+    }
+    incr count
+  }
+  expr {$count <= [dict get $::clock_fanout leaf]}
 }
 
 # a load as {x y iterm}: a macro by its pin, a cell by its middle
@@ -338,6 +359,44 @@ proc clock_macro_leaves {net prefix} {
   list $leaves $hubs $taken
 }
 
+# the leaf gates on net, as loads
+proc clock_leaf_gates {net} {
+  set gates {}
+  foreach load [clock_loads $net] {
+    if {[clock_is_leaf_gate [[lindex $load 2] getInst]]} {
+      lappend gates $load
+    }
+  }
+  return $gates
+}
+
+# each gate joins the nearest of the nets that drive the hubs, which have the hubs' positive
+# polarity, so that a gate stands where a hub and its leaf would
+proc clock_attach_gates {gates hubs} {
+  set nets {}
+  foreach hub $hubs {
+    set net [[lindex $hub 2] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set nets [$net getName] [list $net {*}[lrange [clock_load $iterm] 0 1]]
+      }
+    }
+  }
+  foreach gate $gates {
+    lassign $gate x y iterm
+    set best ""
+    dict for {name record} $nets {
+      lassign $record net net_x net_y
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+  }
+}
+
 # leaves for every sink left on net, and the macro ports' own hubs: {leaves hubs}
 proc clock_leaves {net prefix} {
   lassign [clock_macro_leaves $net $prefix] leaves hubs taken
@@ -392,17 +451,20 @@ foreach {tree name port} $roots {
   set branches {}
   foreach load [clock_loads $root_net] {
     set gate [[lindex $load 2] getInst]
-    if {[clock_is_gate $gate]} {
+    if {[clock_is_gate $gate] && ![clock_is_leaf_gate $gate]} {
       lappend branches [list $gate ctree_[string map {u_clk_rst.u_gate_ "" .u_cell ""} [$gate getName]]]
     }
   }
   if {[llength $branches]} {
     set free [lmap load [clock_loads $root_net] {
-      if {[clock_is_gate [[lindex $load 2] getInst]]} continue
+      set inst [[lindex $load 2] getInst]
+      if {[clock_is_gate $inst] && ![clock_is_leaf_gate $inst]} continue
       set load
     }]
     set index 0
-    foreach part [clock_parts $free [expr {int(ceil([llength $free] / double($branch_sinks)))}]] {
+    # stand-ins are split by count and by spread, as gates are copied below
+    set count [expr {max(ceil([llength $free] / double($branch_sinks)), ceil([clock_span $free] / $branch_span))}]
+    foreach part [clock_parts $free [expr {int($count)}]] {
       set name ctree_${tree}_stand[expr {$index ? $index : ""}]
       set stand [odb::dbInst_create $block [clock_master stand] $name]
       set net [clock_new_net $name]
@@ -427,8 +489,8 @@ foreach {tree name port} $roots {
     if {![clock_is_gate $gate]} continue
     set net [[clock_output $gate] getNet]
     set loads [clock_loads $net]
-    set count [expr {max(ceil([llength $loads] / double($branch_sinks)), ceil([clock_span $loads] / $branch_span))}]
-    set parts [clock_parts $loads [expr {int($count)}]]
+    set count [expr {int(max(ceil([llength $loads] / double($branch_sinks)), ceil([clock_span $loads] / $branch_span)))}]
+    set parts [clock_parts $loads $count]
     for {set index 1} {$index < [llength $parts]} {incr index} {
       set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
       foreach iterm [$gate getITerms] {
@@ -457,9 +519,16 @@ foreach {tree name port} $roots {
     set net [[clock_output $head] getNet]
     lassign [clock_leaves $net $prefix] leaves hubs
     lappend hubs {*}[clock_level $net $leaves hub ${prefix}_hub]
+    set gates [clock_leaf_gates $net]
+    if {[llength $gates] <= $leaf_gates_direct} {
+      lappend hubs {*}$gates
+      set gates {}
+    }
+    # one express level of inverters for up to three hubs each; a second level would cost every
+    # sink of the branch two stages, more than a top driver spends on a longer net
     set fanouts {}
-    for {set parts 1} {$parts * $express_group < [llength $hubs]} {set parts [expr {$parts * $express_split}]} {
-      lappend fanouts $express_split
+    if {[llength $hubs] > $express_group} {
+      set fanouts [list [expr {int(ceil([llength $hubs] / double($express_group)))}]]
     }
     set loads [clock_express $net $hubs $fanouts ${prefix}_x]
     set master [clock_master express]
@@ -469,6 +538,7 @@ foreach {tree name port} $roots {
     set top [clock_drive $net $loads $master ${prefix}_top]
     lassign [$head getLocation] head_x head_y
     clock_place [[lindex $top 2] getInst] [expr {[clock_um $head_x] + 8.0}] [expr {[clock_um $head_y] + 1.36}]
+    clock_attach_gates $gates $hubs
     utl::info FLW 953 [format "%s: %d hubs, %d express levels, top %s, %.3f pF" $prefix [llength $hubs] \
       [llength $fanouts] [$master getName] [clock_load_pf $loads]]
   }

@@ -307,7 +307,8 @@ module demod_lane #(
       .addr1  (ib1_addr),
       .dout1  (ib1_dout),
       .scan_en    (scan_en),
-      .test_enable(test_enable)
+      .test_enable(test_enable),
+      .rst_n      (rst_lane_n)
   );
 
   // slot schedule and clock gates
@@ -399,7 +400,8 @@ module demod_lane #(
       .addr1  (ffw128_addr1),
       .dout1  (ffw128_dout1),
       .scan_en    (scan_en),
-      .test_enable(test_enable)
+      .test_enable(test_enable),
+      .rst_n      (rst_lane_n)
   );
 
   sram_256x32 u_ffw_dl64 (
@@ -414,7 +416,8 @@ module demod_lane #(
       .addr1  (ffw64_addr1),
       .dout1  (ffw64_dout1),
       .scan_en    (scan_en),
-      .test_enable(test_enable)
+      .test_enable(test_enable),
+      .rst_n      (rst_lane_n)
   );
 
   // per-bin ramp and coefficient
@@ -501,7 +504,8 @@ module demod_lane #(
       .addr1  (coef1_addr),
       .dout1  (coef1_dout),
       .scan_en    (scan_en),
-      .test_enable(test_enable)
+      .test_enable(test_enable),
+      .rst_n      (rst_lane_n)
   );
 
   // spectrum memory
@@ -520,7 +524,8 @@ module demod_lane #(
       .addr1  (spec1_addr),
       .dout1  (spec1_dout),
       .scan_en    (scan_en),
-      .test_enable(test_enable)
+      .test_enable(test_enable),
+      .rst_n      (rst_lane_n)
   );
 
   // inverse transform
@@ -572,7 +577,8 @@ module demod_lane #(
       .addr1  (ffi128_addr1),
       .dout1  (ffi128_dout1),
       .scan_en    (scan_en),
-      .test_enable(test_enable)
+      .test_enable(test_enable),
+      .rst_n      (rst_lane_n)
   );
 
   sram_256x32 u_ffi_dl64 (
@@ -587,7 +593,8 @@ module demod_lane #(
       .addr1  (ffi64_addr1),
       .dout1  (ffi64_dout1),
       .scan_en    (scan_en),
-      .test_enable(test_enable)
+      .test_enable(test_enable),
+      .rst_n      (rst_lane_n)
   );
 
   // carrier estimate
@@ -657,7 +664,8 @@ module demod_lane #(
       .addr1  (sym1_addr),
       .dout1  (sym1_dout),
       .scan_en    (scan_en),
-      .test_enable(test_enable)
+      .test_enable(test_enable),
+      .rst_n      (rst_lane_n)
   );
 
   // soft-decision fifo

@@ -17,7 +17,8 @@ module sram_512x32 #(
     output logic [31:0] dout1,
     // test
     input  wire        scan_en,
-    input  wire        test_enable
+    input  wire        test_enable,
+    input  wire        rst_n
 );
 
   logic [31:0] macro_dout0;
@@ -29,13 +30,18 @@ module sram_512x32 #(
   // a gated port is clocked only in cycles that select it and in the cycle after, because the
   // macro draws its clock power whether it is selected or not. The edge after an access
   // registers the chip select off before the clock stops, since a port whose last registered
-  // state is a selected one keeps that access enabled. The capture registers stay on the
-  // ungated clock.
+  // state is a selected one keeps that access enabled. The gate is also open in reset, so that a
+  // port leaves reset with its power-up state cleared. The capture registers stay on the ungated
+  // clock.
   if (GATE_PORT0) begin : g_gate0
     logic selected;
 
-    always_ff @(posedge clk0) begin
-      selected <= ~csb0;
+    always_ff @(posedge clk0 or negedge rst_n) begin
+      if (!rst_n) begin
+        selected <= 1'b1;
+      end else begin
+        selected <= ~csb0;
+      end
     end
 
     clock_gate u_gate (
@@ -51,8 +57,12 @@ module sram_512x32 #(
   if (GATE_PORT1) begin : g_gate1
     logic selected;
 
-    always_ff @(posedge clk1) begin
-      selected <= ~csb1;
+    always_ff @(posedge clk1 or negedge rst_n) begin
+      if (!rst_n) begin
+        selected <= 1'b1;
+      end else begin
+        selected <= ~csb1;
+      end
     end
 
     clock_gate u_gate (

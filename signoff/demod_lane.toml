@@ -98,6 +98,11 @@ reason = "the held response, taken in pclk only after the synchronised acknowled
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
+# release 1.1: workload power 10% below the 154.42 mW of release 1.0 (bf40235)
+[[goal]]
+figure = "power_mw"
+max = 139.0
+
 # hand-off views kept in the repository (make views-commit)
 [[rebuilt]]
 committed = "views/demod_lane.lef"
