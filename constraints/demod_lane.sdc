@@ -1,13 +1,11 @@
-# demod_lane constraints, one file for synthesis, layout and both sign-off modes.
-# SIGNOFF_MODE picks a mode: func (functional clocks, test_mode and scan_en at 0) or shift
-# (scan_clk alone, both at 1). Without it the layout's view holds all four clocks with the test
-# pins free, so that repair sees the shift paths beside the functional ones.
-
+# the layout's own mode (flow) keeps all four clocks and leaves the test pins free, so that
+# repair sees the shift paths beside the functional ones
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
+# ports by interface
 set lane_in   [get_ports {s_valid s_data[*]}]
 set lane_out  [get_ports s_ready]
 set fec_in    [get_ports m_ready]
@@ -46,32 +44,32 @@ foreach macro $macros {
 
 # modes
 if {$mode eq "func"} {
-  # functional mode: the root muxes pass the functional clocks and every scan flop takes D
+  # the root muxes pass the functional clocks
   set_case_analysis 0 [get_ports test_mode]
-  # functional mode: scan enable low, so the flops load their data inputs
+  # every flop loads its data input
   set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "shift"} {
-  # shift mode: scan_clk drives all three trees through the root muxes
+  # scan_clk drives all three trees
   set_case_analysis 1 [get_ports test_mode]
-  # shift mode: every scan flop loads its scan input
+  # every flop loads its scan input
   set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
-# the timing views for the chip are written without the clock pins' driver, which the view would
-# otherwise count into every arc of the lane (VIEW_NO_CLOCK_DRIVER is set only by the view step)
+# the view step sets VIEW_NO_CLOCK_DRIVER, because the timing model would count a clock pin's
+# driver into every arc of the lane
 if {![info exists ::env(VIEW_NO_CLOCK_DRIVER)]} {
   set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_lane clk_fec pclk scan_clk}]
 }
 set_load 0.020 [all_outputs]
 
-# the macros' Liberty limits address and mask slew to 0.04 ns, which no cell drives; the flow
-# reads a copy without it, and the macro pins are held to this design limit in its place
+# no cell meets the 0.04 ns slew limit on the macros' address and mask pins. The flow reads a
+# Liberty copy without it, and this design limit holds in its place.
 set_max_transition 1.0 [current_design]
 
-# derates: 5% on every cell and net, 10% on the macros, whose Liberty is typical only
+# derates, 10% on the macros because their Liberty is typical only
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
@@ -105,20 +103,19 @@ if {$mode ne "shift"} {
 }
 
 if {$mode eq "func"} {
-  # in func, scan_en = 0 keeps every flop on its data input, so scan_in is read by nothing and has
-  # no timing relation to clk_lane; it is bounded like an asynchronous input instead of taking the
-  # test ports' 10 ns budget, which would leave under 2 ns from the pin to a chain's first flop
+  # nothing reads scan_in in func, so it is bounded like an asynchronous input. The test ports'
+  # 10 ns budget would leave under 2 ns from the pin to a chain's first flop.
   set scan_data_in [get_ports {scan_in[*]}]
   set_max_delay 11.1 -ignore_clock_latency -from $scan_data_in
-  # scan_in in func: no hold relation to any clock
+  # scan_in has no hold relation to any clock in func
   set_false_path -hold -from $scan_data_in
   set_input_delay {*}$lane -max 10.0 [get_ports {test_mode scan_en}]
   set_input_delay {*}$lane -min 1.0 [get_ports {test_mode scan_en}]
   set_output_delay {*}$lane -max 10.0 $test_out
   set_output_delay {*}$lane -min -1.0 $test_out
 } else {
-  # shift: each interface keeps its own figures, counted from scan_clk, which drives every tree;
-  # the flow's view adds them to the functional ones so that repair sees both
+  # shift budgets count from scan_clk, which drives every tree. The flow mode adds them to the
+  # functional ones so that repair sees both.
   set scan [at_mean_arrival scan_clk]
   set add [expr {$mode eq "flow" ? "-add_delay" : ""}]
   set_input_delay {*}$scan -max 5.0 {*}$add $lane_in
@@ -143,21 +140,22 @@ if {$mode eq "func"} {
   set_output_delay {*}$scan -min -1.0 {*}$add $test_out
 }
 
-# crossings: every path between the functional clocks is a synchronised crossing (the output FIFO's
-# Gray pointers and qualified words, the APB toggle handshake and its held words), bounded by one
-# clk_fec period and free of hold, since the synchronisers decide when the data is taken
+# crossings
+# every path between the functional clocks is synchronised (the output FIFO's Gray pointers and
+# qualified words, the APB toggle handshake and its held words). It is bounded by one clk_fec
+# period and free of hold, because the synchronisers decide when the data is taken.
 if {$mode ne "shift"} {
   foreach {from to} {clk_lane clk_fec  clk_fec clk_lane  clk_lane pclk  pclk clk_lane} {
     set_max_delay 11.1 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
-  # a chain's lockup hop from the clk_fec tree to the pclk tree is a path between these two
-  # clocks too, through a scan input that scan_en = 0 leaves unread in func; only scan_clk times it
-  # for real, so here it is bounded like a crossing
+  # a chain's lockup hop from the clk_fec tree to the pclk tree also joins these clocks, through a
+  # scan input that func leaves unread. Only scan_clk times it for real, so it is bounded here like
+  # a crossing.
   set_max_delay 11.1 -ignore_clock_latency -from [get_clocks clk_fec] -to [get_clocks pclk]
   set_false_path -hold -from [get_clocks clk_fec] -to [get_clocks pclk]
-  # the resets are asynchronous pins: each meets its synchronisers within one clk_fec period
+  # the asynchronous reset pins meet their synchronisers within one clk_fec period
   set_max_delay 11.1 -ignore_clock_latency -from $resets
-  # asynchronous reset pins: no hold relation to any clock
+  # the reset pins have no hold relation to any clock
   set_false_path -hold -from $resets
 }

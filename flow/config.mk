@@ -1,7 +1,3 @@
-# demod_lane on sky130hd: settings of the OpenROAD flow scripts, by stage.
-# The netlist comes from synthesis outside the flow; FLOW_BUILD is the build folder given by the
-# make include that runs the flow.
-
 export DESIGN_NAME     = demod_lane
 export DESIGN_NICKNAME = demod_lane
 export PLATFORM        = sky130hd
@@ -15,8 +11,8 @@ export VERILOG_FILES       = $(PROJECT_DIR)/rtl/demod_lane.sv
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/demod_lane.v
 
 # corners and views
-# both corners are repaired; the macros have a typical view only, in a run-time copy without the
-# 0.04 ns input slew limit, and the SDC derates them by 10%
+# the macros have a typical view only, which serves both corners and is derated 10% in the SDC.
+# It is a run-time copy without the 0.04 ns input slew limit.
 KIT_DIR                 = $(FLOW_BUILD)/kit
 MACRO_LIBS              = $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
                           $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -35,14 +31,12 @@ export DONT_USE_CELLS  += sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_
                           sky130_fd_sc_hd__edfxbp* sky130_fd_sc_hd__sdfbb* sky130_fd_sc_hd__sedfxbp*
 
 # floorplan
-# 2:1 with the long edge west; core = (cell area + macro area) / 0.45 from the first synthesis of
-# the full RTL (IQ_W = 10: 2,230,737 um2 with the macros), 3,423 sites (0.46 um) by 1,158 rows
-# (2.72 um), 12 sites and 2 rows inside the die
+# core sized for 45% utilization from the first synthesis, 12 sites and 2 rows inside the die
 export DIE_AREA            = 0 0 1585.62 3160.64
 export CORE_AREA           = 5.52 5.44 1580.10 3155.20
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
-# the channels hold logic: the macro placer keeps cells off the macros by no more than the rows' cut
+# a small halo, because the channels hold logic
 export MACRO_PLACE_HALO    = 1 1
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
@@ -60,8 +54,8 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/write_place_def.tcl
 
 # clock tree and repair
-# the project's trees are built in the hook before the flow's tree step, which keeps them; the
-# hook after it reads the SDC again (port budgets follow the built tree) and repairs both corners
+# the project's trees are built in the pre-CTS hook, and the flow's tree step keeps them. The
+# post-CTS hook reads the SDC again, because the port budgets follow the built tree.
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS               = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -69,7 +63,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
 
-# routing: signals on met1 to met4, the grid on met4 and met5
+# routing
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
@@ -80,8 +74,9 @@ export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/write_route_def.tcl
 
-# fill: filler cells in the rows, then metal fill to the density rules (the GDS step streams the
-# fill with a run-time copy of the platform's KLayout technology file, tools/route.mk)
+# fill
+# the GDS step streams the metal fill with a run-time copy of the KLayout technology file
+# (tools/route.mk)
 export PRE_FILLCELL_TCL      = $(FLOW_DIR)/fill_cells.tcl
 export POST_FILLCELL_TCL     = $(FLOW_DIR)/write_fill_def.tcl
 export USE_FILL              = 1

@@ -1,6 +1,3 @@
-# ECO on the routed database, by extracted wires (the kit's rules: max for the slow corner, min for
-# the fast one): the clock trees balanced again, slew, hold and, where it fails, setup repaired at
-# both corners, the changed nets routed again and the router's rules checked
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set reports $::env(REPORTS_DIR)
 
@@ -18,9 +15,11 @@ proc eco_extract {rules reports} {
   }
 }
 
+# extracted wires, max rules at the slow corner and min at the fast one
 eco_extract $rules $reports
 global_route -start_incremental
 
+# clock trees
 source $::env(FLOW_DIR)/clock_balance.tcl
 clock_balance slow 0.1
 for {set round 0} {$round < 2} {incr round} {
@@ -30,13 +29,13 @@ clock_balance_trees slow 3.0 0.05 0.1
 detailed_placement
 clock_balance_report slow
 
-# slew by extracted wires: a few long nets pass the 1 ns limit at the slow corner only once
-# extracted
+# a few long nets pass the 1 ns slew limit at the slow corner only once extracted
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0.0 -verbose
 }
+# changed nets
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1

@@ -1,6 +1,3 @@
-# macro placement: four rows of two from the south, the forward path up the west column and the
-# return path down the east one (the architecture, sections 4 and 6)
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -9,7 +6,7 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set site_width 0.46
 
-# rows from the south: west macro, east macro
+# macro rows from the south, west then east
 set rows {
   A u_intake_buf u_sym
   B u_ffw_dl128  u_ffi_dl128
@@ -17,22 +14,21 @@ set rows {
   D u_spec       u_coef
 }
 
-# channels in um: below row A, between rows, between the two macros of a row, and east of the
-# east column; every macro has pins on all four edges
+# channels in um, on every side because the macros have pins on all four edges
 set channel_south 60.0
 set channel_rows 80.0
 set channel_middle 200.0
 set channel_east 40.0
 
-# most cell density in percent that the placer may give the channels beside and between the macros
+# channel density caps in percent
 set channel_density 10
 set row_channel_density 40
 set mouth_length 120.0
 
-# logic may stand this far north of row D's channel, and the rest of the outline stays empty
+# logic reach north of row D's channel
 set logic_reach 120.0
 
-# top edges 0.8 um above a multiple of 6.9 um, where the macros' met4 pins meet the tracks
+# macro top edges 0.8 um above a multiple of 6.9 um, where their met4 pins meet the tracks
 set top_grid 6.9
 set top_offset 0.8
 
@@ -89,9 +85,7 @@ foreach {row west east} $rows {
   set below [expr {$top + $channel_rows}]
 }
 
-# the band between the columns holds the return path's logic beside its macros; the channel east
-# of the east column and those between the rows are for wires, and the placer may use them only
-# thinly (the row channels' mouths least)
+# density caps on the wiring channels, lowest at the row mouths
 set middle_x0 [expr {$west_x + $west_w}]
 set middle_x1 $east_x
 set rows_y0 [expr {$core_y0 + $channel_south}]
@@ -104,8 +98,8 @@ foreach {x0 y0 y1} $row_gaps {
   create_blockage -region [list $x0 $y0 $west_mouth $y1] -max_density $channel_density
 }
 
-# every clk_lane sink within reach of its root, so the placer leaves the outline north of row D's
-# channel and a short strip beyond it empty (a cap, since the rows and taps go on there)
+# keep logic out of the north end so that every clk_lane sink stays within reach of the root.
+# This is a 1% cap rather than a hard blockage, because rows and taps still go there.
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set logic_top [expr {$below + $logic_reach}]
 create_blockage -region [list $core_x0 $logic_top $core_x1 $core_y1] -max_density 1

@@ -1,14 +1,11 @@
-# Finishes the merged GDS in place: the metal fill, which the merge puts in a cell of its own, moves
-# into the design's top cell, and the pin shapes of the block's own ports, streamed on the pin
-# datatype (16) alone, get a copy on the drawing datatype (20), so that the metal is whole for the
-# checks and for wires of the level above.
-# Run as: klayout -b -rd gds=FILE -r flow/gds_finish.py
 import pya
 
 layout = pya.Layout()
+# gds comes from klayout's -rd gds=FILE
 layout.read(gds)
 top = layout.top_cell()
 
+# the merge puts the metal fill in a cell of its own, so move it into the top cell
 fill = layout.cell(top.name + "_DEF_FILL")
 moved = 0
 if fill is not None:
@@ -21,6 +18,8 @@ if fill is not None:
             inst.delete()
     fill.delete()
 
+# the ports are streamed on the pin datatype (16) alone. Copy them to the drawing datatype (20)
+# so that the metal is whole for the checks and for wires of the level above.
 copied = 0
 for layer in (67, 68, 69, 70, 71, 72):
     pin = layout.find_layer(layer, 16)

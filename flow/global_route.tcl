@@ -1,5 +1,4 @@
-# after global routing: antenna repair with a margin on the ratios, since the macros' run-time LEF
-# copies carry only an estimated gate area; then the routed guides and the database as DEF
+# a wide ratio margin, because the macros' LEF copies carry only an estimated gate area
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -1,5 +1,3 @@
-# every pin on the west edge, in the spine's tap order from the south, and the pin file for the spine
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_layer met3
@@ -13,10 +11,8 @@ proc bits {name width} {
   return $names
 }
 
-# groups from the south, packed with a gap between groups from clk_lane, which stands level with
-# the middle of the lane's logic rather than at the corner, so that its tree reaches north and
-# south alike; scan_clk, third in the test group, and clk_lane both enter within about 0.3 mm of
-# the lane's root mux
+# groups in the spine's order from the south. clk_lane stands level with the middle of the lane's
+# logic so that its tree reaches north and south alike, and scan_clk lands near the lane's root mux.
 set first_pin 760.0
 set group_gap 12.0
 set groups [list \
@@ -48,6 +44,7 @@ foreach {group ports} $groups {
   set y [expr {$y + $group_gap}]
 }
 
+# every port placed
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -59,6 +56,7 @@ if {[llength $unplaced]} {
   utl::error FLW 903 "ports left without a pin: $unplaced"
 }
 
+# pin file for the spine
 set pin_file [file join $::env(RESULTS_DIR) demod_lane.pins.csv]
 set out [open $pin_file w]
 puts $out "order,port,group,edge,layer,x_um,y_um"

@@ -1,5 +1,4 @@
-# the constraints again, since port budgets count from the built tree's mean arrival, then repair
-# of setup and hold at both corners
+# read the SDC again, because the port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]

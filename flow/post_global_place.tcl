@@ -1,5 +1,4 @@
-# after global placement: the channels' density caps have done their work and would stop the
-# detailed placer at the taps beneath them, so they go; then the scan chains are stitched
+# remove the density caps, which would stop the detailed placer at the taps beneath them
 set block [ord::get_db_block]
 set released 0
 foreach blockage [$block getBlockages] {

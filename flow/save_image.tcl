@@ -1,5 +1,3 @@
-# a picture of a placed or routed DEF: IMAGE_DEF in, IMAGE_PNG out (QT_QPA_PLATFORM=offscreen);
-# IMAGE_WIRES=1 shows the routing and grid layers as well, for a routed layout
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {

@@ -1,6 +1,3 @@
-# every flop becomes its scan twin, under the same name and on the same nets, with SCE on scan_en;
-# SCD stays open until the chains are stitched by location after global placement
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set twins {dfxtp sdfxtp dfrtp sdfrtp dfstp sdfstp edfxtp sedfxtp}
@@ -40,6 +37,7 @@ foreach inst [$block getInsts] {
   foreach {pin net} $nets {
     [$scan findITerm $pin] connect $net
   }
+  # SCD stays open until the chains are stitched after global placement
   [$scan findITerm SCE] connect $scan_en
   $scan setDoNotTouch $dont_touch
   incr swapped

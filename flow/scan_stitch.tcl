@@ -1,13 +1,8 @@
-# scan chains stitched by location after global placement: 16 chains of every scan flop, ordered
-# by clock tree (lane, then clk_fec, then pclk: late tree first), then along 40 um bands of the die.
-# A lockup latch on the late tree's clock joins two trees; a flop whose output feeds only the next
-# flop's data pin (a synchroniser stage, a delay line) keeps its successor next in the chain, so no
-# chain ends or is cut on a synchroniser's first stage; scan_out is ANDed with test_mode.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chains 16
+# chains run by tree, late tree first, then along 40 um bands of the die
 set band [expr {40.0 * $dbu}]
 set tree_order {lane fec apb}
 set root_ports {clk_lane lane clk_fec fec pclk apb}
@@ -46,7 +41,7 @@ proc scan_port_net {block port} {
   return $net
 }
 
-# the tree of a clock pin: through buffers and clock gates back to a root mux or a clock port
+# the tree of a clock pin, traced back through buffers and clock gates to its root
 proc scan_tree {net} {
   upvar #0 root_ports_map ports
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -119,8 +114,8 @@ if {[llength $unknown]} {
   utl::error FLW 930 "scan flops on no known clock tree: [lrange $unknown 0 9]"
 }
 
-# units: a flop whose output feeds only the data pin of one flop on the same clock net is
-# followed by that flop
+# a flop whose output feeds only the data pin of one flop on its clock net is followed by that
+# flop, so that no chain ends on a synchroniser's first stage
 set next {}
 set has_prev {}
 dict for {inst tree} $flops {
@@ -218,7 +213,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # scan_out: the RTL's constant goes, an and2 with test_mode drives the port (or its buffer)
+  # scan_out gated by test_mode, in place of the RTL's constant
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set driver [scan_driver $out_net]
   set gate_net $out_net

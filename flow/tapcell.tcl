@@ -1,5 +1,5 @@
-# rows stop 2.76 um (6 sites) short of each macro and 2.72 um (a row) below and above it, which
-# leaves the macro pins' first tracks to the router; taps every 14 um keep each cell within 7 um of one
+# rows stop 2.76 um (6 sites) short of each macro and 2.72 um (a row) below and above it, to leave
+# the first tracks at the macro pins to the router
 tapcell \
   -distance 14 \
   -tapcell_master $::env(TAP_CELL_NAME) \

@@ -1,2 +1,2 @@
-# the floorplanned database as DEF, for the tools that can't read this database
+# as DEF for the tools that can't read this database
 write_def $::env(RESULTS_DIR)/2_floorplan.def

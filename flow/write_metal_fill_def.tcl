@@ -1,2 +1,1 @@
-# the filled database as DEF
 write_def $::env(RESULTS_DIR)/6_1_fill.def

@@ -1,3 +1,2 @@
-# the placed database as DEF, for the early sign-off and the floorplan check
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog $::env(RESULTS_DIR)/3_place.v

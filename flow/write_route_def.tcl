@@ -1,2 +1,2 @@
-# the routed database as DEF, written ahead of any extraction, which drops the router's patches
+# written before any extraction, which drops the router's patches
 write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -4,8 +4,8 @@ cts-01: the flow's own clock tree on the placed lane
 A trial of the clock tree step on place-04, with the flow's tree builder unguided, to try the
 post-CTS hook (``flow/post_cts.tcl``: the SDC read again with the tree built, then repair at both
 corners). The hook worked: setup repair found no violation (worst slack +0.781 ns) and hold repair
-fixed 111 endpoints with 300 buffers. The tree itself misses the architecture's limits
-(section 5) on clk_lane.
+fixed 111 endpoints with 300 buffers. The tree itself misses the limits on clk_lane that the
+specification gives in Clocks, resets and modes.
 
 .. code-block:: text
 
@@ -35,7 +35,8 @@ lane tree's limit also counts in shift mode. Part of the lane logic then also la
 What follows
 ------------
 
-The lane tree needs the project's own clock script, as planned in the architecture (section 5):
+The lane tree needs the project's own clock script, as planned in the specification (Clocks,
+resets and modes):
 the root muxes placed for both clk_lane and scan_clk, two trunk stages, the engine gates cloned
 per macro row, a skew bound on the builder, and the macros hung on the register tree. That script
 does not exist yet; this run only shows that the stock tree is no substitute and that the

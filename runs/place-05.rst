@@ -4,9 +4,10 @@ place-05: clk_lane sinks within reach of their pin
 place-04 routed without overflow in the channels, but the placer had spread lane logic over the
 north-east, above row D: 891 of the 9,276 clk_lane sinks (flops and macro clock pins) lay more
 than 3.4 mm (Manhattan) from the clk_lane pin at the south-west corner, the farthest 3,679 um away
-and the northmost at y = 2,478 um. The architecture (section 5, and the review's DR-10) budgets
-the lane tree for sinks within about 3.4 mm: a root mux, two 1.5 mm trunk stages, the engine gate
-and a leaf, about 3.05 ns against the 3.5 ns limit.
+and the northmost at y = 2,478 um. The specification's Floorplan section then kept every clk_lane
+sink within about 3.4 mm of the pin (the design review's DR-10), and the lane tree was budgeted
+for that reach: a root mux, two 1.5 mm trunk stages, the engine gate and a leaf, about
+3.05 ns against the 3.5 ns limit.
 
 Fix
 ---

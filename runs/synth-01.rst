@@ -29,7 +29,7 @@ build without it gave 51,290 cells against 50,881.
 Core size
 ---------
 
-The architecture (section 6) sizes the core at (cell area + macro area) / 0.45 from the first
+The specification (Floorplan) sizes the core at (cell area + macro area) / 0.45 from the first
 synthesis. At the default ``IQ_W = 10`` the first full build gave 2,230,737 um2 with the macros,
 so the core is 4,957,193 um2: 1,574.4 um by 3,148.8 um at 2:1. Rounded to whole sites (0.46 um)
 and rows (2.72 um) that is 3,423 sites by 1,158 rows, 1,574.58 um by 3,149.76 um, set in

@@ -1,5 +1,3 @@
-# Sign-off configuration of the lane, as implemented. The specification's limits are the
-# included file; everything below follows the implementation.
 include = "signoff/demod_lane.limits.toml"
 design = "design.json"
 patience = 3
@@ -50,7 +48,7 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "penable"]
 reason = "registers are word-aligned, so the byte address bits carry nothing; a transfer starts on psel and PREADY never rises before the access phase, so penable adds nothing (register interface, APB transfer)"
 
-# ---- crossings (the specification's crossing section) -----------------------------------------
+# crossings
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_if.req_toggle", "u_lane_regs.ack_toggle", "u_soft_fifo.rd_bin[6]", "u_soft_fifo.rd_gray_low", "u_soft_fifo.wr_bin[6]", "u_soft_fifo.wr_gray_low"]
