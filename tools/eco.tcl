@@ -1,6 +1,3 @@
-# laypnr session of the ECO stage: the router's database (5_2_drt) with the stage's constraints
-# and libraries at both corners, the project's ECO (flow/eco.tcl), then the database and DEF that
-# fill starts from (5_2_route).
 set results $::env(RESULTS_DIR)
 define_corners slow fast
 foreach lib [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)] {

@@ -1,7 +1,3 @@
-# Flow targets for demod_lane, included by the top Makefile; tools/README.rst lists them.
-# Each stage keeps a SHA-256 stamp of what it reads, so it runs again when the content of an input
-# changes, never for a date alone, and a layout stage restarts from the first one that changed.
-
 FLOW_NUM_CORES ?= 8
 HOLD_MARGIN    ?= 0.1
 IQ_W           ?= 9
@@ -50,8 +46,8 @@ endef
 FORCE:
 
 # run-time copies of the macro views
-# The Liberty copy drops the 0.04 ns slew limit on address and mask pins (the SDC sets its own);
-# the LEF copy gives each input an antenna gate area, which the kit's abstract lacks.
+# the Liberty copy drops the 0.04 ns slew limit on address and mask pins, which the SDC replaces.
+# The LEF copy gives each input the antenna gate area that the kit's abstract lacks.
 $(STAMPS)/kit.sha: FORCE
 	$(call stamp,$(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(m).lef),kit: no 0.04 ns slew limit; ANTENNAGATEAREA 0.06)
 
@@ -79,7 +75,7 @@ $(SYN)/demod_lane.v: $(STAMPS)/synth.sha | $(MACRO_LIBS) $(MACRO_LEFS)
 .PHONY: synth
 synth: $(SYN)/demod_lane.v
 
-# layout: the OpenROAD flow scripts with laypnr as OPENROAD_EXE, from the netlist above
+# layout
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        FLOW_BUILD=$(FB) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_NUM_CORES) PDK_ROOT=$(PDK_ROOT)
 
@@ -148,10 +144,10 @@ $(FB)/place.png: $(RESULTS)/3_place.odb
 .PHONY: image
 image: $(FB)/place.png
 
-# eqcheck: the placed netlist (scan stitched) against the RTL
-# eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder, with
-# its inputs one below. scan_out leaves both designs (the scan path is not functional), scan_en is
-# held at 0, and the taps, which have no function, are dropped.
+# equivalence of the placed netlist
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
+# with its inputs one below. scan_out leaves both designs and scan_en is held at 0, because the
+# scan path is not functional.
 EQ := $(shell mkdir -p $(FB) && cd $(FB) && pwd -P)/eqcheck
 comma := ,
 EQ_LIBS = $(subst ' ','$(comma) ',$(strip $(foreach l,$(SLOW_LIB) $(MACRO_LIBS),'in/$(notdir $(l))')))

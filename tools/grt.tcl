@@ -1,8 +1,3 @@
-# laypnr script: one global route of the placed design, to see whether the macro channels overflow.
-# Reads RESULTS_DIR/3_place.odb and the project's routing settings; writes GRT_OUT/congestion.rpt,
-# GRT_OUT/route.guide and GRT_OUT/overflow.txt (the gcells that overflow, with the macro channel
-# each lies in, if any).
-
 set out $::env(GRT_OUT)
 define_corners slow fast
 foreach lib [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)] {

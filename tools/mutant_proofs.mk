@@ -1,7 +1,5 @@
-# Equivalence proofs of single mutants, included by tb/mutant_proofs/Makefile after flow.mk.
-# scan_out stays in both designs, since neither has chains. eqcheck refuses paths through links and
-# inputs in its own folder, so each job runs in the real folder with its inputs one below.
-
+# eqcheck refuses paths through links and inputs in its own folder, so each job runs in the real
+# folder with its inputs one below
 MP := $(shell mkdir -p $(CURDIR)/build/mutant_proofs && cd $(CURDIR)/build/mutant_proofs && pwd -P)
 MP_SRC := $(CURDIR)/tb/mutant_proofs
 MP_LIBS = $(SLOW_LIB) $(MACRO_LIBS)
@@ -27,7 +25,8 @@ $(MP)/%/ref.v: $(MP_SRC)/%.patch $(SYNTH_RTL) | $(MACRO_LIBS) $(MACRO_LEFS)
 # $(call mp_job,NAME,JOB,GOLDEN[,shift]): one job folder with its inputs and job file, run at once; the exit
 # status goes to JOB.status. MP_RESET_NAME = N names both resets, held low for N ticks of every clock at
 # power-up, so that the claim holds from the end of a reset rather than from any state. MP_UNSET_NAME
-# sets unset_registers for the registers that no reset sets.
+# sets unset_registers for the registers that no reset sets. scan_out stays in both designs,
+# since neither has chains.
 define mp_job
 	rm -rf $(MP)/$(1)/$(2) && mkdir -p $(MP)/$(1)/$(2)/in
 	cp $(3) $(MP)/$(1)/$(2)/in/golden.v

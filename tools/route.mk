@@ -1,10 +1,3 @@
-# Clock tree to GDS, included by the top Makefile after flow.mk: the project's clock trees, global
-# and detailed route, an ECO on the routed database, fill, the final report and the GDS merge; the
-# final database, DEF, netlist, SPEF and GDS are then copied to build/demod_lane/final and the
-# netlist to build/demod_lane/synth, the paths the sign-off configuration reads.
-# Each stage writes its database and a DEF beside it. The ECO stage reads the router's own
-# database (5_2_drt) and writes the one that fill starts from (5_2_route).
-
 CTS_INPUTS   := $(addprefix $(CURDIR)/flow/,clock_tree.tcl clock_balance.tcl post_cts.tcl padding.tcl)
 GRT_INPUTS   := $(addprefix $(CURDIR)/flow/,global_route.tcl fastroute.tcl padding.tcl)
 ROUTE_INPUTS := $(CURDIR)/flow/write_route_def.tcl
@@ -27,8 +20,8 @@ $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
 $(STAMPS)/fill.sha: $(STAMPS)/eco.sha FORCE | $(KIT)/sky130hd.lyt
 	$(call stamp,$(STAMPS)/eco.sha $(FILL_INPUTS),fill-1)
 
-# the KLayout technology file with the metal fill layers mapped to the kit's fill datatype (28);
-# the platform's settings name its own copy, so the GDS step gets this one on the command line
+# KLayout technology file with the metal fill layers on the kit's fill datatype (28). The
+# platform's settings name their own copy, so the GDS step gets this one on the command line.
 $(KIT)/sky130hd.lyt: $(STAMPS)/kit.sha
 	@mkdir -p $(@D)
 	sed "s#layer_map('areaid.analog#layer_map('met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';'areaid.analog#" \
@@ -45,6 +38,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt > $(FB)/grt.log 2>&1 || { grep -E 'ERROR|Error' $(FB)/grt.log | tail -20; exit 1; }
 	@test -f $(RESULTS)/5_1_grt.def
 
+# the router's own database is kept as 5_2_drt, and the ECO writes the 5_2_route that fill starts from
 $(RESULTS)/5_2_drt.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_*.odb $(RESULTS)/5_2_*.def $(RESULTS)/5_3_*
 	$(ORFS) do-5_2_route > $(FB)/route.log 2>&1 || { grep -E 'ERROR|Error' $(FB)/route.log | tail -20; exit 1; }

@@ -1,15 +1,8 @@
-# gatesyn script: demod_lane at the slow corner (ss, 1.60 V, 100 C), flat, registers kept by name.
-# Run as: gatesyn tools/synth.tcl, with the variables that tools/flow.mk exports:
-#   SYNTH_OUT      folder for the netlist, the stages for eqcheck and the reports
-#   SYNTH_RTL      the RTL files; SYNTH_LIBRARY_FILES files that only fill in missing modules
-#   IQ_W           the lane's internal I/Q width
-#   SLOW_LIB, MACRO_SLOW_LIBS, TECH_LEF, SC_LEF, MACRO_LEFS, SDC_FILE, NUM_CORES
-
 set out $::env(SYNTH_OUT)
 file mkdir $out
 set_thread_count $::env(NUM_CORES)
 
-# the cell library first, since it gives the units; macros last
+# the cell library first, because it sets the units, and the macros last
 read_liberty $::env(SLOW_LIB)
 foreach lib $::env(MACRO_SLOW_LIBS) {
   read_liberty $lib
@@ -20,9 +13,8 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# the platform's own exclusions, every scan flop and latch (the scan swap and the stitcher add
-# them after the floorplan), flops with both outputs or odd controls, which have no plain scan twin,
-# and the delay cells, which only hold repair places
+# the platform's own list, scan flops and latches (added after the floorplan), flops with no plain
+# scan twin, and the delay cells, which are kept for hold repair
 set_dont_use {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl*
@@ -31,7 +23,7 @@ set_dont_use {
   sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 }
 
-# the source
+# source
 set rtl_args [list -top demod_lane -parameter IQ_W=$::env(IQ_W)]
 if {[info exists ::env(SYNTH_LIBRARY_FILES)] && $::env(SYNTH_LIBRARY_FILES) ne ""} {
   foreach file $::env(SYNTH_LIBRARY_FILES) {
@@ -40,14 +32,14 @@ if {[info exists ::env(SYNTH_LIBRARY_FILES)] && $::env(SYNTH_LIBRARY_FILES) ne "
 }
 read_rtl {*}$rtl_args {*}$::env(SYNTH_RTL)
 
-# registers pair by name with the RTL for the sign-off proof, and hold their own polarity
+# registers keep their names and polarity for the sign-off proof
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# the root muxes and clock gates are the clock structure: never merged or resized away
+# the root muxes and clock gates must not be merged or resized
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp* || ref_name =~ sky130_fd_sc_hd__mux2_4"]
 
 synthesize -stages $out/stages

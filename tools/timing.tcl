@@ -1,8 +1,3 @@
-# laypnr script: timing of a saved stage at both corners, by clock.
-# Reads RESULTS_DIR/STAGE.odb with the SDC that the flow wrote beside it; writes TIMING_OUT/STAGE.timing.txt
-# (summary lines "figure value") and STAGE.paths.txt (the worst setup paths at the slow corner).
-# Placement-stage figures use placement parasitics and ideal clocks.
-
 set stage $::env(STAGE)
 set results $::env(RESULTS_DIR)
 set out $::env(TIMING_OUT)
@@ -20,6 +15,7 @@ read_sdc $results/$stage.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 estimate_parasitics -placement
 
+# summary by clock, check and corner
 set summary [open $out/$stage.timing.txt w]
 foreach clock {clk_lane clk_fec pclk scan_clk} {
   foreach {side corner} {max slow min fast min slow} {
@@ -49,6 +45,7 @@ foreach clock {clk_lane clk_fec pclk scan_clk} {
 }
 close $summary
 
+# worst setup paths at the slow corner
 set paths $out/$stage.paths.txt
 file delete $paths
 foreach clock {clk_lane clk_fec pclk} {

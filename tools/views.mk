@@ -1,7 +1,3 @@
-# Hand-off views of the routed lane, included by the top Makefile after flow.mk. Each laypnr
-# session (tools/views.tcl) writes one view: the parasitics of one corner, the timing model and the
-# resolved constraints of one mode at one corner, or the LEF abstract with the netlist.
-
 VIEWS        := $(CURDIR)/build/views
 FINAL_DIR    ?= $(CURDIR)/build/demod_lane/final
 FINAL_ODB    ?= $(FINAL_DIR)/demod_lane.odb
@@ -63,8 +59,8 @@ views-commit: views
 	mkdir -p $(CURDIR)/views
 	cp $(addprefix $(VIEWS)/demod_lane.,pins.csv lef $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(m).$(c).lib))) $(CURDIR)/views/
 
-# The check's own sessions (tools/views_check.tcl): flat timing of the sampled ports, and the
-# constraint commands of the sign-off SDC and of each written view, for scripts/check_views.py.
+# flat timing of the sampled ports, and the constraint commands of the sign-off SDC and of each
+# written view, for scripts/check_views.py
 CHECK_DIR    := $(VIEWS)/check
 CHECK_SCRIPT := $(CURDIR)/tools/views_check.tcl
 CHECK_RUN = laypnr -exit $(CHECK_SCRIPT) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }

@@ -1,11 +1,3 @@
-# One laypnr session of the hand-off views, chosen by VIEW_STEP:
-#   spef      the parasitics of one corner (VIEW_CORNER), from the kit's rules for that corner
-#   lib       the timing model of one mode (VIEW_MODE) at one corner
-#   sdc       the sign-off constraints of one mode at one corner, resolved on the layout
-#   abstract  the LEF abstract and the netlist
-# Each timing view has a session of its own, because with several corners loaded the fast view
-# takes the slow clock-to-output and hides hold misses at the chip level.
-
 set step $::env(VIEW_STEP)
 set out $::env(VIEW_OUT)
 set header $::env(VIEW_HEADER)
@@ -27,8 +19,8 @@ proc replace_header {file comment} {
   close $handle
 }
 
-# The abstract blocks every layer in use over the whole die, met5 too, which would bury the supply
-# pins. met5 holds only the horizontal supply straps and fill, so it is blocked between the straps.
+# the abstract blocks every layer in use over the whole die, met5 too, which would bury the supply
+# pins. Since met5 holds only the horizontal supply straps and fill, it is blocked between the straps.
 proc open_met5 {raw lef} {
   set handle [open $raw r]
   set lines [split [read $handle] "\n"]
@@ -102,7 +94,8 @@ proc open_met5 {raw lef} {
   close $handle
 }
 
-# libraries of the corner
+# one corner a session, because with several corners loaded the fast view takes the slow
+# clock-to-output and hides hold misses at the chip level
 set cell_libs {ss sky130_fd_sc_hd__ss_100C_1v60 tt sky130_fd_sc_hd__tt_025C_1v80 ff sky130_fd_sc_hd__ff_n40C_1v95}
 set rc_rules {ss max tt nom ff min}
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $cell_libs $corner].lib

@@ -1,12 +1,3 @@
-# One laypnr session of the view check, chosen by CHECK_STEP, on the layout, corner and parasitics
-# of the view step (tools/views.tcl):
-#   flat         report_checks in JSON from and to the sampled ports (CHECK_PORTS), with the
-#                constraints read as for the timing model, for scripts/check_views.py to set
-#                against the model's arcs
-#   constraints  every constraint command that CHECK_SDC runs, with its objects named, so that the
-#                sign-off constraints and the written view can be compared line by line
-# find_timing_paths -from a port did not return in this tool, so the paths come from report_checks.
-
 set step $::env(CHECK_STEP)
 set out $::env(CHECK_OUT)
 set corner $::env(VIEW_CORNER)
@@ -30,6 +21,7 @@ if {$step eq "flat"} {
   set ::env(VIEW_NO_CLOCK_DRIVER) 1
   read_sdc $::env(SDC_FILE)
 
+  # report_checks, because find_timing_paths -from a port did not return in this tool
   set reports {}
   foreach name $::env(CHECK_PORTS) {
     set port [get_ports $name]
