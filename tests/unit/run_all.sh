@@ -2,7 +2,7 @@
 source "$(dirname "$0")/common.sh"
 
 mkdir -p build/unit
-for script in run_fft.sh run_perbin.sh run_carrier.sh run_ctla.sh run_ctlb.sh; do
+for script in run_fft.sh run_perbin.sh run_carrier.sh run_ctla.sh run_ctlb.sh run_gates.sh; do
   log=build/unit/${script%.sh}.log
   if [ ! -f "tests/unit/$script" ]; then
     record 1 "unit $script: missing"
