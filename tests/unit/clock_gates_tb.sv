@@ -402,17 +402,17 @@ module clock_gates_tb;
       if (!port_clk[p] && !cycle_csb[p]) begin
         fail($sformatf("cycle %0d: %s selected with its clock stopped", cycle, port_name(p)));
       end
-      // a macro keeps the chip select it powered up with until its port is first clocked off,
-      // because reset does not open a port gate
+      // a port is judged once it has been clocked with its chip select off, in reset or after an
+      // access
       if (!port_clk[p] && port_settled[p] && !port_csb_held[p]) begin
         fail($sformatf("cycle %0d: %s stopped with an access registered", cycle, port_name(p)));
       end
       if (port_clk[p] && port_csb_held[p]) port_settled[p] = 1'b1;
       if (PORT_GATED[p]) begin
         judge(port_name(p), port_clk[p],
-              !cycle_csb[p] || (!cycle_csb_before[p] && break_expect != 3),
-              "with its chip select off in this and the previous cycle",
-              !cycle_csb[p] ? "with its chip select on" : "in the cycle after an access");
+              !cycle_csb[p] || ((!cycle_csb_before[p] || after_reset) && break_expect != 3),
+              "with its chip select off in this and the previous cycle, out of reset",
+              !cycle_csb[p] ? "with its chip select on" : "in the cycle after an access or a reset");
         if (port_clk[p] && cycle_csb[p]) port_release++;
       end
       if (port_clk[p]) port_open[p]++;
