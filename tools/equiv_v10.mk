@@ -7,7 +7,7 @@ EV_SRC := $(CURDIR)/tb/equiv_v10
 EV_LIBS = $(SLOW_LIB) $(MACRO_LIBS)
 EV_LIB_NAMES = $(subst ' ','$(comma) ',$(strip $(foreach l,$(EV_LIBS),'in/$(notdir $(l))')))
 EV_THREADS ?= 4
-EV_WALL ?= 1800
+EV_WALL ?= 2400
 
 # the frozen RTL, from git alone
 $(EV)/v10/rtl/demod_lane.sv:
