@@ -106,13 +106,15 @@ module soft_fifo (
   end
 
   // word registers
-  // each word has its own clock gate, open only in the cycle that writes it, because a word is
+  // each word is a register of its own, since one array written under 64 clocks is taken for a
+  // memory. Each word has its own clock gate, open only in the cycle that writes it, because a word is
   // written about once in 680 cycles. The register keeps its enable, since the test enable holds
   // every gate open in test_mode. Words have no reset, because the read side never loads one that
   // the pointer has not passed.
   for (genvar w = 0; w < DEPTH; w++) begin : g_word
     logic word_write;
     logic word_clk;
+    logic [31:0] word;
 
     assign word_write = write && wr_bin[PTR_W-2:0] == (PTR_W-1)'(w);
 
@@ -125,9 +127,11 @@ module soft_fifo (
 
     always_ff @(posedge word_clk) begin
       if (word_write) begin
-        words[w] <= fifo_wdata;
+        word <= fifo_wdata;
       end
     end
+
+    assign words[w] = word;
   end
 
   // read side
