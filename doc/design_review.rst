@@ -5,7 +5,8 @@ The plan was reviewed before the RTL was written, by reading the requirements an
 and working concrete cases through it. Nothing was run in the review itself. Findings DR-1 to
 DR-11 came from the first round on the architecture. Findings SR-1 to SR-5 came from a second
 round on the same plan, after the first round's fixes. LR-1 came from the first simulations,
-and FR-1 to FR-5 from a review of the floorplan change that closed DR-10 and DR-11. Each row gives the failing case, its
+FR-1 to FR-5 from a review of the floorplan change that closed DR-10 and DR-11, and FR-6 to
+FR-10 from a review of the clock gates of release 1.1 and from their unit bench. Each row gives the failing case, its
 severity, the fix as built and the bench run or flow result that shows it closed. The runs are
 those of the top-level testbench (see the test plan in the specification) unless a flow stage
 is named.
@@ -255,3 +256,70 @@ The review found no fault in the area (36% of the free area south of 2,147 um, a
 the west strip beside row A), pin access and routing (no overflowed gcell edge, no router or
 antenna violation), hold (buffers 1.6% of cell area), the copied gates (sign-off's equivalence
 of the final netlist passes with them) or IR drop (0.07% per rail).
+
+Clock gates of release 1.1
+--------------------------
+
+The reviewer read the specification, the RTL change (a gate per soft FIFO word and per idle
+SRAM port) and the change to the clock tree script, and worked cases through them with the
+kit's timing tables and one clock tree trial. FR-9 and FR-10 came from the gate unit bench
+(``tests/unit/run_gates.sh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - FR-6
+     - In the reviewed trial a word's clock passed a buffer (0.36 ns at ss) and its gate driving
+       32 flops (0.57 ns), against 0.54 ns for a hub and a leaf elsewhere, and the lane tree
+       ended at 3.76 to 3.95 ns with placement estimates, over 3.5 ns.
+     - Serious
+     - The word and port gates hang directly on the nets that drive the hubs, stand-ins are
+       split by spread as gates are, and each branch takes one express level (run cts-05).
+     - The clock report script on the routed layout: 3.303 ns and 0.513 ns in ``func``,
+       3.377 ns and 0.513 ns in ``shift`` at ss.
+   * - FR-7
+     - The specification said the half-cycle read path was unchanged. A gated port's capture
+       register now hangs on an ordinary leaf, apart from the macro's clock.
+     - Minor
+     - The specification gives the difference (up to 0.27 ns at ss, either order) and the
+       setup slack that is left (4.1 ns or more).
+     - Timing reports of the gated ports' read data on the routed layout; the sign-off's
+       slack check.
+   * - FR-8
+     - Nothing at the ports shows whether a gate ever closes. An enable tied to 1, or the test
+       enable tied to 1 in ``func``, passes every top-level run.
+     - Minor
+     - A unit bench checks each gate open and closed cycle by cycle against the
+       specification's table, and compares every stream and memory with a copy whose gates
+       are all open. The seven select registers of the port gates are not observable through
+       scan while ``test_mode`` holds the gates open, and are listed as untestable there.
+     - ``tests/unit/run_gates.sh``; it fails on a port gate without its select term, on a
+       word gate opened by its neighbour's write and on the derotator-gate mutant.
+   * - FR-9
+     - Reset did not open a port gate, so a macro port kept the access it powered up with
+       until its first access, which could leave a write enabled against the other port's
+       reads.
+     - Serious
+     - A port gate's select register is set by the lane reset, so the gate is open in reset
+       and the cycle after.
+     - ``tests/unit/run_gates.sh`` (the gate is expected open in reset); the sign-off bench's
+       ``resets_min`` run.
+   * - FR-10
+     - The specification said every engine's output holds an idle element when its clock
+       stops. ``fft_inv`` stops with an error element at its output, because its enable
+       covers data slots only.
+     - Minor
+     - Specification corrected. The carrier takes data elements only, so nothing at the
+       ports changes.
+     - ``tests/unit/run_gates.sh`` reports the held element as a note.
+
+The review found no fault in the enable timing into the gates' latches, in ``test_mode``
+(the FIFO words keep their write enable), in each reset alone, in hold at the gated sinks and
+the macro inputs, in the FIFO crossing, or in the SRAM model's collision rule with a stopped
+clock.

@@ -333,7 +333,11 @@ Clock-gate enables
 Each engine's enable is registered in ``lane_seq``. The gate's latch therefore sees a settled
 value for a whole low phase. The enable rises in the first cycle of a slot that feeds the
 engine and stays on until the block's last element and one idle element have left the engine's
-pipeline. The output flops thus hold zero or idle tags when the clock stops. A down-counter per
+pipeline. The output flops thus hold zero or idle tags when the clock stops, except those of
+``fft_inv``. Its enable covers data slots only, so an error block that follows a data slot into
+the inverse transform is stopped part way, and its output keeps an error element (kind 2)
+until the next data slot. The carrier takes kind 1 elements only, so this is never seen
+outside ``fft_inv``. A down-counter per
 engine is reloaded at each such slot start with the larger of its remainder and the engine's
 span. The enable is on in cycles S to S + span - 1.
 
@@ -410,7 +414,8 @@ with the test enable ``test_mode | scan_en``, so every gate is open in ``shift``
    * - ``u_intake_buf.g_gate0``, ``g_gate1``
      - lane root
      - the intake buffer's ``clk0`` and ``clk1``
-     - the port's chip select is asserted in cycle t or in cycle t - 1
+     - the port's chip select is asserted in cycle t or in cycle t - 1, or the lane reset
+       is asserted in cycle t or t - 1
    * - ``u_spec.g_gate0``
      - ``gclk_perbin``
      - ``u_spec`` ``clk0``
@@ -433,8 +438,14 @@ cycle that their engine runs, so they have no port gate.
 A port gate stays open for the cycle after each access. The macro registers its chip select
 at the rising edge and keeps the registered access enabled while its clock is stopped. Without
 that edge a port that last wrote an address would still be writing it when the other port
-reads it, which is a collision. The read data is captured by a register on the port's ungated
-clock in the cycle after the read, as before, so the half-cycle read path is unchanged.
+reads it, which is a collision. For the same reason the gate is open while the lane reset is
+asserted and in the cycle after, so that a port leaves reset with its power-up state
+registered off. The read data is captured by a register on the port's ungated clock in the
+cycle after the read, as before. That register now hangs on an ordinary leaf of the branch,
+while the macro's clock passes the port gate, so the two no longer arrive together. On the
+routed layout of release 1.1 they differ by up to 0.27 ns at ss, in either order, and the
+half-cycle reads of the gated ports keep at least 4.1 ns of setup slack. Hold at the macro
+inputs is judged by the sign-off and the SRAM margin script as before.
 
 A FIFO word keeps its own write enable behind its gate, because the test enable holds the gate
 open in ``test_mode``. The gates are placed by the placer beside their sinks. The layout drives

@@ -454,6 +454,33 @@ every run and prints each run's verdict, CPU time and figures. ``tb/run_bench.sh
 runs one. ``+error_limit=N`` lets a run go on past eight errors, and ``+verbose`` prints each
 block's timing.
 
+Clock gate unit bench
+~~~~~~~~~~~~~~~~~~~~~
+
+The ports show nothing of whether a clock gate closes, so ``tests/unit/run_gates.sh`` checks
+every gate from inside the lane. It runs two copies of ``demod_lane`` from one stimulus: the
+lane as built, and a copy whose test enable is forced to 1, so that every gate is open. The
+stimulus is six saturated OQPSK blocks of the ``workload`` vectors with a 2,500-cycle output
+stall, an APB read and write of a coefficient with the lane idle, four paced 8PSK blocks with
+coefficient reads during traffic, and an ``rst_n`` reset followed by a new segment (16,116 lane
+cycles). In every cycle the bench checks:
+
+* each engine gate open exactly in its enable span (Clock-gate enables), in reset and the cycle
+  after it, and the update gate also one cycle after ``coef_busy``
+* each FIFO word gate open exactly in the cycles that write its word, against the bench's own
+  write pointer, and each word holding what was written
+* each port gate open exactly when its chip select is asserted in this or the previous cycle,
+  or in reset and the cycle after, and no macro port selected behind a stopped clock
+* the pins, the forward transform's input, every valid element of the transforms, the per-bin
+  stage, the update and the carrier, every FIFO write and word, and the contents of
+  ``u_intake_buf``, ``u_spec``, ``u_sym`` and (outside APB accesses) ``u_coef``, equal in both
+  copies
+
+Every gate must be seen both open and closed. The script also runs four broken expectations
+(``+break=1`` to ``4``), each of which must fail. The bench fails on the derotator-gate mutant
+below, on a port gate without its select term and on a word gate opened by its neighbour's
+write (each tried once on a copy of the RTL).
+
 Mutants
 ~~~~~~~
 
@@ -477,9 +504,10 @@ the table. A control, the bench-caught mutant with PREADY stuck at 0 in ``apb_if
      - Reason
    * - ``lane_seq``: ``start_err`` inverted in the reload of the derotator's clock-enable
        counter (``lane_seq_derot_enable``)
-     - Miss
+     - Caught by the gate unit bench
      - The counter is reloaded in every cycle without an error-slot start, so ``gclk_derot``
-       never stops. ``test_mode``, with every gate open, is exact as well. The equivalence
+       never stops. The gate unit bench fails on it from the first cycle after reset
+       (``u_clk_rst.u_gate_derot open outside its enable span``); no top-level run sees it. ``test_mode``, with every gate open, is exact as well. The equivalence
        checker finds the mutant different at ``u_sym``'s ``clk0``, which now runs while the
        macro is idle, so it is not equal at the macro pins either.
    * - ``carrier``: ``t_angle[2]`` inverted in ``stagger`` (``carrier_stagger_bit``)
