@@ -11,14 +11,15 @@
 global clock_pads clock_hub_sizes clock_roots hub_pad_least
 
 # delay cells for branches, longest first, with their delay in ns at the slow corner driving a
-# top driver beside them (about 0.04 pF); the stronger variants keep the top driver's input edge
-# sharp
+# top driver beside them (about 0.04 pF), as the balancing rounds of run cts-05 measured them; the
+# stronger variants keep the top driver's input edge sharp. A clkbuf_2 there took 0.42 ns, not
+# the 0.25 it was taken for, and pushed its branch past the others, so clkbuf_8 is the short step.
 set clock_pads {
-  sky130_fd_sc_hd__clkdlybuf4s50_2 1.10
-  sky130_fd_sc_hd__clkdlybuf4s25_2 0.80
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.72
   sky130_fd_sc_hd__clkdlybuf4s15_2 0.60
-  sky130_fd_sc_hd__clkbuf_4        0.40
-  sky130_fd_sc_hd__clkbuf_2        0.25
+  sky130_fd_sc_hd__clkbuf_4        0.37
+  sky130_fd_sc_hd__clkbuf_8        0.20
 }
 # hubs take only the delay cells down to this delay (ns): a weaker cell before a hub inverter
 # slows the hub's own edge by more than the table says
@@ -112,6 +113,21 @@ proc balance_new_pad {cell top} {
   return $pad
 }
 
+proc balance_remove_pad {pad} {
+  set net [[balance_output $pad] getNet]
+  set driver [[balance_input $pad] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    unset_dont_touch [[$iterm getInst] getName]
+    $iterm disconnect
+    $iterm connect $driver
+    set_dont_touch [[$iterm getInst] getName]
+  }
+  unset_dont_touch [$pad getName]
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+}
+
 # one round: returns the number of cells changed. A fresh round chooses each branch's delay cells
 # again from the time the branch would end without them; a later one only adds to them, since the
 # table's delays are those of one load and the cells' own nets have no extracted wires yet.
@@ -150,6 +166,40 @@ proc clock_balance {corner least {fresh 1}} {
         lassign $record end pads top
         if {!$fresh} {
           set end $balance_end($head)
+          # a branch that its cells carried past the target gets a shorter cell next to its top
+          # driver, or none, where that lands it nearer the target: a cell's delay there varies
+          # with the top driver's load and wire, so the table's delays are scaled by what the
+          # cell in place takes
+          if {[llength $pads] && $end - $target > $least} {
+            set last [lindex $pads end]
+            set name [[$last getMaster] getName]
+            set delay [expr {[balance_arrival [balance_input $top] $clock $corner] - \
+              [balance_arrival [balance_input $last] $clock $corner]}]
+            if {[dict exists $clock_pads $name] && $delay > 0} {
+              set scale [expr {$delay / [dict get $clock_pads $name]}]
+              set best [list [expr {$end - $target}] $name]
+              foreach {cell cell_delay} [concat $clock_pads {none 0.0}] {
+                set error [expr {abs($end - $delay + $cell_delay * $scale - $target)}]
+                if {$error < [lindex $best 0]} {
+                  set best [list $error $cell]
+                }
+              }
+              set cell [lindex $best 1]
+              if {$cell ne $name} {
+                utl::info FLW 965 [format "%s: %s in place of %s in the branch of %s, which ended %.3f ns past %.3f" \
+                  $tree $cell $name [$head getName] [expr {$end - $target}] $target]
+                if {$cell eq "none"} {
+                  balance_remove_pad $last
+                } else {
+                  unset_dont_touch [$last getName]
+                  replace_cell [$last getName] $cell
+                  set_dont_touch [$last getName]
+                }
+                incr changed
+                continue
+              }
+            }
+          }
           set top [lindex [concat $pads $top] 0]
           set pads {}
         }
@@ -167,18 +217,7 @@ proc clock_balance {corner least {fresh 1}} {
         }
         if {$now eq [lreverse $cells] || $now eq $cells || (!$fresh && ![llength $cells])} continue
         foreach pad $pads {
-          set net [[balance_output $pad] getNet]
-          set driver [[balance_input $pad] getNet]
-          foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            unset_dont_touch [[$iterm getInst] getName]
-            $iterm disconnect
-            $iterm connect $driver
-            set_dont_touch [[$iterm getInst] getName]
-          }
-          unset_dont_touch [$pad getName]
-          odb::dbInst_destroy $pad
-          odb::dbNet_destroy $net
+          balance_remove_pad $pad
         }
         foreach cell $cells {
           balance_new_pad $cell $top
@@ -252,6 +291,12 @@ proc clock_balance_report {corner} {
     utl::info FLW 961 [format "%s: branches end from %.3f to %.3f ns, hubs from %.3f to %.3f ns (%s)" $tree \
       [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends] [tcl::mathfunc::min {*}$hubs] \
       [tcl::mathfunc::max {*}$hubs] $corner]
+    foreach head $balance_children($mux) {
+      if {$balance_end($head) == [tcl::mathfunc::max {*}$ends] && [llength $ends] > 1} {
+        utl::info FLW 966 [format "%s: latest branch %s (%s)" $tree [$head getName] \
+          [join [lmap child $balance_children($head) {$child getName}]]]
+      }
+    }
   }
 }
 

@@ -6,7 +6,7 @@
 source $::env(FLOW_DIR)/padding.tcl
 
 # the flow sources this inside a procedure; what the procedures below read is global
-global block db dbu leaf_gates_direct express_group branch_sinks branch_span direct_reach core_x0 core_y0 core_x1 core_y1 strip_x clock_cells clock_loads_pf clock_fanout \
+global block db dbu leaf_gates_direct gate_drive_pf gate_net_pf light_leaf_pf light_leaf express_group branch_sinks branch_span direct_reach core_x0 core_y0 core_x1 core_y1 strip_x clock_cells clock_loads_pf clock_fanout \
   wire_pf_per_um trunk_step pin_pf clock_count
 
 set block [ord::get_db_block]
@@ -24,10 +24,11 @@ set clock_cells {
   trunk   sky130_fd_sc_hd__clkinv_16
   root    sky130_fd_sc_hd__clkbuf_16
   express sky130_fd_sc_hd__clkinv_16
-  stand   sky130_fd_sc_hd__clkbuf_4
+  stand   sky130_fd_sc_hd__clkbuf_8
   hub     sky130_fd_sc_hd__clkinv_16
   leaf    sky130_fd_sc_hd__clkinv_8
   macro_leaf sky130_fd_sc_hd__clkinv_16
+  gate_leaf sky130_fd_sc_hd__clkbuf_16
 }
 set clock_loads_pf {
   hub  0.30
@@ -40,6 +41,14 @@ set clock_fanout {
 # leaf gates on one branch up to this count are counted with its hubs; more join the nets that
 # drive the hubs once these are built, so that they add no express level
 set leaf_gates_direct 4
+# a leaf gate drives at most this load (pF) itself; a larger one gets a buffer below the gate,
+# since the gate's own output keeps the 150 ps clock slew at tt only up to about this load
+set gate_drive_pf 0.04
+# and a net that drives hubs takes gates up to this load (pF), a hub's own limit
+set gate_net_pf 0.30
+# leaves below this load (pF) take this cell in place of the leaf inverter
+set light_leaf_pf 0.035
+set light_leaf sky130_fd_sc_hd__clkinv_4
 # hubs that one express inverter drives
 set express_group 3
 # sinks that one branch below the root mux takes before its gate (or stand-in) is copied
@@ -55,6 +64,7 @@ set direct_reach 400.0
 set pin_pf {
   sky130_fd_sc_hd__clkinv_16 0.0384
   sky130_fd_sc_hd__clkinv_8 0.0204
+  sky130_fd_sc_hd__clkinv_4 0.0102
   sky130_fd_sc_hd__clkbuf_16 0.0075
   sky130_fd_sc_hd__clkbuf_4 0.0021
   sky130_fd_sc_hd__clkbuf_8 0.0039
@@ -284,7 +294,13 @@ proc clock_level {net loads level prefix} {
   set drivers {}
   set total 0.0
   foreach group [clock_split $loads [dict get $::clock_fanout $level] [dict get $::clock_loads_pf $level]] {
-    lappend drivers [clock_drive $net $group $master ${prefix}_[incr ::clock_count($prefix)]]
+    # a leaf with a light load gets the half-size inverter, which ends it nearer its
+    # neighbours and draws less
+    set cell $master
+    if {$level eq "leaf" && [clock_load_pf $group] < $::light_leaf_pf} {
+      set cell [$::db findMaster $::light_leaf]
+    }
+    lappend drivers [clock_drive $net $group $cell ${prefix}_[incr ::clock_count($prefix)]]
     set total [expr {$total + [clock_load_pf $group]}]
   }
   utl::info FLW 955 [format "%s: %d loads, %d drivers, %.3f pF a driver" $prefix [llength $loads] \
@@ -370,8 +386,8 @@ proc clock_leaf_gates {net} {
   return $gates
 }
 
-# each gate joins the nearest of the nets that drive the hubs, which have the hubs' positive
-# polarity, so that a gate stands where a hub and its leaf would
+# each gate joins the nearest of the nets that drive the hubs that has room for it; these nets
+# have the hubs' positive polarity, so that a gate stands where a hub and its leaf would
 proc clock_attach_gates {gates hubs} {
   set nets {}
   foreach hub $hubs {
@@ -384,16 +400,23 @@ proc clock_attach_gates {gates hubs} {
   }
   foreach gate $gates {
     lassign $gate x y iterm
-    set best ""
+    set candidates {}
     dict for {name record} $nets {
       lassign $record net net_x net_y
-      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
+      lappend candidates [list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net]
+    }
+    # the nearest net that stays within gate_net_pf with the gate on it, else the nearest
+    set candidates [lsort -real -index 0 $candidates]
+    set chosen [lindex $candidates 0 1]
+    foreach candidate $candidates {
+      set net [lindex $candidate 1]
+      if {[clock_load_pf [concat [clock_loads $net] [list $gate]]] <= $::gate_net_pf} {
+        set chosen $net
+        break
       }
     }
     $iterm disconnect
-    $iterm connect [lindex $best 1]
+    $iterm connect $chosen
   }
 }
 
@@ -435,6 +458,11 @@ foreach {tree name port} $roots {
   # the place with the shortest longer way; of equals, the one with the shorter other way
   lassign [lindex [lsort -real -index 0 [lsort -real -index 1 $candidates]] 0] worst sum y func shift
   clock_place $mux $strip_x $y
+  # the lane mux drives about twenty branch heads and its wire (0.11 pF), which took the mux2_4
+  # 0.66 ns at ss
+  if {$tree eq "lane"} {
+    replace_cell $name sky130_fd_sc_hd__mux2_8
+  }
   dict set root_y $tree $y
   utl::info FLW 952 [format "%s root mux at (%.1f, %.1f) um: farthest sink %.0f um from %s, %.0f um from scan_clk" \
     $tree $strip_x $y $func $port $shift]
@@ -520,6 +548,13 @@ foreach {tree name port} $roots {
     lassign [clock_leaves $net $prefix] leaves hubs
     lappend hubs {*}[clock_level $net $leaves hub ${prefix}_hub]
     set gates [clock_leaf_gates $net]
+    foreach gate $gates {
+      set gate_net [[clock_output [[lindex $gate 2] getInst]] getNet]
+      set sinks [clock_loads $gate_net]
+      if {[clock_load_pf $sinks] > $gate_drive_pf} {
+        clock_drive $gate_net $sinks [clock_master gate_leaf] ${prefix}_gate_leaf_[incr ::clock_count(${prefix}_gate_leaf)]
+      }
+    }
     if {[llength $gates] <= $leaf_gates_direct} {
       lappend hubs {*}$gates
       set gates {}
@@ -570,7 +605,7 @@ proc clock_chain {net from_y to_y name} {
   list $y $to_y $net $stages
 }
 
-proc clock_trunk {port taps} {
+proc clock_trunk {port taps {direct_taps 1000}} {
   lassign [clock_pin_location $port] pin_x pin_y
   set port_net [[$::block findBTerm $port] getNet]
   foreach tap $taps {
@@ -578,9 +613,10 @@ proc clock_trunk {port taps} {
   }
   set ways {}
   set inverters 0
+  set index 0
   foreach tap $taps {
     lassign $tap tap_y iterm
-    if {abs($tap_y - $pin_y) <= $::direct_reach} {
+    if {[incr index] <= $direct_taps && abs($tap_y - $pin_y) <= $::direct_reach} {
       $iterm connect $port_net
       continue
     }
@@ -619,7 +655,9 @@ foreach {tree name port} $roots {
     clock_trunk $port [list [list [dict get $root_y $tree] [$mux findITerm A0]]]
   }
 }
-clock_trunk scan_clk $scan_taps
+# only the lane mux takes the scan_clk pin's wire directly; the others, whose trees have time to
+# spare, are fed through the trunk, so that the pin meets a driver of the tree and not only muxes
+clock_trunk scan_clk $scan_taps 1
 
 global_connect
 

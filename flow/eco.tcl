@@ -22,8 +22,9 @@ global_route -start_incremental
 # clock trees
 source $::env(FLOW_DIR)/clock_balance.tcl
 clock_balance slow 0.1
+# later rounds at a finer step, since the lane tree's skew is 0.6 ns and its hubs spread 0.15 ns
 for {set round 0} {$round < 2} {incr round} {
-  if {![clock_balance slow 0.1 0]} break
+  if {![clock_balance slow 0.07 0]} break
 }
 clock_balance_trees slow 3.0 0.05 0.1
 detailed_placement

@@ -29,7 +29,6 @@
     $display("FAIL at %t: %s", $realtime, what);
     if (errors >= 10) begin
       $display("%s FAIL (%0d errors, seed %0d)", WORD, errors, seed);
-      $display("BENCH FAIL");
       $fatal(1, "%s: too many errors", BENCH);
     end
   endtask
@@ -37,12 +36,9 @@
   task automatic report();
     if (errors == 0) begin
       $display("%s PASS (seed %0d)", WORD, seed);
-      // the last line, as the sign-off reads an extra bench
-      $display("BENCH PASS");
       $finish;
     end else begin
       $display("%s FAIL (%0d errors, seed %0d)", WORD, errors, seed);
-      $display("BENCH FAIL");
       $fatal(1, "%s failed", BENCH);
     end
   endtask
