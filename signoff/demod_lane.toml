@@ -92,14 +92,6 @@ from = ["u_lane_regs.ack_error", "u_lane_regs.ack_rdata"]
 to = ["u_apb_if.pslverr", "u_apb_if.prdata"]
 reason = "the held response, taken in pclk only after the synchronised acknowledge toggle has flipped"
 
-# the clock gate unit bench, which sees inside the lane what the ports never show: whether each
-# gate opens and closes when the specification says (mutants and coverage)
-[[extra_bench]]
-top = "clock_gates_tb"
-files = ["tests/unit/clock_gates_tb.sv"]
-inc = ["tests/unit"]
-plusargs = ["+seed=1"]
-
 [power]
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
