@@ -76,7 +76,7 @@ reason = "each domain's reset is brought into the other side of its crossing as 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_soft_fifo.g_word"]
+from = ["u_soft_fifo.g_word[*].word"]
 to = ["u_soft_fifo.m_data"]
 reason = "FIFO words, read only once the synchronised write pointer shows them written"
 
