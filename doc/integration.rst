@@ -58,7 +58,7 @@ written without the clock pins' driving cell, which the chip's own tree replaces
 the LEF and the six timing models are also kept in ``views/`` and are compared with every
 rebuild by the sign-off. ``make views-commit`` renews them and ``make check-views`` checks the
 views against the layout. The committed views come from the routed layout of the release run
-of v1.0 (``make signoff`` on a clean checkout).
+of v1.0 (bf40235, ``make signoff`` on a clean checkout).
 
 ``make check-views`` also holds each view against the layout it was written from. The LEF must
 match the die and the pin file. Each timing model is compared with flat timing of the routed
@@ -213,7 +213,7 @@ lane has no divider and no port on the ADC clock. ``clk_fec`` comes from the dec
      - 3.5 ns
      - 0.6 ns
      - 3.321 ns and 0.423 ns at ss in ``func``, 3.424 ns and 0.423 ns from
-       ``scan_clk`` in ``shift`` (release run of v1.0)
+       ``scan_clk`` in ``shift`` (release run of v1.0, bf40235)
    * - ``clk_fec``
      - 11.111 ns
      - 986.34 um
@@ -381,7 +381,7 @@ Known limitations
 Sign-off
 --------
 
-The figures below come from the release run of v1.0: ``make signoff`` on a clean checkout, which
+The figures below come from the release run of v1.0 (bf40235): ``make signoff`` on a clean checkout, which
 rebuilt the lane from the RTL to GDS, ran the sign-off command with ``--record`` and then the
 project's measurement scripts. The verdict was SIGNOFF PASS with 30 checks passed (frozen, levels,
 faults and record not applicable), and all nine measurement checks passed. Figures that rest on

@@ -1,7 +1,7 @@
-release-03: the release run of v1.0
-===================================
+release-03: the release run of v1.0 (bf40235)
+=============================================
 
-``make signoff JOBS=8`` on a clean checkout rebuilt the lane from the RTL to GDS with the
+``make signoff JOBS=8`` on a clean checkout of bf40235 rebuilt the lane from the RTL to GDS with the
 floorplan of cts-04 and the slew repair in the ECO, wrote the hand-off views, ran the sign-off
 command with ``--record`` and then the project's measurement scripts. It took 28 minutes on
 eight threads.
