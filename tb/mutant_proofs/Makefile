@@ -13,7 +13,8 @@
 MUTANT_PROVED   := carrier_stagger_bit clk_rst_carrier_test_enable
 MUTANT_CONTROLS := caught_apb_pready
 MUTANT_SHIFT    := clk_rst_carrier_test_enable
-MUTANT_OPEN     := lane_seq_derot_enable soft_fifo_rd_sync_stage lane_seq_credit_request intake_read_select_reset
+MUTANT_OPEN     := lane_seq_derot_enable soft_fifo_rd_sync_stage lane_seq_credit_request intake_read_select_reset \
+                   fft_inv_sync_valid
 MP_THREADS      ?= 4
 
 # proved or refuted only from the end of a reset held for this many ticks of every clock
@@ -21,6 +22,7 @@ MP_RESET_intake_read_select_reset  := 4
 MP_RESET_lane_seq_derot_enable     := 4
 MP_RESET_soft_fifo_rd_sync_stage   := 4
 MP_RESET_lane_seq_credit_request   := 4
+MP_RESET_fft_inv_sync_valid        := 4
 
 # registers that no reset sets may take, after the reset, whatever values serve
 MP_UNSET_soft_fifo_rd_sync_stage   := chosen_after_reset
