@@ -281,8 +281,8 @@ kit's timing tables and one clock tree trial. FR-9 and FR-10 came from the gate 
      - Serious
      - The word and port gates hang directly on the nets that drive the hubs, stand-ins are
        split by spread as gates are, and each branch takes one express level (run cts-05).
-     - The clock report script on the routed layout: 3.303 ns and 0.513 ns in ``func``,
-       3.377 ns and 0.513 ns in ``shift`` at ss.
+     - The clock report script on the routed layout of release 1.1: 3.219 ns and 0.467 ns in
+       ``func``, 3.381 ns and 0.467 ns in ``shift`` at ss (run cts-05).
    * - FR-7
      - The specification said the half-cycle read path was unchanged. A gated port's capture
        register now hangs on an ordinary leaf, apart from the macro's clock.

@@ -58,6 +58,29 @@ layout (``make final``). The lane tree of release 1.0 read 3.52 ns with placemen
      - 3.303 / 3.377 ns
      - 0.513 ns
      - routed
+   * - each FIFO word a register of its own, its gate driving its 32 flops directly
+     - 3.556 / 3.728 ns
+     - 0.614 ns
+     - routed
+   * - a leaf gate loaded over 0.04 pF drives its sinks through a ``clkbuf_16``; gates join
+       the nearest hub net with 0.30 pF of room; ``clkbuf_8`` stand-ins; branch pads from a
+       measured table
+     - 3.642 ns
+     - not kept
+     - routed
+   * - a later balancing round gives a branch that its pads carried past the target a shorter
+       pad or none
+     - 3.506 ns
+     - not kept
+     - routed
+   * - the lane root mux a ``mux2_8``
+     - 3.284 / 3.454 ns
+     - 0.617 ns
+     - routed
+   * - leaves under 0.035 pF a ``clkinv_4`` (kept)
+     - 3.219 / 3.381 ns
+     - 0.467 ns
+     - routed
 
 The first trials kept the lane's stand-in branch, which held the FIFO in release 1.0, as one
 branch. With the 2,048 word flops gone from its count it no longer split, and its one top
@@ -73,6 +96,25 @@ three hubs, and the top driver takes the longer net. Driving six hubs from one i
 worse (4.04 ns), because the top driver then carried the branch's whole spread. Copying gates
 at 800 um of spread put more loads on the root mux and moved the latest branch elsewhere.
 
+Splitting the FIFO's word array into 64 registers (so that the sign-off's checks no longer took
+it for a memory) moved the words onto gates of their own, and those gates first drove their 32
+flops directly: the word flops saw 413 ps of clock slew at tt, against 150 ps, and the tree
+ended at 3.556 ns. A gate whose sinks load it over 0.04 pF now drives them through a
+``clkbuf_16`` (the gate leaf). A gate joins the nearest net that drives hubs only where 0.30 pF
+of room is left, since the nearest net alone overloaded one top driver. The stand-in of a
+split branch is a ``clkbuf_8``: the ``clkbuf_4`` took 0.54 ns where a gate takes 0.42 ns.
+Branch pads are chosen from delays measured beside a top driver at ss (``clkdlybuf4s50`` 0.95 ns,
+``s25`` 0.72, ``s15`` 0.60, ``clkbuf_4`` 0.37, ``clkbuf_8`` 0.20; a ``clkbuf_2`` took 0.42 ns
+for its nominal 0.25), and a later round gives a branch that overshoots a shorter pad or none.
+
+The lane root mux drove 22 branch heads in 0.66 ns at ss; a ``mux2_8`` there took 0.22 ns off
+the insertion. The earliest sinks were then on the lightest leaves, whose inverters switched
+fastest; leaves under 0.035 pF take a ``clkinv_4``, which took the skew
+from 0.617 to 0.467 ns. ``scan_clk`` now feeds the ``clk_fec`` and ``pclk`` muxes through the
+trunk, so that its pin meets a tree driver (the sign-off's port buffer check).
+
 Latest and earliest sinks of the kept layout (``func``, ss, extracted):
-``u_fft_fwd.u_s16.position[4]`` and ``u_coef.dout1[16]``. The release run's record gives the
-figures of the clean rebuild.
+``u_perbin.tag_blk[1][0]`` and ``u_coef_update.prod_rr[16]``. ``clk_fec`` ends at 2.293 ns
+(2.786 in ``shift``) with 0.045 ns of skew, ``pclk`` at 2.270 ns (2.734) with 0.092 ns. These
+are ``make signoff JOBS=8`` on the sources of c2df806 (``build/measure/clock_report_*.log``);
+the release run's record gives the figures of the clean rebuild.

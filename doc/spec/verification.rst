@@ -484,16 +484,22 @@ write (each tried once on a copy of the RTL).
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check, run on these twelve runs, caught 26 of the 30 mutants drawn over all
-modules (2 more were proved equivalent) and 18 of the 20 drawn in control logic. No run catches
-the six survivors. Each is written as a patch to the RTL in ``tb/mutant_proofs/``, and
-``make -f tb/mutant_proofs/Makefile`` synthesizes each patched copy and runs the equivalence
-checker twice on its netlist: against the copy's own RTL, which shows that the netlist is the
-mutant, and against the unchanged RTL. The second job compares every port and every macro pin,
-with registers free to differ inside, ``scan_en`` held at 0 as in the project's own proof, and
-no reset assumed, so that it holds from any start state. A proof that needs more is marked in
-the table. A control, the bench-caught mutant with PREADY stuck at 0 in ``apb_if``
-(``caught_apb_pready``), must be found different, or the make file fails, and it is.
+Sign-off's mutant check, run on these twelve runs, caught 25 of the 30 mutants drawn over all
+modules of the gated RTL (2 more were proved equivalent) and 18 of the 20 drawn in control logic
+(``make test``, whose function step runs the check). 25 of 30 is 83.3%, under the bar of 85%,
+so the check is open and listed as pending in ``signoff/pending``. The gates of the power
+recovery added expressions to the draw; release 1.0 caught 26 of 30 with four survivors. No
+top-level run catches the seven survivors, and the top-level bench is held unchanged for the
+power recovery, so a better test can only be a unit bench, which the sign-off's count does not
+take. Two of the seven are caught by the gate unit bench. Each is written as a patch to the RTL
+in ``tb/mutant_proofs/``, and ``make -f tb/mutant_proofs/Makefile`` synthesizes each patched
+copy and runs the equivalence checker twice on its netlist: against the copy's own RTL, which
+shows that the netlist is the mutant, and against the unchanged RTL. The second job compares
+every port and every macro pin, with registers free to differ inside, ``scan_en`` held at 0 as
+in the project's own proof, and no reset assumed, so that it holds from any start state. A proof
+that needs more is marked in the table. A control, the bench-caught mutant with PREADY stuck at
+0 in ``apb_if`` (``caught_apb_pready``), must be found different, or the make file fails, and
+it is.
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +524,28 @@ the table. A control, the bench-caught mutant with PREADY stuck at 0 in ``apb_if
    * - ``clk_rst``: ``scan_en`` stuck at 0 in the carrier gate's test enable
        (``clk_rst_carrier_test_enable``)
      - Proved
-     - Equal with ``scan_en`` held at 0 (``func`` and capture), and in a second job with
+     - A survivor of release 1.0, kept with its proof; the gated RTL's draw does not take it.
+       Equal with ``scan_en`` held at 0 (``func`` and capture), and in a second job with
        ``scan_en`` and ``test_mode`` held at 1 (``shift``). The mutant differs only with
        ``scan_en`` = 1 and ``test_mode`` = 0, which is no mode of the interface.
+   * - ``sram_256x32`` in ``u_sym``: ``selected`` inverted in port 0's gate enable
+       ``~csb0 | selected`` (no patch)
+     - Caught by the gate unit bench
+     - The gate opens in idle cycles that follow an idle cycle and stays shut in the cycle after
+       an access, so the macro's clock misses the edge that registers the chip select off. Only
+       ``u_sym``'s ``clk0`` differs, while the port is not selected: the macro model, which acts
+       only on selected edges, gives every read as before, and no port shows it. The gate unit
+       bench fails on it (checked once on a copy of the RTL). The sign-off sets aside a
+       mutant that changes only a RAM's pins while idle, but its analysis did not finish on
+       this design.
+   * - ``fft_inv``: ``y_valid`` stuck at 1 in ``sync = y_valid & y_first``
+       (``fft_inv_sync_valid``)
+     - Miss
+     - ``y_first`` is set only together with ``y_valid``: ``fft_tags`` raises its first and
+       valid outputs in the same cycle, and the per-bin stage delays both by the same
+       registers, so ``y_first`` alone equals the product in every state reached from reset.
+       The sign-off's prover, which starts from zeros, did not decide it within its time: the
+       invariant runs through the forward transform's tags and the per-bin pipeline.
    * - ``soft_fifo``: read pointer Gray bit 1 inverted in the third stage of its synchroniser
        to the write side (``soft_fifo_rd_sync_stage``)
      - Miss
@@ -547,7 +572,7 @@ the table. A control, the bench-caught mutant with PREADY stuck at 0 in ``apb_if
        resets named, finds the difference at that pin. No port shows it, because the read's
        data is dropped by ``rd_v1`` and ``rd_v2``, which are reset.
 
-``make -f tb/mutant_proofs/Makefile open`` tries the four misses again. The ``stalls`` run takes
+``make -f tb/mutant_proofs/Makefile open`` tries the five misses again. The ``stalls`` run takes
 the FIFO to the credit's edge, 47 and 48 free words, the reset sweeps of ``resets_min`` cut the
 FIFO crossing in every cycle, and ``test_mode`` runs the lane with every clock gate open. None of
 them shows these faults.
