@@ -7,7 +7,7 @@ EV_SRC := $(CURDIR)/tb/equiv_v10
 EV_LIBS = $(SLOW_LIB) $(MACRO_LIBS)
 EV_LIB_NAMES = $(subst ' ','$(comma) ',$(strip $(foreach l,$(EV_LIBS),'in/$(notdir $(l))')))
 EV_THREADS ?= 4
-EV_WALL ?= 2400
+EV_WALL ?= 3600
 
 # the frozen RTL, from git alone
 $(EV)/v10/rtl/demod_lane.sv:
@@ -17,6 +17,20 @@ $(EV)/v10/rtl/demod_lane.sv:
 $(EV)/v10/ref.v: $(EV)/v10/rtl/demod_lane.sv | $(MACRO_LIBS)
 	gatesyn ref --top demod_lane -G IQ_W=$(IQ_W) --lib $(SLOW_LIB) $(addprefix --lib ,$(MACRO_LIBS)) \
 	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(EV)/v10/rtl/*.sv > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+
+# release 1.0's RTL with this RTL's soft FIFO in place of its own, its test enable tied to 0 as it
+# is in func, for the two whole-design proofs: the FIFO's word registers, renamed when each word
+# took a gate of its own, then pair by name. The FIFO's own proofs (fifo, fifo_rtl) carry the step
+# from release 1.0's FIFO to this one.
+$(EV)/v10f/rtl/demod_lane.sv: $(EV)/v10/rtl/demod_lane.sv $(CURDIR)/rtl/soft_fifo.sv $(EV_SRC)/v10_fifo_tie.patch
+	rm -rf $(EV)/v10f && mkdir -p $(EV)/v10f
+	cp -r $(EV)/v10/rtl $(EV)/v10f/rtl
+	cp $(CURDIR)/rtl/soft_fifo.sv $(EV)/v10f/rtl/soft_fifo.sv
+	patch -s -p1 -d $(EV)/v10f < $(EV_SRC)/v10_fifo_tie.patch
+
+$(EV)/v10f/ref.v: $(EV)/v10f/rtl/demod_lane.sv | $(MACRO_LIBS)
+	gatesyn ref --top demod_lane -G IQ_W=$(IQ_W) --lib $(SLOW_LIB) $(addprefix --lib ,$(MACRO_LIBS)) \
+	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(EV)/v10f/rtl/*.sv > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 
 # the netlist without scan_out, which is tied off and has no function
 $(EV)/net/demod_lane.v: $(SYN)/demod_lane.v
@@ -63,8 +77,8 @@ endef
 EV_FUNC := scan_en: 0$(comma) test_mode: 0
 EV_CLOCKS := 'clk_lane'$(comma) 'clk_fec'$(comma) 'pclk'$(comma) 'scan_clk'
 
-$(EV)/design.status: $(EV)/v10/ref.v $(EV)/net/demod_lane.v
-	$(call ev_job,design,$(EV)/v10/ref.v,$(EV)/net/demod_lane.v,demod_lane,$(EV_FUNC),$(EV_CLOCKS))
+$(EV)/design.status: $(EV)/v10f/ref.v $(EV)/net/demod_lane.v
+	$(call ev_job,design,$(EV)/v10f/ref.v,$(EV)/net/demod_lane.v,demod_lane,$(EV_FUNC),$(EV_CLOCKS))
 
 # a copy with every gated macro clock pin on its gate's own clock, for the proof of all other points
 EV_GATED_PORTS ?= 7
@@ -73,8 +87,8 @@ $(EV)/ungated/demod_lane.v: $(EV)/net/demod_lane.v $(EV_SRC)/ungate_macro_clocks
 	$(PYTHON) $(EV_SRC)/ungate_macro_clocks.py $< $@ $(EV_GATED_PORTS) > $(@D)/moved.txt || { rm -f $@; exit 1; }
 	rm -rf $(@D)/stages && cp -r $(SYN)/stages $(@D)/stages
 
-$(EV)/pins.status: $(EV)/v10/ref.v $(EV)/ungated/demod_lane.v
-	$(call ev_job,pins,$(EV)/v10/ref.v,$(EV)/ungated/demod_lane.v,demod_lane,$(EV_FUNC),$(EV_CLOCKS),as_enables)
+$(EV)/pins.status: $(EV)/v10f/ref.v $(EV)/ungated/demod_lane.v
+	$(call ev_job,pins,$(EV)/v10f/ref.v,$(EV)/ungated/demod_lane.v,demod_lane,$(EV_FUNC),$(EV_CLOCKS),as_enables)
 
 # soft_fifo alone: the v1.0 unit behind the v1.1 ports against a netlist of the v1.1 unit, and a
 # control whose word gates all open on every write
@@ -98,6 +112,15 @@ $(EV)/fifo_control_net/soft_fifo.v: $(call EV_FIFO_RTL,$(CURDIR)/rtl) $(EV_SRC)/
 
 EV_FIFO_CLOCKS := 'clk_lane_root'$(comma) 'clk_fec_root'
 
+# this RTL's soft FIFO, as the reference of its own netlist
+$(EV)/v11/soft_fifo.v: $(call EV_FIFO_RTL,$(CURDIR)/rtl)
+	@mkdir -p $(@D)
+	gatesyn ref --top soft_fifo --lib $(SLOW_LIB) --findings $(@D)/soft_fifo.findings -o $@ \
+	  $^ > $(@D)/soft_fifo.log 2>&1 || { tail -20 $(@D)/soft_fifo.log; exit 1; }
+
+$(EV)/fifo_rtl.status: $(EV)/v11/soft_fifo.v $(EV)/fifo_net/soft_fifo.v
+	$(call ev_job,fifo_rtl,$(EV)/v11/soft_fifo.v,$(EV)/fifo_net/soft_fifo.v,soft_fifo,test_enable: 0,$(EV_FIFO_CLOCKS))
+
 $(EV)/fifo.status: $(EV)/v10/soft_fifo.v $(EV)/fifo_net/soft_fifo.v
 	$(call ev_job,fifo,$(EV)/v10/soft_fifo.v,$(EV)/fifo_net/soft_fifo.v,soft_fifo_ports soft_fifo,test_enable: 0,$(EV_FIFO_CLOCKS))
 
@@ -105,8 +128,8 @@ $(EV)/fifo_control.status: $(EV)/v10/soft_fifo.v $(EV)/fifo_control_net/soft_fif
 	$(call ev_job,fifo_control,$(EV)/v10/soft_fifo.v,$(EV)/fifo_control_net/soft_fifo.v,soft_fifo_ports soft_fifo,test_enable: 0,$(EV_FIFO_CLOCKS))
 
 # the verdicts: the points where the whole netlist was found to differ are exactly the gated macro
-# clock pins, the copy with those pins on their gates' clocks is equal, soft_fifo alone is equal, and
-# its control differs
+# clock pins, the copy with those pins on their gates' clocks is equal, soft_fifo alone is equal to
+# both release 1.0's FIFO and its own RTL, and its control differs
 .PHONY: equiv-v10
-equiv-v10: $(EV)/design.status $(EV)/pins.status $(EV)/fifo.status $(EV)/fifo_control.status
+equiv-v10: $(EV)/design.status $(EV)/pins.status $(EV)/fifo.status $(EV)/fifo_rtl.status $(EV)/fifo_control.status
 	@$(PYTHON) $(EV_SRC)/verdicts.py $(EV)

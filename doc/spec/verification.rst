@@ -576,3 +576,50 @@ it is.
 the FIFO to the credit's edge, 47 and 48 free words, the reset sweeps of ``resets_min`` cut the
 FIFO crossing in every cycle, and ``test_mode`` runs the lane with every clock gate open. None of
 them shows these faults.
+
+Equivalence to release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power recovery changes no port, and ``make -f tb/equiv_v10/Makefile`` proves it against the
+RTL of release 1.0's frozen commit (9e23db1, taken from git) with the equivalence checker, in
+``func`` (``scan_en`` and ``test_mode`` held at 0, ``scan_out`` taken off both designs), with the
+registers free inside and the golden's power-up state chosen as it serves. The whole-design
+golden is release 1.0's RTL with this RTL's soft FIFO in place of its own, its test enable tied
+to 0 as it is in ``func``, so that the FIFO's word registers, renamed when each word took a gate
+of its own, pair by name; against release 1.0's FIFO unchanged, the same job ran out of its 2,400
+s without an answer. The FIFO's two unit proofs carry the step between the two FIFOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Job
+     - Claim
+     - Outcome (4 threads)
+   * - ``design``
+     - The synthesized netlist differs from the golden at the seven gated macro clock pins and
+       nowhere else that the checker reached
+     - Differs at exactly ``u_intake_buf`` ``clk0`` and ``clk1``, ``u_spec`` ``clk0`` and
+       ``clk1``, ``u_sym`` ``clk0`` and ``clk1``, ``u_coef`` ``clk0`` (66 s)
+   * - ``pins``
+     - A copy of the netlist with those seven pins moved back to their gates' clocks equals the
+       golden at every port and macro pin, a library clock gate standing for the enable of its
+       flops
+     - Equivalent (21 s)
+   * - ``fifo``
+     - The synthesized soft FIFO equals release 1.0's FIFO behind the new ports, its test enable
+       held at 0
+     - Equivalent (23 s)
+   * - ``fifo_rtl``
+     - The synthesized soft FIFO equals its own RTL, its test enable held at 0
+     - Equivalent (1 s)
+   * - ``fifo_control``
+     - A FIFO whose word gates all open on every write differs from release 1.0's (the proofs
+       can fail)
+     - Not equivalent (10 s)
+
+The ``design`` job stops at its first differences, so it shows where the netlist differs, not
+that it differs nowhere else; the ``pins`` job carries that claim. Glitches on clocks and
+resets are not looked for (``control_rule: off``, as with several clocks the checker requires),
+and the gates' own timing is the sign-off's. The outcomes are those of the run on commit
+bf514d4's RTL.

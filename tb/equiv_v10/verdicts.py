@@ -7,7 +7,7 @@ import pathlib
 import sys
 
 folder = pathlib.Path(sys.argv[1])
-wanted = {"design": 1, "pins": 0, "fifo": 0, "fifo_control": 1}
+wanted = {"design": 1, "pins": 0, "fifo": 0, "fifo_rtl": 0, "fifo_control": 1}
 gated = {line.split(":")[0] for line in (folder / "ungated/moved.txt").read_text().splitlines() if line}
 failed = False
 
