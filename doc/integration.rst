@@ -57,8 +57,8 @@ The pin file is written by the pin script into the layout flow's results folder
 written without the clock pins' driving cell, which the chip's own tree replaces. The pin file,
 the LEF and the six timing models are also kept in ``views/`` and are compared with every
 rebuild by the sign-off. ``make views-commit`` renews them and ``make check-views`` checks the
-views against the layout. The committed views come from the routed layout of the release run
-of v1.0 (bf40235, ``make signoff`` on a clean checkout).
+views against the layout. The committed views come from the routed layout of v1.1's release run
+(``make signoff`` on a clean checkout of bf514d4), and are equal to those that run rebuilt.
 
 ``make check-views`` also holds each view against the layout it was written from. The LEF must
 match the die and the pin file. Each timing model is compared with flat timing of the routed
@@ -212,20 +212,20 @@ lane has no divider and no port on the ADC clock. ``clk_fec`` comes from the dec
      - 759.90 um
      - 3.5 ns
      - 0.6 ns
-     - 3.321 ns and 0.423 ns at ss in ``func``, 3.424 ns and 0.423 ns from
-       ``scan_clk`` in ``shift`` (release run of v1.0, bf40235)
+     - 3.219 ns and 0.467 ns at ss in ``func``, 3.381 ns and 0.467 ns from
+       ``scan_clk`` in ``shift`` (release run of v1.1, bf514d4)
    * - ``clk_fec``
      - 11.111 ns
      - 986.34 um
      - 3.0 ns
      - 0.5 ns
-     - 2.328 ns and 0.046 ns at ss in ``func``, 2.695 ns in ``shift``
+     - 2.293 ns and 0.045 ns at ss in ``func``, 2.786 ns in ``shift``
    * - ``pclk``
      - 40 ns
      - 1,235.90 um
      - 3.0 ns
      - 0.5 ns
-     - 2.270 ns and 0.123 ns at ss in ``func``, 2.495 ns in ``shift``
+     - 2.270 ns and 0.092 ns at ss in ``func``, 2.734 ns in ``shift``
    * - ``scan_clk``
      - 50 ns
      - 1,256.30 um
@@ -338,7 +338,7 @@ The static drop limit of the block is 3% of the supply on each rail, 54 mV at th
 the block's share of the chip's drop budget. The drop of the chip's own grid, from its supply
 pads to the block's met5 pins, adds to it, so the chip's grid is held to what the chip's
 budget leaves after the block's share. The block's drop is measured with its supply fed at
-its met5 pins. Neither the drop nor the power has been measured yet.
+its met5 pins. The sign-off measures both; the figures are in the Sign-off section below.
 
 SRAM models
 -----------
@@ -370,9 +370,9 @@ Known limitations
   a block's last beat for up to 258 cycles when the block arrives 511 to 768 cycles after the
   previous block's data slot. The interface specification gives the conditions under Throughput
   and latency.
-* The block holds 47,880 to 57,417 standard cells at synthesis, for ``IQ_W`` from 9 to 12,
-  and 55,766 after placement at ``IQ_W`` = 10, against the planned 40,000 (run records
-  synth-01 and place-06).
+* The block holds 47,880 to 57,417 standard cells at synthesis in v1.0, for ``IQ_W`` from 9 to
+  12, and 47,341 in v1.1 at ``IQ_W`` = 9, against the planned 40,000 (run records synth-01 and
+  release-04).
 * The carrier phase unwrap slips at low Es/N0, below 5 dB for OQPSK and below 11 dB for 8PSK.
   An OQPSK slip loses the rest of its segment.
 * The timing offset is specified for ``abs(tau)`` of 16 samples at most.
@@ -381,11 +381,13 @@ Known limitations
 Sign-off
 --------
 
-The figures below come from the release run of v1.0 (bf40235): ``make signoff`` on a clean checkout, which
-rebuilt the lane from the RTL to GDS, ran the sign-off command with ``--record`` and then the
-project's measurement scripts. The verdict was SIGNOFF PASS with 30 checks passed (frozen, levels,
-faults and record not applicable), and all nine measurement checks passed. Figures that rest on
-the SRAMs' typical-only models are estimates.
+The figures below come from the release run of v1.1 (bf514d4): ``make signoff`` on a clean
+checkout, which rebuilt the lane from the RTL to GDS, ran the sign-off command with ``--record``
+and then the project's measurement scripts. The verdict was SIGNOFF OPEN: 29 checks passed
+(frozen, levels, faults and record not applicable), and the mutant check, on the pending list,
+failed at 25 of 30 mutants caught over all modules against a bar of 26. All nine measurement
+checks passed. v1.0 (bf40235) gave SIGNOFF PASS; ``runs/release-03.rst`` holds its figures.
+Figures that rest on the SRAMs' typical-only models are estimates.
 
 .. list-table:: Targets and results
    :header-rows: 1
@@ -396,38 +398,38 @@ the SRAMs' typical-only models are estimates.
      - Result
    * - Sign-off in ``func`` and ``shift``
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF OPEN: every check passes but the mutant check (25 of 30, against 26)
    * - Setup at ss, tt and ff after routing
      - no negative slack
-     - worst +0.518 ns at ss (``m_data[20]`` output), +2.532 ns at tt, +3.259 ns at ff
+     - worst +0.299 ns at ss (inside ``u_perbin``), +2.738 ns at tt, +3.568 ns at ff
    * - Hold at ss, tt and ff, both modes
      - no negative slack
-     - least +0.124 ns at ff (``u_ffi_dl64`` data input); output hold in ``shift`` at ff
-       +0.345 ns (``m_valid``); +0.255 ns at tt by the project's script
+     - least +0.128 ns at ff (``u_ffi_dl128`` address input); output hold in ``shift`` at ff
+       +0.386 ns (``scan_out[10]``); +0.252 ns at tt by the project's script
    * - Hold margin at the SRAM inputs at tt and ff (estimate)
      - 0.1 ns at least
-     - least 0.231 ns
+     - least 0.235 ns
    * - Hold buffers
      - under 8% of standard-cell area
-     - 1.52%
+     - 1.57%
    * - ``clk_lane`` tree insertion and skew, both modes
      - 3.5 ns and 0.6 ns
-     - 3.321 ns and 0.423 ns at ss (3.424 ns and 0.423 ns in ``shift``)
+     - 3.219 ns and 0.467 ns at ss (3.381 ns and 0.467 ns in ``shift``)
    * - ``clk_fec`` and ``pclk`` trees, both modes
      - 3.0 ns and 0.5 ns
-     - 2.328 ns and 2.270 ns, skew 0.046 ns and 0.123 ns (2.695 ns and 2.495 ns in ``shift``)
+     - 2.293 ns and 2.270 ns, skew 0.045 ns and 0.092 ns (2.786 ns and 2.734 ns in ``shift``)
    * - Outline
      - 2:1 rectangle
      - die 1,585.62 um by 3,160.64 um, core aspect 2.0004
    * - Starting utilization
      - 45%
-     - 45.51%
+     - 45.56%
    * - Static IR drop per rail (estimate)
      - 3%
-     - 0.052% (0.93 mV), the grid fed over the block's supply pins
+     - 0.045% (0.81 mV), the grid fed over the block's supply pins
    * - Power at tt on the workload run (estimate)
-     - none
-     - 154.4 mW
+     - release goal: 139.0 mW at most
+     - 134.94 mW (v1.0: 154.42 mW)
    * - DRC, LVS and antennas
      - clean
      - clean
@@ -442,7 +444,7 @@ the SRAMs' typical-only models are estimates.
      - 506
    * - Scan shift through all 16 chains
      - every bit out as shifted in
-     - passes on the routed netlist (9,036 flops)
+     - passes on the routed netlist (9,043 flops)
 
 Limitations for the hand-off:
 

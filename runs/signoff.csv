@@ -4,17 +4,17 @@ demod_lane,bench_llr_latency_cycles,1089
 demod_lane,bench_update_lead_cycles,506
 demod_lane,bench_workload_from_ns,122784
 demod_lane,bench_workload_to_ns,225181
-demod_lane,cell_area_um2,607088
+demod_lane,cell_area_um2,610324
 demod_lane,core_area_um2,4.95955e+06
 demod_lane,core_aspect,2.00038
 demod_lane,die_area_um2,5.01157e+06
-demod_lane,excepted_endpoints,346
+demod_lane,excepted_endpoints,350
 demod_lane,exceptions,12
-demod_lane,hold_slack_ns,0.124354
+demod_lane,hold_slack_ns,0.127949
 demod_lane,max_delays_ns,11.1
 demod_lane,period_ns,12.5
-demod_lane,power_mw,154.417
-demod_lane,setup_slack_ns,0.518335
-demod_lane,synth_cells,47584
-demod_lane,timed_endpoints,44373
-demod_lane,wire_length_um,2.40131e+06
+demod_lane,power_mw,134.941
+demod_lane,setup_slack_ns,0.299304
+demod_lane,synth_cells,47341
+demod_lane,timed_endpoints,44561
+demod_lane,wire_length_um,2.51204e+06

@@ -8,66 +8,101 @@ log-likelihood ratios per symbol through an asynchronous FIFO. Eight SRAM macros
 the intake buffer, the transforms' two longest delay lines each, the coefficients, two blocks'
 spectra and the symbols awaiting derotation.
 
-![Routed layout of the release run of v1.0](runs/release-03.png)
+![Routed layout of the release run of v1.1](runs/release-04.png)
 
-The lane is **signed off**. The release run of v1.0 (`make signoff JOBS=8` on a clean
-checkout, which rebuilt the lane from the RTL to GDS, ran the sign-off command with `--record`
-and then the project's measurement scripts) gave `SIGNOFF PASS` with 30 checks passed (frozen,
-levels, faults and record not applicable), and all nine measurement checks passed. The figures
-below come from that run. Those that rest on the SRAMs' typical-only models are estimates.
+## Releases
 
-| Target | Requirement | Result | Status |
+| Version | Commit | What changed | Verdict | Run |
+|---|---|---|---|---|
+| v1.0 | `bf40235` | first release, RTL frozen at `9e23db1` | `SIGNOFF PASS`, 30 checks; nine measurement checks pass; 154.42 mW | `runs/release-03.rst`: `make signoff JOBS=8` on a clean checkout |
+| v1.1 | `bf514d4` | power recovery: a clock gate for each of the soft FIFO's 64 words and for seven SRAM ports, the lane tree rebuilt around them; nothing changes at the ports | `SIGNOFF OPEN`: 29 checks pass, mutants open (pending); nine measurement checks pass; 134.94 mW | `runs/release-04.rst`: `make signoff JOBS=8` on a clean checkout |
+
+Releases are recorded by commit. v1.0 stays buildable from its commit; v1.1's record (this
+README, `runs/release-04.rst`, the picture and `runs/signoff.csv`) was committed after its run
+and changes no build input.
+
+## Status
+
+v1.1 is **not signed off**. Its release run (`make signoff JOBS=8` on a clean checkout of
+`bf514d4`, which rebuilt the lane from the RTL to GDS, wrote the hand-off views, ran the sign-off
+command with `--record` and then the project's measurement scripts) gave `SIGNOFF OPEN`: 29 checks
+passed (frozen, levels, faults and record not applicable), and the mutant check, which is on the
+pending list, failed at 25 of 30 mutants caught over all modules (83.3%, against 85%). All nine
+measurement checks passed. The power goal of the release, at most 139.0 mW on the workload run,
+is met with 134.94 mW (154.42 mW on v1.0). The figures below come from that run; those that rest
+on the SRAMs' typical-only models are estimates.
+
+| Target | Requirement | Result (v1.1) | Status |
 |---|---|---|---|
-| clk_lane, clk_fec, pclk setup, func, with OCV | 12.5, 11.111, 40 ns, 3% uncertainty | worst +0.518 ns at ss, +2.532 tt, +3.259 ff | met |
-| shift (scan_clk 20 MHz) setup | 50 ns | +18.109 ns at ss | met |
-| hold, func, ss / tt / ff | no negative slack | +0.581 / +0.248 / +0.124 ns | met |
-| hold, shift, ss / tt / ff | no negative slack | +0.581 / +0.248 / +0.124 ns (outputs +0.345 ns at ff) | met |
-| hold at tt (project script) | >= 0 | +0.255 ns | met |
-| SRAM inputs' extra hold at tt and ff (estimate) | 0.1 ns beyond 50 ps | least 0.231 ns | met |
-| hold buffers | under 8% of cell area | 1.52% | met |
-| lane tree insertion / skew, func | 3.5 ns / 0.6 ns | 3.321 ns / 0.423 ns at ss | met |
-| lane tree insertion / skew, shift | 3.5 ns / 0.6 ns | 3.424 ns / 0.423 ns at ss | met |
-| clk_fec, pclk trees insertion / skew | 3.0 ns / 0.5 ns | 2.328, 2.270 ns / 0.046, 0.123 ns (shift 2.695, 2.495 ns) | met |
-| outline and starting utilisation | 2:1, 45% | 1,585.62 x 3,160.64 um die, core aspect 2.0004; 45.51% | met |
+| clk_lane, clk_fec, pclk setup, func, with OCV | 12.5, 11.111, 40 ns, 3% uncertainty | worst +0.299 ns at ss, +2.738 tt, +3.568 ff | met |
+| shift (scan_clk 20 MHz) setup | 50 ns | +17.823 ns at ss | met |
+| hold, func, ss / tt / ff | no negative slack | +0.571 / +0.249 / +0.128 ns | met |
+| hold, shift, ss / tt / ff | no negative slack | +0.571 / +0.249 / +0.128 ns (outputs +0.386 ns at ff) | met |
+| hold at tt (project script) | >= 0 | +0.252 ns | met |
+| SRAM inputs' extra hold at tt and ff (estimate) | 0.1 ns beyond 50 ps | least 0.235 ns | met |
+| hold buffers | under 8% of cell area | 1.57% | met |
+| lane tree insertion / skew, func | 3.5 ns / 0.6 ns | 3.219 ns / 0.467 ns at ss | met |
+| lane tree insertion / skew, shift | 3.5 ns / 0.6 ns | 3.381 ns / 0.467 ns at ss | met |
+| clk_fec, pclk trees insertion / skew | 3.0 ns / 0.5 ns | 2.293, 2.270 ns / 0.045, 0.092 ns (shift 2.786, 2.734 ns) | met |
+| outline and starting utilisation | 2:1, 45% | 1,585.62 x 3,160.64 um die, core aspect 2.0004; 45.56% | met |
 | layers | signals met1-met4, grid met4-met5 | as required | met |
-| static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.052% (0.93 mV), fed over the block's supply pins | met |
+| static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.045% (0.81 mV), fed over the block's supply pins | met |
 | DRC, LVS, antennas, routing | clean | clean, metal fill in | met |
 | block interval (bench) | 512 cycles | 512 | met |
 | last sample to first soft decision (bench) | 1,100 cycles | 1,089 at the port (worst over runs) | met |
 | update lead (bench) | at least 1 cycle | 506 | met |
-| cells | about 40,000 | 47,584 synthesised at IQ_W 9, the width nearest 40,000 | noted |
-| coverage, mutants | 90%; 85% and 70% | 99.9% lines, 99.9% branches; 26 of 30, 18 of 20 | met |
+| power at tt, workload run (estimate) | release goal: at most 139.0 mW | 134.94 mW (v1.0: 154.42) | met |
+| cells | about 40,000 | 47,341 synthesised at IQ_W 9, the width nearest 40,000 | noted |
+| coverage | 90% lines and branches | 100%, 100% | met |
+| mutants | 85% of 30; 70% of 20 in control logic | 25 of 30 (83.3%); 18 of 20 | **open** (pending) |
 | gate-level bench, equivalence, crossings | pass | gatesim, equiv, rtl and crossings pass | met |
-| scan | 16 chains, every flop | 16 chains of 9,036 flops flush on the routed netlist | met |
-| power at tt, workload run (estimate) | none | 154.4 mW | noted |
+| equivalence to v1.0 (project's proof) | the ports and macro pins unchanged | equal except at the seven gated macro clock pins | met |
+| scan | 16 chains, every flop | 16 chains of 9,043 flops flush on the routed netlist | met |
+
+Where the power went and what the gates saved, by class and unit, is in `runs/power-01.rst`
+(v1.0) and `runs/power-02.rst` (v1.1): flip-flops 38.0 to 30.1 mW, SRAM macros 27.3 to 20.1,
+clock tree 23.5 to 19.6, other logic 17.1 to 16.5, from OpenROAD's `report_power` with the
+workload's activity. Every gate, its sinks and when it is open are in the specification's clock
+structure section; the review of the gates is in `doc/design_review.rst` (FR-6 to FR-10), and
+the tree's trials in `runs/cts-05.rst`.
 
 Trial synthesis gave 47,880 standard cells at IQ_W 9, 50,298 at 10, 54,624 at 11 and 57,417
-at 12 (`make synth IQ_W=N`, see `runs/synth-01.rst`). IQ_W 9 comes nearest 40,000 cells and is
-still 20% over; the count is stated, and no function was cut or padded to move it.
+at 12 on v1.0 (`make synth IQ_W=N`, see `runs/synth-01.rst`); v1.1 synthesises to 47,341 at
+IQ_W 9. IQ_W 9 comes nearest 40,000 cells and is still 18% over; the count is stated, and no
+function was cut or padded to move it.
 
-The lane tree met its limits after the floorplan change recorded in `runs/cts-04.rst`: the
-`clk_lane` pin stands level with the middle of the lane's logic, `scan_clk` enters beside it,
-the return path has a logic band between the macro columns, and widely spread engine gates are
-copied. The review of that change is in `doc/design_review.rst` (FR-1 to FR-5).
+What is open, and known weaknesses:
 
-Known weaknesses:
-
-- Four of the 30 mutants over all modules and two of the 20 in control logic survive. Two of
-  them are proved equivalent by `tools/mutant_proofs.mk`; the other four stay listed misses in
-  the test plan, with the reason each was not settled.
+- Mutants (pending): the sign-off's draw on the gated RTL caught 25 of 30 over all modules
+  (2 more proved equivalent by the sign-off) and 18 of 20 in control logic. Release 1.0's draw
+  caught 26 of 30; the gates added expressions to the draw. None of the five survivors shows at a
+  port: two gate enables (`lane_seq`'s derotator counter, `u_sym`'s port 0 select) only move
+  clock edges of idle macro ports and holding registers, and the gate unit bench
+  (`tests/unit/run_gates.sh`) catches both, but the sign-off counts only benches of the top;
+  the carrier bit is proved equivalent by `tb/mutant_proofs`; the FIFO synchroniser bit and
+  `fft_inv`'s `y_valid` stuck at 1 are equal in every state reached from reset by the reasons
+  in the test plan, and no proof has settled them. The top-level bench is locked for this
+  release, so no top-level test was added. This is listed in `signoff/pending`.
+- The project's equivalence to v1.0 takes as golden v1.0's RTL with v1.1's soft FIFO, whose own
+  proofs against v1.0's FIFO and its RTL carry that step (test plan, Equivalence to release 1.0).
+  Glitches on clocks and resets are not looked for, and the gates' timing is the sign-off's.
+- The seven select registers of the port gates cannot be observed through scan while
+  `test_mode` holds the gates open (review finding FR-8).
 - A block whose data slot is held by FIFO backpressure or by CTRL.enable can exceed the 1,100
   cycle latency; this is inherent in backpressure and stated in the interface specification.
-- The directed collision checks (`tb/collision_phases.svh`) run as phases of `coef_apb`,
-  `mode_change` and `framing`; they joined the bench after v1.0, whose release run did not
-  include them (sign-off bench, mutants and coverage pass with them: 26 of 30, 18 of 20, 100%).
 - The sample and soft output registers lie up to 481 um and 436 um from their pins (review
   finding FR-5); their budgets are met with the margins above.
+- The timing models' clock-to-output arcs carry no derate (hand-off notes in
+  `doc/integration.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `9e23db1`, after the first full sign-off and the release run had
-run on it. From there an RTL change needs a reason from a sign-off report, a review finding or
-a failing test, and CI also runs the coverage check.
+The RTL was frozen at commit `9e23db1` for v1.0, after the first full sign-off and the release
+run had run on it. The power recovery of v1.1 changed it for the clock gates alone, each commit
+naming the power report lines that called for it, and nothing changed at the ports; the proof
+against `9e23db1` is `make -f tb/equiv_v10/Makefile`. From v1.1 an RTL change again needs a
+reason from a sign-off report, a review finding or a failing test, and CI also runs the coverage
+check.
 
 ## Documents
 
@@ -90,6 +125,13 @@ It runs the model's tests (pytest), the unit benches, the sign-off command's loc
 mutant and coverage checks, the flow through global placement with its early sign-off and floorplan
 check, and the equivalence of the placed netlist to the RTL. `make signoff` rebuilds everything
 from a clean checkout to GDS and runs the whole sign-off and the project's measurement scripts.
+The mutant check is on the pending list (`signoff/pending`), so the sign-off step of `make test`
+ends `SIGNOFF PARTIAL` with the mutants open, and `make signoff` ends `SIGNOFF OPEN`; either
+fails on any other failed check.
+
+Two proofs run on their own, outside `make test`: `make -f tb/equiv_v10/Makefile` (the netlist
+against v1.0's RTL, a few minutes) and `make -f tb/mutant_proofs/Makefile` (the surviving
+mutants; `open` tries the unsettled ones again, up to 20 minutes each).
 
 Tools the project needs on the machine: `signoff` (the sign-off command; only its SIGNOFF PASS
 signs the design off), the synthesis, layout, four-state simulation and equivalence tools named
