@@ -513,9 +513,11 @@ it is.
      - Caught by the gate unit bench
      - The counter is reloaded in every cycle without an error-slot start, so ``gclk_derot``
        never stops. The gate unit bench fails on it from the first cycle after reset
-       (``u_clk_rst.u_gate_derot open outside its enable span``); no top-level run sees it. ``test_mode``, with every gate open, is exact as well. The equivalence
-       checker finds the mutant different at ``u_sym``'s ``clk0``, which now runs while the
-       macro is idle, so it is not equal at the macro pins either.
+       (``u_clk_rst.u_gate_derot open outside its enable span``); no top-level run sees it.
+       ``test_mode``, with every gate open, is exact as well. The mutant runs ``u_sym``'s
+       ``clk0`` while the macro is idle, so it is not equal at the macro pins either; the
+       equivalence checker, with both resets named and the registers that no reset sets chosen
+       after the reset, found no answer in 600 s.
    * - ``carrier``: ``t_angle[2]`` inverted in ``stagger`` (``carrier_stagger_bit``)
      - Proved
      - Equal at every port and macro pin from any start state. The subtrahend ``2 phi_hat`` is
@@ -545,7 +547,8 @@ it is.
        valid outputs in the same cycle, and the per-bin stage delays both by the same
        registers, so ``y_first`` alone equals the product in every state reached from reset.
        The sign-off's prover, which starts from zeros, did not decide it within its time: the
-       invariant runs through the forward transform's tags and the per-bin pipeline.
+       invariant runs through the forward transform's tags and the per-bin pipeline. The
+       equivalence checker, set as for the FIFO mutant, found no answer in 600 s.
    * - ``soft_fifo``: read pointer Gray bit 1 inverted in the third stage of its synchroniser
        to the write side (``soft_fifo_rd_sync_stage``)
      - Miss
@@ -572,7 +575,9 @@ it is.
        resets named, finds the difference at that pin. No port shows it, because the read's
        data is dropped by ``rd_v1`` and ``rd_v2``, which are reset.
 
-``make -f tb/mutant_proofs/Makefile open`` tries the five misses again. The ``stalls`` run takes
+The outcomes in the table are those of ``make -f tb/mutant_proofs/Makefile`` and ``open`` on the
+RTL of bf514d4 (four threads a job). ``make -f tb/mutant_proofs/Makefile open`` tries the open
+mutants again. The ``stalls`` run takes
 the FIFO to the credit's edge, 47 and 48 free words, the reset sweeps of ``resets_min`` cut the
 FIFO crossing in every cycle, and ``test_mode`` runs the lane with every clock gate open. None of
 them shows these faults.
@@ -586,8 +591,8 @@ RTL of release 1.0's frozen commit (9e23db1, taken from git) with the equivalenc
 registers free inside and the golden's power-up state chosen as it serves. The whole-design
 golden is release 1.0's RTL with this RTL's soft FIFO in place of its own, its test enable tied
 to 0 as it is in ``func``, so that the FIFO's word registers, renamed when each word took a gate
-of its own, pair by name; against release 1.0's FIFO unchanged, the same job ran out of its 2,400
-s without an answer. The FIFO's two unit proofs carry the step between the two FIFOs.
+of its own, pair by name; against release 1.0's FIFO unchanged, the same job ended without an
+answer after 2,098 s, its budget spent. The FIFO's two unit proofs carry the step between the two FIFOs.
 
 .. list-table::
    :header-rows: 1

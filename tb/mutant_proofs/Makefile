@@ -27,6 +27,8 @@ MP_RESET_fft_inv_sync_valid        := 4
 # registers that no reset sets may take, after the reset, whatever values serve
 MP_UNSET_soft_fifo_rd_sync_stage   := chosen_after_reset
 MP_UNSET_lane_seq_credit_request   := chosen_after_reset
+MP_UNSET_fft_inv_sync_valid        := chosen_after_reset
+MP_UNSET_lane_seq_derot_enable     := chosen_after_reset
 
 .DEFAULT_GOAL := mutant-proofs
 
