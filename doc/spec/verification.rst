@@ -491,7 +491,12 @@ so the check is open and listed as pending in ``signoff/pending``. The gates of 
 recovery added expressions to the draw; release 1.0 caught 26 of 30 with four survivors. No
 top-level run catches the seven survivors, and the top-level bench is held unchanged for the
 power recovery, so a better test can only be a unit bench, which the sign-off's count does not
-take. Two of the seven are caught by the gate unit bench. Each is written as a patch to the RTL
+take. Two of the seven are caught by the gate unit bench. Three ways to the bar were tried: the
+gate unit bench, which catches the two gate mutants but is not a bench of the top; the
+equivalence proofs below, which settle the carrier bit and leave the others without an answer;
+and the sign-off run again with ``patience = 10`` in place of 3 (``--only lock,design,mutants``
+on bf514d4), which gave the same 25 of 30, since the check's own proofs keep their CPU limits of
+17 to 20 s whatever the patience. A top-level test cannot catch a mutant that changes no port. Each is written as a patch to the RTL
 in ``tb/mutant_proofs/``, and ``make -f tb/mutant_proofs/Makefile`` synthesizes each patched
 copy and runs the equivalence checker twice on its netlist: against the copy's own RTL, which
 shows that the netlist is the mutant, and against the unchanged RTL. The second job compares
