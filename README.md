@@ -82,7 +82,12 @@ What is open, and known weaknesses:
   the carrier bit is proved equivalent by `tb/mutant_proofs`; the FIFO synchroniser bit and
   `fft_inv`'s `y_valid` stuck at 1 are equal in every state reached from reset by the reasons
   in the test plan, and no proof has settled them. The top-level bench is locked for this
-  release, so no top-level test was added. This is listed in `signoff/pending`.
+  release, and a top-level test cannot catch a change that no port shows. Three attempts (the
+  gate unit bench, the equivalence proofs, the sign-off with `patience = 10`) left the count at
+  25 of 30. This is listed in `signoff/pending`.
+- The sign-off's rtl check (RTL against the synthesised netlist) passes with a note: 1,065 of
+  27,699 compare points, in `u_carrier`'s accumulators among others, rest on 20,000 random
+  cycles rather than a proof.
 - The project's equivalence to v1.0 takes as golden v1.0's RTL with v1.1's soft FIFO, whose own
   proofs against v1.0's FIFO and its RTL carry that step (test plan, Equivalence to release 1.0).
   Glitches on clocks and resets are not looked for, and the gates' timing is the sign-off's.
@@ -98,7 +103,7 @@ What is open, and known weaknesses:
 ## RTL freeze
 
 The RTL was frozen at commit `9e23db1` for v1.0, after the first full sign-off and the release
-run had run on it. The power recovery of v1.1 changed it for the clock gates alone, each commit
+run had run on it. The power recovery of v1.1 changed its logic for the clock gates alone, each commit
 naming the power report lines that called for it, and nothing changed at the ports; the proof
 against `9e23db1` is `make -f tb/equiv_v10/Makefile`. From v1.1 an RTL change again needs a
 reason from a sign-off report, a review finding or a failing test, and CI also runs the coverage
