@@ -241,8 +241,14 @@ its own trees against them.
 
 The macros hang on the register tree of ``clk_lane``, not on a separate macro tree. Eight
 clock gates (``sky130_fd_sc_hd__sdlclkp``) below the lane's root stop the engines between
-slots, one for each engine and one more for each transform's second macro row. The layout copies
-a gate whose sinks are many or widely spread, and each copy drives a part of them.
+slots, one for each engine and one more for each transform's second macro row. Since v1.1, 64
+more gates each clock one word of the soft FIFO, open only in the cycle that writes it, and
+seven gate a macro port (both ports of ``u_intake_buf``, ``u_spec`` and ``u_sym``, port 0 of
+``u_coef``), open in the cycles that select the port, the cycle after, and in reset. Every gate
+is open while ``test_mode`` or ``scan_en`` is 1. The layout copies a gate whose sinks are many or
+widely spread, and each copy drives a part of them. The specification's clock structure section
+lists every gate, its sinks and when it is open. The gates change no port: the proof against
+v1.0 is in the test plan (Equivalence to release 1.0).
 
 Scan clocking
 ~~~~~~~~~~~~~
