@@ -1,8 +1,4 @@
-  // collision phases
-  // Edges are named as in the register interface's timing in clk_lane: P1 ends an access's setup
-  // phase and L1 is the first clk_lane edge after it. In simulation L1 is never missed, so each
-  // aim below is exact to the cycle.
-
+  // edges as in Registers, Timing in clk_lane
   localparam int COLL_DATA_START = 1;          // last beat's edge to the data slot's first edge
   localparam int COLL_REG_EDGE = 6;            // a register changes at L6, and a read takes the value before it
   localparam int COLL_COEF_EDGE = 7;           // a coefficient access is first presented at L7

@@ -1,10 +1,5 @@
 `timescale 1ns/1ps
 `default_nettype none
-// Top-level testbench of demod_lane, written from the specification and the interface
-// document, using the ports only. Each run (+test=NAME) reads its stimulus and the model's
-// expected soft beats from tests/cases/bench/NAME/ (made by model/vectors.py), drives the
-// sample input, the APB port and the resets, and compares every soft beat that leaves the
-// lane. The last line is BENCH PASS, or BENCH FAIL with the first reason.
 module demod_lane_tb;
 
   // formats and limits of the specification
@@ -41,7 +36,7 @@ module demod_lane_tb;
   localparam real TAKEN_MIN_NS = 5.0 * FEC_NS;
   localparam real TAKEN_MAX_NS = 6.0 * FEC_NS;
   // APB transfer lengths in pclk cycles, from the start of the setup phase to the end of the
-  // cycle with PREADY (register interface, APB transfer)
+  // cycle with PREADY (Registers, APB transfer)
   localparam int REG_CYCLES = 8;               // register access, refused address or write
   localparam int COEF_IDLE_MIN = 9;            // coefficient access with no block in flight
   localparam int COEF_IDLE_MAX = 11;
@@ -65,7 +60,6 @@ module demod_lane_tb;
   localparam int C_PHASE = 32;                 // per phase: beats, blocks, first and end input
   localparam int C_PSTRIDE = 8;                // beat, mode, adapt, mu, LLR scale
 
-  // ------------------------------------------------------------------------------------------
   // ports
 
   logic        pin_clk_lane;
@@ -120,7 +114,6 @@ module demod_lane_tb;
       .scan_out (scan_out)
   );
 
-  // ------------------------------------------------------------------------------------------
   // run state
 
   string       test_name;
@@ -136,7 +129,6 @@ module demod_lane_tb;
   bit          sweep_err;                 // outcome of an access left running in a fork
   bit          sweep_aborted;
 
-  // ------------------------------------------------------------------------------------------
   // clocks: clk_lane from +period_ns, the others at their own periods, all unrelated. The run
   // test_mode sets test_mode from time 0, before any clock edge, and runs scan_clk: every domain
   // then runs on scan_clk, and so does the bench. The functional clocks keep running unused.
@@ -191,7 +183,6 @@ module demod_lane_tb;
     forever #(PCLK_NS / 2.0) pin_pclk = ~pin_pclk;
   end
 
-  // ------------------------------------------------------------------------------------------
   // verdict
 
   task automatic finish_pass();
@@ -231,7 +222,6 @@ module demod_lane_tb;
     return (to_t - from_t) / lane_ns;
   endfunction
 
-  // ------------------------------------------------------------------------------------------
   // sample input driver
 
   localparam int PACE_SATURATED = 0;
@@ -305,7 +295,6 @@ module demod_lane_tb;
     end
   end
 
-  // ------------------------------------------------------------------------------------------
   // soft output monitor
 
   localparam int READY_DRAIN = 0;
@@ -386,7 +375,6 @@ module demod_lane_tb;
     end
   end
 
-  // ------------------------------------------------------------------------------------------
   // steady checks: scan_out is constant in func, and no port takes a transfer in reset
 
   always @(posedge clk_lane) begin
@@ -409,7 +397,6 @@ module demod_lane_tb;
     end
   end
 
-  // ------------------------------------------------------------------------------------------
   // APB master
 
   localparam int APB_WAIT_MAX = 400;      // pclk cycles before an access counts as hung
@@ -591,10 +578,9 @@ module demod_lane_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // registers
 
-  // CTRL packs its fields in the order the architecture lists them: enable, mode, adapt, mu
+  // CTRL fields as in the Registers section: enable, mode, adapt, mu
   function automatic logic [31:0] ctrl_word(input bit enable, input bit mode, input bit adapt, input logic [4:0] mu);
     logic [31:0] word;
     word = 32'h0;
@@ -605,7 +591,7 @@ module demod_lane_tb;
     return word;
   endfunction
 
-  localparam logic [31:0] CTRL_RESET = 32'h28;          // mu 5, all else 0 (register interface, reset values at IQ_W 9)
+  localparam logic [31:0] CTRL_RESET = 32'h28;          // mu 5, all else 0 (Registers, register map, at IQ_W 9)
   localparam logic [31:0] CTRL_MASK = 32'h0000_00FF;
   localparam logic [31:0] LLR_RESET = 32'd8;             // the reset value at IQ_W 9 (algorithm, constants)
   localparam logic [31:0] LLR_MASK = 32'h0000_00FF;
@@ -650,7 +636,6 @@ module demod_lane_tb;
     apb_write(REG_CTRL, ctrl_word(1'b1, mode, adapt, 5'(mu)));
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // resets
 
   task automatic reset_both(input real length_ns);
@@ -662,7 +647,6 @@ module demod_lane_tb;
     presetn = 1'b1;
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // run files
 
   task automatic load_folder(input string folder);
@@ -708,7 +692,6 @@ module demod_lane_tb;
     note($sformatf("phase %0d: expecting %0d soft beats in %0d blocks", phase, exp_n, n_blocks));
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // waits with their own time limits
 
   task automatic wait_lane(input int n);
@@ -771,7 +754,6 @@ module demod_lane_tb;
     if (exact && out_idx == exp_n) note($sformatf("%s: %0d soft beats, all as the model gives", what, exp_n));
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // figures
 
   // mean cycles between the first soft beats of blocks first..last
@@ -892,7 +874,6 @@ module demod_lane_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // bring-up shared by the runs: both resets, identity, seeding with the lane disabled
 
   task automatic bring_up(input bit read_back = 1'b0);
@@ -915,7 +896,6 @@ module demod_lane_tb;
     in_run = 1'b1;
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // runs
 
   // the run's own words in cfg.hex, as model/vectors.py names them
@@ -1027,7 +1007,6 @@ module demod_lane_tb;
     hold_window(1);
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // the last-beat hold (stalls, phase 1)
 
   // Blocks paced at 680 cycles: a block's last beat often comes 511 to 768 cycles after the data
@@ -1631,7 +1610,6 @@ module demod_lane_tb;
     sweep_crossing(int'(cfg[W_SEGMENTS]));
   endtask
 
-  // ------------------------------------------------------------------------------------------
   // reset sweeps over the two crossings (resets_min)
 
   localparam int SWEEP_RST_N = 0;
@@ -1640,7 +1618,7 @@ module demod_lane_tb;
   localparam int SWEEP_BOTH_LATE = 3;            // presetn falls later and rises last
   localparam real BOTH_LATE_NS = 150.0;          // rst_n to presetn in SWEEP_BOTH_LATE
   // The pclk half sees rst_n within 131 ns and ends a transfer in flight at the next edge
-  // (register interface, Resets): the master has PREADY within five pclk edges.
+  // (Registers, Resets): the master has PREADY within five pclk edges.
   localparam real IN_FLIGHT_END_NS = 5.0 * PCLK_NS;
 
   real sweep_fall_t;
@@ -1961,7 +1939,6 @@ module demod_lane_tb;
 
 `include "collision_phases.svh"
 
-  // ------------------------------------------------------------------------------------------
   // main
 
   real watchdog_ns;

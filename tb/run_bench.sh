@@ -1,14 +1,4 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench of demod_lane with Verilator (--binary --timing, the flags the
-# sign-off bench check uses) and runs each run from the project root, side by side. Logs and the
-# program go to build/bench/. A run passes when its last line before the simulator's report is
-# BENCH PASS; the script fails if any run fails, if the vectors are stale, or if the runs
-# together take 40 s of CPU or more.
-#
-#   tb/run_bench.sh                 build, check the vectors, run every run
-#   tb/run_bench.sh workload framing    only these runs (names as in design.json)
-#   JOBS=3 tb/run_bench.sh          runs side by side (default 3)
-#   OUT=build/mine tb/run_bench.sh  another folder for the program and the logs
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -1,5 +1,4 @@
 `default_nettype none
-// the v1.0 soft_fifo behind the v1.1 ports, whose test_enable it leaves unread
 module soft_fifo_ports (
     input  wire         clk_lane_root,
     input  wire         rst_lane_n,

@@ -1,10 +1,3 @@
-"""Copy a flat netlist with each gated macro clock pin fed from its gate's clock input instead.
-
-usage: ungate_macro_clocks.py NETLIST OUT COUNT
-
-A gate u_X.g_gateP.u_gate.u_cell feeds pin clkP of macro u_X.u_mem. Its output net must have no other
-load, and exactly COUNT pins must be moved, or nothing is written.
-"""
 import re
 import sys
 

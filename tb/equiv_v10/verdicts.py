@@ -1,7 +1,3 @@
-"""Print each proof's outcome and fail unless all are as expected.
-
-usage: verdicts.py FOLDER
-"""
 import json
 import pathlib
 import sys

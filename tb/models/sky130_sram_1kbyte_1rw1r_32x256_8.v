@@ -1,9 +1,3 @@
-// Simulation model of the kit's 256x32 two-port SRAM for the project's benches.
-//
-// Same pins and cycle behaviour as the kit's own model (inputs registered on the rising edge,
-// writes and reads on the falling edge, read data 3 ns after it), without its per-access log
-// lines, which would slow every run. A read on port 1 of the word that port 0 writes in the same
-// cycle returns X, as the macro's read data is then undefined.
 `timescale 1ns/1ps
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
     input  wire        clk0,
@@ -54,6 +48,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
   always @(negedge clk1) begin
     if (!csb1_q) begin
+      // the macro gives undefined data on a read of the word being written
       if (!csb0_q && !web0_q && addr0_q == addr1_q) begin
         dout1 <= #3 32'bx;
       end else begin

@@ -1,15 +1,3 @@
-# Equivalence proofs of the mutants that no bench run catches, and the controls that show the proof can
-# fail. Run from the project's root:
-#
-#   make -f tb/mutant_proofs/Makefile              every proof and control
-#   make -f tb/mutant_proofs/Makefile NAME         one of them
-#   make -f tb/mutant_proofs/Makefile open         the mutants left without a proof, tried again
-#
-# NAME.patch mutates a copy of rtl/ under build/mutant_proofs/NAME. A mutant in MUTANT_PROVED passes
-# when its netlist is proved equal to the RTL at every port and macro pin with scan_en held at 0, and,
-# if it is in MUTANT_SHIFT, also in shift. A control is a mutant that the bench catches, and it passes
-# only when the proof finds it different.
-
 MUTANT_PROVED   := carrier_stagger_bit clk_rst_carrier_test_enable
 MUTANT_CONTROLS := caught_apb_pready
 MUTANT_SHIFT    := clk_rst_carrier_test_enable

@@ -1,4 +1,3 @@
-# shared by the unit bench scripts, which source it
 set -u
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 cd "$root" || exit 1
