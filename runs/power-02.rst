@@ -77,10 +77,52 @@ commit. The breakdown was made as in power-01:
      - -19.48, goal at most 139.0: met with 4.06 mW to spare
 
 The script's sum plus the 48 mW of the macros' fixed share is 134.62 mW, 0.32 mW under the
-sign-off's figure; on release 1.0 the two agreed to 0.02 mW. The script leaves out the cells
-without a timing model (fill and taps), and the sign-off's sum is not split by cell, so the
-difference, which may lie in how each reads the activity of the new gated clock nets, was not
-traced further. The goal is judged on the sign-off's figure.
+sign-off's figure. The difference lies in the read data of the eight macros. The kit's SRAM
+Liberty times ``dout0`` and ``dout1`` from the falling clock edge, and the timer passes the
+annotated activity from pin to pin only along arcs that it follows, which a clocked macro output
+is not. The read data pins and the nets behind them, up to the first register, are therefore
+never reached, so the activity that the workload run set on them is dropped and they count as
+idle. The sign-off's own session (``build/signoff/demod_lane/power/power.tcl``) reads copies of
+the macro Liberty (``macro0.lib``, ``macro1.lib``) in which these arcs are combinational, and
+takes no clocks from the SDC.
+
+The cause was found by comparing instance by instance. The sign-off's table
+(``build/signoff/demod_lane/power/instances.tsv``) was set against the same table written in the
+script's session, on the layout, tt parasitics and activity named above. In that session 1,090
+pins had no activity: the 512 read data pins, every pin on the nets behind them, and the data
+pins of the 222 registers that take the read data. The instances on these nets hold the whole
+difference. Every other instance agrees to within 1e-11 W, the 64 word gates, the 7 port gates
+and their gated clock nets included. The five pins on the clock input nets take the SDC
+clock's rate in place of the simulated one, which changes nothing at this resolution, and fill
+and tap cells have no power in either session.
+
+.. list-table:: Power missing from the script's sum, by part (mW)
+   :header-rows: 1
+
+   * - Part
+     - Instances
+     - mW
+   * - Buffers and inverters on the read data nets
+     - 177
+     - 0.258
+   * - Macro read data outputs (switching)
+     - 8
+     - 0.044
+   * - Read data registers (data pin)
+     - 222
+     - 0.019
+   * - Total
+     -
+     - 0.320
+
+With the two SRAM Liberty files read as such copies (the arcs' ``falling_edge`` made
+``combinational``), the same command gives a total of 86.941 mW, or 134.94 mW with the macros'
+share, and every instance equals the sign-off's table. ``scripts/power_breakdown.tcl`` is
+unchanged, so the breakdown above still leaves these 0.32 mW out, most of them under logic.
+The same read data nets exist on release 1.0, and the classes of power-01 add up to 106.1 mW
+against the sign-off's 106.42 mW, so the earlier statement that the two agreed there to 0.02 mW
+does not hold. Release 1.0's layout and activity are no longer in ``build/``, so that case was
+not rerun. The goal is judged on the sign-off's figure.
 
 Each gate's enable timing, its test enable, reset and hold at the gated sinks were reviewed
 before the gates were built (``doc/design_review.rst``, FR-6 to FR-10). The gate unit bench

@@ -40,6 +40,12 @@ eight threads.
    * - Power at tt (estimate)
      - 153 mW
      - 154.4 mW
+   * - Synthesised standard cells
+     - 47,947
+     - 47,584
+   * - Placed standard cells, fill and taps aside
+     - 55,691
+     - not recorded
    * - Sign-off
      - FAIL (slack, record)
      - PASS
@@ -48,3 +54,11 @@ The shift hold miss of release-02 went with the corrected port budgets, which ho
 outputs to their own 0.5 ns in shift. The lane tree met its limits with the floorplan change.
 The earlier run (on the same layout, before the slew repair) failed only ``electrical``: four
 pins at 1.109 ns of slew against 1 ns at ss, which the ECO now repairs.
+
+The synthesised count of this run is the sign-off's ``synth_cells`` (``runs/signoff.csv`` as
+committed in bf40235), which leaves out the eight macros. ``make synth`` on bf40235 gives the
+same, 47,592 cells with the macros. On e2daf7a it gives 47,955, or 47,947 without the macros,
+which is the release-02 column. The run recorded no count of the layout's cells, and its layout
+is no longer kept, so the release-03 row of ``runs/runs.csv`` leaves ``std_cells`` open. That
+column counts placed cells, fill and taps aside, for every layout and sign-off run. The 47,835
+that the row gave before is no count of this run, and neither synthesis gives it.

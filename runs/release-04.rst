@@ -57,6 +57,9 @@ power, drop, clock reports), whose layout inputs are the same.
    * - Synthesised cells
      - 47,584
      - 47,341
+   * - Placed cells, fill and taps aside
+     - not recorded
+     - 55,400
    * - Mutants, all modules / control logic
      - 26 of 30 / 18 of 20
      - 25 of 30 / 18 of 20

@@ -15,8 +15,8 @@ release-01,signoff,9,54619,590206,45.6,-2.902,-10.5,met,0.000,+0.011,-,-,0,relea
 release-02,signoff,9,55691,604619,45.6,+0.050,0.000,met,0.000,-0.141,-,-,0,release-02.rst
 cts-04a,cts,9,-,-,-,-,-,-,-,-,-,-,-,cts-04.rst
 cts-04b,gds,9,-,-,45.5,+0.518,0.000,met,0.000,+0.124,-,-,0,cts-04.rst
-release-03,signoff,9,47835,607088,45.5,+0.518,0.000,met,0.000,+0.124,-,-,0,release-03.rst
+release-03,signoff,9,-,607088,45.5,+0.518,0.000,met,0.000,+0.124,-,-,0,release-03.rst
 power-01,power,9,-,-,-,-,-,-,-,-,-,-,-,power-01.rst
-cts-05,gds,9,47341,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,cts-05.rst
+cts-05,gds,9,55400,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,cts-05.rst
 power-02,power,9,-,-,-,-,-,-,-,-,-,-,-,power-02.rst
-release-04,signoff,9,47341,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,release-04.rst
+release-04,signoff,9,55400,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,release-04.rst
