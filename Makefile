@@ -4,16 +4,20 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/demod_lane.toml
 JOBS    ?= 8
 
-.PHONY: test model-test unit-test function signoff measure clean
+.PHONY: test model-test unit-test mutant-bench function signoff measure clean
 
 # continuous integration
-test: model-test unit-test function ci-flow
+test: model-test unit-test mutant-bench function ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 
 unit-test:
 	bash tests/unit/run_all.sh
+
+# the survivors of the sign-off's mutant runs, each on a patched copy with the RTL's assertions
+mutant-bench:
+	bash tb/mutant_proofs/bench_mutants.sh
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(JOBS)

@@ -312,6 +312,13 @@ module lane_seq #(
     end
   end
 
+  // enables fall in the first cycle after reset unless a slot starts
+  a_enables_fall_after_reset :
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $past(rst_n) && !$past(rst_n, 2) && !$past(start_data) && !$past(start_err)
+                   |-> !(en_ffw | en_perbin | en_ffi | en_carrier | en_derot) && (!en_update || $past(coef_busy)))
+  else $error("engine clock enabled in the first cycle after reset without a slot start");
+
   // status
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -105,6 +105,12 @@ module soft_fifo (
     end
   end
 
+  // the write side's free count never exceeds the depth
+  a_free_within_depth :
+  assert property (@(posedge clk_lane_root) disable iff (!rst_lane_n)
+                   $past(rst_lane_n) |-> fifo_free <= PTR_W'(DEPTH))
+  else $error("%0d words free, more than the depth of %0d", fifo_free, DEPTH);
+
   // word registers
   // each word is a register of its own, since one array written under 64 clocks is taken for a
   // memory. Each word has its own clock gate, open only in the cycle that writes it, because a word is

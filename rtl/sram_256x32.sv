@@ -50,6 +50,22 @@ module sram_256x32 #(
         .test_enable(test_enable),
         .gclk       (mem_clk0)
     );
+
+    // port gate rules, sampled at the falling edge, where mem_clk0 shows whether the edge passed
+    a_edge_when_selected :
+    assert property (@(negedge clk0) disable iff (!rst_n || test_enable)
+                     $past(rst_n) && (!$past(csb0) || !$past(csb0, 2)) |-> mem_clk0)
+    else $error("no clk0 edge at the macro in a selected cycle or the cycle after");
+
+    a_no_edge_when_idle :
+    assert property (@(negedge clk0) disable iff (!rst_n || test_enable)
+                     $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && !$past(test_enable) &&
+                     !$past(test_enable, 2) && $past(csb0) && $past(csb0, 2) |-> !mem_clk0)
+    else $error("clk0 edge at the macro after two idle cycles");
+
+    a_idle_in_reset :
+    assert property (@(posedge clk0) $past(1'b1) && !rst_n |-> csb0)
+    else $error("port 0 selected at an edge in reset");
   end else begin : g_free0
     assign mem_clk0 = clk0;
   end
@@ -71,6 +87,22 @@ module sram_256x32 #(
         .test_enable(test_enable),
         .gclk       (mem_clk1)
     );
+
+    // port gate rules, sampled at the falling edge, where mem_clk1 shows whether the edge passed
+    a_edge_when_selected :
+    assert property (@(negedge clk1) disable iff (!rst_n || test_enable)
+                     $past(rst_n) && (!$past(csb1) || !$past(csb1, 2)) |-> mem_clk1)
+    else $error("no clk1 edge at the macro in a selected cycle or the cycle after");
+
+    a_no_edge_when_idle :
+    assert property (@(negedge clk1) disable iff (!rst_n || test_enable)
+                     $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && !$past(test_enable) &&
+                     !$past(test_enable, 2) && $past(csb1) && $past(csb1, 2) |-> !mem_clk1)
+    else $error("clk1 edge at the macro after two idle cycles");
+
+    a_idle_in_reset :
+    assert property (@(posedge clk1) $past(1'b1) && !rst_n |-> csb1)
+    else $error("port 1 selected at an edge in reset");
   end else begin : g_free1
     assign mem_clk1 = clk1;
   end

@@ -472,6 +472,13 @@ are bypassed. After a lane reset:
   first cycle after it.
 - The soft FIFO is emptied. The coefficient memory keeps its contents.
 
+No port that has a port gate is selected while the lane reset is asserted. Each of their chip
+selects comes from a register that the reset sets to off at once, so a reset in mid-access
+ends the access before the next edge. The port gates are open in reset, and a port selected
+there would register an access. On port 0 of ``u_coef`` that could be a write into the
+coefficients that the reset keeps. The transform delay lines are selected in every cycle, in
+reset too, and hold nothing that outlives a block.
+
 The minimum low time of ``rst_n`` is 200 ns, set by the APB handshake and derived with the
 register interface. The lane and FEC domains alone would need no more than a cell's reset pulse
 width, since they clear asynchronously.

@@ -38,9 +38,10 @@ module intake_tb;
       .rd_start(rd_start), .rd_slot(rd_slot), .hold_last(hold_last),
       .smp_re(smp_re), .smp_im(smp_im));
 
-  sram_512x32 u_buf (
+  sram_512x32 #(.GATE_PORT0(1'b1), .GATE_PORT1(1'b1)) u_buf (
       .clk0(clk), .csb0(ib0_csb), .web0(1'b0), .addr0(ib0_addr), .din0(ib0_din), .dout0(),
-      .clk1(clk), .csb1(ib1_csb), .addr1(ib1_addr), .dout1(ib1_dout), .scan_en(1'b0));
+      .clk1(clk), .csb1(ib1_csb), .addr1(ib1_addr), .dout1(ib1_dout), .scan_en(1'b0),
+      .test_enable(1'b0), .rst_n(rst_n));
 
   // bookkeeping
   int cyc = 0;
@@ -314,6 +315,23 @@ module intake_tb;
     if (slot_ready !== 4'b0001) fail($sformatf("after reset slot_ready %b, want 0001", slot_ready));
     data_slot(2'd0);
     wait_slot_end();
+
+    // reset in mid-read, once on a cycle that reads and once on one that does not
+    for (int k = 0; k < 2; k++) begin
+      rst_n <= 1'b0;
+      wait_cycles(2);
+      rst_n <= 1'b1;
+      queue_block(hdr_marker(16'h0310 + 16'(k)), 1'b1, 1'b1);
+      wait_sent(2000);
+      wait_cycles(3);
+      data_slot(2'd0);
+      wait_cycles(100 + k);
+      rst_n <= 1'b0;
+      rd_busy_until = cyc;
+      wait_cycles(2);
+      rst_n <= 1'b1;
+      wait_cycles(4);
+    end
 
     if (exp_q.size() != 0) fail($sformatf("%0d blocks never read", exp_q.size()));
     if (errors == 0) begin

@@ -24,7 +24,9 @@ check() {
   fi
 }
 
-check intake tests/unit/intake_tb.sv rtl/intake.sv rtl/sram_512x32.sv \
+kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+check intake -DFUNCTIONAL -DUNIT_DELAY= "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" \
+    tests/unit/intake_tb.sv rtl/intake.sv rtl/clock_gate.sv rtl/sram_512x32.sv \
     tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 check lane_seq tests/unit/lane_seq_tb.sv rtl/lane_seq.sv
 
