@@ -481,30 +481,219 @@ Every gate must be seen both open and closed. The script also runs four broken e
 below, on a port gate without its select term and on a word gate opened by its neighbour's
 write (each tried once on a copy of the RTL).
 
+Assertions in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+Four units hold concurrent assertions of rules that this specification gives. They act in
+every run of the top-level bench and of each unit bench that holds the unit, and a failed one
+fails the run. Synthesis leaves them out: the netlist of release 1.2 is the same file as release
+1.1's. Each waits for one sampled cycle, since its history starts empty, and is off in reset and
+with the test enable, so that a random start state before the reset has acted is not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Unit
+     - Assertion
+     - Rule (section)
+   * - ``lane_seq``
+     - ``a_enables_fall_after_reset``
+     - Every engine enable is off in the first cycle after reset unless a slot starts, the
+       update's also while ``coef_busy`` was high (Clock-gate enables)
+   * - ``soft_fifo``
+     - ``a_free_within_depth``
+     - ``fifo_free`` never exceeds the depth of 64 words (Soft-decision FIFO)
+   * - ``sram_256x32``, ``sram_512x32``, each gated port
+     - ``a_edge_when_selected``
+     - The macro's clock passes an edge in each cycle that selects the port and in the cycle
+       after (Clock structure)
+   * -
+     - ``a_no_edge_when_idle``
+     - It passes none in an idle cycle that follows an idle cycle, with reset and the test
+       enable off (Clock structure)
+   * -
+     - ``a_idle_in_reset``
+     - The port is not selected at an edge that finds the lane reset asserted (Resets)
+
+The two port gate rules are sampled at the falling edge of the port's clock, where the gated
+clock shows whether the edge before it passed. They are stated from the chip select, the reset
+and the gated clock, not from the gate's enable.
+
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check, run on these twelve runs, caught 25 of the 30 mutants drawn over all
-modules of the gated RTL (2 more were proved equivalent) and 18 of the 20 drawn in control logic
-(``make test``, whose function step runs the check). 25 of 30 is 83.3%, under the bar of 85%,
-so the check is open and listed as pending in ``signoff/pending``. The gates of the power
-recovery added expressions to the draw; release 1.0 caught 26 of 30 with four survivors. No
-top-level run catches the seven survivors, and the top-level bench is held unchanged for the
-power recovery, so a better test can only be a unit bench, which the sign-off's count does not
-take. Two of the seven are caught by the gate unit bench. Three ways to the bar were tried: the
-gate unit bench, which catches the two gate mutants but is not a bench of the top; the
-equivalence proofs below, which settle the carrier bit and leave the others without an answer;
-and the sign-off run again with ``patience = 10`` in place of 3 (``--only lock,design,mutants``
-on bf514d4), which gave the same 25 of 30, since the check's own proofs keep their CPU limits of
-17 to 20 s whatever the patience. A top-level test cannot catch a mutant that changes no port. Each is written as a patch to the RTL
-in ``tb/mutant_proofs/``, and ``make -f tb/mutant_proofs/Makefile`` synthesizes each patched
-copy and runs the equivalence checker twice on its netlist: against the copy's own RTL, which
-shows that the netlist is the mutant, and against the unchanged RTL. The second job compares
-every port and every macro pin, with registers free to differ inside, ``scan_en`` held at 0 as
-in the project's own proof, and no reset assumed, so that it holds from any start state. A proof
-that needs more is marked in the table. A control, the bench-caught mutant with PREADY stuck at
-0 in ``apb_if`` (``caught_apb_pready``), must be found different, or the make file fails, and
-it is.
+Sign-off's mutant check, run on these twelve runs, catches 25 of the 30 mutants drawn over all
+modules (2 more proved equivalent) and 18 of the 20 drawn in control logic, against bars of 26
+and 14 (``make test``, whose function step runs the check). The first count is under its bar,
+so the check is open and listed in ``signoff/pending``. The check simulates each mutant on the
+design as Yosys reads it, flattened and without the RTL's assertions, so the assertions above
+do not act in its runs. With them in the RTL it drew the same 50 mutants at the same places and
+gave the same verdicts as on release 1.1, line numbers aside.
+
+``make mutant-bench`` (``tb/mutant_proofs/bench_mutants.sh``) stands in for those runs. It
+applies each of four survivors as a patch to a copy of the sources, runs the twelve top-level
+runs on the copy, or the intake unit bench for ``intake_read_select_reset``, and fails unless
+the named assertion reports the fault. All four are reported. No top-level run resets the lane
+while the intake reads its buffer, so that mutant is caught only by the unit bench, whose last
+step resets the lane twice in mid-read. The script was seen to fail on a copy whose
+``soft_fifo`` had no assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Mutant (patch)
+     - Runs failed
+     - First report
+   * - 1, ``lane_seq``: ``start_err`` inverted in the reload of the derotator's enable counter
+       (``lane_seq_derot_enable``)
+     - 12 of 12
+     - ``u_lane_seq.a_enables_fall_after_reset: engine clock enabled in the first cycle after
+       reset without a slot start``
+   * - 24, ``soft_fifo``: read pointer Gray bit 1 inverted in the third stage of its synchroniser
+       (``soft_fifo_rd_sync_stage``)
+     - 12 of 12
+     - ``u_soft_fifo.a_free_within_depth: 67 words free, more than the depth of 64``
+   * - 25, ``u_sym``: ``selected`` inverted in port 0's gate enable (``u_sym_port0_select``)
+     - 11 of 12
+     - ``u_sym.g_gate0.a_no_edge_when_idle: clk0 edge at the macro after two idle cycles``
+   * - 99 (control), ``intake``: ``ib1_csb`` without reset (``intake_read_select_reset``)
+     - intake unit bench
+     - ``u_buf.g_gate1.a_idle_in_reset: port 1 selected at an edge in reset``
+
+Counting these, the benches catch 28 of 30 over all modules and 19 of 20 in control logic. The
+``test_mode`` run does not fail on mutant 25, because the test enable holds every gate open.
+
+.. list-table:: The 30 mutants over all modules, as the sign-off draws them
+   :header-rows: 1
+   :widths: 6 62 32
+
+   * - No.
+     - Change
+     - Verdict
+   * - 0
+     - ``rtl/soft_fifo.sv:92: u_soft_fifo.fifo_free[5] stuck at 0``
+     - caught (workload)
+   * - 1
+     - ``rtl/lane_seq.sv:281: u_lane_seq.start_err inverted in 'start_err && CW'(DS_SPAN) > cnt_derot_d', in the logic of u_lane_seq.cnt_derot_next``
+     - survived; assertion in every run
+   * - 2
+     - ``rtl/cordic_atan2.sv:107: u_carrier.u_s_angle.x1[2] stuck at 1 in 'x1 + y1_shift', in the logic of u_carrier.u_s_angle.x2``
+     - caught (full_scale)
+   * - 3
+     - ``rtl/carrier.sv:336: u_carrier.t_angle[2] inverted in 't_angle[17:2] - {phi_hat[14:0], 1'b0}', in the logic of u_carrier.stagger``
+     - survived; proved equal
+   * - 4
+     - ``rtl/carrier_facc.sv:93: bit 16 of 'acc_im >>> acc_shift' inverted in '(acc_im >>> acc_shift) + term_im', in the logic of u_carrier.u_s_sum.acc_im``
+     - caught (reset_apb)
+   * - 5
+     - ``rtl/intake.sv:87: the value after 'if (hdr_marker | hdr_plain) begin' stuck at 0 in 'if (hdr_marker) begin', in the logic of u_intake.in_block_next``
+     - caught (reset_apb)
+   * - 6
+     - ``rtl/derot_slice.sv:322: 'as_on && as_j[0] == !mode_q' stuck at 0 in 'as_on && as_j[0] == !mode_q && as_j[1]', in the logic of u_derot_slice.fifo_wr``
+     - caught (reset_apb)
+   * - 7
+     - ``rtl/perbin.sv:180: u_perbin.spec0_csb inverted``
+     - caught (workload)
+   * - 8
+     - ``rtl/clock_gate.sv:11: u_coef.g_gate0.u_gate.test_enable inverted at pin SCE of u_soft_fifo.g_word[29].u_gate.u_cell``
+     - proved equivalent by the check, not counted
+   * - 9
+     - ``rtl/fft_bf.sv:51: bit 9 of '(IQ_W+1)'(u) - (IQ_W+1)'(v)' stuck at 0 as the condition of 't[IQ_W] ? MINV : MAXV', in the logic of u_fft_fwd.u_s2.u_bf.dif_re``
+     - caught (oqpsk_phase)
+   * - 10
+     - ``rtl/carrier_square.sv:50: bit 2 of the value after 'shift = 3'd2;' stuck at 1 in 'shift = 3'd1;', in the logic of u_carrier.u_square1.shift``
+     - caught (reset_apb)
+   * - 11
+     - ``rtl/coef_update.sv:217: bit 0 of a constant inverted in 'state == PEND', in the logic of u_coef_update.take``
+     - caught (coef_apb)
+   * - 12
+     - ``rtl/cmul.sv:75: bit 2 of a constant inverted in 'rnd_im < OMIN', in the logic of u_perbin.u_coef_mul.p_im``
+     - caught (full_scale)
+   * - 13
+     - ``rtl/fft_sdf_sram.sv:89: u_fft_inv.u_s64.rptr[0] inverted``
+     - caught (reset_apb)
+   * - 14
+     - ``rtl/sincos_rom.sv:1056: u_derot_slice.u_sincos.cos_q[0] inverted``
+     - caught (reset_apb)
+   * - 15
+     - ``rtl/demod_lane.sv:228: u_derot_slice.sym0_addr_der[3] stuck at 0 in 'sym0_addr_car | sym0_addr_der', in the logic of sym0_addr``
+     - caught (workload)
+   * - 16
+     - ``rtl/fft_sdf_flop.sv:76: bit 3 of 'line_re[i-1]' stuck at 0, in the logic of u_fft_inv.u_s32.line_re``
+     - caught (reset_apb)
+   * - 17
+     - ``rtl/fft_tags.sv:46: u_fft_fwd.u_tags.done_kind[0] stuck at 0``
+     - caught (reset_apb)
+   * - 18
+     - ``rtl/reset_sync.sv:11: u_clk_rst.u_rsync_apb.stage[0] stuck at 1``
+     - caught (reset_apb)
+   * - 19
+     - ``rtl/sram_512x32.sv:86: u_intake_buf.csb1 stuck at 1 in '~csb1', in the logic of u_intake_buf.g_gate1.u_gate.enable``
+     - caught (reset_apb)
+   * - 20
+     - ``rtl/fft_twiddle_rom.sv:175: bit 10 of '-signed'({1'b0, base_cos})' stuck at 0 in '2'd2: begin', in the logic of u_fft_inv.u_t1.u_rom.sin_q``
+     - proved equivalent by the check, not counted
+   * - 21
+     - ``rtl/apb_if.sv:87: 'refuse | arrived | lost' stuck at 0, in the logic of u_apb_if.pready``
+     - caught (reset_apb)
+   * - 22
+     - ``rtl/lane_regs.sv:120: the case match for 'if (is_coef) begin' inverted, in the logic of u_lane_regs.state``
+     - caught (reset_apb)
+   * - 23
+     - ``rtl/fft_twiddle.sv:36: bit 0 of a constant inverted in 'ahead + CW'(1)', in the logic of u_fft_inv.u_t2.ahead``
+     - caught (reset_apb)
+   * - 24
+     - ``rtl/sync_bit.sv:14: u_soft_fifo.g_ptr_sync[1].u_rd.stage[2] inverted``
+     - survived; assertion in every run
+   * - 25
+     - ``rtl/sram_256x32.sv:49: u_sym.g_gate0.selected inverted in '~csb0 | selected', in the logic of u_sym.g_gate0.u_gate.enable``
+     - survived; assertion in 11 runs
+   * - 26
+     - ``rtl/fft_inv.sv:85: u_fft_inv.y_valid stuck at 1 in 'y_valid & y_first', in the logic of u_fft_inv.u_s1.sync``
+     - survived; redundant
+   * - 27
+     - ``rtl/fft_fwd.sv:85: u_fft_fwd.u_s1.sync inverted``
+     - caught (reset_apb)
+   * - 28
+     - ``rtl/clk_rst.sv:39: u_clk_rst.scan_en inverted in 'test_mode | scan_en', in the logic of u_coef.g_gate0.u_gate.test_enable``
+     - caught (coef_apb)
+   * - 29
+     - ``rtl/clock_mux.sv:10: u_clk_rst.u_mux_fec.clk_test inverted at pin A1 of u_clk_rst.u_mux_lane.u_cell``
+     - caught (test_mode)
+   * - 30
+     - ``rtl/soft_fifo.sv:136: u_soft_fifo.g_word[14].word[15] stuck at 0 in 'word <= fifo_wdata;', in the logic of u_soft_fifo.g_word[14].word``
+     - caught (test_mode)
+   * - 31
+     - ``rtl/carrier_facc.sv:42: u_carrier.u_s_sum.emin[5] stuck at 1 in 'emin - emin_next', in the logic of u_carrier.u_s_sum.acc_gap``
+     - caught (reset_apb)
+
+The three that remain change no output. Mutant 3 moves ``stagger`` within a pair 2k, 2k + 1,
+whose two top bits alone are used, and is proved equal below. Mutant 26 is redundant, since
+``y_first`` is set only with ``y_valid``. Mutant 95 in control logic raises the credit request
+earlier, but no slot decision reads the grant before D_n + 511 and the room test only grows
+between grants, so the grant is taken in the same cycle.
+
+Five ways to the bar have been tried. The gate unit bench catches mutants 1 and 25 but is not a
+bench of the top. The equivalence proofs below settle mutant 3 and leave the others without an
+answer. The sign-off run again with ``patience = 10`` in place of 3 (``--only
+lock,design,mutants`` on bf514d4) gave the same 25 of 30, since the check's own proofs keep
+their CPU limits of 17 to 20 s. The assertions above catch mutants 1, 24 and 25 in every
+top-level run but are not in the sign-off's mutant runs. A stricter macro model, which failed
+a read on port 1 while port 0's stopped clock held a write, was tried on the sign-off's mutant
+bench for mutant 25 and found nothing, because no run reads ``u_sym`` in such a cycle. A model
+that failed every stopped clock holding a write would fail the transform delay lines, whose
+clocks stop with their engine while they write, so no model rule was kept.
+
+Each survivor is also written as a patch to the RTL in ``tb/mutant_proofs/``, and
+``make -f tb/mutant_proofs/Makefile`` synthesizes each patched copy and runs the equivalence
+checker twice on its netlist: against the copy's own RTL, which shows that the netlist is the
+mutant, and against the unchanged RTL. The second job compares every port and every macro pin,
+with registers free to differ inside, ``scan_en`` held at 0 as in the project's own proof, and
+no reset assumed, so that it holds from any start state. A proof that needs more is marked in
+the table. A control, the bench-caught mutant with PREADY stuck at 0 in ``apb_if``
+(``caught_apb_pready``), must be found different, or the make file fails, and it is.
 
 .. list-table::
    :header-rows: 1
@@ -515,10 +704,11 @@ it is.
      - Reason
    * - ``lane_seq``: ``start_err`` inverted in the reload of the derotator's clock-enable
        counter (``lane_seq_derot_enable``)
-     - Caught by the gate unit bench
+     - Caught by an assertion and the gate unit bench
      - The counter is reloaded in every cycle without an error-slot start, so ``gclk_derot``
        never stops. The gate unit bench fails on it from the first cycle after reset
-       (``u_clk_rst.u_gate_derot open outside its enable span``); no top-level run sees it.
+       (``u_clk_rst.u_gate_derot open outside its enable span``), and every top-level run
+       fails on ``a_enables_fall_after_reset``; no port shows it.
        ``test_mode``, with every gate open, is exact as well. The mutant runs ``u_sym``'s
        ``clk0`` while the macro is idle, so it is not equal at the macro pins either; the
        equivalence checker, with both resets named and the registers that no reset sets chosen
@@ -536,13 +726,14 @@ it is.
        ``scan_en`` and ``test_mode`` held at 1 (``shift``). The mutant differs only with
        ``scan_en`` = 1 and ``test_mode`` = 0, which is no mode of the interface.
    * - ``sram_256x32`` in ``u_sym``: ``selected`` inverted in port 0's gate enable
-       ``~csb0 | selected`` (no patch)
-     - Caught by the gate unit bench
+       ``~csb0 | selected`` (``u_sym_port0_select``)
+     - Caught by an assertion and the gate unit bench
      - The gate opens in idle cycles that follow an idle cycle and stays shut in the cycle after
        an access, so the macro's clock misses the edge that registers the chip select off. Only
        ``u_sym``'s ``clk0`` differs, while the port is not selected: the macro model, which acts
        only on selected edges, gives every read as before, and no port shows it. The gate unit
-       bench fails on it (checked once on a copy of the RTL). The sign-off sets aside a
+       bench fails on it, and so do eleven top-level runs, on the port gate rules of the
+       wrapper. The patch is used only by ``make mutant-bench``. The sign-off sets aside a
        mutant that changes only a RAM's pins while idle, but its analysis did not finish on
        this design.
    * - ``fft_inv``: ``y_valid`` stuck at 1 in ``sync = y_valid & y_first``
@@ -556,13 +747,14 @@ it is.
        equivalence checker, set as for the FIFO mutant, found no answer in 600 s.
    * - ``soft_fifo``: read pointer Gray bit 1 inverted in the third stage of its synchroniser
        to the write side (``soft_fifo_rd_sync_stage``)
-     - Miss
+     - Caught by an assertion
      - The write side sees the read pointer XOR 3 from the first ``clk_lane`` edge after reset,
        which moves ``fifo_free`` by +3, +1, -1 or -3 as the true read pointer is 0 to 3 modulo
        4 (67 with the FIFO empty). Every block writes 48 words, and a block's credit is
        requested only after the last word of the block before it, so the write pointer counts
        a multiple of 4 at every credit decision. The free count then crosses 48 at the same
-       read as without the fault, and ``full`` never rises with a word free. The equivalence
+       read as without the fault, and ``full`` never rises with a word free, so no port shows
+       it, but ``a_free_within_depth`` fails in every top-level run. The equivalence
        checker, with both resets named and the registers that no reset sets chosen after the
        reset, found no answer in 600 s.
    * - ``lane_seq`` (control): the credit request raised from the data slot's start
@@ -573,15 +765,16 @@ it is.
        at D_n + 511 exactly when the RTL grants it there. The equivalence checker, set as for
        the FIFO mutant, found no answer in 600 s.
    * - ``intake`` (control): ``ib1_csb`` without reset (``intake_read_select_reset``)
-     - Miss
+     - Caught by an assertion in the intake unit bench
      - Without its reset ``ib1_csb`` becomes 1 at the first ``clk_lane`` edge in reset, since
        no read is issued then, and from there on the mutant equals the RTL. Before that edge
        ``u_intake_buf``'s ``csb1`` may still be low, and the equivalence checker, with both
        resets named, finds the difference at that pin. No port shows it, because the read's
-       data is dropped by ``rd_v1`` and ``rd_v2``, which are reset.
+       data is dropped by ``rd_v1`` and ``rd_v2``, which are reset. A reset in mid-read
+       leaves ``csb1`` low at the first edge in reset, which ``a_idle_in_reset`` reports.
 
-The outcomes in the table are those of ``make -f tb/mutant_proofs/Makefile`` and ``open`` on the
-RTL of bf514d4 (four threads a job). ``make -f tb/mutant_proofs/Makefile open`` tries the open
+The proof outcomes in the table are those of ``make -f tb/mutant_proofs/Makefile`` and ``open``
+on the RTL of bf514d4 (four threads a job), and the assertions' those of ``make mutant-bench``. ``make -f tb/mutant_proofs/Makefile open`` tries the open
 mutants again. The ``stalls`` run takes
 the FIFO to the credit's edge, 47 and 48 free words, the reset sweeps of ``resets_min`` cut the
 FIFO crossing in every cycle, and ``test_mode`` runs the lane with every clock gate open. None of
