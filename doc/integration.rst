@@ -58,7 +58,8 @@ written without the clock pins' driving cell, which the chip's own tree replaces
 the LEF and the six timing models are also kept in ``views/`` and are compared with every
 rebuild by the sign-off. ``make views-commit`` renews them and ``make check-views`` checks the
 views against the layout. The committed views come from the routed layout of v1.1's release run
-(``make signoff`` on a clean checkout of bf514d4), and are equal to those that run rebuilt.
+(``make signoff`` on a clean checkout of bf514d4), and are equal to those that run rebuilt and to
+those of v1.2's release run (20ee28a), whose layout is the same.
 
 ``make check-views`` also holds each view against the layout it was written from. The LEF must
 match the die and the pin file. Each timing model is compared with flat timing of the routed
@@ -391,7 +392,9 @@ The figures below come from the release run of v1.1 (bf514d4): ``make signoff`` 
 checkout, which rebuilt the lane from the RTL to GDS, ran the sign-off command with ``--record``
 and then the project's measurement scripts. The verdict was SIGNOFF OPEN: 29 checks passed
 (frozen, levels, faults and record not applicable), and the mutant check, on the pending list,
-failed at 25 of 30 mutants caught over all modules against a bar of 26. All nine measurement
+failed at 25 of 30 mutants caught over all modules against a bar of 26. The release run of v1.2
+(20ee28a, ``runs/release-05.rst``), which adds assertions to the RTL and changes no cell, rebuilt
+the same layout and repeated every figure and the verdict. All nine measurement
 checks passed. v1.0 (bf40235) gave SIGNOFF PASS; ``runs/release-03.rst`` holds its figures.
 Figures that rest on the SRAMs' typical-only models are estimates.
 

@@ -20,3 +20,4 @@ power-01,power,9,-,-,-,-,-,-,-,-,-,-,-,power-01.rst
 cts-05,gds,9,55400,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,cts-05.rst
 power-02,power,9,-,-,-,-,-,-,-,-,-,-,-,power-02.rst
 release-04,signoff,9,55400,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,release-04.rst
+release-05,signoff,9,55400,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,release-05.rst

@@ -8,7 +8,7 @@ log-likelihood ratios per symbol through an asynchronous FIFO. Eight SRAM macros
 the intake buffer, the transforms' two longest delay lines each, the coefficients, two blocks'
 spectra and the symbols awaiting derotation.
 
-![Routed layout of the release run of v1.1](runs/release-04.png)
+![Routed layout of v1.1 and v1.2 (the same layout), from the release run of v1.1](runs/release-04.png)
 
 ## Releases
 
@@ -16,23 +16,25 @@ spectra and the symbols awaiting derotation.
 |---|---|---|---|---|
 | v1.0 | `bf40235` | first release, RTL frozen at `9e23db1` | `SIGNOFF PASS`, 30 checks; nine measurement checks pass; 154.42 mW | `runs/release-03.rst`: `make signoff JOBS=8` on a clean checkout |
 | v1.1 | `bf514d4` | power recovery: a clock gate for each of the soft FIFO's 64 words and for seven SRAM ports, the lane tree rebuilt around them; nothing changes at the ports | `SIGNOFF OPEN`: 29 checks pass, mutants open (pending); nine measurement checks pass; 134.94 mW | `runs/release-04.rst`: `make signoff JOBS=8` on a clean checkout |
+| v1.2 | `20ee28a` | assertions of the gate, FIFO and reset rules in the RTL, the same netlist and layout as v1.1; testbench style; run records corrected | `SIGNOFF OPEN`: 29 checks pass, mutants open (pending, a `tool:` row); nine measurement checks pass; 134.94 mW | `runs/release-05.rst`: `make signoff JOBS=8` on a clean checkout |
 
-Releases are recorded by commit. v1.0 stays buildable from its commit; v1.1's record (this
-README, `runs/release-04.rst`, the picture and `runs/signoff.csv`) was committed after its run
-and changes no build input.
+Releases are recorded by commit. v1.0 and v1.1 stay buildable from their commits; each release's
+record (this README, its `runs/release-NN.rst`, the picture and `runs/signoff.csv`) was committed
+after its run and changes no build input.
 
 ## Status
 
-v1.1 is **not signed off**. Its release run (`make signoff JOBS=8` on a clean checkout of
-`bf514d4`, which rebuilt the lane from the RTL to GDS, wrote the hand-off views, ran the sign-off
+v1.2 is **not signed off**. Its release run (`make signoff JOBS=8` on a clean checkout of
+`20ee28a`, which rebuilt the lane from the RTL to GDS, wrote the hand-off views, ran the sign-off
 command with `--record` and then the project's measurement scripts) gave `SIGNOFF OPEN`: 29 checks
 passed (frozen, levels, faults and record not applicable), and the mutant check, which is on the
 pending list, failed at 25 of 30 mutants caught over all modules (83.3%, against 85%). All nine
-measurement checks passed. The power goal of the release, at most 139.0 mW on the workload run,
-is met with 134.94 mW (154.42 mW on v1.0). The figures below come from that run; those that rest
-on the SRAMs' typical-only models are estimates.
+measurement checks passed. v1.2 adds assertions to the RTL and changes no cell: its netlist and
+DEF are the same files as v1.1's and its GDS is equal in every shape, so every layout figure
+below is v1.1's, repeated by this run. The figures come from that run; those that rest on the
+SRAMs' typical-only models are estimates.
 
-| Target | Requirement | Result (v1.1) | Status |
+| Target | Requirement | Result (v1.2) | Status |
 |---|---|---|---|
 | clk_lane, clk_fec, pclk setup, func, with OCV | 12.5, 11.111, 40 ns, 3% uncertainty | worst +0.299 ns at ss, +2.738 tt, +3.568 ff | met |
 | shift (scan_clk 20 MHz) setup | 50 ns | +17.823 ns at ss | met |
@@ -54,7 +56,7 @@ on the SRAMs' typical-only models are estimates.
 | power at tt, workload run (estimate) | release goal: at most 139.0 mW | 134.94 mW (v1.0: 154.42) | met |
 | cells | about 40,000 | 47,341 synthesised at IQ_W 9, the width nearest 40,000 | noted |
 | coverage | 90% lines and branches | 100%, 100% | met |
-| mutants | 85% of 30; 70% of 20 in control logic | 25 of 30 (83.3%); 18 of 20 | **open** (pending) |
+| mutants | 85% of 30; 70% of 20 in control logic | sign-off 25 of 30 (83.3%), 18 of 20; with the project's runs of the survivors 28 of 30, 19 of 20 | **open** (pending, `tool:`) |
 | gate-level bench, equivalence, crossings | pass | gatesim, equiv, rtl and crossings pass | met |
 | equivalence to v1.0 (project's proof) | the ports and macro pins unchanged | equal except at the seven gated macro clock pins | met |
 | scan | 16 chains, every flop | 16 chains of 9,043 flops flush on the routed netlist | met |
@@ -73,18 +75,20 @@ function was cut or padded to move it.
 
 What is open, and known weaknesses:
 
-- Mutants (pending): the sign-off's draw on the gated RTL caught 25 of 30 over all modules
-  (2 more proved equivalent by the sign-off) and 18 of 20 in control logic. Release 1.0's draw
-  caught 26 of 30; the gates added expressions to the draw. None of the five survivors shows at a
-  port: two gate enables (`lane_seq`'s derotator counter, `u_sym`'s port 0 select) only move
-  clock edges of idle macro ports and holding registers, and the gate unit bench
-  (`tests/unit/run_gates.sh`) catches both, but the sign-off counts only benches of the top;
-  the carrier bit is proved equivalent by `tb/mutant_proofs`; the FIFO synchroniser bit and
-  `fft_inv`'s `y_valid` stuck at 1 are equal in every state reached from reset by the reasons
-  in the test plan, and no proof has settled them. The top-level bench is locked for this
-  release, and a top-level test cannot catch a change that no port shows. Three attempts (the
-  gate unit bench, the equivalence proofs, the sign-off with `patience = 10`) left the count at
-  25 of 30. This is listed in `signoff/pending`.
+- Mutants (pending, a `tool:` row): the sign-off's check catches 25 of 30 over all modules (2
+  more proved equivalent) and 18 of 20 in control logic, as on v1.1, in the release run of v1.2.
+  It simulates each mutant on the design as Yosys reads it, without the RTL's assertions, so the
+  assertions that v1.2 adds do not act in its runs. The project's own runs (`make mutant-bench`,
+  in `make test`) apply survivors 1, 24, 25 and 99 as patches to copies of the sources, and each
+  is reported by its assertion: 28 of 30 and 19 of 20 counting these. The two left over all
+  modules change no output (a carrier bit proved equivalent by `tb/mutant_proofs`, and
+  `fft_inv`'s `y_valid` stuck at 1 where `y_first` implies it). Five attempts at the bar are
+  described in the test plan (Verification, Mutants): the gate unit bench, the equivalence proofs,
+  the sign-off with `patience = 10`, the RTL's assertions, and a stricter SRAM model, which
+  found nothing and was not kept.
+- Of the assertions, the reset rule of the port gates (`a_idle_in_reset`) is seen to fail on
+  its mutant only in the intake unit bench, since no top-level run resets the lane while the
+  intake reads its buffer.
 - The sign-off's rtl check (RTL against the synthesised netlist) passes with a note: 1,065 of
   27,699 compare points, in `u_carrier`'s accumulators among others, rest on 20,000 random
   cycles rather than a proof.
@@ -107,7 +111,8 @@ run had run on it. The power recovery of v1.1 changed its logic for the clock ga
 naming the power report lines that called for it, and nothing changed at the ports; the proof
 against `9e23db1` is `make -f tb/equiv_v10/Makefile`. From v1.1 an RTL change again needs a
 reason from a sign-off report, a review finding or a failing test, and CI also runs the coverage
-check.
+check. v1.2 added assertions only, for the mutant check's survivors, and its netlist is the same
+file as v1.1's.
 
 ## Documents
 
@@ -126,8 +131,8 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs the model's tests (pytest), the unit benches, the sign-off command's lock, design, bench,
-mutant and coverage checks, the flow through global placement with its early sign-off and floorplan
+It runs the model's tests (pytest), the unit benches, the project's runs of the surviving mutants
+(`make mutant-bench`), the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with its early sign-off and floorplan
 check, and the equivalence of the placed netlist to the RTL. `make signoff` rebuilds everything
 from a clean checkout to GDS and runs the whole sign-off and the project's measurement scripts.
 The mutant check is on the pending list (`signoff/pending`), so the sign-off step of `make test`
