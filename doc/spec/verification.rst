@@ -487,7 +487,9 @@ Assertions in the RTL
 Four units hold concurrent assertions of rules that this specification gives. They act in
 every run of the top-level bench and of each unit bench that holds the unit, and a failed one
 fails the run. Synthesis leaves them out: the netlist of release 1.2 is the same file as release
-1.1's. Each waits for one sampled cycle, since its history starts empty, and is off in reset and
+1.1's (sha256 73edead1...), and the flow's equivalence job proves it equal to the RTL with the
+assertions. Synthesis, Verilator, the four-state simulator (on the FIFO unit bench) and the
+sign-off's reader take them with no guard. Each waits for one sampled cycle, since its history starts empty, and is off in reset and
 with the test enable, so that a random start state before the reset has acted is not judged.
 
 .. list-table::
