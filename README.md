@@ -75,17 +75,16 @@ function was cut or padded to move it.
 
 What is open, and known weaknesses:
 
-- Mutants (pending, a `tool:` row): the sign-off's check catches 25 of 30 over all modules (2
-  more proved equivalent) and 18 of 20 in control logic, as on v1.1, in the release run of v1.2.
-  It simulates each mutant on the design as Yosys reads it, without the RTL's assertions, so the
-  assertions that v1.2 adds do not act in its runs. The project's own runs (`make mutant-bench`,
-  in `make test`) apply survivors 1, 24, 25 and 99 as patches to copies of the sources, and each
-  is reported by its assertion: 28 of 30 and 19 of 20 counting these. The two left over all
-  modules change no output (a carrier bit proved equivalent by `tb/mutant_proofs`, and
-  `fft_inv`'s `y_valid` stuck at 1 where `y_first` implies it). Five attempts at the bar are
-  described in the test plan (Verification, Mutants): the gate unit bench, the equivalence proofs,
-  the sign-off with `patience = 10`, the RTL's assertions, and a stricter SRAM model, which
-  found nothing and was not kept.
+- Mutants (pending, a `tool:` row): the sign-off's check catches 25 of 30 over all modules
+  (83.3%, bar 85%) and 18 of 20 in control logic. All five survivors change no port by the test
+  plan's analysis. The check replaces such a mutant by an equivalence proof, and on this design
+  each proof stops undecided at its CPU limit of 17 to 20 s, which `patience = 10` did not raise.
+  The evidence for each: mutant 3 is proved equal by the project's own proof (`tb/mutant_proofs`);
+  1, 24, 25 and 26 change no port by analysis, and the project's equivalence checker is
+  undecided on them at 600 s; 1, 24 and 25 are reported by the RTL's assertions in the
+  project's own runs (`make mutant-bench`, in `make test`). The sign-off's mutant runs leave
+  assertions out by the check's own rule. Five attempts at the bar are described in the test plan
+  (Verification, Mutants).
 - Of the assertions, the reset rule of the port gates (`a_idle_in_reset`) is seen to fail on
   its mutant only in the intake unit bench, since no top-level run resets the lane while the
   intake reads its buffer.
