@@ -323,3 +323,80 @@ The review found no fault in the enable timing into the gates' latches, in ``tes
 (the FIFO words keep their write enable), in each reset alone, in hold at the gated sinks and
 the macro inputs, in the FIFO crossing, or in the SRAM model's collision rule with a stopped
 clock.
+
+Clock-gate enables in scan capture (release 1.3)
+------------------------------------------------
+
+Up to release 1.2 every gate's test enable was ``test_mode | scan_en``, so every gate was open in
+scan capture and no gate's enable could be tested by scan. FR-8 listed only the seven select
+registers of the port gates, but the fault is wider: an enable stuck at 0 or at 1 in any engine
+gate, soft FIFO word gate or SRAM port gate passes every scan test. The change of release 1.3
+drives the test enable from ``scan_en`` alone, takes the word registers' own write enable out
+(the gate is then their only enable), and gives each port gate an observation flop. It is made
+as an ECO on the routed database of release 1.2. A reviewer who had no part in it read the
+requirements, the specification and the proposed change, and worked capture through each kind
+of gate, the macros in capture, ``test_mode`` with the reset synchronisers bypassed, the
+``test_mode`` bench run, hold on the new scan hops and the lane tree's limits. Nothing was run in
+the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - FR-8
+     - (widened) An enable tied to 1 or to 0 in any of the 90 gate cells passes every scan test,
+       because ``test_mode`` holds every gate open in capture.
+     - Serious
+     - The test enable is ``scan_en``. A gate is open in shift and follows its enable in
+       capture.
+     - The scan capture test on the ECO's routed netlist, against its result on release 1.2's
+       netlist (``scripts/scan_flush.py --capture``).
+   * - ER-1
+     - The proposed observation flop loaded the enable net on the port's ungated clock. A fault
+       on the gate cell's own GATE pin, its latch or its output (``u_sym.g_gate0``, GATE stuck at
+       0, one capture pulse) then changes only the macro's clock, which no scan flop sees.
+     - Serious
+     - The observation flop ``enable_observed`` is clocked by the port gate's output and loads
+       the enable, so it loads only when the gate passes an edge. Shifted in opposite to the
+       enable, it shows a gate that passes or stops an edge against its enable.
+     - The scan capture test with faults on the GATE pin of each of the 90 gate cells.
+   * - ER-2
+     - The new scan hops get no hold repair once every cell is locked. A new flop stitched into
+       the nearest chain between two leaves at opposite ends of the lane tree's skew misses hold
+       at ff by about 0.065 ns.
+     - Serious
+     - Each observation flop is stitched right after its own port's select flop. The ECO script
+       times every hop into and out of the new flops at ff after routing and puts a delay cell
+       before any scan input that keeps less than 0.15 ns, above release 1.2's worst hold.
+     - The ECO's report (``eco1.txt``, five delay cells) and the sign-off's hold check in
+       ``shift``.
+   * - ER-3
+     - Taking out the word registers' write enable equals release 1.2 only if each word gate's
+       enable implies the old ``word_write``, including the full condition. No top-level run
+       writes into a full FIFO.
+     - Minor
+     - None needed in the RTL: the gate's enable is ``word_write`` itself, which holds the full
+       term. The FIFO and gate unit benches run on the patched RTL, and the sign-off's equiv
+       check proves the ECO netlist against the patched RTL.
+     - ``make unit-test`` on the patched copy; the sign-off's equiv check of the ECO.
+   * - ER-4
+     - The specification still says that every gate is open whenever ``test_mode`` is 1, in the
+       clock structure, the FIFO words' reason for their enable, the ``test_mode`` run, the note
+       on mutant 25 and FR-8.
+     - Minor
+     - The clock structure, the gates' summary and the FIFO words' reason are corrected. The
+       test plan's description of the ``test_mode`` run and its note on mutant 25 still describe
+       release 1.2 and are open.
+     - Review of the specification change.
+
+The review found no fault in the macros in capture (read data comes after the falling edge and
+the next edge is a shift edge, so no flop captures array contents, and the read-data registers
+must be masked on a tester as before), in ``test_mode`` with the reset synchronisers bypassed, in
+the functional ``test_mode`` run, in newly timed paths (``scan_en`` is constant in both modes, so
+no gate path is newly timed), in the lane tree's limits with seven new sinks, or in equivalence
+at the ports in ``func``.

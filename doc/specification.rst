@@ -119,7 +119,8 @@ the lane's root multiplexer, which therefore takes the pin's wire without a trun
 trees are hops between scan chains, covered by lockup latches and the hold check, not skew.
 
 The lane's clock gates are the kit's ``sky130_fd_sc_hd__sdlclkp``, one per engine and macro
-row, enabled by ``lane_seq`` and forced on by ``test_mode | scan_en``. The layout copies a gate
+row, enabled by ``lane_seq`` and forced on by ``scan_en`` (``test_mode | scan_en`` up to release
+1.2), so that in scan capture every gate follows its enable. The layout copies a gate
 whose sinks number over 1,100 or spread over a box of more than 1,000 um half-perimeter. Each
 copy shares the gate's inputs and takes a part of its sinks by place. Each macro is clocked
 from the gate of the engine that uses its port, on the same branch as the flop that captures

@@ -1,5 +1,5 @@
 VIEWS        := $(CURDIR)/build/views
-FINAL_DIR    ?= $(CURDIR)/build/demod_lane/final
+FINAL_DIR    ?= $(CURDIR)/build/demod_lane_eco1/final
 FINAL_ODB    ?= $(FINAL_DIR)/demod_lane.odb
 FINAL_DEF    ?= $(FINAL_DIR)/demod_lane.def
 FINAL_GDS    ?= $(FINAL_DIR)/demod_lane.gds

@@ -393,8 +393,13 @@ each for ``perbin``, ``coef_update``, ``carrier`` and ``derot_slice``, and one p
 for each transform (``gclk_ffw_b``, ``gclk_ffw_c``, ``gclk_ffi_b``, ``gclk_ffi_c``). Below them
 and beside them stand the register and port gates, which stop clocks that run in every cycle of
 a block but load in few of them. Every gate is a ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``)
-with the test enable ``test_mode | scan_en``, so every gate is open in ``shift`` and whenever
-``test_mode`` is 1.
+with the test enable ``scan_en`` (release 1.3), so every gate is open in ``shift`` and follows
+its enable in capture and in a functional run with ``test_mode`` at 1. Up to release 1.2 the test
+enable was ``test_mode | scan_en``, which held every gate open whenever ``test_mode`` was 1, so
+no scan test saw a gate's enable. Each SRAM port gate clocks only its macro port, so from release
+1.3 it also clocks an observation flop, ``enable_observed``, which loads the gate's enable and
+nothing reads in function. Shifted in opposite to the enable, it shows in capture a gate that
+passes or stops an edge against its enable.
 
 .. list-table:: Clock gates of the lane tree
    :header-rows: 1
@@ -447,8 +452,9 @@ routed layout of release 1.1 they differ by up to 0.27 ns at ss, in either order
 half-cycle reads of the gated ports keep at least 4.1 ns of setup slack. Hold at the macro
 inputs is judged by the sign-off and the SRAM margin script as before.
 
-A FIFO word keeps its own write enable behind its gate, because the test enable holds the gate
-open in ``test_mode``. The gates are placed by the placer beside their sinks. The layout drives
+From release 1.3 a FIFO word has no write enable of its own: its gate is its only enable, so
+that scan capture sees a gate that opens in the wrong cycle. Up to release 1.2 the word kept an
+enable behind its gate, because the test enable held the gate open in ``test_mode``. The gates are placed by the placer beside their sinks. The layout drives
 a word or port gate from the hub level of its engine's branch, where a hub inverter and a leaf
 inverter would otherwise stand. Up to four such gates on one branch hang on the hubs' net, and
 more are driven through ``clkbuf_8`` buffers of up to sixteen gates each. Each gate drives its
