@@ -1138,11 +1138,23 @@ module demod_lane_tb;
   endtask
 
   // rst_n alone in mid-traffic with an APB write in flight, then an access in the first cycle.
+  // In every even cycle of a data slot, D + 2i, the intake issues a read and selects port 1 of
+  // its buffer until the next edge, so rst_n falls 3 ns after such an edge. A draining output
+  // sends block n's last soft beat before data slot n + 2 starts at D_n + 1024, so the output is
+  // held while block n's beats leave. That slot waits for block n + 1's credit, decided at
+  // D_n + 1023 with 48 free words needed, so only 12 words stay held until 100 ns before the
+  // fall, and they are leaving when it falls.
+  localparam int RESET_READ_CYCLE = 2;
+  localparam int RESET_HELD_WORDS = 12;
+
   task automatic run_reset_lane();
     logic [31:0] data;
     bit err;
     bit aborted;
     int kept;
+    int n;
+    real d_n;
+    real fall_t;
     bring_up();
     configure_phase(0);
     open_phase(0);
@@ -1150,7 +1162,21 @@ module demod_lane_tb;
     start_phase_input(0, PACE_SATURATED, 0);
     wait_soft(int'(cfg[W_RESET_AFTER_SOFT]), 8 * 4 * SLOT, "reset_lane: traffic before the reset");
 
-    // an LLR-scale write in flight; rst_n falls once the access phase has begun
+    // the fall in a read cycle of data slot n + 2, from the slot grid seen at the ports
+    n = out_idx / SOFT;
+    d_n = slot_start(n);
+    if (d_n == 0.0) finish_fail($sformatf("reset_lane: block %0d's last beat was not held, no slot grid", n + 1));
+    fall_t = d_n + real'(4 * SLOT + RESET_READ_CYCLE) * lane_ns + 3.0;
+
+    // block n's words held, all but the last few released before the credit decision
+    out_hold = 1'b1;
+    while ($realtime < d_n + real'(4 * SLOT - 32) * lane_ns) @(posedge clk_lane);
+    out_release = (n + 1) * SOFT - RESET_HELD_WORDS - out_idx;
+
+    // soft beats leaving and an LLR-scale write in flight; rst_n falls in its access phase
+    while ($realtime < fall_t - 2.5 * PCLK_NS) @(posedge clk_lane);
+    if (out_release != 0) finish_fail($sformatf("bench: %0d of block %0d's released soft beats still held before the credit decision", out_release, n));
+    out_hold = 1'b0;
     fork
       begin
         logic [31:0] unused;
@@ -1158,10 +1184,15 @@ module demod_lane_tb;
       end
     join_none
     wait (psel && penable);
-    #(PCLK_NS + 7.0);
+    if ($realtime >= fall_t) finish_fail("bench: the LLR-scale write reached its access phase after the reset's aim");
+    #(fall_t - $realtime);
+    if (pready) finish_fail("bench: the LLR-scale write was done before the reset's aim");
+    if (out_idx >= (n + 1) * SOFT) finish_fail($sformatf("bench: block %0d's soft beats had all left before the reset", n));
     rst_n = 1'b0;
     kept = out_idx;
     in_blocked = 1'b1;
+    note($sformatf("rst_n falls 3.0 ns after edge D_%0d + %0d, in a read of the intake buffer, with %0d of block %0d's soft beats out",
+                   n + 2, RESET_READ_CYCLE, kept - n * SOFT, n));
     close_phase("reset_lane: rst_n in mid-traffic");
     wait (!apb_busy);
     note($sformatf("the write in flight completed after %0d wait states, PSLVERR %0d", apb_waits, sweep_err));

@@ -200,13 +200,17 @@ at edge 11 as the register interface gives it. IQ_W is 9, the top's default.
        product, a phase estimate from a near-zero power sum
      -
    * - ``reset_lane``
-     - OQPSK, adaptation off. ``rst_n`` alone falls while soft beats leave and an APB write
-       of the LLR scale is in flight. An access in the first ``pclk`` cycle after the reset
-       ends must be refused with PSLVERR in 2 cycles, and CTRL and the LLR scale read their
-       reset values right after it and 200 ``pclk`` cycles later. The
-       input resumes mid-segment and the lane discards it up to the next segment start.
+     - OQPSK, adaptation off. ``rst_n`` alone falls 3 ns after edge D_5 + 2, timed from the
+       slot grid at the ports, while the intake reads block 5 from its buffer. Block 3's last
+       12 soft beats are held in the FIFO until 100 ns before the fall, so that they are
+       leaving when it falls, and an APB write of the LLR scale is in its access phase. The
+       hold is short enough that block 4's credit, and with it data slot 5, is not delayed.
+       An access in the first ``pclk`` cycle after the reset ends must be refused with PSLVERR
+       in 2 cycles, and CTRL and the LLR scale read their reset values right after it and 200
+       ``pclk`` cycles later. The input resumes mid-segment and the lane discards it up to the
+       next segment start.
      - No replayed access, accesses complete with PSLVERR while the lane half is in reset,
-       framing after reset
+       framing after reset, the intake's read port released in reset
      - DR-5, DR-6, SR-5
    * - ``reset_apb``
      - 8PSK, adaptation off, traffic throughout. Six times ``presetn`` alone falls in
@@ -289,8 +293,9 @@ The runs cover the requirements as follows.
    * - Requirement
      - Runs
    * - ``rst_n`` alone in mid-traffic
-     - ``reset_lane`` (soft beats leaving, an APB write in flight), ``framing`` (half a block
-       in the intake), ``resets_min`` (eight times while soft beats cross)
+     - ``reset_lane`` (the intake reading its buffer, soft beats leaving, an APB write in
+       flight), ``framing`` (half a block in the intake), ``resets_min`` (eight times while
+       soft beats cross)
    * - ``presetn`` alone in mid-traffic
      - ``reset_apb`` (six times in mid-access), ``resets_min`` (over the crossing of eleven
        blocks' first soft words)
@@ -535,11 +540,11 @@ gave the same verdicts as on release 1.1, line numbers aside.
 
 ``make mutant-bench`` (``tb/mutant_proofs/bench_mutants.sh``) stands in for those runs. It
 applies each of four survivors as a patch to a copy of the sources, runs the twelve top-level
-runs on the copy, or the intake unit bench for ``intake_read_select_reset``, and fails unless
-the named assertion reports the fault. All four are reported. No top-level run resets the lane
-while the intake reads its buffer, so that mutant is caught only by the unit bench, whose last
-step resets the lane twice in mid-read. The script was seen to fail on a copy whose
-``soft_fifo`` had no assertion.
+runs on the copy, and fails unless the named assertion reports the fault. All four are
+reported. Mutant 99 is caught by ``reset_lane``, whose reset falls in a cycle in which the
+intake reads its buffer. The intake unit bench, whose last step resets the lane twice in
+mid-read, catches it as well. The script was seen to fail on a copy whose ``soft_fifo`` had no
+assertion.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +566,8 @@ step resets the lane twice in mid-read. The script was seen to fail on a copy wh
      - 11 of 12
      - ``u_sym.g_gate0.a_no_edge_when_idle: clk0 edge at the macro after two idle cycles``
    * - 99 (control), ``intake``: ``ib1_csb`` without reset (``intake_read_select_reset``)
-     - intake unit bench
-     - ``u_buf.g_gate1.a_idle_in_reset: port 1 selected at an edge in reset``
+     - 1 of 12 (``reset_lane``)
+     - ``u_intake_buf.g_gate1.a_idle_in_reset: port 1 selected at an edge in reset``
 
 Counting these, the benches catch 28 of 30 over all modules and 19 of 20 in control logic. The
 ``test_mode`` run does not fail on mutant 25, because the test enable holds every gate open.
@@ -767,13 +772,14 @@ the table. A control, the bench-caught mutant with PREADY stuck at 0 in ``apb_if
        at D_n + 511 exactly when the RTL grants it there. The equivalence checker, set as for
        the FIFO mutant, found no answer in 600 s.
    * - ``intake`` (control): ``ib1_csb`` without reset (``intake_read_select_reset``)
-     - Caught by an assertion in the intake unit bench
+     - Caught by an assertion in ``reset_lane`` and the intake unit bench
      - Without its reset ``ib1_csb`` becomes 1 at the first ``clk_lane`` edge in reset, since
        no read is issued then, and from there on the mutant equals the RTL. Before that edge
        ``u_intake_buf``'s ``csb1`` may still be low, and the equivalence checker, with both
        resets named, finds the difference at that pin. No port shows it, because the read's
        data is dropped by ``rd_v1`` and ``rd_v2``, which are reset. A reset in mid-read
-       leaves ``csb1`` low at the first edge in reset, which ``a_idle_in_reset`` reports.
+       leaves ``csb1`` low at the first edge in reset, which ``a_idle_in_reset`` reports in
+       ``reset_lane`` and in the intake unit bench.
 
 The proof outcomes in the table are those of ``make -f tb/mutant_proofs/Makefile`` and ``open``
 on the RTL of bf514d4 (four threads a job), and the assertions' those of ``make mutant-bench``. ``make -f tb/mutant_proofs/Makefile open`` tries the open

@@ -12,7 +12,7 @@ cases=(
   "lane_seq_derot_enable top u_lane_seq.a_enables_fall_after_reset"
   "soft_fifo_rd_sync_stage top u_soft_fifo.a_free_within_depth"
   "u_sym_port0_select top u_sym.g_gate0.a_"
-  "intake_read_select_reset intake u_buf.g_gate1.a_idle_in_reset"
+  "intake_read_select_reset top u_intake_buf.g_gate1.a_idle_in_reset"
 )
 if [ $# -gt 0 ]; then
   wanted=" $* "

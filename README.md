@@ -85,9 +85,9 @@ What is open, and known weaknesses:
   project's own runs (`make mutant-bench`, in `make test`). The sign-off's mutant runs leave
   assertions out by the check's own rule. Five attempts at the bar are described in the test plan
   (Verification, Mutants).
-- Of the assertions, the reset rule of the port gates (`a_idle_in_reset`) is seen to fail on
-  its mutant only in the intake unit bench, since no top-level run resets the lane while the
-  intake reads its buffer.
+- The reset rule of the port gates (`a_idle_in_reset`) is seen to fail on its mutant in the
+  top-level run `reset_lane`, which drops `rst_n` while the intake reads its buffer (3 ns after
+  edge D_5 + 2), and in the intake unit bench.
 - The sign-off's rtl check (RTL against the synthesised netlist) passes with a note: 1,065 of
   27,699 compare points, in `u_carrier`'s accumulators among others, rest on 20,000 random
   cycles rather than a proof.
