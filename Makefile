@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/demod_lane.toml
 JOBS    ?= 8
 
-.PHONY: test model-test unit-test mutant-bench function eco1-function signoff measure measure-eco1 clean
+.PHONY: test model-test unit-test mutant-bench function eco1-function signoff measure measure-eco1 capture-before clean
 
 # continuous integration
 test: model-test unit-test mutant-bench function eco1-function ci-flow
@@ -44,6 +44,7 @@ signoff: final eco1-final views
 	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory measure-eco1 || status=1; \
+	$(MAKE) --no-print-directory capture-before || status=1; \
 	exit $$status
 
 measure:
@@ -53,6 +54,15 @@ measure:
 measure-eco1:
 	RESULTS=$(ECO_RESULTS) FLOORPLAN=$(RESULTS)/2_floorplan.def SPEF=$(ECO_RESULTS)/6_final.spef \
 	  OUT=build/measure_eco1 JOBS=3 CAPTURE=1 bash scripts/measure.sh
+
+# the capture test on release 1.2, whose gates are held open in capture, must find none of the
+# gate faults (exit 1); any other outcome fails
+capture-before:
+	@mkdir -p build/measure
+	$(PYTHON) scripts/scan_flush.py $(RESULTS)/6_final.v --capture --jobs 3 --work build/measure/capture_before \
+	  > build/measure/capture_before.log 2>&1; status=$$?; tail -8 build/measure/capture_before.log; \
+	if [ $$status = 1 ]; then echo "capture-before: release 1.2 shows none of its gate faults in capture"; \
+	else echo "capture-before: FAIL (exit $$status, expected 1)"; exit 1; fi
 
 clean:
 	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/eco1 build/views build/signoff build/measure build/measure_eco1 build/unit

@@ -38,6 +38,10 @@ if [ $bad = 0 ]; then
     add sram_hold_margin_$mode "LAYOUT=$layout SPEF=$spef MODE=$mode $(tcl sram_hold_margin)"
   done
   add scan_flush "$python scripts/scan_flush.py $netlist --work $out/scan_flush"
+  # the capture test needs the gates of release 1.3, whose test enable is scan_en
+  if [ "${CAPTURE:-0}" = 1 ]; then
+    add scan_capture "$python scripts/scan_flush.py $netlist --capture --jobs 2 --work $out/scan_capture"
+  fi
 else
   mkdir -p "$out/bad"
   faults=$(cd "$out/bad" && pwd)
@@ -72,6 +76,11 @@ else
   # one flop's scan input or enable tied low
   add scan_flush_cut "$python scripts/scan_flush.py $netlist --fault cut --work $faults/scan_flush_cut"
   add scan_flush_enable "$python scripts/scan_flush.py $netlist --fault enable --work $faults/scan_flush_enable"
+
+  # one clock gate's test enable tied high
+  if [ "${CAPTURE:-0}" = 1 ]; then
+    add scan_capture "$python scripts/scan_flush.py $netlist --capture --fault sce --jobs 2 --work $faults/scan_capture_sce"
+  fi
 fi
 
 # checks side by side, JOBS at a time
