@@ -274,7 +274,18 @@ foreach port $observers {
   $flop setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
   $flop setPlacementStatus PLACED
   set observed [odb::dbNet_create $block "$port.enable_observed"]
-  [$flop findITerm CLK] connect $gated_clock
+
+  # the gated clock also drives the macro's clock pin, whose slew is over the registers' 150 ps,
+  # so the flop takes it through a clock buffer of its own beside the gate
+  set clock_buffer [odb::dbInst_create $block [eco_master sky130_fd_sc_hd__clkbuf_2] "eco1_observe_clkbuf_[string map {. _} $port]"]
+  $clock_buffer setLocation $x $y
+  $clock_buffer setPlacementStatus PLACED
+  set observe_clock [odb::dbNet_create $block "eco1_observe_clock_[string map {. _} $port]"]
+  [$clock_buffer findITerm A] connect $gated_clock
+  [$clock_buffer findITerm X] connect $observe_clock
+  [$flop findITerm CLK] connect $observe_clock
+  lappend new_cells $clock_buffer
+  eco_touch $observe_clock
   [$flop findITerm D] connect $enable
   [$flop findITerm SCE] connect $scan_enable
   [$flop findITerm SCD] connect $chain_net
@@ -285,6 +296,21 @@ foreach port $observers {
     eco_touch $net
   }
   lappend new_cells $flop
+
+  # a far chain successor gets a buffer beside the new flop, which drives only a 1x output
+  lassign [[$next getInst] getLocation] next_x next_y
+  set distance [expr {double(abs($next_x - $x) + abs($next_y - $y)) / $dbu}]
+  if {$distance > 150.0} {
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$observed getName]] \
+                  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                  -buffer_name eco1_chain -net_name eco1_chain]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      eco_touch [$iterm getNet]
+    }
+    puts $log [format "chain buffer %s after %s, %.0f um to %s" [$inst getName] [$flop getName] $distance [eco_pin $next]]
+  }
   puts $log "observer [$flop getName] CLK [$gated_clock getName] D [$enable getName] chain [eco_pin [$select findITerm Q]] -> SCD -> [eco_pin $next]"
 }
 
@@ -364,8 +390,11 @@ puts $log "nets_rerouted $rerouted"
 # worst hold, so that no new hop becomes the worst.
 set hops {}
 foreach flop $new_cells {
+  if {[$flop findITerm SCD] eq "NULL"} {
+    continue
+  }
   lappend hops "[$flop getName]/SCD"
-  foreach iterm [eco_loads [[$flop findITerm Q] getNet]] {
+  foreach iterm [eco_chain_next [[$flop findITerm Q] getNet]] {
     lappend hops [eco_pin $iterm]
   }
 }

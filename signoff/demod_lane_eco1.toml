@@ -16,23 +16,23 @@ except = [
   "rebuffer4877", "rebuffer4888", "rebuffer4906", "rebuffer4907", "rebuffer4909", "rebuffer4941",
   "rebuffer4943", "rebuffer4945", "rebuffer4947", "rebuffer4953", "rebuffer4954", "rebuffer4957",
   "rebuffer4967", "rebuffer4970", "rebuffer4972",
-  "u_*.g_gate*.enable_observed$_DFF_P_",
+  "u_*.g_gate*.enable_observed$_DFF_P_", "eco1_observe_clkbuf_*",
 ]
-reason = "the word flops lose their data enable, so the 21 buffers that drove only those enables are removed, and each SRAM port gate gets an observation flop on its existing gated clock net; no tree cell is added, moved or resized"
+reason = "the word flops lose their data enable, so the 21 buffers that drove only those enables are removed, and each SRAM port gate gets an observation flop, clocked from the gate's existing output net through a clock buffer of its own, because that net's slew at the macro is over the registers' limit; no other tree cell is added, moved or resized"
 
 # release 1.1: workload power 10% below the 154.42 mW of release 1.0 (bf40235)
 [[goal]]
 figure = "power_mw"
 max = 139.0
 
-# the ECO's own targets: at most the seven observation flops and one delay cell for each of the
-# fourteen new scan hops are added, no cell of release 1.2 moves, and no worst slack falls by more
-# than 0.02 ns below release 1.2's (setup +0.299 ns, hold +0.128 ns). The
-# worst paths of release 1.2 are not on any rerouted net, so they can change only through the
-# coupling of rerouted neighbours, a few picoseconds.
+# the ECO's own targets: at most the seven observation flops with their clock buffers and one
+# buffer or delay cell for each of the fourteen new scan hops are added, no cell of release 1.2
+# moves, and no worst slack falls by more than 0.02 ns below release 1.2's (setup +0.299 ns, hold
+# +0.128 ns). The worst paths of release 1.2 are not on any rerouted net, so they can change only
+# through the coupling of rerouted neighbours, a few picoseconds.
 [[goal]]
 figure = "cells_added"
-max = 21
+max = 28
 
 [[goal]]
 figure = "cells_moved"

@@ -22,6 +22,25 @@ Releases are recorded by commit. v1.0 and v1.1 stay buildable from their commits
 record (this README, its `runs/release-NN.rst`, the picture and `runs/signoff.csv`) was committed
 after its run and changes no build input.
 
+## Release 1.3 (in progress)
+
+Release 1.3 closes review finding FR-8, that no scan test can see a clock gate's enable, as an ECO
+on release 1.2's routed database (review table, FR-8 and ER-1 to ER-4). Every gate's test enable
+becomes `scan_en`, the soft FIFO words lose their own write enable, and each SRAM port gate gets
+an observation flop. The RTL change is `eco/rtl.patch`, applied to a copy by `make eco1-final`;
+the layout change is `eco/layout.tcl`; the sign-off configuration is
+`signoff/demod_lane_eco1.toml`, with a frozen table against release 1.2 and the ECO's own goals.
+The hand-off views in `views/` are now the ECO's.
+
+It is not released. On the working tree of this README's commit (`runs/eco1-01.rst`), the
+frozen check passes with 16 cells added, 21 removed, 2,048 resized and none moved; the scan
+capture test finds all 180 gate-enable faults on the ECO's routed netlist and none on release
+1.2's; bench, crossings and structure pass on the patched RTL. Open: the observation flops'
+clock buffers make them the lane tree's latest sinks, 3.459 ns at ss in `func` and 3.621 ns in
+`shift` (limit 3.5 ns), skew 0.707 ns (limit 0.6 ns); the gate unit bench needs an ECO patch for
+the FIFO words without their enable; the release run (`make signoff` on a clean checkout, which
+now builds both and runs both configurations) has not been made.
+
 ## Status
 
 v1.2 is **not signed off**. Its release run (`make signoff JOBS=8` on a clean checkout of
@@ -94,8 +113,9 @@ What is open, and known weaknesses:
 - The project's equivalence to v1.0 takes as golden v1.0's RTL with v1.1's soft FIFO, whose own
   proofs against v1.0's FIFO and its RTL carry that step (test plan, Equivalence to release 1.0).
   Glitches on clocks and resets are not looked for, and the gates' timing is the sign-off's.
-- The seven select registers of the port gates cannot be observed through scan while
-  `test_mode` holds the gates open (review finding FR-8).
+- In release 1.2 no scan test can see a clock gate's enable (review finding FR-8, widened to all
+  90 gate cells): `test_mode` holds every gate open in capture. The ECO of release 1.3 closes it
+  in its layout (above), not yet in a release.
 - A block whose data slot is held by FIFO backpressure or by CTRL.enable can exceed the 1,100
   cycle latency; this is inherent in backpressure and stated in the interface specification.
 - The sample and soft output registers lie up to 481 um and 436 um from their pins (review
