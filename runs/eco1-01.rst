@@ -52,7 +52,7 @@ observation flops and their clock buffers listed under ``except`` with a reason.
    * - cells_moved
      - 0
    * - nets_rerouted
-     - see the sign-off lines below
+     - 2,800
 
 Scan chains before and after: 16 chains of 9,043 flops in release 1.2 (566 in most, 585 the
 longest, 521 the shortest); the ECO adds one flop to each of the seven chains that pass a port's
@@ -63,12 +63,64 @@ Sign-off and measurements
 
 .. code-block:: text
 
-   PASS  rebuilt      8 of 8 items passed, 1 s
-   PASS  lock         1 of 1 items passed, 2 s
-   PASS  design       14 of 14 items passed, 4 s
-   PASS  structure    7 of 7 items passed, 37 s
-   PASS  crossings    9 of 9 items passed, 408 s
+   PASS  frozen       7 of 7 items passed, 555 s
+           note: placement: frozen.except allows 21 changes
+           note: clock_tree: frozen.except allows 14 changes
    PASS  bench        18 of 18 items passed, 413 s
+   PASS  electrical   19 of 19 items passed, 792 s
+   PASS  slack        48 of 48 items passed, 793 s
+   PASS  clocks       16 of 16 items passed, 1210 s
+   PASS  equiv        6 of 6 items passed, 1291 s
+   PASS  mutants      2 of 2 items passed, 1555 s
+   PASS  rtl          7 of 7 items passed, 1667 s
+   PASS  drc          3 of 3 items passed, 2098 s
+   PASS  goals        13 of 13 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for demod_lane_eco1: run once with --record, and commit it
+   SIGNOFF FAIL demod_lane_eco1 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+Every check but the record passed; the record needs a run with ``--record``, which is the
+release run's. Against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - ECO
+   * - setup, func, ss
+     - +0.299 ns
+     - +0.300 ns
+   * - setup, shift, ss
+     - +17.823 ns
+     - +17.819 ns
+   * - hold, func and shift, ff
+     - +0.128 ns
+     - +0.128 ns
+   * - hold, tt
+     - +0.249 ns
+     - +0.249 ns
+   * - workload power
+     - 134.94 mW
+     - 134.92 mW
+   * - registers
+     - 9,043
+     - 9,050
+   * - placed cells
+     - 55,400
+     - 55,395
+   * - mutants, all / control (the draw of each)
+     - 83.3% / 90%
+     - 86.7% / 95%
+   * - lane tree at ss, func (project script)
+     - 3.219 ns, 0.467 ns
+     - 3.459 ns, 0.707 ns (missed)
+   * - gate faults seen by scan capture
+     - 0 of 180
+     - 180 of 180
+
+The mutant check draws anew on the patched RTL and passes there. Its draw is not release 1.2's,
+so the verdicts cannot be compared mutant by mutant; that comparison has not been made.
 
 .. code-block:: text
 

@@ -32,10 +32,13 @@ the layout change is `eco/layout.tcl`; the sign-off configuration is
 `signoff/demod_lane_eco1.toml`, with a frozen table against release 1.2 and the ECO's own goals.
 The hand-off views in `views/` are now the ECO's.
 
-It is not released. On the working tree of this README's commit (`runs/eco1-01.rst`), the
-frozen check passes with 16 cells added, 21 removed, 2,048 resized and none moved; the scan
+It is not released. On the working tree of commit `7ae1a23` (`runs/eco1-01.rst`,
+`signoff run signoff/demod_lane_eco1.toml -j 8` and `make measure-eco1`), the sign-off passed 31
+checks and failed only its record, which needs the release run's `--record`: frozen with 16
+cells added, 21 removed, 2,048 resized and none moved, slack (setup +0.300 ns, hold +0.128 ns, as
+release 1.2), mutants (86.7% on the patched RTL's own draw), equiv, rtl, drc and lvs. The scan
 capture test finds all 180 gate-enable faults on the ECO's routed netlist and none on release
-1.2's; bench, crossings and structure pass on the patched RTL. Open: the observation flops'
+1.2's. Open: the observation flops'
 clock buffers make them the lane tree's latest sinks, 3.459 ns at ss in `func` and 3.621 ns in
 `shift` (limit 3.5 ns), skew 0.707 ns (limit 0.6 ns); the gate unit bench needs an ECO patch for
 the FIFO words without their enable; the release run (`make signoff` on a clean checkout, which
