@@ -4,10 +4,10 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/demod_lane.toml
 JOBS    ?= 8
 
-.PHONY: test model-test unit-test mutant-bench function eco1-function signoff measure measure-eco1 capture-before clean
+.PHONY: test model-test unit-test mutant-bench function eco1-function eco1-unit signoff measure measure-eco1 capture-before clean
 
 # continuous integration
-test: model-test unit-test mutant-bench function eco1-function ci-flow
+test: model-test unit-test mutant-bench function eco1-function eco1-unit ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests

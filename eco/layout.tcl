@@ -254,6 +254,7 @@ if {[llength $observers] != 7} {
   error "eco: [llength $observers] port gates found, expected 7"
 }
 set flop_master [eco_master sky130_fd_sc_hd__sdfxtp_1]
+set eco_macro_buffered {u_sym.g_gate1}
 set new_cells {}
 foreach port $observers {
   set gate [eco_inst $port.u_gate.u_cell]
@@ -275,17 +276,60 @@ foreach port $observers {
   $flop setPlacementStatus PLACED
   set observed [odb::dbNet_create $block "$port.enable_observed"]
 
-  # the gated clock also drives the macro's clock pin, whose slew is over the registers' 150 ps,
-  # so the flop takes it through a clock buffer of its own beside the gate
-  set clock_buffer [odb::dbInst_create $block [eco_master sky130_fd_sc_hd__clkbuf_2] "eco1_observe_clkbuf_[string map {. _} $port]"]
-  $clock_buffer setLocation $x $y
-  $clock_buffer setPlacementStatus PLACED
-  set observe_clock [odb::dbNet_create $block "eco1_observe_clock_[string map {. _} $port]"]
-  [$clock_buffer findITerm A] connect $gated_clock
-  [$clock_buffer findITerm X] connect $observe_clock
-  [$flop findITerm CLK] connect $observe_clock
-  lappend new_cells $clock_buffer
-  eco_touch $observe_clock
+  # the flop's clock is the gate's output net, taken beside the gate, wherever that net is short.
+  # Where it runs far to the macro's clock pin, its slew at the gate is over the registers' 150 ps
+  # at tt, and the flop takes it through a clock buffer of its own beside the gate, except at the
+  # ports in eco_macro_buffered, where that buffer made the flop the lane tree's latest sink; there
+  # the macro's clock pin moves behind a clock buffer beside the gate, which leaves the gate's
+  # output net short. Each arrangement was timed on this database and is in the ECO's run
+  # records; the macro buffer at every far port made u_spec.g_gate1's flop the tree's earliest
+  # sink.
+  set macro_pins {}
+  foreach iterm [eco_loads $gated_clock] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $iterm
+    }
+  }
+  if {[llength $macro_pins] != 1} {
+    error "eco: [$gated_clock getName] reaches [llength $macro_pins] macro pins, expected one"
+  }
+  set macro_pin [lindex $macro_pins 0]
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "eco: [eco_pin $macro_pin] has no location"
+  }
+  set span [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]
+  set tag [string map {. _} $port]
+  if {$span <= 150.0} {
+    [$flop findITerm CLK] connect $gated_clock
+    puts $log [format "flop clock on the gate's output, macro pin %s %.0f um from the gate" [eco_pin $macro_pin] $span]
+  } elseif {[lsearch -exact $eco_macro_buffered $port] >= 0} {
+    set clock_buffer [odb::dbInst_create $block [eco_master sky130_fd_sc_hd__clkbuf_8] "eco1_macro_clkbuf_$tag"]
+    $clock_buffer setLocation $x $y
+    $clock_buffer setPlacementStatus PLACED
+    set macro_clock [odb::dbNet_create $block "eco1_macro_clock_$tag"]
+    $macro_clock setSigType [$gated_clock getSigType]
+    $macro_pin disconnect
+    $macro_pin connect $macro_clock
+    [$clock_buffer findITerm A] connect $gated_clock
+    [$clock_buffer findITerm X] connect $macro_clock
+    [$flop findITerm CLK] connect $gated_clock
+    lappend new_cells $clock_buffer
+    eco_touch $macro_clock
+    puts $log [format "flop clock on the gate's output, macro pin %s %.0f um from the gate behind %s" [eco_pin $macro_pin] $span [$clock_buffer getName]]
+  } else {
+    set clock_buffer [odb::dbInst_create $block [eco_master sky130_fd_sc_hd__clkbuf_2] "eco1_observe_clkbuf_$tag"]
+    $clock_buffer setLocation $x $y
+    $clock_buffer setPlacementStatus PLACED
+    set observe_clock [odb::dbNet_create $block "eco1_observe_clock_$tag"]
+    $observe_clock setSigType [$gated_clock getSigType]
+    [$clock_buffer findITerm A] connect $gated_clock
+    [$clock_buffer findITerm X] connect $observe_clock
+    [$flop findITerm CLK] connect $observe_clock
+    lappend new_cells $clock_buffer
+    eco_touch $observe_clock
+    puts $log [format "flop clock through %s, macro pin %s %.0f um from the gate" [$clock_buffer getName] [eco_pin $macro_pin] $span]
+  }
   [$flop findITerm D] connect $enable
   [$flop findITerm SCE] connect $scan_enable
   [$flop findITerm SCD] connect $chain_net

@@ -33,8 +33,10 @@ $(ECO_BUILD)/design.json: $(STAMPS)/eco1-tree.sha
 
 ECO_RTL = $(sort $(wildcard $(ECO_TREE)/rtl/*.sv))
 
-$(STAMPS)/eco1-synth.sha: $(STAMPS)/eco1-tree.sha FORCE | $(MACRO_LIBS) $(MACRO_LEFS)
-	$(call stamp,$(STAMPS)/eco1-tree.sha $(SDC_FILE) $(CURDIR)/tools/synth.tcl $(SLOW_LIB) $(MACRO_LIBS),IQ_W=$(IQ_W))
+# synthesis and layout follow the patched RTL alone, so that a bench or test patch redoes neither
+$(STAMPS)/eco1-synth.sha: $(ECO_BUILD)/design.json FORCE | $(MACRO_LIBS) $(MACRO_LEFS)
+	@test -n "$(ECO_RTL)" || { echo "eco1-synth: no RTL in $(ECO_TREE)"; exit 1; }
+	$(call stamp,$(ECO_RTL) $(SDC_FILE) $(CURDIR)/tools/synth.tcl $(SLOW_LIB) $(MACRO_LIBS),IQ_W=$(IQ_W))
 
 $(ECO_SYN)/demod_lane.v: $(STAMPS)/eco1-synth.sha $(ECO_BUILD)/design.json
 	@mkdir -p $(ECO_SYN)
@@ -43,8 +45,8 @@ $(ECO_SYN)/demod_lane.v: $(STAMPS)/eco1-synth.sha $(ECO_BUILD)/design.json
 	@grep -q 'enable_observed' $@
 
 # layout ECO on the base's routed database
-$(STAMPS)/eco1-layout.sha: $(STAMPS)/eco.sha $(STAMPS)/eco1-tree.sha FORCE
-	$(call stamp,$(STAMPS)/eco.sha $(STAMPS)/eco1-tree.sha $(ECO_LAYOUT_INPUTS),eco1-layout-1 margin=$(ECO_HOLD_MARGIN))
+$(STAMPS)/eco1-layout.sha: $(STAMPS)/eco.sha $(STAMPS)/eco1-synth.sha FORCE
+	$(call stamp,$(STAMPS)/eco.sha $(STAMPS)/eco1-synth.sha $(ECO_LAYOUT_INPUTS),eco1-layout-1 margin=$(ECO_HOLD_MARGIN))
 
 $(ECO_RESULTS)/5_2_route.odb: $(STAMPS)/eco1-layout.sha | $(RESULTS)/5_2_route.odb
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
@@ -63,6 +65,11 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route.odb $(STAMPS)/fill.sha | $(
 	  > $(FB)/eco1_final.log 2>&1 || { grep -E 'ERROR|Error' $(FB)/eco1_final.log | tail -20; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco1 KLAYOUT_TECH_FILE=$(KIT)/sky130hd.lyt do-gds > $(FB)/eco1_gds.log 2>&1 || { grep -E 'ERROR|Error' $(FB)/eco1_gds.log | tail -20; exit 1; }
 	klayout -b -rd gds=$@ -r $(CURDIR)/flow/gds_finish.py > $(FB)/eco1_gds_finish.log 2>&1 || { tail -5 $(FB)/eco1_gds_finish.log; exit 1; }
+
+# the unit benches on the patched copy
+.PHONY: eco1-unit
+eco1-unit: $(ECO_BUILD)/design.json
+	cd $(ECO_TREE) && bash tests/unit/run_all.sh
 
 .PHONY: eco1-tree eco1-synth eco1-layout eco1-fill eco1-final
 eco1-tree: $(ECO_BUILD)/design.json
