@@ -7,7 +7,7 @@ JOBS    ?= 8
 .PHONY: test model-test unit-test mutant-bench function eco1-function eco1-unit signoff measure measure-eco1 capture-before clean
 
 # continuous integration
-test: model-test unit-test mutant-bench function eco1-function eco1-unit ci-flow
+test: model-test unit-test mutant-bench function eco1-function eco1-unit eco1-mutant-bench ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
@@ -37,7 +37,7 @@ include tools/eco1.mk
 # step runs to the end, and the target fails if any fails.
 SIGNOFF_OUT := build/signoff/demod_lane
 SIGNOFF_ECO_OUT := build/signoff/demod_lane_eco1
-signoff: final eco1-final views
+signoff: final eco1-final views eco1-image
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out $(SIGNOFF_OUT) | tee build/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_ECO_OUT) | tee build/signoff_eco1.log; \

@@ -21,20 +21,20 @@ Hand-off
    * - GDS
      - The routed layout with the kit's SRAM layouts merged in
      - ``make views``
-     - not built yet
+     - built, not in the repository
    * - LEF
      - Outline, pins, obstructions and the supply pins on met5
      - ``make views``
-     - not built yet
+     - built, kept in ``views/``
    * - Liberty
      - A timing model for each mode (``func``, ``shift``) at each corner (ss 1.60 V 100 C,
        tt 1.80 V 25 C, ff 1.95 V -40 C)
      - ``make views``
-     - not built yet
+     - built, kept in ``views/``
    * - Netlist
      - Verilog of the routed block with the scan chains stitched
      - ``make views``
-     - not built yet
+     - built, not in the repository
    * - SPEF
      - Parasitics of the routed block, one file per extraction corner from the kit's rules
        (``max`` for ss, ``nom`` for tt, ``min`` for ff)
@@ -245,8 +245,12 @@ clock gates (``sky130_fd_sc_hd__sdlclkp``) below the lane's root stop the engine
 slots, one for each engine and one more for each transform's second macro row. Since v1.1, 64
 more gates each clock one word of the soft FIFO, open only in the cycle that writes it, and
 seven gate a macro port (both ports of ``u_intake_buf``, ``u_spec`` and ``u_sym``, port 0 of
-``u_coef``), open in the cycles that select the port, the cycle after, and in reset. Every gate
-is open while ``test_mode`` or ``scan_en`` is 1. The layout copies a gate whose sinks are many or
+``u_coef``), open in the cycles that select the port, the cycle after, and in reset. From
+release 1.3 every gate is forced open by ``scan_en`` alone, so that in scan capture each gate
+follows its enable, and each of the seven port gates also clocks an observation scan flop
+(``enable_observed``) that loads its enable; up to release 1.2 every gate was open while
+``test_mode`` or ``scan_en`` was 1. The chip's capture patterns must therefore model the gates'
+latches (``sky130_fd_sc_hd__sdlclkp``) and the macros' read data as unknown. The layout copies a gate whose sinks are many or
 widely spread, and each copy drives a part of them. The specification's clock structure section
 lists every gate, its sinks and when it is open. The gates change no port: the proof against
 v1.0 is in the test plan (Equivalence to release 1.0).

@@ -17,9 +17,9 @@ except = [
   "rebuffer4943", "rebuffer4945", "rebuffer4947", "rebuffer4953", "rebuffer4954", "rebuffer4957",
   "rebuffer4967", "rebuffer4970", "rebuffer4972",
   "u_*.g_gate*.enable_observed$_DFF_P_", "eco1_observe_clkbuf_*",
-  "eco1_macro_clkbuf_*",
+  "eco1_macro_clkbuf_*", "u_sym.u_mem",
 ]
-reason = "the word flops lose their data enable, so the 21 buffers that drove only those enables are removed, and each SRAM port gate gets an observation flop on the gate's existing output net; where that net runs over 150 um to the macro, the flop takes it through a clock buffer of its own, or, at u_sym's port 1, the macro's clock pin moves behind a new clock buffer beside the gate, so that the flop's clock slew and the tree's insertion and skew stay within their limits; no other tree cell is added, moved or resized"
+reason = "the word flops lose their data enable, so the 21 buffers that drove only those enables are removed, and each SRAM port gate gets an observation flop on the gate's existing output net; where that net runs over 150 um to the macro, the flop takes it through a clock buffer of its own, or, at u_sym's port 1, the macro's clock pin moves behind a new clock buffer beside the gate (so u_sym.u_mem is listed: its clock connection changes, its place does not), so that the flop's clock slew and the tree's insertion and skew stay within their limits; no other tree cell is added, moved or resized"
 
 # release 1.1: workload power 10% below the 154.42 mW of release 1.0 (bf40235)
 [[goal]]

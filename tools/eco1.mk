@@ -67,9 +67,26 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route.odb $(STAMPS)/fill.sha | $(
 	klayout -b -rd gds=$@ -r $(CURDIR)/flow/gds_finish.py > $(FB)/eco1_gds_finish.log 2>&1 || { tail -5 $(FB)/eco1_gds_finish.log; exit 1; }
 
 # the unit benches on the patched copy
-.PHONY: eco1-unit
+.PHONY: eco1-unit eco1-mutant-bench
 eco1-unit: $(ECO_BUILD)/design.json
 	cd $(ECO_TREE) && bash tests/unit/run_all.sh
+
+# release 1.2's survivors on the patched copy, each reported by its assertion
+eco1-mutant-bench: $(ECO_BUILD)/design.json
+	cd $(ECO_TREE) && OUT=$(CURDIR)/build/eco1_mutant_bench bash tb/mutant_proofs/bench_mutants.sh
+
+# pictures of the ECO layout: the whole block, and a close-up of u_sym port 1's gate with its
+# observation flop, the macro's new clock buffer, the gate's output net and the macro's clock net
+ECO_IMAGE_CELLS := u_sym.g_gate1.u_gate.u_cell u_sym.g_gate1.enable_observed$$_DFF_P_ eco1_macro_clkbuf_u_sym_g_gate1
+ECO_IMAGE_NETS  := _000581_ eco1_macro_clock_u_sym_g_gate1
+.PHONY: eco1-image
+eco1-image: $(ECO_RESULTS)/6_final.gds
+	$(IMAGE_ENV) IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(ECO_BUILD)/eco1.png IMAGE_WIDTH=400 IMAGE_WIRES=1 \
+	  openroad -exit $(CURDIR)/flow/save_image.tcl > $(ECO_BUILD)/image.log 2>&1 || { tail -5 $(ECO_BUILD)/image.log; exit 1; }
+	$(IMAGE_ENV) IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(ECO_BUILD)/eco1-close.png IMAGE_WIDTH=800 \
+	  IMAGE_AREA="1130 470 1180 510" IMAGE_CELLS='$(ECO_IMAGE_CELLS)' IMAGE_NETS='$(ECO_IMAGE_NETS)' \
+	  openroad -gui $(CURDIR)/tools/eco1_image.tcl > $(ECO_BUILD)/image-close.log 2>&1 || { tail -5 $(ECO_BUILD)/image-close.log; exit 1; }
+	@grep -q 'eco1_image: 3 cells highlighted' $(ECO_BUILD)/image-close.log
 
 .PHONY: eco1-tree eco1-synth eco1-layout eco1-fill eco1-final
 eco1-tree: $(ECO_BUILD)/design.json

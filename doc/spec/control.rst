@@ -399,7 +399,12 @@ enable was ``test_mode | scan_en``, which held every gate open whenever ``test_m
 no scan test saw a gate's enable. Each SRAM port gate clocks only its macro port, so from release
 1.3 it also clocks an observation flop, ``enable_observed``, which loads the gate's enable and
 nothing reads in function. Shifted in opposite to the enable, it shows in capture a gate that
-passes or stops an edge against its enable.
+passes or stops an edge against its enable. In the layout each flop stands beside its gate and
+is stitched right after its port's select flop. Where the gate's output net runs at most 150 um
+to the macro, the flop hangs on that net. Port 1 of ``u_spec`` and port 0 of ``u_sym``, whose nets
+run 405 um and 241 um, give the flop a ``clkbuf_2`` of its own, and at port 1 of ``u_sym`` (366
+um) the macro's clock pin moves behind a new ``clkbuf_8`` beside the gate, so that the flops'
+clock slew and the lane tree's insertion and skew stay within their limits.
 
 .. list-table:: Clock gates of the lane tree
    :header-rows: 1

@@ -269,8 +269,9 @@ at edge 11 as the register interface gives it. IQ_W is 9, the top's default.
      - DR-5, SR-5
    * - ``test_mode``
      - ``test_mode`` 1 and ``scan_en`` 0: ``scan_clk`` (50 ns) replaces all three clocks at
-       their roots and every engine clock gate is open, with the scan ports unconnected in
-       RTL. OQPSK, adaptation on. 6 blocks paced at one per 1024 cycles (coefficient lag
+       their roots, with the scan ports unconnected in RTL. Up to release 1.2 every clock gate
+       is open in this run; on release 1.3's patched RTL the test enable is ``scan_en``, so
+       every gate follows its enable, as in the other runs. OQPSK, adaptation on. 6 blocks paced at one per 1024 cycles (coefficient lag
        1), then, after the lane has drained, 8 blocks with the input saturated and beats
        withdrawn when not taken. No figure is printed.
      - The lane demodulates bit-exactly in test mode, every domain on ``scan_clk``
@@ -569,8 +570,11 @@ assertion.
      - 1 of 12 (``reset_lane``)
      - ``u_intake_buf.g_gate1.a_idle_in_reset: port 1 selected at an edge in reset``
 
-Counting these, the benches catch 28 of 30 over all modules and 19 of 20 in control logic. The
-``test_mode`` run does not fail on mutant 25, because the test enable holds every gate open.
+Counting these, the benches catch 28 of 30 over all modules and 19 of 20 in control logic. On
+release 1.2 the ``test_mode`` run does not fail on mutant 25, because the test enable holds every
+gate open. On release 1.3's patched copy (``make eco1-mutant-bench``, the same four patches) the
+gates act in that run, and all twelve runs report mutant 25; mutants 1 and 24 are reported by
+twelve runs and mutant 99 by ``reset_lane``, as on release 1.2.
 
 .. list-table:: The 30 mutants over all modules, as the sign-off draws them
    :header-rows: 1
@@ -785,7 +789,8 @@ The proof outcomes in the table are those of ``make -f tb/mutant_proofs/Makefile
 on the RTL of bf514d4 (four threads a job), and the assertions' those of ``make mutant-bench``. ``make -f tb/mutant_proofs/Makefile open`` tries the open
 mutants again. The ``stalls`` run takes
 the FIFO to the credit's edge, 47 and 48 free words, the reset sweeps of ``resets_min`` cut the
-FIFO crossing in every cycle, and ``test_mode`` runs the lane with every clock gate open. None of
+FIFO crossing in every cycle, and ``test_mode`` runs the lane with every clock gate open (release
+1.2). None of
 them shows these faults.
 
 Equivalence to release 1.0
