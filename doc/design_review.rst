@@ -355,7 +355,8 @@ the review.
      - The test enable is ``scan_en``. A gate is open in shift and follows its enable in
        capture.
      - The scan capture test on the ECO's routed netlist, against its result on release 1.2's
-       netlist (``scripts/scan_flush.py --capture``).
+       netlist (``scripts/scan_flush.py --capture``): 180 of 180 gate faults against none, in
+       the release run of release 1.3 (``runs/release-06.rst``).
    * - ER-1
      - The proposed observation flop loaded the enable net on the port's ungated clock. A fault
        on the gate cell's own GATE pin, its latch or its output (``u_sym.g_gate0``, GATE stuck at
@@ -383,15 +384,18 @@ the review.
      - None needed in the RTL: the gate's enable is ``word_write`` itself, which holds the full
        term. The FIFO and gate unit benches run on the patched RTL, and the sign-off's equiv
        check proves the ECO netlist against the patched RTL.
-     - ``make unit-test`` on the patched copy; the sign-off's equiv check of the ECO.
+     - ``make eco1-unit`` (the unit benches on the patched copy); the sign-off's equiv check of
+       the ECO; ``make -f tb/equiv_eco1/Makefile``, which proves the ECO's netlist equal to
+       release 1.2's RTL at every port and macro pin in ``func``.
    * - ER-4
      - The specification still says that every gate is open whenever ``test_mode`` is 1, in the
        clock structure, the FIFO words' reason for their enable, the ``test_mode`` run, the note
        on mutant 25 and FR-8.
      - Minor
      - The clock structure, the gates' summary and the FIFO words' reason are corrected. The
-       test plan's description of the ``test_mode`` run and its note on mutant 25 still describe
-       release 1.2 and are open.
+       test plan's description of the ``test_mode`` run and its note on mutant 25 now give
+       release 1.2's and release 1.3's behaviour, and the integration notes the gates in
+       capture.
      - Review of the specification change.
 
 The review found no fault in the macros in capture (read data comes after the falling edge and
@@ -400,3 +404,11 @@ must be masked on a tester as before), in ``test_mode`` with the reset synchroni
 the functional ``test_mode`` run, in newly timed paths (``scan_en`` is constant in both modes, so
 no gate path is newly timed), in the lane tree's limits with seven new sinks, or in equivalence
 at the ports in ``func``.
+
+The layout then missed the lane tree's limits, which the review had found met: behind a clock
+buffer of its own, the flop of ``u_sym``'s port 1 gate, whose output runs 366 um to the macro,
+was the latest sink at 3.459 ns at ss (skew 0.707 ns). The kept arrangement hangs the near
+flops on their gate's output and moves that macro's clock pin behind a new buffer, and meets
+both limits by the project's measurement (``runs/eco1-02.rst``). Read with the sign-off's own
+parasitics, the lane tree's insertion in ``shift`` is over 3.5 ns on release 1.2 already (3.507
+ns) and on the ECO (3.535 ns); that item is open.

@@ -57,9 +57,9 @@ The pin file is written by the pin script into the layout flow's results folder
 written without the clock pins' driving cell, which the chip's own tree replaces. The pin file,
 the LEF and the six timing models are also kept in ``views/`` and are compared with every
 rebuild by the sign-off. ``make views-commit`` renews them and ``make check-views`` checks the
-views against the layout. The committed views come from the routed layout of v1.1's release run
-(``make signoff`` on a clean checkout of bf514d4), and are equal to those that run rebuilt and to
-those of v1.2's release run (20ee28a), whose layout is the same.
+views against the layout. From release 1.3 the views are written from the ECO's layout
+(``build/demod_lane_eco1``); the committed ones were renewed at b5ec99a. Up to release 1.2 they
+came from the routed layout of v1.1's release run (bf514d4).
 
 ``make check-views`` also holds each view against the layout it was written from. The LEF must
 match the die and the pin file. Each timing model is compared with flat timing of the routed
@@ -71,8 +71,9 @@ delay arcs as the chip applies it. The tolerance is 20 ps, under half the 50 ps 
 of every port budget. Each resolved SDC is compared with the sign-off constraints read in its
 mode on the same layout, constraint by constraint (clocks, uncertainty, case analysis, port
 delays with their reference clock and pin, exceptions, derates, transition limit, loads and
-driving cells). On the current layout every SDC matches, and the largest differences between
-model and flat timing are these:
+driving cells). On the ECO's layout of release 1.3 (``make check-views`` on the build of
+b5ec99a, whose final layout is the release run's) every SDC matches, and the largest differences
+between model and flat timing are these:
 
 .. list-table:: Largest difference between the timing model and flat timing, ps
    :header-rows: 1
@@ -87,51 +88,51 @@ model and flat timing are these:
      - Arcs
      - SDC
    * - ``func`` ss
-     - 8.1
      - 5.4
-     - 12.1
+     - 8.6
+     - 16.6
      - untimed
      - untimed
      - 44
      - equal
    * - ``func`` tt
-     - 4.1
-     - 5.8
-     - 6.6
+     - 2.7
+     - 5.5
+     - 13.4
      - untimed
      - untimed
      - 44
      - equal
    * - ``func`` ff
-     - 1.4
-     - 1.3
-     - 8.7
+     - 1.8
+     - 2.3
+     - 7.7
      - untimed
      - untimed
      - 44
      - equal
    * - ``shift`` ss
-     - 8.2
-     - 7.2
-     - 14.3
+     - 3.8
      - 8.6
-     - 9.2
+     - 16.8
+     - 14.9
+     - 5.9
      - 64
      - equal
    * - ``shift`` tt
-     - 3.2
-     - 3.7
-     - 7.0
-     - 7.5
-     - 4.2
+     - 2.8
+     - 3.1
+     - 8.2
+     - 5.7
+     - 6.8
      - 64
      - equal
    * - ``shift`` ff
-     - 1.0
-     - 1.7
-     - 5.9
-     - 3.9
-     - 4.1
+     - 2.1
+     - 2.5
+     - 7.7
+     - 9.7
+     - 4.6
      - 64
      - equal
 

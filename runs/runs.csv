@@ -21,3 +21,5 @@ cts-05,gds,9,55400,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,cts-05.rst
 power-02,power,9,-,-,-,-,-,-,-,-,-,-,-,power-02.rst
 release-04,signoff,9,55400,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,release-04.rst
 release-05,signoff,9,55400,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,release-05.rst
+eco1-02,eco,9,-,-,-,-,-,-,-,-,-,-,-,eco1-02.rst
+release-06,signoff,9,55395,589947,45.56,+0.295,0.000,met,0.000,+0.128,-,-,0,release-06.rst

@@ -18,3 +18,22 @@ demod_lane,setup_slack_ns,0.299304
 demod_lane,synth_cells,47341
 demod_lane,timed_endpoints,44561
 demod_lane,wire_length_um,2.51204e+06
+demod_lane_eco1,bench_block_interval_cycles,512
+demod_lane_eco1,bench_llr_latency_cycles,1089
+demod_lane_eco1,bench_update_lead_cycles,506
+demod_lane_eco1,bench_workload_from_ns,122784
+demod_lane_eco1,bench_workload_to_ns,225181
+demod_lane_eco1,cell_area_um2,589947
+demod_lane_eco1,core_area_um2,4.95955e+06
+demod_lane_eco1,core_aspect,2.00038
+demod_lane_eco1,die_area_um2,5.01157e+06
+demod_lane_eco1,excepted_endpoints,350
+demod_lane_eco1,exceptions,12
+demod_lane_eco1,hold_slack_ns,0.127948
+demod_lane_eco1,max_delays_ns,11.1
+demod_lane_eco1,period_ns,12.5
+demod_lane_eco1,power_mw,134.915
+demod_lane_eco1,setup_slack_ns,0.295347
+demod_lane_eco1,synth_cells,47349
+demod_lane_eco1,timed_endpoints,40493
+demod_lane_eco1,wire_length_um,2.49875e+06

@@ -793,6 +793,26 @@ FIFO crossing in every cycle, and ``test_mode`` runs the lane with every clock g
 1.2). None of
 them shows these faults.
 
+Release 1.3: mutants and equivalence to release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.3's patched RTL the sign-off's mutant check (its release run, ``runs/release-06.rst``)
+catches 26 of 30 over all modules and 19 of 20 in control logic, and passes. 47 of the 52
+mutants of release 1.2's draw are the same changes in the patched draw. Mutant 8, the test
+enable inverted at one FIFO word gate, was proved equivalent on release 1.2 and is caught on the
+patched RTL, where the gate is the word's only enable; mutants 25 and 99 are set aside by the
+check's own analysis there (changes to an idle RAM's pins alone); 1, 3, 24, 26 and 95 survive for
+the reasons above.
+
+``make -f tb/equiv_eco1/Makefile`` proves the ECO's synthesized netlist equal to release 1.2's RTL
+in ``func`` at every port and macro pin, in two steps: release 1.2's soft FIFO RTL against a
+netlist of the patched FIFO alone (33 s), then release 1.2's RTL with the patched FIFO in its
+place against the ECO's netlist (19 s), with the kit's clock gates standing for their enables.
+The whole design against release 1.2's RTL in one job stopped undecided at its hour's budget with
+no difference found, which is why the FIFO is a step of its own. A control job holds the same
+netlist against release 1.0's RTL and ends in a difference at exactly the seven gated macro
+clock pins.
+
 Equivalence to release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
