@@ -17,7 +17,7 @@ spectra and the symbols awaiting derotation.
 | v1.0 | `bf40235` | first release, RTL frozen at `9e23db1` | `SIGNOFF PASS`, 30 checks; nine measurement checks pass; 154.42 mW | `runs/release-03.rst`: `make signoff JOBS=8` on a clean checkout |
 | v1.1 | `bf514d4` | power recovery: a clock gate for each of the soft FIFO's 64 words and for seven SRAM ports, the lane tree rebuilt around them; nothing changes at the ports | `SIGNOFF OPEN`: 29 checks pass, mutants open (pending); nine measurement checks pass; 134.94 mW | `runs/release-04.rst`: `make signoff JOBS=8` on a clean checkout |
 | v1.2 | `20ee28a` | assertions of the gate, FIFO and reset rules in the RTL, the same netlist and layout as v1.1; testbench style; run records corrected | `SIGNOFF OPEN`: 29 checks pass, mutants open (pending, a `tool:` row); nine measurement checks pass; 134.94 mW | `runs/release-05.rst`: `make signoff JOBS=8` on a clean checkout |
-| v1.3 | `b5ec99a` | ECO on v1.2's routed database: clock-gate test enable from `scan_en`, FIFO words without their own enable, an observation flop on each SRAM port gate, so scan capture sees every gate's enable (FR-8) | ECO: `SIGNOFF PASS`, 30 checks, ten measurement checks pass; base rebuilt: `SIGNOFF OPEN` (mutants, a `tool:` row), nine pass; 134.92 mW | `runs/release-06.rst`: `make signoff JOBS=8` on a clean checkout |
+| v1.3 | `b5ec99a` | ECO on v1.2's routed database: clock-gate test enable from `scan_en`, FIFO words without their own enable, an observation flop on each SRAM port gate, so scan capture sees every gate's enable (FR-8) | ECO: `SIGNOFF PASS`, 30 checks, ten measurement checks pass; base rebuilt: `SIGNOFF OPEN` (mutants, a `tool:` row), nine pass; 134.92 mW. Restated 2026-12-24: **not signed off**, because with each corner's own extraction the lane tree's `shift` insertion is 3.535 ns at ss against 3.5 ns (the measurements above read the flow's typical SPEF) | `runs/release-06.rst`: `make signoff JOBS=8` on a clean checkout |
 
 Releases are recorded by commit. v1.0 and v1.1 stay buildable from their commits; each release's
 record (this README, its `runs/release-NN.rst`, the picture and `runs/signoff.csv`) was committed
@@ -40,17 +40,15 @@ The record is `runs/release-06.rst`; the arrangement of the observation flops' c
 
 ## Status
 
-v1.3 is **signed off** in its ECO configuration and **not signed off** in its base. Its release
-run (`make signoff JOBS=8` on a clean checkout of `b5ec99a`) rebuilt v1.2's layout (the same
-final DEF, sha256 396c6c72), made the ECO on its routed database and ran both sign-off
-configurations with `--record` and the project's measurements on each. The ECO
-(`signoff/demod_lane_eco1.toml`, the layout that is handed off) gave `SIGNOFF PASS` with 30
-checks (frozen included) and passed all ten measurement checks. The base
-(`signoff/demod_lane.toml`, v1.2's layout) gave `SIGNOFF OPEN` as in v1.2, with the mutant check
-on the pending list, and nine measurement checks passed. Figures below are the ECO's from that
-run; those that rest on the SRAMs' typical-only models are estimates. The project's clock,
-hold and margin scripts read the flow's final SPEF at every corner; with the sign-off's own
-parasitics the lane tree's `shift` insertion is over its limit (open items).
+v1.3 is **not signed off**. Its ECO configuration (`signoff/demod_lane_eco1.toml`, the layout
+that is handed off) gave `SIGNOFF PASS` with 30 checks in its release run (`make signoff JOBS=8`
+on a clean checkout of `b5ec99a`), and its base (`signoff/demod_lane.toml`, v1.2's layout)
+`SIGNOFF OPEN` with the mutant check on the pending list. The project's own scripts must pass
+as well, and one does not once it reads each corner's own parasitics: the lane tree's insertion
+in `shift` is 3.535 ns at ss with the kit's maximum rules (v1.2: 3.507 ns), against 3.5 ns. The
+release run's measurements passed because they read the flow's single typical SPEF at every
+corner, which gives 3.439 ns. Figures below are the ECO's from that run, with the corner
+extraction's where it differs; those that rest on the SRAMs' typical-only models are estimates.
 
 | Target | Requirement | Result (v1.2) | Status |
 |---|---|---|---|
