@@ -54,16 +54,3 @@ min = 0.108
 [[goal]]
 figure = "hold_slack_shift_ff_n40C_1v95_ns"
 min = 0.108
-
-# hand-off views kept in the repository (make views-commit)
-[[rebuilt]]
-committed = "views/demod_lane.lef"
-built = "build/views/demod_lane.lef"
-
-[[rebuilt]]
-committed = "views/demod_lane.*.lib"
-built = "build/views/demod_lane.*.lib"
-
-[[rebuilt]]
-committed = "views/demod_lane.pins.csv"
-built = "build/views/demod_lane.pins.csv"
