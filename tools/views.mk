@@ -1,5 +1,5 @@
 VIEWS        := $(CURDIR)/build/views
-FINAL_DIR    ?= $(CURDIR)/build/demod_lane_eco1/final
+FINAL_DIR    ?= $(CURDIR)/build/demod_lane_eco2/final
 FINAL_ODB    ?= $(FINAL_DIR)/demod_lane.odb
 FINAL_DEF    ?= $(FINAL_DIR)/demod_lane.def
 FINAL_GDS    ?= $(FINAL_DIR)/demod_lane.gds
@@ -19,9 +19,15 @@ VIEW_SESSION = VIEW_ODB=$(FINAL_ODB) VIEW_OUT=$(VIEWS) VIEW_THREADS=$(VIEW_THREA
                MACRO_LIBS="$(MACRO_LIBS)" SDC_FILE=$(SDC_FILE) PDK_ROOT=$(PDK_ROOT)
 VIEW_RUN = laypnr -exit $(VIEW_SCRIPT) > $(VIEWS)/logs/$(notdir $@).log 2>&1 || { tail -20 $(VIEWS)/logs/$(notdir $@).log; exit 1; }
 
-$(VIEWS)/demod_lane.%.spef: $(FINAL_ODB) $(VIEW_SCRIPT)
+# each corner's SPEF is the project's extraction of the same layout (measure.mk), which equals the
+# sign-off's, so that the models, the flat check and the chip read what the sign-off timed
+VIEW_LAYOUT     ?= eco2
+VIEW_PARASITICS := $(CURDIR)/build/parasitics/$(VIEW_LAYOUT)
+$(VIEWS)/demod_lane.%.spef: $(VIEW_PARASITICS)/%.spef $(FINAL_DEF)
 	@mkdir -p $(VIEWS)/logs
-	$(VIEW_SESSION) VIEW_STEP=spef VIEW_CORNER=$(firstword $(foreach c,$(VIEW_CORNERS),$(if $(filter $*,$(VIEW_RC_$(c))),$(c)))) $(VIEW_RUN)
+	@cmp -s $(FINAL_DEF) $(LAYOUT_DEF_$(VIEW_LAYOUT)) || \
+	  { echo "views: $(FINAL_DEF) is not the layout extracted in $(VIEW_PARASITICS)"; exit 1; }
+	cp $< $@
 
 # one model and one SDC for each mode and corner
 define view_timing

@@ -105,13 +105,6 @@ foreach lib $::env(MACRO_LIBS) {
 read_db $::env(VIEW_ODB)
 set rc [dict get $rc_rules $corner]
 
-if {$step eq "spef"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-  write_spef $out/demod_lane.$rc.spef
-  exit
-}
-
 if {$step eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out/demod_lane.lef.raw
   write_verilog $out/demod_lane.v
@@ -142,4 +135,4 @@ if {$step eq "sdc"} {
   exit
 }
 
-error "VIEW_STEP '$step' is none of spef, lib, sdc, abstract"
+error "VIEW_STEP '$step' is none of lib, sdc, abstract"
