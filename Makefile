@@ -4,10 +4,10 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/demod_lane.toml
 JOBS    ?= 8
 
-.PHONY: test model-test unit-test mutant-bench function eco1-function eco1-unit signoff measure measure-eco1 capture-before clean
+.PHONY: test model-test unit-test mutant-bench function eco1-function eco2-function eco1-unit signoff capture-before clean
 
 # continuous integration
-test: model-test unit-test mutant-bench function eco1-function eco1-unit eco1-mutant-bench ci-flow
+test: model-test unit-test mutant-bench function eco1-function eco2-function eco1-unit eco1-mutant-bench ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
@@ -27,33 +27,50 @@ ECO_CONFIG := signoff/demod_lane_eco1.toml
 eco1-function: eco1-tree
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_function -j $(JOBS)
 
+# the ECO of release 1.4 changes layout only, so its checks run on ECO 1's patched copy
+ECO2_CONFIG := signoff/demod_lane_eco2.toml
+eco2-function: eco1-tree
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_function -j $(JOBS)
+
 include tools/flow.mk
 include tools/route.mk
 include tools/views.mk
 include tools/eco1.mk
+include tools/eco2.mk
 
-# release: the layout of release 1.2 and the ECO of release 1.3 on it, the hand-off views (from the
-# ECO), the sign-off of both with their records, and the project's measurements on each. Every
-# step runs to the end, and the target fails if any fails.
-SIGNOFF_OUT := build/signoff/demod_lane
-SIGNOFF_ECO_OUT := build/signoff/demod_lane_eco1
-signoff: final eco1-final views eco1-image
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out $(SIGNOFF_OUT) | tee build/signoff.log; \
+# release: the layout of release 1.2, ECO 1 (release 1.3) on it and ECO 2 (release 1.4) on that,
+# the hand-off views and pictures from ECO 2, ECO 2's sign-off with its record, and the project's
+# measurements on each layout at each corner's own parasitics. Releases 1.2 and 1.3 miss the lane
+# tree's shift insertion at ss by that measure, so their measurements must fail on exactly that
+# check and pass every other. Every step runs to the end, and the target fails if any fails.
+SIGNOFF_ECO2_OUT := build/signoff/demod_lane_eco2
+signoff: final eco1-final eco2-final views eco2-image
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_ECO2_OUT) | tee build/signoff_eco2.log; \
 	status=$${PIPESTATUS[0]}; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_ECO_OUT) | tee build/signoff_eco1.log; \
-	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
-	$(MAKE) --no-print-directory measure || status=1; \
-	$(MAKE) --no-print-directory measure-eco1 || status=1; \
+	$(MAKE) --no-print-directory measure-eco2 || status=1; \
+	$(MAKE) --no-print-directory measure-before || status=1; \
 	$(MAKE) --no-print-directory capture-before || status=1; \
 	exit $$status
 
-measure:
-	RESULTS=$(RESULTS) SPEF=$(RESULTS)/6_final.spef OUT=build/measure JOBS=3 bash scripts/measure.sh
+include measure.mk
 
-# the ECO keeps the base's floorplan, so utilisation is read there
-measure-eco1:
-	RESULTS=$(ECO_RESULTS) FLOORPLAN=$(RESULTS)/2_floorplan.def SPEF=$(ECO_RESULTS)/6_final.spef \
-	  OUT=build/measure_eco1 JOBS=3 CAPTURE=1 bash scripts/measure.sh
+# releases 1.2 and 1.3 at their corners' own parasitics: the lane tree's shift insertion at ss is
+# over its limit there, and that must be the one check that fails (exit 1, a verdict); any other
+# failure, or none, fails this target
+.PHONY: measure-before
+measure-before:
+	@status=0; \
+	for target in measure measure-eco1; do \
+	  out=build/$$(echo $$target | tr - _); rm -f $$out/*.rc $$out/*.log; \
+	  $(MAKE) --no-print-directory $$target > $$out.log 2>&1; \
+	  grep -E '^[a-z_0-9]+ +|^measure:' $$out.log; \
+	  failed=$$(for rc in $$out/*.rc; do [ "$$(cat $$rc)" = 0 ] || echo "$$(basename $$rc .rc)=$$(cat $$rc)"; done | tr '\n' ' '); \
+	  if [ "$$failed" = "clock_report_shift_ss=1 " ]; then \
+	    echo "measure-before: $$target fails on the lane tree's shift insertion at ss alone, as expected"; \
+	  else \
+	    echo "measure-before: FAIL, $$target failed '$$failed', expected clock_report_shift_ss=1 alone"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # the capture test on release 1.2, whose gates are held open in capture, must find none of the
 # gate faults (exit 1); any other outcome fails
@@ -65,4 +82,4 @@ capture-before:
 	else echo "capture-before: FAIL (exit $$status, expected 1)"; exit 1; fi
 
 clean:
-	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/eco1 build/views build/signoff build/measure build/measure_eco1 build/unit
+	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/demod_lane_eco2 build/eco1 build/views build/parasitics build/signoff build/measure build/measure_eco1 build/unit

@@ -36,8 +36,8 @@ Hand-off
      - ``make views``
      - built, not in the repository
    * - SPEF
-     - Parasitics of the routed block, one file per extraction corner from the kit's rules
-       (``max`` for ss, ``nom`` for tt, ``min`` for ff)
+     - Parasitics of the routed block, one file per corner, extracted with the kit's rules and
+       via resistances as the sign-off extracts them
      - ``make views``
      - built, not in the repository
    * - SDC
@@ -60,6 +60,37 @@ rebuild by the sign-off. ``make views-commit`` renews them and ``make check-view
 views against the layout. From release 1.3 the views are written from the ECO's layout
 (``build/demod_lane_eco1``); the committed ones were renewed at b5ec99a. Up to release 1.2 they
 came from the routed layout of v1.1's release run (bf514d4).
+
+Each corner has its own SPEF, and a timing model is written and checked with the SPEF of its
+own corner. The chip must time the block with the same pairing.
+
+.. list-table:: SPEF and timing model of each corner
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Extraction rules
+     - SPEF
+     - Timing models
+   * - ss, 1.60 V, 100 C
+     - kit's maximum
+     - ``demod_lane.max.spef``
+     - ``demod_lane.func.ss.lib``, ``demod_lane.shift.ss.lib``
+   * - tt, 1.80 V, 25 C
+     - kit's nominal
+     - ``demod_lane.nom.spef``
+     - ``demod_lane.func.tt.lib``, ``demod_lane.shift.tt.lib``
+   * - ff, 1.95 V, -40 C
+     - kit's minimum
+     - ``demod_lane.min.spef``
+     - ``demod_lane.func.ff.lib``, ``demod_lane.shift.ff.lib``
+
+The SPEFs are copies of the project's own extraction of the routed layout
+(``build/parasitics``), made with OpenRCX, the kit's rule files
+(``rules.openrcx.sky130A.max.calibre`` and the like) and the cut resistances of the kit's
+nominal technology LEF. This is the extraction that the sign-off makes, so the models carry the
+same wire delays as the sign-off's timing. The platform's typical rules, which the layout flow
+uses, give the lane tree about 0.1 ns less insertion at ss and are not used for any view.
 
 ``make check-views`` also holds each view against the layout it was written from. The LEF must
 match the die and the pin file. Each timing model is compared with flat timing of the routed

@@ -117,6 +117,8 @@ the tree. In ``shift`` that pin is ``scan_clk``, so its route to the lane tree's
 against the lane tree's 3.5 ns. Both ``clk_lane`` and ``scan_clk`` enter within about 0.3 mm of
 the lane's root multiplexer, which therefore takes the pin's wire without a trunk. Arrival differences between
 trees are hops between scan chains, covered by lockup latches and the hold check, not skew.
+Insertion and skew are measured at each corner on that corner's own extraction, with the kit's
+maximum rules at ss, nominal at tt and minimum at ff, as the sign-off extracts.
 
 The lane's clock gates are the kit's ``sky130_fd_sc_hd__sdlclkp``, one per engine and macro
 row, enabled by ``lane_seq`` and forced on by ``scan_en`` (``test_mode | scan_en`` up to release

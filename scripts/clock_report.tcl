@@ -1,5 +1,5 @@
 set script_name clock_report
-set default_corners {ss tt ff}
+set default_corners {}
 source [file join [file dirname [info script]] read_layout.tcl]
 source [file join [file dirname [info script]] read_timing.tcl]
 
@@ -149,19 +149,19 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-# structural problems
-set problems {}
+# faults of the tree's structure, which fail it like a missed limit
+set faults {}
 if {[llength $unbuilt]} {
-  lappend problems "no clock tree built: [llength $unbuilt] tree nets drive over $max_tree_fanout pins, e.g. [lindex $unbuilt 0]"
+  lappend faults "no clock tree built: [llength $unbuilt] tree nets drive over $max_tree_fanout pins, e.g. [lindex $unbuilt 0]"
 }
 if {[llength $off_trees]} {
-  lappend problems "[llength $off_trees] register clock pins hang on none of the three trees, e.g. [lindex $off_trees 0]"
+  lappend faults "[llength $off_trees] register clock pins hang on none of the three trees, e.g. [lindex $off_trees 0]"
 }
 if {[llength $strays]} {
   puts "  note: [llength $strays] clock loads are neither sinks nor tree cells, e.g. [lindex $strays 0]"
 }
 if {[dict get $macro_count lane] != 16 || $macro_pins_total != 16} {
-  lappend problems "the lane tree reaches [dict get $macro_count lane] of the $macro_pins_total macro clock pins; the specification has 16, all on it"
+  lappend faults "the lane tree reaches [dict get $macro_count lane] of the $macro_pins_total macro clock pins; the specification has 16, all on it"
 }
 
 # late arrival of the rising source edge per corner
@@ -186,6 +186,7 @@ proc sink_arrivals {pin clock} {
 
 # insertion and skew
 sta::worst_slack_cmd max
+set problems {}
 set misses 0
 puts [format "  %-5s %-6s %6s %10s %10s %8s %8s  %s" tree corner sinks "insert ns" "limit" "skew ns" "limit" "latest / earliest sink"]
 dict for {tree limit} $limits {
@@ -236,15 +237,15 @@ dict for {tree limit} $limits {
 }
 
 # verdict
-foreach problem $problems {
+foreach problem [concat $faults $problems] {
   puts "$script_name: $problem"
 }
 if {[llength $problems]} {
-  puts "$script_name: ERROR ($mode) the figures can't be computed"
+  puts "$script_name: ERROR ($mode, $corners) the figures can't be computed"
   exit 2
 }
-if {$misses} {
-  puts "$script_name: FAIL ($mode) $misses limits missed"
+if {$misses || [llength $faults]} {
+  puts "$script_name: FAIL ($mode, $corners) $misses limits missed, [llength $faults] faults of the tree"
   exit 1
 }
-puts "$script_name: PASS ($mode)"
+puts "$script_name: PASS ($mode, $corners)"

@@ -7,7 +7,6 @@ cd "$root"
 results=${RESULTS:-build/flow/orfs/results/sky130hd/demod_lane/base}
 floorplan=${FLOORPLAN:-$results/2_floorplan.def}
 layout=${LAYOUT:-$results/6_final.def}
-spef=${SPEF:-$results/6_final.spef}
 netlist=${NETLIST:-$results/6_final.v}
 out=${OUT:-build/measure}
 jobs=${JOBS:-3}
@@ -17,25 +16,50 @@ bad=0
 if [ "${1:-}" = "--bad" ]; then
   bad=1
 fi
-mkdir -p "$out"
 
-# checks as name and command
+# inputs
+inputs=(FLOORPLAN="$floorplan" LAYOUT="$layout" NETLIST="$netlist" SPEF_SS="${SPEF_SS:-}" SPEF_TT="${SPEF_TT:-}"
+        SPEF_FF="${SPEF_FF:-}")
+if [ $bad = 1 ]; then
+  inputs+=(BAD_CLOCK_LAYOUT="${BAD_CLOCK_LAYOUT:-}" BAD_CLOCK_SPEF="${BAD_CLOCK_SPEF:-}")
+fi
+for input in "${inputs[@]}"; do
+  if [ ! -f "${input#*=}" ]; then
+    echo "measure: ERROR no file for ${input%%=*} (given '${input#*=}')"
+    exit 2
+  fi
+done
+
+# checks as name, command and, for a bad input, the line that names the planted miss
 checks=()
 add() {
-  checks+=("$1"$'\t'"$2")
+  checks+=("$1"$'\t'"$2"$'\t'"${3:-}")
 }
 
 tcl() {
   echo "$openroad -no_init -no_splash -exit scripts/$1.tcl"
 }
 
+# Each timing session loads one corner and that corner's own extraction, as the sign-off times,
+# because with several corners in one session the clock latencies can mix between them.
+corner() {
+  local name=SPEF_${1^^}
+  echo "CORNERS=$1 $name=${!name}"
+}
+
 if [ $bad = 0 ]; then
+  logs=$out
+  mkdir -p "$logs"
   add utilization "LAYOUT=$floorplan $(tcl utilization)"
   add hold_buffer_share "LAYOUT=$layout $(tcl hold_buffer_share)"
   for mode in func shift; do
-    add clock_report_$mode "LAYOUT=$layout SPEF=$spef MODE=$mode $(tcl clock_report)"
-    add hold_tt_$mode "LAYOUT=$layout SPEF=$spef MODE=$mode $(tcl hold_tt)"
-    add sram_hold_margin_$mode "LAYOUT=$layout SPEF=$spef MODE=$mode $(tcl sram_hold_margin)"
+    for at in ss tt ff; do
+      add clock_report_${mode}_$at "LAYOUT=$layout MODE=$mode $(corner $at) $(tcl clock_report)"
+    done
+    add hold_tt_$mode "LAYOUT=$layout MODE=$mode $(corner tt) $(tcl hold_tt)"
+    for at in tt ff; do
+      add sram_hold_margin_${mode}_$at "LAYOUT=$layout MODE=$mode $(corner $at) $(tcl sram_hold_margin)"
+    done
   done
   add scan_flush "$python scripts/scan_flush.py $netlist --work $out/scan_flush"
   # the capture test needs the gates of release 1.3, whose test enable is scan_en
@@ -43,56 +67,69 @@ if [ $bad = 0 ]; then
     add scan_capture "$python scripts/scan_flush.py $netlist --capture --jobs 2 --work $out/scan_capture"
   fi
 else
-  mkdir -p "$out/bad"
-  faults=$(cd "$out/bad" && pwd)
-  for file in "$floorplan" "$layout" "$spef" "$netlist"; do
-    if [ ! -f "$file" ]; then
-      echo "measure: ERROR no $file"
-      exit 2
-    fi
-  done
+  logs=$out/bad
+  mkdir -p "$logs"
+  faults=$(cd "$logs" && pwd)
 
   # core cut to half height
   awk '/^ROW /{ y = $5 + 0; if (!max || y > max) max = y; rows[NR] = $0; next } { lines[NR] = $0 }
        END { for (i = 1; i <= NR; i++) if (i in rows) { split(rows[i], f, " "); if (f[5] + 0 <= max / 2) print rows[i] } else print lines[i] }' \
     "$floorplan" > "$faults/floorplan_half_core.def"
-  add utilization "LAYOUT=$faults/floorplan_half_core.def $(tcl utilization)"
+  add utilization "LAYOUT=$faults/floorplan_half_core.def $(tcl utilization)" \
+    '^  utilisation .* MISSED$'
 
   # gates renamed as hold buffers
   sed -E 's/(^|[ (])_([0-9]+)_( |$)/\1hold9\2\3/g' "$layout" > "$faults/layout_holds.def"
-  add hold_buffer_share "LAYOUT=$faults/layout_holds.def $(tcl hold_buffer_share)"
+  add hold_buffer_share "LAYOUT=$faults/layout_holds.def $(tcl hold_buffer_share)" \
+    '^  share .* MISSED$'
 
   # one macro clock pin cut
   pin=$(grep -m1 -oE '\( [^ ]+ clk1 \)' "$layout")
   sed "s/ $(printf '%s' "$pin" | sed 's/[][\.*^$/]/\\&/g')//" "$layout" > "$faults/layout_macro_clock_cut.def"
-  add clock_report_func "LAYOUT=$faults/layout_macro_clock_cut.def SPEF=$spef MODE=func $(tcl clock_report)"
+  add clock_report_func_ss "LAYOUT=$faults/layout_macro_clock_cut.def MODE=func $(corner ss) $(tcl clock_report)" \
+    'the lane tree reaches 15 of the 16 macro clock pins'
+
+  # release 1.3's lane tree, over 3.5 ns in shift at ss with its own extraction
+  add clock_report_release_1_3 \
+    "LAYOUT=$BAD_CLOCK_LAYOUT MODE=shift CORNERS=ss SPEF_SS=$BAD_CLOCK_SPEF $(tcl clock_report)" \
+    '^  lane +ss .* INSERTION MISSED'
 
   # early paths four times faster
   cp constraints/demod_lane.sdc "$faults/early_quarter.sdc"
   echo "set_timing_derate -early 0.25" >> "$faults/early_quarter.sdc"
-  add hold_tt_func "LAYOUT=$layout SPEF=$spef MODE=func SDC=$faults/early_quarter.sdc $(tcl hold_tt)"
-  add sram_hold_margin_func "LAYOUT=$layout SPEF=$spef MODE=func SDC=$faults/early_quarter.sdc $(tcl sram_hold_margin)"
+  add hold_tt_func "LAYOUT=$layout MODE=func $(corner tt) SDC=$faults/early_quarter.sdc $(tcl hold_tt)" \
+    'hold_tt: FAIL \(func\) worst hold slack -'
+  for at in tt ff; do
+    add sram_hold_margin_func_$at \
+      "LAYOUT=$layout MODE=func $(corner $at) SDC=$faults/early_quarter.sdc $(tcl sram_hold_margin)" \
+      "sram_hold_margin: FAIL \\(func\\) least margin .*, $at; "
+  done
 
-  # one flop's scan input or enable tied low
-  add scan_flush_cut "$python scripts/scan_flush.py $netlist --fault cut --work $faults/scan_flush_cut"
-  add scan_flush_enable "$python scripts/scan_flush.py $netlist --fault enable --work $faults/scan_flush_enable"
+  # one flop's scan input or enable tied low, on chain 5
+  add scan_flush_cut "$python scripts/scan_flush.py $netlist --fault cut --work $faults/scan_flush_cut" \
+    '^scan_flush: chain 5 is broken'
+  add scan_flush_enable "$python scripts/scan_flush.py $netlist --fault enable --work $faults/scan_flush_enable" \
+    '^  chain  5: FAIL'
 
   # one clock gate's test enable tied high
   if [ "${CAPTURE:-0}" = 1 ]; then
-    add scan_capture "$python scripts/scan_flush.py $netlist --capture --fault sce --jobs 2 --work $faults/scan_capture_sce"
+    add scan_capture "$python scripts/scan_flush.py $netlist --capture --fault sce --jobs 2 --work $faults/scan_capture_sce" \
+      '^scan_capture: undetected u_clk_rst\.u_gate_perbin\.u_cell GATE stuck-at-[01]: SCE is 1 in capture'
   fi
 fi
 
 # checks side by side, JOBS at a time
 run() {
   local name=$1 command=$2
-  bash -c "$command" > "$out/$name.log" 2>&1
-  echo $? > "$out/$name.rc"
+  rm -f "$logs/$name.rc"
+  bash -c "$command" > "$logs/$name.log" 2>&1
+  echo $? > "$logs/$name.rc"
 }
 
 running=0
 for entry in "${checks[@]}"; do
-  run "${entry%%$'\t'*}" "${entry#*$'\t'}" &
+  IFS=$'\t' read -r name command expect <<< "$entry"
+  run "$name" "$command" &
   running=$((running + 1))
   if [ $running -ge "$jobs" ]; then
     wait -n
@@ -102,35 +139,42 @@ done
 wait
 
 # verdicts
+# A bad input is caught only by the check's own FAIL (exit 1) with the planted miss in its log. An
+# error exit, a crash or a missing verdict is a check that did not run, never a catch.
 failed=0
 for entry in "${checks[@]}"; do
-  name=${entry%%$'\t'*}
-  rc=$(cat "$out/$name.rc" 2>/dev/null || echo 2)
-  verdict=$(grep -E '^[a-z_]+: (PASS|FAIL|ERROR)' "$out/$name.log" | tail -1)
-  if [ -z "$verdict" ]; then
-    verdict="no verdict (exit $rc): $(tail -1 "$out/$name.log")"
-  fi
+  IFS=$'\t' read -r name command expect <<< "$entry"
+  rc=$(cat "$logs/$name.rc" 2>/dev/null || echo none)
+  verdict=$(grep -E '^[a-z_]+: (PASS|FAIL|ERROR)' "$logs/$name.log" | tail -1)
+  shown=${verdict:-"no verdict, last line: $(tail -1 "$logs/$name.log")"}
   if [ $bad = 0 ]; then
-    [ "$rc" = 0 ] || failed=$((failed + 1))
-  else
-    if [ "$rc" = 0 ]; then
+    if [ "$rc" != 0 ] || [[ "$verdict" != *": PASS"* ]]; then
       failed=$((failed + 1))
-      verdict="PASSED A BAD INPUT: $verdict"
+      [ "$rc" = 0 ] || shown="exit $rc: $shown"
     fi
+  elif [ "$rc" = 0 ]; then
+    failed=$((failed + 1))
+    shown="PASSED A BAD INPUT: $shown"
+  elif [ "$rc" != 1 ] || [[ "$verdict" != *": FAIL"* ]]; then
+    failed=$((failed + 1))
+    shown="DID NOT RUN (exit $rc): $shown"
+  elif ! grep -Eq "$expect" "$logs/$name.log"; then
+    failed=$((failed + 1))
+    shown="FAILED WITHOUT THE PLANTED MISS ('$expect'): $shown"
   fi
-  printf '%-24s %s\n' "$name" "$verdict"
+  printf '%-26s %s\n' "$name" "$shown"
 done
 
 if [ $bad = 0 ]; then
   if [ $failed -ne 0 ]; then
-    echo "measure: $failed of ${#checks[@]} checks failed (logs in $out)"
+    echo "measure: $failed of ${#checks[@]} checks failed (logs in $logs)"
     exit 1
   fi
   echo "measure: all ${#checks[@]} checks pass"
 else
   if [ $failed -ne 0 ]; then
-    echo "measure: $failed of ${#checks[@]} checks passed a bad input (logs in $out)"
+    echo "measure: $failed of ${#checks[@]} checks did not fail on their planted miss (logs in $logs)"
     exit 1
   fi
-  echo "measure: all ${#checks[@]} checks fail on their bad inputs"
+  echo "measure: all ${#checks[@]} checks fail on their planted miss"
 fi

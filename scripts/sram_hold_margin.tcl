@@ -1,6 +1,11 @@
 set script_name sram_hold_margin
-set default_corners {tt ff}
+set default_corners {}
 source [file join [file dirname [info script]] read_layout.tcl]
+
+# one corner a session with its own extraction, tt or ff, where the margin applies
+if {[measure_env CORNERS] ni {tt ff}} {
+  measure_fail $script_name "CORNERS must be tt or ff (given '[measure_env CORNERS]')"
+}
 source [file join [file dirname [info script]] read_timing.tcl]
 
 # the constraints put 0.15 ns of hold uncertainty on the macro clock pins. It is set back to 50 ps

@@ -1,0 +1,62 @@
+# parasitics of each final layout, one extraction a corner as the sign-off makes them
+PARASITICS := $(CURDIR)/build/parasitics
+RC_MODELS  := max nom min
+RC_CORNER_max := ss
+RC_CORNER_nom := tt
+RC_CORNER_min := ff
+
+LAYOUT_DEF_base = $(RESULTS)/6_final.def
+LAYOUT_DEF_eco1 = $(ECO_RESULTS)/6_final.def
+LAYOUT_DEF_eco2 = $(ECO2_RESULTS)/6_final.def
+
+EXTRACT_INPUTS := $(addprefix $(CURDIR)/scripts/,extract_corner.tcl read_layout.tcl) \
+                  $(foreach m,$(RC_MODELS),$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(m).calibre) \
+                  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+                  $(TECH_LEF) $(SC_LEF) $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+
+spefs = $(foreach m,$(RC_MODELS),$(PARASITICS)/$(1)/$(m).spef)
+
+# the stamp reads the layout where it stands and never builds it
+define extraction
+$(STAMPS)/parasitics-$(1).sha: FORCE
+	@test -f "$$(LAYOUT_DEF_$(1))" || { echo "parasitics-$(1): no layout $$(LAYOUT_DEF_$(1))"; exit 1; }
+	$$(call stamp,$$(LAYOUT_DEF_$(1)) $(EXTRACT_INPUTS),parasitics-1)
+
+$(PARASITICS)/$(1)/%.spef: $(STAMPS)/parasitics-$(1).sha
+	@mkdir -p $$(@D)
+	rm -f $$@
+	LAYOUT=$$(LAYOUT_DEF_$(1)) CORNER=$$(RC_CORNER_$$*) SPEF_OUT=$$@.new \
+	  openroad -no_init -no_splash -exit scripts/extract_corner.tcl > $$(@D)/$$*.log 2>&1 || { tail -5 $$(@D)/$$*.log; exit 1; }
+	mv $$@.new $$@
+
+.PHONY: parasitics-$(1)
+parasitics-$(1): $(call spefs,$(1))
+endef
+$(foreach layout,base eco1 eco2,$(eval $(call extraction,$(layout))))
+
+# the project's measurements, each timing session on its corner's own extraction
+measure_spefs = SPEF_SS=$(PARASITICS)/$(1)/max.spef SPEF_TT=$(PARASITICS)/$(1)/nom.spef SPEF_FF=$(PARASITICS)/$(1)/min.spef
+
+# release 1.3's lane tree is over its insertion limit in shift at ss, so the clock report must fail
+# on that layout. It is the bad input of every layout's clock report.
+BAD_CLOCK = BAD_CLOCK_LAYOUT=$(ECO_RESULTS)/6_final.def BAD_CLOCK_SPEF=$(PARASITICS)/eco1/max.spef
+
+.PHONY: measure measure-bad measure-eco1 measure-eco1-bad measure-eco2
+measure: $(call spefs,base)
+	RESULTS=$(RESULTS) $(call measure_spefs,base) OUT=build/measure JOBS=3 bash scripts/measure.sh
+
+measure-bad: $(call spefs,base) $(PARASITICS)/eco1/max.spef
+	RESULTS=$(RESULTS) $(call measure_spefs,base) $(BAD_CLOCK) OUT=build/measure JOBS=3 bash scripts/measure.sh --bad
+
+# the ECOs keep the base's floorplan, so utilisation is read there
+measure-eco1: $(call spefs,eco1)
+	RESULTS=$(ECO_RESULTS) FLOORPLAN=$(RESULTS)/2_floorplan.def $(call measure_spefs,eco1) \
+	  OUT=build/measure_eco1 JOBS=3 CAPTURE=1 bash scripts/measure.sh
+
+measure-eco1-bad: $(call spefs,eco1)
+	RESULTS=$(ECO_RESULTS) FLOORPLAN=$(RESULTS)/2_floorplan.def $(call measure_spefs,eco1) $(BAD_CLOCK) \
+	  OUT=build/measure_eco1 JOBS=3 CAPTURE=1 bash scripts/measure.sh --bad
+
+measure-eco2: $(call spefs,eco2)
+	RESULTS=$(ECO2_RESULTS) FLOORPLAN=$(RESULTS)/2_floorplan.def $(call measure_spefs,eco2) \
+	  OUT=build/measure_eco2 JOBS=3 CAPTURE=1 bash scripts/measure.sh
