@@ -412,3 +412,82 @@ flops on their gate's output and moves that macro's clock pin behind a new buffe
 both limits by the project's measurement (``runs/eco1-02.rst``). Read with the sign-off's own
 parasitics, the lane tree's insertion in ``shift`` is over 3.5 ns on release 1.2 already (3.507
 ns) and on the ECO (3.535 ns); that item is open.
+
+Release 1.4, ECO 2
+------------------
+
+A reviewer who had no part in the change read the requirements, the plan and the ECO's plan
+(``runs/eco2-01.rst``: the four scan trunk inverters resized in place), and probed release 1.3's
+layout in a timer session with the four cells swapped, at ss with maximum rules and at ff with
+minimum rules, in ``shift``, capture and ``func``. The review was started before the layout and
+reported after the first ECO layout had been made; no finding asked for a change of the
+arrangement. Findings without a failing case (the trees at ss and ff, the hops between trees, the
+crossings' constraints and port budgets, the nets' electrical limits, power, scan) are summarised
+after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - ER-5
+     - The ECO's plan said that only ``shift`` uses the scan trunks. The root muxes select on
+       ``test_mode`` alone, so capture (``test_mode`` 1, ``scan_en`` 0) runs on the same trees.
+     - Moderate
+     - The plan is corrected. Capture times the same trees and the same functional paths as
+       ``shift``, so the ``shift`` figures cover it.
+     - The reviewer's capture probe (timing equal to ``shift``); the sign-off's slack check of
+       the ECO in ``shift``.
+   * - ER-6
+     - The goal for ``shift`` setup (+17.819 ns from release 1.3's sign-off, less 0.02) was not
+       reproduced by a probe with the maximum-rules extraction, which gives +17.686 ns on release
+       1.3 and +17.685 ns after the change, 0.134 ns below the goal.
+     - Moderate
+     - The goal and the ECO's figure both come from the sign-off's own slack check, with its
+       own extraction, on release 1.3 and on the ECO; the probe's session differs from it. The
+       two are compared in the run record.
+     - The sign-off's goals check of the ECO (``setup_slack_shift_ss_100C_1v60_ns``).
+   * - ER-7
+     - The smaller cells leave empty sites in four rows (5 to 8 um each beside the cells), and
+       the plan did not say how they are filled.
+     - Moderate
+     - The flow's fill step runs again on the ECO's database in its own variant and fills them;
+       filler cells are not counted as added cells.
+     - The sign-off's placement, drc and lvs checks and the frozen check's ``cells_added`` on
+       the ECO.
+   * - ER-8
+     - Clock pin slew at tt: a probe with the tt Liberty bounded by the minimum and maximum
+       extractions found ``u_spec.u_mem/clk1`` at 0.251 to 0.291 ns and 33 FIFO word flops of
+       ``g_word[13]`` at 0.142 to 0.156 ns, against 150 ps.
+     - Moderate
+     - None in the ECO, which leaves every tree below the root muxes unchanged. The sign-off
+       judges clock pin slew at tt with its nominal extraction; the macro pins' slew comes
+       from the port gates' long output wires, present since release 1.1.
+     - The sign-off's clocks check of the ECO.
+   * - ER-9
+     - The plan's figures assumed release 1.3's wires; the five rerouted nets change them, with
+       0.11 ns of margin predicted.
+     - Minor
+     - The ECO's layout is extracted again at every corner and measured.
+     - The project's clock report at each corner's own extraction on the ECO (``make
+       measure-eco2``).
+   * - ER-10
+     - The hand-off timing models for ``shift`` move with the trees, and part of the gain rests on
+       the constraints' ``clkbuf_8`` driver on ``scan_clk``.
+     - Minor
+     - The views are renewed from the ECO's layout; the integration notes name the driver that
+       the models assume.
+     - ``make views-commit`` on the ECO; the sign-off's rebuilt check.
+
+The reviewer found, by probe, the three trees within their limits at ss and ff in ``shift`` after
+the change (lane 3.390 ns and 1.286 ns, ``clk_fec`` 2.721 and 1.009, ``pclk`` 2.679 and 0.992, skew
+unchanged), the worst hold between trees at ff above +0.19 ns in every direction, the chain that
+crosses from the lane tree to ``clk_fec`` and ``pclk`` through its lockup latches still ordered late
+tree first, no port budget near its limit (``m_data`` setup in ``shift`` 38.365 to 38.316 ns), and no
+slew, capacitance or fanout limit near on the five nets. It did not run tt with nominal rules,
+the reroute, DRC, LVS, antennas or power; those are the sign-off's and the measurements' on the
+ECO's layout.
