@@ -57,9 +57,16 @@ The pin file is written by the pin script into the layout flow's results folder
 written without the clock pins' driving cell, which the chip's own tree replaces. The pin file,
 the LEF and the six timing models are also kept in ``views/`` and are compared with every
 rebuild by the sign-off. ``make views-commit`` renews them and ``make check-views`` checks the
-views against the layout. From release 1.3 the views are written from the ECO's layout
-(``build/demod_lane_eco1``); the committed ones were renewed at b5ec99a. Up to release 1.2 they
-came from the routed layout of v1.1's release run (bf514d4).
+views against the layout. From release 1.4 the views are written from ECO 2's layout
+(``build/demod_lane_eco2``), at each corner's own extraction; the committed ones were renewed at
+9ac4488. Release 1.3's came from ECO 1's layout (b5ec99a), and up to release 1.2 they came from
+the routed layout of v1.1's release run (bf514d4).
+
+The insertion figures below count from each clock pin with the constraints' ``clkbuf_8`` driving
+it, as the sign-off times it, while the timing models leave that driver out. In ``shift`` the ``scan_clk`` pin
+drives the lane's root multiplexer and the first inverters of the ``clk_fec`` and ``pclk`` scan
+trunks (about 69 fF in all since release 1.4), so a weaker driver on the chip makes all three trees
+later in ``shift``, the lane tree by the most.
 
 Each corner has its own SPEF, and a timing model is written and checked with the SPEF of its
 own corner. The chip must time the block with the same pairing.
@@ -102,8 +109,8 @@ delay arcs as the chip applies it. The tolerance is 20 ps, under half the 50 ps 
 of every port budget. Each resolved SDC is compared with the sign-off constraints read in its
 mode on the same layout, constraint by constraint (clocks, uncertainty, case analysis, port
 delays with their reference clock and pin, exceptions, derates, transition limit, loads and
-driving cells). On the ECO's layout of release 1.3 (``make check-views`` on the build of
-b5ec99a, whose final layout is the release run's) every SDC matches, and the largest differences
+driving cells). On ECO 2's layout of release 1.4 (``make check-views`` on the working build of
+9ac4488, whose final layout is the release run's) every SDC matches, and the largest differences
 between model and flat timing are these:
 
 .. list-table:: Largest difference between the timing model and flat timing, ps
@@ -119,51 +126,51 @@ between model and flat timing are these:
      - Arcs
      - SDC
    * - ``func`` ss
-     - 5.4
-     - 8.6
-     - 16.6
+     - 5.1
+     - 6.8
+     - 17.2
      - untimed
      - untimed
      - 44
      - equal
    * - ``func`` tt
-     - 2.7
+     - 3.1
      - 5.5
-     - 13.4
+     - 9.5
      - untimed
      - untimed
      - 44
      - equal
    * - ``func`` ff
-     - 1.8
-     - 2.3
-     - 7.7
+     - 2.0
+     - 1.9
+     - 5.7
      - untimed
      - untimed
      - 44
      - equal
    * - ``shift`` ss
-     - 3.8
-     - 8.6
-     - 16.8
-     - 14.9
-     - 5.9
+     - 4.1
+     - 10.1
+     - 16.0
+     - 10.8
+     - 4.7
      - 64
      - equal
    * - ``shift`` tt
      - 2.8
-     - 3.1
-     - 8.2
-     - 5.7
-     - 6.8
+     - 3.4
+     - 9.5
+     - 6.9
+     - 3.8
      - 64
      - equal
    * - ``shift`` ff
-     - 2.1
-     - 2.5
-     - 7.7
+     - 2.0
+     - 2.2
+     - 9.2
      - 9.7
-     - 4.6
+     - 4.1
      - 64
      - equal
 
@@ -245,20 +252,20 @@ lane has no divider and no port on the ADC clock. ``clk_fec`` comes from the dec
      - 759.90 um
      - 3.5 ns
      - 0.6 ns
-     - 3.219 ns and 0.467 ns at ss in ``func``, 3.381 ns and 0.467 ns from
-       ``scan_clk`` in ``shift`` (release run of v1.1, bf514d4)
+     - 3.382 ns and 0.555 ns at ss in ``func``, 3.406 ns and 0.555 ns from
+       ``scan_clk`` in ``shift`` (release run of v1.4, abcee7d, each corner's own extraction)
    * - ``clk_fec``
      - 11.111 ns
      - 986.34 um
      - 3.0 ns
      - 0.5 ns
-     - 2.293 ns and 0.045 ns at ss in ``func``, 2.786 ns in ``shift``
+     - 2.312 ns and 0.042 ns at ss in ``func``, 2.735 ns in ``shift``
    * - ``pclk``
      - 40 ns
      - 1,235.90 um
      - 3.0 ns
      - 0.5 ns
-     - 2.270 ns and 0.092 ns at ss in ``func``, 2.734 ns in ``shift``
+     - 2.353 ns and 0.078 ns at ss in ``func``, 2.695 ns in ``shift``
    * - ``scan_clk``
      - 50 ns
      - 1,256.30 um
@@ -424,15 +431,13 @@ Known limitations
 Sign-off
 --------
 
-The figures below come from the release run of v1.1 (bf514d4): ``make signoff`` on a clean
-checkout, which rebuilt the lane from the RTL to GDS, ran the sign-off command with ``--record``
-and then the project's measurement scripts. The verdict was SIGNOFF OPEN: 29 checks passed
-(frozen, levels, faults and record not applicable), and the mutant check, on the pending list,
-failed at 25 of 30 mutants caught over all modules against a bar of 26. The release run of v1.2
-(20ee28a, ``runs/release-05.rst``), which adds assertions to the RTL and changes no cell, rebuilt
-the same layout and repeated every figure and the verdict. All nine measurement
-checks passed. v1.0 (bf40235) gave SIGNOFF PASS; ``runs/release-03.rst`` holds its figures.
-Figures that rest on the SRAMs' typical-only models are estimates.
+The figures below come from the release run of v1.4 (abcee7d, ``runs/release-07.rst``):
+``make signoff`` on a clean checkout, which rebuilt the lane from the RTL to GDS with both ECOs,
+ran the sign-off command with ``--record`` on ECO 2's configuration and then the project's
+measurement scripts, each timing script on its corner's own extraction. The verdict was
+SIGNOFF PASS with 30 checks (lock, levels, faults and record not applicable), and all 16
+measurement checks passed. Earlier releases are recorded in ``runs/release-03.rst`` to
+``runs/release-06.rst``. Figures that rest on the SRAMs' typical-only models are estimates.
 
 .. list-table:: Targets and results
    :header-rows: 1
@@ -443,26 +448,26 @@ Figures that rest on the SRAMs' typical-only models are estimates.
      - Result
    * - Sign-off in ``func`` and ``shift``
      - SIGNOFF PASS
-     - SIGNOFF OPEN: every check passes but the mutant check (25 of 30, against 26)
+     - SIGNOFF PASS, 30 checks
    * - Setup at ss, tt and ff after routing
      - no negative slack
-     - worst +0.299 ns at ss (inside ``u_perbin``), +2.738 ns at tt, +3.568 ns at ff
+     - worst +0.295 ns at ss, +2.281 ns at tt, +3.071 ns at ff; +17.819 ns in ``shift`` at ss
    * - Hold at ss, tt and ff, both modes
      - no negative slack
-     - least +0.128 ns at ff (``u_ffi_dl128`` address input); output hold in ``shift`` at ff
-       +0.386 ns (``scan_out[10]``); +0.252 ns at tt by the project's script
+     - least +0.128 ns at ff (``u_ffi_dl128`` address input); +0.249 ns at tt by the project's
+       script
    * - Hold margin at the SRAM inputs at tt and ff (estimate)
      - 0.1 ns at least
-     - least 0.235 ns
+     - least 0.228 ns (ff), 0.349 ns (tt)
    * - Hold buffers
      - under 8% of standard-cell area
-     - 1.57%
+     - 1.62%
    * - ``clk_lane`` tree insertion and skew, both modes
      - 3.5 ns and 0.6 ns
-     - 3.219 ns and 0.467 ns at ss (3.381 ns and 0.467 ns in ``shift``)
+     - 3.382 ns and 0.555 ns at ss (3.406 ns and 0.555 ns in ``shift``)
    * - ``clk_fec`` and ``pclk`` trees, both modes
      - 3.0 ns and 0.5 ns
-     - 2.293 ns and 2.270 ns, skew 0.045 ns and 0.092 ns (2.786 ns and 2.734 ns in ``shift``)
+     - 2.312 ns and 2.353 ns, skew 0.042 ns and 0.078 ns (2.735 ns and 2.695 ns in ``shift``)
    * - Outline
      - 2:1 rectangle
      - die 1,585.62 um by 3,160.64 um, core aspect 2.0004
@@ -474,7 +479,7 @@ Figures that rest on the SRAMs' typical-only models are estimates.
      - 0.045% (0.81 mV), the grid fed over the block's supply pins
    * - Power at tt on the workload run (estimate)
      - release goal: 139.0 mW at most
-     - 134.94 mW (v1.0: 154.42 mW)
+     - 134.92 mW (v1.0: 154.42 mW)
    * - DRC, LVS and antennas
      - clean
      - clean
@@ -489,7 +494,7 @@ Figures that rest on the SRAMs' typical-only models are estimates.
      - 506
    * - Scan shift through all 16 chains
      - every bit out as shifted in
-     - passes on the routed netlist (9,043 flops)
+     - passes on the routed netlist (9,050 flops)
 
 Limitations for the hand-off:
 

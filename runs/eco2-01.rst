@@ -159,3 +159,157 @@ Goals and checks
   0.6 ns, the ``clk_fec`` and ``pclk`` trees at most 3.0 and 0.5 ns, in both modes at every corner.
 - The 16 scan chains flush with every flop, and the capture test finds 180 of 180 gate faults on
   the ECO's netlist.
+
+The layout
+----------
+
+``make eco2-final`` at 0cf0755 ran ``eco2/layout.tcl`` on release 1.3's routed database in about a
+minute: the four cells swapped in place, the five nets rerouted (0 DRC markers, 0 antenna
+violations), then fill, the final report and the GDS in flow variant ``eco2`` (final DEF sha256
+d657c6e4). The first attempt rerouted nothing, because the script took only nets of signal type
+and the five are clock nets; it was stopped before fill, and the script now stops unless exactly
+the five nets are found.
+
+The project's clock report at each corner's own extraction (``scripts/extract_corner.tcl`` on the
+final DEF, then ``scripts/clock_report.tcl`` once for each mode and corner), insertion / skew in
+ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, mode
+     - ss, release 1.3
+     - ss, ECO 2
+     - tt, ECO 2
+     - ff, ECO 2
+     - Limit
+   * - lane, ``func``
+     - 3.384 / 0.555
+     - 3.382 / 0.555
+     - 1.902 / 0.331
+     - 1.278 / 0.232
+     - 3.5 / 0.6
+   * - lane, ``shift``
+     - **3.535** / 0.555
+     - 3.406 / 0.555
+     - 1.919 / 0.331
+     - 1.291 / 0.232
+     - 3.5 / 0.6
+   * - ``clk_fec``, ``func``
+     - 2.312 / 0.042
+     - 2.312 / 0.042
+     - 1.270 / 0.024
+     - 0.854 / 0.018
+     - 3.0 / 0.5
+   * - ``clk_fec``, ``shift``
+     - 2.817 / 0.042
+     - 2.735 / 0.042
+     - 1.511 / 0.024
+     - 1.013 / 0.018
+     - 3.0 / 0.5
+   * - ``pclk``, ``func``
+     - 2.353 / 0.078
+     - 2.353 / 0.078
+     - 1.301 / 0.059
+     - 0.873 / 0.055
+     - 3.0 / 0.5
+   * - ``pclk``, ``shift``
+     - 2.823 / 0.078
+     - 2.695 / 0.078
+     - 1.493 / 0.059
+     - 0.997 / 0.055
+     - 3.0 / 0.5
+
+The lane tree keeps 0.094 ns of its 3.5 ns in ``shift`` at ss and 0.045 ns of its 0.6 ns skew;
+``clk_fec`` and ``pclk`` keep 0.265 and 0.305 ns of insertion. The rerouted ``scan_clk`` net came out
+16 ps slower than the timer's estimate on the old wires (3.390 ns). Stage by stage in ``shift``
+at ss, each tree's latest sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (arrival, ns)
+     - lane, 1.3
+     - lane, ECO 2
+     - ``clk_fec``, 1.3
+     - ``clk_fec``, ECO 2
+     - ``pclk``, 1.3
+     - ``pclk``, ECO 2
+   * - root mux input (A1)
+     - 0.256
+     - 0.170
+     - 0.594
+     - 0.503
+     - 0.511
+     - 0.383
+   * - root mux output
+     - 0.871
+     - 0.742
+     - 0.892
+     - 0.809
+     - 0.795
+     - 0.666
+   * - latest sink
+     - 3.535
+     - 3.406
+     - 2.817
+     - 2.735
+     - 2.823
+     - 2.695
+
+Below the root muxes every tree keeps its delay to within a picosecond, and the latest sinks stay
+``u_sym.u_mem/clk1``, ``u_soft_fifo.g_ptr_sync[6].u_wr.stage[0]`` and ``u_apb_if.req_wdata[23]``.
+The lane and ``pclk`` trees moved together (0.129 and 0.128 ns), and ``clk_fec`` by 0.082 ns.
+
+The sign-off of the ECO's layout (``signoff run signoff/demod_lane_eco2.toml -j 8`` on the same
+build, working tree of 0cf0755 with the views of release 1.3) passed 31 checks and failed only
+``record``, which only a run with ``--record`` writes:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 653 s
+   PASS  slack        48 of 48 items passed, 958 s
+   PASS  clocks       16 of 16 items passed, 1064 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF FAIL demod_lane_eco2 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - ECO 2
+     - Goal
+   * - cells added / removed / resized / moved
+     - 16 / 21 / 2,048 / 0 (against 1.2)
+     - 0 / 0 / 4 / 0
+     - 0 added, 0 moved
+   * - nets rerouted
+     - 2,799
+     - 6 (the five, and one that the router moved)
+     -
+   * - setup, ``func`` / ``shift`` at ss
+     - +0.295 / +17.819 ns
+     - +0.295 / +17.819 ns
+     - at least +0.275 / +17.799
+   * - hold at ff, ``func`` / ``shift``
+     - +0.128 / +0.128 ns
+     - +0.128 / +0.128 ns
+     - at least +0.108
+   * - power at tt, workload
+     - 134.92 mW
+     - 134.92 mW
+     - at most 139.0
+   * - clock pin slew at tt (sign-off)
+     - 149.82 ps
+     - 149.82 ps
+     - at most 150
+
+The sign-off's ``shift`` setup is unchanged because its worst path (``u_apb_if.prdata[21]`` to its
+port) counts from the lane tree's mean arrival and the ``pclk`` tree moved with the lane tree.
+The clock pin slew at tt, 0.18 ps under its limit at ``u_soft_fifo.g_word[13]``'s word flops,
+is release 1.3's and lies below the root muxes, which the ECO does not touch.
+
+The release run of release 1.4 (``runs/release-07.rst``, clean checkout of abcee7d) rebuilt the
+same final DEF (d657c6e4), gave ``SIGNOFF PASS`` with 30 checks on this configuration, and the
+project's measurements gave the same figures at every corner.

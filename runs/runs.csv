@@ -24,3 +24,4 @@ release-05,signoff,9,55400,610320,45.56,+0.299,0.000,met,0.000,+0.128,-,-,0,rele
 eco1-02,eco,9,-,-,-,-,-,-,-,-,-,-,-,eco1-02.rst
 release-06,signoff,9,55395,589947,45.56,+0.295,0.000,met,0.000,+0.128,-,-,0,release-06.rst
 parasitics-01,measurement,9,-,-,-,-,-,-,-,-,-,-,-,parasitics-01.rst
+release-07,signoff,9,55395,589877,45.56,+0.295,0.000,met,0.000,+0.128,-,-,0,release-07.rst

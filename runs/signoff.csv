@@ -37,3 +37,22 @@ demod_lane_eco1,setup_slack_ns,0.295347
 demod_lane_eco1,synth_cells,47349
 demod_lane_eco1,timed_endpoints,40493
 demod_lane_eco1,wire_length_um,2.49875e+06
+demod_lane_eco2,bench_block_interval_cycles,512
+demod_lane_eco2,bench_llr_latency_cycles,1089
+demod_lane_eco2,bench_update_lead_cycles,506
+demod_lane_eco2,bench_workload_from_ns,122784
+demod_lane_eco2,bench_workload_to_ns,225181
+demod_lane_eco2,cell_area_um2,589877
+demod_lane_eco2,core_area_um2,4.95955e+06
+demod_lane_eco2,core_aspect,2.00038
+demod_lane_eco2,die_area_um2,5.01157e+06
+demod_lane_eco2,excepted_endpoints,350
+demod_lane_eco2,exceptions,12
+demod_lane_eco2,hold_slack_ns,0.127948
+demod_lane_eco2,max_delays_ns,11.1
+demod_lane_eco2,period_ns,12.5
+demod_lane_eco2,power_mw,134.915
+demod_lane_eco2,setup_slack_ns,0.295363
+demod_lane_eco2,synth_cells,47349
+demod_lane_eco2,timed_endpoints,40493
+demod_lane_eco2,wire_length_um,2.49876e+06

@@ -8,7 +8,7 @@ log-likelihood ratios per symbol through an asynchronous FIFO. Eight SRAM macros
 the intake buffer, the transforms' two longest delay lines each, the coefficients, two blocks'
 spectra and the symbols awaiting derotation.
 
-![Routed layout of v1.3, the ECO on v1.2's layout, from the release run of v1.3 (b5ec99a, make signoff)](runs/release-06.png)
+![Routed layout of v1.4, ECO 2 on v1.3's layout, from the release run of v1.4 (abcee7d, make signoff)](runs/release-07.png)
 
 ## Releases
 
@@ -18,11 +18,33 @@ spectra and the symbols awaiting derotation.
 | v1.1 | `bf514d4` | power recovery: a clock gate for each of the soft FIFO's 64 words and for seven SRAM ports, the lane tree rebuilt around them; nothing changes at the ports | `SIGNOFF OPEN`: 29 checks pass, mutants open (pending); nine measurement checks pass; 134.94 mW | `runs/release-04.rst`: `make signoff JOBS=8` on a clean checkout |
 | v1.2 | `20ee28a` | assertions of the gate, FIFO and reset rules in the RTL, the same netlist and layout as v1.1; testbench style; run records corrected | `SIGNOFF OPEN`: 29 checks pass, mutants open (pending, a `tool:` row); nine measurement checks pass; 134.94 mW | `runs/release-05.rst`: `make signoff JOBS=8` on a clean checkout |
 | v1.3 | `b5ec99a` | ECO on v1.2's routed database: clock-gate test enable from `scan_en`, FIFO words without their own enable, an observation flop on each SRAM port gate, so scan capture sees every gate's enable (FR-8) | ECO: `SIGNOFF PASS`, 30 checks, ten measurement checks pass; base rebuilt: `SIGNOFF OPEN` (mutants, a `tool:` row), nine pass; 134.92 mW. Restated 2026-12-24: **not signed off**, because with each corner's own extraction the lane tree's `shift` insertion is 3.535 ns at ss against 3.5 ns (the measurements above read the flow's typical SPEF) | `runs/release-06.rst`: `make signoff JOBS=8` on a clean checkout |
+| v1.4 | `abcee7d` | ECO 2 on v1.3's routed database: the four scan trunk inverters resized in place, so that the lane tree meets 3.5 ns in `shift`; every project timing figure and timing model at its corner's own extraction | `SIGNOFF PASS`, 30 checks; all 16 measurement checks pass at each corner's own extraction; 134.92 mW | `runs/release-07.rst`: `make signoff JOBS=8` on a clean checkout |
 
 Releases are recorded by commit. v1.0 and v1.1 stay buildable from their commits; each release's
 record (this README, its `runs/release-NN.rst`, the picture and `runs/signoff.csv`) was committed
 after its run and changes no build input. After v1.3's run, the equivalence job against v1.2
-(`tb/equiv_eco1/Makefile`) and a project row of the pending list were added.
+(`tb/equiv_eco1/Makefile`) and a project row of the pending list were added. From v1.4,
+`make signoff` runs ECO 2's sign-off configuration alone; the base's and ECO 1's were last run in
+v1.3's release run, and both layouts now fail the project's clock report (Status).
+
+## Release 1.4
+
+Release 1.4 puts every timing figure of the project's scripts, and every hand-off timing model,
+on its corner's own extraction (the kit's maximum rules at ss, nominal at tt and minimum at ff,
+with the kit's via resistances), as the sign-off extracts. `scripts/extract_corner.tcl` makes
+it for each final layout, and it equals the sign-off's parasitics file for file
+(`runs/parasitics-01.rst`). Read that way, v1.2 and v1.3 miss the lane tree's insertion in
+`shift` at ss (3.507 and 3.535 ns against 3.5 ns). ECO 2 closes it on v1.3's routed database:
+the two inverters beside the `scan_clk` pin that start the `clk_fec` and `pclk` scan trunks
+loaded the pin with 77 of its 114 fF, and with the four trunk inverters resized in place
+(`clkinv_16` to `clkinv_8` and `clkinv_4`) all three trees arrive earlier in `shift` (lane
+0.129 ns, `pclk` 0.128, `clk_fec` 0.082), with no cell added or moved and every slack as in v1.3.
+The layout script is `eco2/layout.tcl`, the configuration `signoff/demod_lane_eco2.toml`, the plan,
+its review (ER-5 to ER-10) and the layout's figures `runs/eco2-01.rst`, and the record
+`runs/release-07.rst`. The hand-off views in `views/` are ECO 2's.
+
+![The strip by the scan_clk pin with the four resized scan trunk inverters and the nets on their pins highlighted (release run of release 1.4)](runs/release-07-close.png)
+
 
 ## Release 1.3
 
@@ -32,7 +54,8 @@ becomes `scan_en`, the soft FIFO words lose their own write enable, and each SRA
 an observation flop. The RTL change is `eco/rtl.patch` and the test change `eco/tests.patch`,
 applied to a copy by `make eco1-final`; the layout change is `eco/layout.tcl` on release 1.2's
 routed database; the sign-off configuration is `signoff/demod_lane_eco1.toml`, with a frozen
-table against release 1.2 and the ECO's own goals. The hand-off views in `views/` are the ECO's.
+table against release 1.2 and the ECO's own goals. Its hand-off views were the ECO's (renewed at
+`b5ec99a`).
 The record is `runs/release-06.rst`; the arrangement of the observation flops' clocks is in
 `runs/eco1-02.rst`.
 
@@ -40,28 +63,27 @@ The record is `runs/release-06.rst`; the arrangement of the observation flops' c
 
 ## Status
 
-v1.3 is **not signed off**. Its ECO configuration (`signoff/demod_lane_eco1.toml`, the layout
-that is handed off) gave `SIGNOFF PASS` with 30 checks in its release run (`make signoff JOBS=8`
-on a clean checkout of `b5ec99a`), and its base (`signoff/demod_lane.toml`, v1.2's layout)
-`SIGNOFF OPEN` with the mutant check on the pending list. The project's own scripts must pass
-as well, and one does not once it reads each corner's own parasitics: the lane tree's insertion
-in `shift` is 3.535 ns at ss with the kit's maximum rules (v1.2: 3.507 ns), against 3.5 ns. The
-release run's measurements passed because they read the flow's single typical SPEF at every
-corner, which gives 3.439 ns. Figures below are the ECO's from that run, with the corner
-extraction's where it differs; those that rest on the SRAMs' typical-only models are estimates.
+v1.4 is **signed off**. Its release run (`make signoff JOBS=8` on a clean checkout of `abcee7d`)
+rebuilt v1.2's layout, ECO 1 (v1.3) and ECO 2 on it, and gave `SIGNOFF PASS` with 30 checks on
+ECO 2's configuration (`signoff/demod_lane_eco2.toml`, the layout that is handed off), frozen
+and goals included; all 16 of the project's measurement checks passed on ECO 2, each timing
+script on its corner's own extraction. v1.2 and v1.3 are **not signed off**: in the same run the
+project's clock report failed on both, on the lane tree's insertion in `shift` at ss alone, as
+`make measure-before` requires. Figures below are ECO 2's from that run; those that rest on the
+SRAMs' typical-only models are estimates.
 
-| Target | Requirement | Result (v1.2) | Status |
+| Target | Requirement | Result (v1.4) | Status |
 |---|---|---|---|
-| clk_lane, clk_fec, pclk setup, func, with OCV | 12.5, 11.111, 40 ns, 3% uncertainty | worst +0.295 ns at ss, +2.281 tt, +3.071 ff (v1.2: +0.299 at ss) | met |
+| clk_lane, clk_fec, pclk setup, func, with OCV | 12.5, 11.111, 40 ns, 3% uncertainty | worst +0.295 ns at ss, +2.281 tt, +3.071 ff (v1.3 the same, v1.2: +0.299 at ss) | met |
 | shift (scan_clk 20 MHz) setup | 50 ns | +17.819 ns at ss | met |
 | hold, func, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | met |
 | hold, shift, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | met |
-| hold at tt (project script) | >= 0 | +0.252 ns | met |
-| SRAM inputs' extra hold at tt and ff (estimate) | 0.1 ns beyond 50 ps | least 0.235 ns | met |
+| hold at tt (project script, nominal extraction) | >= 0 | +0.249 ns | met |
+| SRAM inputs' extra hold at tt and ff (estimate) | 0.1 ns beyond 50 ps | least 0.228 ns at ff (0.349 at tt) | met |
 | hold buffers | under 8% of cell area | 1.62% | met |
-| lane tree insertion / skew, func | 3.5 ns / 0.6 ns | 3.277 ns / 0.525 ns at ss (flow SPEF); 3.384 / 0.555 with the sign-off's parasitics | met |
-| lane tree insertion / skew, shift | 3.5 ns / 0.6 ns | 3.439 ns / 0.525 ns at ss (flow SPEF); 3.535 ns with the sign-off's parasitics (v1.2: 3.507) | **open** (pending, with the sign-off's parasitics) |
-| clk_fec, pclk trees insertion / skew | 3.0 ns / 0.5 ns | 2.290, 2.270 ns / 0.045, 0.092 ns (shift 2.784, 2.734 ns) | met |
+| lane tree insertion / skew, func, ss / tt / ff | 3.5 ns / 0.6 ns | 3.382 / 0.555, 1.902 / 0.331, 1.278 / 0.232 ns | met |
+| lane tree insertion / skew, shift, ss / tt / ff | 3.5 ns / 0.6 ns | 3.406 / 0.555, 1.919 / 0.331, 1.291 / 0.232 ns (v1.3: 3.535 at ss, v1.2: 3.507) | met, 0.094 ns to spare |
+| clk_fec, pclk trees insertion / skew, at ss | 3.0 ns / 0.5 ns | func 2.312, 2.353 ns; shift 2.735, 2.695 ns; skew 0.042, 0.078 ns (tt and ff lower) | met |
 | outline and starting utilisation | 2:1, 45% | 1,585.62 x 3,160.64 um die, core aspect 2.0004; 45.56% | met |
 | layers | signals met1-met4, grid met4-met5 | as required | met |
 | static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.045% (0.81 mV), fed over the block's supply pins | met |
@@ -72,7 +94,7 @@ extraction's where it differs; those that rest on the SRAMs' typical-only models
 | power at tt, workload run (estimate) | release goal: at most 139.0 mW | 134.92 mW (v1.0: 154.42) | met |
 | cells | about 40,000 | 47,349 synthesised at IQ_W 9, the width nearest 40,000 (v1.2: 47,341) | noted |
 | coverage | 90% lines and branches | 100%, 100% | met |
-| mutants | 85% of 30; 70% of 20 in control logic | ECO: 26 of 30 (86.7%), 19 of 20 (95%); base (v1.2's RTL): 25 of 30 (83.3%), 18 of 20, with the project's runs of the survivors 28 of 30, 19 of 20 | ECO met; base **open** (pending, `tool:`) |
+| mutants | 85% of 30; 70% of 20 in control logic | ECO 2 (and ECO 1, the same RTL): 26 of 30 (86.7%), 19 of 20 (95%); base (v1.2's RTL): 25 of 30 (83.3%), 18 of 20, with the project's runs of the survivors 28 of 30, 19 of 20 | ECO met; base **open** (pending, `tool:`) |
 | gate-level bench, equivalence, crossings | pass | gatesim, equiv, rtl and crossings pass | met |
 | equivalence to v1.0 (project's proof) | the ports and macro pins unchanged | equal except at the seven gated macro clock pins | met |
 | equivalence of the ECO to v1.2 in func (project's proof) | the ports and macro pins unchanged | equal at every port and macro pin (`make -f tb/equiv_eco1/Makefile`, on the release run's netlist, after that run) | met |
@@ -106,19 +128,18 @@ What is open, and known weaknesses:
   (`make mutant-bench` and, on the patched copy, `make eco1-mutant-bench`, both in `make test`).
   The sign-off's mutant runs leave assertions out by the check's own rule. Five attempts at the
   bar are described in the test plan (Verification, Mutants).
-- Lane tree insertion in `shift` with the sign-off's parasitics (pending, a project row): the
-  project's clock report reads the flow's one final SPEF (the platform's typical rules) at every
-  corner and gives 3.439 ns at ss (v1.2: 3.381). With the sign-off's own per-corner extraction
-  (maximum rules at ss) it is 3.535 ns on the ECO and 3.507 ns on v1.2, against 3.5 ns; `func`
-  stays within (3.384 ns, skew 0.555 ns). A clock buffer that took the `clk_fec` and `pclk` scan
-  trunks off the `scan_clk` pin brought it to 3.309 ns but cut hold in `shift` at ff from +0.128
-  to +0.067 ns on lane-to-`clk_fec` paths, under the ECO's goal, and was not kept
-  (`runs/eco1-02.rst`). The project's other scripts (tt hold, SRAM margin) also read that one
-  SPEF at every corner.
+- The lane tree keeps 0.094 ns of its 3.5 ns insertion in `shift` at ss and 0.045 ns of its
+  0.6 ns skew (ECO 2, each corner's own extraction). The `scan_clk` insertion assumes the
+  constraints' `clkbuf_8` driver on the pin; a weaker driver on the chip delays all three trees in
+  `shift` (integration notes).
+- The sign-off's clock pin slew at tt is 149.82 ps at `u_soft_fifo.g_word[13]`'s word flops,
+  0.18 ps under its limit, as in v1.3. The SRAM clock pins behind the port gates' long output
+  wires see more (a probe with the tt Liberty put `u_spec.u_mem/clk1` at 0.25 to 0.29 ns); the
+  sign-off's clocks check passes, and ECO 2 does not touch those nets (review finding ER-8).
 - The reset rule of the port gates (`a_idle_in_reset`) is seen to fail on its mutant in the
   top-level run `reset_lane`, which drops `rst_n` while the intake reads its buffer (3 ns after
   edge D_5 + 2), and in the intake unit bench.
-- The sign-off's rtl check (RTL against the synthesised netlist) passes with a note: 1,065 of
+- The sign-off's rtl check (RTL against the synthesised netlist) passes with a note: 1,078 of
   27,699 compare points, in `u_carrier`'s accumulators among others, rest on 20,000 random
   cycles rather than a proof.
 - The project's equivalence to v1.0 takes as golden v1.0's RTL with v1.1's soft FIFO, whose own
@@ -127,8 +148,6 @@ What is open, and known weaknesses:
 - FR-8 is closed in v1.3: the capture test detects all 180 gate-enable faults on the ECO's
   netlist and none on v1.2's. The chip's capture patterns must model the gates' latches, since
   the gates act in capture (integration notes).
-- The ECO's shift insertion margin by the project's measurement is 0.061 ns (3.439 against 3.5
-  ns), set by `u_sym`'s port 0 observation flop behind its own clock buffer.
 - A block whose data slot is held by FIFO backpressure or by CTRL.enable can exceed the 1,100
   cycle latency; this is inherent in backpressure and stated in the interface specification.
 - The sample and soft output registers lie up to 481 um and 436 um from their pins (review
@@ -145,7 +164,8 @@ against `9e23db1` is `make -f tb/equiv_v10/Makefile`. From v1.1 an RTL change ag
 reason from a sign-off report, a review finding or a failing test, and CI also runs the coverage
 check. v1.2 added assertions only, for the mutant check's survivors, and its netlist is the same
 file as v1.1's. v1.3 leaves `rtl/` as v1.2's (CI's lock check fails on any edit) and brings its RTL change
-as `eco/rtl.patch`, applied to a copy, for review finding FR-8.
+as `eco/rtl.patch`, applied to a copy, for review finding FR-8. v1.4 changes no logic: ECO 2 is a
+layout script on v1.3's routed database, and its netlist is ECO 1's but for four inverter sizes.
 
 ## Documents
 
@@ -166,15 +186,18 @@ The test command, which CI runs on every landing:
 
 It runs the model's tests (pytest), the unit benches, the project's runs of the surviving mutants
 (`make mutant-bench`), the sign-off command's lock, design, bench, mutant and coverage checks, the
-ECO's lock, design and bench checks on the patched copy with its unit benches and mutant runs
-(`eco1-function`, `eco1-unit`, `eco1-mutant-bench`), the flow through global placement with its
-early sign-off and floorplan check, and the equivalence of the placed netlist to the RTL.
-`make signoff` rebuilds everything from a clean checkout to GDS, makes the ECO, writes the views
-and pictures, and runs both sign-off configurations and the project's measurement scripts on
-each, with the capture test on v1.2's netlist (`make capture-before`).
-The base's mutant check is on the pending list (`signoff/pending`), so the sign-off step of
-`make test` ends `SIGNOFF PARTIAL` with the mutants open, and `make signoff` ends `SIGNOFF OPEN`
-for the base and `SIGNOFF PASS` for the ECO; either fails on any other failed check.
+ECOs' lock, design and bench checks on the patched copy with its unit benches and mutant runs
+(`eco1-function`, `eco2-function`, `eco1-unit`, `eco1-mutant-bench`), the flow through global
+placement with its early sign-off and floorplan check, and the equivalence of the placed netlist
+to the RTL. `make signoff` rebuilds everything from a clean checkout to GDS, makes both ECOs,
+extracts each final layout at ss, tt and ff (`build/parasitics`), writes the views and pictures
+from ECO 2, runs ECO 2's sign-off configuration and the project's measurement scripts on ECO 2
+(`make measure-eco2`), then on v1.2 and v1.3, which must fail on the lane tree's `shift`
+insertion at ss alone (`make measure-before`), and the capture test on v1.2's netlist
+(`make capture-before`). `make measure-bad` and `make measure-eco1-bad` run each measurement on
+its planted bad input. The base's mutant check is on the pending list (`signoff/pending`), so
+the sign-off step of `make test` ends `SIGNOFF PARTIAL` with the mutants open, and
+`make signoff` ends `SIGNOFF PASS` for ECO 2; either fails on any other failed check.
 
 Three proofs run on their own, outside `make test`: `make -f tb/equiv_v10/Makefile` (the netlist
 against v1.0's RTL, a few minutes), `make -f tb/equiv_eco1/Makefile` (the ECO's netlist against
