@@ -121,7 +121,8 @@ What is open, and known weaknesses:
   mutants 25 and 99 are set aside by the check's own analysis. On v1.2 all five survivors change
   no port by the test plan's analysis. The check replaces such a mutant by an equivalence proof,
   and on this design each proof stops undecided at its CPU limit of 17 to 20 s, which
-  `patience = 10` did not raise; a new run on 2026-12-24 gave the same verdicts. The evidence for
+  `patience = 10` did not raise; two new runs on 2026-12-24, the second after v1.4's release
+  run, gave the same verdicts. The evidence for
   each: mutant 3 is proved equal by the project's own proof (`tb/mutant_proofs`); 1, 24, 25 and 26
   change no port by analysis, and the project's equivalence checker is undecided on them at 600
   s; 1, 24 and 25 are reported by the RTL's assertions in the project's own runs
