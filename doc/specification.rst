@@ -184,4 +184,82 @@ beside the others. Macro top edges lie 0.8 um above a multiple of 6.9 um. The AP
 The power grid has met1 rails and met4 and met5 straps. Met5 crosses the macros to reach their
 met4 supply pins. Signals are routed on met1 to met4 only.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (release 1.5) is the same lane on a shorter die, for a spine that gives
+each lane a shorter west edge. It carries release 1.4's logic exactly, the netlist of ECO 1's
+synthesis, and is laid out from that netlist by the whole flow (flow variant ``compact``). Its
+ports, pins, clocks, modes and port budgets are release 1.4's, and so are its macro rows,
+channels and west strip. Only the empty north band is cut away.
+
+The die height follows from what lies north of the macros. Row D's top edge is at 1,946.6 um,
+its north channel ends at 2,026.6 um, and the lane's logic is capped at 2,146.6 um so that every
+``clk_lane`` sink stays within reach of the root. In release 1.4 the placed cells reach
+2,143.4 um, and 6,991 of them lie north of row D's channel, so the cap and not the cell area
+sets the logic's extent. The derivative keeps that cap and cuts the die 116 um above it, at 830
+rows between two-row margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Compact derivative
+   * - Die
+     - 1,585.62 x 3,160.64 um (5,011,570 um2)
+     - 1,585.62 x 2,268.48 um (3,596,947 um2, 71.8%)
+   * - Core
+     - 1,574.58 x 3,149.76 um
+     - 1,574.58 x 2,257.6 um (3,554,772 um2)
+   * - Core height over width
+     - 2.00
+     - 1.43
+   * - Macro area (two 512x32, six 256x32)
+     - 1,713,352 um2
+     - 1,713,352 um2
+   * - Synthesised cell and macro area over the core
+     - 43.9% (ECO 1's netlist)
+     - 61.3%
+   * - Placed cell and macro area over the core
+     - 45.56%
+     - about 64%
+   * - Free area south of the logic cap taken by cells at global placement
+     - about 36%
+     - about 36%
+
+The region that the placer may fill is release 1.4's, so the density of the logic, and with it
+the congestion of the strip and the channels, stays that of release 1.4. The band north of the
+cap carries the grid and keeps the 1% placement cap of release 1.4; a die cut right above the
+cap (about 2,157 um) would keep the same region and was not tried. The pin file is release 1.4's:
+every pin stands between 759.9 and 1,343.3 um from the south edge, well inside the shorter west
+edge. The grid is release 1.4's with the same strap pitches, fed over the met5 straps that end
+at the shorter die's edges.
+
+What release 1.4 learned by ECO is built in from the start:
+
+- The registers of the sample input and the soft output that take an input port or drive an
+  output port, through buffering at most (``s_data``, ``s_ready``, ``m_data`` and ``m_valid``,
+  66 registers), are moved beside their pins after global placement, 20 um into the core on the
+  pin's row, and legalised there. Each must stand within 150 um of its pin (review finding FR-5).
+  ``s_valid`` and ``m_ready`` feed logic and have no port register.
+- The seven port gates' observation flops come from the netlist. They load nothing until the
+  chains are stitched, so the floorplan keeps them through its removal of dead logic. One that
+  hangs on its gate's output beside the macro's clock pin gets a clock buffer of its own.
+- The scan trunks that carry ``scan_clk`` to the ``clk_fec`` and ``pclk`` root multiplexers use
+  ``clkinv_8`` and ``clkinv_4`` inverters, so that only the lane tree loads the pin, as ECO 2
+  left release 1.4.
+
+Two changes follow from the derivative's own placement. Each soft FIFO word's 32 flops spread
+over up to 470 um, because the placer groups them by bit for the read multiplexers, so a gate's
+buffer whose sinks spread wider than one leaf drives is split by place into parts with a buffer
+each; a part that holds a macro's clock pin keeps its buffer beside the gate. After the flow's
+repair on extracted wires, further balancing rounds on the routed database bring the lane
+tree's branches closer to the latest branch without delay cells. Every signal input keeps a
+buffer at its pin, held from timing repair.
+
+The trees, their limits and the measurements are those of release 1.4, in both modes at every
+corner on each corner's own extraction, with the clock pin slew held at least 10 ps under the
+sign-off's 150 ps at tt.
+
 .. include:: spec/verification.rst
