@@ -11,6 +11,66 @@ proc near {a b tol} {
   expr {abs($a - $b) <= $tol}
 }
 
+# outline variant
+set outline base
+if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ne ""} {
+  set outline $::env(CHECK_OUTLINE)
+}
+switch -- $outline {
+  base {
+    set start_window {43 47}
+    set placed_max 68
+  }
+  compact {
+    set start_window {59 64}
+    set placed_max 66
+    set limits_file [file join [file dirname [info script]] .. signoff demod_lane_compact.limits.toml]
+    if {[info exists ::env(CHECK_LIMITS)] && $::env(CHECK_LIMITS) ne ""} {
+      set limits_file $::env(CHECK_LIMITS)
+    }
+  }
+  default {
+    puts "check_floorplan: ERROR CHECK_OUTLINE is '$outline', not base or compact"
+    exit 1
+  }
+}
+if {[info exists ::env(CHECK_START_UTILIZATION)] && $::env(CHECK_START_UTILIZATION) ne ""} {
+  set start_window $::env(CHECK_START_UTILIZATION)
+}
+if {[info exists ::env(CHECK_PLACED_UTILIZATION)] && $::env(CHECK_PLACED_UTILIZATION) ne ""} {
+  set placed_max $::env(CHECK_PLACED_UTILIZATION)
+}
+if {[llength $start_window] != 2 || ![string is double -strict [lindex $start_window 0]] ||
+    ![string is double -strict [lindex $start_window 1]] || ![string is double -strict $placed_max]} {
+  puts "check_floorplan: ERROR utilization windows '$start_window' and '$placed_max' are not percentages"
+  exit 1
+}
+
+# goals of the limits file as figure, bound and value
+proc outline_goals {path} {
+  set goals {}
+  if {[catch {open $path} file]} {
+    return {}
+  }
+  set table ""
+  set figure ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*\[} $line]} {
+      set table [string trim $line]
+      set figure ""
+    } elseif {$table ne {[[goal]]}} {
+      continue
+    } elseif {[regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> name]} {
+      set figure $name
+    } elseif {$figure ne "" && [regexp {^\s*(min|max)\s*=\s*(\S+)\s*$} $line -> bound value] &&
+              [string is double -strict $value]} {
+      dict set goals $figure $bound $value
+    }
+  }
+  close $file
+  return $goals
+}
+
 # placed layout
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
@@ -33,8 +93,25 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-verdict outline [expr {[near [expr {$die_h / $die_w}] 2.0 0.02]}] \
-  [format "die %.2f x %.2f um, height/width %.3f (2:1, long edge west)" $die_w $die_h [expr {$die_h / $die_w}]]
+if {$outline eq "base"} {
+  verdict outline [expr {[near [expr {$die_h / $die_w}] 2.0 0.02]}] \
+    [format "die %.2f x %.2f um, height/width %.3f (2:1, long edge west)" $die_w $die_h [expr {$die_h / $die_w}]]
+} else {
+  set goals [outline_goals $limits_file]
+  set wanted {die_area_um2 max die_width_um max core_aspect min}
+  set missing [lmap {figure bound} $wanted {if {[dict exists $goals $figure $bound]} continue; set figure}]
+  if {[llength $missing]} {
+    verdict outline 0 "no $missing goal in [file tail $limits_file]"
+  } else {
+    set die_area [expr {$die_w * $die_h}]
+    set aspect [expr {($core_y1 - $core_y0) / ($core_x1 - $core_x0)}]
+    verdict outline [expr {$die_area <= [dict get $goals die_area_um2 max] && $die_w <= [dict get $goals die_width_um max] &&
+                           $aspect >= [dict get $goals core_aspect min]}] \
+      [format "die %.2f x %.2f um = %.0f um2 (at most %s um wide and %s um2), core height/width %.3f (at least %s, long edge west)" \
+        $die_w $die_h $die_area [dict get $goals die_width_um max] [dict get $goals die_area_um2 max] $aspect \
+        [dict get $goals core_aspect min]]
+  }
+}
 
 # utilization at the start and after placement
 set macro_area 0.0
@@ -55,14 +132,16 @@ foreach inst [$block getInsts] {
 }
 if {[info exists ::env(CHECK_SYNTH_AREA)] && $::env(CHECK_SYNTH_AREA) ne ""} {
   set start [expr {$::env(CHECK_SYNTH_AREA) / $core_area}]
-  verdict start_utilization [expr {$start >= 0.43 && $start <= 0.47}] \
-    [format "%.1f%% of the core: %.0f um2 of synthesised cells and macros (45%% wanted)" [expr {100 * $start}] $::env(CHECK_SYNTH_AREA)]
+  lassign $start_window low high
+  set wanted [expr {$outline eq "base" ? "45%" : "$low-$high%"}]
+  verdict start_utilization [expr {100 * $start >= $low && 100 * $start <= $high}] \
+    [format "%.1f%% of the core: %.0f um2 of synthesised cells and macros (%s wanted)" [expr {100 * $start}] $::env(CHECK_SYNTH_AREA) $wanted]
 } else {
   verdict start_utilization 0 "no synthesis area given (CHECK_SYNTH_AREA)"
 }
 set now [expr {($cell_area + $macro_area) / $core_area}]
-verdict placed_utilization [expr {$now <= 0.68}] \
-  [format "%.1f%% of the core with macros (at most 68%% routes on met1 to met4)" [expr {100 * $now}]]
+verdict placed_utilization [expr {100 * $now <= $placed_max}] \
+  [format "%.1f%% of the core with macros (at most %s%% routes on met1 to met4)" [expr {100 * $now}] $placed_max]
 verdict taps [expr {$taps > 0}] "$taps tap cells"
 
 # macro orientation, grid and edges
@@ -246,10 +325,15 @@ set grid_layers [lsort [dict keys $grid_layers]]
 verdict grid_layers [expr {$grid_layers eq {met1 met4 met5}}] "grid wires on $grid_layers (met1 met4 met5 wanted)"
 
 # signal routing layers
-set config [read [open $::env(CHECK_CONFIG)]]
+# make reads the flow's settings, so that an included file and a later override count as they do
+# in the flow. The recipe sees only exported variables.
+set rule "check_floorplan_layers:\n\t@echo \"\$\$MIN_ROUTING_LAYER \$\$MAX_ROUTING_LAYER\""
+if {[catch {exec -ignorestderr env -u MIN_ROUTING_LAYER -u MAX_ROUTING_LAYER -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+              make --no-print-directory -s -f $::env(CHECK_CONFIG) -f - check_floorplan_layers << $rule} layers]} {
+  set layers "none ($layers)"
+}
 set route [read [open $::env(CHECK_ROUTE)]]
-set ok [expr {[regexp -line {^export MAX_ROUTING_LAYER\s*=\s*met4\s*$} $config] &&
-              [regexp -line {^export MIN_ROUTING_LAYER\s*=\s*met1\s*$} $config] &&
+set ok [expr {$layers eq "met1 met4" &&
               [regexp {set_routing_layers -signal \$::env\(MIN_ROUTING_LAYER\)-\$::env\(MAX_ROUTING_LAYER\)} $route]}]
 set high {}
 foreach net [$block getNets] {
@@ -263,7 +347,7 @@ foreach net [$block getNets] {
     }
   }
 }
-verdict routing_layers [expr {$ok && [llength $high] == 0}] [expr {[llength $high] ? "signal wires above met4 on [lrange $high 0 2]" : ($ok ? "the flow routes signals on met1 to met4" : "flow settings do not hold signals to met1-met4")}]
+verdict routing_layers [expr {$ok && [llength $high] == 0}] [expr {[llength $high] ? "signal wires above met4 on [lrange $high 0 2]" : ($ok ? "the flow routes signals on met1 to met4" : "flow settings do not hold signals to met1-met4 (make reads '$layers')")}]
 
 # scan chains
 proc driver_of {net} {
@@ -452,7 +536,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
       }
       set ended 1
       # a chain must not end on a synchroniser's first stage, which shows as a Q that feeds one D
-      # besides the output gate.
+      # besides the output gate, of a flop on the same tree. A crossing's held source register
+      # (APB data into the lane) also feeds one D, but on the other side's tree.
       if {$previous ne "NULL" && [dict exists $flops [$previous getName]]} {
         set loads {}
         foreach iterm [[[$previous findITerm Q] getNet] getITerms] {
@@ -460,7 +545,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
             lappend loads $iterm
           }
         }
-        if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+        if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D" &&
+            [tree_of [[$previous findITerm CLK] getNet]] eq [tree_of [[[[lindex $loads 0] getInst] findITerm CLK] getNet]]} {
           set ok 0
           lappend text "chain $chain ends on [$previous getName], which feeds only [[[lindex $loads 0] getInst] getName]/D"
         }
@@ -506,6 +592,7 @@ verdict scan_chains $ok [expr {$ok ? "16 chains of [join $lengths /] flops, $lat
 # scan enable tree
 set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
 set reached 0
+set gates_reached 0
 set inverted 0
 set widest 0
 set depth 0
@@ -520,7 +607,11 @@ while {[llength $nets] && $depth < 40} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCE"} {
-        incr reached
+        if {[string match *sdlclkp* $master]} {
+          incr gates_reached
+        } else {
+          incr reached
+        }
         if {$parity} {
           incr inverted
         }
@@ -538,8 +629,24 @@ while {[llength $nets] && $depth < 40} {
   incr depth
 }
 set scan_count [llength [lmap {name kind} $flops {if {![string match s* $kind]} continue; set name}]]
-verdict scan_enable [expr {$reached == $scan_count && $inverted == 0 && $widest <= 64}] \
-  "scan_en reaches $reached of $scan_count scan enables ($inverted inverted) through $depth levels, at most $widest loads a net"
+# From release 1.3 on, the clock gates' test enable is scan_en itself. Release 1.2's gates take
+# test_mode | scan_en, so the base counts its gates but does not require them.
+set gate_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *sdlclkp*]]
+set gates_text ""
+if {$gates_reached || $outline eq "compact"} {
+  set gates_text " and $gates_reached of $gate_count clock gates' test enables"
+}
+set ok [expr {$reached == $scan_count && $inverted == 0 && $widest <= 64 &&
+              ($outline eq "base" || $gates_reached == $gate_count)}]
+verdict scan_enable $ok \
+  "scan_en reaches $reached of $scan_count scan enables$gates_text ($inverted inverted) through $depth levels, at most $widest loads a net"
 
-puts [expr {$failures ? "check_floorplan: $failures checks failed" : "check_floorplan: all checks passed"}]
+# port registers
+if {$outline eq "compact"} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+  verdict port_registers $port_ok $port_text
+}
+
+puts [expr {$failures == 0 ? "check_floorplan: all checks passed" :
+             $failures == 1 ? "check_floorplan: 1 check failed" : "check_floorplan: $failures checks failed"}]
 exit [expr {$failures ? 1 : 0}]

@@ -245,7 +245,9 @@ if {[llength $problems]} {
   exit 2
 }
 if {$misses || [llength $faults]} {
-  puts "$script_name: FAIL ($mode, $corners) $misses limits missed, [llength $faults] faults of the tree"
+  set limits_missed [expr {$misses == 1 ? "1 limit missed" : "$misses limits missed"}]
+  set tree_faults [expr {[llength $faults] == 1 ? "1 fault" : "[llength $faults] faults"}]
+  puts "$script_name: FAIL ($mode, $corners) $limits_missed, $tree_faults of the tree"
   exit 1
 }
 puts "$script_name: PASS ($mode, $corners)"

@@ -1,14 +1,30 @@
 #!/usr/bin/env bash
-# usage: scripts/measure.sh [--bad]
+# usage: RESULTS=DIR OUTLINE=base|compact OUT=DIR SPEF_SS=FILE SPEF_TT=FILE SPEF_FF=FILE scripts/measure.sh [--bad]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-results=${RESULTS:-build/flow/orfs/results/sky130hd/demod_lane/base}
+
+# The layout, its outline and the log folder are always named, so that a measurement never falls
+# back to another layout's files.
+results=${RESULTS:-}
+if [ -z "$results" ] && [ -z "${FLOORPLAN:-}" -o -z "${LAYOUT:-}" -o -z "${NETLIST:-}" ]; then
+  echo "measure: ERROR no layout named: set RESULTS, or FLOORPLAN, LAYOUT and NETLIST"
+  exit 2
+fi
 floorplan=${FLOORPLAN:-$results/2_floorplan.def}
 layout=${LAYOUT:-$results/6_final.def}
 netlist=${NETLIST:-$results/6_final.v}
-out=${OUT:-build/measure}
+outline=${OUTLINE:-}
+if [ "$outline" != base ] && [ "$outline" != compact ]; then
+  echo "measure: ERROR OUTLINE is '$outline', not base or compact"
+  exit 2
+fi
+out=${OUT:-}
+if [ -z "$out" ]; then
+  echo "measure: ERROR no log folder named: set OUT"
+  exit 2
+fi
 jobs=${JOBS:-3}
 openroad=${OPENROAD:-openroad}
 python=${PYTHON:-python3}
@@ -50,8 +66,11 @@ corner() {
 if [ $bad = 0 ]; then
   logs=$out
   mkdir -p "$logs"
-  add utilization "LAYOUT=$floorplan $(tcl utilization)"
+  add utilization "LAYOUT=$floorplan OUTLINE=$outline $(tcl utilization)"
   add hold_buffer_share "LAYOUT=$layout $(tcl hold_buffer_share)"
+  if [ "$outline" = compact ]; then
+    add port_registers "LAYOUT=$layout $(tcl port_registers)"
+  fi
   for mode in func shift; do
     for at in ss tt ff; do
       add clock_report_${mode}_$at "LAYOUT=$layout MODE=$mode $(corner $at) $(tcl clock_report)"
@@ -75,8 +94,17 @@ else
   awk '/^ROW /{ y = $5 + 0; if (!max || y > max) max = y; rows[NR] = $0; next } { lines[NR] = $0 }
        END { for (i = 1; i <= NR; i++) if (i in rows) { split(rows[i], f, " "); if (f[5] + 0 <= max / 2) print rows[i] } else print lines[i] }' \
     "$floorplan" > "$faults/floorplan_half_core.def"
-  add utilization "LAYOUT=$faults/floorplan_half_core.def $(tcl utilization)" \
+  add utilization "LAYOUT=$faults/floorplan_half_core.def OUTLINE=$outline $(tcl utilization)" \
     '^  utilisation .* MISSED$'
+
+  # the soft output's valid register moved 0.5 mm east and 0.5 mm north
+  if [ "$outline" = compact ]; then
+    awk -v name='u_soft_fifo.m_valid$_DFF_PP0_' '$1 == "-" && $2 == name {
+           for (i = 1; i < NF - 2; i++) if ($i == "PLACED" || $i == "FIXED") { $(i + 2) += 500000; $(i + 3) += 500000 } }
+         { print }' "$layout" > "$faults/layout_port_register_moved.def"
+    add port_registers "LAYOUT=$faults/layout_port_register_moved.def $(tcl port_registers)" \
+      '^port_registers: FAIL .*\(m_valid, u_soft_fifo\.m_valid'
+  fi
 
   # gates renamed as hold buffers
   sed -E 's/(^|[ (])_([0-9]+)_( |$)/\1hold9\2\3/g' "$layout" > "$faults/layout_holds.def"

@@ -1436,7 +1436,7 @@ def main():
     for failure in failures:
         print(f"scan_flush: {failure}")
     if failures:
-        print(f"scan_flush: FAIL ({len(failures)} faults)")
+        print(f"scan_flush: FAIL ({len(failures)} fault{'' if len(failures) == 1 else 's'})")
         return 1
     print(f"scan_flush: PASS ({CHAINS} chains, {sum(lengths.values())} flops)")
     return 0

@@ -6,6 +6,14 @@ source [file join [file dirname [info script]] read_layout.tcl]
 set target_pct 45.0
 set util_tolerance [measure_env UTIL_TOLERANCE 1.0]
 set aspect_tolerance [measure_env ASPECT_TOLERANCE 0.01]
+
+# The compact derivative has a window of its own and the outline goals of its locked limits.
+set outline [measure_env OUTLINE base]
+if {$outline ni {base compact}} {
+  measure_fail $script_name "OUTLINE is '$outline', not base or compact"
+}
+set util_window [measure_env UTIL_WINDOW {59 64}]
+set limits_file [measure_env LIMITS [file join $project_dir signoff demod_lane_compact.limits.toml]]
 set dbu [$block getDbUnitsPerMicron]
 
 # taps are left out, because the core was sized from the synthesised netlist before they were added.
@@ -48,25 +56,77 @@ if {[dict get $count fill] || [dict get $count decap]} {
 # against the targets
 set misses 0
 set verdict ""
-if {abs($util - $target_pct) > $util_tolerance} {
-  set verdict " MISSED"
-  incr misses
-}
-puts [format "  utilisation   %9.2f %%  (cells + macros) / core, target %.1f %% +- %.1f%s" $util $target_pct $util_tolerance $verdict]
-puts [format "                %9.2f %%  with taps, for reference" $util_taps]
-
-foreach {name w h} [list core $core_w $core_h die $die_w $die_h] {
-  set ratio [expr {$h / $w}]
-  set verdict ""
-  if {abs($ratio - 2.0) > 2.0 * $aspect_tolerance} {
+if {$outline eq "base"} {
+  if {abs($util - $target_pct) > $util_tolerance} {
     set verdict " MISSED"
     incr misses
   }
-  puts [format "  %-5s shape   %9.4f : 1 (height : width, long edge west), target 2 +- %.0f %%%s" $name $ratio [expr {100 * $aspect_tolerance}] $verdict]
+  puts [format "  utilisation   %9.2f %%  (cells + macros) / core, target %.1f %% +- %.1f%s" $util $target_pct $util_tolerance $verdict]
+} else {
+  lassign $util_window low high
+  if {![string is double -strict $low] || ![string is double -strict $high]} {
+    measure_fail $script_name "UTIL_WINDOW '$util_window' is not two percentages"
+  }
+  if {$util < $low || $util > $high} {
+    set verdict " MISSED"
+    incr misses
+  }
+  puts [format "  utilisation   %9.2f %%  (cells + macros) / core, target %s to %s %%%s" $util $low $high $verdict]
+}
+puts [format "                %9.2f %%  with taps, for reference" $util_taps]
+
+if {$outline eq "base"} {
+  foreach {name w h} [list core $core_w $core_h die $die_w $die_h] {
+    set ratio [expr {$h / $w}]
+    set verdict ""
+    if {abs($ratio - 2.0) > 2.0 * $aspect_tolerance} {
+      set verdict " MISSED"
+      incr misses
+    }
+    puts [format "  %-5s shape   %9.4f : 1 (height : width, long edge west), target 2 +- %.0f %%%s" $name $ratio [expr {100 * $aspect_tolerance}] $verdict]
+  }
+} else {
+  # goals of the limits file as figure, bound and value
+  set goals {}
+  if {[catch {open $limits_file} file]} {
+    measure_fail $script_name "can't read $limits_file"
+  }
+  set table ""
+  set figure ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*\[} $line]} {
+      set table [string trim $line]
+      set figure ""
+    } elseif {$table ne {[[goal]]}} {
+      continue
+    } elseif {[regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> name]} {
+      set figure $name
+    } elseif {$figure ne "" && [regexp {^\s*(min|max)\s*=\s*(\S+)\s*$} $line -> bound value] &&
+              [string is double -strict $value]} {
+      dict set goals $figure $bound $value
+    }
+  }
+  close $file
+
+  set figures [list die_area_um2 max [expr {$die_w * $die_h}] "die area    %9.0f um2" \
+                    die_width_um max $die_w "die width   %9.2f um" \
+                    core_aspect min [expr {$core_h / $core_w}] "core shape  %9.4f : 1 (height : width, long edge west)"]
+  foreach {figure bound value text} $figures {
+    if {![dict exists $goals $figure $bound]} {
+      measure_fail $script_name "no $bound of $figure among the goals of [file tail $limits_file]"
+    }
+    set goal [dict get $goals $figure $bound]
+    set verdict ""
+    if {($bound eq "max" && $value > $goal) || ($bound eq "min" && $value < $goal)} {
+      set verdict " MISSED"
+      incr misses
+    }
+    puts [format "  $text, %s %s%s" $value [expr {$bound eq "max" ? "at most" : "at least"}] $goal $verdict]
+  }
 }
 
 if {$misses} {
-  puts "$script_name: FAIL $misses targets missed"
+  puts "$script_name: FAIL $misses [expr {$misses == 1 ? "target" : "targets"}] missed"
   exit 1
 }
 puts "$script_name: PASS"
