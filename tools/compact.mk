@@ -103,3 +103,16 @@ compact-final: $(CMP_RESULTS)/6_final.gds
 	cp $(CMP_RESULTS)/6_final.gds $(CMP_FINAL)/final/demod_lane.gds
 	cp $(CMP_RESULTS)/demod_lane.pins.csv $(CMP_FINAL)/final/demod_lane.pins.csv
 	cp $(CMP_RESULTS)/6_final.spef $(CMP_FINAL)/final/demod_lane.spef
+
+# picture of the derivative's routed layout
+.PHONY: compact-image
+compact-image: $(CMP_RESULTS)/6_final.gds
+	@mkdir -p $(CMP_FINAL)
+	$(IMAGE_ENV) IMAGE_DEF=$(CMP_RESULTS)/6_final.def IMAGE_PNG=$(CMP_FINAL)/compact.png IMAGE_WIDTH=400 IMAGE_WIRES=1 \
+	  openroad -exit $(CURDIR)/flow/save_image.tcl > $(CMP_FINAL)/image.log 2>&1 || { tail -5 $(CMP_FINAL)/image.log; exit 1; }
+
+# the derivative keeps release 1.4's pin file, byte for byte
+.PHONY: compact-pins
+compact-pins: $(CMP_RESULTS)/2_floorplan.odb
+	@cmp $(CMP_RESULTS)/demod_lane.pins.csv $(CURDIR)/views/demod_lane.pins.csv && \
+	  echo "compact-pins: the pin file equals release 1.4's (views/demod_lane.pins.csv)"

@@ -144,28 +144,32 @@ $(FB)/place.png: $(RESULTS)/3_place.odb
 .PHONY: image
 image: $(FB)/place.png
 
-# equivalence of the placed netlist
+# equivalence of a placed netlist to its RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with its inputs one below. scan_out leaves both designs and scan_en is held at 0, because the
 # scan path is not functional.
-EQ := $(shell mkdir -p $(FB) && cd $(FB) && pwd -P)/eqcheck
 comma := ,
 EQ_LIBS = $(subst ' ','$(comma) ',$(strip $(foreach l,$(SLOW_LIB) $(MACRO_LIBS),'in/$(notdir $(l))')))
-$(EQ)/in/net.v: $(RESULTS)/3_place.odb
-	@mkdir -p $(EQ)/in
+
+# $(call eq_netlist,PLACED_NETLIST)
+define eq_netlist
+	@mkdir -p $(@D)
 	sed -e 's/^    scan_in,$$/    scan_in);/' -e '/^    scan_out);$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' \
-	  $(RESULTS)/3_place.v > $@
+	  $(1) > $@
 	@grep -q '^ wire \[15:0\] scan_out;' $@ && ! grep -q '^    scan_out);' $@
+endef
 
-$(EQ)/in/ref.v: $(SYN)/demod_lane.v
-	@mkdir -p $(EQ)/in
+# $(call eq_reference,FOLDER,RTL)
+define eq_reference
+	@mkdir -p $(1)/in
 	gatesyn ref --top demod_lane -G IQ_W=$(IQ_W) --lib $(SLOW_LIB) $(addprefix --lib ,$(MACRO_LIBS)) \
-	  --remove-port scan_out --findings $(EQ)/in/ref.findings -o $@ $(SYNTH_RTL) > $(EQ)/ref.log 2>&1 || { tail -20 $(EQ)/ref.log; exit 1; }
+	  --remove-port scan_out --findings $(1)/in/ref.findings -o $@ $(2) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+endef
 
-.PHONY: eqcheck
-eqcheck: $(EQ)/in/net.v $(EQ)/in/ref.v
-	rm -rf $(EQ)/in/stages && cp -r $(SYN)/stages $(EQ)/in/stages
-	cp $(SLOW_LIB) $(MACRO_LIBS) $(EQ)/in/
+# $(call eq_prove,FOLDER,SYNTHESIS_STAGES)
+define eq_prove
+	rm -rf $(1)/in/stages && cp -r $(2) $(1)/in/stages
+	cp $(SLOW_LIB) $(MACRO_LIBS) $(1)/in/
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -183,14 +187,27 @@ eqcheck: $(EQ)/in/net.v $(EQ)/in/ref.v
 	  echo "threads: $(FLOW_NUM_CORES)"; \
 	  echo "budget_wall_s: 2400"; \
 	  echo "report_json: eqcheck.json"; \
-	  echo "log_file: eqcheck.log"; } > $(EQ)/job.yaml
-	cd $(EQ) && eqcheck --config job.yaml > run.out 2>&1; status=$$?; tail -5 run.out; exit $$status
+	  echo "log_file: eqcheck.log"; } > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > run.out 2>&1; status=$$?; tail -5 run.out; exit $$status
+endef
+
+EQ := $(shell mkdir -p $(FB) && cd $(FB) && pwd -P)/eqcheck
+$(EQ)/in/net.v: $(RESULTS)/3_place.odb
+	$(call eq_netlist,$(RESULTS)/3_place.v)
+
+$(EQ)/in/ref.v: $(SYN)/demod_lane.v
+	$(call eq_reference,$(EQ),$(SYNTH_RTL))
+
+.PHONY: eqcheck
+eqcheck: $(EQ)/in/net.v $(EQ)/in/ref.v
+	$(call eq_prove,$(EQ),$(SYN)/stages)
 
 # early sign-off on the placed DEF, and the CI flow through placement
 SIGNOFF_CONFIG ?= signoff/demod_lane.toml
+EARLY_JOBS     ?= 4
 .PHONY: early ci-place ci-flow
 early: $(RESULTS)/3_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(EARLY_JOBS)
 
 ci-place: $(RESULTS)/3_place.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan

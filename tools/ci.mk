@@ -1,0 +1,35 @@
+# the compact derivative in CI: its flow through global placement with the floorplan check, the
+# early sign-off and the equivalence of the placed netlist to ECO 1's patched RTL
+CMP_CONFIG := signoff/demod_lane_compact.toml
+
+.PHONY: compact-check-floorplan
+compact-check-floorplan: $(CMP_RESULTS)/3_place.odb
+	@mkdir -p $(CMP_LOGS)
+	CHECK_OUTLINE=compact CHECK_DEF=$(CMP_RESULTS)/3_place.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=$(CMP_DIR)/config.mk \
+	CHECK_ROUTE=$(CURDIR)/flow/fastroute.tcl \
+	CHECK_SYNTH_AREA=$$(awk '$$NF == "cells" {print $$2; exit}' $(ECO_SYN)/cell_usage.txt) \
+	openroad -exit $(CURDIR)/scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan|Error)' | tee $(CMP_LOGS)/check_floorplan.txt
+	@grep -q '^check_floorplan: all checks passed' $(CMP_LOGS)/check_floorplan.txt
+
+.PHONY: compact-early
+compact-early: $(CMP_RESULTS)/3_place.odb
+	$(SIGNOFF) run $(CMP_CONFIG) --early $(CMP_RESULTS)/3_place.def --out build/signoff/compact_early -j $(EARLY_JOBS)
+
+CMP_EQ := $(shell mkdir -p $(FB) && cd $(FB) && pwd -P)/eqcheck_compact
+$(CMP_EQ)/in/net.v: $(CMP_RESULTS)/3_place.odb
+	$(call eq_netlist,$(CMP_RESULTS)/3_place.v)
+
+$(CMP_EQ)/in/ref.v: $(ECO_SYN)/demod_lane.v
+	$(call eq_reference,$(CMP_EQ),$(ECO_RTL))
+
+.PHONY: compact-eqcheck
+compact-eqcheck: $(CMP_EQ)/in/net.v $(CMP_EQ)/in/ref.v
+	$(call eq_prove,$(CMP_EQ),$(ECO_SYN)/stages)
+
+.PHONY: compact-ci-place compact-ci-flow
+compact-ci-place: $(CMP_RESULTS)/3_place.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) compact-check-floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) compact-early
+
+compact-ci-flow: compact-ci-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) compact-eqcheck
