@@ -4,10 +4,74 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/demod_lane.toml
 JOBS    ?= 8
 
-.PHONY: test model-test unit-test mutant-bench function eco1-function eco2-function eco1-unit signoff capture-before clean
+.PHONY: test model-test unit-test mutant-bench function function-bench function-mutants eco1-function eco2-function compact-function eco1-unit signoff capture-before clean
 
 # continuous integration
-test: model-test unit-test mutant-bench function eco1-function eco2-function eco1-unit eco1-mutant-bench ci-flow
+# The parts run in lanes side by side, each part with its own log, time and exit status in build/ci.
+# A lane runs its parts in turn and to the end, so one failure hides no other, and test fails when
+# any part failed. The patched copy and the macro views are made once before the lanes start and
+# their stamps are then held with -o, because two makes that rewrite one stamp at the same time
+# collide.
+# The comments give each lane's threads as measured. The sign-off command reserves up to four cores
+# for each bench build, but a build is one compiler process, so it needs -j 8 for two builds at once.
+CI_OUT   := build/ci
+CI_LANES := mutants function flow bench eco
+
+# one bench build, then the mutant runs on four threads
+CI_LANE_mutants  := function-mutants
+CI_KNOBS_mutants := JOBS=4
+
+# two bench builds, then their runs on up to eight threads for about half a minute
+CI_LANE_function  := function-bench eco1-unit
+CI_KNOBS_function := JOBS=8
+
+# the base through global placement on four threads, then ECO 1's mutant cases, whose four bench
+# builds run at once on one thread each
+CI_LANE_flow  := place check-floorplan early eqcheck eco1-mutant-bench
+CI_KNOBS_flow := FLOW_NUM_CORES=4 EARLY_JOBS=4
+
+# one or two threads, then the base's mutant cases as above
+CI_LANE_bench  := unit-test mutant-bench
+CI_KNOBS_bench :=
+
+# the compact derivative through global placement on four threads, then the patched RTL's one bench
+# run, for ECO 1, ECO 2 and the compact derivative (one build, runs on two threads)
+CI_LANE_eco  := compact-place compact-check-floorplan compact-pins compact-early compact-eqcheck model-test eco2-function \
+                compact-function eco1-function
+CI_KNOBS_eco := FLOW_NUM_CORES=4 EARLY_JOBS=4 JOBS=2
+
+# lanes at a time: 1 runs them one after another, to time each part alone
+CI_LANE_JOBS = $(words $(CI_LANES))
+
+CI_PARTS = $(foreach lane,$(CI_LANES),$(addsuffix :$(lane),$(CI_LANE_$(lane))))
+
+test:
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory eco1-tree kit > $(CI_OUT)/prepare.log 2>&1 || { tail -20 $(CI_OUT)/prepare.log; exit 1; }
+	@$(MAKE) --no-print-directory -j $(CI_LANE_JOBS) $(addprefix ci-lane-,$(CI_LANES))
+	@failed=0; \
+	printf '%-24s %-9s %-8s %7s %7s\n' part lane verdict wall/s cpu/s; \
+	for entry in $(CI_PARTS); do \
+	  part=$${entry%:*}; rc=$$(cat $(CI_OUT)/$$part.rc 2>/dev/null || echo none); \
+	  read wall user system < $(CI_OUT)/$$part.time || wall=0; \
+	  if [ "$$rc" = 0 ]; then verdict=pass; else verdict="FAIL($$rc)"; failed=$$((failed + 1)); fi; \
+	  printf '%-24s %-9s %-8s %7.0f %7.0f\n' $$part $${entry#*:} $$verdict $$wall $$(awk "BEGIN { print $${user:-0} + $${system:-0} }"); \
+	done; \
+	for entry in $(CI_PARTS); do \
+	  part=$${entry%:*}; [ "$$(cat $(CI_OUT)/$$part.rc 2>/dev/null)" = 0 ] && continue; \
+	  echo "$$part failed; the end of $(CI_OUT)/$$part.log:"; tail -25 $(CI_OUT)/$$part.log; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "test: $$failed of $(words $(CI_PARTS)) parts failed"; exit 1; fi; \
+	echo "test: all $(words $(CI_PARTS)) parts passed"
+
+ci-lane-%:
+	@for part in $(CI_LANE_$*); do \
+	  TIMEFORMAT='%R %U %S'; \
+	  { time $(MAKE) --no-print-directory -j1 -o $(STAMPS)/eco1-tree.sha -o $(STAMPS)/kit.sha $(CI_KNOBS_$*) $$part \
+	      > $(CI_OUT)/$$part.log 2>&1; } 2> $(CI_OUT)/$$part.time; \
+	  rc=$$?; echo $$rc > $(CI_OUT)/$$part.rc; \
+	  printf '%-5s %-24s %5.0f s  (lane $*)\n' $$([ $$rc = 0 ] && echo pass || echo FAIL) $$part $$(cut -d' ' -f1 $(CI_OUT)/$$part.time); \
+	done
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
@@ -19,37 +83,57 @@ unit-test:
 mutant-bench:
 	bash tb/mutant_proofs/bench_mutants.sh
 
-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(JOBS)
+# the base's function checks, in two runs that CI places side by side
+function: function-bench function-mutants
+
+function-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/function -j $(JOBS)
+
+function-mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/function_mutants -j $(JOBS)
 
 # the ECO of release 1.3 on its patched copy of the RTL and bench
 ECO_CONFIG := signoff/demod_lane_eco1.toml
 eco1-function: eco1-tree
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_function -j $(JOBS)
 
-# the ECO of release 1.4 changes layout only, so its checks run on ECO 1's patched copy
+# ECO 2 (release 1.4) and the compact derivative (release 1.5) carry ECO 1's RTL and bench, which
+# eco1-function runs, so only their own configurations are checked here
 ECO2_CONFIG := signoff/demod_lane_eco2.toml
 eco2-function: eco1-tree
-	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_function -j $(JOBS)
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design --out build/signoff/eco2_function -j $(JOBS)
+
+compact-function: eco1-tree
+	$(SIGNOFF) run $(CMP_CONFIG) --only lock,design --out build/signoff/compact_function -j $(JOBS)
 
 include tools/flow.mk
 include tools/route.mk
 include tools/views.mk
 include tools/eco1.mk
 include tools/eco2.mk
+include tools/compact.mk
+include tools/ci.mk
 
 # release: the layout of release 1.2, ECO 1 (release 1.3) on it and ECO 2 (release 1.4) on that,
 # the hand-off views and pictures from ECO 2, ECO 2's sign-off with its record, and the project's
 # measurements on each layout at each corner's own parasitics. Releases 1.2 and 1.3 miss the lane
 # tree's shift insertion at ss by that measure, so their measurements must fail on exactly that
-# check and pass every other. Every step runs to the end, and the target fails if any fails.
-SIGNOFF_ECO2_OUT := build/signoff/demod_lane_eco2
-signoff: final eco1-final eco2-final views eco2-image
+# check and pass every other. Beside them the compact derivative (release 1.5) is laid out from
+# ECO 1's netlist, with its views, pictures, sign-off and record, and its measurements. Every
+# step runs to the end, and the target fails if any fails.
+SIGNOFF_ECO2_OUT    := build/signoff/demod_lane_eco2
+SIGNOFF_COMPACT_OUT := build/signoff/demod_lane_compact
+signoff: final eco1-final eco2-final views eco2-image compact-final views-compact compact-image
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_ECO2_OUT) | tee build/signoff_eco2.log; \
 	status=$${PIPESTATUS[0]}; \
+	$(SIGNOFF) run $(CMP_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_COMPACT_OUT) | tee build/signoff_compact.log; \
+	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
 	$(MAKE) --no-print-directory measure-eco2 || status=1; \
 	$(MAKE) --no-print-directory measure-before || status=1; \
 	$(MAKE) --no-print-directory capture-before || status=1; \
+	$(MAKE) --no-print-directory measure-compact || status=1; \
+	$(MAKE) --no-print-directory check-views-compact || status=1; \
+	$(MAKE) --no-print-directory compact-pins || status=1; \
 	exit $$status
 
 include measure.mk
@@ -82,4 +166,4 @@ capture-before:
 	else echo "capture-before: FAIL (exit $$status, expected 1)"; exit 1; fi
 
 clean:
-	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/demod_lane_eco2 build/eco1 build/views build/parasitics build/signoff build/measure build/measure_eco1 build/unit
+	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/demod_lane_eco2 build/eco1 build/views build/parasitics build/signoff build/measure build/measure_eco1 build/unit build/measure_eco2 build/measure_compact build/views_compact build/demod_lane_compact

@@ -12,3 +12,16 @@ gds = "build/demod_lane_compact/final/demod_lane.gds"
 [[goal]]
 figure = "power_mw"
 max = 139.0
+
+# hand-off views kept in the repository (make views-compact-commit)
+[[rebuilt]]
+committed = "views/compact/demod_lane.lef"
+built = "build/views_compact/demod_lane.lef"
+
+[[rebuilt]]
+committed = "views/compact/demod_lane.*.lib"
+built = "build/views_compact/demod_lane.*.lib"
+
+[[rebuilt]]
+committed = "views/compact/demod_lane.pins.csv"
+built = "build/views_compact/demod_lane.pins.csv"
