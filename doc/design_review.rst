@@ -6,7 +6,9 @@ and working concrete cases through it. Nothing was run in the review itself. Fin
 DR-11 came from the first round on the architecture. Findings SR-1 to SR-5 came from a second
 round on the same plan, after the first round's fixes. LR-1 came from the first simulations,
 FR-1 to FR-5 from a review of the floorplan change that closed DR-10 and DR-11, and FR-6 to
-FR-10 from a review of the clock gates of release 1.1 and from their unit bench. Each row gives the failing case, its
+FR-10 from a review of the clock gates of release 1.1 and from their unit bench. ER-1 to ER-10
+came from the reviews of the two ECOs, and CR-1 to CR-10 from the review of the compact
+derivative. Each row gives the failing case, its
 severity, the fix as built and the bench run or flow result that shows it closed. The runs are
 those of the top-level testbench (see the test plan in the specification) unless a flow stage
 is named.
@@ -491,3 +493,110 @@ tree first, no port budget near its limit (``m_data`` setup in ``shift`` 38.365 
 slew, capacitance or fanout limit near on the five nets. It did not run tt with nominal rules,
 the reroute, DRC, LVS, antennas or power; those are the sign-off's and the measurements' on the
 ECO's layout.
+
+Release 1.5, compact derivative
+-------------------------------
+
+A reviewer who had no part in the derivative read the requirements, the plan and the
+derivative's plan (the specification's floorplan section), and probed two of its first layouts
+(``runs/compact-01.rst``, layouts 1 and 4) and release 1.4's with its own extraction at each
+corner, in ``func`` and ``shift``. The review was started after the plan and before the layout
+was chosen; the fixes below went into the layout that is released (layout 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - CR-1
+     - The lane tree's insertion at ss was over 3.5 ns: 3.771 and 3.802 ns at registers in
+       ``func`` and ``shift`` on layout 1, 3.540 ns in ``shift`` on layout 4. The delay cells
+       ahead of every engine's top driver brought the top drivers' inputs to 2.13 to 2.48 ns,
+       against 1.71 to 2.09 ns in release 1.4.
+     - Major
+     - The FIFO word flops that set the latest branch get leaves split by place, the port
+       registers move to their pins after global placement, and a trim on the routed database
+       balances the branches again at a finer tolerance. Layout 8: 3.404 ns in ``func`` and
+       3.448 ns in ``shift`` at ss, 0.052 ns under the limit.
+     - The project's clock report at each corner's own extraction (``make measure-compact``).
+   * - CR-2
+     - Lane skew at ss: 0.693 ns on layout 1 and 8 ps under the limit on layout 4 by the
+       reviewer's measure. The extremes were the port gates' observation flops, clocked from
+       their gates' outputs beside the macro pins.
+     - Major
+     - An observation flop on its gate's output gets a clock buffer of its own, and a macro's
+       clock part keeps its buffer beside the gate. Layout 8: 0.543 ns at ss in both modes.
+     - ``make measure-compact``.
+   * - CR-3
+     - Clock pin slew at tt: 203 ps on layout 1, 1,844 word flops over 150 ps. Each word's 32
+       flops spread over a median 352 um, against 214 um in release 1.4, behind one
+       ``clkbuf_16``.
+     - Major
+     - Each gate leaf whose sinks spread wider than one leaf drives is split by place into
+       parts with a buffer each. Keeping each word's flops together was not tried.
+     - The sign-off's clocks check of the derivative (slew at tt).
+   * - CR-4
+     - The requirements' outline is a 2:1 rectangle at 45% starting utilisation; the
+       derivative is 1.43:1 at 61.3% synthesised and 63.6% placed, and the plan's "about 64%"
+       did not say which.
+     - Minor
+     - The derivative is held to its own locked limits, which replace the 2:1 goals with the
+       outline (die area, width, core height at least width). The specification gives both
+       utilisations, and the floorplan check holds the derivative to 59 to 64% synthesised and
+       at most 66% placed.
+     - The derivative's floorplan check in CI (``make compact-check-floorplan``).
+   * - CR-5
+     - The band between the logic cap (2,146.6 um) and the core's top (2,263.04 um), 183,300
+       um2 or 5.2% of the core, holds only the grid; a die of about 2,160 um would keep the same
+       placement region.
+     - Minor
+     - None in this release: the outline is the plan's. The specification says that the cut was
+       not tried.
+     - Open.
+   * - CR-6
+     - The 150 um rule bounds the port register, not its path: on layout 4, 30 ``m_data`` paths
+       have repair buffers more than 150 um from the pin, and ``m_data[17]`` runs 330 um south
+       to an inverter pair and back (4.0 ns from clock to pin at ss, 1.22 ns of it a hold delay
+       cell).
+     - Minor
+     - None: the requirement bounds the register. The ``m_data`` budgets are met with the
+       sign-off's slack check in both modes.
+     - The sign-off's slack check of the derivative.
+   * - CR-7
+     - The west strip beside ``u_intake_buf`` is denser than in release 1.4 (cells 50.3%
+       against 36.8%, met4 signal tracks 48% against 34%), because the FIFO fills 97 to 934 um
+       of the strip.
+     - Minor
+     - None in the plan; the router's result decides.
+     - The sign-off's routing and drc checks of the derivative.
+   * - CR-8
+     - Chain 15 runs lane, ``clk_fec``, ``pclk``, and the ``pclk`` tree arrives after the
+       ``clk_fec`` tree in ``shift`` at ss (2.610 against 2.544 ns), so its second hop is not
+       "later tree first"; hold into the latch is +0.257 ns at ff.
+     - Note
+     - None: the latch is clocked by the launching tree and the hop's hold is met.
+     - The sign-off's slack check in ``shift`` at ff.
+   * - CR-9
+     - The ``clk_lane`` port registers sit up to 0.221 ns from the lane's mean arrival at ss.
+     - Note
+     - None: the sign-off's bound with macros is 3% of the period or 500 ps.
+     - The sign-off's clocks check (port registers).
+   * - CR-10
+     - The sign-off feeds the grid over every met5 strap (0.05% drop); fed only at the straps'
+       west ends, a hand estimate gives about 13 mV (0.7%).
+     - Note
+     - None: the block's figure is the sign-off's; the chip's feed and its share of the drop
+       are the integrator's, as for release 1.4.
+     - The sign-off's ir check.
+
+The reviewer also found, by probe, the outline and macro channels as planned, every pin at
+release 1.4's position, all 66 port registers within 56 um of their pins, room for them in the
+west strip (42 to 48% cell density by the pins), the ``clk_fec`` and ``pclk`` trees within their
+limits (at most 2.79 ns and 0.11 ns), no setup or hold violation at any corner on layout 1, the 16
+chains covering all 9,050 flops with two lockup latches, hold buffers at 1.7 to 1.9% of cell area,
+and the ECO 2 trunk sizes in place. It did not run DRC, LVS, antennas, the sign-off, the bench,
+IR with a workload or the router's congestion reports.
