@@ -5,7 +5,8 @@ Snezka-DEMOD lane integration notes
 cells and eight SRAM macros from the kit fill a 2:1 outline whose long west edge lies against
 the spine, and every pin stands on that edge. The chip places 24 copies of the block, one per
 lane. The block's ports, protocols and registers are given in the interface specification,
-and its design in the specification.
+and its design in the specification. Release 1.5 adds a shorter outline of the same lane for a
+spine with a shorter lane pitch (see Compact derivative).
 
 Hand-off
 --------
@@ -504,3 +505,234 @@ Limitations for the hand-off:
   a resolved SDC per mode and corner, written by ``make views``.
 * The timing models' clock-to-output arcs carry no derate. The chip applies its own 5% to them as
   to any cell.
+
+Compact derivative
+------------------
+
+The compact derivative (release 1.5) is release 1.4's lane on a shorter die. It holds the same
+netlist (ECO 1's synthesis), laid out again by the whole flow, and keeps the ports, pin file,
+clocks, modes and port budgets of release 1.4. The chip integrates it as release 1.4 except for
+the outline, the lane pitch and the timing models.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Compact derivative
+   * - Die, um
+     - 1,585.62 x 3,160.64
+     - 1,585.62 x 2,268.48
+   * - Core, um
+     - 1,574.58 x 3,149.76
+     - 1,574.58 x 2,257.60
+   * - Lane pitch along the spine with lanes abutted, um
+     - 3,160.64
+     - 2,268.48
+   * - Spine length of 24 abutted lanes, um
+     - 75,855.36
+     - 54,443.52
+
+The west edge is still the long edge and lies against the spine, and the die keeps its width,
+so a lane reaches as far from the spine as in release 1.4. The core lies inside the die by the
+same margins. The GDS extends exactly over the die, and the met5 supply straps nearest the
+edges lie 18.24 um inside the south edge and 4.64 um inside the north edge. A chip-level DRC of
+abutted lanes has not been run.
+
+The pin file is release 1.4's, unchanged in every byte, so every pin keeps its edge, order,
+layer and position. The pins stand between 759.90 um and 1,343.34 um from the south edge, well
+inside the shorter west edge. The spine's taps for one lane therefore keep their offsets from
+the lane's south edge, and only the step from one lane to the next changes.
+
+Views
+~~~~~
+
+The views are written by the same rules as release 1.4's, from the compact layout
+(``build/demod_lane_compact``) and its own extraction at each corner
+(``build/parasitics/compact``). ``make views-compact`` writes them into ``build/views_compact``,
+``make views-compact-commit`` renews the copies in ``views/compact`` and
+``make check-views-compact`` holds them against the compact layout's DEF as ``make check-views``
+does for release 1.4. The file names are release 1.4's.
+
+.. list-table:: Views of the compact derivative
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - View
+     - Files
+     - Kept in ``views/compact``
+   * - GDS
+     - ``demod_lane.gds``
+     - no
+   * - LEF
+     - ``demod_lane.lef``
+     - yes
+   * - Liberty
+     - ``demod_lane.func.ss.lib`` and the other five of each mode and corner
+     - yes
+   * - Netlist
+     - ``demod_lane.v``
+     - no
+   * - SPEF
+     - ``demod_lane.max.spef``, ``demod_lane.nom.spef``, ``demod_lane.min.spef``
+     - no
+   * - SDC
+     - ``demod_lane.func.ss.sdc`` and the other five of each mode and corner
+     - no
+   * - Pin file
+     - ``demod_lane.pins.csv``
+     - yes
+
+Each SPEF goes with its corner's timing models as in release 1.4: ``demod_lane.max.spef`` at ss,
+``demod_lane.nom.spef`` at tt and ``demod_lane.min.spef`` at ff.
+
+The figures below come from the release run of release 1.5 (``make signoff`` on a clean
+checkout of 46dd7d1). The views that it wrote equal those kept in ``views/compact`` byte for
+byte. At the tables' first point (no clock slew, the smallest data slew or load) the timing
+models differ from release 1.4's as follows at ss.
+
+.. list-table:: Timing models at ss, compact derivative against release 1.4, ns
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 1.4
+     - Compact
+     - Change
+   * - ``clk_lane`` insertion, longest and shortest (``func``)
+     - 2.999, 2.470
+     - 3.045, 2.530
+     - +0.046, +0.059
+   * - ``scan_clk`` insertion, longest (``shift``)
+     - 2.996
+     - 3.044
+     - +0.048
+   * - ``clk_fec`` insertion, longest
+     - 2.095
+     - 2.048
+     - -0.047
+   * - ``pclk`` insertion, longest
+     - 2.192
+     - 2.210
+     - +0.018
+   * - Sample input setup, ``s_data[2]``
+     - -1.276
+     - -0.814
+     - +0.463
+   * - Sample input hold, ``s_data[14]``
+     - 1.370
+     - 1.730
+     - +0.360
+   * - ``s_ready`` clock-to-output
+     - 7.097
+     - 7.254
+     - +0.157
+   * - Soft output clock-to-output, ``m_data[22]``
+     - 6.001
+     - 5.440
+     - -0.561
+   * - ``m_ready`` setup
+     - 1.100
+     - 1.550
+     - +0.450
+   * - APB input setup and hold, ``pwdata[28]``
+     - 0.065, 0.339
+     - -1.325, 1.616
+     - -1.390, +1.277
+   * - APB clock-to-output, ``prdata[13]``
+     - 13.344
+     - 10.471
+     - -2.873
+   * - ``scan_in[15]`` setup and hold (``shift``)
+     - 2.806, -1.947
+     - 0.160, 0.449
+     - -2.646, +2.396
+   * - ``scan_out[11]`` clock-to-output (``shift``)
+     - 7.586
+     - 9.221
+     - +1.635
+
+Each row gives the port whose figure changed the most in its group, for the rising clock edge
+and rising data. The sample input's constraints move by less than 0.5 ns either way (setup by
+-0.46 to +0.46 ns, hold by -0.32 to +0.36 ns). The soft outputs are 0.06 to 0.56 ns earlier,
+and the APB read data (``prdata``) range from 2.87 ns earlier to 0.89 ns later. In ``shift`` the
+scan inputs' constraints change by up to 2.6 ns and the scan outputs by up to 1.6 ns. The spine
+must balance ``clk_lane`` against the compact models' insertion, which is about 0.05 ns longer
+than release 1.4's at ss.
+
+``make check-views-compact`` passes in the release run. Every resolved SDC equals the sign-off
+constraints in its mode (942 constraints in ``func``, 960 in ``shift``), the LEF matches the die
+and the pin file, and every sampled arc of the models agrees with flat timing within 20 ps. The
+largest difference is 19.9 ps, in the clock-to-output delay of ``prdata[0]`` in ``shift`` at ss.
+
+.. list-table:: Largest difference between the timing model and flat timing, compact derivative, ps
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Mode, corner
+     - Sample
+     - Soft
+     - APB
+     - Test
+     - Resets
+     - Arcs
+     - SDC
+   * - ``func`` ss
+     - 8.9
+     - 5.4
+     - 11.3
+     - untimed
+     - untimed
+     - 44
+     - equal
+   * - ``func`` tt
+     - 5.3
+     - 3.4
+     - 6.4
+     - untimed
+     - untimed
+     - 44
+     - equal
+   * - ``func`` ff
+     - 1.0
+     - 1.6
+     - 5.9
+     - untimed
+     - untimed
+     - 44
+     - equal
+   * - ``shift`` ss
+     - 8.2
+     - 7.0
+     - 19.9
+     - 9.2
+     - 2.9
+     - 64
+     - equal
+   * - ``shift`` tt
+     - 5.4
+     - 4.0
+     - 9.4
+     - 5.8
+     - 3.8
+     - 64
+     - equal
+   * - ``shift`` ff
+     - 1.1
+     - 1.9
+     - 7.5
+     - 7.9
+     - 4.4
+     - 64
+     - equal
+
+Outside the check's sample, the models are as exact at every port of the sample input and soft
+output. All 68 of these ports were timed flat in ``func`` at ss on the released layout and
+compared with the models in the same way. Every arc agrees within 8.9 ps (the clock-to-output
+delay of ``s_ready``), where release 1.4's models differ by up to 18.1 ps (the setup constraint
+of ``s_data[20]``). In the compact layout every sample input drives exactly one input buffer, so
+the header bits (``s_data[21]`` to ``s_data[26]`` and ``s_data[28]`` to ``s_data[30]``) no
+longer drive the header logic directly. Their models agree with flat timing within 5.5 ps in
+setup and 1.4 ps in hold (release 1.4: 8.7 ps and 5.8 ps). At ``s_data[21]``, whose slew at the
+port is 0.043 ns, both give a setup constraint of 1.223 ns.

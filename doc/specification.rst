@@ -221,17 +221,17 @@ rows between two-row margins.
    * - Synthesised cell and macro area over the core
      - 43.9% (ECO 1's netlist)
      - 61.3%
-   * - Placed cell and macro area over the core
+   * - Cell and macro area over the core after the scan swap
      - 45.56%
-     - about 64%
-   * - Free area south of the logic cap taken by cells at global placement
-     - about 36%
-     - about 36%
+     - 62.9% (59 to 64% held by the floorplan check)
+   * - Cell and macro area over the core, placed
+     - 
+     - 63.6% (at most 66% held by the floorplan check)
 
-The region that the placer may fill is release 1.4's, so the density of the logic, and with it
-the congestion of the strip and the channels, stays that of release 1.4. The band north of the
-cap carries the grid and keeps the 1% placement cap of release 1.4; a die cut right above the
-cap (about 2,157 um) would keep the same region and was not tried. The pin file is release 1.4's:
+The region that the placer may fill is release 1.4's, so the logic's overall density is release
+1.4's; its spread differs, and the strip beside ``u_intake_buf`` holds more of it (review finding
+CR-7). The band north of the cap carries the grid and keeps the 1% placement cap of release 1.4;
+a die cut right above the cap (about 2,157 um) would keep the same region and was not tried. The pin file is release 1.4's:
 every pin stands between 759.9 and 1,343.3 um from the south edge, well inside the shorter west
 edge. The grid is release 1.4's with the same strap pitches, fed over the met5 straps that end
 at the shorter die's edges.

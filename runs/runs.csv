@@ -25,3 +25,5 @@ eco1-02,eco,9,-,-,-,-,-,-,-,-,-,-,-,eco1-02.rst
 release-06,signoff,9,55395,589947,45.56,+0.295,0.000,met,0.000,+0.128,-,-,0,release-06.rst
 parasitics-01,measurement,9,-,-,-,-,-,-,-,-,-,-,-,parasitics-01.rst
 release-07,signoff,9,55395,589877,45.56,+0.295,0.000,met,0.000,+0.128,-,-,0,release-07.rst
+compact-01,layout+signoff,9,55305,582340,62.93,+0.455,0.000,met,0.000,+0.128,-,-,0,compact-01.rst
+release-08,signoff,9,55305,582340,62.93,+0.455,0.000,met,0.000,+0.128,-,-,0,release-08.rst

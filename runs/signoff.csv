@@ -18,6 +18,25 @@ demod_lane,setup_slack_ns,0.299304
 demod_lane,synth_cells,47341
 demod_lane,timed_endpoints,44561
 demod_lane,wire_length_um,2.51204e+06
+demod_lane_compact,bench_block_interval_cycles,512
+demod_lane_compact,bench_llr_latency_cycles,1089
+demod_lane_compact,bench_update_lead_cycles,506
+demod_lane_compact,bench_workload_from_ns,122784
+demod_lane_compact,bench_workload_to_ns,225181
+demod_lane_compact,cell_area_um2,582340
+demod_lane_compact,core_area_um2,3.55477e+06
+demod_lane_compact,core_aspect,1.43378
+demod_lane_compact,die_area_um2,3.59695e+06
+demod_lane_compact,excepted_endpoints,346
+demod_lane_compact,exceptions,12
+demod_lane_compact,hold_slack_ns,0.128422
+demod_lane_compact,max_delays_ns,11.1
+demod_lane_compact,period_ns,12.5
+demod_lane_compact,power_mw,133.078
+demod_lane_compact,setup_slack_ns,0.454706
+demod_lane_compact,synth_cells,47349
+demod_lane_compact,timed_endpoints,40487
+demod_lane_compact,wire_length_um,2.39935e+06
 demod_lane_eco1,bench_block_interval_cycles,512
 demod_lane_eco1,bench_llr_latency_cycles,1089
 demod_lane_eco1,bench_update_lead_cycles,506

@@ -6,7 +6,9 @@ block in the frequency domain with 256 coefficients adapted by least mean square
 header's timing offset and a Viterbi-Viterbi carrier estimate, and emits three 5-bit
 log-likelihood ratios per symbol through an asynchronous FIFO. Eight SRAM macros of the kit hold
 the intake buffer, the transforms' two longest delay lines each, the coefficients, two blocks'
-spectra and the symbols awaiting derotation.
+spectra and the symbols awaiting derotation. Release 1.5 adds a compact derivative: the same
+logic and pins on a die 2,268.48 um tall instead of 3,160.64 um, for a spine with a shorter lane
+pitch.
 
 ![Routed layout of v1.4, ECO 2 on v1.3's layout, from the release run of v1.4 (abcee7d, make signoff)](runs/release-07.png)
 
@@ -19,13 +21,60 @@ spectra and the symbols awaiting derotation.
 | v1.2 | `20ee28a` | assertions of the gate, FIFO and reset rules in the RTL, the same netlist and layout as v1.1; testbench style; run records corrected | `SIGNOFF OPEN`: 29 checks pass, mutants open (pending, a `tool:` row); nine measurement checks pass; 134.94 mW | `runs/release-05.rst`: `make signoff JOBS=8` on a clean checkout |
 | v1.3 | `b5ec99a` | ECO on v1.2's routed database: clock-gate test enable from `scan_en`, FIFO words without their own enable, an observation flop on each SRAM port gate, so scan capture sees every gate's enable (FR-8) | ECO: `SIGNOFF PASS`, 30 checks, ten measurement checks pass; base rebuilt: `SIGNOFF OPEN` (mutants, a `tool:` row), nine pass; 134.92 mW. Restated 2026-12-24: **not signed off**, because with each corner's own extraction the lane tree's `shift` insertion is 3.535 ns at ss against 3.5 ns (the measurements above read the flow's typical SPEF) | `runs/release-06.rst`: `make signoff JOBS=8` on a clean checkout |
 | v1.4 | `abcee7d` | ECO 2 on v1.3's routed database: the four scan trunk inverters resized in place, so that the lane tree meets 3.5 ns in `shift`; every project timing figure and timing model at its corner's own extraction | `SIGNOFF PASS`, 30 checks; all 16 measurement checks pass at each corner's own extraction; 134.92 mW | `runs/release-07.rst`: `make signoff JOBS=8` on a clean checkout |
+| v1.5 | `46dd7d1` | the compact derivative: release 1.4's logic (ECO 1's netlist) and pin file laid out by the whole flow on a 1,585.62 x 2,268.48 um die (72% of v1.4's area), with the port registers beside their pins; v1.4 unchanged | compact derivative: `SIGNOFF PASS`, 29 checks; all 17 of its measurement checks pass; 133.08 mW. ECO 2 (v1.4): `SIGNOFF PASS`, its three final DEFs rebuilt to v1.4's | `runs/release-08.rst`: `make signoff JOBS=8` on a clean checkout |
 
 Releases are recorded by commit. v1.0 and v1.1 stay buildable from their commits; each release's
 record (this README, its `runs/release-NN.rst`, the picture and `runs/signoff.csv`) was committed
 after its run and changes no build input. After v1.3's run, the equivalence job against v1.2
 (`tb/equiv_eco1/Makefile`) and a project row of the pending list were added. From v1.4,
-`make signoff` runs ECO 2's sign-off configuration alone; the base's and ECO 1's were last run in
+`make signoff` runs ECO 2's sign-off configuration, and from v1.5 the compact derivative's too; the base's and ECO 1's were last run in
 v1.3's release run, and both layouts now fail the project's clock report (Status).
+
+## Release 1.5: compact derivative
+
+The compact derivative is release 1.4's lane on a shorter die. It carries the netlist of ECO 1's
+synthesis and release 1.4's pin file, and is laid out from that netlist by the whole flow in flow
+variant `compact` (`make compact-final`, `flow/compact/`), with its own sign-off configuration
+(`signoff/demod_lane_compact.toml`, on the locked limits `signoff/demod_lane_compact.limits.toml`)
+and its own views (`views/compact/`). The macro rows, channels and west strip are release 1.4's,
+and the empty band north of the logic is cut away. What the ECOs of releases 1.3 and 1.4 learned
+is built in: the port gates' observation flops with clock buffers, and the scan trunk inverters
+that ECO 2 resized. The sample and soft output registers stand beside their pins, which closes
+review finding FR-5 for the derivative. The plan is in the specification (Floorplan, Compact
+derivative), its review in `doc/design_review.rst` (CR-1 to CR-10), the eight layouts that led to
+it in `runs/compact-01.rst`, and the release record in `runs/release-08.rst`. Release 1.4 stays
+the 2:1 hand-off and stays buildable.
+
+![Routed layout of the compact derivative, from the release run of v1.5 (46dd7d1, make signoff)](runs/release-08.png)
+
+Figures from the release run of v1.5 (`make signoff JOBS=8` on a clean checkout of `46dd7d1`),
+the sign-off's and the project's measurements at each corner's own extraction:
+
+| Target | Requirement | v1.4 (2:1) | v1.5 compact derivative | Status |
+|---|---|---|---|---|
+| die area, width | at most 3,600,000 um2 and 1,585.62 um, west edge the long edge | 5,011,570 um2, 1,585.62 um | 3,596,947 um2 (71.8%), 1,585.62 um, core 1.434:1 | met |
+| utilisation: synthesised / after the scan swap / routed with taps | the derivative's plan: 59 to 64% after the scan swap | 43.9% / 45.56% / - | 61.3% / 62.93% / 65.43% | met |
+| pin file | release 1.4's | - | equal byte for byte (`make compact-pins`) | met |
+| port registers within 150 um of their pins (FR-5) | 66 registers | up to 903.4 um (`s_data[31]`) | at most 52.5 um (`s_data[17]`) | met |
+| lane tree insertion / skew at ss, func / shift | 3.5 / 0.6 ns | 3.382 / 3.406, 0.555 ns | 3.404 / 3.448, 0.543 ns | met, 0.052 ns to spare |
+| lane tree at tt / ff (shift) | 3.5 / 0.6 ns | 1.919 / 0.331, 1.291 / 0.232 ns | 1.905 / 0.287, 1.277 / 0.199 ns | met |
+| clk_fec, pclk trees at ss, shift | 3.0 / 0.5 ns | 2.735, 2.695 ns | 2.687, 2.741 ns; skew at most 0.015 ns | met |
+| clock pin slew at tt (sign-off) | at least 10 ps under 150 ps | 149.82 ps | 132.25 ps | met |
+| setup, func, ss / tt / ff | no negative slack | +0.295 / +2.281 / +3.071 ns | +0.455 / +2.418 / +3.185 ns | met |
+| setup, shift at ss | no negative slack | +17.819 ns | +18.027 ns | met |
+| hold, both modes, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | +0.482 (func), +0.563 (shift) / +0.243 / +0.128 ns | met |
+| hold at tt, project script | at least 0 | +0.249 ns | +0.243 ns | met |
+| SRAM inputs' extra hold at tt / ff (estimate) | 0.1 ns | 0.349 / 0.228 ns | 0.353 / 0.231 ns | met |
+| hold buffers | under 8% of cell area | 1.62% | 1.94% | met |
+| static IR drop per rail (estimate) | 3% | 0.045% | 0.072% (1.29 mV) | met |
+| DRC, LVS, antennas, routing | clean | clean | clean | met |
+| layers | signals met1-met4, grid met4-met5 | as required | as required | met |
+| power at tt, workload (estimate) | at most 139.0 mW | 134.92 mW | 133.08 mW | met |
+| scan flush / capture | 16 chains, every flop / every gate fault | 9,050 flops / 180 of 180 | 9,050 flops / 176 of 176 (88 gate cells) | met |
+
+The derivative has 88 clock gate cells, two fewer than release 1.4, because the tree script copies
+an engine gate by the count and spread of its sinks, and on the derivative's placement two gates
+need one copy fewer; the capture test finds every fault of the 88.
 
 ## Release 1.4
 
@@ -63,14 +112,17 @@ The record is `runs/release-06.rst`; the arrangement of the observation flops' c
 
 ## Status
 
-v1.4 is **signed off**. Its release run (`make signoff JOBS=8` on a clean checkout of `abcee7d`)
-rebuilt v1.2's layout, ECO 1 (v1.3) and ECO 2 on it, and gave `SIGNOFF PASS` with 30 checks on
-ECO 2's configuration (`signoff/demod_lane_eco2.toml`, the layout that is handed off), frozen
-and goals included; all 16 of the project's measurement checks passed on ECO 2, each timing
-script on its corner's own extraction. v1.2 and v1.3 are **not signed off**: in the same run the
-project's clock report failed on both, on the lane tree's insertion in `shift` at ss alone, as
-`make measure-before` requires. Figures below are ECO 2's from that run; those that rest on the
-SRAMs' typical-only models are estimates.
+v1.5's compact derivative and v1.4 are **signed off**. The release run of v1.5 (`make signoff
+JOBS=8` on a clean checkout of `46dd7d1`, `runs/release-08.rst`) rebuilt v1.2's layout, ECO 1
+(v1.3) and ECO 2 on it to v1.4's files, and laid out the compact derivative. ECO 2's
+configuration (`signoff/demod_lane_eco2.toml`, the 2:1 layout that is handed off) gave
+`SIGNOFF PASS` with 30 checks, and the compact derivative's (`signoff/demod_lane_compact.toml`)
+`SIGNOFF PASS` with 29 checks; all 16 of the project's measurement checks passed on ECO 2 and all
+17 on the compact derivative, each timing script on its corner's own extraction. v1.2 and v1.3
+are **not signed off**: in the same run the project's clock report failed on both, on the lane
+tree's insertion in `shift` at ss alone, as `make measure-before` requires. The table below gives
+ECO 2's figures (v1.4, the same in v1.4's release run and v1.5's); the compact derivative's are in
+its section above. Figures that rest on the SRAMs' typical-only models are estimates.
 
 | Target | Requirement | Result (v1.4) | Status |
 |---|---|---|---|
@@ -130,11 +182,14 @@ What is open, and known weaknesses:
   The sign-off's mutant runs leave assertions out by the check's own rule. Five attempts at the
   bar are described in the test plan (Verification, Mutants).
 - The lane tree keeps 0.094 ns of its 3.5 ns insertion in `shift` at ss and 0.045 ns of its
-  0.6 ns skew (ECO 2, each corner's own extraction). The `scan_clk` insertion assumes the
+  0.6 ns skew on ECO 2, and 0.052 ns and 0.057 ns on the compact derivative (each corner's own
+  extraction). The derivative's margin comes from a trim of the tree on the routed database;
+  the locked balance's delay cells come in steps of 0.2 ns and more, so the margin depends on
+  the layout (`runs/compact-01.rst`). The `scan_clk` insertion assumes the
   constraints' `clkbuf_8` driver on the pin; a weaker driver on the chip delays all three trees in
   `shift` (integration notes).
-- The sign-off's clock pin slew at tt is 149.82 ps at `u_soft_fifo.g_word[13]`'s word flops,
-  0.18 ps under its limit, as in v1.3. The SRAM clock pins behind the port gates' long output
+- The sign-off's clock pin slew at tt is 149.82 ps on v1.4 at `u_soft_fifo.g_word[13]`'s word
+  flops, 0.18 ps under its limit, as in v1.3 (132.25 ps on the compact derivative). The SRAM clock pins behind the port gates' long output
   wires see more (a probe with the tt Liberty put `u_spec.u_mem/clk1` at 0.25 to 0.29 ns); the
   sign-off's clocks check passes, and ECO 2 does not touch those nets (review finding ER-8).
 - The reset rule of the port gates (`a_idle_in_reset`) is seen to fail on its mutant in the
@@ -151,8 +206,14 @@ What is open, and known weaknesses:
   the gates act in capture (integration notes).
 - A block whose data slot is held by FIFO backpressure or by CTRL.enable can exceed the 1,100
   cycle latency; this is inherent in backpressure and stated in the interface specification.
-- The sample and soft output registers lie up to 481 um and 436 um from their pins (review
-  finding FR-5); their budgets are met with the margins above.
+- On v1.4 the sample and soft output registers lie up to 903.4 um and 390.1 um from their pins
+  by the project's script (`scripts/port_registers.tcl`; review finding FR-5 gave 481 and 436 um
+  from a trial layout); their budgets are met. The compact derivative holds all 66 within
+  52.5 um.
+- The compact derivative keeps a band of 116 um between the logic's cap and the core's top,
+  5.2% of its core (review finding CR-5); a die cut right above the cap, about 2,160 um tall,
+  was not tried. Each soft FIFO word's flops spread over up to 470 um on its placement, and
+  their clock leaves are split by place (CR-3); keeping each word's flops together was not tried.
 - The timing models' clock-to-output arcs carry no derate (hand-off notes in
   `doc/integration.rst`).
 
@@ -167,6 +228,8 @@ check. v1.2 added assertions only, for the mutant check's survivors, and its net
 file as v1.1's. v1.3 leaves `rtl/` as v1.2's (CI's lock check fails on any edit) and brings its RTL change
 as `eco/rtl.patch`, applied to a copy, for review finding FR-8. v1.4 changes no logic: ECO 2 is a
 layout script on v1.3's routed database, and its netlist is ECO 1's but for four inverter sizes.
+v1.5 changes no logic either: the compact derivative is laid out from ECO 1's netlist, and its
+placed netlist is proved equal to ECO 1's RTL in CI.
 
 ## Documents
 
@@ -185,20 +248,28 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs the model's tests (pytest), the unit benches, the project's runs of the surviving mutants
-(`make mutant-bench`), the sign-off command's lock, design, bench, mutant and coverage checks, the
-ECOs' lock, design and bench checks on the patched copy with its unit benches and mutant runs
-(`eco1-function`, `eco2-function`, `eco1-unit`, `eco1-mutant-bench`), the flow through global
-placement with its early sign-off and floorplan check, and the equivalence of the placed netlist
-to the RTL. `make signoff` rebuilds everything from a clean checkout to GDS, makes both ECOs,
+It runs in five lanes side by side, each part with its log, exit status and time in `build/ci`,
+and fails if any part fails (about 11 minutes on a clean clone). The parts are the model's tests
+(pytest), the unit benches, the project's runs of the surviving mutants (`make mutant-bench`),
+the sign-off command's lock, design, bench and coverage checks (`function-bench`) and its mutant
+check (`function-mutants`), the patched RTL's lock, design and bench checks with its unit benches
+and mutant runs (`eco1-function`, `eco1-unit`, `eco1-mutant-bench`), run once for ECO 1, ECO 2
+and the compact derivative, whose own configurations get the lock and design checks
+(`eco2-function`, `compact-function`), and for both the base and the compact derivative the flow
+through global placement with its floorplan check and early sign-off and the equivalence of the
+placed netlist to its RTL (`place`, `check-floorplan`, `early`, `eqcheck`; `compact-place`,
+`compact-check-floorplan`, `compact-pins`, `compact-early`, `compact-eqcheck`). `make signoff`
+rebuilds everything from a clean checkout to GDS, makes both ECOs and the compact derivative,
 extracts each final layout at ss, tt and ff (`build/parasitics`), writes the views and pictures
-from ECO 2, runs ECO 2's sign-off configuration and the project's measurement scripts on ECO 2
-(`make measure-eco2`), then on v1.2 and v1.3, which must fail on the lane tree's `shift`
-insertion at ss alone (`make measure-before`), and the capture test on v1.2's netlist
-(`make capture-before`). `make measure-bad` and `make measure-eco1-bad` run each measurement on
-its planted bad input. The base's mutant check is on the pending list (`signoff/pending`), so
-the sign-off step of `make test` ends `SIGNOFF PARTIAL` with the mutants open, and
-`make signoff` ends `SIGNOFF PASS` for ECO 2; either fails on any other failed check.
+from ECO 2 and from the compact derivative, runs both sign-off configurations with `--record`, the
+project's measurement scripts on ECO 2 (`make measure-eco2`), then on v1.2 and v1.3, which must
+fail on the lane tree's `shift` insertion at ss alone (`make measure-before`), the capture test on
+v1.2's netlist (`make capture-before`), the measurements on the compact derivative
+(`make measure-compact`), its views check and its pin file comparison. `make measure-bad`,
+`make measure-eco1-bad` and `make measure-compact-bad` run each measurement on its planted bad
+input. The base's mutant check is on the pending list (`signoff/pending`), so the mutant part of
+`make test` ends `SIGNOFF PARTIAL` with the mutants open, and `make signoff` ends `SIGNOFF PASS` for ECO 2 and for the
+compact derivative; each fails on any other failed check.
 
 Three proofs run on their own, outside `make test`: `make -f tb/equiv_v10/Makefile` (the netlist
 against v1.0's RTL, a few minutes), `make -f tb/equiv_eco1/Makefile` (the ECO's netlist against
