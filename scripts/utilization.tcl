@@ -1,5 +1,6 @@
 set script_name utilization
 source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] outline_goals.tcl]
 
 # the core is cut to whole rows and sites, and the netlist moves a little after the core is sized,
 # so the figure may lie up to a point from 45%.
@@ -87,26 +88,11 @@ if {$outline eq "base"} {
   }
 } else {
   # goals of the limits file as figure, bound and value
-  set goals {}
   if {[catch {open $limits_file} file]} {
     measure_fail $script_name "can't read $limits_file"
   }
-  set table ""
-  set figure ""
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*\[} $line]} {
-      set table [string trim $line]
-      set figure ""
-    } elseif {$table ne {[[goal]]}} {
-      continue
-    } elseif {[regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> name]} {
-      set figure $name
-    } elseif {$figure ne "" && [regexp {^\s*(min|max)\s*=\s*(\S+)\s*$} $line -> bound value] &&
-              [string is double -strict $value]} {
-      dict set goals $figure $bound $value
-    }
-  }
   close $file
+  set goals [outline_goals $limits_file]
 
   set figures [list die_area_um2 max [expr {$die_w * $die_h}] "die area    %9.0f um2" \
                     die_width_um max $die_w "die width   %9.2f um" \
