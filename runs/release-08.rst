@@ -141,7 +141,8 @@ script finds 65 of the 66 beyond 150 um, up to 903.4 um (``s_data[31]``) and 390
 Scan: 16 chains of 9,050 flops flush on the routed netlist, and the capture test finds all 176
 gate-enable faults of the derivative's 88 clock gate cells with 64 patterns. Release 1.4 has 90
 gate cells (180 faults): the tree script copies an engine gate by the count and spread of its
-sinks, and on the derivative's placement two gates need one copy fewer.
+sinks, and on the derivative's placement two gates need one copy fewer (``u_gate_derot`` and
+``u_gate_ffi_c`` have two copies in release 1.4's final DEF and one in the derivative's).
 
 Other figures, compact derivative against release 1.4:
 

@@ -74,7 +74,7 @@ the sign-off's and the project's measurements at each corner's own extraction:
 
 The derivative has 88 clock gate cells, two fewer than release 1.4, because the tree script copies
 an engine gate by the count and spread of its sinks, and on the derivative's placement two gates
-need one copy fewer; the capture test finds every fault of the 88.
+need one copy fewer (`u_gate_derot` and `u_gate_ffi_c` have two copies in v1.4's final DEF and one in the derivative's); the capture test finds every fault of the 88.
 
 ## Release 1.4
 
