@@ -262,4 +262,81 @@ The trees, their limits and the measurements are those of release 1.4, in both m
 corner on each corner's own extraction, with the clock pin slew held at least 10 ps under the
 sign-off's 150 ps at tt.
 
+85 MHz speed grade
+~~~~~~~~~~~~~~~~~~
+
+The 85 MHz grade (release 1.6) is the compact derivative for a spine whose ADC runs at
+680 MS/s. ``clk_lane`` is that clock divided by eight, 85 MHz (11.764 ns), with a setup
+uncertainty of 0.353 ns, 3% of the period as at 80 MHz. ``clk_fec``, ``pclk`` and ``scan_clk``,
+the modes, ports, port budgets, crossing bounds and tree limits are release 1.5's. The port
+budgets stay absolute, as the spine gives them, so the time that the lane keeps for a port path
+shrinks by the whole 0.736 ns.
+
+The grade carries ECO 1's RTL with the testbench's cycle behaviour unchanged: the first soft
+word of a data slot at D + 827, the coefficient read and write offsets, the 512-cycle interval
+and at most 1,100 cycles of latency all count in ``clk_lane`` cycles, so the block rate rises
+with the clock, by 85/80. It is synthesised afresh against its own SDC, which equals the lane's
+but for ``clk_lane``'s period and setup uncertainty, and laid out by the whole flow (flow
+variant ``85mhz``) on the compact derivative's outline, with its pin file, grid, macro rows and
+scripts. A path that placement, sizing, the tree and useful skew cannot close is fixed by moving
+logic across existing registers without adding a cycle. The testbench's collision planner is
+generalised for the grade's ratio of ``clk_lane`` to ``pclk`` without changing what it checks.
+
+.. list-table:: Time for each path class at ss (``func``)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path class
+     - Budget
+     - 80 MHz
+     - 85 MHz
+   * - ``clk_lane`` register to register
+     - period less setup uncertainty
+     - 12.125 ns
+     - 11.411 ns
+   * - SRAM read, from the falling edge to the flop at the pins
+     - half period less setup uncertainty
+     - 5.875 ns
+     - 5.529 ns
+   * - Sample input (``s_valid``, ``s_data``) to its register
+     - period less 5.0 ns, from the mean arrival, less uncertainty
+     - 7.125 ns
+     - 6.411 ns
+   * - ``s_ready`` register to pin
+     - period less 5.0 ns, from the mean arrival, less uncertainty
+     - 7.125 ns
+     - 6.411 ns
+   * - Crossings between the functional clocks, reset pins
+     - 11.1 ns, clock latency ignored
+     - 11.1 ns
+     - 11.1 ns
+   * - Test ports in ``func``
+     - 10.0 ns from the mean arrival
+     - held by case analysis
+     - held by case analysis
+   * - ``clk_fec`` (soft output) and ``pclk`` (APB) paths
+     - unchanged clocks and budgets
+     - as release 1.5
+     - as release 1.5
+
+Each figure still loses the 5% late and early derates, the cell's setup time and the tree's
+skew between launch and capture. The test ports carry no path in ``func``: ``test_mode`` and
+``scan_en`` are held at 0 by case analysis, ``scan_out`` is gated by ``test_mode`` and so is
+constant, and ``scan_in`` has the 11.1 ns bound of an asynchronous input. Their 10 ns budget
+would leave 1.411 ns at 85 MHz, against 2.125 ns at 80 MHz. In ``shift`` every tree runs from
+``scan_clk`` at 50 ns, which the grade does not change.
+
+The release 1.5 layout at 80 MHz has +0.455 ns of setup at ss, so at 11.764 ns its worst path
+would miss by about 0.26 ns. The limits and targets that change or are added:
+
+- Power: the workload at tt at most 147.6 mW (release 1.1's 139.0 mW goal at 85/80 of the
+  clock). The IR-drop analysis counts 6.375 mW a macro, 6 mW at 80 MHz scaled by the clock.
+- Port paths: besides every port register of the sample input and the soft output, every cell
+  on such a port's path stands within 150 um of its pin (review finding CR-6).
+- The trees keep their limits in both modes at every corner on each corner's own extraction:
+  ``clk_lane`` 3.5 ns and 0.6 ns, ``clk_fec`` and ``pclk`` 3.0 ns and 0.5 ns. Useful skew may
+  move a register's clock only within them. The clock pin slew stays at least 10 ps under the
+  sign-off's 150 ps at tt, hold buffers under 8% of the cell area, and the SRAM inputs keep
+  their extra 0.1 ns of hold at tt and ff.
+
 .. include:: spec/verification.rst
