@@ -97,8 +97,12 @@ The SPEFs are copies of the project's own extraction of the routed layout
 (``build/parasitics``), made with OpenRCX, the kit's rule files
 (``rules.openrcx.sky130A.max.calibre`` and the like) and the cut resistances of the kit's
 nominal technology LEF. This is the extraction that the sign-off makes, so the models carry the
-same wire delays as the sign-off's timing. The platform's typical rules, which the layout flow
-uses, give the lane tree about 0.1 ns less insertion at ss and are not used for any view.
+same wire delays as the sign-off's timing. ``scripts/extract_corner.tcl`` makes it for each
+final layout, and its files equal the sign-off's parasitics but for the date line
+(``runs/parasitics-01.rst``). From release 1.4 every timing figure of the project's scripts is
+taken at its corner's own extraction in the same way. The platform's typical rules, which the
+layout flow uses, give the lane tree about 0.1 ns less insertion at ss and are not used for any
+view.
 
 ``make check-views`` also holds each view against the layout it was written from. The LEF must
 match the die and the pin file. Each timing model is compared with flat timing of the routed
@@ -280,6 +284,18 @@ its clocks at that point. The lane tree is held to the distributor's insertion o
 that reason. The Liberty views carry each tree's measured insertion, and the spine balances
 its own trees against them.
 
+The margins are small. On release 1.4 the lane tree keeps 0.094 ns of its 3.5 ns insertion in
+``shift`` at ss and 0.045 ns of its 0.6 ns skew, and on the compact derivative 0.052 ns and
+0.057 ns, each at its corner's own extraction. The derivative's margin comes from a trim of the
+tree on the routed database. The locked balance's delay cells come in steps of 0.2 ns and more,
+so the margin depends on the layout (``runs/compact-01.rst``).
+
+The sign-off's clock pin slew at tt is 149.82 ps on release 1.4, at the word flops of
+``u_soft_fifo.g_word[13]``, which is 0.18 ps under its limit as in release 1.3. The compact
+derivative has 132.25 ps. The SRAM clock pins behind the port gates' long output wires see
+more. A probe with the tt Liberty put ``u_spec.u_mem/clk1`` at 0.25 to 0.29 ns. The sign-off's
+clocks check passes, and ECO 2 does not touch those nets (review finding ER-8).
+
 The macros hang on the register tree of ``clk_lane``, not on a separate macro tree. Eight
 clock gates (``sky130_fd_sc_hd__sdlclkp``) below the lane's root stop the engines between
 slots, one for each engine and one more for each transform's second macro row. Since v1.1, 64
@@ -292,8 +308,9 @@ follows its enable, and each of the seven port gates also clocks an observation 
 ``test_mode`` or ``scan_en`` was 1. The chip's capture patterns must therefore model the gates'
 latches (``sky130_fd_sc_hd__sdlclkp``) and the macros' read data as unknown. The layout copies a gate whose sinks are many or
 widely spread, and each copy drives a part of them. The specification's clock structure section
-lists every gate, its sinks and when it is open. The gates change no port: the proof against
-v1.0 is in the test plan (Equivalence to release 1.0).
+lists every gate, its sinks and when it is open. The review of the gates is in
+``doc/design_review.rst`` (FR-6 to FR-10), and the tree's trials in ``runs/cts-05.rst``. The
+gates change no port: the proof against v1.0 is in the test plan (Equivalence to release 1.0).
 
 Scan clocking
 ~~~~~~~~~~~~~
@@ -391,6 +408,12 @@ pads to the block's met5 pins, adds to it, so the chip's grid is held to what th
 budget leaves after the block's share. The block's drop is measured with its supply fed at
 its met5 pins. The sign-off measures both; the figures are in the Sign-off section below.
 
+The workload's power at tt was 154.42 mW in v1.0 and 134.94 mW in v1.1, after the clock gates
+of the power recovery. By class, from OpenROAD's ``report_power`` with the workload's activity,
+the flip-flops fell from 38.0 to 30.1 mW, the SRAM macros from 27.3 to 20.1 mW, the clock tree
+from 23.5 to 19.6 mW and the other logic from 17.1 to 16.5 mW. The figures by class and unit
+are in ``runs/power-01.rst`` (v1.0) and ``runs/power-02.rst`` (v1.1).
+
 SRAM models
 -----------
 
@@ -423,7 +446,13 @@ Known limitations
   and latency.
 * The block holds 47,880 to 57,417 standard cells at synthesis in v1.0, for ``IQ_W`` from 9 to
   12, and 47,341 in v1.1 at ``IQ_W`` = 9, against the planned 40,000 (run records synth-01 and
-  release-04).
+  release-04). The trial synthesis of v1.0 (``make synth IQ_W=N``) gave 47,880 cells at
+  ``IQ_W`` = 9, 50,298 at 10, 54,624 at 11 and 57,417 at 12. ECO 1's netlist, which releases 1.3
+  to 1.5 carry, has 47,349. ``IQ_W`` = 9 comes nearest 40,000 cells and is still 18% over. The
+  count is stated, and no function was cut or padded to move it.
+* On release 1.4 the sample and soft output registers lie up to 903.4 um and 390.1 um from their
+  pins by ``scripts/port_registers.tcl`` (review finding FR-5 gave 481 um and 436 um from a trial
+  layout). Their port budgets are met. The compact derivative holds all 66 within 52.5 um.
 * The carrier phase unwrap slips at low Es/N0, below 5 dB for OQPSK and below 11 dB for 8PSK.
   An OQPSK slip loses the rest of its segment.
 * The timing offset is specified for ``abs(tau)`` of 16 samples at most.
@@ -506,6 +535,98 @@ Limitations for the hand-off:
 * The timing models' clock-to-output arcs carry no derate. The chip applies its own 5% to them as
   to any cell.
 
+Open items
+~~~~~~~~~~
+
+The base configuration's mutant check is on the pending list (``signoff/pending``) with a
+``tool:`` row. On v1.2's RTL the sign-off's check catches 25 of 30 mutants over all modules
+(83.3%, against a bar of 85%) and 18 of 20 in control logic. The project's own runs of the
+survivors bring this to 28 of 30 and 19 of 20. On the ECO's patched RTL, which releases 1.3 to
+1.5 carry, the check catches 26 of 30 (86.7%) and 19 of 20 (95%) and passes, because mutant 8 is
+now caught and mutants 25 and 99 are set aside by the check's own analysis. All five survivors
+on v1.2 change no port by the test plan's analysis. The check replaces such a mutant by an
+equivalence proof, and on this design each proof stops undecided at its CPU limit of 17 to
+20 s, which ``patience = 10`` did not raise. Two new runs on 2026-12-24, the second after the
+release run of v1.4, gave the same verdicts. The evidence for each survivor is as follows.
+
+* Mutant 3 is proved equal by the project's own proof (``tb/mutant_proofs``).
+* Mutants 1, 24, 25 and 26 change no port by analysis, and the project's equivalence checker is
+  undecided on them at 600 s.
+* Mutants 1, 24 and 25 are reported by the RTL's assertions in the project's own runs
+  (``make mutant-bench`` and, on the patched copy, ``make eco1-mutant-bench``, both in
+  ``make test``). The sign-off's mutant runs leave assertions out by the check's own rule.
+
+Five attempts at the bar are described in the test plan (Verification, Mutants).
+
+Notes on the other checks:
+
+* The sign-off's rtl check (RTL against the synthesised netlist) passes with a note. 1,078 of
+  its 27,699 compare points, in ``u_carrier``'s accumulators among others, rest on 20,000 random
+  cycles rather than a proof.
+* The project's equivalence to v1.0 takes as golden v1.0's RTL with v1.1's soft FIFO, whose own
+  proofs against v1.0's FIFO and its RTL carry that step (test plan, Equivalence to release
+  1.0). Glitches on clocks and resets are not looked for, and the gates' timing is the
+  sign-off's.
+* The reset rule of the port gates (``a_idle_in_reset``) is seen to fail on its mutant in the
+  top-level run ``reset_lane``, which drops ``rst_n`` while the intake reads its buffer (3 ns
+  after edge D_5 + 2), and in the intake unit bench.
+* FR-8 is closed in v1.3. The capture test detects all 180 gate-enable faults on the ECO's
+  netlist and none on v1.2's. The chip's capture patterns must model the gates' latches, since
+  the gates act in capture (see Clocks).
+
+Releases
+--------
+
+The RTL was frozen at commit 9e23db1 for v1.0, after the first full sign-off and the release
+run had been run on it. The power recovery of v1.1 changed its logic for the clock gates alone, each
+commit naming the power report lines that called for it, and nothing changed at the ports. The
+proof against 9e23db1 is ``make -f tb/equiv_v10/Makefile``. From v1.1 an RTL change again needs
+a reason from a sign-off report, a review finding or a failing test, and CI also runs the
+coverage check. v1.2 added assertions only, for the mutant check's survivors, and its netlist is
+the same file as v1.1's. v1.3 leaves ``rtl/`` as v1.2's (CI's lock check fails on any edit) and
+brings its RTL change as ``eco/rtl.patch``, applied to a copy, for review finding FR-8. v1.4
+changes no logic. ECO 2 is a layout script on v1.3's routed database, and its netlist is ECO 1's
+but for four inverter sizes. v1.5 changes no logic either. The compact derivative is laid out
+from ECO 1's netlist, and its placed netlist is proved equal to ECO 1's RTL in CI.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 closes review finding FR-8, that no scan test can see a clock gate's enable, as an
+ECO on release 1.2's routed database (review table, FR-8 and ER-1 to ER-4). Every gate's test
+enable becomes ``scan_en``, the soft FIFO words lose their own write enable, and each SRAM port
+gate gets an observation flop. The RTL change is ``eco/rtl.patch`` and the test change
+``eco/tests.patch``, both applied to a copy by ``make eco1-final``. The layout change is
+``eco/layout.tcl`` on release 1.2's routed database. The sign-off configuration is
+``signoff/demod_lane_eco1.toml``, with a frozen table against release 1.2 and the ECO's own
+goals. The hand-off views of release 1.3 were the ECO's (renewed at b5ec99a). The arrangement
+of the observation flops' clocks is in ``runs/eco1-02.rst``, and the release record is
+``runs/release-06.rst``.
+
+Releases 1.2 and 1.3 are not signed off. At each corner's own extraction the lane tree's
+insertion in ``shift`` at ss is 3.507 ns on release 1.2 and 3.535 ns on release 1.3, against
+3.5 ns. The figures of the release run of v1.3 read the flow's typical SPEF. In the release
+runs of v1.4 and v1.5 the project's clock report fails on both layouts on that figure alone, as
+``make measure-before`` requires.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 puts every timing figure of the project's scripts, and every hand-off timing model,
+on its corner's own extraction (see Hand-off). ECO 2 then closes the lane tree's ``shift``
+insertion at ss on v1.3's routed database. The two inverters beside the ``scan_clk`` pin that
+start the ``clk_fec`` and ``pclk`` scan trunks loaded the pin with 77 fF of its 114 fF. With the
+four trunk inverters resized in place (``clkinv_16`` to ``clkinv_8`` and ``clkinv_4``), all three
+trees arrive earlier in ``shift`` (the lane tree by 0.129 ns, ``pclk`` by 0.128 ns and
+``clk_fec`` by 0.082 ns), with no cell added or moved and every slack as in v1.3. The layout
+script is ``eco2/layout.tcl`` and the sign-off configuration ``signoff/demod_lane_eco2.toml``.
+The plan, its review (ER-5 to ER-10) and the layout's figures are in ``runs/eco2-01.rst``, and
+the release record is ``runs/release-07.rst``. The hand-off views in ``views/`` are ECO 2's.
+
+From v1.4 ``make signoff`` runs ECO 2's sign-off configuration, and from v1.5 the compact
+derivative's as well. The base's and ECO 1's configurations were last run in the release run
+of v1.3.
+
 Compact derivative
 ------------------
 
@@ -513,6 +634,23 @@ The compact derivative (release 1.5) is release 1.4's lane on a shorter die. It 
 netlist (ECO 1's synthesis), laid out again by the whole flow, and keeps the ports, pin file,
 clocks, modes and port budgets of release 1.4. The chip integrates it as release 1.4 except for
 the outline, the lane pitch and the timing models.
+
+The derivative is laid out by the whole flow in flow variant ``compact`` (``make compact-final``,
+``flow/compact/``), with its own sign-off configuration (``signoff/demod_lane_compact.toml``, on
+the locked limits ``signoff/demod_lane_compact.limits.toml``) and its own views
+(``views/compact/``). The macro rows, channels and west strip are release 1.4's, and the empty
+band north of the logic is cut away. What the ECOs of releases 1.3 and 1.4 learned is built in.
+The port gates' observation flops have their clock buffers, and the scan trunk inverters have
+the sizes that ECO 2 gave them. The sample and soft output registers stand beside their pins,
+which closes review finding FR-5 for the derivative. The plan is in the specification
+(Floorplan, Compact derivative), its review in ``doc/design_review.rst`` (CR-1 to CR-10), the
+eight layouts that led to it in ``runs/compact-01.rst`` and the release record in
+``runs/release-08.rst``. Release 1.4 stays the 2:1 hand-off and stays buildable.
+
+The derivative keeps a band of 116 um between the logic's cap and the core's top, 5.2% of its
+core (review finding CR-5). A die cut right above the cap, about 2,160 um tall, was not tried.
+Each soft FIFO word's flops spread over up to 470 um on its placement, and their clock leaves
+are split by place (CR-3). Keeping each word's flops together was not tried.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -736,3 +874,49 @@ the header bits (``s_data[21]`` to ``s_data[26]`` and ``s_data[28]`` to ``s_data
 longer drive the header logic directly. Their models agree with flat timing within 5.5 ps in
 setup and 1.4 ps in hold (release 1.4: 8.7 ps and 5.8 ps). At ``s_data[21]``, whose slew at the
 port is 0.043 ns, both give a setup constraint of 1.223 ns.
+
+Builds and checks
+-----------------
+
+``make test`` is the test command that CI runs on every landing. It runs in five lanes side by
+side, each part with its log, exit status and time in ``build/ci``, and fails if any part fails
+(about 11 minutes on a clean clone). Its parts are these:
+
+* the model's tests (pytest), the unit benches and the project's runs of the surviving mutants
+  (``make mutant-bench``)
+* the sign-off command's lock, design, bench and coverage checks (``function-bench``) and its
+  mutant check (``function-mutants``)
+* the patched RTL's lock, design and bench checks with its unit benches and mutant runs
+  (``eco1-function``, ``eco1-unit``, ``eco1-mutant-bench``), run once for ECO 1, ECO 2 and the
+  compact derivative, whose own configurations get the lock and design checks
+  (``eco2-function``, ``compact-function``)
+* for both the base and the compact derivative, the flow through global placement with its
+  floorplan check and early sign-off and the equivalence of the placed netlist to its RTL
+  (``place``, ``check-floorplan``, ``early``, ``eqcheck``, and ``compact-place``,
+  ``compact-check-floorplan``, ``compact-pins``, ``compact-early``, ``compact-eqcheck``)
+
+``make signoff`` rebuilds everything from a clean checkout to GDS and makes both ECOs and the
+compact derivative. It extracts each final layout at ss, tt and ff (``build/parasitics``),
+writes the views and pictures from ECO 2 and from the compact derivative, and runs both
+sign-off configurations with ``--record``. It then runs the project's measurement scripts on
+ECO 2 (``make measure-eco2``) and on v1.2 and v1.3, which must fail on the lane tree's ``shift``
+insertion at ss alone (``make measure-before``), the capture test on v1.2's netlist
+(``make capture-before``), the measurements on the compact derivative
+(``make measure-compact``), its views check and its pin file comparison. ``make measure-bad``,
+``make measure-eco1-bad`` and ``make measure-compact-bad`` run each measurement on its planted
+bad input.
+
+The base's mutant check is on the pending list (``signoff/pending``), so the mutant part of
+``make test`` ends SIGNOFF PARTIAL with the mutants open, and ``make signoff`` ends SIGNOFF PASS
+for ECO 2 and for the compact derivative. Each fails on any other failed check.
+
+Three proofs run on their own, outside ``make test``:
+
+* ``make -f tb/equiv_v10/Makefile``, the netlist against v1.0's RTL, in a few minutes
+* ``make -f tb/equiv_eco1/Makefile``, the ECO's netlist against v1.2's RTL, in two minutes with
+  its control, once the ECO is synthesised
+* ``make -f tb/mutant_proofs/Makefile``, the surviving mutants, where ``open`` tries the
+  unsettled ones again for up to 20 minutes each
+
+``build/`` is where every result goes. It may be a link to a folder elsewhere, and stages are
+redone when the content of their inputs changes.

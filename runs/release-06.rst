@@ -183,6 +183,11 @@ of ``u_sym``'s port 1 gate, its observation flop and the macro's new clock buffe
 with the gate's output net and the new macro clock net (``tools/eco1_image.tcl`` in
 ``openroad -gui``), both written by ``make eco1-image`` in this run.
 
+.. figure:: release-06-close.png
+
+   ECO cells at ``u_sym``'s port 1 gate: the gate, its observation flop and the macro's new
+   clock buffer, highlighted (release run of release 1.3)
+
 Open
 ----
 
@@ -190,3 +195,7 @@ Open
 - With the sign-off's own parasitics the lane tree's insertion in ``shift`` is 3.507 ns on release
   1.2 and 3.535 ns on the ECO (limit 3.5 ns); the project's clock report, which reads the flow's
   one final SPEF at every corner, gives 3.381 and 3.439 ns (``runs/eco1-02.rst``).
+
+After this run, the project's proof against release 1.2 (``tb/equiv_eco1/Makefile``) and a
+project row of the pending list for the lane tree's ``shift`` insertion were added. Release 1.4
+closed that row (``runs/release-07.rst``).

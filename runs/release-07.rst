@@ -187,6 +187,16 @@ x 0 to 60 um and y 1,030 to 1,280 um, with the four resized inverters and the fi
 pins highlighted (``tools/eco1_image.tcl`` in ``openroad -gui``), both written by
 ``make eco2-image`` in this run.
 
+.. figure:: release-07.png
+
+   Routed layout of release 1.4, ECO 2 on release 1.3's layout (release run of release 1.4,
+   abcee7d, ``make signoff``)
+
+.. figure:: release-07-close.png
+
+   The strip by the ``scan_clk`` pin with the four resized scan trunk inverters and the nets on
+   their pins highlighted (release run of release 1.4)
+
 Not run, and open
 -----------------
 

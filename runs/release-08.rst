@@ -161,6 +161,9 @@ Other figures, compact derivative against release 1.4:
    * - hold, ``func``, ss / tt / ff
      - +0.562 / +0.249 / +0.128 ns
      - +0.482 / +0.243 / +0.128 ns
+   * - hold, ``shift``, ss
+     - +0.562 ns
+     - +0.563 ns
    * - hold at tt (project) / SRAM input margin at tt and ff (estimate)
      - +0.249 / 0.349 and 0.228 ns
      - +0.243 / 0.353 and 0.231 ns
