@@ -9,6 +9,7 @@ LAYOUT_DEF_base = $(RESULTS)/6_final.def
 LAYOUT_DEF_eco1 = $(ECO_RESULTS)/6_final.def
 LAYOUT_DEF_eco2 = $(ECO2_RESULTS)/6_final.def
 LAYOUT_DEF_compact = $(CMP_RESULTS)/6_final.def
+LAYOUT_DEF_85mhz = $(GR_RESULTS)/6_final.def
 
 EXTRACT_INPUTS := $(addprefix $(CURDIR)/scripts/,extract_corner.tcl read_layout.tcl) \
                   $(foreach m,$(RC_MODELS),$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(m).calibre) \
@@ -33,7 +34,7 @@ $(PARASITICS)/$(1)/%.spef: $(STAMPS)/parasitics-$(1).sha
 .PHONY: parasitics-$(1)
 parasitics-$(1): $(call spefs,$(1))
 endef
-$(foreach layout,base eco1 eco2 compact,$(eval $(call extraction,$(layout))))
+$(foreach layout,base eco1 eco2 compact 85mhz,$(eval $(call extraction,$(layout))))
 
 # the project's measurements, each timing session on its corner's own extraction
 measure_spefs = SPEF_SS=$(PARASITICS)/$(1)/max.spef SPEF_TT=$(PARASITICS)/$(1)/nom.spef SPEF_FF=$(PARASITICS)/$(1)/min.spef
@@ -42,7 +43,7 @@ measure_spefs = SPEF_SS=$(PARASITICS)/$(1)/max.spef SPEF_TT=$(PARASITICS)/$(1)/n
 # on that layout. It is the bad input of every layout's clock report.
 BAD_CLOCK = BAD_CLOCK_LAYOUT=$(ECO_RESULTS)/6_final.def BAD_CLOCK_SPEF=$(PARASITICS)/eco1/max.spef
 
-.PHONY: measure measure-bad measure-eco1 measure-eco1-bad measure-eco2 measure-compact measure-compact-bad
+.PHONY: measure measure-bad measure-eco1 measure-eco1-bad measure-eco2 measure-compact measure-compact-bad measure-85mhz measure-85mhz-bad
 measure: $(call spefs,base)
 	RESULTS=$(RESULTS) OUTLINE=base $(call measure_spefs,base) OUT=build/measure JOBS=3 bash scripts/measure.sh
 
@@ -62,11 +63,21 @@ measure-eco2: $(call spefs,eco2)
 	RESULTS=$(ECO2_RESULTS) FLOORPLAN=$(RESULTS)/2_floorplan.def OUTLINE=base $(call measure_spefs,eco2) \
 	  OUT=build/measure_eco2 JOBS=3 CAPTURE=1 bash scripts/measure.sh
 
-# the compact derivative on its own floorplan, with its outline's targets and the port registers
+# the compact derivative on its own floorplan, with its outline's targets and the port registers;
+# the rule on the cells of the port paths is the 85 MHz grade's (review finding CR-6)
 measure-compact: $(call spefs,compact)
-	RESULTS=$(CMP_RESULTS) FLOORPLAN=$(CMP_RESULTS)/2_floorplan.def OUTLINE=compact $(call measure_spefs,compact) \
+	RESULTS=$(CMP_RESULTS) FLOORPLAN=$(CMP_RESULTS)/2_floorplan.def OUTLINE=compact PORT_PATHS=0 $(call measure_spefs,compact) \
 	  OUT=build/measure_compact JOBS=3 CAPTURE=1 bash scripts/measure.sh
 
 measure-compact-bad: $(call spefs,compact) $(PARASITICS)/eco1/max.spef
-	RESULTS=$(CMP_RESULTS) FLOORPLAN=$(CMP_RESULTS)/2_floorplan.def OUTLINE=compact $(call measure_spefs,compact) $(BAD_CLOCK) \
+	RESULTS=$(CMP_RESULTS) FLOORPLAN=$(CMP_RESULTS)/2_floorplan.def OUTLINE=compact PORT_PATHS=0 $(call measure_spefs,compact) $(BAD_CLOCK) \
 	  OUT=build/measure_compact JOBS=3 CAPTURE=1 bash scripts/measure.sh --bad
+
+# the 85 MHz grade on the compact outline, timed on its own SDC
+measure-85mhz: $(call spefs,85mhz)
+	RESULTS=$(GR_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC=$(GR_SDC) $(call measure_spefs,85mhz) \
+	  OUT=build/measure_85mhz JOBS=3 CAPTURE=1 bash scripts/measure.sh
+
+measure-85mhz-bad: $(call spefs,85mhz) $(PARASITICS)/eco1/max.spef
+	RESULTS=$(GR_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC=$(GR_SDC) $(call measure_spefs,85mhz) $(BAD_CLOCK) \
+	  OUT=build/measure_85mhz JOBS=3 CAPTURE=1 bash scripts/measure.sh --bad

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: RESULTS=DIR OUTLINE=base|compact OUT=DIR SPEF_SS=FILE SPEF_TT=FILE SPEF_FF=FILE scripts/measure.sh [--bad]
+# usage: RESULTS=DIR OUTLINE=base|compact OUT=DIR SPEF_SS=FILE SPEF_TT=FILE SPEF_FF=FILE [SDC=FILE] scripts/measure.sh [--bad]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -106,6 +106,16 @@ else
       '^port_registers: FAIL .*\(m_valid, u_soft_fifo\.m_valid'
   fi
 
+  # the cell that drives m_valid's pin moved 0.5 mm east and 0.5 mm north
+  if [ "$outline" = compact ] && [ "${PORT_PATHS:-1}" = 1 ]; then
+    driver=$(awk '$1 == "-" && $2 == "m_valid" && $3 == "(" { for (i = 3; i < NF; i++) if ($i == "(" && $(i + 1) != "PIN" && $(i + 2) ~ /^[XY]$/) { print $(i + 1); exit } }' "$layout")
+    awk -v name="$driver" '$1 == "-" && $2 == name {
+           for (i = 1; i < NF - 2; i++) if ($i == "PLACED" || $i == "FIXED") { $(i + 2) += 500000; $(i + 3) += 500000 } }
+         { print }' "$layout" > "$faults/layout_port_path_moved.def"
+    add port_paths "LAYOUT=$faults/layout_port_path_moved.def $(tcl port_registers)" \
+      "^port_registers: FAIL .* path cells beyond .*\\(m_valid, $driver "
+  fi
+
   # gates renamed as hold buffers
   sed -E 's/(^|[ (])_([0-9]+)_( |$)/\1hold9\2\3/g' "$layout" > "$faults/layout_holds.def"
   add hold_buffer_share "LAYOUT=$faults/layout_holds.def $(tcl hold_buffer_share)" \
@@ -123,7 +133,7 @@ else
     '^  lane +ss .* INSERTION MISSED'
 
   # early paths four times faster
-  cp constraints/demod_lane.sdc "$faults/early_quarter.sdc"
+  cp "${SDC:-constraints/demod_lane.sdc}" "$faults/early_quarter.sdc"
   echo "set_timing_derate -early 0.25" >> "$faults/early_quarter.sdc"
   add hold_tt_func "LAYOUT=$layout MODE=func $(corner tt) SDC=$faults/early_quarter.sdc $(tcl hold_tt)" \
     'hold_tt: FAIL \(func\) worst hold slack -'

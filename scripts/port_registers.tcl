@@ -27,6 +27,18 @@ if {![string is double -strict $limit] || $limit <= 0} {
 }
 set port_dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# The floorplan check reads a placed layout, before the flow brings the path cells to their pins,
+# so a caller that sources this file measures the registers alone unless it sets port_paths to 1.
+if {![info exists port_paths]} {
+  set port_paths $standalone
+  if {[info exists ::env(PORT_PATHS)] && $::env(PORT_PATHS) ne ""} {
+    set port_paths $::env(PORT_PATHS)
+  }
+}
+if {$port_paths ni {0 1}} {
+  port_fail "PORT_PATHS '$port_paths' is not 0 or 1"
+}
+
 # interface ports
 # s_valid and m_ready feed logic, so only the others have a port register.
 set registered [list s_ready m_valid]
@@ -91,6 +103,52 @@ proc port_writer {net parity depth} {
     return {}
   }
   return {}
+}
+
+# Every buffer, delay cell and inverter that a port reaches through such cells is on its path, on
+# every branch. s_valid and m_ready, which have no port register, add the gates that read those
+# nets and the repeaters behind the gates. Registers and macro pins end a path.
+proc port_fanout {net depth seen_name} {
+  upvar $seen_name seen
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} continue
+    set left [expr {[port_repeater $inst] ne "" ? $depth : $depth - 1}]
+    set name [$inst getName]
+    if {$left < 0 || ([info exists seen($name)] && $seen($name) >= $left)} continue
+    if {![info exists seen($name)]} {
+      lappend found $inst
+    }
+    set seen($name) $left
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend found {*}[port_fanout [$out getNet] $left seen]
+      }
+    }
+  }
+  return $found
+}
+
+proc port_fanin {net} {
+  set found {}
+  while {$net ne "NULL" && [llength $found] < 64} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "" || [port_repeater $driver] eq ""} break
+    lappend found $driver
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $found
 }
 
 # registers and distances, south to north
@@ -164,10 +222,55 @@ if {$measured == 0 && [llength $faults] == 0} {
   port_fail "no port registers found"
 }
 
+# path cells and distances, from each cell's centre
+set path_rows {}
+set path_missed {}
+set path_count 0
+set path_farthest {}
+if {$port_paths} {
+  foreach entry [lsort -real -index 3 $ports] {
+    lassign $entry name bterm pin_x pin_y
+    set net [$bterm getNet]
+    set cells {}
+    if {$net ne "NULL"} {
+      if {[$bterm getIoType] eq "INPUT"} {
+        array unset port_seen
+        set cells [port_fanout $net [expr {$name in {s_valid m_ready} ? 1 : 0}] port_seen]
+      } else {
+        set cells [port_fanin $net]
+      }
+    }
+    set worst {}
+    foreach inst $cells {
+      if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        port_fail "[$inst getName] is not placed"
+      }
+      set box [$inst getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) +
+                           abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)) / $port_dbu}]
+      set cell "[$inst getName] ([regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}])"
+      incr path_count
+      if {$distance > $limit} {
+        lappend path_missed [list $name $cell $distance]
+      }
+      if {$worst eq {} || $distance > [lindex $worst 1]} {
+        set worst [list $cell $distance]
+      }
+      if {$path_farthest eq {} || $distance > [lindex $path_farthest 2]} {
+        set path_farthest [list $name $cell $distance]
+      }
+    }
+    lappend path_rows [list $name [llength $cells] {*}$worst]
+  }
+  if {$path_count == 0} {
+    port_fail "no cells on the port paths"
+  }
+}
+
 # table
 if {$standalone} {
   puts "$script_name: layout [file tail $layout], limit [format %.1f $limit] um"
-  puts "  distance is Manhattan, from the pin's centre to the register's D or Q pin"
+  puts "  distance is Manhattan, from the pin's centre to the register's D or Q pin and to each path cell's centre"
   puts [format "  %-12s %-50s %10s" port register "distance"]
   foreach row $rows {
     lassign $row name register distance
@@ -177,13 +280,31 @@ if {$standalone} {
       puts [format "  %-12s %-50s %7.1f um%s" $name $register $distance [expr {$distance > $limit ? "  MISSED" : ""}]]
     }
   }
+  if {$port_paths} {
+    puts "  path cells: every repeater on the port's net, and for s_valid and m_ready the gates that read it"
+    puts [format "  %-12s %5s  %-50s %10s" port cells "farthest cell" distance]
+    foreach row $path_rows {
+      lassign $row name count cell distance
+      if {$count == 0} {
+        puts [format "  %-12s %5d" $name 0]
+      } else {
+        puts [format "  %-12s %5d  %-50s %7.1f um%s" $name $count $cell $distance [expr {$distance > $limit ? "  MISSED" : ""}]]
+      }
+    }
+    foreach missed [lsort -real -decreasing -index 2 $path_missed] {
+      lassign $missed name cell distance
+      puts [format "  beyond the limit: %-12s %-50s %7.1f um" $name $cell $distance]
+    }
+  } else {
+    puts "  path cells not measured (PORT_PATHS=0)"
+  }
   foreach fault $faults {
     puts "$script_name: $fault"
   }
 }
 
 # verdict
-set port_ok [expr {$far == 0 && [llength $faults] == 0}]
+set port_ok [expr {$far == 0 && [llength $path_missed] == 0 && [llength $faults] == 0}]
 set parts $faults
 if {$measured} {
   if {$far} {
@@ -192,6 +313,15 @@ if {$measured} {
     set summary [format "%d %s within %.1f um" $measured [expr {$measured == 1 ? "port register" : "port registers"}] $limit]
   }
   lappend parts [format "%s, farthest %.1f um (%s, %s)" $summary [lindex $farthest 2] [lindex $farthest 0] [lindex $farthest 1]]
+}
+if {!$port_paths} {
+  lappend parts "path cells not measured"
+} elseif {[llength $path_missed]} {
+  lappend parts [format "%d of %d path cells beyond %.1f um, farthest %.1f um (%s, %s)" [llength $path_missed] $path_count \
+    $limit [lindex $path_farthest 2] [lindex $path_farthest 0] [lindex $path_farthest 1]]
+} else {
+  lappend parts [format "%d path cells within %.1f um, farthest %.1f um (%s, %s)" $path_count $limit \
+    [lindex $path_farthest 2] [lindex $path_farthest 0] [lindex $path_farthest 1]]
 }
 set port_text [join $parts "; "]
 if {!$standalone} {
