@@ -33,3 +33,31 @@ compact-ci-place: $(CMP_RESULTS)/3_place.odb
 
 compact-ci-flow: compact-ci-place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) compact-eqcheck
+
+# the 85 MHz grade in CI: its own lock, design and bench checks (its clk_lane period differs), and
+# its flow through global placement with the floorplan check, the pin file, the early sign-off and
+# the equivalence of the placed netlist to its patched RTL
+.PHONY: 85mhz-function 85mhz-check-floorplan 85mhz-early 85mhz-eqcheck
+85mhz-function: 85mhz-tree
+	$(SIGNOFF) run $(GR_CONFIG) --only lock,design,bench --out build/signoff/85mhz_function -j $(JOBS)
+
+85mhz-check-floorplan: $(GR_RESULTS)/3_place.odb
+	@mkdir -p $(GR_LOGS)
+	CHECK_OUTLINE=compact CHECK_DEF=$(GR_RESULTS)/3_place.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=$(GR_DIR)/config.mk \
+	CHECK_ROUTE=$(CURDIR)/flow/fastroute.tcl \
+	CHECK_SYNTH_AREA=$$(awk '$$NF == "cells" {print $$2; exit}' $(GR_SYN)/cell_usage.txt) \
+	openroad -exit $(CURDIR)/scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan|Error)' | tee $(GR_LOGS)/check_floorplan.txt
+	@grep -q '^check_floorplan: all checks passed' $(GR_LOGS)/check_floorplan.txt
+
+85mhz-early: $(GR_RESULTS)/3_place.odb
+	$(SIGNOFF) run $(GR_CONFIG) --early $(GR_RESULTS)/3_place.def --out build/signoff/85mhz_early -j $(EARLY_JOBS)
+
+GR_EQ := $(shell mkdir -p $(FB) && cd $(FB) && pwd -P)/eqcheck_85mhz
+$(GR_EQ)/in/net.v: $(GR_RESULTS)/3_place.odb
+	$(call eq_netlist,$(GR_RESULTS)/3_place.v)
+
+$(GR_EQ)/in/ref.v: $(GR_SYN)/demod_lane.v
+	$(call eq_reference,$(GR_EQ),$(GR_RTL))
+
+85mhz-eqcheck: $(GR_EQ)/in/net.v $(GR_EQ)/in/ref.v
+	$(call eq_prove,$(GR_EQ),$(GR_SYN)/stages)
