@@ -15,7 +15,7 @@ JOBS    ?= 8
 # The comments give each lane's threads as measured. The sign-off command reserves up to four cores
 # for each bench build, but a build is one compiler process, so it needs -j 8 for two builds at once.
 CI_OUT   := build/ci
-CI_LANES := mutants function flow bench eco
+CI_LANES := mutants function flow bench eco grade
 
 # one bench build, then the mutant runs on four threads
 CI_LANE_mutants  := function-mutants
@@ -40,6 +40,10 @@ CI_LANE_eco  := compact-place compact-check-floorplan compact-pins compact-early
                 compact-function eco1-function
 CI_KNOBS_eco := FLOW_NUM_CORES=4 EARLY_JOBS=4 JOBS=2
 
+# the 85 MHz grade through global placement on four threads, then its own bench run at its period
+CI_LANE_grade  := 85mhz-place 85mhz-check-floorplan 85mhz-pins 85mhz-early 85mhz-eqcheck 85mhz-function
+CI_KNOBS_grade := FLOW_NUM_CORES=4 EARLY_JOBS=4 JOBS=2
+
 # lanes at a time: 1 runs them one after another, to time each part alone
 CI_LANE_JOBS = $(words $(CI_LANES))
 
@@ -47,7 +51,7 @@ CI_PARTS = $(foreach lane,$(CI_LANES),$(addsuffix :$(lane),$(CI_LANE_$(lane))))
 
 test:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory eco1-tree kit > $(CI_OUT)/prepare.log 2>&1 || { tail -20 $(CI_OUT)/prepare.log; exit 1; }
+	@$(MAKE) --no-print-directory eco1-tree 85mhz-tree kit > $(CI_OUT)/prepare.log 2>&1 || { tail -20 $(CI_OUT)/prepare.log; exit 1; }
 	@$(MAKE) --no-print-directory -j $(CI_LANE_JOBS) $(addprefix ci-lane-,$(CI_LANES))
 	@failed=0; \
 	printf '%-24s %-9s %-8s %7s %7s\n' part lane verdict wall/s cpu/s; \
@@ -67,7 +71,7 @@ test:
 ci-lane-%:
 	@for part in $(CI_LANE_$*); do \
 	  TIMEFORMAT='%R %U %S'; \
-	  { time $(MAKE) --no-print-directory -j1 -o $(STAMPS)/eco1-tree.sha -o $(STAMPS)/kit.sha $(CI_KNOBS_$*) $$part \
+	  { time $(MAKE) --no-print-directory -j1 -o $(STAMPS)/eco1-tree.sha -o $(STAMPS)/85mhz-tree.sha -o $(STAMPS)/kit.sha $(CI_KNOBS_$*) $$part \
 	      > $(CI_OUT)/$$part.log 2>&1; } 2> $(CI_OUT)/$$part.time; \
 	  rc=$$?; echo $$rc > $(CI_OUT)/$$part.rc; \
 	  printf '%-5s %-24s %5.0f s  (lane $*)\n' $$([ $$rc = 0 ] && echo pass || echo FAIL) $$part $$(cut -d' ' -f1 $(CI_OUT)/$$part.time); \
@@ -112,6 +116,7 @@ include tools/views.mk
 include tools/eco1.mk
 include tools/eco2.mk
 include tools/compact.mk
+include tools/grade.mk
 include tools/ci.mk
 
 # release: the layout of release 1.2, ECO 1 (release 1.3) on it and ECO 2 (release 1.4) on that,
@@ -119,14 +124,19 @@ include tools/ci.mk
 # measurements on each layout at each corner's own parasitics. Releases 1.2 and 1.3 miss the lane
 # tree's shift insertion at ss by that measure, so their measurements must fail on exactly that
 # check and pass every other. Beside them the compact derivative (release 1.5) is laid out from
-# ECO 1's netlist, with its views, pictures, sign-off and record, and its measurements. Every
-# step runs to the end, and the target fails if any fails.
+# ECO 1's netlist, with its views, pictures, sign-off and record, and its measurements, and so is
+# the 85 MHz grade (release 1.6) from its own synthesis. Every step runs to the end, and the target
+# fails if any fails.
 SIGNOFF_ECO2_OUT    := build/signoff/demod_lane_eco2
 SIGNOFF_COMPACT_OUT := build/signoff/demod_lane_compact
-signoff: final eco1-final eco2-final views eco2-image compact-final views-compact compact-image
+SIGNOFF_GRADE_OUT   := build/signoff/demod_lane_85mhz
+signoff: final eco1-final eco2-final views eco2-image compact-final views-compact compact-image \
+         85mhz-final views-85mhz 85mhz-image
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_ECO2_OUT) | tee build/signoff_eco2.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(SIGNOFF) run $(CMP_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_COMPACT_OUT) | tee build/signoff_compact.log; \
+	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	$(SIGNOFF) run $(GR_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_GRADE_OUT) | tee build/signoff_85mhz.log; \
 	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
 	$(MAKE) --no-print-directory measure-eco2 || status=1; \
 	$(MAKE) --no-print-directory measure-before || status=1; \
@@ -134,6 +144,9 @@ signoff: final eco1-final eco2-final views eco2-image compact-final views-compac
 	$(MAKE) --no-print-directory measure-compact || status=1; \
 	$(MAKE) --no-print-directory check-views-compact || status=1; \
 	$(MAKE) --no-print-directory compact-pins || status=1; \
+	$(MAKE) --no-print-directory measure-85mhz || status=1; \
+	$(MAKE) --no-print-directory check-views-85mhz || status=1; \
+	$(MAKE) --no-print-directory 85mhz-pins || status=1; \
 	exit $$status
 
 include measure.mk
@@ -166,4 +179,4 @@ capture-before:
 	else echo "capture-before: FAIL (exit $$status, expected 1)"; exit 1; fi
 
 clean:
-	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/demod_lane_eco2 build/eco1 build/views build/parasitics build/signoff build/measure build/measure_eco1 build/unit build/measure_eco2 build/measure_compact build/views_compact build/demod_lane_compact
+	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/demod_lane_eco2 build/eco1 build/views build/parasitics build/signoff build/measure build/measure_eco1 build/unit build/measure_eco2 build/measure_compact build/views_compact build/demod_lane_compact build/85mhz build/measure_85mhz build/views_85mhz build/demod_lane_85mhz

@@ -875,6 +875,56 @@ longer drive the header logic directly. Their models agree with flat timing with
 setup and 1.4 ps in hold (release 1.4: 8.7 ps and 5.8 ps). At ``s_data[21]``, whose slew at the
 port is 0.043 ns, both give a setup constraint of 1.223 ns.
 
+85 MHz speed grade
+------------------
+
+The 85 MHz grade (release 1.6) is the compact derivative for a spine whose ADC runs at 680 MS/s,
+so ``clk_lane`` runs at 85 MHz (11.764 ns). It has the compact derivative's outline, pin file,
+grid, ports, modes and port budgets, and the same RTL (ECO 1's), synthesised again against its
+own SDC and laid out afresh (``make 85mhz-final``, flow variant ``85mhz``, ``flow/85mhz/``). Its
+sign-off configuration is ``signoff/demod_lane_85mhz.toml`` on the locked limits
+``signoff/demod_lane_85mhz.limits.toml``, and its views are in ``views/85mhz/``. The plan is in
+the specification (Floorplan, 85 MHz speed grade), the layouts that led to it in
+``runs/85mhz-02.rst``, the bench's change for the faster clock in ``runs/85mhz-01.rst`` and the
+release record in ``runs/release-09.rst``.
+
+The chip changes the following for the grade against the compact derivative:
+
+.. list-table:: What the chip changes for the 85 MHz grade
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change
+   * - Clock
+     - ``clk_lane`` at 11.764 ns (the ADC clock divided by eight), with 0.353 ns of setup
+       uncertainty; ``clk_fec``, ``pclk`` and ``scan_clk`` unchanged
+   * - Constraints
+     - ``constraints/demod_lane_85mhz.sdc``, which differs from the lane's SDC in those two
+       lines only; the port budgets stay absolute, so the lane keeps 0.736 ns less for each
+       ``clk_lane`` port path
+   * - Timing models
+     - ``views/85mhz/demod_lane.MODE.CORNER.lib``, with the grade's SPEF for each corner
+   * - Abstract and pins
+     - ``views/85mhz/demod_lane.lef``; the pin file equals release 1.4's and the compact
+       derivative's byte for byte
+   * - Power
+     - the workload at tt draws more at the faster clock (release record); each SRAM is
+       budgeted 6.375 mW in the IR-drop analysis, 6 mW at 80 MHz scaled by the clock
+   * - Block rate
+     - a block every 512 ``clk_lane`` cycles, so 85/80 of the compact derivative's rate; the
+       latency of 1,100 cycles is 12.94 us
+
+Every cell on a sample-input or soft-output port path stands within 150 um of its pin, besides
+the port registers (review finding CR-6), so those ports' timing depends less on the lane's
+placement than in release 1.5.
+
+The testbench runs at the grade's period with one change to its stimulus, in
+``85mhz/tests.patch``. At 11.764 ns no phase of a free-running 40 ns ``pclk`` lets the
+coefficient collision test reach two exact collisions in one block, whose distance the schedule
+fixes, so the testbench lengthens one ``pclk`` low phase between them. No ``pclk`` period is
+shorter than 40 ns, and no check or expected value changes.
+
 Builds and checks
 -----------------
 
