@@ -20,3 +20,16 @@ gds = "build/demod_lane_85mhz/final/demod_lane.gds"
 [[goal]]
 figure = "power_mw"
 max = 147.6
+
+# hand-off views kept in the repository (make views-85mhz-commit)
+[[rebuilt]]
+committed = "views/85mhz/demod_lane.lef"
+built = "build/views_85mhz/demod_lane.lef"
+
+[[rebuilt]]
+committed = "views/85mhz/demod_lane.*.lib"
+built = "build/views_85mhz/demod_lane.*.lib"
+
+[[rebuilt]]
+committed = "views/85mhz/demod_lane.pins.csv"
+built = "build/views_85mhz/demod_lane.pins.csv"
