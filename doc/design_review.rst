@@ -7,8 +7,8 @@ DR-11 came from the first round on the architecture. Findings SR-1 to SR-5 came 
 round on the same plan, after the first round's fixes. LR-1 came from the first simulations,
 FR-1 to FR-5 from a review of the floorplan change that closed DR-10 and DR-11, and FR-6 to
 FR-10 from a review of the clock gates of release 1.1 and from their unit bench. ER-1 to ER-10
-came from the reviews of the two ECOs, and CR-1 to CR-10 from the review of the compact
-derivative. Each row gives the failing case, its
+came from the reviews of the two ECOs, CR-1 to CR-10 from the review of the compact
+derivative, and GR-1 to GR-13 from the review of the 85 MHz grade. Each row gives the failing case, its
 severity, the fix as built and the bench run or flow result that shows it closed. The runs are
 those of the top-level testbench (see the test plan in the specification) unless a flow stage
 is named.
@@ -600,3 +600,114 @@ limits (at most 2.79 ns and 0.11 ns), no setup or hold violation at any corner o
 chains covering all 9,050 flops with two lockup latches, hold buffers at 1.7 to 1.9% of cell area,
 and the ECO 2 trunk sizes in place. It did not run DRC, LVS, antennas, the sign-off, the bench,
 IR with a workload or the router's congestion reports.
+
+Release 1.6, 85 MHz grade
+-------------------------
+
+A fresh reviewer read the requirements, the plan, the grade's plan in the specification and the
+bench patch, and probed the compact derivative's layout and the grade's layouts as they were
+built (three of them: layouts 1, 6 and 7 of ``runs/85mhz-02.rst``) with its own extraction and
+timing. Figures are the reviewer's own, at ss in ``func`` unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - GR-1
+     - The plan's "+0.455 ns at 80 MHz, so about 0.26 ns short" mixes path classes: the 80 MHz
+       worst path is a soft output on the unchanged ``clk_fec``. The compact derivative's worst
+       ``clk_lane`` register path goes from +0.627 to -0.087 ns at 11.764 ns.
+     - Note
+     - The specification gives the compact layout's slack by path class at both periods.
+     - The project's path-class probe, in the release record.
+   * - GR-2
+     - The soft output moves with the layout although its clock does not: +0.050 ns on
+       ``m_data[6]`` in layout 1, whose repair buffers stood 274 um from the pin.
+     - Minor
+     - The port path step keeps those cells at the pin; the soft output is timed on every
+       layout by the sign-off.
+     - Sign-off slack of the release run, soft output in the path-class table.
+   * - GR-3
+     - CR-6 failed in layout 1 (45 of 68 port paths with a cell beyond 150 um, worst 504 um);
+       the plan did not say how the flow keeps repair cells at the pins.
+     - Minor
+     - ``flow/85mhz/port_paths.tcl`` after the tree's repair and on the routed database; the
+       specification says so.
+     - ``port_registers`` in ``make measure-85mhz`` (farthest path cell 117.9 um).
+   * - GR-4
+     - CR-6 was not defined for ``s_valid`` and ``m_ready``, which feed logic; their fan-out
+       reaches 605 um (``s_valid``) and 465 um (``m_ready``).
+     - Minor
+     - The rule covers their repeaters and the gates that read them, not the logic behind;
+       the specification states it, and the deeper cone is a listed limitation.
+     - ``port_registers``, whose table lists both ports.
+   * - GR-5
+     - Useful skew has no room: the lane tree keeps 0.05 to 0.08 ns of skew margin, and the plan
+       did not say whether the limits are measured with derates.
+     - Minor
+     - No useful skew is used. The specification says that the limits are measured with the
+       SDC's derates, as the project's clock report does.
+     - ``clock_report`` in ``make measure-85mhz`` (3.433/3.454 ns, 0.547 ns at ss).
+   * - GR-6
+     - Clock pin slew at tt of 165 ps (layout 1) and 146.9 ps (layout 6) at the port
+       registers' leaf.
+     - Minor
+     - The routed-database step resizes the slowed hub or the leaf (layout 7).
+     - The sign-off's clocks check and the release record (at most 120.4 ps at registers).
+   * - GR-7
+     - The bench patch also edits the copy's ``tb/demod_lane_tb.sv``, whose ``pclk`` can then
+       lengthen one low phase, at 12.5 ns too; the plan called it a planner change.
+     - Minor
+     - The specification, the integration notes and ``runs/85mhz-01.rst`` name both files and
+       say that ``pclk``'s phase can move.
+     - Bench runs at both periods in ``runs/85mhz-01.rst``.
+   * - GR-8
+     - The lengthening needs up to about 100 ns before its setup edge; D2 has 28 ns to spare at
+       11.764 ns if D1 takes its 14 ``pclk`` cycles.
+     - Note
+     - None: a miss stops the run with "due before the bench can start it".
+     - The bench's ``coef_apb`` run at 11.764 ns.
+   * - GR-9
+     - ``tb/run_bench.sh`` passes ``+period_ns=12.5``, so a grade run through it would run at
+       80 MHz.
+     - Minor
+     - None needed: the grade's bench is the sign-off's, which passes the period of the
+       grade's ``design.json``.
+     - The sign-off's ``coef_apb`` log: "run coef_apb, clk_lane 11.764 ns".
+   * - GR-10
+     - The plan says port paths shrink by 0.736 ns; its own table gives 0.714 ns, since the
+       uncertainty falls with the period.
+     - Note
+     - Sentence corrected.
+     - 
+   * - GR-11
+     - The grade's synthesised netlist equals the compact derivative's byte for byte: the
+       synthesis does not react to the period.
+     - Note
+     - The specification says so; every part of the closure is the layout's.
+     - ``build/85mhz/synth`` against ``build/eco1/synth`` (same md5).
+   * - GR-12
+     - 147.6 mW is 139.0 mW at 85/80 rounded down; a default-activity probe rose 5.3% with the
+       clock, not 6.25%, because ``clk_fec``, ``pclk`` and leakage do not scale.
+     - Note
+     - None.
+     - The sign-off's power goal.
+   * - GR-13
+     - The bench recovers D from the first soft beat only while one ``clk_fec`` period is shorter
+       than a lane cycle: 0.65 ns of margin at 11.764 ns.
+     - Note
+     - None for this grade; a lane clock above 90 MHz would need a bench change.
+     - The bench's ``stalls`` run.
+
+The reviewer also found the locked planner failing at 11.764 ns as stated; the same aimed lane
+edges, bins and registers in the locked and patched planners at both periods; all twelve bench
+runs passing at both periods with the same figures (512, 1,089, 506); on layout 7 setup at
++0.435 ns overall, the half-cycle SRAM reads at +2.796 ns, crossings at least +2.884 ns against
+the 11.1 ns bound, hold +0.119 ns at ff and +0.235 ns at tt, hold buffers at 2.27% of cell area,
+every port register within 60.3 um, and the budget table's figures correct. It did not check
+workload power, IR drop, DRC, LVS, antennas, equivalence or the gate-level bench.

@@ -922,8 +922,9 @@ placement than in release 1.5.
 The testbench runs at the grade's period with one change to its stimulus, in
 ``85mhz/tests.patch``. At 11.764 ns no phase of a free-running 40 ns ``pclk`` lets the
 coefficient collision test reach two exact collisions in one block, whose distance the schedule
-fixes, so the testbench lengthens one ``pclk`` low phase between them. No ``pclk`` period is
-shorter than 40 ns, and no check or expected value changes.
+fixes, so the grade's copy of the collision planner (``tb/collision_phases.svh``) aims each on
+its own and its clock generator (``tb/demod_lane_tb.sv``) lengthens one ``pclk`` low phase between
+them. No ``pclk`` period is shorter than 40 ns, and no check or expected value changes.
 
 Builds and checks
 -----------------

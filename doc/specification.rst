@@ -269,8 +269,9 @@ The 85 MHz grade (release 1.6) is the compact derivative for a spine whose ADC r
 680 MS/s. ``clk_lane`` is that clock divided by eight, 85 MHz (11.764 ns), with a setup
 uncertainty of 0.353 ns, 3% of the period as at 80 MHz. ``clk_fec``, ``pclk`` and ``scan_clk``,
 the modes, ports, port budgets, crossing bounds and tree limits are release 1.5's. The port
-budgets stay absolute, as the spine gives them, so the time that the lane keeps for a port path
-shrinks by the whole 0.736 ns.
+budgets stay absolute, as the spine gives them, so the time that the lane keeps for a
+``clk_lane`` port path shrinks by 0.714 ns, the period's 0.736 ns less the uncertainty's
+0.022 ns.
 
 The grade carries ECO 1's RTL with the testbench's cycle behaviour unchanged: the first soft
 word of a data slot at D + 827, the coefficient read and write offsets, the 512-cycle interval
@@ -278,9 +279,17 @@ and at most 1,100 cycles of latency all count in ``clk_lane`` cycles, so the blo
 with the clock, by 85/80. It is synthesised afresh against its own SDC, which equals the lane's
 but for ``clk_lane``'s period and setup uncertainty, and laid out by the whole flow (flow
 variant ``85mhz``) on the compact derivative's outline, with its pin file, grid, macro rows and
-scripts. A path that placement, sizing, the tree and useful skew cannot close is fixed by moving
-logic across existing registers without adding a cycle. The testbench's collision planner is
-generalised for the grade's ratio of ``clk_lane`` to ``pclk`` without changing what it checks.
+scripts. The synthesis gives the compact derivative's netlist byte for byte, because it does
+not map by the period, so the closure is the layout's. A path that placement, sizing and the
+tree cannot close is fixed by moving logic across existing registers without adding a cycle.
+No useful skew is used: the lane tree's limits leave it about 0.05 ns.
+
+The testbench runs at the grade's period with one change. At 11.764 ns no phase of a
+free-running 40 ns ``pclk`` lets the coefficient collision test reach two exact collisions in
+one block, whose distance the schedule fixes, so its planner (``tb/collision_phases.svh``) aims
+each collision on its own, and the clock generator of ``tb/demod_lane_tb.sv`` can lengthen one
+``pclk`` low phase between them. ``pclk``'s phase against ``clk_lane`` then moves, as between
+unrelated clocks, at 12.5 ns too. No period gets shorter than 40 ns, and no check changes.
 
 .. list-table:: Time for each path class at ss (``func``)
    :header-rows: 1
@@ -326,16 +335,24 @@ constant, and ``scan_in`` has the 11.1 ns bound of an asynchronous input. Their 
 would leave 1.411 ns at 85 MHz, against 2.125 ns at 80 MHz. In ``shift`` every tree runs from
 ``scan_clk`` at 50 ns, which the grade does not change.
 
-The release 1.5 layout at 80 MHz has +0.455 ns of setup at ss, so at 11.764 ns its worst path
-would miss by about 0.26 ns. The limits and targets that change or are added:
+Release 1.5's layout at 80 MHz has +0.455 ns of setup at ss, on a soft output whose clock the
+grade does not change. Timed at 11.764 ns, its ``clk_lane`` paths lose 0.714 ns each: the worst
+register path goes from +0.624 to -0.090 ns, the sample input from +0.956 to +0.242 ns and
+``s_ready`` from +1.968 to +1.254 ns, and the half-cycle SRAM reads keep +2.635 ns. The limits
+and targets that change or are added:
 
 - Power: the workload at tt at most 147.6 mW (release 1.1's 139.0 mW goal at 85/80 of the
   clock). The IR-drop analysis counts 6.375 mW a macro, 6 mW at 80 MHz scaled by the clock.
 - Port paths: besides every port register of the sample input and the soft output, every cell
-  on such a port's path stands within 150 um of its pin (review finding CR-6).
-- The trees keep their limits in both modes at every corner on each corner's own extraction:
-  ``clk_lane`` 3.5 ns and 0.6 ns, ``clk_fec`` and ``pclk`` 3.0 ns and 0.5 ns. Useful skew may
-  move a register's clock only within them. The clock pin slew stays at least 10 ps under the
+  on such a port's path stands within 150 um of its pin (review finding CR-6). The path is each
+  buffer, delay cell and inverter between the pin and its register, and for ``s_valid`` and
+  ``m_ready``, which feed logic, their repeaters and the gates that read them; the logic behind
+  those gates is the intake's and the FIFO's and is not bounded. The flow moves every such cell
+  that stands over 120 um from its pin to the pin's side after the tree's repair and again on
+  the routed database, and repairs hold after each move.
+- The trees keep their limits in both modes at every corner on each corner's own extraction,
+  with the SDC's derates: ``clk_lane`` 3.5 ns and 0.6 ns, ``clk_fec`` and ``pclk`` 3.0 ns and
+  0.5 ns. The clock pin slew stays at least 10 ps under the
   sign-off's 150 ps at tt, hold buffers under 8% of the cell area, and the SRAM inputs keep
   their extra 0.1 ns of hold at tt and ff.
 
