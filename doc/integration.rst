@@ -457,6 +457,15 @@ Known limitations
   An OQPSK slip loses the rest of its segment.
 * The timing offset is specified for ``abs(tau)`` of 16 samples at most.
 * Only ``func`` and ``shift`` are timed. A capture cycle on ``scan_clk`` is not constrained.
+* On release 1.5 the cells on the port paths (besides the port registers) stand up to 424.7 um
+  from their pins, 91 of 215 beyond 150 um (review finding CR-6); the 85 MHz grade holds every
+  one within 117.9 um. For ``s_valid`` and ``m_ready`` the rule reaches the gates that read
+  them; the logic behind those gates reaches 605 um and 465 um from the pins on the grade
+  (review finding GR-4).
+* The 85 MHz grade's lane tree keeps 0.067 ns (``func``) and 0.046 ns (``shift``) of its 3.5 ns
+  insertion at ss, and 0.053 ns of its 0.6 ns skew. Its global routing ends with 2,579 tracks
+  over the adjusted capacity on 1,951 gcell edges, all with free tracks, against 1,039 on the
+  compact derivative, and detailed routing ends clean.
 
 Sign-off
 --------
@@ -929,9 +938,9 @@ them. No ``pclk`` period is shorter than 40 ns, and no check or expected value c
 Builds and checks
 -----------------
 
-``make test`` is the test command that CI runs on every landing. It runs in five lanes side by
+``make test`` is the test command that CI runs on every landing. It runs in six lanes side by
 side, each part with its log, exit status and time in ``build/ci``, and fails if any part fails
-(about 11 minutes on a clean clone). Its parts are these:
+(about 10 minutes on a clean clone). Its parts are these:
 
 * the model's tests (pytest), the unit benches and the project's runs of the surviving mutants
   (``make mutant-bench``)
@@ -945,21 +954,25 @@ side, each part with its log, exit status and time in ``build/ci``, and fails if
   floorplan check and early sign-off and the equivalence of the placed netlist to its RTL
   (``place``, ``check-floorplan``, ``early``, ``eqcheck``, and ``compact-place``,
   ``compact-check-floorplan``, ``compact-pins``, ``compact-early``, ``compact-eqcheck``)
+* for the 85 MHz grade, the same through global placement (``85mhz-place``,
+  ``85mhz-check-floorplan``, ``85mhz-pins``, ``85mhz-early``, ``85mhz-eqcheck``), and its own
+  lock, design and bench checks at its period (``85mhz-function``)
 
-``make signoff`` rebuilds everything from a clean checkout to GDS and makes both ECOs and the
-compact derivative. It extracts each final layout at ss, tt and ff (``build/parasitics``),
-writes the views and pictures from ECO 2 and from the compact derivative, and runs both
-sign-off configurations with ``--record``. It then runs the project's measurement scripts on
+``make signoff`` rebuilds everything from a clean checkout to GDS and makes both ECOs, the
+compact derivative and the 85 MHz grade. It extracts each final layout at ss, tt and ff
+(``build/parasitics``), writes the views and pictures from ECO 2, the compact derivative and the
+grade, and runs their three sign-off configurations with ``--record``. It then runs the project's measurement scripts on
 ECO 2 (``make measure-eco2``) and on v1.2 and v1.3, which must fail on the lane tree's ``shift``
 insertion at ss alone (``make measure-before``), the capture test on v1.2's netlist
 (``make capture-before``), the measurements on the compact derivative
-(``make measure-compact``), its views check and its pin file comparison. ``make measure-bad``,
-``make measure-eco1-bad`` and ``make measure-compact-bad`` run each measurement on its planted
-bad input.
+(``make measure-compact``), its views check and its pin file comparison, and the same for the
+grade (``make measure-85mhz``, ``check-views-85mhz``, ``85mhz-pins``). ``make measure-bad``,
+``make measure-eco1-bad``, ``make measure-compact-bad`` and ``make measure-85mhz-bad`` run each
+measurement on its planted bad input.
 
 The base's mutant check is on the pending list (``signoff/pending``), so the mutant part of
 ``make test`` ends SIGNOFF PARTIAL with the mutants open, and ``make signoff`` ends SIGNOFF PASS
-for ECO 2 and for the compact derivative. Each fails on any other failed check.
+for ECO 2, the compact derivative and the 85 MHz grade. Each fails on any other failed check.
 
 Three proofs run on their own, outside ``make test``:
 

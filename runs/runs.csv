@@ -27,3 +27,6 @@ parasitics-01,measurement,9,-,-,-,-,-,-,-,-,-,-,-,parasitics-01.rst
 release-07,signoff,9,55395,589877,45.56,+0.295,0.000,met,0.000,+0.128,-,-,0,release-07.rst
 compact-01,layout+signoff,9,55305,582340,62.93,+0.455,0.000,met,0.000,+0.128,-,-,0,compact-01.rst
 release-08,signoff,9,55305,582340,62.93,+0.455,0.000,met,0.000,+0.128,-,-,0,release-08.rst
+85mhz-01,bench,9,-,-,-,-,-,-,-,-,-,-,-,85mhz-01.rst
+85mhz-02,layout+signoff,9,55325,597537,62.93,+0.967,0.000,+0.431,0.000,+0.118,2579,-,0,85mhz-02.rst
+release-09,signoff,9,55325,597537,62.93,+0.967,0.000,+0.431,0.000,+0.118,-,-,0,release-09.rst

@@ -18,6 +18,25 @@ demod_lane,setup_slack_ns,0.299304
 demod_lane,synth_cells,47341
 demod_lane,timed_endpoints,44561
 demod_lane,wire_length_um,2.51204e+06
+demod_lane_85mhz,bench_block_interval_cycles,512
+demod_lane_85mhz,bench_llr_latency_cycles,1089
+demod_lane_85mhz,bench_update_lead_cycles,506
+demod_lane_85mhz,bench_workload_from_ns,121706
+demod_lane_85mhz,bench_workload_to_ns,218080
+demod_lane_85mhz,cell_area_um2,597537
+demod_lane_85mhz,core_area_um2,3.55477e+06
+demod_lane_85mhz,core_aspect,1.43378
+demod_lane_85mhz,die_area_um2,3.59695e+06
+demod_lane_85mhz,excepted_endpoints,334
+demod_lane_85mhz,exceptions,12
+demod_lane_85mhz,hold_slack_ns,0.118439
+demod_lane_85mhz,max_delays_ns,11.1
+demod_lane_85mhz,period_ns,11.764
+demod_lane_85mhz,power_mw,143.27
+demod_lane_85mhz,setup_slack_ns,0.430705
+demod_lane_85mhz,synth_cells,47349
+demod_lane_85mhz,timed_endpoints,40483
+demod_lane_85mhz,wire_length_um,2.3036e+06
 demod_lane_compact,bench_block_interval_cycles,512
 demod_lane_compact,bench_llr_latency_cycles,1089
 demod_lane_compact,bench_update_lead_cycles,506

@@ -8,50 +8,54 @@ log-likelihood ratios per symbol through an asynchronous FIFO. Eight SRAM macros
 the intake buffer, the transforms' two longest delay lines each, the coefficients, two blocks'
 spectra and the symbols awaiting derotation. Release 1.5 adds a compact derivative: the same
 logic and pins on a die 2,268.48 um tall instead of 3,160.64 um, for a spine with a shorter lane
-pitch.
+pitch. Release 1.6 adds an 85 MHz speed grade of the compact derivative (`clk_lane` at
+11.764 ns, for a 680 MS/s ADC), synthesised and laid out afresh on the same outline and pins.
 
-![Routed layout of the compact derivative, from the release run of v1.5 (46dd7d1, make signoff)](runs/release-08.png)
+![Routed layout of the 85 MHz grade, from the release run of v1.6 (b11deff, make signoff)](runs/release-09.png)
 
 ## Targets and results
 
-v1.4 (ECO 2 on v1.3's layout) is the 2:1 hand-off and v1.5 the compact derivative, both signed
-off. The figures come from the release run of v1.5 (`make signoff JOBS=8` on a clean checkout of
-`46dd7d1`, [runs/release-08.rst](runs/release-08.rst)), and v1.4's are the same in its own
-(`abcee7d`, [runs/release-07.rst](runs/release-07.rst)). Timing is at each corner's own
-extraction, and figures that rest on the SRAMs' typical-only models are estimates. The limits
-are v1.4's and v1.5's. Every target is met but the cell count, which is stated.
+v1.4 (ECO 2 on v1.3's layout) is the 2:1 hand-off, v1.5 the compact derivative and v1.6 its
+85 MHz grade, all three signed off. v1.6's figures come from its release run (`make signoff
+JOBS=8` on a clean checkout of `b11deff`, [runs/release-09.rst](runs/release-09.rst)), v1.5's from
+the release run of v1.5 (`46dd7d1`, [runs/release-08.rst](runs/release-08.rst)), and v1.4's are
+the same in its own (`abcee7d`, [runs/release-07.rst](runs/release-07.rst)). Timing is at each
+corner's own extraction, and figures that rest on the SRAMs' typical-only models are estimates.
+The limits are v1.4's and v1.5's; v1.6 has v1.5's with `clk_lane` at 11.764 ns, every port path
+cell within 150 um of its pin and a power goal of 147.6 mW. Every target is met but the cell
+count, which is stated.
 
 | Target | Limit | v1.4 (ECO 2, 2:1 hand-off) | v1.5 (compact derivative) | v1.6 (85 MHz grade) |
 |---|---|---|---|---|
-| sign-off, project measurements | `SIGNOFF PASS`, every check passes | `SIGNOFF PASS`, 30 checks; 16 of 16 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass | to come |
-| die | v1.4: 2:1; v1.5: at most 3,600,000 um2 and 1,585.62 um wide, west edge the long edge | 1,585.62 x 3,160.64 um (5,011,570 um2), core aspect 2.0004 | 1,585.62 x 2,268.48 um (3,596,947 um2, 71.8%), core 1.434:1 | to come |
-| utilisation: synthesised / after the scan swap / routed with taps | v1.4: 45% to start; v1.5 plan: 59 to 64% after the scan swap | 43.9% / 45.56% / - | 61.3% / 62.93% / 65.43% | to come |
-| pin file | v1.5: release 1.4's | written at the floorplan | equal byte for byte (`make compact-pins`) | to come |
-| port registers within 150 um of their pins (FR-5) | v1.5: all 66 | up to 903.4 um (`s_data[31]`) | at most 52.5 um (`s_data[17]`) | to come |
-| setup, func, ss / tt / ff (12.5, 11.111, 40 ns, 3% uncertainty, OCV) | no negative slack | +0.295 / +2.281 / +3.071 ns | +0.455 / +2.418 / +3.185 ns | to come |
-| setup, shift at ss (`scan_clk` 50 ns) | no negative slack | +17.819 ns | +18.027 ns | to come |
-| hold, both modes, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | +0.482 (func), +0.563 (shift) / +0.243 / +0.128 ns | to come |
-| hold at tt, project script | at least 0 | +0.249 ns | +0.243 ns | to come |
-| SRAM inputs' extra hold at tt / ff (estimate) | 0.1 ns beyond 50 ps | 0.349 / 0.228 ns | 0.353 / 0.231 ns | to come |
-| hold buffers | under 8% of cell area | 1.62% | 1.94% | to come |
-| lane tree insertion / skew, func, ss / tt / ff | 3.5 / 0.6 ns | 3.382 / 0.555, 1.902 / 0.331, 1.278 / 0.232 ns | 3.404 / 0.543, 1.878 / 0.287, 1.258 / 0.199 ns | to come |
-| lane tree insertion / skew, shift, ss / tt / ff | 3.5 / 0.6 ns | 3.406 / 0.555, 1.919 / 0.331, 1.291 / 0.232 ns | 3.448 / 0.543, 1.905 / 0.287, 1.277 / 0.199 ns | to come |
-| `clk_fec`, `pclk` trees at ss: insertion func / shift, skew | 3.0 / 0.5 ns | 2.312, 2.353 / 2.735, 2.695 ns, skew 0.042, 0.078 ns (tt, ff lower) | 2.275, 2.396 / 2.687, 2.741 ns, skew 0.014, 0.015 ns | to come |
-| clock pin slew at tt (sign-off) | 150 ps; v1.5: at least 10 ps under | 149.82 ps | 132.25 ps | to come |
-| static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.045% (0.81 mV) | 0.072% (1.29 mV) | to come |
-| DRC, LVS, antennas, routing, layers | clean, signals met1-met4, grid met4-met5 | clean, metal fill in, layers as required | clean, layers as required | to come |
-| power at tt, workload run (estimate) | release goal: at most 139.0 mW | 134.92 mW (v1.0: 154.42) | 133.08 mW | to come |
-| block interval (bench) | 512 cycles | 512 | 512 | to come |
-| last sample to first soft decision (bench) | 1,100 cycles | 1,089 at the port, worst over runs | 1,089 | to come |
-| update lead (bench) | at least 1 cycle | 506 | 506 | to come |
-| cells | about 40,000 | 47,349 synthesised at IQ_W 9, the width nearest 40,000 | 47,349 | to come |
-| coverage | 90% lines and branches | 100%, 100% | same RTL as v1.4 | to come |
-| mutants | 85% of 30; 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%) | the sign-off's check passes | to come |
-| gate-level bench, equivalence, crossings | pass | gatesim, equiv, rtl and crossings pass | pass | to come |
-| equivalence to v1.0 (project's proof) | ports and macro pins unchanged | equal except at the seven gated macro clock pins | same RTL as v1.4 | to come |
-| equivalence to v1.2 in func (project's proof) | ports and macro pins unchanged | equal at every port and macro pin | ECO 1's netlist, as v1.4 | to come |
-| scan flush | 16 chains, every flop | 9,050 flops flush on the routed netlist | 9,050 flops | to come |
-| scan capture of every clock-gate enable (FR-8) | each enable stuck at 0 and at 1 detected | 180 of 180 faults (90 gate cells), 64 patterns | 176 of 176 (88 gate cells), 64 patterns | to come |
+| sign-off, project measurements | `SIGNOFF PASS`, every check passes | `SIGNOFF PASS`, 30 checks; 16 of 16 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass | `SIGNOFF PASS`, 30 checks; 17 of 17 pass |
+| die | v1.4: 2:1; v1.5: at most 3,600,000 um2 and 1,585.62 um wide, west edge the long edge | 1,585.62 x 3,160.64 um (5,011,570 um2), core aspect 2.0004 | 1,585.62 x 2,268.48 um (3,596,947 um2, 71.8%), core 1.434:1 | the compact derivative's |
+| utilisation: synthesised / after the scan swap / routed with taps | v1.4: 45% to start; v1.5 plan: 59 to 64% after the scan swap | 43.9% / 45.56% / - | 61.3% / 62.93% / 65.43% | 61.3% / 62.93% / 65.85% |
+| pin file | v1.5: release 1.4's | written at the floorplan | equal byte for byte (`make compact-pins`) | equal byte for byte (`make 85mhz-pins`) |
+| port registers within 150 um of their pins (FR-5) | v1.5: all 66 | up to 903.4 um (`s_data[31]`) | at most 52.5 um (`s_data[17]`) | at most 59.4 um (`s_data[28]`); every port path cell within 117.9 um (CR-6) |
+| setup, func, ss / tt / ff (12.5, 11.111, 40 ns, 3% uncertainty, OCV) | no negative slack | +0.295 / +2.281 / +3.071 ns | +0.455 / +2.418 / +3.185 ns | +0.431 / +2.345 / +3.155 ns at 11.764 ns |
+| setup, shift at ss (`scan_clk` 50 ns) | no negative slack | +17.819 ns | +18.027 ns | +17.824 ns |
+| hold, both modes, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | +0.482 (func), +0.563 (shift) / +0.243 / +0.128 ns | +0.544 (func), +0.511 (shift) / +0.235 / +0.118 ns |
+| hold at tt, project script | at least 0 | +0.249 ns | +0.243 ns | +0.235 ns |
+| SRAM inputs' extra hold at tt / ff (estimate) | 0.1 ns beyond 50 ps | 0.349 / 0.228 ns | 0.353 / 0.231 ns | 0.335 / 0.218 ns |
+| hold buffers | under 8% of cell area | 1.62% | 1.94% | 2.20% |
+| lane tree insertion / skew, func, ss / tt / ff | 3.5 / 0.6 ns | 3.382 / 0.555, 1.902 / 0.331, 1.278 / 0.232 ns | 3.404 / 0.543, 1.878 / 0.287, 1.258 / 0.199 ns | 3.433 / 0.547, 1.932 / 0.365, 1.294 / 0.259 ns |
+| lane tree insertion / skew, shift, ss / tt / ff | 3.5 / 0.6 ns | 3.406 / 0.555, 1.919 / 0.331, 1.291 / 0.232 ns | 3.448 / 0.543, 1.905 / 0.287, 1.277 / 0.199 ns | 3.454 / 0.547, 1.947 / 0.365, 1.304 / 0.259 ns |
+| `clk_fec`, `pclk` trees at ss: insertion func / shift, skew | 3.0 / 0.5 ns | 2.312, 2.353 / 2.735, 2.695 ns, skew 0.042, 0.078 ns (tt, ff lower) | 2.275, 2.396 / 2.687, 2.741 ns, skew 0.014, 0.015 ns | 2.424, 2.401 / 2.834, 2.760 ns, skew 0.026, 0.013 ns |
+| clock pin slew at tt (sign-off) | 150 ps; v1.5: at least 10 ps under | 149.82 ps | 132.25 ps | 120.40 ps |
+| static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.045% (0.81 mV) | 0.072% (1.29 mV) | 0.048% (0.86 mV), 6.375 mW a macro |
+| DRC, LVS, antennas, routing, layers | clean, signals met1-met4, grid met4-met5 | clean, metal fill in, layers as required | clean, layers as required | clean, layers as required |
+| power at tt, workload run (estimate) | release goal: at most 139.0 mW | 134.92 mW (v1.0: 154.42) | 133.08 mW | 143.27 mW (goal at most 147.6 mW) |
+| block interval (bench) | 512 cycles | 512 | 512 | 512 (at 11.764 ns) |
+| last sample to first soft decision (bench) | 1,100 cycles | 1,089 at the port, worst over runs | 1,089 | 1,089 |
+| update lead (bench) | at least 1 cycle | 506 | 506 | 506 |
+| cells | about 40,000 | 47,349 synthesised at IQ_W 9, the width nearest 40,000 | 47,349 | 47,349 (the same netlist) |
+| coverage | 90% lines and branches | 100%, 100% | same RTL as v1.4 | 100%, 100% |
+| mutants | 85% of 30; 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%) | the sign-off's check passes | 26 of 30 (86.7%), 19 of 20 (95%) |
+| gate-level bench, equivalence, crossings | pass | gatesim, equiv, rtl and crossings pass | pass | pass |
+| equivalence to v1.0 (project's proof) | ports and macro pins unchanged | equal except at the seven gated macro clock pins | same RTL as v1.4 | same RTL as v1.4 |
+| equivalence to v1.2 in func (project's proof) | ports and macro pins unchanged | equal at every port and macro pin | ECO 1's netlist, as v1.4 | same RTL as v1.4 |
+| scan flush | 16 chains, every flop | 9,050 flops flush on the routed netlist | 9,050 flops | 9,050 flops |
+| scan capture of every clock-gate enable (FR-8) | each enable stuck at 0 and at 1 detected | 180 of 180 faults (90 gate cells), 64 patterns | 176 of 176 (88 gate cells), 64 patterns | 178 of 178 (89 gate cells), 64 patterns |
 
 ## Releases
 
@@ -63,6 +67,7 @@ are v1.4's and v1.5's. Every target is met but the cell count, which is stated.
 | v1.3 | `b5ec99a` | ECO on v1.2's routed database: clock-gate test enable from `scan_en`, FIFO words without their own enable, an observation flop on each SRAM port gate, so scan capture sees every gate's enable (FR-8) | ECO: `SIGNOFF PASS`, 30 checks, ten measurement checks pass; base rebuilt: `SIGNOFF OPEN` (mutants, a `tool:` row), nine pass; 134.92 mW. Restated 2026-12-24: **not signed off**, because with each corner's own extraction the lane tree's `shift` insertion is 3.535 ns at ss against 3.5 ns (the measurements above read the flow's typical SPEF) | [runs/release-06.rst](runs/release-06.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), Release 1.3 |
 | v1.4 | `abcee7d` | ECO 2 on v1.3's routed database: the four scan trunk inverters resized in place, so that the lane tree meets 3.5 ns in `shift`; every project timing figure and timing model at its corner's own extraction | `SIGNOFF PASS`, 30 checks; all 16 measurement checks pass at each corner's own extraction; 134.92 mW | [runs/release-07.rst](runs/release-07.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), Release 1.4 |
 | v1.5 | `46dd7d1` | the compact derivative: release 1.4's logic (ECO 1's netlist) and pin file laid out by the whole flow on a 1,585.62 x 2,268.48 um die (72% of v1.4's area), with the port registers beside their pins; v1.4 unchanged | compact derivative: `SIGNOFF PASS`, 29 checks; all 17 of its measurement checks pass; 133.08 mW. ECO 2 (v1.4): `SIGNOFF PASS`, its three final DEFs rebuilt to v1.4's | [runs/release-08.rst](runs/release-08.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), Compact derivative |
+| v1.6 | `b11deff` | the 85 MHz speed grade of the compact derivative: `clk_lane` at 11.764 ns, ECO 1's RTL synthesised against its own SDC and laid out afresh on the compact outline and pins, every port path cell beside its pin; its bench with a patched collision planner | 85 MHz grade: `SIGNOFF PASS`, 29 checks; all 17 of its measurement checks pass; 143.27 mW. Compact derivative and ECO 2: `SIGNOFF PASS`, their four final DEFs rebuilt to v1.4's and v1.5's | [runs/release-09.rst](runs/release-09.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), 85 MHz speed grade |
 
 v1.2 and v1.3 are not signed off, because at each corner's own extraction their lane tree misses
 3.5 ns in `shift` at ss (3.507 and 3.535 ns). v1.0 and v1.1 stay buildable from their commits. Each release's
@@ -74,11 +79,18 @@ integration notes (Releases, Compact derivative).
 
 - The base's mutant check (v1.2's RTL) catches 25 of 30 (83.3%, bar 85%), a `tool:` row of
   `signoff/pending`. Its reasons, and the other checks' gaps, are in the integration notes (Open items).
-- The lane tree keeps 0.094 ns of its `shift` insertion at ss on v1.4 and 0.052 ns on v1.5, and
-  v1.4's clock pin slew at tt is 0.18 ps under its limit (integration notes, Clocks).
+- The lane tree keeps 0.094 ns of its `shift` insertion at ss on v1.4, 0.052 ns on v1.5 and
+  0.046 ns on v1.6, and v1.4's clock pin slew at tt is 0.18 ps under its limit (integration
+  notes, Clocks and Known limitations).
+- v1.5's port path cells stand up to 424.7 um from their pins (CR-6, closed on v1.6 only), and
+  on v1.6 the logic behind `s_valid` and `m_ready` is not bounded (GR-4).
 - The cell count, v1.4's port registers up to 903.4 um from their pins, and a block held by
   backpressure beyond 1,100 cycles are known limitations (integration notes).
-- On v1.5 a lower die (CR-5) and keeping each soft FIFO word's flops together (CR-3) were not tried.
+- On v1.5 and v1.6 a lower die (CR-5) and keeping each soft FIFO word's flops together (CR-3)
+  were not tried.
+- v1.6's bench is the locked bench with its collision planner and `pclk` generator patched
+  (`85mhz/tests.patch`): at 11.764 ns no phase of a free-running `pclk` reaches two of its
+  collisions in one block (integration notes, 85 MHz speed grade).
 
 ## Building and testing
 
@@ -90,8 +102,8 @@ are needed too (`.ci/run` installs the Debian packages it uses). Every result go
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | CI on every landing: the model's tests, the unit benches, the project's mutant runs, the sign-off's lock, design, bench, coverage and mutant checks, and for the base and the compact derivative the flow through global placement with the floorplan check, early sign-off and equivalence; ends `SIGNOFF PARTIAL` with the base's mutants open | about 11 min on a clean clone, in five lanes |
-| `make signoff` | the base, both ECOs and the compact derivative from a clean checkout to GDS, each corner's extraction, the views and pictures, the sign-off of ECO 2 and of the compact derivative, and the project's measurements; ends `SIGNOFF PASS` for both | 90 min on eight threads (v1.5's release run) |
+| `make test` | CI on every landing: the model's tests, the unit benches, the project's mutant runs, the sign-off's lock, design, bench, coverage and mutant checks, and for the base, the compact derivative and the 85 MHz grade the flow through global placement with the floorplan check, early sign-off and equivalence, and the grade's own bench at its period; ends `SIGNOFF PARTIAL` with the base's mutants open | about 10 min on a clean clone, in six lanes |
+| `make signoff` | the base, both ECOs, the compact derivative and the 85 MHz grade from a clean checkout to GDS, each corner's extraction, the views and pictures, the sign-off of ECO 2, the compact derivative and the grade, and the project's measurements; ends `SIGNOFF PASS` for all three | 147 min on eight threads (v1.6's release run) |
 | `make -f tb/equiv_v10/Makefile`, and the same for `tb/equiv_eco1` and `tb/mutant_proofs` | the project's proofs, outside `make test` (every part of each command is listed in the integration notes, Builds and checks) | a few minutes, two minutes, up to 20 min a mutant |
 
 ## Documents
