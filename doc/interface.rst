@@ -298,26 +298,40 @@ credit, data slot n+1 and error slot n wait, and so, at the next block boundary,
 
 .. list-table:: Soft beat k of a block, k = 0 to 47
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 42 42
 
    * - Bits
-     - Content
+     - Releases 1.0 to 1.6
+     - Release 1.7
    * - [4:0]
      - b0 of symbol 2k
+     - b0 of symbol 2k+1
    * - [9:5]
      - b1 of symbol 2k
+     - b1 of symbol 2k+1
    * - [14:10]
      - b2 of symbol 2k
+     - b2 of symbol 2k+1
    * - [19:15]
      - b0 of symbol 2k+1
+     - b0 of symbol 2k
    * - [24:20]
      - b1 of symbol 2k+1
+     - b1 of symbol 2k
    * - [29:25]
      - b2 of symbol 2k+1
+     - b2 of symbol 2k
    * - [30]
      - 1 if the block is 8PSK, 0 if it is OQPSK
+     - as releases 1.0 to 1.6
    * - [31]
      - 1 on beat 0 of a block
+     - as releases 1.0 to 1.6
+
+Release 1.7 (ECO 3 on the 85 MHz grade) gives the earlier symbol of each beat in the upper
+field, as the decoders behind the spine read it. Its two fields trade places between the soft
+output register and the pins, so the FIFO, the register and the beat's timing are those of
+release 1.6. Releases 1.0 to 1.6 keep the older order.
 
 A block gives 48 beats that carry its 96 symbols in time order. Every LLR is signed, from -15
 to 15, positive when the bit is more likely 0, and scaled by the block's LLR_SCALE. OQPSK

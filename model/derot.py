@@ -88,8 +88,17 @@ def pack_llrs(b0, b1, b2):
     return (b0 & 0x1F) | ((b1 & 0x1F) << 5) | ((b2 & 0x1F) << 10)
 
 
-def derot_slice(y_re, y_im, phi16, mode, llr_scale, iq_w):
-    """returns (beats: 48 uint32, err_re: 96, err_im: 96) for one block's 192 valid samples"""
+def swap_symbol_fields(word):
+    """a soft beat with its two symbols' fields exchanged, bits 30 and 31 kept"""
+    return (word & 0xC000_0000) | ((word & 0x7FFF) << 15) | ((word >> 15) & 0x7FFF)
+
+
+def derot_slice(y_re, y_im, phi16, mode, llr_scale, iq_w, swap_symbols=False):
+    """returns (beats: 48 uint32, err_re: 96, err_im: 96) for one block's 192 valid samples
+
+    Each beat carries symbol 2k in [14:0] and 2k+1 in [29:15], or the reverse with swap_symbols
+    (release 1.7's port order).
+    """
     c, s = sincos(phi16)
     words = []
     err_re = np.zeros(SYMBOLS, dtype=np.int64)
@@ -107,7 +116,10 @@ def derot_slice(y_re, y_im, phi16, mode, llr_scale, iq_w):
             err_re[i], err_im[i] = slice_8psk(rr, ri, iq_w)
     beats = np.zeros(BEATS, dtype=np.uint32)
     for k in range(BEATS):
-        word = words[2 * k] | (words[2 * k + 1] << 15)
+        low, high = words[2 * k], words[2 * k + 1]
+        if swap_symbols:
+            low, high = high, low
+        word = low | (high << 15)
         if mode == MODE_8PSK:
             word |= 1 << 30
         if k == 0:

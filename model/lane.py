@@ -3,7 +3,7 @@ import os
 
 import numpy as np
 
-from model import seed, signal
+from model import derot, seed, signal
 
 BLOCK = signal.BLOCK
 OVERLAP = signal.OVERLAP
@@ -42,8 +42,11 @@ def classify_header(word):
     return "bad"
 
 
-def decode_soft_beat(word):
+def decode_soft_beat(word, swap_symbols=False):
     """soft beat to ((b0, b1, b2) of symbol 2j, (b0, b1, b2) of symbol 2j+1, mode, first)"""
+    if swap_symbols:
+        word = derot.swap_symbol_fields(word)
+
     def llr(v):
         v &= 0x1F
         return v - 32 if v >= 16 else v
@@ -52,11 +55,11 @@ def decode_soft_beat(word):
     return first, second, (word >> 30) & 1, (word >> 31) & 1
 
 
-def soft_to_llrs(beats):
+def soft_to_llrs(beats, swap_symbols=False):
     """48 soft beats to a (96, 3) array of LLRs (b0, b1, b2)"""
     out = np.zeros((2 * len(beats), 3), dtype=np.int64)
     for j, word in enumerate(beats):
-        first, second, _, _ = decode_soft_beat(word)
+        first, second, _, _ = decode_soft_beat(word, swap_symbols)
         out[2 * j] = first
         out[2 * j + 1] = second
     return out
@@ -64,7 +67,6 @@ def soft_to_llrs(beats):
 
 def _derot_module(iq_w, amplitude, err_shift):
     """the derotation model, or a private copy with the given A and ERR_SHIFT"""
-    from model import derot
     if derot.amplitude(iq_w) == amplitude and derot.err_shift(iq_w) == err_shift:
         return derot
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "derot.py")
@@ -81,7 +83,7 @@ class FixedUnits:
 
     exact = True
 
-    def __init__(self, iq_w, amplitude=None, err_shift=None, fft=None):
+    def __init__(self, iq_w, amplitude=None, err_shift=None, fft=None, swap_symbols=False):
         from model import carrier, perbin
         if fft is None:
             from model import fft
@@ -92,6 +94,7 @@ class FixedUnits:
         self.amplitude = seed.AMPLITUDE[iq_w] if amplitude is None else amplitude
         self.err_shift = ERR_SHIFT[iq_w] if err_shift is None else err_shift
         self.derot = _derot_module(iq_w, self.amplitude, self.err_shift)
+        self.swap_symbols = swap_symbols
 
     def samples(self, re8, im8):
         shift = self.iq_w - 8
@@ -117,24 +120,29 @@ class FixedUnits:
         return self.carrier_model.estimate(y_re, y_im, mode, no_ref, state, self.iq_w)
 
     def slice(self, y_re, y_im, phi, mode, llr_scale):
-        beats, err_re, err_im = self.derot.derot_slice(y_re, y_im, phi, mode, llr_scale, self.iq_w)
+        beats, err_re, err_im = self.derot.derot_slice(y_re, y_im, phi, mode, llr_scale, self.iq_w,
+                                                       swap_symbols=self.swap_symbols)
         return [int(b) for b in beats], np.asarray(err_re), np.asarray(err_im)
 
     def error_stream(self, err_re, err_im, phi, mode):
         return self.derot.error_stream(err_re, err_im, phi, mode, self.iq_w)
 
     def llrs(self, soft):
-        return soft_to_llrs(soft)
+        return soft_to_llrs(soft, self.swap_symbols)
 
 
 class Lane:
     """block-level lane, whose lag is 2, 1 or a list with one entry per processed block"""
 
-    def __init__(self, iq_w=10, units=None, lag=2, keep_samples=False, keep_coefs=False):
+    def __init__(self, iq_w=10, units=None, lag=2, keep_samples=False, keep_coefs=False,
+                 swap_symbols=False):
         if not 9 <= iq_w <= 12:
             raise ValueError("IQ_W is 9 to 12")
+        # given units pack the beats themselves, so the order is theirs to choose
+        if units is not None and swap_symbols:
+            raise ValueError("give swap_symbols to the units")
         self.iq_w = iq_w
-        self.units = units if units is not None else FixedUnits(iq_w)
+        self.units = units if units is not None else FixedUnits(iq_w, swap_symbols=swap_symbols)
         self.lag = lag
         self.keep_samples = keep_samples
         self.keep_coefs = keep_coefs
@@ -279,9 +287,10 @@ class Lane:
 
 
 def run(beats, iq_w=10, mode=MODE_OQPSK, coefs=None, lag=2, adapt=True, mu=None, llr_scale=None,
-        units=None, keep_samples=False, keep_coefs=False):
+        units=None, keep_samples=False, keep_coefs=False, swap_symbols=False):
     """a lane enabled with the given fields, fed with beats"""
-    lane = Lane(iq_w, units=units, lag=lag, keep_samples=keep_samples, keep_coefs=keep_coefs)
+    lane = Lane(iq_w, units=units, lag=lag, keep_samples=keep_samples, keep_coefs=keep_coefs,
+                swap_symbols=swap_symbols)
     lane.enable = True
     lane.mode = mode
     lane.adapt = adapt
