@@ -61,3 +61,22 @@ $(GR_EQ)/in/ref.v: $(GR_SYN)/demod_lane.v
 
 85mhz-eqcheck: $(GR_EQ)/in/net.v $(GR_EQ)/in/ref.v
 	$(call eq_prove,$(GR_EQ),$(GR_SYN)/stages)
+
+# ECO 3 in CI: its lock, design and bench checks on its patched copy, and the equivalence of the
+# patched RTL's synthesis to that RTL
+.PHONY: eco3-function eco3-eqcheck
+eco3-function: eco3-tree
+	$(SIGNOFF) run $(E3_CONFIG) --only lock,design,bench --out build/signoff/eco3_function -j $(JOBS)
+
+E3_EQ := $(shell mkdir -p $(FB) && cd $(FB) && pwd -P)/eqcheck_eco3
+# the synthesised netlist lists its ports on one line, so scan_out is taken off there
+$(E3_EQ)/in/net.v: $(E3_SYN)/demod_lane.v
+	@mkdir -p $(@D)
+	sed -e 's/, scan_in, scan_out);$$/, scan_in);/' -e 's/^  output \[15:0\] scan_out;$$/  wire [15:0] scan_out;/' $< > $@
+	@grep -q '^  wire \[15:0\] scan_out;' $@ && ! grep -q 'scan_in, scan_out);' $@
+
+$(E3_EQ)/in/ref.v: $(E3_SYN)/demod_lane.v
+	$(call eq_reference,$(E3_EQ),$(E3_RTL))
+
+eco3-eqcheck: $(E3_EQ)/in/net.v $(E3_EQ)/in/ref.v
+	$(call eq_prove,$(E3_EQ),$(E3_SYN)/stages)
