@@ -15,7 +15,7 @@ JOBS    ?= 8
 # The comments give each lane's threads as measured. The sign-off command reserves up to four cores
 # for each bench build, but a build is one compiler process, so it needs -j 8 for two builds at once.
 CI_OUT   := build/ci
-CI_LANES := mutants function flow bench eco grade
+CI_LANES := mutants function flow bench eco grade eco3
 
 # one bench build, then the mutant runs on four threads
 CI_LANE_mutants  := function-mutants
@@ -44,6 +44,11 @@ CI_KNOBS_eco := FLOW_NUM_CORES=4 EARLY_JOBS=4 JOBS=2
 CI_LANE_grade  := 85mhz-place 85mhz-check-floorplan 85mhz-pins 85mhz-early 85mhz-eqcheck 85mhz-function
 CI_KNOBS_grade := FLOW_NUM_CORES=4 EARLY_JOBS=4 JOBS=2
 
+# ECO 3's synthesis and its equivalence to the patched RTL, then its one bench run at the grade's
+# period (one build, runs on two threads)
+CI_LANE_eco3  := eco3-eqcheck eco3-function
+CI_KNOBS_eco3 := FLOW_NUM_CORES=4 JOBS=2
+
 # lanes at a time: 1 runs them one after another, to time each part alone
 CI_LANE_JOBS = $(words $(CI_LANES))
 
@@ -51,7 +56,7 @@ CI_PARTS = $(foreach lane,$(CI_LANES),$(addsuffix :$(lane),$(CI_LANE_$(lane))))
 
 test:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory eco1-tree 85mhz-tree kit > $(CI_OUT)/prepare.log 2>&1 || { tail -20 $(CI_OUT)/prepare.log; exit 1; }
+	@$(MAKE) --no-print-directory eco1-tree 85mhz-tree eco3-tree kit > $(CI_OUT)/prepare.log 2>&1 || { tail -20 $(CI_OUT)/prepare.log; exit 1; }
 	@$(MAKE) --no-print-directory -j $(CI_LANE_JOBS) $(addprefix ci-lane-,$(CI_LANES))
 	@failed=0; \
 	printf '%-24s %-9s %-8s %7s %7s\n' part lane verdict wall/s cpu/s; \
@@ -71,7 +76,7 @@ test:
 ci-lane-%:
 	@for part in $(CI_LANE_$*); do \
 	  TIMEFORMAT='%R %U %S'; \
-	  { time $(MAKE) --no-print-directory -j1 -o $(STAMPS)/eco1-tree.sha -o $(STAMPS)/85mhz-tree.sha -o $(STAMPS)/kit.sha $(CI_KNOBS_$*) $$part \
+	  { time $(MAKE) --no-print-directory -j1 -o $(STAMPS)/eco1-tree.sha -o $(STAMPS)/85mhz-tree.sha -o $(STAMPS)/eco3-tree.sha -o $(STAMPS)/kit.sha $(CI_KNOBS_$*) $$part \
 	      > $(CI_OUT)/$$part.log 2>&1; } 2> $(CI_OUT)/$$part.time; \
 	  rc=$$?; echo $$rc > $(CI_OUT)/$$part.rc; \
 	  printf '%-5s %-24s %5.0f s  (lane $*)\n' $$([ $$rc = 0 ] && echo pass || echo FAIL) $$part $$(cut -d' ' -f1 $(CI_OUT)/$$part.time); \
@@ -117,6 +122,7 @@ include tools/eco1.mk
 include tools/eco2.mk
 include tools/compact.mk
 include tools/grade.mk
+include tools/eco3.mk
 include tools/ci.mk
 
 # release: the layout of release 1.2, ECO 1 (release 1.3) on it and ECO 2 (release 1.4) on that,
@@ -125,29 +131,56 @@ include tools/ci.mk
 # tree's shift insertion at ss by that measure, so their measurements must fail on exactly that
 # check and pass every other. Beside them the compact derivative (release 1.5) is laid out from
 # ECO 1's netlist, with its views, pictures, sign-off and record, and its measurements, and so is
-# the 85 MHz grade (release 1.6) from its own synthesis. Every step runs to the end, and the target
-# fails if any fails.
+# the 85 MHz grade (release 1.6) from its own synthesis and ECO 3 (release 1.7) on the grade's
+# routed database.
+# The layouts and views are built first. The sign-offs then run two at a time in two lanes and the
+# measurements in a third, each step with its own log and exit status in build/release, and every
+# step runs to the end; the target fails if any failed. A sign-off step takes no prerequisite, so
+# that no two lanes rewrite one stamp at once.
 SIGNOFF_ECO2_OUT    := build/signoff/demod_lane_eco2
 SIGNOFF_COMPACT_OUT := build/signoff/demod_lane_compact
 SIGNOFF_GRADE_OUT   := build/signoff/demod_lane_85mhz
+SIGNOFF_ECO3_OUT    := build/signoff/demod_lane_eco3
+RELEASE_OUT         := build/release
+RELEASE_JOBS        ?= 6
+RELEASE_LANES       := first second measures
+RELEASE_LANE_first    := signoff-eco2 signoff-85mhz
+RELEASE_LANE_second   := signoff-compact signoff-eco3
+RELEASE_LANE_measures := measure-eco2 measure-before capture-before measure-compact check-views-compact compact-pins \
+                         measure-85mhz check-views-85mhz 85mhz-pins measure-eco3 check-views-eco3 eco3-pins
+RELEASE_STEPS = $(foreach lane,$(RELEASE_LANES),$(RELEASE_LANE_$(lane)))
+
 signoff: final eco1-final eco2-final views eco2-image compact-final views-compact compact-image \
-         85mhz-final views-85mhz 85mhz-image
-	$(SIGNOFF) run $(ECO2_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_ECO2_OUT) | tee build/signoff_eco2.log; \
-	status=$${PIPESTATUS[0]}; \
-	$(SIGNOFF) run $(CMP_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_COMPACT_OUT) | tee build/signoff_compact.log; \
-	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
-	$(SIGNOFF) run $(GR_CONFIG) -j $(JOBS) --record --out $(SIGNOFF_GRADE_OUT) | tee build/signoff_85mhz.log; \
-	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
-	$(MAKE) --no-print-directory measure-eco2 || status=1; \
-	$(MAKE) --no-print-directory measure-before || status=1; \
-	$(MAKE) --no-print-directory capture-before || status=1; \
-	$(MAKE) --no-print-directory measure-compact || status=1; \
-	$(MAKE) --no-print-directory check-views-compact || status=1; \
-	$(MAKE) --no-print-directory compact-pins || status=1; \
-	$(MAKE) --no-print-directory measure-85mhz || status=1; \
-	$(MAKE) --no-print-directory check-views-85mhz || status=1; \
-	$(MAKE) --no-print-directory 85mhz-pins || status=1; \
-	exit $$status
+         85mhz-final views-85mhz 85mhz-image eco3-final views-eco3 eco3-image
+	@rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
+	@$(MAKE) --no-print-directory -j $(words $(RELEASE_LANES)) $(addprefix release-lane-,$(RELEASE_LANES))
+	@failed=0; \
+	for step in $(RELEASE_STEPS); do \
+	  rc=$$(cat $(RELEASE_OUT)/$$step.rc 2>/dev/null || echo none); \
+	  printf '%-22s %s\n' $$step $$([ "$$rc" = 0 ] && echo pass || echo "FAIL($$rc)"); \
+	  [ "$$rc" = 0 ] || failed=$$((failed + 1)); \
+	done; \
+	for step in $(filter signoff-%,$(RELEASE_STEPS)); do tail -1 $(RELEASE_OUT)/$$step.log; done; \
+	if [ $$failed -gt 0 ]; then echo "signoff: $$failed of $(words $(RELEASE_STEPS)) steps failed"; exit 1; fi
+
+release-lane-%:
+	@for step in $(RELEASE_LANE_$*); do \
+	  $(MAKE) --no-print-directory $$step > $(RELEASE_OUT)/$$step.log 2>&1; rc=$$?; echo $$rc > $(RELEASE_OUT)/$$step.rc; \
+	  printf '%-5s %-22s %s\n' $$([ $$rc = 0 ] && echo pass || echo FAIL) $$step "$$(date -u +%H:%M)"; \
+	done
+
+.PHONY: signoff-eco2 signoff-compact signoff-85mhz signoff-eco3
+signoff-eco2:
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(RELEASE_JOBS) --record --out $(SIGNOFF_ECO2_OUT)
+
+signoff-compact:
+	$(SIGNOFF) run $(CMP_CONFIG) -j $(RELEASE_JOBS) --record --out $(SIGNOFF_COMPACT_OUT)
+
+signoff-85mhz:
+	$(SIGNOFF) run $(GR_CONFIG) -j $(RELEASE_JOBS) --record --out $(SIGNOFF_GRADE_OUT)
+
+signoff-eco3:
+	$(SIGNOFF) run $(E3_CONFIG) -j $(RELEASE_JOBS) --record --out $(SIGNOFF_ECO3_OUT)
 
 include measure.mk
 
@@ -179,4 +212,4 @@ capture-before:
 	else echo "capture-before: FAIL (exit $$status, expected 1)"; exit 1; fi
 
 clean:
-	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/demod_lane_eco2 build/eco1 build/views build/parasitics build/signoff build/measure build/measure_eco1 build/unit build/measure_eco2 build/measure_compact build/views_compact build/demod_lane_compact build/85mhz build/measure_85mhz build/views_85mhz build/demod_lane_85mhz
+	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/demod_lane_eco2 build/eco1 build/views build/parasitics build/signoff build/measure build/measure_eco1 build/unit build/measure_eco2 build/measure_compact build/views_compact build/demod_lane_compact build/85mhz build/measure_85mhz build/views_85mhz build/demod_lane_85mhz build/eco3 build/measure_eco3 build/views_eco3 build/demod_lane_eco3 build/release

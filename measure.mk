@@ -10,6 +10,7 @@ LAYOUT_DEF_eco1 = $(ECO_RESULTS)/6_final.def
 LAYOUT_DEF_eco2 = $(ECO2_RESULTS)/6_final.def
 LAYOUT_DEF_compact = $(CMP_RESULTS)/6_final.def
 LAYOUT_DEF_85mhz = $(GR_RESULTS)/6_final.def
+LAYOUT_DEF_eco3 = $(E3_RESULTS)/6_final.def
 
 EXTRACT_INPUTS := $(addprefix $(CURDIR)/scripts/,extract_corner.tcl read_layout.tcl) \
                   $(foreach m,$(RC_MODELS),$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(m).calibre) \
@@ -34,7 +35,7 @@ $(PARASITICS)/$(1)/%.spef: $(STAMPS)/parasitics-$(1).sha
 .PHONY: parasitics-$(1)
 parasitics-$(1): $(call spefs,$(1))
 endef
-$(foreach layout,base eco1 eco2 compact 85mhz,$(eval $(call extraction,$(layout))))
+$(foreach layout,base eco1 eco2 compact 85mhz eco3,$(eval $(call extraction,$(layout))))
 
 # the project's measurements, each timing session on its corner's own extraction
 measure_spefs = SPEF_SS=$(PARASITICS)/$(1)/max.spef SPEF_TT=$(PARASITICS)/$(1)/nom.spef SPEF_FF=$(PARASITICS)/$(1)/min.spef
@@ -43,7 +44,7 @@ measure_spefs = SPEF_SS=$(PARASITICS)/$(1)/max.spef SPEF_TT=$(PARASITICS)/$(1)/n
 # on that layout. It is the bad input of every layout's clock report.
 BAD_CLOCK = BAD_CLOCK_LAYOUT=$(ECO_RESULTS)/6_final.def BAD_CLOCK_SPEF=$(PARASITICS)/eco1/max.spef
 
-.PHONY: measure measure-bad measure-eco1 measure-eco1-bad measure-eco2 measure-compact measure-compact-bad measure-85mhz measure-85mhz-bad
+.PHONY: measure measure-bad measure-eco1 measure-eco1-bad measure-eco2 measure-compact measure-compact-bad measure-85mhz measure-85mhz-bad measure-eco3
 measure: $(call spefs,base)
 	RESULTS=$(RESULTS) OUTLINE=base $(call measure_spefs,base) OUT=build/measure JOBS=3 bash scripts/measure.sh
 
@@ -81,3 +82,48 @@ measure-85mhz: $(call spefs,85mhz)
 measure-85mhz-bad: $(call spefs,85mhz) $(PARASITICS)/eco1/max.spef
 	RESULTS=$(GR_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC=$(GR_SDC) $(call measure_spefs,85mhz) $(BAD_CLOCK) \
 	  OUT=build/measure_85mhz JOBS=3 CAPTURE=1 bash scripts/measure.sh --bad
+
+# ECO 3 on the grade's outline, by the grade's rules and SDC
+measure-eco3: $(call spefs,eco3)
+	RESULTS=$(E3_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC=$(GR_SDC) $(call measure_spefs,eco3) \
+	  OUT=build/measure_eco3 JOBS=3 CAPTURE=1 bash scripts/measure.sh
+
+# ECO 3 against release 1.6: the worst slack of each path class, setup at ss and hold at ff in both
+# modes, with every class but the soft output's within 0.02 ns; and each soft output bit's slack at
+# every corner, for the record (make -j 4 eco3-compare)
+COMPARE := $(CURDIR)/build/measure_eco3/compare
+COMPARE_SPEF_ss := max
+COMPARE_SPEF_tt := nom
+COMPARE_SPEF_ff := min
+COMPARE_DEF_85mhz := $(GR_FINAL)/final/demod_lane.def
+COMPARE_DEF_eco3  := $(E3_FINAL)/final/demod_lane.def
+COMPARE_CLASSES := $(foreach l,85mhz eco3,$(foreach m,func shift,$(COMPARE)/classes.$(l).$(m).ss.max.txt $(COMPARE)/classes.$(l).$(m).ff.min.txt))
+COMPARE_PORTS   := $(foreach l,85mhz eco3,$(foreach m,func shift,$(foreach c,ss tt ff,$(COMPARE)/ports.$(l).$(m).$(c).txt)))
+
+compare_env = LAYOUT=$(COMPARE_DEF_$(1)) MODE=$(2) CORNERS=$(3) SDC=$(GR_SDC) \
+              SPEF_$(shell echo $(3) | tr a-z A-Z)=$(PARASITICS)/$(1)/$(COMPARE_SPEF_$(3)).spef
+
+# $(call compare_classes,LAYOUT,MODE,CORNER,DELAY) and $(call compare_ports,LAYOUT,MODE,CORNER)
+define compare_classes
+$(COMPARE)/classes.$(1).$(2).$(3).$(4).txt: $(call spefs,$(1)) $(CURDIR)/scripts/path_classes.tcl
+	@mkdir -p $(COMPARE)
+	$(call compare_env,$(1),$(2),$(3)) DELAY=$(4) openroad -no_init -no_splash -exit scripts/path_classes.tcl > $$@.log 2>&1 || { tail -3 $$@.log; exit 1; }
+	grep '^CLASS ' $$@.log > $$@
+endef
+
+define compare_ports
+$(COMPARE)/ports.$(1).$(2).$(3).txt: $(call spefs,$(1)) $(CURDIR)/scripts/port_slacks.tcl
+	@mkdir -p $(COMPARE)
+	$(call compare_env,$(1),$(2),$(3)) openroad -no_init -no_splash -exit scripts/port_slacks.tcl > $$@.log 2>&1 || { tail -3 $$@.log; exit 1; }
+	grep '^PORT ' $$@.log > $$@
+endef
+
+$(foreach l,85mhz eco3,$(foreach m,func shift,$(eval $(call compare_classes,$(l),$(m),ss,max)) \
+  $(eval $(call compare_classes,$(l),$(m),ff,min)) $(foreach c,ss tt ff,$(eval $(call compare_ports,$(l),$(m),$(c))))))
+
+.PHONY: eco3-compare
+eco3-compare: $(COMPARE_CLASSES) $(COMPARE_PORTS)
+	@status=0; for m in func shift; do for at in ss.max ff.min; do \
+	  echo "$$m $$at:"; \
+	  $(PYTHON) scripts/compare_classes.py --changed 'to port m_data' $(COMPARE)/classes.85mhz.$$m.$$at.txt $(COMPARE)/classes.eco3.$$m.$$at.txt || status=1; \
+	done; done; exit $$status

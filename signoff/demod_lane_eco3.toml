@@ -1,0 +1,64 @@
+include = ["signoff/demod_lane_85mhz.limits.toml", "signoff/demod_lane.shared.toml"]
+design = "build/eco3/design.json"
+
+# release 1.7: ECO 3 on the routed database of the 85 MHz grade (make eco3-final). The two symbol
+# fields of the soft beat trade places between the output register and the m_data pins, as a
+# change of the metal layers alone.
+[[mode]]
+name = "func"
+sdc = ["constraints/demod_lane_85mhz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demod_lane_85mhz.sdc"]
+
+[files]
+synth = "build/demod_lane_eco3/synth/demod_lane.v"
+def = "build/demod_lane_eco3/final/demod_lane.def"
+gds = "build/demod_lane_eco3/final/demod_lane.gds"
+
+[frozen]
+start = "build/demod_lane_85mhz/final/demod_lane.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["via3", "met4", "via4", "met5"]
+reason = "the output pins of the last cells on the paths to m_data[29:0] trade nets, so that port bit b is driven by the path of register bit b + 15 below 15 and b - 15 above; only those 30 port nets are routed again, on met1 to met3, with every other net's wiring held"
+
+# the grade's workload power goal (release 1.1's 139.0 mW at 85/80 of the clock)
+[[goal]]
+figure = "power_mw"
+max = 147.6
+
+# a metal-only change: no cell added, removed, resized or moved, and only the 30 port nets of
+# m_data[29:0] routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 30
+
+# hand-off views kept in the repository (make views-eco3-commit)
+[[rebuilt]]
+committed = "views/eco3/demod_lane.lef"
+built = "build/views_eco3/demod_lane.lef"
+
+[[rebuilt]]
+committed = "views/eco3/demod_lane.*.lib"
+built = "build/views_eco3/demod_lane.*.lib"
+
+[[rebuilt]]
+committed = "views/eco3/demod_lane.pins.csv"
+built = "build/views_eco3/demod_lane.pins.csv"
