@@ -9,7 +9,7 @@ ECO_REPORTS := $(ORFS_WORK)/reports/sky130hd/demod_lane/eco1
 ECO_FINAL   := $(CURDIR)/build/demod_lane_eco1
 ECO_PATCHES := $(sort $(wildcard $(CURDIR)/eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard $(CURDIR)/rtl/*.sv $(CURDIR)/tb/*.sv $(CURDIR)/tb/*.svh $(CURDIR)/tb/*.sh \
-                 $(CURDIR)/tb/models/*.v $(CURDIR)/tests/unit/*)) $(CURDIR)/design.json
+                 $(CURDIR)/tb/models/*.v $(CURDIR)/tests/unit/* $(CURDIR)/model/*.py)) $(CURDIR)/design.json
 ECO_LAYOUT_INPUTS := $(CURDIR)/eco/layout.tcl $(CURDIR)/tools/eco1.tcl $(CURDIR)/flow/fastroute.tcl \
                      $(CURDIR)/flow/padding.tcl
 # new scan hops keep at least this much hold at the fast corner, above release 1.2's worst (0.128 ns)

@@ -19,7 +19,8 @@ if {[info exists ::env(IMAGE_NETS)]} {
     if {[$block findNet $name] eq "NULL"} {
       error "eco1_image: no net $name"
     }
-    select -type Net -name $name -highlight 1
+    # the name is a pattern to select, so a bus bit's brackets match as any character
+    select -type Net -name [string map {[ ? ] ?} $name] -highlight 1
   }
 }
 set options [list -display_option {Instances/Physical/* false}]

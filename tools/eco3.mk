@@ -81,12 +81,18 @@ eco3-final: $(E3_SYN)/demod_lane.v $(E3_RESULTS)/6_final.gds
 	cp $(E3_RESULTS)/6_final.spef $(E3_FINAL)/final/demod_lane.spef
 	cp $(E3_REPORTS)/eco3.txt $(E3_FINAL)/final/eco3.txt
 
-# picture of the ECO's routed layout
+# pictures of the ECO's routed layout: the whole block, and the west edge by the m_data pins with
+# the 30 reconnected cells and the nets routed again
 .PHONY: eco3-image eco3-pins
 eco3-image: $(E3_RESULTS)/6_final.gds
 	@mkdir -p $(E3_FINAL)
 	$(IMAGE_ENV) IMAGE_DEF=$(E3_RESULTS)/6_final.def IMAGE_PNG=$(E3_FINAL)/eco3.png IMAGE_WIDTH=400 IMAGE_WIRES=1 \
 	  openroad -exit $(CURDIR)/flow/save_image.tcl > $(E3_FINAL)/image.log 2>&1 || { tail -5 $(E3_FINAL)/image.log; exit 1; }
+	$(IMAGE_ENV) IMAGE_DEF=$(E3_RESULTS)/6_final.def IMAGE_PNG=$(E3_FINAL)/eco3-close.png IMAGE_WIDTH=400 \
+	  IMAGE_AREA="0 860 160 1000" IMAGE_CELLS="$$(sed -n 's#^reconnected \([^/]*\)/.*#\1#p' $(E3_REPORTS)/eco3.txt)" \
+	  IMAGE_NETS="$$(cat $(E3_RESULTS)/eco3_nets.txt)" \
+	  openroad -gui $(CURDIR)/tools/eco1_image.tcl > $(E3_FINAL)/image-close.log 2>&1 || { tail -5 $(E3_FINAL)/image-close.log; exit 1; }
+	@grep -q 'eco1_image: 30 cells highlighted' $(E3_FINAL)/image-close.log
 
 # ECO 3 keeps release 1.4's pin file, byte for byte
 eco3-pins: $(E3_RESULTS)/6_final.gds
