@@ -8,7 +8,8 @@ round on the same plan, after the first round's fixes. LR-1 came from the first 
 FR-1 to FR-5 from a review of the floorplan change that closed DR-10 and DR-11, and FR-6 to
 FR-10 from a review of the clock gates of release 1.1 and from their unit bench. ER-1 to ER-10
 came from the reviews of the two ECOs, CR-1 to CR-10 from the review of the compact
-derivative, and GR-1 to GR-13 from the review of the 85 MHz grade. Each row gives the failing case, its
+derivative, GR-1 to GR-13 from the review of the 85 MHz grade, and E3R-1 to E3R-12 from the
+review of ECO 3. Each row gives the failing case, its
 severity, the fix as built and the bench run or flow result that shows it closed. The runs are
 those of the top-level testbench (see the test plan in the specification) unless a flow stage
 is named.
@@ -711,3 +712,105 @@ runs passing at both periods with the same figures (512, 1,089, 506); on layout 
 the 11.1 ns bound, hold +0.119 ns at ff and +0.235 ns at tt, hold buffers at 2.27% of cell area,
 every port register within 60.3 um, and the budget table's figures correct. It did not check
 workload power, IR drop, DRC, LVS, antennas, equivalence or the gate-level bench.
+
+Release 1.7, ECO 3
+------------------
+
+A fresh reviewer read the requirements, the plan, the ECO's plan as the specification states it
+and both patches, and probed release 1.6's routed layout with its own extraction, timing and a
+routing trial in a window cut from the final DEF, with every other net held. It also read the
+patched copy of the RTL and testbench and the expected beats. It did not see the ECO's layout.
+Figures are the reviewer's own, at ss in ``func`` unless stated; "released" figures come from the
+ECO's layout (``runs/eco3-02.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - E3R-1
+     - The routes can detour far past 41 um: in the trial seven of the 30 nets took 241 to
+       659 um (4,845 um in all), which broke setup by up to 0.955 ns and the 1.0 ns slew limit,
+       because 26 nets cross the strip beside pins 14 and 15.
+     - Major
+     - The released routes take 40 to 145 um (2,221 um in all, 53 um more than release 1.6's on
+       average). The router runs without the flow's layer adjustments, with which a first trial
+       had detours of 314 to 393 um, and ``eco3/splice.tcl`` stops on any net over 200 um (seen
+       failing on a planted 372 um wire). The record lists each net's length before and after.
+     - ``runs/eco3-02.rst``; the sign-off's slack and electrical checks.
+   * - E3R-2
+     - The setup loss is not "a few tens of picoseconds": 26 of the 30 paths end on a weak
+       delay cell, and the pair rule moves ``hold8337`` onto bit 4's path (-0.341 ns).
+     - Minor
+     - The specification gives the measured loss. Per register path at ss 0.044 to 0.424 ns
+       (bit 4's path the most), the worst soft output +0.260 ns (``m_data[19]``, from +0.435 ns
+       on ``m_data[31]``); hold at ff improves on every path, worst +0.458 ns.
+     - ``make eco3-compare`` (``scripts/port_slacks.tcl``), in the record.
+   * - E3R-3
+     - ``net7749`` and ``net7807`` end on gates and may take no diode; the trial reached 399.97
+       of 400 on met2.
+     - Minor
+     - No diode is inserted (no cell may be added). On the released routes ``net7749`` reaches a
+       met2 side-area ratio of 50.4 of 400 and 610 of 2,772 on met3, ``net7807`` 275 of 2,772.
+     - The sign-off's antenna check; ``check_antennas -net`` in the record.
+   * - E3R-4
+     - The port path rule keeps little margin once every path is measured to its new pin.
+     - Minor
+     - None possible without moving a cell. ``output510`` stands 149.8 um from ``m_data[12]``
+       against 150 um; stated in the specification and the known limitations.
+     - ``make measure-eco3`` (port path rule).
+   * - E3R-5
+     - The hand-off views must be written again.
+     - Minor
+     - ``views/eco3``: the LEF differs from the grade's only in the antenna figures of 28 of
+       the 30 swapped pins, the Liberty in the ``m_data`` arcs (elsewhere by at most 15.6 ps),
+       the pin file not at all; the integration notes say what the chip changes.
+     - ``make check-views-eco3``, the sign-off's rebuilt check, ``make eco3-pins``.
+   * - E3R-6
+     - Nothing in the block tells release 1.7 from 1.6: the ID register reads the same.
+     - Minor
+     - Not changed, because the release may change nothing else at the ports. The integration
+       notes tell the chip to know the beat order from the netlist it takes.
+     - Open, in the known limitations.
+   * - E3R-7
+     - OQPSK runs carry zeros in bits 10 to 14 and 25 to 29, so a crossed pair there would pass
+       them.
+     - Minor
+     - None needed: the sign-off's gate-level check runs all twelve runs (``8psk_tau``,
+       ``mode_change`` and ``stalls`` among them) on the final netlist, and its equiv and rtl
+       checks prove every output port.
+     - The sign-off's gatesim, equiv and rtl checks.
+   * - E3R-8
+     - The test patch reads every field, cannot undo a swap twice, and fails on release 1.6's
+       RTL (14,978 of 17,184 expected beats differ).
+     - Note
+     - None.
+     - ``runs/eco3-01.rst``.
+   * - E3R-9
+     - The test patch calls the vectors' order the model's default, but the model has one order.
+     - Note
+     - The reviewer read a copy of the model made before its option; the patched tree now
+       follows ``model/``. The model's default order is that of the vectors.
+     - ``make model-test``.
+   * - E3R-10
+     - No other reader of the swapped bits: scan links and the register's hold logic stay on
+       the Q nets, the traded input nets have one load each, register names are unchanged.
+     - Note
+     - None.
+     - Scan flush and capture in ``make measure-eco3``; the sign-off's equiv check.
+   * - E3R-11
+     - The frozen table may not see a change in the met4 and met5 fill.
+     - Note
+     - None needed: the frozen check compares the fill on every layer that it holds (a probe
+       holding every layer reported the met3 fill that changed).
+     - The frozen probe in ``runs/eco3-02.rst``.
+   * - E3R-12
+     - Each path has three to six cells, not two to six.
+     - Note
+     - Corrected in the specification.
+     - None.
+

@@ -462,6 +462,10 @@ Known limitations
   one within 117.9 um. For ``s_valid`` and ``m_ready`` the rule reaches the gates that read
   them; the logic behind those gates reaches 605 um and 465 um from the pins on the grade
   (review finding GR-4).
+* On release 1.7 the last cell of ``m_data[12]``'s path stands 149.8 um from its pin, against
+  the port path rule's 150 um, and the soft output keeps +0.260 ns of setup at ss
+  (``m_data[19]``), against +0.435 ns on release 1.6 (review findings E3R-2 and E3R-4). Its ID
+  register reads as release 1.6's (E3R-6).
 * The 85 MHz grade's lane tree keeps 0.067 ns (``func``) and 0.046 ns (``shift``) of its 3.5 ns
   insertion at ss, and 0.053 ns of its 0.6 ns skew. Its global routing ends with 2,579 tracks
   over the adjusted capacity on 1,951 gcell edges, all with free tracks, against 1,039 on the
@@ -935,10 +939,48 @@ fixes, so the grade's copy of the collision planner (``tb/collision_phases.svh``
 its own and its clock generator (``tb/demod_lane_tb.sv``) lengthens one ``pclk`` low phase between
 them. No ``pclk`` period is shorter than 40 ns, and no check or expected value changes.
 
+ECO 3: soft beat order
+----------------------
+
+Release 1.7 is the 85 MHz grade with the two symbol fields of every soft beat swapped at the
+``m_data`` pins, for decoders that read the earlier symbol from the upper half: bits [14:0] carry
+symbol 2k+1 and bits [29:15] symbol 2k, and bits 30 and 31 keep their places (interface
+specification, Soft output). It is a change in the metal layers alone on release 1.6's routed
+database (``make eco3-final``, ``eco3/``): the last cells of the 30 port paths trade port nets in
+pairs, only those 30 nets are routed again, on met1 to met3, and no cell is added, removed,
+resized or moved. Via3, met4, via4 and met5 are release 1.6's. Its sign-off configuration is
+``signoff/demod_lane_eco3.toml`` on the grade's locked limits, with a frozen table on release
+1.6's final layout, and its views are in ``views/eco3/``. The plan is in the specification
+(Floorplan, ECO 3: soft beat order), the bench's change in ``runs/eco3-01.rst``, the layout in
+``runs/eco3-02.rst`` and the release record in ``runs/release-10.rst``.
+
+.. list-table:: What the chip changes for release 1.7 against the 85 MHz grade
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change
+   * - Decoders
+     - read symbol 2k from bits [29:15] and symbol 2k+1 from bits [14:0] of each soft beat
+   * - Timing models
+     - ``views/eco3/demod_lane.MODE.CORNER.lib``: the arcs of ``m_data[29:0]`` change, each pin
+       now carrying another register's path and a longer net, so that the latest pin at ss,
+       ``m_data[19]``, leaves 0.175 ns later than release 1.6's latest; every other pin moves
+       by at most 15.6 ps
+   * - Abstract
+     - ``views/eco3/demod_lane.lef``: the antenna figures of 28 ``m_data`` pins change; shapes,
+       layers and places do not
+   * - Unchanged
+     - the pin file (release 1.4's, byte for byte), outline, grid, clocks, SDC, port budgets,
+       modes, power and the register map
+   * - Identification
+     - the ID register reads as on release 1.6, because the release changes nothing else at
+       the ports; the chip knows the beat order from the netlist and GDS it takes
+
 Builds and checks
 -----------------
 
-``make test`` is the test command that CI runs on every landing. It runs in six lanes side by
+``make test`` is the test command that CI runs on every landing. It runs in seven lanes side by
 side, each part with its log, exit status and time in ``build/ci``, and fails if any part fails
 (about 10 minutes on a clean clone). Its parts are these:
 
@@ -957,22 +999,29 @@ side, each part with its log, exit status and time in ``build/ci``, and fails if
 * for the 85 MHz grade, the same through global placement (``85mhz-place``,
   ``85mhz-check-floorplan``, ``85mhz-pins``, ``85mhz-early``, ``85mhz-eqcheck``), and its own
   lock, design and bench checks at its period (``85mhz-function``)
+* for ECO 3, the equivalence of its patched RTL's synthesis to that RTL (``eco3-eqcheck``) and
+  its lock, design and bench checks on its patched copy at the grade's period
+  (``eco3-function``)
 
-``make signoff`` rebuilds everything from a clean checkout to GDS and makes both ECOs, the
-compact derivative and the 85 MHz grade. It extracts each final layout at ss, tt and ff
-(``build/parasitics``), writes the views and pictures from ECO 2, the compact derivative and the
-grade, and runs their three sign-off configurations with ``--record``. It then runs the project's measurement scripts on
+``make signoff`` rebuilds everything from a clean checkout to GDS and makes the first two ECOs,
+the compact derivative, the 85 MHz grade and ECO 3 on the grade. It extracts each final layout at
+ss, tt and ff (``build/parasitics``), writes the views and pictures from ECO 2, the compact
+derivative, the grade and ECO 3, and runs their four sign-off configurations with ``--record``,
+two at a time, each step's log and exit status in ``build/release``. Beside them it runs the
+project's measurement scripts on
 ECO 2 (``make measure-eco2``) and on v1.2 and v1.3, which must fail on the lane tree's ``shift``
 insertion at ss alone (``make measure-before``), the capture test on v1.2's netlist
 (``make capture-before``), the measurements on the compact derivative
 (``make measure-compact``), its views check and its pin file comparison, and the same for the
-grade (``make measure-85mhz``, ``check-views-85mhz``, ``85mhz-pins``). ``make measure-bad``,
+grade (``make measure-85mhz``, ``check-views-85mhz``, ``85mhz-pins``) and ECO 3
+(``make measure-eco3``, ``check-views-eco3``, ``eco3-pins``). ``make -j 4 eco3-compare`` sets
+ECO 3's slack by path class and by soft output bit beside release 1.6's. ``make measure-bad``,
 ``make measure-eco1-bad``, ``make measure-compact-bad`` and ``make measure-85mhz-bad`` run each
 measurement on its planted bad input.
 
 The base's mutant check is on the pending list (``signoff/pending``), so the mutant part of
 ``make test`` ends SIGNOFF PARTIAL with the mutants open, and ``make signoff`` ends SIGNOFF PASS
-for ECO 2, the compact derivative and the 85 MHz grade. Each fails on any other failed check.
+for ECO 2, the compact derivative, the 85 MHz grade and ECO 3. Each fails on any other failed check.
 
 Three proofs run on their own, outside ``make test``:
 

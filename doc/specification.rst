@@ -356,4 +356,51 @@ and targets that change or are added:
   sign-off's 150 ps at tt, hold buffers under 8% of the cell area, and the SRAM inputs keep
   their extra 0.1 ns of hold at tt and ff.
 
+ECO 3: soft beat order
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 is the 85 MHz grade with the two symbol fields of every soft beat swapped: bits
+[14:0] of ``m_data`` carry symbol 2k+1 and bits [29:15] symbol 2k, and bits 30 and 31 keep their
+places (interface specification, Soft output). The change is made on release 1.6's routed
+database in the metal layers alone, as on a block whose base layers are already made.
+
+In the RTL (``eco3/rtl.patch`` on the grade's copy) the FIFO's output register drives
+``soft_beat``, and ``m_data`` is ``{soft_beat[31:30], soft_beat[14:0], soft_beat[29:15]}``.
+The register, the FIFO and the rest of the lane are unchanged, and nothing in the lane reads
+``m_data``. Synthesis gives the grade's netlist with only the port nets renamed: register bit
+i of ``u_soft_fifo.m_data`` drives pin (i + 15) mod 30 for i below 30.
+
+In the grade's layout each of ``m_data[29:0]`` is driven from its register through three to six
+cells (repair buffers, the output buffer and hold delay cells) within 118 um of its pin, and the
+last of them drives the port net alone. For each pair of bits b and b + 15 those two last cells
+trade port nets. Every cell of a path stays behind its register, so the hold delay that the path
+was given stays with it, and the registers' Q nets, which also carry the scan chains, keep their
+wires. Where a port net's old wire uses via3 or met4, removing it would change those masks, so
+that pair trades the nets into its last cells' inputs instead and both port nets keep their
+wires. On release 1.6 this holds for ``m_data[4]`` alone: ``output517`` then ends register bit
+19's path and ``hold8337`` (a ``dlygate4sd1_1``) ends bit 4's. Each layout records the pins that
+it reconnects.
+
+No cell is added, removed, resized or moved, fill, taps and decaps included, so every layer of
+the cells is unchanged. The 30 changed nets are routed again on met1 to met3 while every other
+net keeps its wires, and the metal fill is redone. The masks that may change are mcon, met1,
+via, met2, via2 and met3, because each new route reaches a cell's li1 pin through mcon and the
+pins lie on met3. Via3, met4, via4 and met5 must not change: met4 and met5 carry the grid, and a
+metal-only change that stops at met3 leaves four masks fewer to make. The sign-off's frozen check
+holds the base layers, pins, pin order, outline, ports and clock tree against release 1.6's
+final layout, and the four upper layers wire by wire.
+
+Pins b and b + 15 lie 15 pitches of 2.72 um apart, so a swapped net runs about 41 um further
+between the last cell and its pin, and detours round the other port nets add more: on the
+released layout the 30 nets take 40 to 145 um, 53 um more than release 1.6's on average. The
+layout stops if a changed net takes more than 200 um. In 26 of the 30 paths the last cell is a
+hold delay cell, whose delay grows steeply with load, so each register's path loses 0.044 to
+0.334 ns of setup at ss, and bit 4's path 0.424 ns, because the pair rule puts ``hold8337`` on
+it. Against the soft output's budget (valid 6.1 ns before the ``clk_fec`` edge, held 0.5 ns
+after it), release 1.6 kept +0.435 ns of setup at ss in ``func`` (``m_data[31]``) and +0.426 ns
+of hold at ff (``m_data[0]``); release 1.7 keeps +0.260 ns (``m_data[19]``) and +0.458 ns
+(``m_data[15]``), and the hold of every path improves. The longer nets also move the last cell
+of ``m_data[12]``'s path to 149.8 um from its pin, against the port path rule's 150 um. Every
+other path class stays within 0.02 ns of release 1.6.
+
 .. include:: spec/verification.rst

@@ -9,6 +9,7 @@ set log [open $::env(ECO_REPORT) a]
 source [file join [file dirname [info script]] wire_ops.tcl]
 set encoder [odb::dbWireEncoder]
 set routed [split [string trim [read [open $results/eco3_wires.tcl]]] \n]
+set max_length 200000
 foreach entry $routed {
   lassign $entry name ops
   set net [$block findNet $name]
@@ -72,6 +73,13 @@ foreach entry $routed {
   }
   puts $log [format "rerouted %s: %.2f um of wire; %s" $name [expr {$length / 1000.0}] \
     [join [lmap {layer count} $layers {string cat "$layer $count"}] ", "]]
+
+  # a route that detours round the pins loads a weak delay cell with far more than the 41 um
+  # that the swap needs, and breaks the soft output's slew and setup, so the layout stops there
+  if {$length > $max_length} {
+    error [format "eco3: %s has %.2f um of wire, more than %.0f um" $name [expr {$length / 1000.0}] \
+      [expr {$max_length / 1000.0}]]
+  }
 }
 puts $log "nets_rerouted [llength $routed]"
 close $log

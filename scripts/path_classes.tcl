@@ -17,7 +17,15 @@ proc note {class p} {
     dict set worst $class [list $slack [get_full_name [get_property $p startpoint]] [get_full_name [get_property $p endpoint]]]
   }
 }
-foreach group {clk_lane clk_fec pclk} {
+# in shift every tree runs from scan_clk, which then stands for the three functional clocks
+set groups [lmap clock {clk_lane clk_fec pclk} {expr {[llength [get_clocks -quiet $clock]] ? $clock : [continue]}}]
+if {[llength $groups] == 0} {
+  set groups [lmap clock {scan_clk} {expr {[llength [get_clocks -quiet $clock]] ? $clock : [continue]}}]
+}
+if {[llength $groups] == 0} {
+  measure_fail $script_name "neither the functional clocks nor scan_clk are defined in mode $mode"
+}
+foreach group $groups {
   foreach p [find_timing_paths -path_group $group -path_delay $delay -group_path_count 3000 -endpoint_path_count 1] {
     set sp [get_full_name [get_property $p startpoint]]
     set ep [get_full_name [get_property $p endpoint]]
@@ -40,6 +48,7 @@ foreach group {clk_lane clk_fec pclk} {
 
 # crossings and asynchronous inputs, which the max delay bounds
 foreach {from to} {clk_lane clk_fec clk_fec clk_lane clk_lane pclk pclk clk_lane clk_fec pclk} {
+  if {$from ni $groups || $to ni $groups} continue
   foreach p [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1] { note "crossing $from to $to (11.1 ns bound)" $p }
 }
 foreach p [find_timing_paths -from [get_ports {rst_n presetn}] -path_delay $delay -group_path_count 1] { note "reset pins (11.1 ns bound)" $p }

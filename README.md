@@ -27,7 +27,7 @@ count, which is stated.
 
 | Target | Limit | v1.4 (ECO 2, 2:1 hand-off) | v1.5 (compact derivative) | v1.6 (85 MHz grade) |
 |---|---|---|---|---|
-| sign-off, project measurements | `SIGNOFF PASS`, every check passes | `SIGNOFF PASS`, 30 checks; 16 of 16 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass | `SIGNOFF PASS`, 30 checks; 17 of 17 pass |
+| sign-off, project measurements | `SIGNOFF PASS`, every check passes | `SIGNOFF PASS`, 30 checks; 16 of 16 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass |
 | die | v1.4: 2:1; v1.5: at most 3,600,000 um2 and 1,585.62 um wide, west edge the long edge | 1,585.62 x 3,160.64 um (5,011,570 um2), core aspect 2.0004 | 1,585.62 x 2,268.48 um (3,596,947 um2, 71.8%), core 1.434:1 | the compact derivative's |
 | utilisation: synthesised / after the scan swap / routed with taps | v1.4: 45% to start; v1.5 plan: 59 to 64% after the scan swap | 43.9% / 45.56% / - | 61.3% / 62.93% / 65.43% | 61.3% / 62.93% / 65.85% |
 | pin file | v1.5: release 1.4's | written at the floorplan | equal byte for byte (`make compact-pins`) | equal byte for byte (`make 85mhz-pins`) |
