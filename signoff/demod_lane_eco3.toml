@@ -28,8 +28,9 @@ reason = "the output pins of the last cells on the paths to m_data[29:0] trade n
 figure = "power_mw"
 max = 147.6
 
-# a metal-only change: no cell added, removed, resized or moved, and only the 30 port nets of
-# m_data[29:0] routed again
+# a metal-only change: no cell added, removed, resized or moved, and only the 30 changed nets
+# routed again. The metal fill is redone after routing and changes 12 met3 fill shapes beside the
+# pins, which the sign-off counts as one rerouted net more, so the bound is 31.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -48,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 31
 
 # hand-off views kept in the repository (make views-eco3-commit)
 [[rebuilt]]
