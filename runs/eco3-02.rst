@@ -237,9 +237,54 @@ the 30 nets and one fill shape), which carry the routes.
    fail layer/li1: 28 changes: m_data[0] (L1M1_PR new at 21.015 922.93), m_data[10] (L1M1_PR gone from 8.97 914.43), ...
    fail layer/met3: 31 changes: fill (fill new at 5.52 888.87), m_data[0] (M2M3_PR new at 5.75 910.86), ...
 
-So the masks that change are mcon, met1, via, met2, via2 and met3. The probe lists li1 through
-the contacts' li1 enclosures, which the router places on the cells' li1 pins; whether the li1
-mask itself changes was not checked on the GDS. The sign-off of
+The probe lists li1 through the contacts' li1 enclosures, which the router places on the cells'
+li1 pins. An XOR of the two final GDS files, layer by layer over every layer and datatype in
+either (KLayout, ``Region`` XOR of the flattened shapes), settles which masks changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - Polygons in the XOR
+     - Area, um2
+   * - li1
+     - 0
+     - 0
+   * - mcon
+     - 38
+     - 1.059
+   * - met1
+     - 74
+     - 52.528
+   * - via
+     - 108
+     - 2.430
+   * - met2
+     - 148
+     - 213.311
+   * - via2
+     - 194
+     - 7.760
+   * - met3
+     - 96
+     - 216.476
+   * - via3, met4, via4, met5
+     - 0
+     - 0
+   * - met3 fill (34/28)
+     - 12
+     - 9.513
+   * - the 43 other layers and datatypes of the two files, fill of met1, met2, met4 and met5 and
+       every pin datatype among them
+     - 0
+     - 0
+
+So the masks that change are mcon, met1, via, met2, via2 and met3, and li1 is held with the
+four upper layers. The metal fill, redone after routing, differs from release 1.6's in 12 met3
+fill shapes beside the pins (9 gone, 3 new) and on no other layer, by the DEFs' fill sections.
+The DEFs' net sections differ in the 30 changed nets alone, and the sign-off counts the fill as
+one rerouted net more (``nets_rerouted`` 31, against the goal's bound of 31). The sign-off of
 layout 3 (``--only frozen``):
 
 .. code-block:: text

@@ -25,37 +25,37 @@ The limits are v1.4's and v1.5's; v1.6 has v1.5's with `clk_lane` at 11.764 ns, 
 cell within 150 um of its pin and a power goal of 147.6 mW. Every target is met but the cell
 count, which is stated.
 
-| Target | Limit | v1.4 (ECO 2, 2:1 hand-off) | v1.5 (compact derivative) | v1.6 (85 MHz grade) |
-|---|---|---|---|---|
-| sign-off, project measurements | `SIGNOFF PASS`, every check passes | `SIGNOFF PASS`, 30 checks; 16 of 16 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass |
-| die | v1.4: 2:1; v1.5: at most 3,600,000 um2 and 1,585.62 um wide, west edge the long edge | 1,585.62 x 3,160.64 um (5,011,570 um2), core aspect 2.0004 | 1,585.62 x 2,268.48 um (3,596,947 um2, 71.8%), core 1.434:1 | the compact derivative's |
-| utilisation: synthesised / after the scan swap / routed with taps | v1.4: 45% to start; v1.5 plan: 59 to 64% after the scan swap | 43.9% / 45.56% / - | 61.3% / 62.93% / 65.43% | 61.3% / 62.93% / 65.85% |
-| pin file | v1.5: release 1.4's | written at the floorplan | equal byte for byte (`make compact-pins`) | equal byte for byte (`make 85mhz-pins`) |
-| port registers within 150 um of their pins (FR-5) | v1.5: all 66 | up to 903.4 um (`s_data[31]`) | at most 52.5 um (`s_data[17]`) | at most 59.4 um (`s_data[28]`); every port path cell within 117.9 um (CR-6) |
-| setup, func, ss / tt / ff (12.5, 11.111, 40 ns, 3% uncertainty, OCV) | no negative slack | +0.295 / +2.281 / +3.071 ns | +0.455 / +2.418 / +3.185 ns | +0.431 / +2.345 / +3.155 ns at 11.764 ns |
-| setup, shift at ss (`scan_clk` 50 ns) | no negative slack | +17.819 ns | +18.027 ns | +17.824 ns |
-| hold, both modes, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | +0.482 (func), +0.563 (shift) / +0.243 / +0.128 ns | +0.544 (func), +0.511 (shift) / +0.235 / +0.118 ns |
-| hold at tt, project script | at least 0 | +0.249 ns | +0.243 ns | +0.235 ns |
-| SRAM inputs' extra hold at tt / ff (estimate) | 0.1 ns beyond 50 ps | 0.349 / 0.228 ns | 0.353 / 0.231 ns | 0.335 / 0.218 ns |
-| hold buffers | under 8% of cell area | 1.62% | 1.94% | 2.20% |
-| lane tree insertion / skew, func, ss / tt / ff | 3.5 / 0.6 ns | 3.382 / 0.555, 1.902 / 0.331, 1.278 / 0.232 ns | 3.404 / 0.543, 1.878 / 0.287, 1.258 / 0.199 ns | 3.433 / 0.547, 1.932 / 0.365, 1.294 / 0.259 ns |
-| lane tree insertion / skew, shift, ss / tt / ff | 3.5 / 0.6 ns | 3.406 / 0.555, 1.919 / 0.331, 1.291 / 0.232 ns | 3.448 / 0.543, 1.905 / 0.287, 1.277 / 0.199 ns | 3.454 / 0.547, 1.947 / 0.365, 1.304 / 0.259 ns |
-| `clk_fec`, `pclk` trees at ss: insertion func / shift, skew | 3.0 / 0.5 ns | 2.312, 2.353 / 2.735, 2.695 ns, skew 0.042, 0.078 ns (tt, ff lower) | 2.275, 2.396 / 2.687, 2.741 ns, skew 0.014, 0.015 ns | 2.424, 2.401 / 2.834, 2.760 ns, skew 0.026, 0.013 ns |
-| clock pin slew at tt (sign-off) | 150 ps; v1.5: at least 10 ps under | 149.82 ps | 132.25 ps | 120.40 ps |
-| static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.045% (0.81 mV) | 0.072% (1.29 mV) | 0.048% (0.86 mV), 6.375 mW a macro |
-| DRC, LVS, antennas, routing, layers | clean, signals met1-met4, grid met4-met5 | clean, metal fill in, layers as required | clean, layers as required | clean, layers as required |
-| power at tt, workload run (estimate) | release goal: at most 139.0 mW | 134.92 mW (v1.0: 154.42) | 133.08 mW | 143.27 mW (goal at most 147.6 mW) |
-| block interval (bench) | 512 cycles | 512 | 512 | 512 (at 11.764 ns) |
-| last sample to first soft decision (bench) | 1,100 cycles | 1,089 at the port, worst over runs | 1,089 | 1,089 |
-| update lead (bench) | at least 1 cycle | 506 | 506 | 506 |
-| cells | about 40,000 | 47,349 synthesised at IQ_W 9, the width nearest 40,000 | 47,349 | 47,349 (the same netlist) |
-| coverage | 90% lines and branches | 100%, 100% | same RTL as v1.4 | 100%, 100% |
-| mutants | 85% of 30; 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%) | the sign-off's check passes | 26 of 30 (86.7%), 19 of 20 (95%) |
-| gate-level bench, equivalence, crossings | pass | gatesim, equiv, rtl and crossings pass | pass | pass |
-| equivalence to v1.0 (project's proof) | ports and macro pins unchanged | equal except at the seven gated macro clock pins | same RTL as v1.4 | same RTL as v1.4 |
-| equivalence to v1.2 in func (project's proof) | ports and macro pins unchanged | equal at every port and macro pin | ECO 1's netlist, as v1.4 | same RTL as v1.4 |
-| scan flush | 16 chains, every flop | 9,050 flops flush on the routed netlist | 9,050 flops | 9,050 flops |
-| scan capture of every clock-gate enable (FR-8) | each enable stuck at 0 and at 1 detected | 180 of 180 faults (90 gate cells), 64 patterns | 176 of 176 (88 gate cells), 64 patterns | 178 of 178 (89 gate cells), 64 patterns |
+| Target | Limit | v1.4 (ECO 2, 2:1 hand-off) | v1.5 (compact derivative) | v1.6 (85 MHz grade) | v1.7 (ECO 3 on v1.6) |
+|---|---|---|---|---|---|
+| sign-off, project measurements | `SIGNOFF PASS`, every check passes | `SIGNOFF PASS`, 30 checks; 16 of 16 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass | `SIGNOFF PASS`, 30 checks; 17 of 17 pass |
+| die | v1.4: 2:1; v1.5: at most 3,600,000 um2 and 1,585.62 um wide, west edge the long edge | 1,585.62 x 3,160.64 um (5,011,570 um2), core aspect 2.0004 | 1,585.62 x 2,268.48 um (3,596,947 um2, 71.8%), core 1.434:1 | the compact derivative's | the compact derivative's |
+| utilisation: synthesised / after the scan swap / routed with taps | v1.4: 45% to start; v1.5 plan: 59 to 64% after the scan swap | 43.9% / 45.56% / - | 61.3% / 62.93% / 65.43% | 61.3% / 62.93% / 65.85% | as v1.6 (no cell changed) |
+| pin file | v1.5: release 1.4's | written at the floorplan | equal byte for byte (`make compact-pins`) | equal byte for byte (`make 85mhz-pins`) | equal byte for byte (`make eco3-pins`) |
+| port registers within 150 um of their pins (FR-5) | v1.5: all 66 | up to 903.4 um (`s_data[31]`) | at most 52.5 um (`s_data[17]`) | at most 59.4 um (`s_data[28]`); every port path cell within 117.9 um (CR-6) | at most 96.0 um (`m_data[12]`, its register now bit 27's); every port path cell within 149.8 um |
+| setup, func, ss / tt / ff (12.5, 11.111, 40 ns, 3% uncertainty, OCV) | no negative slack | +0.295 / +2.281 / +3.071 ns | +0.455 / +2.418 / +3.185 ns | +0.431 / +2.345 / +3.155 ns at 11.764 ns | +0.255 / +2.174 / +3.028 ns at 11.764 ns (soft output; every other class within 0.02 ns of v1.6) |
+| setup, shift at ss (`scan_clk` 50 ns) | no negative slack | +17.819 ns | +18.027 ns | +17.824 ns | +17.824 ns |
+| hold, both modes, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | +0.482 (func), +0.563 (shift) / +0.243 / +0.128 ns | +0.544 (func), +0.511 (shift) / +0.235 / +0.118 ns | +0.544 (func), +0.522 (shift) / +0.235 / +0.118 ns |
+| hold at tt, project script | at least 0 | +0.249 ns | +0.243 ns | +0.235 ns | +0.235 ns |
+| SRAM inputs' extra hold at tt / ff (estimate) | 0.1 ns beyond 50 ps | 0.349 / 0.228 ns | 0.353 / 0.231 ns | 0.335 / 0.218 ns | 0.335 / 0.218 ns |
+| hold buffers | under 8% of cell area | 1.62% | 1.94% | 2.20% | 2.20% |
+| lane tree insertion / skew, func, ss / tt / ff | 3.5 / 0.6 ns | 3.382 / 0.555, 1.902 / 0.331, 1.278 / 0.232 ns | 3.404 / 0.543, 1.878 / 0.287, 1.258 / 0.199 ns | 3.433 / 0.547, 1.932 / 0.365, 1.294 / 0.259 ns | 3.438 / 0.547, 1.935 / 0.365, 1.295 / 0.259 ns |
+| lane tree insertion / skew, shift, ss / tt / ff | 3.5 / 0.6 ns | 3.406 / 0.555, 1.919 / 0.331, 1.291 / 0.232 ns | 3.448 / 0.543, 1.905 / 0.287, 1.277 / 0.199 ns | 3.454 / 0.547, 1.947 / 0.365, 1.304 / 0.259 ns | 3.453 / 0.547, 1.947 / 0.365, 1.304 / 0.259 ns |
+| `clk_fec`, `pclk` trees at ss: insertion func / shift, skew | 3.0 / 0.5 ns | 2.312, 2.353 / 2.735, 2.695 ns, skew 0.042, 0.078 ns (tt, ff lower) | 2.275, 2.396 / 2.687, 2.741 ns, skew 0.014, 0.015 ns | 2.424, 2.401 / 2.834, 2.760 ns, skew 0.026, 0.013 ns | 2.442, 2.401 / 2.840, 2.760 ns, skew 0.026, 0.013 ns |
+| clock pin slew at tt (sign-off) | 150 ps; v1.5: at least 10 ps under | 149.82 ps | 132.25 ps | 120.40 ps | 120.40 ps |
+| static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.045% (0.81 mV) | 0.072% (1.29 mV) | 0.048% (0.86 mV), 6.375 mW a macro | 0.048% (0.86 mV) |
+| DRC, LVS, antennas, routing, layers | clean, signals met1-met4, grid met4-met5 | clean, metal fill in, layers as required | clean, layers as required | clean, layers as required | clean; only mcon to met3 changed, via3 to met5 held (frozen check) |
+| power at tt, workload run (estimate) | release goal: at most 139.0 mW | 134.92 mW (v1.0: 154.42) | 133.08 mW | 143.27 mW (goal at most 147.6 mW) | 143.27 mW |
+| block interval (bench) | 512 cycles | 512 | 512 | 512 (at 11.764 ns) | 512 |
+| last sample to first soft decision (bench) | 1,100 cycles | 1,089 at the port, worst over runs | 1,089 | 1,089 | 1,089 |
+| update lead (bench) | at least 1 cycle | 506 | 506 | 506 | 506 |
+| cells | about 40,000 | 47,349 synthesised at IQ_W 9, the width nearest 40,000 | 47,349 | 47,349 (the same netlist) | 47,349 (v1.6's netlist with the port nets renamed) |
+| coverage | 90% lines and branches | 100%, 100% | same RTL as v1.4 | 100%, 100% | 100%, 100% |
+| mutants | 85% of 30; 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%) | the sign-off's check passes | 26 of 30 (86.7%), 19 of 20 (95%) | 26 of 30 (86.7%), 19 of 20 (95%) |
+| gate-level bench, equivalence, crossings | pass | gatesim, equiv, rtl and crossings pass | pass | pass | pass |
+| equivalence to v1.0 (project's proof) | ports and macro pins unchanged | equal except at the seven gated macro clock pins | same RTL as v1.4 | same RTL as v1.4 | not run (changed ports) |
+| equivalence to v1.2 in func (project's proof) | ports and macro pins unchanged | equal at every port and macro pin | ECO 1's netlist, as v1.4 | same RTL as v1.4 | not run (changed ports) |
+| scan flush | 16 chains, every flop | 9,050 flops flush on the routed netlist | 9,050 flops | 9,050 flops | 9,050 flops |
+| scan capture of every clock-gate enable (FR-8) | each enable stuck at 0 and at 1 detected | 180 of 180 faults (90 gate cells), 64 patterns | 176 of 176 (88 gate cells), 64 patterns | 178 of 178 (89 gate cells), 64 patterns | 178 of 178 (89 gate cells), 64 patterns |
 
 ## Releases
 
