@@ -600,7 +600,10 @@ the same file as v1.1's. v1.3 leaves ``rtl/`` as v1.2's (CI's lock check fails o
 brings its RTL change as ``eco/rtl.patch``, applied to a copy, for review finding FR-8. v1.4
 changes no logic. ECO 2 is a layout script on v1.3's routed database, and its netlist is ECO 1's
 but for four inverter sizes. v1.5 changes no logic either. The compact derivative is laid out
-from ECO 1's netlist, and its placed netlist is proved equal to ECO 1's RTL in CI.
+from ECO 1's netlist, and its placed netlist is proved equal to ECO 1's RTL in CI. v1.6
+synthesises ECO 1's RTL again against its own SDC, which gives the same netlist. v1.7 brings its
+RTL change, the soft beat's field order at the port, as ``eco3/rtl.patch`` on the grade's copy,
+and its layout as a change of the metal layers alone on v1.6's routed database.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -982,7 +985,7 @@ Builds and checks
 
 ``make test`` is the test command that CI runs on every landing. It runs in seven lanes side by
 side, each part with its log, exit status and time in ``build/ci``, and fails if any part fails
-(about 10 minutes on a clean clone). Its parts are these:
+(about 13 minutes on a clean clone). Its parts are these:
 
 * the model's tests (pytest), the unit benches and the project's runs of the surviving mutants
   (``make mutant-bench``)
@@ -1022,6 +1025,9 @@ measurement on its planted bad input.
 The base's mutant check is on the pending list (``signoff/pending``), so the mutant part of
 ``make test`` ends SIGNOFF PARTIAL with the mutants open, and ``make signoff`` ends SIGNOFF PASS
 for ECO 2, the compact derivative, the 85 MHz grade and ECO 3. Each fails on any other failed check.
+
+The sign-off lanes of ``make signoff`` run two sign-offs at once, each on six threads
+(``RELEASE_JOBS``), beside the measurements on three; release 1.7's run took 87 minutes.
 
 Three proofs run on their own, outside ``make test``:
 

@@ -94,3 +94,22 @@ demod_lane_eco2,setup_slack_ns,0.295363
 demod_lane_eco2,synth_cells,47349
 demod_lane_eco2,timed_endpoints,40493
 demod_lane_eco2,wire_length_um,2.49876e+06
+demod_lane_eco3,bench_block_interval_cycles,512
+demod_lane_eco3,bench_llr_latency_cycles,1089
+demod_lane_eco3,bench_update_lead_cycles,506
+demod_lane_eco3,bench_workload_from_ns,121706
+demod_lane_eco3,bench_workload_to_ns,218080
+demod_lane_eco3,cell_area_um2,597537
+demod_lane_eco3,core_area_um2,3.55477e+06
+demod_lane_eco3,core_aspect,1.43378
+demod_lane_eco3,die_area_um2,3.59695e+06
+demod_lane_eco3,excepted_endpoints,334
+demod_lane_eco3,exceptions,12
+demod_lane_eco3,hold_slack_ns,0.118439
+demod_lane_eco3,max_delays_ns,11.1
+demod_lane_eco3,period_ns,11.764
+demod_lane_eco3,power_mw,143.272
+demod_lane_eco3,setup_slack_ns,0.254882
+demod_lane_eco3,synth_cells,47349
+demod_lane_eco3,timed_endpoints,40483
+demod_lane_eco3,wire_length_um,2.30512e+06

@@ -10,20 +10,28 @@ spectra and the symbols awaiting derotation. Release 1.5 adds a compact derivati
 logic and pins on a die 2,268.48 um tall instead of 3,160.64 um, for a spine with a shorter lane
 pitch. Release 1.6 adds an 85 MHz speed grade of the compact derivative (`clk_lane` at
 11.764 ns, for a 680 MS/s ADC), synthesised and laid out afresh on the same outline and pins.
+Release 1.7 (ECO 3) swaps the two symbol fields of every soft beat at the `m_data` pins of the
+85 MHz grade, as a change in the metal layers alone on its routed database.
 
-![Routed layout of the 85 MHz grade, from the release run of v1.6 (b11deff, make signoff)](runs/release-09.png)
+![Routed layout of ECO 3 on the 85 MHz grade, from the release run of v1.7 (e07e02d, make signoff)](runs/release-10.png)
+
+The 30 reconnected cells and rerouted nets by the `m_data` pins are in
+[runs/release-10-close.png](runs/release-10-close.png), from the same run.
 
 ## Targets and results
 
-v1.4 (ECO 2 on v1.3's layout) is the 2:1 hand-off, v1.5 the compact derivative and v1.6 its
-85 MHz grade, all three signed off. v1.6's figures come from its release run (`make signoff
-JOBS=8` on a clean checkout of `b11deff`, [runs/release-09.rst](runs/release-09.rst)), v1.5's from
-the release run of v1.5 (`46dd7d1`, [runs/release-08.rst](runs/release-08.rst)), and v1.4's are
-the same in its own (`abcee7d`, [runs/release-07.rst](runs/release-07.rst)). Timing is at each
-corner's own extraction, and figures that rest on the SRAMs' typical-only models are estimates.
-The limits are v1.4's and v1.5's; v1.6 has v1.5's with `clk_lane` at 11.764 ns, every port path
-cell within 150 um of its pin and a power goal of 147.6 mW. Every target is met but the cell
-count, which is stated.
+v1.4 (ECO 2 on v1.3's layout) is the 2:1 hand-off, v1.5 the compact derivative, v1.6 its
+85 MHz grade and v1.7 ECO 3 on the grade, all four signed off. v1.7's figures come from its
+release run (`make signoff JOBS=8` on a clean checkout of `e07e02d`,
+[runs/release-10.rst](runs/release-10.rst)), which also signed off v1.4, v1.5 and v1.6 again with
+their final layouts rebuilt byte for byte; v1.6's column is from its own release run (`b11deff`,
+[runs/release-09.rst](runs/release-09.rst)), v1.5's from `46dd7d1`
+([runs/release-08.rst](runs/release-08.rst)) and v1.4's from `abcee7d`
+([runs/release-07.rst](runs/release-07.rst)). Timing is at each corner's own extraction, and
+figures that rest on the SRAMs' typical-only models are estimates. The limits are v1.4's and
+v1.5's; v1.6 and v1.7 have v1.5's with `clk_lane` at 11.764 ns, every port path cell within 150 um
+of its pin and a power goal of 147.6 mW, and v1.7 also no cell added, removed, resized or moved,
+with via3 to met5 held. Every target is met but the cell count, which is stated.
 
 | Target | Limit | v1.4 (ECO 2, 2:1 hand-off) | v1.5 (compact derivative) | v1.6 (85 MHz grade) | v1.7 (ECO 3 on v1.6) |
 |---|---|---|---|---|---|
@@ -68,6 +76,7 @@ count, which is stated.
 | v1.4 | `abcee7d` | ECO 2 on v1.3's routed database: the four scan trunk inverters resized in place, so that the lane tree meets 3.5 ns in `shift`; every project timing figure and timing model at its corner's own extraction | `SIGNOFF PASS`, 30 checks; all 16 measurement checks pass at each corner's own extraction; 134.92 mW | [runs/release-07.rst](runs/release-07.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), Release 1.4 |
 | v1.5 | `46dd7d1` | the compact derivative: release 1.4's logic (ECO 1's netlist) and pin file laid out by the whole flow on a 1,585.62 x 2,268.48 um die (72% of v1.4's area), with the port registers beside their pins; v1.4 unchanged | compact derivative: `SIGNOFF PASS`, 29 checks; all 17 of its measurement checks pass; 133.08 mW. ECO 2 (v1.4): `SIGNOFF PASS`, its three final DEFs rebuilt to v1.4's | [runs/release-08.rst](runs/release-08.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), Compact derivative |
 | v1.6 | `b11deff` | the 85 MHz speed grade of the compact derivative: `clk_lane` at 11.764 ns, ECO 1's RTL synthesised against its own SDC and laid out afresh on the compact outline and pins, every port path cell beside its pin; its bench with a patched collision planner | 85 MHz grade: `SIGNOFF PASS`, 29 checks; all 17 of its measurement checks pass; 143.27 mW. Compact derivative and ECO 2: `SIGNOFF PASS`, their four final DEFs rebuilt to v1.4's and v1.5's | [runs/release-09.rst](runs/release-09.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), 85 MHz speed grade |
+| v1.7 | `e07e02d` | ECO 3 on v1.6's routed database: the soft beat's symbol fields swapped at `m_data` (bits [14:0] symbol 2k+1, [29:15] symbol 2k) by reconnecting the last cells of the 30 port paths and routing those 30 nets again on met1 to met3, every other net held; no cell added, removed, resized or moved, via3 to met5 and li1 unchanged | ECO 3: `SIGNOFF PASS`, 30 checks (frozen 10 of 10); all 17 of its measurement checks pass; soft output +0.255 ns at ss. The grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their five final DEFs rebuilt to v1.4's to v1.6's | [runs/release-10.rst](runs/release-10.rst): `make signoff JOBS=8` on a clean checkout (87 min); [integration notes](doc/integration.rst), ECO 3 |
 
 v1.2 and v1.3 are not signed off, because at each corner's own extraction their lane tree misses
 3.5 ns in `shift` at ss (3.507 and 3.535 ns). v1.0 and v1.1 stay buildable from their commits. Each release's
@@ -88,6 +97,10 @@ integration notes (Releases, Compact derivative).
   backpressure beyond 1,100 cycles are known limitations (integration notes).
 - On v1.5 and v1.6 a lower die (CR-5) and keeping each soft FIFO word's flops together (CR-3)
   were not tried.
+- On v1.7 the last cell of `m_data[12]`'s path stands 149.8 um from its pin against the port
+  path rule's 150 um, the soft output keeps +0.255 ns of setup at ss (v1.6: +0.431 ns), and the
+  ID register reads as v1.6's, so the beat order is known from the netlist alone (review findings
+  E3R-2, E3R-4, E3R-6). The sign-off counts the redone met3 fill as a 31st rerouted net.
 - v1.6's bench is the locked bench with its collision planner and `pclk` generator patched
   (`85mhz/tests.patch`): at 11.764 ns no phase of a free-running `pclk` reaches two of its
   collisions in one block (integration notes, 85 MHz speed grade).
@@ -102,8 +115,9 @@ are needed too (`.ci/run` installs the Debian packages it uses). Every result go
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | CI on every landing: the model's tests, the unit benches, the project's mutant runs, the sign-off's lock, design, bench, coverage and mutant checks, and for the base, the compact derivative and the 85 MHz grade the flow through global placement with the floorplan check, early sign-off and equivalence, and the grade's own bench at its period; ends `SIGNOFF PARTIAL` with the base's mutants open | about 10 min on a clean clone, in six lanes |
-| `make signoff` | the base, both ECOs, the compact derivative and the 85 MHz grade from a clean checkout to GDS, each corner's extraction, the views and pictures, the sign-off of ECO 2, the compact derivative and the grade, and the project's measurements; ends `SIGNOFF PASS` for all three | 147 min on eight threads (v1.6's release run) |
+| `make test` | CI on every landing: the model's tests, the unit benches, the project's mutant runs, the sign-off's lock, design, bench, coverage and mutant checks, and for the base, the compact derivative and the 85 MHz grade the flow through global placement with the floorplan check, early sign-off and equivalence, the grade's own bench at its period, and ECO 3's bench and the equivalence of its patched RTL's synthesis; ends `SIGNOFF PARTIAL` with the base's mutants open | about 13 min on a clean clone, in seven lanes |
+| `make signoff` | the base, ECOs 1 and 2, the compact derivative, the 85 MHz grade and ECO 3 from a clean checkout to GDS, each corner's extraction, the views and pictures, the sign-off of ECO 2, the compact derivative, the grade and ECO 3 (two at a time), and the project's measurements beside them; ends `SIGNOFF PASS` for all four | 87 min (v1.7's release run) |
+| `make -j 4 eco3-compare` | ECO 3 against v1.6: slack by path class and by soft output bit, every other class within 0.02 ns | 4 min |
 | `make -f tb/equiv_v10/Makefile`, and the same for `tb/equiv_eco1` and `tb/mutant_proofs` | the project's proofs, outside `make test` (every part of each command is listed in the integration notes, Builds and checks) | a few minutes, two minutes, up to 20 min a mutant |
 
 ## Documents
