@@ -509,6 +509,11 @@ eco3-pins`` finds the pin file equal to release 1.4's, and ``make views-eco3-com
 ``views/eco3``, whose LEF differs from the grade's in the antenna figures of 28 ``m_data`` pins
 only.
 
+``make eco3-eqcheck`` proves the synthesis of the patched RTL equal to that RTL (``Verdict:
+EQUIVALENT (exit 0)``, 41 s in CI). Given release 1.6's RTL as the reference instead, the same
+job ends ``INCONCLUSIVE (exit 2)`` with no relation found between the registers, which fails the
+part, though without a counterexample.
+
 The sign-off ran in two parts on this layout, with ``--out`` folders of their own:
 
 .. code-block:: text

@@ -32,3 +32,4 @@ release-08,signoff,9,55305,582340,62.93,+0.455,0.000,met,0.000,+0.128,-,-,0,rele
 release-09,signoff,9,55325,597537,62.93,+0.967,0.000,+0.431,0.000,+0.118,-,-,0,release-09.rst
 eco3-01,bench,9,-,-,-,-,-,-,-,-,-,-,-,eco3-01.rst
 eco3-02,layout+signoff,9,55325,597537,62.93,+0.967,0.000,+0.260,0.000,+0.118,-,-,0,eco3-02.rst
+release-10,signoff,9,55325,597537,62.93,+0.967,0.000,+0.255,0.000,+0.118,-,-,0,release-10.rst
