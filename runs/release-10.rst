@@ -55,7 +55,10 @@ Verdicts
    check_views: PASS (compact derivative, the grade, ECO 3)
    compact-pins, 85mhz-pins, eco3-pins: the pin file equals release 1.4's (views/demod_lane.pins.csv)
 
-(Excerpts; every other check passed.) The lock check found no locked copy beside the clean
+(Excerpts; every other check passed.) The commits after e07e02d change records and documents,
+and the wording of the frozen table's reason in ``signoff/demod_lane_eco3.toml``, which the run
+printed as it stood at e07e02d (it named 30 port nets; two of the 30 changed nets are the pair's
+input nets). The lock check found no locked copy beside the clean
 checkout, so it was not applicable; ``make test`` runs it. The record check wrote ECO 3's first
 19 figures to ``runs/signoff.csv``.
 

@@ -21,7 +21,7 @@ gds = "build/demod_lane_eco3/final/demod_lane.gds"
 start = "build/demod_lane_85mhz/final/demod_lane.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["via3", "met4", "via4", "met5"]
-reason = "the output pins of the last cells on the paths to m_data[29:0] trade nets, so that port bit b is driven by the path of register bit b + 15 below 15 and b - 15 above; only those 30 port nets are routed again, on met1 to met3, with every other net's wiring held"
+reason = "the last cells on the paths to m_data[29:0] trade their port nets pair by pair, so that port bit b is driven by the path of register bit b + 15 below 15 and b - 15 above; the pair m_data[4] and m_data[19], whose port net m_data[4] uses met4, trades the nets into those cells' inputs instead; only the 30 changed nets are routed again, on met1 to met3, with every other net's wiring held"
 
 # the grade's workload power goal (release 1.1's 139.0 mW at 85/80 of the clock)
 [[goal]]
