@@ -398,8 +398,8 @@ hold delay cell, whose delay grows steeply with load, so each register's path lo
 0.334 ns of setup at ss, and bit 4's path 0.424 ns, because the pair rule puts ``hold8337`` on
 it. Against the soft output's budget (valid 6.1 ns before the ``clk_fec`` edge, held 0.5 ns
 after it), release 1.6 kept +0.435 ns of setup at ss in ``func`` (``m_data[31]``) and +0.426 ns
-of hold at ff (``m_data[0]``); release 1.7 keeps +0.260 ns (``m_data[19]``) and +0.458 ns
-(``m_data[15]``), and the hold of every path improves. The longer nets also move the last cell
+of hold at ff (``m_data[0]``); release 1.7 keeps +0.260 ns (``m_data[19]``, +0.255 ns by the
+sign-off) and +0.458 ns (``m_data[15]``), and the hold of every path improves. The longer nets also move the last cell
 of ``m_data[12]``'s path to 149.8 um from its pin, against the port path rule's 150 um. Every
 other path class stays within 0.02 ns of release 1.6.
 
