@@ -80,3 +80,46 @@ $(E3_EQ)/in/ref.v: $(E3_SYN)/demod_lane.v
 
 eco3-eqcheck: $(E3_EQ)/in/net.v $(E3_EQ)/in/ref.v
 	$(call eq_prove,$(E3_EQ),$(E3_SYN)/stages)
+
+# the respin in CI: its lock, design and bench checks on its patched copy at the grade's period, and
+# its flow through global placement with the floorplan check on its own outline, the pin file, the
+# early sign-off and the equivalence of the placed netlist to its patched RTL
+.PHONY: respin-function respin-check-floorplan respin-early respin-eqcheck
+respin-function: respin-tree
+	$(SIGNOFF) run $(RS_CONFIG) --only lock,design,bench --out build/signoff/respin_function -j $(JOBS)
+
+respin-check-floorplan: $(RS_RESULTS)/3_place.odb
+	@mkdir -p $(RS_LOGS)
+	CHECK_OUTLINE=respin CHECK_DEF=$(RS_RESULTS)/3_place.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=$(RS_DIR)/config.mk \
+	CHECK_ROUTE=$(CURDIR)/flow/fastroute.tcl \
+	CHECK_SYNTH_AREA=$$(awk '$$NF == "cells" {print $$2; exit}' $(RS_SYN)/cell_usage.txt) \
+	openroad -exit $(CURDIR)/scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan|Error)' | tee $(RS_LOGS)/check_floorplan.txt
+	@grep -q '^check_floorplan: all checks passed' $(RS_LOGS)/check_floorplan.txt
+
+respin-early: $(RS_RESULTS)/3_place.odb
+	$(SIGNOFF) run $(RS_CONFIG) --early $(RS_RESULTS)/3_place.def --out build/signoff/respin_early -j $(EARLY_JOBS)
+
+RS_EQ := $(shell mkdir -p $(FB) && cd $(FB) && pwd -P)/eqcheck_respin
+$(RS_EQ)/in/net.v: $(RS_RESULTS)/3_place.odb
+	$(call eq_netlist,$(RS_RESULTS)/3_place.v)
+
+$(RS_EQ)/in/ref.v: $(RS_SYN)/demod_lane.v
+	$(call eq_reference,$(RS_EQ),$(RS_RTL))
+
+respin-eqcheck: $(RS_EQ)/in/net.v $(RS_EQ)/in/ref.v
+	$(call eq_prove,$(RS_EQ),$(RS_SYN)/stages)
+
+# the synthesised netlist against the same RTL; it lists its ports on one line, so scan_out is taken
+# off there
+RS_SYN_EQ := $(shell mkdir -p $(FB) && cd $(FB) && pwd -P)/eqcheck_respin_synth
+$(RS_SYN_EQ)/in/net.v: $(RS_SYN)/demod_lane.v
+	@mkdir -p $(@D)
+	sed -e 's/, scan_in, scan_out);$$/, scan_in);/' -e 's/^  output \[15:0\] scan_out;$$/  wire [15:0] scan_out;/' $< > $@
+	@grep -q '^  wire \[15:0\] scan_out;' $@ && ! grep -q 'scan_in, scan_out);' $@
+
+$(RS_SYN_EQ)/in/ref.v: $(RS_SYN)/demod_lane.v
+	$(call eq_reference,$(RS_SYN_EQ),$(RS_RTL))
+
+.PHONY: respin-synth-eqcheck
+respin-synth-eqcheck: $(RS_SYN_EQ)/in/net.v $(RS_SYN_EQ)/in/ref.v
+	$(call eq_prove,$(RS_SYN_EQ),$(RS_SYN)/stages)
