@@ -15,7 +15,7 @@ JOBS    ?= 8
 # The comments give each lane's threads as measured. The sign-off command reserves up to four cores
 # for each bench build, but a build is one compiler process, so it needs -j 8 for two builds at once.
 CI_OUT   := build/ci
-CI_LANES := mutants function flow bench eco grade eco3
+CI_LANES := mutants function flow bench eco grade eco3 respin
 
 # one bench build, then the mutant runs on four threads
 CI_LANE_mutants  := function-mutants
@@ -49,6 +49,12 @@ CI_KNOBS_grade := FLOW_NUM_CORES=4 EARLY_JOBS=4 JOBS=2
 CI_LANE_eco3  := eco3-eqcheck eco3-function
 CI_KNOBS_eco3 := FLOW_NUM_CORES=4 JOBS=2
 
+# the respin through global placement on four threads, the equivalence of its synthesis and of its
+# placed netlist, then its own bench run at the grade's period
+CI_LANE_respin  := respin-place respin-check-floorplan respin-pins respin-early respin-synth-eqcheck respin-eqcheck \
+                   respin-function
+CI_KNOBS_respin := FLOW_NUM_CORES=4 EARLY_JOBS=4 JOBS=2
+
 # lanes at a time: 1 runs them one after another, to time each part alone
 CI_LANE_JOBS = $(words $(CI_LANES))
 
@@ -56,7 +62,7 @@ CI_PARTS = $(foreach lane,$(CI_LANES),$(addsuffix :$(lane),$(CI_LANE_$(lane))))
 
 test:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory eco1-tree 85mhz-tree eco3-tree kit > $(CI_OUT)/prepare.log 2>&1 || { tail -20 $(CI_OUT)/prepare.log; exit 1; }
+	@$(MAKE) --no-print-directory eco1-tree 85mhz-tree eco3-tree respin-tree kit > $(CI_OUT)/prepare.log 2>&1 || { tail -20 $(CI_OUT)/prepare.log; exit 1; }
 	@$(MAKE) --no-print-directory -j $(CI_LANE_JOBS) $(addprefix ci-lane-,$(CI_LANES))
 	@failed=0; \
 	printf '%-24s %-9s %-8s %7s %7s\n' part lane verdict wall/s cpu/s; \
@@ -76,7 +82,7 @@ test:
 ci-lane-%:
 	@for part in $(CI_LANE_$*); do \
 	  TIMEFORMAT='%R %U %S'; \
-	  { time $(MAKE) --no-print-directory -j1 -o $(STAMPS)/eco1-tree.sha -o $(STAMPS)/85mhz-tree.sha -o $(STAMPS)/eco3-tree.sha -o $(STAMPS)/kit.sha $(CI_KNOBS_$*) $$part \
+	  { time $(MAKE) --no-print-directory -j1 -o $(STAMPS)/eco1-tree.sha -o $(STAMPS)/85mhz-tree.sha -o $(STAMPS)/eco3-tree.sha -o $(STAMPS)/respin-tree.sha -o $(STAMPS)/kit.sha $(CI_KNOBS_$*) $$part \
 	      > $(CI_OUT)/$$part.log 2>&1; } 2> $(CI_OUT)/$$part.time; \
 	  rc=$$?; echo $$rc > $(CI_OUT)/$$part.rc; \
 	  printf '%-5s %-24s %5.0f s  (lane $*)\n' $$([ $$rc = 0 ] && echo pass || echo FAIL) $$part $$(cut -d' ' -f1 $(CI_OUT)/$$part.time); \
@@ -123,6 +129,7 @@ include tools/eco2.mk
 include tools/compact.mk
 include tools/grade.mk
 include tools/eco3.mk
+include tools/respin.mk
 include tools/ci.mk
 
 # release: the layout of release 1.2, ECO 1 (release 1.3) on it and ECO 2 (release 1.4) on that,

@@ -11,6 +11,7 @@ LAYOUT_DEF_eco2 = $(ECO2_RESULTS)/6_final.def
 LAYOUT_DEF_compact = $(CMP_RESULTS)/6_final.def
 LAYOUT_DEF_85mhz = $(GR_RESULTS)/6_final.def
 LAYOUT_DEF_eco3 = $(E3_RESULTS)/6_final.def
+LAYOUT_DEF_respin = $(RS_RESULTS)/6_final.def
 
 EXTRACT_INPUTS := $(addprefix $(CURDIR)/scripts/,extract_corner.tcl read_layout.tcl) \
                   $(foreach m,$(RC_MODELS),$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(m).calibre) \
@@ -35,7 +36,7 @@ $(PARASITICS)/$(1)/%.spef: $(STAMPS)/parasitics-$(1).sha
 .PHONY: parasitics-$(1)
 parasitics-$(1): $(call spefs,$(1))
 endef
-$(foreach layout,base eco1 eco2 compact 85mhz eco3,$(eval $(call extraction,$(layout))))
+$(foreach layout,base eco1 eco2 compact 85mhz eco3 respin,$(eval $(call extraction,$(layout))))
 
 # the project's measurements, each timing session on its corner's own extraction
 measure_spefs = SPEF_SS=$(PARASITICS)/$(1)/max.spef SPEF_TT=$(PARASITICS)/$(1)/nom.spef SPEF_FF=$(PARASITICS)/$(1)/min.spef
@@ -44,7 +45,7 @@ measure_spefs = SPEF_SS=$(PARASITICS)/$(1)/max.spef SPEF_TT=$(PARASITICS)/$(1)/n
 # on that layout. It is the bad input of every layout's clock report.
 BAD_CLOCK = BAD_CLOCK_LAYOUT=$(ECO_RESULTS)/6_final.def BAD_CLOCK_SPEF=$(PARASITICS)/eco1/max.spef
 
-.PHONY: measure measure-bad measure-eco1 measure-eco1-bad measure-eco2 measure-compact measure-compact-bad measure-85mhz measure-85mhz-bad measure-eco3
+.PHONY: measure measure-bad measure-eco1 measure-eco1-bad measure-eco2 measure-compact measure-compact-bad measure-85mhz measure-85mhz-bad measure-eco3 measure-respin measure-respin-bad
 measure: $(call spefs,base)
 	RESULTS=$(RESULTS) OUTLINE=base $(call measure_spefs,base) OUT=build/measure JOBS=3 bash scripts/measure.sh
 
@@ -87,6 +88,15 @@ measure-85mhz-bad: $(call spefs,85mhz) $(PARASITICS)/eco1/max.spef
 measure-eco3: $(call spefs,eco3)
 	RESULTS=$(E3_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC=$(GR_SDC) $(call measure_spefs,eco3) \
 	  OUT=build/measure_eco3 JOBS=3 CAPTURE=1 bash scripts/measure.sh
+
+# the respin on its own outline, by the grade's rules and SDC
+measure-respin: $(call spefs,respin)
+	RESULTS=$(RS_RESULTS) OUTLINE=respin SDC=$(GR_SDC) $(call measure_spefs,respin) \
+	  OUT=build/measure_respin JOBS=3 CAPTURE=1 bash scripts/measure.sh
+
+measure-respin-bad: $(call spefs,respin) $(PARASITICS)/eco1/max.spef
+	RESULTS=$(RS_RESULTS) OUTLINE=respin SDC=$(GR_SDC) $(call measure_spefs,respin) $(BAD_CLOCK) \
+	  OUT=build/measure_respin JOBS=3 CAPTURE=1 bash scripts/measure.sh --bad
 
 # ECO 3 against release 1.6: the worst slack of each path class, setup at ss and hold at ff in both
 # modes, with every class but the soft output's within 0.02 ns; and each soft output bit's slack at

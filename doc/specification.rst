@@ -403,4 +403,149 @@ sign-off) and +0.458 ns (``m_data[15]``), and the hold of every path improves. T
 of ``m_data[12]``'s path to 149.8 um from its pin, against the port path rule's 150 um. Every
 other path class stays within 0.02 ns of release 1.6.
 
+Respin at 85 MHz
+~~~~~~~~~~~~~~~~
+
+Release 1.8 is the next tape-out of the 85 MHz lane. It carries release 1.7's function from the
+base layers up: the grade's RTL with ECO 3's beat order (``eco3/rtl.patch``), and the ID
+register's minor version set to 1 (0x534E_0101, ``respin/rtl.patch``) so that software can tell
+the beat order. It is synthesised afresh against the grade's SDC and laid out by the whole flow
+(flow variant ``respin``) on a die of at most 3,000,000 um2, with release 1.4's pin file. Clocks,
+modes, ports, port budgets, crossing bounds and tree limits are the grade's.
+
+Outline
+^^^^^^^
+
+On the grade's outline the standard cells fill about a third of the core outside the macros.
+The respin keeps the die width, since the spine fixes the lane's depth, and cuts the height to
+691 rows between two-row margins, so 1,585.62 x 1,890.40 um (2,997,456 um2). The four macro
+rows take 1,628.08 um of the 1,879.52 um core height, and the channels along the rows take the
+remaining 251.44 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 85 MHz grade
+     - Respin
+   * - Die
+     - 1,585.62 x 2,268.48 um (3,596,947 um2)
+     - 1,585.62 x 1,890.40 um (2,997,456 um2)
+   * - Core, height over width
+     - 1,574.58 x 2,257.6 um, 1.43
+     - 1,574.58 x 1,879.52 um, 1.19
+   * - Core outside the macros
+     - 1,841,420 um2
+     - 1,246,103 um2, of which 41,096 um2 are the rows' keep-outs round the macros
+   * - Standard cells synthesised
+     - 466,475 um2 (47,357 cells)
+     - 465,767 um2 (47,043 cells)
+   * - Cells and macros over the core, synthesised
+     - 61.3%
+     - 73.6%
+   * - The same after the scan swap (522,374 um2 of cells)
+     - 62.9%
+     - 75.5%
+   * - Cells with taps and hold buffers, routed
+     - 627,561 um2 (release 1.6)
+     - about 620,000 um2 expected
+   * - Routed cells over the region that rows reach outside the macros
+     - 35%
+     - about 52%
+
+The routed density is the figure that matters for routing. The grade places at a target density
+of 0.70, which holds locally in its busy regions, and a block on met1 to met4 with a final 68%
+routed clean where 74% did not. About 52% overall leaves the busy regions near 0.70, as on the
+grade. The synthesis of the respin's RTL gives 314 cells fewer than the grade's, from the one
+changed constant and the mapper's choices; its netlist is the respin's own and is proven
+equivalent to the patched RTL.
+
+Macro rows and channels
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The two columns keep the U of the data flow and the grade's arrangement across the die: the
+west column's west edge 171.6 um (512x32 macros) or 374.9 um (the others) from the core's edge,
+a 200 um band between the columns for the return path's logic, and 40 um east of the east
+column. On the grade the placer put 35.5% of the cell area in the middle band, 34.8% in the west
+strip beside rows B and C, 15.7% north of row D (the per-bin stage and the update between
+``u_spec`` and ``u_coef``), and the rest in the row channels and the south. On the respin the
+north band is gone, and that logic moves to the channel between rows C and D and to the middle
+band, whose density was 56% on the grade.
+
+What sets the channels is the macros' pins. Each macro has its write port and its port-0 read
+data on met4 along its south edge (70 to 74 pins), its port-1 read data and clock on met4 along
+its north edge (34 to 35 pins), and a few address and select pins on met3 on its west and east
+edges, and the macros obstruct met1 to met4. So every row needs a channel below it, where its
+busier edge lies, and above it, and the rows are packed from the south with the widths below.
+Macro top edges stay 0.8 um above a multiple of 6.9 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Channel
+     - Grade
+     - Respin
+     - Pins that it serves
+   * - South of row A
+     - 60 um
+     - 48.0 um
+     - 146, both macros' south edges
+   * - Rows A to B, B to C
+     - 80 um
+     - 57.9 um
+     - 69 and 148, 68 and 148 (north and south edges)
+   * - Rows C to D
+     - 80 um
+     - 59.6 um
+     - 68 and 146
+   * - North of row D
+     - 80 um, then the logic's cap
+     - 28.1 um
+     - 69, both macros' north edges
+
+Rows B and C (397.5 um) and the 57.9 um channels make a 455.4 um pitch, exactly 66 steps of
+6.9 um, so those rows need no padding to reach the grid. Row D takes the next grid step, which
+gives its channel 59.6 um. The top edges are then at 470.0, 925.4, 1,380.8 and 1,856.9 um. The
+rows stop 2.72 um above and below each macro and 2.76 um beside it, so the router has free
+tracks at the pins. The north channel leaves 25 um of rows for 69 pins, which the router
+reaches from met3 along the channel. As on the grade, the placer may fill the row channels to
+40%, the west 60 um of each channel's mouth and the east channel to 10%, and the south channel
+without a cap. The north channel is capped at 40% like the row channels.
+
+West strip and pins
+^^^^^^^^^^^^^^^^^^^
+
+The pins stand between 759.9 and 1,343.3 um from the south edge, beside rows B (527.9 to
+925.4 um) and C (983.3 to 1,380.8 um) and the channel between them, where the west strip is
+374.9 um wide. The 66 port registers are moved 20 um into the core on their pins' rows after
+global placement, and every cell on a sample-input or soft-output port path that stands over
+120 um from its pin is moved beside it after the tree's repair and again on the routed
+database, as on the grade. The soft FIFO, the intake's input stage, the APB slave and the test
+logic lie in the same strip. The strip beside rows B and C and the channel between them offer
+about 320,000 um2 of rows, against 208,000 um2 of cells that the grade placed in its strip
+there, which is about 65% if all of it stays.
+
+Power grid
+^^^^^^^^^^
+
+The grid is the grade's drawing on the new core: met1 rails, met4 straps of 1.6 um at a 27.14 um
+pitch, met5 straps of 1.6 um at a 27.2 um pitch, which are the block's supply pins, and met5
+over the macros to their met4 supply rings. The met4 straps take about 8% of the met4 tracks in the
+channels. The shorter die shortens every path from a met5 pin to a cell, and the eight macros
+draw 6.375 mW each in the drop analysis, as on the grade (0.048% there).
+
+Clock trees
+^^^^^^^^^^^
+
+The trees are built by the grade's scripts. The lane's root multiplexer stands by the west
+edge where its sinks balance, which on the first placement was (17.5, 970.4) um, with the
+farthest sink 2,595 um from ``clk_lane`` (grade: 2,679 um) and 2,671 um from ``scan_clk``
+(grade: 2,505 um), because ``scan_clk``'s pin lies 296 um north of ``clk_lane``'s. In
+``func`` the insertion is expected to stay under the grade's 3.433 ns at ss, since the farthest
+sink is nearer and the logic is denser; at the tree step the latest branch without delay cells
+ends at 2.943 ns, against 3.02 ns on the grade. In ``shift`` the trunk from ``scan_clk`` is
+longer, so the shift insertion, whose margin on the grade was 0.046 ns, is the figure to watch.
+
 .. include:: spec/verification.rst

@@ -25,14 +25,28 @@ switch -- $outline {
     set start_window {59 64}
     set placed_max 66
     set limits_file [file join [file dirname [info script]] .. signoff demod_lane_compact.limits.toml]
-    if {[info exists ::env(CHECK_LIMITS)] && $::env(CHECK_LIMITS) ne ""} {
-      set limits_file $::env(CHECK_LIMITS)
-    }
+  }
+  respin {
+    set start_window {72 76}
+    set placed_max 78
+    set limits_file [file join [file dirname [info script]] .. signoff demod_lane_respin.limits.toml]
   }
   default {
-    puts "check_floorplan: ERROR CHECK_OUTLINE is '$outline', not base or compact"
+    puts "check_floorplan: ERROR CHECK_OUTLINE is '$outline', not base, compact or respin"
     exit 1
   }
+}
+if {$outline ne "base" && [info exists ::env(CHECK_LIMITS)] && $::env(CHECK_LIMITS) ne ""} {
+  set limits_file $::env(CHECK_LIMITS)
+}
+# least channel below each row and above row D, and the band for row D's top edge
+set channel_min {60 60 60 60}
+set north_min 60
+set row_d_band {1850 2050}
+if {$outline eq "respin"} {
+  set channel_min {48 57.9 57.9 57.9}
+  set north_min 20
+  set row_d_band {1800 1870}
 }
 if {[info exists ::env(CHECK_START_UTILIZATION)] && $::env(CHECK_START_UTILIZATION) ne ""} {
   set start_window $::env(CHECK_START_UTILIZATION)
@@ -188,9 +202,7 @@ proc macro_box {boxes wrapper} {
 set ok 1
 set text {}
 set below $core_y0
-set south_channel 60
-set previous_top {}
-foreach {row west east} $rows {
+foreach {row west east} $rows least $channel_min {
   set wb [macro_box $boxes $west]
   set eb [macro_box $boxes $east]
   if {$wb eq {} || $eb eq {}} {
@@ -213,18 +225,19 @@ foreach {row west east} $rows {
     set ok 0
   }
   set bottom [expr {min($wy0, $ey0)}]
-  if {$bottom - $below < 60} {
-    lappend text [format "row %s: %.1f um channel below it (60 wanted)" $row [expr {$bottom - $below}]]
+  if {$bottom - $below < $least - 0.005} {
+    lappend text [format "row %s: %.1f um channel below it (%s wanted)" $row [expr {$bottom - $below}] $least]
     set ok 0
   }
   set below [expr {max($wy1, $ey1)}]
 }
-if {$ok && $core_y1 - $below < 60} {
+if {$ok && $core_y1 - $below < $north_min} {
   set ok 0
-  lappend text [format "%.1f um above row D" [expr {$core_y1 - $below}]]
+  lappend text [format "%.1f um above row D (%s wanted)" [expr {$core_y1 - $below}] $north_min]
 }
-verdict macro_rows $ok [expr {$ok ? [format "rows A to D from the south, channels 60 um along rows and 40 um beside macros; row D tops out at %.1f um" $below] : [join $text "; "]}]
-verdict row_d_top [expr {$below >= 1850 && $below <= 2050}] [format "row D top edge at %.1f um (near 2 mm, so lane logic stays within reach of clk_lane)" $below]
+verdict macro_rows $ok [expr {$ok ? [format "rows A to D from the south, channels of at least %s um below the rows and %s um above row D, 40 um beside macros; row D tops out at %.1f um" [join $channel_min /] $north_min $below] : [join $text "; "]}]
+lassign $row_d_band row_d_low row_d_high
+verdict row_d_top [expr {$below >= $row_d_low && $below <= $row_d_high}] [format "row D top edge at %.1f um (%s to %s um, so lane logic stays within reach of clk_lane)" $below $row_d_low $row_d_high]
 
 # pin side, layer and order
 proc bits {name width} {
@@ -610,7 +623,7 @@ set scan_count [llength [lmap {name kind} $flops {if {![string match s* $kind]} 
 # test_mode | scan_en, so the base counts its gates but does not require them.
 set gate_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *sdlclkp*]]
 set gates_text ""
-if {$gates_reached || $outline eq "compact"} {
+if {$gates_reached || $outline ne "base"} {
   set gates_text " and $gates_reached of $gate_count clock gates' test enables"
 }
 set ok [expr {$reached == $scan_count && $inverted == 0 && $widest <= 64 &&
@@ -619,7 +632,7 @@ verdict scan_enable $ok \
   "scan_en reaches $reached of $scan_count scan enables$gates_text ($inverted inverted) through $depth levels, at most $widest loads a net"
 
 # port registers
-if {$outline eq "compact"} {
+if {$outline ne "base"} {
   source [file join [file dirname [info script]] port_registers.tcl]
   verdict port_registers $port_ok $port_text
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: RESULTS=DIR OUTLINE=base|compact OUT=DIR SPEF_SS=FILE SPEF_TT=FILE SPEF_FF=FILE [SDC=FILE] scripts/measure.sh [--bad]
+# usage: RESULTS=DIR OUTLINE=base|compact|respin OUT=DIR SPEF_SS=FILE SPEF_TT=FILE SPEF_FF=FILE [SDC=FILE] scripts/measure.sh [--bad]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,8 +16,8 @@ floorplan=${FLOORPLAN:-$results/2_floorplan.def}
 layout=${LAYOUT:-$results/6_final.def}
 netlist=${NETLIST:-$results/6_final.v}
 outline=${OUTLINE:-}
-if [ "$outline" != base ] && [ "$outline" != compact ]; then
-  echo "measure: ERROR OUTLINE is '$outline', not base or compact"
+if [ "$outline" != base ] && [ "$outline" != compact ] && [ "$outline" != respin ]; then
+  echo "measure: ERROR OUTLINE is '$outline', not base, compact or respin"
   exit 2
 fi
 out=${OUT:-}
@@ -68,7 +68,7 @@ if [ $bad = 0 ]; then
   mkdir -p "$logs"
   add utilization "LAYOUT=$floorplan OUTLINE=$outline $(tcl utilization)"
   add hold_buffer_share "LAYOUT=$layout $(tcl hold_buffer_share)"
-  if [ "$outline" = compact ]; then
+  if [ "$outline" != base ]; then
     add port_registers "LAYOUT=$layout $(tcl port_registers)"
   fi
   for mode in func shift; do
@@ -98,7 +98,7 @@ else
     '^  utilisation .* MISSED$'
 
   # the soft output's valid register moved 0.5 mm east and 0.5 mm north
-  if [ "$outline" = compact ]; then
+  if [ "$outline" != base ]; then
     awk -v name='u_soft_fifo.m_valid$_DFF_PP0_' '$1 == "-" && $2 == name {
            for (i = 1; i < NF - 2; i++) if ($i == "PLACED" || $i == "FIXED") { $(i + 2) += 500000; $(i + 3) += 500000 } }
          { print }' "$layout" > "$faults/layout_port_register_moved.def"
@@ -107,7 +107,7 @@ else
   fi
 
   # the cell that drives m_valid's pin moved 0.5 mm east and 0.5 mm north
-  if [ "$outline" = compact ] && [ "${PORT_PATHS:-1}" = 1 ]; then
+  if [ "$outline" != base ] && [ "${PORT_PATHS:-1}" = 1 ]; then
     driver=$(awk '$1 == "-" && $2 == "m_valid" && $3 == "(" { for (i = 3; i < NF; i++) if ($i == "(" && $(i + 1) != "PIN" && $(i + 2) ~ /^[XY]$/) { print $(i + 1); exit } }' "$layout")
     awk -v name="$driver" '$1 == "-" && $2 == name {
            for (i = 1; i < NF - 2; i++) if ($i == "PLACED" || $i == "FIXED") { $(i + 2) += 500000; $(i + 3) += 500000 } }

@@ -8,13 +8,19 @@ set target_pct 45.0
 set util_tolerance [measure_env UTIL_TOLERANCE 1.0]
 set aspect_tolerance [measure_env ASPECT_TOLERANCE 0.01]
 
-# The compact derivative has a window of its own and the outline goals of its locked limits.
+# The compact derivative and the respin have windows of their own and the outline goals of their
+# locked limits.
 set outline [measure_env OUTLINE base]
-if {$outline ni {base compact}} {
-  measure_fail $script_name "OUTLINE is '$outline', not base or compact"
+if {$outline ni {base compact respin}} {
+  measure_fail $script_name "OUTLINE is '$outline', not base, compact or respin"
 }
-set util_window [measure_env UTIL_WINDOW {59 64}]
-set limits_file [measure_env LIMITS [file join $project_dir signoff demod_lane_compact.limits.toml]]
+if {$outline eq "respin"} {
+  set util_window [measure_env UTIL_WINDOW {74 77}]
+  set limits_file [measure_env LIMITS [file join $project_dir signoff demod_lane_respin.limits.toml]]
+} else {
+  set util_window [measure_env UTIL_WINDOW {59 64}]
+  set limits_file [measure_env LIMITS [file join $project_dir signoff demod_lane_compact.limits.toml]]
+}
 set dbu [$block getDbUnitsPerMicron]
 
 # taps are left out, because the core was sized from the synthesised netlist before they were added.
