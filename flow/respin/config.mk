@@ -12,3 +12,6 @@ export RESPIN_DIR          = $(PROJECT_DIR)/flow/respin
 export DIE_AREA            = 0 0 1585.62 1890.40
 export CORE_AREA           = 5.52 5.44 1580.10 1884.96
 export MACRO_PLACEMENT_TCL = $(RESPIN_DIR)/floorplan.tcl
+
+# clock trees
+export PRE_CTS_TCL = $(RESPIN_DIR)/clock_tree.tcl

@@ -1,0 +1,64 @@
+# the grade's steps on the routed database, then the lane tree's branches trimmed again and its
+# early leaves padded
+source $::env(PROJECT_DIR)/flow/85mhz/trim.tcl
+
+# branches again
+# The grade's last steps give slow hubs faster inverters and early port gates delay cells after the
+# branches were trimmed, which on this die left the latest branch 0.14 ns past the trim's target
+# (runs/respin-01.rst), so the trim rounds run again on the wires that those steps left.
+source $::env(PROJECT_DIR)/flow/compact/trim.tcl
+
+# early leaves
+# A branch spread over the die keeps leaves near its root that end far before its latest sink: on
+# the third layout the stand-in's leaves by the root mux ended 0.75 ns before the tree's latest sink
+# at ss, past the 0.6 ns skew limit. Each leaf whose sinks start over 0.45 ns before the latest
+# sink gets delay cells from the balance's table ahead of it, aimed at 0.3 ns short of the latest,
+# as the grade does for its port gates. Leaves of an SRAM clock pin are left alone, because a later
+# macro clock takes from the SRAM inputs' hold margin.
+global_route -start_incremental
+set mux [$block findInst u_clk_rst.u_mux_lane.u_cell]
+set latest [balance_walk $mux clk_lane slow]
+set padded 0
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match ctree_* [$inst getName]] || [string match ctree_macro_* [$inst getName]]} continue
+  set output [balance_output $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set sinks 0
+  set macro 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$load getMaster] getType] eq "BLOCK"} {
+      set macro 1
+    } elseif {![string match ctree_* [$load getName]] && ![string match *sdlclkp* [[$load getMaster] getName]] && ![string match *_pad* [$load getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks && !$macro} {
+    lappend leaves $inst
+  }
+}
+foreach leaf $leaves {
+  set earliest [grade_earliest $leaf clk_lane slow]
+  if {$earliest eq "" || $latest - $earliest < 0.45} continue
+  utl::info FLW 998 [format "%s: sinks from %.3f ns, the latest sink at %.3f ns" [$leaf getName] $earliest $latest]
+  incr padded [grade_pads $leaf [expr {$latest - 0.3 - $earliest}] 0.2]
+}
+utl::info FLW 999 "$padded delay cells ahead of [llength $leaves] leaves' early ones"
+detailed_placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+# port path cells beside their pins again, after the hold repair above
+source $::env(PROJECT_DIR)/flow/85mhz/port_paths.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $reports/5_2_respin_drc.rpt -verbose 1
+global_connect
+trim_extract $rules $reports
+clock_balance_report slow
+foreach side {max min} {
+  report_worst_slack -$side -digits 3
+}
