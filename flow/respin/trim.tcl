@@ -52,6 +52,7 @@ detailed_placement
 
 # port path cells beside their pins again, after the hold repair above
 source $::env(PROJECT_DIR)/flow/85mhz/port_paths.tcl
+source $::env(PROJECT_DIR)/flow/respin/port_drive.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
