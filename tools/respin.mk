@@ -55,7 +55,7 @@ RS_FLOORPLAN_INPUTS  := $(addprefix $(RS_DIR)/,config.mk floorplan.tcl) $(GR_DIR
                         $(filter-out $(CURDIR)/flow/floorplan.tcl,$(CMP_FLOORPLAN_INPUTS))
 RS_PLACE_INPUTS      := $(GR_PLACE_INPUTS)
 RS_CTS_INPUTS        := $(RS_DIR)/clock_tree.tcl $(GR_CTS_INPUTS)
-RS_ECO_INPUTS        := $(RS_DIR)/trim.tcl $(GR_ECO_INPUTS)
+RS_ECO_INPUTS        := $(addprefix $(RS_DIR)/,trim.tcl port_drive.tcl) $(GR_ECO_INPUTS)
 
 $(STAMPS)/respin-floorplan.sha: $(STAMPS)/respin-synth.sha FORCE
 	$(call stamp,$(STAMPS)/respin-synth.sha $(GR_SDC) $(MACRO_LIBS) $(MACRO_LEFS) $(RS_FLOORPLAN_INPUTS),respin-floorplan-1)
@@ -152,3 +152,8 @@ respin-image: $(RS_RESULTS)/6_final.gds
 respin-pins: $(RS_RESULTS)/2_floorplan.odb
 	@cmp $(RS_RESULTS)/demod_lane.pins.csv $(CURDIR)/views/demod_lane.pins.csv && \
 	  echo "respin-pins: the pin file equals release 1.4's (views/demod_lane.pins.csv)"
+
+# the unit benches on the patched copy, among them the APB bench that reads the ID
+.PHONY: respin-unit
+respin-unit: $(RS_BUILD)/design.json
+	cd $(RS_TREE) && bash tests/unit/run_all.sh
