@@ -26,9 +26,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x534E_0100
+     - 0x534E_0100 or 0x534E_0101
      - Fixed identity of the lane. [31:16] 0x534E ("SN"), [15:8] major version 1, [7:0]
-       minor version 0.
+       minor version, which tells the soft beat order (table below).
    * - 0x004
      - CTRL
      - RW
@@ -64,6 +64,27 @@ Register map
 
 A write to ID or BLOCKS is refused, as described below. STATUS is cleared by a write
 (WC), and its write data is ignored.
+
+.. list-table:: ID by release
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Releases
+     - ID
+     - Soft beat (interface specification, Soft output)
+   * - 1.0 to 1.6
+     - 0x534E_0100
+     - symbol 2k in bits [14:0], symbol 2k+1 in bits [29:15]
+   * - 1.7 (ECO 3)
+     - 0x534E_0100
+     - symbol 2k+1 in bits [14:0], symbol 2k in bits [29:15]
+   * - 1.8 (respin)
+     - 0x534E_0101
+     - symbol 2k+1 in bits [14:0], symbol 2k in bits [29:15]
+
+Release 1.7 was made in the metal layers alone and keeps the earlier ID, so 0x534E_0100 does not
+tell its beat order from that of releases 1.0 to 1.6. Minor version 1 identifies release 1.8, and
+a release 1.7 part must be known by other means (integration notes, ECO 3).
 
 .. list-table:: CTRL fields
    :header-rows: 1
