@@ -157,3 +157,12 @@ respin-pins: $(RS_RESULTS)/2_floorplan.odb
 .PHONY: respin-unit
 respin-unit: $(RS_BUILD)/design.json
 	cd $(RS_TREE) && bash tests/unit/run_all.sh
+
+# the soft FIFO's registers and gates highlighted on the respin's routed layout, for its record
+.PHONY: respin-fifo-image
+respin-fifo-image: $(RS_RESULTS)/6_final.gds
+	@mkdir -p $(RS_FINAL)
+	$(IMAGE_ENV) IMAGE_DEF=$(RS_RESULTS)/6_final.def IMAGE_PNG=$(RS_FINAL)/respin-fifo.png IMAGE_WIDTH=400 \
+	  IMAGE_PATTERNS="u_soft_fifo.*" openroad -gui $(CURDIR)/scripts/highlight_image.tcl > $(RS_FINAL)/image-fifo.log 2>&1 || { tail -5 $(RS_FINAL)/image-fifo.log; exit 1; }
+	@grep -q 'highlight_image: [0-9]* cells highlighted' $(RS_FINAL)/image-fifo.log && \
+	  ! grep -q 'Failed to write' $(RS_FINAL)/image-fifo.log && test -s $(RS_FINAL)/respin-fifo.png
