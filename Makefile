@@ -139,27 +139,30 @@ include tools/ci.mk
 # tree's shift insertion at ss by that measure, so their measurements must fail on exactly that
 # check and pass every other. Beside them the compact derivative (release 1.5) is laid out from
 # ECO 1's netlist, with its views, pictures, sign-off and record, and its measurements, and so is
-# the 85 MHz grade (release 1.6) from its own synthesis and ECO 3 (release 1.7) on the grade's
-# routed database.
-# The layouts and views are built first. The sign-offs then run two at a time in two lanes and the
-# measurements in a third, each step with its own log and exit status in build/release, and every
-# step runs to the end; the target fails if any failed. A sign-off step takes no prerequisite, so
-# that no two lanes rewrite one stamp at once.
+# the 85 MHz grade (release 1.6) from its own synthesis, ECO 3 (release 1.7) on the grade's routed
+# database and the respin (release 1.8) from its own synthesis.
+# The layouts and views are built first. The sign-offs then run in three lanes, the respin's alone
+# in one, and the measurements in a fourth, each step with its own log and exit status in
+# build/release, and every step runs to the end; the target fails if any failed. A sign-off step
+# takes no prerequisite, so that no two lanes rewrite one stamp at once.
 SIGNOFF_ECO2_OUT    := build/signoff/demod_lane_eco2
 SIGNOFF_COMPACT_OUT := build/signoff/demod_lane_compact
 SIGNOFF_GRADE_OUT   := build/signoff/demod_lane_85mhz
 SIGNOFF_ECO3_OUT    := build/signoff/demod_lane_eco3
+SIGNOFF_RESPIN_OUT  := build/signoff/demod_lane_respin
 RELEASE_OUT         := build/release
-RELEASE_JOBS        ?= 6
-RELEASE_LANES       := first second measures
+RELEASE_JOBS        ?= 4
+RELEASE_LANES       := first second third measures
 RELEASE_LANE_first    := signoff-eco2 signoff-85mhz
 RELEASE_LANE_second   := signoff-compact signoff-eco3
-RELEASE_LANE_measures := measure-eco2 measure-before capture-before measure-compact check-views-compact compact-pins \
-                         measure-85mhz check-views-85mhz 85mhz-pins measure-eco3 check-views-eco3 eco3-pins
+RELEASE_LANE_third    := signoff-respin
+RELEASE_LANE_measures := measure-respin check-views-respin respin-pins measure-eco2 measure-before capture-before \
+                         measure-compact check-views-compact compact-pins measure-85mhz check-views-85mhz 85mhz-pins \
+                         measure-eco3 check-views-eco3 eco3-pins
 RELEASE_STEPS = $(foreach lane,$(RELEASE_LANES),$(RELEASE_LANE_$(lane)))
 
 signoff: final eco1-final eco2-final views eco2-image compact-final views-compact compact-image \
-         85mhz-final views-85mhz 85mhz-image eco3-final views-eco3 eco3-image
+         85mhz-final views-85mhz 85mhz-image eco3-final views-eco3 eco3-image respin-final views-respin respin-image
 	@rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
 	@$(MAKE) --no-print-directory -j $(words $(RELEASE_LANES)) $(addprefix release-lane-,$(RELEASE_LANES))
 	@failed=0; \
@@ -177,7 +180,7 @@ release-lane-%:
 	  printf '%-5s %-22s %s\n' $$([ $$rc = 0 ] && echo pass || echo FAIL) $$step "$$(date -u +%H:%M)"; \
 	done
 
-.PHONY: signoff-eco2 signoff-compact signoff-85mhz signoff-eco3
+.PHONY: signoff-eco2 signoff-compact signoff-85mhz signoff-eco3 signoff-respin
 signoff-eco2:
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(RELEASE_JOBS) --record --out $(SIGNOFF_ECO2_OUT)
 
@@ -189,6 +192,9 @@ signoff-85mhz:
 
 signoff-eco3:
 	$(SIGNOFF) run $(E3_CONFIG) -j $(RELEASE_JOBS) --record --out $(SIGNOFF_ECO3_OUT)
+
+signoff-respin:
+	$(SIGNOFF) run $(RS_CONFIG) -j $(RELEASE_JOBS) --record --out $(SIGNOFF_RESPIN_OUT)
 
 include measure.mk
 
@@ -220,4 +226,4 @@ capture-before:
 	else echo "capture-before: FAIL (exit $$status, expected 1)"; exit 1; fi
 
 clean:
-	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/demod_lane_eco2 build/eco1 build/views build/parasitics build/signoff build/measure build/measure_eco1 build/unit build/measure_eco2 build/measure_compact build/views_compact build/demod_lane_compact build/85mhz build/measure_85mhz build/views_85mhz build/demod_lane_85mhz build/eco3 build/measure_eco3 build/views_eco3 build/demod_lane_eco3 build/release
+	rm -rf build/flow build/demod_lane build/demod_lane_eco1 build/demod_lane_eco2 build/eco1 build/views build/parasitics build/signoff build/measure build/measure_eco1 build/unit build/measure_eco2 build/measure_compact build/views_compact build/demod_lane_compact build/85mhz build/measure_85mhz build/views_85mhz build/demod_lane_85mhz build/eco3 build/measure_eco3 build/views_eco3 build/demod_lane_eco3 build/respin build/measure_respin build/views_respin build/demod_lane_respin build/release

@@ -137,3 +137,25 @@ eco3-compare: $(COMPARE_CLASSES) $(COMPARE_PORTS)
 	  echo "$$m $$at:"; \
 	  $(PYTHON) scripts/compare_classes.py --changed 'to port m_data' $(COMPARE)/classes.85mhz.$$m.$$at.txt $(COMPARE)/classes.eco3.$$m.$$at.txt || status=1; \
 	done; done; exit $$status
+
+# the respin's worst slack by path class beside release 1.7's, setup at ss and hold at ff in both
+# modes, for the record, with no verdict: a new layout, whose classes may all move
+# (make -j 4 respin-classes)
+COMPARE_DEF_respin := $(RS_FINAL)/final/demod_lane.def
+$(foreach m,func shift,$(eval $(call compare_classes,respin,$(m),ss,max)) $(eval $(call compare_classes,respin,$(m),ff,min)))
+
+.PHONY: respin-classes
+respin-classes: $(foreach l,eco3 respin,$(foreach m,func shift,$(COMPARE)/classes.$(l).$(m).ss.max.txt $(COMPARE)/classes.$(l).$(m).ff.min.txt))
+	@status=0; for m in func shift; do for at in ss.max ff.min; do \
+	  echo "$$m $$at (release 1.7, respin, difference):"; \
+	  $(PYTHON) scripts/compare_classes.py --report $(COMPARE)/classes.eco3.$$m.$$at.txt $(COMPARE)/classes.respin.$$m.$$at.txt || status=1; \
+	done; done; exit $$status
+
+# the respin's timing models beside release 1.7's, by port group at every mode and corner, for the
+# integration notes (make respin-views-compare)
+.PHONY: respin-views-compare
+respin-views-compare:
+	@status=0; for view in func.ss func.tt func.ff shift.ss shift.tt shift.ff; do \
+	  echo "$$view (release 1.7, respin):"; \
+	  $(PYTHON) scripts/compare_views.py views/eco3/demod_lane.$$view.lib views/respin/demod_lane.$$view.lib || status=1; \
+	done; exit $$status

@@ -33,10 +33,20 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.02)
     parser.add_argument("--changed", action="append", default=[],
                         help="a class that the change may move (a substring of its name)")
+    parser.add_argument("--report", action="store_true",
+                        help="list both layouts' slacks by class with no verdict, as for a new layout")
     args = parser.parse_args()
 
     before = read(args.before)
     after = read(args.after)
+    if args.report:
+        for name in sorted(set(before) | set(after)):
+            first = f"{before[name]:+8.3f}" if name in before else "       -"
+            second = f"{after[name]:+8.3f}" if name in after else "       -"
+            moved = f"{after[name] - before[name]:+7.3f}" if name in before and name in after else "      -"
+            print(f"     {name:46} {first} {second} {moved}")
+        print("compare_classes: report only; '-' marks a class without a path among the reported endpoints")
+        return 0
     misses = 0
     for name in sorted(set(before) | set(after)):
         if name not in before or name not in after:
