@@ -8,8 +8,8 @@ round on the same plan, after the first round's fixes. LR-1 came from the first 
 FR-1 to FR-5 from a review of the floorplan change that closed DR-10 and DR-11, and FR-6 to
 FR-10 from a review of the clock gates of release 1.1 and from their unit bench. ER-1 to ER-10
 came from the reviews of the two ECOs, CR-1 to CR-10 from the review of the compact
-derivative, GR-1 to GR-13 from the review of the 85 MHz grade, and E3R-1 to E3R-12 from the
-review of ECO 3. Each row gives the failing case, its
+derivative, GR-1 to GR-13 from the review of the 85 MHz grade, E3R-1 to E3R-12 from the
+review of ECO 3, and RR-1 to RR-12 from the review of the respin. Each row gives the failing case, its
 severity, the fix as built and the bench run or flow result that shows it closed. The runs are
 those of the top-level testbench (see the test plan in the specification) unless a flow stage
 is named.
@@ -814,3 +814,110 @@ ECO's layout (``runs/eco3-02.rst``).
      - Corrected in the specification.
      - None.
 
+Release 1.8, respin
+-------------------
+
+A fresh reviewer read the requirements, the plan and the respin's section of the specification
+and both patches, and probed the respin's first layout at placement, after the tree and after
+global routing, beside release 1.6's routed layout, with its own global routes and placement
+estimates of timing. It did not see the later layouts. Figures are the reviewer's own unless
+stated; "released" figures come from the released layout (``runs/respin-01.rst``, layout 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - RR-1
+     - The soft FIFO lands beside ``u_intake_buf``, not at its pins: 77% of its register area
+       south of row B (grade: 24%), the strip's rows 77% full (grade: 13%), met4 overflow 286
+       there against 7 on the grade, and the pins' strip fuller on met1 to met3.
+     - Major
+     - A region holding the FIFO's registers at its pins was tried and overflowed the global
+       route at the strip's corner by row C (160%), so it was not kept. With the FIFO in the
+       south the released layout routes with no violation, and its cost on the paths from
+       ``m_ready`` is paid by the port path cells' drive (RR-2). The specification states
+       where the FIFO lies.
+     - ``runs/respin-01.rst`` (layouts 1 and 3); the sign-off's routing and DRC checks.
+   * - RR-2
+     - Port path cells end up over 150 um from their pin after the global route's repair (17
+       on ``m_ready``, up to 619 um), and a move after the last repair leaves small cells
+       driving long wires.
+     - Major
+     - The move runs again on the routed database after the last hold repair, and each
+       buffer or inverter on a port path whose edge is slower than 0.3 ns at ss then takes the
+       next drive of its cell (``flow/respin/port_drive.tcl``); no repair follows. Released:
+       every path cell within 137.6 um; the layout before the drive step missed setup by
+       0.051 ns and slew by 0.33 ns on ``m_ready``'s path, the released one has +0.460 ns.
+     - ``make measure-respin`` (port registers and path cells, failing on its planted move in
+       ``measure-respin-bad``); the sign-off's slack and electrical checks.
+   * - RR-3
+     - The lane root stands 278 um from ``scan_clk``, so ``shift`` keeps only 0.05 ns of the
+       respin's gain; the ``scan_clk`` pin's edge is 0.180 ns at tt.
+     - Minor
+     - Moving the root and its heads north balanced the pins but made the tree 0.25 ns later
+       (layout 2), so the root stays. The express level is split and the routed tree trimmed
+       again instead. Released: lane tree 3.315 and 3.441 ns at ss in ``func`` and ``shift``,
+       skew 0.553 ns. The pin's edge is the SDC's driver on the pin's wire; the sign-off's
+       clock pin slew, at the registers, keeps its margin.
+     - ``make measure-respin`` (clock reports at each corner's own extraction); the sign-off's
+       clocks check.
+   * - RR-4
+     - The met4 straps take 15% of the met4 tracks (19% with spacing), not 8%.
+     - Minor
+     - Corrected in the specification: 8% was one net's share.
+     - None.
+   * - RR-5
+     - The channels (48.0, 57.9, 57.9, 59.6 and 28.1 um) are below the first floorplan's 60 um.
+     - Minor
+     - The specification derives them: 60 um between rows reaches the 6.9 um grid only at
+       64.8 um and leaves 34 um south of row A. The floorplan check holds the respin's own
+       minimums.
+     - ``make respin-check-floorplan`` (fails on the grade's outline, which is its bad input).
+   * - RR-6
+     - The register map gives the ID as 0x534E_0100.
+     - Minor
+     - The register map gives the ID and beat order of each release.
+     - None.
+   * - RR-7
+     - Release 1.7 reads 0x534E_0100 like release 1.6, so the ID does not tell its beat order.
+     - Minor
+     - Stated in the register map and the integration notes; 0x534E_0101 identifies release 1.8.
+     - None.
+   * - RR-8
+     - No test of the respin runs the ID check: the top-level bench compares the ID with its
+       first read, and the unit benches do not run on the respin's copy.
+     - Minor
+     - ``make respin-unit`` runs the unit benches on the respin's copy, in CI. With the locked
+       APB bench on the respin's RTL it fails all five seeds ("register 0 read 534e0101,
+       expected 534e0100").
+     - ``make respin-unit``; ``runs/respin-01.rst``.
+   * - RR-9
+     - SRAM input hold at ff falls to 0.093 ns beyond the margin in the placement estimate.
+     - Note
+     - None needed. Released, by the project's script at each corner's own extraction: 0.346
+       and 0.226 ns of extra hold at tt and ff (0.1 ns required).
+     - ``make measure-respin``.
+   * - RR-10
+     - The north and south channels route; ``u_spec.clk1`` is driven from a buffer 517 um
+       away, 0.235 ns of edge at ss.
+     - Note
+     - None. Released: 0.247 ns at ss and 0.155 ns at tt at ``u_spec.u_mem/clk1``, the
+       slowest SRAM clock pin (grade: 126.8 ps at tt); the grade's rule puts a buffer beside an
+       SRAM clock pin only over 0.3 ns at ss. The sign-off's clock pin slew is at registers.
+     - Probe with each corner's own extraction, in ``runs/respin-01.rst``.
+   * - RR-11
+     - IR drop 0.05% with 6.375 mW a macro.
+     - Note
+     - None.
+     - The sign-off's ir check.
+   * - RR-12
+     - The outline figures check out; a 1.19 core aspect at 73.6% misses the lane's first
+       2:1 floorplan at 45%.
+     - Note
+     - The respin's outline goals are its own locked limits, as the compact derivative's were.
+     - ``make respin-check-floorplan``; the sign-off's goals.

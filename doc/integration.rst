@@ -980,6 +980,55 @@ resized or moved. Via3, met4, via4 and met5 are release 1.6's. Its sign-off conf
      - the ID register reads as on release 1.6, because the release changes nothing else at
        the ports; the chip knows the beat order from the netlist and GDS it takes
 
+Respin at 85 MHz
+----------------
+
+Release 1.8 is the next tape-out of the 85 MHz lane, with release 1.7's function from the base
+layers up: the grade's RTL with ECO 3's beat order and the ID register's minor version 1
+(0x534E_0101), synthesised afresh against the grade's SDC and laid out by the whole flow on a
+die of 1,585.62 x 1,890.40 um (``make respin-final``, flow variant ``respin``, ``flow/respin/``,
+``respin/``). Its sign-off configuration is ``signoff/demod_lane_respin.toml`` on the locked
+limits ``signoff/demod_lane_respin.limits.toml`` (the grade's, with the die at most
+3,000,000 um2 and 1,585.62 um wide), and its views are in ``views/respin/``. The plan is in the
+specification (Floorplan, Respin at 85 MHz), the layouts that led to it in
+``runs/respin-01.rst`` and the release record in ``runs/release-11.rst``.
+
+.. list-table:: What the chip changes for release 1.8 against release 1.7
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change
+   * - Outline and lane pitch
+     - the die is 1,890.40 um along the spine instead of 2,268.48 um, so 24 lanes take
+       45.37 mm of the spine instead of 54.44 mm; the width, 1,585.62 um, is unchanged
+   * - Pins and grid
+     - the pin file equals release 1.4's byte for byte, so every pin stands at the same
+       distance from the die's south edge; the met5 straps, the block's supply pins, keep
+       their pitch and end at the shorter die's edges
+   * - Identification
+     - the ID register reads 0x534E_0101, which tells release 1.8 and its beat order
+       (specification, Register map); release 1.7 reads 0x534E_0100 like release 1.6
+   * - Soft beat
+     - release 1.7's order: symbol 2k+1 in bits [14:0], symbol 2k in bits [29:15]
+   * - Timing models
+     - ``views/respin/demod_lane.MODE.CORNER.lib``, from a new layout, so every arc moves.
+       At ss in ``func`` the latest ``m_data`` output leaves 5.894 ns after ``clk_fec``
+       (release 1.7: 6.260 ns), the ``s_data`` setup rises from 1.912 to 2.759 ns and
+       ``s_valid``'s from 2.164 to 2.871 ns, ``pready`` and ``pslverr`` leave 3.7 ns earlier,
+       and the lane tree's insertion in the models falls from 3.384 to 3.330 ns
+       (``make respin-views-compare`` lists every port group at every mode and corner)
+   * - Abstract
+     - ``views/respin/demod_lane.lef``: the outline and obstructions of the new die, the same
+       pins
+   * - Unchanged
+     - clocks, SDC, port budgets, modes, crossings, the register map but the ID, power goal
+
+The respin's port registers and every cell on a sample-input or soft-output port path stand
+within 150 um of their pins, as on the grade. The soft FIFO's registers lie beside
+``u_intake_buf``, south of the pins, so ``m_ready`` reaches the FIFO's read multiplexer over a
+long wire from repeaters held at the pin (specification, Respin at 85 MHz).
+
 Builds and checks
 -----------------
 

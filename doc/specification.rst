@@ -507,12 +507,15 @@ Macro top edges stay 0.8 um above a multiple of 6.9 um.
 
 Rows B and C (397.5 um) and the 57.9 um channels make a 455.4 um pitch, exactly 66 steps of
 6.9 um, so those rows need no padding to reach the grid. Row D takes the next grid step, which
-gives its channel 59.6 um. The top edges are then at 470.0, 925.4, 1,380.8 and 1,856.9 um. The
-rows stop 2.72 um above and below each macro and 2.76 um beside it, so the router has free
-tracks at the pins. The north channel leaves 25 um of rows for 69 pins, which the router
-reaches from met3 along the channel. As on the grade, the placer may fill the row channels to
-40%, the west 60 um of each channel's mouth and the east channel to 10%, and the south channel
-without a cap. The north channel is capped at 40% like the row channels.
+gives its channel 59.6 um. The top edges are then at 470.0, 925.4, 1,380.8 and 1,856.9 um. Row
+channels of the first floorplan's 60 um would reach the grid only at 64.8 um, and leave 34 um
+south of row A for its 146 pins and 21 um north of row D, so the respin keeps 57.9 um between
+rows, 2.1 um under that rule. The rows stop 2.72 um above and below each macro and 2.76 um
+beside it, so the router has free tracks at the pins. The north channel leaves 25 um of rows for
+69 pins, which the router reaches from met3 along the channel. As on the grade, the placer may
+fill the row channels to 40%, the west 60 um of each channel's mouth and the east channel to
+10%, and the south channel without a cap. The north channel is capped at 40% like the row
+channels.
 
 West strip and pins
 ^^^^^^^^^^^^^^^^^^^
@@ -521,31 +524,53 @@ The pins stand between 759.9 and 1,343.3 um from the south edge, beside rows B (
 925.4 um) and C (983.3 to 1,380.8 um) and the channel between them, where the west strip is
 374.9 um wide. The 66 port registers are moved 20 um into the core on their pins' rows after
 global placement, and every cell on a sample-input or soft-output port path that stands over
-120 um from its pin is moved beside it after the tree's repair and again on the routed
-database, as on the grade. The soft FIFO, the intake's input stage, the APB slave and the test
-logic lie in the same strip. The strip beside rows B and C and the channel between them offer
-about 320,000 um2 of rows, against 208,000 um2 of cells that the grade placed in its strip
-there, which is about 65% if all of it stays.
+120 um from its pin is moved beside it after the tree's repair and twice on the routed
+database, the second time after the last hold repair. The strip beside rows B and C and the
+channel between them offer about 320,000 um2 of rows, against 208,000 um2 of cells that the
+grade placed in its strip there.
+
+The placer does not keep the soft FIFO there. It places the intake, the APB slave, the forward
+transform's registers and the lane's control beside the pins, and 77% of the FIFO's 59,300 um2 of
+registers south of row B, beside ``u_intake_buf``, where the strip's rows are then 77% full at
+placement (review finding RR-1). A region that held the FIFO's registers beside its pins
+(5.5 to 305.5 um across, 700 to 1,160 um up) pushed the rest out and overflowed the global route
+at the strip's corner by row C, at 160% of what detailed routing can fill, so it was not kept.
+With the FIFO in the south the strip routes clean. Its cost falls on the paths from ``m_ready``
+to the FIFO's read multiplexer, whose repeaters the port path rule holds at the pin: after their
+move each buffer and inverter on a port path whose output edge is slower than 0.3 ns at ss takes
+the next drive of its cell until it is not. Delay cells and the input buffers held at the pins
+keep theirs.
 
 Power grid
 ^^^^^^^^^^
 
 The grid is the grade's drawing on the new core: met1 rails, met4 straps of 1.6 um at a 27.14 um
 pitch, met5 straps of 1.6 um at a 27.2 um pitch, which are the block's supply pins, and met5
-over the macros to their met4 supply rings. The met4 straps take about 8% of the met4 tracks in the
-channels. The shorter die shortens every path from a met5 pin to a cell, and the eight macros
-draw 6.375 mW each in the drop analysis, as on the grade (0.048% there).
+over the macros to their met4 supply rings. The two nets' met4 straps lie over 15% of the met4
+tracks and block 19% with their spacing, as on the grade, whose channels were wider. The
+shorter die shortens every path from a met5 pin to a cell, and the eight macros draw 6.375 mW
+each in the drop analysis, as on the grade (0.048% there).
 
 Clock trees
 ^^^^^^^^^^^
 
-The trees are built by the grade's scripts. The lane's root multiplexer stands by the west
-edge where its sinks balance, which on the first placement was (17.5, 970.4) um, with the
-farthest sink 2,595 um from ``clk_lane`` (grade: 2,679 um) and 2,671 um from ``scan_clk``
-(grade: 2,505 um), because ``scan_clk``'s pin lies 296 um north of ``clk_lane``'s. In
-``func`` the insertion is expected to stay under the grade's 3.433 ns at ss, since the farthest
-sink is nearer and the logic is denser; at the tree step the latest branch without delay cells
-ends at 2.943 ns, against 3.02 ns on the grade. In ``shift`` the trunk from ``scan_clk`` is
-longer, so the shift insertion, whose margin on the grade was 0.046 ns, is the figure to watch.
+The trees are built by the grade's scripts. The lane's root multiplexer stands by the west edge
+where the farthest sink is nearest to both clock pins, which on this die is (17.5, 970.4) um,
+210 um from ``clk_lane`` and 286 um from ``scan_clk`` (grade: 335 um and 161 um). The way from
+``scan_clk`` is slower than its length, because the pin also drives the trunk's first
+inverters, so every lane sink is about 0.13 ns later in ``shift`` than in ``func`` at ss
+(grade: 0.02 ns). Moving the root and its branch heads 120 um north balanced the two pins but
+lengthened the branches to the south, and the tree's latest sink came 0.25 ns later in both
+modes, so the root stays where the tree step puts it.
+
+Two steps are added to the grade's. After the tree is built, each express inverter whose loads
+pass a hub's 0.30 pF is split by place into parts with an inverter of its cell each, and the
+delay cells ahead of hubs and gates are chosen afresh. The stand-in branch's first express
+inverter took the leaf gates of 64 FIFO words besides its hubs, 65 loads and 0.45 pF after
+routing, and its slow edge made the FIFO words the tree's latest sinks. On the routed database,
+after the grade's trim and its sharper hub and leaf cells, the branch trim runs again, and each
+leaf whose sinks start over 0.45 ns before the latest sink gets delay cells ahead of it, aimed
+at 0.3 ns short of the latest, as the grade does for its port gates. Leaves of SRAM clock pins
+are left alone, because a later macro clock takes from the SRAM inputs' hold margin.
 
 .. include:: spec/verification.rst
