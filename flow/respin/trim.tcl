@@ -8,6 +8,31 @@ source $::env(PROJECT_DIR)/flow/85mhz/trim.tcl
 # (runs/respin-01.rst), so the trim rounds run again on the wires that those steps left.
 source $::env(PROJECT_DIR)/flow/compact/trim.tcl
 
+# sharp clock edges again
+# The trim's hub step slows a hub that ends early in its branch, so it undoes the grade's faster
+# hubs: on layout 6 a hub back at inv_6 gave its leaves a 0.55 ns input edge and a register 149 ps
+# at its clock pin at tt, against the sign-off's 150 ps and the 10 ps margin kept under it. So
+# where a register's clock pin sees over 0.2 ns at ss and its leaf's input edge is over 0.45 ns,
+# the hub takes the next faster inverter again, by the grade's rule, before the early leaves are
+# padded.
+global_route -start_incremental
+set faster {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= 0.2} continue
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
+  if {![string match ctree_* [get_full_name $leaf]] || [get_property $leaf_input slew_max] <= 0.45} continue
+  set hub [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $leaf_input] -filter "direction == output"]]
+  set name [get_full_name $hub]
+  set size [lsearch $clock_hub_sizes [get_property $hub ref_name]]
+  if {$size <= 0 || $name in $faster} continue
+  unset_dont_touch $name
+  replace_cell $name [lindex $clock_hub_sizes [expr {$size - 1}]]
+  set_dont_touch $name
+  lappend faster $name
+}
+utl::info FLW 987 "[llength $faster] hubs given a faster inverter: $faster"
+
 # early leaves
 # A branch spread over the die keeps leaves near its root that end far before its latest sink: on
 # the third layout the stand-in's leaves by the root mux ended 0.75 ns before the tree's latest sink
@@ -15,7 +40,6 @@ source $::env(PROJECT_DIR)/flow/compact/trim.tcl
 # sink gets delay cells from the balance's table ahead of it, aimed at 0.3 ns short of the latest,
 # as the grade does for its port gates. Leaves of an SRAM clock pin are left alone, because a later
 # macro clock takes from the SRAM inputs' hold margin.
-global_route -start_incremental
 set mux [$block findInst u_clk_rst.u_mux_lane.u_cell]
 set latest [balance_walk $mux clk_lane slow]
 set padded 0
