@@ -821,7 +821,7 @@ A fresh reviewer read the requirements, the plan and the respin's section of the
 and both patches, and probed the respin's first layout at placement, after the tree and after
 global routing, beside release 1.6's routed layout, with its own global routes and placement
 estimates of timing. It did not see the later layouts. Figures are the reviewer's own unless
-stated; "released" figures come from the released layout (``runs/respin-01.rst``, layout 6).
+stated; "released" figures come from the released layout (``runs/respin-01.rst``, layout 7).
 
 .. list-table::
    :header-rows: 1
@@ -852,7 +852,7 @@ stated; "released" figures come from the released layout (``runs/respin-01.rst``
        buffer or inverter on a port path whose edge is slower than 0.3 ns at ss then takes the
        next drive of its cell (``flow/respin/port_drive.tcl``); no repair follows. Released:
        every path cell within 137.6 um; the layout before the drive step missed setup by
-       0.051 ns and slew by 0.33 ns on ``m_ready``'s path, the released one has +0.460 ns.
+       0.051 ns and slew by 0.33 ns on ``m_ready``'s path, the released one has +0.472 ns.
      - ``make measure-respin`` (port registers and path cells, failing on its planted move in
        ``measure-respin-bad``); the sign-off's slack and electrical checks.
    * - RR-3
@@ -861,9 +861,9 @@ stated; "released" figures come from the released layout (``runs/respin-01.rst``
      - Minor
      - Moving the root and its heads north balanced the pins but made the tree 0.25 ns later
        (layout 2), so the root stays. The express level is split and the routed tree trimmed
-       again instead. Released: lane tree 3.315 and 3.441 ns at ss in ``func`` and ``shift``,
-       skew 0.553 ns. The pin's edge is the SDC's driver on the pin's wire; the sign-off's
-       clock pin slew, at the registers, keeps its margin.
+       again instead. Released: lane tree 3.311 and 3.438 ns at ss in ``func`` and ``shift``,
+       skew 0.547 ns. The pin's edge is the SDC's driver on the pin's wire; the sign-off's
+       clock pin slew, at the registers, is 119.3 ps at tt.
      - ``make measure-respin`` (clock reports at each corner's own extraction); the sign-off's
        clocks check.
    * - RR-4
@@ -906,7 +906,7 @@ stated; "released" figures come from the released layout (``runs/respin-01.rst``
      - The north and south channels route; ``u_spec.clk1`` is driven from a buffer 517 um
        away, 0.235 ns of edge at ss.
      - Note
-     - None. Released: 0.247 ns at ss and 0.155 ns at tt at ``u_spec.u_mem/clk1``, the
+     - None. On layout 6: 0.247 ns at ss and 0.155 ns at tt at ``u_spec.u_mem/clk1``, the
        slowest SRAM clock pin (grade: 126.8 ps at tt); the grade's rule puts a buffer beside an
        SRAM clock pin only over 0.3 ns at ss. The sign-off's clock pin slew is at registers.
      - Probe with each corner's own extraction, in ``runs/respin-01.rst``.

@@ -466,6 +466,17 @@ Known limitations
   the port path rule's 150 um, and the soft output keeps +0.260 ns of setup at ss
   (``m_data[19]``), against +0.435 ns on release 1.6 (review findings E3R-2 and E3R-4). Its ID
   register reads as release 1.6's (E3R-6).
+* On the respin (release 1.8) the soft FIFO's registers lie beside ``u_intake_buf``, south of
+  their pins, and the lane tree keeps 0.189 ns (``func``) and 0.062 ns (``shift``) of its
+  3.5 ns insertion at ss and 0.053 ns of its 0.6 ns skew, each corner at its own extraction
+  (review findings RR-1 and RR-3).
+* The project's equivalence proofs (``make eqcheck`` and its kin, with free registers) passed
+  the respin's synthesised netlist against two copies of its RTL with planted changes: the ID
+  constant set to 0x534E_0100 or to 0xA5A5_5A5A, and ``m_data[31]`` inverted at the port. They
+  are therefore no evidence for a register's constant input or an output's polarity; the
+  benches are (the unit APB bench on the ID, the top-level bench and the sign-off's gate-level
+  runs on the soft output). With registers paired one to one the proof ends undecided, because
+  synthesis merges and copies registers.
 * The 85 MHz grade's lane tree keeps 0.067 ns (``func``) and 0.046 ns (``shift``) of its 3.5 ns
   insertion at ss, and 0.053 ns of its 0.6 ns skew. Its global routing ends with 2,579 tracks
   over the adjusted capacity on 1,951 gcell edges, all with free tracks, against 1,039 on the
@@ -603,7 +614,9 @@ but for four inverter sizes. v1.5 changes no logic either. The compact derivativ
 from ECO 1's netlist, and its placed netlist is proved equal to ECO 1's RTL in CI. v1.6
 synthesises ECO 1's RTL again against its own SDC, which gives the same netlist. v1.7 brings its
 RTL change, the soft beat's field order at the port, as ``eco3/rtl.patch`` on the grade's copy,
-and its layout as a change of the metal layers alone on v1.6's routed database.
+and its layout as a change of the metal layers alone on v1.6's routed database. v1.8 adds
+``respin/rtl.patch`` after it, which sets the ID register's minor version to 1, and is
+synthesised and laid out afresh.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -1032,9 +1045,9 @@ long wire from repeaters held at the pin (specification, Respin at 85 MHz).
 Builds and checks
 -----------------
 
-``make test`` is the test command that CI runs on every landing. It runs in seven lanes side by
+``make test`` is the test command that CI runs on every landing. It runs in eight lanes side by
 side, each part with its log, exit status and time in ``build/ci``, and fails if any part fails
-(about 10 minutes on a clean clone). Its parts are these:
+(about 11 minutes on a clean clone). Its parts are these:
 
 * the model's tests (pytest), the unit benches and the project's runs of the surviving mutants
   (``make mutant-bench``)
@@ -1054,29 +1067,41 @@ side, each part with its log, exit status and time in ``build/ci``, and fails if
 * for ECO 3, the equivalence of its patched RTL's synthesis to that RTL (``eco3-eqcheck``) and
   its lock, design and bench checks on its patched copy at the grade's period
   (``eco3-function``)
+* for the respin, the flow through global placement (``respin-place``,
+  ``respin-check-floorplan``, ``respin-pins``, ``respin-early``), the equivalence of its
+  synthesis and of its placed netlist to its patched RTL (``respin-synth-eqcheck``,
+  ``respin-eqcheck``), the unit benches on its patched copy (``respin-unit``, whose APB bench
+  reads the ID) and its lock, design and bench checks at the grade's period
+  (``respin-function``)
 
 ``make signoff`` rebuilds everything from a clean checkout to GDS and makes the first two ECOs,
-the compact derivative, the 85 MHz grade and ECO 3 on the grade. It extracts each final layout at
-ss, tt and ff (``build/parasitics``), writes the views and pictures from ECO 2, the compact
-derivative, the grade and ECO 3, and runs their four sign-off configurations with ``--record``,
-two at a time, each step's log and exit status in ``build/release``. Beside them it runs the
-project's measurement scripts on
+the compact derivative, the 85 MHz grade, ECO 3 on the grade and the respin. It extracts each
+final layout at ss, tt and ff (``build/parasitics``), writes the views and pictures from ECO 2,
+the compact derivative, the grade, ECO 3 and the respin, and runs their five sign-off
+configurations with ``--record`` in three lanes, the respin's alone in one, each step's log and
+exit status in ``build/release``. Beside them it runs the respin's measurements
+(``make measure-respin``, ``check-views-respin``, ``respin-pins``) and the project's
+measurement scripts on
 ECO 2 (``make measure-eco2``) and on v1.2 and v1.3, which must fail on the lane tree's ``shift``
 insertion at ss alone (``make measure-before``), the capture test on v1.2's netlist
 (``make capture-before``), the measurements on the compact derivative
 (``make measure-compact``), its views check and its pin file comparison, and the same for the
 grade (``make measure-85mhz``, ``check-views-85mhz``, ``85mhz-pins``) and ECO 3
 (``make measure-eco3``, ``check-views-eco3``, ``eco3-pins``). ``make -j 4 eco3-compare`` sets
-ECO 3's slack by path class and by soft output bit beside release 1.6's. ``make measure-bad``,
-``make measure-eco1-bad``, ``make measure-compact-bad`` and ``make measure-85mhz-bad`` run each
+ECO 3's slack by path class and by soft output bit beside release 1.6's, and
+``make -j 4 respin-classes`` and ``make respin-views-compare`` set the respin's slack by path
+class and its timing models beside release 1.7's, as reports. ``make measure-bad``,
+``make measure-eco1-bad``, ``make measure-compact-bad``, ``make measure-85mhz-bad`` and
+``make measure-respin-bad`` run each
 measurement on its planted bad input.
 
 The base's mutant check is on the pending list (``signoff/pending``), so the mutant part of
 ``make test`` ends SIGNOFF PARTIAL with the mutants open, and ``make signoff`` ends SIGNOFF PASS
-for ECO 2, the compact derivative, the 85 MHz grade and ECO 3. Each fails on any other failed check.
+for ECO 2, the compact derivative, the 85 MHz grade, ECO 3 and the respin. Each fails on any
+other failed check.
 
-The sign-off lanes of ``make signoff`` run two sign-offs at once, each on six threads
-(``RELEASE_JOBS``), beside the measurements on three; release 1.7's run took 87 minutes.
+The sign-off lanes of ``make signoff`` run three sign-offs at once, each on four threads
+(``RELEASE_JOBS``), beside the measurements on three.
 
 Three proofs run on their own, outside ``make test``:
 

@@ -449,10 +449,10 @@ remaining 251.44 um.
      - 75.5%
    * - Cells with taps and hold buffers, routed
      - 627,561 um2 (release 1.6)
-     - about 620,000 um2 expected
+     - about 620,000 um2 expected; 611,471 um2 on the released layout
    * - Routed cells over the region that rows reach outside the macros
      - 35%
-     - about 52%
+     - about 52% expected; 50.7% on the released layout
 
 The routed density is the figure that matters for routing. The grade places at a target density
 of 0.70, which holds locally in its busy regions, and a block on met1 to met4 with a final 68%
@@ -568,9 +568,12 @@ pass a hub's 0.30 pF is split by place into parts with an inverter of its cell e
 delay cells ahead of hubs and gates are chosen afresh. The stand-in branch's first express
 inverter took the leaf gates of 64 FIFO words besides its hubs, 65 loads and 0.45 pF after
 routing, and its slow edge made the FIFO words the tree's latest sinks. On the routed database,
-after the grade's trim and its sharper hub and leaf cells, the branch trim runs again, and each
-leaf whose sinks start over 0.45 ns before the latest sink gets delay cells ahead of it, aimed
-at 0.3 ns short of the latest, as the grade does for its port gates. Leaves of SRAM clock pins
-are left alone, because a later macro clock takes from the SRAM inputs' hold margin.
+after the grade's trim and its sharper hub and leaf cells, the branch trim runs again. Its hub
+step slows hubs that end early, so the grade's rule for sharp edges runs once more after it: a
+hub whose leaf feeds a register clock pin over 0.2 ns at ss, with a leaf input edge over 0.45 ns,
+takes the next faster inverter. Last, each leaf whose sinks start over 0.45 ns before the latest
+sink gets delay cells ahead of it, aimed at 0.3 ns short of the latest, as the grade does for
+its port gates. Leaves of SRAM clock pins are left alone, because a later macro clock takes from
+the SRAM inputs' hold margin.
 
 .. include:: spec/verification.rst

@@ -4,7 +4,7 @@ respin-01: the respin's layouts
 The respin synthesises release 1.7's RTL with the ID register's minor version 1 against the
 grade's SDC (``make respin-synth``, 47,043 cells, 465,767 um2 of standard cells, in 10 s) and
 lays it out by the whole flow on a 1,585.62 x 1,890.40 um die (``make respin-final``, flow
-variant ``respin``). Six layouts were made on 2026-12-25, each from the floorplan or the tree
+variant ``respin``). Seven layouts were made on 2026-12-25, each from the floorplan or the tree
 step on, and each was read with the project's measurements at each corner's own extraction
 (``make measure-respin``) and, where said, a sign-off run of ``signoff/demod_lane_respin.toml``.
 Layouts 2 and 3 were trials of scripts that were not kept; the others are the commits named.
@@ -130,42 +130,53 @@ Changes, layout by layout
      - each buffer or inverter on a port path whose edge is over 0.3 ns at ss takes the next
        drive of its cell after the move (42 cells; d344a52)
      - 3.315 / 3.441, 0.553
-     - all 17 measurements pass; setup +0.460 ns at ss; released
+     - all 17 measurements pass; setup +0.474 ns at ss by the sign-off, every check but
+       ``record`` passed; but the clock pin slew at tt was 149.0 ps (``u_coef_update.coef0_din[10]``),
+       1 ps under the sign-off's 150 ps: the second branch trim's hub step had put 11 hubs back
+       to slower inverters
+   * - 7
+     - after the second branch trim, the grade's rule again: where a register's clock pin sees
+       over 0.2 ns at ss and its leaf's input edge over 0.45 ns, the hub takes the next faster
+       inverter (11 hubs; 13f6c1b)
+     - 3.311 / 3.438, 0.547
+     - all 17 measurements pass; clock pin slew at tt 119.3 ps; released
 
 The port path step's moves leave repeaters at the pin and the logic they feed where the placer
 put it, so on this die the cost of the FIFO's place falls on the paths from ``m_ready``. Layout
-6's worst setup at ss is that class's (+0.460 ns, release 1.7: +0.591 ns).
+7's worst setup at ss is that class's (+0.463 ns by the project's report, release 1.7: +0.591 ns).
 
 .. figure:: respin-01-fifo.png
 
-   Layout 6 with the soft FIFO's 2,258 registers and gates highlighted (commit 68551ec,
+   Layout 7 with the soft FIFO's 2,258 registers and gates highlighted (commit 13f6c1b,
    ``make respin-fifo-image``).
 
-Layout 6
+Layout 7
 --------
 
-From the working build of commit d344a52 (final DEF sha256 ce841a81...), ``make measure-respin``:
+From the working build of commit 13f6c1b (final DEF sha256 a44a0755...), ``make measure-respin``:
 
 .. code-block:: text
 
    utilization  75.55 % (cells + macros) / core after the scan swap, target 74 to 77 %
    port_registers  66 port registers within 62.1 um; 257 path cells within 137.6 um (m_data[25], hold10866)
-   lane  ss  8900  3.315  3.500  0.553  0.600   (func)
-   lane  ss  8900  3.441  3.500  0.553  0.600   (shift)
+   lane  ss  8900  3.311  3.500  0.547  0.600   (func; tt 1.846 / 0.340, ff 1.228 / 0.233)
+   lane  ss  8900  3.438  3.500  0.547  0.600   (shift; tt 1.919 / 0.340, ff 1.278 / 0.233)
+   fec, apb  ss  at most 2.889 ns (shift), skew at most 0.051 ns
    hold_tt  worst hold slack 0.246 ns at tt
    sram_hold_margin  least margin 0.346 ns at tt, 0.226 ns at ff (required 0.10 ns)
    hold buffers 1.78 % of standard-cell area
    scan_flush  16 chains, 9050 flops; scan_capture  all 176 gate faults detected by 64 patterns
    measure: all 17 checks pass
 
-Routed, the standard cells take 591,315 um2 with hold buffers and 611,471 um2 with taps, 50.7% of
-the rows outside the macros' keep-outs (grade: 627,561 um2, 34.9%), so cells and macros fill
-78.6% of the core. The slowest SRAM clock pin is ``u_spec.u_mem/clk1``, with a 0.247 ns edge at
-ss and 0.155 ns at tt (review finding RR-10), by a probe of each corner's own extraction.
+A partial sign-off of this build (``--only slack,electrical,clocks,corners,parasitics``) passed
+with setup +0.472 ns and hold +0.126 ns, and a clock pin slew of 119.29 ps at tt
+(``u_fft_fwd.u_t1.ahead[5]``). The full sign-off is in the release record.
 
-A sign-off run of this build (``signoff run signoff/demod_lane_respin.toml -j 8``, not recorded)
-passed every check that had ended when the release run was started; the release record gives
-the full verdict.
+Routed, the standard cells take 591,315 um2 with hold buffers and 611,471 um2 with taps on layout
+6, 50.7% of the rows outside the macros' keep-outs (grade: 627,561 um2, 34.9%), so cells and
+macros fill 78.6% of the core. The slowest SRAM clock pin on layout 6 is ``u_spec.u_mem/clk1``,
+with a 0.247 ns edge at ss and 0.155 ns at tt (review finding RR-10), by a probe of each
+corner's own extraction.
 
 Not run
 -------
