@@ -1026,10 +1026,10 @@ specification (Floorplan, Respin at 85 MHz), the layouts that led to it in
      - release 1.7's order: symbol 2k+1 in bits [14:0], symbol 2k in bits [29:15]
    * - Timing models
      - ``views/respin/demod_lane.MODE.CORNER.lib``, from a new layout, so every arc moves.
-       At ss in ``func`` the latest ``m_data`` output leaves 5.894 ns after ``clk_fec``
-       (release 1.7: 6.260 ns), the ``s_data`` setup rises from 1.912 to 2.759 ns and
-       ``s_valid``'s from 2.164 to 2.871 ns, ``pready`` and ``pslverr`` leave 3.7 ns earlier,
-       and the lane tree's insertion in the models falls from 3.384 to 3.330 ns
+       At ss in ``func`` the latest ``m_data`` output leaves 5.890 ns after ``clk_fec``
+       (release 1.7: 6.260 ns), the ``s_data`` setup rises from 1.912 to 2.612 ns and
+       ``s_valid``'s from 2.164 to 2.722 ns, ``pready`` and ``pslverr`` leave 3.7 ns earlier,
+       and the lane tree's insertion in the models falls from 3.384 to 3.244 ns
        (``make respin-views-compare`` lists every port group at every mode and corner)
    * - Abstract
      - ``views/respin/demod_lane.lef``: the outline and obstructions of the new die, the same

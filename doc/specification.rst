@@ -449,7 +449,7 @@ remaining 251.44 um.
      - 75.5%
    * - Cells with taps and hold buffers, routed
      - 627,561 um2 (release 1.6)
-     - about 620,000 um2 expected; 611,471 um2 on the released layout
+     - about 620,000 um2 expected; 611,554 um2 on the released layout
    * - Routed cells over the region that rows reach outside the macros
      - 35%
      - about 52% expected; 50.7% on the released layout

@@ -172,9 +172,9 @@ A partial sign-off of this build (``--only slack,electrical,clocks,corners,paras
 with setup +0.472 ns and hold +0.126 ns, and a clock pin slew of 119.29 ps at tt
 (``u_fft_fwd.u_t1.ahead[5]``). The full sign-off is in the release record.
 
-Routed, the standard cells take 591,315 um2 with hold buffers and 611,471 um2 with taps on layout
-6, 50.7% of the rows outside the macros' keep-outs (grade: 627,561 um2, 34.9%), so cells and
-macros fill 78.6% of the core. The slowest SRAM clock pin on layout 6 is ``u_spec.u_mem/clk1``,
+Routed, the standard cells take 591,398 um2 with hold buffers and 611,554 um2 with taps, 50.7% of
+the rows outside the macros' keep-outs (grade: 627,561 um2, 34.9%), so cells and macros fill
+78.6% of the core. The slowest SRAM clock pin on layout 6 is ``u_spec.u_mem/clk1``,
 with a 0.247 ns edge at ss and 0.155 ns at tt (review finding RR-10), by a probe of each
 corner's own extraction.
 
