@@ -33,3 +33,5 @@ release-09,signoff,9,55325,597537,62.93,+0.967,0.000,+0.431,0.000,+0.118,-,-,0,r
 eco3-01,bench,9,-,-,-,-,-,-,-,-,-,-,-,eco3-01.rst
 eco3-02,layout+signoff,9,55325,597537,62.93,+0.967,0.000,+0.260,0.000,+0.118,-,-,0,eco3-02.rst
 release-10,signoff,9,55325,597537,62.93,+0.967,0.000,+0.255,0.000,+0.118,-,-,0,release-10.rst
+respin-01,layout+measure,9,55718,591398,75.55,+0.589,0.000,+0.463,0.000,+0.126,4830,-,0,respin-01.rst
+release-11,signoff,9,55718,591398,75.55,+0.589,0.000,+0.472,0.000,+0.126,4830,-,0,release-11.rst
