@@ -66,7 +66,7 @@ the routed layout of v1.1's release run (bf514d4).
 The insertion figures below count from each clock pin with the constraints' ``clkbuf_8`` driving
 it, as the sign-off times it, while the timing models leave that driver out. In ``shift`` the ``scan_clk`` pin
 drives the lane's root multiplexer and the first inverters of the ``clk_fec`` and ``pclk`` scan
-trunks (about 69 fF in all since release 1.4, about 98 fF on the respin, whose root multiplexer
+trunks (about 69 fF in all since release 1.4, about 96 fF on the respin, whose root multiplexer
 stands 286 um from the pin), so a weaker driver on the chip makes all three trees later in
 ``shift``, the lane tree by the most.
 
