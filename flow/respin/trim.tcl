@@ -35,8 +35,8 @@ utl::info FLW 987 "[llength $faster] hubs given a faster inverter: $faster"
 
 # early leaves
 # A branch spread over the die keeps leaves near its root that end far before its latest sink: on
-# the third layout the stand-in's leaves by the root mux ended 0.75 ns before the tree's latest sink
-# at ss, past the 0.6 ns skew limit. Each leaf whose sinks start over 0.45 ns before the latest
+# layout 4 (runs/respin-01.rst) the stand-in's leaves by the root mux ended 0.75 ns before the
+# tree's latest sink at ss, past the 0.6 ns skew limit. Each leaf whose sinks start over 0.45 ns before the latest
 # sink gets delay cells from the balance's table ahead of it, aimed at 0.3 ns short of the latest,
 # as the grade does for its port gates. Leaves of an SRAM clock pin are left alone, because a later
 # macro clock takes from the SRAM inputs' hold margin.
