@@ -50,9 +50,10 @@ CI_LANE_eco3  := eco3-eqcheck eco3-function
 CI_KNOBS_eco3 := FLOW_NUM_CORES=4 JOBS=2
 
 # the respin through global placement on four threads, the equivalence of its synthesis and of its
-# placed netlist, the unit benches on its patched copy (one of which reads the ID), then its own
-# bench run at the grade's period
+# placed netlist, the unit benches on its patched copy (one of which reads the ID), the reset bench
+# on release 1.7's reset, which must fail, then its own bench run at the grade's period
 CI_LANE_respin  := respin-place respin-check-floorplan respin-pins respin-early respin-synth-eqcheck respin-eqcheck respin-unit \
+                   respin-reset-before \
                    respin-function
 CI_KNOBS_respin := FLOW_NUM_CORES=4 EARLY_JOBS=4 JOBS=2
 

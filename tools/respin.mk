@@ -54,7 +54,7 @@ endef
 RS_FLOORPLAN_INPUTS  := $(addprefix $(RS_DIR)/,config.mk floorplan.tcl) $(GR_DIR)/config.mk \
                         $(filter-out $(CURDIR)/flow/floorplan.tcl,$(CMP_FLOORPLAN_INPUTS))
 RS_PLACE_INPUTS      := $(GR_PLACE_INPUTS)
-RS_CTS_INPUTS        := $(RS_DIR)/clock_tree.tcl $(GR_CTS_INPUTS)
+RS_CTS_INPUTS        := $(addprefix $(RS_DIR)/,clock_tree.tcl post_cts.tcl reset_branch.tcl) $(GR_CTS_INPUTS)
 RS_ECO_INPUTS        := $(addprefix $(RS_DIR)/,trim.tcl port_drive.tcl) $(GR_ECO_INPUTS)
 
 $(STAMPS)/respin-floorplan.sha: $(STAMPS)/respin-synth.sha FORCE
@@ -166,3 +166,22 @@ respin-fifo-image: $(RS_RESULTS)/6_final.gds
 	  IMAGE_PATTERNS="u_soft_fifo.*" openroad -gui $(CURDIR)/scripts/highlight_image.tcl > $(RS_FINAL)/image-fifo.log 2>&1 || { tail -5 $(RS_FINAL)/image-fifo.log; exit 1; }
 	@grep -q 'highlight_image: [0-9]* cells highlighted' $(RS_FINAL)/image-fifo.log && \
 	  ! grep -q 'Failed to write' $(RS_FINAL)/image-fifo.log && test -s $(RS_FINAL)/respin-fifo.png
+
+# the reset bench on release 1.7's RTL, whose lane reset release 1.8 carried until the lane reset's
+# assertion took a clock edge. The bench must fail, with port 0's controls moving inside a cycle.
+RS_BEFORE   := $(RS_BUILD)/reset_before
+RS_KIT_SIM  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+.PHONY: respin-reset-before
+respin-reset-before: $(RS_BUILD)/design.json $(E3_BUILD)/design.json
+	rm -rf $(RS_BEFORE) && mkdir -p $(RS_BEFORE)
+	cd $(E3_TREE) && verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Wno-lint -Wno-style -DFUNCTIONAL \
+	  -DUNIT_DELAY= --top-module coef_reset_tb -Mdir $(RS_BEFORE)/obj -o coef_reset_tb $(RS_KIT_SIM)/primitives.v \
+	  $(RS_KIT_SIM)/sky130_fd_sc_hd.v $(RS_TREE)/tests/unit/coef_reset_tb.sv rtl/clk_rst.sv rtl/clock_mux.sv \
+	  rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef_update.sv rtl/sram_256x32.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	  > $(RS_BEFORE)/build.log 2>&1 || { tail -20 $(RS_BEFORE)/build.log; exit 1; }
+	timeout 600 $(RS_BEFORE)/obj/coef_reset_tb > $(RS_BEFORE)/run.log 2>&1; \
+	if grep -q '^coef_reset_tb PASS' $(RS_BEFORE)/run.log; then echo "respin-reset-before: FAIL, the bench passed release 1.7's reset"; exit 1; fi; \
+	if ! grep -q '^coef_reset_tb FAIL' $(RS_BEFORE)/run.log || ! grep -q 'ERROR csb0/web0 00 at the falling edge, 11 at the rising edge' $(RS_BEFORE)/run.log; then \
+	  echo "respin-reset-before: FAIL, the bench did not end on moving controls"; tail -5 $(RS_BEFORE)/run.log; exit 1; fi
+	@grep 'ERROR\|FAIL' $(RS_BEFORE)/run.log
+	@echo "respin-reset-before: the reset bench fails on release 1.7's lane reset, as it must"
