@@ -13,5 +13,6 @@ export DIE_AREA            = 0 0 1585.62 1890.40
 export CORE_AREA           = 5.52 5.44 1580.10 1884.96
 export MACRO_PLACEMENT_TCL = $(RESPIN_DIR)/floorplan.tcl
 
-# clock trees
-export PRE_CTS_TCL = $(RESPIN_DIR)/clock_tree.tcl
+# clock trees, then the reset branch of the registers behind u_coef
+export PRE_CTS_TCL  = $(RESPIN_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(RESPIN_DIR)/post_cts.tcl

@@ -99,6 +99,7 @@ set middle_x0 [expr {$west_x + $west_w}]
 set middle_x1 $east_x
 set rows_y0 [expr {$core_y0 + $channel_south}]
 create_blockage -region [list [expr {$east_x + $east_w}] $rows_y0 $core_x1 $core_y1] -max_density $channel_density
+create_blockage -region [list $core_x0 $core_y0 $core_x1 $rows_y0] -max_density $row_channel_density
 foreach {x0 y0 y1} $row_gaps {
   set west_mouth [expr {$x0 + $mouth_length / 2}]
   create_blockage -region [list $west_mouth $y0 $middle_x0 $y1] -max_density $row_channel_density
