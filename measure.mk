@@ -92,11 +92,13 @@ measure-eco3: $(call spefs,eco3)
 # the respin on its own outline, by the grade's rules and SDC
 measure-respin: $(call spefs,respin)
 	RESULTS=$(RS_RESULTS) OUTLINE=respin SDC=$(GR_SDC) $(call measure_spefs,respin) \
-	  OUT=build/measure_respin JOBS=3 CAPTURE=1 bash scripts/measure.sh
+	  OUT=build/measure_respin JOBS=3 CAPTURE=1 RESET_ASSERT=1 bash scripts/measure.sh
 
-measure-respin-bad: $(call spefs,respin) $(PARASITICS)/eco1/max.spef
+# the reset check's bad input is release 1.7's layout, which carries the asynchronous assertion
+measure-respin-bad: $(call spefs,respin) $(PARASITICS)/eco1/max.spef $(PARASITICS)/eco3/nom.spef
 	RESULTS=$(RS_RESULTS) OUTLINE=respin SDC=$(GR_SDC) $(call measure_spefs,respin) $(BAD_CLOCK) \
-	  OUT=build/measure_respin JOBS=3 CAPTURE=1 bash scripts/measure.sh --bad
+	  BAD_RESET_LAYOUT=$(LAYOUT_DEF_eco3) BAD_RESET_SPEF=$(PARASITICS)/eco3/nom.spef \
+	  OUT=build/measure_respin JOBS=3 CAPTURE=1 RESET_ASSERT=1 bash scripts/measure.sh --bad
 
 # ECO 3 against release 1.6: the worst slack of each path class, setup at ss and hold at ff in both
 # modes, with every class but the soft output's within 0.02 ns; and each soft output bit's slack at

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: RESULTS=DIR OUTLINE=base|compact|respin OUT=DIR SPEF_SS=FILE SPEF_TT=FILE SPEF_FF=FILE [SDC=FILE] scripts/measure.sh [--bad]
+# usage: RESULTS=DIR OUTLINE=base|compact|respin OUT=DIR SPEF_SS=FILE SPEF_TT=FILE SPEF_FF=FILE [SDC=FILE] [RESET_ASSERT=1] scripts/measure.sh [--bad]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -38,6 +38,9 @@ inputs=(FLOORPLAN="$floorplan" LAYOUT="$layout" NETLIST="$netlist" SPEF_SS="${SP
         SPEF_FF="${SPEF_FF:-}")
 if [ $bad = 1 ]; then
   inputs+=(BAD_CLOCK_LAYOUT="${BAD_CLOCK_LAYOUT:-}" BAD_CLOCK_SPEF="${BAD_CLOCK_SPEF:-}")
+  if [ "${RESET_ASSERT:-0}" = 1 ]; then
+    inputs+=(BAD_RESET_LAYOUT="${BAD_RESET_LAYOUT:-}" BAD_RESET_SPEF="${BAD_RESET_SPEF:-}")
+  fi
 fi
 for input in "${inputs[@]}"; do
   if [ ! -f "${input#*=}" ]; then
@@ -80,6 +83,12 @@ if [ $bad = 0 ]; then
       add sram_hold_margin_${mode}_$at "LAYOUT=$layout MODE=$mode $(corner $at) $(tcl sram_hold_margin)"
     done
   done
+  # the lane reset's assertion at u_coef, on layouts whose synchroniser asserts at a clock edge
+  if [ "${RESET_ASSERT:-0}" = 1 ]; then
+    for at in ss tt ff; do
+      add reset_assert_$at "LAYOUT=$layout MODE=func $(corner $at) $(tcl reset_assert)"
+    done
+  fi
   add scan_flush "$python scripts/scan_flush.py $netlist --work $out/scan_flush"
   # the capture test needs the gates of release 1.3, whose test enable is scan_en
   if [ "${CAPTURE:-0}" = 1 ]; then
@@ -142,6 +151,12 @@ else
       "LAYOUT=$layout MODE=func $(corner $at) SDC=$faults/early_quarter.sdc $(tcl sram_hold_margin)" \
       "sram_hold_margin: FAIL \\(func\\) least margin .*, $at; "
   done
+
+  # release 1.7's layout, whose lane reset asserts without a clock
+  if [ "${RESET_ASSERT:-0}" = 1 ]; then
+    add reset_assert "LAYOUT=$BAD_RESET_LAYOUT MODE=func CORNERS=tt SPEF_TT=$BAD_RESET_SPEF $(tcl reset_assert)" \
+      '^reset_assert: FAIL \(func\) the lane reset synchroniser is cleared by rst_n without a clock'
+  fi
 
   # one flop's scan input or enable tied low, on chain 5
   add scan_flush_cut "$python scripts/scan_flush.py $netlist --fault cut --work $faults/scan_flush_cut" \
