@@ -1,4 +1,4 @@
-include = ["signoff/demod_lane_respin.limits.toml", "signoff/demod_lane.shared.toml"]
+include = ["signoff/demod_lane_respin.limits.toml", "signoff/demod_lane_respin.shared.toml"]
 design = "build/respin/design.json"
 
 # release 1.8: release 1.7's function with the ID register's minor version 1, synthesised afresh
