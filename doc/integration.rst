@@ -345,7 +345,7 @@ Resets
    * - ``rst_n``
      - ``rst_lane_n``
      - ``clk_lane``
-     - two flip-flops
+     - two flip-flops; from release 1.8 the second also samples the pin
    * - ``rst_n``
      - ``rst_fec_n``
      - ``clk_fec``
@@ -355,9 +355,13 @@ Resets
      - ``pclk``
      - two flip-flops
 
-Each domain reset is asserted as soon as its pin falls and released on the second rising edge
-of its own root clock. Each domain also sees the other domains' resets, through two-stage
-level synchronisers at the soft-decision FIFO and the APB crossing. In ``test_mode`` the
+``rst_fec_n`` and ``rst_apb_n`` are asserted as soon as their pin falls. From release 1.8
+``rst_lane_n`` is asserted at the first rising edge of ``clk_lane`` that samples ``rst_n`` low,
+so the lane's registers, and the coefficient memory's inputs with them, change only just after
+clock edges. In releases 1.0 to 1.7 it is asserted as soon as the pin falls (Known
+limitations). Each domain reset is released on the second rising edge of its own root clock
+after the pin rises. Each domain also sees the other domains' resets, through two-stage level
+synchronisers at the soft-decision FIFO and the APB crossing. In ``test_mode`` the
 synchronisers are bypassed and the pins drive the domain resets directly.
 
 The reset pins may come from any clock domain of the chip. Inside the block each reaches its
@@ -471,6 +475,16 @@ Known limitations
   their pins, and the lane tree keeps 0.189 ns (``func``) and 0.062 ns (``shift``) of its
   3.5 ns insertion at ss and 0.053 ns of its 0.6 ns skew, each corner at its own extraction
   (review findings RR-1 and RR-3).
+* Releases 1.0 to 1.7 assert the lane reset as soon as ``rst_n`` falls. A fall within about
+  50 ps before the ``clk_lane`` edge that ends a cycle presenting a write to ``u_coef`` (an
+  update's write-back or an APB coefficient write) moves port 0's select and write enable
+  inside the macro's setup and hold window. The bin can then hold some bits of the new word
+  and some of the old, or be selected without a clean write enable. With adaptation on, about
+  one lane reset in 500 meets that window. The bin then stays wrong until the host writes it,
+  and no status bit shows it. On these releases the host must seed the coefficients again
+  after a lane reset that may have met an update or a coefficient write. Release 1.8 asserts
+  the lane reset at a clock edge and keeps every coefficient whole (interface specification,
+  Registers, Resets).
 * The project's equivalence proofs (``make eqcheck`` and its kin, with free registers) passed
   the respin's synthesised netlist against two copies of its RTL with planted changes: the ID
   constant set to 0x534E_0100 or to 0xA5A5_5A5A, and ``m_data[31]`` inverted at the port. They
@@ -1025,6 +1039,11 @@ specification (Floorplan, Respin at 85 MHz), the layouts that led to it in
        (specification, Register map); release 1.7 reads 0x534E_0100 like release 1.6
    * - Soft beat
      - release 1.7's order: symbol 2k+1 in bits [14:0], symbol 2k in bits [29:15]
+   * - Lane reset
+     - ``rst_lane_n`` is asserted at the first ``clk_lane`` edge that samples ``rst_n`` low,
+       so ``s_ready`` falls there, and a write presented to the coefficient memory in the
+       cycle in which ``rst_n`` falls lands whole; the minimum length of ``rst_n`` stays
+       200 ns (interface specification, Resets of the lane)
    * - Timing models
      - ``views/respin/demod_lane.MODE.CORNER.lib``, from a new layout, so every arc moves.
        At ss in ``func`` the latest ``m_data`` output leaves 5.890 ns after ``clk_fec``

@@ -132,7 +132,8 @@ Ports
 
 The port budgets below are those of the requirements for the three functional interfaces.
 ``m_ready`` is held to the soft output's figures, which the requirements give for the outputs
-only. In ``shift`` every port is timed against ``scan_clk``.
+only. In ``shift`` every port is timed against ``scan_clk``, each functional interface with its
+own figures below.
 
 .. list-table:: Port timing budgets (ns)
    :header-rows: 1
@@ -162,7 +163,7 @@ only. In ``shift`` every port is timed against ``scan_clk``.
      - 2.0
      - 18.0
      - 2.0
-   * - every port, in ``shift``
+   * - test ports and resets, in ``shift``
      - ``scan_clk``
      - 10.0
      - 1.0
@@ -302,7 +303,7 @@ credit, data slot n+1 and error slot n wait, and so, at the next block boundary,
 
    * - Bits
      - Releases 1.0 to 1.6
-     - Release 1.7
+     - Releases 1.7 and 1.8
    * - [4:0]
      - b0 of symbol 2k
      - b0 of symbol 2k+1
@@ -331,7 +332,8 @@ credit, data slot n+1 and error slot n wait, and so, at the next block boundary,
 Release 1.7 (ECO 3 on the 85 MHz grade) gives the earlier symbol of each beat in the upper
 field, as the decoders behind the spine read it. Its two fields trade places between the soft
 output register and the pins, so the FIFO, the register and the beat's timing are those of
-release 1.6. Releases 1.0 to 1.6 keep the older order.
+release 1.6. Release 1.8, the respin, carries release 1.7's order. Releases 1.0 to 1.6 keep the
+older order.
 
 A block gives 48 beats that carry its 96 symbols in time order. Every LLR is signed, from -15
 to 15, positive when the bit is more likely 0, and scaled by the block's LLR_SCALE. OQPSK
@@ -522,11 +524,14 @@ Resets of the lane
 
 The lane has two reset pins, both asynchronous and active low. ``rst_n`` resets the lane
 domain on ``clk_lane`` and the soft output's side on ``clk_fec``. ``presetn`` resets the APB
-slave on ``pclk``. Each domain enters reset at once and leaves it on the second rising edge
-of its own clock after the pin rises. The APB crossing under each reset and the minimum
-length of each pin are given under Registers, Resets. The minimum lengths hold for each pin
-alone and for both together, in either order. All three clocks must run while either pin is
-low.
+slave on ``pclk``. The soft output's side and the APB slave enter reset at once. The lane
+domain enters reset at the first rising edge of ``clk_lane`` after ``rst_n`` falls (the second
+when the fall meets that edge within the flip-flop's resolving time), so that the coefficient
+memory never sees its inputs move between edges. Releases 1.0 to 1.7 enter it at once. Each
+domain leaves reset on the second rising edge of its own clock after the pin rises. The APB
+crossing under each reset and the minimum length of each pin are given under Registers,
+Resets. The minimum lengths hold for each pin alone and for both together, in either order.
+All three clocks must run while either pin is low.
 
 .. list-table::
    :header-rows: 1
@@ -540,13 +545,14 @@ low.
        theirs.
      - Every register keeps its value.
    * - Sample input
-     - ``s_ready`` falls at once and stays low until CTRL.enable is written to 1. The beats
-       of the block that is arriving and of every block not yet delivered are lost, and the
-       lane discards beats up to the next segment-start header.
+     - ``s_ready`` falls as the lane domain enters reset and stays low until CTRL.enable is
+       written to 1. The beats of the block that is arriving and of every block not yet
+       delivered are lost, and the lane discards beats up to the next segment-start header.
      - No effect.
    * - Blocks in flight
      - Abandoned. They give no further soft beat. An update cut short leaves some bins
-       updated and the rest as they were.
+       updated and the rest as they were, each with a whole word. A write-back or coefficient
+       write presented in the cycle in which ``rst_n`` falls lands (Registers, Resets).
      - No effect.
    * - Soft output
      - ``m_valid`` falls at once, which withdraws the beat on offer, and the FIFO is
@@ -561,8 +567,9 @@ With both pins low, every part behaves as under ``rst_n`` alone. The APB slave a
 from its own reset state, and transfers end with PSLVERR until it sees the lane domain up
 again.
 
-A beat that the distributor sees taken at the edge at which ``rst_n`` falls may be lost, with
-the rest of its block. The first access after a reset ends behaves as follows. After
+A beat that the distributor sees taken at an edge from the one at which ``rst_n`` falls to
+the one at which the lane domain enters reset is lost, with the rest of its block. The first
+access after a reset ends behaves as follows. After
 ``rst_n`` no beat is taken before CTRL.enable is written, no soft beat is offered before a new
 block has passed through the lane, and an APB transfer ends with PSLVERR until the APB slave
 sees the lane domain up. After ``presetn`` an APB transfer that starts in the first cycle is
@@ -582,8 +589,9 @@ Modes and scan
    * - ``func``
      - 0
      - 0
-     - The lane runs on ``clk_lane``, ``clk_fec`` and ``pclk``. ``scan_out`` is 0,
-       ``scan_in`` is ignored and ``scan_clk`` is unused.
+     - The lane runs on ``clk_lane``, ``clk_fec`` and ``pclk``. In ``func`` all three
+       functional clocks run. ``scan_out`` is 0, ``scan_in`` is ignored and ``scan_clk`` is
+       unused.
    * - ``shift``
      - 1
      - 1

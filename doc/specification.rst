@@ -513,9 +513,11 @@ south of row A for its 146 pins and 21 um north of row D, so the respin keeps 57
 rows, 2.1 um under that rule. The rows stop 2.72 um above and below each macro and 2.76 um
 beside it, so the router has free tracks at the pins. The north channel leaves 25 um of rows for
 69 pins, which the router reaches from met3 along the channel. As on the grade, the placer may
-fill the row channels to 40%, the west 60 um of each channel's mouth and the east channel to
-10%, and the south channel without a cap. The north channel is capped at 40% like the row
-channels.
+fill the row channels to 40%, and the west 60 um of each channel's mouth and the east channel to
+10%. The north and south channels are capped at 40% like the row channels. Without a cap on the
+south channel, one layout packed the derotator's logic into it, and its global route needed 148%
+of what detailed routing can fill at (662.4, 13.8) um, with setup and slew missed on the
+derotator's table look-up (``runs/respin-02.rst``).
 
 West strip and pins
 ^^^^^^^^^^^^^^^^^^^
@@ -575,5 +577,24 @@ takes the next faster inverter. Last, each leaf whose sinks start over 0.45 ns b
 sink gets delay cells ahead of it, aimed at 0.3 ns short of the latest, as the grade does for
 its port gates. Leaves of SRAM clock pins are left alone, because a later macro clock takes from
 the SRAM inputs' hold margin.
+
+Reset branch
+^^^^^^^^^^^^
+
+The lane reset asserts just after a clock edge (Control, Resets), so a clear that it drives
+must settle at ``u_coef`` before the next edge. Its net reaches about 9,000 flops, and the
+flow's repair builds its buffers for the release edge, whose recovery check allows most of a
+cycle: on the first layout of the change the clear reached its last flops 10.1 ns after the
+synchroniser's clock at ss, and ``u_coef``'s port 0 select 1.548 ns after the next edge's setup
+time. After the tree step, the registers whose outputs reach an input of ``u_coef`` or the
+enable of its port gate through logic take their clear or preset pin from one ``buf_8`` at
+their middle, fed from the net that the synchroniser's test multiplexer drives. They are 15:
+port 0's select, write enable and collision register, the port gate's select, and the forward
+transform's 11 output tags behind port 1's select and address. Their release reaches them
+0.33 ns after their clock at ff at the tree step, which passes removal, but the flow's hold
+repair padded it for margin with 3.4 ns of delay cells on the branch and at the tree's root, and
+the assertion then reached the port gate's enable 1.6 ns late at ss. The flow's repair therefore
+leaves their removal checks alone, and the sign-off judges them. The assertion is timed by the
+project's reset measurement at each corner, with the clear arcs on.
 
 .. include:: spec/verification.rst

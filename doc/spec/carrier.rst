@@ -195,8 +195,9 @@ A_x = (A K + 2^15) >> 16 with K = 46341 (A / sqrt 2), 60547 (A cos pi/8) and 250
 * 8PSK: if ``|rr| >= |ri|`` the point is (A_c, A_s), otherwise (A_s, A_c), with the signs of rr and
   ri (zero counts as positive), and e = sat_W(d - r) per part.
 
-Soft beat k (k = 0..47) carries symbol 2k in [14:0] and symbol 2k + 1 in [29:15], each as
-b0, b1, b2 from the low bits up, with [30] set for 8PSK and [31] set on beat 0.
+The FIFO word of soft beat k (k = 0..47) carries symbol 2k in [14:0] and symbol 2k + 1 in
+[29:15], each as b0, b1, b2 from the low bits up, with [30] set for 8PSK and [31] set on beat 0.
+The interface specification's Soft output gives the order at the pins for each release.
 
 Error slot input
 ~~~~~~~~~~~~~~~~

@@ -468,10 +468,12 @@ sinks directly.
 Resets
 ~~~~~~
 
-``rst_n`` resets the lane and FEC domains. It is applied asynchronously, so every flop of both
-domains clears as soon as it falls, whether its clock runs or is gated. Each domain is released
-on the second edge of its own root clock after ``rst_n`` rises. In ``shift`` the synchronisers
-are bypassed. After a lane reset:
+``rst_n`` resets the lane and FEC domains. The FEC domain's synchroniser clears its flops
+asynchronously, so they clear as soon as ``rst_n`` falls. The lane domain's synchroniser samples
+the pin, so ``rst_lane_n`` falls just after the first ``clk_lane`` edge at which it finds
+``rst_n`` low, and every flop of the domain then clears at once, whether its clock runs or is
+gated. Each domain is released on the second edge of its own root clock after ``rst_n`` rises.
+In ``shift`` the synchronisers are bypassed. After a lane reset:
 
 - ``s_ready`` is low during reset and stays low until ``CTRL.enable`` is written, because the
   register file is reset too. A beat offered in the first cycle after reset is not taken.
@@ -483,16 +485,42 @@ are bypassed. After a lane reset:
   first cycle after it.
 - The soft FIFO is emptied. The coefficient memory keeps its contents.
 
+The lane reset asserts just after a clock edge because ``u_coef`` keeps its words through it.
+Port 0's chip select, write enable and the collision term that forces the select off all come
+from lane registers, as do the engine clock enables and the port gates' selects. Cleared in
+mid-cycle they would move within the macro's setup and hold window at the next edge, and could
+leave a bin with part of a write. Cleared just after an edge, they are steady for the rest of
+the cycle before the macro samples them. An access presented in the cycle in which ``rst_n``
+falls therefore completes at the edge that ends it, and none is presented after that edge. The
+rule at the pins is given with the register interface (Resets).
+
+The lane reset's net reaches about 9,000 flops, and its buffer tree takes most of a cycle at ss
+(10.1 ns on the first layout of this change), so a clear driven from its leaves could still
+reach ``u_coef`` at the next edge. The layout therefore drives the clear and preset pins of the
+registers whose outputs reach ``u_coef``'s inputs through logic from a buffer of their own, fed
+from the tree's root (Respin at 85 MHz, Reset branch). Every input of ``u_coef`` then settles
+before the next edge at every corner, which the project's reset measurement checks on each
+layout with the clear arcs timed.
+
+For the assertion the synchroniser's output stage samples the pin itself. If it resolves late,
+some flops may clear just after that edge and the rest just after the next one. Such an early
+clear can turn port 0's select or write enable off, or lift the collision term so that a
+colliding APB write is presented. The address and data come from registers without reset,
+loaded at the edge, so the macro still sees a whole access or none at the next edge. A port 1
+read in that cycle serves a block that the reset abandons.
+
 No port that has a port gate is selected while the lane reset is asserted. Each of their chip
-selects comes from a register that the reset sets to off at once, so a reset in mid-access
-ends the access before the next edge. The port gates are open in reset, and a port selected
-there would register an access. On port 0 of ``u_coef`` that could be a write into the
-coefficients that the reset keeps. The transform delay lines are selected in every cycle, in
-reset too, and hold nothing that outlives a block.
+selects comes from a register that the reset sets to off, and the port gates are open in
+reset, so a port selected there would register an access. The transform delay lines are
+selected in every cycle, in reset too, and hold nothing that outlives a block.
 
 The minimum low time of ``rst_n`` is 200 ns, set by the APB handshake and derived with the
-register interface. The lane and FEC domains alone would need no more than a cell's reset pulse
-width, since they clear asynchronously.
+register interface. The lane domain alone needs ``rst_n`` low for one ``clk_lane`` period and
+the flip-flop's setup and resolving time, so that one edge samples it low. The FEC domain
+alone would need no more than a cell's reset pulse width, since it clears asynchronously.
+
+Releases 1.0 to 1.7 clear the lane domain as soon as ``rst_n`` falls, so their chip selects can
+move anywhere in a cycle (integration notes, Known limitations).
 
 ``presetn`` reaches the lane domain only through ``lane_regs``, which samples the APB domain's
 reset with a two-flop synchroniser on the lane clock. That reset is released two ``pclk`` edges

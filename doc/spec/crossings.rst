@@ -127,10 +127,11 @@ words can be in flight.
 A word written at a ``clk_lane`` edge reaches ``m_valid`` 4 to 5 ``clk_fec`` periods later
 (44 to 56 ns) when the FIFO was empty.
 
-Each side is cleared asynchronously by its own reset, and it sees the other side's reset
-as a 2-stage level that clears it synchronously. Both resets come from ``rst_n``, so in
-the chip they start together. Each side alone is still specified, because the two
-releases differ and the unit is tested that way.
+Each side is cleared by its own reset, and it sees the other side's reset as a 2-stage
+level that clears it synchronously. Both resets come from ``rst_n``, so in the chip
+``rst_fec_n`` falls with the pin and ``rst_lane_n`` at the next ``clk_lane`` edge (releases
+1.0 to 1.7: with the pin). Each side alone is still specified, because the two releases
+differ and the unit is tested that way.
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +155,9 @@ releases differ and the unit is tested that way.
 
 Before a side leaves reset, the other side must have cleared its pointer, and the cleared
 pointer must have reached the resetting side's synchroniser. For a ``clk_lane`` reset this
-takes 11.1 + 4 x 11.111 + 11.1 = 67 ns, and for a ``clk_fec`` reset 11.1 + 4 x 12.5 +
-11.1 = 72 ns. ``rst_n``'s minimum of 200 ns (Registers, Resets) covers both. The clocks
+takes 11.1 + 4 x 11.111 + 11.1 = 67 ns after ``rst_lane_n`` falls, which is up to 25 ns after
+the pin, and for a ``clk_fec`` reset 11.1 + 4 x 12.5 + 11.1 = 72 ns. ``rst_n``'s minimum of
+200 ns (Registers, Resets) covers both. The clocks
 must run during the reset.
 
 APB handshake

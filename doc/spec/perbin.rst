@@ -14,7 +14,8 @@ Ramp and products
 
 The timing offset tau of a block (its header's signed 16-bit value, in 1/1024 sample) is
 removed by the linear phase R(k) = exp(-j 2 pi k' tau / 256), taken from the 1024-step table
-SC10 (``model/tables.py``, Q14):
+SC10 (``model/tables.py``, Q14), in which COS[a] = floor(16384 cos(2 pi a / 1024) + 0.5), and
+SIN[a] likewise:
 
 * ph18 = (-k' tau) mod 2^18
 * a = ((ph18 + 128) >> 8) mod 1024

@@ -111,8 +111,9 @@ a release 1.7 part must be known by other means (integration notes, ECO 3).
 
 The five fields leave ``lane_regs`` straight from their registers, with LLR_SCALE beside
 them, and all fields of one register change in the same ``clk_lane`` cycle. ``lane_seq``
-takes them at each block's data-slot start, so a write reaches the first block whose data
-slot starts after the write's PREADY.
+takes them at each block's data-slot start, so every block whose data slot starts after the
+write's PREADY sees it (the exact edge is under the interface specification's Block
+parameters and register changes).
 
 Refused accesses
 ~~~~~~~~~~~~~~~~
@@ -205,6 +206,8 @@ edge after, and every edge below moves with it. Ln is the (n - 1)th edge after L
 
    * - Access
      - In ``clk_lane``
+   * - Any access
+     - The lane half takes the word at L5.
    * - Register write
      - The register holds the new value from edge L6 on.
    * - Register read
@@ -214,8 +217,8 @@ edge after, and every edge below moves with it. Ln is the (n - 1)th edge after L
      - Clears the count at L6. An error counted at L6 leaves the count at 1 (see Collisions).
    * - Coefficient access
      - Passed to ``coef_update`` from L6. First presented to ``u_coef`` in the cycle that starts
-       at L7 while the update's gated clock runs (from an error slot's start to 543 cycles
-       after it), otherwise at L8, and later only as the interface specification's
+       at L7 when L6 starts one of the cycles E to E + 542 of an error slot that starts in
+       cycle E, and otherwise at L8, and later only as the interface specification's
        coefficient section gives.
    * - Acknowledge
      - The lane half completes a register access at L6, and a coefficient access at the edge
@@ -272,9 +275,12 @@ Resets
 ~~~~~~
 
 ``rst_n`` resets the lane half through its synchroniser into ``clk_lane``, and ``presetn``
-resets the pclk half through its synchroniser into ``pclk``. Each half is cleared
-asynchronously by its own reset only, and clears itself synchronously when it sees the
-other half's reset, as set out under Clock-domain crossings.
+resets the pclk half through its synchroniser into ``pclk``. The pclk half enters reset at
+once. The lane half enters reset at the first ``clk_lane`` edge after ``rst_n`` falls (the
+second when the fall meets that edge within the flip-flop's resolving time), so that its
+registers and the inputs of ``u_coef`` change only just after clock edges. In releases 1.0 to
+1.7 it enters reset at once (integration notes, Known limitations). Each half clears itself
+synchronously when it sees the other half's reset, as set out under Clock-domain crossings.
 
 .. list-table::
    :header-rows: 1
@@ -284,32 +290,42 @@ other half's reset, as set out under Clock-domain crossings.
      - Outcome
    * - ``rst_n`` alone
      - CTRL, LLR_SCALE, STATUS and BLOCKS return to their reset values, and the coefficients
-       keep theirs. A transfer in flight ends with PSLVERR, with PREADY high at the latest in
-       the cycle that starts at the third ``pclk`` edge after ``rst_n`` falls (a fourth when
-       the fall meets the first edge within the flip-flop's resolving time), unless its
-       acknowledge left the lane half before the reset. In that case it ends normally, and a
-       read carries the value from before the reset. Its effect on the registers is undone by
-       the reset. A coefficient write lands only if ``rst_n`` is still high at the end of the
-       cycle in which the write is presented to ``u_coef`` (L7 or later, see Timing in
-       clk_lane), so one met by the reset before L7 never lands. Until the pclk half sees the lane half up again,
-       within 160 ns (4 ``pclk`` cycles) of ``rst_n`` rising, every transfer ends with
-       PSLVERR and has no effect. Once the pclk half has seen the lane half in reset, this
-       happens in the transfer's first access cycle. No transfer is replayed.
+       keep theirs. A transfer in flight ends normally if its PREADY comes before the third
+       ``pclk`` edge after the lane half enters reset. A read then carries the value from
+       before the reset, and the reset undoes a write's effect on the registers. Otherwise it
+       ends with PSLVERR in the cycle that starts at that edge (a fourth edge when the entry
+       meets the first edge within the flip-flop's resolving time), even when the lane half has
+       already carried it out. A coefficient write can therefore land although its transfer
+       ends with PSLVERR. Until the pclk half sees the lane half up again, within 160 ns (4
+       ``pclk`` cycles) of ``rst_n`` rising, every transfer ends with PSLVERR and has no
+       effect. Once the pclk half has seen the lane half in reset, this happens in the
+       transfer's first access cycle. No transfer is replayed.
    * - ``presetn`` alone
      - The pclk half drops any transfer in flight, and the master is reset with it. If the
        lane half had already taken the word, the access completes in ``clk_lane`` (a write
-       lands) and its acknowledge is dropped. Otherwise the word is never taken. The
-       registers keep their values. A transfer that starts in the first cycle after
-       ``presetn`` rises is held until the pclk half is ready, and then completes normally.
-       The lane half takes it only once the cut-off access has completed, so behind a
-       coefficient access that waits for an update its PREADY comes after that access is
-       presented, up to 264 ``clk_lane`` cycles later than edge 11.
+       lands) and its acknowledge is dropped. Otherwise the word is never taken. It has taken
+       the word when L5 is no later than the second ``clk_lane`` edge after ``presetn`` falls
+       (the third when the fall meets the first edge within the flip-flop's resolving time),
+       and never otherwise. The registers keep their values. A transfer that starts in the
+       first cycle after ``presetn`` rises is held until the pclk half is ready, and then
+       completes normally. The lane half takes it at the ``clk_lane`` edge after the one that
+       completes the cut-off access, or at its own L5 if that is later, and the transfer's
+       later edges follow from that take. Behind a coefficient access that waits for an update
+       its PREADY therefore comes after that access is presented, up to 264 ``clk_lane``
+       cycles later than edge 11.
    * - Both
      - Both halves start from their reset state. Transfers end with PSLVERR until the pclk
        half sees the lane half up.
 
-All three clocks must run while either reset is low, because each half clears itself
-against the other half's reset on its own clock.
+A write presented to ``u_coef``, a coefficient write from APB (at L7 or later, see Timing in
+clk_lane) and an update's write-back alike, lands whole if ``rst_n`` falls no earlier than the
+start of the cycle in which it is presented. If ``rst_n`` falls in an earlier cycle, the write
+is never presented, unless the fall meets the edge that starts the write's cycle within the
+flip-flop's resolving time, when it may also land whole. After ``rst_n`` every coefficient
+therefore holds its old word or a new one whole.
+
+All three clocks must run while either reset is low, because the lane half enters reset at a
+clock edge and each half clears itself against the other half's reset on its own clock.
 
 The table gives the minimum lengths at the pins, with every crossing path held to the
 constraints' bound of 11.1 ns.
@@ -324,12 +340,15 @@ constraints' bound of 11.1 ns.
    * - ``rst_n``
      - 200 ns
      - The lane half must stay in reset until the pclk half has cleared its request
-       toggle, and until that clear has reached the lane half's synchroniser. The pclk half
-       sees the reset within 11.1 + 3 x 40 = 131 ns and clears the toggle at the next
-       ``pclk`` edge, by 171 ns. The clear arrives by 182 ns. By then the pclk half's
-       acknowledge synchroniser has also settled (11.1 + 5 x 40 = 211 ns after the reset,
-       against at least 182 + 40 ns before it sees the lane half up). The soft-decision FIFO
-       needs less (see Clock-domain crossings).
+       toggle, and until that clear has reached the lane half's synchroniser. The lane half
+       enters reset within two ``clk_lane`` periods of the fall, 25 ns at 80 MHz. The pclk
+       half sees the entry within 11.1 + 3 x 40 = 131 ns and clears the toggle at the next
+       ``pclk`` edge, by 171 ns. The clear arrives 182 ns after the entry, 207 ns after the
+       fall. The lane half leaves reset at the second ``clk_lane`` edge after the pin rises,
+       at least 12.5 ns later, so the pin needs 207 - 12.5 = 194.5 ns. By then the pclk half's
+       acknowledge synchroniser has also settled (11.1 + 5 x 40 = 211 ns after the entry,
+       against at least 200 + 12.5 - 25 + 40 = 227.5 ns before it sees the lane half up). The
+       soft-decision FIFO needs less (see Clock-domain crossings).
    * - ``presetn``
      - 80 ns
      - The pclk half must stay in reset until the lane half has cleared its acknowledge

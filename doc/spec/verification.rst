@@ -312,6 +312,15 @@ The runs cover the requirements as follows.
      - ``resets_min``, handshake sweep
    * - In each cycle of a soft word's FIFO crossing
      - ``resets_min``, crossing sweep
+   * - A write presented to ``u_coef`` in the cycle in which ``rst_n`` falls (release 1.8)
+     - Unit bench ``coef_reset`` (``tests/unit/coef_reset_tb.sv`` in the respin's tests patch,
+       run with ``make respin-unit``): ``rst_n`` falls in the second half of a cycle that
+       presents a write-back, and again of one that presents an APB coefficient write. Port 0's
+       ``csb0`` and ``web0``, sampled at each falling edge of ``gclk_update``, must hold at the
+       next rising edge, and the bin must read the new word after the reset. It fails on
+       release 1.7's lane reset (``make respin-reset-before``, in CI) and with ``+break=1``.
+       The assertion ``a_coef_inputs_steady`` checks every input of ``u_coef`` the same way in
+       every run of the top-level bench.
    * - No port takes a transfer while the logic behind it is in reset
      - Steady checks in every run (``s_ready``, ``m_valid``, and the APB outputs at 0 while
        ``presetn`` is low), PSLVERR in 2 cycles after ``rst_n`` in ``reset_lane``,
@@ -490,13 +499,19 @@ write (each tried once on a copy of the RTL).
 Assertions in the RTL
 ~~~~~~~~~~~~~~~~~~~~~
 
-Four units hold concurrent assertions of rules that this specification gives. They act in
-every run of the top-level bench and of each unit bench that holds the unit, and a failed one
-fails the run. Synthesis leaves them out: the netlist of release 1.2 is the same file as release
-1.1's (sha256 73edead1...), and the flow's equivalence job proves it equal to the RTL with the
-assertions. Synthesis, Verilator, the four-state simulator (on the FIFO unit bench) and the
-sign-off's reader take them with no guard. Each waits for one sampled cycle, since its history starts empty, and is off in reset and
-with the test enable, so that a random start state before the reset has acted is not judged.
+Four units hold concurrent assertions of rules that this specification gives, and release
+1.8's top holds a fifth. They act in every run of the top-level bench and of each unit bench
+that holds the unit, and a failed one fails the run. Synthesis leaves them out: the netlist of
+release 1.2 is the same file as release 1.1's (sha256 73edead1...), and the flow's equivalence
+job proves it equal to the RTL with the assertions. Synthesis, Verilator, the four-state
+simulator (on the FIFO unit bench) and the sign-off's reader take them with no guard. Each
+waits for one sampled cycle, since its history starts empty, and is off with the test enable.
+All but the fifth are also off in reset, so that a random start state before the reset has
+acted is not judged. From release 1.8 the port gate rules also wait until the lane reset has
+been low once, because ``resets_min`` runs six cycles from a random state with the resets high,
+and the lane reset then acts only at an edge; one such start failed ``a_edge_when_selected`` on
+``u_coef``'s port gate. The fifth judges the reset's own assertion, so it is on in reset, and
+from any start state the lane's registers change only at edges.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +538,10 @@ with the test enable, so that a random start state before the reset has acted is
    * -
      - ``a_idle_in_reset``
      - The port is not selected at an edge that finds the lane reset asserted (Resets)
+   * - ``demod_lane``, release 1.8
+     - ``a_coef_inputs_steady``
+     - No input of ``u_coef`` moves between a falling edge of ``clk_lane`` and the next rising
+       edge, in reset too (Resets). Off with the test enable only
 
 The two port gate rules are sampled at the falling edge of the port's clock, where the gated
 clock shows whether the edge before it passed. They are stated from the chip select, the reset
