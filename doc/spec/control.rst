@@ -626,8 +626,9 @@ shows up to 1,339 cycles with the hold ignored.
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/run_ctla.sh`` builds and runs two unit testbenches in the simulator. It runs each
-once more with ``+break=1``, which moves one expectation by a cycle and must fail.
+``tests/unit/run_ctla.sh`` builds and runs two unit testbenches in the simulator, and on the
+respin's copy a third, ``coef_reset_tb`` (Verification, Resets). It runs each once
+more with ``+break=1``, which moves one expectation and must fail.
 
 ``intake_tb`` runs ``intake`` with the buffer's wrapper and macro model. It checks both header
 forms and their fields, discarding after reset (two ordinary headers with bit 16 set do not

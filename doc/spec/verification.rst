@@ -323,7 +323,10 @@ The runs cover the requirements as follows.
        every run of the top-level bench.
    * - No port takes a transfer while the logic behind it is in reset
      - Steady checks in every run (``s_ready``, ``m_valid``, and the APB outputs at 0 while
-       ``presetn`` is low), PSLVERR in 2 cycles after ``rst_n`` in ``reset_lane``,
+       ``presetn`` is low; on release 1.8's copy ``s_ready`` is judged from the third
+       ``clk_lane`` edge that finds ``rst_n`` low, since the lane domain enters reset at the
+       first edge that samples the pin low, which for a fall at an edge is the next one),
+       PSLVERR in 2 cycles after ``rst_n`` in ``reset_lane``,
        ``reset_apb`` and ``resets_min``, input offered from the first cycle after every reset
        of the crossing sweep
 
