@@ -66,8 +66,8 @@ the routed layout of v1.1's release run (bf514d4).
 The insertion figures below count from each clock pin with the constraints' ``clkbuf_8`` driving
 it, as the sign-off times it, while the timing models leave that driver out. In ``shift`` the ``scan_clk`` pin
 drives the lane's root multiplexer and the first inverters of the ``clk_fec`` and ``pclk`` scan
-trunks (about 69 fF in all since release 1.4, about 96 fF on the respin, whose root multiplexer
-stands 286 um from the pin), so a weaker driver on the chip makes all three trees later in
+trunks (about 69 fF in all since release 1.4, about 81 fF on the respin, whose root multiplexer
+stands 226 um from the pin), so a weaker driver on the chip makes all three trees later in
 ``shift``, the lane tree by the most.
 
 Each corner has its own SPEF, and a timing model is written and checked with the SPEF of its
@@ -630,8 +630,8 @@ from ECO 1's netlist, and its placed netlist is proved equal to ECO 1's RTL in C
 synthesises ECO 1's RTL again against its own SDC, which gives the same netlist. v1.7 brings its
 RTL change, the soft beat's field order at the port, as ``eco3/rtl.patch`` on the grade's copy,
 and its layout as a change of the metal layers alone on v1.6's routed database. v1.8 adds
-``respin/rtl.patch`` after it, which sets the ID register's minor version to 1, and is
-synthesised and laid out afresh.
+``respin/rtl.patch`` after it, which sets the ID register's minor version to 1 and asserts the
+lane reset at a ``clk_lane`` edge, and is synthesised and laid out afresh.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -1091,7 +1091,9 @@ side, each part with its log, exit status and time in ``build/ci``, and fails if
   ``respin-check-floorplan``, ``respin-pins``, ``respin-early``), the equivalence of its
   synthesis and of its placed netlist to its patched RTL (``respin-synth-eqcheck``,
   ``respin-eqcheck``), the unit benches on its patched copy (``respin-unit``, whose APB bench
-  reads the ID) and its lock, design and bench checks at the grade's period
+  reads the ID and whose reset bench drops ``rst_n`` in cycles that present writes to
+  ``u_coef``), the reset bench on release 1.7's lane reset, which must fail
+  (``respin-reset-before``), and its lock, design and bench checks at the grade's period
   (``respin-function``)
 
 ``make signoff`` rebuilds everything from a clean checkout to GDS and makes the first two ECOs,

@@ -534,9 +534,11 @@ grade placed in its strip there.
 The placer does not keep the soft FIFO there. It places the intake, the APB slave, the forward
 transform's registers and the lane's control beside the pins, and 77% of the FIFO's 59,300 um2 of
 registers south of row B, beside ``u_intake_buf``, where the strip's rows are then 77% full at
-placement (review finding RR-1). A region that held the FIFO's registers beside its pins
-(5.5 to 305.5 um across, 700 to 1,160 um up) pushed the rest out and overflowed the global route
-at the strip's corner by row C, at 160% of what detailed routing can fill, so it was not kept.
+placement (review finding RR-1). On the released layout, placed afresh for the lane reset
+change, 71% of the FIFO's 2,238 cells lie there. A region that held the FIFO's registers beside
+its pins (5.5 to 305.5 um across, 700 to 1,160 um up) pushed the rest out and overflowed the
+global route at the strip's corner by row C, at 160% of what detailed routing can fill, so it
+was not kept.
 With the FIFO in the south the strip routes clean. Its cost falls on the paths from ``m_ready``
 to the FIFO's read multiplexer, whose repeaters the port path rule holds at the pin: after their
 move each buffer and inverter on a port path whose output edge is slower than 0.3 ns at ss takes
@@ -557,13 +559,15 @@ Clock trees
 ^^^^^^^^^^^
 
 The trees are built by the grade's scripts. The lane's root multiplexer stands by the west edge
-where the farthest sink is nearest to both clock pins, which on this die is (17.5, 970.4) um,
-210 um from ``clk_lane`` and 286 um from ``scan_clk`` (grade: 335 um and 161 um). The way from
-``scan_clk`` is slower than its length, because the pin also drives the trunk's first
-inverters, so every lane sink is about 0.13 ns later in ``shift`` than in ``func`` at ss
-(grade: 0.02 ns). Moving the root and its branch heads 120 um north balanced the two pins but
-lengthened the branches to the south, and the tree's latest sink came 0.25 ns later in both
-modes, so the root stays where the tree step puts it.
+where the farthest sink is nearest to both clock pins. On the first layouts of this die that was
+(17.5, 970.4) um, 210 um from ``clk_lane`` and 286 um from ``scan_clk`` (grade: 335 um and
+161 um). The way from ``scan_clk`` is slower than its length, because the pin also drives the
+trunk's first inverters, so every lane sink was about 0.13 ns later in ``shift`` than in
+``func`` at ss (grade: 0.02 ns). Moving the root and its branch heads 120 um north balanced the
+two pins but lengthened the branches to the south, and the tree's latest sink came 0.25 ns later
+in both modes, so the root stays where the tree step puts it. On the released layout, placed
+afresh for the lane reset change, the step puts it at (17.5, 1030.4) um, 270 um from
+``clk_lane`` and 226 um from ``scan_clk``, and ``shift`` is 0.086 ns behind ``func`` at ss.
 
 Two steps are added to the grade's. After the tree is built, each express inverter whose loads
 pass a hub's 0.30 pF is split by place into parts with an inverter of its cell each, and the
