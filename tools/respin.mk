@@ -55,7 +55,7 @@ RS_FLOORPLAN_INPUTS  := $(addprefix $(RS_DIR)/,config.mk floorplan.tcl) $(GR_DIR
                         $(filter-out $(CURDIR)/flow/floorplan.tcl,$(CMP_FLOORPLAN_INPUTS))
 RS_PLACE_INPUTS      := $(GR_PLACE_INPUTS)
 RS_CTS_INPUTS        := $(addprefix $(RS_DIR)/,clock_tree.tcl post_cts.tcl reset_branch.tcl) $(GR_CTS_INPUTS)
-RS_ECO_INPUTS        := $(addprefix $(RS_DIR)/,trim.tcl port_drive.tcl) $(GR_ECO_INPUTS)
+RS_ECO_INPUTS        := $(addprefix $(RS_DIR)/,trim.tcl port_drive.tcl antenna.tcl) $(GR_ECO_INPUTS)
 
 $(STAMPS)/respin-floorplan.sha: $(STAMPS)/respin-synth.sha FORCE
 	$(call stamp,$(STAMPS)/respin-synth.sha $(GR_SDC) $(MACRO_LIBS) $(MACRO_LEFS) $(RS_FLOORPLAN_INPUTS),respin-floorplan-1)
@@ -114,6 +114,9 @@ $(RS_RESULTS)/5_2_route.odb: $(STAMPS)/respin-eco.sha | $(RS_RESULTS)/5_2_drt.od
 	RESULTS_DIR=$(RS_RESULTS) REPORTS_DIR=$(RS_REPORTS) PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow \
 	ECO_START=5_2_route ECO_STEP=$(RS_DIR)/trim.tcl \
 	HOLD_SLACK_MARGIN=$(HOLD_MARGIN) NUM_CORES=$(FLOW_NUM_CORES) laypnr -exit tools/eco.tcl > $(RS_LOGS)/trim.log 2>&1 || { tail -20 $(RS_LOGS)/trim.log; exit 1; }
+	RESULTS_DIR=$(RS_RESULTS) REPORTS_DIR=$(RS_REPORTS) PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow \
+	ECO_START=5_2_route ECO_STEP=$(RS_DIR)/antenna.tcl \
+	HOLD_SLACK_MARGIN=$(HOLD_MARGIN) NUM_CORES=$(FLOW_NUM_CORES) laypnr -exit tools/eco.tcl > $(RS_LOGS)/antenna.log 2>&1 || { tail -20 $(RS_LOGS)/antenna.log; exit 1; }
 	@test -f $(RS_RESULTS)/5_2_route.def
 
 $(RS_RESULTS)/6_final.gds: $(STAMPS)/respin-fill.sha | $(RS_RESULTS)/5_2_route.odb
