@@ -472,8 +472,8 @@ Known limitations
   (``m_data[19]``), against +0.435 ns on release 1.6 (review findings E3R-2 and E3R-4). Its ID
   register reads as release 1.6's (E3R-6).
 * On the respin (release 1.8) the soft FIFO's registers lie beside ``u_intake_buf``, south of
-  their pins, and the lane tree keeps 0.189 ns (``func``) and 0.062 ns (``shift``) of its
-  3.5 ns insertion at ss and 0.053 ns of its 0.6 ns skew, each corner at its own extraction
+  their pins, and the lane tree keeps 0.217 ns (``func``) and 0.131 ns (``shift``) of its
+  3.5 ns insertion at ss and 0.070 ns of its 0.6 ns skew, each corner at its own extraction
   (review findings RR-1 and RR-3).
 * Releases 1.0 to 1.7 assert the lane reset as soon as ``rst_n`` falls. A fall within about
   50 ps before the ``clk_lane`` edge that ends a cycle presenting a write to ``u_coef`` (an

@@ -13,7 +13,9 @@ pitch. Release 1.6 adds an 85 MHz speed grade of the compact derivative (`clk_la
 Release 1.7 (ECO 3) swaps the two symbol fields of every soft beat at the `m_data` pins of the
 85 MHz grade, as a change in the metal layers alone on its routed database. Release 1.8, the
 respin, carries release 1.7's function with the ID register's minor version 1, synthesised and
-laid out afresh on a die 1,890.40 um tall, 83% of the grade's area.
+laid out afresh on a die 1,890.40 um tall, 83% of the grade's area. Its lane reset asserts at a
+clock edge, so that the coefficients, which outlive `rst_n`, are never left with part of a
+write.
 
 ![Routed layout of the respin, from the release run of v1.8 (7e74e34, make signoff)](runs/release-11.png)
 
@@ -90,8 +92,12 @@ integration notes (Releases, Compact derivative).
 
 - The base's mutant check (v1.2's RTL) catches 25 of 30 (83.3%, bar 85%), a `tool:` row of
   `signoff/pending`. Its reasons, and the other checks' gaps, are in the integration notes (Open items).
+- v1.0 to v1.7 clear the lane domain as soon as `rst_n` falls, so a lane reset that meets a
+  write to the coefficient memory can leave that bin torn; their hosts must seed the
+  coefficients again after such a reset (integration notes, Known limitations). v1.8 asserts
+  the lane reset at a clock edge.
 - The lane tree keeps 0.094 ns of its `shift` insertion at ss on v1.4, 0.052 ns on v1.5,
-  0.046 ns on v1.6 and 0.062 ns on v1.8, and v1.4's clock pin slew at tt is 0.18 ps under its
+  0.046 ns on v1.6 and 0.131 ns on v1.8, and v1.4's clock pin slew at tt is 0.18 ps under its
   limit (integration notes, Clocks and Known limitations).
 - v1.5's port path cells stand up to 424.7 um from their pins (CR-6, closed on v1.6 only), and
   on v1.6 the logic behind `s_valid` and `m_ready` is not bounded (GR-4).
@@ -123,7 +129,7 @@ are needed too (`.ci/run` installs the Debian packages it uses). Every result go
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | CI on every landing: the model's tests, the unit benches, the project's mutant runs, the sign-off's lock, design, bench, coverage and mutant checks, and for the base, the compact derivative, the 85 MHz grade and the respin the flow through global placement with the floorplan check, early sign-off and equivalence, the grade's and the respin's own benches at their period, the respin's unit benches, and ECO 3's bench and the equivalence of its patched RTL's synthesis; ends `SIGNOFF PARTIAL` with the base's mutants open | about 10 min on a clean clone, in eight lanes |
+| `make test` | CI on every landing: the model's tests, the unit benches, the project's mutant runs, the sign-off's lock, design, bench, coverage and mutant checks, and for the base, the compact derivative, the 85 MHz grade and the respin the flow through global placement with the floorplan check, early sign-off and equivalence, the grade's and the respin's own benches at their period, the respin's unit benches and its reset bench on v1.7's lane reset, which must fail, and ECO 3's bench and the equivalence of its patched RTL's synthesis; ends `SIGNOFF PARTIAL` with the base's mutants open | about 10 min on a clean clone, in eight lanes |
 | `make signoff` | the base, ECOs 1 and 2, the compact derivative, the 85 MHz grade, ECO 3 and the respin from a clean checkout to GDS, each corner's extraction, the views and pictures, the sign-off of ECO 2, the compact derivative, the grade, ECO 3 and the respin (three at a time), and the project's measurements beside them; ends `SIGNOFF PASS` for all five | 105 min (v1.8's release run) |
 | `make -j 4 eco3-compare`, `make -j 4 respin-classes`, `make respin-views-compare` | ECO 3 against v1.6: slack by path class and by soft output bit, every other class within 0.02 ns; the respin's slack by path class and its timing models beside v1.7's, as reports | a few minutes each |
 | `make -f tb/equiv_v10/Makefile`, and the same for `tb/equiv_eco1` and `tb/mutant_proofs` | the project's proofs, outside `make test` (every part of each command is listed in the integration notes, Builds and checks) | a few minutes, two minutes, up to 20 min a mutant |
