@@ -601,4 +601,16 @@ the assertion then reached the port gate's enable 1.6 ns late at ss. The flow's 
 leaves their removal checks alone, and the sign-off judges them. The assertion is timed by the
 project's reset measurement at each corner, with the clear arcs on.
 
+Antenna ECO
+^^^^^^^^^^^
+
+The router checks antenna rules with credit for a driver's diffusion on every layer, and cures
+what it finds with metal bridges. The sign-off's check gives a macro's input no such credit on
+met4. On the released layout one net, from ``rebuffer5593`` to ``u_ffw_dl128.u_mem/din0[6]``,
+crossed the crowded rows at x = 368 um over a 62 um met4 bridge, 1,741 times the pin's gate area
+against the sign-off's 400. An ECO on the routed database moves the buffer beside the pin and
+routes its two nets again, so the long wire lies on the buffer's input, whose gate passes
+(``runs/respin-02.rst``, layout G). It names the cells of this database and stops if they
+differ.
+
 .. include:: spec/verification.rst

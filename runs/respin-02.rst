@@ -7,7 +7,7 @@ were cleared with it, while port 0's clock kept running through the reset. A fal
 the macro within its setup and hold window at the edge ending a cycle that presented a write
 could leave the bin with part of the word. The change makes the lane reset synchroniser sample
 the pin (``respin/rtl.patch``), so ``rst_lane_n`` falls just after the first ``clk_lane`` edge
-that finds ``rst_n`` low. Six layouts were made on 2026-12-26 in the working build, each read with
+that finds ``rst_n`` low. Seven layouts were made on 2026-12-26 in the working build, each read with
 a partial sign-off (slack, clocks, electrical and, where said, crossings) and the project's
 measurements (``make measure-respin``).
 
@@ -79,9 +79,33 @@ Layouts
        ``dlygate4sd3_1`` in place of the branch buffer and three delay cells at the tree's root,
        3.4 ns at ss, and the assertion reached the port gate's enable 1.584 ns late at ss.
    * - F
-     - the flow's repair leaves the branch's removal checks alone (released)
+     - the flow's repair leaves the branch's removal checks alone
      - Sign-off slack, clocks and electrical pass (setup +0.269 ns at ss, hold +0.120 ns at
-       ff); all 20 measurements pass.
+       ff); all 20 measurements pass. The release run of a60027c then signed it off with one
+       failure, the antenna check on ``net5593`` (below).
+   * - G
+     - on the routed database, ``rebuffer5593`` moved beside ``u_ffw_dl128.u_mem/din0[6]`` and
+       its two nets routed again (``flow/respin/antenna.tcl``; released)
+     - The sign-off's antenna check, run as the sign-off runs it on the final DEF, finds no
+       violation. Slack, clocks and electrical pass, and all 20 measurements pass with the same
+       figures as F.
+
+The antenna fault of layout F: the routed trim's last detailed route found one antenna fault by
+its own check and cured it with a bridge, which took ``net5593`` over 62 um of met4 at
+x = 368 um. The router's check credits the driver's diffusion there (allowed ratio 2,778), the
+sign-off's does not (400):
+
+.. code-block:: text
+
+   Net: net5593
+     Pin:   u_ffw_dl128.u_mem/din0[6] (sky130_sram_1kbyte_1rw1r_32x256_8)
+       Layer: met4
+         Partial area ratio: 1741.20
+         Required ratio:  400.00 (Side area) (VIOLATED)
+
+A diode beside the pin, with the net routed again, left the same fault, because the router took
+a met4 bridge again through the crowded rows at x = 375 um. With the buffer beside the pin the
+long wire is on the buffer's input, whose gate passes.
 
 Before and after
 ----------------
@@ -92,7 +116,7 @@ Before and after
 
    * - Figure
      - 7e74e34 (release run, runs/release-11.rst)
-     - layout F
+     - layout G (F's figures where the same)
    * - setup at ss (sign-off), func
      - +0.473 ns
      - +0.269 ns
