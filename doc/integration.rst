@@ -1019,7 +1019,9 @@ die of 1,585.62 x 1,890.40 um (``make respin-final``, flow variant ``respin``, `
 limits ``signoff/demod_lane_respin.limits.toml`` (the grade's, with the die at most
 3,000,000 um2 and 1,585.62 um wide), and its views are in ``views/respin/``. The plan is in the
 specification (Floorplan, Respin at 85 MHz), the layouts that led to it in
-``runs/respin-01.rst`` and the release record in ``runs/release-11.rst``.
+``runs/respin-01.rst`` and, for the lane reset asserted at a clock edge, ``runs/respin-02.rst``,
+and the release record in ``runs/release-12.rst`` (the first layout's in
+``runs/release-11.rst``).
 
 .. list-table:: What the chip changes for release 1.8 against release 1.7
    :header-rows: 1
@@ -1046,10 +1048,10 @@ specification (Floorplan, Respin at 85 MHz), the layouts that led to it in
        200 ns (interface specification, Resets of the lane)
    * - Timing models
      - ``views/respin/demod_lane.MODE.CORNER.lib``, from a new layout, so every arc moves.
-       At ss in ``func`` the latest ``m_data`` output leaves 5.890 ns after ``clk_fec``
-       (release 1.7: 6.260 ns), the ``s_data`` setup rises from 1.912 to 2.612 ns and
-       ``s_valid``'s from 2.164 to 2.722 ns, ``pready`` and ``pslverr`` leave 3.7 ns earlier,
-       and the lane tree's insertion in the models falls from 3.384 to 3.244 ns
+       At ss in ``func`` the latest ``m_data`` output leaves 6.136 ns after ``clk_fec``
+       (release 1.7: 6.260 ns), the ``s_data`` setup rises from 1.912 to 2.233 ns and
+       ``s_valid``'s from 2.164 to 2.684 ns, ``pready`` and ``pslverr`` leave 1.4 ns earlier,
+       and the lane tree's insertion in the models falls from 3.384 to 3.332 ns
        (``make respin-views-compare`` lists every port group at every mode and corner)
    * - Abstract
      - ``views/respin/demod_lane.lef``: the outline and obstructions of the new die, the same

@@ -35,3 +35,5 @@ eco3-02,layout+signoff,9,55325,597537,62.93,+0.967,0.000,+0.260,0.000,+0.118,-,-
 release-10,signoff,9,55325,597537,62.93,+0.967,0.000,+0.255,0.000,+0.118,-,-,0,release-10.rst
 respin-01,layout+measure,9,55718,591398,75.55,+0.589,0.000,+0.463,0.000,+0.126,4830,-,0,respin-01.rst
 release-11,signoff,9,55718,591398,75.55,+0.589,0.000,+0.472,0.000,+0.126,4830,-,0,release-11.rst
+respin-02,layout+measure,9,55041,589071,75.55,+0.426,0.000,+0.265,0.000,+0.120,3172,-,0,respin-02.rst
+release-12,signoff,9,55041,589071,75.55,+0.426,0.000,+0.269,0.000,+0.120,3172,-,0,release-12.rst

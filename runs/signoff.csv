@@ -118,17 +118,17 @@ demod_lane_respin,bench_llr_latency_cycles,1089
 demod_lane_respin,bench_update_lead_cycles,506
 demod_lane_respin,bench_workload_from_ns,121706
 demod_lane_respin,bench_workload_to_ns,218080
-demod_lane_respin,cell_area_um2,591397
+demod_lane_respin,cell_area_um2,589071
 demod_lane_respin,core_area_um2,2.95945e+06
 demod_lane_respin,core_aspect,1.19366
 demod_lane_respin,die_area_um2,2.99746e+06
-demod_lane_respin,excepted_endpoints,334
+demod_lane_respin,excepted_endpoints,338
 demod_lane_respin,exceptions,12
-demod_lane_respin,hold_slack_ns,0.125608
+demod_lane_respin,hold_slack_ns,0.120064
 demod_lane_respin,max_delays_ns,11.1
 demod_lane_respin,period_ns,11.764
-demod_lane_respin,power_mw,141.931
-demod_lane_respin,setup_slack_ns,0.472492
-demod_lane_respin,synth_cells,47035
+demod_lane_respin,power_mw,141.464
+demod_lane_respin,setup_slack_ns,0.269359
+demod_lane_respin,synth_cells,47095
 demod_lane_respin,timed_endpoints,40481
-demod_lane_respin,wire_length_um,2.31144e+06
+demod_lane_respin,wire_length_um,2.22935e+06

@@ -17,7 +17,7 @@ laid out afresh on a die 1,890.40 um tall, 83% of the grade's area. Its lane res
 clock edge, so that the coefficients, which outlive `rst_n`, are never left with part of a
 write.
 
-![Routed layout of the respin, from the release run of v1.8 (7e74e34, make signoff)](runs/release-11.png)
+![Routed layout of the respin, from the release run of v1.8 (0f13f97, make signoff)](runs/release-12.png)
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ v1.4 (ECO 2 on v1.3's layout) is the 2:1 hand-off, v1.5 the compact derivative, 
 its 85 MHz grade (v1.6) and v1.8 the respin, all signed off; v1.6's full figures are in its
 record ([runs/release-09.rst](runs/release-09.rst)), and v1.7's column gives them in parentheses
 where they differ. v1.8's figures come from its release run (`make signoff JOBS=8` on a clean
-checkout of `7e74e34`, [runs/release-11.rst](runs/release-11.rst)), which also signed off v1.4,
+checkout of `0f13f97`, [runs/release-12.rst](runs/release-12.rst)), which also signed off v1.4,
 v1.5, v1.6 and v1.7 again with their final layouts rebuilt byte for byte; v1.7's column is from
 its own release run (`e07e02d`, [runs/release-10.rst](runs/release-10.rst)), v1.5's from
 `46dd7d1` ([runs/release-08.rst](runs/release-08.rst)) and v1.4's from `abcee7d`
@@ -34,32 +34,33 @@ figures that rest on the SRAMs' typical-only models are estimates. The limits ar
 v1.5's; v1.6 to v1.8 have v1.5's with `clk_lane` at 11.764 ns, every port path cell within 150 um
 of its pin and a power goal of 147.6 mW, v1.7 also no cell added, removed, resized or moved with
 via3 to met5 held, and v1.8 a die of at most 3,000,000 um2. Every target is met but the cell
-count, which is stated.
+count, which is stated, and on v1.4 to v1.7 the coefficients' integrity through `rst_n`, which
+v1.8 mends.
 
 | Target | Limit | v1.4 (ECO 2, 2:1 hand-off) | v1.5 (compact derivative) | v1.7 (ECO 3 on the 85 MHz grade; v1.6 in parentheses) | v1.8 (respin) |
 |---|---|---|---|---|---|
-| sign-off, project measurements | `SIGNOFF PASS`, every check passes | `SIGNOFF PASS`, 30 checks; 16 of 16 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass | `SIGNOFF PASS`, 30 checks (29); 17 of 17 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass |
+| sign-off, project measurements | `SIGNOFF PASS`, every check passes | `SIGNOFF PASS`, 30 checks; 16 of 16 pass | `SIGNOFF PASS`, 29 checks; 17 of 17 pass | `SIGNOFF PASS`, 30 checks (29); 17 of 17 pass | `SIGNOFF PASS`, 29 checks; 20 of 20 pass |
 | die | v1.4: 2:1; v1.5: at most 3,600,000 um2, v1.8: 3,000,000 um2, at most 1,585.62 um wide, west edge the long edge | 1,585.62 x 3,160.64 um (5,011,570 um2), core aspect 2.0004 | 1,585.62 x 2,268.48 um (3,596,947 um2, 71.8%), core 1.434:1 | the compact derivative's | 1,585.62 x 1,890.40 um (2,997,456 um2, 83.3% of v1.7's), core 1.194:1 |
-| utilisation: synthesised / after the scan swap / routed with taps | v1.4: 45% to start; v1.5 plan: 59 to 64%, v1.8: 74 to 77% after the scan swap | 43.9% / 45.56% / - | 61.3% / 62.93% / 65.43% | 61.3% / 62.93% / 65.85% | 73.6% / 75.55% / 78.56% |
+| utilisation: synthesised / after the scan swap / routed with taps | v1.4: 45% to start; v1.5 plan: 59 to 64%, v1.8: 74 to 77% after the scan swap | 43.9% / 45.56% / - | 61.3% / 62.93% / 65.43% | 61.3% / 62.93% / 65.85% | 73.6% / 75.55% / 78.48% |
 | pin file | v1.5: release 1.4's | written at the floorplan | equal byte for byte (`make compact-pins`) | equal byte for byte (`make eco3-pins`) | equal byte for byte (`make respin-pins`) |
-| port registers within 150 um of their pins (FR-5) | v1.5: all 66 | up to 903.4 um (`s_data[31]`) | at most 52.5 um (`s_data[17]`) | at most 96.0 um (59.4 um); every port path cell within 149.8 um (117.9 um) | at most 62.1 um (`s_data[19]`); every port path cell within 137.6 um |
-| setup, func, ss / tt / ff (12.5, 11.111, 40 ns, 3% uncertainty, OCV) | no negative slack | +0.295 / +2.281 / +3.071 ns | +0.455 / +2.418 / +3.185 ns | +0.255 / +2.174 / +3.028 ns (+0.431 / +2.345 / +3.155) at 11.764 ns | +0.473 / +2.452 / +3.231 ns at 11.764 ns |
-| setup, shift at ss (`scan_clk` 50 ns) | no negative slack | +17.819 ns | +18.027 ns | +17.824 ns | +17.808 ns |
-| hold, both modes, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | +0.482 (func), +0.563 (shift) / +0.243 / +0.128 ns | +0.544 (func), +0.522 (shift) / +0.235 / +0.118 ns (shift at ss +0.511) | +0.568 (func), +0.248 (shift) / +0.246 / +0.126 ns |
-| hold at tt, project script | at least 0 | +0.249 ns | +0.243 ns | +0.235 ns | +0.246 ns |
-| SRAM inputs' extra hold at tt / ff (estimate) | 0.1 ns beyond 50 ps | 0.349 / 0.228 ns | 0.353 / 0.231 ns | 0.335 / 0.218 ns | 0.346 / 0.226 ns |
-| hold buffers | under 8% of cell area | 1.62% | 1.94% | 2.20% | 1.78% |
-| lane tree insertion / skew, func, ss / tt / ff | 3.5 / 0.6 ns | 3.382 / 0.555, 1.902 / 0.331, 1.278 / 0.232 ns | 3.404 / 0.543, 1.878 / 0.287, 1.258 / 0.199 ns | 3.438 / 0.547, 1.935 / 0.365, 1.295 / 0.259 ns (3.433, 1.932, 1.294) | 3.311 / 0.547, 1.846 / 0.340, 1.228 / 0.233 ns |
-| lane tree insertion / skew, shift, ss / tt / ff | 3.5 / 0.6 ns | 3.406 / 0.555, 1.919 / 0.331, 1.291 / 0.232 ns | 3.448 / 0.543, 1.905 / 0.287, 1.277 / 0.199 ns | 3.453 / 0.547, 1.947 / 0.365, 1.304 / 0.259 ns (3.454 at ss) | 3.438 / 0.547, 1.919 / 0.340, 1.278 / 0.233 ns |
-| `clk_fec`, `pclk` trees at ss: insertion func / shift, skew | 3.0 / 0.5 ns | 2.312, 2.353 / 2.735, 2.695 ns, skew 0.042, 0.078 ns (tt, ff lower) | 2.275, 2.396 / 2.687, 2.741 ns, skew 0.014, 0.015 ns | 2.442, 2.401 / 2.840, 2.760 ns, skew 0.026, 0.013 ns (2.424 / 2.834 on `clk_fec`) | 2.381, 2.413 / 2.889, 2.856 ns, skew 0.051, 0.042 ns |
-| clock pin slew at tt (sign-off) | 150 ps; v1.5: at least 10 ps under | 149.82 ps | 132.25 ps | 120.40 ps | 119.29 ps |
-| static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.045% (0.81 mV) | 0.072% (1.29 mV) | 0.048% (0.86 mV), 6.375 mW a macro | 0.06% (1.04 mV), 6.375 mW a macro |
+| port registers within 150 um of their pins (FR-5) | v1.5: all 66 | up to 903.4 um (`s_data[31]`) | at most 52.5 um (`s_data[17]`) | at most 96.0 um (59.4 um); every port path cell within 149.8 um (117.9 um) | at most 49.7 um (`s_data[28]`); every port path cell within 127.5 um |
+| setup, func, ss / tt / ff (12.5, 11.111, 40 ns, 3% uncertainty, OCV) | no negative slack | +0.295 / +2.281 / +3.071 ns | +0.455 / +2.418 / +3.185 ns | +0.255 / +2.174 / +3.028 ns (+0.431 / +2.345 / +3.155) at 11.764 ns | +0.269 / +2.270 / +3.088 ns at 11.764 ns |
+| setup, shift at ss (`scan_clk` 50 ns) | no negative slack | +17.819 ns | +18.027 ns | +17.824 ns | +18.045 ns |
+| hold, both modes, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | +0.482 (func), +0.563 (shift) / +0.243 / +0.128 ns | +0.544 (func), +0.522 (shift) / +0.235 / +0.118 ns (shift at ss +0.511) | +0.549 / +0.237 / +0.120 ns |
+| hold at tt, project script | at least 0 | +0.249 ns | +0.243 ns | +0.235 ns | +0.237 ns |
+| SRAM inputs' extra hold at tt / ff (estimate) | 0.1 ns beyond 50 ps | 0.349 / 0.228 ns | 0.353 / 0.231 ns | 0.335 / 0.218 ns | 0.337 / 0.220 ns |
+| hold buffers | under 8% of cell area | 1.62% | 1.94% | 2.20% | 1.77% |
+| lane tree insertion / skew, func, ss / tt / ff | 3.5 / 0.6 ns | 3.382 / 0.555, 1.902 / 0.331, 1.278 / 0.232 ns | 3.404 / 0.543, 1.878 / 0.287, 1.258 / 0.199 ns | 3.438 / 0.547, 1.935 / 0.365, 1.295 / 0.259 ns (3.433, 1.932, 1.294) | 3.283 / 0.530, 1.836 / 0.338, 1.243 / 0.287 ns |
+| lane tree insertion / skew, shift, ss / tt / ff | 3.5 / 0.6 ns | 3.406 / 0.555, 1.919 / 0.331, 1.291 / 0.232 ns | 3.448 / 0.543, 1.905 / 0.287, 1.277 / 0.199 ns | 3.453 / 0.547, 1.947 / 0.365, 1.304 / 0.259 ns (3.454 at ss) | 3.369 / 0.530, 1.885 / 0.338, 1.278 / 0.287 ns |
+| `clk_fec`, `pclk` trees at ss: insertion func / shift, skew | 3.0 / 0.5 ns | 2.312, 2.353 / 2.735, 2.695 ns, skew 0.042, 0.078 ns (tt, ff lower) | 2.275, 2.396 / 2.687, 2.741 ns, skew 0.014, 0.015 ns | 2.442, 2.401 / 2.840, 2.760 ns, skew 0.026, 0.013 ns (2.424 / 2.834 on `clk_fec`) | 2.425, 2.375 / 2.850, 2.787 ns, skew 0.062, 0.019 ns |
+| clock pin slew at tt (sign-off) | 150 ps; v1.5: at least 10 ps under | 149.82 ps | 132.25 ps | 120.40 ps | 119.64 ps |
+| static IR drop per rail (estimate) | 3% with 6 mW a macro | 0.045% (0.81 mV) | 0.072% (1.29 mV) | 0.048% (0.86 mV), 6.375 mW a macro | 0.08% (1.39 mV), 6.375 mW a macro |
 | DRC, LVS, antennas, routing, layers | clean, signals met1-met4, grid met4-met5 | clean, metal fill in, layers as required | clean, layers as required | clean; only mcon to met3 changed from v1.6, via3 to met5 held (frozen check) | clean, layers as required |
-| power at tt, workload run (estimate) | release goal: at most 139.0 mW; v1.6 to v1.8: 147.6 mW | 134.92 mW (v1.0: 154.42) | 133.08 mW | 143.27 mW | 141.93 mW (v1.7: 143.27 mW) |
+| power at tt, workload run (estimate) | release goal: at most 139.0 mW; v1.6 to v1.8: 147.6 mW | 134.92 mW (v1.0: 154.42) | 133.08 mW | 143.27 mW | 141.46 mW (v1.7: 143.27 mW) |
 | block interval (bench) | 512 cycles | 512 | 512 | 512 (at 11.764 ns) | 512 (at 11.764 ns) |
 | last sample to first soft decision (bench) | 1,100 cycles | 1,089 at the port, worst over runs | 1,089 | 1,089 | 1,089 |
 | update lead (bench) | at least 1 cycle | 506 | 506 | 506 | 506 |
-| cells | about 40,000 | 47,349 synthesised at IQ_W 9, the width nearest 40,000 | 47,349 | 47,349 (v1.6's netlist with the port nets renamed) | 47,035 (the respin's own synthesis) |
+| cells | about 40,000 | 47,349 synthesised at IQ_W 9, the width nearest 40,000 | 47,349 | 47,349 (v1.6's netlist with the port nets renamed) | 47,095 (the respin's own synthesis) |
 | coverage | 90% lines and branches | 100%, 100% | same RTL as v1.4 | 100%, 100% | 100%, 100% |
 | mutants | 85% of 30; 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%) | the sign-off's check passes | 26 of 30 (86.7%), 19 of 20 (95%) | 26 of 30 (86.7%), 19 of 20 (95%) |
 | gate-level bench, equivalence, crossings | pass | gatesim, equiv, rtl and crossings pass | pass | pass | pass |
@@ -67,6 +68,7 @@ count, which is stated.
 | equivalence to v1.2 in func (project's proof) | ports and macro pins unchanged | equal at every port and macro pin | ECO 1's netlist, as v1.4 | not run (changed ports; v1.6: same RTL as v1.4) | not run (changed ports) |
 | scan flush | 16 chains, every flop | 9,050 flops flush on the routed netlist | 9,050 flops | 9,050 flops | 9,050 flops |
 | scan capture of every clock-gate enable (FR-8) | each enable stuck at 0 and at 1 detected | 180 of 180 faults (90 gate cells), 64 patterns | 176 of 176 (88 gate cells), 64 patterns | 178 of 178 (89 gate cells), 64 patterns | 176 of 176 (88 gate cells), 64 patterns |
+| coefficients whole through `rst_n` (reset bench; project's reset measurement at ss, tt, ff) | a write presented to `u_coef` in the cycle in which `rst_n` falls lands whole | no: the lane reset clears port 0's controls at any time (integration notes, Known limitations) | no, as v1.4 | no, as v1.4 | the reset bench passes (it fails on v1.7's reset); the clear reaches `u_coef` with setup +1.780 ns at ss and hold at least +0.496 ns at ff |
 
 ## Releases
 
@@ -80,7 +82,7 @@ count, which is stated.
 | v1.5 | `46dd7d1` | the compact derivative: release 1.4's logic (ECO 1's netlist) and pin file laid out by the whole flow on a 1,585.62 x 2,268.48 um die (72% of v1.4's area), with the port registers beside their pins; v1.4 unchanged | compact derivative: `SIGNOFF PASS`, 29 checks; all 17 of its measurement checks pass; 133.08 mW. ECO 2 (v1.4): `SIGNOFF PASS`, its three final DEFs rebuilt to v1.4's | [runs/release-08.rst](runs/release-08.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), Compact derivative |
 | v1.6 | `b11deff` | the 85 MHz speed grade of the compact derivative: `clk_lane` at 11.764 ns, ECO 1's RTL synthesised against its own SDC and laid out afresh on the compact outline and pins, every port path cell beside its pin; its bench with a patched collision planner | 85 MHz grade: `SIGNOFF PASS`, 29 checks; all 17 of its measurement checks pass; 143.27 mW. Compact derivative and ECO 2: `SIGNOFF PASS`, their four final DEFs rebuilt to v1.4's and v1.5's | [runs/release-09.rst](runs/release-09.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), 85 MHz speed grade |
 | v1.7 | `e07e02d` | ECO 3 on v1.6's routed database: the soft beat's symbol fields swapped at `m_data` (bits [14:0] symbol 2k+1, [29:15] symbol 2k) by reconnecting the last cells of the 30 port paths and routing those 30 nets again on met1 to met3, every other net held; no cell added, removed, resized or moved, via3 to met5 and li1 unchanged | ECO 3: `SIGNOFF PASS`, 30 checks (frozen 10 of 10); all 17 of its measurement checks pass; soft output +0.255 ns at ss. The grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their five final DEFs rebuilt to v1.4's to v1.6's | [runs/release-10.rst](runs/release-10.rst): `make signoff JOBS=8` on a clean checkout (87 min); [integration notes](doc/integration.rst), ECO 3 |
-| v1.8 | `7e74e34` | the respin: v1.7's RTL with the ID register's minor version 1 (0x534E_0101), synthesised afresh against the grade's SDC and laid out by the whole flow on a 1,585.62 x 1,890.40 um die (2,997,456 um2) with release 1.4's pin file; the lane tree's overloaded express inverter split, the routed tree trimmed again, the port path cells given the drive for their wires | respin: `SIGNOFF PASS`, 29 checks; all 17 of its measurement checks pass; 141.93 mW. ECO 3, the grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their six final DEFs rebuilt to v1.4's to v1.7's | [runs/release-11.rst](runs/release-11.rst): `make signoff JOBS=8` on a clean checkout (105 min); [integration notes](doc/integration.rst), Respin at 85 MHz |
+| v1.8 | `0f13f97` | the respin: v1.7's RTL with the ID register's minor version 1 (0x534E_0101) and the lane reset asserted at a `clk_lane` edge, synthesised afresh against the grade's SDC and laid out by the whole flow on a 1,585.62 x 1,890.40 um die (2,997,456 um2) with release 1.4's pin file; the lane tree's overloaded express inverter split, the routed tree trimmed again, the port path cells given the drive for their wires, the registers behind `u_coef` on a reset branch of their own, one SRAM input's buffer moved beside its pin for the antenna rule. First laid out at `7e74e34` ([runs/release-11.rst](runs/release-11.rst)) with v1.7's lane reset | respin: `SIGNOFF PASS`, 29 checks; all 20 of its measurement checks pass (the reset's assertion at `u_coef` among them); 141.46 mW. ECO 3, the grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their six final DEFs rebuilt to v1.4's to v1.7's | [runs/release-12.rst](runs/release-12.rst): `make signoff JOBS=8` on a clean checkout (141 min, beside a CI run); [integration notes](doc/integration.rst), Respin at 85 MHz |
 
 v1.2 and v1.3 are not signed off, because at each corner's own extraction their lane tree misses
 3.5 ns in `shift` at ss (3.507 and 3.535 ns). v1.0 and v1.1 stay buildable from their commits. Each release's
@@ -130,7 +132,7 @@ are needed too (`.ci/run` installs the Debian packages it uses). Every result go
 | Command | What it runs | Time |
 |---|---|---|
 | `make test` | CI on every landing: the model's tests, the unit benches, the project's mutant runs, the sign-off's lock, design, bench, coverage and mutant checks, and for the base, the compact derivative, the 85 MHz grade and the respin the flow through global placement with the floorplan check, early sign-off and equivalence, the grade's and the respin's own benches at their period, the respin's unit benches and its reset bench on v1.7's lane reset, which must fail, and ECO 3's bench and the equivalence of its patched RTL's synthesis; ends `SIGNOFF PARTIAL` with the base's mutants open | about 10 min on a clean clone, in eight lanes |
-| `make signoff` | the base, ECOs 1 and 2, the compact derivative, the 85 MHz grade, ECO 3 and the respin from a clean checkout to GDS, each corner's extraction, the views and pictures, the sign-off of ECO 2, the compact derivative, the grade, ECO 3 and the respin (three at a time), and the project's measurements beside them; ends `SIGNOFF PASS` for all five | 105 min (v1.8's release run) |
+| `make signoff` | the base, ECOs 1 and 2, the compact derivative, the 85 MHz grade, ECO 3 and the respin from a clean checkout to GDS, each corner's extraction, the views and pictures, the sign-off of ECO 2, the compact derivative, the grade, ECO 3 and the respin (three at a time), and the project's measurements beside them; ends `SIGNOFF PASS` for all five | 141 min (v1.8's release run, beside a CI run; 105 min alone at `7e74e34`) |
 | `make -j 4 eco3-compare`, `make -j 4 respin-classes`, `make respin-views-compare` | ECO 3 against v1.6: slack by path class and by soft output bit, every other class within 0.02 ns; the respin's slack by path class and its timing models beside v1.7's, as reports | a few minutes each |
 | `make -f tb/equiv_v10/Makefile`, and the same for `tb/equiv_eco1` and `tb/mutant_proofs` | the project's proofs, outside `make test` (every part of each command is listed in the integration notes, Builds and checks) | a few minutes, two minutes, up to 20 min a mutant |
 
