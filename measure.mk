@@ -153,6 +153,21 @@ respin-classes: $(foreach l,eco3 respin,$(foreach m,func shift,$(COMPARE)/classe
 	  $(PYTHON) scripts/compare_classes.py --report $(COMPARE)/classes.eco3.$$m.$$at.txt $(COMPARE)/classes.respin.$$m.$$at.txt || status=1; \
 	done; done; exit $$status
 
+# the lane reset's tree on the respin, for the specification's figures, with no verdict: the
+# slowest recovery paths from the synchroniser at ss and the reset branch's removal at ff
+# (make respin-reset-report)
+.PHONY: respin-reset-report
+respin-reset-report: $(call spefs,respin)
+	@mkdir -p build/measure_respin
+	@status=0; \
+	LAYOUT=$(LAYOUT_DEF_respin) MODE=func CORNERS=ss SPEF_SS=$(PARASITICS)/respin/max.spef SDC=$(GR_SDC) \
+	  openroad -no_init -no_splash -exit scripts/reset_tree.tcl > build/measure_respin/reset_tree_ss.log 2>&1 || status=1; \
+	LAYOUT=$(LAYOUT_DEF_respin) MODE=func CORNERS=ff SPEF_FF=$(PARASITICS)/respin/min.spef SDC=$(GR_SDC) \
+	  openroad -no_init -no_splash -exit scripts/reset_tree.tcl > build/measure_respin/reset_tree_ff.log 2>&1 || status=1; \
+	for at in ss ff; do \
+	  grep -E '^reset_tree: |^u_|ERROR' build/measure_respin/reset_tree_$$at.log || status=1; \
+	done; exit $$status
+
 # the respin's timing models beside release 1.7's, by port group at every mode and corner, for the
 # integration notes (make respin-views-compare)
 .PHONY: respin-views-compare

@@ -586,7 +586,7 @@ now caught and mutants 25 and 99 are set aside by the check's own analysis. All 
 on v1.2 change no port by the test plan's analysis. The check replaces such a mutant by an
 equivalence proof, and on this design each proof stops undecided at its CPU limit of 17 to
 20 s, which ``patience = 10`` did not raise. Two new runs on 2026-12-24, the second after the
-release run of v1.4, gave the same verdicts. The evidence for each survivor is as follows.
+release run of v1.4, two on 2026-12-25 and one on 2026-12-26 (533 s) gave the same verdicts. The evidence for each survivor is as follows.
 
 * Mutant 3 is proved equal by the project's own proof (``tb/mutant_proofs``).
 * Mutants 1, 24, 25 and 26 change no port by analysis, and the project's equivalence checker is
@@ -1114,7 +1114,8 @@ grade (``make measure-85mhz``, ``check-views-85mhz``, ``85mhz-pins``) and ECO 3
 (``make measure-eco3``, ``check-views-eco3``, ``eco3-pins``). ``make -j 4 eco3-compare`` sets
 ECO 3's slack by path class and by soft output bit beside release 1.6's, and
 ``make -j 4 respin-classes`` and ``make respin-views-compare`` set the respin's slack by path
-class and its timing models beside release 1.7's, as reports. ``make measure-bad``,
+class and its timing models beside release 1.7's, as reports, and ``make respin-reset-report``
+reports its lane reset's tree and reset branch. ``make measure-bad``,
 ``make measure-eco1-bad``, ``make measure-compact-bad``, ``make measure-85mhz-bad`` and
 ``make measure-respin-bad`` run each
 measurement on its planted bad input.

@@ -259,7 +259,8 @@ Flow control
 
 ``s_ready`` is low in these cases:
 
-* while ``rst_n`` is low, and after it until CTRL.enable is written to 1
+* from the ``clk_lane`` edge at which the lane domain enters reset (Resets of the lane) until
+  CTRL.enable is written to 1 after ``rst_n`` rises
 * from the ``clk_lane`` cycle after CTRL.enable falls to 0 until the cycle after it rises again
 * on a block's last beat while the block before it has not finished its data slot
 * on a block's last beat from D + 511 until the block before it has started its error slot

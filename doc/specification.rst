@@ -440,25 +440,25 @@ remaining 251.44 um.
      - 1,246,103 um2, of which 41,096 um2 are the rows' keep-outs round the macros
    * - Standard cells synthesised
      - 466,475 um2 (47,357 cells)
-     - 465,767 um2 (47,043 cells)
+     - 465,417 um2 (47,103 cells)
    * - Cells and macros over the core, synthesised
      - 61.3%
      - 73.6%
-   * - The same after the scan swap (522,374 um2 of cells)
+   * - The same after the scan swap
      - 62.9%
-     - 75.5%
+     - 75.5% (522,562 um2 of cells)
    * - Cells with taps and hold buffers, routed
      - 627,561 um2 (release 1.6)
-     - about 620,000 um2 expected; 611,554 um2 on the released layout
+     - about 620,000 um2 expected; 609,227 um2 on the released layout
    * - Routed cells over the region that rows reach outside the macros
      - 35%
-     - about 52% expected; 50.7% on the released layout
+     - about 52% expected; 50.6% on the released layout
 
 The routed density is the figure that matters for routing. The grade places at a target density
 of 0.70, which holds locally in its busy regions, and a block on met1 to met4 with a final 68%
 routed clean where 74% did not. About 52% overall leaves the busy regions near 0.70, as on the
-grade. The synthesis of the respin's RTL gives 314 cells fewer than the grade's, from the one
-changed constant and the mapper's choices; its netlist is the respin's own and is proven
+grade. The synthesis of the respin's RTL gives 254 cells fewer than the grade's, from the changed
+ID constant, the lane reset's synchroniser and the mapper's choices; its netlist is the respin's own and is proven
 equivalent to the patched RTL.
 
 Macro rows and channels
@@ -514,10 +514,9 @@ rows, 2.1 um under that rule. The rows stop 2.72 um above and below each macro a
 beside it, so the router has free tracks at the pins. The north channel leaves 25 um of rows for
 69 pins, which the router reaches from met3 along the channel. As on the grade, the placer may
 fill the row channels to 40%, and the west 60 um of each channel's mouth and the east channel to
-10%. The north and south channels are capped at 40% like the row channels. Without a cap on the
-south channel, one layout packed the derotator's logic into it, and its global route needed 148%
-of what detailed routing can fill at (662.4, 13.8) um, with setup and slew missed on the
-derotator's table look-up (``runs/respin-02.rst``).
+10%. The north and south channels are capped at 40% like the row channels, because without a
+cap the placer packs the derotator's table look-up into the south channel, which then overflows
+the global route (``runs/respin-02.rst``).
 
 West strip and pins
 ^^^^^^^^^^^^^^^^^^^
@@ -532,13 +531,11 @@ channel between them offer about 320,000 um2 of rows, against 208,000 um2 of cel
 grade placed in its strip there.
 
 The placer does not keep the soft FIFO there. It places the intake, the APB slave, the forward
-transform's registers and the lane's control beside the pins, and 77% of the FIFO's 59,300 um2 of
-registers south of row B, beside ``u_intake_buf``, where the strip's rows are then 77% full at
-placement (review finding RR-1). On the released layout, placed afresh for the lane reset
-change, 71% of the FIFO's 2,238 cells lie there. A region that held the FIFO's registers beside
-its pins (5.5 to 305.5 um across, 700 to 1,160 um up) pushed the rest out and overflowed the
-global route at the strip's corner by row C, at 160% of what detailed routing can fill, so it
-was not kept.
+transform's registers and the lane's control beside the pins, and 71% of the FIFO's 2,238 cells
+south of row B, beside ``u_intake_buf`` (review finding RR-1). No region holds the FIFO at its
+pins, because one that did (5.5 to 305.5 um across, 700 to 1,160 um up) pushed the rest of the
+logic out and overflowed the global route at the strip's corner by row C
+(``runs/respin-01.rst``).
 With the FIFO in the south the strip routes clean. Its cost falls on the paths from ``m_ready``
 to the FIFO's read multiplexer, whose repeaters the port path rule holds at the pin: after their
 move each buffer and inverter on a port path whose output edge is slower than 0.3 ns at ss takes
@@ -559,21 +556,18 @@ Clock trees
 ^^^^^^^^^^^
 
 The trees are built by the grade's scripts. The lane's root multiplexer stands by the west edge
-where the farthest sink is nearest to both clock pins. On the first layouts of this die that was
-(17.5, 970.4) um, 210 um from ``clk_lane`` and 286 um from ``scan_clk`` (grade: 335 um and
-161 um). The way from ``scan_clk`` is slower than its length, because the pin also drives the
-trunk's first inverters, so every lane sink was about 0.13 ns later in ``shift`` than in
-``func`` at ss (grade: 0.02 ns). Moving the root and its branch heads 120 um north balanced the
-two pins but lengthened the branches to the south, and the tree's latest sink came 0.25 ns later
-in both modes, so the root stays where the tree step puts it. On the released layout, placed
-afresh for the lane reset change, the step puts it at (17.5, 1030.4) um, 270 um from
-``clk_lane`` and 226 um from ``scan_clk``, and ``shift`` is 0.086 ns behind ``func`` at ss.
+where the farthest sink is nearest to both clock pins: at (17.5, 1030.4) um, 270 um from
+``clk_lane`` and 226 um from ``scan_clk`` (grade: 335 um and 161 um). The way from ``scan_clk``
+is slower than its length, because the pin also drives the trunk's first inverters, so every
+lane sink is 0.086 ns later in ``shift`` than in ``func`` at ss. The root stays where the tree
+step puts it, because a root moved north to balance the two pins lengthens the branches to the
+south and makes the tree's latest sink later in both modes (``runs/respin-01.rst``).
 
 Two steps are added to the grade's. After the tree is built, each express inverter whose loads
 pass a hub's 0.30 pF is split by place into parts with an inverter of its cell each, and the
-delay cells ahead of hubs and gates are chosen afresh. The stand-in branch's first express
-inverter took the leaf gates of 64 FIFO words besides its hubs, 65 loads and 0.45 pF after
-routing, and its slow edge made the FIFO words the tree's latest sinks. On the routed database,
+delay cells ahead of hubs and gates are chosen afresh, because the stand-in branch's first
+express inverter takes the leaf gates of 64 FIFO words besides its hubs, and unsplit its slow
+edge makes the FIFO words the tree's latest sinks. On the routed database,
 after the grade's trim and its sharper hub and leaf cells, the branch trim runs again. Its hub
 step slows hubs that end early, so the grade's rule for sharp edges runs once more after it: a
 hub whose leaf feeds a register clock pin over 0.2 ns at ss, with a leaf input edge over 0.45 ns,
@@ -587,29 +581,32 @@ Reset branch
 
 The lane reset asserts just after a clock edge (Control, Resets), so a clear that it drives
 must settle at ``u_coef`` before the next edge. Its net reaches about 9,000 flops, and the
-flow's repair builds its buffers for the release edge, whose recovery check allows most of a
-cycle: on the first layout of the change the clear reached its last flops 10.1 ns after the
-synchroniser's clock at ss, and ``u_coef``'s port 0 select 1.548 ns after the next edge's setup
-time. After the tree step, the registers whose outputs reach an input of ``u_coef`` or the
-enable of its port gate through logic take their clear or preset pin from one ``buf_8`` at
-their middle, fed from the net that the synchroniser's test multiplexer drives. They are 15:
-port 0's select, write enable and collision register, the port gate's select, and the forward
-transform's 11 output tags behind port 1's select and address. Their release reaches them
-0.33 ns after their clock at ff at the tree step, which passes removal, but the flow's hold
-repair padded it for margin with 3.4 ns of delay cells on the branch and at the tree's root, and
-the assertion then reached the port gate's enable 1.6 ns late at ss. The flow's repair therefore
-leaves their removal checks alone, and the sign-off judges them. The assertion is timed by the
-project's reset measurement at each corner, with the clear arcs on.
+flow's repair builds its buffers, with hold buffers among them, for the release edge, whose
+recovery check allows most of a cycle: its slowest recovery path reaches a flop 10.7 ns after
+the synchroniser's clock at ss, too late for a register behind ``u_coef`` to clear before the
+next edge. So after the tree step the registers whose outputs reach an input of ``u_coef`` or
+the enable of its port gate through logic take their clear or preset pin from a buffer of their
+own at their middle, ``reset_branch_coef``, fed from the net that the synchroniser's test
+multiplexer drives. They are 15: port 0's select, write enable and collision register, the port
+gate's select, and the forward transform's 11 output tags behind port 1's select and address.
+The flow's later repairs size the branch: it is a ``buf_2`` at (366.6, 1142.4) um behind two of
+the repair's buffers from the multiplexer, and drives six of the tags and two buffers for the
+other nine registers. The flow's hold repair leaves the branch's removal checks alone, because
+the delay cells with which it would pad them for margin, on the branch or at the tree's root,
+delay the assertion as much. The release passes removal by itself (+0.32 ns at ff), and the
+sign-off judges it. The project's reset measurement times the assertion at each corner with the
+clear arcs on: it reaches the port gate's enable 1.780 ns and port 0's select 3.411 ns before
+the next edge's setup time at ss.
 
 Antenna ECO
 ^^^^^^^^^^^
 
 The router checks antenna rules with credit for a driver's diffusion on every layer, and cures
 what it finds with metal bridges. The sign-off's check gives a macro's input no such credit on
-met4. On the released layout one net, from ``rebuffer5593`` to ``u_ffw_dl128.u_mem/din0[6]``,
-crossed the crowded rows at x = 368 um over a 62 um met4 bridge, 1,741 times the pin's gate area
-against the sign-off's 400. An ECO on the routed database moves the buffer beside the pin and
-routes its two nets again, so the long wire lies on the buffer's input, whose gate passes
+met4. The router leaves one such net: from ``rebuffer5593`` to ``u_ffw_dl128.u_mem/din0[6]``
+it crosses the crowded rows at x = 368 um over a 62 um met4 bridge, 1,741 times the pin's gate
+area against the sign-off's 400. An ECO on the routed database moves the buffer beside the pin
+and routes its two nets again, so the long wire lies on the buffer's input, whose gate passes
 (``runs/respin-02.rst``, layout G). It names the cells of this database and stops if they
 differ.
 

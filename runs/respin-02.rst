@@ -150,3 +150,34 @@ The measurement fails on release 1.7's layout, whose synchroniser is cleared by 
 (``u_fft_fwd.u_tags.out_idx`` to ``csb0`` and the port gate) are masked in the circuit once the
 collision register is clear, so the figures are pessimistic there. The full sign-off, views and
 measurements of the released layout are in the release record.
+
+Figures of the released layout for the specification
+------------------------------------------------------
+
+Read on 2026-12-26 from the working build of layout G, whose final DEF (sha256 652ed251...) is
+the one the release run of 0f13f97 rebuilt, with each corner's own extraction. The lane reset's
+tree and branch (``make respin-reset-report``, ``scripts/reset_tree.tcl``, no verdict):
+
+.. code-block:: text
+
+   reset_tree: synchroniser clock at 3.075 ns, ss (late arrival)
+   reset_tree: reset_branch_coef is sky130_fd_sc_hd__buf_2 at (366.6, 1142.4) um with 8 loads
+   reset_tree: of the 200 worst recovery paths from the synchroniser the latest reaches u_carrier.sym0_din_car[30]$_DFF_PP0_/RESET_B 10.695 ns after its clock, ss
+   reset_tree: removal at the reset branch 0.323 ns, ff
+
+The branch buffer's eight loads are six of the forward transform's output tags and two of the
+flow's repair buffers, which drive the other nine registers; its input comes from the
+synchroniser's test multiplexer through two more of them (``load_slew8245``, ``load_slew8246``).
+The routed cell area, by ``scripts/utilization.tcl`` on the final DEF
+(``LAYOUT=build/flow/orfs/results/sky130hd/demod_lane/respin/6_final.def openroad -no_init
+-exit scripts/utilization.tcl``; its targets are the floorplan's and do not apply here):
+
+.. code-block:: text
+
+   cells             55041 instances         589071 um2
+   taps              16109 instances          20156 um2 (left out)
+                    78.48 %  with taps, for reference
+
+so 609,227 um2 with taps, 50.6% of the 1,205,007 um2 of rows outside the macros' keep-outs. The
+synthesis (``build/respin/synth/results.txt``) gives 47,103 cells and 2,178,768.6 um2 with the
+macros, so 465,417 um2 of standard cells.

@@ -495,10 +495,10 @@ falls therefore completes at the edge that ends it, and none is presented after 
 rule at the pins is given with the register interface (Resets).
 
 The lane reset's net reaches about 9,000 flops, and its buffer tree takes most of a cycle at ss
-(10.1 ns on the first layout of this change), so a clear driven from its leaves could still
-reach ``u_coef`` at the next edge. The layout therefore drives the clear and preset pins of the
-registers whose outputs reach ``u_coef``'s inputs through logic from a buffer of their own, fed
-from the tree's root (Respin at 85 MHz, Reset branch). Every input of ``u_coef`` then settles
+(10.7 ns from the synchroniser's clock to its slowest recovery path), so a clear driven from its
+leaves could still reach ``u_coef`` at the next edge. The layout therefore drives the clear and
+preset pins of the registers whose outputs reach ``u_coef``'s inputs through logic from a buffer
+of their own, fed from the tree's root (Respin at 85 MHz, Reset branch). Every input of ``u_coef`` then settles
 before the next edge at every corner, which the project's reset measurement checks on each
 layout with the clear arcs timed.
 

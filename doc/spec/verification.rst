@@ -50,10 +50,11 @@ while the functional clocks keep running unused. Its components are these.
      - ``rst_n`` and ``presetn`` alone or together, at any time, for a given length.
    * - Steady checks
      - ``scan_out`` is 0 in ``func``, that is in every run but ``test_mode``. ``s_ready``
-       and ``m_valid`` are low while ``rst_n`` is low, and PREADY, PSLVERR and PRDATA while
-       ``presetn`` is low. PSLVERR and PRDATA are 0 outside PREADY's cycle. An offered soft
-       beat is neither withdrawn nor changed before it is taken, unless a reset came in
-       between. No input beat is taken while the lane is in reset or disabled.
+       and ``m_valid`` are low while ``rst_n`` is low (on release 1.8's copy ``s_ready`` from
+       the third ``clk_lane`` edge that finds it low, see Resets), and PREADY, PSLVERR and
+       PRDATA while ``presetn`` is low. PSLVERR and PRDATA are 0 outside PREADY's cycle. An
+       offered soft beat is neither withdrawn nor changed before it is taken, unless a reset
+       came in between. No input beat is taken while the lane is in reset or disabled.
    * - Watchdog
      - A run ends with ``BENCH FAIL`` after 120,000 lane cycles of simulated time (1.5 ms at
        12.5 ns, 6 ms in ``test_mode``), and every wait has a limit of its own in cycles.

@@ -133,7 +133,7 @@ are needed too (`.ci/run` installs the Debian packages it uses). Every result go
 |---|---|---|
 | `make test` | CI on every landing: the model's tests, the unit benches, the project's mutant runs, the sign-off's lock, design, bench, coverage and mutant checks, and for the base, the compact derivative, the 85 MHz grade and the respin the flow through global placement with the floorplan check, early sign-off and equivalence, the grade's and the respin's own benches at their period, the respin's unit benches and its reset bench on v1.7's lane reset, which must fail, and ECO 3's bench and the equivalence of its patched RTL's synthesis; ends `SIGNOFF PARTIAL` with the base's mutants open | about 15 min on a clean clone, in eight lanes (861 s at 74fb11e) |
 | `make signoff` | the base, ECOs 1 and 2, the compact derivative, the 85 MHz grade, ECO 3 and the respin from a clean checkout to GDS, each corner's extraction, the views and pictures, the sign-off of ECO 2, the compact derivative, the grade, ECO 3 and the respin (three at a time), and the project's measurements beside them; ends `SIGNOFF PASS` for all five | 141 min (v1.8's release run, beside a CI run; 105 min alone at `7e74e34`) |
-| `make -j 4 eco3-compare`, `make -j 4 respin-classes`, `make respin-views-compare` | ECO 3 against v1.6: slack by path class and by soft output bit, every other class within 0.02 ns; the respin's slack by path class and its timing models beside v1.7's, as reports | a few minutes each |
+| `make -j 4 eco3-compare`, `make -j 4 respin-classes`, `make respin-views-compare`, `make respin-reset-report` | ECO 3 against v1.6: slack by path class and by soft output bit, every other class within 0.02 ns; the respin's slack by path class and its timing models beside v1.7's, and its lane reset tree and reset branch, as reports | a few minutes each |
 | `make -f tb/equiv_v10/Makefile`, and the same for `tb/equiv_eco1` and `tb/mutant_proofs` | the project's proofs, outside `make test` (every part of each command is listed in the integration notes, Builds and checks) | a few minutes, two minutes, up to 20 min a mutant |
 
 ## Documents
