@@ -4,12 +4,12 @@ global block clock_loads_pf
 
 # express inverters
 # An express inverter also takes the leaf gates that its branch holds over the direct count, so
-# the stand-in branch's first one drove 65 loads on this die, 0.45 pF after routing, with a
-# 0.45 ns edge that slowed each soft FIFO word's gate behind it. That branch ended latest, and the
-# balance padded every other branch to it (runs/respin-01.rst). Each express inverter whose loads
-# pass a hub's load is split by place into parts with an inverter of its cell each, driven from
-# its net. The delay cells that the balance put ahead of hubs and gates were chosen for the old
-# edges, so they are taken out and the branches balanced afresh.
+# on this die the stand-in branch's first one takes 64 soft FIFO word gates besides its hubs.
+# Unsplit, its slow edge makes that branch the latest, and the balance pads every other branch to
+# it (runs/respin-01.rst). Each express inverter whose loads pass a hub's load is split by place
+# into parts with an inverter of its cell each, driven from its net. The delay cells that the
+# balance put ahead of hubs and gates were chosen for the unsplit edges, so they are taken out and
+# the branches balanced afresh.
 set split 0
 foreach inst [$block getInsts] {
   if {![regexp {^ctree_[a-z_]+[0-9]*_x[0-9]+_[0-9]+$} [$inst getName]]} continue

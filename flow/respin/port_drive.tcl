@@ -1,9 +1,9 @@
 # drive strength of the port path cells after their move
 # A repeater moved beside its pin keeps its cell, so one that drove a few um now drives the wire to
-# the logic it feeds: on layout 5 (runs/respin-01.rst) an inv_1 on m_ready's path drove 0.11 pF
-# to the soft FIFO's read multiplexer with a 0.94 ns edge, and the soft output's register missed
-# setup by 0.062 ns at ss. Each buffer or inverter on a path whose output edge is slower than the limit
-# below takes the next drive of its cell until it is not. Delay cells keep theirs, since hold
+# the logic it feeds, such as the inverter on m_ready's path that drives the soft FIFO's read
+# multiplexer, and a small cell's slow edge there costs the soft output's register its setup at ss
+# (runs/respin-01.rst). Each buffer or inverter on a path whose output edge is slower than the
+# limit below takes the next drive of its cell until it is not. Delay cells keep theirs, since hold
 # repair chose them, and so do the input buffers held at the pins.
 set port_edge_limit 0.3
 set port_drive_cells {}

@@ -1,9 +1,8 @@
 # the registers behind u_coef's inputs take the lane reset from a branch of their own
-# The lane reset asserts just after a clock edge, and its tree reaches some 9,000 flops. On the
-# first layout of that change the tree took 10.1 ns at ss, so a clear through it reached u_coef's
-# chip select 1.5 ns into the next edge's setup window (runs/respin-02.rst). These registers are
-# few, so a buffer beside them, fed from the tree's root, clears them within the cycle at every
-# corner.
+# The lane reset asserts just after a clock edge, and its tree reaches some 9,000 flops and takes
+# most of a cycle at ss, so a clear through it would reach u_coef's inputs after the next edge's
+# setup time (runs/respin-02.rst). These registers are few, so a buffer beside them, fed from the
+# tree's root, clears them within the cycle at every corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -122,10 +121,11 @@ utl::info FLW 945 [format "reset branch for u_coef: %d registers (%s) from %s, b
   $count [join [lrange [dict keys $loads] 0 3] ", "] [$root getName] [expr {$sx / $count / double($dbu)}] \
   [expr {$sy / $count / double($dbu)}]]
 
-# The release edge reaches these registers 0.3 ns after their clock at ff, which passes removal;
-# hold repair would still pad it for margin, with a delay cell on the branch or at the tree's root,
-# and the assertion then reached u_coef's port gate 1.6 ns into the next edge's setup time at ss.
-# So the flow's repair leaves their removal checks alone, and the sign-off judges them.
+# The release edge reaches these registers 0.3 ns after their clock at ff, which passes removal.
+# Hold repair would still pad it for margin, with delay cells on the branch or at the tree's root,
+# which delay the assertion as much and make it reach u_coef's port gate after the next edge's
+# setup time at ss. So the flow's repair leaves their removal checks alone, and the sign-off
+# judges them.
 set_false_path -hold -to [lmap name [dict keys $loads] {
   get_pins -of_objects [get_cells $name] -filter "name == RESET_B || name == SET_B"
 }]

@@ -4,15 +4,14 @@ source $::env(PROJECT_DIR)/flow/85mhz/trim.tcl
 
 # branches again
 # The grade's last steps give slow hubs faster inverters and early port gates delay cells after the
-# branches were trimmed, which on this die left the latest branch 0.14 ns past the trim's target
+# branches were trimmed, which on this die leaves the latest branch past the trim's target
 # (runs/respin-01.rst), so the trim rounds run again on the wires that those steps left.
 source $::env(PROJECT_DIR)/flow/compact/trim.tcl
 
 # sharp clock edges again
 # The trim's hub step slows a hub that ends early in its branch, so it undoes the grade's faster
-# hubs: on layout 6 a hub back at inv_6 gave its leaves a 0.55 ns input edge and a register 149 ps
-# at its clock pin at tt, against the sign-off's 150 ps and the 10 ps margin kept under it. So
-# where a register's clock pin sees over 0.2 ns at ss and its leaf's input edge is over 0.45 ns,
+# hubs, and a hub back at inv_6 gives its leaves an input edge past 0.45 ns and a register's clock
+# pin an edge within the 10 ps margin kept under the sign-off's 150 ps at tt. So where a register's clock pin sees over 0.2 ns at ss and its leaf's input edge is over 0.45 ns,
 # the hub takes the next faster inverter again, by the grade's rule, before the early leaves are
 # padded.
 global_route -start_incremental
@@ -34,10 +33,10 @@ foreach pin [get_pins -hierarchical */CLK] {
 utl::info FLW 987 "[llength $faster] hubs given a faster inverter: $faster"
 
 # early leaves
-# A branch spread over the die keeps leaves near its root that end far before its latest sink: on
-# layout 4 (runs/respin-01.rst) the stand-in's leaves by the root mux ended 0.75 ns before the
-# tree's latest sink at ss, past the 0.6 ns skew limit. Each leaf whose sinks start over 0.45 ns before the latest
-# sink gets delay cells from the balance's table ahead of it, aimed at 0.3 ns short of the latest,
+# A branch spread over the die keeps leaves near its root that end far before its latest sink, such
+# as the stand-in's leaves by the root mux, which unpadded end past the 0.6 ns skew limit before
+# the tree's latest sink at ss (runs/respin-01.rst). Each leaf whose sinks start over 0.45 ns
+# before the latest sink gets delay cells from the balance's table ahead of it, aimed at 0.3 ns short of the latest,
 # as the grade does for its port gates. Leaves of an SRAM clock pin are left alone, because a later
 # macro clock takes from the SRAM inputs' hold margin.
 set mux [$block findInst u_clk_rst.u_mux_lane.u_cell]
