@@ -1069,7 +1069,7 @@ Builds and checks
 
 ``make test`` is the test command that CI runs on every landing. It runs in eight lanes side by
 side, each part with its log, exit status and time in ``build/ci``, and fails if any part fails
-(about 10 minutes on a clean clone). Its parts are these:
+(about 15 minutes on a clean clone). Its parts are these:
 
 * the model's tests (pytest), the unit benches and the project's runs of the surviving mutants
   (``make mutant-bench``)
