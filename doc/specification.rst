@@ -458,8 +458,8 @@ The routed density is the figure that matters for routing. The grade places at a
 of 0.70, which holds locally in its busy regions, and a block on met1 to met4 with a final 68%
 routed clean where 74% did not. About 52% overall leaves the busy regions near 0.70, as on the
 grade. The synthesis of the respin's RTL gives 254 cells fewer than the grade's, from the changed
-ID constant, the lane reset's synchroniser and the mapper's choices; its netlist is the respin's own and is proven
-equivalent to the patched RTL.
+ID constant, the lane reset's synchroniser and the mapper's choices; its netlist is the respin's
+own and is proven equivalent to the patched RTL.
 
 Macro rows and channels
 ^^^^^^^^^^^^^^^^^^^^^^^
