@@ -17,7 +17,7 @@ laid out afresh on a die 1,890.40 um tall, 83% of the grade's area. Its lane res
 clock edge, so that the coefficients, which outlive `rst_n`, are never left with part of a
 write.
 
-![Routed layout of the respin, from the release run of v1.8 (0f13f97, make signoff)](runs/release-12.png)
+![Routed layout of the respin, from the release run of v1.8 (0f13f97, make signoff; the run on 487ad72 drew it byte for byte the same)](runs/release-12.png)
 
 ## Targets and results
 
@@ -26,7 +26,8 @@ its 85 MHz grade (v1.6) and v1.8 the respin, all signed off; v1.6's full figures
 record ([runs/release-09.rst](runs/release-09.rst)), and v1.7's column gives them in parentheses
 where they differ. v1.8's figures come from its release run (`make signoff JOBS=8` on a clean
 checkout of `0f13f97`, [runs/release-12.rst](runs/release-12.rst)), which also signed off v1.4,
-v1.5, v1.6 and v1.7 again with their final layouts rebuilt byte for byte; v1.7's column is from
+v1.5, v1.6 and v1.7 again with their final layouts rebuilt byte for byte, and a repeat of it on
+`487ad72` gave the same layouts and figures ([runs/release-13.rst](runs/release-13.rst)); v1.7's column is from
 its own release run (`e07e02d`, [runs/release-10.rst](runs/release-10.rst)), v1.5's from
 `46dd7d1` ([runs/release-08.rst](runs/release-08.rst)) and v1.4's from `abcee7d`
 ([runs/release-07.rst](runs/release-07.rst)). Timing is at each corner's own extraction, and
@@ -82,7 +83,7 @@ v1.8 mends.
 | v1.5 | `46dd7d1` | the compact derivative: release 1.4's logic (ECO 1's netlist) and pin file laid out by the whole flow on a 1,585.62 x 2,268.48 um die (72% of v1.4's area), with the port registers beside their pins; v1.4 unchanged | compact derivative: `SIGNOFF PASS`, 29 checks; all 17 of its measurement checks pass; 133.08 mW. ECO 2 (v1.4): `SIGNOFF PASS`, its three final DEFs rebuilt to v1.4's | [runs/release-08.rst](runs/release-08.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), Compact derivative |
 | v1.6 | `b11deff` | the 85 MHz speed grade of the compact derivative: `clk_lane` at 11.764 ns, ECO 1's RTL synthesised against its own SDC and laid out afresh on the compact outline and pins, every port path cell beside its pin; its bench with a patched collision planner | 85 MHz grade: `SIGNOFF PASS`, 29 checks; all 17 of its measurement checks pass; 143.27 mW. Compact derivative and ECO 2: `SIGNOFF PASS`, their four final DEFs rebuilt to v1.4's and v1.5's | [runs/release-09.rst](runs/release-09.rst): `make signoff JOBS=8` on a clean checkout; [integration notes](doc/integration.rst), 85 MHz speed grade |
 | v1.7 | `e07e02d` | ECO 3 on v1.6's routed database: the soft beat's symbol fields swapped at `m_data` (bits [14:0] symbol 2k+1, [29:15] symbol 2k) by reconnecting the last cells of the 30 port paths and routing those 30 nets again on met1 to met3, every other net held; no cell added, removed, resized or moved, via3 to met5 and li1 unchanged | ECO 3: `SIGNOFF PASS`, 30 checks (frozen 10 of 10); all 17 of its measurement checks pass; soft output +0.255 ns at ss. The grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their five final DEFs rebuilt to v1.4's to v1.6's | [runs/release-10.rst](runs/release-10.rst): `make signoff JOBS=8` on a clean checkout (87 min); [integration notes](doc/integration.rst), ECO 3 |
-| v1.8 | `0f13f97` | the respin: v1.7's RTL with the ID register's minor version 1 (0x534E_0101) and the lane reset asserted at a `clk_lane` edge, synthesised afresh against the grade's SDC and laid out by the whole flow on a 1,585.62 x 1,890.40 um die (2,997,456 um2) with release 1.4's pin file; the lane tree's overloaded express inverter split, the routed tree trimmed again, the port path cells given the drive for their wires, the registers behind `u_coef` on a reset branch of their own, one SRAM input's buffer moved beside its pin for the antenna rule. First laid out at `7e74e34` ([runs/release-11.rst](runs/release-11.rst)) with v1.7's lane reset | respin: `SIGNOFF PASS`, 29 checks; all 20 of its measurement checks pass (the reset's assertion at `u_coef` among them); 141.46 mW. ECO 3, the grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their six final DEFs rebuilt to v1.4's to v1.7's | [runs/release-12.rst](runs/release-12.rst): `make signoff JOBS=8` on a clean checkout (141 min, beside a CI run); [integration notes](doc/integration.rst), Respin at 85 MHz |
+| v1.8 | `0f13f97` | the respin: v1.7's RTL with the ID register's minor version 1 (0x534E_0101) and the lane reset asserted at a `clk_lane` edge, synthesised afresh against the grade's SDC and laid out by the whole flow on a 1,585.62 x 1,890.40 um die (2,997,456 um2) with release 1.4's pin file; the lane tree's overloaded express inverter split, the routed tree trimmed again, the port path cells given the drive for their wires, the registers behind `u_coef` on a reset branch of their own, one SRAM input's buffer moved beside its pin for the antenna rule. First laid out at `7e74e34` ([runs/release-11.rst](runs/release-11.rst)) with v1.7's lane reset | respin: `SIGNOFF PASS`, 29 checks; all 20 of its measurement checks pass (the reset's assertion at `u_coef` among them); 141.46 mW. ECO 3, the grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their six final DEFs rebuilt to v1.4's to v1.7's | [runs/release-12.rst](runs/release-12.rst): `make signoff JOBS=8` on a clean checkout (141 min, beside a CI run); repeated on `487ad72` with the same layouts and figures, [runs/release-13.rst](runs/release-13.rst); [integration notes](doc/integration.rst), Respin at 85 MHz |
 
 v1.2 and v1.3 are not signed off, because at each corner's own extraction their lane tree misses
 3.5 ns in `shift` at ss (3.507 and 3.535 ns). v1.0 and v1.1 stay buildable from their commits. Each release's
