@@ -23,7 +23,9 @@ MACRO_GDS    := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 TECH_LEF     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SC_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-SDC_FILE     := $(CURDIR)/constraints/demod_lane.sdc
+# the layout flow's constraints, and the sign-off's, which the views and measurements read too
+SDC_FILE     := $(CURDIR)/constraints/layout/demod_lane.sdc
+SIGNOFF_SDC  := $(CURDIR)/constraints/demod_lane.sdc
 SYNTH_RTL    ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 # modules that rtl/ lacks come from here, for trial runs only
 SYNTH_LIBRARY_FILES ?=
