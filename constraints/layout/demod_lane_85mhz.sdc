@@ -4,8 +4,8 @@
 # constraints/demod_lane_85mhz.sdc instead. In effect the two differ in one place: here the macros'
 # clock pins get a hold uncertainty alone, which replaces the clock's at those pins for both checks,
 # so synthesis and repair timed the macros' inputs with no setup uncertainty. The sign-off's file
-# gives those pins their clock's setup figure as well, and every layout built from this file is
-# signed off against it. A change here rebuilds each of those layouts from synthesis.
+# gives those pins a setup figure as well, and every layout built from this file is signed off
+# against it. A change here rebuilds each of those layouts from synthesis.
 
 # the layout's own mode (flow) keeps all four clocks and leaves the test pins free, so that
 # repair sees the shift paths beside the functional ones
