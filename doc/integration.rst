@@ -431,6 +431,20 @@ which no cell of the kit meets, so the flow reads a run-time copy without that l
 constraints hold those pins to the design's 1.0 ns. A run-time copy of the LEF gives each
 macro input an antenna gate area, which the kit's LEF lacks.
 
+The hold margin is set as 0.15 ns of hold uncertainty on the sixteen macro clock pins. A pin's
+uncertainty replaces its clock's at that pin for setup as well as hold, so the same lines give
+those pins a setup uncertainty. Only ``clk_lane`` reaches them in ``func`` and ``scan_clk`` in
+``shift``, but the sign-off judges a pin's figure against every clock of the mode, so they take
+the largest: ``pclk``'s 1.2 ns in ``func``, 0.825 ns more than ``clk_lane``'s (0.847 ns at
+85 MHz), and ``scan_clk``'s 1.5 ns in ``shift``. Every release's layout was synthesised and laid
+out with constraints that gave the pins hold uncertainty alone, so synthesis and repair timed
+the setup checks into the macros with none. Those constraints stay the layout flow's
+(``constraints/layout/``), so that each released layout rebuilds byte for byte, and the
+sign-off, the views and the project's measurements read the corrected ones. On them the worst
+setup into a macro input at ss in ``func`` is 5.993 ns on release 1.4, 4.411 ns on 1.5,
+3.567 ns on 1.6 and 1.7 and 4.379 ns on 1.8, each 1.2 ns less than on the layout constraints,
+and at least 43.893 ns in ``shift`` (``make -j 4 macro-setup-report``, ``runs/release-14.rst``).
+
 These figures rest on the typical view and are estimates:
 
 * the setup and hold slack of every path that starts or ends at a macro, above all the read
@@ -462,6 +476,10 @@ Known limitations
   An OQPSK slip loses the rest of its segment.
 * The timing offset is specified for ``abs(tau)`` of 16 samples at most.
 * Only ``func`` and ``shift`` are timed. A capture cycle on ``scan_clk`` is not constrained.
+* Releases 1.0 to 1.8 were synthesised and laid out with no setup uncertainty at the macros'
+  inputs, whose clock pins had hold uncertainty alone (SRAM models). The sign-off constraints
+  now give those pins 1.2 ns in ``func`` and 1.5 ns in ``shift``; signed off on them again,
+  releases 1.4 to 1.8 keep at least 3.567 ns of setup into a macro input at ss.
 * On release 1.5 the cells on the port paths (besides the port registers) stand up to 424.7 um
   from their pins, 91 of 215 beyond 150 um (review finding CR-6); the 85 MHz grade holds every
   one within 117.9 um. For ``s_valid`` and ``m_ready`` the rule reaches the gates that read
@@ -586,7 +604,8 @@ now caught and mutants 25 and 99 are set aside by the check's own analysis. All 
 on v1.2 change no port by the test plan's analysis. The check replaces such a mutant by an
 equivalence proof, and on this design each proof stops undecided at its CPU limit of 17 to
 20 s, which ``patience = 10`` did not raise. Two new runs on 2026-12-24, the second after the
-release run of v1.4, two on 2026-12-25 and one on 2026-12-26 (533 s) gave the same verdicts. The evidence for each survivor is as follows.
+release run of v1.4, two on 2026-12-25, one on 2026-12-26 (533 s) and one on 2026-12-27 (984 s, beside a release run
+and CI) gave the same verdicts. The evidence for each survivor is as follows.
 
 * Mutant 3 is proved equal by the project's own proof (``tb/mutant_proofs``).
 * Mutants 1, 24, 25 and 26 change no port by analysis, and the project's equivalence checker is
@@ -945,7 +964,7 @@ The chip changes the following for the grade against the compact derivative:
        uncertainty; ``clk_fec``, ``pclk`` and ``scan_clk`` unchanged
    * - Constraints
      - ``constraints/demod_lane_85mhz.sdc``, which differs from the lane's SDC in those two
-       lines only; the port budgets stay absolute, so the lane keeps 0.736 ns less for each
+       figures only; the port budgets stay absolute, so the lane keeps 0.736 ns less for each
        ``clk_lane`` port path
    * - Timing models
      - ``views/85mhz/demod_lane.MODE.CORNER.lib``, with the grade's SPEF for each corner
@@ -1115,7 +1134,9 @@ grade (``make measure-85mhz``, ``check-views-85mhz``, ``85mhz-pins``) and ECO 3
 ECO 3's slack by path class and by soft output bit beside release 1.6's, and
 ``make -j 4 respin-classes`` and ``make respin-views-compare`` set the respin's slack by path
 class and its timing models beside release 1.7's, as reports, and ``make respin-reset-report``
-reports its lane reset's tree and reset branch. ``make measure-bad``,
+reports its lane reset's tree and reset branch. ``make -j 4 macro-setup-report`` reports the worst
+setup into a macro input at ss on the five signed-off layouts, in both modes on the sign-off
+constraints and in ``func`` on the layout flow's (SRAM models). ``make measure-bad``,
 ``make measure-eco1-bad``, ``make measure-compact-bad``, ``make measure-85mhz-bad`` and
 ``make measure-respin-bad`` run each
 measurement on its planted bad input.

@@ -595,7 +595,7 @@ other nine registers. The flow's hold repair leaves the branch's removal checks 
 the delay cells with which it would pad them for margin, on the branch or at the tree's root,
 delay the assertion as much. The release passes removal by itself (+0.32 ns at ff), and the
 sign-off judges it. The project's reset measurement times the assertion at each corner with the
-clear arcs on: it reaches the port gate's enable 1.780 ns and port 0's select 3.411 ns before
+clear arcs on: it reaches the port gate's enable 1.780 ns and port 0's select 2.211 ns before
 the next edge's setup time at ss.
 
 Antenna ECO

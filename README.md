@@ -27,11 +27,16 @@ record ([runs/release-09.rst](runs/release-09.rst)), and v1.7's column gives the
 where they differ. v1.8's figures come from its release run (`make signoff JOBS=8` on a clean
 checkout of `0f13f97`, [runs/release-12.rst](runs/release-12.rst)), which also signed off v1.4,
 v1.5, v1.6 and v1.7 again with their final layouts rebuilt byte for byte, and a repeat of it on
-`487ad72` gave the same layouts and figures ([runs/release-13.rst](runs/release-13.rst)); v1.7's column is from
+`487ad72` gave the same layouts and figures ([runs/release-13.rst](runs/release-13.rst)), and so did the run on
+`f2f219e` with the corrected sign-off constraints ([runs/release-14.rst](runs/release-14.rst)), which signed v1.4 to
+v1.8 off again; v1.7's column is from
 its own release run (`e07e02d`, [runs/release-10.rst](runs/release-10.rst)), v1.5's from
 `46dd7d1` ([runs/release-08.rst](runs/release-08.rst)) and v1.4's from `abcee7d`
 ([runs/release-07.rst](runs/release-07.rst)). Timing is at each corner's own extraction, and
-figures that rest on the SRAMs' typical-only models are estimates. The limits are v1.4's and
+figures that rest on the SRAMs' typical-only models are estimates. The sign-off constraints give the
+macros' clock pins a setup uncertainty, 1.2 ns in `func` and 1.5 ns in `shift`, which the layout
+flow's constraints, with which every release was built, lack (integration notes, SRAM models).
+The limits are v1.4's and
 v1.5's; v1.6 to v1.8 have v1.5's with `clk_lane` at 11.764 ns, every port path cell within 150 um
 of its pin and a power goal of 147.6 mW, v1.7 also no cell added, removed, resized or moved with
 via3 to met5 held, and v1.8 a die of at most 3,000,000 um2. Every target is met but the cell
@@ -85,6 +90,11 @@ v1.8 mends.
 | v1.7 | `e07e02d` | ECO 3 on v1.6's routed database: the soft beat's symbol fields swapped at `m_data` (bits [14:0] symbol 2k+1, [29:15] symbol 2k) by reconnecting the last cells of the 30 port paths and routing those 30 nets again on met1 to met3, every other net held; no cell added, removed, resized or moved, via3 to met5 and li1 unchanged | ECO 3: `SIGNOFF PASS`, 30 checks (frozen 10 of 10); all 17 of its measurement checks pass; soft output +0.255 ns at ss. The grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their five final DEFs rebuilt to v1.4's to v1.6's | [runs/release-10.rst](runs/release-10.rst): `make signoff JOBS=8` on a clean checkout (87 min); [integration notes](doc/integration.rst), ECO 3 |
 | v1.8 | `0f13f97` | the respin: v1.7's RTL with the ID register's minor version 1 (0x534E_0101) and the lane reset asserted at a `clk_lane` edge, synthesised afresh against the grade's SDC and laid out by the whole flow on a 1,585.62 x 1,890.40 um die (2,997,456 um2) with release 1.4's pin file; the lane tree's overloaded express inverter split, the routed tree trimmed again, the port path cells given the drive for their wires, the registers behind `u_coef` on a reset branch of their own, one SRAM input's buffer moved beside its pin for the antenna rule. First laid out at `7e74e34` ([runs/release-11.rst](runs/release-11.rst)) with v1.7's lane reset | respin: `SIGNOFF PASS`, 29 checks; all 20 of its measurement checks pass (the reset's assertion at `u_coef` among them); 141.46 mW. ECO 3, the grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their six final DEFs rebuilt to v1.4's to v1.7's | [runs/release-12.rst](runs/release-12.rst): `make signoff JOBS=8` on a clean checkout (141 min, beside a CI run); repeated on `487ad72` with the same layouts and figures, [runs/release-13.rst](runs/release-13.rst); [integration notes](doc/integration.rst), Respin at 85 MHz |
 
+On 2026-12-27 the sign-off constraints were corrected: the macros' clock pins had hold
+uncertainty alone, which left every setup check into a macro without uncertainty. v1.4 to v1.8
+were signed off again on the corrected constraints with their layouts rebuilt byte for byte and
+every figure above unchanged ([runs/release-14.rst](runs/release-14.rst)).
+
 v1.2 and v1.3 are not signed off, because at each corner's own extraction their lane tree misses
 3.5 ns in `shift` at ss (3.507 and 3.535 ns). v1.0 and v1.1 stay buildable from their commits. Each release's
 record (this README, its run record, the picture and `runs/signoff.csv`) was committed after its
@@ -104,6 +114,9 @@ integration notes (Releases, Compact derivative).
   limit (integration notes, Clocks and Known limitations).
 - v1.5's port path cells stand up to 424.7 um from their pins (CR-6, closed on v1.6 only), and
   on v1.6 the logic behind `s_valid` and `m_ready` is not bounded (GR-4).
+- Every release was synthesised and laid out with no setup uncertainty at the macros' inputs.
+  Signed off with it, v1.4 to v1.8 keep at least 3.567 ns of setup into a macro at ss
+  (integration notes, SRAM models and Known limitations).
 - The cell count, v1.4's port registers up to 903.4 um from their pins, and a block held by
   backpressure beyond 1,100 cycles are known limitations (integration notes).
 - On v1.5 and v1.6 a lower die (CR-5) and keeping each soft FIFO word's flops together (CR-3)
@@ -134,7 +147,7 @@ are needed too (`.ci/run` installs the Debian packages it uses). Every result go
 |---|---|---|
 | `make test` | CI on every landing: the model's tests, the unit benches, the project's mutant runs, the sign-off's lock, design, bench, coverage and mutant checks, and for the base, the compact derivative, the 85 MHz grade and the respin the flow through global placement with the floorplan check, early sign-off and equivalence, the grade's and the respin's own benches at their period, the respin's unit benches and its reset bench on v1.7's lane reset, which must fail, and ECO 3's bench and the equivalence of its patched RTL's synthesis; ends `SIGNOFF PARTIAL` with the base's mutants open | about 15 min on a clean clone, in eight lanes (861 s at 74fb11e) |
 | `make signoff` | the base, ECOs 1 and 2, the compact derivative, the 85 MHz grade, ECO 3 and the respin from a clean checkout to GDS, each corner's extraction, the views and pictures, the sign-off of ECO 2, the compact derivative, the grade, ECO 3 and the respin (three at a time), and the project's measurements beside them; ends `SIGNOFF PASS` for all five | 141 min (v1.8's release run, beside a CI run; 105 min alone at `7e74e34`) |
-| `make -j 4 eco3-compare`, `make -j 4 respin-classes`, `make respin-views-compare`, `make respin-reset-report` | ECO 3 against v1.6: slack by path class and by soft output bit, every other class within 0.02 ns; the respin's slack by path class and its timing models beside v1.7's, and its lane reset tree and reset branch, as reports | a few minutes each |
+| `make -j 4 eco3-compare`, `make -j 4 respin-classes`, `make respin-views-compare`, `make respin-reset-report`, `make -j 4 macro-setup-report` | ECO 3 against v1.6: slack by path class and by soft output bit, every other class within 0.02 ns; the respin's slack by path class and its timing models beside v1.7's, and its lane reset tree and reset branch; the worst setup into a macro input on v1.4 to v1.8 on the sign-off and the layout constraints; as reports | a few minutes each |
 | `make -f tb/equiv_v10/Makefile`, and the same for `tb/equiv_eco1` and `tb/mutant_proofs` | the project's proofs, outside `make test` (every part of each command is listed in the integration notes, Builds and checks) | a few minutes, two minutes, up to 20 min a mutant |
 
 ## Documents
