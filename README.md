@@ -27,9 +27,9 @@ record ([runs/release-09.rst](runs/release-09.rst)), and v1.7's column gives the
 where they differ. v1.8's figures come from its release run (`make signoff JOBS=8` on a clean
 checkout of `0f13f97`, [runs/release-12.rst](runs/release-12.rst)), which also signed off v1.4,
 v1.5, v1.6 and v1.7 again with their final layouts rebuilt byte for byte, and a repeat of it on
-`487ad72` gave the same layouts and figures ([runs/release-13.rst](runs/release-13.rst)), and so did the run on
-`f2f219e` with the corrected sign-off constraints ([runs/release-14.rst](runs/release-14.rst)), which signed v1.4 to
-v1.8 off again; v1.7's column is from
+`487ad72` gave the same layouts and figures ([runs/release-13.rst](runs/release-13.rst)), and so did the run
+on `f2f219e` with the corrected sign-off constraints ([runs/release-14.rst](runs/release-14.rst)), which
+signed v1.4, v1.5, v1.6 and v1.8 off again and failed v1.7 on its rtl check alone; v1.7's column is from
 its own release run (`e07e02d`, [runs/release-10.rst](runs/release-10.rst)), v1.5's from
 `46dd7d1` ([runs/release-08.rst](runs/release-08.rst)) and v1.4's from `abcee7d`
 ([runs/release-07.rst](runs/release-07.rst)). Timing is at each corner's own extraction, and
@@ -91,9 +91,13 @@ v1.8 mends.
 | v1.8 | `0f13f97` | the respin: v1.7's RTL with the ID register's minor version 1 (0x534E_0101) and the lane reset asserted at a `clk_lane` edge, synthesised afresh against the grade's SDC and laid out by the whole flow on a 1,585.62 x 1,890.40 um die (2,997,456 um2) with release 1.4's pin file; the lane tree's overloaded express inverter split, the routed tree trimmed again, the port path cells given the drive for their wires, the registers behind `u_coef` on a reset branch of their own, one SRAM input's buffer moved beside its pin for the antenna rule. First laid out at `7e74e34` ([runs/release-11.rst](runs/release-11.rst)) with v1.7's lane reset | respin: `SIGNOFF PASS`, 29 checks; all 20 of its measurement checks pass (the reset's assertion at `u_coef` among them); 141.46 mW. ECO 3, the grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their six final DEFs rebuilt to v1.4's to v1.7's | [runs/release-12.rst](runs/release-12.rst): `make signoff JOBS=8` on a clean checkout (141 min, beside a CI run); repeated on `487ad72` with the same layouts and figures, [runs/release-13.rst](runs/release-13.rst); [integration notes](doc/integration.rst), Respin at 85 MHz |
 
 On 2026-12-27 the sign-off constraints were corrected: the macros' clock pins had hold
-uncertainty alone, which left every setup check into a macro without uncertainty. v1.4 to v1.8
-were signed off again on the corrected constraints with their layouts rebuilt byte for byte and
-every figure above unchanged ([runs/release-14.rst](runs/release-14.rst)).
+uncertainty alone, which left every setup check into a macro without uncertainty. In the release
+run on `f2f219e` ([runs/release-14.rst](runs/release-14.rst)) the seven layouts rebuilt byte for
+byte, every figure above stayed as it was, and v1.4, v1.5, v1.6 and v1.8 got `SIGNOFF PASS` on the
+corrected constraints. v1.7's (ECO 3's) sign-off failed there on the rtl check alone, which
+paired the tree's copies of three clock gates differently from its passing runs on the same
+netlist (8 macro clock pins and 3 gate cells unmatched; the check reads no constraints). v1.7 is
+not signed off on the corrected constraints until a run passes.
 
 v1.2 and v1.3 are not signed off, because at each corner's own extraction their lane tree misses
 3.5 ns in `shift` at ss (3.507 and 3.535 ns). v1.0 and v1.1 stay buildable from their commits. Each release's
@@ -115,8 +119,10 @@ integration notes (Releases, Compact derivative).
 - v1.5's port path cells stand up to 424.7 um from their pins (CR-6, closed on v1.6 only), and
   on v1.6 the logic behind `s_valid` and `m_ready` is not bounded (GR-4).
 - Every release was synthesised and laid out with no setup uncertainty at the macros' inputs.
-  Signed off with it, v1.4 to v1.8 keep at least 3.567 ns of setup into a macro at ss
-  (integration notes, SRAM models and Known limitations).
+  Timed with it, v1.4 to v1.8 keep at least 3.567 ns of setup into a macro at ss (integration
+  notes, SRAM models and Known limitations).
+- v1.7's sign-off on the corrected constraints failed on its rtl check alone (unmatched clock
+  gate copies, cause not found; [runs/release-14.rst](runs/release-14.rst)).
 - The cell count, v1.4's port registers up to 903.4 um from their pins, and a block held by
   backpressure beyond 1,100 cycles are known limitations (integration notes).
 - On v1.5 and v1.6 a lower die (CR-5) and keeping each soft FIFO word's flops together (CR-3)
