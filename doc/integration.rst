@@ -479,8 +479,9 @@ Known limitations
 * Releases 1.0 to 1.8 were synthesised and laid out with no setup uncertainty at the macros'
   inputs, whose clock pins had hold uncertainty alone (SRAM models). The sign-off constraints
   now give those pins 1.2 ns in ``func`` and 1.5 ns in ``shift``; timed on them again, releases
-  1.4 to 1.8 keep at least 3.567 ns of setup into a macro input at ss. Release 1.7's sign-off on
-  them failed on its rtl check alone (``runs/release-14.rst``) and is open.
+  1.4 to 1.8 keep at least 3.567 ns of setup into a macro input at ss. Release 1.7's first
+  sign-off on them failed on its rtl check alone, which paired the tree's clock gate copies
+  differently on an unchanged netlist, and a second run passed (``runs/release-14.rst``).
 * On release 1.5 the cells on the port paths (besides the port registers) stand up to 424.7 um
   from their pins, 91 of 215 beyond 150 um (review finding CR-6); the 85 MHz grade holds every
   one within 117.9 um. For ``s_valid`` and ``m_ready`` the rule reaches the gates that read

@@ -75,9 +75,20 @@ and the rtl check reads no constraints, so the corrected SDC does not reach it. 
 points are the clock pins of five macros and three SRAM port gates, behind the copies that the
 tree step made of the lane's clock gates; the check paired those copies differently from its
 passing runs. It ran 4,059 s into a lane beside the grade's sign-off and a CI run; why its
-pairing changed was not found. ``make signoff-eco3`` was started again in the same checkout at
-06:40, and its verdict is not in this record. Until a run passes, release 1.7 is not signed off
-on the corrected constraints. The lock check found no locked copy beside the clean
+pairing changed was not found. ``make signoff-eco3`` was run again in the same checkout, alone,
+from 06:40 to 07:48, and passed, with the rtl check at 7 of 7 items (against 4 of 6 in the failed
+run) and the same figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  sdc          25 of 25 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  rtl          7 of 7 items passed, 4002 s
+   SIGNOFF PASS demod_lane_eco3: 30 passed; not applicable: lock, levels, faults, record
+
+The failed run's verdict stands in this record as it came; that the check can pair the gate
+copies differently on the same netlist is an open weakness of this evidence. The lock check found no locked copy beside the clean
 checkout, so it was not applicable; ``make test`` runs it.
 
 The seven final DEFs are those of releases 1.2 to 1.8 byte for byte (sha256 396c6c72...,

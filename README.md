@@ -29,7 +29,7 @@ checkout of `0f13f97`, [runs/release-12.rst](runs/release-12.rst)), which also s
 v1.5, v1.6 and v1.7 again with their final layouts rebuilt byte for byte, and a repeat of it on
 `487ad72` gave the same layouts and figures ([runs/release-13.rst](runs/release-13.rst)), and so did the run
 on `f2f219e` with the corrected sign-off constraints ([runs/release-14.rst](runs/release-14.rst)), which
-signed v1.4, v1.5, v1.6 and v1.8 off again and failed v1.7 on its rtl check alone; v1.7's column is from
+signed v1.4, v1.5, v1.6 and v1.8 off again, and v1.7 on a second run of its sign-off; v1.7's column is from
 its own release run (`e07e02d`, [runs/release-10.rst](runs/release-10.rst)), v1.5's from
 `46dd7d1` ([runs/release-08.rst](runs/release-08.rst)) and v1.4's from `abcee7d`
 ([runs/release-07.rst](runs/release-07.rst)). Timing is at each corner's own extraction, and
@@ -96,8 +96,8 @@ run on `f2f219e` ([runs/release-14.rst](runs/release-14.rst)) the seven layouts 
 byte, every figure above stayed as it was, and v1.4, v1.5, v1.6 and v1.8 got `SIGNOFF PASS` on the
 corrected constraints. v1.7's (ECO 3's) sign-off failed there on the rtl check alone, which
 paired the tree's copies of three clock gates differently from its passing runs on the same
-netlist (8 macro clock pins and 3 gate cells unmatched; the check reads no constraints). v1.7 is
-not signed off on the corrected constraints until a run passes.
+netlist (8 macro clock pins and 3 gate cells unmatched; the check reads no constraints); run
+again in the same checkout, it got `SIGNOFF PASS` (30 checks).
 
 v1.2 and v1.3 are not signed off, because at each corner's own extraction their lane tree misses
 3.5 ns in `shift` at ss (3.507 and 3.535 ns). v1.0 and v1.1 stay buildable from their commits. Each release's
@@ -121,8 +121,9 @@ integration notes (Releases, Compact derivative).
 - Every release was synthesised and laid out with no setup uncertainty at the macros' inputs.
   Timed with it, v1.4 to v1.8 keep at least 3.567 ns of setup into a macro at ss (integration
   notes, SRAM models and Known limitations).
-- v1.7's sign-off on the corrected constraints failed on its rtl check alone (unmatched clock
-  gate copies, cause not found; [runs/release-14.rst](runs/release-14.rst)).
+- v1.7's first sign-off on the corrected constraints failed on its rtl check alone (unmatched
+  clock gate copies on an unchanged netlist, cause not found) and a second run passed
+  ([runs/release-14.rst](runs/release-14.rst)).
 - The cell count, v1.4's port registers up to 903.4 um from their pins, and a block held by
   backpressure beyond 1,100 cycles are known limitations (integration notes).
 - On v1.5 and v1.6 a lower die (CR-5) and keeping each soft FIFO word's flops together (CR-3)
