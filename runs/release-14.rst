@@ -17,7 +17,7 @@ ran the five sign-off configurations with ``--record`` beside the project's meas
 ``runs/release-12.rst`` describes. It started at 03:04 and took 214 minutes (the layouts
 and views 61, beside a CI run, the sign-off lanes 153, beside a second CI run at low priority),
 and ended with exit 2: 19 of its 20 steps passed, and ECO 3's sign-off failed on the rtl check
-alone (below). A
+alone; run again, it passed (below). A
 first run on 506dfa5, whose macro pins took ``clk_lane``'s setup figure, was stopped in its
 layout phase when CI's early sign-offs failed the sdc check on every configuration:
 
