@@ -77,26 +77,26 @@ measure-compact-bad: $(call spefs,compact) $(PARASITICS)/eco1/max.spef
 
 # the 85 MHz grade on the compact outline, timed on its own SDC
 measure-85mhz: $(call spefs,85mhz)
-	RESULTS=$(GR_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC=$(GR_SIGNOFF_SDC) $(call measure_spefs,85mhz) \
+	RESULTS=$(GR_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC="$(GR_TIMING_SDC)" $(call measure_spefs,85mhz) \
 	  OUT=build/measure_85mhz JOBS=3 CAPTURE=1 bash scripts/measure.sh
 
 measure-85mhz-bad: $(call spefs,85mhz) $(PARASITICS)/eco1/max.spef
-	RESULTS=$(GR_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC=$(GR_SIGNOFF_SDC) $(call measure_spefs,85mhz) $(BAD_CLOCK) \
+	RESULTS=$(GR_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC="$(GR_TIMING_SDC)" $(call measure_spefs,85mhz) $(BAD_CLOCK) \
 	  OUT=build/measure_85mhz JOBS=3 CAPTURE=1 bash scripts/measure.sh --bad
 
 # ECO 3 on the grade's outline, by the grade's rules and SDC
 measure-eco3: $(call spefs,eco3)
-	RESULTS=$(E3_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC=$(GR_SIGNOFF_SDC) $(call measure_spefs,eco3) \
+	RESULTS=$(E3_RESULTS) FLOORPLAN=$(GR_RESULTS)/2_floorplan.def OUTLINE=compact SDC="$(GR_TIMING_SDC)" $(call measure_spefs,eco3) \
 	  OUT=build/measure_eco3 JOBS=3 CAPTURE=1 bash scripts/measure.sh
 
 # the respin on its own outline, by the grade's rules and SDC
 measure-respin: $(call spefs,respin)
-	RESULTS=$(RS_RESULTS) OUTLINE=respin SDC=$(GR_SIGNOFF_SDC) $(call measure_spefs,respin) \
+	RESULTS=$(RS_RESULTS) OUTLINE=respin SDC="$(GR_TIMING_SDC)" $(call measure_spefs,respin) \
 	  OUT=build/measure_respin JOBS=3 CAPTURE=1 RESET_ASSERT=1 bash scripts/measure.sh
 
 # the reset check's bad input is release 1.7's layout, which carries the asynchronous assertion
 measure-respin-bad: $(call spefs,respin) $(PARASITICS)/eco1/max.spef $(PARASITICS)/eco3/nom.spef
-	RESULTS=$(RS_RESULTS) OUTLINE=respin SDC=$(GR_SIGNOFF_SDC) $(call measure_spefs,respin) $(BAD_CLOCK) \
+	RESULTS=$(RS_RESULTS) OUTLINE=respin SDC="$(GR_TIMING_SDC)" $(call measure_spefs,respin) $(BAD_CLOCK) \
 	  BAD_RESET_LAYOUT=$(LAYOUT_DEF_eco3) BAD_RESET_SPEF=$(PARASITICS)/eco3/nom.spef \
 	  OUT=build/measure_respin JOBS=3 CAPTURE=1 RESET_ASSERT=1 bash scripts/measure.sh --bad
 
@@ -112,7 +112,7 @@ COMPARE_DEF_eco3  := $(E3_FINAL)/final/demod_lane.def
 COMPARE_CLASSES := $(foreach l,85mhz eco3,$(foreach m,func shift,$(COMPARE)/classes.$(l).$(m).ss.max.txt $(COMPARE)/classes.$(l).$(m).ff.min.txt))
 COMPARE_PORTS   := $(foreach l,85mhz eco3,$(foreach m,func shift,$(foreach c,ss tt ff,$(COMPARE)/ports.$(l).$(m).$(c).txt)))
 
-compare_env = LAYOUT=$(COMPARE_DEF_$(1)) MODE=$(2) CORNERS=$(3) SDC=$(GR_SIGNOFF_SDC) \
+compare_env = LAYOUT=$(COMPARE_DEF_$(1)) MODE=$(2) CORNERS=$(3) SDC="$(GR_TIMING_SDC)" \
               SPEF_$(shell echo $(3) | tr a-z A-Z)=$(PARASITICS)/$(1)/$(COMPARE_SPEF_$(3)).spef
 
 # $(call compare_classes,LAYOUT,MODE,CORNER,DELAY) and $(call compare_ports,LAYOUT,MODE,CORNER)
@@ -160,9 +160,9 @@ respin-classes: $(foreach l,eco3 respin,$(foreach m,func shift,$(COMPARE)/classe
 respin-reset-report: $(call spefs,respin)
 	@mkdir -p build/measure_respin
 	@status=0; \
-	LAYOUT=$(LAYOUT_DEF_respin) MODE=func CORNERS=ss SPEF_SS=$(PARASITICS)/respin/max.spef SDC=$(GR_SIGNOFF_SDC) \
+	LAYOUT=$(LAYOUT_DEF_respin) MODE=func CORNERS=ss SPEF_SS=$(PARASITICS)/respin/max.spef SDC="$(GR_TIMING_SDC)" \
 	  openroad -no_init -no_splash -exit scripts/reset_tree.tcl > build/measure_respin/reset_tree_ss.log 2>&1 || status=1; \
-	LAYOUT=$(LAYOUT_DEF_respin) MODE=func CORNERS=ff SPEF_FF=$(PARASITICS)/respin/min.spef SDC=$(GR_SIGNOFF_SDC) \
+	LAYOUT=$(LAYOUT_DEF_respin) MODE=func CORNERS=ff SPEF_FF=$(PARASITICS)/respin/min.spef SDC="$(GR_TIMING_SDC)" \
 	  openroad -no_init -no_splash -exit scripts/reset_tree.tcl > build/measure_respin/reset_tree_ff.log 2>&1 || status=1; \
 	for at in ss ff; do \
 	  grep -E '^reset_tree: |^u_|ERROR' build/measure_respin/reset_tree_$$at.log || status=1; \
@@ -178,35 +178,33 @@ respin-views-compare:
 	done; exit $$status
 
 # setup at the macros' inputs on each signed-off layout at ss, for the record, with no verdict: in
-# both modes on the sign-off constraints, and in func on the layout flow's constraints, whose
-# macro clock pins carry no setup uncertainty (make -j 4 macro-setup-report)
+# both modes on the design's SDC followed by constraints/macro_clock_pins.sdc ("pins"), and in
+# func on the design's SDC alone ("design"), whose macro clock pins carry no setup uncertainty
+# (make -j 4 macro-setup-report). ECO 2 and the respin are signed off on the first, the compact
+# derivative, the grade and ECO 3 on the second.
 MACRO_SETUP := $(CURDIR)/build/measure_macro_setup
 MACRO_SETUP_LAYOUTS := eco2 compact 85mhz eco3 respin
-MACRO_SDC_eco2    := $(SIGNOFF_SDC)
-MACRO_SDC_compact := $(SIGNOFF_SDC)
-MACRO_SDC_85mhz   := $(GR_SIGNOFF_SDC)
-MACRO_SDC_eco3    := $(GR_SIGNOFF_SDC)
-MACRO_SDC_respin  := $(GR_SIGNOFF_SDC)
-MACRO_LAYOUT_SDC_eco2    := $(SDC_FILE)
-MACRO_LAYOUT_SDC_compact := $(SDC_FILE)
-MACRO_LAYOUT_SDC_85mhz   := $(GR_SDC)
-MACRO_LAYOUT_SDC_eco3    := $(GR_SDC)
-MACRO_LAYOUT_SDC_respin  := $(GR_SDC)
+MACRO_SETUP_RUNS := func.pins shift.pins func.design
+MACRO_SDC_eco2    := $(SDC_FILE)
+MACRO_SDC_compact := $(SDC_FILE)
+MACRO_SDC_85mhz   := $(GR_SDC)
+MACRO_SDC_eco3    := $(GR_SDC)
+MACRO_SDC_respin  := $(GR_SDC)
 
-# $(call macro_setup,LAYOUT,MODE,NAME,SDC)
+# $(call macro_setup,LAYOUT,MODE,NAME,SDC FILES)
 define macro_setup
 $(MACRO_SETUP)/$(1).$(2).$(3).log: $(call spefs,$(1)) $(4) $(CURDIR)/scripts/macro_setup.tcl
 	@mkdir -p $(MACRO_SETUP)
-	LAYOUT=$(LAYOUT_DEF_$(1)) MODE=$(2) CORNERS=ss SPEF_SS=$(PARASITICS)/$(1)/max.spef SDC=$(4) \
+	LAYOUT=$(LAYOUT_DEF_$(1)) MODE=$(2) CORNERS=ss SPEF_SS=$(PARASITICS)/$(1)/max.spef SDC="$(4)" \
 	  openroad -no_init -no_splash -exit scripts/macro_setup.tcl > $$@.new 2>&1 || { tail -3 $$@.new; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach l,$(MACRO_SETUP_LAYOUTS),$(eval $(call macro_setup,$(l),func,signoff,$(MACRO_SDC_$(l)))) \
-  $(eval $(call macro_setup,$(l),shift,signoff,$(MACRO_SDC_$(l)))) \
-  $(eval $(call macro_setup,$(l),func,layout,$(MACRO_LAYOUT_SDC_$(l)))))
+$(foreach l,$(MACRO_SETUP_LAYOUTS),$(eval $(call macro_setup,$(l),func,pins,$(MACRO_SDC_$(l)) $(MACRO_PIN_SDC))) \
+  $(eval $(call macro_setup,$(l),shift,pins,$(MACRO_SDC_$(l)) $(MACRO_PIN_SDC))) \
+  $(eval $(call macro_setup,$(l),func,design,$(MACRO_SDC_$(l)))))
 
 .PHONY: macro-setup-report
-macro-setup-report: $(foreach l,$(MACRO_SETUP_LAYOUTS),$(foreach r,func.signoff shift.signoff func.layout,$(MACRO_SETUP)/$(l).$(r).log))
-	@for l in $(MACRO_SETUP_LAYOUTS); do for r in func.signoff shift.signoff func.layout; do \
+macro-setup-report: $(foreach l,$(MACRO_SETUP_LAYOUTS),$(foreach r,$(MACRO_SETUP_RUNS),$(MACRO_SETUP)/$(l).$(r).log))
+	@for l in $(MACRO_SETUP_LAYOUTS); do for r in $(MACRO_SETUP_RUNS); do \
 	  printf '%-8s %-14s ' $$l $$r; grep '^macro_setup: worst' $(MACRO_SETUP)/$$l.$$r.log | sed 's/^macro_setup: //' || exit 1; \
 	done; done

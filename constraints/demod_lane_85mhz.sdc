@@ -17,22 +17,18 @@ set test_out  [get_ports {scan_out[*]}]
 set resets    [get_ports {rst_n presetn}]
 
 # clocks
-set lane_setup 0.353
-set fec_setup 0.3333
-set apb_setup 1.2
-set scan_setup 1.5
 if {$mode ne "shift"} {
   create_clock -name clk_lane -period 11.764 [get_ports clk_lane]
   create_clock -name clk_fec -period 11.111 [get_ports clk_fec]
   create_clock -name pclk -period 40.0 [get_ports pclk]
-  set_clock_uncertainty -setup $lane_setup [get_clocks clk_lane]
-  set_clock_uncertainty -setup $fec_setup [get_clocks clk_fec]
-  set_clock_uncertainty -setup $apb_setup [get_clocks pclk]
+  set_clock_uncertainty -setup 0.353 [get_clocks clk_lane]
+  set_clock_uncertainty -setup 0.3333 [get_clocks clk_fec]
+  set_clock_uncertainty -setup 1.2 [get_clocks pclk]
   set_clock_uncertainty -hold 0.05 [get_clocks {clk_lane clk_fec pclk}]
 }
 if {$mode ne "func"} {
   create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
-  set_clock_uncertainty -setup $scan_setup [get_clocks scan_clk]
+  set_clock_uncertainty -setup 1.5 [get_clocks scan_clk]
   set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 }
 if {$mode eq "flow"} {
@@ -40,17 +36,10 @@ if {$mode eq "flow"} {
   set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_lane clk_fec pclk}]
 }
 
-# the macros have typical timing only, so their inputs keep 0.1 ns of hold beyond the 50 ps. A
-# pin's uncertainty replaces its clock's for both checks, so the macros' clock pins take a setup
-# figure too. Only clk_lane reaches them in func, and scan_clk in shift, but the sign-off judges a
-# pin's figure against every clock of the mode, so they take the largest of the mode's: pclk's in
-# func, scan_clk's in shift and in the flow's mode, which has all four clocks.
-set macro_setup [expr {$mode eq "func" ? max($lane_setup, $fec_setup, $apb_setup) : $scan_setup}]
+# the macros have typical timing only, so their inputs keep 0.1 ns of hold beyond the 50 ps
 set macros [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
 foreach macro $macros {
-  set clock_pins [get_pins [get_full_name $macro]/clk*]
-  set_clock_uncertainty -setup $macro_setup $clock_pins
-  set_clock_uncertainty -hold 0.15 $clock_pins
+  set_clock_uncertainty -hold 0.15 [get_pins [get_full_name $macro]/clk*]
 }
 
 # modes

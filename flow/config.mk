@@ -5,7 +5,7 @@ PROJECT_DIR           := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR        = $(PROJECT_DIR)/flow
 export WORK_HOME       = $(FLOW_BUILD)/orfs
 
-export SDC_FILE            = $(PROJECT_DIR)/constraints/layout/demod_lane.sdc
+export SDC_FILE            = $(PROJECT_DIR)/constraints/demod_lane.sdc
 export PROJECT_SDC         = $(SDC_FILE)
 export VERILOG_FILES       = $(PROJECT_DIR)/rtl/demod_lane.sv
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/demod_lane.v

@@ -1,9 +1,10 @@
 # Report (no verdict) of the setup slack at the macros' inputs on a layout: for each macro, the
 # worst setup path into any of its inputs but the clocks, and the setup uncertainty that the
-# constraints put on its clock pins. Run once with the sign-off constraints and once with the
-# layout flow's (constraints/layout/), it shows what their one difference, the uncertainty on the
-# macros' clock pins, takes from those paths. One corner a session, with its own extraction.
-# usage: LAYOUT=... MODE=func|shift CORNERS=ss|tt|ff SPEF_<CORNER>=... SDC=... openroad -exit scripts/macro_setup.tcl
+# constraints put on its clock pins. Run once on the design's SDC followed by
+# constraints/macro_clock_pins.sdc and once on the design's SDC alone, it shows what the setup
+# uncertainty on the macros' clock pins takes from those paths. One corner a session, with its own
+# extraction.
+# usage: LAYOUT=... MODE=func|shift CORNERS=ss|tt|ff SPEF_<CORNER>=... SDC="FILE ..." openroad -exit scripts/macro_setup.tcl
 set script_name macro_setup
 set default_corners {}
 source [file join [file dirname [info script]] read_layout.tcl]

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: RESULTS=DIR OUTLINE=base|compact|respin OUT=DIR SPEF_SS=FILE SPEF_TT=FILE SPEF_FF=FILE [SDC=FILE] [RESET_ASSERT=1] scripts/measure.sh [--bad]
+# usage: RESULTS=DIR OUTLINE=base|compact|respin OUT=DIR SPEF_SS=FILE SPEF_TT=FILE SPEF_FF=FILE [SDC="FILE ..."] [RESET_ASSERT=1] scripts/measure.sh [--bad]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -142,7 +142,8 @@ else
     '^  lane +ss .* INSERTION MISSED'
 
   # early paths four times faster
-  cp "${SDC:-constraints/demod_lane.sdc}" "$faults/early_quarter.sdc"
+  # shellcheck disable=SC2086 # SDC lists its files in the order read
+  cat ${SDC:-constraints/demod_lane.sdc constraints/macro_clock_pins.sdc} > "$faults/early_quarter.sdc"
   echo "set_timing_derate -early 0.25" >> "$faults/early_quarter.sdc"
   add hold_tt_func "LAYOUT=$layout MODE=func $(corner tt) SDC=$faults/early_quarter.sdc $(tcl hold_tt)" \
     'hold_tt: FAIL \(func\) worst hold slack -'

@@ -29,10 +29,15 @@ foreach corner $corners {
 # constraints in the mode, clocks propagated
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-set sdc [measure_env SDC [file join $project_dir constraints demod_lane.sdc]]
+# SDC lists the files in the order read; by default the lane's SDC, then the macros' clock pins,
+# to which the lane's SDC gives a hold figure alone
+set sdc [measure_env SDC [list [file join $project_dir constraints demod_lane.sdc] \
+                               [file join $project_dir constraints macro_clock_pins.sdc]]]
 set here [pwd]
 cd $project_dir
-read_sdc $sdc
+foreach sdc_file $sdc {
+  read_sdc $sdc_file
+}
 cd $here
 set_propagated_clock [all_clocks]
 

@@ -2,14 +2,16 @@ include = ["signoff/demod_lane_respin.limits.toml", "signoff/demod_lane_respin.s
 design = "build/respin/design.json"
 
 # release 1.8: release 1.7's function with the ID register's minor version 1, synthesised afresh
-# against the grade's SDC and laid out by the whole flow on a die of 3.0 mm2 (make respin-final)
+# against the grade's SDC and laid out by the whole flow on a die of 3.0 mm2 (make respin-final).
+# Both modes read the grade's SDC, then the macros' clock pins, which that SDC gives a hold figure
+# alone: constraints/macro_clock_pins.sdc gives them a setup figure too.
 [[mode]]
 name = "func"
-sdc = ["constraints/demod_lane_85mhz.sdc"]
+sdc = ["constraints/demod_lane_85mhz.sdc", "constraints/macro_clock_pins.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/demod_lane_85mhz.sdc"]
+sdc = ["constraints/demod_lane_85mhz.sdc", "constraints/macro_clock_pins.sdc"]
 
 [files]
 synth = "build/demod_lane_respin/synth/demod_lane.v"

@@ -23,9 +23,11 @@ MACRO_GDS    := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 TECH_LEF     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SC_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-# the layout flow's constraints, and the sign-off's, which the views and measurements read too
-SDC_FILE     := $(CURDIR)/constraints/layout/demod_lane.sdc
-SIGNOFF_SDC  := $(CURDIR)/constraints/demod_lane.sdc
+SDC_FILE     := $(CURDIR)/constraints/demod_lane.sdc
+# the macros' clock pins, to which the design's SDC gives a hold figure alone: the sign-off
+# configurations that list this file and the project's measurements read it after the design's
+MACRO_PIN_SDC := $(CURDIR)/constraints/macro_clock_pins.sdc
+TIMING_SDC   := $(SDC_FILE) $(MACRO_PIN_SDC)
 SYNTH_RTL    ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 # modules that rtl/ lacks come from here, for trial runs only
 SYNTH_LIBRARY_FILES ?=

@@ -3,8 +3,8 @@
 GR_BUILD   := $(CURDIR)/build/85mhz
 GR_TREE    := $(GR_BUILD)/tree
 GR_SYN     := $(GR_BUILD)/synth
-GR_SDC     := $(CURDIR)/constraints/layout/demod_lane_85mhz.sdc
-GR_SIGNOFF_SDC := $(CURDIR)/constraints/demod_lane_85mhz.sdc
+GR_SDC     := $(CURDIR)/constraints/demod_lane_85mhz.sdc
+GR_TIMING_SDC := $(GR_SDC) $(MACRO_PIN_SDC)
 GR_PATCHES := $(sort $(wildcard $(CURDIR)/85mhz/*.patch))
 GR_RESULTS := $(ORFS_WORK)/results/sky130hd/demod_lane/85mhz
 GR_REPORTS := $(ORFS_WORK)/reports/sky130hd/demod_lane/85mhz
