@@ -431,19 +431,27 @@ which no cell of the kit meets, so the flow reads a run-time copy without that l
 constraints hold those pins to the design's 1.0 ns. A run-time copy of the LEF gives each
 macro input an antenna gate area, which the kit's LEF lacks.
 
-The hold margin is set as 0.15 ns of hold uncertainty on the sixteen macro clock pins. A pin's
-uncertainty replaces its clock's at that pin for setup as well as hold, so the same lines give
-those pins a setup uncertainty. Only ``clk_lane`` reaches them in ``func`` and ``scan_clk`` in
-``shift``, but the sign-off judges a pin's figure against every clock of the mode, so they take
-the largest: ``pclk``'s 1.2 ns in ``func``, 0.825 ns more than ``clk_lane``'s (0.847 ns at
-85 MHz), and ``scan_clk``'s 1.5 ns in ``shift``. Every release's layout was synthesised and laid
-out with constraints that gave the pins hold uncertainty alone, so synthesis and repair timed
-the setup checks into the macros with none. Those constraints stay the layout flow's
-(``constraints/layout/``), so that each released layout rebuilds byte for byte, and the
-sign-off, the views and the project's measurements read the corrected ones. On them the worst
-setup into a macro input at ss in ``func`` is 5.993 ns on release 1.4, 4.411 ns on 1.5,
-3.567 ns on 1.6 and 1.7 and 4.379 ns on 1.8, each 1.2 ns less than on the layout constraints,
-and at least 43.893 ns in ``shift`` (``make -j 4 macro-setup-report``, ``runs/release-14.rst``).
+The design's SDC (``constraints/demod_lane.sdc``, and ``constraints/demod_lane_85mhz.sdc`` for
+the 85 MHz releases) sets the hold margin as 0.15 ns of hold uncertainty on the sixteen macro
+clock pins, with no setup figure. A pin's uncertainty replaces its clock's at that pin for setup
+as well as hold, so on that SDC alone the setup checks into the macros carry no uncertainty.
+``constraints/macro_clock_pins.sdc``, read after it, gives each pin both figures. Only
+``clk_lane`` reaches these pins in ``func`` and ``scan_clk`` in ``shift``, but the sign-off
+judges a pin's figure against every clock of the mode, so they take the largest: ``pclk``'s
+1.2 ns in ``func``, 0.825 ns more than ``clk_lane``'s (0.847 ns at 85 MHz), and ``scan_clk``'s
+1.5 ns in ``shift``. The design's SDCs, the flow settings that name them and the sign-off
+configurations of releases 1.5, 1.6 and 1.7 are fixed by the specification, so:
+
+* synthesis, the flow's repairs and the ECOs of every release read the design's SDC alone, and
+  timed the setup checks into the macros with no uncertainty
+* releases 1.4 and 1.8 are signed off on the design's SDC followed by the pins file
+* releases 1.5, 1.6 and 1.7 are signed off on the design's SDC alone (Known issues)
+* the project's measurements read both files on every release
+
+On both files the worst setup into a macro input at ss in ``func`` is 5.993 ns on release 1.4,
+4.411 ns on 1.5, 3.567 ns on 1.6 and 1.7 and 4.379 ns on 1.8, each 1.2 ns less than on the
+design's SDC alone, and in ``shift`` at least 43.893 ns (``make -j 4 macro-setup-report`` on
+``f44183b`` with the released layouts, ``runs/release-15.rst``).
 
 These figures rest on the typical view and are estimates:
 
@@ -476,12 +484,9 @@ Known limitations
   An OQPSK slip loses the rest of its segment.
 * The timing offset is specified for ``abs(tau)`` of 16 samples at most.
 * Only ``func`` and ``shift`` are timed. A capture cycle on ``scan_clk`` is not constrained.
-* Releases 1.0 to 1.8 were synthesised and laid out with no setup uncertainty at the macros'
-  inputs, whose clock pins had hold uncertainty alone (SRAM models). The sign-off constraints
-  now give those pins 1.2 ns in ``func`` and 1.5 ns in ``shift``; timed on them again, releases
-  1.4 to 1.8 keep at least 3.567 ns of setup into a macro input at ss. Release 1.7's first
-  sign-off on them failed on its rtl check alone, which paired the tree's clock gate copies
-  differently on an unchanged netlist, and a second run passed (``runs/release-14.rst``).
+* Releases 1.0 to 1.8 were synthesised and laid out on the design's SDC alone, which gives the
+  macros' clock pins no setup uncertainty (SRAM models). Timed with it, releases 1.4 to 1.8
+  keep at least 3.567 ns of setup into a macro input at ss.
 * On release 1.5 the cells on the port paths (besides the port registers) stand up to 424.7 um
   from their pins, 91 of 215 beyond 150 um (review finding CR-6); the 85 MHz grade holds every
   one within 117.9 um. For ``s_valid`` and ``m_ready`` the rule reaches the gates that read
@@ -516,6 +521,29 @@ Known limitations
   insertion at ss, and 0.053 ns of its 0.6 ns skew. Its global routing ends with 2,579 tracks
   over the adjusted capacity on 1,951 gcell edges, all with free tracks, against 1,039 on the
   compact derivative, and detailed routing ends clean.
+
+Known issues
+------------
+
+Each item below breaks a rule of the kit or a limit of the project although the sign-off
+command passes it, and is given by the name of the sign-off's item.
+
+* ``demod_lane_compact:sdc:uncertainty/func`` and ``demod_lane_compact:sdc:uncertainty/shift``
+  (release 1.5): ``u_coef.u_mem/clk0``, ``u_coef.u_mem/clk1``, ``u_ffi_dl128.u_mem/clk0`` and 13
+  more: its ``set_clock_uncertainty`` has ``-hold`` alone, where both ``-setup`` and ``-hold``
+  are due. The configuration and the SDC it names are fixed by the specification, so this
+  sign-off times the setup checks into the macros with no uncertainty. With
+  ``constraints/macro_clock_pins.sdc`` the worst setup into a macro input at ss is 4.411 ns in
+  ``func`` (5.611 ns as signed off) and 44.181 ns in ``shift``.
+* ``demod_lane_85mhz:sdc:uncertainty/func`` and ``demod_lane_85mhz:sdc:uncertainty/shift``
+  (release 1.6): the same sixteen pins, the same cause. With the pins file the worst setup into
+  a macro input at ss is 3.567 ns in ``func`` (4.767 ns as signed off) and 44.134 ns in
+  ``shift``.
+* ``demod_lane_eco3:sdc:uncertainty/func`` and ``demod_lane_eco3:sdc:uncertainty/shift``
+  (release 1.7): the same sixteen pins, the same cause, and the same figures as release 1.6.
+
+The same items of releases 1.4 and 1.8 (``demod_lane_eco2`` and ``demod_lane_respin``) are
+closed: their sign-off reads the pins file.
 
 Sign-off
 --------
@@ -606,8 +634,8 @@ now caught and mutants 25 and 99 are set aside by the check's own analysis. All 
 on v1.2 change no port by the test plan's analysis. The check replaces such a mutant by an
 equivalence proof, and on this design each proof stops undecided at its CPU limit of 17 to
 20 s, which ``patience = 10`` did not raise. Two new runs on 2026-12-24, the second after the
-release run of v1.4, two on 2026-12-25, one on 2026-12-26 (533 s) and one on 2026-12-27 (984 s, beside a release run
-and CI) gave the same verdicts. The evidence for each survivor is as follows.
+release run of v1.4, two on 2026-12-25, one on 2026-12-26 (533 s) and two on 2026-12-27 (984 s beside a release run
+and CI, 952 s beside a release run) gave the same verdicts. The evidence for each survivor is as follows.
 
 * Mutant 3 is proved equal by the project's own proof (``tb/mutant_proofs``).
 * Mutants 1, 24, 25 and 26 change no port by analysis, and the project's equivalence checker is
@@ -623,6 +651,12 @@ Notes on the other checks:
 * The sign-off's rtl check (RTL against the synthesised netlist) passes with a note. 1,078 of
   its 27,699 compare points, in ``u_carrier``'s accumulators among others, rest on 20,000 random
   cycles rather than a proof.
+* On releases 1.5, 1.6 and 1.7 the sign-off's rtl check fails on some runs of an unchanged
+  netlist and layout. It leaves three to six of the copies that the tree step made of the lane's
+  clock gates without a partner, and then finds two or three SRAM port gate cells and four to
+  eight macro clock pins behind them different from the RTL. It failed on release 1.7 in the
+  release run of ``runs/release-14.rst`` and on all three in that of ``runs/release-15.rst``,
+  and each passed when run again in the same checkout. The cause was not found.
 * The project's equivalence to v1.0 takes as golden v1.0's RTL with v1.1's soft FIFO, whose own
   proofs against v1.0's FIFO and its RTL carry that step (test plan, Equivalence to release
   1.0). Glitches on clocks and resets are not looked for, and the gates' timing is the
@@ -1137,8 +1171,9 @@ ECO 3's slack by path class and by soft output bit beside release 1.6's, and
 ``make -j 4 respin-classes`` and ``make respin-views-compare`` set the respin's slack by path
 class and its timing models beside release 1.7's, as reports, and ``make respin-reset-report``
 reports its lane reset's tree and reset branch. ``make -j 4 macro-setup-report`` reports the worst
-setup into a macro input at ss on the five signed-off layouts, in both modes on the sign-off
-constraints and in ``func`` on the layout flow's (SRAM models). ``make measure-bad``,
+setup into a macro input at ss on the five signed-off layouts, in both modes on the design's SDC
+followed by ``constraints/macro_clock_pins.sdc`` and in ``func`` on the design's SDC alone
+(SRAM models). ``make measure-bad``,
 ``make measure-eco1-bad``, ``make measure-compact-bad``, ``make measure-85mhz-bad`` and
 ``make measure-respin-bad`` run each
 measurement on its planted bad input.

@@ -28,15 +28,16 @@ where they differ. v1.8's figures come from its release run (`make signoff JOBS=
 checkout of `0f13f97`, [runs/release-12.rst](runs/release-12.rst)), which also signed off v1.4,
 v1.5, v1.6 and v1.7 again with their final layouts rebuilt byte for byte, and a repeat of it on
 `487ad72` gave the same layouts and figures ([runs/release-13.rst](runs/release-13.rst)), and so did the run
-on `f2f219e` with the corrected sign-off constraints ([runs/release-14.rst](runs/release-14.rst)), which
-signed v1.4, v1.5, v1.6 and v1.8 off again, and v1.7 on a second run of its sign-off; v1.7's column is from
+on `f44183b` ([runs/release-15.rst](runs/release-15.rst)), which signed v1.4 and v1.8 off again, and v1.5 to
+v1.7 on a second run of their sign-off; v1.7's column is from
 its own release run (`e07e02d`, [runs/release-10.rst](runs/release-10.rst)), v1.5's from
 `46dd7d1` ([runs/release-08.rst](runs/release-08.rst)) and v1.4's from `abcee7d`
 ([runs/release-07.rst](runs/release-07.rst)). Timing is at each corner's own extraction, and
-figures that rest on the SRAMs' typical-only models are estimates. The sign-off constraints give the
-macros' clock pins a setup uncertainty, 1.2 ns in `func` and 1.5 ns in `shift`, which the layout
-flow's constraints, with which every release was built, lack (integration notes, SRAM models).
-The limits are v1.4's and
+figures that rest on the SRAMs' typical-only models are estimates. v1.4's and v1.8's sign-off
+read `constraints/macro_clock_pins.sdc` after the design's SDC, which gives the macros' clock
+pins a setup uncertainty (1.2 ns in `func`, 1.5 ns in `shift`) beside their hold figure. v1.5 to
+v1.7 are signed off on the design's SDC alone, whose macro clock pins have hold uncertainty
+alone, a known issue (integration notes, SRAM models and Known issues). The limits are v1.4's and
 v1.5's; v1.6 to v1.8 have v1.5's with `clk_lane` at 11.764 ns, every port path cell within 150 um
 of its pin and a power goal of 147.6 mW, v1.7 also no cell added, removed, resized or moved with
 via3 to met5 held, and v1.8 a die of at most 3,000,000 um2. Every target is met but the cell
@@ -51,6 +52,7 @@ v1.8 mends.
 | pin file | v1.5: release 1.4's | written at the floorplan | equal byte for byte (`make compact-pins`) | equal byte for byte (`make eco3-pins`) | equal byte for byte (`make respin-pins`) |
 | port registers within 150 um of their pins (FR-5) | v1.5: all 66 | up to 903.4 um (`s_data[31]`) | at most 52.5 um (`s_data[17]`) | at most 96.0 um (59.4 um); every port path cell within 149.8 um (117.9 um) | at most 49.7 um (`s_data[28]`); every port path cell within 127.5 um |
 | setup, func, ss / tt / ff (12.5, 11.111, 40 ns, 3% uncertainty, OCV) | no negative slack | +0.295 / +2.281 / +3.071 ns | +0.455 / +2.418 / +3.185 ns | +0.255 / +2.174 / +3.028 ns (+0.431 / +2.345 / +3.155) at 11.764 ns | +0.269 / +2.270 / +3.088 ns at 11.764 ns |
+| setup uncertainty at the macros' clock pins, sign-off SDC | `-setup` and `-hold` on each | both (pins file); worst setup into a macro at ss 5.993 ns | `-hold` alone, a known issue; with the pins file 4.411 ns | `-hold` alone, a known issue; with the pins file 3.567 ns (3.567) | both (pins file); 4.379 ns |
 | setup, shift at ss (`scan_clk` 50 ns) | no negative slack | +17.819 ns | +18.027 ns | +17.824 ns | +18.045 ns |
 | hold, both modes, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | +0.482 (func), +0.563 (shift) / +0.243 / +0.128 ns | +0.544 (func), +0.522 (shift) / +0.235 / +0.118 ns (shift at ss +0.511) | +0.549 / +0.237 / +0.120 ns |
 | hold at tt, project script | at least 0 | +0.249 ns | +0.243 ns | +0.235 ns | +0.237 ns |
@@ -90,14 +92,10 @@ v1.8 mends.
 | v1.7 | `e07e02d` | ECO 3 on v1.6's routed database: the soft beat's symbol fields swapped at `m_data` (bits [14:0] symbol 2k+1, [29:15] symbol 2k) by reconnecting the last cells of the 30 port paths and routing those 30 nets again on met1 to met3, every other net held; no cell added, removed, resized or moved, via3 to met5 and li1 unchanged | ECO 3: `SIGNOFF PASS`, 30 checks (frozen 10 of 10); all 17 of its measurement checks pass; soft output +0.255 ns at ss. The grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their five final DEFs rebuilt to v1.4's to v1.6's | [runs/release-10.rst](runs/release-10.rst): `make signoff JOBS=8` on a clean checkout (87 min); [integration notes](doc/integration.rst), ECO 3 |
 | v1.8 | `0f13f97` | the respin: v1.7's RTL with the ID register's minor version 1 (0x534E_0101) and the lane reset asserted at a `clk_lane` edge, synthesised afresh against the grade's SDC and laid out by the whole flow on a 1,585.62 x 1,890.40 um die (2,997,456 um2) with release 1.4's pin file; the lane tree's overloaded express inverter split, the routed tree trimmed again, the port path cells given the drive for their wires, the registers behind `u_coef` on a reset branch of their own, one SRAM input's buffer moved beside its pin for the antenna rule. First laid out at `7e74e34` ([runs/release-11.rst](runs/release-11.rst)) with v1.7's lane reset | respin: `SIGNOFF PASS`, 29 checks; all 20 of its measurement checks pass (the reset's assertion at `u_coef` among them); 141.46 mW. ECO 3, the grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their six final DEFs rebuilt to v1.4's to v1.7's | [runs/release-12.rst](runs/release-12.rst): `make signoff JOBS=8` on a clean checkout (141 min, beside a CI run); repeated on `487ad72` with the same layouts and figures, [runs/release-13.rst](runs/release-13.rst); [integration notes](doc/integration.rst), Respin at 85 MHz |
 
-On 2026-12-27 the sign-off constraints were corrected: the macros' clock pins had hold
-uncertainty alone, which left every setup check into a macro without uncertainty. In the release
-run on `f2f219e` ([runs/release-14.rst](runs/release-14.rst)) the seven layouts rebuilt byte for
-byte, every figure above stayed as it was, and v1.4, v1.5, v1.6 and v1.8 got `SIGNOFF PASS` on the
-corrected constraints. v1.7's (ECO 3's) sign-off failed there on the rtl check alone, which
-paired the tree's copies of three clock gates differently from its passing runs on the same
-netlist (8 macro clock pins and 3 gate cells unmatched; the check reads no constraints); run
-again in the same checkout, it got `SIGNOFF PASS` (30 checks).
+The release run on `f44183b` ([runs/release-15.rst](runs/release-15.rst)) rebuilt the seven
+layouts byte for byte and signed v1.4 and v1.8 off again with the macros' clock pins file. The
+sign-offs of v1.5, v1.6 and v1.7, on their configurations as the specification fixes them,
+failed there on the rtl check alone; run again in the same checkout, each got `SIGNOFF PASS`.
 
 v1.2 and v1.3 are not signed off, because at each corner's own extraction their lane tree misses
 3.5 ns in `shift` at ss (3.507 and 3.535 ns). v1.0 and v1.1 stay buildable from their commits. Each release's
@@ -118,12 +116,16 @@ integration notes (Releases, Compact derivative).
   limit (integration notes, Clocks and Known limitations).
 - v1.5's port path cells stand up to 424.7 um from their pins (CR-6, closed on v1.6 only), and
   on v1.6 the logic behind `s_valid` and `m_ready` is not bounded (GR-4).
-- Every release was synthesised and laid out with no setup uncertainty at the macros' inputs.
-  Timed with it, v1.4 to v1.8 keep at least 3.567 ns of setup into a macro at ss (integration
-  notes, SRAM models and Known limitations).
-- v1.7's first sign-off on the corrected constraints failed on its rtl check alone (unmatched
-  clock gate copies on an unchanged netlist, cause not found) and a second run passed
-  ([runs/release-14.rst](runs/release-14.rst)).
+- v1.5, v1.6 and v1.7 are signed off on the design's SDC alone, which gives the macros' clock
+  pins hold uncertainty alone, and their configurations are fixed by the specification: a known
+  issue (integration notes, Known issues). Every release was synthesised and laid out on that
+  SDC; timed with the pins file, v1.4 to v1.8 keep at least 3.567 ns of setup into a macro at ss.
+- On v1.5, v1.6 and v1.7 the sign-off's rtl check fails on some runs of an unchanged netlist: it
+  leaves some of the copies that the tree step made of the lane's clock gates without a partner,
+  so the gates behind them and their macro clock pins differ. It failed on v1.7 in one release
+  run and on all three in the next, and each passed when run again in the same checkout; the
+  cause was not found ([runs/release-14.rst](runs/release-14.rst),
+  [runs/release-15.rst](runs/release-15.rst)).
 - The cell count, v1.4's port registers up to 903.4 um from their pins, and a block held by
   backpressure beyond 1,100 cycles are known limitations (integration notes).
 - On v1.5 and v1.6 a lower die (CR-5) and keeping each soft FIFO word's flops together (CR-3)
@@ -154,7 +156,7 @@ are needed too (`.ci/run` installs the Debian packages it uses). Every result go
 |---|---|---|
 | `make test` | CI on every landing: the model's tests, the unit benches, the project's mutant runs, the sign-off's lock, design, bench, coverage and mutant checks, and for the base, the compact derivative, the 85 MHz grade and the respin the flow through global placement with the floorplan check, early sign-off and equivalence, the grade's and the respin's own benches at their period, the respin's unit benches and its reset bench on v1.7's lane reset, which must fail, and ECO 3's bench and the equivalence of its patched RTL's synthesis; ends `SIGNOFF PARTIAL` with the base's mutants open | about 15 min on a clean clone, in eight lanes (861 s at 74fb11e) |
 | `make signoff` | the base, ECOs 1 and 2, the compact derivative, the 85 MHz grade, ECO 3 and the respin from a clean checkout to GDS, each corner's extraction, the views and pictures, the sign-off of ECO 2, the compact derivative, the grade, ECO 3 and the respin (three at a time), and the project's measurements beside them; ends `SIGNOFF PASS` for all five | 141 min (v1.8's release run, beside a CI run; 105 min alone at `7e74e34`) |
-| `make -j 4 eco3-compare`, `make -j 4 respin-classes`, `make respin-views-compare`, `make respin-reset-report`, `make -j 4 macro-setup-report` | ECO 3 against v1.6: slack by path class and by soft output bit, every other class within 0.02 ns; the respin's slack by path class and its timing models beside v1.7's, and its lane reset tree and reset branch; the worst setup into a macro input on v1.4 to v1.8 on the sign-off and the layout constraints; as reports | a few minutes each |
+| `make -j 4 eco3-compare`, `make -j 4 respin-classes`, `make respin-views-compare`, `make respin-reset-report`, `make -j 4 macro-setup-report` | ECO 3 against v1.6: slack by path class and by soft output bit, every other class within 0.02 ns; the respin's slack by path class and its timing models beside v1.7's, and its lane reset tree and reset branch; the worst setup into a macro input on v1.4 to v1.8 with and without `constraints/macro_clock_pins.sdc`; as reports | a few minutes each |
 | `make -f tb/equiv_v10/Makefile`, and the same for `tb/equiv_eco1` and `tb/mutant_proofs` | the project's proofs, outside `make test` (every part of each command is listed in the integration notes, Builds and checks) | a few minutes, two minutes, up to 20 min a mutant |
 
 ## Documents
