@@ -1,5 +1,5 @@
 # The macros' clock pins, read after the design's constraints (demod_lane.sdc at 80 MHz,
-# demod_lane_85mhz.sdc at 85 MHz) by the sign-off configurations that list it and by the
+# demod_lane_85mhz.sdc at 85 MHz) by every sign-off configuration, the hand-off SDC views and the
 # project's measurements.
 #
 # The design's constraints give these pins 0.15 ns of hold uncertainty (the macros have typical

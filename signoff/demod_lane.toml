@@ -1,4 +1,4 @@
-include = ["signoff/demod_lane.limits.toml", "signoff/demod_lane.modes.toml"]
+include = ["signoff/demod_lane.limits.toml", "signoff/demod_lane.common.toml"]
 design = "design.json"
 
 # release 1.2, the routed database that the ECO of release 1.3 starts from

@@ -3,13 +3,16 @@ design = "build/85mhz/design.json"
 
 # release 1.6: the 85 MHz grade of the compact derivative, ECO 1's RTL synthesised against the
 # grade's SDC and laid out by the whole flow on the derivative's outline (make 85mhz-final)
+
+# both modes on the grade's SDC, then the macros' clock pins, to which that SDC gives a hold
+# figure alone
 [[mode]]
 name = "func"
-sdc = ["constraints/demod_lane_85mhz.sdc"]
+sdc = ["constraints/demod_lane_85mhz.sdc", "constraints/macro_clock_pins.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/demod_lane_85mhz.sdc"]
+sdc = ["constraints/demod_lane_85mhz.sdc", "constraints/macro_clock_pins.sdc"]
 
 [files]
 synth = "build/demod_lane_85mhz/synth/demod_lane.v"

@@ -1,4 +1,4 @@
-include = ["signoff/demod_lane.limits.toml", "signoff/demod_lane.modes.toml"]
+include = ["signoff/demod_lane.limits.toml", "signoff/demod_lane.common.toml"]
 design = "build/eco1/design.json"
 
 # release 1.4: the lane tree's insertion in shift, as a layout ECO on the routed database of

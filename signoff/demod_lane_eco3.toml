@@ -4,13 +4,16 @@ design = "build/eco3/design.json"
 # release 1.7: ECO 3 on the routed database of the 85 MHz grade (make eco3-final). The two symbol
 # fields of the soft beat trade places between the output register and the m_data pins, as a
 # change of the metal layers alone.
+
+# both modes on the grade's SDC, then the macros' clock pins, to which that SDC gives a hold
+# figure alone
 [[mode]]
 name = "func"
-sdc = ["constraints/demod_lane_85mhz.sdc"]
+sdc = ["constraints/demod_lane_85mhz.sdc", "constraints/macro_clock_pins.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/demod_lane_85mhz.sdc"]
+sdc = ["constraints/demod_lane_85mhz.sdc", "constraints/macro_clock_pins.sdc"]
 
 [files]
 synth = "build/demod_lane_eco3/synth/demod_lane.v"
