@@ -2,6 +2,8 @@
 """Checks the hand-off views against the layout they were written from.
 
     scripts/check_views.py VIEWS_DIR DEF
+    scripts/check_views.py --signoff-sdc CONFIG MODE   the SDC files that a sign-off configuration
+                                                       reads in MODE, in order, one a line
 
 LEF: the macro size equals the DEF's die; every port of the pin file is a LEF pin on the
 layer the file gives, with its shape's centre within 0.005 um of the file's position, and the
@@ -12,8 +14,8 @@ for a sample of each interface's ports (first, middle and last of every group) a
 hold arc on an input, a clock-to-output arc on an output.
 Liberty against flat timing: at each sampled port, the model's setup and hold constraint or
 clock-to-output at the port's slew (or the 20 fF load) equals the flat path of the routed layout
-within TOLERANCE_NS. SDC: every constraint of the sign-off SDC read in the mode equals the one of
-the written view. Both read the sessions' output in VIEWS_DIR/check (make check-views).
+within TOLERANCE_NS. SDC: every constraint of the sign-off's SDC files for the mode, read in the
+order that the release's sign-off configuration lists them, equals the one of the written view. Both read the sessions' output in VIEWS_DIR/check (make check-views).
 Prints one line a check and ends with check_views: PASS, FAIL (exit 1) or ERROR (exit 2).
 """
 import bisect
@@ -21,6 +23,7 @@ import csv
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 TOLERANCE_UM = 0.005
@@ -478,13 +481,50 @@ def check_constraints(views, failures):
                   f"constraints equal ({figures})")
 
 
+def signoff_sdc(config, mode, root=Path.cwd()):
+    """The mode's SDC list of a sign-off configuration, with those of the files it includes; a
+    configuration or an included file that can't be read, a mode defined twice or none, or a
+    listed file that does not exist is an error."""
+    found = []
+
+    def read(name, seen):
+        path = root / name
+        if name in seen:
+            error(f"{config}: {name} includes itself")
+        try:
+            data = tomllib.loads(path.read_text())
+        except (OSError, tomllib.TOMLDecodeError) as failure:
+            error(f"{config}: can't read {name}: {failure}")
+        for included in data.get("include", []):
+            read(included, seen | {name})
+        for entry in data.get("mode", []):
+            if entry.get("name") == mode:
+                found.append((name, entry.get("sdc")))
+
+    read(config, set())
+    if len(found) != 1:
+        error(f"{config}: mode {mode} is defined {len(found)} times ({', '.join(n for n, _ in found)})")
+    name, files = found[0]
+    if not isinstance(files, list) or not files or not all(isinstance(f, str) for f in files):
+        error(f"{name}: mode {mode} has no list of SDC files")
+    paths = [root / f for f in files]
+    for path in paths:
+        if not path.is_file():
+            error(f"{name}: mode {mode} lists {path}, which does not exist")
+    return paths
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--signoff-sdc":
+        print("\n".join(str(path) for path in signoff_sdc(sys.argv[2], sys.argv[3])))
+        return
     if len(sys.argv) == 4 and sys.argv[1] == "--sample":
         print(" ".join(sample(read_pins(Path(sys.argv[3]) / "demod_lane.pins.csv"), sys.argv[2],
                               port_directions(Path(sys.argv[3]) / "demod_lane.lef"))))
         return
     if len(sys.argv) != 3:
-        error("usage: check_views.py VIEWS_DIR DEF, or check_views.py --sample MODE VIEWS_DIR")
+        error("usage: check_views.py VIEWS_DIR DEF, check_views.py --sample MODE VIEWS_DIR or "
+              "check_views.py --signoff-sdc CONFIG MODE")
     views, def_path = sys.argv[1:]
     pins_path = Path(views) / "demod_lane.pins.csv"
     lef_path = Path(views) / "demod_lane.lef"

@@ -95,7 +95,13 @@ foreach command $traced {
     uplevel 1 [list ::traced_COMMAND {*}$args]
   }]
 }
-read_sdc $::env(CHECK_SDC)
+# CHECK_SDC lists the files to read, in order
+if {![llength $::env(CHECK_SDC)]} {
+  error "CHECK_SDC names no file"
+}
+foreach file $::env(CHECK_SDC) {
+  read_sdc $file
+}
 
 set handle [open $out w]
 puts $handle [join $trace "\n"]
