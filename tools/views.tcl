@@ -114,7 +114,17 @@ if {$step eq "abstract"} {
   exit
 }
 
-# timing steps: the corner's parasitics and the sign-off constraints of the mode
+# timing steps: the corner's parasitics and the sign-off constraints of the mode, the files of
+# VIEW_SDC in order (the design's SDC, then the macros' clock pins)
+proc read_view_sdc {} {
+  if {![llength $::env(VIEW_SDC)]} {
+    error "VIEW_SDC names no file"
+  }
+  foreach file $::env(VIEW_SDC) {
+    read_sdc $file
+  }
+}
+
 read_spef $out/demod_lane.$rc.spef
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
@@ -122,14 +132,14 @@ set ::clock_tree_built 1
 if {$step eq "lib"} {
   # without the clock pins' driver, which the model would count into every arc
   set ::env(VIEW_NO_CLOCK_DRIVER) 1
-  read_sdc $::env(SDC_FILE)
+  read_view_sdc
   write_timing_model -library_name demod_lane_${mode}_${corner} $out/demod_lane.$mode.$corner.lib
   replace_header $out/demod_lane.$mode.$corner.lib "/* $header */"
   exit
 }
 
 if {$step eq "sdc"} {
-  read_sdc $::env(SDC_FILE)
+  read_view_sdc
   write_sdc $out/demod_lane.$mode.$corner.sdc
   replace_header $out/demod_lane.$mode.$corner.sdc "# $header"
   exit

@@ -19,7 +19,9 @@ set ::clock_tree_built 1
 if {$step eq "flat"} {
   # the model's own setting: no driver on the clock pins
   set ::env(VIEW_NO_CLOCK_DRIVER) 1
-  read_sdc $::env(SDC_FILE)
+  foreach file $::env(VIEW_SDC) {
+    read_sdc $file
+  }
 
   # report_checks, because find_timing_paths -from a port did not return in this tool
   set reports {}
