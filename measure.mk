@@ -178,10 +178,9 @@ respin-views-compare:
 	done; exit $$status
 
 # setup at the macros' inputs on each signed-off layout at ss, for the record, with no verdict: in
-# both modes on the design's SDC followed by constraints/macro_clock_pins.sdc ("pins"), and in
-# func on the design's SDC alone ("design"), whose macro clock pins carry no setup uncertainty
-# (make -j 4 macro-setup-report). ECO 2 and the respin are signed off on the first, the compact
-# derivative, the grade and ECO 3 on the second.
+# both modes on the design's SDC followed by constraints/macro_clock_pins.sdc ("pins"), which every
+# sign-off reads, and in func on the design's SDC alone ("design"), which synthesis and the flow
+# read and whose macro clock pins carry no setup uncertainty (make -j 4 macro-setup-report)
 MACRO_SETUP := $(CURDIR)/build/measure_macro_setup
 MACRO_SETUP_LAYOUTS := eco2 compact 85mhz eco3 respin
 MACRO_SETUP_RUNS := func.pins shift.pins func.design

@@ -42,8 +42,9 @@ Hand-off
      - ``make views``
      - built, not in the repository
    * - SDC
-     - ``constraints/demod_lane.sdc`` resolved on the layout for each mode at each corner,
-       because the port budgets count from a register chosen at that corner's mean clock arrival
+     - ``constraints/demod_lane.sdc`` followed by ``constraints/macro_clock_pins.sdc``, as the
+       sign-off reads them, resolved on the layout for each mode at each corner, because the
+       port budgets count from a register chosen at that corner's mean clock arrival
      - ``make views``
      - built, not in the repository
    * - Pin file
@@ -112,10 +113,10 @@ of each interface and at one input and one output of each. Inputs are compared b
 and hold constraints at the port's slew from the ``buf_4`` driver, and outputs by their
 clock-to-output delay at the 20 fF load, with the constraints' 5% derate applied to the model's
 delay arcs as the chip applies it. The tolerance is 20 ps, under half the 50 ps hold uncertainty
-of every port budget. Each resolved SDC is compared with the sign-off constraints read in its
-mode on the same layout, constraint by constraint (clocks, uncertainty, case analysis, port
-delays with their reference clock and pin, exceptions, derates, transition limit, loads and
-driving cells). On ECO 2's layout of release 1.4 (``make check-views`` on the working build of
+of every port budget. Each resolved SDC is compared, constraint by constraint (clocks,
+uncertainty, case analysis, port delays with their reference clock and pin, exceptions, derates,
+transition limit, loads and driving cells), with the SDC files that the release's sign-off
+configuration lists for the mode, read in its order on the same layout. On ECO 2's layout of release 1.4 (``make check-views`` on the working build of
 9ac4488, whose final layout is the release run's) every SDC matches, and the largest differences
 between model and flat timing are these:
 
@@ -439,14 +440,18 @@ as well as hold, so on that SDC alone the setup checks into the macros carry no 
 ``clk_lane`` reaches these pins in ``func`` and ``scan_clk`` in ``shift``, but the sign-off
 judges a pin's figure against every clock of the mode, so they take the largest: ``pclk``'s
 1.2 ns in ``func``, 0.825 ns more than ``clk_lane``'s (0.847 ns at 85 MHz), and ``scan_clk``'s
-1.5 ns in ``shift``. The design's SDCs, the flow settings that name them and the sign-off
-configurations of releases 1.5, 1.6 and 1.7 are fixed by the specification, so:
+1.5 ns in ``shift``.
 
-* synthesis, the flow's repairs and the ECOs of every release read the design's SDC alone, and
-  timed the setup checks into the macros with no uncertainty
-* releases 1.4 and 1.8 are signed off on the design's SDC followed by the pins file
-* releases 1.5, 1.6 and 1.7 are signed off on the design's SDC alone (Known issues)
-* the project's measurements read both files on every release
+* Every release's sign-off configuration reads the design's SDC followed by the pins file in
+  both modes.
+* Each release's hand-off SDC views and timing models are written from the same two files, and
+  ``make check-views`` (and its kin) compares each written SDC with the files that the
+  release's sign-off configuration lists. The timing models are the same with or without the
+  pins file, since no port path starts or ends at a macro clock pin.
+* The project's measurements read both files.
+* Synthesis, the flow's repairs and the ECOs of every release read the design's SDC alone (the
+  design's SDCs and the flow settings that name them are fixed by the specification), so every
+  layout was repaired with no setup uncertainty at the macro inputs (Known limitations).
 
 On both files the worst setup into a macro input at ss in ``func`` is 5.993 ns on release 1.4,
 4.411 ns on 1.5, 3.567 ns on 1.6 and 1.7 and 4.379 ns on 1.8, each 1.2 ns less than on the
@@ -485,8 +490,9 @@ Known limitations
 * The timing offset is specified for ``abs(tau)`` of 16 samples at most.
 * Only ``func`` and ``shift`` are timed. A capture cycle on ``scan_clk`` is not constrained.
 * Releases 1.0 to 1.8 were synthesised and laid out on the design's SDC alone, which gives the
-  macros' clock pins no setup uncertainty (SRAM models). Timed with it, releases 1.4 to 1.8
-  keep at least 3.567 ns of setup into a macro input at ss.
+  macros' clock pins no setup uncertainty (SRAM models), so the flow's repairs saw 1.2 ns more
+  setup slack into the macros than the sign-off times. Signed off with the pins file, releases
+  1.4 to 1.8 keep at least 3.567 ns of setup into a macro input at ss.
 * On release 1.5 the cells on the port paths (besides the port registers) stand up to 424.7 um
   from their pins, 91 of 215 beyond 150 um (review finding CR-6); the 85 MHz grade holds every
   one within 117.9 um. For ``s_valid`` and ``m_ready`` the rule reaches the gates that read
@@ -521,29 +527,6 @@ Known limitations
   insertion at ss, and 0.053 ns of its 0.6 ns skew. Its global routing ends with 2,579 tracks
   over the adjusted capacity on 1,951 gcell edges, all with free tracks, against 1,039 on the
   compact derivative, and detailed routing ends clean.
-
-Known issues
-------------
-
-Each item below breaks a rule of the kit or a limit of the project although the sign-off
-command passes it, and is given by the name of the sign-off's item.
-
-* ``demod_lane_compact:sdc:uncertainty/func`` and ``demod_lane_compact:sdc:uncertainty/shift``
-  (release 1.5): ``u_coef.u_mem/clk0``, ``u_coef.u_mem/clk1``, ``u_ffi_dl128.u_mem/clk0`` and 13
-  more: its ``set_clock_uncertainty`` has ``-hold`` alone, where both ``-setup`` and ``-hold``
-  are due. The configuration and the SDC it names are fixed by the specification, so this
-  sign-off times the setup checks into the macros with no uncertainty. With
-  ``constraints/macro_clock_pins.sdc`` the worst setup into a macro input at ss is 4.411 ns in
-  ``func`` (5.611 ns as signed off) and 44.181 ns in ``shift``.
-* ``demod_lane_85mhz:sdc:uncertainty/func`` and ``demod_lane_85mhz:sdc:uncertainty/shift``
-  (release 1.6): the same sixteen pins, the same cause. With the pins file the worst setup into
-  a macro input at ss is 3.567 ns in ``func`` (4.767 ns as signed off) and 44.134 ns in
-  ``shift``.
-* ``demod_lane_eco3:sdc:uncertainty/func`` and ``demod_lane_eco3:sdc:uncertainty/shift``
-  (release 1.7): the same sixteen pins, the same cause, and the same figures as release 1.6.
-
-The same items of releases 1.4 and 1.8 (``demod_lane_eco2`` and ``demod_lane_respin``) are
-closed: their sign-off reads the pins file.
 
 Sign-off
 --------
@@ -899,7 +882,7 @@ must balance ``clk_lane`` against the compact models' insertion, which is about 
 than release 1.4's at ss.
 
 ``make check-views-compact`` passes in the release run. Every resolved SDC equals the sign-off
-constraints in its mode (942 constraints in ``func``, 960 in ``shift``), the LEF matches the die
+constraints in its mode (958 constraints in ``func``, 976 in ``shift``), the LEF matches the die
 and the pin file, and every sampled arc of the models agrees with flat timing within 20 ps. The
 largest difference is 19.9 ps, in the clock-to-output delay of ``prdata[0]`` in ``shift`` at ss.
 
@@ -1172,8 +1155,10 @@ ECO 3's slack by path class and by soft output bit beside release 1.6's, and
 class and its timing models beside release 1.7's, as reports, and ``make respin-reset-report``
 reports its lane reset's tree and reset branch. ``make -j 4 macro-setup-report`` reports the worst
 setup into a macro input at ss on the five signed-off layouts, in both modes on the design's SDC
-followed by ``constraints/macro_clock_pins.sdc`` and in ``func`` on the design's SDC alone
-(SRAM models). ``make measure-bad``,
+followed by ``constraints/macro_clock_pins.sdc``, as every sign-off reads them, and in ``func``
+on the design's SDC alone, as synthesis and the flow read it (SRAM models). Each views check
+compares the written SDC views with the files that the release's sign-off configuration lists
+for the mode. ``make measure-bad``,
 ``make measure-eco1-bad``, ``make measure-compact-bad``, ``make measure-85mhz-bad`` and
 ``make measure-respin-bad`` run each
 measurement on its planted bad input.

@@ -24,8 +24,9 @@ TECH_LEF     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SC_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 SDC_FILE     := $(CURDIR)/constraints/demod_lane.sdc
-# the macros' clock pins, to which the design's SDC gives a hold figure alone: the sign-off
-# configurations that list this file and the project's measurements read it after the design's
+# the macros' clock pins, to which the design's SDC gives a hold figure alone: every sign-off
+# configuration, the hand-off views and the project's measurements read it after the design's SDC;
+# synthesis, the flow and the ECOs read the design's SDC alone
 MACRO_PIN_SDC := $(CURDIR)/constraints/macro_clock_pins.sdc
 TIMING_SDC   := $(SDC_FILE) $(MACRO_PIN_SDC)
 SYNTH_RTL    ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))

@@ -33,11 +33,11 @@ v1.7 on a second run of their sign-off; v1.7's column is from
 its own release run (`e07e02d`, [runs/release-10.rst](runs/release-10.rst)), v1.5's from
 `46dd7d1` ([runs/release-08.rst](runs/release-08.rst)) and v1.4's from `abcee7d`
 ([runs/release-07.rst](runs/release-07.rst)). Timing is at each corner's own extraction, and
-figures that rest on the SRAMs' typical-only models are estimates. v1.4's and v1.8's sign-off
-read `constraints/macro_clock_pins.sdc` after the design's SDC, which gives the macros' clock
-pins a setup uncertainty (1.2 ns in `func`, 1.5 ns in `shift`) beside their hold figure. v1.5 to
-v1.7 are signed off on the design's SDC alone, whose macro clock pins have hold uncertainty
-alone, a known issue (integration notes, SRAM models and Known issues). The limits are v1.4's and
+figures that rest on the SRAMs' typical-only models are estimates. Every release's sign-off, and
+its hand-off SDC views and timing models, read `constraints/macro_clock_pins.sdc` after the
+design's SDC, which gives the macros' clock pins a setup uncertainty (1.2 ns in `func`, 1.5 ns
+in `shift`) beside their hold figure; synthesis and the layout flow read the design's SDC alone
+(integration notes, SRAM models). The limits are v1.4's and
 v1.5's; v1.6 to v1.8 have v1.5's with `clk_lane` at 11.764 ns, every port path cell within 150 um
 of its pin and a power goal of 147.6 mW, v1.7 also no cell added, removed, resized or moved with
 via3 to met5 held, and v1.8 a die of at most 3,000,000 um2. Every target is met but the cell
@@ -52,7 +52,7 @@ v1.8 mends.
 | pin file | v1.5: release 1.4's | written at the floorplan | equal byte for byte (`make compact-pins`) | equal byte for byte (`make eco3-pins`) | equal byte for byte (`make respin-pins`) |
 | port registers within 150 um of their pins (FR-5) | v1.5: all 66 | up to 903.4 um (`s_data[31]`) | at most 52.5 um (`s_data[17]`) | at most 96.0 um (59.4 um); every port path cell within 149.8 um (117.9 um) | at most 49.7 um (`s_data[28]`); every port path cell within 127.5 um |
 | setup, func, ss / tt / ff (12.5, 11.111, 40 ns, 3% uncertainty, OCV) | no negative slack | +0.295 / +2.281 / +3.071 ns | +0.455 / +2.418 / +3.185 ns | +0.255 / +2.174 / +3.028 ns (+0.431 / +2.345 / +3.155) at 11.764 ns | +0.269 / +2.270 / +3.088 ns at 11.764 ns |
-| setup uncertainty at the macros' clock pins, sign-off SDC | `-setup` and `-hold` on each | both (pins file); worst setup into a macro at ss 5.993 ns | `-hold` alone, a known issue; with the pins file 4.411 ns | `-hold` alone, a known issue; with the pins file 3.567 ns (3.567) | both (pins file); 4.379 ns |
+| setup uncertainty at the macros' clock pins, sign-off and hand-off SDC | `-setup` and `-hold` on each | both (pins file); worst setup into a macro at ss 5.993 ns | both (pins file); 4.411 ns | both (pins file); 3.567 ns (3.567) | both (pins file); 4.379 ns |
 | setup, shift at ss (`scan_clk` 50 ns) | no negative slack | +17.819 ns | +18.027 ns | +17.824 ns | +18.045 ns |
 | hold, both modes, ss / tt / ff | no negative slack | +0.562 / +0.249 / +0.128 ns | +0.482 (func), +0.563 (shift) / +0.243 / +0.128 ns | +0.544 (func), +0.522 (shift) / +0.235 / +0.118 ns (shift at ss +0.511) | +0.549 / +0.237 / +0.120 ns |
 | hold at tt, project script | at least 0 | +0.249 ns | +0.243 ns | +0.235 ns | +0.237 ns |
@@ -116,10 +116,10 @@ integration notes (Releases, Compact derivative).
   limit (integration notes, Clocks and Known limitations).
 - v1.5's port path cells stand up to 424.7 um from their pins (CR-6, closed on v1.6 only), and
   on v1.6 the logic behind `s_valid` and `m_ready` is not bounded (GR-4).
-- v1.5, v1.6 and v1.7 are signed off on the design's SDC alone, which gives the macros' clock
-  pins hold uncertainty alone, and their configurations are fixed by the specification: a known
-  issue (integration notes, Known issues). Every release was synthesised and laid out on that
-  SDC; timed with the pins file, v1.4 to v1.8 keep at least 3.567 ns of setup into a macro at ss.
+- Every release was synthesised and laid out on the design's SDC alone, whose macro clock pins
+  have a hold figure alone, so the flow's repairs saw no setup uncertainty at the macro inputs;
+  signed off with the pins file, v1.4 to v1.8 keep at least 3.567 ns of setup into a macro at ss
+  (integration notes, Known limitations).
 - On v1.5, v1.6 and v1.7 the sign-off's rtl check fails on some runs of an unchanged netlist: it
   leaves some of the copies that the tree step made of the lane's clock gates without a partner,
   so the gates behind them and their macro clock pins differ. It failed on v1.7 in one release
