@@ -116,9 +116,10 @@ delay arcs as the chip applies it. The tolerance is 20 ps, under half the 50 ps 
 of every port budget. Each resolved SDC is compared, constraint by constraint (clocks,
 uncertainty, case analysis, port delays with their reference clock and pin, exceptions, derates,
 transition limit, loads and driving cells), with the SDC files that the release's sign-off
-configuration lists for the mode, read in its order on the same layout. On ECO 2's layout of release 1.4 (``make check-views`` on the working build of
-9ac4488, whose final layout is the release run's) every SDC matches, and the largest differences
-between model and flat timing are these:
+configuration lists for the mode, read in its order on the same layout. On ECO 2's layout of
+release 1.4 (``make check-views`` on the working build of 87c945c, whose final layout is the
+release run's) every SDC matches (958 constraints in ``func`` and 976 in ``shift`` at each
+corner), and the largest differences between model and flat timing are these, as on 9ac4488:
 
 .. list-table:: Largest difference between the timing model and flat timing, ps
    :header-rows: 1
