@@ -618,8 +618,9 @@ now caught and mutants 25 and 99 are set aside by the check's own analysis. All 
 on v1.2 change no port by the test plan's analysis. The check replaces such a mutant by an
 equivalence proof, and on this design each proof stops undecided at its CPU limit of 17 to
 20 s, which ``patience = 10`` did not raise. Two new runs on 2026-12-24, the second after the
-release run of v1.4, two on 2026-12-25, one on 2026-12-26 (533 s) and two on 2026-12-27 (984 s beside a release run
-and CI, 952 s beside a release run) gave the same verdicts. The evidence for each survivor is as follows.
+release run of v1.4, two on 2026-12-25, one on 2026-12-26 (533 s) and three on 2026-12-27
+(984 s beside a release run and CI, 952 s and 845 s each beside a release run) gave the same
+verdicts. The evidence for each survivor is as follows.
 
 * Mutant 3 is proved equal by the project's own proof (``tb/mutant_proofs``).
 * Mutants 1, 24, 25 and 26 change no port by analysis, and the project's equivalence checker is
