@@ -456,8 +456,8 @@ judges a pin's figure against every clock of the mode, so they take the largest:
 
 On both files the worst setup into a macro input at ss in ``func`` is 5.993 ns on release 1.4,
 4.411 ns on 1.5, 3.567 ns on 1.6 and 1.7 and 4.379 ns on 1.8, each 1.2 ns less than on the
-design's SDC alone, and in ``shift`` at least 43.893 ns (``make -j 4 macro-setup-report`` on
-``f44183b`` with the released layouts, ``runs/release-15.rst``).
+design's SDC alone, and in ``shift`` at least 43.893 ns (``make -j 2 macro-setup-report`` on
+``eaa3763`` with the released layouts, ``runs/release-16.rst``, as on ``f44183b``).
 
 These figures rest on the typical view and are estimates:
 
@@ -640,8 +640,9 @@ Notes on the other checks:
   netlist and layout. It leaves three to six of the copies that the tree step made of the lane's
   clock gates without a partner, and then finds two or three SRAM port gate cells and four to
   eight macro clock pins behind them different from the RTL. It failed on release 1.7 in the
-  release run of ``runs/release-14.rst`` and on all three in that of ``runs/release-15.rst``,
-  and each passed when run again in the same checkout. The cause was not found.
+  release run of ``runs/release-14.rst``, on all three in that of ``runs/release-15.rst`` and
+  on release 1.6 in that of ``runs/release-16.rst``, and each passed when run again in the same
+  checkout. The cause was not found.
 * The project's equivalence to v1.0 takes as golden v1.0's RTL with v1.1's soft FIFO, whose own
   proofs against v1.0's FIFO and its RTL carry that step (test plan, Equivalence to release
   1.0). Glitches on clocks and resets are not looked for, and the gates' timing is the

@@ -27,9 +27,10 @@ record ([runs/release-09.rst](runs/release-09.rst)), and v1.7's column gives the
 where they differ. v1.8's figures come from its release run (`make signoff JOBS=8` on a clean
 checkout of `0f13f97`, [runs/release-12.rst](runs/release-12.rst)), which also signed off v1.4,
 v1.5, v1.6 and v1.7 again with their final layouts rebuilt byte for byte, and a repeat of it on
-`487ad72` gave the same layouts and figures ([runs/release-13.rst](runs/release-13.rst)), and so did the run
-on `f44183b` ([runs/release-15.rst](runs/release-15.rst)), which signed v1.4 and v1.8 off again, and v1.5 to
-v1.7 on a second run of their sign-off; v1.7's column is from
+`487ad72` gave the same layouts and figures ([runs/release-13.rst](runs/release-13.rst)), and so
+did the runs on `f44183b` ([runs/release-15.rst](runs/release-15.rst)) and on `87c945c`
+([runs/release-16.rst](runs/release-16.rst)), which signed all five off with the macros' clock
+pins file in every configuration (v1.6 on a second run of its sign-off); v1.7's column is from
 its own release run (`e07e02d`, [runs/release-10.rst](runs/release-10.rst)), v1.5's from
 `46dd7d1` ([runs/release-08.rst](runs/release-08.rst)) and v1.4's from `abcee7d`
 ([runs/release-07.rst](runs/release-07.rst)). Timing is at each corner's own extraction, and
@@ -92,10 +93,11 @@ v1.8 mends.
 | v1.7 | `e07e02d` | ECO 3 on v1.6's routed database: the soft beat's symbol fields swapped at `m_data` (bits [14:0] symbol 2k+1, [29:15] symbol 2k) by reconnecting the last cells of the 30 port paths and routing those 30 nets again on met1 to met3, every other net held; no cell added, removed, resized or moved, via3 to met5 and li1 unchanged | ECO 3: `SIGNOFF PASS`, 30 checks (frozen 10 of 10); all 17 of its measurement checks pass; soft output +0.255 ns at ss. The grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their five final DEFs rebuilt to v1.4's to v1.6's | [runs/release-10.rst](runs/release-10.rst): `make signoff JOBS=8` on a clean checkout (87 min); [integration notes](doc/integration.rst), ECO 3 |
 | v1.8 | `0f13f97` | the respin: v1.7's RTL with the ID register's minor version 1 (0x534E_0101) and the lane reset asserted at a `clk_lane` edge, synthesised afresh against the grade's SDC and laid out by the whole flow on a 1,585.62 x 1,890.40 um die (2,997,456 um2) with release 1.4's pin file; the lane tree's overloaded express inverter split, the routed tree trimmed again, the port path cells given the drive for their wires, the registers behind `u_coef` on a reset branch of their own, one SRAM input's buffer moved beside its pin for the antenna rule. First laid out at `7e74e34` ([runs/release-11.rst](runs/release-11.rst)) with v1.7's lane reset | respin: `SIGNOFF PASS`, 29 checks; all 20 of its measurement checks pass (the reset's assertion at `u_coef` among them); 141.46 mW. ECO 3, the grade, the compact derivative and ECO 2: `SIGNOFF PASS`, their six final DEFs rebuilt to v1.4's to v1.7's | [runs/release-12.rst](runs/release-12.rst): `make signoff JOBS=8` on a clean checkout (141 min, beside a CI run); repeated on `487ad72` with the same layouts and figures, [runs/release-13.rst](runs/release-13.rst); [integration notes](doc/integration.rst), Respin at 85 MHz |
 
-The release run on `f44183b` ([runs/release-15.rst](runs/release-15.rst)) rebuilt the seven
-layouts byte for byte and signed v1.4 and v1.8 off again with the macros' clock pins file. The
-sign-offs of v1.5, v1.6 and v1.7, on their configurations as the specification fixes them,
-failed there on the rtl check alone; run again in the same checkout, each got `SIGNOFF PASS`.
+The release run on `87c945c` ([runs/release-16.rst](runs/release-16.rst)) rebuilt the seven
+layouts byte for byte and signed v1.4, v1.5, v1.7 and v1.8 off with every sign-off configuration
+reading the design's SDC and then `constraints/macro_clock_pins.sdc`, and wrote each release's
+hand-off SDC views from the same two files (the timing models are unchanged). v1.6's sign-off
+failed there on the rtl check alone and got `SIGNOFF PASS` when run again in the same checkout.
 
 v1.2 and v1.3 are not signed off, because at each corner's own extraction their lane tree misses
 3.5 ns in `shift` at ss (3.507 and 3.535 ns). v1.0 and v1.1 stay buildable from their commits. Each release's
@@ -123,9 +125,9 @@ integration notes (Releases, Compact derivative).
 - On v1.5, v1.6 and v1.7 the sign-off's rtl check fails on some runs of an unchanged netlist: it
   leaves some of the copies that the tree step made of the lane's clock gates without a partner,
   so the gates behind them and their macro clock pins differ. It failed on v1.7 in one release
-  run and on all three in the next, and each passed when run again in the same checkout; the
-  cause was not found ([runs/release-14.rst](runs/release-14.rst),
-  [runs/release-15.rst](runs/release-15.rst)).
+  run, on all three in the next and on v1.6 in the one after, and each passed when run again in
+  the same checkout; the cause was not found ([runs/release-14.rst](runs/release-14.rst),
+  [runs/release-15.rst](runs/release-15.rst), [runs/release-16.rst](runs/release-16.rst)).
 - The cell count, v1.4's port registers up to 903.4 um from their pins, and a block held by
   backpressure beyond 1,100 cycles are known limitations (integration notes).
 - On v1.5 and v1.6 a lower die (CR-5) and keeping each soft FIFO word's flops together (CR-3)
